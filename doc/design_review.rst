@@ -1,0 +1,214 @@
+Design review
+=============
+
+The architecture was reviewed twice before design work, each time by readers
+who had no part in it and worked concrete cases through it. Every case that
+held is listed with its fix and the test or run that covers it. Bench runs are
+named by their plusargs (``+test=NAME``) and the case files they read.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - Two short sends of one PSP flow back to back. The first send's
+       write-back lands between the second send's SRAM read and its bypass
+       compare, so the second send matches no pending slot, reads the stale
+       context and reuses the IV and IPv4 ID.
+     - The bypass match is taken in the cycle of the SRAM read, and a
+       write issued between read and compare is forwarded. Only the newest
+       pending slot of a flow writes back.
+     - Context pipeline model. ``+test=psp`` (back-to-back short sends of one
+       flow, no IV or IPv4 ID repeated).
+   * - R2
+     - serious
+     - New TLS send, retransmission inside an older record, new send, all of
+       one flow. If the retransmission writes back its own sequence and
+       record number, the flow rolls back and a record number is reused.
+     - A retransmission advances only the IPv4 ID and the IV counter, tracks
+       its own record state apart, and writes no resync entries.
+     - Exchange model. ``+test=tls`` (case ``tls_rtx``).
+   * - R3
+     - serious
+     - Records of 100 bytes give 28 boundaries in one 1,448-byte segment,
+       far more than 128 bits of metadata can hold, and the last is parsed
+       after the segment's first beat has left.
+     - The metadata gives the record state at the segment's first payload
+       byte only. The crypto engine follows later boundaries in the data.
+     - ``+test=tls`` (small records, every segment's metadata compared).
+   * - R4
+     - serious
+     - The host rewrites a flow's key index while a send of that flow is in
+       flight. The send's 128-bit write-back restores the old value.
+     - A host context access blocks admission of the flow and is made only
+       once no slot holds the flow.
+     - ``+test=errors`` (case ``host_write``).
+   * - R5
+     - serious
+     - One-beat sends each write and read the header store and read and
+       write the context, so the output falls to half rate.
+     - The first segment's header bypasses the store, a same-flow hit skips
+       the context read, and the rate for one-beat sends to one context bank
+       is stated in the interface.
+     - ``+test=one_beat`` (prints output beats per 100 cycles).
+   * - R6
+     - serious
+     - Core reset alone in mid-send. Synchronously reset handshake flops
+       transfer one more beat at the asserting edge, and a payload beat is
+       later decoded as a descriptor.
+     - The core reset covers both stream ends and the completion port, and
+       the handshake outputs are forced low asynchronously.
+     - ``+test=core_reset``.
+   * - R7
+     - serious
+     - After a fabric reset the first access meets a synchronizer still in
+       reset and is lost, and no ERROR is returned during core reset.
+     - The fabric registers take the fabric reset directly, the handshake is
+       four-phase and reset to 0 on both sides, and the core reset state is
+       synchronized to the fabric side and answered with ERROR.
+     - ``+test=fabric_reset`` and ``+test=core_reset``.
+   * - R8
+     - serious
+     - Core reset after part of a PSP send has left. The SRAM still holds the
+       IV counter from the start of the send, so the next send reuses IVs.
+     - Core reset clears the context valid bit, and sends complete with
+       status 2 until the host rewrites the contexts and sets it.
+     - ``+test=core_reset`` (IV uniqueness across the reset).
+   * - R9
+     - serious
+     - A one-segment TLS send ending in small records is followed at once by
+       another send. Tracker stalls not known at admission push the second
+       send's first beat past 14 cycles.
+     - After a TLS send the next send is admitted only once that send's last
+       beat has passed the tracker.
+     - ``+test=tls`` (``first_beat_cycles``).
+   * - R10
+     - serious
+     - Eight context banks and four resync banks in one row need about 285 um
+       with channels against a control region of 160 um.
+     - The context banks alone stand in the west row as four facing pairs,
+       and the resync banks move to the north edge east of them.
+     - Floorplan check script and the placed layout picture.
+   * - R11
+     - serious
+     - Two log-shifter rotators need about 1,760 crossing wires over the lanes
+       that have a macro above and below, against about 1,300 tracks.
+     - Two-level byte mux rotators (about 1,250 wires for both), with M6 over
+       the header store and output buffer banks kept for them.
+     - Global-route congestion and overflow of the placed run.
+   * - R12
+     - serious
+     - A base that closes its 512-bit stages with little margin cannot reach
+       0.94 ns by an ECO that may touch only 5% of the instances.
+     - The base flow repairs against 0.94 ns with the final budgets and is
+       signed off at 0.98 ns. The routed base is reported at 0.94 ns.
+     - Implementation constraints in the flow, placed and routed timing
+       reports at 0.94 ns, and the ECO round records.
+   * - R13
+     - minor
+     - ``cpl_ready`` is held low until the completion queue is full, then a
+       resync miss arrives and can neither queue its completion nor stall the
+       fixed header path.
+     - A send is admitted only against a free completion credit.
+     - ``+test=backpressure``.
+   * - R14
+     - minor
+     - 128 one-beat segments in the output buffer would need 128 metadata
+       entries.
+     - The metadata queue holds 16 segments, and assembly stalls when it is
+       full.
+     - ``+test=backpressure`` (crypto backpressure with one-beat segments).
+   * - R15
+     - minor
+     - Every macro has only a typical Liberty view, so the context and resync
+       read paths are estimates as well.
+     - Timing through every macro is marked as an estimate under a 10%
+       derate.
+     - Sign-off timing notes in the run records.
+   * - R16
+     - minor
+     - About five hold buffers are needed at each of about 1,270 macro inputs,
+       and the pin channels had no room for them.
+     - Pin channels of at least 14 um, and the hold buffers counted in the
+       cell and area budgets.
+     - Hold buffer count after the clock tree, in the run records.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - A retransmission is pending when a new send of its flow arrives. The
+       new send hits the retransmission's slot at decode, which never held
+       the next sequence or record state, so it gets neither. In the other
+       order a new send is no longer the newest slot and its next sequence is
+       never stored.
+     - Every slot holds the complete merged context and forwards and writes
+       back all of it. A retransmission changes only the IPv4 ID and the IV
+       counter in it and keeps its working state apart.
+     - Context pipeline model. ``+test=tls`` (case ``tls_rtx``).
+   * - S2
+     - serious
+     - A retransmission that starts inside a record looks the table up by a
+       sequence number that no entry holds as its key, and misses although
+       the record's entry is present.
+     - The set is chosen by the flow alone, each entry holds the record's
+       start and length, and a way hits when the sequence lies inside the
+       record. The offset follows by subtraction.
+     - ``+test=tls`` (retransmission from 5,344 inside a record that starts at
+       1,000, offset 4,344).
+   * - S3
+     - serious
+     - A segment starts inside a record header whose length bytes belong to
+       the next send, or arrive after a pause of the DMA, so the first beat
+       would wait for them.
+     - The metadata carries only the length bytes that precede the segment
+       and zero for the rest. A first beat never waits for them.
+     - ``+test=tls`` (record headers split across segments and sends).
+   * - S4
+     - serious
+     - A 128-bit context is updated in four 32-bit writes, and a send admitted
+       between two of them uses a new key with an old IV counter, or the
+       reverse.
+     - The four words are held in data registers, and one command write
+       commits all 128 bits in one access between two sends of the flow.
+     - ``+test=errors`` (case ``host_write``).
+   * - S5
+     - serious
+     - A fabric reset arrives while a core access waits. After release the
+       host starts a new access, and the old access's acknowledge answers it.
+     - The core side marks an access abandoned when the request falls before
+       its acknowledge, finishes it without acknowledging, and only then
+       serves a new request.
+     - ``+test=fabric_reset``. Exchange model.
+   * - S6
+     - serious
+     - After every TLS send the next send waits until the last beat has passed
+       the tracker, so short TLS sends back to back cannot sustain one beat
+       per cycle.
+     - See the specification's admission rule.
+     - ``+test=tls`` (back-to-back short TLS sends).
+
+Both reviews also checked these and found them sound: the 64 KB PSP arithmetic
+(1,133 output beats and 1,026 input beats, at most 13 idle cycles), the header
+path of ten cycles with four spare, the macro area and the 4:1 core at 52%, the
+port budgets counted from the mean clock arrival, the pin counts per edge, the
+static IR drop of an M8 and M9 mesh, and the handling of shift mode.
