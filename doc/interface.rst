@@ -84,7 +84,8 @@ the UDP header). IPv4 options and IPv6 extension headers are not supported.
 
 A descriptor is invalid when ``vlan`` is 3, ``mode`` is 3, ``mss`` is below 64,
 ``plen`` is 0 or above 65,536, or ``hlen`` is below ``t + 20`` or above 128. An
-invalid send is consumed without output and returns a completion with status 3.
+invalid send is consumed without output and returns a completion with status 3,
+also while the context valid bit is clear.
 The host must set ``dma_tlast`` on beat ``ceil((hlen + plen) / 64)`` of a send
 and on no other beat. The engine takes the end of a send from its descriptor,
 and a stream that breaks this rule is outside the specification.
@@ -124,7 +125,7 @@ and ``m'`` the template's and the segment's values. The TCP checksum is left as
 in the template, because the crypto engine computes it.
 
 The PSP header holds, in order: next header 6, header extension length 1, a
-byte of ``coff``, a byte of ``pver`` shifted left by 2 with bit 0 set, the
+byte of ``coff`` in bits 5 to 0, a byte of ``pver`` shifted left by 2 with bit 0 set, the
 flow's 32-bit SPI, and a 64-bit IV of 16 zero bits followed by
 ``(ctx.iv + i) mod 2^48``.
 
@@ -184,11 +185,11 @@ new send. Any other is a retransmission. A send sees the context as left by
 every send of its flow that was admitted before it and by every host write to
 that flow that completed before it was admitted.
 
-A new send advances the context: next sequence by ``plen``, the IPv4 ID and the
-IV counter by ``n``, and for TLS the record state to that after the send's last
-byte. A retransmission advances only the IPv4 ID and the IV counter, by ``n``.
-Other fields and bits stay as they were. A send that is dropped changes no
-context.
+A new send advances the context: next sequence by ``plen``, the IPv4 ID by
+``n`` (for IPv6 sends too), the IV counter of a PSP send by ``n``, and for TLS
+the record state to that after the send's last byte. A retransmission advances
+only the IPv4 ID and, for PSP, the IV counter, by ``n``. Other fields and bits
+stay as they were. A send that is dropped changes no context.
 
 TLS record tracking
 -------------------
@@ -198,8 +199,11 @@ The payload of a flow's new sends forms one stream of TLS records, each a
 At a payload byte with record offset ``o``, record length ``L`` and record
 number ``r``, the next byte has offset ``o + 1``, unless ``o + 1`` is
 ``L + 5``, in which case it starts record ``r + 1`` at offset 0. Bytes 3 and 4
-set the length as they pass, so the length of a record that straddles sends or
-segments is carried in the context.
+set the high and low byte of the length as they pass, and nothing else
+changes it, so the length of a record that straddles sends or segments is
+carried in the context, and a record with ``L`` of 0 ends at offset 4. The
+record offset and the stored length are 15 bits wide, so records must be
+shorter than 32,768 bytes.
 
 A new TLS send writes a resync entry for every record whose length byte (offset
 4) it carries. The entry goes to set ``flow[7:0]`` and way ``r mod 4``:
@@ -209,7 +213,8 @@ Bits        Resync entry
 =========== =======================================================
 [0]         valid
 [3:1]       ``flow[10:8]``
-[35:4]      sequence number of the record's first header byte
+[35:4]      sequence number of the record's first header byte (that
+            of its offset-4 byte less 4)
 [50:36]     ``L`` (15 bits)
 [63:51]     ``r mod 2^13``
 =========== =======================================================
