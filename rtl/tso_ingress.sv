@@ -1,0 +1,526 @@
+module tso_ingress #(
+  parameter int SLOTS = 8,
+  parameter int SLOT_BITS = 3,
+  parameter int QUEUE_DEPTH = 4,
+  parameter int THRESHOLD = 13,
+  parameter int LATENCY = 10
+) (
+  input  logic                       clk,
+  input  logic                       rst,
+
+  input  logic                       dma_tvalid,
+  output logic                       dma_tready,
+  input  logic [511:0]               dma_tdata,
+  input  logic                       dma_tlast,
+  input  logic [81:0]                dma_tuser,
+  input  logic                       ctx_valid,
+
+  // admission state from the other units
+  input  logic [SLOTS-1:0]           slot_free,
+  input  logic [SLOTS-1:0]           slot_releasing,
+  input  logic                       count_busy,
+  input  logic [15:0]                count_add,
+  input  logic [15:0]                count_refund,
+  input  logic                       beat_out,
+  input  logic                       slow_busy,
+  input  logic                       tls_done,
+  input  logic                       cpl_credit,
+  input  logic [2:0]                 queue_count,
+  input  logic [1:0]                 queue_pops,
+  input  logic                       queue_ready,
+  input  logic                       host_block,
+  input  logic [10:0]                host_flow,
+  input  logic [SLOTS-1:0]           open_valid,
+  input  logic [SLOTS-1:0][10:0]     slot_flow,
+  input  logic [SLOTS-1:0]           match_valid,
+
+  output logic                       cpl_reserve,
+  output logic                       stat_send,
+
+  // send start, the decode stage
+  output logic                       start,
+  output logic                       start_keep,
+  output logic [SLOT_BITS-1:0]       start_slot,
+  output logic [SLOTS-1:0]           start_hit,
+  output logic                       start_last,
+  output logic [81:0]                start_desc,
+  output logic [31:0]                start_seq,
+  output logic                       read_en,
+  output logic [10:0]                read_flow,
+  output logic                       lookup_en,
+
+  output logic                       d_valid,
+  output logic                       d_keep,
+  output logic [1:0]                 d_status,
+  output logic [SLOT_BITS-1:0]       d_slot,
+  output logic [SLOTS-1:0]           d_hit,
+  output logic [81:0]                d_desc,
+  output logic [31:0]                d_seq,
+  output logic                       d_single,
+  output logic [15:0]                d_beats,
+  output logic [1023:0]              d_template,
+
+  // send not yet started, for the host access
+  output logic                       wait_valid,
+  output logic [10:0]                wait_flow,
+
+  // last input beat of a started send
+  output logic                       input_done,
+  output logic [SLOT_BITS-1:0]       input_slot,
+
+  // payload beats to the queue
+  output logic                       queue_push,
+  output logic [511:0]               queue_data,
+  output logic [SLOT_BITS-1:0]       queue_slot,
+  output logic                       queue_tls,
+  output logic [5:0]                 queue_amount,
+  output logic                       queue_low,
+  output logic                       queue_alone,
+  output logic                       queue_first,
+  output logic                       queue_end,
+  output logic [6:0]                 queue_bytes
+);
+
+  localparam logic [1:0] MODE_TLS = 2'd1;
+  localparam logic [1:0] MODE_PSP = 2'd2;
+
+  // input register
+  logic               in_valid;
+  logic [511:0]       in_data;
+  logic               in_first;
+  logic               in_last;
+  logic [10:0]        in_beat;
+  logic               expect_first;
+  logic               ready_q;
+
+  // current send, from its first beat
+  logic [81:0]        cur_desc;
+  logic [15:0]        cur_beats;
+  logic               cur_single;
+  logic               cur_invalid;
+  logic               cur_long;
+  logic               cur_started;
+  logic               cur_keep;
+  logic [SLOT_BITS-1:0] cur_slot;
+  logic               cur_tls;
+  logic [1:0]         cur_skip;
+  logic [5:0]         cur_amount;
+  logic [10:0]        cur_words;
+  logic [6:0]         cur_tail;
+
+  logic               held_valid;
+  logic [511:0]       held_data;
+
+  // admission state
+  logic [15:0]        committed;
+  logic [15:0]        drain;
+  logic [15:0]        drain_next;
+  logic [15:0]        drain_floor;
+  logic [15:0]        ahead;
+  logic               tls_busy;
+  logic               reserved;
+  logic               last_read;
+  logic [2:0]         last_bank;
+
+  // descriptor fields on the port
+  logic [10:0]        port_flow;
+  logic [7:0]         port_hlen;
+  logic [1:0]         port_vlan;
+  logic               port_ipv6;
+  logic [1:0]         port_mode;
+  logic [13:0]        port_mss;
+  logic [16:0]        port_plen;
+  logic [7:0]         port_tcp;
+  logic               port_invalid;
+  logic [7:0]         port_header;
+  logic [17:0]        port_total;
+  logic [15:0]        port_beats;
+  logic               port_single;
+
+  // current send fields
+  logic [10:0]        flow;
+  logic [7:0]         hlen;
+  logic [1:0]         vlan;
+  logic               ipv6;
+  logic [1:0]         mode;
+  logic [16:0]        plen;
+  logic [7:0]         seq_at;
+  logic [1023:0]      template_bytes;
+  logic [31:0]        seq;
+  logic [1:0]         status;
+  logic               keep;
+  logic [6:0]         tail;
+  logic [10:0]        words;
+
+  logic               taking;
+  logic               taking_first;
+  logic               start_beat;
+  logic               hit_any;
+  logic               hold;
+  logic               to_queue;
+  logic               beat_payload;
+  logic               in_leave;
+  logic               to_held;
+  logic [10:0]        word_index;
+
+  logic               next_first;
+  logic               unstarted;
+  logic [15:0]        uncounted;
+  logic [SLOT_BITS:0] free_count;
+  logic [SLOT_BITS:0] slots_needed;
+  logic               consume;
+  logic               reserve_now;
+  logic               reserved_next;
+  logic               blind;
+  logic               peek;
+  logic               peek_pass;
+  logic               predict_hold;
+  logic               queue_room;
+  logic               admit;
+  logic               ready_next;
+  logic [15:0]        committed_next;
+
+  // decode of the descriptor on the port, kept with the first beat
+  assign port_flow = dma_tuser[10:0];
+  assign port_hlen = dma_tuser[18:11];
+  assign port_vlan = dma_tuser[20:19];
+  assign port_ipv6 = dma_tuser[21];
+  assign port_mode = dma_tuser[23:22];
+  assign port_mss = dma_tuser[37:24];
+  assign port_plen = dma_tuser[54:38];
+
+  assign port_tcp = 8'd34 + {4'd0, port_vlan, 2'd0} + (port_ipv6 ? 8'd20 : 8'd0) + ((port_mode == MODE_PSP) ? 8'd8 : 8'd0);
+  assign port_invalid = (port_vlan == 2'd3) | (port_mode == 2'd3) | (port_mss < 14'd64) | (port_plen == 17'd0) |
+                        (port_plen > 17'd65536) | ({1'b0, port_hlen} < {1'b0, port_tcp} + 9'd20) | (port_hlen > 8'd128);
+  assign port_header = port_hlen + ((port_mode == MODE_PSP) ? 8'd16 : 8'd0);
+  assign port_total = {10'd0, port_header} + {1'b0, port_plen} + ((port_mode == MODE_PSP) ? 18'd79 : 18'd63);
+  assign port_beats = port_invalid ? 16'd0 : {4'd0, port_total[17:6]};
+  assign port_single = port_plen <= {3'd0, port_mss};
+
+  // input register
+  assign taking = dma_tvalid & ready_q;
+  assign taking_first = taking & expect_first;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid <= 1'b0;
+      expect_first <= 1'b1;
+    end else begin
+      if (taking) begin
+        in_valid <= 1'b1;
+        expect_first <= dma_tlast;
+      end else if (in_leave) begin
+        in_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (taking) begin
+      in_data <= dma_tdata;
+      in_first <= expect_first;
+      in_last <= dma_tlast;
+      in_beat <= expect_first ? 11'd0 : in_beat + 11'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (taking_first) begin
+      cur_desc <= dma_tuser;
+      cur_beats <= port_beats;
+      cur_single <= port_single;
+      cur_invalid <= port_invalid;
+      cur_long <= ~port_invalid & (port_hlen > 8'd64);
+    end
+  end
+
+  // fields of the current send
+  assign flow = cur_desc[10:0];
+  assign hlen = cur_desc[18:11];
+  assign vlan = cur_desc[20:19];
+  assign ipv6 = cur_desc[21];
+  assign mode = cur_desc[23:22];
+  assign plen = cur_desc[54:38];
+
+  // the template is whole once its last template beat is in the input register
+  assign template_bytes = cur_long ? {in_data, held_data} : {512'd0, in_data};
+
+  // sequence number at tcp + 4, one of ten offsets
+  assign seq_at = 8'd38 + {4'd0, vlan, 2'd0} + (ipv6 ? 8'd20 : 8'd0) + ((mode == MODE_PSP) ? 8'd8 : 8'd0);
+
+  always_comb begin
+    seq = '0;
+    for (int k = 0; k < 10; k++) begin
+      if (seq_at == 8'(38 + 4 * k)) begin
+        seq = {template_bytes[8*(38+4*k) +: 8], template_bytes[8*(39+4*k) +: 8],
+               template_bytes[8*(40+4*k) +: 8], template_bytes[8*(41+4*k) +: 8]};
+      end
+    end
+  end
+
+  // checks: the descriptor first, then the context valid bit
+  assign status = cur_invalid ? 2'd3 : (~ctx_valid ? 2'd2 : 2'd0);
+  assign keep = status == 2'd0;
+
+  // payload words and the tail of the last one
+  assign words = plen[16:6] + {10'd0, plen[5:0] != 6'd0};
+  assign tail = (plen[5:0] == 6'd0) ? 7'd64 : {1'b0, plen[5:0]};
+
+  // same-flow match at decode, over the slots whose write-back is not issued
+  always_comb begin
+    start_hit = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      start_hit[s] = match_valid[s] & (slot_flow[s] == flow);
+    end
+  end
+
+  assign hit_any = |start_hit;
+
+  // start of a send: its template is complete in the input register
+  assign start_beat = cur_long ? (~in_first & (in_beat == 11'd1)) : in_first;
+  assign beat_payload = keep & ({9'd0, cur_long ? 2'd1 : 2'd0} >= {9'd0, hlen[7:6]});
+
+  // a read of the bank the last send read leaves no cycle for write-backs, so wait one
+  assign hold = keep & ~hit_any & last_read & (last_bank == flow[2:0]);
+
+  assign start = in_valid & ~cur_started & start_beat & ~hold & (~beat_payload | queue_ready);
+  assign start_keep = keep;
+  assign start_last = in_last;
+  assign start_desc = cur_desc;
+  assign start_seq = cur_invalid ? 32'd0 : seq;
+  assign read_en = start & keep & ~hit_any;
+  assign read_flow = flow;
+  assign lookup_en = start & keep & (mode == MODE_TLS);
+
+  always_comb begin
+    start_slot = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (slot_free[s]) begin
+        start_slot = SLOT_BITS'(s);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_read <= 1'b0;
+    end else begin
+      last_read <= read_en;
+    end
+    if (read_en) begin
+      last_bank <= flow[2:0];
+    end
+  end
+
+  // decode stage
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      d_valid <= 1'b0;
+    end else begin
+      d_valid <= start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      d_keep <= keep;
+      d_status <= status;
+      d_slot <= start_slot;
+      d_hit <= start_hit;
+      d_desc <= cur_desc;
+      d_seq <= cur_invalid ? 32'd0 : seq;
+      d_single <= cur_single;
+      d_beats <= cur_beats;
+      d_template <= template_bytes;
+    end
+  end
+
+  // send state once started
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cur_started <= 1'b0;
+    end else if (taking_first) begin
+      cur_started <= 1'b0;
+    end else if (start) begin
+      cur_started <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      cur_keep <= keep;
+      cur_slot <= start_slot;
+      cur_tls <= mode == MODE_TLS;
+      cur_skip <= hlen[7:6];
+      cur_amount <= hlen[5:0];
+      cur_words <= words;
+      cur_tail <= tail;
+    end
+  end
+
+  // beat 0 of a long template waits for beat 1
+  assign to_held = in_valid & in_first & cur_long;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid <= 1'b0;
+    end else if (to_held) begin
+      held_valid <= 1'b1;
+    end else if (start) begin
+      held_valid <= 1'b0;
+    end
+    if (to_held) begin
+      held_data <= in_data;
+    end
+  end
+
+  // payload beats: beat j of a kept send from j = hlen / 64 on
+  assign to_queue = start ? beat_payload : (in_valid & cur_started & cur_keep & (in_beat >= {9'd0, cur_skip}));
+  assign in_leave = to_held | start | (in_valid & cur_started & (~to_queue | queue_ready));
+  assign queue_push = in_valid & to_queue & (start | queue_ready);
+
+  always_comb begin
+    if (start) begin
+      word_index = in_beat - {9'd0, hlen[7:6]};
+      queue_slot = start_slot;
+      queue_tls = mode == MODE_TLS;
+      queue_amount = hlen[5:0];
+      queue_low = word_index < words;
+      queue_alone = (word_index == words - 11'd1) & in_last;
+      queue_end = word_index == words - 11'd1;
+      queue_bytes = (word_index == words - 11'd1) ? tail : 7'd64;
+    end else begin
+      word_index = in_beat - {9'd0, cur_skip};
+      queue_slot = cur_slot;
+      queue_tls = cur_tls;
+      queue_amount = cur_amount;
+      queue_low = word_index < cur_words;
+      queue_alone = (word_index == cur_words - 11'd1) & in_last;
+      queue_end = word_index == cur_words - 11'd1;
+      queue_bytes = (word_index == cur_words - 11'd1) ? cur_tail : 7'd64;
+    end
+  end
+
+  assign queue_data = in_data;
+  assign queue_first = word_index == 11'd0;
+
+  // last beat of a started send
+  assign input_done = in_valid & in_last & ((start & keep) | (cur_started & cur_keep & in_leave));
+  assign input_slot = start ? start_slot : cur_slot;
+
+  assign wait_valid = (in_valid & ~cur_started) | held_valid;
+  assign wait_flow = flow;
+
+  // committed beats not yet delivered
+  assign committed_next = committed + ((start & keep & cur_single) ? cur_beats : 16'd0) + count_add - count_refund -
+                          {15'd0, beat_out};
+
+  // cycles until the last committed beat leaves: a send's beats cannot start before its own latency
+  assign drain_floor = (drain == 16'd0) ? 16'd0 : drain - 16'd1;
+  assign drain_next = (((start & keep) && drain_floor < 16'(LATENCY)) ? 16'(LATENCY) : drain_floor) +
+                      ((start & keep & cur_single) ? cur_beats : 16'd0) + count_add - count_refund;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      committed <= '0;
+      drain <= '0;
+      ahead <= '0;
+    end else begin
+      committed <= committed_next;
+      drain <= drain_next;
+      ahead <= (drain_next > committed_next) ? drain_next : committed_next;
+    end
+  end
+
+  // one completion credit is kept in hand, so that one send a cycle can be admitted
+  assign consume = taking_first;
+  assign reserve_now = cpl_credit & (consume | ~reserved);
+  assign reserved_next = (reserved & ~consume) | reserve_now;
+  assign cpl_reserve = reserve_now & ~rst;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reserved <= 1'b0;
+    end else begin
+      reserved <= reserved_next;
+    end
+  end
+
+  // one TLS send in flight at a time
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tls_busy <= 1'b0;
+    end else if (taking_first && port_mode == MODE_TLS) begin
+      tls_busy <= 1'b1;
+    end else if (tls_done || (start && !keep && mode == MODE_TLS)) begin
+      tls_busy <= 1'b0;
+    end
+  end
+
+  // admission of the beat after this one
+  assign next_first = taking ? dma_tlast : expect_first;
+  assign unstarted = (in_valid & ~cur_started) | held_valid;
+
+  always_comb begin
+    uncounted = '0;
+    if (unstarted) begin
+      uncounted = cur_beats;
+    end
+    if (taking_first && dma_tlast) begin
+      uncounted = uncounted + ((port_mode == MODE_PSP) ? 16'd2 : 16'd1);
+    end
+  end
+
+  always_comb begin
+    free_count = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      free_count = free_count + {{SLOT_BITS{1'b0}}, slot_free[s] | slot_releasing[s]};
+    end
+  end
+
+  assign slots_needed = {{SLOT_BITS{1'b0}}, 1'b1} + {{SLOT_BITS{1'b0}}, unstarted} + {{SLOT_BITS{1'b0}}, taking_first};
+
+  // flow blocks: host access and sends whose context is not final yet
+  assign blind = ~host_block & ~(|open_valid);
+  assign peek = dma_tvalid & ~ready_q & expect_first;
+
+  always_comb begin
+    peek_pass = ~(host_block & (port_flow == host_flow));
+    for (int s = 0; s < SLOTS; s++) begin
+      if (open_valid[s] && slot_flow[s] == port_flow) begin
+        peek_pass = 1'b0;
+      end
+    end
+  end
+
+  // a send taken now into the bank just read by the send starting now will wait a cycle
+  assign predict_hold = taking_first & ~port_invalid & (port_hlen <= 8'd64) & read_en & (port_flow[2:0] == flow[2:0]) &
+                        (port_flow != flow);
+
+  assign queue_room = {1'b0, queue_count} - {2'd0, queue_pops} + {3'd0, queue_push} + {3'd0, taking} <= 4'(QUEUE_DEPTH - 1);
+
+  assign admit = ({1'b0, ahead} + {1'b0, uncounted} <= 17'(THRESHOLD)) & (free_count >= slots_needed) &
+                 reserved_next & ~tls_busy & ~(taking_first & (port_mode == MODE_TLS)) & ~count_busy &
+                 ~(unstarted & ~cur_invalid & ~cur_single) & ~slow_busy & (blind | (peek & peek_pass));
+
+  assign ready_next = queue_room & ~predict_hold & (next_first ? admit : 1'b1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ready_next;
+    end
+  end
+
+  assign dma_tready = ready_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stat_send <= 1'b0;
+    end else begin
+      stat_send <= start;
+    end
+  end
+
+endmodule

@@ -1,0 +1,163 @@
+module tso_resync (
+  input  logic         clk,
+  input  logic         rst,
+
+  // lookup: all four ways read at the decode edge, compared in the stage after the data
+  input  logic         lookup_en,
+  input  logic [7:0]   lookup_set,
+  input  logic [31:0]  lookup_seq,
+  input  logic [2:0]   lookup_flow_high,
+  output logic         hit,
+  output logic [15:0]  hit_offset,
+  output logic [14:0]  hit_length,
+  output logic [12:0]  hit_number,
+
+  // record entries from the tracker
+  input  logic         write_en,
+  input  logic [1:0]   write_way,
+  input  logic [7:0]   write_set,
+  input  logic [63:0]  write_data,
+  output logic         write_space,
+
+  // host access, lowest priority
+  input  logic         host_go,
+  input  logic         host_write,
+  input  logic [9:0]   host_index,
+  input  logic [63:0]  host_wdata,
+  output logic         host_issued,
+  output logic [63:0]  host_data
+);
+
+  localparam int WRITE_DEPTH = 4;
+
+  logic [2:0]                    fifo_count;
+  logic [2:0]                    fifo_fill;
+  logic [WRITE_DEPTH-1:0][1:0]   fifo_way;
+  logic [WRITE_DEPTH-1:0][7:0]   fifo_set;
+  logic [WRITE_DEPTH-1:0][63:0]  fifo_data;
+  logic                          drain;
+
+  logic [3:0]       bank_en;
+  logic [3:0]       bank_we;
+  logic [3:0][7:0]  bank_addr;
+  logic [3:0][63:0] bank_wdata;
+  logic [3:0][63:0] bank_rdata;
+
+  logic             lookup_q;
+  logic             host_read_q;
+  logic [1:0]       host_way_q;
+  logic [3:0][63:0] entry;
+  logic [3:0]       way_hit;
+  logic [3:0][31:0] way_offset;
+
+  // pending writes, oldest in entry 0; a lookup takes every bank, so writes wait for it
+  assign drain = (fifo_count != 3'd0) & ~lookup_en;
+  assign fifo_fill = fifo_count - {2'd0, drain};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fifo_count <= '0;
+    end else begin
+      fifo_count <= fifo_fill + {2'd0, write_en};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WRITE_DEPTH; i++) begin
+      if (write_en && fifo_fill == 3'(i)) begin
+        fifo_way[i] <= write_way;
+        fifo_set[i] <= write_set;
+        fifo_data[i] <= write_data;
+      end else if (drain && i < WRITE_DEPTH - 1) begin
+        fifo_way[i] <= fifo_way[i+1];
+        fifo_set[i] <= fifo_set[i+1];
+        fifo_data[i] <= fifo_data[i+1];
+      end
+    end
+  end
+
+  assign write_space = fifo_count <= 3'd1;
+
+  // host access in a cycle with neither a lookup nor a write
+  assign host_issued = host_go & ~lookup_en & ~drain;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      bank_en[w] = 1'b0;
+      bank_we[w] = 1'b0;
+      bank_addr[w] = '0;
+      bank_wdata[w] = fifo_data[0];
+      if (lookup_en) begin
+        bank_en[w] = 1'b1;
+        bank_addr[w] = lookup_set;
+      end else if (drain && fifo_way[0] == 2'(w)) begin
+        bank_en[w] = 1'b1;
+        bank_we[w] = 1'b1;
+        bank_addr[w] = fifo_set[0];
+      end else if (host_issued && host_index[9:8] == 2'(w)) begin
+        bank_en[w] = 1'b1;
+        bank_we[w] = host_write;
+        bank_addr[w] = host_index[7:0];
+        bank_wdata[w] = host_wdata;
+      end
+    end
+  end
+
+  for (genvar w = 0; w < 4; w++) begin : g_way
+    tso_sram_resync u_sram (
+      .clk   (clk),
+      .en    (bank_en[w]),
+      .we    (bank_we[w]),
+      .addr  (bank_addr[w]),
+      .wdata (bank_wdata[w]),
+      .rdata (bank_rdata[w])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_q <= 1'b0;
+      host_read_q <= 1'b0;
+    end else begin
+      lookup_q <= lookup_en;
+      host_read_q <= host_issued & ~host_write;
+    end
+    if (host_issued) begin
+      host_way_q <= host_index[9:8];
+    end
+  end
+
+  // entries of the set, registered before the compare
+  always_ff @(posedge clk) begin
+    if (lookup_q) begin
+      entry <= bank_rdata;
+    end
+    if (host_read_q) begin
+      host_data <= bank_rdata[host_way_q];
+    end
+  end
+
+  // way w hits when valid, of the flow, and (q - start) mod 2^32 is below L + 5
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      way_offset[w] = lookup_seq - entry[w][35:4];
+      way_hit[w] = entry[w][0] & (entry[w][3:1] == lookup_flow_high) & (way_offset[w][31:16] == 16'd0) &
+                   ({1'b0, way_offset[w][15:0]} < {2'd0, entry[w][50:36]} + 17'd5);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hit <= |way_hit;
+    hit_offset <= '0;
+    hit_length <= '0;
+    hit_number <= '0;
+    for (int w = 3; w >= 0; w--) begin
+      if (way_hit[w]) begin
+        hit_offset <= way_offset[w][15:0];
+        hit_length <= entry[w][50:36];
+        hit_number <= entry[w][63:51];
+      end
+    end
+  end
+
+endmodule

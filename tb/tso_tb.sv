@@ -1,0 +1,1788 @@
+`timescale 1ns/1ps
+
+module tso_tb;
+  import tso_tb_pkg::*;
+
+  localparam int FAILURE_LIMIT = 20;
+  localparam int STALL_LIMIT = 20000;
+  localparam int AHB_WAIT_LIMIT = 4000;
+  localparam int FIRST_BEAT_LIMIT = 14;
+  localparam int PSP64K_LIMIT = 1160;
+
+  // clocks and resets
+  real    period_ns;
+  logic   clk = 0;
+  logic   hclk = 0;
+  logic   rst_n = 0;
+  logic   ahb_hresetn = 0;
+  longint cycle = 0;
+
+  // design ports
+  logic         dma_tvalid = 0;
+  logic         dma_tready;
+  logic [511:0] dma_tdata = '0;
+  logic [63:0]  dma_tkeep = '0;
+  logic         dma_tlast = 0;
+  logic [81:0]  dma_tuser = '0;
+  logic         cry_tvalid;
+  logic         cry_tready = 1;
+  logic [511:0] cry_tdata;
+  logic [63:0]  cry_tkeep;
+  logic         cry_tlast;
+  logic [127:0] cry_tuser;
+  logic         cpl_valid;
+  logic         cpl_ready = 1;
+  logic [60:0]  cpl_data;
+  logic         ahb_hsel = 0;
+  logic [15:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = '0;
+  logic         ahb_hwrite = 0;
+  logic [2:0]   ahb_hsize = 3'd2;
+  logic [31:0]  ahb_hwdata = '0;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+  logic         scan_en = 0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  // the only subordinate on its bus, so the bus ready is its own
+  assign ahb_hready = ahb_hreadyout;
+
+  tso dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .ahb_hresetn   (ahb_hresetn),
+    .dma_tvalid    (dma_tvalid),
+    .dma_tready    (dma_tready),
+    .dma_tdata     (dma_tdata),
+    .dma_tkeep     (dma_tkeep),
+    .dma_tlast     (dma_tlast),
+    .dma_tuser     (dma_tuser),
+    .cry_tvalid    (cry_tvalid),
+    .cry_tready    (cry_tready),
+    .cry_tdata     (cry_tdata),
+    .cry_tkeep     (cry_tkeep),
+    .cry_tlast     (cry_tlast),
+    .cry_tuser     (cry_tuser),
+    .cpl_valid     (cpl_valid),
+    .cpl_ready     (cpl_ready),
+    .cpl_data      (cpl_data),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  int protocol_failures;
+
+  tso_tb_protocol u_protocol (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .ahb_hresetn   (ahb_hresetn),
+    .dma_tready    (dma_tready),
+    .cry_tvalid    (cry_tvalid),
+    .cry_tready    (cry_tready),
+    .cry_tdata     (cry_tdata),
+    .cry_tkeep     (cry_tkeep),
+    .cry_tlast     (cry_tlast),
+    .cry_tuser     (cry_tuser),
+    .cpl_valid     (cpl_valid),
+    .cpl_ready     (cpl_ready),
+    .cpl_data      (cpl_data),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .failures      (protocol_failures)
+  );
+
+  // Inputs change a quarter period after the edge that launches them. The simulator lets the design see
+  // a value that a timed process assigns at an edge, even with a nonblocking assignment, at that same edge.
+  real clk_skew;
+  real hclk_skew = 0.3;
+
+  initial begin
+    period_ns = 0.98;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_skew = period_ns / 4.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // 2.0 ns and started off the clk grid, so the phase drifts through every value
+  initial begin
+    #0.37;
+    forever #1.0 hclk = ~hclk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // reporting
+
+  string test_name = "";
+  int    failures = 0;
+
+  function automatic void finish_run();
+    int total;
+    total = failures + protocol_failures;
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d failures", test_name, total);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(string text);
+    failures++;
+    $display("BENCH FAIL %s at cycle %0d: %s", test_name, cycle, text);
+    if (failures >= FAILURE_LIMIT) begin
+      $display("BENCH FAIL %s: stopped after %0d failures", test_name, failures);
+      finish_run();
+    end
+  endfunction
+
+  function automatic void stop(string text);
+    $display("BENCH FAIL %s at cycle %0d: %s", test_name, cycle, text);
+    failures++;
+    finish_run();
+  endfunction
+
+  function automatic void note(string text);
+    $display("%s: %s", test_name, text);
+  endfunction
+
+  // stream settings
+
+  tb_random rng_dma;
+  tb_random rng_cry;
+  tb_random rng_cpl;
+  tb_random rng_bus;
+
+  int  dma_gap_percent = 0;
+  bit  dma_gaps_inside = 0;
+  int  cry_stall_percent = 0;
+  bit  cry_hold = 0;
+  int  cpl_stall_percent = 0;
+  bit  cpl_hold = 0;
+  bit  one_beat_checks = 0;
+  longint last_cry_low = -1;
+  bit  cry_backpressure = 0;
+
+  // stalls come in runs, mostly short and now and then long enough to fill a buffer
+  function automatic int stall_run(tb_random rng, int percent);
+    if (percent == 0 || !rng.chance(percent))
+      return 0;
+    return rng.chance(10) ? rng.range(8, 150) : rng.range(1, 3);
+  endfunction
+
+  int cry_stall_left = 0;
+  int cpl_stall_left = 0;
+
+  initial forever begin
+    @(posedge clk);
+    #(clk_skew);
+    if (cry_stall_left == 0)
+      cry_stall_left = stall_run(rng_cry, cry_stall_percent);
+    cry_tready = !cry_hold && cry_stall_left == 0;
+    if (cry_stall_left > 0)
+      cry_stall_left--;
+
+    if (cpl_stall_left == 0)
+      cpl_stall_left = stall_run(rng_cpl, cpl_stall_percent);
+    cpl_ready = !cpl_hold && cpl_stall_left == 0;
+    if (cpl_stall_left > 0)
+      cpl_stall_left--;
+  end
+
+  always @(posedge clk)
+    if (!cry_tready && rst_n)
+      last_cry_low <= cycle;
+
+  // first edge with dma_tready high since the last core reset
+  longint first_ready = -1;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      first_ready <= -1;
+    else if (dma_tready && first_ready < 0)
+      first_ready <= cycle;
+
+  localparam longint WATCHDOG_CYCLES = 2_000_000;
+
+  always @(posedge clk)
+    if (cycle == WATCHDOG_CYCLES)
+      stop($sformatf("watchdog: the run did not end within %0d cycles", WATCHDOG_CYCLES));
+
+  // AHB-Lite manager
+
+  typedef enum int { AHB_OKAY, AHB_ERROR, AHB_RESET } ahb_result_t;
+
+  bit ahb_busy = 0;
+
+  task automatic ahb_lock();
+    while (ahb_busy)
+      @(posedge hclk);
+    ahb_busy = 1;
+  endtask
+
+  task automatic ahb_unlock();
+    ahb_busy = 0;
+  endtask
+
+  task automatic ahb_idle();
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_haddr = 16'(rng_bus.next());
+    ahb_hwrite = rng_bus.next() % 2 == 1;
+  endtask
+
+  function automatic string direction(bit write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
+  // one transfer, its address phase in the hclk cycle the caller stands in
+  task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                              input logic [2:0] size, output logic [31:0] rdata, output ahb_result_t result,
+                              output int waits);
+    bit error_seen;
+
+    rdata = '0;
+    waits = 0;
+    error_seen = 0;
+    #(hclk_skew);
+    ahb_hsel = 1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    ahb_hwdata = rng_bus.next();
+    do begin
+      @(posedge hclk);
+      if (!ahb_hresetn) begin
+        result = AHB_RESET;
+        return;
+      end
+    end while (!ahb_hready);
+
+    #(hclk_skew);
+    ahb_idle();
+    ahb_hwdata = wdata;
+    forever begin
+      @(posedge hclk);
+      if (!ahb_hresetn) begin
+        result = AHB_RESET;
+        return;
+      end
+      if (ahb_hreadyout)
+        break;
+      if (ahb_hresp)
+        error_seen = 1;
+      else if (error_seen)
+        fail($sformatf("AHB %s %04h: hresp fell inside an ERROR response", direction(write), address));
+      waits++;
+      if (waits > AHB_WAIT_LIMIT)
+        stop($sformatf("AHB %s %04h: no response after %0d hclk cycles", direction(write), address, waits));
+    end
+    rdata = ahb_hrdata;
+    result = ahb_hresp ? AHB_ERROR : AHB_OKAY;
+    if (result == AHB_OKAY && error_seen)
+      fail($sformatf("AHB %s %04h: ERROR first cycle ended as OKAY", direction(write), address));
+  endtask
+
+  // every transfer runs in this one process, which keeps the simulator's code small
+  bit          bus_request = 0;
+  bit          bus_done = 0;
+  bit          bus_write = 0;
+  logic [15:0] bus_address = '0;
+  logic [31:0] bus_wdata = '0;
+  logic [2:0]  bus_size = 3'd2;
+  bit          bus_aligned = 0;
+  logic [31:0] bus_rdata = '0;
+  ahb_result_t bus_result = AHB_OKAY;
+  int          bus_waits = 0;
+
+  initial forever begin
+    wait (bus_request);
+    if (!bus_aligned)
+      @(posedge hclk);
+    ahb_transfer(bus_write, bus_address, bus_wdata, bus_size, bus_rdata, bus_result, bus_waits);
+    bus_request = 0;
+    bus_done = 1;
+  end
+
+  // the caller holds the bus; aligned starts the address phase at the hclk edge the caller stands on
+  task automatic bus_transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                              input logic [2:0] size, input bit aligned, output logic [31:0] rdata,
+                              output ahb_result_t result, output int waits);
+    bus_write = write;
+    bus_address = address;
+    bus_wdata = wdata;
+    bus_size = size;
+    bus_aligned = aligned;
+    bus_done = 0;
+    bus_request = 1;
+    wait (bus_done);
+    rdata = bus_rdata;
+    result = bus_result;
+    waits = bus_waits;
+  endtask
+
+  // a locked transfer that may end in ERROR
+  task automatic ahb_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                            input logic [2:0] size, output logic [31:0] rdata, output ahb_result_t result,
+                            output int waits);
+    ahb_lock();
+    bus_transfer(write, address, wdata, size, 0, rdata, result, waits);
+    ahb_unlock();
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    ahb_result_t result;
+    int waits;
+    ahb_access(0, address, '0, 3'd2, data, result, waits);
+    if (result != AHB_OKAY)
+      fail($sformatf("read of %03h answered %s", address, result.name()));
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    ahb_result_t result;
+    int waits;
+    ahb_access(1, address, data, 3'd2, unused, result, waits);
+    if (result != AHB_OKAY)
+      fail($sformatf("write of %03h answered %s", address, result.name()));
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                            input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("%s: register %03h reads %08h, expected %08h (mask %08h)", what, address, data, expected, mask));
+  endtask
+
+  task automatic write_context(input int flow, input logic [127:0] value);
+    for (int i = 0; i < 4; i++)
+      reg_write(REG_CTX_DATA0 + 16'(4 * i), value[32*i +: 32]);
+    reg_write(REG_CTX_CMD, 32'h8000_0000 | 32'(flow));
+  endtask
+
+  task automatic read_context(input int flow, output logic [127:0] value);
+    reg_write(REG_CTX_CMD, 32'(flow));
+    for (int i = 0; i < 4; i++)
+      reg_read(REG_CTX_DATA0 + 16'(4 * i), value[32*i +: 32]);
+  endtask
+
+  task automatic write_resync(input int set, input int way, input logic [63:0] entry);
+    reg_write(REG_RS_DATA0, entry[31:0]);
+    reg_write(REG_RS_DATA1, entry[63:32]);
+    reg_write(REG_RS_CMD, 32'h8000_0000 | 32'(way << 8) | 32'(set));
+  endtask
+
+  task automatic read_resync(input int set, input int way, output logic [63:0] entry);
+    reg_write(REG_RS_CMD, 32'(way << 8) | 32'(set));
+    reg_read(REG_RS_DATA0, entry[31:0]);
+    reg_read(REG_RS_DATA1, entry[63:32]);
+  endtask
+
+  // scoreboard state of the case in progress
+
+  tb_case cur;
+  bit     scoreboard_on = 0;
+  int     case_serial = 0;
+  int     seg_next = 0;
+  int     beat_index = 0;
+  int     cpl_next = 0;
+  bit     segment_failed = 0;
+  longint pending_valid = -1;
+
+  longint in_first[];
+  longint in_last[];
+  bit     in_gapped[];
+  longint out_first[];
+  longint out_last[];
+
+  bit     dma_done = 0;
+  bit     host_done = 0;
+  int     host_writes_done = 0;
+  bit     traffic_abort = 0;
+  int     dma_pause_send = -1;
+  bit     dma_paused = 0;
+  longint dma_resumed = -1;
+
+  // expected counters since the last core reset
+  longint expected_sends = 0;
+  longint expected_segments = 0;
+  longint expected_drops = 0;
+
+  int     worst_first_beat = -1;
+
+  // PSP IV offsets that the host applied on rewriting contexts, per flow
+  logic [47:0] iv_delta [2048];
+
+  // IVs and IPv4 IDs already delivered, keyed by case, flow and host write epoch
+  bit seen_iv [string];
+  bit seen_ipid [string];
+
+  // IVs delivered before a core reset, for the uniqueness check after it
+  bit          record_iv_history = 0;
+  bit          check_iv_history = 0;
+  bit          iv_history [string];
+  logic [47:0] iv_highest [2048];
+  bit          iv_used [2048];
+
+  // host write epoch of send s for its flow
+  function automatic int write_epoch(int s);
+    int flow;
+    int epoch;
+    flow = d_flow(cur.sends[s].tuser);
+    epoch = 0;
+    foreach (cur.host_writes[i])
+      if (cur.host_writes[i].flow == flow && cur.host_writes[i].before_send <= s)
+        epoch++;
+    return epoch;
+  endfunction
+
+  function automatic logic [127:0] expected_tuser(int j);
+    logic [127:0] tuser;
+    tuser = cur.segments[j].tuser;
+    if (int'(tuser[12:11]) == MODE_PSP)
+      tuser[127:80] = tuser[127:80] + iv_delta[tuser[10:0]];
+    return tuser;
+  endfunction
+
+  function automatic beat_t expected_beat(int j, int b);
+    beat_t beat;
+    logic [127:0] tuser;
+    logic [47:0] iv;
+    int position;
+
+    beat = cur.out_beats[cur.segments[j].first_beat + b];
+    tuser = cur.segments[j].tuser;
+    if (int'(tuser[12:11]) == MODE_PSP && iv_delta[tuser[10:0]] != 0) begin
+      iv = tuser[127:80] + iv_delta[tuser[10:0]];
+      for (int k = 0; k < 6; k++) begin
+        position = l4_offset(cur.sends[cur.segments[j].send].tuser) + 18 + k;
+        if (position / 64 == b)
+          beat.data[8 * (position % 64) +: 8] = iv[8 * (5 - k) +: 8];
+      end
+    end
+    return beat;
+  endfunction
+
+  function automatic string beat_text(logic [511:0] data, logic [63:0] keep, logic last, logic [127:0] tuser);
+    return $sformatf("tkeep %016h tlast %b tuser %032h\n      tdata %0128h", keep, last, tuser, data);
+  endfunction
+
+  // no IV or IPv4 ID of a flow repeats between host writes
+  function automatic void check_unique_fields(int s);
+    logic [81:0] d;
+    string key;
+    int l3;
+    logic [15:0] ipid;
+    logic [47:0] iv;
+    int flow;
+
+    d = cur.sends[s].tuser;
+    flow = d_flow(d);
+    if (d_mode(d) == MODE_PSP) begin
+      iv = cry_tuser[127:80];
+      key = $sformatf("%0d:%0d:%0d:%012h", case_serial, flow, write_epoch(s), iv);
+      if (seen_iv.exists(key))
+        fail($sformatf("%s send %0d: PSP IV %012h of flow %0d repeats", cur.name, s, iv, flow));
+      seen_iv[key] = 1;
+      if (record_iv_history) begin
+        iv_history[$sformatf("%0d:%012h", flow, iv)] = 1;
+        if (!iv_used[flow] || iv - iv_highest[flow] < 48'h8000_0000_0000)
+          iv_highest[flow] = iv;
+        iv_used[flow] = 1;
+      end
+      if (check_iv_history && iv_history.exists($sformatf("%0d:%012h", flow, iv)))
+        fail($sformatf("%s send %0d: PSP IV %012h of flow %0d was already delivered before the core reset",
+                       cur.name, s, iv, flow));
+    end
+    if (d_ipv6(d) == 0) begin
+      l3 = l3_offset(d);
+      ipid = {cry_tdata[8 * (l3 + 4) +: 8], cry_tdata[8 * (l3 + 5) +: 8]};
+      key = $sformatf("%0d:%0d:%0d:%04h", case_serial, flow, write_epoch(s), ipid);
+      if (seen_ipid.exists(key))
+        fail($sformatf("%s send %0d: IPv4 ID %04h of flow %0d repeats", cur.name, s, ipid, flow));
+      seen_ipid[key] = 1;
+    end
+  endfunction
+
+  function automatic void segment_started(int j, int s);
+    int latency;
+    if (j != cur.sends[s].first_segment)
+      return;
+    out_first[s] = cycle;
+    latency = int'(pending_valid - in_first[s]);
+    if (last_cry_low < in_first[s] && !in_gapped[s]) begin
+      if (latency > worst_first_beat)
+        worst_first_beat = latency;
+      if (latency > FIRST_BEAT_LIMIT)
+        fail($sformatf("%s send %0d: first output beat valid %0d cycles after its first input beat (at most %0d)",
+                       cur.name, s, latency, FIRST_BEAT_LIMIT));
+    end
+
+    // one-beat sends run at one a cycle, or one every two cycles within a context bank
+    if (one_beat_checks && s > 0 && out_first[s - 1] >= 0 && cur.sends[s].beats == 1 && cur.sends[s - 1].beats == 1 &&
+        cur.out_beat_count(s) == 1 && cur.out_beat_count(s - 1) == 1 && last_cry_low < in_first[s - 1]) begin
+      int allowed;
+      int flow;
+      int previous;
+      flow = d_flow(cur.sends[s].tuser);
+      previous = d_flow(cur.sends[s - 1].tuser);
+      allowed = (flow != previous && flow % 8 == previous % 8) ? 2 : 1;
+      if (d_mode(cur.sends[s].tuser) != MODE_TLS && cycle - out_first[s - 1] > allowed)
+        fail($sformatf("%s send %0d: one-beat send left %0d cycles after the one before it (at most %0d)",
+                       cur.name, s, cycle - out_first[s - 1], allowed));
+    end
+  endfunction
+
+  function automatic void send_finished(int s);
+    int beats;
+    out_last[s] = cycle;
+    beats = cur.out_beat_count(s);
+
+    // one beat per cycle once a send's output has started, unless TLS records bunch up in a beat
+    if (beats >= 2 && !in_gapped[s] && last_cry_low < out_first[s] && cycle - out_first[s] + 1 != beats &&
+        (d_mode(cur.sends[s].tuser) != MODE_TLS || cur.tls_record_spacing(s) >= 64))
+      fail($sformatf("%s send %0d: %0d output beats took %0d cycles, expected one beat per cycle",
+                     cur.name, s, beats, cycle - out_first[s] + 1));
+  endfunction
+
+  function automatic void observe_output();
+    segment_t segment;
+    beat_t expected;
+    logic [127:0] user;
+    logic last;
+    logic [511:0] mask;
+    int s;
+
+    if (cry_tvalid && beat_index == 0 && pending_valid < 0)
+      pending_valid = cycle;
+    if (!(cry_tvalid && cry_tready))
+      return;
+
+    if (seg_next >= cur.segments.size()) begin
+      fail($sformatf("%s: output beat after the last expected segment\n      got %s", cur.name,
+                     beat_text(cry_tdata, cry_tkeep, cry_tlast, cry_tuser)));
+      return;
+    end
+
+    segment = cur.segments[seg_next];
+    s = segment.send;
+    if (beat_index == 0) begin
+      segment_failed = 0;
+      segment_started(seg_next, s);
+      check_unique_fields(s);
+      pending_valid = -1;
+    end
+
+    if (beat_index < segment.beats) begin
+      expected = expected_beat(seg_next, beat_index);
+      user = beat_index == 0 ? expected_tuser(seg_next) : '0;
+      last = beat_index == segment.beats - 1;
+      for (int k = 0; k < 64; k++)
+        mask[8*k +: 8] = {8{expected.keep[k]}};
+      if (!segment_failed && (cry_tkeep != expected.keep || (cry_tdata & mask) != (expected.data & mask) ||
+                              cry_tlast != last || cry_tuser != user)) begin
+        segment_failed = 1;
+        fail($sformatf("%s segment %0d (send %0d, flow %0d) beat %0d of %0d differs\n      got      %s\n      expected %s",
+                       cur.name, seg_next, s, segment.tuser[10:0], beat_index, segment.beats,
+                       beat_text(cry_tdata, cry_tkeep, cry_tlast, cry_tuser),
+                       beat_text(expected.data, expected.keep, last, user)));
+      end
+    end else if (!segment_failed) begin
+      segment_failed = 1;
+      fail($sformatf("%s segment %0d (send %0d) runs past its %0d beats", cur.name, seg_next, s, segment.beats));
+    end
+
+    beat_index++;
+    if (cry_tlast) begin
+      if (seg_next == cur.sends[s].first_segment + cur.sends[s].segments - 1)
+        send_finished(s);
+      seg_next++;
+      beat_index = 0;
+    end
+  endfunction
+
+  function automatic void observe_completion();
+    if (!(cpl_valid && cpl_ready))
+      return;
+    if (cpl_next >= cur.completions.size())
+      fail($sformatf("%s: completion after the last expected one: %s", cur.name, completion_text(cpl_data)));
+    else if (cpl_data != cur.completions[cpl_next])
+      fail($sformatf("%s completion %0d differs\n      got      %s\n      expected %s", cur.name, cpl_next,
+                     completion_text(cpl_data), completion_text(cur.completions[cpl_next])));
+    cpl_next++;
+  endfunction
+
+  always @(posedge clk) begin
+    if (scoreboard_on && rst_n) begin
+      observe_output();
+      observe_completion();
+    end
+  end
+
+  // DMA stream
+
+  task automatic dma_idle(input int cycles);
+    #(clk_skew);
+    dma_tvalid = 0;
+    dma_tdata = rng_dma.wide();
+    dma_tkeep = {rng_dma.next(), rng_dma.next()};
+    dma_tlast = rng_dma.next() % 2 == 1;
+    dma_tuser = {rng_dma.next(), rng_dma.next(), rng_dma.next()};
+    repeat (cycles)
+      @(posedge clk);
+  endtask
+
+  // random gap length, none most of the time
+  function automatic int dma_gap();
+    if (dma_gap_percent == 0 || !rng_dma.chance(dma_gap_percent))
+      return 0;
+    return rng_dma.chance(20) ? rng_dma.range(4, 40) : rng_dma.range(1, 3);
+  endfunction
+
+  function automatic int writes_before(tb_case c, int s);
+    int count;
+    count = 0;
+    foreach (c.host_writes[i])
+      if (c.host_writes[i].before_send <= s)
+        count++;
+    return count;
+  endfunction
+
+  // starts on the next edge, or at once right after a core reset is released
+  bit dma_start_at_once = 0;
+
+  task automatic dma_run(tb_case c);
+    int gap;
+    beat_t beat;
+
+    if (!dma_start_at_once)
+      @(posedge clk);
+    for (int s = 0; s < c.sends.size() && !traffic_abort; s++) begin
+      while (host_writes_done < writes_before(c, s) && !traffic_abort)
+        dma_idle(1);
+      gap = dma_gap();
+      if (gap > 0)
+        dma_idle(gap);
+
+      for (int b = 0; b < c.sends[s].beats && !traffic_abort; b++) begin
+        if (b > 0 && dma_gaps_inside) begin
+          gap = dma_gap();
+          if (gap > 0) begin
+            in_gapped[s] = 1;
+            dma_idle(gap);
+          end
+        end
+        if (b == 1 && dma_pause_send == s) begin
+          in_gapped[s] = 1;
+          while (dma_paused && !traffic_abort)
+            dma_idle(1);
+          dma_resumed = cycle;
+        end
+
+        beat = c.in_beats[c.sends[s].first_beat + b];
+        if (dma_start_at_once)
+          dma_start_at_once = 0;
+        else
+          #(clk_skew);
+        dma_tvalid = 1;
+        dma_tdata = beat.data;
+        dma_tkeep = beat.keep;
+        dma_tlast = b == c.sends[s].beats - 1;
+        dma_tuser = b == 0 ? c.sends[s].tuser : {rng_dma.next(), rng_dma.next(), rng_dma.next()};
+        do
+          @(posedge clk);
+        while (!dma_tready && !traffic_abort);
+        if (traffic_abort)
+          break;
+        if (b == 0)
+          in_first[s] = cycle;
+        if (b == c.sends[s].beats - 1)
+          in_last[s] = cycle;
+      end
+    end
+    if (!traffic_abort)
+      dma_idle(0);
+    dma_done = 1;
+  endtask
+
+  // host writes within the traffic
+
+  bit fabric_reset_in_host_write = 0;
+
+  task automatic host_run(tb_case c);
+    int previous;
+    foreach (c.host_writes[i]) begin
+      previous = c.host_writes[i].before_send - 1;
+      if (previous >= 0)
+        while (in_first[previous] < 0 && !traffic_abort)
+          @(posedge clk);
+      if (traffic_abort)
+        break;
+      if (fabric_reset_in_host_write && i == 0)
+        host_write_across_fabric_reset(c.host_writes[i]);
+      else
+        write_context(c.host_writes[i].flow, context_with_delta(c.host_writes[i].flow, c.host_writes[i].value));
+      host_writes_done++;
+    end
+    host_done = 1;
+  endtask
+
+  // cases
+
+  tb_case traffic_case;
+  bit     dma_start = 0;
+  bit     host_start = 0;
+
+  initial forever begin
+    wait (dma_start);
+    dma_start = 0;
+    dma_run(traffic_case);
+  end
+
+  initial forever begin
+    wait (host_start);
+    host_start = 0;
+    host_run(traffic_case);
+  end
+
+  function automatic tb_case load_case(string name);
+    tb_case c;
+    c = new(name);
+    if (!c.load($sformatf("tests/cases/%s.txt", name)))
+      stop(c.problem);
+    return c;
+  endfunction
+
+  // resync sets that the case's TLS flows look up or write
+  function automatic void resync_sets(tb_case c, ref bit sets [int]);
+    foreach (c.sends[s])
+      if (d_mode(c.sends[s].tuser) == MODE_TLS)
+        sets[d_flow(c.sends[s].tuser) % 256] = 1;
+    foreach (c.resync[i])
+      sets[c.resync[i].set] = 1;
+    foreach (c.final_resync[i])
+      sets[c.final_resync[i].set] = 1;
+  endfunction
+
+  function automatic logic [127:0] context_with_delta(int flow, logic [127:0] value);
+    value[127:80] = value[127:80] + iv_delta[flow];
+    return value;
+  endfunction
+
+  task automatic setup_case(tb_case c);
+    bit sets [int];
+    bit written [int];
+
+    case_serial++;
+    note($sformatf("case %s: %0d sends, %0d segments, %0d completions", c.name, c.sends.size(),
+                   c.segments.size(), c.completions.size()));
+
+    foreach (c.contexts[i]) begin
+      write_context(c.contexts[i].flow, context_with_delta(c.contexts[i].flow, c.contexts[i].value));
+      written[c.contexts[i].flow] = 1;
+    end
+    foreach (c.sends[s])
+      if (!written.exists(d_flow(c.sends[s].tuser))) begin
+        write_context(d_flow(c.sends[s].tuser), '0);
+        written[d_flow(c.sends[s].tuser)] = 1;
+      end
+
+    // every set the case touches starts from an empty table
+    resync_sets(c, sets);
+    foreach (sets[set])
+      for (int way = 0; way < 4; way++)
+        write_resync(set, way, '0);
+    foreach (c.resync[i])
+      write_resync(c.resync[i].set, c.resync[i].way, c.resync[i].entry);
+
+    reg_write(REG_CTRL, 32'(c.context_valid));
+  endtask
+
+  task automatic start_case(tb_case c);
+    cur = c;
+    seg_next = 0;
+    beat_index = 0;
+    cpl_next = 0;
+    pending_valid = -1;
+    segment_failed = 0;
+    in_first = new[c.sends.size()];
+    in_last = new[c.sends.size()];
+    in_gapped = new[c.sends.size()];
+    out_first = new[c.sends.size()];
+    out_last = new[c.sends.size()];
+    foreach (in_first[s]) begin
+      in_first[s] = -1;
+      in_last[s] = -1;
+      in_gapped[s] = 0;
+      out_first[s] = -1;
+      out_last[s] = -1;
+    end
+    dma_done = 0;
+    host_done = 0;
+    host_writes_done = 0;
+    traffic_abort = 0;
+    scoreboard_on = 1;
+    traffic_case = c;
+    dma_start = 1;
+    host_start = 1;
+  endtask
+
+  function automatic int progress();
+    int count;
+    count = seg_next * 4096 + beat_index + cpl_next * 1000000 + host_writes_done;
+    foreach (in_first[s])
+      if (in_first[s] >= 0)
+        count += 7;
+    return count;
+  endfunction
+
+  function automatic string progress_text();
+    int taken;
+    taken = 0;
+    foreach (in_first[s])
+      if (in_first[s] >= 0)
+        taken++;
+    return $sformatf("%0d of %0d sends started, %0d of %0d segments and %0d of %0d completions received, %0d host writes done",
+                     taken, cur.sends.size(), seg_next, cur.segments.size(), cpl_next, cur.completions.size(),
+                     host_writes_done);
+  endfunction
+
+  // until every expected segment and completion is in, then a quiet spell
+  task automatic wait_case(tb_case c);
+    int last_progress;
+    longint last_change;
+
+    last_progress = -1;
+    last_change = cycle;
+    while (!(dma_done && host_done && seg_next >= c.segments.size() && cpl_next >= c.completions.size())) begin
+      @(posedge clk);
+      if (progress() != last_progress) begin
+        last_progress = progress();
+        last_change = cycle;
+      end else if (cycle - last_change > STALL_LIMIT) begin
+        stop($sformatf("%s: no progress for %0d cycles: %s", c.name, STALL_LIMIT, progress_text()));
+      end
+    end
+    repeat (200)
+      @(posedge clk);
+    scoreboard_on = 0;
+  endtask
+
+  task automatic check_counters(input string what);
+    reg_expect(REG_SENDS, 32'(expected_sends), '1, {what, " SENDS"});
+    reg_expect(REG_SEGMENTS, 32'(expected_segments), '1, {what, " SEGMENTS"});
+    reg_expect(REG_DROPS, 32'(expected_drops), '1, {what, " DROPS"});
+  endtask
+
+  task automatic check_final_state(tb_case c);
+    logic [127:0] value;
+    logic [127:0] expected;
+    logic [63:0] entry;
+
+    foreach (c.final_contexts[i]) begin
+      read_context(c.final_contexts[i].flow, value);
+      expected = context_with_delta(c.final_contexts[i].flow, c.final_contexts[i].value);
+      if (value != expected)
+        fail($sformatf("%s: context of flow %0d reads %032h, expected %032h", c.name, c.final_contexts[i].flow,
+                       value, expected));
+    end
+    foreach (c.final_resync[i]) begin
+      read_resync(c.final_resync[i].set, c.final_resync[i].way, entry);
+      if (entry != c.final_resync[i].entry)
+        fail($sformatf("%s: resync set %0d way %0d reads %016h, expected %016h", c.name, c.final_resync[i].set,
+                       c.final_resync[i].way, entry, c.final_resync[i].entry));
+    end
+  endtask
+
+  task automatic finish_case(tb_case c);
+    expected_sends += c.sends.size();
+    expected_segments += c.segments.size();
+    expected_drops += c.drop_count();
+    check_counters(c.name);
+    check_final_state(c);
+  endtask
+
+  tb_case case_job;
+  bit     case_request = 0;
+  bit     case_done = 0;
+
+  initial forever begin
+    wait (case_request);
+    setup_case(case_job);
+    start_case(case_job);
+    wait_case(case_job);
+    finish_case(case_job);
+    case_request = 0;
+    case_done = 1;
+  end
+
+  task automatic run_case(tb_case c);
+    case_job = c;
+    case_done = 0;
+    case_request = 1;
+    wait (case_done);
+  endtask
+
+  task automatic run_named(string name);
+    run_case(load_case(name));
+  endtask
+
+  // resets
+
+  task automatic power_on_reset();
+    rst_n = 0;
+    ahb_hresetn = 0;
+    repeat (12)
+      @(posedge clk);
+    @(posedge hclk);
+    #(hclk_skew);
+    ahb_hresetn = 1;
+    @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1;
+    wait_core_running();
+  endtask
+
+  task automatic wait_core_running();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+      if (polls > 100)
+        stop("STATUS still shows the core in reset after its release");
+    end while (status[0]);
+  endtask
+
+  // asserted between edges, as the reset is asynchronous
+  task automatic assert_core_reset();
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 0;
+    traffic_abort = 1;
+    scoreboard_on = 0;
+    dma_tvalid = 0;
+  endtask
+
+  task automatic release_core_reset();
+    @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1;
+    traffic_abort = 0;
+    expected_sends = 0;
+    expected_segments = 0;
+    expected_drops = 0;
+  endtask
+
+  task automatic assert_fabric_reset();
+    @(posedge hclk);
+    #(hclk_skew);
+    ahb_hresetn = 0;
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+  endtask
+
+  // returns in the cycle it releases, so the caller can start a transfer in the first cycle after
+  task automatic release_fabric_reset(input int cycles);
+    repeat (cycles)
+      @(posedge hclk);
+    #(hclk_skew);
+    ahb_hresetn = 1;
+  endtask
+
+  // tests
+
+  function automatic void set_crypto_stalls(int percent);
+    cry_stall_percent = percent;
+    if (percent > 0)
+      cry_backpressure = 1;
+  endfunction
+
+  function automatic void report_first_beat();
+    if (cry_backpressure)
+      return;
+    if (worst_first_beat < 0)
+      fail("no send was measured for first_beat_cycles");
+    else
+      $display("FIGURE first_beat_cycles %0d", worst_first_beat);
+  endfunction
+
+  function automatic void report_psp64k(tb_case c);
+    int found;
+    longint cycles;
+    found = 0;
+    foreach (c.sends[s]) begin
+      if (d_plen(c.sends[s].tuser) == 65536 && d_mode(c.sends[s].tuser) == MODE_PSP && out_last[s] >= 0) begin
+        cycles = out_last[s] - in_first[s];
+        $display("FIGURE psp64k_cycles %0d", cycles);
+        if (cycles > PSP64K_LIMIT)
+          fail($sformatf("64 KB PSP send took %0d cycles from its first input beat to its last output beat (at most %0d)",
+                         cycles, PSP64K_LIMIT));
+        found++;
+      end
+    end
+    if (found == 0)
+      fail($sformatf("%s holds no 65,536-byte PSP send", c.name));
+  endfunction
+
+  function automatic void report_one_beat_rate(tb_case c);
+    longint first;
+    longint last;
+    int beats;
+    first = -1;
+    last = -1;
+    beats = 0;
+    foreach (c.sends[s]) begin
+      if (out_first[s] < 0)
+        continue;
+      if (first < 0 || out_first[s] < first)
+        first = out_first[s];
+      if (out_last[s] > last)
+        last = out_last[s];
+      beats += c.out_beat_count(s);
+    end
+    if (first < 0)
+      fail($sformatf("%s delivered no segment", c.name));
+    else
+      $display("FIGURE one_beat_beats_per_100_cycles %0d", beats * 100 / int'(last - first + 1));
+  endfunction
+
+  task automatic test_workload();
+    tb_case c;
+    c = load_case("psp64k");
+    run_case(c);
+    report_psp64k(c);
+    report_first_beat();
+  endtask
+
+  task automatic test_tcp();
+    tb_case c;
+    c = load_case("tcp");
+    run_case(c);
+    dma_gap_percent = 30;
+    run_case(c);
+    dma_gap_percent = 0;
+    report_first_beat();
+  endtask
+
+  task automatic test_tls();
+    run_named("tls");
+    run_named("tls_rtx");
+    report_first_beat();
+  endtask
+
+  task automatic test_psp();
+    run_named("psp");
+    report_first_beat();
+  endtask
+
+  task automatic test_one_beat();
+    tb_case c;
+    c = load_case("one_beat");
+    one_beat_checks = 1;
+    run_case(c);
+    one_beat_checks = 0;
+    report_one_beat_rate(c);
+    report_first_beat();
+  endtask
+
+  task automatic expect_response(input string what, input ahb_result_t result, input ahb_result_t expected);
+    if (result != expected)
+      fail($sformatf("%s answered %s, expected %s", what, result.name(), expected.name()));
+  endtask
+
+  // register map, access rules and ERROR responses
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] data_b;
+    ahb_result_t result;
+    ahb_result_t result_b;
+    int waits;
+    logic [127:0] value;
+    logic [63:0] entry;
+    int flows [8] = '{0, 1, 7, 8, 255, 256, 1029, 2047};
+    int sets [5] = '{0, 255, 128, 77, 1};
+    logic [15:0] unmapped [15] = '{16'h008, 16'h00C, 16'h020, 16'h040, 16'h0FC, 16'h114, 16'h118, 16'h1FC,
+                                   16'h208, 16'h20C, 16'h214, 16'h300, 16'h400, 16'h1000, 16'hFFFC};
+    logic [15:0] sized [4] = '{REG_ID, REG_CTRL, REG_CTX_DATA0, REG_RS_DATA1};
+    logic [15:0] misaligned [5] = '{16'h001, 16'h002, 16'h011, 16'h013, 16'h102};
+
+    // fabric registers answer at once
+    ahb_access(0, REG_ID, '0, 3'd2, data, result, waits);
+    expect_response("ID read", result, AHB_OKAY);
+    if (data != ID_VALUE || waits != 0)
+      fail($sformatf("ID reads %08h after %0d wait states, expected %08h with none", data, waits, ID_VALUE));
+    ahb_access(0, REG_STATUS, '0, 3'd2, data, result, waits);
+    expect_response("STATUS read", result, AHB_OKAY);
+    if (data[0] != 0 || waits != 0)
+      fail($sformatf("STATUS reads %08h after %0d wait states, expected bit 0 clear with none", data, waits));
+
+    // read-only registers ignore writes
+    ahb_access(1, REG_ID, 32'h0, 3'd2, data, result, waits);
+    expect_response("ID write", result, AHB_OKAY);
+    reg_expect(REG_ID, ID_VALUE, '1, "ID after a write");
+    ahb_access(1, REG_STATUS, 32'hFFFF_FFFF, 3'd2, data, result, waits);
+    expect_response("STATUS write", result, AHB_OKAY);
+    reg_expect(REG_STATUS, 32'h0, 32'h1, "STATUS after a write");
+    for (int i = 0; i < 3; i++) begin
+      reg_write(REG_SENDS + 16'(4 * i), 32'hA5A5_A5A5);
+      check_counters("counters after writes");
+    end
+
+    // read-write registers
+    reg_write(REG_CTRL, 32'h1);
+    reg_expect(REG_CTRL, 32'h1, 32'h1, "CTRL after writing 1");
+    reg_write(REG_CTRL, 32'h0);
+    reg_expect(REG_CTRL, 32'h0, 32'h1, "CTRL after writing 0");
+    for (int i = 0; i < 4; i++)
+      reg_write(REG_CTX_DATA0 + 16'(4 * i), 32'h1111_1111 * (i + 1) ^ 32'h8040_2010);
+    reg_write(REG_RS_DATA0, 32'hDEAD_BEEF);
+    reg_write(REG_RS_DATA1, 32'h0BAD_F00D);
+    for (int i = 0; i < 4; i++)
+      reg_expect(REG_CTX_DATA0 + 16'(4 * i), 32'h1111_1111 * (i + 1) ^ 32'h8040_2010, '1, "CTX_DATA");
+    reg_expect(REG_RS_DATA0, 32'hDEAD_BEEF, '1, "RS_DATA0");
+    reg_expect(REG_RS_DATA1, 32'h0BAD_F00D, '1, "RS_DATA1");
+
+    // context and resync memories, read back in the other order
+    foreach (flows[i])
+      write_context(flows[i], {32'(flows[i]) ^ 32'h5A5A_0000, 32'h0123_4567 + 32'(i), ~32'(flows[i]), 32'hC0DE_0000 | 32'(i)});
+    for (int i = 7; i >= 0; i--) begin
+      read_context(flows[i], value);
+      if (value != {32'(flows[i]) ^ 32'h5A5A_0000, 32'h0123_4567 + 32'(i), ~32'(flows[i]), 32'hC0DE_0000 | 32'(i)})
+        fail($sformatf("context of flow %0d reads %032h after a host write", flows[i], value));
+    end
+    foreach (sets[i])
+      write_resync(sets[i], i % 4, {32'hFACE_0000 | 32'(i), 32'(sets[i]) * 32'h0101_0101});
+    for (int i = 4; i >= 0; i--) begin
+      read_resync(sets[i], i % 4, entry);
+      if (entry != {32'hFACE_0000 | 32'(i), 32'(sets[i]) * 32'h0101_0101})
+        fail($sformatf("resync set %0d way %0d reads %016h after a host write", sets[i], i % 4, entry));
+    end
+
+    // unmapped addresses, sizes and alignments give ERROR
+    for (int i = 0; i < 4; i++)
+      reg_write(REG_CTX_DATA0 + 16'(4 * i), 32'h1111_1111 * (i + 1) ^ 32'h8040_2010);
+    reg_write(REG_RS_DATA1, 32'h0BAD_F00D);
+    foreach (unmapped[i]) begin
+      ahb_access(0, unmapped[i], '0, 3'd2, data, result, waits);
+      expect_response($sformatf("read of unmapped %04h", unmapped[i]), result, AHB_ERROR);
+      ahb_access(1, unmapped[i], '1, 3'd2, data, result, waits);
+      expect_response($sformatf("write of unmapped %04h", unmapped[i]), result, AHB_ERROR);
+    end
+    foreach (sized[i])
+      for (int size = 0; size < 4; size++) begin
+        if (size == 2)
+          continue;
+        ahb_access(0, sized[i], '0, 3'(size), data, result, waits);
+        expect_response($sformatf("read of %03h with hsize %0d", sized[i], size), result, AHB_ERROR);
+        ahb_access(1, sized[i], '1, 3'(size), data, result, waits);
+        expect_response($sformatf("write of %03h with hsize %0d", sized[i], size), result, AHB_ERROR);
+      end
+    foreach (misaligned[i]) begin
+      ahb_access(0, misaligned[i], '0, 3'd2, data, result, waits);
+      expect_response($sformatf("read of misaligned %04h", misaligned[i]), result, AHB_ERROR);
+      ahb_access(1, misaligned[i], '1, 3'd2, data, result, waits);
+      expect_response($sformatf("write of misaligned %04h", misaligned[i]), result, AHB_ERROR);
+    end
+
+    // a refused write changes nothing
+    reg_expect(REG_CTRL, 32'h0, 32'h1, "CTRL after refused writes");
+    for (int i = 0; i < 4; i++)
+      reg_expect(REG_CTX_DATA0 + 16'(4 * i), 32'h1111_1111 * (i + 1) ^ 32'h8040_2010, '1, "CTX_DATA after refused writes");
+    reg_expect(REG_RS_DATA1, 32'h0BAD_F00D, '1, "RS_DATA1 after refused writes");
+
+    // pipelined transfers
+    ahb_pair(0, REG_ID, '0, 0, REG_CTRL, '0, data, data_b, result, result_b);
+    if (result != AHB_OKAY || result_b != AHB_OKAY || data != ID_VALUE || data_b[0] != 0)
+      fail($sformatf("pipelined ID, CTRL reads gave %s %08h, %s %08h", result.name(), data, result_b.name(), data_b));
+    ahb_pair(1, REG_CTX_DATA1, 32'h7654_3210, 0, REG_CTX_DATA1, '0, data, data_b, result, result_b);
+    if (result != AHB_OKAY || result_b != AHB_OKAY || data_b != 32'h7654_3210)
+      fail($sformatf("pipelined CTX_DATA1 write then read gave %s, %s %08h", result.name(), result_b.name(), data_b));
+    ahb_pair(1, REG_CTRL, 32'h1, 0, REG_ID, '0, data, data_b, result, result_b);
+    if (result != AHB_OKAY || result_b != AHB_OKAY || data_b != ID_VALUE)
+      fail($sformatf("pipelined CTRL write, ID read gave %s, %s %08h", result.name(), result_b.name(), data_b));
+    ahb_pair(0, REG_CTRL, '0, 1, REG_CTRL, 32'h0, data, data_b, result, result_b);
+    if (result != AHB_OKAY || result_b != AHB_OKAY || data[0] != 1)
+      fail($sformatf("pipelined CTRL read, write gave %s %08h, %s", result.name(), data, result_b.name()));
+    reg_expect(REG_CTRL, 32'h0, 32'h1, "CTRL after pipelined write");
+
+    // selected idle transfers
+    ahb_lock();
+    @(posedge hclk);
+    #(hclk_skew);
+    ahb_hsel = 1;
+    ahb_htrans = 2'b00;
+    ahb_haddr = REG_CTX_CMD;
+    ahb_hwrite = 1;
+    repeat (4) begin
+      @(posedge hclk);
+      if (!ahb_hreadyout || ahb_hresp)
+        fail("an IDLE transfer did not get a zero wait state OKAY");
+    end
+    #(hclk_skew);
+    ahb_idle();
+    ahb_unlock();
+    check_counters("counters before traffic");
+  endtask
+
+  // two transfers, the second address phase inside the first one's data phase
+  task automatic ahb_pair(input bit write_a, input logic [15:0] address_a, input logic [31:0] wdata_a,
+                          input bit write_b, input logic [15:0] address_b, input logic [31:0] wdata_b,
+                          output logic [31:0] rdata_a, output logic [31:0] rdata_b,
+                          output ahb_result_t result_a, output ahb_result_t result_b);
+    int waits;
+    ahb_lock();
+    @(posedge hclk);
+    #(hclk_skew);
+    ahb_hsel = 1;
+    ahb_haddr = address_a;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write_a;
+    ahb_hsize = 3'd2;
+    do
+      @(posedge hclk);
+    while (!ahb_hready);
+
+    #(hclk_skew);
+    ahb_haddr = address_b;
+    ahb_hwrite = write_b;
+    ahb_hwdata = wdata_a;
+    waits = 0;
+    do begin
+      @(posedge hclk);
+      waits++;
+      if (waits > AHB_WAIT_LIMIT)
+        stop("pipelined AHB transfer got no response");
+    end while (!ahb_hready);
+    rdata_a = ahb_hrdata;
+    result_a = ahb_hresp ? AHB_ERROR : AHB_OKAY;
+
+    #(hclk_skew);
+    ahb_idle();
+    ahb_hwdata = wdata_b;
+    do begin
+      @(posedge hclk);
+      waits++;
+      if (waits > AHB_WAIT_LIMIT)
+        stop("pipelined AHB transfer got no response");
+    end while (!ahb_hreadyout);
+    rdata_b = ahb_hrdata;
+    result_b = ahb_hresp ? AHB_ERROR : AHB_OKAY;
+    ahb_unlock();
+  endtask
+
+  task automatic test_errors();
+    test_registers();
+    run_named("errors");
+    run_named("ctx_invalid");
+    run_named("host_write");
+    report_first_beat();
+  endtask
+
+  // cpl_ready held low until admission stops, while the segment stream keeps going
+  task automatic hold_completions(tb_case c, int limit);
+    int stalled;
+    int taken;
+    int needed;
+    int owed;
+    longint start;
+    string state;
+
+    stalled = 0;
+    start = cycle;
+    while (stalled < 300 && !dma_done && cycle - start < limit) begin
+      @(posedge clk);
+      stalled = dma_tvalid && !dma_tready ? stalled + 1 : 0;
+    end
+
+    taken = 0;
+    needed = 0;
+    owed = 0;
+    foreach (c.sends[s]) begin
+      if (in_first[s] >= 0) begin
+        taken++;
+        if (c.sends[s].completion >= 0)
+          needed++;
+      end
+      if (in_last[s] >= 0 && c.sends[s].first_segment + c.sends[s].segments > owed)
+        owed = c.sends[s].first_segment + c.sends[s].segments;
+    end
+    state = "still open";
+    if (stalled >= 300)
+      state = "stopped";
+    note($sformatf("cpl_ready low for %0d cycles: %0d sends taken, %0d of them with a completion, admission %s",
+                   cycle - start, taken, needed, state));
+
+    start = cycle;
+    while (seg_next < owed && cycle - start < STALL_LIMIT)
+      @(posedge clk);
+    if (seg_next < owed)
+      fail($sformatf("%s: %0d of %0d segments of the sends taken left while cpl_ready was low",
+                     c.name, seg_next, owed));
+    cpl_hold = 0;
+  endtask
+
+  task automatic test_backpressure();
+    tb_case c;
+    string held_cases [2] = '{"tls_rtx", "random_2"};
+
+    set_crypto_stalls(30);
+    cpl_stall_percent = 30;
+    dma_gap_percent = 20;
+    dma_gaps_inside = 1;
+    run_named("tcp");
+    run_named("psp");
+    run_named("tls");
+
+    // completion queue full while resync misses arrive
+    set_crypto_stalls(0);
+    cpl_stall_percent = 0;
+    dma_gap_percent = 0;
+    foreach (held_cases[i]) begin
+      c = load_case(held_cases[i]);
+      setup_case(c);
+      cpl_hold = 1;
+      start_case(c);
+      hold_completions(c, 5000);
+      wait_case(c);
+      finish_case(c);
+    end
+
+    // one-beat segments behind a stopped crypto stream
+    c = load_case("one_beat");
+    setup_case(c);
+    cry_hold = 1;
+    cry_backpressure = 1;
+    cpl_stall_percent = 10;
+    start_case(c);
+    repeat (600)
+      @(posedge clk);
+    cry_hold = 0;
+    set_crypto_stalls(50);
+    wait_case(c);
+    finish_case(c);
+  endtask
+
+  // the segment to reset in: past the first segment of the send with the most segments, mid-segment
+  function automatic int reset_segment(tb_case c);
+    int best;
+    best = -1;
+    foreach (c.sends[s])
+      if (c.sends[s].segments >= 3 && (best < 0 || c.sends[s].segments > c.sends[best].segments))
+        best = s;
+    if (best < 0)
+      return -1;
+    for (int j = c.sends[best].first_segment + c.sends[best].segments / 2; j < c.segments.size(); j++)
+      if (c.segments[j].beats >= 2)
+        return j;
+    return -1;
+  endfunction
+
+  task automatic wait_for_segment(tb_case c, int target, int beat);
+    longint start;
+    start = cycle;
+    while (!(seg_next > target || (seg_next == target && beat_index >= beat))) begin
+      @(posedge clk);
+      if (cycle - start > STALL_LIMIT)
+        stop($sformatf("%s: segment %0d never started: %s", c.name, target, progress_text()));
+    end
+  endtask
+
+  // runs a case already set up, as the host would right after a core reset
+  task automatic run_without_setup(tb_case c);
+    start_case(c);
+    wait_case(c);
+    finish_case(c);
+  endtask
+
+  task automatic test_core_reset();
+    tb_case c;
+    tb_case dropped;
+    tb_case again;
+    logic [31:0] data;
+    logic [127:0] value;
+    ahb_result_t result;
+    ahb_result_t pending_result;
+    int waits;
+    int target;
+    bit pending_done;
+    logic [31:0] status;
+    bit seen;
+
+    c = load_case("psp");
+    target = reset_segment(c);
+    if (target < 0)
+      stop($sformatf("%s has no send of three or more segments to reset in", c.name));
+
+    // PSP traffic, then reset in mid-segment with a context read waiting on that flow
+    setup_case(c);
+    record_iv_history = 1;
+    start_case(c);
+    wait_for_segment(c, target, 1);
+    pending_done = 0;
+    fork
+      begin
+        ahb_access(1, REG_CTX_CMD, 32'(c.segments[target].tuser[10:0]), 3'd2, data, pending_result, waits);
+        pending_done = 1;
+      end
+    join_none
+    repeat (4)
+      @(posedge hclk);
+    if (pending_done)
+      note("the context read finished before the core reset");
+    assert_core_reset();
+    record_iv_history = 0;
+    note($sformatf("core reset in segment %0d beat %0d of %s", seg_next, beat_index, c.name));
+
+    // core registers answer ERROR and STATUS shows the reset
+    while (!pending_done)
+      @(posedge hclk);
+    note($sformatf("context read across the core reset answered %s", pending_result.name()));
+    seen = 0;
+    for (int i = 0; i < 20 && !seen; i++) begin
+      reg_read(REG_STATUS, status);
+      seen = status[0];
+    end
+    if (!seen)
+      fail("STATUS does not show the core reset");
+    ahb_access(0, REG_CTRL, '0, 3'd2, data, result, waits);
+    expect_response("CTRL read in core reset", result, AHB_ERROR);
+    ahb_access(1, REG_CTX_DATA0, 32'h1234_5678, 3'd2, data, result, waits);
+    expect_response("CTX_DATA0 write in core reset", result, AHB_ERROR);
+    ahb_access(0, REG_SENDS, '0, 3'd2, data, result, waits);
+    expect_response("SENDS read in core reset", result, AHB_ERROR);
+    repeat (20)
+      @(posedge clk);
+
+    // sends in the first cycle after release, with context valid now clear
+    dropped = c.invalid_context_copy(0, 3, {c.name, " after core reset"});
+    release_core_reset();
+    dma_start_at_once = 1;
+    start_case(dropped);
+    first_access_after_core_reset();
+    wait_case(dropped);
+    if (in_first[0] != first_ready)
+      fail($sformatf("send presented at the core reset release was taken at cycle %0d, dma_tready first rose at %0d",
+                     in_first[0], first_ready));
+    wait_core_running();
+    reg_expect(REG_CTRL, 32'h0, 32'h1, "CTRL after core reset");
+    finish_case(dropped);
+
+    // more of them leave every context as it was
+    again = c.invalid_context_copy(3, 3, {c.name, " before context valid"});
+    foreach (c.contexts[i]) begin
+      read_context(c.contexts[i].flow, value);
+      again.final_contexts.push_back('{flow: c.contexts[i].flow, value: value});
+    end
+    run_without_setup(again);
+
+    // fresh contexts whose IVs follow every IV delivered, then the case again exactly
+    foreach (c.contexts[i])
+      if (iv_used[c.contexts[i].flow]) begin
+        iv_delta[c.contexts[i].flow] = iv_highest[c.contexts[i].flow] + 48'd1 - c.contexts[i].value[127:80];
+        note($sformatf("flow %0d: IVs up to %012h delivered before the reset, context IV moved by %012h",
+                       c.contexts[i].flow, iv_highest[c.contexts[i].flow], iv_delta[c.contexts[i].flow]));
+      end
+    check_iv_history = 1;
+    run_case(c);
+    check_iv_history = 0;
+    foreach (iv_delta[f])
+      iv_delta[f] = '0;
+
+    // a second reset with a register write on its way across
+    pending_done = 0;
+    fork
+      begin
+        ahb_access(1, REG_CTRL, 32'h1, 3'd2, data, pending_result, waits);
+        pending_done = 1;
+      end
+    join_none
+    repeat (2)
+      @(posedge hclk);
+    assert_core_reset();
+    while (!pending_done)
+      @(posedge hclk);
+    note($sformatf("CTRL write across the core reset answered %s", pending_result.name()));
+    repeat (12)
+      @(posedge clk);
+    dropped = c.invalid_context_copy(0, 2, {c.name, " after second core reset"});
+    release_core_reset();
+    dma_start_at_once = 1;
+    start_case(dropped);
+    first_access_after_core_reset();
+    wait_case(dropped);
+    wait_core_running();
+    reg_expect(REG_CTRL, 32'h0, 32'h1, "CTRL after a write that crossed the core reset");
+    finish_case(dropped);
+
+    // a third reset in TLS traffic with the output and completion queues backed up, then a clean case
+    report_first_beat();
+    c = load_case("tls");
+    setup_case(c);
+    start_case(c);
+    wait_for_segment(c, 4, 1);
+    cry_hold = 1;
+    cry_backpressure = 1;
+    cpl_hold = 1;
+    wait_for_dma_stall(100, 3000);
+    assert_core_reset();
+    cry_hold = 0;
+    cpl_hold = 0;
+    repeat (16)
+      @(posedge clk);
+    dropped = c.invalid_context_copy(0, 4, {c.name, " after third core reset"});
+    release_core_reset();
+    dma_start_at_once = 1;
+    start_case(dropped);
+    wait_case(dropped);
+    wait_core_running();
+    finish_case(dropped);
+    run_named("psp");
+  endtask
+
+  // until the DMA stream has waited on dma_tready for the given number of cycles
+  task automatic wait_for_dma_stall(int cycles, int limit);
+    int stalled;
+    longint start;
+    stalled = 0;
+    start = cycle;
+    while (stalled < cycles && cycle - start < limit) begin
+      @(posedge clk);
+      stalled = dma_tvalid && !dma_tready ? stalled + 1 : 0;
+    end
+    if (stalled < cycles)
+      note($sformatf("dma_tready never stayed low %0d cycles", cycles));
+  endtask
+
+  // a core register read in the hclk cycle in which rst_n rises: ERROR while the core is still held, else the value
+  task automatic first_access_after_core_reset();
+    logic [31:0] data;
+    ahb_result_t result;
+    int waits;
+    ahb_lock();
+    bus_transfer(0, REG_CTRL, '0, 3'd2, 1, data, result, waits);
+    ahb_unlock();
+    if (result == AHB_OKAY && data[0] != 0)
+      fail($sformatf("CTRL read right after core reset gave %08h", data));
+    note($sformatf("CTRL read in the first cycle after core reset answered %s", result.name()));
+  endtask
+
+  // a context access that waits on a paused send, cut by a fabric reset, then a read in the first cycle after it
+  task automatic access_across_fabric_reset(input bit write, input int flow, input logic [15:0] check_address,
+                                            input logic [31:0] check_value, input string what);
+    logic [31:0] data;
+    ahb_result_t result;
+    ahb_result_t old_result;
+    int waits;
+    int old_waits;
+    bit old_done;
+
+    ahb_lock();
+    @(posedge hclk);
+    old_done = 0;
+    fork
+      begin
+        bus_transfer(1, REG_CTX_CMD, (write ? 32'h8000_0000 : 32'h0) | 32'(flow), 3'd2, 1, data, old_result, old_waits);
+        old_done = 1;
+      end
+    join_none
+    repeat (30)
+      @(posedge hclk);
+    if (old_done)
+      fail($sformatf("%s: CTX_CMD for flow %0d did not wait for the send in flight", what, flow));
+    assert_fabric_reset();
+    release_fabric_reset(4);
+    fork
+      begin
+        repeat (40)
+          @(posedge clk);
+        dma_paused = 0;
+      end
+    join_none
+    bus_transfer(0, check_address, '0, 3'd2, 1, data, result, waits);
+    ahb_unlock();
+    expect_response({what, ": first access after fabric reset"}, result, AHB_OKAY);
+    if (data != check_value)
+      fail($sformatf("%s: register %03h reads %08h in the first access after fabric reset, expected %08h",
+                     what, check_address, data, check_value));
+    if (dma_resumed < 0)
+      fail($sformatf("%s: first access after fabric reset ended before the access the core had started", what));
+    if (old_result != AHB_RESET)
+      fail($sformatf("%s: the access cut by the fabric reset answered %s", what, old_result.name()));
+  endtask
+
+  task automatic host_write_across_fabric_reset(host_write_t w);
+    for (int i = 0; i < 4; i++)
+      reg_write(REG_CTX_DATA0 + 16'(4 * i), w.value[32*i +: 32]);
+    access_across_fabric_reset(1, w.flow, REG_CTX_DATA3, w.value[127:96], "host write");
+  endtask
+
+  // last send of a flow with two or more beats, after which nothing else writes the flow's context
+  function automatic int last_send_to_read(tb_case c);
+    for (int s = c.sends.size() - 1; s >= 0; s--) begin
+      int flow;
+      bit later;
+      flow = d_flow(c.sends[s].tuser);
+      later = 0;
+      for (int t = s + 1; t < c.sends.size(); t++)
+        if (d_flow(c.sends[t].tuser) == flow)
+          later = 1;
+      foreach (c.host_writes[i])
+        if (c.host_writes[i].flow == flow)
+          later = 1;
+      if (!later && c.sends[s].beats >= 2 && !c.sends[s].dropped)
+        foreach (c.final_contexts[i])
+          if (c.final_contexts[i].flow == flow)
+            return s;
+    end
+    return -1;
+  endfunction
+
+  task automatic test_fabric_reset();
+    tb_case c;
+    logic [31:0] data;
+    ahb_result_t result;
+    int waits;
+    int s;
+    logic [127:0] expected;
+
+    // fabric reset in mid-traffic with the bus idle, then a context read cut by another
+    c = load_case("tcp");
+    s = last_send_to_read(c);
+    if (s < 0)
+      stop($sformatf("%s has no last send of a flow with two or more beats", c.name));
+    foreach (c.final_contexts[i])
+      if (c.final_contexts[i].flow == d_flow(c.sends[s].tuser))
+        expected = c.final_contexts[i].value;
+    setup_case(c);
+    dma_pause_send = s;
+    dma_paused = 1;
+    dma_resumed = -1;
+    start_case(c);
+    wait_for_segment(c, 1, 1);
+    assert_fabric_reset();
+    ahb_lock();
+    release_fabric_reset(3);
+    bus_transfer(0, REG_ID, '0, 3'd2, 1, data, result, waits);
+    if (result != AHB_OKAY || data != ID_VALUE || waits != 0)
+      fail($sformatf("ID read in the first cycle after fabric reset: %s %08h after %0d wait states",
+                     result.name(), data, waits));
+    bus_transfer(0, REG_CTRL, '0, 3'd2, 1, data, result, waits);
+    ahb_unlock();
+    if (result != AHB_OKAY || data[0] != 1)
+      fail($sformatf("CTRL read after fabric reset: %s %08h", result.name(), data));
+
+    while (in_first[s] < 0)
+      @(posedge clk);
+    access_across_fabric_reset(0, d_flow(c.sends[s].tuser), REG_CTX_DATA0, expected[31:0], "context read");
+    for (int i = 1; i < 4; i++)
+      reg_expect(REG_CTX_DATA0 + 16'(4 * i), expected[32*i +: 32], '1, "context read across fabric reset");
+    wait_case(c);
+    dma_pause_send = -1;
+    finish_case(c);
+
+    // host write to a flow with a send in flight, cut by a fabric reset
+    c = load_case("host_write");
+    if (c.host_writes.size() == 0 || c.host_writes[0].before_send < 1 ||
+        c.sends[c.host_writes[0].before_send - 1].beats < 2)
+      stop($sformatf("%s has no host write after a send of two or more beats", c.name));
+    setup_case(c);
+    dma_pause_send = c.host_writes[0].before_send - 1;
+    dma_paused = 1;
+    dma_resumed = -1;
+    fabric_reset_in_host_write = 1;
+    start_case(c);
+    wait_case(c);
+    fabric_reset_in_host_write = 0;
+    dma_pause_send = -1;
+    finish_case(c);
+    report_first_beat();
+  endtask
+
+  task automatic test_random(int seed);
+    tb_case c;
+    c = load_case($sformatf("random_%0d", seed));
+    set_crypto_stalls(10 + 10 * seed);
+    cpl_stall_percent = 20;
+    dma_gap_percent = 15;
+    dma_gaps_inside = 1;
+    run_case(c);
+    set_crypto_stalls(0);
+    cpl_stall_percent = 0;
+    dma_gap_percent = 0;
+    dma_gaps_inside = 0;
+    run_case(c);
+  endtask
+
+  // one process a test, so that no simulator function grows too large
+  string test_names [10] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
+                              "fabric_reset", "random"};
+  int    test_code = 0;
+  int    test_seed = 1;
+  bit    test_finished = 0;
+
+  initial begin wait (test_code == 1); test_workload(); test_finished = 1; end
+  initial begin wait (test_code == 2); test_tcp(); test_finished = 1; end
+  initial begin wait (test_code == 3); test_tls(); test_finished = 1; end
+  initial begin wait (test_code == 4); test_psp(); test_finished = 1; end
+  initial begin wait (test_code == 5); test_one_beat(); test_finished = 1; end
+  initial begin wait (test_code == 6); test_errors(); test_finished = 1; end
+  initial begin wait (test_code == 7); test_backpressure(); test_finished = 1; end
+  initial begin wait (test_code == 8); test_core_reset(); test_finished = 1; end
+  initial begin wait (test_code == 9); test_fabric_reset(); test_finished = 1; end
+  initial begin wait (test_code == 10); test_random(test_seed); test_finished = 1; end
+
+  initial begin
+    int seed;
+    string test;
+
+    test = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    test_name = test;
+    test_seed = seed;
+    rng_dma = new(seed * 4 + 0);
+    rng_cry = new(seed * 4 + 1);
+    rng_cpl = new(seed * 4 + 2);
+    rng_bus = new(seed * 4 + 3);
+    foreach (iv_delta[f]) begin
+      iv_delta[f] = '0;
+      iv_highest[f] = '0;
+      iv_used[f] = 0;
+    end
+
+    power_on_reset();
+    test_code = 0;
+    foreach (test_names[i])
+      if (test_names[i] == test)
+        test_code = i + 1;
+    if (test_code == 0)
+      stop($sformatf("unknown test %s", test));
+    wait (test_finished);
+    finish_run();
+  end
+
+endmodule
