@@ -1,0 +1,128 @@
+# tso: synthesis, floorplan and placement on ASAP7, with the checks that CI runs; tool commands are in tools/flow.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD ?= build/flow
+SEND_SLOTS ?= 6
+NUM_CORES ?= 4
+export NUM_CORES
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+SIGNOFF_CONFIG ?= signoff/tso.toml
+
+FUNC_SDC := flow/constraints/tso_func.sdc
+SHIFT_SDC := flow/constraints/tso_shift.sdc
+IMPL_SDC := flow/constraints/tso_impl.sdc
+
+SYNTH_DIR := $(BUILD)/synth
+ORFS_WORK := $(abspath $(BUILD))/orfs
+RESULTS := $(ORFS_WORK)/results/asap7/tso/base
+STAMPS := $(BUILD)/stamps
+CHECKS := $(BUILD)/checks
+
+include tools/flow.mk
+
+FLOORPLAN_SCRIPTS := $(wildcard flow/floorplan/*.tcl) flow/scan/swap.tcl flow/dont_use.tcl
+REPORT_SCRIPTS := flow/reports/timing.tcl flow/reports/congestion.tcl flow/reports/export.tcl
+
+.PHONY: all synth floorplan global-place place reports picture ci-flow ci-checks eqcheck early \
+  check-floorplan clean-flow FORCE
+
+all: reports picture
+
+# content stamps: a stage is redone when the sha256 of its inputs or its settings change, not
+# their dates; $(1) stamp, $(2) input files, $(3) settings
+define stamp
+$(STAMPS)/$(1).sha: $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+# synthesis
+$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl $(IMPL_SDC),$(SYNTH_STAMP_TEXT)))
+$(SYNTH_DIR)/tso.v: $(STAMPS)/synth.sha
+	$(call synthesize,$(SYNTH_DIR))
+synth: $(SYNTH_DIR)/tso.v
+
+# the netlist as the layout's first database
+$(eval $(call stamp,netlist,$(SYNTH_DIR)/tso.v flow/config.mk,$(LAYOUT_STAMP_TEXT)))
+$(RESULTS)/1_synth.odb: $(STAMPS)/netlist.sha
+	$(ORFS) do-yosys do-1_synth
+
+# floorplan: outline, pins, scan swap, macros, taps, supply grid
+$(eval $(call stamp,floorplan,$(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS) flow/config.mk flow/floorplan.mk,$(LAYOUT_STAMP_TEXT)))
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(ORFS) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
+	  do-2_floorplan do-2_floorplan.sdc
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# global placement, then the scan chains by location
+$(eval $(call stamp,global_place,$(RESULTS)/2_floorplan.odb flow/after_global_place.tcl flow/scan/stitch.tcl flow/config.mk flow/place.mk,$(LAYOUT_STAMP_TEXT)))
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.sha
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+global-place: $(RESULTS)/3_3_place_gp.odb
+
+# repair of slew and load, legal placement, then setup repair against the implementation SDC
+$(eval $(call stamp,place,$(RESULTS)/3_3_place_gp.odb flow/config.mk flow/place.mk flow/dont_use.tcl,$(LAYOUT_STAMP_TEXT)))
+$(RESULTS)/3_6_place_repair_timing.odb: $(STAMPS)/place.sha
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+place: $(RESULTS)/3_6_place_repair_timing.odb
+
+# placed timing at both clocks, congestion, and the DEF for sign-off and pictures
+PLACED := $(abspath $(BUILD))/reports
+$(eval $(call stamp,reports,$(RESULTS)/3_6_place_repair_timing.odb $(REPORT_SCRIPTS) $(FUNC_SDC) $(IMPL_SDC),$(LAYOUT_STAMP_TEXT)))
+$(PLACED)/placed.def: $(STAMPS)/reports.sha
+	mkdir -p $(PLACED)
+	$(call orfs_run,flow/reports/timing.tcl,timing_func,REPORT_DB=3_6_place_repair_timing.odb \
+	  REPORT_SDC=$(CURDIR)/$(FUNC_SDC) REPORT_OUT=$(PLACED)/timing_func.txt)
+	$(call orfs_run,flow/reports/timing.tcl,timing_impl,REPORT_DB=3_6_place_repair_timing.odb \
+	  REPORT_SDC=$(CURDIR)/$(IMPL_SDC) REPORT_OUT=$(PLACED)/timing_impl.txt)
+	$(call orfs_run,flow/reports/congestion.tcl,congestion,REPORT_DB=3_6_place_repair_timing.odb \
+	  REPORT_OUT=$(PLACED))
+	$(call orfs_run,flow/reports/export.tcl,export_placed,REPORT_DB=3_6_place_repair_timing.odb \
+	  REPORT_OUT=$(PLACED)/placed)
+	head -4 $(PLACED)/timing_func.txt $(PLACED)/timing_impl.txt
+reports: $(PLACED)/placed.def
+
+# a picture of the placed design, drawn by OpenROAD from the DEF
+doc/tso_placed.png: $(PLACED)/placed.def flow/reports/picture.tcl
+	$(call draw,$<,$@)
+picture: doc/tso_placed.png
+
+# CI: the flow through global placement on a clean checkout, with its checks; the checks run side
+# by side, since sign-off's early run takes most of the time on one thread
+ci-flow: $(RESULTS)/3_3_place_gp.odb
+	$(MAKE) ci-checks
+	$(MAKE) -j 3 eqcheck early check-floorplan
+
+# constraints, macros and supplies of the global placement under each SDC
+ci-checks: $(RESULTS)/3_3_place_gp.odb
+	$(call flow_checks,3_3_place_gp.odb,$(IMPL_SDC),impl)
+	$(call flow_checks,3_3_place_gp.odb,$(FUNC_SDC),func)
+	$(call flow_checks,3_3_place_gp.odb,$(SHIFT_SDC),shift)
+
+$(CHECKS)/global_place.def: $(RESULTS)/3_3_place_gp.odb
+	mkdir -p $(CHECKS)
+	$(call export_db,3_3_place_gp.odb,$(CHECKS)/global_place)
+
+# sign-off's early checks of constraints and taps on the global placement
+early: $(CHECKS)/global_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $<
+
+# the floorplan and scan plan, held to the global placement and the flow's settings
+check-floorplan: $(CHECKS)/global_place.def
+	CHECK_DEF=$< CHECK_CONFIG=flow/config.mk CHECK_GLOBAL=1 $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl \
+	  | grep -v "^\[INFO ODB"
+
+# equivalence of the global placement's netlist with the RTL
+EQ_DIR = $(realpath $(BUILD))/eqcheck
+eqcheck: $(RESULTS)/3_3_place_gp.odb
+	$(call equivalence,$(EQ_DIR),3_3_place_gp.odb)
+
+clean-flow:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,15 @@
+# a picture of the placed design: cells, macros, pins and the supply straps
+# env: PICTURE_DEF, PICTURE_PNG, PLATFORM_DIR
+
+set lef_dir $::env(PLATFORM_DIR)/lef
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach memory {fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_128x64} {
+  read_lef $lef_dir/$memory.lef
+}
+read_def $::env(PICTURE_DEF)
+
+# cells, macros, pins and M9 straps, without names
+save_image -width 1800 -display_option {Misc/Instances/Names false} $::env(PICTURE_PNG)

@@ -1,0 +1,51 @@
+Synthesis: cell count and SEND_SLOTS
+====================================
+
+The first synthesis of the full RTL (slow corner, LVT, registers kept by name,
+clock gates on groups of 16 bits and more, against the implementation
+constraints at 0.94 ns) gave about twice the planned 50,000 cells. Each send
+slot costs about 1,000 cells, so the parameter can't bring the count near the
+plan. The lowest allowed value, 6, comes nearest and is what the flow
+synthesizes.
+
+========== ======= ========= ========== ===============================
+SEND_SLOTS Cells   Registers Area (um2) Slack by the estimate at 0.94 ns
+========== ======= ========= ========== ===============================
+6          103,451 35,715    39,608     +20 ps
+8          105,886 36,545    40,041     +7 ps
+10         108,272 37,401    40,460     +7 ps
+12         109,800 38,233    40,875     +22 ps
+========== ======= ========= ========== ===============================
+
+The area includes the 24 memories (22,516 um2). At 6 slots the standard cells
+take 17,092 um2, against the 7,500 um2 of the plan, and the 52% starting
+utilization gives a core of 555 by 139 um in place of 480 by 120 um.
+
+The registers are most of the excess. The largest groups at 6 slots:
+
+======================================== =====
+Register                                 Bits
+======================================== =====
+``u_front.u_cutter.b_header``            4,608
+``u_front.u_payload.q_data``             2,048
+``u_back.u_out_buffer.meta``             2,048
+``u_front.u_tracker.x_data``             1,536
+``u_back.u_assembly.words``              1,536
+``u_front.u_payload.w_data``             1,536
+``u_front.u_cutter.u_patcher.header``    1,152
+``u_front.u_cutter.u_patcher.shifted_q`` 1,152
+``u_front.u_tracker.p_cand``             1,152
+``u_back.u_assembly.seg_header``         1,152
+``u_front.e2_template``                  1,024
+``u_front.u_ingress.d_template``         1,024
+``u_front.u_cutter.pt_template``         1,024
+======================================== =====
+
+Synthesis also put in 1,715 clock gates over 26,897 register bits (1,665
+after the floorplan's repair), which the clock tree will have to balance.
+
+Open: the RTL's default for ``SEND_SLOTS`` is still 8, so the sign-off checks
+that elaborate the RTL at its defaults will not match a netlist built with 6
+until the default changes. Six-slot arrays also make some reads run past the
+end of an array (SV-276 in ``tso_cutter``, ``tso_front``, ``tso_tracker``), which
+are x in the equivalence reference.
