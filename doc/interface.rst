@@ -311,13 +311,21 @@ passed the two-stage synchronizer, ``dma_tready``, ``cry_tvalid`` and
 clear, and CTRL's context valid bit clears. Memory contents are kept. While the
 bit is clear every send is consumed without output and returns a completion
 with status 2, so that an IV counter advanced only by a lost send is never used
-again. The host sets the bit once it has rewritten the contexts. During core
-reset the fabric side answers core registers with ERROR, and STATUS shows the
-reset.
+again. The host sets the bit once it has rewritten the contexts. The data registers
+of CTX and RS clear as well.
+
+During core reset the fabric side answers core registers with ERROR, and
+STATUS[0] shows the reset. The core holds its reset indication for 16 core
+cycles after the release, so that the fabric side sees even a short reset
+pulse, and STATUS[0] falls about three fabric cycles after that. Only then are
+core registers served again. An access that a core reset cuts off may already
+have taken effect in the core and still end with ERROR.
 
 ``ahb_hresetn`` resets the fabric domain only, and the core keeps running. The
 first access after its release is served. A core register access that the core
 had already started still takes effect in the core, its response is discarded,
-and the next access is served only after it has finished.
+and the next access is served only after it has finished. The fabric side
+also waits seven fabric cycles after the release before it starts a core
+access.
 
 In shift mode (``scan_en`` high) both resets are held inactive.
