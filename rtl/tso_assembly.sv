@@ -88,13 +88,12 @@ module tso_assembly (
   logic issue;
 
   // payload word queue
-  logic [2:0][511:0] words;
+  logic [1:0][511:0] words;
   logic [1:0] word_count;
-  logic [1:0] word_read;
-  logic [1:0] word_write;
-  logic [1:0] word_read_next;
+  logic word_read;
+  logic word_write;
   logic [1:0] word_avail;
-  logic [1:0] word_hi;
+  logic word_hi;
   logic word_push;
   logic [511:0] rotator_lo;
   logic [511:0] rotator_hi;
@@ -112,8 +111,8 @@ module tso_assembly (
   logic [6:0] s1_header_end;
   logic [6:0] s1_payload_end;
   logic [1:0] s1_header_beat;
-  logic [2:0] s1_lo_select;
-  logic [2:0] s1_hi_select;
+  logic s1_lo_slot;
+  logic s1_hi_slot;
 
   // stage 2
   logic s2_valid;
@@ -124,10 +123,6 @@ module tso_assembly (
   logic [511:0] s2_header;
   logic [63:0] header_mask;
   logic [63:0] payload_mask;
-
-  function automatic logic [1:0] next_slot(input logic [1:0] slot);
-    return (slot == 2'd2) ? 2'd0 : slot + 2'd1;
-  endfunction
 
   // command decode
   assign new_header_payload = {7'd0, sc_hlen} + {1'b0, sc_plen};
@@ -171,11 +166,12 @@ module tso_assembly (
   assign words_zero = active ? (seg_word == seg_word_total) : new_words_zero;
   assign words_one = active ? (seg_word + 9'd1 == seg_word_total) : new_words_one;
 
-  // word use: the head word is the low word, except in a first payload beat that
-  // starts below the header end, which needs the head word as the high word only
   // a word taken from pw_data in this cycle is in the queue when stage 1 reads it
   assign word_avail = word_count + {1'b0, word_push};
-  assign words_ok = ~in_payload | (word_avail == 2'd3) | (word_avail == 2'd2) | ((word_avail == 2'd1) & (head_only_now | words_zero));
+
+  // the head word is the low word, except in a first payload beat that starts below
+  // the header end, which takes the head word as its high word only
+  assign words_ok = ~in_payload | (word_avail == 2'd2) | ((word_avail == 2'd1) & (head_only_now | words_zero));
   assign pop_lo = in_payload & ~head_only_now & (~words_zero | cur_release);
   assign pop_hi = in_payload & at_last_payload & words_one & cur_release;
   assign pops = {1'b0, pop_lo} + {1'b0, pop_hi};
@@ -213,7 +209,8 @@ module tso_assembly (
     end
   end
 
-  // seg_word counts from 1 at the head word, or from 0 when the first payload beat uses the head word as its high word
+  // seg_word counts from 1 at the head word, or from 0 when the first payload beat
+  // uses the head word as its high word
   always_ff @(posedge clk) begin
     if (active) begin
       seg_beat <= issue ? seg_beat + 9'd1 : seg_beat;
@@ -224,47 +221,38 @@ module tso_assembly (
     end
   end
 
-  // payload word queue
-  assign pw_ready = word_count != 2'd3;
+  // payload word queue, two slots, which keep one word a cycle flowing because a
+  // word taken in the cycle of its beat counts as present
+  assign pw_ready = word_count != 2'd2;
   assign word_push = pw_valid & pw_ready;
-  assign word_read_next = next_slot(word_read);
-  assign word_hi = head_only_now ? word_read : word_read_next;
+  assign word_hi = head_only_now ? word_read : ~word_read;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       word_count <= 2'd0;
-      word_read <= 2'd0;
-      word_write <= 2'd0;
+      word_read <= 1'b0;
+      word_write <= 1'b0;
     end else begin
       word_count <= word_count + {1'b0, word_push} - (issue ? pops : 2'd0);
       if (word_push) begin
-        word_write <= next_slot(word_write);
+        word_write <= ~word_write;
       end
       if (issue && pops == 2'd1) begin
-        word_read <= word_read_next;
-      end else if (issue && pops == 2'd2) begin
-        word_read <= next_slot(word_read_next);
+        word_read <= ~word_read;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++) begin
-      if (word_push && word_write == k[1:0]) begin
-        words[k] <= pw_data;
-      end
+    if (word_push) begin
+      words[word_write] <= pw_data;
     end
   end
 
-  // the rotator reads the queue in stage 1: a slot freed by this beat is written again at the earliest at the end of stage 1
-  always_comb begin
-    rotator_lo = '0;
-    rotator_hi = '0;
-    for (int k = 0; k < 3; k++) begin
-      rotator_lo = rotator_lo | (words[k] & {512{s1_lo_select[k]}});
-      rotator_hi = rotator_hi | (words[k] & {512{s1_hi_select[k]}});
-    end
-  end
+  // the rotator reads the queue in stage 1, and a slot that this beat frees is
+  // written again at the end of stage 1 at the earliest
+  assign rotator_lo = s1_lo_slot ? words[1] : words[0];
+  assign rotator_hi = s1_hi_slot ? words[1] : words[0];
 
   tso_byte_rotator u_rotator (
     .clk         (clk),
@@ -293,7 +281,7 @@ module tso_assembly (
     end
   end
 
-  // stage 1: lane ranges, header beat and word slots
+  // stage 1, lane ranges, header beat and word slots
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid <= 1'b0;
@@ -327,10 +315,8 @@ module tso_assembly (
     end else begin
       s1_header_beat <= 2'd3;
     end
-    for (int k = 0; k < 3; k++) begin
-      s1_lo_select[k] <= word_read == k[1:0];
-      s1_hi_select[k] <= word_hi == k[1:0];
-    end
+    s1_lo_slot <= word_read;
+    s1_hi_slot <= word_hi;
   end
 
   // the segment registers still hold this beat's command in stage 1
@@ -357,7 +343,7 @@ module tso_assembly (
     endcase
   end
 
-  // stage 2: merge header, payload and zero lanes
+  // stage 2, header, payload and zero lanes merged
   always_comb begin
     for (int k = 0; k < 64; k++) begin
       header_mask[k] = 7'(k) < s2_header_end;

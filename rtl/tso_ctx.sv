@@ -17,6 +17,8 @@ module tso_ctx #(
   input  logic [SLOTS-1:0]          write_ready,
   input  logic [SLOTS-1:0][10:0]    slot_flow,
   input  logic [SLOTS-1:0][127:0]   slot_context,
+  input  logic [SLOTS-1:0][10:0]    slot_step,
+  input  logic [SLOTS-1:0]          slot_psp,
   output logic [SLOTS-1:0]          written,
   output logic [SLOTS-1:0]          writing,
 
@@ -40,6 +42,7 @@ module tso_ctx #(
   logic                 pick_any;
   logic [SLOT_BITS-1:0] pick;
   logic                 wb_load;
+  logic [127:0]         picked;
   logic                 load_direct;
 
   logic [7:0]           bank_en;
@@ -73,6 +76,15 @@ module tso_ctx #(
   assign load_direct = direct_valid & (~wb_valid | wb_now);
   assign wb_load = (direct_valid | pick_any) & (~wb_valid | wb_now);
 
+  // a slot keeps the IPv4 ID and IV counter its send started from; its step gives the advance
+  always_comb begin
+    picked = slot_context[pick];
+    picked[47:32] = slot_context[pick][47:32] + {5'd0, slot_step[pick]};
+    if (slot_psp[pick]) begin
+      picked[127:80] = slot_context[pick][127:80] + {37'd0, slot_step[pick]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       wb_valid <= 1'b0;
@@ -91,7 +103,7 @@ module tso_ctx #(
     end else if (wb_load) begin
       wb_slot <= pick;
       wb_flow <= slot_flow[pick];
-      wb_data <= slot_context[pick];
+      wb_data <= picked;
     end
   end
 

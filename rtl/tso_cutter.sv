@@ -1,7 +1,7 @@
 module tso_cutter #(
   parameter int SLOTS = 8,
   parameter int SLOT_BITS = 3,
-  parameter int COMMANDS = 4
+  parameter int COMMANDS = 3
 ) (
   input  logic                        clk,
   input  logic                        rst,
@@ -50,9 +50,6 @@ module tso_cutter #(
   input  logic [SLOTS-1:0][81:0]      slot_desc,
   input  logic [SLOTS-1:0][31:0]      slot_seq,
   input  logic [SLOTS-1:0][127:0]     slot_context,
-  input  logic [SLOTS-1:0][15:0]      slot_ipid,
-  input  logic [SLOTS-1:0][47:0]      slot_iv,
-  input  logic [SLOTS-1:0][79:0]      slot_fields,
   input  logic [SLOTS-1:0]            slot_retransmit,
   input  logic [SLOTS-1:0][5:0]       slot_entry,
 
@@ -84,23 +81,24 @@ module tso_cutter #(
   localparam int SIDE = 14 + 6 + 1 + 1 + 128 + 1 + 1;
 
   // segment count
-  logic                 a_valid;
-  logic [SLOT_BITS-1:0] a_slot;
-  logic [16:0]          a_rem;
-  logic [13:0]          a_mss;
-  logic [7:0]           a_extra;
-  logic [9:0]           a_mid;
-  logic [10:0]          a_count;
-  logic                 a_last;
-  logic [16:0]          a_tail_total;
+  logic                 counting;
+  logic [SLOT_BITS-1:0] counted_slot;
+  logic [16:0]          count_left;
+  logic [13:0]          counted_mss;
+  logic [7:0]           counted_extra;
+  logic [9:0]           full_beats;
+  logic [10:0]          counted;
+  logic                 count_last;
+  logic [16:0]          tail_total;
+  logic [10:0]          tail_beats;
 
   // engine queue
-  logic [SLOTS-1:0][SLOT_BITS-1:0] e_queue_slot;
-  logic [SLOTS-1:0]                e_queue_first;
-  logic [SLOT_BITS:0]              e_queue_count;
-  logic [SLOT_BITS:0]              e_queue_fill;
-  logic                            e_pop;
-  logic                            e_direct;
+  logic [SLOTS-1:0][SLOT_BITS-1:0] queue_slot;
+  logic [SLOTS-1:0]                queue_first;
+  logic [SLOT_BITS:0]              queue_count;
+  logic [SLOT_BITS:0]              queue_fill;
+  logic                            queue_pop;
+  logic                            direct;
   logic                            load;
   logic [SLOT_BITS-1:0]            load_slot;
   logic [81:0]                     load_desc;
@@ -112,6 +110,7 @@ module tso_cutter #(
   logic [79:0]                     load_fields;
   logic                            load_retransmit;
   logic [5:0]                      load_entry;
+  logic [79:0]                     first_fields;
   logic [SLOT_BITS:0]              first_pending;
 
   // send in the engine
@@ -132,8 +131,8 @@ module tso_cutter #(
   logic [79:0]          cur_fields;
   logic [9:0]           cur_index;
   logic                 cur_first;
-  logic [16:0]          cur_pos;
-  logic [16:0]          cur_rem;
+  logic [16:0]          cur_position;
+  logic [16:0]          cur_left;
   logic [31:0]          cur_seq;
   logic [15:0]          cur_ipid;
   logic [47:0]          cur_iv;
@@ -145,25 +144,34 @@ module tso_cutter #(
   logic [127:0]         issue_tuser;
   logic [79:0]          issue_fields;
 
-  // command stages: read, patcher input, patcher stage 1, patcher output
-  logic                 s0_valid;
-  logic [81:0]          s0_desc;
-  logic [31:0]          s0_seq;
-  logic [15:0]          s0_ipid;
-  logic [47:0]          s0_iv;
-  logic [31:0]          s0_spi;
-  logic                 s0_first;
-  logic [SIDE-1:0]      s0_side;
+  // command stages: store read and patcher input, patcher stage 1, patcher output
+  logic                 read_valid;
+  logic [7:0]           read_hlen;
+  logic [1:0]           read_vlan;
+  logic                 read_ipv6;
+  logic [1:0]           read_mode;
+  logic [5:0]           read_coff;
+  logic [3:0]           read_pver;
+  logic [31:0]          read_seq;
+  logic [15:0]          read_ipid;
+  logic [47:0]          read_iv;
+  logic [31:0]          read_spi;
+  logic                 read_first;
+  logic [SIDE-1:0]      read_side;
 
-
-  logic                 ps1_valid;
-  logic                 ps1_fast;
-  logic [SIDE-1:0]      ps1_side;
-  logic                 ps2_valid;
-  logic [SIDE-1:0]      ps2_side;
+  logic                 patch_valid;
+  logic                 patch_fast;
+  logic [SIDE-1:0]      patch_side;
+  logic                 done_valid;
+  logic [SIDE-1:0]      done_side;
 
   logic [1023:0]        in_template;
-  logic [81:0]          in_desc;
+  logic [7:0]           in_hlen;
+  logic [1:0]           in_vlan;
+  logic                 in_ipv6;
+  logic [1:0]           in_mode;
+  logic [5:0]           in_coff;
+  logic [3:0]           in_pver;
   logic [31:0]          in_seq;
   logic [15:0]          in_ipid;
   logic [47:0]          in_iv;
@@ -179,48 +187,49 @@ module tso_cutter #(
   logic                 store;
 
   // command buffer
-  logic [COMMANDS-1:0][1151:0] b_header;
-  logic [COMMANDS-1:0][7:0]    b_hlen;
-  logic [COMMANDS-1:0][149:0]  b_side;
-  logic [COMMANDS-1:0]         b_state;
-  logic [COMMANDS-1:0]         b_wait;
+  logic [COMMANDS-1:0][1151:0] buffer_header;
+  logic [COMMANDS-1:0][7:0]    buffer_hlen;
+  logic [COMMANDS-1:0][149:0]  buffer_side;
+  logic [COMMANDS-1:0]         buffer_state;
+  logic [COMMANDS-1:0]         buffer_wait;
   logic                        head_state;
-  logic                        ps2_fast;
-  logic [1:0]                  b_read;
-  logic [1:0]                  b_write;
-  logic [2:0]                  b_count;
-  logic                        b_pop;
+  logic                        done_fast;
+  logic [1:0]                  buffer_read;
+  logic [1:0]                  buffer_write;
+  logic [2:0]                  buffer_count;
+  logic                        buffer_pop;
   logic [2:0]                  in_flight;
   logic                        credit;
   logic                        idle;
 
   // segment count, one segment a cycle
-  assign a_tail_total = {9'd0, a_extra} + a_rem + 17'd63;
-  assign a_last = a_rem <= {3'd0, a_mss};
-  assign count_busy = a_valid;
-  assign count_add = ~a_valid ? 16'd0 : (a_last ? {5'd0, a_tail_total[16:6]} : {6'd0, a_mid});
+  assign tail_total = {9'd0, counted_extra} + count_left + 17'd63;
+  assign count_last = count_left <= {3'd0, counted_mss};
+  assign count_busy = counting;
+  assign tail_beats = 11'(tail_total >> 6);
+  assign count_add = ~counting ? 16'd0 : (count_last ? {5'd0, tail_beats} : {6'd0, full_beats});
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      a_valid <= 1'b0;
+      counting <= 1'b0;
     end else if (count_start) begin
-      a_valid <= 1'b1;
-    end else if (a_valid && a_last) begin
-      a_valid <= 1'b0;
+      counting <= 1'b1;
+    end else if (counting && count_last) begin
+      counting <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (count_start) begin
-      a_slot <= count_slot;
-      a_rem <= count_plen;
-      a_mss <= count_mss;
-      a_extra <= count_extra;
-      a_mid <= 10'(({9'd0, count_extra} + {3'd0, count_mss} + 17'd63) >> 6);
-      a_count <= 11'd0;
-    end else if (a_valid) begin
-      a_rem <= a_rem - {3'd0, a_mss};
-      a_count <= a_count + 11'd1;
+      counted_slot <= count_slot;
+      count_left <= count_plen;
+      counted_mss <= count_mss;
+      counted_extra <= count_extra;
+      full_beats <= 10'(({9'd0, count_extra} + {3'd0, count_mss} + 17'd63) >> 6);
+      counted <= 11'd0;
+    end else if (counting) begin
+      count_left <= count_left - {3'd0, counted_mss};
+      counted <= counted + 11'd1;
     end
   end
 
@@ -228,35 +237,35 @@ module tso_cutter #(
     if (rst) begin
       count_done <= 1'b0;
     end else begin
-      count_done <= a_valid & a_last;
+      count_done <= counting & count_last;
     end
-    if (a_valid && a_last) begin
-      count_done_slot <= a_slot;
-      count_segments <= a_count + 11'd1;
+    if (counting && count_last) begin
+      count_done_slot <= counted_slot;
+      count_segments <= counted + 11'd1;
     end
   end
 
   // engine queue; an idle engine takes a new send at once from the stage 4 values
-  assign e_pop = ~cur_valid & (e_queue_count != '0);
-  assign e_direct = ~cur_valid & (e_queue_count == '0) & push;
-  assign e_queue_fill = e_queue_count - {{SLOT_BITS{1'b0}}, e_pop};
+  assign queue_pop = ~cur_valid & (queue_count != '0);
+  assign direct = ~cur_valid & (queue_count == '0) & push;
+  assign queue_fill = queue_count - {{SLOT_BITS{1'b0}}, queue_pop};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      e_queue_count <= '0;
+      queue_count <= '0;
     end else begin
-      e_queue_count <= e_queue_fill + {{SLOT_BITS{1'b0}}, push & ~e_direct};
+      queue_count <= queue_fill + {{SLOT_BITS{1'b0}}, push & ~direct};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
-      if (push && !e_direct && e_queue_fill == (SLOT_BITS+1)'(i)) begin
-        e_queue_slot[i] <= push_slot;
-        e_queue_first[i] <= push_from_first;
-      end else if (e_pop && i < SLOTS - 1) begin
-        e_queue_slot[i] <= e_queue_slot[i+1];
-        e_queue_first[i] <= e_queue_first[i+1];
+      if (push && !direct && queue_fill == (SLOT_BITS+1)'(i)) begin
+        queue_slot[i] <= push_slot;
+        queue_first[i] <= push_from_first;
+      end else if (queue_pop && i < SLOTS - 1) begin
+        queue_slot[i] <= queue_slot[i+1];
+        queue_first[i] <= queue_first[i+1];
       end
     end
   end
@@ -273,34 +282,41 @@ module tso_cutter #(
 
   assign slow_busy = first_pending != '0;
 
+  // first segment metadata of the one TLS send in flight, for a first segment that waits
+  always_ff @(posedge clk) begin
+    if (push && push_desc[23:22] == MODE_TLS) begin
+      first_fields <= push_fields;
+    end
+  end
+
   // load the next send
-  assign load = e_pop | e_direct;
+  assign load = queue_pop | direct;
 
   always_comb begin
-    if (e_direct) begin
+    if (direct) begin
       load_slot = push_slot;
       load_first = push_from_first;
       load_desc = push_desc;
       load_seq = push_seq;
       load_context = push_context;
-      load_ipid = push_context[47:32];
-      load_iv = push_context[127:80];
       load_fields = push_fields;
       load_retransmit = push_retransmit;
       load_entry = push_entry;
     end else begin
-      load_slot = e_queue_slot[0];
-      load_first = e_queue_first[0];
-      load_desc = slot_desc[e_queue_slot[0]];
-      load_seq = slot_seq[e_queue_slot[0]];
-      load_context = slot_context[e_queue_slot[0]];
-      load_ipid = slot_ipid[e_queue_slot[0]];
-      load_iv = slot_iv[e_queue_slot[0]];
-      load_fields = slot_fields[e_queue_slot[0]];
-      load_retransmit = slot_retransmit[e_queue_slot[0]];
-      load_entry = slot_entry[e_queue_slot[0]];
+      load_slot = queue_slot[0];
+      load_first = queue_first[0];
+      load_desc = slot_desc[queue_slot[0]];
+      load_seq = slot_seq[queue_slot[0]];
+      load_context = slot_context[queue_slot[0]];
+      load_fields = first_fields;
+      load_retransmit = slot_retransmit[queue_slot[0]];
+      load_entry = slot_entry[queue_slot[0]];
     end
   end
+
+  // the context keeps the IPv4 ID and IV counter the send started from
+  assign load_ipid = load_context[47:32];
+  assign load_iv = load_context[127:80];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -331,16 +347,16 @@ module tso_cutter #(
       if (load_first) begin
         cur_index <= 10'd0;
         cur_first <= 1'b1;
-        cur_pos <= 17'd0;
-        cur_rem <= load_desc[54:38];
+        cur_position <= 17'd0;
+        cur_left <= load_desc[54:38];
         cur_seq <= load_seq;
         cur_ipid <= load_ipid;
         cur_iv <= load_iv;
       end else begin
         cur_index <= 10'd1;
         cur_first <= 1'b0;
-        cur_pos <= {3'd0, load_desc[37:24]};
-        cur_rem <= load_desc[54:38] - {3'd0, load_desc[37:24]};
+        cur_position <= {3'd0, load_desc[37:24]};
+        cur_left <= load_desc[54:38] - {3'd0, load_desc[37:24]};
         cur_seq <= load_seq + {18'd0, load_desc[37:24]};
         cur_ipid <= load_ipid + 16'd1;
         cur_iv <= load_iv + 48'd1;
@@ -348,8 +364,8 @@ module tso_cutter #(
     end else if (issue) begin
       cur_index <= cur_index + 10'd1;
       cur_first <= 1'b0;
-      cur_pos <= cur_pos + {3'd0, cur_mss};
-      cur_rem <= cur_rem - {3'd0, cur_mss};
+      cur_position <= cur_position + {3'd0, cur_mss};
+      cur_left <= cur_left - {3'd0, cur_mss};
       cur_seq <= cur_seq + {18'd0, cur_mss};
       cur_ipid <= cur_ipid + 16'd1;
       cur_iv <= cur_iv + 48'd1;
@@ -357,27 +373,27 @@ module tso_cutter #(
   end
 
   // credits cover the command buffer and every stage in front of it
-  assign b_pop = sc_valid & sc_ready;
-  assign in_flight = {2'd0, s0_valid} + {2'd0, ps1_valid} + {2'd0, ps2_valid};
-  assign credit = (b_count - {2'd0, b_pop} + in_flight) < 3'(COMMANDS);
-  assign idle = ~cur_valid & (e_queue_count == '0) & ~s0_valid & ~stage3_engine;
+  assign buffer_pop = sc_valid & sc_ready;
+  assign in_flight = {2'd0, read_valid} + {2'd0, patch_valid} + {2'd0, done_valid};
+  assign credit = (buffer_count - {2'd0, buffer_pop} + in_flight) < 3'(COMMANDS);
+  assign idle = ~cur_valid & (queue_count == '0) & ~read_valid & ~stage3_engine;
 
   assign fast_take = offer & idle & credit;
 
   // a later TLS segment takes its record state at the head of the command buffer
-  assign issue_last = cur_rem <= {3'd0, cur_mss};
-  assign issue_plen = issue_last ? cur_rem[13:0] : cur_mss;
+  assign issue_last = cur_left <= {3'd0, cur_mss};
+  assign issue_plen = issue_last ? cur_left[13:0] : cur_mss;
   assign issue_state = (cur_mode == MODE_TLS) & ~cur_first;
   assign issue = cur_valid & credit & ~store_busy & ~fast_take;
 
   always_comb begin
     issue_fields = '0;
-    if (cur_first) begin
+    if (cur_mode == MODE_PSP) begin
+      issue_fields = {cur_iv, cur_spi};
+    end else if (cur_mode == MODE_TLS && cur_first) begin
       issue_fields = cur_fields;
     end else if (cur_mode == MODE_TLS) begin
       issue_fields = {37'd0, cur_key, 31'd0};
-    end else if (cur_mode == MODE_PSP) begin
-      issue_fields = {cur_iv, cur_spi};
     end
   end
 
@@ -389,29 +405,39 @@ module tso_cutter #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s0_valid <= 1'b0;
+      read_valid <= 1'b0;
     end else begin
-      s0_valid <= issue;
+      read_valid <= issue;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      s0_desc <= {cur_pver, cur_coff, 34'd0, cur_mss, cur_mode, cur_ipv6, cur_vlan, cur_hlen, cur_flow};
-      s0_seq <= cur_seq;
-      s0_ipid <= cur_ipid;
-      s0_iv <= cur_iv;
-      s0_spi <= cur_spi;
-      s0_first <= cur_first;
-      s0_side <= {issue_state, 1'b0, issue_tuser, issue_last, cur_mode == MODE_PSP, cur_pos[5:0], issue_plen};
+      read_hlen <= cur_hlen;
+      read_vlan <= cur_vlan;
+      read_ipv6 <= cur_ipv6;
+      read_mode <= cur_mode;
+      read_coff <= cur_coff;
+      read_pver <= cur_pver;
+      read_seq <= cur_seq;
+      read_ipid <= cur_ipid;
+      read_iv <= cur_iv;
+      read_spi <= cur_spi;
+      read_first <= cur_first;
+      read_side <= {issue_state, 1'b0, issue_tuser, issue_last, cur_mode == MODE_PSP, cur_position[5:0], issue_plen};
     end
   end
 
-  // patcher input: the straight path from the decode pipeline, the engine straight from the store's read data
+  // patcher input: the straight path from the decode pipeline, the engine from the store's read data
   always_comb begin
     if (fast_take) begin
       in_template = fast_template;
-      in_desc = fast_desc;
+      in_hlen = fast_desc[18:11];
+      in_vlan = fast_desc[20:19];
+      in_ipv6 = fast_desc[21];
+      in_mode = fast_desc[23:22];
+      in_coff = fast_desc[77:72];
+      in_pver = fast_desc[81:78];
       in_seq = fast_seq;
       in_ipid = fast_ipid;
       in_iv = fast_iv;
@@ -422,29 +448,34 @@ module tso_cutter #(
       in_side = {2'b00, 128'd0, fast_last, fast_desc[23:22] == MODE_PSP, 6'd0, fast_plen};
     end else begin
       in_template = store_data;
-      in_desc = s0_desc;
-      in_seq = s0_seq;
-      in_ipid = s0_ipid;
-      in_iv = s0_iv;
-      in_spi = s0_spi;
-      in_plen = s0_side[13:0];
-      in_first = s0_first;
-      in_last = s0_side[21];
-      in_side = s0_side;
+      in_hlen = read_hlen;
+      in_vlan = read_vlan;
+      in_ipv6 = read_ipv6;
+      in_mode = read_mode;
+      in_coff = read_coff;
+      in_pver = read_pver;
+      in_seq = read_seq;
+      in_ipid = read_ipid;
+      in_iv = read_iv;
+      in_spi = read_spi;
+      in_plen = read_side[13:0];
+      in_first = read_first;
+      in_last = read_side[21];
+      in_side = read_side;
     end
   end
 
   tso_patcher u_patcher (
     .clk       (clk),
     .rst       (rst),
-    .in_valid  (fast_take | s0_valid),
+    .in_valid  (fast_take | read_valid),
     .template  (in_template),
-    .hlen      (in_desc[18:11]),
-    .vlan      (in_desc[20:19]),
-    .ipv6      (in_desc[21]),
-    .mode      (in_desc[23:22]),
-    .coff      (in_desc[77:72]),
-    .pver      (in_desc[81:78]),
+    .hlen      (in_hlen),
+    .vlan      (in_vlan),
+    .ipv6      (in_ipv6),
+    .mode      (in_mode),
+    .coff      (in_coff),
+    .pver      (in_pver),
     .seq       (in_seq),
     .ipid      (in_ipid),
     .iv        (in_iv),
@@ -459,52 +490,52 @@ module tso_cutter #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ps1_valid <= 1'b0;
-      ps2_valid <= 1'b0;
+      patch_valid <= 1'b0;
+      done_valid <= 1'b0;
     end else begin
-      ps1_valid <= fast_take | s0_valid;
-      ps2_valid <= ps1_valid;
+      patch_valid <= fast_take | read_valid;
+      done_valid <= patch_valid;
     end
   end
 
   // the metadata and the drop of a first segment join a stage after its patch starts
   always_ff @(posedge clk) begin
-    ps1_fast <= fast_take;
-    ps2_fast <= ps1_fast;
-    ps1_side <= in_side;
-    ps2_side <= ps1_side;
-    if (ps1_fast) begin
-      ps2_side[149:22] <= late_tuser;
-      ps2_side[150] <= late_drop;
+    patch_fast <= fast_take;
+    done_fast <= patch_fast;
+    patch_side <= in_side;
+    done_side <= patch_side;
+    if (patch_fast) begin
+      done_side[149:22] <= late_tuser;
+      done_side[150] <= late_drop;
     end
   end
 
   // command buffer; a dropped send's first segment returns its credit here
-  assign store = ps2_valid & out_valid & ~ps2_side[150];
+  assign store = done_valid & out_valid & ~done_side[150];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      b_read <= '0;
-      b_write <= '0;
-      b_count <= '0;
+      buffer_read <= '0;
+      buffer_write <= '0;
+      buffer_count <= '0;
     end else begin
       if (store) begin
-        b_write <= (b_write == 2'(COMMANDS - 1)) ? 2'd0 : b_write + 2'd1;
+        buffer_write <= (buffer_write == 2'(COMMANDS - 1)) ? 2'd0 : buffer_write + 2'd1;
       end
-      if (b_pop) begin
-        b_read <= (b_read == 2'(COMMANDS - 1)) ? 2'd0 : b_read + 2'd1;
+      if (buffer_pop) begin
+        buffer_read <= (buffer_read == 2'(COMMANDS - 1)) ? 2'd0 : buffer_read + 2'd1;
       end
-      b_count <= b_count + {2'd0, store} - {2'd0, b_pop};
+      buffer_count <= buffer_count + {2'd0, store} - {2'd0, buffer_pop};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < COMMANDS; i++) begin
-      if (store && b_write == 2'(i)) begin
-        b_header[i] <= out_header;
-        b_hlen[i] <= out_hlen;
-        b_side[i] <= ps2_side[149:0];
-        b_state[i] <= ps2_side[151];
+      if (store && buffer_write == 2'(i)) begin
+        buffer_header[i] <= out_header;
+        buffer_hlen[i] <= out_hlen;
+        buffer_side[i] <= done_side[149:0];
+        buffer_state[i] <= done_side[151];
       end
     end
   end
@@ -513,24 +544,25 @@ module tso_cutter #(
   // is in before a two-beat first segment has left
   always_ff @(posedge clk) begin
     for (int i = 0; i < COMMANDS; i++) begin
-      if (store && b_write == 2'(i)) begin
-        b_wait[i] <= ps2_fast & ~ps2_side[21];
+      if (store && buffer_write == 2'(i)) begin
+        buffer_wait[i] <= done_fast & ~done_side[21];
       end else begin
-        b_wait[i] <= 1'b0;
+        buffer_wait[i] <= 1'b0;
       end
     end
   end
 
-  assign head_state = b_state[b_read];
-  assign sc_valid = (b_count != 3'd0) & (~head_state | state_valid) & ~b_wait[b_read];
-  assign state_pop = b_pop & head_state;
-  assign sc_header = b_header[b_read];
-  assign sc_hlen = b_hlen[b_read];
-  assign sc_plen = b_side[b_read][13:0];
-  assign sc_shift = b_side[b_read][19:14];
-  assign sc_trailer = b_side[b_read][20];
-  assign sc_last = b_side[b_read][21];
-  assign sc_tuser = b_side[b_read][149:22] | (head_state ? {state_data[67:31], 12'd0, state_data[30:0], 48'd0} : 128'd0);
+  assign head_state = buffer_state[buffer_read];
+  assign sc_valid = (buffer_count != 3'd0) & (~head_state | state_valid) & ~buffer_wait[buffer_read];
+  assign state_pop = buffer_pop & head_state;
+  assign sc_header = buffer_header[buffer_read];
+  assign sc_hlen = buffer_hlen[buffer_read];
+  assign sc_plen = buffer_side[buffer_read][13:0];
+  assign sc_shift = buffer_side[buffer_read][19:14];
+  assign sc_trailer = buffer_side[buffer_read][20];
+  assign sc_last = buffer_side[buffer_read][21];
+  assign sc_tuser = buffer_side[buffer_read][149:22] |
+                    (head_state ? {state_data[67:31], 12'd0, state_data[30:0], 48'd0} : 128'd0);
 
   assign segments_done = issue & issue_last;
   assign segments_slot = cur_slot;

@@ -41,7 +41,7 @@ module tso_front #(
 
   localparam int SLOTS = SEND_SLOTS;
   localparam int SLOT_BITS = (SLOTS > 1) ? $clog2(SLOTS) : 1;
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 3;
   localparam int THRESHOLD = 13;
   localparam logic [1:0] MODE_TLS = 2'd1;
   localparam logic [1:0] MODE_PSP = 2'd2;
@@ -97,9 +97,8 @@ module tso_front #(
   logic [SLOTS-1:0][81:0]     slot_desc;
   logic [SLOTS-1:0][31:0]     slot_seq;
   logic [SLOTS-1:0][127:0]    slot_context;
-  logic [SLOTS-1:0][15:0]     slot_ipid;
-  logic [SLOTS-1:0][47:0]     slot_iv;
-  logic [SLOTS-1:0][79:0]     slot_fields;
+  logic [SLOTS-1:0][10:0]     slot_step;
+  logic [SLOTS-1:0]           slot_psp;
   logic [SLOTS-1:0]           slot_retransmit;
   logic [SLOTS-1:0][5:0]      slot_entry;
   logic [SLOTS-1:0]           written;
@@ -150,16 +149,16 @@ module tso_front #(
 
   // tracker
   logic                  track_load;
-  logic                  track_valid;
-  logic [SLOT_BITS-1:0]  track_slot;
-  logic                  track_drop;
-  logic                  track_push;
+  logic                  track_word;
   logic [511:0]          track_data;
   logic                  track_first;
   logic                  track_end;
   logic [6:0]            track_bytes;
-  logic [1:0]            track_count;
-  logic                  track_pop;
+  logic [39:0]           track_head;
+  logic                  ahead_valid;
+  logic [31:0]           ahead_data;
+  logic [6:0]            ahead_bytes;
+  logic                  track_take;
   logic                  state_valid;
   logic [67:0]           state_data;
   logic                  state_pop;
@@ -178,6 +177,7 @@ module tso_front #(
   logic [31:0]           e2_seq;
   logic                  e2_single;
   logic [15:0]           e2_beats;
+  logic [511:0]          e2_template_low;
   logic [1023:0]         e2_template;
 
   // stage 3: merged context
@@ -196,10 +196,13 @@ module tso_front #(
   logic                  direct_valid;
   logic                  hit_any;
   logic                  forward;
+  logic [127:0]          hit_raw;
+  logic [10:0]           hit_step;
+  logic                  hit_psp;
   logic [127:0]          hit_context;
   logic [127:0]          base;
-  logic [127:0]          advanced;
-  logic [127:0]          patch_context;
+  logic [127:32]         advanced;
+  logic [127:32]         patch_context;
 
   // stage 3 to 4 decisions
   logic [1:0]            e3_mode;
@@ -325,13 +328,10 @@ module tso_front #(
     .alloc_hit         (start_hit),
     .result            (e3_valid & e3_keep),
     .result_slot       (e3_slot),
-    .result_context    (merged),
-    .result_ipid       (e3_base[47:32]),
-    .result_iv         (e3_base[127:80]),
-    .result_fields     (fields),
+    .result_context    ({e3_base[127:32], merged[31:0]}),
+    .result_step       (e3_single & ~drop),
     .result_retransmit (retransmit),
     .result_drop       (drop),
-    .result_count      (~e3_single & ~drop),
     .result_track      (e3_tls),
     .result_segments   (engine_push),
     .count_done        (count_done),
@@ -360,9 +360,8 @@ module tso_front #(
     .slot_desc         (slot_desc),
     .slot_seq          (slot_seq),
     .slot_context      (slot_context),
-    .slot_ipid         (slot_ipid),
-    .slot_iv           (slot_iv),
-    .slot_fields       (slot_fields),
+    .slot_step         (slot_step),
+    .slot_psp          (slot_psp),
     .slot_retransmit   (slot_retransmit),
     .slot_entry        (slot_entry)
   );
@@ -382,6 +381,8 @@ module tso_front #(
     .write_ready  (write_ready),
     .slot_flow    (slot_flow),
     .slot_context (slot_context),
+    .slot_step    (slot_step),
+    .slot_psp     (slot_psp),
     .written      (written),
     .writing      (writing),
     .host_go      (ctx_host_go),
@@ -397,8 +398,8 @@ module tso_front #(
     .rst              (rst),
     .lookup_en        (lookup_en),
     .lookup_set       (read_flow[7:0]),
-    .lookup_seq       (e2_seq),
-    .lookup_flow_high (e2_desc[10:8]),
+    .lookup_seq       (d_seq),
+    .lookup_flow_high (d_desc[10:8]),
     .hit              (rs_hit),
     .hit_offset       (rs_offset),
     .hit_length       (rs_length),
@@ -434,16 +435,29 @@ module tso_front #(
     e2_seq <= d_seq;
     e2_single <= d_single;
     e2_beats <= d_beats;
-    e2_template <= d_template;
+    e2_template_low <= d_template[511:0];
   end
+
+  // only a template over 64 bytes writes the upper half of the decode register, and the next such
+  // send starts two cycles later at the earliest, so stage 2 reads that half in place
+  assign e2_template = {d_template[1023:512], e2_template_low};
 
   // same-flow bypass: a hit takes the slot's context, or the result that stage 4 is forming
   assign hit_any = |e2_hit;
 
   always_comb begin
-    hit_context = '0;
+    hit_raw = '0;
+    hit_step = '0;
+    hit_psp = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
-      hit_context = hit_context | (slot_context[s] & {128{e2_hit[s]}});
+      hit_raw = hit_raw | (slot_context[s] & {128{e2_hit[s]}});
+      hit_step = hit_step | (slot_step[s] & {11{e2_hit[s]}});
+      hit_psp = hit_psp | (slot_psp[s] & e2_hit[s]);
+    end
+    hit_context = hit_raw;
+    hit_context[47:32] = hit_raw[47:32] + {5'd0, hit_step};
+    if (hit_psp) begin
+      hit_context[127:80] = hit_raw[127:80] + {37'd0, hit_step};
     end
   end
 
@@ -453,14 +467,14 @@ module tso_front #(
   // the patcher takes the first segment's fields here already; a send in stage 3 that a later one
   // hits is a one-segment send that is not TLS, so its IPv4 ID and IV counter simply step by one
   always_comb begin
-    advanced = e3_base;
+    advanced = e3_base[127:32];
     advanced[47:32] = e3_base[47:32] + 16'd1;
     if (e3_psp) begin
       advanced[127:80] = e3_base[127:80] + 48'd1;
     end
   end
 
-  assign patch_context = ~hit_any ? ctx_data : (forward ? advanced : hit_context);
+  assign patch_context = ~hit_any ? ctx_data[127:32] : (forward ? advanced : hit_context[127:32]);
 
   // the first segment goes straight to the patcher when nothing is queued in front of it
   assign offer = e2_valid & e2_keep;
@@ -532,7 +546,8 @@ module tso_front #(
     end
   end
 
-  // a one-segment send that is not TLS goes to the write-back register at once, unless a later send took it over
+  // a one-segment send that is not TLS goes to the write-back register at once, unless a later
+  // send has taken it over
   assign direct_valid = e3_valid & e3_keep & e3_single & ~e3_tls & match_valid[e3_slot] &
                         ~(start & start_keep & start_hit[e3_slot]);
 
@@ -641,9 +656,7 @@ module tso_front #(
     .slot_desc       (slot_desc),
     .slot_seq        (slot_seq),
     .slot_context    (slot_context),
-    .slot_ipid       (slot_ipid),
-    .slot_iv         (slot_iv),
-    .slot_fields     (slot_fields),
+
     .slot_retransmit (slot_retransmit),
     .slot_entry      (slot_entry),
     .store_busy      (store_write),
@@ -664,7 +677,7 @@ module tso_front #(
     .sc_tuser        (sc_tuser)
   );
 
-  // TLS sends go to the tracker, dropped ones too so that their payload is discarded
+  // every kept TLS send goes to the tracker, a dropped one too, so that its payload is skipped
   assign track_load = e3_valid & e3_keep & e3_tls;
 
   tso_tracker #(
@@ -682,16 +695,16 @@ module tso_front #(
     .load_offset  (record_offset),
     .load_length  (record_length),
     .load_number  (record_number),
-    .send_valid   (track_valid),
-    .send_slot    (track_slot),
-    .send_drop    (track_drop),
-    .word_push    (track_push),
+    .word_valid   (track_word),
     .word_data    (track_data),
     .word_first   (track_first),
     .word_end     (track_end),
     .word_bytes   (track_bytes),
-    .word_count   (track_count),
-    .word_pop     (track_pop),
+    .word_head    (track_head),
+    .ahead_valid  (ahead_valid),
+    .ahead_data   (ahead_data),
+    .ahead_bytes  (ahead_bytes),
+    .word_take    (track_take),
     .state_valid  (state_valid),
     .state_data   (state_data),
     .state_pop    (state_pop),
@@ -708,8 +721,7 @@ module tso_front #(
 
   tso_front_payload #(
     .SLOT_BITS   (SLOT_BITS),
-    .QUEUE_DEPTH (QUEUE_DEPTH),
-    .WORD_DEPTH (3)
+    .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_payload (
     .clk          (clk),
     .rst          (rst),
@@ -728,13 +740,16 @@ module tso_front #(
     .queue_ready  (queue_ready),
     .status_push  (track_load),
     .status_drop  (drop),
-    .track_count  (track_count),
-    .track_pop    (track_pop),
-    .track_push   (track_push),
+    .track_valid  (track_word),
     .track_data   (track_data),
     .track_first  (track_first),
     .track_end    (track_end),
     .track_bytes  (track_bytes),
+    .track_head   (track_head),
+    .ahead_valid  (ahead_valid),
+    .ahead_data   (ahead_data),
+    .ahead_bytes  (ahead_bytes),
+    .track_take   (track_take),
     .pw_valid     (pw_valid),
     .pw_ready     (pw_ready),
     .pw_data      (pw_data)
@@ -844,9 +859,5 @@ module tso_front #(
   end
 
   assign host_rdata = host_table_q ? {64'd0, rs_host_data} : ctx_data;
-
-  // the stream qualifiers are implied by the descriptor lengths
-  logic unused_keep;
-  assign unused_keep = ^dma_tkeep;
 
 endmodule

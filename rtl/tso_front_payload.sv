@@ -1,7 +1,6 @@
 module tso_front_payload #(
   parameter int SLOT_BITS = 3,
-  parameter int QUEUE_DEPTH = 4,
-  parameter int WORD_DEPTH = 3
+  parameter int QUEUE_DEPTH = 3
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -24,13 +23,18 @@ module tso_front_payload #(
   // stage 4 result of each TLS send, in order
   input  logic                  status_push,
   input  logic                  status_drop,
-  input  logic [1:0]            track_count,
-  input  logic                  track_pop,
-  output logic                  track_push,
+
+  // TLS words for the tracker: the next one it has not taken, and the first bytes after it
+  output logic                  track_valid,
   output logic [511:0]          track_data,
   output logic                  track_first,
   output logic                  track_end,
   output logic [6:0]            track_bytes,
+  output logic [39:0]           track_head,
+  output logic                  ahead_valid,
+  output logic [31:0]           ahead_data,
+  output logic [6:0]            ahead_bytes,
+  input  logic                  track_take,
 
   // aligned payload words
   output logic                  pw_valid,
@@ -38,28 +42,31 @@ module tso_front_payload #(
   output logic [511:0]          pw_data
 );
 
-  localparam int WORD_BITS = $clog2(WORD_DEPTH + 1);
-  localparam int TRACK_DEPTH = 3;
   localparam int STATUS_DEPTH = 4;
 
   // beat queue, head in entry 0
-  logic [QUEUE_DEPTH-1:0][511:0]          q_data;
-  logic [QUEUE_DEPTH-1:0][SLOT_BITS-1:0]  q_slot;
-  logic [QUEUE_DEPTH-1:0]                 q_tls;
-  logic [QUEUE_DEPTH-1:0][5:0]            q_amount;
-  logic [QUEUE_DEPTH-1:0]                 q_low;
-  logic [QUEUE_DEPTH-1:0]                 q_alone;
-  logic [QUEUE_DEPTH-1:0]                 q_first;
-  logic [QUEUE_DEPTH-1:0]                 q_end;
-  logic [QUEUE_DEPTH-1:0][6:0]            q_bytes;
-  logic [2:0]                             count;
-  logic [2:0]                             fill;
-  logic [1:0]                             pops;
+  logic [QUEUE_DEPTH-1:0][511:0]          beat_data;
+  logic [QUEUE_DEPTH-1:0][SLOT_BITS-1:0]  beat_slot;
+  logic [QUEUE_DEPTH-1:0]                 beat_tls;
+  logic [QUEUE_DEPTH-1:0][5:0]            beat_amount;
+  logic [QUEUE_DEPTH-1:0]                 beat_low;
+  logic [QUEUE_DEPTH-1:0]                 beat_alone;
+  logic [QUEUE_DEPTH-1:0]                 beat_first;
+  logic [QUEUE_DEPTH-1:0]                 beat_end;
+  logic [QUEUE_DEPTH-1:0][6:0]            beat_bytes;
+  logic [2:0]                             beat_count;
+  logic [2:0]                             beat_fill;
+  logic [1:0]                             beat_pops;
 
+  logic        head_low;
+  logic        high_queued;
+  logic        high_pushed;
   logic        head_ready;
+  logic        queue_emit;
+  logic        consume;
+  logic        store_push;
   logic        stray;
   logic        word_room;
-  logic        track_room;
   logic        emit;
   logic [5:0]  amount_next;
   logic [5:0]  amount_hold;
@@ -72,89 +79,112 @@ module tso_front_payload #(
   logic        out_end;
   logic [6:0]  out_bytes;
 
-  // payload words to the back end
-  logic [WORD_DEPTH-1:0][511:0] w_data;
-  logic [WORD_DEPTH-1:0]        w_tls;
-  logic [WORD_DEPTH-1:0]        w_end;
-  logic        w_take;
-  logic        w_skip;
-  logic        w_known;
+  // words to the back end, shared with the tracker
+  logic [2:0][511:0] word_data;
+  logic [2:0]        word_tls;
+  logic [2:0]        word_first;
+  logic [2:0]        word_end;
+  logic [2:0][6:0]   word_bytes;
+  logic [2:0]        word_done;
+  logic [1:0]        word_count;
+  logic [1:0]        word_fill;
+  logic [1:0]        next_index;
+  logic              word_pop;
+  logic              word_take;
+  logic              word_skip;
+  logic              word_known;
+  logic [2:0]        done_shifted;
+  logic [2:0]        done_next;
+  logic [2:0]        open_next;
+  logic [1:0]        count_next;
+  logic [1:0]        base_next;
+  logic [1:0]        base;
+  logic              took;
+  logic [1:0]        head_base;
+  logic              head_took;
+  logic [1:0]        head_index;
 
   // drop status of TLS sends, the oldest first
-  logic [STATUS_DEPTH-1:0]      st_drop;
-  logic [2:0]                   st_count;
-  logic [2:0]                   st_fill;
-  logic                         st_pop;
-  logic [WORD_BITS-1:0] w_count;
-  logic        w_pop;
-  logic [WORD_BITS-1:0] w_fill;
+  logic [STATUS_DEPTH-1:0] drop_status;
+  logic [2:0]              status_count;
+  logic [2:0]              status_fill;
+  logic                    status_pop;
 
-  // a low beat leaves with its high beat, and the last word of a send may have none
-  assign head_ready = (count != 3'd0) & q_low[0] & (q_alone[0] | (count >= 3'd2));
-  assign stray = (count != 3'd0) & ~q_low[0];
+  // a low beat leaves with its high beat, which may be the beat the input register pushes now;
+  // the last word of a send may have none
+  assign head_low = (beat_count != 3'd0) & beat_low[0];
+  assign high_queued = beat_count >= 3'd2;
+  assign high_pushed = (beat_count == 3'd1) & push & ~beat_alone[0];
+  assign head_ready = head_low & (beat_alone[0] | high_queued | high_pushed);
+  assign stray = (beat_count != 3'd0) & ~beat_low[0];
 
   // room one edge after the word leaves the rotator
-  assign w_pop = w_take | w_skip;
-  assign word_room = {1'b0, w_count} - (WORD_BITS+1)'(w_pop) + (WORD_BITS+1)'(out_valid) < (WORD_BITS+1)'(WORD_DEPTH);
-  assign track_room = {1'b0, track_count} - {2'd0, track_pop} + {2'd0, out_valid & out_tls} < 3'(TRACK_DEPTH);
+  assign word_room = {1'b0, word_count} - {2'd0, word_pop} + {2'd0, out_valid} < 3'd3;
 
-  // TLS words go on before the send's drop status is known; a dropped send's words are skipped at the heads
-  assign emit = head_ready & word_room & (~q_tls[0] | track_room);
+  // TLS words go on before the send's drop status is known, and a dropped send's words are
+  // skipped at the head
+  assign emit = head_ready & word_room;
+  assign queue_emit = head_low & (beat_alone[0] | high_queued) & word_room;
+
+  // a pushed beat that is only a high beat is used at once and not stored
+  assign consume = emit & high_pushed & ~push_low;
+  assign store_push = push & ~consume;
 
   always_comb begin
-    pops = 2'd0;
+    beat_pops = 2'd0;
     if (emit) begin
-      pops = (~q_alone[0] & ~q_low[1]) ? 2'd2 : 2'd1;
+      beat_pops = (high_queued & ~beat_alone[0] & ~beat_low[1]) ? 2'd2 : 2'd1;
     end else if (stray) begin
-      pops = 2'd1;
+      beat_pops = 2'd1;
     end
   end
 
-  assign fill = count - {1'b0, pops};
-  assign queue_ready = fill < 3'(QUEUE_DEPTH);
-  assign queue_count = count;
-  assign queue_pops = pops;
+  // room for the input register's beat, without waiting on the beat itself
+  assign beat_fill = beat_count - {1'b0, beat_pops};
+  assign queue_ready = (beat_count < 3'(QUEUE_DEPTH)) | queue_emit | stray;
+  assign queue_count = beat_count;
+  assign queue_pops = beat_pops;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      count <= '0;
+      beat_count <= '0;
     end else begin
-      count <= fill + {2'd0, push};
+      beat_count <= beat_fill + {2'd0, store_push};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (push && fill == 3'(i)) begin
-        q_data[i] <= push_data;
-        q_slot[i] <= push_slot;
-        q_tls[i] <= push_tls;
-        q_amount[i] <= push_amount;
-        q_low[i] <= push_low;
-        q_alone[i] <= push_alone;
-        q_first[i] <= push_first;
-        q_end[i] <= push_end;
-        q_bytes[i] <= push_bytes;
-      end else if (pops == 2'd1 && i < QUEUE_DEPTH - 1) begin
-        q_data[i] <= q_data[i+1];
-        q_slot[i] <= q_slot[i+1];
-        q_tls[i] <= q_tls[i+1];
-        q_amount[i] <= q_amount[i+1];
-        q_low[i] <= q_low[i+1];
-        q_alone[i] <= q_alone[i+1];
-        q_first[i] <= q_first[i+1];
-        q_end[i] <= q_end[i+1];
-        q_bytes[i] <= q_bytes[i+1];
-      end else if (pops == 2'd2 && i < QUEUE_DEPTH - 2) begin
-        q_data[i] <= q_data[i+2];
-        q_slot[i] <= q_slot[i+2];
-        q_tls[i] <= q_tls[i+2];
-        q_amount[i] <= q_amount[i+2];
-        q_low[i] <= q_low[i+2];
-        q_alone[i] <= q_alone[i+2];
-        q_first[i] <= q_first[i+2];
-        q_end[i] <= q_end[i+2];
-        q_bytes[i] <= q_bytes[i+2];
+      if (store_push && beat_fill == 3'(i)) begin
+        beat_data[i] <= push_data;
+        beat_slot[i] <= push_slot;
+        beat_tls[i] <= push_tls;
+        beat_amount[i] <= push_amount;
+        beat_low[i] <= push_low;
+        beat_alone[i] <= push_alone;
+        beat_first[i] <= push_first;
+        beat_end[i] <= push_end;
+        beat_bytes[i] <= push_bytes;
+      end else if (beat_pops == 2'd1 && i < QUEUE_DEPTH - 1) begin
+        beat_data[i] <= beat_data[i+1];
+        beat_slot[i] <= beat_slot[i+1];
+        beat_tls[i] <= beat_tls[i+1];
+        beat_amount[i] <= beat_amount[i+1];
+        beat_low[i] <= beat_low[i+1];
+        beat_alone[i] <= beat_alone[i+1];
+        beat_first[i] <= beat_first[i+1];
+        beat_end[i] <= beat_end[i+1];
+        beat_bytes[i] <= beat_bytes[i+1];
+      end else if (beat_pops == 2'd2 && i < QUEUE_DEPTH - 2) begin
+        beat_data[i] <= beat_data[i+2];
+        beat_slot[i] <= beat_slot[i+2];
+        beat_tls[i] <= beat_tls[i+2];
+        beat_amount[i] <= beat_amount[i+2];
+        beat_low[i] <= beat_low[i+2];
+        beat_alone[i] <= beat_alone[i+2];
+        beat_first[i] <= beat_first[i+2];
+        beat_end[i] <= beat_end[i+2];
+        beat_bytes[i] <= beat_bytes[i+2];
       end
     end
   end
@@ -162,9 +192,9 @@ module tso_front_payload #(
   // the rotator takes its amount a cycle ahead: that of the head after this edge
   always_comb begin
     amount_next = amount_hold;
-    if (fill != 3'd0) begin
-      amount_next = q_amount[pops];
-    end else if (push) begin
+    if (beat_fill != 3'd0) begin
+      amount_next = beat_amount[beat_pops];
+    end else if (store_push) begin
       amount_next = push_amount;
     end
   end
@@ -176,8 +206,8 @@ module tso_front_payload #(
   tso_byte_rotator u_rotator (
     .clk         (clk),
     .amount_next (amount_next),
-    .in_lo       (q_data[0]),
-    .in_hi       (q_data[1]),
+    .in_lo       (beat_data[0]),
+    .in_hi       (high_queued ? beat_data[1] : push_data),
     .out         (rotated)
   );
 
@@ -191,69 +221,153 @@ module tso_front_payload #(
 
   always_ff @(posedge clk) begin
     if (emit) begin
-      out_tls <= q_tls[0];
-      out_first <= q_first[0];
-      out_end <= q_end[0];
-      out_bytes <= q_bytes[0];
+      out_tls <= beat_tls[0];
+      out_first <= beat_first[0];
+      out_end <= beat_end[0];
+      out_bytes <= beat_bytes[0];
     end
   end
 
-  // words to the tracker
-  assign track_push = out_valid & out_tls;
-  assign track_data = rotated;
-  assign track_first = out_first;
-  assign track_end = out_end;
-  assign track_bytes = out_bytes;
-
-  // words to the back end
-  assign w_fill = w_count - WORD_BITS'(w_pop);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      w_count <= '0;
-    end else begin
-      w_count <= w_fill + WORD_BITS'(out_valid);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < WORD_DEPTH; i++) begin
-      if (out_valid && w_fill == WORD_BITS'(i)) begin
-        w_data[i] <= rotated;
-        w_tls[i] <= out_tls;
-        w_end[i] <= out_end;
-      end else if (w_pop && i < WORD_DEPTH - 1) begin
-        w_data[i] <= w_data[i+1];
-        w_tls[i] <= w_tls[i+1];
-        w_end[i] <= w_end[i+1];
+  // words to the tracker, which takes each TLS word before the back end may; the words it has
+  // taken are the first ones
+  // the select drives every lane, so it comes from registers: the first word not taken before
+  // this cycle's take, one further on when the tracker took a word
+  always_comb begin
+    base_next = 2'd3;
+    for (int i = 2; i >= 0; i--) begin
+      if (2'(i) < count_next && !open_next[i]) begin
+        base_next = 2'(i);
       end
     end
   end
 
-  // a TLS word waits at the head for its send's status
-  assign w_known = ~w_tls[0] | (st_count != 3'd0);
-  assign pw_valid = (w_count != '0) & w_known & ~(w_tls[0] & st_drop[0]);
-  assign w_take = pw_valid & pw_ready;
-  assign w_skip = (w_count != '0) & w_tls[0] & (st_count != 3'd0) & st_drop[0];
-  assign pw_data = w_data[0];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      base <= 2'd3;
+      took <= 1'b0;
+      head_base <= 2'd3;
+      head_took <= 1'b0;
+    end else begin
+      base <= base_next;
+      took <= track_take;
+      head_base <= base_next;
+      head_took <= track_take;
+    end
+  end
 
-  assign st_pop = w_pop & w_tls[0] & w_end[0];
-  assign st_fill = st_count - {2'd0, st_pop};
+  // a copy for the first bytes, which the tracker needs at the start of a send
+  always_comb begin
+    head_index = 2'd3;
+    if (head_base != 2'd3 && head_base + {1'b0, head_took} < word_count) begin
+      head_index = head_base + {1'b0, head_took};
+    end
+  end
+
+  assign track_head = word_data[head_index[1] ? 2'd2 : head_index][39:0];
+
+  always_comb begin
+    next_index = 2'd3;
+    if (base != 2'd3 && base + {1'b0, took} < word_count) begin
+      next_index = base + {1'b0, took};
+    end
+  end
+
+  assign track_valid = next_index != 2'd3;
+  assign track_data = word_data[next_index[1] ? 2'd2 : next_index];
+  assign track_first = word_first[next_index[1] ? 2'd2 : next_index];
+  assign track_end = word_end[next_index[1] ? 2'd2 : next_index];
+  assign track_bytes = word_bytes[next_index[1] ? 2'd2 : next_index];
+
+  always_comb begin
+    if (next_index + 2'd1 < word_count) begin
+      ahead_valid = 1'b1;
+      ahead_data = word_data[next_index[0] ? 2'd2 : 2'd1][31:0];
+      ahead_bytes = word_bytes[next_index[0] ? 2'd2 : 2'd1];
+    end else begin
+      ahead_valid = out_valid & out_tls;
+      ahead_data = rotated[31:0];
+      ahead_bytes = out_bytes;
+    end
+  end
+
+  // words to the back end
+  assign word_fill = word_count - {1'b0, word_pop};
+
+  assign count_next = word_fill + {1'b0, out_valid};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      st_count <= '0;
+      word_count <= '0;
     end else begin
-      st_count <= st_fill + {2'd0, status_push};
+      word_count <= count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++) begin
+      if (out_valid && word_fill == 2'(i)) begin
+        word_data[i] <= rotated;
+        word_tls[i] <= out_tls;
+        word_first[i] <= out_first;
+        word_end[i] <= out_end;
+        word_bytes[i] <= out_bytes;
+      end else if (word_pop && i < 2) begin
+        word_data[i] <= word_data[i+1];
+        word_tls[i] <= word_tls[i+1];
+        word_first[i] <= word_first[i+1];
+        word_end[i] <= word_end[i+1];
+        word_bytes[i] <= word_bytes[i+1];
+      end
+    end
+  end
+
+  // taken marks, moved along with a pop
+  assign done_shifted = word_pop ? {1'b0, word_done[2:1]} : word_done;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      if (out_valid && word_fill == 2'(i)) begin
+        open_next[i] = ~out_tls;
+      end else begin
+        open_next[i] = done_shifted[i];
+      end
+      done_next[i] = open_next[i] | (track_take & (next_index - {1'b0, word_pop} == 2'(i)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_done <= '0;
+    end else begin
+      word_done <= done_next;
+    end
+  end
+
+  // a TLS word waits at the head for the tracker and for its send's status
+  assign word_known = ~word_tls[0] | (status_count != 3'd0);
+  assign pw_valid = (word_count != 2'd0) & word_done[0] & word_known & ~(word_tls[0] & drop_status[0]);
+  assign word_take = pw_valid & pw_ready;
+  assign word_skip = (word_count != 2'd0) & word_done[0] & word_tls[0] & (status_count != 3'd0) & drop_status[0];
+  assign word_pop = word_take | word_skip;
+  assign pw_data = word_data[0];
+
+  assign status_pop = word_pop & word_tls[0] & word_end[0];
+  assign status_fill = status_count - {2'd0, status_pop};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      status_count <= '0;
+    end else begin
+      status_count <= status_fill + {2'd0, status_push};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < STATUS_DEPTH; i++) begin
-      if (status_push && st_fill == 3'(i)) begin
-        st_drop[i] <= status_drop;
-      end else if (st_pop && i < STATUS_DEPTH - 1) begin
-        st_drop[i] <= st_drop[i+1];
+      if (status_push && status_fill == 3'(i)) begin
+        drop_status[i] <= status_drop;
+      end else if (status_pop && i < STATUS_DEPTH - 1) begin
+        drop_status[i] <= drop_status[i+1];
       end
     end
   end

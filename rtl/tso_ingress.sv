@@ -1,7 +1,7 @@
 module tso_ingress #(
   parameter int SLOTS = 8,
   parameter int SLOT_BITS = 3,
-  parameter int QUEUE_DEPTH = 4,
+  parameter int QUEUE_DEPTH = 3,
   parameter int THRESHOLD = 13,
   parameter int LATENCY = 10
 ) (
@@ -109,7 +109,6 @@ module tso_ingress #(
   logic [6:0]         cur_tail;
 
   logic               held_valid;
-  logic [511:0]       held_data;
 
   // admission state
   logic [15:0]        committed;
@@ -165,9 +164,18 @@ module tso_ingress #(
 
   logic               next_first;
   logic               unstarted;
-  logic [15:0]        uncounted;
+  logic [16:0]        waiting_beats;
+  logic               fits_none;
+  logic               fits_one;
+  logic               fits_two;
+  logic               fits;
   logic [SLOT_BITS:0] free_count;
-  logic [SLOT_BITS:0] slots_needed;
+  logic               free_none;
+  logic               free_one;
+  logic [3:0]         queue_fill;
+  logic               room_none;
+  logic               room_one;
+  logic               settled;
   logic               consume;
   logic               reserve_now;
   logic               reserved_next;
@@ -180,7 +188,7 @@ module tso_ingress #(
   logic               ready_next;
   logic [15:0]        committed_next;
 
-  // decode of the descriptor on the port, kept with the first beat
+  // descriptor on the port, kept with the first beat
   assign port_flow = dma_tuser[10:0];
   assign port_hlen = dma_tuser[18:11];
   assign port_vlan = dma_tuser[20:19];
@@ -189,12 +197,13 @@ module tso_ingress #(
   assign port_mss = dma_tuser[37:24];
   assign port_plen = dma_tuser[54:38];
 
-  assign port_tcp = 8'd34 + {4'd0, port_vlan, 2'd0} + (port_ipv6 ? 8'd20 : 8'd0) + ((port_mode == MODE_PSP) ? 8'd8 : 8'd0);
+  assign port_tcp = 8'd34 + {4'd0, port_vlan, 2'd0} + (port_ipv6 ? 8'd20 : 8'd0) +
+                    ((port_mode == MODE_PSP) ? 8'd8 : 8'd0);
   assign port_invalid = (port_vlan == 2'd3) | (port_mode == 2'd3) | (port_mss < 14'd64) | (port_plen == 17'd0) |
                         (port_plen > 17'd65536) | ({1'b0, port_hlen} < {1'b0, port_tcp} + 9'd20) | (port_hlen > 8'd128);
   assign port_header = port_hlen + ((port_mode == MODE_PSP) ? 8'd16 : 8'd0);
   assign port_total = {10'd0, port_header} + {1'b0, port_plen} + ((port_mode == MODE_PSP) ? 18'd79 : 18'd63);
-  assign port_beats = port_invalid ? 16'd0 : {4'd0, port_total[17:6]};
+  assign port_beats = port_invalid ? 16'd0 : 16'(port_total >> 6);
   assign port_single = port_plen <= {3'd0, port_mss};
 
   // input register
@@ -243,9 +252,9 @@ module tso_ingress #(
   assign plen = cur_desc[54:38];
 
   // the template is whole once its last template beat is in the input register
-  assign template_bytes = cur_long ? {in_data, held_data} : {512'd0, in_data};
+  assign template_bytes = cur_long ? {in_data, d_template[511:0]} : {512'd0, in_data};
 
-  // sequence number at tcp + 4, one of ten offsets
+  // template sequence number, at one of ten offsets
   assign seq_at = 8'd38 + {4'd0, vlan, 2'd0} + (ipv6 ? 8'd20 : 8'd0) + ((mode == MODE_PSP) ? 8'd8 : 8'd0);
 
   always_comb begin
@@ -258,15 +267,15 @@ module tso_ingress #(
     end
   end
 
-  // checks: the descriptor first, then the context valid bit
+  // descriptor checks, then the context valid bit
   assign status = cur_invalid ? 2'd3 : (~ctx_valid ? 2'd2 : 2'd0);
   assign keep = status == 2'd0;
 
-  // payload words and the tail of the last one
+  // payload words and bytes in the last one
   assign words = plen[16:6] + {10'd0, plen[5:0] != 6'd0};
   assign tail = (plen[5:0] == 6'd0) ? 7'd64 : {1'b0, plen[5:0]};
 
-  // same-flow match at decode, over the slots whose write-back is not issued
+  // same-flow match over the slots whose write-back is not done
   always_comb begin
     start_hit = '0;
     for (int s = 0; s < SLOTS; s++) begin
@@ -276,11 +285,12 @@ module tso_ingress #(
 
   assign hit_any = |start_hit;
 
-  // start of a send: its template is complete in the input register
+  // send start, once the template is complete
   assign start_beat = cur_long ? (~in_first & (in_beat == 11'd1)) : in_first;
   assign beat_payload = keep & ({9'd0, cur_long ? 2'd1 : 2'd0} >= {9'd0, hlen[7:6]});
 
-  // a read of the bank the last send read leaves no cycle for write-backs, so wait one
+  // a read of the bank that the last send read would leave no cycle for write-backs, so the send
+  // waits one cycle
   assign hold = keep & ~hit_any & last_read & (last_bank == flow[2:0]);
 
   assign start = in_valid & ~cur_started & start_beat & ~hold & (~beat_payload | queue_ready);
@@ -331,7 +341,6 @@ module tso_ingress #(
       d_seq <= cur_invalid ? 32'd0 : seq;
       d_single <= cur_single;
       d_beats <= cur_beats;
-      d_template <= template_bytes;
     end
   end
 
@@ -358,7 +367,8 @@ module tso_ingress #(
     end
   end
 
-  // beat 0 of a long template waits for beat 1
+  // beat 0 of a template over 64 bytes waits for beat 1 in the low half of the decode template
+  // register; the send before it has moved on to stage 2 by then
   assign to_held = in_valid & in_first & cur_long;
 
   always_ff @(posedge clk) begin
@@ -369,12 +379,18 @@ module tso_ingress #(
     end else if (start) begin
       held_valid <= 1'b0;
     end
-    if (to_held) begin
-      held_data <= in_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (to_held || (start && !cur_long)) begin
+      d_template[511:0] <= in_data;
+    end
+    if (start && cur_long) begin
+      d_template[1023:512] <= in_data;
     end
   end
 
-  // payload beats: beat j of a kept send from j = hlen / 64 on
+  // payload beats: beat j of a kept send, from j = hlen / 64 on
   assign to_queue = start ? beat_payload : (in_valid & cur_started & cur_keep & (in_beat >= {9'd0, cur_skip}));
   assign in_leave = to_held | start | (in_valid & cur_started & (~to_queue | queue_ready));
   assign queue_push = in_valid & to_queue & (start | queue_ready);
@@ -415,7 +431,7 @@ module tso_ingress #(
   assign committed_next = committed + ((start & keep & cur_single) ? cur_beats : 16'd0) + count_add - count_refund -
                           {15'd0, beat_out};
 
-  // cycles until the last committed beat leaves: a send's beats cannot start before its own latency
+  // cycles until the last committed beat leaves; a send's beats cannot start before its own latency
   assign drain_floor = (drain == 16'd0) ? 16'd0 : drain - 16'd1;
   assign drain_next = (((start & keep) && drain_floor < 16'(LATENCY)) ? 16'(LATENCY) : drain_floor) +
                       ((start & keep & cur_single) ? cur_beats : 16'd0) + count_add - count_refund;
@@ -432,10 +448,10 @@ module tso_ingress #(
     end
   end
 
-  // one completion credit is kept in hand, so that one send a cycle can be admitted
+  // one completion credit is kept in hand, so that a send can be admitted every cycle
   assign consume = taking_first;
   assign reserve_now = cpl_credit & (consume | ~reserved);
-  assign reserved_next = (reserved & ~consume) | reserve_now;
+  assign reserved_next = consume ? cpl_credit : (reserved | cpl_credit);
   assign cpl_reserve = reserve_now & ~rst;
 
   always_ff @(posedge clk) begin
@@ -457,19 +473,13 @@ module tso_ingress #(
     end
   end
 
-  // admission of the beat after this one
-  assign next_first = taking ? dma_tlast : expect_first;
+  // admission of the beat after this one: every sum and compare comes from registers, one for each
+  // case of the beat on the port, so that the port's descriptor and handshake only select the result
   assign unstarted = (in_valid & ~cur_started) | held_valid;
-
-  always_comb begin
-    uncounted = '0;
-    if (unstarted) begin
-      uncounted = cur_beats;
-    end
-    if (taking_first && dma_tlast) begin
-      uncounted = uncounted + ((port_mode == MODE_PSP) ? 16'd2 : 16'd1);
-    end
-  end
+  assign waiting_beats = {1'b0, ahead} + (unstarted ? {1'b0, cur_beats} : 17'd0);
+  assign fits_none = waiting_beats <= 17'(THRESHOLD);
+  assign fits_one = waiting_beats + 17'd1 <= 17'(THRESHOLD);
+  assign fits_two = waiting_beats + 17'd2 <= 17'(THRESHOLD);
 
   always_comb begin
     free_count = '0;
@@ -478,7 +488,15 @@ module tso_ingress #(
     end
   end
 
-  assign slots_needed = {{SLOT_BITS{1'b0}}, 1'b1} + {{SLOT_BITS{1'b0}}, unstarted} + {{SLOT_BITS{1'b0}}, taking_first};
+  assign free_none = free_count >= {{SLOT_BITS{1'b0}}, 1'b1} + {{SLOT_BITS{1'b0}}, unstarted};
+  assign free_one = free_count >= {{SLOT_BITS-1{1'b0}}, 2'd2} + {{SLOT_BITS{1'b0}}, unstarted};
+
+  // the queue must hold the next beat two edges on
+  assign queue_fill = {1'b0, queue_count} - {2'd0, queue_pops} + {3'd0, queue_push};
+  assign room_none = queue_fill <= 4'(QUEUE_DEPTH - 1);
+  assign room_one = queue_fill <= 4'(QUEUE_DEPTH - 2);
+
+  assign settled = ~tls_busy & ~count_busy & ~(unstarted & ~cur_invalid & ~cur_single) & ~slow_busy;
 
   // flow blocks: host access and sends whose context is not final yet
   assign blind = ~host_block & ~(|open_valid);
@@ -494,14 +512,16 @@ module tso_ingress #(
   end
 
   // a send taken now into the bank just read by the send starting now will wait a cycle
-  assign predict_hold = taking_first & ~port_invalid & (port_hlen <= 8'd64) & read_en & (port_flow[2:0] == flow[2:0]) &
+  assign predict_hold = taking_first & (port_hlen <= 8'd64) & read_en & (port_flow[2:0] == flow[2:0]) &
                         (port_flow != flow);
 
-  assign queue_room = {1'b0, queue_count} - {2'd0, queue_pops} + {3'd0, queue_push} + {3'd0, taking} <= 4'(QUEUE_DEPTH - 1);
+  // a send taken now needs a slot, and one output beat (two for PSP) if it is a single beat
+  assign next_first = taking ? dma_tlast : expect_first;
+  assign fits = (taking_first & dma_tlast) ? ((port_mode == MODE_PSP) ? fits_two : fits_one) : fits_none;
+  assign queue_room = taking ? room_one : room_none;
 
-  assign admit = ({1'b0, ahead} + {1'b0, uncounted} <= 17'(THRESHOLD)) & (free_count >= slots_needed) &
-                 reserved_next & ~tls_busy & ~(taking_first & (port_mode == MODE_TLS)) & ~count_busy &
-                 ~(unstarted & ~cur_invalid & ~cur_single) & ~slow_busy & (blind | (peek & peek_pass));
+  assign admit = fits & (taking_first ? free_one : free_none) & reserved_next & settled &
+                 ~(taking_first & (port_mode == MODE_TLS)) & (blind | (peek & peek_pass));
 
   assign ready_next = queue_room & ~predict_hold & (next_first ? admit : 1'b1);
 

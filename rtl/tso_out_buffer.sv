@@ -67,9 +67,9 @@ module tso_out_buffer (
   logic [SKID_WIDTH-1:0] skid_in;
   logic [SKID_WIDTH-1:0] skid_out;
 
-  // a beat goes around the store when nothing older is in it: into the skid buffer
-  // when nothing else is pushed, else into the held register if that is free by the
-  // edge, because the store costs two cycles more
+  // a beat goes around an empty store, straight into the skid buffer when nothing
+  // else is pushed, or else into the held register when that is free by the edge,
+  // because the store costs two cycles more
   assign bypass = in_valid && stored == 8'd0 && !landing && !held_valid && push_ready;
   assign hold_empty = !landing && !held_valid && !push_ready;
   assign hold_behind_held = !landing && held_valid && push_ready;

@@ -66,7 +66,7 @@ module tso_patcher (
     return sum[16] ? sum_plus : sum[15:0];
   endfunction
 
-  // carry-save step in one's complement: the carry out of bit 15 wraps to bit 0
+  // carry-save step in one's complement, with the carry out of bit 15 wrapped to bit 0
   function automatic logic [31:0] ones_csa(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c);
     logic [15:0] sum;
     logic [15:0] majority;
@@ -79,7 +79,7 @@ module tso_patcher (
     return {bytes[position], bytes[position + 1]};
   endfunction
 
-  // stage 1: template bytes below hlen, psp header inserted
+  // stage 1, template bytes below hlen and the psp header
   assign psp = mode == MODE_PSP;
   assign template_bytes = template;
 
@@ -175,8 +175,9 @@ module tso_patcher (
     hlen_out_q <= hlen + (psp ? 8'd16 : 8'd0);
   end
 
-  // stage 2: field overwrites at the positions of the layout
-  // the new length is never zero, so the sum never ends as the zero of all operands
+  // stage 2, fields written at the positions of the layout
+
+  // the new length is never zero, so the sum lies in 1 to 0xffff as in the two sequential updates
   assign checksum_final = ones_csa(checksum_part_q[15:0], checksum_part_q[31:16], ip_length_q);
   assign checksum = ~ones_add(checksum_final[15:0], checksum_final[31:16]);
 

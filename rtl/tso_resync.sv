@@ -2,7 +2,7 @@ module tso_resync (
   input  logic         clk,
   input  logic         rst,
 
-  // lookup: all four ways read at the decode edge, compared in the stage after the data
+  // lookup: all four ways read at the decode edge and compared as their data arrives
   input  logic         lookup_en,
   input  logic [7:0]   lookup_set,
   input  logic [31:0]  lookup_seq,
@@ -127,11 +127,10 @@ module tso_resync (
     end
   end
 
-  // entries of the set, registered before the compare
+  // the compare runs on the read data of the four ways as it leaves the macros
+  assign entry = bank_rdata;
+
   always_ff @(posedge clk) begin
-    if (lookup_q) begin
-      entry <= bank_rdata;
-    end
     if (host_read_q) begin
       host_data <= bank_rdata[host_way_q];
     end
@@ -146,16 +145,20 @@ module tso_resync (
     end
   end
 
+  // the result holds until the next lookup; only one TLS send is in flight, so it is still there
+  // when that send reaches stage 4
   always_ff @(posedge clk) begin
-    hit <= |way_hit;
-    hit_offset <= '0;
-    hit_length <= '0;
-    hit_number <= '0;
-    for (int w = 3; w >= 0; w--) begin
-      if (way_hit[w]) begin
-        hit_offset <= way_offset[w][15:0];
-        hit_length <= entry[w][50:36];
-        hit_number <= entry[w][63:51];
+    if (lookup_q) begin
+      hit <= |way_hit;
+      hit_offset <= '0;
+      hit_length <= '0;
+      hit_number <= '0;
+      for (int w = 3; w >= 0; w--) begin
+        if (way_hit[w]) begin
+          hit_offset <= way_offset[w][15:0];
+          hit_length <= entry[w][50:36];
+          hit_number <= entry[w][63:51];
+        end
       end
     end
   end

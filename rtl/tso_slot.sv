@@ -17,12 +17,9 @@ module tso_slot #(
   input  logic                        result,
   input  logic [SLOT_BITS-1:0]        result_slot,
   input  logic [127:0]                result_context,
-  input  logic [15:0]                 result_ipid,
-  input  logic [47:0]                 result_iv,
-  input  logic [79:0]                 result_fields,
+  input  logic                        result_step,
   input  logic                        result_retransmit,
   input  logic                        result_drop,
-  input  logic                        result_count,
   input  logic                        result_track,
   input  logic                        result_segments,
 
@@ -54,9 +51,8 @@ module tso_slot #(
   output logic [SLOTS-1:0][81:0]      slot_desc,
   output logic [SLOTS-1:0][31:0]      slot_seq,
   output logic [SLOTS-1:0][127:0]     slot_context,
-  output logic [SLOTS-1:0][15:0]      slot_ipid,
-  output logic [SLOTS-1:0][47:0]      slot_iv,
-  output logic [SLOTS-1:0][79:0]      slot_fields,
+  output logic [SLOTS-1:0][10:0]      slot_step,
+  output logic [SLOTS-1:0]            slot_psp,
   output logic [SLOTS-1:0]            slot_retransmit,
   output logic [SLOTS-1:0][5:0]       slot_entry
 );
@@ -69,42 +65,17 @@ module tso_slot #(
   logic [SLOTS-1:0]        need_track;
   logic [SLOTS-1:0]        need_segments;
   logic [SLOTS-1:0]        need_input;
-  logic [SLOTS-1:0]        counted;
   logic [SLOTS-1:0]        fast_final;
-  logic [SLOTS-1:0]        is_psp;
-  logic [SLOTS-1:0][10:0]  segments;
+  logic [SLOTS-1:0][53:0]  kept_desc;
   logic [SLOTS-1:0]        final_value;
   logic [SLOTS-1:0]        releasing;
-  logic [SLOTS-1:0]        fixing;
-  logic [SLOTS-1:0]        fix_pick;
 
-  // a send's context is final once every late field is in; a one-segment send
-  // that is not TLS is final in time through the forward path of stage 4
+  // the context keeps the IPv4 ID and IV counter its send started from, and readers add the step,
+  // which is the segment count; a one-segment send that is not TLS is final in time through the
+  // forward path of stage 4
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       final_value[s] = fast_final[s] | (staged[s] & ~need_count[s] & ~need_track[s]);
-    end
-  end
-
-  // segment counts join the context once both are known, one slot a cycle
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      fixing[s] = live[s] & staged[s] & need_count[s] & counted[s];
-    end
-  end
-
-  always_comb begin
-    fix_pick = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (fixing[s]) begin
-        fix_pick = '0;
-        fix_pick[s] = 1'b1;
-      end
-    end
-  end
-
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
       releasing[s] = live[s] & staged[s] & final_value[s] & ~need_segments[s] & ~need_track[s] & ~need_input[s] &
                      (newest[s] ? (done_write[s] | written[s]) : (~writing[s] | written[s]));
     end
@@ -140,30 +111,24 @@ module tso_slot #(
     for (int s = 0; s < SLOTS; s++) begin
       if (alloc && alloc_slot == SLOT_BITS'(s)) begin
         slot_flow[s] <= alloc_desc[10:0];
-        slot_desc[s] <= alloc_desc;
+        kept_desc[s] <= {alloc_desc[81:72], alloc_desc[54:11]};
         slot_seq[s] <= alloc_seq;
+        fast_final[s] <= (alloc_desc[54:38] <= {3'd0, alloc_desc[37:24]}) & (alloc_desc[23:22] != 2'd1);
         done_write[s] <= 1'b0;
-        need_count[s] <= 1'b0;
+        need_count[s] <= alloc_desc[54:38] > {3'd0, alloc_desc[37:24]};
         need_track[s] <= 1'b0;
         need_segments[s] <= 1'b0;
         need_input[s] <= ~alloc_last;
-        counted[s] <= 1'b0;
-        fast_final[s] <= (alloc_desc[54:38] <= {3'd0, alloc_desc[37:24]}) & (alloc_desc[23:22] != 2'd1);
-        is_psp[s] <= alloc_desc[23:22] == 2'd2;
       end else begin
         if (written[s]) begin
           done_write[s] <= 1'b1;
         end
         if (result && result_slot == SLOT_BITS'(s)) begin
-          need_count[s] <= result_count;
           need_track[s] <= result_track;
           need_segments[s] <= result_segments;
         end
-        if (count_done && count_slot == SLOT_BITS'(s)) begin
-          counted[s] <= 1'b1;
-          segments[s] <= count_segments;
-        end
-        if (fix_pick[s]) begin
+        if ((count_done && count_slot == SLOT_BITS'(s)) ||
+            (result && result_drop && result_slot == SLOT_BITS'(s))) begin
           need_count[s] <= 1'b0;
         end
         if (track_done && track_slot == SLOT_BITS'(s)) begin
@@ -182,19 +147,18 @@ module tso_slot #(
   // context fields, written by stage 4, the segment count and the tracker
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
+      // step and context stay until the next send's own results, because a send that hit the
+      // previous send reads them two cycles later
+      if (count_done && count_slot == SLOT_BITS'(s)) begin
+        slot_step[s] <= count_segments;
+      end else if (result && result_slot == SLOT_BITS'(s) && (result_step || result_drop)) begin
+        slot_step[s] <= {10'd0, result_step};
+      end
       if (result && result_slot == SLOT_BITS'(s)) begin
         slot_context[s] <= result_context;
-        slot_ipid[s] <= result_ipid;
-        slot_iv[s] <= result_iv;
-        slot_fields[s] <= result_fields;
+        slot_psp[s] <= kept_desc[s][12:11] == 2'd2;
         slot_retransmit[s] <= result_retransmit;
       end else begin
-        if (fix_pick[s]) begin
-          slot_context[s][47:32] <= slot_context[s][47:32] + {5'd0, segments[s]};
-          if (is_psp[s]) begin
-            slot_context[s][127:80] <= slot_context[s][127:80] + {37'd0, segments[s]};
-          end
-        end
         if (track_update && track_slot == SLOT_BITS'(s)) begin
           slot_context[s][63:48] <= track_record[15:0];
           slot_context[s][78:64] <= track_record[30:16];
@@ -207,15 +171,17 @@ module tso_slot #(
     end
   end
 
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_desc[s] = {kept_desc[s][53:44], 17'd0, kept_desc[s][43:0], slot_flow[s]};
+    end
+  end
+
   assign slot_free = ~live;
   assign slot_releasing = releasing;
   assign slot_live = live;
   assign match_valid = live & newest & ~done_write;
   assign open_valid = live & ~final_value;
   assign write_ready = live & staged & newest & ~done_write & final_value;
-
-  // result_drop only matters through the fields stage 4 already chose
-  logic unused_drop;
-  assign unused_drop = result_drop;
 
 endmodule

@@ -181,10 +181,12 @@ module tso_tb;
   bit  cry_backpressure = 0;
 
   // stalls come in runs, mostly short and now and then long enough to fill a buffer
+  int long_stall_percent = 10;
+
   function automatic int stall_run(tb_random rng, int percent);
     if (percent == 0 || !rng.chance(percent))
       return 0;
-    return rng.chance(10) ? rng.range(8, 150) : rng.range(1, 3);
+    return rng.chance(long_stall_percent) ? rng.range(8, 150) : rng.range(1, 3);
   endfunction
 
   int cry_stall_left = 0;
@@ -774,6 +776,31 @@ module tso_tb;
     return c;
   endfunction
 
+  // a case with TCP options added to its templates; with none added it must give the case back unchanged
+  function automatic tb_case load_with_options(string name, int extra);
+    tb_case c;
+    tb_case copy;
+    c = load_case(name);
+    copy = c.with_options(0, name);
+    if (c.problem != "" || !copy.same_as(c))
+      stop($sformatf("%s: the expected headers do not follow from the templates as the bench rebuilds them %s",
+                     name, c.problem));
+    copy = c.with_options(extra, $sformatf("%s with %0d option bytes", name, extra));
+    if (c.problem != "")
+      stop(c.problem);
+    return copy;
+  endfunction
+
+  function automatic tb_case load_woven(string name, string other, int run);
+    tb_case c;
+    tb_case copy;
+    c = load_case(name);
+    copy = c.woven_with(load_case(other), run, $sformatf("%s woven with %s", name, other));
+    if (c.problem != "")
+      stop(c.problem);
+    return copy;
+  endfunction
+
   // resync sets that the case's TLS flows look up or write
   function automatic void resync_sets(tb_case c, ref bit sets [int]);
     foreach (c.sends[s])
@@ -1084,17 +1111,20 @@ module tso_tb;
     dma_gap_percent = 30;
     run_case(c);
     dma_gap_percent = 0;
+    run_case(load_with_options("tcp", 60));
     report_first_beat();
   endtask
 
   task automatic test_tls();
     run_named("tls");
     run_named("tls_rtx");
+    run_case(load_with_options("tls", 12));
     report_first_beat();
   endtask
 
   task automatic test_psp();
     run_named("psp");
+    run_case(load_with_options("psp", 60));
     report_first_beat();
   endtask
 
@@ -1103,8 +1133,12 @@ module tso_tb;
     c = load_case("one_beat");
     one_beat_checks = 1;
     run_case(c);
-    one_beat_checks = 0;
     report_one_beat_rate(c);
+
+    // bursts of one-beat sends between longer ones, so that every send slot serves every kind of send
+    run_case(load_woven("one_beat", "tcp", 3));
+    run_case(load_woven("one_beat", "psp", 2));
+    one_beat_checks = 0;
     report_first_beat();
   endtask
 
@@ -1383,6 +1417,32 @@ module tso_tb;
     set_crypto_stalls(50);
     wait_case(c);
     finish_case(c);
+
+    // sparse one-beat sends against a crypto stream that toggles every few cycles
+    long_stall_percent = 0;
+    cpl_stall_percent = 0;
+    dma_gap_percent = 60;
+    dma_gaps_inside = 0;
+    run_named("one_beat");
+
+    // drops and long sends behind long crypto stalls
+    long_stall_percent = 60;
+    set_crypto_stalls(40);
+    cpl_stall_percent = 20;
+    dma_gap_percent = 0;
+    run_named("errors");
+    run_named("ctx_invalid");
+
+    // one-beat bursts between retransmissions and long sends
+    run_case(load_woven("one_beat", "random_2", 4));
+
+    // a whole case consumed with context valid clear
+    long_stall_percent = 10;
+    cpl_stall_percent = 40;
+    dma_gap_percent = 20;
+    dma_gaps_inside = 1;
+    c = load_case("random_1");
+    run_case(c.invalid_context_copy(0, c.sends.size(), "random_1 with context valid clear"));
   endtask
 
   // the segment to reset in: past the first segment of the send with the most segments, mid-segment
@@ -1734,6 +1794,13 @@ module tso_tb;
     dma_gap_percent = 0;
     dma_gaps_inside = 0;
     run_case(c);
+
+    // longer templates move the payload to other lanes
+    set_crypto_stalls(20);
+    cpl_stall_percent = 20;
+    dma_gap_percent = 10;
+    dma_gaps_inside = 1;
+    run_case(load_with_options(c.name, seed == 1 ? 8 : 60));
   endtask
 
   // one process a test, so that no simulator function grows too large

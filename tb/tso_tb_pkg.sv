@@ -114,6 +114,15 @@ package tso_tb_pkg;
     return $sformatf("tag %04h flow %0d status %0d seq %08h", c[15:0], c[26:16], c[28:27], c[60:29]);
   endfunction
 
+  // RFC 1624, eqn. 3, in one's complement arithmetic
+  function automatic logic [15:0] checksum_update(logic [15:0] checksum, logic [15:0] old_value, logic [15:0] new_value);
+    logic [31:0] sum;
+    sum = {16'h0, ~checksum} + {16'h0, ~old_value} + {16'h0, new_value};
+    sum = (sum & 32'hFFFF) + (sum >> 16);
+    sum = (sum & 32'hFFFF) + (sum >> 16);
+    return ~sum[15:0];
+  endfunction
+
   function automatic bit keep_contiguous(logic [63:0] keep);
     logic [64:0] plus_one;
     plus_one = {1'b0, keep} + 65'd1;
@@ -416,6 +425,238 @@ package tso_tb_pkg;
           offset++;
       end
       return spacing;
+    endfunction
+
+    // same traffic and expected output, beat for beat, on the lanes that tkeep marks
+    function bit same_as(tb_case other);
+      if (in_beats.size() != other.in_beats.size() || out_beats.size() != other.out_beats.size() ||
+          segments.size() != other.segments.size())
+        return 0;
+      foreach (in_beats[b]) begin
+        if (in_beats[b].keep != other.in_beats[b].keep)
+          return 0;
+        for (int lane = 0; lane < 64; lane++)
+          if (in_beats[b].keep[lane] && in_beats[b].data[8*lane +: 8] != other.in_beats[b].data[8*lane +: 8])
+            return 0;
+      end
+      foreach (out_beats[b])
+        if (out_beats[b].data != other.out_beats[b].data || out_beats[b].keep != other.out_beats[b].keep)
+          return 0;
+      foreach (segments[j])
+        if (segments[j].tuser != other.segments[j].tuser || segments[j].beats != other.segments[j].beats ||
+            segments[j].send != other.segments[j].send)
+          return 0;
+      return 1;
+    endfunction
+
+    // packs bytes into beats, tkeep set on the bytes present
+    function void pack(ref byte unsigned bytes [$], ref beat_t beats [$]);
+      beat_t beat;
+      for (int k = 0; k < bytes.size(); k += 64) begin
+        beat.data = '0;
+        beat.keep = '0;
+        for (int lane = 0; lane < 64 && k + lane < bytes.size(); lane++) begin
+          beat.data[8*lane +: 8] = bytes[k + lane];
+          beat.keep[lane] = 1;
+        end
+        beats.push_back(beat);
+      end
+    endfunction
+
+    function void unpack(ref beat_t beats [$], input int first, input int count, ref byte unsigned bytes [$]);
+      for (int b = first; b < first + count; b++)
+        for (int lane = 0; lane < 64; lane++)
+          if (beats[b].keep[lane])
+            bytes.push_back(beats[b].data[8*lane +: 8]);
+    endfunction
+
+    // The same traffic with up to extra bytes of TCP NOP options added to every valid template. Only the
+    // header lengths, the IPv4 checksum and the data offset change, and the payload moves to other lanes.
+    function tb_case with_options(int extra, string copy_name);
+      tb_case copy;
+      send_t send;
+      segment_t segment;
+      byte unsigned bytes [$];
+      byte unsigned header [$];
+      logic [81:0] d;
+      int added;
+      int hlen;
+      int t;
+      int l3;
+      int l4;
+      int out_t;
+      int header_length;
+      logic [15:0] value;
+      logic [15:0] checksum;
+
+      copy = new(copy_name);
+      copy.contexts = contexts;
+      copy.resync = resync;
+      copy.context_valid = context_valid;
+      copy.host_writes = host_writes;
+      copy.completions = completions;
+      copy.final_contexts = final_contexts;
+      copy.final_resync = final_resync;
+
+      foreach (sends[s]) begin
+        d = sends[s].tuser;
+        hlen = d_hlen(d);
+        t = tcp_offset(d);
+        l3 = l3_offset(d);
+        l4 = l4_offset(d);
+        added = 0;
+        if (!desc_invalid(d)) begin
+          added = extra;
+          if (added > 128 - hlen)
+            added = 128 - hlen;
+          if (added > 4 * (15 - int'(in_byte(s, t + 12) >> 4)))
+            added = 4 * (15 - int'(in_byte(s, t + 12) >> 4));
+          added = added / 4 * 4;
+        end
+
+        // input: the template grows, the payload follows it
+        bytes.delete();
+        unpack(in_beats, sends[s].first_beat, sends[s].beats, bytes);
+        if (added > 0) begin
+          bytes[t + 12] = bytes[t + 12] + 8'(added / 4 * 16);
+          for (int k = 0; k < added; k++)
+            bytes.insert(hlen, 8'h01);
+        end
+        send = sends[s];
+        send.tuser[18:11] = 8'(hlen + added);
+        send.first_beat = copy.in_beats.size();
+        pack(bytes, copy.in_beats);
+        send.beats = copy.in_beats.size() - send.first_beat;
+        send.first_segment = copy.segments.size();
+        copy.sends.push_back(send);
+
+        // output: the options close every segment's header, and the lengths grow with them
+        out_t = t + (d_mode(d) == MODE_PSP ? 16 : 0);
+        for (int j = sends[s].first_segment; j < sends[s].first_segment + sends[s].segments; j++) begin
+          segment = segments[j];
+          header_length = int'(segment.tuser[37:30]);
+          bytes.delete();
+          unpack(out_beats, segment.first_beat, segment.beats, bytes);
+          header.delete();
+          for (int k = 0; k < header_length; k++)
+            header.push_back(bytes[k]);
+          header[out_t + 12] = header[out_t + 12] + 8'(added / 4 * 16);
+          for (int k = 0; k < added; k++)
+            header.push_back(8'h01);
+          if (d_ipv6(d) == 0) begin
+            value = {header[l3 + 2], header[l3 + 3]} + 16'(added);
+            header[l3 + 2] = value[15:8];
+            header[l3 + 3] = value[7:0];
+            checksum = checksum_update({in_byte(s, l3 + 10), in_byte(s, l3 + 11)}, {in_byte(s, l3 + 2), in_byte(s, l3 + 3)}, value);
+            checksum = checksum_update(checksum, {in_byte(s, l3 + 4), in_byte(s, l3 + 5)}, {header[l3 + 4], header[l3 + 5]});
+            header[l3 + 10] = checksum[15:8];
+            header[l3 + 11] = checksum[7:0];
+          end else begin
+            value = {header[l3 + 4], header[l3 + 5]} + 16'(added);
+            header[l3 + 4] = value[15:8];
+            header[l3 + 5] = value[7:0];
+          end
+          if (d_mode(d) == MODE_PSP) begin
+            value = {header[l4 + 4], header[l4 + 5]} + 16'(added);
+            header[l4 + 4] = value[15:8];
+            header[l4 + 5] = value[7:0];
+          end
+          for (int k = header_length; k < bytes.size(); k++)
+            header.push_back(bytes[k]);
+          segment.tuser[37:30] = 8'(header_length + added);
+          segment.first_beat = copy.out_beats.size();
+          pack(header, copy.out_beats);
+          segment.beats = copy.out_beats.size() - segment.first_beat;
+          copy.segments.push_back(segment);
+        end
+      end
+      if (!copy.map_sends())
+        problem = copy.problem;
+      return copy;
+    endfunction
+
+    // appends send s of this case, with its expected segments and completion, to copy
+    function void copy_send(int s, tb_case copy);
+      send_t send;
+      segment_t segment;
+      send = sends[s];
+      send.first_beat = copy.in_beats.size();
+      for (int b = 0; b < sends[s].beats; b++)
+        copy.in_beats.push_back(in_beats[sends[s].first_beat + b]);
+      send.first_segment = copy.segments.size();
+      for (int j = sends[s].first_segment; j < sends[s].first_segment + sends[s].segments; j++) begin
+        segment = segments[j];
+        segment.first_beat = copy.out_beats.size();
+        for (int b = 0; b < segments[j].beats; b++)
+          copy.out_beats.push_back(out_beats[segments[j].first_beat + b]);
+        copy.segments.push_back(segment);
+      end
+      if (sends[s].completion >= 0) begin
+        send.completion = copy.completions.size();
+        copy.completions.push_back(completions[sends[s].completion]);
+      end
+      foreach (host_writes[i])
+        if (host_writes[i].before_send == s)
+          copy.host_writes.push_back('{before_send: copy.sends.size(), flow: host_writes[i].flow,
+                                       value: host_writes[i].value});
+      copy.sends.push_back(send);
+    endfunction
+
+    function void flows_and_sets(ref bit flows [int], ref bit sets [int]);
+      foreach (sends[s]) begin
+        flows[d_flow(sends[s].tuser)] = 1;
+        if (d_mode(sends[s].tuser) == MODE_TLS)
+          sets[d_flow(sends[s].tuser) % 256] = 1;
+      end
+      foreach (contexts[i])
+        flows[contexts[i].flow] = 1;
+      foreach (resync[i])
+        sets[resync[i].set] = 1;
+      foreach (final_resync[i])
+        sets[final_resync[i].set] = 1;
+    endfunction
+
+    // Two cases of disjoint flows and resync sets woven into one stream, run sends of this case before
+    // each send of the other. Each flow sees its own sends in their order, so the expected output merges.
+    function tb_case woven_with(tb_case other, int run, string copy_name);
+      tb_case copy;
+      bit flows [int];
+      bit sets [int];
+      bit other_flows [int];
+      bit other_sets [int];
+      int mine;
+      int theirs;
+
+      copy = new(copy_name);
+      flows_and_sets(flows, sets);
+      other.flows_and_sets(other_flows, other_sets);
+      foreach (other_flows[f])
+        if (flows.exists(f))
+          problem = $sformatf("%s and %s share flow %0d", name, other.name, f);
+      foreach (other_sets[set])
+        if (sets.exists(set))
+          problem = $sformatf("%s and %s share resync set %0d", name, other.name, set);
+      if (context_valid != other.context_valid)
+        problem = $sformatf("%s and %s differ in context valid", name, other.name);
+      if (problem != "")
+        return copy;
+
+      copy.context_valid = context_valid;
+      copy.contexts = {contexts, other.contexts};
+      copy.resync = {resync, other.resync};
+      copy.final_contexts = {final_contexts, other.final_contexts};
+      copy.final_resync = {final_resync, other.final_resync};
+      mine = 0;
+      theirs = 0;
+      while (mine < sends.size() || theirs < other.sends.size()) begin
+        for (int i = 0; i < run && mine < sends.size(); i++)
+          copy_send(mine++, copy);
+        if (theirs < other.sends.size())
+          other.copy_send(theirs++, copy);
+      end
+      if (!copy.map_sends())
+        problem = copy.problem;
+      return copy;
     endfunction
 
     // the next count valid sends from first, each consumed with status 2 as context valid is clear
