@@ -243,7 +243,9 @@ Bits        Meaning
 [60:29]     template sequence number (zero for status 3)
 =========== ====================================================
 
-Completions leave in the order in which their sends arrived. A send is admitted
+Completions leave in the order in which their sends arrived. The completion
+port follows the stream rules: ``cpl_data`` holds while ``cpl_valid`` is high
+and ``cpl_ready`` is low. A send is admitted
 only while the completion queue can take its completion, so a stalled
 ``cpl_ready`` stops admission and never the segment stream.
 
@@ -280,7 +282,7 @@ Offset Name         Domain Access Description
 0x000  ID           fabric RO     0x54534F01
 0x004  STATUS       fabric RO     [0] core in reset
 0x010  CTRL         core   RW     [0] context valid, cleared by core reset
-0x014  SENDS        core   RO     sends admitted, wraps
+0x014  SENDS        core   RO     sends taken, dropped ones included, wraps
 0x018  SEGMENTS     core   RO     segments delivered, wraps
 0x01C  DROPS        core   RO     sends dropped, wraps
 0x100  CTX_DATA0    core   RW     context bits [31:0]

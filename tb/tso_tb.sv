@@ -822,7 +822,7 @@ module tso_tb;
     bit written [int];
 
     case_serial++;
-    note($sformatf("case %s: %0d sends, %0d segments, %0d completions", c.name, c.sends.size(),
+    note($sformatf("case %s at cycle %0d: %0d sends, %0d segments, %0d completions", c.name, cycle, c.sends.size(),
                    c.segments.size(), c.completions.size()));
 
     foreach (c.contexts[i]) begin
@@ -1119,6 +1119,7 @@ module tso_tb;
     run_named("tls");
     run_named("tls_rtx");
     run_case(load_with_options("tls", 12));
+    run_case(load_woven("tls_rtx", "tcp", 1));
     report_first_beat();
   endtask
 
@@ -1133,12 +1134,12 @@ module tso_tb;
     c = load_case("one_beat");
     one_beat_checks = 1;
     run_case(c);
+    one_beat_checks = 0;
     report_one_beat_rate(c);
 
     // bursts of one-beat sends between longer ones, so that every send slot serves every kind of send
-    run_case(load_woven("one_beat", "tcp", 3));
-    run_case(load_woven("one_beat", "psp", 2));
-    one_beat_checks = 0;
+    run_case(load_woven("one_beat", "tcp", 8));
+    run_case(load_woven("one_beat", "psp", 3));
     report_first_beat();
   endtask
 
@@ -1434,6 +1435,9 @@ module tso_tb;
     run_named("ctx_invalid");
 
     // one-beat bursts between retransmissions and long sends
+    long_stall_percent = 10;
+    set_crypto_stalls(15);
+    cpl_stall_percent = 10;
     run_case(load_woven("one_beat", "random_2", 4));
 
     // a whole case consumed with context valid clear
