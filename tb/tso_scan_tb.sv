@@ -23,7 +23,7 @@ module tso_scan_tb;
   logic         ahb_hresp;
   logic [31:0]  ahb_hrdata;
 
-  // shift mode: scan_en high, both resets inactive, functional inputs at rest
+  // shift mode with both resets inactive and the functional inputs at rest
   tso dut (
     .clk           (clk),
     .rst_n         (1'b1),
@@ -117,7 +117,7 @@ module tso_scan_tb;
     repeat (2) @(posedge clk);
     #(PERIOD / 4.0);
 
-    // shift: a new bit a quarter period after each edge, scan_out read just before the next bit
+    // a new bit a quarter period after each edge, and scan_out read just before the next one
     for (int edges = 0; edges < cycles; edges++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         sent[chain][edges] = lfsr[chain][0];

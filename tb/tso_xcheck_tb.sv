@@ -184,7 +184,7 @@ module tso_xcheck_tb;
     end
   end
 
-  // AHB-Lite manager: address phase a quarter period after an edge, data phase until hreadyout
+  // AHB-Lite manager
   task automatic ahb_idle();
     ahb_hsel = 0;
     ahb_htrans = 2'b00;
@@ -403,7 +403,7 @@ module tso_xcheck_tb;
       $display("XCHECK PASS: %0d core and %0d fabric cycles, %0d reads, %0d beats, %0d completions checked",
                core_samples, fabric_samples, read_samples, beats, completions);
     else
-      $display("XCHECK FAIL: %0d unknown outputs, %0d other failures", x_failures, failures);
+      $display("XCHECK FAIL: %0d unknown samples, %0d other failures", x_failures, failures);
     $finish;
   end
 
