@@ -27,7 +27,7 @@ module tso_ctx #(
   input  logic                      host_write,
   input  logic [10:0]               host_flow,
   input  logic [127:0]              host_wdata,
-  output logic                      host_issued,
+  output logic                      host_taken,
 
   // selected bank, the cycle after the read data
   output logic [127:0]              read_data
@@ -116,7 +116,7 @@ module tso_ctx #(
 
   // host access in a cycle without a send read, so that the bank select stays with it
   assign host_free = ~read_en & ~(wb_now & (wb_flow[2:0] == host_flow[2:0]));
-  assign host_issued = host_go & host_free;
+  assign host_taken = host_go & host_free;
 
   // banks
   always_comb begin
@@ -131,7 +131,7 @@ module tso_ctx #(
         bank_en[b] = 1'b1;
         bank_we[b] = 1'b1;
         bank_addr[b] = wb_flow[10:3];
-      end else if (host_issued && host_flow[2:0] == 3'(b)) begin
+      end else if (host_taken && host_flow[2:0] == 3'(b)) begin
         bank_en[b] = 1'b1;
         bank_we[b] = host_write;
         bank_addr[b] = host_flow[10:3];
@@ -156,7 +156,7 @@ module tso_ctx #(
   always_ff @(posedge clk) begin
     if (read_en) begin
       read_bank <= read_flow[2:0];
-    end else if (host_issued) begin
+    end else if (host_taken) begin
       read_bank <= host_flow[2:0];
     end
   end

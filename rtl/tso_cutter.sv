@@ -43,7 +43,7 @@ module tso_cutter #(
   input  logic [79:0]                 push_fields,
   input  logic                        push_retransmit,
   input  logic [5:0]                  push_entry,
-  output logic                        slow_busy,
+  output logic                        engine_busy,
   output logic                        segments_done,
   output logic [SLOT_BITS-1:0]        segments_slot,
 
@@ -111,7 +111,6 @@ module tso_cutter #(
   logic                            load_retransmit;
   logic [5:0]                      load_entry;
   logic [79:0]                     first_fields;
-  logic [SLOT_BITS:0]              first_pending;
 
   // send in the engine
   logic                 cur_valid;
@@ -137,12 +136,12 @@ module tso_cutter #(
   logic [15:0]          cur_ipid;
   logic [47:0]          cur_iv;
 
-  logic                 issue;
-  logic                 issue_last;
-  logic                 issue_state;
-  logic [13:0]          issue_plen;
-  logic [127:0]         issue_tuser;
-  logic [79:0]          issue_fields;
+  logic                 launch;
+  logic                 launch_last;
+  logic                 launch_state;
+  logic [13:0]          launch_plen;
+  logic [127:0]         launch_tuser;
+  logic [79:0]          launch_fields;
 
   // command stages: store read and patcher input, patcher stage 1, patcher output
   logic                 read_valid;
@@ -270,17 +269,9 @@ module tso_cutter #(
     end
   end
 
-  // sends whose first segment waits in the engine hold admission back
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      first_pending <= '0;
-    end else begin
-      first_pending <= first_pending + {{SLOT_BITS{1'b0}}, push & push_from_first} -
-                       {{SLOT_BITS{1'b0}}, issue & cur_first};
-    end
-  end
-
-  assign slow_busy = first_pending != '0;
+  // a send admitted while the engine has segments to launch would meet it at the patcher and miss
+  // the straight path, so admission waits for the engine
+  assign engine_busy = cur_valid | (queue_count != '0);
 
   // first segment metadata of the one TLS send in flight, for a first segment that waits
   always_ff @(posedge clk) begin
@@ -305,12 +296,21 @@ module tso_cutter #(
     end else begin
       load_slot = queue_slot[0];
       load_first = queue_first[0];
-      load_desc = slot_desc[queue_slot[0]];
-      load_seq = slot_seq[queue_slot[0]];
-      load_context = slot_context[queue_slot[0]];
+      load_desc = '0;
+      load_seq = '0;
+      load_context = '0;
       load_fields = first_fields;
-      load_retransmit = slot_retransmit[queue_slot[0]];
-      load_entry = slot_entry[queue_slot[0]];
+      load_retransmit = 1'b0;
+      load_entry = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (queue_slot[0] == SLOT_BITS'(s)) begin
+          load_desc = slot_desc[s];
+          load_seq = slot_seq[s];
+          load_context = slot_context[s];
+          load_retransmit = slot_retransmit[s];
+          load_entry = slot_entry[s];
+        end
+      end
     end
   end
 
@@ -323,7 +323,7 @@ module tso_cutter #(
       cur_valid <= 1'b0;
     end else if (load) begin
       cur_valid <= 1'b1;
-    end else if (issue && issue_last) begin
+    end else if (launch && launch_last) begin
       cur_valid <= 1'b0;
     end
   end
@@ -361,7 +361,7 @@ module tso_cutter #(
         cur_ipid <= load_ipid + 16'd1;
         cur_iv <= load_iv + 48'd1;
       end
-    end else if (issue) begin
+    end else if (launch) begin
       cur_index <= cur_index + 10'd1;
       cur_first <= 1'b0;
       cur_position <= cur_position + {3'd0, cur_mss};
@@ -381,38 +381,38 @@ module tso_cutter #(
   assign fast_take = offer & idle & credit;
 
   // a later TLS segment takes its record state at the head of the command buffer
-  assign issue_last = cur_left <= {3'd0, cur_mss};
-  assign issue_plen = issue_last ? cur_left[13:0] : cur_mss;
-  assign issue_state = (cur_mode == MODE_TLS) & ~cur_first;
-  assign issue = cur_valid & credit & ~store_busy & ~fast_take;
+  assign launch_last = cur_left <= {3'd0, cur_mss};
+  assign launch_plen = launch_last ? cur_left[13:0] : cur_mss;
+  assign launch_state = (cur_mode == MODE_TLS) & ~cur_first;
+  assign launch = cur_valid & credit & ~store_busy & ~fast_take;
 
   always_comb begin
-    issue_fields = '0;
+    launch_fields = '0;
     if (cur_mode == MODE_PSP) begin
-      issue_fields = {cur_iv, cur_spi};
+      launch_fields = {cur_iv, cur_spi};
     end else if (cur_mode == MODE_TLS && cur_first) begin
-      issue_fields = cur_fields;
+      launch_fields = cur_fields;
     end else if (cur_mode == MODE_TLS) begin
-      issue_fields = {37'd0, cur_key, 31'd0};
+      launch_fields = {37'd0, cur_key, 31'd0};
     end
   end
 
-  assign issue_tuser = {issue_fields, cur_index, cur_hlen + ((cur_mode == MODE_PSP) ? 8'd16 : 8'd0), issue_plen,
-                        cur_retransmit, issue_last, cur_first, cur_mode, cur_flow};
+  assign launch_tuser = {launch_fields, cur_index, cur_hlen + ((cur_mode == MODE_PSP) ? 8'd16 : 8'd0), launch_plen,
+                        cur_retransmit, launch_last, cur_first, cur_mode, cur_flow};
 
-  assign store_read = issue;
+  assign store_read = launch;
   assign store_entry = cur_entry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid <= 1'b0;
     end else begin
-      read_valid <= issue;
+      read_valid <= launch;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (launch) begin
       read_hlen <= cur_hlen;
       read_vlan <= cur_vlan;
       read_ipv6 <= cur_ipv6;
@@ -424,7 +424,7 @@ module tso_cutter #(
       read_iv <= cur_iv;
       read_spi <= cur_spi;
       read_first <= cur_first;
-      read_side <= {issue_state, 1'b0, issue_tuser, issue_last, cur_mode == MODE_PSP, cur_position[5:0], issue_plen};
+      read_side <= {launch_state, 1'b0, launch_tuser, launch_last, cur_mode == MODE_PSP, cur_position[5:0], launch_plen};
     end
   end
 
@@ -564,7 +564,7 @@ module tso_cutter #(
   assign sc_tuser = buffer_side[buffer_read][149:22] |
                     (head_state ? {state_data[67:31], 12'd0, state_data[30:0], 48'd0} : 128'd0);
 
-  assign segments_done = issue & issue_last;
+  assign segments_done = launch & launch_last;
   assign segments_slot = cur_slot;
 
 endmodule

@@ -41,7 +41,7 @@ module tso_front #(
 
   localparam int SLOTS = SEND_SLOTS;
   localparam int SLOT_BITS = (SLOTS > 1) ? $clog2(SLOTS) : 1;
-  localparam int QUEUE_DEPTH = 3;
+  localparam int QUEUE_DEPTH = 4;
   localparam int THRESHOLD = 13;
   localparam logic [1:0] MODE_TLS = 2'd1;
   localparam logic [1:0] MODE_PSP = 2'd2;
@@ -107,7 +107,7 @@ module tso_front #(
   // context and resync memories
   logic [127:0]          ctx_data;
   logic                  ctx_host_go;
-  logic                  ctx_host_issued;
+  logic                  ctx_host_taken;
   logic                  rs_hit;
   logic [15:0]           rs_offset;
   logic [14:0]           rs_length;
@@ -118,7 +118,7 @@ module tso_front #(
   logic [63:0]           rs_write_data;
   logic                  rs_write_space;
   logic                  rs_host_go;
-  logic                  rs_host_issued;
+  logic                  rs_host_taken;
   logic [63:0]           rs_host_data;
 
   // header store
@@ -142,7 +142,8 @@ module tso_front #(
   logic                  offer;
   logic                  stage3_engine;
   logic                  fast_take;
-  logic                  slow_busy;
+  logic                  engine_busy;
+  logic                  engine_pending;
   logic                  segments_done;
   logic [SLOT_BITS-1:0]  segments_slot;
   logic                  engine_push;
@@ -173,6 +174,7 @@ module tso_front #(
   logic [1:0]            e2_status;
   logic [SLOT_BITS-1:0]  e2_slot;
   logic [SLOTS-1:0]      e2_hit;
+  logic [SLOTS-1:0]      e3_select;
   logic [81:0]           e2_desc;
   logic [31:0]           e2_seq;
   logic                  e2_single;
@@ -243,7 +245,7 @@ module tso_front #(
   logic [1:0]            host_settle;
   logic                  host_block;
   logic                  host_held;
-  logic                  host_issued_q;
+  logic                  host_taken_q;
 
   tso_ingress #(
     .SLOTS       (SLOTS),
@@ -265,7 +267,7 @@ module tso_front #(
     .count_add    (count_add),
     .count_refund (count_refund),
     .beat_out     (beat_out),
-    .slow_busy    (slow_busy),
+    .engine_busy  (engine_pending),
     .tls_done     (track_done),
     .cpl_credit   (cpl_credit),
     .queue_count  (queue_count),
@@ -389,7 +391,7 @@ module tso_front #(
     .host_write   (host_write_q),
     .host_flow    (host_index_q),
     .host_wdata   (host_wdata_q),
-    .host_issued  (ctx_host_issued),
+    .host_taken   (ctx_host_taken),
     .read_data    (ctx_data)
   );
 
@@ -413,7 +415,7 @@ module tso_front #(
     .host_write       (host_write_q),
     .host_index       (host_index_q[9:0]),
     .host_wdata       (host_wdata_q[63:0]),
-    .host_issued      (rs_host_issued),
+    .host_taken       (rs_host_taken),
     .host_data        (rs_host_data)
   );
 
@@ -461,7 +463,13 @@ module tso_front #(
     end
   end
 
-  assign forward = e3_valid & e3_keep & e2_hit[e3_slot];
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      e3_select[s] = e3_slot == SLOT_BITS'(s);
+    end
+  end
+
+  assign forward = e3_valid & e3_keep & |(e2_hit & e3_select);
   assign base = ~hit_any ? ctx_data : (forward ? merged : hit_context);
 
   // the patcher takes the first segment's fields here already; a send in stage 3 that a later one
@@ -522,6 +530,10 @@ module tso_front #(
 
   assign stage3_engine = e3_valid & e3_keep & (~e3_single | ~e3_fast);
 
+  // sends on their way to the engine, from decode on
+  assign engine_pending = engine_busy | stage3_engine | (e2_valid & e2_keep & ~e2_single) |
+                          (d_valid & d_keep & ~d_single);
+
   // retransmission, resync result and the context after the send
   assign e3_mode = e3_desc[23:22];
   assign e3_tls = e3_mode == MODE_TLS;
@@ -548,8 +560,8 @@ module tso_front #(
 
   // a one-segment send that is not TLS goes to the write-back register at once, unless a later
   // send has taken it over
-  assign direct_valid = e3_valid & e3_keep & e3_single & ~e3_tls & match_valid[e3_slot] &
-                        ~(start & start_keep & start_hit[e3_slot]);
+  assign direct_valid = e3_valid & e3_keep & e3_single & ~e3_tls & |(match_valid & e3_select) &
+                        ~(start & start_keep & |(start_hit & e3_select));
 
   // record state at the first payload byte
   assign number_back = e3_base[103:91] - rs_number;
@@ -614,7 +626,7 @@ module tso_front #(
   tso_cutter #(
     .SLOTS     (SLOTS),
     .SLOT_BITS (SLOT_BITS),
-    .COMMANDS  (3)
+    .COMMANDS  (4)
   ) u_cutter (
     .clk             (clk),
     .rst             (rst),
@@ -650,7 +662,7 @@ module tso_front #(
     .push_fields     (fields),
     .push_retransmit (retransmit),
     .push_entry      (e3_entry),
-    .slow_busy       (slow_busy),
+    .engine_busy     (engine_busy),
     .segments_done   (segments_done),
     .segments_slot   (segments_slot),
     .slot_desc       (slot_desc),
@@ -792,11 +804,11 @@ module tso_front #(
   always_ff @(posedge clk) begin
     if (rst) begin
       host_state <= HOST_IDLE;
-      host_issued_q <= 1'b0;
+      host_taken_q <= 1'b0;
       host_done <= 1'b0;
     end else begin
-      host_issued_q <= (ctx_host_go & ctx_host_issued) | (rs_host_go & rs_host_issued);
-      host_done <= host_issued_q;
+      host_taken_q <= (ctx_host_go & ctx_host_taken) | (rs_host_go & rs_host_taken);
+      host_done <= host_taken_q;
       case (host_state)
         HOST_IDLE: begin
           if (host_valid) begin
@@ -814,12 +826,12 @@ module tso_front #(
           end
         end
         HOST_CONTEXT: begin
-          if (ctx_host_issued) begin
+          if (ctx_host_taken) begin
             host_state <= HOST_ANSWER;
           end
         end
         HOST_RESYNC: begin
-          if (rs_host_issued) begin
+          if (rs_host_taken) begin
             host_state <= HOST_ANSWER;
           end
         end

@@ -263,7 +263,7 @@ module tso_front_payload #(
     end
   end
 
-  assign track_head = word_data[head_index[1] ? 2'd2 : head_index][39:0];
+  assign track_head = head_index[1] ? word_data[2][39:0] : word_data[{1'b0, head_index[0]}][39:0];
 
   always_comb begin
     next_index = 2'd3;
@@ -273,10 +273,10 @@ module tso_front_payload #(
   end
 
   assign track_valid = next_index != 2'd3;
-  assign track_data = word_data[next_index[1] ? 2'd2 : next_index];
-  assign track_first = word_first[next_index[1] ? 2'd2 : next_index];
-  assign track_end = word_end[next_index[1] ? 2'd2 : next_index];
-  assign track_bytes = word_bytes[next_index[1] ? 2'd2 : next_index];
+  assign track_data = next_index[1] ? word_data[2] : word_data[{1'b0, next_index[0]}];
+  assign track_first = next_index[1] ? word_first[2] : word_first[{1'b0, next_index[0]}];
+  assign track_end = next_index[1] ? word_end[2] : word_end[{1'b0, next_index[0]}];
+  assign track_bytes = next_index[1] ? word_bytes[2] : word_bytes[{1'b0, next_index[0]}];
 
   always_comb begin
     if (next_index + 2'd1 < word_count) begin

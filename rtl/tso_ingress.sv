@@ -22,7 +22,7 @@ module tso_ingress #(
   input  logic [15:0]                count_add,
   input  logic [15:0]                count_refund,
   input  logic                       beat_out,
-  input  logic                       slow_busy,
+  input  logic                       engine_busy,
   input  logic                       tls_done,
   input  logic                       cpl_credit,
   input  logic [2:0]                 queue_count,
@@ -496,7 +496,7 @@ module tso_ingress #(
   assign room_none = queue_fill <= 4'(QUEUE_DEPTH - 1);
   assign room_one = queue_fill <= 4'(QUEUE_DEPTH - 2);
 
-  assign settled = ~tls_busy & ~count_busy & ~(unstarted & ~cur_invalid & ~cur_single) & ~slow_busy;
+  assign settled = ~tls_busy & ~count_busy & ~(unstarted & ~cur_invalid & ~cur_single) & ~engine_busy;
 
   // flow blocks: host access and sends whose context is not final yet
   assign blind = ~host_block & ~(|open_valid);

@@ -24,7 +24,7 @@ module tso_resync (
   input  logic         host_write,
   input  logic [9:0]   host_index,
   input  logic [63:0]  host_wdata,
-  output logic         host_issued,
+  output logic         host_taken,
   output logic [63:0]  host_data
 );
 
@@ -79,7 +79,7 @@ module tso_resync (
   assign write_space = fifo_count <= 3'd1;
 
   // host access in a cycle with neither a lookup nor a write
-  assign host_issued = host_go & ~lookup_en & ~drain;
+  assign host_taken = host_go & ~lookup_en & ~drain;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
@@ -94,7 +94,7 @@ module tso_resync (
         bank_en[w] = 1'b1;
         bank_we[w] = 1'b1;
         bank_addr[w] = fifo_set[0];
-      end else if (host_issued && host_index[9:8] == 2'(w)) begin
+      end else if (host_taken && host_index[9:8] == 2'(w)) begin
         bank_en[w] = 1'b1;
         bank_we[w] = host_write;
         bank_addr[w] = host_index[7:0];
@@ -120,9 +120,9 @@ module tso_resync (
       host_read_q <= 1'b0;
     end else begin
       lookup_q <= lookup_en;
-      host_read_q <= host_issued & ~host_write;
+      host_read_q <= host_taken & ~host_write;
     end
-    if (host_issued) begin
+    if (host_taken) begin
       host_way_q <= host_index[9:8];
     end
   end

@@ -215,7 +215,14 @@ module tso_tracker #(
     end
   end
 
-  assign last_byte = bytes[available - 7'd1];
+  always_comb begin
+    last_byte = '0;
+    for (int k = 0; k < 68; k++) begin
+      if (available == 7'(k + 1)) begin
+        last_byte = bytes[k];
+      end
+    end
+  end
 
   // segment starts, from segment 1 on; the MSS is at least 64, so a word holds one at most
   assign word_index = word_first ? 11'd0 : previous_word + 11'd1;
