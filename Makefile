@@ -1,11 +1,9 @@
-# tso: synthesis, floorplan and placement on ASAP7, with the checks that CI runs; tool commands are in tools/flow.mk
-
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
 BUILD ?= build/flow
-SEND_SLOTS ?= 6
+SEND_SLOTS ?= 8
 NUM_CORES ?= 4
 export NUM_CORES
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -27,7 +25,7 @@ include tools/flow.mk
 FLOORPLAN_SCRIPTS := $(wildcard flow/floorplan/*.tcl) flow/scan/swap.tcl flow/dont_use.tcl
 REPORT_SCRIPTS := flow/reports/timing.tcl flow/reports/congestion.tcl flow/reports/export.tcl
 
-.PHONY: all synth floorplan global-place place reports picture ci-flow ci-checks eqcheck early \
+.PHONY: all synth floorplan global-place place reports picture ci-flow ci-checks equivalence early \
   check-floorplan clean-flow FORCE
 
 all: reports picture
@@ -92,11 +90,12 @@ doc/tso_placed.png: $(PLACED)/placed.def flow/reports/picture.tcl
 	$(call draw,$<,$@)
 picture: doc/tso_placed.png
 
-# CI: the flow through global placement on a clean checkout, with its checks; the checks run side
-# by side, since sign-off's early run takes most of the time on one thread
+# CI: the flow through global placement on a clean checkout, with its checks; the checks take that
+# placement as it stands (-o), and run side by side, since sign-off's early run takes most of the
+# time on one thread
 ci-flow: $(RESULTS)/3_3_place_gp.odb
-	$(MAKE) ci-checks
-	$(MAKE) -j 3 eqcheck early check-floorplan
+	$(MAKE) -o $< ci-checks
+	$(MAKE) -o $< -j 3 equivalence early check-floorplan
 
 # constraints, macros and supplies of the global placement under each SDC
 ci-checks: $(RESULTS)/3_3_place_gp.odb
@@ -118,11 +117,40 @@ check-floorplan: $(CHECKS)/global_place.def
 	  | grep -v "^\[INFO ODB"
 
 # equivalence of the global placement's netlist with the RTL
-EQ_DIR = $(realpath $(BUILD))/eqcheck
-eqcheck: $(RESULTS)/3_3_place_gp.odb
+EQ_DIR = $(realpath $(BUILD))/equivalence
+equivalence: $(RESULTS)/3_3_place_gp.odb
 	$(call equivalence,$(EQ_DIR),3_3_place_gp.odb)
 
 clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# the project's own tests, as CI runs them
+SIGNOFF_OUT := build/signoff
+
+.PHONY: test model-test bench-signoff xcheck xcheck-netlist scan-shift model signoff-checks
+
+test: model-test bench-signoff xcheck ci-flow
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model
+
+# the lock, the design description, the bench, and its mutants
+bench-signoff:
+	signoff run signoff/tso.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# no control output unknown after reset, on the RTL and on the synthesized netlist
+xcheck:
+	tools/four_state_check.sh
+
+xcheck-netlist: $(SYNTH_DIR)/tso.v
+	tools/four_state_check.sh --netlist $<
+
+# a shift through every scan chain of the global placement
+scan-shift: $(CHECKS)/global_place.def
+	python3 scripts/scan_shift.py $(CHECKS)/global_place.v --report $(RESULTS)/scan_chains.txt
+
+# the Murphi models of the context pipeline and the send exchange, outside CI
+model:
+	bash model/murphi/run.sh

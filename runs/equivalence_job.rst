@@ -32,3 +32,10 @@ Time, reference and netlist     over 900 s         94 s
 
 Not checked by this job: glitches on clocks and resets and the crossings
 (``control_rule`` is off with two clocks), and the scan mode itself.
+
+A later job on a netlist of the CI flow had no answer again (exit 2, 28,575
+points that differ). The RTL had changed while that flow ran, and the
+reference was read from the changed files, not from the text that synthesis
+had read. Synthesis now keeps a copy of the RTL that it reads beside the
+netlist, and the reference is written from that copy. The next run (run 7,
+94,858 cells) was equivalent in 58 s.

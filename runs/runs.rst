@@ -23,6 +23,12 @@ SEND_SLOTS Cells   Registers Area (um2) Record
 12         109,800 38,233    40,875     ``synthesis_send_slots.rst``
 ========== ======= ========= ========== ================================
 
+The RTL changed after the first synthesis; at six slots it gave 104,454 cells
+for run 6, 94,858 cells (30,230 registers) for run 7 and 94,666 cells (30,230
+registers) for run 8, where eight slots give 95,886 cells (30,748 registers).
+Run 9 took RTL with deeper front-end queues, not yet committed: 98,114 cells
+(31,057 registers).
+
 Placement
 ---------
 
@@ -34,4 +40,34 @@ Run Stage reached           Slack 0.98 TNS 0.98     Slack 0.94 TNS 0.94     Hold
 3   placed, repaired        -17.5 ps   -17.5 ps     -184.7 ps  -982,477 ps  not run  3,829 tracks 44,374 (58%)   ``placement_grid_scan_en.rst``
 4   failed in legalization  --         --           --         --           --       --           --             ``placement_grid_scan_en.rst``
 5   placed, repaired        +50.9 ps   0            -511.8 ps  -85,288 ps   not run  3,491 tracks 44,108 (57%)   ``placement_grid_scan_en.rst``
+6   placed, repaired        +57.3 ps   0            +32.5 ps   0            not run  4,628 tracks 44,116 (57%)   ``placement_grid_scan_en.rst``
+7   placed, repaired        +68.8 ps   0            +30.0 ps   0            not run  2,482 tracks 41,794 (57%)   ``placement_grid_scan_en.rst``
+8   placed, repaired        +55.9 ps   0            +28.3 ps   0            not run  3,051 tracks 41,805 (57%)   ``placement_grid_scan_en.rst``
+9   placed, repaired        +49.2 ps   0            +28.9 ps   0            not run  5,298 tracks 42,402 (57%)   ``placement_grid_scan_en.rst``
 === ======================= ========== ============ ========== ============ ======== ============ ============== ===============================
+
+CI flow
+-------
+
+``make ci-flow`` on an empty build folder, with the RTL as it stood after run 7 (94,666 cells),
+took 12 min 4 s with four threads a tool and exited 0.
+
+============================================= =========== =======================
+Step                                          Time        Result
+============================================= =========== =======================
+Synthesis                                     25 s        94,666 cells
+Netlist to global placement and stitch        1 min 40 s  16 chains, 30,228 flops
+Flow checks under the three SDCs              20 s        0 findings each
+Sign-off's early checks (beside the next two) 9 min 34 s  partial, 5 of 5 passed
+Equivalence with the RTL                      74 s        equivalent (exit 0)
+Floorplan check                               about 2 min pass
+============================================= =========== =======================
+
+The flow checks were seen to fail on the layout of run 2 (seven VDD and four
+VSS parts of the memories' supply pins cut off from the grid), on an RTL whose
+clock gate had its enable tied low (68 unclocked flops in functional mode), and
+on copies of the functional
+constraints with a mistyped port (``cpl_redy``: an input without a delay; and
+``rst_m`` in an exception: "port 'rst_m' not found"). The floorplan check was
+seen to fail on a copy of the global placement with one context bank turned to
+S and a configuration with M9 as the top signal layer (two findings, exit 1).

@@ -44,8 +44,14 @@ Register                                 Bits
 Synthesis also put in 1,715 clock gates over 26,897 register bits (1,665
 after the floorplan's repair), which the clock tree will have to balance.
 
-Open: the RTL's default for ``SEND_SLOTS`` is still 8, so the sign-off checks
-that elaborate the RTL at its defaults will not match a netlist built with 6
-until the default changes. Six-slot arrays also make some reads run past the
-end of an array (SV-276 in ``tso_cutter``, ``tso_front``, ``tso_tracker``), which
-are x in the equivalence reference.
+The RTL has since lost about 5,000 registers. At the state of run 8 in
+``runs.rst`` six slots give 94,666 cells (30,230 registers) and eight give
+95,886 (30,748 registers), so six is still the nearest to the plan.
+
+Six slots then failed the one-beat run of the bench: at one send per cycle
+the six slots are all in use, so a write-back that waits one cycle for a
+context bank holds the next send at the input, and two sends of the one_beat
+case left two cycles after the one before them. Seven slots passed with no
+slot to spare. The flow therefore synthesizes the planned eight, which is
+also the RTL's default, for 1,220 cells more than six. The cell count stays
+about twice the plan's estimate and is listed as open.

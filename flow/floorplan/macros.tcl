@@ -82,8 +82,9 @@ foreach inst [tso::memories output] {
   tso::place $inst [expr {($slice_x0 + $slice_x1 - $width) / 2.0}] $core_y0 R0
 }
 
-# the mouths of the pin channels: within 4 um of a macro's pin edge the placer fills at most half
-# the rows, which leaves room for the pin wires that overflowed there (M6 at the header banks)
+# the mouths of the pin channels: within 4 um of a macro's pin edge global placement fills at most
+# half the rows, which leaves room for the pin wires that overflowed there (M6 at the header banks);
+# the blockages go again before legal placement
 set mouth 4.0
 foreach role {context resync header output} {
   foreach inst [tso::memories $role] {

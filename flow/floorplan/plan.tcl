@@ -1,9 +1,11 @@
 # floorplan geometry, derived from the core box and the memory masters; lengths in um
 
 namespace eval tso {
-  # pin channel between facing memories, so that the rows left in it are at least 14 um wide
+  # rows stop this far from a macro
   variable row_halo_x 0.27
   variable row_halo_y 0.54
+
+  # pin channel between facing memories, so that the rows left in it are at least 14 um wide
   variable channel 15.12
 
   # the header store banks have 520 pins a side, so their shared channels are wider
@@ -32,10 +34,6 @@ namespace eval tso {
 
 proc tso::um {dbu} {
   expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}
-}
-
-proc tso::dbu {um} {
-  expr {round($um * [[ord::get_db_tech] getDbUnitsPerMicron])}
 }
 
 # down or up to a grid, with a little slack for rounding

@@ -1,8 +1,4 @@
-# checks on a flow database under one SDC: every endpoint constrained, every macro legal, every
-# supply pin on its net and every supply grid in one piece; findings go to REPORT_OUT, and any
-# finding ends the session with an error
-# env: REPORT_DB, REPORT_SDC, REPORT_OUT, ASYNC_INPUTS (inputs that are bounded by set_max_delay
-# and so have no input delay)
+# any finding ends the session with an error, so that the make target fails
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -13,7 +9,8 @@ set findings {}
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# constraints: inputs without a delay other than the asynchronous ones, then every other gap
+# constraints: inputs without a delay, but for the asynchronous ones that set_max_delay bounds,
+# then every other gap
 set setup_report $::env(REPORT_OUT).setup
 check_setup -verbose -no_input_delay > $setup_report
 set channel [open $setup_report]

@@ -1,5 +1,4 @@
-# global route of the placed design, for congestion and overflow before the clock tree
-# env: REPORT_DB, REPORT_OUT (a folder)
+# congestion and overflow of the placed design, before the clock tree
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

@@ -1,5 +1,4 @@
-# the placed design as DEF and Verilog, for sign-off, pictures and the equivalence check
-# env: REPORT_DB, REPORT_OUT (a file name without extension)
+# OpenROAD and sign-off read the layout as DEF
 
 read_db $::env(RESULTS_DIR)/$::env(REPORT_DB)
 write_def $::env(REPORT_OUT).def

@@ -1,6 +1,3 @@
-# a picture of the placed design: cells, macros, pins and the supply straps
-# env: PICTURE_DEF, PICTURE_PNG, PLATFORM_DIR
-
 set lef_dir $::env(PLATFORM_DIR)/lef
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {

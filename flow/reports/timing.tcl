@@ -1,6 +1,3 @@
-# placed timing under one SDC: slack at both corners and the worst paths at the slow one
-# env: REPORT_DB (in the results folder), REPORT_SDC, REPORT_OUT (a file)
-
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(REPORT_DB)
