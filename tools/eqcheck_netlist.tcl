@@ -1,6 +1,5 @@
 # the netlist of a flow database for eqcheck: taps out, and the scan outputs taken off, since the
 # reference from the RTL has them tied low
-# env: REPORT_DB, REPORT_OUT (a Verilog file)
 
 read_db $::env(RESULTS_DIR)/$::env(REPORT_DB)
 set block [ord::get_db_block]

@@ -11,11 +11,13 @@ LAYPNR_VERSION := $(shell laypnr -version 2>/dev/null)
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* \
   DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
 
-# synthesis at the slow corner, into an empty folder
+# synthesis at the slow corner, into an empty folder, from a copy of the RTL that stays beside the
+# netlist, so that the equivalence check reads the same text
 define synthesize
-	rm -rf $(1) && mkdir -p $(1)
-	TMPDIR=/tmp gatesyn tools/synth.tcl $(1) $(SEND_SLOTS) $(IMPL_SDC) $(RTL_FILES) > $(1)/synth.log 2>&1 \
-	  || { tail -20 $(1)/synth.log; exit 1; }
+	rm -rf $(1) && mkdir -p $(1)/rtl
+	cp $(RTL_FILES) $(1)/rtl/
+	TMPDIR=/tmp gatesyn tools/synth.tcl $(1) $(SEND_SLOTS) $(IMPL_SDC) $(addprefix $(1)/rtl/,$(notdir $(RTL_FILES))) \
+	  > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 	grep -h "FLOW-040\|SEQ-011" $(1)/synth.log
 endef
 SYNTH_STAMP_TEXT = $(GATESYN_VERSION) SEND_SLOTS=$(SEND_SLOTS) NUM_CORES=$(NUM_CORES)
@@ -42,8 +44,8 @@ endef
 # equivalence of a flow database with the RTL, in the real folder (eqcheck refuses paths through a
 # link) with its inputs one folder below; the scan outputs come off both sides and scan_en is held
 # at 0. Two clocks need control_rule off, so glitches and crossings are not checked here. Reads past
-# the end of the six-slot arrays are x in the reference, hence golden_x dont_care, and the clock
-# gates stand for enables, as the hints ask
+# the end of an array (six slots, three-entry buffers) are x in the reference, hence golden_x
+# dont_care, and the clock gates stand for enables, as the hints ask
 EQ_LIBS = $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
   $(foreach vt,LVT RVT SLVT,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)))
@@ -55,7 +57,7 @@ define equivalence
 	rm -rf $(1) && mkdir -p $(1)/in/lib
 	for lib in $(EQ_LIBS) $(EQ_MEMORY_LIBS); do zcat -f $$lib > $(1)/in/lib/$$(basename $${lib%.gz}); done
 	gatesyn ref --top tso -G SEND_SLOTS=$(SEND_SLOTS) $(addprefix --lib ,$(EQ_MEMORY_LIBS)) \
-	  --remove-port scan_out --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
+	  --remove-port scan_out --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(SYNTH_DIR)/rtl/*.sv > $(1)/ref.log 2>&1 \
 	  || { tail -20 $(1)/ref.log; exit 1; }
 	$(call orfs_run,tools/eqcheck_netlist.tcl,eqcheck_netlist,REPORT_DB=$(2) REPORT_OUT=$(1)/in/net.v)
 	cp -r $(SYNTH_DIR)/hints $(1)/in/hints

@@ -1,4 +1,3 @@
-# gatesyn script: tso at the slow corner, LVT
 # argv: output folder, SEND_SLOTS, implementation SDC, RTL files
 lassign $argv out_dir send_slots sdc_file
 set rtl_files [lrange $argv 3 end]
