@@ -79,6 +79,7 @@ module tso_cutter #(
   localparam logic [1:0] MODE_TLS = 2'd1;
   localparam logic [1:0] MODE_PSP = 2'd2;
   localparam int SIDE = 14 + 6 + 1 + 1 + 128 + 1 + 1;
+  localparam int FIELDS_DEPTH = 4;
 
   // segment count
   logic                 counting;
@@ -95,6 +96,7 @@ module tso_cutter #(
   // engine queue
   logic [SLOTS-1:0][SLOT_BITS-1:0] queue_slot;
   logic [SLOTS-1:0]                queue_first;
+  logic [SLOTS-1:0]                queue_tls;
   logic [SLOT_BITS:0]              queue_count;
   logic [SLOT_BITS:0]              queue_fill;
   logic                            queue_pop;
@@ -110,7 +112,11 @@ module tso_cutter #(
   logic [79:0]                     load_fields;
   logic                            load_retransmit;
   logic [5:0]                      load_entry;
-  logic [79:0]                     first_fields;
+  logic [FIELDS_DEPTH-1:0][79:0]   first_fields;
+  logic [2:0]                      fields_count;
+  logic [2:0]                      fields_fill;
+  logic                            fields_push;
+  logic                            fields_pop;
 
   // send in the engine
   logic                 cur_valid;
@@ -262,9 +268,11 @@ module tso_cutter #(
       if (push && !direct && queue_fill == (SLOT_BITS+1)'(i)) begin
         queue_slot[i] <= push_slot;
         queue_first[i] <= push_from_first;
+        queue_tls[i] <= push_from_first & (push_desc[23:22] == MODE_TLS);
       end else if (queue_pop && i < SLOTS - 1) begin
         queue_slot[i] <= queue_slot[i+1];
         queue_first[i] <= queue_first[i+1];
+        queue_tls[i] <= queue_tls[i+1];
       end
     end
   end
@@ -273,10 +281,28 @@ module tso_cutter #(
   // the straight path, so admission waits for the engine
   assign engine_busy = cur_valid | (queue_count != '0);
 
-  // first segment metadata of the one TLS send in flight, for a first segment that waits
+  // first segment metadata of the TLS sends whose first segment waits in the queue, in order
+  // Only sends admitted before the engine became busy can be there, and admission lets at most four
+  // TLS sends in ahead of the tracker.
+  assign fields_push = push & ~direct & push_from_first & (push_desc[23:22] == MODE_TLS);
+  assign fields_pop = queue_pop & queue_tls[0];
+  assign fields_fill = fields_count - {2'd0, fields_pop};
+
   always_ff @(posedge clk) begin
-    if (push && push_desc[23:22] == MODE_TLS) begin
-      first_fields <= push_fields;
+    if (rst) begin
+      fields_count <= '0;
+    end else begin
+      fields_count <= fields_fill + {2'd0, fields_push};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < FIELDS_DEPTH; i++) begin
+      if (fields_push && fields_fill == 3'(i)) begin
+        first_fields[i] <= push_fields;
+      end else if (fields_pop && i < FIELDS_DEPTH - 1) begin
+        first_fields[i] <= first_fields[i+1];
+      end
     end
   end
 
@@ -299,7 +325,7 @@ module tso_cutter #(
       load_desc = '0;
       load_seq = '0;
       load_context = '0;
-      load_fields = first_fields;
+      load_fields = first_fields[0];
       load_retransmit = 1'b0;
       load_entry = '0;
       for (int s = 0; s < SLOTS; s++) begin

@@ -103,6 +103,7 @@ module tso_front #(
   logic [SLOTS-1:0][5:0]      slot_entry;
   logic [SLOTS-1:0]           written;
   logic [SLOTS-1:0]           writing;
+  logic [SLOTS-1:0]           slot_tls;
 
   // context and resync memories
   logic [127:0]          ctx_data;
@@ -116,7 +117,13 @@ module tso_front #(
   logic [1:0]            rs_write_way;
   logic [7:0]            rs_write_set;
   logic [63:0]           rs_write_data;
+  logic                  rs_start_en;
+  logic [1:0]            rs_start_way;
+  logic [7:0]            rs_start_set;
+  logic [63:0]           rs_start_data;
   logic                  rs_write_space;
+  logic [5:0]            rs_pending_valid;
+  logic [5:0][7:0]       rs_pending_set;
   logic                  rs_host_go;
   logic                  rs_host_taken;
   logic [63:0]           rs_host_data;
@@ -167,6 +174,8 @@ module tso_front #(
   logic [SLOT_BITS-1:0]  track_done_slot;
   logic                  track_update;
   logic [67:0]           track_record;
+  logic                  track_skip;
+  logic [SLOT_BITS-1:0]  track_skip_slot;
 
   // stage 2: context bank data arrives
   logic                  e2_valid;
@@ -269,6 +278,10 @@ module tso_front #(
     .beat_out     (beat_out),
     .engine_busy  (engine_pending),
     .tls_done     (track_done),
+    .tls_done_slot (track_done_slot),
+    .tls_skip     (track_skip),
+    .tls_skip_slot (track_skip_slot),
+    .state_held   (state_valid),
     .cpl_credit   (cpl_credit),
     .queue_count  (queue_count),
     .queue_pops   (queue_pops),
@@ -278,6 +291,9 @@ module tso_front #(
     .open_valid   (open_valid),
     .slot_flow    (slot_flow),
     .match_valid  (match_valid),
+    .slot_tls     (slot_tls),
+    .rs_pending_valid (rs_pending_valid),
+    .rs_pending_set (rs_pending_set),
     .cpl_reserve  (cpl_reserve),
     .stat_send    (stat_send),
     .start        (start),
@@ -341,6 +357,8 @@ module tso_front #(
     .count_segments    (count_segments),
     .track_done        (track_done),
     .track_slot        (track_done_slot),
+    .skip_done         (track_skip),
+    .skip_slot         (track_skip_slot),
     .track_update      (track_update),
     .track_record      (track_record),
     .segments_done     (segments_done),
@@ -410,7 +428,13 @@ module tso_front #(
     .write_way        (rs_write_way),
     .write_set        (rs_write_set),
     .write_data       (rs_write_data),
+    .second_en        (rs_start_en),
+    .second_way       (rs_start_way),
+    .second_set       (rs_start_set),
+    .second_data      (rs_start_data),
     .write_space      (rs_write_space),
+    .pending_valid    (rs_pending_valid),
+    .pending_set      (rs_pending_set),
     .host_go          (rs_host_go),
     .host_write       (host_write_q),
     .host_index       (host_index_q[9:0]),
@@ -418,6 +442,12 @@ module tso_front #(
     .host_taken       (rs_host_taken),
     .host_data        (rs_host_data)
   );
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_tls[s] = slot_desc[s][23:22] == MODE_TLS;
+    end
+  end
 
   // stage 2
   always_ff @(posedge clk) begin
@@ -724,11 +754,17 @@ module tso_front #(
     .write_way    (rs_write_way),
     .write_set    (rs_write_set),
     .write_data   (rs_write_data),
+    .start_write_en   (rs_start_en),
+    .start_write_way  (rs_start_way),
+    .start_write_set  (rs_start_set),
+    .start_write_data (rs_start_data),
     .write_space  (rs_write_space),
     .done         (track_done),
     .done_slot    (track_done_slot),
     .update       (track_update),
-    .record       (track_record)
+    .record       (track_record),
+    .drop_done    (track_skip),
+    .drop_slot    (track_skip_slot)
   );
 
   tso_front_payload #(

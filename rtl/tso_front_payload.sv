@@ -42,7 +42,8 @@ module tso_front_payload #(
   output logic [511:0]          pw_data
 );
 
-  localparam int STATUS_DEPTH = 4;
+  // four TLS sends before the tracker and three tracked ones with words still queued
+  localparam int STATUS_DEPTH = 7;
 
   // beat queue, head in entry 0
   logic [QUEUE_DEPTH-1:0][511:0]          beat_data;

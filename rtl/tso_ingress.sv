@@ -24,6 +24,10 @@ module tso_ingress #(
   input  logic                       beat_out,
   input  logic                       engine_busy,
   input  logic                       tls_done,
+  input  logic [SLOT_BITS-1:0]       tls_done_slot,
+  input  logic                       tls_skip,
+  input  logic [SLOT_BITS-1:0]       tls_skip_slot,
+  input  logic                       state_held,
   input  logic                       cpl_credit,
   input  logic [2:0]                 queue_count,
   input  logic [1:0]                 queue_pops,
@@ -33,6 +37,9 @@ module tso_ingress #(
   input  logic [SLOTS-1:0]           open_valid,
   input  logic [SLOTS-1:0][10:0]     slot_flow,
   input  logic [SLOTS-1:0]           match_valid,
+  input  logic [SLOTS-1:0]           slot_tls,
+  input  logic [5:0]                 rs_pending_valid,
+  input  logic [5:0][7:0]            rs_pending_set,
 
   output logic                       cpl_reserve,
   output logic                       stat_send,
@@ -83,6 +90,7 @@ module tso_ingress #(
 
   localparam logic [1:0] MODE_TLS = 2'd1;
   localparam logic [1:0] MODE_PSP = 2'd2;
+  localparam int TLS_SENDS = 4;
 
   // input register
   logic               in_valid;
@@ -107,6 +115,7 @@ module tso_ingress #(
   logic [5:0]         cur_amount;
   logic [10:0]        cur_words;
   logic [6:0]         cur_tail;
+  logic [5:0]         cur_end;
 
   logic               held_valid;
 
@@ -116,7 +125,31 @@ module tso_ingress #(
   logic [15:0]        drain_next;
   logic [15:0]        drain_floor;
   logic [15:0]        ahead;
-  logic               tls_busy;
+  logic               tls_open;
+  logic [2:0]         tls_count;
+  logic [SLOTS-1:0]   tls_dirty;
+  logic [SLOTS-1:0]   tls_stall;
+  logic               stall_many;
+  logic               stall_now;
+  logic               tight;
+  logic               tls_end;
+  logic               tls_clear;
+  logic               tls_passing;
+  logic               send_one;
+  logic               send_two;
+  logic [15:0]        short_group;
+  logic [3:0]         quad_one;
+  logic [3:0]         quad_two;
+  logic               beat_one;
+  logic               beat_two;
+  logic               final_one;
+  logic               final_two;
+  logic [7:0]         in_prev_byte;
+  logic [59:0]        short_lane;
+  logic [59:0]        lane_payload;
+  logic [3:0]         carry_short;
+  logic               beyond;
+  logic               set_pass;
   logic               reserved;
   logic               last_read;
   logic [2:0]         last_bank;
@@ -168,6 +201,9 @@ module tso_ingress #(
   logic               fits_none;
   logic               fits_one;
   logic               fits_two;
+  logic               fits_three;
+  logic               fits_loose;
+  logic               fits_tight;
   logic               fits;
   logic [SLOT_BITS:0] free_count;
   logic               free_none;
@@ -226,6 +262,7 @@ module tso_ingress #(
 
   always_ff @(posedge clk) begin
     if (taking) begin
+      in_prev_byte <= in_data[511:504];
       in_data <= dma_tdata;
       in_first <= expect_first;
       in_last <= dma_tlast;
@@ -240,6 +277,7 @@ module tso_ingress #(
       cur_single <= port_single;
       cur_invalid <= port_invalid;
       cur_long <= ~port_invalid & (port_hlen > 8'd64);
+      cur_end <= port_total[5:0];
     end
   end
 
@@ -462,16 +500,107 @@ module tso_ingress #(
     end
   end
 
-  // one TLS send in flight at a time
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      tls_busy <= 1'b0;
-    end else if (taking_first && port_mode == MODE_TLS) begin
-      tls_busy <= 1'b1;
-    end else if (tls_done || (start && !keep && mode == MODE_TLS)) begin
-      tls_busy <= 1'b0;
+  // record boundary stalls
+  // A word stalls the tracker one cycle at each record header whose length is below 59. Record starts
+  // are at least five bytes apart, so a group of four lanes with such a length costs one cycle at
+  // most. The next send may follow a one-segment TLS send with at most one such group as soon as its
+  // last beat is in the input register.
+  always_comb begin
+    for (int k = 0; k < 60; k++) begin
+      short_lane[k] = (in_data[8*(k+3) +: 8] == 8'd0) & (in_data[8*(k+4) +: 8] < 8'd59);
+    end
+    carry_short[0] = (in_prev_byte == 8'd0) & (in_data[7:0] < 8'd59);
+    for (int k = 1; k < 4; k++) begin
+      carry_short[k] = (in_data[8*(k-1) +: 8] == 8'd0) & (in_data[8*k +: 8] < 8'd59);
     end
   end
+
+  // payload lanes after the template and before the end of the send, where for a TLS send the low
+  // bits of the beat count sum give the last lane of the last beat
+  assign beyond = in_beat > {9'd0, hlen[7:6]};
+
+  always_comb begin
+    for (int k = 0; k < 60; k++) begin
+      lane_payload[k] = (beyond | ((in_beat == {9'd0, hlen[7:6]}) & (6'(k) >= hlen[5:0]))) &
+                        (~in_last | (6'(k + 4) <= cur_end));
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 15; j++) begin
+      short_group[j] = |(short_lane[4*j +: 4] & lane_payload[4*j +: 4]);
+    end
+    short_group[15] = beyond & |carry_short;
+    for (int q = 0; q < 4; q++) begin
+      quad_one[q] = |short_group[4*q +: 4];
+      quad_two[q] = (short_group[4*q] & short_group[4*q+1]) | (short_group[4*q+2] & short_group[4*q+3]) |
+                    ((short_group[4*q] | short_group[4*q+1]) & (short_group[4*q+2] | short_group[4*q+3]));
+    end
+  end
+
+  assign beat_one = |quad_one;
+  assign beat_two = |quad_two | (quad_one[0] & quad_one[1]) | (quad_one[2] & quad_one[3]) |
+                    ((quad_one[0] | quad_one[1]) & (quad_one[2] | quad_one[3]));
+  assign final_one = (send_one & ~in_first) | beat_one;
+  assign final_two = (send_two & ~in_first) | beat_two | (send_one & ~in_first & beat_one);
+
+  always_ff @(posedge clk) begin
+    if (in_valid && in_leave) begin
+      send_one <= ~in_last & final_one;
+      send_two <= ~in_last & final_two;
+    end
+  end
+
+  // TLS sends from the first beat until the tracker is done with them
+  // The next send waits while a TLS send's beats are still coming, or while one may stall twice or has
+  // more than one segment. At most four are in flight, the depth of the tracker's send queue.
+  assign tls_end = input_done & (mode == MODE_TLS);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tls_open <= 1'b0;
+      tls_count <= '0;
+      tls_dirty <= '0;
+      tls_stall <= '0;
+    end else begin
+      if (taking_first && port_mode == MODE_TLS) begin
+        tls_open <= 1'b1;
+      end else if (tls_end || (start && !keep && mode == MODE_TLS)) begin
+        tls_open <= 1'b0;
+      end
+      tls_count <= tls_count + {2'd0, taking_first & (port_mode == MODE_TLS)} -
+                   {2'd0, start & ~keep & (mode == MODE_TLS)} - {2'd0, tls_done} - {2'd0, tls_skip};
+      for (int s = 0; s < SLOTS; s++) begin
+        if (tls_end && input_slot == SLOT_BITS'(s)) begin
+          tls_dirty[s] <= final_two | ~cur_single;
+          tls_stall[s] <= final_one;
+        end else if ((tls_done && tls_done_slot == SLOT_BITS'(s)) || (tls_skip && tls_skip_slot == SLOT_BITS'(s))) begin
+          tls_dirty[s] <= 1'b0;
+          tls_stall[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // one possible stall cycle of a send not yet tracked tightens admission by one cycle; two hold it
+  always_comb begin
+    stall_many = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int t = s + 1; t < SLOTS; t++) begin
+        stall_many = stall_many | (tls_stall[s] & tls_stall[t]);
+      end
+    end
+  end
+
+  assign tls_passing = in_valid & in_last & cur_single & ~final_two;
+  assign stall_now = tls_open & final_one;
+  assign tight = |tls_stall | stall_now;
+
+  // an early admission also needs an empty resync write queue, so that the writes and lookups still
+  // to come before the admitted send's first word reaches the tracker stay below its write threshold
+  assign tls_clear = (tls_count == 3'd0) |
+                     ((~tls_open | tls_passing) & ~|tls_dirty & (tls_count < 3'(TLS_SENDS)) & ~state_held &
+                      ~rs_pending_valid[0] & ~stall_many & ~(stall_now & |tls_stall));
 
   // admission of the beat after this one: every sum and compare comes from registers, one for each
   // case of the beat on the port, so that the port's descriptor and handshake only select the result
@@ -480,6 +609,7 @@ module tso_ingress #(
   assign fits_none = waiting_beats <= 17'(THRESHOLD);
   assign fits_one = waiting_beats + 17'd1 <= 17'(THRESHOLD);
   assign fits_two = waiting_beats + 17'd2 <= 17'(THRESHOLD);
+  assign fits_three = waiting_beats + 17'd3 <= 17'(THRESHOLD);
 
   always_comb begin
     free_count = '0;
@@ -496,14 +626,32 @@ module tso_ingress #(
   assign room_none = queue_fill <= 4'(QUEUE_DEPTH - 1);
   assign room_one = queue_fill <= 4'(QUEUE_DEPTH - 2);
 
-  assign settled = ~tls_busy & ~count_busy & ~(unstarted & ~cur_invalid & ~cur_single) & ~engine_busy;
+  assign settled = tls_clear & ~count_busy & ~(unstarted & ~cur_invalid & ~cur_single) & ~engine_busy;
 
-  // flow blocks: host access and sends whose context is not final yet
-  assign blind = ~host_block & ~(|open_valid);
+  // flow blocks: host access and sends whose context is not final yet, the TLS send in the input
+  // register included
+  // A send also waits for the resync set of every TLS send still tracked and of every pending write,
+  // because a TLS lookup must see those entries. The mode is left out of this check to keep it off the
+  // port's path.
+  assign blind = ~host_block & ~(|open_valid) & ~rs_pending_valid[2] & ~tls_open;
   assign peek = dma_tvalid & ~ready_q & expect_first;
 
   always_comb begin
-    peek_pass = ~(host_block & (port_flow == host_flow));
+    set_pass = ~(tls_open & (port_flow[7:0] == flow[7:0]));
+    for (int s = 0; s < SLOTS; s++) begin
+      if (open_valid[s] && slot_tls[s] && slot_flow[s][7:0] == port_flow[7:0]) begin
+        set_pass = 1'b0;
+      end
+    end
+    for (int i = 0; i < 6; i++) begin
+      if (rs_pending_valid[i] && rs_pending_set[i] == port_flow[7:0]) begin
+        set_pass = 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    peek_pass = ~(host_block & (port_flow == host_flow)) & ~(tls_open & (port_flow == flow)) & set_pass;
     for (int s = 0; s < SLOTS; s++) begin
       if (open_valid[s] && slot_flow[s] == port_flow) begin
         peek_pass = 1'b0;
@@ -517,7 +665,9 @@ module tso_ingress #(
 
   // a send taken now needs a slot, and one output beat (two for PSP) if it is a single beat
   assign next_first = taking ? dma_tlast : expect_first;
-  assign fits = (taking_first & dma_tlast) ? ((port_mode == MODE_PSP) ? fits_two : fits_one) : fits_none;
+  assign fits_loose = (taking_first & dma_tlast) ? ((port_mode == MODE_PSP) ? fits_two : fits_one) : fits_none;
+  assign fits_tight = (taking_first & dma_tlast) ? ((port_mode == MODE_PSP) ? fits_three : fits_two) : fits_one;
+  assign fits = tight ? fits_tight : fits_loose;
   assign queue_room = taking ? room_one : room_none;
 
   assign admit = fits & (taking_first ? free_one : free_none) & reserved_next & settled &

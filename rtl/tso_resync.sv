@@ -12,12 +12,20 @@ module tso_resync (
   output logic [14:0]  hit_length,
   output logic [12:0]  hit_number,
 
-  // record entries from the tracker
+  // record entries from the tracker, the first one older
   input  logic         write_en,
   input  logic [1:0]   write_way,
   input  logic [7:0]   write_set,
   input  logic [63:0]  write_data,
+  input  logic         second_en,
+  input  logic [1:0]   second_way,
+  input  logic [7:0]   second_set,
+  input  logic [63:0]  second_data,
   output logic         write_space,
+
+  // sets with a write still pending
+  output logic [5:0]       pending_valid,
+  output logic [5:0][7:0]  pending_set,
 
   // host access, lowest priority
   input  logic         host_go,
@@ -28,7 +36,7 @@ module tso_resync (
   output logic [63:0]  host_data
 );
 
-  localparam int WRITE_DEPTH = 4;
+  localparam int WRITE_DEPTH = 6;
 
   logic [2:0]                    fifo_count;
   logic [2:0]                    fifo_fill;
@@ -36,6 +44,7 @@ module tso_resync (
   logic [WRITE_DEPTH-1:0][7:0]   fifo_set;
   logic [WRITE_DEPTH-1:0][63:0]  fifo_data;
   logic                          drain;
+  logic [2:0]                    second_at;
 
   logic [3:0]       bank_en;
   logic [3:0]       bank_we;
@@ -53,12 +62,13 @@ module tso_resync (
   // pending writes, oldest in entry 0; a lookup takes every bank, so writes wait for it
   assign drain = (fifo_count != 3'd0) & ~lookup_en;
   assign fifo_fill = fifo_count - {2'd0, drain};
+  assign second_at = fifo_fill + {2'd0, write_en};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fifo_count <= '0;
     end else begin
-      fifo_count <= fifo_fill + {2'd0, write_en};
+      fifo_count <= second_at + {2'd0, second_en};
     end
   end
 
@@ -68,6 +78,10 @@ module tso_resync (
         fifo_way[i] <= write_way;
         fifo_set[i] <= write_set;
         fifo_data[i] <= write_data;
+      end else if (second_en && second_at == 3'(i)) begin
+        fifo_way[i] <= second_way;
+        fifo_set[i] <= second_set;
+        fifo_data[i] <= second_data;
       end else if (drain && i < WRITE_DEPTH - 1) begin
         fifo_way[i] <= fifo_way[i+1];
         fifo_set[i] <= fifo_set[i+1];
@@ -76,7 +90,15 @@ module tso_resync (
     end
   end
 
-  assign write_space = fifo_count <= 3'd1;
+  // the tracker takes no word above this fill, and two cycles of its writes at two a cycle still fit
+  assign write_space = fifo_count <= 3'd2;
+
+  always_comb begin
+    for (int i = 0; i < WRITE_DEPTH; i++) begin
+      pending_valid[i] = fifo_count > 3'(i);
+      pending_set[i] = fifo_set[i];
+    end
+  end
 
   // host access in a cycle with neither a lookup nor a write
   assign host_taken = host_go & ~lookup_en & ~drain;
@@ -145,8 +167,8 @@ module tso_resync (
     end
   end
 
-  // the result holds until the next lookup; only one TLS send is in flight, so it is still there
-  // when that send reaches stage 4
+  // the result holds until the next lookup; admission keeps TLS send starts at least two cycles
+  // apart, so it is still there when its send reaches stage 4
   always_ff @(posedge clk) begin
     if (lookup_q) begin
       hit <= |way_hit;

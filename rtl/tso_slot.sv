@@ -29,6 +29,8 @@ module tso_slot #(
   input  logic [10:0]                 count_segments,
   input  logic                        track_done,
   input  logic [SLOT_BITS-1:0]        track_slot,
+  input  logic                        skip_done,
+  input  logic [SLOT_BITS-1:0]        skip_slot,
   input  logic                        track_update,
   input  logic [67:0]                 track_record,
   input  logic                        segments_done,
@@ -69,6 +71,7 @@ module tso_slot #(
   logic [SLOTS-1:0][53:0]  kept_desc;
   logic [SLOTS-1:0]        final_value;
   logic [SLOTS-1:0]        releasing;
+  logic [SLOTS-1:0]        tracked;
 
   // the context keeps the IPv4 ID and IV counter its send started from, and readers add the step,
   // which is the segment count; a one-segment send that is not TLS is final in time through the
@@ -131,7 +134,7 @@ module tso_slot #(
             (result && result_drop && result_slot == SLOT_BITS'(s))) begin
           need_count[s] <= 1'b0;
         end
-        if (track_done && track_slot == SLOT_BITS'(s)) begin
+        if ((track_done && track_slot == SLOT_BITS'(s)) || (skip_done && skip_slot == SLOT_BITS'(s))) begin
           need_track[s] <= 1'b0;
         end
         if (segments_done && segments_slot == SLOT_BITS'(s)) begin
@@ -181,7 +184,17 @@ module tso_slot #(
   assign slot_releasing = releasing;
   assign slot_live = live;
   assign match_valid = live & newest & ~done_write;
-  assign open_valid = live & ~final_value;
+  // Admission may treat a TLS send as final in the cycle the tracker reports it done, because a send
+  // admitted then reads the slot's context four cycles later, after the tracker's update. The
+  // write-back still waits for the update.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      tracked[s] = staged[s] & ~need_count[s] & ((track_done & (track_slot == SLOT_BITS'(s))) |
+                                                 (skip_done & (skip_slot == SLOT_BITS'(s))));
+    end
+  end
+
+  assign open_valid = live & ~final_value & ~tracked;
   assign write_ready = live & staged & newest & ~done_write & final_value;
 
 endmodule

@@ -33,23 +33,43 @@ module tso_tracker #(
   output logic [67:0]           state_data,
   input  logic                  state_pop,
 
-  // resync entries
+  // resync entries: a boundary in the loop, and the record open at a send's start
   output logic                  write_en,
   output logic [1:0]            write_way,
   output logic [7:0]            write_set,
   output logic [63:0]           write_data,
+  output logic                  start_write_en,
+  output logic [1:0]            start_write_way,
+  output logic [7:0]            start_write_set,
+  output logic [63:0]           start_write_data,
   input  logic                  write_space,
 
-  // end of the send
+  // end of the send, and of a dropped send whose words were skipped
   output logic                  done,
   output logic [SLOT_BITS-1:0]  done_slot,
   output logic                  update,
-  output logic [67:0]           record
+  output logic [67:0]           record,
+  output logic                  drop_done,
+  output logic [SLOT_BITS-1:0]  drop_slot
 );
 
   localparam int STATE_DEPTH = 2;
+  localparam int SENDS = 4;
 
-  // send
+  // loaded sends, the one whose words come next in entry 0
+  logic [2:0]                      queue_count;
+  logic [2:0]                      queue_fill;
+  logic                            queue_pop;
+  logic [SENDS-1:0]                queue_drop;
+  logic [SENDS-1:0][SLOT_BITS-1:0] queue_slot;
+  logic [SENDS-1:0]                queue_new;
+  logic [SENDS-1:0][10:0]          queue_flow;
+  logic [SENDS-1:0][31:0]          queue_seq;
+  logic [SENDS-1:0][13:0]          queue_mss;
+  logic [SENDS-1:0][15:0]          queue_offset;
+  logic [SENDS-1:0][15:0]          queue_length;
+  logic [SENDS-1:0][36:0]          queue_number;
+
   logic                 send_valid;
   logic                 send_drop;
   logic [SLOT_BITS-1:0] send_slot;
@@ -96,6 +116,10 @@ module tso_tracker #(
   logic              loaded_segment;
   logic [5:0]        segment_lane;
   logic              fresh;
+  logic [SLOT_BITS-1:0] loaded_slot;
+  logic              loaded_new;
+  logic [10:0]       loaded_flow;
+  logic [31:0]       loaded_seq;
 
   // loop state, positions relative to lane 0 of the word in the loop
   logic [16:0]       record_next;
@@ -133,9 +157,14 @@ module tso_tracker #(
   logic [6:0]        event_bytes;
   logic              event_end;
   logic              event_leave;
+  logic [SLOT_BITS-1:0] event_slot;
+  logic              event_new;
+  logic [10:0]       event_flow;
+  logic [31:0]       event_seq;
   logic              event_init;
-  logic [15:0]       event_init_offset;
-  logic [14:0]       event_init_length;
+  logic [1:0]        event_init_way;
+  logic [7:0]        event_init_set;
+  logic [63:0]       event_init_data;
 
   logic              captured;
   logic              cover_old;
@@ -160,36 +189,61 @@ module tso_tracker #(
   logic              finish;
   logic              skip;
 
-  // send register, one TLS send at a time
-  assign finish = (event_valid & event_end & event_leave) | (skip & word_end);
+  // loaded sends
+  // A send leaves the queue once its last word is taken. The words in the loop and the event stage
+  // carry what they need of it.
+  assign finish = event_valid & event_end & event_leave;
+  assign queue_pop = word_take & word_end;
+  assign queue_fill = queue_count - {2'd0, queue_pop};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      send_valid <= 1'b0;
-    end else if (load) begin
-      send_valid <= 1'b1;
-    end else if (finish) begin
-      send_valid <= 1'b0;
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_fill + {2'd0, load};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      send_slot <= load_slot;
-      send_drop <= load_drop;
-      send_new <= load_new;
-      send_flow <= load_flow;
-      send_seq <= load_seq;
-      send_mss <= load_mss;
-      send_offset <= load_offset;
-      send_length <= load_length;
-      send_number <= load_number;
+    for (int i = 0; i < SENDS; i++) begin
+      if (load && queue_fill == 3'(i)) begin
+        queue_slot[i] <= load_slot;
+        queue_drop[i] <= load_drop;
+        queue_new[i] <= load_new;
+        queue_flow[i] <= load_flow;
+        queue_seq[i] <= load_seq;
+        queue_mss[i] <= load_mss;
+        queue_offset[i] <= load_offset;
+        queue_length[i] <= load_length;
+        queue_number[i] <= load_number;
+      end else if (queue_pop && i < SENDS - 1) begin
+        queue_slot[i] <= queue_slot[i+1];
+        queue_drop[i] <= queue_drop[i+1];
+        queue_new[i] <= queue_new[i+1];
+        queue_flow[i] <= queue_flow[i+1];
+        queue_seq[i] <= queue_seq[i+1];
+        queue_mss[i] <= queue_mss[i+1];
+        queue_offset[i] <= queue_offset[i+1];
+        queue_length[i] <= queue_length[i+1];
+        queue_number[i] <= queue_number[i+1];
+      end
     end
   end
 
+  assign send_valid = queue_count != 3'd0;
+  assign send_slot = queue_slot[0];
+  assign send_drop = queue_drop[0];
+  assign send_new = queue_new[0];
+  assign send_flow = queue_flow[0];
+  assign send_seq = queue_seq[0];
+  assign send_mss = queue_mss[0];
+  assign send_offset = queue_offset[0];
+  assign send_length = queue_length[0];
+  assign send_number = queue_number[0];
+
   // words of a dropped send are skipped; a word goes on once the first bytes after it are in
   assign skip = word_valid & send_valid & send_drop;
-  assign load_word = word_valid & (word_end | ahead_valid) & (~loaded | leave) & send_valid & ~send_drop;
+  assign load_word = word_valid & (word_end | ahead_valid) & (~loaded | leave) & send_valid & ~send_drop & write_space;
   assign word_take = load_word | skip;
 
   always_comb begin
@@ -309,6 +363,10 @@ module tso_tracker #(
       loaded_word <= word_index;
       loaded_segment <= segment_here;
       segment_lane <= segment_at[5:0];
+      loaded_slot <= send_slot;
+      loaded_new <= send_new;
+      loaded_flow <= send_flow;
+      loaded_seq <= send_seq;
     end
   end
 
@@ -413,10 +471,15 @@ module tso_tracker #(
       event_bytes <= loaded_bytes;
       event_end <= loaded_end;
       event_leave <= ~stay;
+      event_slot <= loaded_slot;
+      event_new <= loaded_new;
+      event_flow <= loaded_flow;
+      event_seq <= loaded_seq;
     end
     if (load_word && word_first) begin
-      event_init_offset <= send_offset;
-      event_init_length <= init_length[14:0];
+      event_init_way <= send_number[1:0];
+      event_init_set <= send_flow[7:0];
+      event_init_data <= {send_number[12:0], init_length[14:0], send_seq - {16'd0, send_offset}, send_flow[10:8], 1'b1};
     end
   end
 
@@ -476,24 +539,17 @@ module tso_tracker #(
   assign state_data = held_state[0];
 
   // resync entry when the length byte at offset 4 passes, new sends only
-  always_comb begin
-    write_en = 1'b0;
-    write_way = '0;
-    write_data = '0;
-    if (event_init) begin
-      write_en = 1'b1;
-      write_way = send_number[1:0];
-      write_data = {send_number[12:0], event_init_length[14:0], send_seq - {16'd0, event_init_offset},
-                    send_flow[10:8], 1'b1};
-    end else if (event_valid && event_boundary && event_after_known && send_new) begin
-      write_en = 1'b1;
-      write_way = event_number[1:0] + 2'd1;
-      write_data = {13'(event_number + 37'd1), event_new_length[14:0], send_seq + {15'd0, event_word, event_lane},
-                    send_flow[10:8], 1'b1};
-    end
-  end
+  // The word in the event stage is older than a send start in the same cycle, so its entry goes first.
+  assign write_en = event_valid & event_boundary & event_after_known & event_new;
+  assign write_way = event_number[1:0] + 2'd1;
+  assign write_set = event_flow[7:0];
+  assign write_data = {13'(event_number + 37'd1), event_new_length[14:0], event_seq + {15'd0, event_word, event_lane},
+                       event_flow[10:8], 1'b1};
 
-  assign write_set = send_flow[7:0];
+  assign start_write_en = event_init;
+  assign start_write_way = event_init_way;
+  assign start_write_set = event_init_set;
+  assign start_write_data = event_init_data;
 
   // state after the last byte of the send
   always_comb begin
@@ -517,15 +573,20 @@ module tso_tracker #(
     if (rst) begin
       done <= 1'b0;
       update <= 1'b0;
+      drop_done <= 1'b0;
     end else begin
       done <= finish;
-      update <= event_valid & event_end & event_leave & send_new & ~send_drop;
+      update <= finish & event_new;
+      drop_done <= skip & word_end;
     end
   end
 
   always_ff @(posedge clk) begin
     if (finish) begin
-      done_slot <= send_slot;
+      done_slot <= event_slot;
+    end
+    if (skip && word_end) begin
+      drop_slot <= send_slot;
     end
     if (end_boundary) begin
       record <= {end_number_base + 37'd1, 15'd0, end_length};
