@@ -253,6 +253,8 @@ module tso_front #(
   logic [127:0]          host_wdata_q;
   logic [1:0]            host_settle;
   logic                  host_block;
+  logic [1:0]            host_lost;
+  logic                  host_hold;
   logic                  host_held;
   logic                  host_taken_q;
 
@@ -287,6 +289,7 @@ module tso_front #(
     .queue_pops   (queue_pops),
     .queue_ready  (queue_ready),
     .host_block   (host_block),
+    .host_hold    (host_hold),
     .host_flow    (host_index_q),
     .open_valid   (open_valid),
     .slot_flow    (slot_flow),
@@ -836,6 +839,20 @@ module tso_front #(
   assign host_block = (host_state == HOST_SETTLE) | (host_state == HOST_WAIT) | (host_state == HOST_CONTEXT);
   assign ctx_host_go = host_state == HOST_CONTEXT;
   assign rs_host_go = host_state == HOST_RESYNC;
+
+  // A host access loses every cycle to send reads, so after two lost cycles admission stops for all
+  // flows until it is taken. Without this, a stream of other flows' sends could starve it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      host_lost <= 2'd0;
+    end else if ((ctx_host_go & ~ctx_host_taken) | (rs_host_go & ~rs_host_taken)) begin
+      host_lost <= (host_lost == 2'd2) ? host_lost : host_lost + 2'd1;
+    end else begin
+      host_lost <= 2'd0;
+    end
+  end
+
+  assign host_hold = host_lost == 2'd2;
 
   always_ff @(posedge clk) begin
     if (rst) begin

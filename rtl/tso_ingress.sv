@@ -33,6 +33,7 @@ module tso_ingress #(
   input  logic [1:0]                 queue_pops,
   input  logic                       queue_ready,
   input  logic                       host_block,
+  input  logic                       host_hold,
   input  logic [10:0]                host_flow,
   input  logic [SLOTS-1:0]           open_valid,
   input  logic [SLOTS-1:0][10:0]     slot_flow,
@@ -670,7 +671,7 @@ module tso_ingress #(
   assign fits = tight ? fits_tight : fits_loose;
   assign queue_room = taking ? room_one : room_none;
 
-  assign admit = fits & (taking_first ? free_one : free_none) & reserved_next & settled &
+  assign admit = fits & (taking_first ? free_one : free_none) & reserved_next & settled & ~host_hold &
                  ~(taking_first & (port_mode == MODE_TLS)) & (blind | (peek & peek_pass));
 
   assign ready_next = queue_room & ~predict_hold & (next_first ? admit : 1'b1);
