@@ -1,0 +1,558 @@
+-- Not modelled: the header store (its entries never feed the context), the
+-- resync lookup (a retransmission's working state stays in its own slot),
+-- segment delivery, host context reads, tracker stalls (a send is cut at one
+-- segment a cycle) and more than one context bank. Only the main flow takes
+-- host writes, retransmissions and two-segment sends, and the other two
+-- flows of the bank carry new one-segment sends. Counters are two bits wide,
+-- so a context that is off by a multiple of four is not seen. With three
+-- slots an older write-back is never still queued when a younger send of its
+-- flow is decoded, so the forwarding of a dropped write-back is not exercised.
+
+const
+  FLOWS: 3;
+  SLOTS: 3;
+  MOD: 4;
+  SEGS: 2;
+  HOLD: 2;
+  WAIT: 4;
+
+type
+  flow_t: scalarset(FLOWS);
+  slot_t: 0..SLOTS-1;
+  count_t: 0..SLOTS;
+  value_t: 0..MOD-1;
+  seg_t: 1..SEGS;
+  cut_t: 0..SEGS;
+  offer_t: enum { O_NONE, O_NEW1, O_NEW2, O_RETX };
+
+  stage_t: enum { S_SEL, S_BYP, S_CQ, S_CUT, S_DONE };
+  wb_t: enum { WB_NONE, WB_QUEUED, WB_ISSUED, WB_DROPPED };
+
+  ctx_t: record
+    seq: value_t;
+    ipid: value_t;
+    iv: value_t;
+    rec: value_t;
+  end;
+
+  -- slots are kept in age order, slot 0 the oldest
+  slot_r: record
+    valid: boolean;
+    flow: flow_t;
+    posted_new: boolean;
+    segs: seg_t;
+    stage: stage_t;
+    matched: boolean;
+    src: slot_t;
+    rdata: ctx_t;
+    have: boolean;
+    inctx: ctx_t;
+    isnew: boolean;
+    cut: cut_t;
+    merged: ctx_t;
+    wb: wb_t;
+  end;
+
+  slots_t: array [slot_t] of slot_r;
+
+  input_r: record
+    valid: boolean;
+    flow: flow_t;
+    isnew: boolean;
+    segs: seg_t;
+  end;
+
+var
+  mem: array [flow_t] of ctx_t;
+  slot: slots_t;
+  inq: input_r;
+  host_busy: boolean;
+  host_wait: 0..WAIT;
+
+  -- the flow that takes host writes and retransmissions, the others carry
+  -- new one-segment sends only
+  main: flow_t;
+
+  -- reference
+  ref: array [flow_t] of ctx_t;
+  next_iv: array [flow_t] of value_t;
+  next_id: array [flow_t] of value_t;
+  last_rec: array [flow_t] of value_t;
+
+function add(a: value_t; b: 0..MOD): value_t;
+begin
+  return (a + b) % MOD;
+end;
+
+-- a new send of two segments crosses one record boundary
+procedure advance(var c: ctx_t; isnew: boolean; segs: seg_t; undo: boolean);
+var
+  step: 0..MOD;
+  records: 0..MOD;
+begin
+  step := (undo ? MOD - segs : segs);
+  records := (undo ? MOD - (segs - 1) : segs - 1);
+  if isnew then
+    c.seq := add(c.seq, step);
+    c.rec := add(c.rec, records);
+  end;
+  c.ipid := add(c.ipid, step);
+  c.iv := add(c.iv, step);
+end;
+
+procedure host_value(var c: ctx_t);
+begin
+  c.seq := add(c.seq, 2);
+  c.ipid := add(c.ipid, 2);
+  c.iv := add(c.iv, 2);
+  c.rec := add(c.rec, 2);
+end;
+
+function used(): count_t;
+var
+  n: count_t;
+begin
+  n := 0;
+  for s: slot_t do
+    if slot[s].valid then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function holds_flow(f: flow_t): boolean;
+begin
+  return exists s: slot_t do slot[s].valid & slot[s].flow = f endexists;
+end;
+
+function pending(o: slot_r): boolean;
+begin
+  return o.valid & (o.wb = WB_NONE | o.wb = WB_QUEUED);
+end;
+
+-- work left in the engine, which every cycle without a new send or host
+-- request must lower, so the engine drains from every state
+function work(): 0..64;
+var
+  w: 0..64;
+begin
+  w := (host_busy ? 1 : 0) + (inq.valid ? 8 + inq.segs : 0);
+  for s: slot_t do
+    if slot[s].valid then
+      switch slot[s].stage
+      case S_SEL: w := w + 6 + slot[s].segs;
+      case S_BYP: w := w + 5 + slot[s].segs;
+      case S_CQ: w := w + 4 + slot[s].segs;
+      case S_CUT: w := w + 3 + slot[s].segs - slot[s].cut;
+      case S_DONE: w := w + 1;
+      end;
+    end;
+  end;
+  return w;
+end;
+
+function admit_ok(): boolean;
+begin
+  return inq.valid & used() < SLOTS & !(host_busy & (inq.flow = main | host_wait >= HOLD));
+end;
+
+-- newest slot of flow f older than slot r whose write-back is not issued
+procedure newest(o: slots_t; f: flow_t; r: count_t; var found: boolean; var src: slot_t);
+begin
+  found := false;
+  for t: slot_t do
+    if t < r & pending(o[t]) & o[t].flow = f then
+      src := t;
+      found := true;
+    end;
+  end;
+end;
+
+-- context a send must see: the reference less the advances of this send
+-- and of every younger send of its flow
+function expected(s: slot_t): ctx_t;
+var
+  c: ctx_t;
+begin
+  c := ref[slot[s].flow];
+  for t: slot_t do
+    if t >= s & slot[t].valid & slot[t].flow = slot[s].flow then
+      advance(c, slot[t].posted_new, slot[t].segs, true);
+    end;
+  end;
+  return c;
+end;
+
+-- a retransmission repeats the segment two bytes back
+function template_seq(s: slot_t): value_t;
+var
+  c: ctx_t;
+begin
+  c := expected(s);
+  return (slot[s].posted_new ? c.seq : add(c.seq, MOD - 2));
+end;
+
+procedure shift(var c: ctx_t; d: ctx_t);
+begin
+  if !isundefined(c.seq) then
+    c.seq := add(c.seq, MOD - d.seq);
+    c.ipid := add(c.ipid, MOD - d.ipid);
+    c.iv := add(c.iv, MOD - d.iv);
+    c.rec := add(c.rec, MOD - d.rec);
+  end;
+end;
+
+procedure shift_value(var v: value_t; d: value_t);
+begin
+  if !isundefined(v) then
+    v := add(v, MOD - d);
+  end;
+end;
+
+-- Every rule depends only on differences between the counters of one flow,
+-- so each flow's counters are stored relative to its bank entry. This keeps
+-- the state count independent of the counter values.
+procedure normalize();
+var
+  d: ctx_t;
+begin
+  for f: flow_t do
+    d := mem[f];
+    if d.seq != 0 | d.ipid != 0 | d.iv != 0 | d.rec != 0 then
+      shift(mem[f], d);
+      shift(ref[f], d);
+      for s: slot_t do
+        if slot[s].valid & slot[s].flow = f then
+          shift(slot[s].rdata, d);
+          shift(slot[s].inctx, d);
+          shift(slot[s].merged, d);
+        end;
+      end;
+      shift_value(next_iv[f], d.iv);
+      shift_value(next_id[f], d.ipid);
+      shift_value(last_rec[f], d.rec);
+    end;
+  end;
+end;
+
+-- drop freed slots and renumber the bypass links
+procedure compact();
+var
+  o: slots_t;
+  map: array [slot_t] of slot_t;
+  n: count_t;
+begin
+  o := slot;
+  n := 0;
+  for s: slot_t do
+    if o[s].valid then
+      map[s] := n;
+      n := n + 1;
+    end;
+  end;
+  for s: slot_t do
+    undefine slot[s];
+    slot[s].valid := false;
+  end;
+  for s: slot_t do
+    if o[s].valid then
+      slot[map[s]] := o[s];
+      if !isundefined(o[s].src) then
+        assert o[o[s].src].valid "bypass source freed before its context was taken";
+        slot[map[s]].src := map[o[s].src];
+      end;
+    end;
+  end;
+end;
+
+ruleset m: flow_t do
+startstate
+begin
+  main := m;
+  for f: flow_t do
+    mem[f].seq := 0;
+    mem[f].ipid := 0;
+    mem[f].iv := 0;
+    mem[f].rec := 0;
+    ref[f] := mem[f];
+    undefine next_iv[f];
+    undefine next_id[f];
+    undefine last_rec[f];
+  end;
+  for s: slot_t do
+    undefine slot[s];
+    slot[s].valid := false;
+  end;
+  undefine inq;
+  inq.valid := false;
+  host_busy := false;
+  host_wait := 0;
+end;
+end;
+
+ruleset af: flow_t; offer: offer_t; host: boolean do
+rule "cycle"
+  (offer = O_NONE | !inq.valid | admit_ok())
+  & (af = main | offer = O_NEW1)
+  & (!host | !host_busy)
+==>
+var
+  old: slots_t;
+  read: boolean;
+  admitted: boolean;
+  wrote: boolean;
+  forward: boolean;
+  wslot: slot_t;
+  wdata: ctx_t;
+  fin: boolean;
+  fslot: slot_t;
+  fdata: ctx_t;
+  head: slot_t;
+  cur: slot_t;
+  found: boolean;
+  v: value_t;
+  f: flow_t;
+  n: count_t;
+  hit: boolean;
+  before: 0..64;
+begin
+  before := work();
+  old := slot;
+  admitted := admit_ok();
+  hit := false;
+  if admitted then
+    hit := exists t: slot_t do pending(old[t]) & old[t].flow = inq.flow endexists;
+    cover "read skipped on a hit at decode" hit;
+  end;
+  read := admitted & !hit;
+  wrote := false;
+  forward := false;
+  fin := false;
+
+  -- write-back queue in age order, reads first
+  found := false;
+  for s: slot_t do
+    if !found & old[s].valid & old[s].wb = WB_QUEUED then
+      head := s;
+      found := true;
+    end;
+  end;
+  cover "write-back waits for a read" found & read;
+  if found then
+    if exists t: slot_t do t > head & old[t].valid & old[t].flow = old[head].flow endexists then
+      cover "write-back dropped" true;
+      slot[head].wb := WB_DROPPED;
+      forward := true;
+      wslot := head;
+      wdata := old[head].merged;
+    elsif !read then
+      cover "write-back issued" true;
+      mem[old[head].flow] := old[head].merged;
+      slot[head].wb := WB_ISSUED;
+      wrote := true;
+      forward := true;
+      wslot := head;
+      wdata := old[head].merged;
+    end;
+  end;
+
+  -- host context write, lowest priority
+  cover "host write waits for a send of its flow" host_busy & holds_flow(main);
+  if host_busy & !holds_flow(main) & (read | wrote) then
+    host_wait := host_wait + 1;
+    assert host_wait < WAIT "host write starved";
+    cover "host write waits for the bank" true;
+    cover "admission held for a host write" host_wait = HOLD;
+  end;
+  if host_busy & !read & !wrote & !holds_flow(main) then
+    f := main;
+    host_value(ref[f]);
+    mem[f] := ref[f];
+    undefine next_iv[f];
+    undefine next_id[f];
+    undefine last_rec[f];
+    host_busy := false;
+    host_wait := 0;
+  end;
+
+  -- cutter, one segment a cycle
+  found := false;
+  for s: slot_t do
+    if old[s].valid & old[s].stage = S_CUT then
+      cur := s;
+      found := true;
+    end;
+  end;
+  if !found then
+    for s: slot_t do
+      if !found & old[s].valid & old[s].stage = S_CQ then
+        cur := s;
+        found := true;
+      end;
+    end;
+    if found then
+      alias c: slot[cur] do
+        assert c.have "cut started without a context";
+        assert c.inctx = expected(cur) "send did not see the newest context";
+        assert forall t: slot_t do t >= cur | old[t].stage = S_DONE endforall
+          "sends cut out of order";
+        c.isnew := template_seq(cur) = c.inctx.seq;
+        cover "retransmission cut" !c.isnew;
+        if c.isnew then
+          if !isundefined(last_rec[c.flow]) then
+            assert (c.inctx.rec + MOD - last_rec[c.flow]) % MOD < MOD / 2
+              "record number of a new send went backwards";
+          end;
+          last_rec[c.flow] := c.inctx.rec;
+        end;
+        c.merged := c.inctx;
+        c.cut := 0;
+        c.stage := S_CUT;
+      end;
+    end;
+  end;
+  if found then
+    alias c: slot[cur] do
+      v := add(c.inctx.iv, c.cut);
+      assert isundefined(next_iv[c.flow]) | v = next_iv[c.flow] "psp iv used out of turn";
+      next_iv[c.flow] := add(v, 1);
+      v := add(c.inctx.ipid, c.cut);
+      assert isundefined(next_id[c.flow]) | v = next_id[c.flow] "ipv4 id used out of turn";
+      next_id[c.flow] := add(v, 1);
+      c.merged.ipid := add(c.merged.ipid, 1);
+      c.merged.iv := add(c.merged.iv, 1);
+      c.cut := c.cut + 1;
+      if c.cut = c.segs then
+        if c.isnew then
+          c.merged.seq := add(c.inctx.seq, c.segs);
+          c.merged.rec := add(c.inctx.rec, c.segs - 1);
+        end;
+        c.stage := S_DONE;
+        c.wb := WB_QUEUED;
+        fin := true;
+        fslot := cur;
+        fdata := c.merged;
+        undefine c.posted_new;
+        undefine c.segs;
+        undefine c.have;
+        undefine c.inctx;
+        undefine c.isnew;
+        undefine c.cut;
+      end;
+    end;
+  end;
+
+  -- header path
+  for s: slot_t do
+    alias c: slot[s] do
+      if old[s].valid then
+        switch old[s].stage
+        case S_SEL:
+          c.stage := S_BYP;
+        case S_BYP:
+          if !c.have then
+            if !c.matched then
+              c.inctx := c.rdata;
+              c.have := true;
+            elsif old[c.src].stage = S_DONE then
+              c.inctx := old[c.src].merged;
+              c.have := true;
+            end;
+          end;
+          undefine c.rdata;
+          c.stage := S_CQ;
+        else
+        end;
+      end;
+    end;
+  end;
+
+  -- decode: slot, bypass match and bank read in one cycle
+  if admitted then
+    n := used();
+    f := inq.flow;
+    alias c: slot[n] do
+      c.valid := true;
+      c.flow := f;
+      c.posted_new := inq.isnew;
+      c.segs := inq.segs;
+      c.stage := S_SEL;
+      c.have := false;
+      if hit then
+        newest(old, f, n, c.matched, c.src);
+      else
+        c.rdata := mem[f];
+        c.matched := false;
+      end;
+      c.wb := WB_NONE;
+    end;
+    advance(ref[f], inq.isnew, inq.segs, false);
+    undefine inq;
+    inq.valid := false;
+  end;
+
+  -- forwarding of issued or dropped write-backs and of final contexts
+  for s: slot_t do
+    alias c: slot[s] do
+      if c.valid & c.stage != S_CUT & c.stage != S_DONE & !c.have & c.matched then
+        if forward & c.src = wslot then
+          cover "write-back forwarded" wrote;
+          c.inctx := wdata;
+          c.have := true;
+        elsif fin & c.src = fslot then
+          cover "context forwarded when final" true;
+          c.inctx := fdata;
+          c.have := true;
+        end;
+      end;
+      if c.valid & !isundefined(c.have) & c.have then
+        undefine c.matched;
+        undefine c.src;
+      end;
+    end;
+  end;
+
+  -- free slots whose write-back is done
+  for s: slot_t do
+    if slot[s].valid & (slot[s].wb = WB_ISSUED | slot[s].wb = WB_DROPPED) then
+      undefine slot[s];
+      slot[s].valid := false;
+    end;
+  end;
+  if exists s: slot_t do !slot[s].valid & old[s].valid endexists then
+    compact();
+  end;
+
+  -- next send on the input register
+  if offer != O_NONE then
+    inq.valid := true;
+    inq.flow := af;
+    inq.isnew := offer != O_RETX;
+    inq.segs := (offer = O_NEW2 ? 2 : 1);
+  end;
+
+  if host then
+    host_busy := true;
+  end;
+
+  if offer = O_NONE & !host & before > 0 then
+    assert work() < before "no progress without new work";
+  end;
+
+  normalize();
+end;
+end;
+
+invariant "no lost update"
+  forall f: flow_t do holds_flow(f) | mem[f] = ref[f] endforall;
+
+invariant "one send in each header stage"
+  forall s: slot_t do forall t: slot_t do
+    s = t | !slot[s].valid | !slot[t].valid | slot[s].stage != slot[t].stage
+    | slot[s].stage = S_CQ | slot[s].stage = S_DONE
+  endforall endforall;
+
+cover "every slot holds the main flow" forall s: slot_t do slot[s].valid & slot[s].flow = main endforall;
+cover "every slot holds a different flow" forall s: slot_t do slot[s].valid endforall
+  & slot[0].flow != slot[1].flow & slot[0].flow != slot[2].flow & slot[1].flow != slot[2].flow;
