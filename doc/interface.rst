@@ -299,9 +299,12 @@ A write to CTX_CMD copies the four data registers into flow ``flow``'s context,
 or reads that context into them. Either way the engine first stops admitting
 sends of that flow and waits until no send of it is in flight, then makes the
 one 128-bit access, and the AHB write completes after that. A context update
-therefore takes effect as a whole, between two sends of the flow. RS_CMD works
-the same way on one resync entry, without waiting for sends. Host accesses to
-the memories take the lowest priority and wait at most a few cycles.
+therefore takes effect as a whole, between two sends of the flow. A context
+write replaces the IV counter, so the host must give a PSP flow a new SPI with
+every context write, or an IV counter beyond every IV that the flow has used.
+RS_CMD works the same way on one resync entry, without waiting for sends. Host
+accesses to the memories take the lowest priority. Once an access has waited
+two cycles, admission of new sends stops until it is taken.
 
 Resets
 ------

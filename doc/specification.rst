@@ -175,3 +175,128 @@ the fabric registers take it directly and the first access after release is
 served. The reset synchronizer stays out of the scan chains, and shift mode
 holds both resets inactive. The outcome of each reset alone is stated in the
 interface document.
+
+Pipeline
+--------
+
+Cycle 0 is the edge that takes a send's first beat. The header path of a short
+template with nothing ahead of it runs as follows.
+
+===== ==============================================================================
+Cycle Stage
+===== ==============================================================================
+0     input register: beat, descriptor, beat count and descriptor checks
+1     decode: sequence number, slot match and allocation, context and resync reads
+2     context bank data and resync compare registered
+3     same-flow bypass merged and registered, header patch step 1
+4     retransmission decision, resync drop, new context, segment 0 metadata,
+      completion, patch step 2, tracker and cutter load
+5     segment command buffer
+6     back end takes the command (segment assembly)
+7-8   assembly merge and empty-buffer bypass
+9-10  output skid register, ``cry_tvalid`` high
+===== ==============================================================================
+
+A template longer than 64 bytes adds one cycle, and so does a context bank
+that is busy with a write-back. The measured worst first beat is 11 cycles
+against the bound of 14. The first segment's template goes from the ingress
+registers straight to the patcher, so a one-segment send never reads the
+header store. The payload passes the payload rotator in parallel with the
+header path, since its shift follows from the descriptor alone.
+
+Admission
+---------
+
+``dma_tready`` is low before a send's first beat until every condition holds:
+a free send slot, a free completion credit, no host context access waiting on
+the send's flow, and no earlier work that could delay the new send's first
+beat past 14 cycles. The engine holds new sends while it still has segments to
+cut for earlier sends, or while a multi-segment send is between decode and the
+patch. Record-boundary stalls are not known at admission, so a TLS send can delay
+the first beat of the send after it. The input register therefore checks each
+TLS beat for record headers whose length is below 59, the only ones that can
+stall the tracker. When a send's beats can cost at most one stall cycle, the
+next send is taken one cycle after its last beat, with the admission threshold
+one cycle tighter while that stall is possible. Otherwise, and for a send of
+the same flow, which needs the previous send's final record state, the next
+send waits until the tracker has finished the TLS send. At most four TLS
+sends are between their first beat and the end of tracking.
+
+Flow-context pipeline
+---------------------
+
+Every send slot holds the complete context as it will be after its send, so a
+later send of the same flow takes every field from the newest pending slot of
+that flow and skips the SRAM read. The bypass match is taken in the cycle of
+the SRAM read over every slot whose write-back has not been issued, and a
+write-back issued between the read and the compare is forwarded. Only the
+newest pending slot of a flow writes back, and reads have priority over
+write-backs. A retransmission changes only the IPv4 ID and the IV counter in
+the merged context and tracks its own sequence and record state apart. The
+end-of-send values are final only after the send has been cut and tracked, and
+a later send of the flow waits for them.
+
+The write-back queue is kept in age order. A queued write-back whose flow has a
+younger slot is dropped and forwards its context like an issued one. A send
+that skips the read keeps the match it took at decode, and a write-back issued
+in that decode cycle is forwarded to it. A host access has the lowest memory
+priority. Once it has lost two cycles to send reads, admission stops for every
+flow until it is taken, so its wait is bounded.
+
+Record tracker
+--------------
+
+The tracker takes one aligned payload word per cycle and resolves one record
+boundary per cycle. A word with more boundaries stalls the payload one cycle
+for each extra boundary. The remaining-byte update is a one-cycle loop. The
+candidate record length at every lane is extracted one stage earlier, so the
+loop holds only the lane select, the subtraction and the compare, and the
+same-flow bypass enters it only at the register's input.
+
+Model checking
+--------------
+
+Two Murphi models, run by ``make model``, check the protocol state that the
+engine reads and writes back later. Both finish in about two minutes together.
+
+============ ============================================== ============= ========
+Model        Size                                           States        Time
+============ ============================================== ============= ========
+ctx_pipe     3 flows in one bank, 3 slots, 2-bit counters,  1,241,576     35 s
+             up to 2 segments a send
+exchange     1 flow, 2 slots, 2 completion credits, 2       21,965,510    67 s
+             resync ways, 3 sends, 1 reset of each domain
+============ ============================================== ============= ========
+
+The context pipeline model runs cycle by cycle with the slots, the write-back
+queue and the bank, and checks that every send sees the newest context, that
+no update is lost, that IVs and IPv4 IDs of a flow follow one another between
+host writes, that record numbers of new sends never fall, that a host write is
+taken within three cycles, and that the engine always drains. The exchange
+model checks the resync lookup against every entry written by earlier sends,
+completion order and credits, IV reuse across a core reset, and the CSR
+crossing under both resets, where an acknowledge must never answer another
+access and no access may take effect after its ERROR.
+
+The models found these rules, which the design follows:
+
+- A dropped write-back forwards its context, or a slot that a later send
+  still needs can be freed before the send takes its context.
+- A send that skips the read keeps its decode match, and a write-back issued
+  in its decode cycle is forwarded to it.
+- A host access could starve while sends of other flows read the bank every
+  cycle. Admission now stops once it has lost two cycles.
+- A retransmission could look the table up before an earlier send's entry was
+  written. A send waits while its resync set matches a TLS send still tracked
+  or a queued write.
+- The core holds its reset indication until the fabric side has seen it and the
+  cut-off request has fallen at the core, and the fabric side waits until the
+  core has seen the request low. The 16-cycle and seven-cycle waits of the
+  crossing give these with margin at the specified clocks.
+
+They leave out the header store, tracker stalls, more than one bank, segment
+delivery, host reads, host resync writes and descriptor errors. Their 2-bit
+counters cannot see a context that is off by a multiple of four. The forwarding
+of a dropped write-back needs about five slots at the current stage map and is
+not reached with three. The models were written from the documents, not
+derived from the RTL, and do not model latency.
