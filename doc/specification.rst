@@ -198,7 +198,7 @@ Cycle Stage
 ===== ==============================================================================
 
 A template longer than 64 bytes adds one cycle, and so does a context bank
-that is busy with a write-back. The measured worst first beat is 11 cycles
+that the send before it, of another flow, reads in the same cycle. The measured worst first beat is 11 cycles
 against the bound of 14. The first segment's template goes from the ingress
 registers straight to the patcher, so a one-segment send never reads the
 header store. The payload passes the payload rotator in parallel with the
