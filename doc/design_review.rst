@@ -204,8 +204,14 @@ Second review
      - After every TLS send the next send waits until the last beat has passed
        the tracker, so short TLS sends back to back cannot sustain one beat
        per cycle.
-     - See the specification's admission rule.
-     - ``+test=tls`` (back-to-back short TLS sends).
+     - Partly fixed. A TLS send whose beats can cost at most one tracker
+       stall no longer holds the next send, which is taken one cycle after
+       its last beat. Sends of other flows of 2, 4 and 8 beats rose from 19,
+       33 and 50 to 65, 78 and 84 output beats per 100 cycles. Sends of one
+       flow and sends with small records still wait for the tracker, and
+       stay open.
+     - Measured on generated cases outside the bench. A bench figure for
+       back-to-back short TLS sends is open.
 
 Both reviews also checked these and found them sound: the 64 KB PSP arithmetic
 (1,133 output beats and 1,026 input beats, at most 13 idle cycles), the header
