@@ -114,8 +114,9 @@ module tso_ctx #(
     end
   end
 
-  // host access in a cycle without a send read, so that the bank select stays with it
-  assign host_free = ~read_en & ~(wb_now & (wb_flow[2:0] == host_flow[2:0]));
+  // host access in a cycle without a send read or a write-back, because the banks share the write data
+  // and the bank select stays with the host
+  assign host_free = ~read_en & ~wb_now;
   assign host_taken = host_go & host_free;
 
   // banks
