@@ -262,7 +262,8 @@ first beat until the engine can meet this bound for it.
 With ``cry_tready`` high the engine delivers one beat per cycle for sends of two
 or more output beats. A stream of one-beat sends also runs at one per cycle,
 except where consecutive sends of different flows fall in the same context bank
-(``flow mod 8``), which run at one send every two cycles. A TLS send whose beat
+(``flow mod 8``), which run at one send every two cycles, and while a host
+memory access is open (see Registers). A TLS send whose beat
 holds more than one record boundary stalls the stream for one cycle per extra
 boundary.
 
@@ -304,7 +305,8 @@ write replaces the IV counter, so the host must give a PSP flow a new SPI with
 every context write, or an IV counter beyond every IV that the flow has used.
 RS_CMD works the same way on one resync entry, without waiting for sends. Host
 accesses to the memories take the lowest priority. Once an access has waited
-two cycles, admission of new sends stops until it is taken.
+two cycles, admission of new sends stops until it is taken, so that while a
+host access is open the send stream can pause for up to eight cycles.
 
 Resets
 ------

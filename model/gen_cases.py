@@ -855,6 +855,44 @@ def case_host_write():
     return case
 
 
+def late_tail(result):
+    desc = result.descriptor
+    last = result.segments[-1]
+    lane = (len(result.segments) - 1) * desc.mss % BEAT_BYTES
+    header = desc.output_header_length
+    return header < BEAT_BYTES and lane >= header and lane + last.payload_length <= BEAT_BYTES
+
+
+def case_tails():
+    # Output headers shorter than a beat, each send ending in a segment of a few bytes that starts at a
+    # payload offset of 54 to 63 modulo 64, at or past the header length.
+    case = Case("tails", 9, junk=True)
+    plain = Flow(case, 30, MODE_TCP, mss=1400, options="none")
+    tagged = Flow(case, 31, MODE_TCP, vlan=1, mss=122, options="none")
+    stacked = Flow(case, 32, MODE_TCP, vlan=2, mss=1470, options="none")
+    wide = Flow(case, 33, MODE_TCP, mss=1448, options="none")
+    narrow = Flow(case, 36, MODE_TCP, mss=118, options="none")
+    record = Flow(case, 34, MODE_TLS, mss=1400, options="none", key_index=0x0c1, record=(0, 0, 6),
+                  records=lambda rng: rng.randint(300, 3000))
+    bystander = Flow(case, 35, MODE_TCP, mss=1448, options="ts")
+
+    tails = [(plain, 1400 + 1), (plain, 1400 + 8), (tagged, 122 + 6), (tagged, 122 + 1), (stacked, 1470 + 2),
+             (wide, 1448 * 3 + 8), (record, 1400 + 5), (narrow, 118 + 10), (record, 1400 + 8)]
+    for flow, plen in tails:
+        result = case.send(flow, plen)
+        assert late_tail(result), (flow.number, plen)
+
+    # each tail followed by a host write, so that no later payload comes for a while
+    for flow, plen in tails:
+        result = case.send(flow, plen, creq=flow is tagged)
+        assert late_tail(result), (flow.number, plen)
+        case.host_write(bystander.number, set_bits(case.context(bystander.number), *CTX_IPID, plen))
+    case.send(bystander, 3000)
+    result = case.send(plain, 1400 + 4)
+    assert late_tail(result)
+    return case
+
+
 def case_random(name, seed, budget):
     case = Case(name, seed, junk=True)
     rng = case.rng
@@ -949,6 +987,7 @@ CASES = [
     case_host_write,
     lambda: case_random("random_1", 101, 4000),
     lambda: case_random("random_2", 202, 4000),
+    case_tails,
 ]
 
 

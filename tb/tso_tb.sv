@@ -8,6 +8,7 @@ module tso_tb;
   localparam int AHB_WAIT_LIMIT = 4000;
   localparam int FIRST_BEAT_LIMIT = 14;
   localparam int PSP64K_LIMIT = 1160;
+  localparam int HOST_PAUSE_LIMIT = 8;
 
   // clocks and resets
   real    period_ns;
@@ -377,14 +378,28 @@ module tso_tb;
       fail($sformatf("%s: register %03h reads %08h, expected %08h (mask %08h)", what, address, data, expected, mask));
   endtask
 
+  // last cycle in which a CTX_CMD transfer was open
+  bit     context_command_open = 0;
+  longint context_command_last = -1;
+
+  always @(posedge clk)
+    if (context_command_open)
+      context_command_last <= cycle;
+
+  task automatic context_command(input logic [31:0] command);
+    context_command_open = 1;
+    reg_write(REG_CTX_CMD, command);
+    context_command_open = 0;
+  endtask
+
   task automatic write_context(input int flow, input logic [127:0] value);
     for (int i = 0; i < 4; i++)
       reg_write(REG_CTX_DATA0 + 16'(4 * i), value[32*i +: 32]);
-    reg_write(REG_CTX_CMD, 32'h8000_0000 | 32'(flow));
+    context_command(32'h8000_0000 | 32'(flow));
   endtask
 
   task automatic read_context(input int flow, output logic [127:0] value);
-    reg_write(REG_CTX_CMD, 32'(flow));
+    context_command(32'(flow));
     for (int i = 0; i < 4; i++)
       reg_read(REG_CTX_DATA0 + 16'(4 * i), value[32*i +: 32]);
   endtask
@@ -415,6 +430,7 @@ module tso_tb;
   longint in_first[];
   longint in_last[];
   bit     in_gapped[];
+  bit     in_host[];
   longint out_first[];
   longint out_last[];
 
@@ -550,6 +566,10 @@ module tso_tb;
       flow = d_flow(cur.sends[s].tuser);
       previous = d_flow(cur.sends[s - 1].tuser);
       allowed = (flow != previous && flow % 8 == previous % 8) ? 2 : 1;
+
+      // while a host memory access waits, the interface lets admission pause for up to eight cycles
+      if (in_host[s])
+        allowed += HOST_PAUSE_LIMIT;
       if (d_mode(cur.sends[s].tuser) != MODE_TLS && cycle - out_first[s - 1] > allowed)
         fail($sformatf("%s send %0d: one-beat send left %0d cycles after the one before it (at most %0d)",
                        cur.name, s, cycle - out_first[s - 1], allowed));
@@ -717,8 +737,10 @@ module tso_tb;
         while (!dma_tready && !traffic_abort);
         if (traffic_abort)
           break;
-        if (b == 0)
+        if (b == 0) begin
           in_first[s] = cycle;
+          in_host[s] = context_command_open || (s > 0 && context_command_last >= in_first[s - 1]);
+        end
         if (b == c.sends[s].beats - 1)
           in_last[s] = cycle;
       end
@@ -856,12 +878,14 @@ module tso_tb;
     in_first = new[c.sends.size()];
     in_last = new[c.sends.size()];
     in_gapped = new[c.sends.size()];
+    in_host = new[c.sends.size()];
     out_first = new[c.sends.size()];
     out_last = new[c.sends.size()];
     foreach (in_first[s]) begin
       in_first[s] = -1;
       in_last[s] = -1;
       in_gapped[s] = 0;
+      in_host[s] = 0;
       out_first[s] = -1;
       out_last[s] = -1;
     end
@@ -1108,6 +1132,7 @@ module tso_tb;
     tb_case c;
     c = load_case("tcp");
     run_case(c);
+    run_named("tails");
     dma_gap_percent = 30;
     run_case(c);
     dma_gap_percent = 0;
@@ -1129,13 +1154,90 @@ module tso_tb;
     report_first_beat();
   endtask
 
+  // flows that no case uses, for host context accesses beside the traffic
+  localparam int HOST_FLOW_BASE = 1800;
+  localparam int HOST_FLOWS = 8;
+
+  logic [127:0] beside_value [HOST_FLOWS];
+  int           beside_commands = 0;
+
+  task automatic prepare_beside_traffic(int base);
+    for (int i = 0; i < HOST_FLOWS; i++) begin
+      beside_value[i] = {rng_bus.next(), rng_bus.next(), rng_bus.next(), rng_bus.next()};
+      write_context(base + i, beside_value[i]);
+    end
+  endtask
+
+  // Context commands to those flows until the traffic is in, each with one data word moved, so that the
+  // commands come close together. Writes by default, reads with +beside=read.
+  task automatic access_beside_traffic(int base, bit write);
+    logic [127:0] data;
+    logic [31:0] word;
+    int k;
+    int flow;
+    int index;
+    data = beside_value[HOST_FLOWS - 1];
+    k = 0;
+    while (!dma_done) begin
+      flow = k % HOST_FLOWS;
+      index = k % 4;
+      if (write) begin
+        data[32*index +: 32] = rng_bus.next();
+        reg_write(REG_CTX_DATA0 + 16'(4 * index), data[32*index +: 32]);
+        context_command(32'h8000_0000 | 32'(base + flow));
+        beside_value[flow] = data;
+      end else begin
+        context_command(32'(base + flow));
+        reg_read(REG_CTX_DATA0 + 16'(4 * index), word);
+        if (word != beside_value[flow][32*index +: 32])
+          fail($sformatf("context word %0d of flow %0d reads %08h beside the traffic, expected %08h", index,
+                         base + flow, word, beside_value[flow][32*index +: 32]));
+      end
+      k++;
+    end
+    beside_commands = k;
+  endtask
+
+  task automatic check_beside_traffic(int base);
+    logic [127:0] value;
+    int during;
+    during = 0;
+    foreach (in_host[s])
+      if (in_host[s])
+        during++;
+    if (during == 0)
+      fail("no send was taken while a host context command was open");
+    for (int i = 0; i < HOST_FLOWS; i++) begin
+      read_context(base + i, value);
+      if (value != beside_value[i])
+        fail($sformatf("context of flow %0d reads %032h after host commands beside the traffic, expected %032h",
+                       base + i, value, beside_value[i]));
+    end
+    note($sformatf("%0d host context commands beside the traffic, %0d sends taken during them", beside_commands,
+                   during));
+  endtask
+
   task automatic test_one_beat();
     tb_case c;
+    string beside;
     c = load_case("one_beat");
     one_beat_checks = 1;
     run_case(c);
     one_beat_checks = 0;
     report_one_beat_rate(c);
+
+    // host context commands to other flows while the stream runs
+    beside = "write";
+    void'($value$plusargs("beside=%s", beside));
+    setup_case(c);
+    prepare_beside_traffic(HOST_FLOW_BASE);
+    one_beat_checks = 1;
+    start_case(c);
+    access_beside_traffic(HOST_FLOW_BASE, beside == "write");
+    wait_case(c);
+    one_beat_checks = 0;
+    finish_case(c);
+    check_beside_traffic(HOST_FLOW_BASE);
 
     // bursts of one-beat sends between longer ones, so that every send slot serves every kind of send
     run_case(load_woven("one_beat", "tcp", 8));
