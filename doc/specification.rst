@@ -300,3 +300,61 @@ counters cannot see a context that is off by a multiple of four. The forwarding
 of a dropped write-back needs about five slots at the current stage map and is
 not reached with three. The models were written from the documents, not
 derived from the RTL, and do not model latency.
+
+Floorplan
+---------
+
+The outline is 4:1, with the long edges north and south, because the block
+sits between the host DMA block on the north edge and the crypto engine on the
+south edge. At the starting utilization of 52% (standard cells and macros over
+the core, as the floorplan initializer counts it), the synthesized cells and
+the 22,516 um2 of macros give a core of about 543 um by 135 um. The plan's
+estimate of 7,500 um2 of cells would have given 480 um by 120 um; the RTL's
+registers took it to about 17,000 um2.
+
+The west end, 194 um wide, holds the control region. The eight context banks
+(16.72 um by 84 um each) stand in one row on the south edge as four facing
+pairs, N and FN, with their pin edges facing across shared channels of
+15.12 um, so that the rows left in each channel are at least 14 um wide. The
+control band between them and the north edge takes the descriptor pins, the
+send slots, the context pipeline, the tracker and the completion queue. The
+four resync banks stand on the north edge just east of the control region as
+two facing pairs.
+
+The datapath to the east is sliced by byte lane from west to east, so that each
+byte of ``dma_tdata`` enters above its lane and each byte of ``cry_tdata``
+leaves below it. The header store banks stand on the north edge over the lanes
+of the bytes that they hold, with channels of 21.6 um between facing banks for
+their 520 pins a side. The output buffer banks stand on the south edge, each
+under its 64-bit slice. The rotators and the assembly fill the band between
+them. Their cross-lane wires, the main routing load, use M4 and M6 in the band
+and M5 to M7 over the macros, which block only M1 to M4.
+
+Pins follow the data. ``dma_*`` are on the north edge above their byte lanes
+and ``cry_*`` on the south edge below theirs, on M5 at two tracks apart.
+AHB-Lite, the completions and ``hclk`` are on the west edge, ``clk`` and
+``rst_n`` at the centre of the north edge, and the scan ports on the east
+edge. Rows narrower than 14 um beside a macro are blocked, since they would
+get no taps.
+
+Signals route on M1 to M7, and M8 and M9 carry power. The M1 and M2 rails join
+M5 straps (0.12 um every 8.64 um per net pair, about 3% of the M5 tracks), the
+M5 straps join M8 straps where they cross, and the M8 straps join M9 straps
+(1.2 um every 8.64 um). Stacks from the rails straight to M9 would put a pad on
+M6 at every crossing and take the horizontal M6 tracks where the datapath is
+most crowded, so M6 and M7 see a stack only where an M5 strap crosses an M8
+strap. The macros get M5 straps of their own over their M4 supply pins,
+joined to the M8 straps.
+
+Clocking
+--------
+
+The clock pin stands at the centre of the north edge. The tree is built by the
+router's tree builder with its skew bounded to 40 ps, with the memories' clock
+pins taken off the net while it is built. Each memory then gets a buffer of its
+own beside its clock pin, driven from the net that feeds the nearest leaf of
+the register tree, so that it is clocked at the level of the flops around it.
+Hung on the leaf net itself, the pin's long wire slowed the leaf and left hold
+at the memory inputs unrepairable. Synthesis puts clock gates on register
+groups of 16 bits and more that idle, and ``scan_en`` has a buffer tree of its
+own. The planned trunk along the length feeding local trees is not built yet.
