@@ -116,6 +116,30 @@ def is_scan_flop(master):
     return base_name(master).startswith("SDFH")
 
 
+# an AND gate whose other input comes from scan_en passes the chain in shift mode, as the gates on
+# the scan outputs do
+def from_scan_enable(netlist, net, depth=0):
+    if net is None or depth > 64:
+        return False
+    if net == netlist.find("scan_en"):
+        return True
+    drivers = netlist.drivers.get(net, [])
+    if len(drivers) != 1:
+        return False
+    index, pin = drivers[0]
+    master = base_name(netlist.insts[index][0])
+    if pin == "Y" and PASS_THROUGH.match(master) and not INVERTING.match(master):
+        return from_scan_enable(netlist, netlist.insts[index][2].get("A"), depth + 1)
+    return False
+
+
+def enabled_and(netlist, index, pin):
+    if pin not in ("A", "B") or not base_name(netlist.insts[index][0]).startswith("AND2"):
+        return False
+    other = "B" if pin == "A" else "A"
+    return from_scan_enable(netlist, netlist.insts[index][2].get(other))
+
+
 # chains traced forward from scan_in, and back from scan_out past a break
 
 def reachable(netlist, net, inverted, seen):
@@ -130,6 +154,11 @@ def reachable(netlist, net, inverted, seen):
             if output:
                 flip = bool(INVERTING.match(base_name(master)))
                 found.extend(reachable(netlist, output, inverted ^ flip, seen))
+        elif enabled_and(netlist, index, pin) and index not in seen:
+            seen.add(index)
+            output = netlist.insts[index][2].get("Y")
+            if output:
+                found.extend(reachable(netlist, output, inverted, seen))
     for chain in range(CHAINS):
         if netlist.find(f"scan_out[{chain}]") == net:
             found.append(("port", chain, inverted))
@@ -183,6 +212,14 @@ def trace_backward(netlist, chain):
         elif pin == "Y" and PASS_THROUGH.match(base_name(master)):
             inverted ^= bool(INVERTING.match(base_name(master)))
             net = netlist.insts[index][2].get("A")
+        elif pin == "Y" and base_name(master).startswith("AND2"):
+            pins = netlist.insts[index][2]
+            if from_scan_enable(netlist, pins.get("B")):
+                net = pins.get("A")
+            elif from_scan_enable(netlist, pins.get("A")):
+                net = pins.get("B")
+            else:
+                return flops, inverted
         else:
             return flops, inverted
         if net is None:
