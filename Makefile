@@ -25,8 +25,8 @@ include tools/flow.mk
 FLOORPLAN_SCRIPTS := $(wildcard flow/floorplan/*.tcl) flow/scan/swap.tcl flow/dont_use.tcl
 REPORT_SCRIPTS := flow/reports/timing.tcl flow/reports/congestion.tcl flow/reports/export.tcl
 
-.PHONY: all synth floorplan global-place place reports picture ci-flow ci-checks equivalence early \
-  check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan global-place place cts global-route route finish routed-reports reports picture \
+  ci-flow ci-checks equivalence early check-floorplan clean-flow FORCE
 
 all: reports picture
 
@@ -68,6 +68,52 @@ $(eval $(call stamp,place,$(RESULTS)/3_3_place_gp.odb flow/config.mk flow/place.
 $(RESULTS)/3_6_place_repair_timing.odb: $(STAMPS)/place.sha
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
 place: $(RESULTS)/3_6_place_repair_timing.odb
+
+# clock tree from the repaired placement, which the tree step reads as 3_place.odb, then the
+# repair against the implementation SDC with the tree built
+CTS_SCRIPTS := flow/cts/before.tcl flow/cts/after.tcl
+$(eval $(call stamp,cts,$(RESULTS)/3_6_place_repair_timing.odb $(CTS_SCRIPTS) $(IMPL_SDC) flow/config.mk flow/cts.mk,$(LAYOUT_STAMP_TEXT)))
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	$(ORFS) do-4_1_cts do-4_cts
+cts: $(RESULTS)/4_cts.odb
+
+# global route with its repair, then the detailed route and the filler cells
+$(eval $(call stamp,global_route,$(RESULTS)/4_cts.odb flow/route/before_global.tcl flow/config.mk flow/route.mk,$(LAYOUT_STAMP_TEXT)))
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route.sha
+	$(ORFS) do-5_1_grt
+global-route: $(RESULTS)/5_1_grt.odb
+
+$(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb flow/config.mk flow/route.mk,$(LAYOUT_STAMP_TEXT)))
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+route: $(RESULTS)/5_route.odb
+
+# the final database, DEF and netlist, then the GDS with the memories' empty cells allowed
+$(eval $(call stamp,finish,$(RESULTS)/5_route.odb flow/reports/final.tcl flow/config.mk flow/route.mk,$(LAYOUT_STAMP_TEXT)))
+$(RESULTS)/6_final.def: $(STAMPS)/finish.sha
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(call orfs_run,flow/reports/final.tcl,6_final)
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(ORFS) do-gds
+finish: $(RESULTS)/6_final.gds
+
+# routed timing at both clocks with the tree built, on extracted wires, or on wires estimated from
+# the placement where extraction refuses a layout with shorts
+ROUTED := $(abspath $(BUILD))/routed
+$(eval $(call stamp,routed_reports,$(RESULTS)/6_final.odb flow/reports/timing.tcl $(FUNC_SDC) $(IMPL_SDC),$(LAYOUT_STAMP_TEXT)))
+$(ROUTED)/timing_impl.txt: $(STAMPS)/routed_reports.sha
+	mkdir -p $(ROUTED)
+	$(call orfs_run,flow/reports/timing.tcl,routed_timing_func,REPORT_DB=6_final.odb REPORT_ROUTED=1 \
+	  REPORT_SDC=$(CURDIR)/$(FUNC_SDC) REPORT_OUT=$(ROUTED)/timing_func.txt)
+	$(call orfs_run,flow/reports/timing.tcl,routed_timing_impl,REPORT_DB=6_final.odb REPORT_ROUTED=1 \
+	  REPORT_SDC=$(CURDIR)/$(IMPL_SDC) REPORT_OUT=$(ROUTED)/timing_impl.txt)
+	head -6 $(ROUTED)/timing_func.txt $(ROUTED)/timing_impl.txt
+routed-reports: $(ROUTED)/timing_impl.txt
+
+# a picture of the routed block
+doc/tso_routed.png: $(RESULTS)/6_final.def flow/reports/picture.tcl
+	PICTURE_ROUTED=1 $(call draw,$<,$@)
 
 # placed timing at both clocks, congestion, and the DEF for sign-off and pictures
 PLACED := $(abspath $(BUILD))/reports
@@ -136,9 +182,9 @@ test: model-test bench-signoff xcheck ci-flow
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
 
-# the lock, the design description, the bench, and its mutants
+# the lock, the design description, the bench, its coverage and its mutants
 bench-signoff:
-	signoff run signoff/tso.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run signoff/tso.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # no control output unknown after reset, on the RTL and on the synthesized netlist
 xcheck:
@@ -154,3 +200,27 @@ scan-shift: $(CHECKS)/global_place.def
 # the Murphi models of the context pipeline and the send exchange, outside CI
 model:
 	bash model/murphi/run.sh
+
+# sign-off of the routed layout, rebuilt from the RTL where needed, then the project's own checks
+# of the final netlist and layout
+FINAL_DEF := $(RESULTS)/6_final.def
+FINAL_NETLIST := $(RESULTS)/6_final.v
+SIGNOFF_FULL := $(SIGNOFF_OUT)/full
+
+.PHONY: signoff
+
+signoff: $(RESULTS)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_FULL)
+	$(MAKE) signoff-checks
+
+# the final netlist from reset and through every chain, the floorplan, utilization and SLVT share,
+# and the clock trees on sign-off's extracted wires where they exist
+signoff-checks: $(RESULTS)/6_final.gds
+	tools/four_state_check.sh --netlist $(FINAL_NETLIST)
+	python3 scripts/scan_shift.py $(FINAL_NETLIST) --report $(RESULTS)/scan_chains.txt
+	CHECK_DEF=$(FINAL_DEF) CHECK_CONFIG=flow/config.mk $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl \
+	  | grep -v "^\[INFO ODB"
+	CHECK_DEF=$(FINAL_DEF) $(OPENROAD) -exit -no_splash scripts/check_area.tcl | grep -v "^\[INFO ODB"
+	CHECK_DEF=$(FINAL_DEF) CHECK_SDC=$(FUNC_SDC) $(if $(wildcard $(SIGNOFF_FULL)/parasitics/SS.spef),\
+	  CHECK_SPEF=$(SIGNOFF_FULL)/parasitics/SS.spef) $(OPENROAD) -exit -no_splash scripts/check_clocks.tcl \
+	  | grep -v "^\[INFO ODB\|^\[WARNING STA"

@@ -44,7 +44,7 @@ Port                Dir   Width Description
 ``ahb_hrdata``      out   32    Read data
 ``scan_en``         in    1     Scan shift enable, low in functional mode
 ``scan_in``         in    16    Scan chain inputs
-``scan_out``        out   16    Scan chain outputs (low until the chains are stitched)
+``scan_out``        out   16    Scan chain outputs (low while ``scan_en`` is low)
 =================== ===== ===== ==========================================================
 
 Both streams follow AXI4-Stream: a beat transfers on a rising edge of ``clk``

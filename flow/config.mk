@@ -1,4 +1,4 @@
-# tso on asap7, from the synthesized netlist to placement
+# tso on asap7, from the synthesized netlist to the routed layout
 FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 PROJECT_DIR := $(abspath $(FLOW_DIR)..)
 
@@ -32,3 +32,5 @@ export SKIP_REPORT_METRICS = 1
 
 include $(FLOW_DIR)floorplan.mk
 include $(FLOW_DIR)place.mk
+include $(FLOW_DIR)cts.mk
+include $(FLOW_DIR)route.mk

@@ -12,3 +12,4 @@ export MACRO_PLACE_HALO = 1 1
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan/macros.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/floorplan/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/floorplan/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/floorplan/pin_escape.tcl

@@ -2,14 +2,15 @@ Runs
 ====
 
 Each run takes the RTL through synthesis, floorplan and placement with the
-flow in ``flow/``. Slack is setup at the slow corner after the repair that
-follows placement, with ideal clocks and wires estimated from the placement;
-hold is not judged before the clock tree. The base clock is 0.98 ns (the
-functional constraints, goal: worst slack of -49 ps or better) and the raised
-clock 0.94 ns (the implementation constraints that the flow repairs against).
-Overflow is that of a global route of the placed design. No run is routed yet,
-so there is no DRC count. Area is the cells and macros that the placer counts
-(taps included), with its share of the core.
+flow in ``flow/``, and from run 10 on through the clock tree and routing to the
+GDS. In the placement table, slack is setup at the slow corner after the
+repair that follows placement, with ideal clocks and wires estimated from the
+placement, and hold is not judged before the clock tree. The base clock is
+0.98 ns (the functional constraints, goal: worst slack of -49 ps or better) and
+the raised clock 0.94 ns (the implementation constraints that the flow repairs
+against). Overflow is that of a global route of the placed design. Area is the
+cells and macros that the placer counts (taps included), with its share of the
+core. The layout table has its own conventions, given above it.
 
 Synthesis
 ---------
@@ -45,6 +46,30 @@ Run Stage reached           Slack 0.98 TNS 0.98     Slack 0.94 TNS 0.94     Hold
 8   placed, repaired        +55.9 ps   0            +28.3 ps   0            not run  3,051 tracks 41,805 (57%)   ``placement_grid_scan_en.rst``
 9   placed, repaired        +49.2 ps   0            +28.9 ps   0            not run  5,298 tracks 42,402 (57%)   ``placement_grid_scan_en.rst``
 === ======================= ========== ============ ========== ============ ======== ============ ============== ===============================
+
+Layout
+------
+
+Slack is that of the repair after global route against the implementation
+constraints (0.94 ns, setup at the slow corner, hold at the fast corner, 10 ps
+hold margin), with wires from the global route. Overflow is that of the global
+route before its repair. Faults are those that the detailed router leaves.
+Area is the placer's, with the tree and the hold buffers.
+
+=== ============================ =========== ======= ======== ============ ======== ============== ==============================
+Run Stage reached                Slack 0.94  TNS     Hold     Overflow     Faults   Area (um2)     Record
+=== ============================ =========== ======= ======== ============ ======== ============== ==============================
+10  routed, final report failed  +27.5 ps    0       +10.0 ps 4,869 tracks 12,407   45,377 (61%)   ``layout_first_pass.rst``
+11  GDS                          +24.3 ps    0       +10.0 ps 3,317 tracks 1,204    45,233 (60%)   ``layout_first_pass.rst``
+12  GDS                          +23.7 ps    0       +10.0 ps 2,568 tracks 866      45,198 (60%)   ``layout_first_pass.rst``
+13  GDS, sign-off                +17.9 ps    0       +10.0 ps 2,763 tracks 792      45,230 (60%)   ``signoff_first.rst``
+=== ============================ =========== ======= ======== ============ ======== ============== ==============================
+
+Run 10's hold after the tree was -229.6 ps (memories clocked late), and the
+repair at global route hid it only at its own estimate. The routed timing of
+run 12, with the clocks propagated and wires estimated from the placement
+(extraction refuses a layout with shorts), is +47.5 ps at 0.98 ns and +16.2 ps
+at 0.94 ns, with +3.1 ps of hold at the fast corner.
 
 CI flow
 -------

@@ -76,12 +76,13 @@ if {[setting MIN_ROUTING_LAYER] ne "M2" || [setting MAX_ROUTING_LAYER] ne "M7"} 
   finding "signal layers [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER], planned M2 to M7"
 }
 
-# cells and macros over the core; the placed design carries the scan flops and repair buffers,
-# so it may stand some points above the start
+# cells and macros over the core, fill and decap aside; the placed design carries the scan flops
+# and repair buffers, so it may stand some points above the start
 set cell_area 0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
@@ -300,7 +301,19 @@ proc clock_of {inst} {
   return ""
 }
 
-# the loads of a net, seen through buffers and inverters that repair adds
+# the AND gate at the end of a chain, entered on its other input than scan_en
+proc scan_out_gate {inst pin} {
+  if {![string match AND2* [[$inst getMaster] getName]]} { return 0 }
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && $input ne $pin && [$input getNet] ne "NULL"
+        && [source_port [$input getNet]] eq "scan_en"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the loads of a net, seen through buffers and inverters that repair adds, and the scan output gates
 proc loads_of {net} {
   set found {}
   foreach port [$net getBTerms] {
@@ -309,7 +322,7 @@ proc loads_of {net} {
   foreach pin [$net getITerms] {
     if {![$pin isInputSignal]} continue
     set inst [$pin getInst]
-    if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] || [scan_out_gate $inst $pin]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[loads_of [$output getNet]]
@@ -387,6 +400,24 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 if {[llength [lsearch -all $clocks clk]] != 15 || [llength [lsearch -all $clocks hclk]] != 1} {
   finding "chains by clock: $clocks, planned fifteen on clk and one on hclk"
+}
+# each scan output is gated with scan_en, behind the buffers that repair adds at the port
+proc driver_of {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} { return [$pin getInst] }
+  }
+  return ""
+}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set driver [expr {$port eq "NULL" || [$port getNet] eq "NULL" ? "" : [driver_of [$port getNet]]}]
+  while {$driver ne "" && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    set driver [driver_of [[$driver findITerm A] getNet]]
+  }
+  if {$driver eq "" || ![string match AND2* [[$driver getMaster] getName]]
+      || ![scan_out_gate $driver [$driver findITerm A]]} {
+    finding "scan_out\[$chain\] is not gated with scan_en"
+  }
 }
 if {$chained != $scan_flops} {
   finding "$chained of $scan_flops scan flops are in chains"

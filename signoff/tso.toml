@@ -1,10 +1,49 @@
 include = "signoff/tso.limits.toml"
 design = "design.json"
 
+# the layout holds about 140,000 cells with the hold buffers, so the tools get twice their time
+patience = 2
+
 [files]
 synth = "build/flow/orfs/results/asap7/tso/base/1_2_yosys.v"
 def = "build/flow/orfs/results/asap7/tso/base/6_final.def"
 gds = "build/flow/orfs/results/asap7/tso/base/6_final.gds"
+
+# supply feed points of the chip's bumps above the block. Each rail's bumps stand on a 45 um grid,
+# the other rail's offset by half a pitch both ways, and each bump is 16 um across, so it feeds
+# every M9 strap of its net that runs under it, at the bump's centre
+[power]
+sources.VDD = [
+  ["M9", 17.172, 20.0], ["M9", 25.812, 20.0], ["M9", 60.372, 20.0], ["M9", 69.012, 20.0], ["M9", 112.212, 20.0],
+  ["M9", 155.412, 20.0], ["M9", 164.052, 20.0], ["M9", 198.612, 20.0], ["M9", 207.252, 20.0], ["M9", 241.812, 20.0],
+  ["M9", 250.452, 20.0], ["M9", 285.012, 20.0], ["M9", 293.652, 20.0], ["M9", 336.852, 20.0], ["M9", 345.492, 20.0],
+  ["M9", 380.052, 20.0], ["M9", 388.692, 20.0], ["M9", 423.252, 20.0], ["M9", 431.892, 20.0], ["M9", 466.452, 20.0],
+  ["M9", 475.092, 20.0], ["M9", 509.652, 20.0], ["M9", 518.292, 20.0], ["M9", 17.172, 65.0], ["M9", 25.812, 65.0],
+  ["M9", 60.372, 65.0], ["M9", 69.012, 65.0], ["M9", 112.212, 65.0], ["M9", 155.412, 65.0], ["M9", 164.052, 65.0],
+  ["M9", 198.612, 65.0], ["M9", 207.252, 65.0], ["M9", 241.812, 65.0], ["M9", 250.452, 65.0], ["M9", 285.012, 65.0],
+  ["M9", 293.652, 65.0], ["M9", 336.852, 65.0], ["M9", 345.492, 65.0], ["M9", 380.052, 65.0], ["M9", 388.692, 65.0],
+  ["M9", 423.252, 65.0], ["M9", 431.892, 65.0], ["M9", 466.452, 65.0], ["M9", 475.092, 65.0], ["M9", 509.652, 65.0],
+  ["M9", 518.292, 65.0], ["M9", 17.172, 110.0], ["M9", 25.812, 110.0], ["M9", 60.372, 110.0], ["M9", 69.012, 110.0],
+  ["M9", 112.212, 110.0], ["M9", 155.412, 110.0], ["M9", 164.052, 110.0], ["M9", 198.612, 110.0], ["M9", 207.252, 110.0],
+  ["M9", 241.812, 110.0], ["M9", 250.452, 110.0], ["M9", 285.012, 110.0], ["M9", 293.652, 110.0], ["M9", 336.852, 110.0],
+  ["M9", 345.492, 110.0], ["M9", 380.052, 110.0], ["M9", 388.692, 110.0], ["M9", 423.252, 110.0], ["M9", 431.892, 110.0],
+  ["M9", 466.452, 110.0], ["M9", 475.092, 110.0], ["M9", 509.652, 110.0], ["M9", 518.292, 110.0],
+]
+sources.VSS = [
+  ["M9", 38.772, 42.5], ["M9", 47.412, 42.5], ["M9", 90.612, 42.5], ["M9", 133.812, 42.5], ["M9", 142.452, 42.5],
+  ["M9", 177.012, 42.5], ["M9", 185.652, 42.5], ["M9", 220.212, 42.5], ["M9", 228.852, 42.5], ["M9", 263.412, 42.5],
+  ["M9", 272.052, 42.5], ["M9", 315.252, 42.5], ["M9", 358.452, 42.5], ["M9", 367.092, 42.5], ["M9", 401.652, 42.5],
+  ["M9", 410.292, 42.5], ["M9", 444.852, 42.5], ["M9", 453.492, 42.5], ["M9", 488.052, 42.5], ["M9", 496.692, 42.5],
+  ["M9", 539.892, 42.5], ["M9", 38.772, 87.5], ["M9", 47.412, 87.5], ["M9", 90.612, 87.5], ["M9", 133.812, 87.5],
+  ["M9", 142.452, 87.5], ["M9", 177.012, 87.5], ["M9", 185.652, 87.5], ["M9", 220.212, 87.5], ["M9", 228.852, 87.5],
+  ["M9", 263.412, 87.5], ["M9", 272.052, 87.5], ["M9", 315.252, 87.5], ["M9", 358.452, 87.5], ["M9", 367.092, 87.5],
+  ["M9", 401.652, 87.5], ["M9", 410.292, 87.5], ["M9", 444.852, 87.5], ["M9", 453.492, 87.5], ["M9", 488.052, 87.5],
+  ["M9", 496.692, 87.5], ["M9", 539.892, 87.5], ["M9", 38.772, 132.5], ["M9", 47.412, 132.5], ["M9", 90.612, 132.5],
+  ["M9", 133.812, 132.5], ["M9", 142.452, 132.5], ["M9", 177.012, 132.5], ["M9", 185.652, 132.5], ["M9", 220.212, 132.5],
+  ["M9", 228.852, 132.5], ["M9", 263.412, 132.5], ["M9", 272.052, 132.5], ["M9", 315.252, 132.5], ["M9", 358.452, 132.5],
+  ["M9", 367.092, 132.5], ["M9", 401.652, 132.5], ["M9", 410.292, 132.5], ["M9", 444.852, 132.5], ["M9", 453.492, 132.5],
+  ["M9", 488.052, 132.5], ["M9", 496.692, 132.5], ["M9", 539.892, 132.5],
+]
 
 # modes
 [[mode]]
@@ -40,12 +79,6 @@ stage = "layout"
 reason = "the layout flow swaps the flops for scan flops after the floorplan and stitches the chains after global placement; the RTL ties scan_out low"
 
 # crossings
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "shift mode holds the core out of reset through scan_en"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

@@ -8,5 +8,14 @@ foreach memory {fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_128x6
 }
 read_def $::env(PICTURE_DEF)
 
-# cells, macros, pins and M9 straps, without names
-save_image -width 1800 -display_option {Misc/Instances/Names false} $::env(PICTURE_PNG)
+# cells, macros, pins and M9 straps, without names; a routed layout is drawn smaller and without
+# the supply layers, so that its signal wires show
+set options [list -display_option {Misc/Instances/Names false}]
+set width 1800
+if {[info exists ::env(PICTURE_ROUTED)]} {
+  set width 1000
+  foreach layer {V7 M8 V8 M9} {
+    lappend options -display_option [list Layers/$layer false]
+  }
+}
+save_image -width $width {*}$options $::env(PICTURE_PNG)

@@ -1,13 +1,32 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(REPORT_DB)
-read_sdc $::env(REPORT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# a routed layout is timed with its tree and extracted wires; where extraction refuses the layout
+# (shorts), the wires are estimated from the placement and the report says so
+set routed [expr {[info exists ::env(REPORT_ROUTED)] && $::env(REPORT_ROUTED)}]
+set ::clock_tree_built $routed
+read_sdc $::env(REPORT_SDC)
+set parasitics placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  define_process_corner -ext_model_index 0 X
+  if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)}]} {
+    estimate_parasitics -placement
+  } else {
+    set parasitics extracted
+  }
+} else {
+  estimate_parasitics -placement
+}
 
 set out [open $::env(REPORT_OUT) w]
 puts $out "database $::env(REPORT_DB)"
 puts $out "constraints [file tail $::env(REPORT_SDC)]"
+puts $out "parasitics $parasitics"
 foreach corner $::env(CORNERS) {
   puts $out [format "%-5s setup_worst_ps %.1f setup_tns_ps %.1f hold_worst_ps %.1f hold_tns_ps %.1f" $corner \
     [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
@@ -18,7 +37,7 @@ foreach corner $::env(CORNERS) {
 set counts [dict create L 0 R 0 SL 0]
 set total 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt] && ![regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
     dict incr counts $vt
     incr total
   }

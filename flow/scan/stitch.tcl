@@ -198,6 +198,9 @@ if {[llength $chains] != $core_chains + 1 || [dict size $units] != 2} {
 }
 
 # stitch
+set scan_gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set scan_enable [scan_port_net $block scan_en]
+set core_x1 [[$block getCoreArea] xMax]
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 foreach entry $chains {
   lassign $entry chain clock members
@@ -215,7 +218,18 @@ foreach entry $chains {
     $port disconnect
     scan_sweep $old
   }
-  $port connect $previous
+
+  # the last flop of a chain has no reset, so the chain's output is gated with scan_en by an AND
+  # gate beside the port, which holds scan_out low in functional mode from power-up on
+  set gate [odb::dbInst_create $block $scan_gate_master "scan_out_gate_$chain"]
+  set box [$port getBBox]
+  $gate setLocation [expr {min([$box xMin], $core_x1 - [$scan_gate_master getWidth])}] [$box yMin]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $gated
+  $port connect $gated
   puts $report "chain $chain $clock [llength $order] [lmap inst $order { $inst getName }]"
 }
 close $report

@@ -1,0 +1,141 @@
+# Holds a routed DEF of tso to the clock tree's skew and insertion delay for each clock, and to the
+# spread of the registers on port paths around the mean clock arrival that the port budgets count
+# from. Run in OpenROAD:
+#   CHECK_DEF=6_final.def CHECK_SDC=flow/constraints/tso_func.sdc openroad -exit scripts/check_clocks.tcl
+# CHECK_SPEF takes extracted wires (sign-off's parasitics/SS.spef), else they are estimated from
+# the placement. CHECK_CORNER is slow (default) or fast. Limits in ps: CHECK_MAX_SKEW (default 60),
+# CHECK_MAX_INSERTION (450) and CHECK_MAX_PORT_OFFSET (30). Prints a line a clock and one line per
+# finding, and exits 1 if there is any.
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+proc limit {name default} {
+  expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+set max_skew [limit CHECK_MAX_SKEW 60]
+set max_insertion [limit CHECK_MAX_INSERTION 450]
+set max_port_offset [limit CHECK_MAX_PORT_OFFSET 30]
+set corner [limit CHECK_CORNER slow]
+set findings {}
+
+# views of the corner
+set library [dict get {slow SS fast FF} $corner]
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${library}_nldm_${date}.lib.gz
+  }
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${library}_nldm_220123.lib
+}
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach memory {fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_128x64} {
+  read_lef $platform/lef/$memory.lef
+  read_liberty $platform/lib/NLDM/$memory.lib
+}
+read_def $::env(CHECK_DEF)
+
+# the clocks alone are judged here, so the port budgets are read without the arrival at the
+# registers, which takes minutes to find
+set ::clock_tree_built 0
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+if {[info exists ::env(CHECK_SPEF)]} {
+  read_spef $::env(CHECK_SPEF)
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
+
+# latest arrival of the rising clock edge at a clock pin, in ps, or nothing for a pin that it does
+# not reach; the worst arrival over both edges would be the falling one, half a period later
+proc arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  if {$vertex eq "" || $vertex eq "NULL"} { return "" }
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "" || $path eq "NULL"} { return "" }
+  sta::time_sta_ui [$path arrival]
+}
+
+# registers on port paths: those that the data ports reach through logic, forward from the
+# inputs and back from the outputs; clocks, resets and scan_en are left out
+proc is_register {inst} {
+  regexp {^(SDF|DFF)} [[$inst getMaster] getName]
+}
+
+proc trace {nets forward} {
+  set registers [dict create]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach pin [$net getITerms] {
+      if {$forward != [$pin isInputSignal]} continue
+      set inst [$pin getInst]
+      if {[is_register $inst]} {
+        dict set registers [$inst getName] 1
+      } elseif {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+        foreach next [$inst getITerms] {
+          if {$forward ? [$next isOutputSignal] : [$next isInputSignal]} { lappend nets [$next getNet] }
+        }
+      }
+    }
+  }
+  dict keys $registers
+}
+
+set skipped {clk hclk rst_n ahb_hresetn scan_en}
+set inputs {}
+set outputs {}
+foreach port [[ord::get_db_block] getBTerms] {
+  if {[$port getName] in $skipped || [$port getSigType] in {POWER GROUND}} continue
+  if {[$port getIoType] eq "INPUT"} { lappend inputs [$port getNet] } else { lappend outputs [$port getNet] }
+}
+set port_registers [dict create]
+foreach name [concat [trace $inputs 1] [trace $outputs 0]] {
+  dict set port_registers $name 1
+}
+puts "registers on port paths: [dict size $port_registers]"
+
+# arrivals are found once, ahead of the queries
+sta::worst_slack_cmd max
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set latencies {}
+  set port_latencies {}
+  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {$cell eq "NULL" || [get_property $cell is_macro]} continue
+    set latency [arrival $pin]
+    if {$latency eq ""} continue
+    lappend latencies $latency
+    if {[dict exists $port_registers [[sta::sta_to_db_inst $cell] getName]]} { lappend port_latencies $latency }
+  }
+  if {![llength $latencies]} {
+    lappend findings "clock $name reaches no register"
+    continue
+  }
+  set low [tcl::mathfunc::min {*}$latencies]
+  set high [tcl::mathfunc::max {*}$latencies]
+  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  set offset 0.0
+  foreach latency $port_latencies {
+    set offset [expr {max($offset, abs($latency - $mean))}]
+  }
+  puts [format "%s %s registers %d insertion %.1f to %.1f ps (mean %.1f) skew %.1f ps port registers %d within %.1f ps of the mean" \
+    $name $corner [llength $latencies] $low $high $mean [expr {$high - $low}] [llength $port_latencies] $offset]
+  if {$high - $low > $max_skew} {
+    lappend findings [format "clock %s: skew %.1f ps is over %s ps" $name [expr {$high - $low}] $max_skew]
+  }
+  if {$high > $max_insertion} {
+    lappend findings [format "clock %s: insertion delay %.1f ps is over %s ps" $name $high $max_insertion]
+  }
+  if {$offset > $max_port_offset} {
+    lappend findings [format "clock %s: a register on a port path is %.1f ps off the mean arrival, over %s ps" $name $offset $max_port_offset]
+  }
+}
+foreach finding $findings { puts "finding: $finding" }
+exit [expr {[llength $findings] > 0}]
