@@ -11,9 +11,11 @@ base revision and 0.94 ns after the timing ECO.
 
 ![tso after routing, run 13](doc/tso_routed.png)
 
-**Status: not signed off.** The RTL, testbench, models and the flow through
-placement are in. Clock tree, routing, GDS and the full sign-off run are open,
-and every open item stands in `signoff/pending` and `tb/pending`.
+**Status: not signed off.** The RTL, testbench and models are in, and the
+flow reaches GDS (run 13), but the router leaves faults at the memories' pin
+edges, and the first full sign-off run failed five groups. The RTL is not
+frozen yet. Every open item stands in `signoff/pending`. The clock-raise ECO
+revision has not been started.
 
 ## Targets and results
 
@@ -28,16 +30,16 @@ timing at the slow corner unless marked.
 | First output beat after a send's first input beat | at most 14 cycles | 11 (worst over all runs) | bench, 12123dc |
 | One beat per cycle out | sustained | met for sends of two or more beats and one-beat streams; back-to-back short TLS sends 65 to 84 beats per 100 cycles (open) | bench; TLS rate on generated cases, 0126c01 |
 | Cells | about 50,000 | 95,886 in synthesis at 8 send slots (open) | run 8, dac94db |
-| Core clock, base | 980 ps | placed +55.9 ps; routed +47.5 ps (placement wires) | runs 8 and 12 |
-| Core clock, final (repair target) | 940 ps | placed +28.3 ps; routed +16.2 ps (placement wires) | runs 8 and 12 |
-| Hold, slow and fast corners | at or above 0 | routed +18.3 ps slow, +3.1 ps fast (placement wires) | run 12 |
+| Core clock, base | 980 ps | setup and hold met in every mode and corner by sign-off's extracted timing (slack, 39 of 39 items) | run 13, sign-off, 0fc362c |
+| Core clock, final (repair target) | 940 ps | +17.9 ps after the global-route repair; routed +16.2 ps (placement wires) | runs 13 and 12 |
+| Hold, slow and fast corners | at or above 0 | met at 0.98 ns in sign-off; at 0.94 ns +18.3 ps slow, +3.1 ps fast (placement wires) | run 13 sign-off; run 12 |
 | Starting utilization | 52% | 52%, core 542.6 x 135.3 um | run 8 |
-| SLVT share | at most 32% of cells | 6.3% placed | run 8 |
-| Routing | no overflow, no DRC | 2,359 tracks of global-route overflow, 792 router faults (open) | run 13 |
+| SLVT share | at most 32% of cells | 7.2% routed | run 13, `scripts/check_area.tcl` |
+| Routing | no overflow, no DRC | 2,359 tracks of global-route overflow, 792 router faults, 17 shorts in LVS (open) | run 13 |
 | Static IR drop | at most 3% per rail | not measured yet | |
 | Line and branch coverage | at least 90% | 98.4% and 98.5% | signoff coverage, 12123dc |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | signoff mutants, 12123dc |
-| Sign-off at 980 ps | SIGNOFF PASS | not signed off | |
+| Sign-off at 980 ps | SIGNOFF PASS | not signed off: structure, crossings, lvs, rtl and electrical failed; drc, ir and routing not reached | run 13, first full run |
 | ECO revision at 940 ps | SIGNOFF PASS | not started | |
 
 
