@@ -22,15 +22,18 @@ revision has not been started.
 Each figure names the run that made it and the commit it ran on. Bench,
 coverage and mutant figures are from `signoff run` on the RTL and bench of
 commit 12123dc. Layout figures are from the flow runs in `runs/runs.rst`, with
-timing at the slow corner unless marked.
+timing at the slow corner unless marked. Run 13's layout predates the RTL's
+last two fixes to the host access, so it is one step behind the RTL. Timing
+through the memories rests on their typical views with a 10% derate and is an
+estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | 64 KB PSP send, first input beat to last output beat | at most 1,160 cycles | 1,143 | bench `+test=workload`, 12123dc |
 | First output beat after a send's first input beat | at most 14 cycles | 11 (worst over all runs) | bench, 12123dc |
 | One beat per cycle out | sustained | met for sends of two or more beats and one-beat streams; back-to-back short TLS sends 65 to 84 beats per 100 cycles (open) | bench; TLS rate on generated cases, 0126c01 |
-| Cells | about 50,000 | 95,886 in synthesis at 8 send slots (open) | run 8, dac94db |
-| Core clock, base | 980 ps | setup and hold met in every mode and corner by sign-off's extracted timing (slack, 39 of 39 items) | run 13, sign-off, 0fc362c |
+| Cells | about 50,000 | 99,925 in synthesis at 8 send slots, about 137,000 with 21,500 hold buffers (open) | run 13, layout scripts of 0fc362c |
+| Core clock, base | 980 ps | setup and hold met in every mode and corner by sign-off's extracted timing (slack, 39 of 39 items) | run 13 (layout scripts of 0fc362c), first full sign-off |
 | Core clock, final (repair target) | 940 ps | +17.9 ps after the global-route repair; routed +16.2 ps (placement wires) | runs 13 and 12 |
 | Hold, slow and fast corners | at or above 0 | met at 0.98 ns in sign-off; at 0.94 ns +18.3 ps slow, +3.1 ps fast (placement wires) | run 13 sign-off; run 12 |
 | Starting utilization | 52% | 52%, core 542.6 x 135.3 um | run 8 |
