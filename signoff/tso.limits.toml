@@ -106,3 +106,8 @@ max = 1160
 [[goal]]
 figure = "bench_max_first_beat_cycles"
 max = 14
+
+# outline fixed at rtl freeze: die 552.509 x 141.127 um from 52% starting utilization at 4:1
+[[goal]]
+figure = "die_area_um2"
+max = 77974
