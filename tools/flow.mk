@@ -27,7 +27,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
   OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/tso.v) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
-LAYOUT_STAMP_TEXT = $(LAYPNR_VERSION) NUM_CORES=$(NUM_CORES) DONT_USE=$(FLOW_DONT_USE)
+# the thread count stays out of the layout stamps: runs with four and eight threads gave equal
+# databases at every stage
+LAYOUT_STAMP_TEXT = $(LAYPNR_VERSION) DONT_USE=$(FLOW_DONT_USE)
 
 # a script of our own in ORFS's environment, with the log in the report folder
 define orfs_run
