@@ -25,6 +25,7 @@ include tools/flow.mk
 FLOORPLAN_SCRIPTS := $(wildcard flow/floorplan/*.tcl) flow/scan/swap.tcl flow/dont_use.tcl
 REPORT_SCRIPTS := flow/reports/timing.tcl flow/reports/congestion.tcl flow/reports/export.tcl
 
+.PHONY: pictures-routed
 .PHONY: all synth floorplan global-place place cts global-route route finish routed-reports reports picture \
   ci-flow ci-checks equivalence early check-floorplan clean-flow FORCE
 
@@ -71,7 +72,7 @@ place: $(RESULTS)/3_6_place_repair_timing.odb
 
 # clock tree from the repaired placement, which the tree step reads as 3_place.odb, then the
 # repair against the implementation SDC with the tree built
-CTS_SCRIPTS := flow/cts/before.tcl flow/cts/after.tcl
+CTS_SCRIPTS := flow/cts/before.tcl flow/cts/after.tcl flow/scan/restitch.tcl
 $(eval $(call stamp,cts,$(RESULTS)/3_6_place_repair_timing.odb $(CTS_SCRIPTS) $(IMPL_SDC) flow/config.mk flow/cts.mk,$(LAYOUT_STAMP_TEXT)))
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
@@ -101,19 +102,31 @@ finish: $(RESULTS)/6_final.gds
 # routed timing at both clocks with the tree built, on extracted wires, or on wires estimated from
 # the placement where extraction refuses a layout with shorts
 ROUTED := $(abspath $(BUILD))/routed
-$(eval $(call stamp,routed_reports,$(RESULTS)/6_final.odb flow/reports/timing.tcl $(FUNC_SDC) $(IMPL_SDC),$(LAYOUT_STAMP_TEXT)))
+$(eval $(call stamp,routed_reports,$(RESULTS)/6_final.odb flow/reports/timing.tcl flow/reports/hold_buffers.tcl $(FUNC_SDC) $(IMPL_SDC),$(LAYOUT_STAMP_TEXT)))
 $(ROUTED)/timing_impl.txt: $(STAMPS)/routed_reports.sha
 	mkdir -p $(ROUTED)
 	$(call orfs_run,flow/reports/timing.tcl,routed_timing_func,REPORT_DB=6_final.odb REPORT_ROUTED=1 \
 	  REPORT_SDC=$(CURDIR)/$(FUNC_SDC) REPORT_OUT=$(ROUTED)/timing_func.txt)
 	$(call orfs_run,flow/reports/timing.tcl,routed_timing_impl,REPORT_DB=6_final.odb REPORT_ROUTED=1 \
 	  REPORT_SDC=$(CURDIR)/$(IMPL_SDC) REPORT_OUT=$(ROUTED)/timing_impl.txt)
-	head -6 $(ROUTED)/timing_func.txt $(ROUTED)/timing_impl.txt
+	$(call orfs_run,flow/reports/hold_buffers.tcl,hold_buffers,REPORT_DB=6_final.odb \
+	  REPORT_OUT=$(ROUTED)/hold_buffers.txt)
+	head -6 $(ROUTED)/timing_func.txt $(ROUTED)/timing_impl.txt $(ROUTED)/hold_buffers.txt
 routed-reports: $(ROUTED)/timing_impl.txt
 
 # a picture of the routed block
 doc/tso_routed.png: $(RESULTS)/6_final.def flow/reports/picture.tcl
 	PICTURE_ROUTED=1 $(call draw,$<,$@)
+
+# the routed cells coloured by unit, and the overflow of the global route, over the macros
+LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+MACRO_LEFS := $(addprefix $(LEF_DIR)/,fakeram_256x128.lef fakeram_256x64.lef fakeram7_64x256.lef fakeregfile_128x64.lef)
+CELL_LEFS := $(addprefix $(LEF_DIR)/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef)
+doc/tso_units.png: $(RESULTS)/6_final.def flow/reports/unit_map.py
+	python3 flow/reports/unit_map.py $< $@ --lef $(CELL_LEFS) $(MACRO_LEFS)
+doc/tso_congestion.png: $(RESULTS)/6_final.def flow/reports/congestion_map.py
+	python3 flow/reports/congestion_map.py $(ORFS_WORK)/reports/asap7/tso/base/congestion.rpt $< $@ --lef $(MACRO_LEFS)
+pictures-routed: doc/tso_routed.png doc/tso_units.png doc/tso_congestion.png
 
 # placed timing at both clocks, congestion, and the DEF for sign-off and pictures
 PLACED := $(abspath $(BUILD))/reports

@@ -324,8 +324,11 @@ two facing pairs.
 The datapath to the east is sliced by byte lane from west to east, so that each
 byte of ``dma_tdata`` enters above its lane and each byte of ``cry_tdata``
 leaves below it. The header store banks stand on the north edge over the lanes
-of the bytes that they hold, with channels of 21.6 um between facing banks for
-their 520 pins a side. The output buffer banks stand on the south edge, each
+of the bytes that they hold, with channels between facing banks for their 520
+pins a side: 21.6 um for the eastern pair and 36 um for the western pair. At
+21.6 um the western pair's east bank stood where the payload rotator's
+cross-lane wires pass the middle of the datapath, and M6, the only horizontal
+layer over a macro, overflowed there. The output buffer banks stand on the south edge, each
 under its 64-bit slice. The rotators and the assembly fill the band between
 them. Their cross-lane wires, the main routing load, use M4 and M6 in the band
 and M5 to M7 over the macros, which block only M1 to M4.
@@ -364,10 +367,13 @@ Clocking
 The clock pin stands at the centre of the north edge. The tree is built by the
 router's tree builder with its skew bounded to 40 ps, with the memories' clock
 pins taken off the net while it is built. Each memory then gets a buffer of its
-own beside its clock pin, driven from the net that feeds the nearest leaf of
-the register tree, so that it is clocked at the level of the flops around it.
-Hung on the leaf net itself, the pin's long wire slowed the leaf and left hold
-at the memory inputs unrepairable. Synthesis puts clock gates on register
+own beside its clock pin, driven from the net one level above the buffer that
+drives the nearest leaf of the register tree, so that it is clocked about one
+buffer delay ahead of the flops around it. Its inputs need about 50 ps of hold,
+and the earlier clock gives that hold from the setup margin of the paths into
+the memory instead of from delay cells. Hung on the leaf net itself, the pin's
+long wire slowed the leaf and left hold at the memory inputs unrepairable.
+Synthesis puts clock gates on register
 groups of 16 bits and more that idle, and ``scan_en`` has a buffer tree of its
 own.
 
@@ -377,6 +383,24 @@ against free registers under one tap, so the gated registers came 52 to 63 ps
 late, and seven trunk stages over the 543 um length cost about 311 ps before the
 local trees began. Its insertion delay was about 115 ps longer than the stock
 tree's, for a skew lower only by the check's own wire estimate.
+
+Scan chains
+-----------
+
+The layout flow swaps every core flop for a scan flop after the floorplan and
+stitches 16 chains after global placement: 15 on ``clk`` in horizontal bands of
+equal length, each running west along the lower half of its band and back east
+along the upper half, and one on ``hclk``. A synchronizer's first stage is
+followed in its chain by the stage that it drives. Each chain ends in an AND
+gate with ``scan_en`` and a port buffer, so that ``scan_out`` is low in
+functional mode.
+
+Once the tree is built, the chains are ordered again within their bands so that
+consecutive flops share a clock leaf, leaf by leaf and each leaf by nearest
+neighbour. A shift hop between two leaves sees their skew, and the 21,140 such
+hops of the first order took 13,830 hold buffers, against none on the 10,565
+hops that stayed under one leaf. Ordered by leaf, 2,584 of the 31,705 hops
+change leaf, and the chains are 76.9 mm long against 63.7 mm.
 
 RTL freeze
 ----------

@@ -5,6 +5,11 @@
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
+# memories are clocked from this many levels above the register leaves, so that they are clocked
+# ahead of the registers that launch into them: their inputs need about 50 ps of hold, and the hold
+# buffers there cost more than the setup margin that the earlier clock takes
+set memory_clock_level 2
+
 proc tree_leaves {net depth} {
   set leaves {}
   set registers 0
@@ -61,6 +66,11 @@ dict for {memory entries} $memories {
   }
   if {$best eq ""} { error "clock tree: no register leaf under $name for $memory" }
   set parent [[[$best getInst] findITerm A] getNet]
+  for {set level 1} {$level < $memory_clock_level} {incr level} {
+    set driver [net_driver $parent]
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+    set parent [[[$driver getInst] findITerm A] getNet]
+  }
 
   set buffer [odb::dbInst_create $block $buffer_master "clkbuf_memory_$hung"]
   $buffer setLocation $x $y
@@ -77,6 +87,8 @@ dict for {memory entries} $memories {
 puts "clock tree: $hung memories hung on buffers of their own beside the register leaves"
 global_connect
 detailed_placement
+
+source [file join [file dirname [info script]] .. scan restitch.tcl]
 
 # port budgets follow the built tree, so the constraints are read again before the repair
 set ::clock_tree_built 1

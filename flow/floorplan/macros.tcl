@@ -75,7 +75,7 @@ foreach inst [tso::memories header] {
 }
 set banks [lsort -real -index 0 $banks]
 set wanted [lmap bank $banks { lindex $bank 0 }]
-set gaps [list 0 $tso::header_channel 0 $tso::header_channel]
+set gaps [list 0 $tso::middle_header_channel 0 $tso::header_channel]
 foreach bank $banks x [tso::spread $wanted $gaps $width $resync_x1 $core_x1] orientation {MY R0 MY R0} {
   tso::place [lindex $bank 1] $x $y $orientation
 }
