@@ -250,3 +250,60 @@ signoff-checks: $(RESULTS)/6_final.gds
 	CHECK_DEF=$(FINAL_DEF) CHECK_SDC=$(FUNC_SDC) $(if $(wildcard $(SIGNOFF_FULL)/parasitics/SS.spef),\
 	  CHECK_SPEF=$(SIGNOFF_FULL)/parasitics/SS.spef) $(OPENROAD) -exit -no_splash scripts/check_clocks.tcl \
 	  | grep -v "^\[INFO ODB\|^\[WARNING STA"
+
+# hand-off views of each revision from its final database, built into build/handoff/REVISION and
+# not committed. The clock-raise revision joins once its final database exists
+HANDOFF := build/handoff
+HANDOFF_CHECK := python3 flow/handoff/check_views.py
+HANDOFF_SCRIPTS := flow/handoff/abstract.tcl flow/handoff/views.tcl flow/handoff/check_views.py
+HANDOFF_VIEWS := tso.gds tso.lef tso.v tso_SS.lib tso_FF.lib tso_SS.spef tso_FF.spef tso_func.sdc tso_shift.sdc
+
+tso_RESULTS := $(RESULTS)
+tso_FUNC_SDC := $(FUNC_SDC)
+tso_SHIFT_SDC := $(SHIFT_SDC)
+tso_eco_RESULTS ?= $(ORFS_WORK)/results/asap7/tso/eco
+tso_eco_FUNC_SDC := flow/constraints/tso_eco_func.sdc
+tso_eco_SHIFT_SDC := flow/constraints/tso_eco_shift.sdc
+HANDOFF_REVISIONS ?= tso $(if $(wildcard $(tso_eco_RESULTS)/6_final.odb),tso_eco)
+
+# ports without a timing arc in the functional models, since scan_en is held low there, which holds
+# every scan_out low, and dma_tkeep and ahb_htrans[0] are not read
+HANDOFF_NO_ARCS := scan_en scan_out[*] dma_tkeep[*] ahb_htrans[0]
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call stamp,handoff_$(revision),\
+  $($(revision)_RESULTS)/6_final.odb $($(revision)_RESULTS)/6_final.gds $($(revision)_FUNC_SDC) \
+  $($(revision)_SHIFT_SDC) $(HANDOFF_SCRIPTS) rtl/tso.sv flow/floorplan.mk,$(LAYOUT_STAMP_TEXT))))
+
+include tools/handoff.mk
+
+# copies of the GDS and the mode SDCs, and the SDC of the timing models, which drops the driving
+# cells because the one on a clock port would be counted into every arc. The top drives the ports
+# with its own cells
+define handoff_copies
+$(HANDOFF)/$(1)/tso.gds: $(STAMPS)/handoff_$(1).sha
+	mkdir -p $$(@D)
+	cp $($(1)_RESULTS)/6_final.gds $$@
+	$(HANDOFF_CHECK) gds $$@
+
+$(HANDOFF)/$(1)/tso_func.sdc: $(STAMPS)/handoff_$(1).sha
+	mkdir -p $$(@D)
+	cp $($(1)_FUNC_SDC) $$@
+	$(HANDOFF_CHECK) sdc $$@
+
+$(HANDOFF)/$(1)/tso_shift.sdc: $(STAMPS)/handoff_$(1).sha
+	mkdir -p $$(@D)
+	cp $($(1)_SHIFT_SDC) $$@
+	$(HANDOFF_CHECK) sdc $$@
+
+$(HANDOFF)/$(1)/tso_views.sdc: $(STAMPS)/handoff_$(1).sha
+	mkdir -p $$(@D)
+	grep -q '^set_driving_cell' $($(1)_FUNC_SDC)
+	grep -v '^set_driving_cell' $($(1)_FUNC_SDC) > $$@
+	$(HANDOFF_CHECK) sdc $$@ --no-driving-cell
+endef
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_copies,$(revision))))
+
+.PHONY: handoff
+
+handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(addprefix $(HANDOFF)/$(revision)/,$(HANDOFF_VIEWS)))
+	cd $(HANDOFF) && ls -l $(HANDOFF_REVISIONS)

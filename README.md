@@ -61,6 +61,7 @@ estimated power, so those figures are estimates.
 | `make model` | the Murphi models of the context pipeline and the send exchange (outside CI) |
 | `make scan-shift` | a shift through every scan chain of the placed netlist |
 | `make finish`, `routed-reports` | the layout to GDS, and its routed timing at both clocks on extracted wires |
+| `make handoff` | the hand-off views of each revision (GDS, LEF abstract, gate netlist, timing models and extracted wires at SS and FF, mode SDCs) from its final database into `build/handoff/`, each checked as it is written; the views are built, not committed, and the integration notes describe them |
 | `make signoff` | the layout rebuilt where needed, the whole sign-off run, then the own checks of the final netlist and layout |
 | `make bench-probes`, `bench-rates` | the bench with the context pipeline's collision probes (in `make test`), and the rate runs that fail today |
 
