@@ -246,10 +246,14 @@ FINAL_DEF := $(RESULTS)/6_final.def
 FINAL_NETLIST := $(RESULTS)/6_final.v
 SIGNOFF_FULL := $(SIGNOFF_OUT)/full
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff
 
 signoff: $(RESULTS)/6_final.gds
-	status=0; signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_FULL) || status=1; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_FULL) || status=1; \
 	  $(MAKE) signoff-checks || status=1; exit $$status
 
 # the final netlist from reset and through every chain, the floorplan, utilization and SLVT share,

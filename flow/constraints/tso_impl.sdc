@@ -19,6 +19,11 @@ set memories [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_64x25
 set_timing_derate -cell_delay -early 0.90 $memories
 set_timing_derate -cell_delay -late 1.10 $memories
 
+# hold at the memories' inputs is repaired with 10 ps more in hand than elsewhere: sign-off read a
+# read address of run 22 at -5.2 ps at the fast corner where this repair had left it 10 ps
+set memory_clock_pins [get_pins {*u_macro/clk *u_macro/rclk *u_macro/wclk}]
+set_clock_uncertainty -hold 18 $memory_clock_pins
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
