@@ -184,17 +184,17 @@ model-test:
 
 # the lock, the design description, the bench, its coverage and its mutants
 bench-signoff:
-	signoff run signoff/tso.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	signoff run signoff/tso.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/function
 
-# the bench in a build of its own: the collision probes of the context pipeline reach inside the
-# design, which sign-off's bench may not, and the rate runs fail on the RTL as it stands, so that
-# sign-off's bench cannot list them (signoff/pending)
+# the bench in a build of its own, for the collision probes of the context pipeline, which reach inside
+# the design where sign-off's bench may not, and for the rate runs at other slot counts, which sign-off's
+# bench cannot build because it may not override the design's parameters
 BENCH_FILES := tb/macros/*.sv $(RTL_FILES) tb/tso_tb_pkg.sv tb/tso_tb_protocol.sv tb/tso_tb.sv
+VERILATE_BENCH = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(NUM_CORES) --top-module tso_tb
 define bench_build
 	rm -rf $(1) && mkdir -p $(1)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-	  -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(NUM_CORES) --Mdir $(1) --top-module tso_tb $(2) $(BENCH_FILES) \
-	  > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+	$(VERILATE_BENCH) --Mdir $(1) $(2) $(BENCH_FILES) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
 endef
 
 bench-probes:
@@ -203,13 +203,23 @@ bench-probes:
 	grep "^probe\|^BENCH" build/bench/probes/one_beat.log
 	grep -qx "BENCH PASS" build/bench/probes/one_beat.log && ! grep -q "BENCH FAIL" build/bench/probes/one_beat.log
 
-.PHONY: bench-probes bench-rates
+# the rate runs at the chosen slot count and at two others. Every run is made even after a failure, and
+# any failure fails the target.
+RATE_SLOTS := 6 8 12
+RATE_RUNS := rates
+
+.PHONY: bench-probes bench-rates $(addprefix bench-rates-,$(RATE_SLOTS))
 bench-rates:
-	$(call bench_build,build/bench/rates,)
-	status=0; for run in tls_rate psp_rate bank_rate; do \
-	  build/bench/rates/Vtso_tb +test=$$run +period_ns=0.98 > build/bench/rates/$$run.log; \
-	  grep "^BENCH" build/bench/rates/$$run.log; \
-	  { grep -qx "BENCH PASS" build/bench/rates/$$run.log && ! grep -q "BENCH FAIL" build/bench/rates/$$run.log; } || status=1; \
+	status=0; for slots in $(RATE_SLOTS); do $(MAKE) --no-print-directory bench-rates-$$slots || status=1; done; \
+	  exit $$status
+
+$(addprefix bench-rates-,$(RATE_SLOTS)): bench-rates-%:
+	$(call bench_build,build/bench/rates_$*,-DTSO_TB_SEND_SLOTS=$*)
+	status=0; for run in $(RATE_RUNS); do \
+	  build/bench/rates_$*/Vtso_tb +test=$$run +period_ns=0.98 > build/bench/rates_$*/$$run.log; \
+	  echo "SEND_SLOTS $* $$run"; grep "^FIGURE\|^BENCH" build/bench/rates_$*/$$run.log; \
+	  { grep -qx "BENCH PASS" build/bench/rates_$*/$$run.log && ! grep -q "BENCH FAIL" build/bench/rates_$*/$$run.log; } \
+	    || status=1; \
 	done; exit $$status
 
 # no control output unknown after reset, on the RTL and on the synthesized netlist

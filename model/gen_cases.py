@@ -1098,10 +1098,14 @@ class NonZeroRandom(random.Random):
 
 
 def case_admission():
-    # A one-segment TLS send that can stall the tracker once at most lets the next send of another flow and
-    # another resync set in one cycle after its last beat. Each group starts with the engine empty, so that
-    # no latency bound holds the sends, and the sends after the TLS ones use flows that earlier sends left
-    # in the slots.
+    # Sends of other flows taken right behind one-segment TLS sends. Admission holds a send only for a
+    # send slot, a completion credit, a host context access to its flow, or earlier work that could
+    # delay its first beat past 14 cycles, which is a later segment still to cut or a multi-segment send
+    # between decode and the patch. Each group follows 24 idle cycles and has four one-segment sends of
+    # one to four beats without completions, every flow has a resync set of its own, and the TLS payload
+    # has no zero byte, so no record header below 59 bytes can stall the tracker. Nothing holds the send
+    # behind a TLS send, which is therefore taken in the cycle after the TLS send's last beat (spacing 1),
+    # and the first send of a group 25 cycles after the last beat before the idle spell.
     case = Case("admission", 13)
     records = [Flow(case, 770 + k, MODE_TLS, mss=1448, options="none", record=(100, 16000, k),
                     records=lambda rng: TLS_FULL_RECORD) for k in range(4)]
@@ -1118,10 +1122,10 @@ def case_admission():
         for index, record in enumerate(records):
             case.gap(24)
             case.send(record, 64 * (1 + index % 2) + case.rng.randint(1, 40))
-            case.gap(0, 2)
+            case.gap(0)
             case.send(plain if index % 2 == 0 else psp, 1)
             case.send(records[(index + 1) % 4], 64 + case.rng.randint(1, 40))
-            case.gap(0, 2)
+            case.gap(0)
             case.send(psp if index % 2 == 0 else plain, 1)
 
     # runs of TLS sends of four flows that write resync entries, each run with one resync miss, and then
@@ -1152,7 +1156,7 @@ def case_admission():
     case.send(plain, 1)
     case.send(psp, 1)
     case.send(records[0], 90)
-    case.gap(0, 2)
+    case.gap(0)
     case.send(plain, 1)
 
     # records of 20 bytes, so that most words write two resync entries
@@ -1217,6 +1221,41 @@ def case_deep_slots():
     return case
 
 
+def case_resync_burst():
+    # Runs of four one-segment TLS sends of other flows and resync sets, each starting at or inside the
+    # header of a record of length zero, so that its first word ends that record and passes the length
+    # bytes of the next one, and writes two resync entries. Retransmissions inside those next records
+    # then look the entries up.
+    case = Case("resync_burst", 17, junk=True)
+    runs = []
+    for run in range(3):
+        flows = []
+        for k in range(4):
+            number = 1100 + 16 * run + k
+            flow = Flow(case, number, MODE_TLS, mss=1448, options="none", key_index=0x400 + number % 256,
+                        record=(k, 0, 60 * run + 7 * k), records=lambda rng: 3000)
+            flow.stream = TlsStream(NonZeroRandom(number), flow.next_seq, lambda rng: 3000, k, 0,
+                                    first=(0,) if k == 0 else ())
+            flows.append(flow)
+        runs.append(flows)
+
+    for run, flows in enumerate(runs):
+        case.gap(24)
+        for flow in flows:
+            result = case.send(flow, 74 if run == 2 else 10)
+            assert len(result.segments) == 1
+            assert record_state(case, flow.number)[1:] == (3000, 60 * run + 7 * flows.index(flow) + 1)
+
+    case.gap(24)
+    for flows in runs:
+        for flow in flows:
+            start = (flow.stream.start + flow.stream.records[1][0]) & MASK32
+            result = case.send(flow, 20, seq=(start + 10) & MASK32, creq=True)
+            assert result.status == STATUS_SENT and result.retransmission
+            assert tls_fields(result.segments[0])["offset"] == 10
+    return case
+
+
 CASES = [
     case_psp64k,
     case_tcp,
@@ -1237,6 +1276,7 @@ CASES = [
     case_psp_rate,
     case_bank_cycle,
     case_deep_slots,
+    case_resync_burst,
 ]
 
 

@@ -158,6 +158,24 @@ def test_metadata_masks_unseen_length_bytes():
     assert get_bits(engine.read_context(7), *CTX_RECORD_OFFSET) == 204
 
 
+def test_zero_length_record_at_send_start():
+    engine = Engine()
+    engine.context_valid = True
+    engine.write_context(12, context(500, record_offset=1, record_number=6))
+    payload = tls_record(0, 0)[1:] + tls_record(3000, 0x5A)
+    template = ETHERNET + IPV4_TCP + tcp_header(500, 0x18, False)
+    desc = Descriptor(flow=12, hlen=54, vlan=0, ipv6=0, mode=MODE_TLS, mss=1448, plen=10)
+    assert engine.send(desc.encode(), template + payload[:10]).status == STATUS_SENT
+
+    # the send carries the length bytes of both records, so it writes both entries
+    assert engine.read_resync(12, 2) == resync_entry(12, 499, 0, 6)
+    assert engine.read_resync(12, 3) == resync_entry(12, 504, 3000, 7)
+    after = engine.read_context(12)
+    assert get_bits(after, *CTX_RECORD_OFFSET) == 6
+    assert get_bits(after, *CTX_RECORD_LENGTH) == 3000
+    assert get_bits(after, *CTX_RECORD_NUMBER) == 7
+
+
 def test_invalid_descriptors():
     engine = Engine()
     engine.context_valid = True

@@ -51,7 +51,12 @@ module tso_tb;
   // the only subordinate on its bus, so the bus ready is its own
   assign ahb_hready = ahb_hreadyout;
 
+  // the rate runs also build the design with other slot counts, which sign-off's bench may not do
+`ifdef TSO_TB_SEND_SLOTS
+  tso #(.SEND_SLOTS(`TSO_TB_SEND_SLOTS)) dut (
+`else
   tso dut (
+`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .hclk          (hclk),
@@ -151,7 +156,8 @@ module tso_tb;
   function automatic void fail(string text);
     failures++;
     $display("BENCH FAIL %s at cycle %0d: %s", test_name, cycle, text);
-    if (failures >= FAILURE_LIMIT) begin
+    // $finish lets the loop that called this run to its end, so the summary is printed once
+    if (failures == FAILURE_LIMIT) begin
       $display("BENCH FAIL %s: stopped after %0d failures", test_name, failures);
       finish_run();
     end
@@ -1214,14 +1220,18 @@ module tso_tb;
     end
   endfunction
 
-  // output beats per 100 cycles of each run of sends between planned gaps, from its first output beat to its last
-  function automatic void report_rate(tb_case c, string figure);
+  // output beats per 100 cycles of each run of sends between planned gaps, from its first output beat to its
+  // last, as a figure named after the mode, the output beats of each send and the flows
+  function automatic void report_rate(tb_case c);
     int last;
     int beats;
     int size;
+    int rate;
     longint cycles;
     bit flows [int];
+    string mode;
     string label;
+    string figure;
 
     for (int s = 0; s < c.sends.size(); s = last + 1) begin
       last = s;
@@ -1241,18 +1251,26 @@ module tso_tb;
         continue;
       end
       cycles = out_last[last] - out_first[s] + 1;
-      label = $sformatf("%0d sends of %0d output beats", last - s + 1, size);
-      if (size == 1)
-        label = $sformatf("%0d one-beat sends", last - s + 1);
-      if (flows.size() == 1)
+      rate = beats * 100 / int'(cycles);
+
+      case (d_mode(c.sends[s].tuser))
+        MODE_TLS: mode = "tls";
+        MODE_PSP: mode = "psp";
+        default:  mode = "tcp";
+      endcase
+      label = $sformatf("%0d %s sends of %0d output beats", last - s + 1, mode, size);
+      figure = size < 0 ? {mode, "_rate_mixed_sends"} : $sformatf("%s_rate_%0d_beat_sends", mode, size);
+      if (flows.size() == 1) begin
         label = {label, " to one flow"};
-      else
+        figure = {figure, "_one_flow"};
+      end else begin
         label = {label, $sformatf(" to %0d flows", flows.size())};
-      $display("BENCH FIGURE %s %s: %0d output beats per 100 cycles (%0d beats in %0d cycles)", figure, label,
-               beats * 100 / int'(cycles), beats, cycles);
+        figure = {figure, $sformatf("_%0d_flows", flows.size())};
+      end
+      note($sformatf("%s: %0d output beats in %0d cycles", label, beats, cycles));
+      $display("FIGURE %s %0d", figure, rate);
       if (cycles > beats)
-        fail($sformatf("%s: %0d output beats per 100 cycles, the interface states one beat per cycle", label,
-                       beats * 100 / int'(cycles)));
+        fail($sformatf("%s: %0d output beats per 100 cycles, the interface states one beat per cycle", label, rate));
     end
   endfunction
 
@@ -1275,7 +1293,7 @@ module tso_tb;
     rate = load_case("stream_rate");
     run_case(rate);
     check_spacing(rate);
-    report_rate(rate, "stream_rate");
+    report_rate(rate);
     dma_gap_percent = 30;
     run_case(c);
     dma_gap_percent = 0;
@@ -1284,13 +1302,13 @@ module tso_tb;
   endtask
 
   task automatic test_tls();
-    tb_case c;
     run_named("tls");
 
-    // sends of other flows right behind one-segment TLS sends
-    c = load_case("admission");
-    run_case(c);
-    check_spacing(c);
+    // sends of other flows right behind one-segment TLS sends, whose spacing the rates run checks
+    run_named("admission");
+
+    // short TLS sends that each write two resync entries, then lookups of them
+    run_named("resync_burst");
 
     run_named("tls_rtx");
     run_case(load_with_options("tls", 12));
@@ -1418,14 +1436,14 @@ module tso_tb;
     c = load_case("tls_rate");
     run_case(c);
     check_spacing(c);
-    report_rate(c, "tls_rate");
+    report_rate(c);
   endtask
 
   task automatic test_bank_rate();
     tb_case c;
     c = load_case("bank_cycle");
     run_case(c);
-    report_rate(c, "bank_rate");
+    report_rate(c);
   endtask
 
   task automatic test_psp_rate();
@@ -1433,7 +1451,20 @@ module tso_tb;
     c = load_case("psp_rate");
     run_case(c);
     check_spacing(c);
-    report_rate(c, "psp_rate");
+    report_rate(c);
+  endtask
+
+  // Short sends back to back, first for the output rates and then for the sends taken right behind TLS sends.
+  // The rates come first, because the failure limit ends the run and every rate should be printed.
+  task automatic test_rates();
+    tb_case c;
+    test_tls_rate();
+    test_psp_rate();
+    test_bank_rate();
+    c = load_case("admission");
+    run_case(c);
+    check_spacing(c);
+    report_first_beat();
   endtask
 
   task automatic expect_response(input string what, input ahb_result_t result, input ahb_result_t expected);
@@ -2101,8 +2132,8 @@ module tso_tb;
   endtask
 
   // one process a test, so that no simulator function grows too large
-  string test_names [13] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
-                              "fabric_reset", "random", "tls_rate", "psp_rate", "bank_rate"};
+  string test_names [14] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
+                              "fabric_reset", "random", "tls_rate", "psp_rate", "bank_rate", "rates"};
   int    test_code = 0;
   int    test_seed = 1;
   bit    test_finished = 0;
@@ -2120,6 +2151,7 @@ module tso_tb;
   initial begin wait (test_code == 11); test_tls_rate(); test_finished = 1; end
   initial begin wait (test_code == 12); test_psp_rate(); test_finished = 1; end
   initial begin wait (test_code == 13); test_bank_rate(); test_finished = 1; end
+  initial begin wait (test_code == 14); test_rates(); test_finished = 1; end
 
   initial begin
     int seed;
