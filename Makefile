@@ -184,14 +184,20 @@ model-test:
 
 # the lock, the design description, the bench, its coverage and its mutants
 bench-signoff:
-	signoff run signoff/tso.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	signoff run signoff/tso.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # the bench in a build of its own: the collision probes of the context pipeline reach inside the
 # design, which sign-off's bench may not, and the rate runs fail on the RTL as it stands, so that
 # sign-off's bench cannot list them (signoff/pending)
-BENCH_FILES := tb/macros/*.sv $(RTL_FILES) tb/tso_tb_pkg.sv tb/tso_tb_protocol.sv tb/tso_tb.sv
+# The bench sets no parameter, so that it also runs on the netlist. These builds compile a copy of the top
+# whose SEND_SLOTS default is the one given to make (make bench-rates SEND_SLOTS=6).
+BENCH_FILES = tb/macros/*.sv $(filter-out rtl/tso.sv,$(RTL_FILES)) $(1)/tso.sv tb/tso_tb_pkg.sv tb/tso_tb_protocol.sv \
+  tb/tso_tb.sv
 define bench_build
 	rm -rf $(1) && mkdir -p $(1)
+	sed 's/^  parameter int SEND_SLOTS = 8$$/  parameter int SEND_SLOTS = $(SEND_SLOTS)/' rtl/tso.sv > $(1)/tso.sv
+	grep -qx '  parameter int SEND_SLOTS = $(SEND_SLOTS)' $(1)/tso.sv \
+	  || { echo "bench: rtl/tso.sv has no SEND_SLOTS default of 8 to replace"; exit 1; }
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(NUM_CORES) --Mdir $(1) --top-module tso_tb $(2) $(BENCH_FILES) \
 	  > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
@@ -206,7 +212,8 @@ bench-probes:
 .PHONY: bench-probes bench-rates
 bench-rates:
 	$(call bench_build,build/bench/rates,)
-	status=0; for run in tls_rate psp_rate bank_rate; do \
+	@echo "SEND_SLOTS=$(SEND_SLOTS)"
+	status=0; for run in tls_rate psp_rate bank_rate bank_mix; do \
 	  build/bench/rates/Vtso_tb +test=$$run +period_ns=0.98 > build/bench/rates/$$run.log; \
 	  grep "^BENCH" build/bench/rates/$$run.log; \
 	  { grep -qx "BENCH PASS" build/bench/rates/$$run.log && ! grep -q "BENCH FAIL" build/bench/rates/$$run.log; } || status=1; \

@@ -262,10 +262,15 @@ the edge that takes the send's first beat, and a 65,536-byte PSP send in
 first beat until the engine can meet this bound for it.
 
 With ``cry_tready`` high the engine delivers one beat per cycle for sends of two
-or more output beats. A stream of one-beat sends also runs at one per cycle,
-except where consecutive sends of different flows fall in the same context bank
-(``flow mod 8``), which run at one send every two cycles, and while a host
-memory access is open (see Registers). A TLS send whose beat
+or more output beats. A stream of one-beat sends also runs at one per cycle
+when no two sends of different flows that follow each other use the same
+context bank (``flow mod 8``). Where they do, the stream may fall below one
+send per cycle, depending on the pattern, and a stream whose sends all use one
+bank runs at one send every two cycles at most, because each send reads that
+bank and writes it back. On the bench 192 such sends took 372 cycles, since the
+last write-backs follow the last output beat. The Flow-context pipeline section
+of the specification gives the figures of other patterns. The stream can also
+pause while a host memory access is open (see Registers). A TLS send whose beat
 holds more than one record boundary stalls the stream for one cycle per extra
 boundary.
 
@@ -308,9 +313,10 @@ therefore takes effect as a whole, between two sends of the flow. A context
 write replaces the IV counter, so the host must give a PSP flow a new SPI with
 every context write, or an IV counter beyond every IV that the flow has used.
 RS_CMD works the same way on one resync entry, without waiting for sends. Host
-accesses to the memories take the lowest priority. Once an access has waited
-two cycles, admission of new sends stops until it is taken, so that while a
-host access is open the send stream can pause for up to eight cycles.
+accesses to the memories give way to the engine's own accesses, a context
+access only to the reads of sends. Once an access has waited two cycles,
+admission of new sends stops until it is taken, so that while a host access is
+open the send stream can pause for up to eight cycles.
 
 Resets
 ------

@@ -32,7 +32,7 @@ Unit                 Module    Job
 Ingress parser       front     input register, descriptor decode and checks, admission,
                                send slot allocation, template capture
 Header store         front     templates of queued sends, read once for each later segment
-Flow-context pipe    front     context read, same-flow bypass, write-back, host access
+Flow-context pipe    front     context read, same-flow bypass, write-back queue, host access
 Resync table         front     retransmission lookup and record entry writes
 Send slots           front     ``SEND_SLOTS`` records of per-send state
 Payload rotator      front     aligns the payload to lane 0 after the template
@@ -75,6 +75,15 @@ ends inside is kept for the next segment, except after the last segment of a
 send, which releases it too. The back end pulses ``beat_out`` for each beat
 that leaves on ``cry_*``, so that the front end can count the beats it has
 committed and not yet delivered.
+
+The segment assembly holds three payload words. A PSP header is 16 bytes
+longer than its template, so for templates of 49 to 64 bytes (and 113 to 128)
+the output header ends one beat later than the template does on the input.
+The segment's first word then stays in the assembly through a header-only beat
+and through the beat that takes it as its high word alone, one cycle longer
+than for other sends. Two words carry the other sends at one beat per cycle,
+and the third takes the word that arrives during that extra cycle, so that the
+input does not stop.
 
 The host access port joins the CSR bridge to the memories. A request holds
 ``host_table`` (0 flow context, 1 resync), ``host_write``, ``host_index`` (flow,
@@ -197,12 +206,11 @@ Cycle Stage
 9-10  output skid register, ``cry_tvalid`` high
 ===== ==============================================================================
 
-A template longer than 64 bytes adds one cycle, and so does a context bank
-that the send before it, of another flow, reads in the same cycle. The measured worst first beat is 11 cycles
-against the bound of 14. The first segment's template goes from the ingress
-registers straight to the patcher, so a one-segment send never reads the
-header store. The payload passes the payload rotator in parallel with the
-header path, since its shift follows from the descriptor alone.
+A template longer than 64 bytes adds one cycle. The measured worst first beat
+is 11 cycles against the bound of 14. The first segment's template goes from
+the ingress registers straight to the patcher, so a one-segment send never
+reads the header store. The payload passes the payload rotator in parallel with
+the header path, since its shift follows from the descriptor alone.
 
 Admission
 ---------
@@ -227,21 +235,67 @@ Flow-context pipeline
 
 Every send slot holds the complete context as it will be after its send, so a
 later send of the same flow takes every field from the newest pending slot of
-that flow and skips the SRAM read. The bypass match is taken in the cycle of
-the SRAM read over every slot whose write-back has not been issued, and a
-write-back issued between the read and the compare is forwarded. Only the
-newest pending slot of a flow writes back, and reads have priority over
-write-backs. A retransmission changes only the IPv4 ID and the IV counter in
-the merged context and tracks its own sequence and record state apart. The
-end-of-send values are final only after the send has been cut and tracked, and
-a later send of the flow waits for them.
+that flow and skips the SRAM read. Only the newest pending slot of a flow
+writes back. Once its context is final, the slot hands it to the write-back
+queue and is freed, and a send of a flow with a queued write-back takes the
+youngest such entry's context and skips the read as well. The match over the
+slots and the queue is taken in the cycle of the SRAM read. A send that
+matches a queue entry keeps a copy of it, because the entry can be written
+before the send reaches the bypass. A retransmission changes only the IPv4 ID
+and the IV counter in the merged context and tracks its own sequence and
+record state apart. The end-of-send values are final only after the send has
+been cut and tracked, and a later send of the flow waits for them.
 
-The write-back queue is kept in age order. A queued write-back whose flow has a
-younger slot is dropped and forwards its context like an issued one. A send
-that skips the read keeps the match it took at decode, and a write-back issued
-in that decode cycle is forwarded to it. A host access has the lowest memory
-priority. Once it has lost two cycles to send reads, admission stops for every
-flow until it is taken, so its wait is bounded.
+The queue holds four entries in age order. Reads have priority over
+write-backs, and the banks share one write port, so in each cycle the oldest
+entry whose bank no send reads is written, and the others wait. The entries of
+one flow share a bank and are therefore written in age order. A one-segment
+send that is not TLS hands its result over in stage 4, ahead of the other
+slots, which hand over one a cycle. A slot that is final while the queue is
+full keeps its write-back, and a younger send of its flow that hits the slot
+drops it. A send that skips the read keeps the match it took at decode, and a
+slot that hands over in that decode cycle still gives the send its context.
+
+A host context access waits for the send reads and goes ahead of the
+write-backs, which are held while it is open, so that queued write-backs never
+delay it. It starts only once no slot and no queue entry holds its flow, so no
+older write-back of that flow can follow it. While it is open, admission takes
+a send at most every other cycle, so it loses at most one cycle in a row to a
+read. The rule that stops admission once a host access has lost two cycles
+therefore acts on resync accesses only.
+
+Each one-beat send reads its bank and hands its write-back over four cycles
+later. A stream of one-beat sends runs at one send per cycle, at any
+``SEND_SLOTS`` from 6 to 12, when no two sends of different flows that start in
+consecutive cycles use the same bank. A write-back is blocked only in a cycle
+that reads its bank, and two entries could be blocked together only after two
+such consecutive reads, so one entry is written every cycle, the queue never
+holds more than two and every hand-off finds room. A slot then lives four
+cycles, which six slots carry. Sends of different flows that read one bank in
+consecutive cycles leave write-backs waiting in the queue, and whether the
+stream keeps one send per cycle depends on the pattern. Every send of a stream
+that uses one bank alone needs a read and a write of that bank, so such a
+stream runs at one send every two cycles at most. The two spare entries hold
+the write-backs of runs of reads of one bank while the hand-offs go on.
+
+The bench measures these patterns with one-beat sends of a new flow each
+(``make bench-rates``), in output beats per 100 cycles:
+
+========= ===== ============================================ ======= ======= ========
+Run       Sends Pattern                                      Slots 6 Slots 8 Slots 12
+========= ===== ============================================ ======= ======= ========
+bank_rate 200   banks 0, 1, 2 and 3 in turn                  100     100     100
+bank_mix  64    two banks in turn                            100     100     100
+bank_mix  64    random order, no bank twice in a row         100     100     100
+bank_mix  54    runs of seven down to two sends to one       100     100     100
+                bank, each followed by as many to others
+bank_mix  256   random banks                                 100     100     100
+bank_mix  192   one bank for every send                      51      51      52
+========= ===== ============================================ ======= ======= ========
+
+The 192 sends to one bank took 375, 372 and 369 cycles, a little under the 384
+of one send every two cycles, because their last write-backs are made after
+their last output beat.
 
 Record tracker
 --------------
@@ -257,33 +311,36 @@ Model checking
 --------------
 
 Two Murphi models, run by ``make model``, check the protocol state that the
-engine reads and writes back later. Both finish in about two minutes together.
+engine reads and writes back later. Both finish in about two and a half
+minutes together.
 
 ============ ============================================== ============= ========
 Model        Size                                           States        Time
 ============ ============================================== ============= ========
-ctx_pipe     3 flows in one bank, 3 slots, 2-bit counters,  1,241,576     35 s
-             up to 2 segments a send
+ctx_pipe     3 flows in one bank, 3 slots, 2 write-back     1,835,476     62 s
+             queue entries, 2-bit counters, up to 2
+             segments a send
 exchange     1 flow, 2 slots, 2 completion credits, 2       21,965,510    67 s
              resync ways, 3 sends, 1 reset of each domain
 ============ ============================================== ============= ========
 
 The context pipeline model runs cycle by cycle with the slots, the write-back
-queue and the bank, and checks that every send sees the newest context, that
-no update is lost, that IVs and IPv4 IDs of a flow follow one another between
-host writes, that record numbers of new sends never fall, that a host write is
-taken within three cycles, and that the engine always drains. The exchange
-model checks the resync lookup against every entry written by earlier sends,
-completion order and credits, IV reuse across a core reset, and the CSR
-crossing under both resets, where an acknowledge must never answer another
-access and no access may take effect after its ERROR.
+queue and the bank, and checks that every send sees the newest context, also
+when it takes a queued write-back, that no update is lost, that IVs and IPv4
+IDs of a flow follow one another between host writes, that record numbers of
+new sends never fall, that a host write is taken within three cycles, and that
+the engine always drains. The exchange model checks the resync lookup against
+every entry written by earlier sends, completion order and credits, IV reuse
+across a core reset, and the CSR crossing under both resets, where an
+acknowledge must never answer another access and no access may take effect
+after its ERROR.
 
 The models found these rules, which the design follows:
 
 - A dropped write-back forwards its context, or a slot that a later send
   still needs can be freed before the send takes its context.
-- A send that skips the read keeps its decode match, and a write-back issued
-  in its decode cycle is forwarded to it.
+- A send that skips the read keeps its decode match, and a write-back handed
+  to the queue in its decode cycle is forwarded to it.
 - A host access could starve while sends of other flows read the bank every
   cycle. Admission now stops once it has lost two cycles.
 - A retransmission could look the table up before an earlier send's entry was
@@ -295,11 +352,13 @@ The models found these rules, which the design follows:
   crossing give these with margin at the specified clocks.
 
 They leave out the header store, tracker stalls, more than one bank, segment
-delivery, host reads, host resync writes and descriptor errors. Their 2-bit
-counters cannot see a context that is off by a multiple of four. The forwarding
-of a dropped write-back needs about five slots at the current stage map and is
-not reached with three. The models were written from the documents, not
-derived from the RTL, and do not model latency.
+delivery, host reads, host resync writes and descriptor errors. With one bank
+every read blocks the oldest entry, so the choice of another bank's entry is
+not seen, and with three flows the queue never lacks room for a hand-off. The
+bench reaches both, the first in the bank_rate run and the second in the
+ctx_queue case. Their 2-bit counters cannot see a context that is off by a
+multiple of four. The models were written from the documents, not derived from
+the RTL, and do not model latency.
 
 Floorplan
 ---------

@@ -1181,6 +1181,80 @@ def case_bank_cycle():
     return case
 
 
+def case_bank_mix():
+    # One-beat sends of a new flow each, in groups after an idle spell: two banks in turn, a random order
+    # with no bank twice in a row, runs of seven down to two sends to one bank each followed by as many to
+    # other banks, random banks, and one bank for every send, which reads that bank and writes it back.
+    case = Case("bank_mix", 19, junk=True)
+    rng = case.rng
+    groups = [[k % 2 for k in range(64)]]
+    order = []
+    while len(order) < 64:
+        bank = rng.randrange(8)
+        if not order or bank != order[-1]:
+            order.append(bank)
+    groups.append(order)
+    groups.append([bank for run in range(7, 1, -1) for bank in [0] * run + list(range(1, run + 1))])
+    groups.append([rng.randrange(8) for _ in range(256)])
+    groups.append([7] * 192)
+    used = [0] * 8
+    flows = []
+    for group in groups:
+        flows.append([])
+        for bank in group:
+            flows[-1].append(Flow(case, bank + 8 * used[bank], MODE_TCP, mss=1448, options="none"))
+            used[bank] += 1
+    assert max(used) <= 256
+    for group in flows:
+        case.gap(64)
+        for flow in group:
+            case.send(flow, 6)
+    return case
+
+
+def case_ctx_queue():
+    # One-beat sends of one context bank timed against the write-back queue. A run of eight fills the queue,
+    # so that a send of the fifth flow meets that flow's write-back still in its slot, or handed to the
+    # queue in its decode cycle. Flows that come round again take queued write-backs, also as they are
+    # written. One order leaves two write-backs of one flow queued at once. In runs of sixteen the
+    # write-backs wait in their slots, so that sends hold every slot, and a TLS send of two segments or a
+    # dropped one in the run takes one of the high slots.
+    case = Case("ctx_queue", 18, junk=True)
+    flows = [Flow(case, 1024 + 8 * k, MODE_TCP, mss=1448, options="none") for k in range(10)]
+    long_run = [Flow(case, 1280 + 8 * k, MODE_TCP, mss=1448, options="none") for k in range(32)]
+    records = [Flow(case, 1500 + k, MODE_TLS, mss=64, options="none", key_index=0x100 + k, record=(0, 0, k),
+                    records=lambda rng: rng.randint(200, 400)) for k in range(4)]
+    for spacing in range(5):
+        case.gap(24)
+        for flow in flows[:8]:
+            case.send(flow, 6)
+        case.gap(spacing)
+        case.send(flows[4], 6)
+    case.gap(24)
+    for _ in range(3):
+        for flow in flows[:6]:
+            case.send(flow, 6)
+    case.gap(24)
+    for k in (6, 0, 5, 4, 7, 4, 2, 7, 0, 1, 9, 7, 3, 4):
+        case.send(flows[k], 6)
+    sent = 0
+    for turn, where in enumerate((9, 10, 11, 14)):
+        case.gap(24)
+        for k in range(16):
+            if k == where:
+                record = records[turn]
+                if turn % 2 == 0:
+                    result = case.send(record, 100)
+                    assert len(result.segments) == 2
+                else:
+                    result = case.send(record, 100, seq=(record.next_seq - 100000) & MASK32,
+                                       payload=case.rng.randbytes(100))
+                    assert result.status == STATUS_RESYNC_MISS
+            case.send(long_run[sent % len(long_run)], 6)
+            sent += 1
+    return case
+
+
 def case_deep_slots():
     # The write-backs of a bank cycle fall behind, so that sends hold every slot. The flows of each bank
     # share a resync set. TLS sends inside cycles of varied length, some of two segments and some dropped,
@@ -1237,6 +1311,8 @@ CASES = [
     case_psp_rate,
     case_bank_cycle,
     case_deep_slots,
+    case_ctx_queue,
+    case_bank_mix,
 ]
 
 

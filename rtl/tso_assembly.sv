@@ -88,12 +88,13 @@ module tso_assembly (
   logic issue;
 
   // payload word queue
-  logic [1:0][511:0] words;
+  logic [2:0][511:0] words;
   logic [1:0] word_count;
-  logic word_read;
-  logic word_write;
+  logic [2:0] word_read;
+  logic [2:0] word_write;
   logic [1:0] word_avail;
-  logic word_hi;
+  logic [2:0] word_after;
+  logic [2:0] word_hi;
   logic word_push;
   logic [511:0] rotator_lo;
   logic [511:0] rotator_hi;
@@ -111,8 +112,8 @@ module tso_assembly (
   logic [6:0] s1_header_end;
   logic [6:0] s1_payload_end;
   logic [1:0] s1_header_beat;
-  logic s1_lo_slot;
-  logic s1_hi_slot;
+  logic [2:0] s1_lo_slot;
+  logic [2:0] s1_hi_slot;
 
   // stage 2
   logic s2_valid;
@@ -171,7 +172,7 @@ module tso_assembly (
 
   // the head word is the low word, except in a first payload beat that starts below
   // the header end, which takes the head word as its high word only
-  assign words_ok = ~in_payload | (word_avail == 2'd2) | ((word_avail == 2'd1) & (head_only_now | words_zero));
+  assign words_ok = ~in_payload | word_avail[1] | ((word_avail == 2'd1) & (head_only_now | words_zero));
   assign pop_lo = in_payload & ~head_only_now & (~words_zero | cur_release);
   assign pop_hi = in_payload & at_last_payload & words_one & cur_release;
   assign pops = {1'b0, pop_lo} + {1'b0, pop_hi};
@@ -221,38 +222,52 @@ module tso_assembly (
     end
   end
 
-  // payload word queue, two slots, which keep one word a cycle flowing because a
-  // word taken in the cycle of its beat counts as present
-  assign pw_ready = word_count != 2'd2;
+  // payload word queue, a ring of three slots, where a word taken in the cycle of its beat
+  // counts as present
+  // A segment whose header runs past lane 63 holds its first word through the header beat
+  // and the head-only beat. With two slots the queue then refused the word of its next beat,
+  // and the input stopped for a cycle, so the third slot is there to take that word.
+  assign pw_ready = word_count != 2'd3;
   assign word_push = pw_valid & pw_ready;
-  assign word_hi = head_only_now ? word_read : ~word_read;
+  assign word_after = {word_read[1:0], word_read[2]};
+  assign word_hi = head_only_now ? word_read : word_after;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       word_count <= 2'd0;
-      word_read <= 1'b0;
-      word_write <= 1'b0;
+      word_read <= 3'b001;
+      word_write <= 3'b001;
     end else begin
       word_count <= word_count + {1'b0, word_push} - (issue ? pops : 2'd0);
       if (word_push) begin
-        word_write <= ~word_write;
+        word_write <= {word_write[1:0], word_write[2]};
       end
       if (issue && pops == 2'd1) begin
-        word_read <= ~word_read;
+        word_read <= word_after;
+      end else if (issue && pops == 2'd2) begin
+        word_read <= {word_read[0], word_read[2:1]};
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (word_push) begin
-      words[word_write] <= pw_data;
+    for (int i = 0; i < 3; i++) begin
+      if (word_push && word_write[i]) begin
+        words[i] <= pw_data;
+      end
     end
   end
 
   // the rotator reads the queue in stage 1, and a slot that this beat frees is
   // written again at the end of stage 1 at the earliest
-  assign rotator_lo = s1_lo_slot ? words[1] : words[0];
-  assign rotator_hi = s1_hi_slot ? words[1] : words[0];
+  always_comb begin
+    rotator_lo = '0;
+    rotator_hi = '0;
+    for (int i = 0; i < 3; i++) begin
+      rotator_lo = rotator_lo | (words[i] & {512{s1_lo_slot[i]}});
+      rotator_hi = rotator_hi | (words[i] & {512{s1_hi_slot[i]}});
+    end
+  end
 
   tso_byte_rotator u_rotator (
     .clk         (clk),

@@ -20,30 +20,47 @@ module tso_ctx #(
   input  logic [SLOTS-1:0][10:0]    slot_step,
   input  logic [SLOTS-1:0]          slot_psp,
   output logic [SLOTS-1:0]          written,
-  output logic [SLOTS-1:0]          writing,
 
-  // host access, lowest priority
+  // queued write-back of the waiting send's flow, for the same-flow match
+  output logic                      queue_match,
+  output logic [127:0]              queue_context,
+
+  // host access, after the send reads
   input  logic                      host_go,
   input  logic                      host_write,
   input  logic [10:0]               host_flow,
   input  logic [127:0]              host_wdata,
   output logic                      host_taken,
+  output logic                      host_queued,
 
   // selected bank, the cycle after the read data
   output logic [127:0]              read_data
 );
 
-  logic                 wb_valid;
-  logic [SLOT_BITS-1:0] wb_slot;
-  logic [10:0]          wb_flow;
-  logic [127:0]         wb_data;
-  logic                 wb_now;
-  logic [SLOTS-1:0]     candidates;
-  logic                 pick_any;
-  logic [SLOT_BITS-1:0] pick;
-  logic                 wb_load;
-  logic [127:0]         picked;
-  logic                 load_direct;
+  localparam int ENTRIES = 4;
+  localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
+
+  logic [ENTRIES-1:0]              queue_valid;
+  logic [ENTRIES-1:0][10:0]        queue_flow;
+  logic [ENTRIES-1:0][127:0]       queue_data;
+  logic [PAIRS-1:0]                order;
+  logic [ENTRIES-1:0][ENTRIES-1:0] earlier;
+  logic [ENTRIES-1:0]              clear;
+  logic [ENTRIES-1:0]              match;
+  logic [ENTRIES-1:0]              newest_match;
+  logic [ENTRIES-1:0]              eligible;
+  logic [ENTRIES-1:0]              head;
+  logic [ENTRIES-1:0]              keep;
+  logic [ENTRIES-1:0]              target;
+  logic                            wb_valid;
+  logic [10:0]                     wb_flow;
+  logic [127:0]                    wb_data;
+  logic                            wb_now;
+  logic                            pick_any;
+  logic [SLOT_BITS-1:0]            pick;
+  logic                            wb_load;
+  logic [127:0]                    picked;
+  logic                            load_direct;
 
   logic [7:0]           bank_en;
   logic [7:0]           bank_we;
@@ -53,28 +70,95 @@ module tso_ctx #(
   logic [2:0]           read_bank;
   logic                 host_free;
 
-  // write-back register: one slot at a time, performed when no read takes its bank
-  assign wb_now = wb_valid & ~(read_en & (read_flow[2:0] == wb_flow[2:0]));
+  // entry i was loaded before entry j; one bit is kept for each pair
+  function automatic int pair(input int i, input int j);
+    return i * ENTRIES - i * (i + 1) / 2 + j - i - 1;
+  endfunction
 
   always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      candidates[s] = write_ready[s] & ~(wb_valid & (wb_slot == SLOT_BITS'(s)));
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int j = 0; j < ENTRIES; j++) begin
+        earlier[i][j] = (i < j) ? order[pair(i, j)] : ((i > j) ? ~order[pair(j, i)] : 1'b0);
+      end
     end
   end
+
+  // A slot hands its final context to the write-back queue and is freed, and the entries take part in
+  // the same-flow match until they are written. The entry offered to the banks is the oldest one whose
+  // bank the waiting send would not read, else the oldest one, so that a write-back that a read blocks
+  // lets the others through. Entries of one flow share a bank and so leave in order. The choice uses the
+  // waiting send's flow, a register, and only the bank enable waits for read_en.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      clear[e] = queue_flow[e][2:0] != read_flow[2:0];
+      match[e] = queue_valid[e] & (queue_flow[e] == read_flow);
+    end
+    eligible = queue_valid & clear;
+    if (eligible == '0) begin
+      eligible = queue_valid;
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      head[e] = eligible[e];
+      newest_match[e] = match[e];
+      for (int o = 0; o < ENTRIES; o++) begin
+        if (o != e) begin
+          head[e] = head[e] & ~(eligible[o] & earlier[o][e]);
+          newest_match[e] = newest_match[e] & ~(match[o] & earlier[e][o]);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    wb_flow = '0;
+    wb_data = '0;
+    queue_context = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      wb_flow = wb_flow | (queue_flow[e] & {11{head[e]}});
+      wb_data = wb_data | (queue_data[e] & {128{head[e]}});
+      queue_context = queue_context | (queue_data[e] & {128{newest_match[e]}});
+    end
+  end
+
+  assign wb_valid = |queue_valid;
+  assign wb_now = wb_valid & ~host_go & ~(read_en & ~|(head & clear));
+  assign queue_match = |match;
 
   always_comb begin
     pick_any = 1'b0;
     pick = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (candidates[s]) begin
+      if (write_ready[s]) begin
         pick_any = 1'b1;
         pick = SLOT_BITS'(s);
       end
     end
   end
 
-  assign load_direct = direct_valid & (~wb_valid | wb_now);
-  assign wb_load = (direct_valid | pick_any) & (~wb_valid | wb_now);
+  // one hand-off a cycle, into the first free entry, else the one written now; the result of stage 4
+  // first
+  always_comb begin
+    keep = queue_valid & ~(head & {ENTRIES{wb_now}});
+    target = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (!queue_valid[e]) begin
+        target = '0;
+        target[e] = 1'b1;
+      end
+    end
+    if (&queue_valid) begin
+      target = head;
+    end
+  end
+
+  assign wb_load = (direct_valid | pick_any) & (~&queue_valid | wb_now);
+  assign load_direct = direct_valid & wb_load;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      written[s] = wb_load & (load_direct ? (direct_slot == SLOT_BITS'(s)) : (pick == SLOT_BITS'(s)));
+    end
+  end
 
   // a slot keeps the IPv4 ID and IV counter its send started from; its step gives the advance
   always_comb begin
@@ -87,36 +171,39 @@ module tso_ctx #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wb_valid <= 1'b0;
-    end else if (wb_load) begin
-      wb_valid <= 1'b1;
-    end else if (wb_now) begin
-      wb_valid <= 1'b0;
+      queue_valid <= '0;
+    end else begin
+      queue_valid <= keep | (target & {ENTRIES{wb_load}});
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_direct) begin
-      wb_slot <= direct_slot;
-      wb_flow <= direct_flow;
-      wb_data <= direct_data;
-    end else if (wb_load) begin
-      wb_slot <= pick;
-      wb_flow <= slot_flow[pick];
-      wb_data <= picked;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (wb_load && target[e]) begin
+        queue_flow[e] <= load_direct ? direct_flow : slot_flow[pick];
+        queue_data[e] <= load_direct ? direct_data : picked;
+        for (int o = 0; o < ENTRIES; o++) begin
+          if (o < e) begin
+            order[pair(o, e)] <= 1'b1;
+          end else if (o > e) begin
+            order[pair(e, o)] <= 1'b0;
+          end
+        end
+      end
     end
   end
 
+  // The host access goes ahead of the write-backs, which wait while it is open, so that it waits only for
+  // send reads. It starts only once no slot and no queue entry holds its flow, so no older write-back of
+  // that flow can follow it.
   always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      written[s] = wb_now & (wb_slot == SLOT_BITS'(s));
-      writing[s] = wb_valid & (wb_slot == SLOT_BITS'(s));
+    host_queued = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      host_queued = host_queued | (queue_valid[e] & (queue_flow[e] == host_flow));
     end
   end
 
-  // host access in a cycle without a send read or a write-back, because the banks share the write data
-  // and the bank select stays with the host
-  assign host_free = ~read_en & ~wb_now;
+  assign host_free = ~read_en;
   assign host_taken = host_go & host_free;
 
   // banks
@@ -140,7 +227,7 @@ module tso_ctx #(
     end
   end
 
-  assign bank_wdata = wb_now ? wb_data : host_wdata;
+  assign bank_wdata = host_go ? host_wdata : wb_data;
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
     tso_sram_ctx u_sram (

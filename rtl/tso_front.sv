@@ -102,13 +102,17 @@ module tso_front #(
   logic [SLOTS-1:0]           slot_retransmit;
   logic [SLOTS-1:0][5:0]      slot_entry;
   logic [SLOTS-1:0]           written;
-  logic [SLOTS-1:0]           writing;
   logic [SLOTS-1:0]           slot_tls;
 
   // context and resync memories
   logic [127:0]          ctx_data;
+  logic                  queue_match;
+  logic [127:0]          queue_context;
+  logic                  d_queued;
+  logic [127:0]          d_queue_context;
   logic                  ctx_host_go;
   logic                  ctx_host_taken;
+  logic                  ctx_host_queued;
   logic                  rs_hit;
   logic [15:0]           rs_offset;
   logic [14:0]           rs_length;
@@ -183,6 +187,8 @@ module tso_front #(
   logic [1:0]            e2_status;
   logic [SLOT_BITS-1:0]  e2_slot;
   logic [SLOTS-1:0]      e2_hit;
+  logic                  e2_queued;
+  logic [127:0]          e2_queue_context;
   logic [SLOTS-1:0]      e3_select;
   logic [81:0]           e2_desc;
   logic [31:0]           e2_seq;
@@ -294,6 +300,7 @@ module tso_front #(
     .open_valid   (open_valid),
     .slot_flow    (slot_flow),
     .match_valid  (match_valid),
+    .queue_match  (queue_match),
     .slot_tls     (slot_tls),
     .rs_pending_valid (rs_pending_valid),
     .rs_pending_set (rs_pending_set),
@@ -372,7 +379,6 @@ module tso_front #(
     .entry_slot        (e2_slot),
     .entry_value       (store_pointer),
     .written           (written),
-    .writing           (writing),
     .slot_free         (slot_free),
     .slot_releasing    (slot_releasing),
     .slot_live         (slot_live),
@@ -407,12 +413,14 @@ module tso_front #(
     .slot_step    (slot_step),
     .slot_psp     (slot_psp),
     .written      (written),
-    .writing      (writing),
+    .queue_match  (queue_match),
+    .queue_context (queue_context),
     .host_go      (ctx_host_go),
     .host_write   (host_write_q),
     .host_flow    (host_index_q),
     .host_wdata   (host_wdata_q),
     .host_taken   (ctx_host_taken),
+    .host_queued  (ctx_host_queued),
     .read_data    (ctx_data)
   );
 
@@ -452,6 +460,14 @@ module tso_front #(
     end
   end
 
+  // a queued write-back can leave the queue before stage 2, so a send that matches it keeps a copy
+  always_ff @(posedge clk) begin
+    if (start) begin
+      d_queued <= queue_match & ~|start_hit;
+      d_queue_context <= queue_context;
+    end
+  end
+
   // stage 2
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -462,6 +478,8 @@ module tso_front #(
   end
 
   always_ff @(posedge clk) begin
+    e2_queued <= d_queued;
+    e2_queue_context <= d_queue_context;
     e2_keep <= d_keep;
     e2_status <= d_status;
     e2_slot <= d_slot;
@@ -477,11 +495,12 @@ module tso_front #(
   // send starts two cycles later at the earliest, so stage 2 reads that half in place
   assign e2_template = {d_template[1023:512], e2_template_low};
 
-  // same-flow bypass: a hit takes the slot's context, or the result that stage 4 is forming
-  assign hit_any = |e2_hit;
+  // same-flow bypass: a hit takes the slot's context, the result that stage 4 is forming, or the
+  // context of a queued write-back, which is final and has no step
+  assign hit_any = |e2_hit | e2_queued;
 
   always_comb begin
-    hit_raw = '0;
+    hit_raw = e2_queue_context & {128{e2_queued}};
     hit_step = '0;
     hit_psp = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
@@ -826,9 +845,9 @@ module tso_front #(
     cpl_push_data <= {(status == 2'd3) ? 32'd0 : e3_seq, status, e3_desc[10:0], e3_desc[70:55]};
   end
 
-  // host access: a flow context waits until no send of the flow is in flight
+  // host access: a flow context waits until no send of the flow is in flight and its write-backs are made
   always_comb begin
-    host_held = wait_valid & (wait_flow == host_index_q);
+    host_held = (wait_valid & (wait_flow == host_index_q)) | ctx_host_queued;
     for (int s = 0; s < SLOTS; s++) begin
       if (slot_live[s] && slot_flow[s] == host_index_q) begin
         host_held = 1'b1;

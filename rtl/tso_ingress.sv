@@ -38,6 +38,7 @@ module tso_ingress #(
   input  logic [SLOTS-1:0]           open_valid,
   input  logic [SLOTS-1:0][10:0]     slot_flow,
   input  logic [SLOTS-1:0]           match_valid,
+  input  logic                       queue_match,
   input  logic [SLOTS-1:0]           slot_tls,
   input  logic [5:0]                 rs_pending_valid,
   input  logic [5:0][7:0]            rs_pending_set,
@@ -152,8 +153,6 @@ module tso_ingress #(
   logic               beyond;
   logic               set_pass;
   logic               reserved;
-  logic               last_read;
-  logic [2:0]         last_bank;
 
   // descriptor fields on the port
   logic [10:0]        port_flow;
@@ -189,7 +188,6 @@ module tso_ingress #(
   logic               taking_first;
   logic               start_beat;
   logic               hit_any;
-  logic               hold;
   logic               to_queue;
   logic               beat_payload;
   logic               in_leave;
@@ -219,7 +217,6 @@ module tso_ingress #(
   logic               blind;
   logic               peek;
   logic               peek_pass;
-  logic               predict_hold;
   logic               queue_room;
   logic               admit;
   logic               ready_next;
@@ -314,7 +311,7 @@ module tso_ingress #(
   assign words = plen[16:6] + {10'd0, plen[5:0] != 6'd0};
   assign tail = (plen[5:0] == 6'd0) ? 7'd64 : {1'b0, plen[5:0]};
 
-  // same-flow match over the slots whose write-back is not done
+  // same-flow match over the slots whose write-back is not handed off, and over the write-back queue
   always_comb begin
     start_hit = '0;
     for (int s = 0; s < SLOTS; s++) begin
@@ -322,17 +319,13 @@ module tso_ingress #(
     end
   end
 
-  assign hit_any = |start_hit;
+  assign hit_any = |start_hit | queue_match;
 
   // send start, once the template is complete
   assign start_beat = cur_long ? (~in_first & (in_beat == 11'd1)) : in_first;
   assign beat_payload = keep & ({9'd0, cur_long ? 2'd1 : 2'd0} >= {9'd0, hlen[7:6]});
 
-  // a read of the bank that the last send read would leave no cycle for write-backs, so the send
-  // waits one cycle
-  assign hold = keep & ~hit_any & last_read & (last_bank == flow[2:0]);
-
-  assign start = in_valid & ~cur_started & start_beat & ~hold & (~beat_payload | queue_ready);
+  assign start = in_valid & ~cur_started & start_beat & (~beat_payload | queue_ready);
   assign start_keep = keep;
   assign start_last = in_last;
   assign start_desc = cur_desc;
@@ -347,17 +340,6 @@ module tso_ingress #(
       if (slot_free[s]) begin
         start_slot = SLOT_BITS'(s);
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      last_read <= 1'b0;
-    end else begin
-      last_read <= read_en;
-    end
-    if (read_en) begin
-      last_bank <= flow[2:0];
     end
   end
 
@@ -660,10 +642,6 @@ module tso_ingress #(
     end
   end
 
-  // a send taken now into the bank just read by the send starting now will wait a cycle
-  assign predict_hold = taking_first & (port_hlen <= 8'd64) & read_en & (port_flow[2:0] == flow[2:0]) &
-                        (port_flow != flow);
-
   // a send taken now needs a slot, and one output beat (two for PSP) if it is a single beat
   assign next_first = taking ? dma_tlast : expect_first;
   assign fits_loose = (taking_first & dma_tlast) ? ((port_mode == MODE_PSP) ? fits_two : fits_one) : fits_none;
@@ -674,7 +652,7 @@ module tso_ingress #(
   assign admit = fits & (taking_first ? free_one : free_none) & reserved_next & settled & ~host_hold &
                  ~(taking_first & (port_mode == MODE_TLS)) & (blind | (peek & peek_pass));
 
-  assign ready_next = queue_room & ~predict_hold & (next_first ? admit : 1'b1);
+  assign ready_next = queue_room & (next_first ? admit : 1'b1);
 
   always_ff @(posedge clk) begin
     if (rst) begin

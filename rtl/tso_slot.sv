@@ -41,7 +41,6 @@ module tso_slot #(
   input  logic [SLOT_BITS-1:0]        entry_slot,
   input  logic [5:0]                  entry_value,
   input  logic [SLOTS-1:0]            written,
-  input  logic [SLOTS-1:0]            writing,
 
   output logic [SLOTS-1:0]            slot_free,
   output logic [SLOTS-1:0]            slot_releasing,
@@ -80,7 +79,7 @@ module tso_slot #(
     for (int s = 0; s < SLOTS; s++) begin
       final_value[s] = fast_final[s] | (staged[s] & ~need_count[s] & ~need_track[s]);
       releasing[s] = live[s] & staged[s] & final_value[s] & ~need_segments[s] & ~need_track[s] & ~need_input[s] &
-                     (newest[s] ? (done_write[s] | written[s]) : (~writing[s] | written[s]));
+                     (~newest[s] | done_write[s] | written[s]);
     end
   end
 

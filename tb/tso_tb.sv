@@ -672,8 +672,11 @@ module tso_tb;
 
   int unsigned direct_drops = 0;
   int unsigned early_drops = 0;
-  int unsigned queued_drops = 0;
-  int unsigned decode_writes = 0;
+  int unsigned slot_drops = 0;
+  int unsigned decode_handoffs = 0;
+  int unsigned queue_hits = 0;
+  int unsigned queue_hits_written = 0;
+  int unsigned queue_pairs = 0;
   int unsigned host_waits = 0;
   int unsigned host_losses = 0;
 
@@ -681,6 +684,8 @@ module tso_tb;
   logic [PROBE_SLOTS-1:0] loading;
   logic [PROBE_SLOTS-1:0] host_flow_slots;
   logic                   e3_direct;
+  logic                   queue_hit;
+  logic                   same_flow_queued;
 
   always_comb begin
     for (int s = 0; s < PROBE_SLOTS; s++) begin
@@ -689,40 +694,61 @@ module tso_tb;
       host_flow_slots[s] = dut.u_front.slot_live[s] && dut.u_front.slot_flow[s] == dut.u_front.host_index_q;
     end
     e3_direct = dut.u_front.e3_valid && dut.u_front.e3_keep && dut.u_front.e3_single && !dut.u_front.e3_tls;
+    queue_hit = dut.u_front.queue_match && !(|dut.u_front.start_hit);
+    same_flow_queued = 0;
+    foreach (dut.u_front.u_ctx.queue_valid[i])
+      foreach (dut.u_front.u_ctx.queue_valid[j])
+        if (i < j && dut.u_front.u_ctx.queue_valid[i] && dut.u_front.u_ctx.queue_valid[j] &&
+            dut.u_front.u_ctx.queue_flow[i] == dut.u_front.u_ctx.queue_flow[j])
+          same_flow_queued = 1;
   end
 
   always @(posedge clk) begin
     if (rst_n) begin
       if (dut.u_front.start && dut.u_front.start_keep) begin
         if (|(dut.u_front.start_hit & dut.u_front.written))
-          decode_writes++;
-        if (|(dut.u_front.start_hit & dut.u_front.write_ready & ~dut.u_front.writing & ~loading))
-          queued_drops++;
+          decode_handoffs++;
+        if (|(dut.u_front.start_hit & dut.u_front.write_ready & ~loading))
+          slot_drops++;
         if (e3_direct && |(dut.u_front.match_valid & e3_onehot) && |(dut.u_front.start_hit & e3_onehot))
           direct_drops++;
+        if (queue_hit)
+          queue_hits++;
+        if (queue_hit && dut.u_front.u_ctx.wb_now && dut.u_front.u_ctx.wb_flow == dut.u_front.read_flow)
+          queue_hits_written++;
       end
       if (e3_direct && !(|(dut.u_front.match_valid & e3_onehot)))
         early_drops++;
+      if (same_flow_queued)
+        queue_pairs++;
       if (dut.u_front.host_block && !dut.u_front.host_table_q &&
-          |(host_flow_slots & (dut.u_front.write_ready | dut.u_front.writing)))
+          |(host_flow_slots & dut.u_front.write_ready))
         host_waits++;
-      if (dut.u_front.ctx_host_go && dut.u_front.u_ctx.wb_now)
+      if (dut.u_front.ctx_host_go && !dut.u_front.ctx_host_taken)
         host_losses++;
     end
   end
 
-  int unsigned marks [5];
+  localparam int KINDS = 8;
+
+  int unsigned marks [KINDS];
 
   function automatic void mark_collisions();
-    marks = '{direct_drops, early_drops, queued_drops, decode_writes, host_waits};
+    marks = '{direct_drops, early_drops, slot_drops, decode_handoffs, queue_hits, queue_hits_written, queue_pairs,
+              host_waits};
   endfunction
 
   function automatic void check_collisions(string name);
-    int unsigned counts [5];
-    string what [5] = '{"a direct write-back dropped at a hit", "a write-back dropped before stage 3",
-                        "a queued write-back dropped", "a write-back issued in the decode cycle of a hit",
-                        "a host context access waiting on its flow's write-back"};
-    counts = '{direct_drops, early_drops, queued_drops, decode_writes, host_waits};
+    int unsigned counts [KINDS];
+    string what [KINDS] = '{"a direct write-back dropped at a hit", "a write-back dropped before stage 3",
+                            "a write-back waiting in its slot dropped at a hit",
+                            "a write-back handed to the queue in the decode cycle of a hit",
+                            "a send that takes a queued write-back's context",
+                            "a send that takes a queued write-back's context as it is written",
+                            "two queued write-backs of one flow",
+                            "a host context access waiting on its flow's write-back"};
+    counts = '{direct_drops, early_drops, slot_drops, decode_handoffs, queue_hits, queue_hits_written, queue_pairs,
+               host_waits};
     foreach (counts[i]) begin
       note($sformatf("%0d cycles with %s", counts[i] - marks[i], what[i]));
       if (counts[i] == marks[i])
@@ -735,10 +761,12 @@ module tso_tb;
       stop($sformatf("the design has %0d send slots, the probes %0d", $bits(dut.u_front.start_hit), PROBE_SLOTS));
 
   function automatic void report_collisions();
-    $display("probe: %0d direct write-backs dropped at a hit, %0d dropped before stage 3, %0d queued ones dropped",
-             direct_drops, early_drops, queued_drops);
-    $display("probe: %0d write-backs issued in the decode cycle of a hit", decode_writes);
-    $display("probe: %0d cycles of a host context access waiting on its flow's write-back, %0d lost to a write-back",
+    $display("probe: %0d direct write-backs dropped at a hit, %0d dropped before stage 3, %0d dropped in their slot",
+             direct_drops, early_drops, slot_drops);
+    $display("probe: %0d write-backs handed to the queue in the decode cycle of a hit", decode_handoffs);
+    $display("probe: %0d sends took a queued write-back's context, %0d as it was written; %0d cycles with two of one flow",
+             queue_hits, queue_hits_written, queue_pairs);
+    $display("probe: %0d cycles of a host context access waiting on its flow's write-back, %0d lost to a send read",
              host_waits, host_losses);
   endfunction
 `endif
@@ -1214,11 +1242,13 @@ module tso_tb;
     end
   endfunction
 
-  // output beats per 100 cycles of each run of sends between planned gaps, from its first output beat to its last
-  function automatic void report_rate(tb_case c, string figure);
+  // Output beats per 100 cycles of each run of sends between planned gaps, from its first output beat to its
+  // last. Every run must reach one beat per cycle, except the last one, which must reach last_floor per 100.
+  function automatic void report_rate(tb_case c, string figure, int last_floor = 100);
     int last;
     int beats;
     int size;
+    int floor;
     longint cycles;
     bit flows [int];
     string label;
@@ -1250,9 +1280,13 @@ module tso_tb;
         label = {label, $sformatf(" to %0d flows", flows.size())};
       $display("BENCH FIGURE %s %s: %0d output beats per 100 cycles (%0d beats in %0d cycles)", figure, label,
                beats * 100 / int'(cycles), beats, cycles);
-      if (cycles > beats)
+      floor = last + 1 == c.sends.size() ? last_floor : 100;
+      if (floor == 100 && cycles > beats)
         fail($sformatf("%s: %0d output beats per 100 cycles, the interface states one beat per cycle", label,
                        beats * 100 / int'(cycles)));
+      else if (longint'(beats) * 100 < longint'(floor) * cycles)
+        fail($sformatf("%s: %0d output beats per 100 cycles, the interface states %0d", label,
+                       beats * 100 / int'(cycles), floor));
     end
   endfunction
 
@@ -1393,15 +1427,19 @@ module tso_tb;
     run_case(load_woven("one_beat", "tcp", 8));
     run_case(load_woven("one_beat", "psp", 3));
 
-    // same-flow sends timed against the write-back of the send before them
+    // same-flow sends timed against the write-back of the send before them, then sends of one bank timed
+    // against the write-back queue
     c = load_case("ctx_pipe");
 `ifdef TSO_TB_PROBES
     mark_collisions();
 `endif
     run_case(c);
     check_spacing(c);
+    c = load_case("ctx_queue");
+    run_case(c);
+    check_spacing(c);
 `ifdef TSO_TB_PROBES
-    check_collisions(c.name);
+    check_collisions("ctx_pipe and ctx_queue");
 `else
     note("collisions are not counted in this build, only the spacing that makes them");
 `endif
@@ -1426,6 +1464,14 @@ module tso_tb;
     c = load_case("bank_cycle");
     run_case(c);
     report_rate(c, "bank_rate");
+  endtask
+
+  // the last group sends to one bank only, so each send needs a read and a write-back of that bank
+  task automatic test_bank_mix();
+    tb_case c;
+    c = load_case("bank_mix");
+    run_case(c);
+    report_rate(c, "bank_mix", 50);
   endtask
 
   task automatic test_psp_rate();
@@ -2101,8 +2147,8 @@ module tso_tb;
   endtask
 
   // one process a test, so that no simulator function grows too large
-  string test_names [13] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
-                              "fabric_reset", "random", "tls_rate", "psp_rate", "bank_rate"};
+  string test_names [14] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
+                              "fabric_reset", "random", "tls_rate", "psp_rate", "bank_rate", "bank_mix"};
   int    test_code = 0;
   int    test_seed = 1;
   bit    test_finished = 0;
@@ -2120,6 +2166,7 @@ module tso_tb;
   initial begin wait (test_code == 11); test_tls_rate(); test_finished = 1; end
   initial begin wait (test_code == 12); test_psp_rate(); test_finished = 1; end
   initial begin wait (test_code == 13); test_bank_rate(); test_finished = 1; end
+  initial begin wait (test_code == 14); test_bank_mix(); test_finished = 1; end
 
   initial begin
     int seed;

@@ -1,12 +1,15 @@
 -- Not modelled: the header store (its entries never feed the context), the
 -- resync lookup (a retransmission's working state stays in its own slot),
 -- segment delivery, host context reads, tracker stalls (a send is cut at one
--- segment a cycle) and more than one context bank. Only the main flow takes
--- host writes, retransmissions and two-segment sends, and the other two
--- flows of the bank carry new one-segment sends. Counters are two bits wide,
--- so a context that is off by a multiple of four is not seen. With three
--- slots an older write-back is never still queued when a younger send of its
--- flow is decoded, so the forwarding of a dropped write-back is not exercised.
+-- segment a cycle) and more than one context bank, so every read blocks the
+-- oldest queued write-back and the choice of another bank's entry is not
+-- seen. That choice only passes write-backs of other flows, since a flow's
+-- entries share its bank. The queue has two entries, the design four, and it
+-- never lacks room for a hand-off here: a flow that is read has a write-back
+-- pending, and its next send skips the read. Only the main flow takes host
+-- writes, retransmissions and two-segment sends, and the other two flows of
+-- the bank carry new one-segment sends. Counters are two bits wide, so a
+-- context that is off by a multiple of four is not seen.
 
 const
   FLOWS: 3;
@@ -15,6 +18,7 @@ const
   SEGS: 2;
   HOLD: 2;
   WAIT: 4;
+  QUEUE: 2;
 
 type
   flow_t: scalarset(FLOWS);
@@ -24,9 +28,11 @@ type
   seg_t: 1..SEGS;
   cut_t: 0..SEGS;
   offer_t: enum { O_NONE, O_NEW1, O_NEW2, O_RETX };
+  entry_t: 0..QUEUE-1;
+  fill_t: 0..QUEUE;
 
   stage_t: enum { S_SEL, S_BYP, S_CQ, S_CUT, S_DONE };
-  wb_t: enum { WB_NONE, WB_QUEUED, WB_ISSUED, WB_DROPPED };
+  wb_t: enum { WB_NONE, WB_WAITING, WB_HANDED, WB_DROPPED };
 
   ctx_t: record
     seq: value_t;
@@ -55,6 +61,16 @@ type
 
   slots_t: array [slot_t] of slot_r;
 
+  -- a write-back handed over by its slot, which is then freed
+  entry_r: record
+    valid: boolean;
+    flow: flow_t;
+    data: ctx_t;
+  end;
+
+  -- kept in age order, entry 0 the oldest
+  queue_t: array [entry_t] of entry_r;
+
   input_r: record
     valid: boolean;
     flow: flow_t;
@@ -65,6 +81,7 @@ type
 var
   mem: array [flow_t] of ctx_t;
   slot: slots_t;
+  queue: queue_t;
   inq: input_r;
   host_busy: boolean;
   host_wait: 0..WAIT;
@@ -128,7 +145,25 @@ end;
 
 function pending(o: slot_r): boolean;
 begin
-  return o.valid & (o.wb = WB_NONE | o.wb = WB_QUEUED);
+  return o.valid & (o.wb = WB_NONE | o.wb = WB_WAITING);
+end;
+
+function queued(q: queue_t; f: flow_t): boolean;
+begin
+  return exists e: entry_t do q[e].valid & q[e].flow = f endexists;
+end;
+
+function fill(q: queue_t): fill_t;
+var
+  n: fill_t;
+begin
+  n := 0;
+  for e: entry_t do
+    if q[e].valid then
+      n := n + 1;
+    end;
+  end;
+  return n;
 end;
 
 -- work left in the engine, which every cycle without a new send or host
@@ -137,15 +172,15 @@ function work(): 0..64;
 var
   w: 0..64;
 begin
-  w := (host_busy ? 1 : 0) + (inq.valid ? 8 + inq.segs : 0);
+  w := (host_busy ? 1 : 0) + (inq.valid ? 9 + inq.segs : 0) + fill(queue);
   for s: slot_t do
     if slot[s].valid then
       switch slot[s].stage
-      case S_SEL: w := w + 6 + slot[s].segs;
-      case S_BYP: w := w + 5 + slot[s].segs;
-      case S_CQ: w := w + 4 + slot[s].segs;
-      case S_CUT: w := w + 3 + slot[s].segs - slot[s].cut;
-      case S_DONE: w := w + 1;
+      case S_SEL: w := w + 7 + slot[s].segs;
+      case S_BYP: w := w + 6 + slot[s].segs;
+      case S_CQ: w := w + 5 + slot[s].segs;
+      case S_CUT: w := w + 4 + slot[s].segs - slot[s].cut;
+      case S_DONE: w := w + 2;
       end;
     end;
   end;
@@ -229,6 +264,11 @@ begin
           shift(slot[s].merged, d);
         end;
       end;
+      for e: entry_t do
+        if queue[e].valid & queue[e].flow = f then
+          shift(queue[e].data, d);
+        end;
+      end;
       shift_value(next_iv[f], d.iv);
       shift_value(next_id[f], d.ipid);
       shift_value(last_rec[f], d.rec);
@@ -284,6 +324,10 @@ begin
     undefine slot[s];
     slot[s].valid := false;
   end;
+  for e: entry_t do
+    undefine queue[e];
+    queue[e].valid := false;
+  end;
   undefine inq;
   inq.valid := false;
   host_busy := false;
@@ -299,9 +343,9 @@ rule "cycle"
 ==>
 var
   old: slots_t;
+  oldq: queue_t;
   read: boolean;
   admitted: boolean;
-  wrote: boolean;
   forward: boolean;
   wslot: slot_t;
   wdata: ctx_t;
@@ -315,57 +359,39 @@ var
   f: flow_t;
   n: count_t;
   hit: boolean;
+  qhit: boolean;
+  open: boolean;
+  room: fill_t;
   before: 0..64;
 begin
   before := work();
   old := slot;
+  oldq := queue;
   admitted := admit_ok();
   hit := false;
+  qhit := false;
   if admitted then
     hit := exists t: slot_t do pending(old[t]) & old[t].flow = inq.flow endexists;
+    qhit := !hit & queued(oldq, inq.flow);
     cover "read skipped on a hit at decode" hit;
+    cover "read skipped on a queued write-back" qhit;
   end;
-  read := admitted & !hit;
-  wrote := false;
+  read := admitted & !hit & !qhit;
   forward := false;
   fin := false;
 
-  -- write-back queue in age order, reads first
-  found := false;
-  for s: slot_t do
-    if !found & old[s].valid & old[s].wb = WB_QUEUED then
-      head := s;
-      found := true;
-    end;
-  end;
-  cover "write-back waits for a read" found & read;
-  if found then
-    if exists t: slot_t do t > head & old[t].valid & old[t].flow = old[head].flow endexists then
-      cover "write-back dropped" true;
-      slot[head].wb := WB_DROPPED;
-      forward := true;
-      wslot := head;
-      wdata := old[head].merged;
-    elsif !read then
-      cover "write-back issued" true;
-      mem[old[head].flow] := old[head].merged;
-      slot[head].wb := WB_ISSUED;
-      wrote := true;
-      forward := true;
-      wslot := head;
-      wdata := old[head].merged;
-    end;
-  end;
-
-  -- host context write, lowest priority
+  -- host context write, after the send reads and ahead of the write-backs, once no slot and no queue
+  -- entry holds its flow; the write-backs wait while it is open
+  open := host_busy & !holds_flow(main) & !queued(oldq, main);
   cover "host write waits for a send of its flow" host_busy & holds_flow(main);
-  if host_busy & !holds_flow(main) & (read | wrote) then
+  cover "host write waits for a queued write-back of its flow" host_busy & !holds_flow(main) & queued(oldq, main);
+  if open & read then
     host_wait := host_wait + 1;
     assert host_wait < WAIT "host write starved";
     cover "host write waits for the bank" true;
     cover "admission held for a host write" host_wait = HOLD;
   end;
-  if host_busy & !read & !wrote & !holds_flow(main) then
+  if open & !read then
     f := main;
     host_value(ref[f]);
     mem[f] := ref[f];
@@ -374,6 +400,48 @@ begin
     undefine last_rec[f];
     host_busy := false;
     host_wait := 0;
+  end;
+
+  -- write-back queue, oldest entry first, after reads and an open host write
+  cover "queued write-back waits for a read" oldq[0].valid & read;
+  cover "two queued write-backs of one flow" oldq[0].valid & oldq[1].valid & oldq[0].flow = oldq[1].flow;
+  if oldq[0].valid & !read & !open then
+    mem[oldq[0].flow] := oldq[0].data;
+    for e: entry_t do
+      if e < QUEUE - 1 then
+        queue[e] := oldq[e + 1];
+      end;
+    end;
+    undefine queue[QUEUE - 1];
+    queue[QUEUE - 1].valid := false;
+  end;
+
+  -- one hand-off a cycle from the slots, the oldest first; the slot is freed and forwards its context
+  found := false;
+  for s: slot_t do
+    if !found & old[s].valid & old[s].wb = WB_WAITING then
+      head := s;
+      found := true;
+    end;
+  end;
+  if found then
+    room := fill(queue);
+    if exists t: slot_t do t > head & old[t].valid & old[t].flow = old[head].flow endexists then
+      cover "write-back dropped in its slot" true;
+      slot[head].wb := WB_DROPPED;
+      forward := true;
+      wslot := head;
+      wdata := old[head].merged;
+    elsif room < QUEUE then
+      cover "write-back handed to the queue" true;
+      queue[room].valid := true;
+      queue[room].flow := old[head].flow;
+      queue[room].data := old[head].merged;
+      slot[head].wb := WB_HANDED;
+      forward := true;
+      wslot := head;
+      wdata := old[head].merged;
+    end;
   end;
 
   -- cutter, one segment a cycle
@@ -429,7 +497,7 @@ begin
           c.merged.rec := add(c.inctx.rec, c.segs - 1);
         end;
         c.stage := S_DONE;
-        c.wb := WB_QUEUED;
+        c.wb := WB_WAITING;
         fin := true;
         fslot := cur;
         fdata := c.merged;
@@ -481,6 +549,14 @@ begin
       c.have := false;
       if hit then
         newest(old, f, n, c.matched, c.src);
+      elsif qhit then
+        -- the youngest entry of the flow holds its newest context
+        for e: entry_t do
+          if oldq[e].valid & oldq[e].flow = f then
+            c.rdata := oldq[e].data;
+          end;
+        end;
+        c.matched := false;
       else
         c.rdata := mem[f];
         c.matched := false;
@@ -497,7 +573,7 @@ begin
     alias c: slot[s] do
       if c.valid & c.stage != S_CUT & c.stage != S_DONE & !c.have & c.matched then
         if forward & c.src = wslot then
-          cover "write-back forwarded" wrote;
+          cover "write-back forwarded as it is handed over" slot[wslot].wb = WB_HANDED;
           c.inctx := wdata;
           c.have := true;
         elsif fin & c.src = fslot then
@@ -515,7 +591,7 @@ begin
 
   -- free slots whose write-back is done
   for s: slot_t do
-    if slot[s].valid & (slot[s].wb = WB_ISSUED | slot[s].wb = WB_DROPPED) then
+    if slot[s].valid & (slot[s].wb = WB_HANDED | slot[s].wb = WB_DROPPED) then
       undefine slot[s];
       slot[s].valid := false;
     end;
@@ -545,7 +621,10 @@ end;
 end;
 
 invariant "no lost update"
-  forall f: flow_t do holds_flow(f) | mem[f] = ref[f] endforall;
+  forall f: flow_t do holds_flow(f) | queued(queue, f) | mem[f] = ref[f] endforall;
+
+invariant "queue kept in age order"
+  forall e: entry_t do e = 0 | !queue[e].valid | queue[e - 1].valid endforall;
 
 invariant "one send in each header stage"
   forall s: slot_t do forall t: slot_t do
