@@ -219,7 +219,7 @@ bench-probes:
 # the rate runs at the chosen slot count and at two others. Every run is made even after a failure, and
 # any failure fails the target.
 RATE_SLOTS := 6 8 12
-RATE_RUNS := rates
+RATE_RUNS := rates bank_mix
 
 .PHONY: bench-probes bench-rates $(addprefix bench-rates-,$(RATE_SLOTS))
 bench-rates:
