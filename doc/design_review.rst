@@ -1,8 +1,9 @@
 Design review
 =============
 
-The architecture was reviewed twice before design work, each time by readers
-who had no part in it and worked concrete cases through it. Every case that
+The architecture was reviewed twice before design work, and each later change
+of it once more, each time by readers who had no part in it and worked concrete
+cases through it. Every case that
 held is listed with its fix and the test or run that covers it. Bench runs are
 named by their plusargs (``+test=NAME``) and the case files they read.
 
@@ -213,8 +214,117 @@ Second review
      - Measured on generated cases outside the bench. A bench figure for
        back-to-back short TLS sends is open.
 
-Both reviews also checked these and found them sound: the 64 KB PSP arithmetic
+The first two reviews also checked these and found them sound: the 64 KB PSP arithmetic
 (1,133 output beats and 1,026 input beats, at most 13 idle cycles), the header
 path of ten cycles with four spare, the macro area and the 4:1 core at 52%, the
 port budgets counted from the mean clock arrival, the pin counts per edge, the
 static IR drop of an M8 and M9 mesh, and the handling of shift mode.
+
+Record tracker hand-off
+-----------------------
+
+The change under review lets admission stop waiting for the tracker: the
+tracker hands a flow's record state from its loop register to the next send of
+the flow as that send's first word enters it, and the record fields of the
+metadata are bound at the command buffer. The review found it unfit as
+written, and the hand-off is not in the RTL. Its next revision must answer
+every row below, each with a test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - serious
+     - Sends of one TLS flow back to back: each waits a cycle in the tracker for
+       the previous send's end state, which admission does not count. Two-beat
+       sends (hlen 54, plen 74) every two cycles reach a first beat at 15 to 16
+       cycles and 2 output beats in 3 cycles.
+     - Subtract the last word's valid bytes in place of 64, chosen a stage
+       earlier, so the loop register holds the next send's starting state
+       without a wait.
+     - Open: the hand-off is not in the RTL.
+   * - T2
+     - serious
+     - A TLS retransmission right after a new send of its resync set waits in
+       the input register for the new send's entries, and its first beat comes
+       at about 15 cycles (20 with six short records). The 14-cycle bound allows
+       no exception.
+     - Look the retransmission up as its first word enters the tracker, the
+       write queue included, and bind hit or miss with the record fields at the
+       command buffer.
+     - Open: the hand-off is not in the RTL.
+   * - T3
+     - serious
+     - A new TLS send of another flow of the same resync set (flows 5 and 261)
+       waits in the same way.
+     - As T2.
+     - Open: the hand-off is not in the RTL.
+   * - T4
+     - serious
+     - After a host write of a flow's context, the next send of the flow takes
+       the tracker's end-of-send register of the flow's last send and ignores
+       the host's record state.
+     - A host context write and a core reset clear the flow match of the
+       tracker's end-of-send and update registers.
+     - Open: the hand-off is not in the RTL.
+   * - T5
+     - serious
+     - The tracker's record-state write into a later send's slot lands in that
+       send's stage 4, which keeps its own merged state, so the send starts from
+       a stale offset and record number.
+     - The tracker's write wins from allocation up to and including stage 4.
+     - Open: the hand-off is not in the RTL.
+   * - T6
+     - serious
+     - The one-cycle wait of any send after a TLS send's start halves the rate
+       of one-beat TLS sends.
+     - Register the resync result at stage 3 and drop the wait.
+     - Open: the hand-off is not in the RTL.
+   * - T7
+     - moderate
+     - Holding a send whose flow has a host access waiting needs a path from
+       dma_tuser to dma_tready in one cycle, 254 ps at 0.94 ns, which the plan
+       does not budget.
+     - Stop admission for every flow while a host context write waits, and state
+       the pause.
+     - Open: the hand-off is not in the RTL.
+   * - T8
+     - moderate
+     - The record-state queue in the control band and the command buffer 200 to
+       350 um east form a same-cycle round trip of about 700 um.
+     - Move the state queue to the command buffer, with a registered push and
+       credits.
+     - Open: the hand-off is not in the RTL.
+   * - T9
+     - serious
+     - The context pipeline model has no tracker registers, slot write or held
+       write-back, and the exchange model one flow, so T3 to T5 are out of
+       reach.
+     - Add the tracker's sources, the slot write, host writes and a second flow
+       of the same set.
+     - Open: the hand-off is not in the RTL.
+   * - T10
+     - minor
+     - A new send after an unresolved retransmission of its flow waits about two
+       cycles.
+     - Test continuation against the newest new send.
+     - Open: the hand-off is not in the RTL.
+   * - T11
+     - minor
+     - Segment 0's record length field shows length bytes at or after its first
+       byte.
+     - Zero the length bytes at or after the segment's first byte at the command
+       buffer.
+     - Open: the hand-off is not in the RTL.
+
+The review found these sound: TLS sends of 2, 4 and 8 beats to eight flows at
+one beat per cycle, record boundaries inside a word and across segments,
+mixed TLS, TCP and PSP sends taking the right source of record state, a core
+reset with four TLS sends queued, and the other paths of the 14-cycle bound.
+Its timing figures for the loop were estimates, not a tool's.

@@ -26,7 +26,7 @@ All on the chain order and memory clocks of run 22, judged at global route:
 ====== ============================================== ======== ============ ==========
 Run    Change                                         Overflow Setup 0.94   Wires
 ====== ============================================== ======== ============ ==========
-21     none (run 20's flow)                           3,348    +30.0 ps     1,878.7 mm
+21     none (run 20's flow)                           3,348    --           1,878.7 mm
 21B    chains by leaf, memories one level up          4,298    +18.1 ps     1,885.2 mm
 21C    21B, cells at most 40% from x = 328 to 362     3,088    -4.8 ps      1,951.8 mm
 21D    21B, western header channel 36 um              3,735    +22.0 ps     1,843.4 mm
@@ -40,7 +40,7 @@ of the pair off the middle of the rotator and kept the setup margin, and the
 tightest area moved with the bank's corner to (368.2, 88.9). Limiting the
 density in the wider channel (run 21E) drew the rotator's wires over both
 banks. Run 22 keeps the wider channel. Its detailed route ends with no fault,
-as in every run since 16, so the overflow is taken up by detours.
+as in runs 16 to 20, so the overflow is taken up by detours.
 
 The global route still overflows, and the item stays open with 3,735 tracks.
 The cause is the horizontal traffic of the ingress parser and the payload

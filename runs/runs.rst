@@ -70,6 +70,14 @@ Run Stage reached                Slack 0.94  TNS     Hold     Overflow     Fault
 18  GDS                          +32.4 ps    0       +10.0 ps 3,156 tracks 0        45,470 (61%)   ``power_grid.rst``
 19  GDS, partial sign-off        +18.9 ps    0       +10.0 ps 4,157 tracks 0        45,302 (60%)   ``power_grid.rst``
 20  GDS, partial sign-off        +30.0 ps    0       +10.0 ps 3,348 tracks 0        45,437 (61%)   ``power_grid.rst``
+21  GDS                          --          --      --       3,348 tracks --       --             ``hold_buffers.rst``
+21A detailed route, stopped      --          --      --       4,779 tracks --       --             ``hold_buffers.rst``
+21B global route                 +18.1 ps    0       +10.0 ps 4,298 tracks --       44,152 (59%)   ``route_overflow.rst``
+21C global route                 -4.8 ps     -6.0 ps +10.0 ps 3,088 tracks --       44,560 (59%)   ``route_overflow.rst``
+21D global route                 +22.0 ps    0       +10.0 ps 3,735 tracks --       44,513 (59%)   ``route_overflow.rst``
+21E global route                 +18.9 ps    0       +10.0 ps 5,274 tracks --       44,320 (59%)   ``route_overflow.rst``
+22  GDS, partial sign-off        +22.0 ps    0       +10.0 ps 3,735 tracks 0        44,513 (59%)   ``hold_buffers.rst``
+23  global route                 +19.8 ps    0       +10.0 ps 4,086 tracks --       44,572 (59%)   ``hold_buffers.rst``
 === ============================ =========== ======= ======== ============ ======== ============== ==============================
 
 Run 17 is ``make signoff`` on a clean clone of commit 7c926fb, in a build
