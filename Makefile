@@ -46,8 +46,8 @@ $(SYNTH_DIR)/tso.v: $(STAMPS)/synth.sha
 	$(call synthesize,$(SYNTH_DIR))
 synth: $(SYNTH_DIR)/tso.v
 
-# the netlist as the layout's first database
-$(eval $(call stamp,netlist,$(SYNTH_DIR)/tso.v flow/config.mk,$(LAYOUT_STAMP_TEXT)))
+# the netlist as the layout's first database, with the implementation constraints that placement reads
+$(eval $(call stamp,netlist,$(SYNTH_DIR)/tso.v $(IMPL_SDC) flow/config.mk,$(LAYOUT_STAMP_TEXT)))
 $(RESULTS)/1_synth.odb: $(STAMPS)/netlist.sha
 	$(ORFS) do-yosys do-1_synth
 
