@@ -1,4 +1,4 @@
-Hold buffers, scan order and the memory clocks (runs 21 to 22)
+Hold buffers, scan order and the memory clocks (runs 21 to 23)
 ==============================================================
 
 Run 21 built the layout of commit 23b7a83 in an empty build folder and gave
@@ -48,36 +48,43 @@ three gates of any kind, as the first stitch does.
 Results
 -------
 
-Final databases, buffers by endpoint class:
+Final databases, buffers by endpoint class. Run 23 adds 10 ps of hold margin
+at the memories' clock pins in the repair (``tso_impl.sdc``), after sign-off
+had read one output buffer read address of run 22 at -5.2 ps at the fast
+corner:
 
-=============================== ======= =======
-Class                           Run 21  Run 22
-=============================== ======= =======
-Scan inputs (shift hops)        13,897  2,100
-Header store inputs             3,995   1,422
-Output buffer inputs            1,251   358
-Context bank inputs             344     311
-Resync bank inputs              37      18
-Register data through logic     2,385   2,994
-Register to register            742     989
-Other logic pins                424     743
-Output ports                    0       14
-Total                           23,075  8,949
-Cells                           138,797 124,578
-=============================== ======= =======
+=============================== ======= ======= =======
+Class                           Run 21  Run 22  Run 23
+=============================== ======= ======= =======
+Scan inputs (shift hops)        13,897  2,100   1,872
+Header store inputs             3,995   1,422   2,200
+Output buffer inputs            1,251   358     384
+Context bank inputs             344     311     110
+Resync bank inputs              37      18      1
+Register data through logic     2,385   2,994   2,702
+Register to register            742     989     802
+Other logic pins                424     743     443
+Output ports                    0       14      3
+Total                           23,075  8,949   8,517
+Cells                           138,797 124,578 125,228
+=============================== ======= ======= =======
 
 Routed timing of the same databases on extracted wires (``make
 routed-reports``, worst over both clocks):
 
-=================================== ========== ==========
-Figure                              Run 21     Run 22
-=================================== ========== ==========
-Setup at 0.98 ns, slow              +49.7 ps   +63.7 ps
-Setup at 0.94 ns, slow              +30.9 ps   +34.1 ps
-Hold, slow                          +11.2 ps   +21.4 ps
-Hold, fast                          +1.8 ps    -0.3 ps
-SLVT share                          7.3%       7.7%
-=================================== ========== ==========
+=================================== ========== ========== ==========
+Figure                              Run 21     Run 22     Run 23
+=================================== ========== ========== ==========
+Setup at 0.98 ns, slow              +49.7 ps   +63.7 ps   +62.5 ps
+Setup at 0.94 ns, slow              +30.9 ps   +34.1 ps   +43.7 ps
+Hold, slow                          +11.2 ps   +21.4 ps   +20.0 ps
+Hold, fast                          +1.8 ps    -0.3 ps    +3.5 ps
+SLVT share                          7.3%       7.7%       8.4%
+=================================== ========== ========== ==========
+
+Sign-off's own timing of run 23 (``slack``, 39 of 39 items) had hold at
++20.2 ps at the slow corner and +5.4 ps at the fast one, at
+``dma_tdata[103]`` into ``u_front.u_ingress.in_data[103]``.
 
 The register classes grew because the earlier memory clocks and the shorter
 chains moved the repair's margin to other endpoints, and the flow's hold margin

@@ -1,4 +1,4 @@
-Global-route overflow at the western header banks (runs 21 to 22)
+Global-route overflow at the western header banks (runs 21 to 23)
 =================================================================
 
 The global route of run 21 overflowed by 3,348 tracks, 2,450 of them on M6::
@@ -32,6 +32,8 @@ Run    Change                                         Overflow Setup 0.94   Wire
 21D    21B, western header channel 36 um              3,735    +22.0 ps     1,843.4 mm
 21E    21D, cells at most 40% in that channel         5,274    +18.9 ps     1,904.3 mm
 22     21D, the full layout                           3,735    +22.0 ps     1,843.4 mm
+22B    22's placement, memory hold margin at the tree 4,086    +19.8 ps     --
+23     22B, placed again in a clean build             2,583    +32.5 ps     --
 ====== ============================================== ======== ============ ==========
 
 The density limit of run 21C spread the cells out of the column but cost 23 ps
@@ -42,7 +44,14 @@ density in the wider channel (run 21E) drew the rotator's wires over both
 banks. Run 22 keeps the wider channel. Its detailed route ends with no fault,
 as in runs 16 to 20, so the overflow is taken up by detours.
 
-The global route still overflows, and the item stays open with 3,735 tracks.
+Run 23 differs from run 22B only in a placement made under the memories'
+larger hold margin, and overflowed by 2,583 tracks against 4,086: the figure
+moves by a third with any change of the placement, so the attempts above are
+judged by where the overflow sits more than by its sum. In every run most of it
+lies over the header banks on M6.
+
+The global route still overflows, and the item stays open with 2,583 tracks
+(run 23).
 The cause is the horizontal traffic of the ingress parser and the payload
 rotator across the north band, where the header banks leave only M6. Moving the
 header store off the north edge, or giving the ingress' template registers the

@@ -77,8 +77,20 @@ Run Stage reached                Slack 0.94  TNS     Hold     Overflow     Fault
 21D global route                 +22.0 ps    0       +10.0 ps 3,735 tracks --       44,513 (59%)   ``route_overflow.rst``
 21E global route                 +18.9 ps    0       +10.0 ps 5,274 tracks --       44,320 (59%)   ``route_overflow.rst``
 22  GDS, partial sign-off        +22.0 ps    0       +10.0 ps 3,735 tracks 0        44,513 (59%)   ``hold_buffers.rst``
-23  global route                 +19.8 ps    0       +10.0 ps 4,086 tracks --       44,572 (59%)   ``hold_buffers.rst``
+22B global route                 +19.8 ps    0       +10.0 ps 4,086 tracks --       44,572 (59%)   ``hold_buffers.rst``
+23  GDS, full sign-off           +32.5 ps    0       +10.0 ps 2,583 tracks 0        44,465 (59%)   ``signoff_run23.rst``
+24  GDS, routed reports          +0.6 ps     0       +10.0 ps 4,263 tracks 0        44,952 (60%)   ``signoff_run23.rst``
 === ============================ =========== ======= ======== ============ ======== ============== ==============================
+
+Run 23 is ``make signoff`` on a clean clone of commit 267df15, with six
+threads a tool and eight sign-off jobs, and ``--record``. Run 22B is the same
+commit built in a reused folder, where placement kept the implementation
+constraints of run 22, since the netlist stage's stamp did not hash them (fixed
+in 8784e51). The only difference is that run 23's timing-driven placement saw
+the memories' larger hold margin, and the global route's overflow came out at
+2,583 tracks against 4,086, which is the spread to expect from any change of
+the placement. Run 24 is the layout of commit 3e6ae15, whose RTL carries the
+PSP and context-bank rate fixes, with ``make routed-reports`` and no sign-off.
 
 Run 17 is ``make signoff`` on a clean clone of commit 7c926fb, in a build
 folder of its own, with four threads a tool. Its layout is the same database as
