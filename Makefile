@@ -210,11 +210,18 @@ define bench_build
 	$(VERILATE_BENCH) --Mdir $(1) $(2) $(BENCH_FILES) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
 endef
 
+# ctx_host times host context commands against the write-back queue cycle by cycle, which takes longer than
+# sign-off's bench allows a run
+PROBE_RUNS := one_beat ctx_host
+
 bench-probes:
 	$(call bench_build,build/bench/probes,-DTSO_TB_PROBES)
-	build/bench/probes/Vtso_tb +test=one_beat +period_ns=0.98 > build/bench/probes/one_beat.log
-	grep "^probe\|^BENCH" build/bench/probes/one_beat.log
-	grep -qx "BENCH PASS" build/bench/probes/one_beat.log && ! grep -q "BENCH FAIL" build/bench/probes/one_beat.log
+	status=0; for run in $(PROBE_RUNS); do \
+	  build/bench/probes/Vtso_tb +test=$$run +period_ns=0.98 > build/bench/probes/$$run.log; \
+	  echo "$$run"; grep "^probe\|^FIGURE\|^BENCH\|waited\|matched" build/bench/probes/$$run.log; \
+	  { grep -qx "BENCH PASS" build/bench/probes/$$run.log && ! grep -q "BENCH FAIL" build/bench/probes/$$run.log; } \
+	    || status=1; \
+	done; exit $$status
 
 # the rate runs at the chosen slot count and at two others. Every run is made even after a failure, and
 # any failure fails the target.

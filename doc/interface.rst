@@ -261,15 +261,20 @@ the edge that takes the send's first beat, and a 65,536-byte PSP send in
 1,160 cycles after its first beat is taken. ``dma_tready`` is low before a send's
 first beat until the engine can meet this bound for it.
 
-With ``cry_tready`` high the engine delivers one beat per cycle for sends of two
-or more output beats. A stream of one-beat sends also runs at one per cycle
-when no two sends of different flows that follow each other use the same
-context bank (``flow mod 8``). Where they do, the stream may fall below one
-send per cycle, depending on the pattern, and a stream whose sends all use one
-bank runs at one send every two cycles at most, because each send reads that
-bank and writes it back. On the bench 192 such sends took 372 cycles, since the
-last write-backs follow the last output beat. The Flow-context pipeline section
-of the specification gives the figures of other patterns. The stream can also
+With ``cry_tready`` high the engine delivers one beat per cycle once a send's
+output has started. Between sends, the rate is limited by the context banks
+(bank ``flow mod 8``), each of which has a single port. Every send needs one
+read and one write of its flow's bank, except that a send whose flow still has
+a pending send shares them with it. N such sends in one bank therefore take at
+least about 2N cycles, and their last output beat comes at least
+2N - (4 + ``SEND_SLOTS``) cycles after the first beat is taken. A stream of
+one-beat sends runs at one per cycle when no two sends of different flows that
+follow each other use the same bank. Two-beat sends alone in one bank keep one
+beat per cycle, one-beat and two-beat sends in turn in one bank give 3 beats in
+4 cycles, and one-beat sends in one bank give one beat in 2 cycles. This is a
+deviation from one beat per cycle for every stream, and the single-port banks
+that hold all 2,048 contexts cannot remove it. The Flow-context pipeline
+section of the specification gives the measured figures. The stream can also
 pause while a host memory access is open (see Registers). A TLS send whose beat
 holds more than one record boundary stalls the stream for one cycle per extra
 boundary.
@@ -307,16 +312,21 @@ Offset Name         Domain Access Description
 
 A write to CTX_CMD copies the four data registers into flow ``flow``'s context,
 or reads that context into them. Either way the engine first stops admitting
-sends of that flow and waits until no send of it is in flight, then makes the
-one 128-bit access, and the AHB write completes after that. A context update
-therefore takes effect as a whole, between two sends of the flow. A context
-write replaces the IV counter, so the host must give a PSP flow a new SPI with
-every context write, or an IV counter beyond every IV that the flow has used.
+sends of that flow and waits, with its context write-backs still running, until
+no send of the flow is in flight and none of its write-backs is queued. It then
+holds the write-backs, makes the one 128-bit access, and the AHB write
+completes after that. The access is made at most 14 core cycles after the
+flow's last admitted send is final. A context update therefore takes effect as
+a whole, between two sends of the flow. A context write replaces the IV
+counter, so the host must give a PSP flow a new SPI with every context write,
+or an IV counter beyond every IV that the flow has used.
 RS_CMD works the same way on one resync entry, without waiting for sends. Host
 accesses to the memories give way to the engine's own accesses, a context
-access only to the reads of sends. Once an access has waited two cycles,
-admission of new sends stops until it is taken, so that while a host access is
-open the send stream can pause for up to eight cycles.
+access only to the reads of sends. While a context access is open, the engine
+takes a send's first beat at most every other cycle. Once an access has lost
+two cycles, admission of new sends stops until it is made, so it is made within
+three cycles once it may go ahead, and the send stream can pause for up to
+eight cycles.
 
 Resets
 ------
@@ -325,7 +335,11 @@ Resets
 the completion port. From its assertion until one cycle after its release has
 passed the two-stage synchronizer, ``dma_tready``, ``cry_tvalid`` and
 ``cpl_valid`` are low. Sends and segments in flight are lost, the counters
-clear, and CTRL's context valid bit clears. Memory contents are kept. While the
+clear, and CTRL's context valid bit clears. Memory contents are kept, but
+context write-backs still queued are lost, so a stored context can lack the
+updates of any send taken before the reset, also of a send whose segments and
+completion were already delivered. The host therefore rebuilds the contexts
+from its own records and gives every PSP flow a new SPI. While the
 bit is clear every send is consumed without output and returns a completion
 with status 2, so that an IV counter advanced only by a lost send is never used
 again. The host sets the bit once it has rewritten the contexts. The data registers

@@ -83,13 +83,22 @@ The segment's first word then stays in the assembly through a header-only beat
 and through the beat that takes it as its high word alone, one cycle longer
 than for other sends. Two words carry the other sends at one beat per cycle,
 and the third takes the word that arrives during that extra cycle, so that the
-input does not stop.
+input does not stop. The PSP rate runs of 8-beat and 16-beat sends, which fell
+below one beat per cycle with two words, use a 62-byte template (IPv4, TCP
+header without options, output header 78 bytes). That template is in the first
+range, so the input stopped for the cycle in which the first word was held,
+and the third word is what removes that stop. A template of 74 bytes (IPv4, TCP
+with timestamps) ends its output header in the same beat as its template and
+never needed the third word.
 
 The host access port joins the CSR bridge to the memories. A request holds
 ``host_table`` (0 flow context, 1 resync), ``host_write``, ``host_index`` (flow,
 or ``{way, set}``) and 128 bits of ``host_wdata`` until ``host_done`` pulses,
-with ``host_rdata`` valid in that cycle. For a flow context the front end blocks
-admission of that flow and waits until no slot holds it before the access.
+with ``host_rdata`` valid in that cycle. For a flow context the front end
+stops admitting that flow, waits with the write-backs still running until no
+send slot and no write-back queue entry holds the flow, and only then holds the
+write-backs and makes the access. The Flow-context pipeline section gives the
+rule and its bound.
 
 The completion queue gives one credit to each admitted send (``cpl_reserve``,
 allowed while ``cpl_credit`` is high). The send later either pushes its
@@ -239,33 +248,64 @@ that flow and skips the SRAM read. Only the newest pending slot of a flow
 writes back. Once its context is final, the slot hands it to the write-back
 queue and is freed, and a send of a flow with a queued write-back takes the
 youngest such entry's context and skips the read as well. The match over the
-slots and the queue is taken in the cycle of the SRAM read. A send that
+slots and the queue is taken in the cycle of the SRAM read. A pending slot of
+the flow takes precedence over every queue entry of that flow, and the queue is
+searched only when no slot of the flow is pending. A send that
 matches a queue entry keeps a copy of it, because the entry can be written
 before the send reaches the bypass. A retransmission changes only the IPv4 ID
 and the IV counter in the merged context and tracks its own sequence and
 record state apart. The end-of-send values are final only after the send has
-been cut and tracked, and a later send of the flow waits for them.
+been cut and tracked, and a later send of the flow waits for them. A dropped
+send that is its flow's newest pending slot still hands the context it took to
+the queue, unchanged, because it may have taken over the write-back of an
+earlier send.
 
 The queue holds four entries in age order. Reads have priority over
 write-backs, and the banks share one write port, so in each cycle the oldest
 entry whose bank no send reads is written, and the others wait. The entries of
 one flow share a bank and are therefore written in age order. A one-segment
 send that is not TLS hands its result over in stage 4, ahead of the other
-slots, which hand over one a cycle. A slot that is final while the queue is
+slots, which hand over one a cycle. A slot that becomes final later, such as a
+TLS send after tracking, waits as long as stage-4 results take every free
+entry, which a stream of one-segment sends in one bank does while it keeps the
+queue full. Such a slot hands over once the stream pauses or the slots run
+out, and at the first free entry while a host context access waits on its
+flow. A slot that is final while the queue is
 full keeps its write-back, and a younger send of its flow that hits the slot
 drops it. A send that skips the read keeps the match it took at decode, and a
 slot that hands over in that decode cycle still gives the send its context.
 
-A host context access waits for the send reads and goes ahead of the
-write-backs, which are held while it is open, so that queued write-backs never
-delay it. It starts only once no slot and no queue entry holds its flow, so no
-older write-back of that flow can follow it. While it is open, admission takes
-a send at most every other cycle, so it loses at most one cycle in a row to a
-read. The rule that stops admission once a host access has lost two cycles
-therefore acts on resync accesses only.
+A host context access has two phases. When it opens, admission of its flow
+stops, and from then on admission takes a send's first beat at most every
+other cycle. The access then waits two cycles for beats already taken to reach
+the input register, and after that until no send slot, no queue entry and no
+send at decode holds its flow. The write-backs keep running during this wait.
+Only then are the write-backs held, and the access is made in the first cycle
+without a send read, so that no older write-back of the flow can follow it and
+a read returns the newest context. Once the access has lost two cycles to send
+reads, admission stops for all flows until it is made, so it is made within
+three cycles of the hold. The same stop serves resync accesses.
+
+The wait ends once the flow's admitted sends are final and written back. While
+an access waits, the final slot of its flow goes ahead of every other
+hand-over, including the result of stage 4. The queue is written at least every
+other cycle, because admission is spaced and a read blocks only the entries of
+its own bank. The slot is therefore handed over within two cycles, its entry
+is written within eight more behind at most three older ones, and the access is
+made at most 14 cycles after the flow's last send is final, at any
+``SEND_SLOTS``.
 
 Each one-beat send reads its bank and hands its write-back over four cycles
-later. A stream of one-beat sends runs at one send per cycle, at any
+later. Every send needs one read and one write of its flow's bank, except that
+a send whose flow still has a pending send shares them with it. Each bank has a
+single port, so N sends of different flows in one bank take at least about 2N
+cycles, and the last output beat comes at least 2N - (4 + ``SEND_SLOTS``)
+cycles after the first beat is taken, the write-backs still waiting at that
+beat being the four queue entries and the slots. Where a stream's sends of one
+bank come closer together than that, the engine falls below one beat per cycle.
+This is a deviation from the requirement of one beat per cycle for every
+stream, and it cannot be removed with the single-port banks that hold all
+2,048 contexts. A stream of one-beat sends runs at one send per cycle, at any
 ``SEND_SLOTS`` from 6 to 12, when no two sends of different flows that start in
 consecutive cycles use the same bank. A write-back is blocked only in a cycle
 that reads its bank, and two entries could be blocked together only after two
@@ -273,13 +313,12 @@ such consecutive reads, so one entry is written every cycle, the queue never
 holds more than two and every hand-off finds room. A slot then lives four
 cycles, which six slots carry. Sends of different flows that read one bank in
 consecutive cycles leave write-backs waiting in the queue, and whether the
-stream keeps one send per cycle depends on the pattern. Every send of a stream
-that uses one bank alone needs a read and a write of that bank, so such a
-stream runs at one send every two cycles at most. The two spare entries hold
-the write-backs of runs of reads of one bank while the hand-offs go on.
+stream keeps one send per cycle depends on the pattern. The two spare entries
+hold the write-backs of runs of reads of one bank while the hand-offs go on.
 
-The bench measures these patterns with one-beat sends of a new flow each
-(``make bench-rates``), in output beats per 100 cycles:
+The bench measures these patterns with sends of a new flow each
+(``make bench-rates``), in output beats per 100 cycles. The sends are one-beat
+sends unless the pattern says otherwise.
 
 ========= ===== ============================================ ======= ======= ========
 Run       Sends Pattern                                      Slots 6 Slots 8 Slots 12
@@ -290,12 +329,24 @@ bank_mix  64    random order, no bank twice in a row         100     100     100
 bank_mix  54    runs of seven down to two sends to one       100     100     100
                 bank, each followed by as many to others
 bank_mix  256   random banks                                 100     100     100
+bank_mix  64    two-beat sends, one bank                     100     100     100
+bank_mix  96    one-beat and two-beat sends in turn, one     77      78      80
+                bank
 bank_mix  192   one bank for every send                      51      51      52
 ========= ===== ============================================ ======= ======= ========
 
-The 192 sends to one bank took 375, 372 and 369 cycles, a little under the 384
-of one send every two cycles, because their last write-backs are made after
-their last output beat.
+The last two groups are bound by their bank, which the bench checks against
+floors of 75 and 50. Their spans from the first to the last output beat agree
+with 2N - (4 + ``SEND_SLOTS``):
+
+============================== ========== ======= ======= ========
+Group                          Bound      Slots 6 Slots 8 Slots 12
+============================== ========== ======= ======= ========
+96 sends, one and two beats    rule       182     180     176
+                               measured   185     183     179
+192 one-beat sends             rule       374     372     368
+                               measured   375     372     369
+============================== ========== ======= ======= ========
 
 Record tracker
 --------------
@@ -352,7 +403,10 @@ The models found these rules, which the design follows:
   crossing give these with margin at the specified clocks.
 
 They leave out the header store, tracker stalls, more than one bank, segment
-delivery, host reads, host resync writes and descriptor errors. With one bank
+delivery, host reads, host resync writes and descriptor errors. ctx_pipe also
+leaves out core resets and slots that become final after stage 4. The bench
+covers both host cases in the ctx_host run of ``make bench-probes``, but no
+model checks the loss of queued write-backs at a core reset. With one bank
 every read blocks the oldest entry, so the choice of another bank's entry is
 not seen, and with three flows the queue never lacks room for a hand-off. The
 bench reaches both, the first in the bank_rate run and the second in the

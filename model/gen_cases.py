@@ -1186,9 +1186,10 @@ def case_bank_cycle():
 
 
 def case_bank_mix():
-    # One-beat sends of a new flow each, in groups after an idle spell: two banks in turn, a random order
-    # with no bank twice in a row, runs of seven down to two sends to one bank each followed by as many to
-    # other banks, random banks, and one bank for every send, which reads that bank and writes it back.
+    # Sends of a new flow each, in groups after an idle spell: two banks in turn, a random order with no
+    # bank twice in a row, runs of seven down to two sends to one bank each followed by as many to other
+    # banks, random banks, two-beat sends to one bank, one-beat and two-beat sends in turn to one bank,
+    # and one-beat sends to one bank. Each send of the last three groups reads its bank and writes it back.
     case = Case("bank_mix", 19, junk=True)
     rng = case.rng
     groups = [[k % 2 for k in range(64)]]
@@ -1200,6 +1201,8 @@ def case_bank_mix():
     groups.append(order)
     groups.append([bank for run in range(7, 1, -1) for bank in [0] * run + list(range(1, run + 1))])
     groups.append([rng.randrange(8) for _ in range(256)])
+    groups.append([6] * 64)
+    groups.append([5] * 96)
     groups.append([7] * 192)
     used = [0] * 8
     flows = []
@@ -1209,10 +1212,15 @@ def case_bank_mix():
             flows[-1].append(Flow(case, bank + 8 * used[bank], MODE_TCP, mss=1448, options="none"))
             used[bank] += 1
     assert max(used) <= 256
-    for group in flows:
+    # two-beat sends alone in bank 6, then one-beat and two-beat sends in turn in bank 5
+    sizes = [[6] * len(group) for group in flows]
+    sizes[4] = [70] * 64
+    sizes[5] = [6 if k % 2 == 0 else 70 for k in range(96)]
+    for group, plens in zip(flows, sizes):
         case.gap(64)
-        for flow in group:
-            case.send(flow, 6)
+        for flow, plen in zip(group, plens):
+            result = case.send(flow, plen)
+            assert result.descriptor.input_beats == result.segments[0].beats == (1 if plen == 6 else 2)
     return case
 
 
@@ -1330,6 +1338,145 @@ def case_resync_burst():
     return case
 
 
+def ctx_host_stream(case, write):
+    # A one-beat PSP send of flow 5 inside a run of one-beat sends of new flows that read bank 5 in every
+    # cycle and then in every other cycle, so that flow 5's write-back waits in the queue behind older ones
+    # of that bank. The bench times a host command to flow 5 against that write-back. With write set the
+    # host writes flow 5 before its next send.
+    target = Flow(case, 5, MODE_PSP, mss=1448, options="none", coff=2, pver=1)
+    same = [Flow(case, 5 + 8 * k, MODE_TCP, mss=1448, options="none") for k in range(1, 21)]
+    other = [Flow(case, 6 + 8 * k, MODE_TCP, mss=1448, options="none") for k in range(8)]
+    for k in range(4):
+        case.send(same[k], 6)
+    result = case.send(target, 1)
+    assert result.descriptor.input_beats == 1 and len(result.segments) == 1
+    for k in range(8):
+        case.send(same[4 + k], 6)
+    for k in range(8):
+        case.send(same[12 + k], 6)
+        case.send(other[k], 6)
+    if write:
+        context = set_bits(case.context(5), *CTX_SPI, case.rng.getrandbits(32))
+        context = set_bits(context, *CTX_IV, 0x0200_0000_0000 + case.rng.getrandbits(16))
+        context = set_bits(context, *CTX_IPID, case.rng.getrandbits(16))
+        case.host_write(5, context)
+        result = case.send(target, 1)
+        assert result.segments[0].iv == get_bits(context, *CTX_IV)
+        case.send(same[0], 6)
+
+
+def case_ctx_host():
+    case = Case("ctx_host", 20, junk=True)
+    ctx_host_stream(case, True)
+    return case
+
+
+def case_ctx_host_read():
+    case = Case("ctx_host_read", 20, junk=True)
+    ctx_host_stream(case, False)
+    return case
+
+
+def case_ctx_starve():
+    # A one-beat TLS send of flow 9, final only after tracking, then one-beat plain sends of flows 10 to 16
+    # at one a cycle, each of which hands its write-back over in stage 4. The bench reads flow 9 while the
+    # stream runs.
+    case = Case("ctx_starve", 21, junk=True)
+    record = Flow(case, 9, MODE_TLS, mss=1448, options="none", key_index=0x0a9, record=(100, 16000, 3),
+                  records=lambda rng: TLS_FULL_RECORD)
+    record.stream = TlsStream(NonZeroRandom(9), record.next_seq, lambda rng: TLS_FULL_RECORD, 100, 16000)
+    stream = [Flow(case, 10 + k, MODE_TCP, mss=1448, options="none") for k in range(7)]
+    result = case.send(record, 6)
+    assert result.descriptor.input_beats == 1 and len(result.segments) == 1
+    case.gap(0)
+    for n in range(600):
+        case.send(stream[n % 7], 6)
+    return case
+
+
+def case_ctx_order():
+    # Three sends of flow 5 behind bank 1 sends that fill the write-back queue, or between other flows'
+    # reads of bank 5, spaced so that the third one meets the second one and the first one's queued
+    # write-back at one decode. Then TLS sends of flow 17 in bank 1 amid such sends, each followed closely
+    # by a retransmission that misses the resync table and is dropped; the flow's next send must still
+    # be new.
+    case = Case("ctx_order", 22, junk=True)
+    filler = [Flow(case, 1 + 8 * k, MODE_TCP, mss=1448, options="none") for k in range(3, 40)]
+    target = Flow(case, 5, MODE_TCP, mss=1448, options="none")
+    record = Flow(case, 17, MODE_TLS, mss=1448, options="none", key_index=0x111, record=(100, 16000, 2),
+                  records=lambda rng: TLS_FULL_RECORD)
+    record.stream = TlsStream(NonZeroRandom(17), record.next_seq, lambda rng: TLS_FULL_RECORD, 100, 16000)
+    others = [Flow(case, 5 + 8 * k, MODE_TCP, mss=1448, options="none") for k in range(1, 101)]
+    used = 0
+    crowded = 0
+
+    def fill(count):
+        nonlocal used
+        for _ in range(count):
+            case.send(filler[used % len(filler)], 6)
+            used += 1
+
+    def crowd(count):
+        nonlocal crowded
+        for _ in range(count):
+            case.send(others[crowded], 6)
+            crowded += 1
+
+    for spacing in range(8):
+        case.gap(24)
+        fill(6)
+        case.send(target, 6)
+        case.gap(spacing)
+        case.send(target, 6)
+        case.send(target, 6)
+        fill(2)
+
+    # the same three sends with other flows' reads of bank 5 between them, which keep the first one's
+    # write-back queued while the second one's slot is still pending two or three cycles later
+    for between, apart in ((1, 1), (2, 1), (3, 1), (1, 2), (2, 2), (3, 2), (2, 3), (4, 2)):
+        case.gap(24)
+        crowd(4)
+        case.send(target, 6)
+        crowd(between)
+        case.send(target, 6)
+        crowd(apart)
+        case.send(target, 6)
+        crowd(2)
+
+    for before in range(2, 6):
+        for after in range(0, 8, 2):
+            case.gap(24)
+            fill(before)
+            case.send(record, 6)
+            fill(after)
+            case.gap(0)
+            result = case.send(record, 6, seq=(record.next_seq - 100000) & MASK32, creq=True,
+                               payload=case.rng.randbytes(6))
+            assert result.status == STATUS_RESYNC_MISS
+            fill(2)
+            result = case.send(record, 6)
+            assert result.status == STATUS_SENT and not result.retransmission
+    return case
+
+
+def case_ctx_late():
+    # A one-beat TLS send of flow 5, final only after tracking, inside a stream of one-beat sends of new
+    # flows in bank 5, which keeps the write-back queue full and hands a write-back over in stage 4 in
+    # every other cycle. The bench reads flow 5 while the stream runs.
+    case = Case("ctx_late", 23, junk=True)
+    record = Flow(case, 5, MODE_TLS, mss=1448, options="none", key_index=0x0a5, record=(100, 16000, 4),
+                  records=lambda rng: TLS_FULL_RECORD)
+    record.stream = TlsStream(NonZeroRandom(5), record.next_seq, lambda rng: TLS_FULL_RECORD, 100, 16000)
+    stream = [Flow(case, 5 + 8 * k, MODE_TCP, mss=1448, options="none") for k in range(1, 256)]
+    for k in range(8):
+        case.send(stream[k], 6)
+    result = case.send(record, 6)
+    assert result.descriptor.input_beats == 1 and len(result.segments) == 1
+    for k in range(8, 255):
+        case.send(stream[k], 6)
+    return case
+
+
 CASES = [
     case_psp64k,
     case_tcp,
@@ -1353,6 +1500,11 @@ CASES = [
     case_resync_burst,
     case_ctx_queue,
     case_bank_mix,
+    case_ctx_host,
+    case_ctx_host_read,
+    case_ctx_starve,
+    case_ctx_order,
+    case_ctx_late,
 ]
 
 

@@ -26,6 +26,7 @@ module tso_ctx #(
   output logic [127:0]              queue_context,
 
   // host access, after the send reads
+  input  logic                      host_wait,
   input  logic                      host_go,
   input  logic                      host_write,
   input  logic [10:0]               host_flow,
@@ -57,6 +58,7 @@ module tso_ctx #(
   logic [127:0]                    wb_data;
   logic                            wb_now;
   logic                            pick_any;
+  logic                            pick_host;
   logic [SLOT_BITS-1:0]            pick;
   logic                            wb_load;
   logic [127:0]                    picked;
@@ -124,13 +126,29 @@ module tso_ctx #(
   assign wb_now = wb_valid & ~host_go & ~(read_en & ~|(head & clear));
   assign queue_match = |match;
 
+  // While a host context access waits on its flow, that flow's final slot goes ahead of the result of
+  // stage 4 and of the other slots. Otherwise a stream that hands a result over whenever the queue has
+  // room would hold the slot, and the access, until the stream ends.
   always_comb begin
     pick_any = 1'b0;
+    pick_host = 1'b0;
     pick = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
       if (write_ready[s]) begin
         pick_any = 1'b1;
         pick = SLOT_BITS'(s);
+      end
+    end
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (host_wait && write_ready[s] && slot_flow[s] == host_flow) begin
+        pick_host = 1'b1;
+      end
+    end
+    if (pick_host) begin
+      for (int s = SLOTS - 1; s >= 0; s--) begin
+        if (write_ready[s] && slot_flow[s] == host_flow) begin
+          pick = SLOT_BITS'(s);
+        end
       end
     end
   end
@@ -152,7 +170,7 @@ module tso_ctx #(
   end
 
   assign wb_load = (direct_valid | pick_any) & (~&queue_valid | wb_now);
-  assign load_direct = direct_valid & wb_load;
+  assign load_direct = direct_valid & wb_load & ~pick_host;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin

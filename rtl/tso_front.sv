@@ -415,6 +415,7 @@ module tso_front #(
     .written      (written),
     .queue_match  (queue_match),
     .queue_context (queue_context),
+    .host_wait    (host_block),
     .host_go      (ctx_host_go),
     .host_write   (host_write_q),
     .host_flow    (host_index_q),

@@ -869,9 +869,20 @@ module tso_tb;
 
   bit fabric_reset_in_host_write = 0;
 
+  // With a delay set, the first host write is a lone CTX_CMD issued that many cycles after the case starts,
+  // with the data registers loaded beforehand, so that it can meet the send before it at a chosen cycle.
+  int host_command_delay = -1;
+
   task automatic host_run(tb_case c);
     int previous;
     foreach (c.host_writes[i]) begin
+      if (host_command_delay >= 0 && i == 0) begin
+        repeat (host_command_delay)
+          @(posedge clk);
+        context_command(32'h8000_0000 | 32'(c.host_writes[i].flow));
+        host_writes_done++;
+        continue;
+      end
       previous = c.host_writes[i].before_send - 1;
       if (previous >= 0)
         while (in_first[previous] < 0 && !traffic_abort)
@@ -1251,7 +1262,11 @@ module tso_tb;
   // output beats per 100 cycles of each run of sends between planned gaps, from its first output beat to its
   // last, as a figure named after the mode, the output beats of each send and the flows. Every run must reach
   // one beat per cycle, except the last one, which must reach last_floor per 100
+  // floors of other groups than the last, by group number; the rest must reach one beat per cycle
+  int rate_floors [int];
+
   function automatic void report_rate(tb_case c, string run = "", int last_floor = 100);
+    int group;
     int last;
     int beats;
     int size;
@@ -1263,7 +1278,9 @@ module tso_tb;
     string label;
     string figure;
 
+    group = -1;
     for (int s = 0; s < c.sends.size(); s = last + 1) begin
+      group++;
       last = s;
       while (last + 1 < c.sends.size() && c.sends[last + 1].gap < 0)
         last++;
@@ -1299,7 +1316,7 @@ module tso_tb;
       end
       note($sformatf("%s: %0d output beats in %0d cycles", label, beats, cycles));
       $display("FIGURE %s %0d", figure, rate);
-      floor = last + 1 == c.sends.size() ? last_floor : 100;
+      floor = last + 1 == c.sends.size() ? last_floor : (rate_floors.exists(group) ? rate_floors[group] : 100);
       if (floor == 100 && cycles > beats)
         fail($sformatf("%s: %0d output beats per 100 cycles, the interface states one beat per cycle", label, rate));
       else if (longint'(beats) * 100 < longint'(floor) * cycles)
@@ -1468,6 +1485,228 @@ module tso_tb;
     report_first_beat();
   endtask
 
+  // Host commands to flow 5 swept across the hand-over of its write-back to the queue, while sends of other
+  // flows read bank 5. A negative offset holds the first send back instead of the command.
+  localparam int HOST_SWEEP_FIRST = -5;
+  localparam int HOST_SWEEP_LAST = 10;
+  localparam int HOST_FLOW = 5;
+
+`ifdef TSO_TB_PROBES
+  bit     host_probe_on = 0;
+  longint host_probe_handover = -1;
+  longint host_probe_open = -1;
+  longint host_probe_written = -1;
+  longint host_probe_taken = -1;
+  bit     host_probe_queued = 0;
+  bit     host_offsets [int];
+  int     host_hold_cycles = 0;
+  int     host_hold_longest = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && host_probe_on) begin
+      if (host_probe_handover < 0 && dut.u_front.u_ctx.wb_load &&
+          (dut.u_front.u_ctx.load_direct ? dut.u_front.u_ctx.direct_flow :
+           dut.u_front.u_ctx.slot_flow[dut.u_front.u_ctx.pick]) == 11'(HOST_FLOW))
+        host_probe_handover <= cycle;
+      if (host_probe_open < 0 && int'(dut.u_front.host_state) == 0 && dut.u_front.host_valid &&
+          !dut.u_front.host_table && dut.u_front.host_index == 11'(HOST_FLOW))
+        host_probe_open <= cycle;
+      if (int'(dut.u_front.host_state) == 2 && dut.u_front.ctx_host_queued)
+        host_probe_queued <= 1;
+      if (host_probe_written < 0 && dut.u_front.u_ctx.wb_now && dut.u_front.u_ctx.wb_flow == 11'(HOST_FLOW))
+        host_probe_written <= cycle;
+      if (host_probe_taken < 0 && dut.u_front.ctx_host_go && dut.u_front.ctx_host_taken)
+        host_probe_taken <= cycle;
+    end
+  end
+
+  // cycles from the hold of the write-backs to the access, over every context access of the run
+  always @(posedge clk) begin
+    if (rst_n && dut.u_front.ctx_host_go) begin
+      host_hold_cycles = host_hold_cycles + 1;
+      if (dut.u_front.ctx_host_taken) begin
+        if (host_hold_cycles > host_hold_longest)
+          host_hold_longest = host_hold_cycles;
+        host_hold_cycles = 0;
+      end
+    end
+  end
+
+  function automatic void host_probe_start();
+    host_probe_handover = -1;
+    host_probe_open = -1;
+    host_probe_written = -1;
+    host_probe_taken = -1;
+    host_probe_on = 1;
+  endfunction
+
+  function automatic void host_probe_end(string what, int offset);
+    host_probe_on = 0;
+    note($sformatf("%s at step %0d opened %0d cycles after the write-back was handed over, %0d before it was written, and was made %0d cycles after opening",
+                   what, offset, host_probe_open - host_probe_handover, host_probe_written - host_probe_open,
+                   host_probe_taken - host_probe_open));
+    host_offsets[int'(host_probe_open - host_probe_handover)] = 1;
+  endfunction
+`endif
+
+`ifdef TSO_TB_PROBES
+  int unsigned both_hits = 0;
+
+  always @(posedge clk)
+    if (rst_n && dut.u_front.start && dut.u_front.start_keep && |dut.u_front.start_hit && dut.u_front.queue_match)
+      both_hits++;
+`endif
+
+  // Core cycles from a CTX_CMD read's start to its response beside a send stream. The crossing takes about
+  // 20 of them, and the access is made at most 14 cycles after the flow's last send is final.
+  localparam int HOST_STREAM_LIMIT = 60;
+
+  task automatic test_ctx_starve(string name, int flow, int first_send);
+    tb_case c;
+    logic [127:0] value;
+    logic [127:0] expected;
+    longint started;
+    longint took;
+    bit found;
+
+    c = load_case(name);
+    found = 0;
+    foreach (c.final_contexts[i])
+      if (c.final_contexts[i].flow == flow) begin
+        expected = context_with_delta(flow, c.final_contexts[i].value);
+        found = 1;
+      end
+    if (!found)
+      stop($sformatf("%s holds no final context of flow %0d", name, flow));
+    setup_case(c);
+    start_case(c);
+    while (in_first.size() <= first_send || in_first[first_send] < 0)
+      @(posedge clk);
+    repeat (20)
+      @(posedge clk);
+    started = cycle;
+    context_command(32'(flow));
+    took = cycle - started;
+    if (dma_done)
+      fail($sformatf("%s: the read of flow %0d was answered only after the stream ended", name, flow));
+    for (int i = 0; i < 4; i++)
+      reg_read(REG_CTX_DATA0 + 16'(4 * i), value[32*i +: 32]);
+    wait_case(c);
+    finish_case(c);
+    note($sformatf("%s: read of flow %0d beside the stream took %0d core cycles", name, flow, took));
+    $display("FIGURE %s_read_cycles %0d", name, took);
+    if (took > HOST_STREAM_LIMIT)
+      fail($sformatf("%s: the read of flow %0d took %0d core cycles, at most %0d", name, flow, took,
+                     HOST_STREAM_LIMIT));
+    if (value != expected)
+      fail($sformatf("%s: flow %0d reads %032h, expected %032h", name, flow, value, expected));
+  endtask
+
+  function automatic int gap_for(int offset, int shift);
+    return (offset < 0 ? -offset : 0) + shift;
+  endfunction
+
+  task automatic test_ctx_host();
+    tb_case c;
+    tb_case r;
+    logic [127:0] written;
+    logic [127:0] expected;
+    logic [127:0] value;
+    bit found;
+    int first;
+    int last;
+    int offset;
+    int shift;
+
+    c = load_case("ctx_host");
+    r = load_case("ctx_host_read");
+    found = 0;
+    foreach (r.final_contexts[i])
+      if (r.final_contexts[i].flow == HOST_FLOW) begin
+        expected = r.final_contexts[i].value;
+        found = 1;
+      end
+    if (!found || c.host_writes.size() != 1 || c.host_writes[0].flow != HOST_FLOW)
+      stop("ctx_host cases do not hold the expected host write and final context of flow 5");
+
+    first = HOST_SWEEP_FIRST;
+    last = HOST_SWEEP_LAST;
+    void'($value$plusargs("sweep_first=%d", first));
+    void'($value$plusargs("sweep_last=%d", last));
+    // each offset twice, the second time one cycle later on both sides, so that the command meets the
+    // other phase of hclk
+    for (int step = 2 * first; step <= 2 * last + 1; step++) begin
+      offset = step >>> 1;
+      shift = step & 1;
+
+      // write, then the flow's next send and the final read check it
+      setup_case(c);
+      written = context_with_delta(HOST_FLOW, c.host_writes[0].value);
+      for (int i = 0; i < 4; i++)
+        reg_write(REG_CTX_DATA0 + 16'(4 * i), written[32*i +: 32]);
+      c.sends[0].gap = gap_for(offset, shift);
+      host_command_delay = (offset > 0 ? offset : 0) + shift;
+`ifdef TSO_TB_PROBES
+      host_probe_start();
+`endif
+      start_case(c);
+      wait_case(c);
+`ifdef TSO_TB_PROBES
+      host_probe_end("write", step);
+`endif
+      host_command_delay = -1;
+      finish_case(c);
+
+      // read, which must return the context as the first send left it
+      setup_case(r);
+      r.sends[0].gap = gap_for(offset, shift);
+`ifdef TSO_TB_PROBES
+      host_probe_start();
+`endif
+      start_case(r);
+      @(posedge clk);
+      repeat ((offset > 0 ? offset : 0) + shift)
+        @(posedge clk);
+      read_context(HOST_FLOW, value);
+      wait_case(r);
+`ifdef TSO_TB_PROBES
+      host_probe_end("read", step);
+`endif
+      finish_case(r);
+      if (value != context_with_delta(HOST_FLOW, expected))
+        fail($sformatf("read of flow %0d at offset %0d returned %032h, expected %032h", HOST_FLOW, offset, value,
+                       context_with_delta(HOST_FLOW, expected)));
+    end
+
+    // a read of a flow whose final slot waits behind a stream of stage-4 hand-overs
+    test_ctx_starve("ctx_starve", 9, 0);
+    test_ctx_starve("ctx_late", 5, 8);
+
+    // a pending slot and a queued write-back of one flow at one decode, and a dropped retransmission that
+    // takes a waiting slot's context
+`ifdef TSO_TB_PROBES
+    both_hits = 0;
+`endif
+    run_named("ctx_order");
+`ifdef TSO_TB_PROBES
+    note($sformatf("%0d sends matched a pending slot and a queued write-back of their flow", both_hits));
+    if (both_hits == 0)
+      fail("ctx_order: no send matched a pending slot and a queued write-back of its flow");
+`endif
+
+`ifdef TSO_TB_PROBES
+    for (int k = 0; k <= 7; k++)
+      if (!host_offsets.exists(k))
+        fail($sformatf("no host command opened %0d cycles after its flow's write-back was handed over", k));
+    if (!host_probe_queued)
+      fail("no host command waited on a queued write-back of its flow");
+    note($sformatf("a context access was made at most %0d cycles after the write-backs were held", host_hold_longest));
+    if (host_hold_longest > 3)
+      fail($sformatf("a context access was made %0d cycles after the write-backs were held, at most 3",
+                     host_hold_longest));
+`endif
+  endtask
+
   task automatic test_tls_rate();
     tb_case c;
     c = load_case("tls_rate");
@@ -1483,12 +1722,16 @@ module tso_tb;
     report_rate(c);
   endtask
 
-  // the last group sends to one bank only, so each send needs a read and a write-back of that bank
+  // In the last three groups every send needs a read and a write-back of one bank, so N sends take about 2N
+  // cycles. Two-beat sends keep one beat per cycle, one-beat and two-beat sends in turn give 3 beats in 4
+  // cycles, and one-beat sends alone 1 in 2.
   task automatic test_bank_mix();
     tb_case c;
     c = load_case("bank_mix");
     run_case(c);
+    rate_floors[5] = 75;
     report_rate(c, "bank_mix", 50);
+    rate_floors.delete();
   endtask
 
   task automatic test_psp_rate();
@@ -2177,9 +2420,9 @@ module tso_tb;
   endtask
 
   // one process a test, so that no simulator function grows too large
-  string test_names [15] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
+  string test_names [16] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
                               "fabric_reset", "random", "tls_rate", "psp_rate", "bank_rate", "rates",
-                              "bank_mix"};
+                              "bank_mix", "ctx_host"};
   int    test_code = 0;
   int    test_seed = 1;
   bit    test_finished = 0;
@@ -2199,6 +2442,7 @@ module tso_tb;
   initial begin wait (test_code == 13); test_bank_rate(); test_finished = 1; end
   initial begin wait (test_code == 14); test_rates(); test_finished = 1; end
   initial begin wait (test_code == 15); test_bank_mix(); test_finished = 1; end
+  initial begin wait (test_code == 16); test_ctx_host(); test_finished = 1; end
 
   initial begin
     int seed;
