@@ -220,6 +220,105 @@ path of ten cycles with four spare, the macro area and the 4:1 core at 52%, the
 port budgets counted from the mean clock arrival, the pin counts per edge, the
 static IR drop of an M8 and M9 mesh, and the handling of shift mode.
 
+Context write-back queue
+------------------------
+
+The change under review gives the context pipeline a write-back queue of four
+entries: a slot hands its final context to the queue and is freed, the queue
+writes its oldest entry whose bank the waiting send does not read, and queue
+entries take part in the same-flow match. The segment assembly holds three
+payload words. Both are in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - Q1
+     - serious
+     - A host context access opened while its flow has a write-back in the
+       queue: if write-backs are held first and the access then waits for the
+       queue to clear the flow, the engine hangs; if it waits for slots only,
+       the queued write-back overwrites the host's data.
+     - None needed in the RTL, which already waits with write-backs running
+       until no slot and no queue entry holds the flow, and only then holds
+       them. The three places in the documents now state that one rule with its
+       bounds.
+     - ``+test=ctx_host`` (cases ``ctx_host``, ``ctx_host_read``) in ``make
+       bench-probes``: host commands opened 5 cycles before to 12 after the
+       hand-over. A copy that waits on slots alone fails it.
+   * - Q2
+     - serious
+     - One-beat sends of different flows that all use one bank need a read and a
+       write-back each on one single-port bank, so N of them take at least 2N -
+       (4 + SEND_SLOTS) cycles, and one beat per cycle cannot hold. The
+       documents' list of patterns was also wrong for one-beat and two-beat
+       sends alternating in one bank.
+     - No design fix with single-port banks. The rule is stated as a deviation
+       from one beat per cycle in the specification and the interface, and
+       checked against the bench.
+     - ``bank_mix`` at 6, 8 and 12 slots: 51 to 52 per 100 one-bank, 77 to 80
+       alternating, 100 for two-beat sends.
+   * - Q3
+     - moderate
+     - A final slot that misses its stage-4 hand-over waits while stage-4 hand-
+       overs go first, so a context read of its flow waited 493 cycles behind a
+       one-bank stream.
+     - While a host access waits on a flow, that flow's final slot is handed to
+       the queue ahead of the stage-4 result and of every other slot. The read
+       now takes 29 cycles.
+     - Cases ``ctx_starve`` and ``ctx_late`` in ``+test=ctx_host``, which fail
+       on the earlier RTL.
+   * - Q4
+     - minor
+     - A pending slot and a queue entry of the same flow both match one decode,
+       and the text did not say which wins.
+     - The slot wins, as in the RTL, and the text now says so.
+     - Open: case ``ctx_order`` does not reach a decode where the choice matters
+       (a mutant that prefers the queue survives).
+   * - Q5
+     - minor
+     - A dropped retransmission that took over a waiting slot's write-back could
+       be read as writing nothing back.
+     - The text states that a dropped newest slot hands its unchanged context to
+       the queue.
+     - Open: case ``ctx_order`` does not make a dropped retransmission take over
+       a waiting slot.
+   * - Q6
+     - minor
+     - A core reset loses queued write-backs of sends already delivered and
+       completed.
+     - The interface's reset section states it, and that the host rebuilds
+       contexts with a new SPI.
+     - None; neither model has the queue with a reset.
+   * - Q7
+     - minor
+     - A context access can lose two cycles to reads, not one, once the ingress
+       same-bank hold was removed.
+     - The text states up to two lost cycles and the access within three, with
+       the stop applied to both tables.
+     - Probe in ``+test=ctx_host``: at most 2 lost cycles measured.
+   * - Q8
+     - minor
+     - The plan did not name the PSP template whose first word the ring holds.
+     - The specification names the 62-byte template and the held first word.
+     - ``+test=rates`` (psp_rate at 100 per 100 at 6, 8 and 12 slots).
+   * - Q9
+     - minor
+     - The context pipeline model has one bank, no late hand-over and no core
+       reset.
+     - Not extended; the specification lists what it leaves out.
+     - ``make model`` passes on the model as it is.
+
+The review found these sound: banks cycled in turn and two banks in turn at
+one beat per cycle with at most two queue entries, same-flow runs through the
+queue, a retransmission through the queue, a resync miss with the newest
+context queued, and the 14-cycle bound with a full queue.
+
 Record tracker hand-off
 -----------------------
 
