@@ -189,11 +189,15 @@ bench-signoff:
 # the bench in a build of its own: the collision probes of the context pipeline reach inside the
 # design, which sign-off's bench may not, and the rate runs fail on the RTL as it stands, so that
 # sign-off's bench cannot list them (signoff/pending)
-BENCH_FILES := tb/macros/*.sv $(RTL_FILES) tb/tso_tb_pkg.sv tb/tso_tb_protocol.sv tb/tso_tb.sv
+# The bench instantiates tso with its default SEND_SLOTS, so these builds compile a copy of the top whose
+# default is the one asked for.
+BENCH_FILES := tb/macros/*.sv $(filter-out rtl/tso.sv,$(RTL_FILES)) tb/tso_tb_pkg.sv tb/tso_tb_protocol.sv tb/tso_tb.sv
 define bench_build
 	rm -rf $(1) && mkdir -p $(1)
+	sed 's/^\(  parameter int SEND_SLOTS = \)[0-9]*$$/\1$(SEND_SLOTS)/' rtl/tso.sv > $(1)/tso.sv
+	grep -qx '  parameter int SEND_SLOTS = $(SEND_SLOTS)' $(1)/tso.sv || { echo "rtl/tso.sv: no SEND_SLOTS default to set"; exit 1; }
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-	  -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(NUM_CORES) --Mdir $(1) --top-module tso_tb $(2) $(BENCH_FILES) \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(NUM_CORES) --Mdir $(1) --top-module tso_tb $(2) $(1)/tso.sv $(BENCH_FILES) \
 	  > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
 endef
 

@@ -77,7 +77,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=tls_follow"
     ]
   },
   "spec": "doc/specification.rst",

@@ -159,17 +159,20 @@ Bits         TLS            PSP
 [127:91]     record number
 ============ ============== ==================================================
 
-The TLS fields give the record state at the segment's first payload byte. The
-record offset counts from the first byte of the record's 5-byte header, and
-the record length is the 16-bit length field of that header. Only the length
-bytes that come before the segment's first payload byte are given: with an
-offset of 3 or less the length is zero, with an offset of 4 its low byte is
-zero. The crypto engine takes the rest from the data.
+The TLS fields give the record state at the segment's first payload byte, as
+left by every earlier send of the flow, also one whose segments are still in
+the engine. The record offset counts from the first byte of the record's 5-byte
+header, and the record length is the 16-bit length field of that header. Only
+the length bytes that come before the segment's first payload byte are given:
+with an offset of 3 or less the length is zero, with an offset of 4 its low
+byte is zero. The crypto engine takes the rest from the data.
 
 Flow context
 ------------
 
 Each flow has a 128-bit context, written by the host and advanced by sends.
+Each mode reads the upper bits in its own way, so the sends of a flow between
+two host writes of its context must all have the same mode.
 
 =========== ================ ================ ================
 Bits        Plain TCP        TLS              PSP
@@ -256,10 +259,11 @@ Ordering and rates
 
 Segments leave in the order of their sends' arrival. With ``cry_tready`` high,
 the first beat of a send's first segment is valid at most 14 clock cycles after
-the edge that takes the send's first beat, and a 65,536-byte PSP send in
-1,448-byte segments (IPv4, TCP with timestamps) leaves its last beat at most
-1,160 cycles after its first beat is taken. ``dma_tready`` is low before a send's
-first beat until the engine can meet this bound for it.
+the edge that takes the send's first beat (but see the TLS sends below), and a
+65,536-byte PSP send in 1,448-byte segments (IPv4, TCP with timestamps) leaves
+its last beat at most 1,160 cycles after its first beat is taken.
+``dma_tready`` is low before a send's first beat until the engine can meet this
+bound for it.
 
 With ``cry_tready`` high the engine delivers one beat per cycle for sends of two
 or more output beats. A stream of one-beat sends also runs at one per cycle,
@@ -268,6 +272,14 @@ except where consecutive sends of different flows fall in the same context bank
 memory access is open (see Registers). A TLS send whose beat
 holds more than one record boundary stalls the stream for one cycle per extra
 boundary.
+
+A TLS send that does not continue the sequence of the newest send of its flow
+in the engine, a retransmission or the first send of a flow with no send in the
+engine, must see the resync entries of every send before it. When it follows a
+TLS send of its resync set (``flow mod 256``) within about ten cycles, it waits
+until that send's entries are written, and its first beat then comes one cycle
+later than the bound above for each record-boundary stall of the sends it waits
+for.
 
 Registers
 ---------

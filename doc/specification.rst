@@ -189,20 +189,29 @@ Cycle Stage
 1     decode: sequence number, slot match and allocation, context and resync reads
 2     context bank data and resync compare registered
 3     same-flow bypass merged and registered, header patch step 1
-4     retransmission decision, resync drop, new context, segment 0 metadata,
-      completion, patch step 2, tracker and cutter load
-5     segment command buffer
+4     retransmission decision, resync drop, new context, segment 0 metadata
+      without the TLS record fields, completion, patch step 2, tracker and
+      cutter load
+5     segment command buffer, where a TLS segment meets its record state from
+      the tracker
 6     back end takes the command (segment assembly)
 7-8   assembly merge and empty-buffer bypass
 9-10  output skid register, ``cry_tvalid`` high
 ===== ==============================================================================
 
-A template longer than 64 bytes adds one cycle, and so does a context bank
-that the send before it, of another flow, reads in the same cycle. The measured worst first beat is 11 cycles
-against the bound of 14. The first segment's template goes from the ingress
-registers straight to the patcher, so a one-segment send never reads the
-header store. The payload passes the payload rotator in parallel with the
-header path, since its shift follows from the descriptor alone.
+A template longer than 64 bytes adds one cycle, and so does a context bank that
+the send before it, of another flow, reads in the same cycle. The measured
+worst first beat is 11 cycles for a send that does not wait for the resync
+table (see Admission), against the bound of 14. The first segment's template
+goes from the ingress registers straight to the patcher, so a one-segment send
+never reads the header store. The payload passes the payload rotator in
+parallel with the header path, since its shift follows from the descriptor
+alone.
+
+The tracker takes a TLS send's first payload word at cycle 5, as the first
+segment's command enters the command buffer, and records segment 0's state as
+the word enters. The state is therefore there when the back end takes the
+command, unless earlier words hold the tracker back.
 
 Admission
 ---------
@@ -212,15 +221,50 @@ a free send slot, a free completion credit, no host context access waiting on
 the send's flow, and no earlier work that could delay the new send's first
 beat past 14 cycles. The engine holds new sends while it still has segments to
 cut for earlier sends, or while a multi-segment send is between decode and the
-patch. Record-boundary stalls are not known at admission, so a TLS send can delay
-the first beat of the send after it. The input register therefore checks each
-TLS beat for record headers whose length is below 59, the only ones that can
-stall the tracker. When a send's beats can cost at most one stall cycle, the
-next send is taken one cycle after its last beat, with the admission threshold
-one cycle tighter while that stall is possible. Otherwise, and for a send of
-the same flow, which needs the previous send's final record state, the next
-send waits until the tracker has finished the TLS send. At most four TLS
-sends are between their first beat and the end of tracking.
+patch. Admission does not wait for the tracker's record state. A send of the
+same flow as a TLS send in flight is taken at once and gets its record state
+inside the tracker (see Record tracker). ``dma_tready`` is low for one cycle
+after the beat that starts a TLS send when that beat is also the send's last,
+because a TLS send that started in the next cycle would overwrite the resync
+result before its stage 4.
+
+Record-boundary stalls are not known at admission, so a TLS send can delay the
+first beat of the send after it. The ingress therefore counts, for each TLS
+send and on the port as each beat is taken, the groups of four lanes that may
+hold a record header whose length is below 59. Only such headers can stall the
+tracker, and a group holds one record start at most, so each group can cost one
+stall cycle. A beat with three such groups or more counts as seven. Admission
+adds up the counts of the TLS sends that the tracker has not finished, that of
+a send's last beat included. The backlog estimate of admission runs at least
+three cycles above the true backlog, so the first three possible stall cycles
+need no margin, and each further one lowers the admission threshold by one
+cycle. A send whose count reaches seven, or that has more than one segment,
+holds the next send until the tracker has finished it. At most four TLS sends
+are between their first beat and the tracker's take of their last payload word,
+the depth of the tracker's send queue.
+
+A retransmission must see every resync entry of the sends before it, and the
+tracker writes those entries only as it passes their words. A TLS send therefore
+waits in the input register while its resync set has an earlier TLS send that
+may still write entries. Such a send is one that is not known from stage 4 to be
+a retransmission and whose last word has not left the tracker's loop. A word in
+which no record can end leaves in the cycle it enters, and then counts as gone
+in that cycle already. The lookup compares the entries read from the banks,
+replaced by the newest write to the same set and way that is still queued or
+reaches the write queue in the compare cycle, so it sees every entry of a send
+as soon as the send's last word has left the loop.
+
+A send that continues the newest send of its flow in the engine does not wait,
+because it is a new send and needs no lookup. It continues that send when its
+sequence number equals that send's sequence number plus its payload length and
+that send is new (known from stage 4 or by the same rule one send earlier), or
+is the only send of the set that may still write entries. The check is made as
+the send's starting beat is taken, so that ``dma_tready`` is low for the beat
+after it. A send waits, then, only when it follows a TLS send of its resync set
+within about ten cycles and is a retransmission or the first send of a flow
+with no send in the engine. Its first beat still comes within 14 cycles, since
+the tracker passes the earlier send's words ahead of the back end, unless
+record-boundary stalls hold the tracker back, one cycle for each.
 
 Flow-context pipeline
 ---------------------
@@ -232,9 +276,20 @@ the SRAM read over every slot whose write-back has not been issued, and a
 write-back issued between the read and the compare is forwarded. Only the
 newest pending slot of a flow writes back, and reads have priority over
 write-backs. A retransmission changes only the IPv4 ID and the IV counter in
-the merged context and tracks its own sequence and record state apart. The
-end-of-send values are final only after the send has been cut and tracked, and
-a later send of the flow waits for them.
+the merged context and tracks its own sequence and record state apart.
+
+A one-segment send of any mode is final at stage 4, where a send of its flow
+right behind it takes the merged context, and a multi-segment send is final once
+its segments are counted. Until then a later send of the flow waits at
+admission. The TLS record fields (record length, offset and number) are the
+exception. They are final only after the tracker has passed the send, and a
+later send takes them from the tracker, whatever the bypass gave it. When the
+tracker finishes a new TLS send, it writes the send's final record state into
+the slot of every send of that flow, three cycles after the send's last word
+left the loop. A slot that has taken such a write before its own stage 4 result
+keeps the written record fields. The newest slot of a TLS flow writes back only
+after the tracker has finished its own send, so the context SRAM takes the
+record fields in the same 128-bit write as the other fields.
 
 The write-back queue is kept in age order. A queued write-back whose flow has a
 younger slot is dropped and forwards its context like an issued one. A send
@@ -243,6 +298,14 @@ in that decode cycle is forwarded to it. A host access has the lowest memory
 priority. Once it has lost two cycles to send reads, admission stops for every
 flow until it is taken, so its wait is bounded.
 
+A host context access waits until no slot holds its flow. A TLS slot is held
+until the tracker has finished its send and, for the newest slot, until it has
+written back, so no record state write of the tracker is pending for the flow
+when the access is made, and the next send of the flow reads the host's value.
+A core reset clears the slots, the tracker and its queues. The context SRAM
+keeps what the last write-backs left, and the cleared context valid bit drops
+every send until the host has rewritten the contexts.
+
 Record tracker
 --------------
 
@@ -250,21 +313,66 @@ The tracker takes one aligned payload word per cycle and resolves one record
 boundary per cycle. A word with more boundaries stalls the payload one cycle
 for each extra boundary. The remaining-byte update is a one-cycle loop. The
 candidate record length at every lane is extracted one stage earlier, so the
-loop holds only the lane select, the subtraction and the compare, and the
-same-flow bypass enters it only at the register's input.
+loop holds only the lane select, the subtraction and the compare.
+
+Sends enter a queue of four at stage 4 and are tracked in order. The record
+state at a send's first payload byte is chosen from registers as its first word
+enters the loop:
+
+=============================== ================================================
+Source                          Taken by
+=============================== ================================================
+end-of-send register            a new send whose flow's last new send was the
+                                last send through the loop
+update register                 a new send whose flow's last new send is being
+                                written into the slots in this cycle
+send slot                       every other new send
+resync result of stage 4        a retransmission, whose record number the
+                                tracker completes from the flow's record number
+                                in the update register or the slot
+=============================== ================================================
+
+The end-of-send register takes the state after a send's last word, with the
+record offset counted to the send's end, in the cycle that word leaves the
+loop. This is the same-flow bypass of the tracker, and it enters the loop only
+through the initial-state path at the register's input. When the next send's
+first word enters in the very cycle that the last word leaves, the register is
+not written yet, and the loop's register keeps the state instead. For this the
+loop moves its positions on by the byte count of the word it leaves, which is
+64 for every word but a send's last, so that after a send's last word they
+count from the send's end. The loop still holds only the lane select, one
+subtraction and the compare. Segment 0 of such a send takes its state in its
+first word's first loop cycle. When a record header starts within the last
+four bytes of the previous send, or began earlier and is still cut off, the
+state comes instead from the loop's registers, which hold the record's start
+and its header bytes so far, and enters through the initial-state path with
+the length bytes of the new word. The bypass costs no cycle in either case.
+
+When a send starts inside the first four bytes of a record header, the
+initial-state path takes the missing length bytes from the first bytes of the
+send's first word, whichever source gave the state. A send that starts with a
+record header writes that record's resync entry from the same path.
+
+The tracker keeps the record state at every segment's first payload byte in a
+queue of four, segment 0 from the initial state as the first word enters and
+later segments from the loop. The head of the command buffer waits for its
+state, so the record fields of every TLS segment's metadata are bound after the
+tracker, while the key index comes from the header path. A dropped send's words
+are skipped and leave no state.
 
 Model checking
 --------------
 
 Two Murphi models, run by ``make model``, check the protocol state that the
-engine reads and writes back later. Both finish in about two minutes together.
+engine reads and writes back later. Both finish in about four minutes together,
+with four threads each.
 
 ============ ============================================== ============= ========
 Model        Size                                           States        Time
 ============ ============================================== ============= ========
-ctx_pipe     3 flows in one bank, 3 slots, 2-bit counters,  1,241,576     35 s
+ctx_pipe     3 flows in one bank, 3 slots, 2-bit counters,  2,859,444     111 s
              up to 2 segments a send
-exchange     1 flow, 2 slots, 2 completion credits, 2       21,965,510    67 s
+exchange     1 flow, 2 slots, 2 completion credits, 2       22,522,087    78 s
              resync ways, 3 sends, 1 reset of each domain
 ============ ============================================== ============= ========
 
@@ -272,11 +380,18 @@ The context pipeline model runs cycle by cycle with the slots, the write-back
 queue and the bank, and checks that every send sees the newest context, that
 no update is lost, that IVs and IPv4 IDs of a flow follow one another between
 host writes, that record numbers of new sends never fall, that a host write is
-taken within three cycles, and that the engine always drains. The exchange
-model checks the resync lookup against every entry written by earlier sends,
-completion order and credits, IV reuse across a core reset, and the CSR
-crossing under both resets, where an acknowledge must never answer another
-access and no access may take effect after its ERROR.
+taken within three cycles, and that the engine always drains. The record number
+takes the tracker's way in it. The bypass gives a slot only a first value, and
+the cutter, which stands for the tracker, gives a send its record number as it
+starts, from the last send it tracked when that was a new send of the flow and
+from the send's slot otherwise. A new send's final record number goes into
+every slot of its flow as its tracking ends. The exchange model checks the
+resync lookup against every entry written by earlier sends, completion order
+and credits, IV reuse across a core reset, and the CSR crossing under both
+resets, where an acknowledge must never answer another access and no access
+may take effect after its ERROR. In it a send is admitted once the send before
+it has taken its context, and a retransmission looks the table up only once
+every earlier send has passed the tracker.
 
 The models found these rules, which the design follows:
 
@@ -287,8 +402,13 @@ The models found these rules, which the design follows:
 - A host access could starve while sends of other flows read the bank every
   cycle. Admission now stops once it has lost two cycles.
 - A retransmission could look the table up before an earlier send's entry was
-  written. A send waits while its resync set matches a TLS send still tracked
-  or a queued write.
+  written. A TLS send waits while its resync set has a send that may still
+  write entries, unless it continues its flow's newest new send.
+- A slot can take the tracker's record number between the read of its first
+  value and its own stage 4 result. It keeps the tracker's, or a send tracked
+  from the slot starts from an old record number.
+- A host context write replaces the record number that the tracker keeps for
+  the flow of its last send, which must then be forgotten.
 - The core holds its reset indication until the fabric side has seen it and the
   cut-off request has fallen at the core, and the fabric side waits until the
   core has seen the request low. The 16-cycle and seven-cycle waits of the

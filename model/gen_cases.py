@@ -1098,10 +1098,9 @@ class NonZeroRandom(random.Random):
 
 
 def case_admission():
-    # A one-segment TLS send that can stall the tracker once at most lets the next send of another flow and
-    # another resync set in one cycle after its last beat. Each group starts with the engine empty, so that
-    # no latency bound holds the sends, and the sends after the TLS ones use flows that earlier sends left
-    # in the slots.
+    # A one-segment TLS send lets the next send of another flow and another resync set in right behind its
+    # last beat. Each group starts with the engine empty, so that no latency bound holds the sends, and the
+    # sends after the TLS ones use flows that earlier sends left in the slots.
     case = Case("admission", 13)
     records = [Flow(case, 770 + k, MODE_TLS, mss=1448, options="none", record=(100, 16000, k),
                     records=lambda rng: TLS_FULL_RECORD) for k in range(4)]
@@ -1118,10 +1117,10 @@ def case_admission():
         for index, record in enumerate(records):
             case.gap(24)
             case.send(record, 64 * (1 + index % 2) + case.rng.randint(1, 40))
-            case.gap(0, 2)
+            case.gap(0, 1)
             case.send(plain if index % 2 == 0 else psp, 1)
             case.send(records[(index + 1) % 4], 64 + case.rng.randint(1, 40))
-            case.gap(0, 2)
+            case.gap(0, 1)
             case.send(psp if index % 2 == 0 else plain, 1)
 
     # runs of TLS sends of four flows that write resync entries, each run with one resync miss, and then
@@ -1184,8 +1183,8 @@ def case_bank_cycle():
 def case_deep_slots():
     # The write-backs of a bank cycle fall behind, so that sends hold every slot. The flows of each bank
     # share a resync set. TLS sends inside cycles of varied length, some of two segments and some dropped,
-    # reach the high slots. Then one-segment TLS sends each let a send of one of those sets in one cycle
-    # after their last beat.
+    # reach the high slots. Then one-segment TLS sends each let a send of one of those sets in right behind
+    # their last beat.
     case = Case("deep_slots", 16, junk=True)
     families = [[Flow(case, bank + 256 * k, MODE_TCP, mss=1448, options="none") for k in range(8)]
                 for bank in range(4)]
@@ -1212,10 +1211,75 @@ def case_deep_slots():
     for turn in range(8):
         case.gap(24)
         case.send(clean[turn % 4], 64 + case.rng.randint(1, 40))
-        case.gap(0, 2)
+        case.gap(0, 1)
         case.send(plain[turn % 4], 1)
     return case
 
+
+
+def case_tls_follow():
+    # TLS sends right behind a new TLS send of their resync set, taken at once. Retransmissions wait before
+    # decode until the new send's last word has left the tracker and find its entries in the write queue,
+    # and new sends of the flow take the record state inside the tracker, also from a send that ended inside
+    # the first four bytes of a record header.
+    case = Case("tls_follow", 17)
+    rng = case.rng
+    lengths = lambda r: r.randint(60, 400)
+    main = Flow(case, 630, MODE_TLS, mss=1448, options="none", record=(0, 0, 3), records=lengths)
+    other = Flow(case, 630 + 512, MODE_TLS, mss=1448, options="none", record=(0, 0, 7), records=lengths)
+    cut = Flow(case, 640, MODE_TLS, mss=1448, options="none", record=(0, 0, 8190), records=lambda r: r.randint(300, 700))
+    dense = Flow(case, 630 + 256, MODE_TLS, mss=1448, options="none", record=(0, 0, 11), records=lambda r: r.randint(20, 30))
+    plain = [Flow(case, 650 + k, MODE_TCP, mss=1448, options="none") for k in range(5)]
+    for flow in (main, other, cut, dense):
+        flow.stream = TlsStream(NonZeroRandom(flow.number), flow.next_seq, flow.stream.chooser)
+
+    # one to three new sends, one of another flow of the set among them, then a retransmission, a miss or a
+    # retransmission of the other flow; a retransmission inside a record header cut off by its send's end
+    # misses
+    hits = 0
+    for beats in range(1, 9):
+        for turn in range(4):
+            case.gap(24)
+            for k in range((1, 2, 3, 2)[turn]):
+                flow = other if (turn == 3 and k == 1) else main
+                extra = rng.choice([0, 5, 9, 10, 40, 63]) if beats > 1 else rng.randint(0, 8)
+                case.send(flow, max(1, 64 * beats - 54 - extra))
+            seq, plen = main.history[-1]
+            if turn == 1:
+                result = case.send(main, 40, seq=(seq - 500000) & MASK32, payload=rng.randbytes(40))
+                assert result.status == STATUS_RESYNC_MISS
+            elif turn == 3:
+                seq, plen = other.history[-1]
+                result = case.send(other, rng.randint(5, 60), seq=(seq + rng.randrange(plen)) & MASK32)
+            else:
+                result = case.send(main, rng.randint(5, 60), seq=(seq + rng.randrange(plen)) & MASK32)
+            hits += result.retransmission and result.status == STATUS_SENT
+    assert hits >= 12, hits
+
+    # retransmissions that continue one another, and a short new send of another flow of the set between
+    # them, whose entries can evict the way that the last retransmission would hit
+    case.gap(24)
+    case.send(main, 400)
+    evicted = 0
+    for turn in range(12):
+        case.gap(24)
+        for k in range(turn % 6):
+            case.send(plain[k], 1)
+        seq, plen = main.history[-1]
+        first = (seq + 100 + 20 * turn) & MASK32
+        case.send(main, 30, seq=first)
+        case.send(main, 30, seq=(first + 30) & MASK32)
+        case.send(dense, 74)
+        evicted += case.send(main, 20, seq=(first + 60) & MASK32).status == STATUS_RESYNC_MISS
+    assert evicted >= 2, evicted
+
+    # new sends of one flow back to back, each ending one to four bytes into a record header
+    for turn in range(12):
+        case.gap(24)
+        for k in range(4):
+            start = cut.stream.record_start_after(cut.next_seq, rng.randint(130, 450))
+            case.send(cut, (start + 1 + (turn + k) % 4 - cut.next_seq) & MASK32)
+    return case
 
 CASES = [
     case_psp64k,
@@ -1237,6 +1301,7 @@ CASES = [
     case_psp_rate,
     case_bank_cycle,
     case_deep_slots,
+    case_tls_follow,
 ]
 
 

@@ -40,7 +40,6 @@ module tso_cutter #(
   input  logic [81:0]                 push_desc,
   input  logic [31:0]                 push_seq,
   input  logic [127:0]                push_context,
-  input  logic [79:0]                 push_fields,
   input  logic                        push_retransmit,
   input  logic [5:0]                  push_entry,
   output logic                        engine_busy,
@@ -79,7 +78,6 @@ module tso_cutter #(
   localparam logic [1:0] MODE_TLS = 2'd1;
   localparam logic [1:0] MODE_PSP = 2'd2;
   localparam int SIDE = 14 + 6 + 1 + 1 + 128 + 1 + 1;
-  localparam int FIELDS_DEPTH = 4;
 
   // segment count
   logic                 counting;
@@ -96,7 +94,6 @@ module tso_cutter #(
   // engine queue
   logic [SLOTS-1:0][SLOT_BITS-1:0] queue_slot;
   logic [SLOTS-1:0]                queue_first;
-  logic [SLOTS-1:0]                queue_tls;
   logic [SLOT_BITS:0]              queue_count;
   logic [SLOT_BITS:0]              queue_fill;
   logic                            queue_pop;
@@ -109,14 +106,8 @@ module tso_cutter #(
   logic [127:0]                    load_context;
   logic [15:0]                     load_ipid;
   logic [47:0]                     load_iv;
-  logic [79:0]                     load_fields;
   logic                            load_retransmit;
   logic [5:0]                      load_entry;
-  logic [FIELDS_DEPTH-1:0][79:0]   first_fields;
-  logic [2:0]                      fields_count;
-  logic [2:0]                      fields_fill;
-  logic                            fields_push;
-  logic                            fields_pop;
 
   // send in the engine
   logic                 cur_valid;
@@ -133,7 +124,6 @@ module tso_cutter #(
   logic                 cur_retransmit;
   logic [31:0]          cur_spi;
   logic [11:0]          cur_key;
-  logic [79:0]          cur_fields;
   logic [9:0]           cur_index;
   logic                 cur_first;
   logic [16:0]          cur_position;
@@ -268,11 +258,9 @@ module tso_cutter #(
       if (push && !direct && queue_fill == (SLOT_BITS+1)'(i)) begin
         queue_slot[i] <= push_slot;
         queue_first[i] <= push_from_first;
-        queue_tls[i] <= push_from_first & (push_desc[23:22] == MODE_TLS);
       end else if (queue_pop && i < SLOTS - 1) begin
         queue_slot[i] <= queue_slot[i+1];
         queue_first[i] <= queue_first[i+1];
-        queue_tls[i] <= queue_tls[i+1];
       end
     end
   end
@@ -280,31 +268,6 @@ module tso_cutter #(
   // a send admitted while the engine has segments to launch would meet it at the patcher and miss
   // the straight path, so admission waits for the engine
   assign engine_busy = cur_valid | (queue_count != '0);
-
-  // first segment metadata of the TLS sends whose first segment waits in the queue, in order
-  // Only sends admitted before the engine became busy can be there, and admission lets at most four
-  // TLS sends in ahead of the tracker.
-  assign fields_push = push & ~direct & push_from_first & (push_desc[23:22] == MODE_TLS);
-  assign fields_pop = queue_pop & queue_tls[0];
-  assign fields_fill = fields_count - {2'd0, fields_pop};
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fields_count <= '0;
-    end else begin
-      fields_count <= fields_fill + {2'd0, fields_push};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < FIELDS_DEPTH; i++) begin
-      if (fields_push && fields_fill == 3'(i)) begin
-        first_fields[i] <= push_fields;
-      end else if (fields_pop && i < FIELDS_DEPTH - 1) begin
-        first_fields[i] <= first_fields[i+1];
-      end
-    end
-  end
 
   // load the next send
   assign load = queue_pop | direct;
@@ -316,7 +279,6 @@ module tso_cutter #(
       load_desc = push_desc;
       load_seq = push_seq;
       load_context = push_context;
-      load_fields = push_fields;
       load_retransmit = push_retransmit;
       load_entry = push_entry;
     end else begin
@@ -325,7 +287,6 @@ module tso_cutter #(
       load_desc = '0;
       load_seq = '0;
       load_context = '0;
-      load_fields = first_fields[0];
       load_retransmit = 1'b0;
       load_entry = '0;
       for (int s = 0; s < SLOTS; s++) begin
@@ -369,7 +330,6 @@ module tso_cutter #(
       cur_retransmit <= load_retransmit;
       cur_spi <= load_context[79:48];
       cur_key <= load_context[90:79];
-      cur_fields <= load_fields;
       if (load_first) begin
         cur_index <= 10'd0;
         cur_first <= 1'b1;
@@ -406,18 +366,16 @@ module tso_cutter #(
 
   assign fast_take = offer & idle & credit;
 
-  // a later TLS segment takes its record state at the head of the command buffer
+  // a TLS segment takes its record state at the head of the command buffer
   assign launch_last = cur_left <= {3'd0, cur_mss};
   assign launch_plen = launch_last ? cur_left[13:0] : cur_mss;
-  assign launch_state = (cur_mode == MODE_TLS) & ~cur_first;
+  assign launch_state = cur_mode == MODE_TLS;
   assign launch = cur_valid & credit & ~store_busy & ~fast_take;
 
   always_comb begin
     launch_fields = '0;
     if (cur_mode == MODE_PSP) begin
       launch_fields = {cur_iv, cur_spi};
-    end else if (cur_mode == MODE_TLS && cur_first) begin
-      launch_fields = cur_fields;
     end else if (cur_mode == MODE_TLS) begin
       launch_fields = {37'd0, cur_key, 31'd0};
     end
@@ -471,7 +429,7 @@ module tso_cutter #(
       in_plen = fast_plen;
       in_first = 1'b1;
       in_last = fast_last;
-      in_side = {2'b00, 128'd0, fast_last, fast_desc[23:22] == MODE_PSP, 6'd0, fast_plen};
+      in_side = {fast_desc[23:22] == MODE_TLS, 1'b0, 128'd0, fast_last, fast_desc[23:22] == MODE_PSP, 6'd0, fast_plen};
     end else begin
       in_template = store_data;
       in_hlen = read_hlen;

@@ -103,7 +103,11 @@ module tso_front #(
   logic [SLOTS-1:0][5:0]      slot_entry;
   logic [SLOTS-1:0]           written;
   logic [SLOTS-1:0]           writing;
-  logic [SLOTS-1:0]           slot_tls;
+  logic [SLOTS-1:0]           slot_writer;
+  logic [SLOTS-1:0][31:0]     slot_next;
+  logic [SLOTS-1:0]           slot_new;
+  logic                       start_continues;
+  logic                       start_new;
 
   // context and resync memories
   logic [127:0]          ctx_data;
@@ -123,7 +127,6 @@ module tso_front #(
   logic [63:0]           rs_start_data;
   logic                  rs_write_space;
   logic [5:0]            rs_pending_valid;
-  logic [5:0][7:0]       rs_pending_set;
   logic                  rs_host_go;
   logic                  rs_host_taken;
   logic [63:0]           rs_host_data;
@@ -170,12 +173,21 @@ module tso_front #(
   logic                  state_valid;
   logic [67:0]           state_data;
   logic                  state_pop;
+  logic                  track_leaving;
+  logic [SLOT_BITS-1:0]  track_leaving_slot;
+  logic                  track_ending;
+  logic [SLOT_BITS-1:0]  track_ending_slot;
   logic                  track_done;
   logic [SLOT_BITS-1:0]  track_done_slot;
   logic                  track_update;
   logic [67:0]           track_record;
   logic                  track_skip;
   logic [SLOT_BITS-1:0]  track_skip_slot;
+  logic [10:0]           track_flow;
+  logic [SLOT_BITS-1:0]  track_head_slot;
+  logic [67:0]           track_head_record;
+  logic                  track_pop;
+  logic                  host_context_write;
 
   // stage 2: context bank data arrives
   logic                  e2_valid;
@@ -227,8 +239,6 @@ module tso_front #(
   logic [15:0]           record_offset;
   logic [15:0]           record_length;
   logic [36:0]           record_number;
-  logic [12:0]           number_back;
-  logic [15:0]           visible_length;
   logic [79:0]           fields;
   logic [13:0]           first_plen;
   logic [127:0]          fast_tuser;
@@ -283,7 +293,6 @@ module tso_front #(
     .tls_done_slot (track_done_slot),
     .tls_skip     (track_skip),
     .tls_skip_slot (track_skip_slot),
-    .state_held   (state_valid),
     .cpl_credit   (cpl_credit),
     .queue_count  (queue_count),
     .queue_pops   (queue_pops),
@@ -294,15 +303,19 @@ module tso_front #(
     .open_valid   (open_valid),
     .slot_flow    (slot_flow),
     .match_valid  (match_valid),
-    .slot_tls     (slot_tls),
+    .slot_writer  (slot_writer),
+    .slot_next    (slot_next),
+    .slot_new     (slot_new),
+    .track_pop    (track_pop),
     .rs_pending_valid (rs_pending_valid),
-    .rs_pending_set (rs_pending_set),
     .cpl_reserve  (cpl_reserve),
     .stat_send    (stat_send),
     .start        (start),
     .start_keep   (start_keep),
     .start_slot   (start_slot),
     .start_hit    (start_hit),
+    .start_continues (start_continues),
+    .start_new    (start_new),
     .start_last   (start_last),
     .start_desc   (start_desc),
     .start_seq    (start_seq),
@@ -347,6 +360,8 @@ module tso_front #(
     .alloc_seq         (start_seq),
     .alloc_last        (start_last),
     .alloc_hit         (start_hit),
+    .alloc_continues   (start_continues),
+    .alloc_new         (start_new),
     .result            (e3_valid & e3_keep),
     .result_slot       (e3_slot),
     .result_context    ({e3_base[127:32], merged[31:0]}),
@@ -358,11 +373,16 @@ module tso_front #(
     .count_done        (count_done),
     .count_slot        (count_done_slot),
     .count_segments    (count_segments),
+    .track_leaving     (track_leaving),
+    .track_leaving_slot (track_leaving_slot),
+    .track_ending      (track_ending),
+    .track_ending_slot (track_ending_slot),
     .track_done        (track_done),
     .track_slot        (track_done_slot),
     .skip_done         (track_skip),
     .skip_slot         (track_skip_slot),
     .track_update      (track_update),
+    .track_flow        (track_flow),
     .track_record      (track_record),
     .segments_done     (segments_done),
     .segments_slot     (segments_slot),
@@ -386,7 +406,10 @@ module tso_front #(
     .slot_step         (slot_step),
     .slot_psp          (slot_psp),
     .slot_retransmit   (slot_retransmit),
-    .slot_entry        (slot_entry)
+    .slot_entry        (slot_entry),
+    .slot_writer       (slot_writer),
+    .slot_next         (slot_next),
+    .slot_new          (slot_new)
   );
 
   tso_ctx #(
@@ -437,7 +460,6 @@ module tso_front #(
     .second_data      (rs_start_data),
     .write_space      (rs_write_space),
     .pending_valid    (rs_pending_valid),
-    .pending_set      (rs_pending_set),
     .host_go          (rs_host_go),
     .host_write       (host_write_q),
     .host_index       (host_index_q[9:0]),
@@ -445,12 +467,6 @@ module tso_front #(
     .host_taken       (rs_host_taken),
     .host_data        (rs_host_data)
   );
-
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      slot_tls[s] = slot_desc[s][23:22] == MODE_TLS;
-    end
-  end
 
   // stage 2
   always_ff @(posedge clk) begin
@@ -596,32 +612,25 @@ module tso_front #(
   assign direct_valid = e3_valid & e3_keep & e3_single & ~e3_tls & |(match_valid & e3_select) &
                         ~(start & start_keep & |(start_hit & e3_select));
 
-  // record state at the first payload byte
-  assign number_back = e3_base[103:91] - rs_number;
-
+  // the tracker takes a new send's record state from its own loop or the slot, so this one serves a
+  // retransmission, whose record number the tracker completes from the flow's as its first word enters
   always_comb begin
     if (retransmit) begin
       record_offset = rs_offset;
       record_length = {1'b0, rs_length};
-      record_number = e3_base[127:91] - {24'd0, number_back};
+      record_number = {24'd0, rs_number};
     end else begin
       record_offset = {1'b0, e3_base[78:64]};
       record_length = e3_base[63:48];
       record_number = e3_base[127:91];
     end
-    if (record_offset <= 16'd3) begin
-      visible_length = 16'd0;
-    end else if (record_offset == 16'd4) begin
-      visible_length = {record_length[15:8], 8'd0};
-    end else begin
-      visible_length = record_length;
-    end
   end
 
+  // the record fields of TLS metadata join at the command buffer from the tracker
   always_comb begin
     fields = '0;
     if (e3_tls) begin
-      fields = {record_number, e3_base[90:79], record_offset[14:0], visible_length};
+      fields = {37'd0, e3_base[90:79], 31'd0};
     end else if (e3_psp) begin
       fields = e3_base[127:48];
     end
@@ -692,7 +701,6 @@ module tso_front #(
     .push_desc       (e3_desc),
     .push_seq        (e3_seq),
     .push_context    (e3_base),
-    .push_fields     (fields),
     .push_retransmit (retransmit),
     .push_entry      (e3_entry),
     .engine_busy     (engine_busy),
@@ -724,6 +732,10 @@ module tso_front #(
 
   // every kept TLS send goes to the tracker, a dropped one too, so that its payload is skipped
   assign track_load = e3_valid & e3_keep & e3_tls;
+  assign track_pop = track_take & track_end;
+  assign host_context_write = ctx_host_go & ctx_host_taken & host_write_q;
+  assign track_head_record = {slot_context[track_head_slot][127:91], slot_context[track_head_slot][78:64],
+                              slot_context[track_head_slot][63:48]};
 
   tso_tracker #(
     .SLOT_BITS (SLOT_BITS)
@@ -750,6 +762,9 @@ module tso_front #(
     .ahead_data   (ahead_data),
     .ahead_bytes  (ahead_bytes),
     .word_take    (track_take),
+    .head_slot    (track_head_slot),
+    .head_record  (track_head_record),
+    .forget       (host_context_write),
     .state_valid  (state_valid),
     .state_data   (state_data),
     .state_pop    (state_pop),
@@ -762,9 +777,14 @@ module tso_front #(
     .start_write_set  (rs_start_set),
     .start_write_data (rs_start_data),
     .write_space  (rs_write_space),
+    .leaving      (track_leaving),
+    .leaving_slot (track_leaving_slot),
+    .ending       (track_ending),
+    .ending_slot  (track_ending_slot),
     .done         (track_done),
     .done_slot    (track_done_slot),
     .update       (track_update),
+    .update_flow  (track_flow),
     .record       (track_record),
     .drop_done    (track_skip),
     .drop_slot    (track_skip_slot)

@@ -27,7 +27,6 @@ module tso_ingress #(
   input  logic [SLOT_BITS-1:0]       tls_done_slot,
   input  logic                       tls_skip,
   input  logic [SLOT_BITS-1:0]       tls_skip_slot,
-  input  logic                       state_held,
   input  logic                       cpl_credit,
   input  logic [2:0]                 queue_count,
   input  logic [1:0]                 queue_pops,
@@ -38,9 +37,11 @@ module tso_ingress #(
   input  logic [SLOTS-1:0]           open_valid,
   input  logic [SLOTS-1:0][10:0]     slot_flow,
   input  logic [SLOTS-1:0]           match_valid,
-  input  logic [SLOTS-1:0]           slot_tls,
+  input  logic [SLOTS-1:0]           slot_writer,
+  input  logic [SLOTS-1:0][31:0]     slot_next,
+  input  logic [SLOTS-1:0]           slot_new,
+  input  logic                       track_pop,
   input  logic [5:0]                 rs_pending_valid,
-  input  logic [5:0][7:0]            rs_pending_set,
 
   output logic                       cpl_reserve,
   output logic                       stat_send,
@@ -50,6 +51,8 @@ module tso_ingress #(
   output logic                       start_keep,
   output logic [SLOT_BITS-1:0]       start_slot,
   output logic [SLOTS-1:0]           start_hit,
+  output logic                       start_continues,
+  output logic                       start_new,
   output logic                       start_last,
   output logic [81:0]                start_desc,
   output logic [31:0]                start_seq,
@@ -93,6 +96,10 @@ module tso_ingress #(
   localparam logic [1:0] MODE_PSP = 2'd2;
   localparam int TLS_SENDS = 4;
 
+  // the backlog estimate runs at least three cycles above the true backlog, so that many possible stall
+  // cycles fit without a margin
+  localparam int STALL_SLACK = 3;
+
   // input register
   logic               in_valid;
   logic [511:0]       in_data;
@@ -129,28 +136,61 @@ module tso_ingress #(
   logic               tls_open;
   logic [2:0]         tls_count;
   logic [SLOTS-1:0]   tls_dirty;
-  logic [SLOTS-1:0]   tls_stall;
-  logic               stall_many;
-  logic               stall_now;
-  logic               tight;
+  logic [SLOTS-1:0][2:0] tls_flags;
   logic               tls_end;
+  logic               tls_lost;
   logic               tls_clear;
-  logic               tls_passing;
-  logic               send_one;
-  logic               send_two;
+  logic               dirty;
+  logic               last_dirty;
+
+  // possible tracker stalls, counted on the port
+  logic [10:0]        port_index;
+  logic [7:0]         port_send_hlen;
+  logic               port_send_tls;
+  logic [5:0]         port_send_end;
+  logic               port_send_single;
   logic [15:0]        short_group;
-  logic [3:0]         quad_one;
-  logic [3:0]         quad_two;
-  logic               beat_one;
-  logic               beat_two;
-  logic               final_one;
-  logic               final_two;
-  logic [7:0]         in_prev_byte;
   logic [59:0]        short_lane;
   logic [59:0]        lane_payload;
   logic [3:0]         carry_short;
   logic               beyond;
-  logic               set_pass;
+  logic [7:0][1:0]    pair_count;
+  logic [3:0][1:0]    quad_count;
+  logic [1:0][1:0]    half_count;
+  logic [1:0]         port_count;
+  logic [3:0]         send_sum;
+  logic [2:0]         port_send_count;
+  logic               port_send_dirty;
+  logic [2:0]         send_count;
+  logic [2:0]         last_count;
+  logic [6:0]         stall_sum;
+  logic               last_pending;
+  logic [6:0]         stall_base;
+  logic [1:0]         port_stalls;
+  logic [6:0]         stall_done;
+
+  // resync check of a TLS send's starting beat
+  logic               taking_start;
+  logic               tls_start_last;
+  logic [81:0]        check_desc;
+  logic [10:0]        check_flow;
+  logic [1023:0]      check_window;
+  logic [7:0]         check_at;
+  logic               check_keep;
+  logic [31:0]        check_seq;
+  logic [SLOTS-1:0]   check_hit;
+  logic [SLOTS-1:0]   check_continues;
+  logic [SLOTS-1:0]   check_writers;
+  logic               check_beside;
+  logic               check_follows;
+  logic               check_new;
+  logic               check_unsafe;
+  logic               check_alone;
+  logic               check_wait;
+  logic               resync_wait;
+  logic               set_busy;
+  logic               resync_hold;
+  logic               port_hold;
   logic               reserved;
   logic               last_read;
   logic [2:0]         last_bank;
@@ -199,12 +239,9 @@ module tso_ingress #(
   logic               next_first;
   logic               unstarted;
   logic [16:0]        waiting_beats;
-  logic               fits_none;
-  logic               fits_one;
-  logic               fits_two;
-  logic               fits_three;
-  logic               fits_loose;
-  logic               fits_tight;
+  logic [7:0]         room;
+  logic [2:0][2:0]    fits_case;
+  logic [1:0]         port_need;
   logic               fits;
   logic [SLOT_BITS:0] free_count;
   logic               free_none;
@@ -263,7 +300,6 @@ module tso_ingress #(
 
   always_ff @(posedge clk) begin
     if (taking) begin
-      in_prev_byte <= in_data[511:504];
       in_data <= dma_tdata;
       in_first <= expect_first;
       in_last <= dma_tlast;
@@ -329,8 +365,8 @@ module tso_ingress #(
   assign beat_payload = keep & ({9'd0, cur_long ? 2'd1 : 2'd0} >= {9'd0, hlen[7:6]});
 
   // a read of the bank that the last send read would leave no cycle for write-backs, so the send
-  // waits one cycle
-  assign hold = keep & ~hit_any & last_read & (last_bank == flow[2:0]);
+  // waits one cycle; a TLS send waits for its resync set as decided when its starting beat was taken
+  assign hold = (keep & ~hit_any & last_read & (last_bank == flow[2:0])) | resync_hold;
 
   assign start = in_valid & ~cur_started & start_beat & ~hold & (~beat_payload | queue_ready);
   assign start_keep = keep;
@@ -503,27 +539,26 @@ module tso_ingress #(
 
   // record boundary stalls
   // A word stalls the tracker one cycle at each record header whose length is below 59. Record starts
-  // are at least five bytes apart, so a group of four lanes with such a length costs one cycle at
-  // most. The next send may follow a one-segment TLS send with at most one such group as soon as its
-  // last beat is in the input register.
+  // are at least five bytes apart, so a group of four lanes with such a length costs one cycle at most.
+  // Each beat is counted on the port as it is taken, so that the count of a send's last beat is in
+  // when the beat after it is admitted. The count of a beat stops at three, which stands for more than
+  // two and holds the next send until the tracker is done.
+  assign port_index = expect_first ? 11'd0 : in_beat + 11'd1;
+  assign port_send_hlen = expect_first ? port_hlen : hlen;
+  assign port_send_tls = expect_first ? (port_mode == MODE_TLS) : (mode == MODE_TLS);
+  assign port_send_end = expect_first ? port_hlen[5:0] + port_plen[5:0] + 6'd63 : cur_end;
+  assign port_send_single = expect_first ? port_single : cur_single;
+  assign beyond = port_index > {9'd0, port_send_hlen[7:6]};
+
   always_comb begin
     for (int k = 0; k < 60; k++) begin
-      short_lane[k] = (in_data[8*(k+3) +: 8] == 8'd0) & (in_data[8*(k+4) +: 8] < 8'd59);
+      short_lane[k] = (dma_tdata[8*(k+3) +: 8] == 8'd0) & (dma_tdata[8*(k+4) +: 8] < 8'd59);
+      lane_payload[k] = (beyond | ((port_index == {9'd0, port_send_hlen[7:6]}) & (6'(k) >= port_send_hlen[5:0]))) &
+                        (~dma_tlast | (6'(k + 4) <= port_send_end));
     end
-    carry_short[0] = (in_prev_byte == 8'd0) & (in_data[7:0] < 8'd59);
+    carry_short[0] = (in_data[511:504] == 8'd0) & (dma_tdata[7:0] < 8'd59);
     for (int k = 1; k < 4; k++) begin
-      carry_short[k] = (in_data[8*(k-1) +: 8] == 8'd0) & (in_data[8*k +: 8] < 8'd59);
-    end
-  end
-
-  // payload lanes after the template and before the end of the send, where for a TLS send the low
-  // bits of the beat count sum give the last lane of the last beat
-  assign beyond = in_beat > {9'd0, hlen[7:6]};
-
-  always_comb begin
-    for (int k = 0; k < 60; k++) begin
-      lane_payload[k] = (beyond | ((in_beat == {9'd0, hlen[7:6]}) & (6'(k) >= hlen[5:0]))) &
-                        (~in_last | (6'(k + 4) <= cur_end));
+      carry_short[k] = (dma_tdata[8*(k-1) +: 8] == 8'd0) & (dma_tdata[8*k +: 8] < 8'd59);
     end
   end
 
@@ -532,37 +567,71 @@ module tso_ingress #(
       short_group[j] = |(short_lane[4*j +: 4] & lane_payload[4*j +: 4]);
     end
     short_group[15] = beyond & |carry_short;
-    for (int q = 0; q < 4; q++) begin
-      quad_one[q] = |short_group[4*q +: 4];
-      quad_two[q] = (short_group[4*q] & short_group[4*q+1]) | (short_group[4*q+2] & short_group[4*q+3]) |
-                    ((short_group[4*q] | short_group[4*q+1]) & (short_group[4*q+2] | short_group[4*q+3]));
+    for (int j = 0; j < 8; j++) begin
+      pair_count[j] = {short_group[2*j] & short_group[2*j+1], short_group[2*j] ^ short_group[2*j+1]};
     end
+    for (int j = 0; j < 4; j++) begin
+      quad_count[j] = ((pair_count[2*j] + pair_count[2*j+1]) > 3'd3) ? 2'd3 : 2'(pair_count[2*j] + pair_count[2*j+1]);
+    end
+    for (int j = 0; j < 2; j++) begin
+      half_count[j] = ((quad_count[2*j] + quad_count[2*j+1]) > 3'd3) ? 2'd3 : 2'(quad_count[2*j] + quad_count[2*j+1]);
+    end
+    port_count = ((half_count[0] + half_count[1]) > 3'd3) ? 2'd3 : 2'(half_count[0] + half_count[1]);
   end
 
-  assign beat_one = |quad_one;
-  assign beat_two = |quad_two | (quad_one[0] & quad_one[1]) | (quad_one[2] & quad_one[3]) |
-                    ((quad_one[0] | quad_one[1]) & (quad_one[2] | quad_one[3]));
-  assign final_one = (send_one & ~in_first) | beat_one;
-  assign final_two = (send_two & ~in_first) | beat_two | (send_one & ~in_first & beat_one);
+  // counts of the send on the port, saturated at seven, which a beat of three or more reaches at once
+  assign send_sum = {1'd0, expect_first ? 3'd0 : send_count} + {2'd0, port_count};
+  assign port_send_count = ((send_sum > 4'd7) | (port_count == 2'd3)) ? 3'd7 : send_sum[2:0];
+  assign port_send_dirty = port_send_tls & (~port_send_single | (port_send_count == 3'd7));
 
   always_ff @(posedge clk) begin
-    if (in_valid && in_leave) begin
-      send_one <= ~in_last & final_one;
-      send_two <= ~in_last & final_two;
+    if (taking) begin
+      send_count <= port_send_count;
+    end
+    if (taking && dma_tlast) begin
+      last_count <= port_send_count;
     end
   end
 
-  // TLS sends from the first beat until the tracker is done with them
-  // The next send waits while a TLS send's beats are still coming, or while one may stall twice or has
-  // more than one segment. At most four are in flight, the depth of the tracker's send queue.
+  // possible stall cycles of TLS sends not yet tracked: a send's count joins the sum in the cycle after its
+  // last beat, and leaves it when the tracker is done with the send or the send is dropped
   assign tls_end = input_done & (mode == MODE_TLS);
+  assign tls_lost = in_valid & in_last & in_leave & ~(start ? keep : cur_keep) & (mode == MODE_TLS);
 
+  always_comb begin
+    stall_done = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if ((tls_done && tls_done_slot == SLOT_BITS'(s)) || (tls_skip && tls_skip_slot == SLOT_BITS'(s))) begin
+        stall_done = stall_done + {4'd0, tls_flags[s]};
+      end
+    end
+  end
+
+  // stall cycles before the beat on the port; that beat adds up to two more, as the count of a beat of
+  // three or more holds the next send anyway
+  assign stall_base = stall_sum + (last_pending ? {4'd0, last_count} : 7'd0) +
+                      ((tls_open & ~expect_first) ? {4'd0, send_count} : 7'd0);
+  assign port_stalls = (taking & port_send_tls & (port_count != 2'd3)) ? port_count : 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stall_sum <= '0;
+      last_pending <= 1'b0;
+    end else begin
+      stall_sum <= stall_sum + (last_pending ? {4'd0, last_count} : 7'd0) - stall_done -
+                   (tls_lost ? {4'd0, last_count} : 7'd0);
+      last_pending <= taking & dma_tlast & port_send_tls;
+    end
+  end
+
+  // TLS sends from the first beat until the tracker has taken their last word
   always_ff @(posedge clk) begin
     if (rst) begin
       tls_open <= 1'b0;
       tls_count <= '0;
       tls_dirty <= '0;
-      tls_stall <= '0;
+      tls_flags <= '0;
+      last_dirty <= 1'b0;
     end else begin
       if (taking_first && port_mode == MODE_TLS) begin
         tls_open <= 1'b1;
@@ -570,47 +639,111 @@ module tso_ingress #(
         tls_open <= 1'b0;
       end
       tls_count <= tls_count + {2'd0, taking_first & (port_mode == MODE_TLS)} -
-                   {2'd0, start & ~keep & (mode == MODE_TLS)} - {2'd0, tls_done} - {2'd0, tls_skip};
+                   {2'd0, start & ~keep & (mode == MODE_TLS)} - {2'd0, track_pop};
+      if (taking && dma_tlast) begin
+        last_dirty <= port_send_dirty;
+      end else if (in_valid && in_last && in_leave) begin
+        last_dirty <= 1'b0;
+      end
       for (int s = 0; s < SLOTS; s++) begin
         if (tls_end && input_slot == SLOT_BITS'(s)) begin
-          tls_dirty[s] <= final_two | ~cur_single;
-          tls_stall[s] <= final_one;
+          tls_dirty[s] <= last_dirty;
+          tls_flags[s] <= last_count;
         end else if ((tls_done && tls_done_slot == SLOT_BITS'(s)) || (tls_skip && tls_skip_slot == SLOT_BITS'(s))) begin
           tls_dirty[s] <= 1'b0;
-          tls_stall[s] <= 1'b0;
+          tls_flags[s] <= '0;
         end
       end
     end
   end
 
-  // one possible stall cycle of a send not yet tracked tightens admission by one cycle; two hold it
+  // a send with more than one segment or with seven possible stalls holds the next one until it is tracked
+  assign dirty = |tls_dirty | last_dirty | (taking & port_send_dirty);
+
+  // early admission also needs the resync write queue below two entries, so that the writes and lookups
+  // still to come before the admitted send's first word reaches the tracker stay below its threshold
+  assign tls_clear = (tls_count == 3'd0) | ((tls_count < 3'(TLS_SENDS)) & ~dirty & ~rs_pending_valid[1]);
+
+  // A TLS send starting right behind another TLS send would overwrite its resync result before stage 4,
+  // so the beat after a TLS send's starting beat waits when that beat is also its last.
+  assign taking_start = taking & (expect_first ? (port_hlen <= 8'd64) : (in_valid & in_first & cur_long));
+  assign tls_start_last = taking_start & port_send_tls & dma_tlast;
+
+  // Resync check: a TLS send waits before decode while its resync set has a send that may still write
+  // entries, unless it continues the newest send of its flow and that send is new, or is the only one of
+  // the set that may write. It is decided as the starting beat is taken, so that the port is held for the
+  // beat after it. Queued writes need no wait, because the lookup reads them from the write queue.
+  assign check_desc = expect_first ? dma_tuser : cur_desc;
+  assign check_flow = check_desc[10:0];
+  assign check_window = expect_first ? {512'd0, dma_tdata} : {dma_tdata, in_data};
+  assign check_at = 8'd38 + {4'd0, check_desc[20:19], 2'd0} + (check_desc[21] ? 8'd20 : 8'd0) +
+                    ((check_desc[23:22] == MODE_PSP) ? 8'd8 : 8'd0);
+  assign check_keep = ~(expect_first ? port_invalid : cur_invalid) & ctx_valid;
+
   always_comb begin
-    stall_many = 1'b0;
-    for (int s = 0; s < SLOTS; s++) begin
-      for (int t = s + 1; t < SLOTS; t++) begin
-        stall_many = stall_many | (tls_stall[s] & tls_stall[t]);
+    check_seq = '0;
+    for (int k = 0; k < 10; k++) begin
+      if (check_at == 8'(38 + 4 * k)) begin
+        check_seq = {check_window[8*(38+4*k) +: 8], check_window[8*(39+4*k) +: 8],
+                     check_window[8*(40+4*k) +: 8], check_window[8*(41+4*k) +: 8]};
       end
     end
   end
 
-  assign tls_passing = in_valid & in_last & cur_single & ~final_two;
-  assign stall_now = tls_open & final_one;
-  assign tight = |tls_stall | stall_now;
+  always_comb begin
+    check_hit = '0;
+    check_continues = '0;
+    check_writers = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      check_hit[s] = match_valid[s] & (slot_flow[s] == check_flow);
+      check_continues[s] = check_seq == slot_next[s];
+      check_writers[s] = slot_writer[s] & (slot_flow[s][7:0] == check_flow[7:0]);
+    end
+  end
 
-  // an early admission also needs an empty resync write queue, so that the writes and lookups still
-  // to come before the admitted send's first word reaches the tracker stay below its write threshold
-  assign tls_clear = (tls_count == 3'd0) |
-                     ((~tls_open | tls_passing) & ~|tls_dirty & (tls_count < 3'(TLS_SENDS)) & ~state_held &
-                      ~rs_pending_valid[0] & ~stall_many & ~(stall_now & |tls_stall));
+  // a send starting now is not in the slots yet: of the set it may write, and of the flow it is the newest
+  assign check_beside = start & keep & (mode == MODE_TLS) & (flow[7:0] == check_flow[7:0]);
+  assign check_follows = |(check_hit & check_continues) & ~(start & keep & (flow == check_flow));
+  assign check_new = check_follows & |(check_hit & slot_new);
+  assign check_unsafe = |check_writers | check_beside;
+  assign check_alone = ~|(check_writers & ~check_hit) & ~check_beside;
+  assign check_wait = (check_desc[23:22] == MODE_TLS) & check_keep & check_unsafe &
+                      ~(check_follows & (check_new | check_alone));
 
-  // admission of the beat after this one: every sum and compare comes from registers, one for each
-  // case of the beat on the port, so that the port's descriptor and handshake only select the result
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      resync_wait <= 1'b0;
+    end else if (taking_start) begin
+      resync_wait <= check_wait;
+    end else if (start) begin
+      resync_wait <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (taking_start) begin
+      start_continues <= check_follows;
+      start_new <= check_new;
+    end
+  end
+
+  always_comb begin
+    set_busy = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_writer[s] && slot_flow[s][7:0] == flow[7:0]) begin
+        set_busy = 1'b1;
+      end
+    end
+  end
+
+  assign resync_hold = resync_wait & set_busy;
+  assign port_hold = (taking_start & check_wait) | (resync_wait & ~start);
+
+  // admission of the beat after this one: the backlog and the free slots come from registers, and the
+  // beat on the port adds its own output beats and possible stall cycles
   assign unstarted = (in_valid & ~cur_started) | held_valid;
   assign waiting_beats = {1'b0, ahead} + (unstarted ? {1'b0, cur_beats} : 17'd0);
-  assign fits_none = waiting_beats <= 17'(THRESHOLD);
-  assign fits_one = waiting_beats + 17'd1 <= 17'(THRESHOLD);
-  assign fits_two = waiting_beats + 17'd2 <= 17'(THRESHOLD);
-  assign fits_three = waiting_beats + 17'd3 <= 17'(THRESHOLD);
+  assign room = (waiting_beats > 17'(THRESHOLD)) ? 8'd0 : 8'(17'(THRESHOLD) - waiting_beats) + 8'd1;
 
   always_comb begin
     free_count = '0;
@@ -629,30 +762,12 @@ module tso_ingress #(
 
   assign settled = tls_clear & ~count_busy & ~(unstarted & ~cur_invalid & ~cur_single) & ~engine_busy;
 
-  // flow blocks: host access and sends whose context is not final yet, the TLS send in the input
-  // register included
-  // A send also waits for the resync set of every TLS send still tracked and of every pending write,
-  // because a TLS lookup must see those entries. The mode is left out of this check to keep it off the
-  // port's path.
-  assign blind = ~host_block & ~(|open_valid) & ~rs_pending_valid[2] & ~tls_open;
+  // flow blocks: host access and sends whose context is not final yet
+  assign blind = ~host_block & ~(|open_valid) & ~rs_pending_valid[2];
   assign peek = dma_tvalid & ~ready_q & expect_first;
 
   always_comb begin
-    set_pass = ~(tls_open & (port_flow[7:0] == flow[7:0]));
-    for (int s = 0; s < SLOTS; s++) begin
-      if (open_valid[s] && slot_tls[s] && slot_flow[s][7:0] == port_flow[7:0]) begin
-        set_pass = 1'b0;
-      end
-    end
-    for (int i = 0; i < 6; i++) begin
-      if (rs_pending_valid[i] && rs_pending_set[i] == port_flow[7:0]) begin
-        set_pass = 1'b0;
-      end
-    end
-  end
-
-  always_comb begin
-    peek_pass = ~(host_block & (port_flow == host_flow)) & ~(tls_open & (port_flow == flow)) & set_pass;
+    peek_pass = ~(host_block & (port_flow == host_flow));
     for (int s = 0; s < SLOTS; s++) begin
       if (open_valid[s] && slot_flow[s] == port_flow) begin
         peek_pass = 1'b0;
@@ -664,17 +779,30 @@ module tso_ingress #(
   assign predict_hold = taking_first & (port_hlen <= 8'd64) & read_en & (port_flow[2:0] == flow[2:0]) &
                         (port_flow != flow);
 
-  // a send taken now needs a slot, and one output beat (two for PSP) if it is a single beat
+  // A send taken now needs a slot, and one output beat (two for PSP) if it is a single beat, and each
+  // possible stall cycle beyond the slack takes one more. The compares come from registers, one for each
+  // case of the beat on the port, so that the port only selects the result.
+  always_comb begin
+    for (int v = 0; v < 3; v++) begin
+      for (int k = 0; k < 3; k++) begin
+        logic [6:0] stalls;
+        logic [7:0] need_case;
+        stalls = stall_base + 7'(v);
+        need_case = 8'(k) + ((stalls > 7'(STALL_SLACK)) ? {1'b0, stalls - 7'(STALL_SLACK)} : 8'd0);
+        fits_case[v][k] = need_case < room;
+      end
+    end
+  end
+
   assign next_first = taking ? dma_tlast : expect_first;
-  assign fits_loose = (taking_first & dma_tlast) ? ((port_mode == MODE_PSP) ? fits_two : fits_one) : fits_none;
-  assign fits_tight = (taking_first & dma_tlast) ? ((port_mode == MODE_PSP) ? fits_three : fits_two) : fits_one;
-  assign fits = tight ? fits_tight : fits_loose;
+  assign port_need = (taking_first & dma_tlast) ? ((port_mode == MODE_PSP) ? 2'd2 : 2'd1) : 2'd0;
+  assign fits = fits_case[port_stalls][port_need];
   assign queue_room = taking ? room_one : room_none;
 
   assign admit = fits & (taking_first ? free_one : free_none) & reserved_next & settled & ~host_hold &
-                 ~(taking_first & (port_mode == MODE_TLS)) & (blind | (peek & peek_pass));
+                 ~tls_start_last & (blind | (peek & peek_pass));
 
-  assign ready_next = queue_room & ~predict_hold & (next_first ? admit : 1'b1);
+  assign ready_next = queue_room & ~predict_hold & ~port_hold & (next_first ? admit : 1'b1);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -23,9 +23,8 @@ module tso_resync (
   input  logic [63:0]  second_data,
   output logic         write_space,
 
-  // sets with a write still pending
+  // writes still pending
   output logic [5:0]       pending_valid,
-  output logic [5:0][7:0]  pending_set,
 
   // host access, lowest priority
   input  logic         host_go,
@@ -53,6 +52,9 @@ module tso_resync (
   logic [3:0][63:0] bank_rdata;
 
   logic             lookup_q;
+  logic [7:0]       lookup_set_q;
+  logic [3:0]       queued;
+  logic [3:0][63:0] queued_data;
   logic             host_read_q;
   logic [1:0]       host_way_q;
   logic [3:0][63:0] entry;
@@ -96,7 +98,6 @@ module tso_resync (
   always_comb begin
     for (int i = 0; i < WRITE_DEPTH; i++) begin
       pending_valid[i] = fifo_count > 3'(i);
-      pending_set[i] = fifo_set[i];
     end
   end
 
@@ -147,10 +148,34 @@ module tso_resync (
     if (host_taken) begin
       host_way_q <= host_index[9:8];
     end
+    if (lookup_en) begin
+      lookup_set_q <= lookup_set;
+    end
   end
 
-  // the compare runs on the read data of the four ways as it leaves the macros
-  assign entry = bank_rdata;
+  // the compare runs on the read data of the four ways as it leaves the macros, or on the newest write
+  // to the way that is still queued or arriving, so that a lookup sees every entry the tracker has passed
+  always_comb begin
+    queued = '0;
+    queued_data = '0;
+    for (int i = 0; i < WRITE_DEPTH; i++) begin
+      if (3'(i) < fifo_count && fifo_set[i] == lookup_set_q) begin
+        queued[fifo_way[i]] = 1'b1;
+        queued_data[fifo_way[i]] = fifo_data[i];
+      end
+    end
+    if (write_en && write_set == lookup_set_q) begin
+      queued[write_way] = 1'b1;
+      queued_data[write_way] = write_data;
+    end
+    if (second_en && second_set == lookup_set_q) begin
+      queued[second_way] = 1'b1;
+      queued_data[second_way] = second_data;
+    end
+    for (int w = 0; w < 4; w++) begin
+      entry[w] = queued[w] ? queued_data[w] : bank_rdata[w];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (host_read_q) begin

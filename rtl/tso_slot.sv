@@ -12,6 +12,8 @@ module tso_slot #(
   input  logic [31:0]                 alloc_seq,
   input  logic                        alloc_last,
   input  logic [SLOTS-1:0]            alloc_hit,
+  input  logic                        alloc_continues,
+  input  logic                        alloc_new,
 
   // stage 4 results
   input  logic                        result,
@@ -27,11 +29,16 @@ module tso_slot #(
   input  logic                        count_done,
   input  logic [SLOT_BITS-1:0]        count_slot,
   input  logic [10:0]                 count_segments,
+  input  logic                        track_leaving,
+  input  logic [SLOT_BITS-1:0]        track_leaving_slot,
+  input  logic                        track_ending,
+  input  logic [SLOT_BITS-1:0]        track_ending_slot,
   input  logic                        track_done,
   input  logic [SLOT_BITS-1:0]        track_slot,
   input  logic                        skip_done,
   input  logic [SLOT_BITS-1:0]        skip_slot,
   input  logic                        track_update,
+  input  logic [10:0]                 track_flow,
   input  logic [67:0]                 track_record,
   input  logic                        segments_done,
   input  logic [SLOT_BITS-1:0]        segments_slot,
@@ -56,7 +63,13 @@ module tso_slot #(
   output logic [SLOTS-1:0][10:0]      slot_step,
   output logic [SLOTS-1:0]            slot_psp,
   output logic [SLOTS-1:0]            slot_retransmit,
-  output logic [SLOTS-1:0][5:0]       slot_entry
+  output logic [SLOTS-1:0][5:0]       slot_entry,
+
+  // for the resync check of admission: sends that may still write resync entries, each send's next
+  // sequence number, and sends known or predicted to be new
+  output logic [SLOTS-1:0]            slot_writer,
+  output logic [SLOTS-1:0][31:0]      slot_next,
+  output logic [SLOTS-1:0]            slot_new
 );
 
   logic [SLOTS-1:0]        live;
@@ -71,14 +84,24 @@ module tso_slot #(
   logic [SLOTS-1:0][53:0]  kept_desc;
   logic [SLOTS-1:0]        final_value;
   logic [SLOTS-1:0]        releasing;
-  logic [SLOTS-1:0]        tracked;
+  logic [SLOTS-1:0]        context_final;
+  logic [SLOTS-1:0]        tls;
+  logic [SLOTS-1:0]        broadcast;
+  logic [SLOTS-1:0]        record_written;
+  logic [SLOTS-1:0]        predicted;
+  logic [SLOTS-1:0]        continues;
+  logic [SLOTS-1:0][SLOTS-1:0] parent;
+  logic [SLOTS-1:0]        sure_new;
+  logic [SLOTS-1:0]        parent_new;
+  logic [SLOTS-1:0]        parent_staged;
 
   // the context keeps the IPv4 ID and IV counter its send started from, and readers add the step,
-  // which is the segment count; a one-segment send that is not TLS is final in time through the
-  // forward path of stage 4
+  // which is the segment count; a one-segment send is final in time through the forward path of
+  // stage 4, but a TLS send's record fields only once the tracker is done
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      final_value[s] = fast_final[s] | (staged[s] & ~need_count[s] & ~need_track[s]);
+      context_final[s] = fast_final[s] | (staged[s] & ~need_count[s]);
+      final_value[s] = context_final[s] & ~need_track[s];
       releasing[s] = live[s] & staged[s] & final_value[s] & ~need_segments[s] & ~need_track[s] & ~need_input[s] &
                      (newest[s] ? (done_write[s] | written[s]) : (~writing[s] | written[s]));
     end
@@ -116,7 +139,9 @@ module tso_slot #(
         slot_flow[s] <= alloc_desc[10:0];
         kept_desc[s] <= {alloc_desc[81:72], alloc_desc[54:11]};
         slot_seq[s] <= alloc_seq;
-        fast_final[s] <= (alloc_desc[54:38] <= {3'd0, alloc_desc[37:24]}) & (alloc_desc[23:22] != 2'd1);
+        fast_final[s] <= alloc_desc[54:38] <= {3'd0, alloc_desc[37:24]};
+        tls[s] <= alloc_desc[23:22] == 2'd1;
+        slot_next[s] <= alloc_seq + {15'd0, alloc_desc[54:38]};
         done_write[s] <= 1'b0;
         need_count[s] <= alloc_desc[54:38] > {3'd0, alloc_desc[37:24]};
         need_track[s] <= 1'b0;
@@ -147,6 +172,25 @@ module tso_slot #(
     end
   end
 
+  // The tracker writes a new send's final record state into every slot of its flow. A slot that took
+  // such a write before its own stage 4 result keeps it, because its result carries record fields from
+  // before that send.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      broadcast[s] = track_update & live[s] & (slot_flow[s] == track_flow);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (alloc && alloc_slot == SLOT_BITS'(s)) begin
+        record_written[s] <= 1'b0;
+      end else if (broadcast[s]) begin
+        record_written[s] <= 1'b1;
+      end
+    end
+  end
+
   // context fields, written by stage 4, the segment count and the tracker
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -158,15 +202,18 @@ module tso_slot #(
         slot_step[s] <= {10'd0, result_step};
       end
       if (result && result_slot == SLOT_BITS'(s)) begin
-        slot_context[s] <= result_context;
+        if (record_written[s]) begin
+          slot_context[s] <= {slot_context[s][127:91], result_context[90:79], slot_context[s][78:48], result_context[47:0]};
+        end else begin
+          slot_context[s] <= result_context;
+        end
         slot_psp[s] <= kept_desc[s][12:11] == 2'd2;
         slot_retransmit[s] <= result_retransmit;
-      end else begin
-        if (track_update && track_slot == SLOT_BITS'(s)) begin
-          slot_context[s][63:48] <= track_record[15:0];
-          slot_context[s][78:64] <= track_record[30:16];
-          slot_context[s][127:91] <= track_record[67:31];
-        end
+      end
+      if (broadcast[s]) begin
+        slot_context[s][63:48] <= track_record[15:0];
+        slot_context[s][78:64] <= track_record[30:16];
+        slot_context[s][127:91] <= track_record[67:31];
       end
       if (entry_set && entry_slot == SLOT_BITS'(s)) begin
         slot_entry[s] <= entry_value;
@@ -184,17 +231,50 @@ module tso_slot #(
   assign slot_releasing = releasing;
   assign slot_live = live;
   assign match_valid = live & newest & ~done_write;
-  // Admission may treat a TLS send as final in the cycle the tracker reports it done, because a send
-  // admitted then reads the slot's context four cycles later, after the tracker's update. The
-  // write-back still waits for the update.
+  assign open_valid = live & ~context_final;
+  assign write_ready = live & staged & newest & ~done_write & final_value;
+
+  // A TLS send may write resync entries until its last word leaves the tracker's loop, unless stage 4
+  // found it a retransmission. Its last entries are then on their way to the write queue, where a lookup
+  // issued now finds them.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      tracked[s] = staged[s] & ~need_count[s] & ((track_done & (track_slot == SLOT_BITS'(s))) |
-                                                 (skip_done & (skip_slot == SLOT_BITS'(s))));
+      slot_writer[s] = live[s] & tls[s] & (~staged[s] | (need_track[s] & ~slot_retransmit[s])) &
+                       ~(track_leaving & (track_leaving_slot == SLOT_BITS'(s))) &
+                       ~(track_ending & (track_ending_slot == SLOT_BITS'(s)));
     end
   end
 
-  assign open_valid = live & ~final_value & ~tracked;
-  assign write_ready = live & staged & newest & ~done_write & final_value;
+  // A send that continues a new send of its flow is new. The prediction follows the chain one send a
+  // cycle, and the output looks one send further and takes stage 4's result as it forms, so that
+  // back-to-back sends of two beats see it in time.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      sure_new[s] = (staged[s] & ~slot_retransmit[s]) | predicted[s] |
+                    (result & (result_slot == SLOT_BITS'(s)) & ~result_retransmit & ~result_drop);
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      parent_new[s] = continues[s] & |(parent[s] & sure_new);
+      parent_staged[s] = |(parent[s] & staged);
+    end
+  end
+
+  assign slot_new = sure_new | parent_new;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (alloc && alloc_slot == SLOT_BITS'(s)) begin
+        predicted[s] <= alloc_new;
+        continues[s] <= alloc_continues;
+        parent[s] <= alloc_hit;
+      end else begin
+        predicted[s] <= predicted[s] | parent_new[s];
+        // once the parent's stage 4 is past, it has said all it will, and its slot may go to another send
+        if (parent_staged[s]) begin
+          continues[s] <= 1'b0;
+        end
+      end
+    end
+  end
 
 endmodule

@@ -4,7 +4,8 @@ module tso_tracker #(
   input  logic                  clk,
   input  logic                  rst,
 
-  // TLS send, loaded at stage 4
+  // TLS send, loaded at stage 4; the record state given here is used by a retransmission only, with the
+  // low 13 bits of its record number
   input  logic                  load,
   input  logic [SLOT_BITS-1:0]  load_slot,
   input  logic                  load_drop,
@@ -28,7 +29,12 @@ module tso_tracker #(
   input  logic [6:0]            ahead_bytes,
   output logic                  word_take,
 
-  // record state at the first payload byte of segment 1 on: {number, offset, length}
+  // record state of the send at the head of the queue as its slot holds it: {number, offset, length}
+  output logic [SLOT_BITS-1:0]  head_slot,
+  input  logic [67:0]           head_record,
+  input  logic                  forget,
+
+  // record state at the first payload byte of every segment: {number, offset, length}
   output logic                  state_valid,
   output logic [67:0]           state_data,
   input  logic                  state_pop,
@@ -44,16 +50,22 @@ module tso_tracker #(
   output logic [63:0]           start_write_data,
   input  logic                  write_space,
 
-  // end of the send, and of a dropped send whose words were skipped
+  // end of the send: its last word leaving the loop when no record can end inside it, its last word
+  // in the event stage, then the registered report
+  output logic                  leaving,
+  output logic [SLOT_BITS-1:0]  leaving_slot,
+  output logic                  ending,
+  output logic [SLOT_BITS-1:0]  ending_slot,
   output logic                  done,
   output logic [SLOT_BITS-1:0]  done_slot,
   output logic                  update,
+  output logic [10:0]           update_flow,
   output logic [67:0]           record,
   output logic                  drop_done,
   output logic [SLOT_BITS-1:0]  drop_slot
 );
 
-  localparam int STATE_DEPTH = 2;
+  localparam int STATE_DEPTH = 4;
   localparam int SENDS = 4;
 
   // loaded sends, the one whose words come next in entry 0
@@ -80,6 +92,33 @@ module tso_tracker #(
   logic [15:0]          send_offset;
   logic [15:0]          send_length;
   logic [36:0]          send_number;
+
+  // record state at a send's first byte, and the state after the last send through the loop
+  logic                 kept;
+  logic                 kept_now;
+  logic                 loop_valid;
+  logic                 cut_now;
+  logic signed [17:0]   cut_start;
+  logic [15:0]          cut_length;
+  logic                 update_use;
+  logic [36:0]          flow_number;
+  logic [12:0]          number_back;
+  logic [15:0]          start_offset;
+  logic [15:0]          start_length;
+  logic [36:0]          start_number;
+  logic [15:0]          start_visible;
+  logic                 first_room;
+  logic                 first_capture;
+  logic [15:0]          hand_offset;
+  logic [15:0]          hand_length;
+  logic [36:0]          hand_number;
+  logic                 send_end;
+  logic signed [17:0]   send_end_start;
+  logic [16:0]          send_end_next;
+  logic                 send_end_known;
+  logic [15:0]          send_end_length;
+  logic [36:0]          send_end_number;
+  logic                 send_end_whole;
 
 
   // candidate extraction
@@ -116,6 +155,7 @@ module tso_tracker #(
   logic              loaded_segment;
   logic [5:0]        segment_lane;
   logic              fresh;
+  logic              loaded_single;
   logic [SLOT_BITS-1:0] loaded_slot;
   logic              loaded_new;
   logic [10:0]       loaded_flow;
@@ -140,27 +180,21 @@ module tso_tracker #(
   logic              leave;
   logic [15:0]       new_length;
   logic [63:0]       after_onehot;
+  logic [16:0]       moved_next;
+  logic [63:0]       moved_onehot;
 
   // events for the stage after the loop
   logic              event_valid;
   logic              event_boundary;
-  logic [5:0]        event_lane;
-  logic [10:0]       event_word;
-  logic              event_known;
-  logic [16:0]       event_next;
-  logic signed [17:0] event_start;
-  logic [15:0]       event_length;
   logic [36:0]       event_number;
   logic              event_after_known;
-  logic [16:0]       event_after;
   logic [15:0]       event_new_length;
-  logic [6:0]        event_bytes;
   logic              event_end;
   logic              event_leave;
   logic [SLOT_BITS-1:0] event_slot;
   logic              event_new;
   logic [10:0]       event_flow;
-  logic [31:0]       event_seq;
+  logic [31:0]       event_record_seq;
   logic              event_init;
   logic [1:0]        event_init_way;
   logic [7:0]        event_init_set;
@@ -175,16 +209,10 @@ module tso_tracker #(
   logic [36:0]       capture_number;
   logic [15:0]       capture_visible;
 
-  logic              end_boundary;
-  logic [36:0]       end_number_base;
-  logic signed [17:0] end_start;
-  logic [16:0]       end_next;
-  logic              end_known;
-  logic [15:0]       end_length;
-
   logic [STATE_DEPTH-1:0][67:0] held_state;
   logic [2:0]        held_count;
   logic [2:0]        held_fill;
+  logic [2:0]        held_second;
 
   logic              finish;
   logic              skip;
@@ -193,6 +221,10 @@ module tso_tracker #(
   // A send leaves the queue once its last word is taken. The words in the loop and the event stage
   // carry what they need of it.
   assign finish = event_valid & event_end & event_leave;
+  assign leaving = loaded & loaded_end & loaded_single & (held_count <= 3'(STATE_DEPTH - 1)) & write_space;
+  assign leaving_slot = loaded_slot;
+  assign ending = finish;
+  assign ending_slot = event_slot;
   assign queue_pop = word_take & word_end;
   assign queue_fill = queue_count - {2'd0, queue_pop};
 
@@ -242,9 +274,66 @@ module tso_tracker #(
   assign send_number = queue_number[0];
 
   // words of a dropped send are skipped; a word goes on once the first bytes after it are in
+  assign first_room = ~word_first | (held_count <= 3'(STATE_DEPTH - 2));
   assign skip = word_valid & send_valid & send_drop;
-  assign load_word = word_valid & (word_end | ahead_valid) & (~loaded | leave) & send_valid & ~send_drop & write_space;
+  assign load_word = word_valid & (word_end | ahead_valid) & (~loaded | leave) & send_valid & ~send_drop & write_space &
+                     first_room;
   assign word_take = load_word | skip;
+  assign head_slot = send_slot;
+
+  // A new send whose flow's last new send was the last through the loop keeps the loop's state, which
+  // the last word of that send left counted from its end. This is the tracker's same-flow bypass.
+  assign kept = send_new & loop_valid & loaded_end & loaded_new & (loaded_flow == send_flow);
+
+  // otherwise the record state at the first byte is a new send's from its slot, which the update register
+  // reaches a cycle late, or a retransmission's from stage 4, with the record number below the flow's
+  // that matches the entry's low bits
+  assign update_use = update & (update_flow == send_flow);
+  assign flow_number = update_use ? record[67:31] : head_record[67:31];
+  assign number_back = flow_number[12:0] - send_number[12:0];
+
+  // A kept state that the previous send's last word left in an earlier cycle is also in the end-of-send
+  // register, counted as an offset, and enters like any other. One that the last word leaves in the same
+  // cycle stays in the loop's register, and segment 0 takes its state in the word's first loop cycle,
+  // unless a record header starts within the last word's last four bytes or was already cut off. That
+  // state needs the length bytes of this word, and comes from the loop's registers, which hold the record
+  // start and the bytes of its header so far.
+  assign kept_now = kept & loaded;
+  assign cut_now = ~record_known | (boundary & ({1'b0, lane} + 7'd4 >= loaded_avail));
+  assign cut_start = boundary ? 18'(lane) : record_start;
+  assign cut_length = (boundary & ({1'b0, lane} + 7'd4 == loaded_avail)) ? {loaded_last_byte, record_length[7:0]} :
+                      record_length;
+
+  always_comb begin
+    if (!send_new) begin
+      start_offset = send_offset;
+      start_length = send_length;
+      start_number = flow_number - {24'd0, number_back};
+    end else if (kept_now) begin
+      start_offset = 16'(18'(loaded_bytes) - cut_start);
+      start_length = cut_length;
+      start_number = record_number + {36'd0, boundary};
+    end else if (kept) begin
+      start_offset = hand_offset;
+      start_length = hand_length;
+      start_number = hand_number;
+    end else if (update_use) begin
+      start_offset = {1'b0, record[30:16]};
+      start_length = record[15:0];
+      start_number = record[67:31];
+    end else begin
+      start_offset = {1'b0, head_record[30:16]};
+      start_length = head_record[15:0];
+      start_number = head_record[67:31];
+    end
+    if (start_offset <= 16'd3) begin
+      start_visible = 16'd0;
+    end else if (start_offset == 16'd4) begin
+      start_visible = {start_length[15:8], 8'd0};
+    end else begin
+      start_visible = start_length;
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 64; k++) begin
@@ -278,9 +367,10 @@ module tso_tracker #(
     end
   end
 
-  // segment starts, from segment 1 on; the MSS is at least 64, so a word holds one at most
+  // segment starts, from segment 1 on, and segment 0 of a send whose state stays in the loop's register;
+  // the MSS is at least 64, so a word holds one at most
   assign word_index = word_first ? 11'd0 : previous_word + 11'd1;
-  assign segment_at = word_first ? {3'd0, send_mss} : segment_position;
+  assign segment_at = word_first ? ((kept_now & ~cut_now) ? 17'd0 : {3'd0, send_mss}) : segment_position;
   assign segment_here = (segment_at[16:6] == word_index) & ({1'b0, segment_at[5:0]} < word_bytes);
 
   always_ff @(posedge clk) begin
@@ -293,16 +383,16 @@ module tso_tracker #(
   // state at the first byte of the send: a record header that began in the previous send
   // takes its length bytes from this word, through a select of its own
   always_comb begin
-    init_high = send_length[15:8];
+    init_high = start_length[15:8];
     init_low = word_head[7:0];
     init_high_ok = 1'b1;
     init_low_ok = 1'b0;
-    init_length = send_length;
+    init_length = start_length;
     init_known = 1'b1;
-    init_next = {1'b0, send_length} + 17'd5 - {1'b0, send_offset};
+    init_next = {1'b0, start_length} + 17'd5 - {1'b0, start_offset};
     init_write = 1'b0;
-    if (send_offset < 16'd5) begin
-      case (send_offset[2:0])
+    if (start_offset < 16'd5) begin
+      case (start_offset[2:0])
         3'd0: begin
           init_high = word_head[31:24];
           init_low = word_head[39:32];
@@ -328,15 +418,15 @@ module tso_tracker #(
           init_low_ok = 7'd1 < available;
         end
         default: begin
-          init_high = send_length[15:8];
+          init_high = start_length[15:8];
           init_low = word_head[7:0];
           init_high_ok = 1'b1;
           init_low_ok = 1'b1;
         end
       endcase
-      init_length = {init_high_ok ? init_high : send_length[15:8], init_low_ok ? init_low : send_length[7:0]};
+      init_length = {init_high_ok ? init_high : start_length[15:8], init_low_ok ? init_low : start_length[7:0]};
       init_known = init_low_ok;
-      init_next = 17'd5 - {1'b0, send_offset} + {1'b0, init_length};
+      init_next = 17'd5 - {1'b0, start_offset} + {1'b0, init_length};
       init_write = send_new & init_low_ok;
     end
   end
@@ -356,6 +446,7 @@ module tso_tracker #(
     if (load_word) begin
       candidate <= next_candidate;
       stays <= next_stay;
+      loaded_single <= ~|next_stay;
       loaded_bytes <= word_bytes;
       loaded_avail <= available;
       loaded_last_byte <= last_byte;
@@ -410,37 +501,51 @@ module tso_tracker #(
     end
   end
 
+  // Leaving a word, positions move on by its byte count, 64 but for a send's last word, so that after a
+  // send's last word they count from its end.
+  assign moved_next = (boundary ? after : record_next) - {10'd0, loaded_bytes};
+
   always_comb begin
     after_onehot = '0;
     after_onehot[after[5:0]] = 1'b1;
+    moved_onehot = '0;
+    moved_onehot[moved_next[5:0]] = 1'b1;
   end
 
   always_ff @(posedge clk) begin
-    if (load_word && word_first) begin
+    if (load_word && word_first && !(kept_now && !cut_now)) begin
       record_next <= init_next;
       record_onehot <= '0;
       record_onehot[init_next[5:0]] <= 1'b1;
       record_known <= init_known;
-      record_start <= -18'(send_offset);
+      record_start <= -18'(start_offset);
       record_length <= init_length;
-      record_number <= send_number;
+      record_number <= start_number;
     end else if (run) begin
       if (boundary) begin
         record_number <= record_number + 37'd1;
         record_length <= new_length;
         record_known <= after_known;
-        record_onehot <= after_onehot;
-        if (stay) begin
-          record_next <= after;
-          record_start <= 18'(lane);
-        end else begin
-          record_next <= after - 17'd64;
-          record_start <= 18'(lane) - 18'sd64;
-        end
-      end else begin
-        record_next <= record_next - 17'd64;
-        record_start <= record_start - 18'sd64;
       end
+      if (stay) begin
+        record_next <= after;
+        record_start <= 18'(lane);
+        record_onehot <= after_onehot;
+      end else begin
+        record_next <= moved_next;
+        record_start <= (boundary ? 18'(lane) : record_start) - 18'(loaded_bytes);
+        record_onehot <= moved_onehot;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      loop_valid <= 1'b0;
+    end else if (load_word) begin
+      loop_valid <= 1'b1;
+    end else if (forget) begin
+      loop_valid <= 1'b0;
     end
   end
 
@@ -451,35 +556,27 @@ module tso_tracker #(
       event_init <= 1'b0;
     end else begin
       event_valid <= run;
-      event_init <= load_word & word_first & init_write;
+      event_init <= load_word & word_first & ~(kept_now & ~cut_now) & init_write;
     end
   end
 
   always_ff @(posedge clk) begin
     if (run) begin
       event_boundary <= boundary;
-      event_lane <= lane;
-      event_word <= loaded_word;
-      event_known <= record_known;
-      event_next <= record_next;
-      event_start <= record_start;
-      event_length <= record_length;
       event_number <= record_number;
       event_after_known <= after_known;
-      event_after <= after;
       event_new_length <= new_length;
-      event_bytes <= loaded_bytes;
       event_end <= loaded_end;
       event_leave <= ~stay;
       event_slot <= loaded_slot;
       event_new <= loaded_new;
       event_flow <= loaded_flow;
-      event_seq <= loaded_seq;
+      event_record_seq <= loaded_seq + {15'd0, loaded_word, lane};
     end
     if (load_word && word_first) begin
-      event_init_way <= send_number[1:0];
+      event_init_way <= start_number[1:0];
       event_init_set <= send_flow[7:0];
-      event_init_data <= {send_number[12:0], init_length[14:0], send_seq - {16'd0, send_offset}, send_flow[10:8], 1'b1};
+      event_init_data <= {start_number[12:0], init_length[14:0], send_seq - {16'd0, start_offset}, send_flow[10:8], 1'b1};
     end
   end
 
@@ -515,13 +612,16 @@ module tso_tracker #(
     end
   end
 
+  // segment 0 takes its state as the first word enters, after a later segment of the word in the loop
+  assign first_capture = load_word & word_first & ~(kept_now & ~cut_now);
   assign held_fill = held_count - {2'd0, state_pop & state_valid};
+  assign held_second = held_fill + {2'd0, capture};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       held_count <= '0;
     end else begin
-      held_count <= held_fill + {2'd0, capture};
+      held_count <= held_second + {2'd0, first_capture};
     end
   end
 
@@ -529,6 +629,8 @@ module tso_tracker #(
     for (int i = 0; i < STATE_DEPTH; i++) begin
       if (capture && held_fill == 3'(i)) begin
         held_state[i] <= {capture_number, capture_offset[14:0], capture_visible};
+      end else if (first_capture && held_second == 3'(i)) begin
+        held_state[i] <= {start_number, start_offset[14:0], start_visible};
       end else if (state_pop && state_valid && i < STATE_DEPTH - 1) begin
         held_state[i] <= held_state[i+1];
       end
@@ -543,7 +645,7 @@ module tso_tracker #(
   assign write_en = event_valid & event_boundary & event_after_known & event_new;
   assign write_way = event_number[1:0] + 2'd1;
   assign write_set = event_flow[7:0];
-  assign write_data = {13'(event_number + 37'd1), event_new_length[14:0], event_seq + {15'd0, event_word, event_lane},
+  assign write_data = {13'(event_number + 37'd1), event_new_length[14:0], event_record_seq,
                        event_flow[10:8], 1'b1};
 
   assign start_write_en = event_init;
@@ -551,22 +653,38 @@ module tso_tracker #(
   assign start_write_set = event_init_set;
   assign start_write_data = event_init_data;
 
-  // state after the last byte of the send
+  // state after the last byte of a send, taken as its last word leaves the loop, with the offset counted
+  // to the send's end; a send that ends with its record starts the next one at offset 0
+  assign send_end = run & loaded_end & ~stay;
+
   always_comb begin
-    if (event_boundary) begin
-      end_number_base = event_number + 37'd1;
-      end_start = 18'(event_lane);
-      end_next = event_after;
-      end_known = event_after_known;
-      end_length = event_new_length;
+    if (boundary) begin
+      send_end_start = 18'(lane);
+      send_end_next = after;
+      send_end_known = after_known;
+      send_end_length = new_length;
+      send_end_number = record_number + 37'd1;
     end else begin
-      end_number_base = event_number;
-      end_start = event_start;
-      end_next = event_next;
-      end_known = event_known;
-      end_length = event_length;
+      send_end_start = record_start;
+      send_end_next = record_next;
+      send_end_known = record_known;
+      send_end_length = record_length;
+      send_end_number = record_number;
     end
-    end_boundary = end_known & (end_next == {10'd0, event_bytes});
+    send_end_whole = send_end_known & (send_end_next == {10'd0, loaded_bytes});
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_end) begin
+      hand_length <= send_end_length;
+      if (send_end_whole) begin
+        hand_offset <= 16'd0;
+        hand_number <= send_end_number + 37'd1;
+      end else begin
+        hand_offset <= 16'(18'(loaded_bytes) - send_end_start);
+        hand_number <= send_end_number;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -584,14 +702,11 @@ module tso_tracker #(
   always_ff @(posedge clk) begin
     if (finish) begin
       done_slot <= event_slot;
+      update_flow <= event_flow;
+      record <= {hand_number, hand_offset[14:0], hand_length};
     end
     if (skip && word_end) begin
       drop_slot <= send_slot;
-    end
-    if (end_boundary) begin
-      record <= {end_number_base + 37'd1, 15'd0, end_length};
-    end else begin
-      record <= {end_number_base, 15'(18'(event_bytes) - end_start), end_length};
     end
   end
 

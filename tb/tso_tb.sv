@@ -1421,6 +1421,13 @@ module tso_tb;
     report_rate(c, "tls_rate");
   endtask
 
+  // TLS sends right behind a new TLS send of their resync set: retransmissions that wait for its entries,
+  // and new sends that take its record state inside the tracker
+  task automatic test_tls_follow();
+    run_named("tls_follow");
+    report_first_beat();
+  endtask
+
   task automatic test_bank_rate();
     tb_case c;
     c = load_case("bank_cycle");
@@ -2101,8 +2108,8 @@ module tso_tb;
   endtask
 
   // one process a test, so that no simulator function grows too large
-  string test_names [13] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
-                              "fabric_reset", "random", "tls_rate", "psp_rate", "bank_rate"};
+  string test_names [14] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
+                              "fabric_reset", "random", "tls_rate", "psp_rate", "bank_rate", "tls_follow"};
   int    test_code = 0;
   int    test_seed = 1;
   bit    test_finished = 0;
@@ -2120,6 +2127,7 @@ module tso_tb;
   initial begin wait (test_code == 11); test_tls_rate(); test_finished = 1; end
   initial begin wait (test_code == 12); test_psp_rate(); test_finished = 1; end
   initial begin wait (test_code == 13); test_bank_rate(); test_finished = 1; end
+  initial begin wait (test_code == 14); test_tls_follow(); test_finished = 1; end
 
   initial begin
     int seed;

@@ -1,12 +1,20 @@
 -- Not modelled: the header store (its entries never feed the context), the
 -- resync lookup (a retransmission's working state stays in its own slot),
--- segment delivery, host context reads, tracker stalls (a send is cut at one
--- segment a cycle) and more than one context bank. Only the main flow takes
--- host writes, retransmissions and two-segment sends, and the other two
--- flows of the bank carry new one-segment sends. Counters are two bits wide,
--- so a context that is off by a multiple of four is not seen. With three
+-- segment delivery, host context reads, tracker stalls (a send is cut and
+-- tracked at one segment a cycle) and more than one context bank. Only the main
+-- flow takes host writes, retransmissions and two-segment sends, and the other
+-- two flows of the bank carry new one-segment sends. Counters are two bits
+-- wide, so a context that is off by a multiple of four is not seen. With three
 -- slots an older write-back is never still queued when a younger send of its
 -- flow is decoded, so the forwarding of a dropped write-back is not exercised.
+--
+-- The record number takes its own way. The bypass gives a send only a first
+-- value for its slot. The tracker, which here is the cutter, gives the send its
+-- record number as it starts: the final one of the last send it tracked when
+-- that was a new send of the same flow, else the one in the send's slot. A new
+-- send's final record number goes into the slot of every send of its flow as
+-- its tracking ends, and a slot that has taken it keeps it over its own first
+-- value. Write-backs take the record number from the slot.
 
 const
   FLOWS: 3;
@@ -51,6 +59,8 @@ type
     cut: cut_t;
     merged: ctx_t;
     wb: wb_t;
+    rec: value_t;
+    rec_written: boolean;
   end;
 
   slots_t: array [slot_t] of slot_r;
@@ -72,6 +82,12 @@ var
   -- the flow that takes host writes and retransmissions, the others carry
   -- new one-segment sends only
   main: flow_t;
+
+  -- the last send tracked, and its final record number when it was new
+  tracked_valid: boolean;
+  tracked_flow: flow_t;
+  tracked_new: boolean;
+  tracked_rec: value_t;
 
   -- reference
   ref: array [flow_t] of ctx_t;
@@ -227,7 +243,11 @@ begin
           shift(slot[s].rdata, d);
           shift(slot[s].inctx, d);
           shift(slot[s].merged, d);
+          shift_value(slot[s].rec, d.rec);
         end;
+      end;
+      if tracked_valid & tracked_flow = f then
+        shift_value(tracked_rec, d.rec);
       end;
       shift_value(next_iv[f], d.iv);
       shift_value(next_id[f], d.ipid);
@@ -288,6 +308,10 @@ begin
   inq.valid := false;
   host_busy := false;
   host_wait := 0;
+  tracked_valid := false;
+  undefine tracked_flow;
+  undefine tracked_new;
+  undefine tracked_rec;
 end;
 end;
 
@@ -316,6 +340,7 @@ var
   n: count_t;
   hit: boolean;
   before: 0..64;
+  w: ctx_t;
 begin
   before := work();
   old := slot;
@@ -340,20 +365,22 @@ begin
   end;
   cover "write-back waits for a read" found & read;
   if found then
+    w := old[head].merged;
+    w.rec := old[head].rec;
     if exists t: slot_t do t > head & old[t].valid & old[t].flow = old[head].flow endexists then
       cover "write-back dropped" true;
       slot[head].wb := WB_DROPPED;
       forward := true;
       wslot := head;
-      wdata := old[head].merged;
+      wdata := w;
     elsif !read then
       cover "write-back issued" true;
-      mem[old[head].flow] := old[head].merged;
+      mem[old[head].flow] := w;
       slot[head].wb := WB_ISSUED;
       wrote := true;
       forward := true;
       wslot := head;
-      wdata := old[head].merged;
+      wdata := w;
     end;
   end;
 
@@ -374,6 +401,10 @@ begin
     undefine last_rec[f];
     host_busy := false;
     host_wait := 0;
+    tracked_valid := false;
+    undefine tracked_flow;
+    undefine tracked_new;
+    undefine tracked_rec;
   end;
 
   -- cutter, one segment a cycle
@@ -394,10 +425,16 @@ begin
     if found then
       alias c: slot[cur] do
         assert c.have "cut started without a context";
+        c.isnew := template_seq(cur) = c.inctx.seq;
+        if c.isnew & tracked_valid & tracked_new & tracked_flow = c.flow then
+          cover "record number kept by the tracker" true;
+          c.inctx.rec := tracked_rec;
+        else
+          c.inctx.rec := c.rec;
+        end;
         assert c.inctx = expected(cur) "send did not see the newest context";
         assert forall t: slot_t do t >= cur | old[t].stage = S_DONE endforall
           "sends cut out of order";
-        c.isnew := template_seq(cur) = c.inctx.seq;
         cover "retransmission cut" !c.isnew;
         if c.isnew then
           if !isundefined(last_rec[c.flow]) then
@@ -427,7 +464,19 @@ begin
         if c.isnew then
           c.merged.seq := add(c.inctx.seq, c.segs);
           c.merged.rec := add(c.inctx.rec, c.segs - 1);
+          for t: slot_t do
+            if slot[t].valid & slot[t].flow = c.flow then
+              slot[t].rec := c.merged.rec;
+              slot[t].rec_written := true;
+            end;
+          end;
+          tracked_rec := c.merged.rec;
+        else
+          undefine tracked_rec;
         end;
+        tracked_valid := true;
+        tracked_flow := c.flow;
+        tracked_new := c.isnew;
         c.stage := S_DONE;
         c.wb := WB_QUEUED;
         fin := true;
@@ -460,6 +509,13 @@ begin
               c.have := true;
             end;
           end;
+          if c.rec_written then
+            cover "record number written before the slot's own" true;
+          elsif c.have then
+            c.rec := c.inctx.rec;
+          else
+            c.rec := old[c.src].rec;
+          end;
           undefine c.rdata;
           c.stage := S_CQ;
         else
@@ -479,6 +535,7 @@ begin
       c.segs := inq.segs;
       c.stage := S_SEL;
       c.have := false;
+      c.rec_written := false;
       if hit then
         newest(old, f, n, c.matched, c.src);
       else

@@ -574,11 +574,11 @@ end;
 
 -- sends
 
--- a send is admitted once every earlier send has passed the tracker
+-- a send is admitted once every earlier send has taken its context
 rule "admit"
   !in_reset & dma.valid & entries_used() < CREDITS
   & (!valid_bit | slots_used() < SLOTS)
-  & first(S_CTX) = SLOTS & first(S_TRK) = SLOTS
+  & first(S_CTX) = SLOTS
   & !(core = K_EXEC & taken.op = A_CTX)
 ==>
 var
@@ -606,8 +606,10 @@ begin
   dma.valid := false;
 end;
 
+-- a retransmission looks the table up only once every earlier send has passed the tracker
 rule "context and resync lookup"
   !in_reset & first(S_CTX) < SLOTS
+  & (slot[first(S_CTX)].q = ctx_live.seq | first(S_TRK) = SLOTS)
 ==>
 var
   s: slot_t;
