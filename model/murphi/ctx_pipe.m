@@ -1,15 +1,26 @@
 -- Not modelled: the header store (its entries never feed the context), the
 -- resync lookup (a retransmission's working state stays in its own slot),
--- segment delivery, host context reads, tracker stalls (a send is cut at one
--- segment a cycle) and more than one context bank, so every read blocks the
--- oldest queued write-back and the choice of another bank's entry is not
--- seen. That choice only passes write-backs of other flows, since a flow's
--- entries share its bank. The queue has two entries, the design four, and it
--- never lacks room for a hand-off here: a flow that is read has a write-back
--- pending, and its next send skips the read. Only the main flow takes host
--- writes, retransmissions and two-segment sends, and the other two flows of
--- the bank carry new one-segment sends. Counters are two bits wide, so a
--- context that is off by a multiple of four is not seen.
+-- segment delivery, host context reads, tracker stalls (a send is cut and
+-- tracked at one segment a cycle) and more than one context bank, so every
+-- read blocks the oldest queued write-back and the choice of another bank's
+-- entry is not seen. That choice only passes write-backs of other flows, since
+-- a flow's entries share its bank. The queue has two entries, the design four,
+-- and it never lacks room for a hand-off here: a flow that is read has a
+-- write-back pending, and its next send skips the read. Only the main flow
+-- takes host writes, retransmissions and two-segment sends, and the other two
+-- flows of the bank carry new one-segment sends. Counters are two bits wide,
+-- so a context that is off by a multiple of four is not seen.
+--
+-- The record number takes its own way. The bypass gives a send only a first
+-- value for its slot. The tracker, which here is the cutter, gives the send its
+-- record number as it starts: the final one of the last send it tracked when
+-- that was a new send of the same flow, else the one in the send's slot. A new
+-- send's final record number goes into the slot of every send of its flow as
+-- its tracking ends, and a slot that has taken it keeps it over its own first
+-- value. A slot hands its context to the queue only after its own tracking has
+-- ended, with the record number from the slot, so the tracker never has to
+-- write a queue entry: every entry of a flow is older than the send being
+-- tracked, whose slot is still held.
 
 const
   FLOWS: 3;
@@ -57,6 +68,8 @@ type
     cut: cut_t;
     merged: ctx_t;
     wb: wb_t;
+    rec: value_t;
+    rec_written: boolean;
   end;
 
   slots_t: array [slot_t] of slot_r;
@@ -89,6 +102,12 @@ var
   -- the flow that takes host writes and retransmissions, the others carry
   -- new one-segment sends only
   main: flow_t;
+
+  -- the last send tracked, and its final record number when it was new
+  tracked_valid: boolean;
+  tracked_flow: flow_t;
+  tracked_new: boolean;
+  tracked_rec: value_t;
 
   -- reference
   ref: array [flow_t] of ctx_t;
@@ -262,12 +281,16 @@ begin
           shift(slot[s].rdata, d);
           shift(slot[s].inctx, d);
           shift(slot[s].merged, d);
+          shift_value(slot[s].rec, d.rec);
         end;
       end;
       for e: entry_t do
         if queue[e].valid & queue[e].flow = f then
           shift(queue[e].data, d);
         end;
+      end;
+      if tracked_valid & tracked_flow = f then
+        shift_value(tracked_rec, d.rec);
       end;
       shift_value(next_iv[f], d.iv);
       shift_value(next_id[f], d.ipid);
@@ -332,6 +355,10 @@ begin
   inq.valid := false;
   host_busy := false;
   host_wait := 0;
+  tracked_valid := false;
+  undefine tracked_flow;
+  undefine tracked_new;
+  undefine tracked_rec;
 end;
 end;
 
@@ -363,6 +390,7 @@ var
   open: boolean;
   room: fill_t;
   before: 0..64;
+  w: ctx_t;
 begin
   before := work();
   old := slot;
@@ -400,6 +428,10 @@ begin
     undefine last_rec[f];
     host_busy := false;
     host_wait := 0;
+    tracked_valid := false;
+    undefine tracked_flow;
+    undefine tracked_new;
+    undefine tracked_rec;
   end;
 
   -- write-back queue, oldest entry first, after reads and an open host write
@@ -426,21 +458,24 @@ begin
   end;
   if found then
     room := fill(queue);
+    w := old[head].merged;
+    w.rec := old[head].rec;
     if exists t: slot_t do t > head & old[t].valid & old[t].flow = old[head].flow endexists then
       cover "write-back dropped in its slot" true;
       slot[head].wb := WB_DROPPED;
       forward := true;
       wslot := head;
-      wdata := old[head].merged;
+      wdata := w;
     elsif room < QUEUE then
       cover "write-back handed to the queue" true;
+      cover "write-back handed behind an entry of its flow" queued(oldq, old[head].flow);
       queue[room].valid := true;
       queue[room].flow := old[head].flow;
-      queue[room].data := old[head].merged;
+      queue[room].data := w;
       slot[head].wb := WB_HANDED;
       forward := true;
       wslot := head;
-      wdata := old[head].merged;
+      wdata := w;
     end;
   end;
 
@@ -462,10 +497,16 @@ begin
     if found then
       alias c: slot[cur] do
         assert c.have "cut started without a context";
+        c.isnew := template_seq(cur) = c.inctx.seq;
+        if c.isnew & tracked_valid & tracked_new & tracked_flow = c.flow then
+          cover "record number kept by the tracker" true;
+          c.inctx.rec := tracked_rec;
+        else
+          c.inctx.rec := c.rec;
+        end;
         assert c.inctx = expected(cur) "send did not see the newest context";
         assert forall t: slot_t do t >= cur | old[t].stage = S_DONE endforall
           "sends cut out of order";
-        c.isnew := template_seq(cur) = c.inctx.seq;
         cover "retransmission cut" !c.isnew;
         if c.isnew then
           if !isundefined(last_rec[c.flow]) then
@@ -495,7 +536,19 @@ begin
         if c.isnew then
           c.merged.seq := add(c.inctx.seq, c.segs);
           c.merged.rec := add(c.inctx.rec, c.segs - 1);
+          for t: slot_t do
+            if slot[t].valid & slot[t].flow = c.flow then
+              slot[t].rec := c.merged.rec;
+              slot[t].rec_written := true;
+            end;
+          end;
+          tracked_rec := c.merged.rec;
+        else
+          undefine tracked_rec;
         end;
+        tracked_valid := true;
+        tracked_flow := c.flow;
+        tracked_new := c.isnew;
         c.stage := S_DONE;
         c.wb := WB_WAITING;
         fin := true;
@@ -528,6 +581,13 @@ begin
               c.have := true;
             end;
           end;
+          if c.rec_written then
+            cover "record number written before the slot's own" true;
+          elsif c.have then
+            c.rec := c.inctx.rec;
+          else
+            c.rec := old[c.src].rec;
+          end;
           undefine c.rdata;
           c.stage := S_CQ;
         else
@@ -547,6 +607,7 @@ begin
       c.segs := inq.segs;
       c.stage := S_SEL;
       c.have := false;
+      c.rec_written := false;
       if hit then
         newest(old, f, n, c.matched, c.src);
       elsif qhit then
