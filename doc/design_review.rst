@@ -211,8 +211,9 @@ Second review
        33 and 50 to 65, 78 and 84 output beats per 100 cycles. Sends of one
        flow and sends with small records still wait for the tracker, and
        stay open.
-     - Measured on generated cases outside the bench. A bench figure for
-       back-to-back short TLS sends is open.
+     - ``+test=rates`` (tls_rate at 100 output beats per 100 cycles to eight
+       flows and to one, 6, 8 and 12 slots), after the record tracker hand-off
+       below.
 
 The first two reviews also checked these and found them sound: the 64 KB PSP arithmetic
 (1,133 output beats and 1,026 input beats, at most 13 idle cycles), the header
@@ -325,9 +326,9 @@ Record tracker hand-off
 The change under review lets admission stop waiting for the tracker: the
 tracker hands a flow's record state from its loop register to the next send of
 the flow as that send's first word enters it, and the record fields of the
-metadata are bound at the command buffer. The review found it unfit as
-written, and the hand-off is not in the RTL. Its next revision must answer
-every row below, each with a test that covers it.
+metadata are bound at the command buffer. The review was made on the first
+text of the change. The RTL that followed answers the rows marked below, and
+the rest stay open.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +348,9 @@ every row below, each with a test that covers it.
      - Subtract the last word's valid bytes in place of 64, chosen a stage
        earlier, so the loop register holds the next send's starting state
        without a wait.
-     - Open: the hand-off is not in the RTL.
+     - Fixed: the loop steps by the last word's byte count, so a send of the
+       flow right behind starts without a wait. ``+test=rates`` (tls_rate to one
+       flow at 100 per 100, 6, 8 and 12 slots).
    * - T2
      - serious
      - A TLS retransmission right after a new send of its resync set waits in
@@ -357,13 +360,15 @@ every row below, each with a test that covers it.
      - Look the retransmission up as its first word enters the tracker, the
        write queue included, and bind hit or miss with the record fields at the
        command buffer.
-     - Open: the hand-off is not in the RTL.
+     - Open: a retransmission still waits before decode while its resync set has
+       a send in the tracker, and the interface states the exception to the
+       14-cycle bound.
    * - T3
      - serious
      - A new TLS send of another flow of the same resync set (flows 5 and 261)
        waits in the same way.
      - As T2.
-     - Open: the hand-off is not in the RTL.
+     - Open, as T2.
    * - T4
      - serious
      - After a host write of a flow's context, the next send of the flow takes
@@ -371,20 +376,22 @@ every row below, each with a test that covers it.
        the host's record state.
      - A host context write and a core reset clear the flow match of the
        tracker's end-of-send and update registers.
-     - Open: the hand-off is not in the RTL.
+     - Fixed: a host context write clears the tracker's record state of the
+       flow. Context pipeline model, which fails without it.
    * - T5
      - serious
      - The tracker's record-state write into a later send's slot lands in that
        send's stage 4, which keeps its own merged state, so the send starts from
        a stale offset and record number.
      - The tracker's write wins from allocation up to and including stage 4.
-     - Open: the hand-off is not in the RTL.
+     - Fixed: a slot keeps the tracker's write over its own stage-4 result.
+       Context pipeline model (no lost update), ``+test=tls_follow``.
    * - T6
      - serious
      - The one-cycle wait of any send after a TLS send's start halves the rate
        of one-beat TLS sends.
      - Register the resync result at stage 3 and drop the wait.
-     - Open: the hand-off is not in the RTL.
+     - Open: no bench run of one-beat TLS sends back to back.
    * - T7
      - moderate
      - Holding a send whose flow has a host access waiting needs a path from
@@ -392,14 +399,14 @@ every row below, each with a test that covers it.
        does not budget.
      - Stop admission for every flow while a host context write waits, and state
        the pause.
-     - Open: the hand-off is not in the RTL.
+     - Open: the host access now spaces admission, but the path was not timed.
    * - T8
      - moderate
      - The record-state queue in the control band and the command buffer 200 to
        350 um east form a same-cycle round trip of about 700 um.
      - Move the state queue to the command buffer, with a registered push and
        credits.
-     - Open: the hand-off is not in the RTL.
+     - Open: not timed after layout.
    * - T9
      - serious
      - The context pipeline model has no tracker registers, slot write or held
@@ -407,20 +414,21 @@ every row below, each with a test that covers it.
        reach.
      - Add the tracker's sources, the slot write, host writes and a second flow
        of the same set.
-     - Open: the hand-off is not in the RTL.
+     - Partly fixed: the context pipeline model has the tracker's record state
+       and the slot write; the exchange model still has one flow.
    * - T10
      - minor
      - A new send after an unresolved retransmission of its flow waits about two
        cycles.
      - Test continuation against the newest new send.
-     - Open: the hand-off is not in the RTL.
+     - Open: not tested.
    * - T11
      - minor
      - Segment 0's record length field shows length bytes at or after its first
        byte.
      - Zero the length bytes at or after the segment's first byte at the command
        buffer.
-     - Open: the hand-off is not in the RTL.
+     - Open: not tested.
 
 The review found these sound: TLS sends of 2, 4 and 8 beats to eight flows at
 one beat per cycle, record boundaries inside a word and across segments,

@@ -1099,13 +1099,14 @@ class NonZeroRandom(random.Random):
 
 def case_admission():
     # Sends of other flows taken right behind one-segment TLS sends. Admission holds a send only for a
-    # send slot, a completion credit, a host context access to its flow, or earlier work that could
-    # delay its first beat past 14 cycles, which is a later segment still to cut or a multi-segment send
-    # between decode and the patch. Each group follows 24 idle cycles and has four one-segment sends of
-    # one to four beats without completions, every flow has a resync set of its own, and the TLS payload
-    # has no zero byte, so no record header below 59 bytes can stall the tracker. Nothing holds the send
-    # behind a TLS send, which is therefore taken in the cycle after the TLS send's last beat (spacing 1),
-    # and the first send of a group 25 cycles after the last beat before the idle spell.
+    # send slot, a completion credit, a host context access to its flow, the resync set of a TLS send,
+    # or earlier work that could delay its first beat past 14 cycles, which is a later segment still to
+    # cut, a multi-segment send between decode and the patch, or possible tracker stalls beyond the
+    # slack. Each group follows 24 idle cycles and has four one-segment sends of one to four beats
+    # without completions, every flow has a resync set of its own, and the TLS payload has no zero byte,
+    # so no record header below 59 bytes can stall the tracker. Nothing holds the send behind a TLS send,
+    # which is therefore taken in the cycle after the TLS send's last beat (spacing 1), and the first
+    # send of a group 25 cycles after the last beat before the idle spell.
     case = Case("admission", 13)
     records = [Flow(case, 770 + k, MODE_TLS, mss=1448, options="none", record=(100, 16000, k),
                     records=lambda rng: TLS_FULL_RECORD) for k in range(4)]
@@ -1147,7 +1148,8 @@ def case_admission():
         assert result.status == STATUS_SENT and result.retransmission
 
     # two misses in a row, the second of two segments, then a TLS send with a send of another flow
-    # right behind it once the slots have been reused
+    # behind it once the slots have been reused. The three sends after the idle spell fill the backlog
+    # estimate to the threshold at the TLS send's last beat, so the send behind it waits one cycle.
     for flow in burst[:2]:
         result = case.send(flow, 100, seq=(flow.next_seq - 200000) & MASK32, mss=64,
                            payload=case.rng.randbytes(100))
@@ -1156,7 +1158,7 @@ def case_admission():
     case.send(plain, 1)
     case.send(psp, 1)
     case.send(records[0], 90)
-    case.gap(0)
+    case.gap(0, 2)
     case.send(plain, 1)
 
     # records of 20 bytes, so that most words write two resync entries
@@ -1270,8 +1272,8 @@ def case_ctx_queue():
 def case_deep_slots():
     # The write-backs of a bank cycle fall behind, so that sends hold every slot. The flows of each bank
     # share a resync set. TLS sends inside cycles of varied length, some of two segments and some dropped,
-    # reach the high slots. Then one-segment TLS sends each let a send of one of those sets in one cycle
-    # after their last beat.
+    # reach the high slots. Then one-segment TLS sends each let a send of one of those sets in right behind
+    # their last beat.
     case = Case("deep_slots", 16, junk=True)
     families = [[Flow(case, bank + 256 * k, MODE_TCP, mss=1448, options="none") for k in range(8)]
                 for bank in range(4)]
@@ -1298,7 +1300,7 @@ def case_deep_slots():
     for turn in range(8):
         case.gap(24)
         case.send(clean[turn % 4], 64 + case.rng.randint(1, 40))
-        case.gap(0, 2)
+        case.gap(0)
         case.send(plain[turn % 4], 1)
     return case
 
@@ -1477,6 +1479,71 @@ def case_ctx_late():
     return case
 
 
+def case_tls_follow():
+    # TLS sends right behind a new TLS send of their resync set, taken at once. Retransmissions wait before
+    # decode until the new send's last word has left the tracker and find its entries in the write queue,
+    # and new sends of the flow take the record state inside the tracker, also from a send that ended inside
+    # the first four bytes of a record header.
+    case = Case("tls_follow", 17)
+    rng = case.rng
+    lengths = lambda r: r.randint(60, 400)
+    main = Flow(case, 630, MODE_TLS, mss=1448, options="none", record=(0, 0, 3), records=lengths)
+    other = Flow(case, 630 + 512, MODE_TLS, mss=1448, options="none", record=(0, 0, 7), records=lengths)
+    cut = Flow(case, 640, MODE_TLS, mss=1448, options="none", record=(0, 0, 8190), records=lambda r: r.randint(300, 700))
+    dense = Flow(case, 630 + 256, MODE_TLS, mss=1448, options="none", record=(0, 0, 11), records=lambda r: r.randint(20, 30))
+    plain = [Flow(case, 650 + k, MODE_TCP, mss=1448, options="none") for k in range(5)]
+    for flow in (main, other, cut, dense):
+        flow.stream = TlsStream(NonZeroRandom(flow.number), flow.next_seq, flow.stream.chooser)
+
+    # one to three new sends, one of another flow of the set among them, then a retransmission, a miss or a
+    # retransmission of the other flow; a retransmission inside a record header cut off by its send's end
+    # misses
+    hits = 0
+    for beats in range(1, 9):
+        for turn in range(4):
+            case.gap(24)
+            for k in range((1, 2, 3, 2)[turn]):
+                flow = other if (turn == 3 and k == 1) else main
+                extra = rng.choice([0, 5, 9, 10, 40, 63]) if beats > 1 else rng.randint(0, 8)
+                case.send(flow, max(1, 64 * beats - 54 - extra))
+            seq, plen = main.history[-1]
+            if turn == 1:
+                result = case.send(main, 40, seq=(seq - 500000) & MASK32, payload=rng.randbytes(40))
+                assert result.status == STATUS_RESYNC_MISS
+            elif turn == 3:
+                seq, plen = other.history[-1]
+                result = case.send(other, rng.randint(5, 60), seq=(seq + rng.randrange(plen)) & MASK32)
+            else:
+                result = case.send(main, rng.randint(5, 60), seq=(seq + rng.randrange(plen)) & MASK32)
+            hits += result.retransmission and result.status == STATUS_SENT
+    assert hits >= 12, hits
+
+    # retransmissions that continue one another, and a short new send of another flow of the set between
+    # them, whose entries can evict the way that the last retransmission would hit
+    case.gap(24)
+    case.send(main, 400)
+    evicted = 0
+    for turn in range(12):
+        case.gap(24)
+        for k in range(turn % 6):
+            case.send(plain[k], 1)
+        seq, plen = main.history[-1]
+        first = (seq + 100 + 20 * turn) & MASK32
+        case.send(main, 30, seq=first)
+        case.send(main, 30, seq=(first + 30) & MASK32)
+        case.send(dense, 74)
+        evicted += case.send(main, 20, seq=(first + 60) & MASK32).status == STATUS_RESYNC_MISS
+    assert evicted >= 2, evicted
+
+    # new sends of one flow back to back, each ending one to four bytes into a record header
+    for turn in range(12):
+        case.gap(24)
+        for k in range(4):
+            start = cut.stream.record_start_after(cut.next_seq, rng.randint(130, 450))
+            case.send(cut, (start + 1 + (turn + k) % 4 - cut.next_seq) & MASK32)
+    return case
+
+
 CASES = [
     case_psp64k,
     case_tcp,
@@ -1505,6 +1572,7 @@ CASES = [
     case_ctx_starve,
     case_ctx_order,
     case_ctx_late,
+    case_tls_follow,
 ]
 
 

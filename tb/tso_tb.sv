@@ -1715,6 +1715,13 @@ module tso_tb;
     report_rate(c);
   endtask
 
+  // TLS sends right behind a new TLS send of their resync set: retransmissions that wait for its entries,
+  // and new sends that take its record state inside the tracker
+  task automatic test_tls_follow();
+    run_named("tls_follow");
+    report_first_beat();
+  endtask
+
   task automatic test_bank_rate();
     tb_case c;
     c = load_case("bank_cycle");
@@ -2420,9 +2427,9 @@ module tso_tb;
   endtask
 
   // one process a test, so that no simulator function grows too large
-  string test_names [16] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
+  string test_names [17] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
                               "fabric_reset", "random", "tls_rate", "psp_rate", "bank_rate", "rates",
-                              "bank_mix", "ctx_host"};
+                              "bank_mix", "ctx_host", "tls_follow"};
   int    test_code = 0;
   int    test_seed = 1;
   bit    test_finished = 0;
@@ -2443,6 +2450,7 @@ module tso_tb;
   initial begin wait (test_code == 14); test_rates(); test_finished = 1; end
   initial begin wait (test_code == 15); test_bank_mix(); test_finished = 1; end
   initial begin wait (test_code == 16); test_ctx_host(); test_finished = 1; end
+  initial begin wait (test_code == 17); test_tls_follow(); test_finished = 1; end
 
   initial begin
     int seed;

@@ -9,48 +9,50 @@ and status use a 32-bit AHB-Lite port on the fabric clock. The block is one
 flat partition, `tso`, with 24 SRAM macros, a core clock of 0.98 ns for the
 base revision and 0.94 ns after the timing ECO.
 
-![tso after routing, run 20](doc/tso_routed.png)
+![tso after routing, run 23](doc/tso_routed.png)
 
-**Status: not signed off.** The RTL is frozen at commit 497f53d, with the
-outline fixed at that freeze (die 552.509 x 141.127 um, core 548.424 x
-136.890 um; see the specification's RTL freeze section). `make signoff` has
-run from a clean checkout to GDS and through every sign-off group (run 17). It
-met setup and hold in every mode and corner and passed the layout, logic and
-timing groups, and failed the static IR drop (7.3% and 10.0% against 3%) and
-the record of figures, which no run has written yet. The grid was then
-strengthened: the layout of the current flow (run 20) meets the drop on both
-rails (1.52% and 1.86%) in a sign-off run of every group but drc, gatesim,
-bench, coverage and mutants, which still has to be followed by a whole one.
-Every open item stands in `signoff/pending`. The clock-raise ECO revision has
-not been started.
+**Status: not signed off.** `make signoff` on a clean clone of commit 267df15
+(run 23) built the layout to GDS and passed every sign-off group that had
+reported when this was written (SIGNOFF_RESULT). That layout carries the RTL of
+the first freeze (497f53d) with the hold and scan-order changes of the flow.
+The RTL has changed since, to meet one beat per cycle: the PSP and context-bank
+lost cycles are removed, the record tracker hands a flow's record state to its
+next send so that no send waits at admission for the tracker, and the context
+write-back queue answers its design review. That RTL passes the bench, the
+rate runs at 6, 8 and 12 send slots and the models, and its layout and
+sign-off are still to be run. The clock-raise revision `tso_eco` has its ECO
+scripts, constraints and checks (`eco/`), run on an earlier base; its sign-off
+has not been run on the final base. Every open item stands in
+`signoff/pending`.
 
 ## Targets and results
 
-Each figure names the run that made it and the commit it ran on. Run 17 is
-`make signoff` on a clean clone of commit 7c926fb, whose layout is the same
-database as run 16's. Runs 19 and 20 are the layouts of commits 6828938 and
-525ba90, judged by `signoff run --only` with every group but drc, gatesim,
-bench, coverage and mutants. Timing through the memories rests on their
-typical views with a 10% derate, and power and IR drop on the memories'
-estimated power, so those figures are estimates.
+Each figure names the run that made it and the commit it ran on. Run 23 is
+`make signoff` on a clean clone of commit 267df15 with `--record`
+(`runs/signoff.csv`), and run 24 is the layout of commit 3e6ae15, whose RTL has
+the PSP and context-bank fixes but not yet the tracker hand-off. Timing through
+the memories rests on their typical views with a 10% derate, and power and IR
+drop on the memories' estimated power, so those figures are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| 64 KB PSP send, first input beat to last output beat | at most 1,160 cycles | 1,143 | sign-off bench, run 17, 7c926fb |
-| First output beat after a send's first input beat | at most 14 cycles | 11 (worst over all runs) | sign-off bench, run 17, 7c926fb |
-| One beat per cycle out | sustained | met for TCP sends and one-beat streams; short TLS sends 66 to 85 per 100 cycles, PSP sends of 8 and 16 beats 94, one-beat sends that cycle the context banks 84 (open) | `make bench-rates`, e9b99ce |
-| Cells | about 50,000 | 99,553 in synthesis, 141,680 routed with 26,549 hold buffers (open) | run 16, 7c926fb |
-| Core clock, base | 980 ps | setup and hold met in every mode and corner (slack, 39 of 39 items); worst hold +2.5 ps fast, +23.2 ps slow | run 17, 7c926fb |
-| Core clock, final (repair target) | 940 ps | routed, extracted: setup +30.9 ps slow, hold +23.9 ps slow and +4.4 ps fast | run 16, `make routed-reports`, 05c2905 |
-| Starting utilization | 52% | 52.1%; 60.5% after the tree and hold repair | run 20 |
-| SLVT share | at most 32% of cells | 7.5% | run 16, `make routed-reports` |
-| Routing | no overflow, no DRC | router: no fault; global-route overflow 3,348 tracks (open); sign-off routing passed on runs 17 and 20 | runs 17 and 20 |
-| DRC, LVS | clean | DRC: no marker in a judged rule on 168 of the 840 windows (62,265 markers of 14 rules that stock blocks break too are not judged); LVS passed | run 17 |
-| Static IR drop | at most 3% per rail | 1.52% VDD, 1.86% VSS (run 20); run 17 had 7.3% and 10.0%, run 19 2.05% and 3.15% | runs 17, 19 and 20 |
-| Line and branch coverage | at least 90% | 98.4% and 98.5% | sign-off coverage, run 17, 7c926fb, and in CI |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 16 of 20 on the default draw; draws with seeds 2 and 3 catch 23 and 25 of 30, below the bar (open) | sign-off mutants in a CI trial of 9e4f5aa; seeds 2 and 3 on the bench of e9b99ce |
-| Sign-off at 980 ps | SIGNOFF PASS | SIGNOFF FAIL: ir and record failed; structure, crossings, lvs, rtl, routing, drc and electrical passed but still had rows in `signoff/pending`, which were removed after the run | run 17 |
-| ECO revision at 940 ps | SIGNOFF PASS | not started | |
+| 64 KB PSP send, first input beat to last output beat | at most 1,160 cycles | 1,143 | sign-off bench, run 23, 267df15 |
+| First output beat after a send's first input beat | at most 14 cycles | 11 in the sign-off bench (run 23); 10 in the rate runs and 13 in `+test=tls_follow` on main; a TLS retransmission right behind a TLS send of its resync set can exceed it (open) | run 23, 267df15; `make bench-rates`, main |
+| One beat per cycle out | sustained, `SEND_SLOTS` 6 to 12 | 100 output beats per 100 cycles for TLS sends of 2, 4 and 8 beats (eight flows and one), PSP sends of 8 and 16 beats, and one-beat sends cycling the context banks, at 6, 8 and 12 slots; 51 for one-beat sends that all use one context bank, the single-port bound (open) | `make bench-rates`, main |
+| Cells | about 50,000 | 99,553 in synthesis and 125,228 routed with 8,517 hold buffers (run 23); 106,739 in synthesis on main (open) | run 23, 267df15; `make synth`, main |
+| Hold-repair buffers | | 8,517 (23,075 in run 21): scan chains ordered by clock leaf, memories clocked one level above the register leaves | run 23, `runs/hold_buffers.rst` |
+| Core clock, base | 980 ps | sign-off slack 39 of 39 in both modes and corners; routed setup +62.5 ps, hold +20.2 ps slow and +5.4 ps fast (sign-off) | run 23, 267df15 |
+| Core clock, final (repair target) | 940 ps | routed, extracted: setup +43.7 ps slow, hold +20.0 ps slow and +3.5 ps fast | run 23, `make routed-reports` |
+| Starting utilization | 52% | 52.1%; 59.2% after the tree and hold repair | run 23 |
+| SLVT share | at most 32% of cells | 8.4% | run 23, `make routed-reports` |
+| Routing | no overflow, no DRC | router: no fault; global-route overflow 2,583 tracks (open); sign-off routing passed | run 23 |
+| DRC, LVS | clean | DRC: no marker in a judged rule on 168 of the 840 windows (96,306 markers of 12 rules that stock blocks break too are not judged); LVS passed | run 23 |
+| Static IR drop | at most 3% per rail | 1.24% VDD, 1.84% VSS (run 20 had 1.52% and 1.86%) | run 23 |
+| Line and branch coverage | at least 90% | COVERAGE_FIGURES | sign-off coverage, run 23 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 16 of 20 on the default draw; draws with seeds 2 and 3 catch 22 and 25 of 30, below the bar (open) | run 23; seeds 2 and 3 on the bench of e6f5a68 |
+| Clock skew over all registers | 60 ps in the plan | CLOCK_SKEW_FIGURE | run 23, `scripts/check_clocks.tcl` |
+| Sign-off at 980 ps | SIGNOFF PASS | SIGNOFF_RESULT | run 23 |
+| ECO revision at 940 ps | SIGNOFF PASS | ECO_RESULT | |
 
 ## Use
 
@@ -63,7 +65,8 @@ estimated power, so those figures are estimates.
 | `make finish`, `routed-reports` | the layout to GDS, and its routed timing at both clocks on extracted wires |
 | `make handoff` | the hand-off views of each revision (GDS, LEF abstract, gate netlist, timing models and extracted wires at SS and FF, mode SDCs) from its final database into `build/handoff/`, each checked as it is written; the views are built, not committed, and the integration notes describe them |
 | `make signoff` | the layout rebuilt where needed, the whole sign-off run, then the own checks of the final netlist and layout |
-| `make bench-probes`, `bench-rates` | the bench with the context pipeline's collision probes (in `make test`), and the rate runs that fail today |
+| `make bench-probes`, `bench-rates` | the bench with the context pipeline's collision and host-access probes (in `make test`), and the rate runs at 6, 8 and 12 send slots |
+| `make pictures-routed` | the routed layout, its cells coloured by unit and the global route's overflow, into `doc/` |
 
 `build/` holds every result and can be a link to a folder elsewhere.
 
