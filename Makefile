@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 BUILD ?= build/flow
-SEND_SLOTS ?= 8
+SEND_SLOTS ?= 6
 NUM_CORES ?= 4
 export NUM_CORES
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))

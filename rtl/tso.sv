@@ -1,5 +1,5 @@
 module tso #(
-  parameter int SEND_SLOTS = 8
+  parameter int SEND_SLOTS = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -674,7 +674,7 @@ module tso_tb;
 `ifdef TSO_TB_PROBES
   // Collisions in the context pipeline, counted inside the design. The sign-off bench must not reach into
   // the design, because it also runs on the netlist, so only a build with -DTSO_TB_PROBES counts them.
-  localparam int PROBE_SLOTS = 8;
+  localparam int PROBE_SLOTS = 6;
 
   int unsigned direct_drops = 0;
   int unsigned early_drops = 0;
