@@ -663,4 +663,11 @@ Core         (2.052, 2.160) to (550.476, 139.050)    548.424 x    75,074
 A later RTL change needs a reason from a report, a review or a failing test.
 Three rate runs of the testbench failed against the interface's one beat per
 cycle (short TLS sends, PSP sends of 8 and 16 beats, and one-beat sends that
-cycle through the context banks), and were such reasons.
+cycle through the context banks), and were such reasons. The changes that met
+them (the payload ring of the assembly, the context write-back queue and the
+record tracker's hand-off) were each reviewed (design review, Context
+write-back queue and Record tracker hand-off).
+
+The RTL is frozen again at commit d229eb4, with ``SEND_SLOTS`` at 6, the value
+of 6 to 12 whose synthesis comes nearest the planned size. Its synthesis gives
+104,865 cells, 32,274 of them registers. The outline stays as above.

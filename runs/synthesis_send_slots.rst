@@ -55,3 +55,28 @@ case left two cycles after the one before them. Seven slots passed with no
 slot to spare. The flow therefore synthesizes the planned eight, which is
 also the RTL's default, for 1,220 cells more than six. The cell count stays
 about twice the plan's estimate and is listed as open.
+
+After the rate fixes
+--------------------
+
+The RTL that meets one beat per cycle (commit 1e847e5: the payload ring of the
+assembly, the context write-back queue, and the record tracker's hand-off) was
+synthesized again at every allowed value, with the same script and
+constraints (``make synth SEND_SLOTS=N``):
+
+========== ======= ========= ========== ===============================
+SEND_SLOTS Cells   Registers Area (um2) Slack by the estimate at 0.94 ns
+========== ======= ========= ========== ===============================
+6          104,865 32,274    39,384     +1 ps
+7          106,855 32,586    39,593     +6 ps
+8          106,739 32,900    39,708     +5 ps
+9          109,346 33,241    40,038     +5 ps
+10         110,076 33,560    40,169     +5 ps
+11         110,584 33,881    40,329     +2 ps
+12         111,467 34,204    40,505     +1 ps
+========== ======= ========= ========== ===============================
+
+The rate runs pass at 6, 8 and 12 slots, so 6, which comes nearest the plan's
+50,000 cells, is the value that the RTL and the flow take from commit
+d229eb4 on. The count stays about twice the plan, which the cell_count item
+keeps open.
