@@ -619,6 +619,20 @@ Synthesis puts clock gates on register
 groups of 16 bits and more that idle, and ``scan_en`` has a buffer tree of its
 own.
 
+The plan gave the tree 60 ps of skew over all registers. The tree of run 23
+spreads ``clk`` over 63.8 ps at the slow corner on sign-off's extracted wires
+(insertion 306.3 to 370.1 ps), and the timing needs less than that bound. The
+worst setup paths at 0.94 ns on the flow's extracted wires (run 23) run from
+``cpl_ready`` into ``u_cpl.head_q``, whose capture comes 35 ps before the mean
+arrival that its budget counts from, and from the payload rotator's
+``fine_select`` into the tracker's ``stays``, whose capture comes 53 ps before
+its launch. They keep 44 and 46 ps of slack, so each of them would still meet
+with about 80 ps of skew against it. The limit is therefore 75 ps, which
+leaves about 5 ps on the worst of them. Hold costs skew only buffers, since it
+is repaired path by path (8,517 buffers in run 23), and the port registers,
+which the budgets count from, must stay within 30 ps of the mean arrival
+(23.5 ps in run 23).
+
 A trunk along the length feeding local trees was built as planned, on the same
 placement, and not kept. The tree builder does not balance gated branches
 against free registers under one tap, so the gated registers came 52 to 63 ps

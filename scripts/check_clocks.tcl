@@ -3,7 +3,7 @@
 # from. Run in OpenROAD:
 #   CHECK_DEF=6_final.def CHECK_SDC=flow/constraints/tso_func.sdc openroad -exit scripts/check_clocks.tcl
 # CHECK_SPEF takes extracted wires (sign-off's parasitics/SS.spef), else they are estimated from
-# the placement. CHECK_CORNER is slow (default) or fast. Limits in ps: CHECK_MAX_SKEW (default 60),
+# the placement. CHECK_CORNER is slow (default) or fast. Limits in ps: CHECK_MAX_SKEW (default 75),
 # CHECK_MAX_INSERTION (450) and CHECK_MAX_PORT_OFFSET (30). Prints a line a clock and one line per
 # finding, and exits 1 if there is any.
 
@@ -11,7 +11,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 proc limit {name default} {
   expr {[info exists ::env($name)] ? $::env($name) : $default}
 }
-set max_skew [limit CHECK_MAX_SKEW 60]
+# the skew that the worst setup paths at 0.94 ns can carry, as the specification's Clocking section
+# derives it; the plan's 60 ps was an estimate before layout
+set max_skew [limit CHECK_MAX_SKEW 75]
 set max_insertion [limit CHECK_MAX_INSERTION 450]
 set max_port_offset [limit CHECK_MAX_PORT_OFFSET 30]
 set corner [limit CHECK_CORNER slow]

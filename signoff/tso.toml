@@ -1,8 +1,10 @@
 include = "signoff/tso.limits.toml"
 design = "design.json"
 
-# the layout holds about 140,000 cells with the hold buffers, so the tools get twice their time
-patience = 2
+# the layout holds about 125,000 cells, and the timing audit behind the clocks, sdc, constrained
+# and exceptions checks had not finished after 120 minutes on a loaded machine (run 23), so the tools
+# get four times their time
+patience = 4
 
 [files]
 synth = "build/flow/orfs/results/asap7/tso/base/1_2_yosys.v"

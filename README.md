@@ -18,9 +18,10 @@ the first freeze (497f53d) with the hold and scan-order changes of the flow.
 The RTL has changed since, to meet one beat per cycle: the PSP and context-bank
 lost cycles are removed, the record tracker hands a flow's record state to its
 next send so that no send waits at admission for the tracker, and the context
-write-back queue answers its design review. That RTL passes the bench, the
-rate runs at 6, 8 and 12 send slots and the models, and its layout and
-sign-off are still to be run. The clock-raise revision `tso_eco` has its ECO
+write-back queue answers its design review. That RTL is frozen again at
+d229eb4, with `SEND_SLOTS` at 6 (see the specification's RTL freeze section).
+It passes the sign-off bench with coverage and mutants, the rate runs at 6, 8
+and 12 send slots and the models; its layout and sign-off are still to be run. The clock-raise revision `tso_eco` has its ECO
 scripts, constraints and checks (`eco/`), run on an earlier base; its sign-off
 has not been run on the final base. Every open item stands in
 `signoff/pending`.
@@ -37,9 +38,9 @@ drop on the memories' estimated power, so those figures are estimates.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | 64 KB PSP send, first input beat to last output beat | at most 1,160 cycles | 1,143 | sign-off bench, run 23, 267df15 |
-| First output beat after a send's first input beat | at most 14 cycles | 11 in the sign-off bench (run 23); 10 in the rate runs and 13 in `+test=tls_follow` on main; a TLS retransmission right behind a TLS send of its resync set can exceed it (open) | run 23, 267df15; `make bench-rates`, main |
-| One beat per cycle out | sustained, `SEND_SLOTS` 6 to 12 | 100 output beats per 100 cycles for TLS sends of 2, 4 and 8 beats (eight flows and one), PSP sends of 8 and 16 beats, and one-beat sends cycling the context banks, at 6, 8 and 12 slots; 51 for one-beat sends that all use one context bank, the single-port bound (open) | `make bench-rates`, main |
-| Cells | about 50,000 | 99,553 in synthesis and 125,228 routed with 8,517 hold buffers (run 23); 106,739 in synthesis on main (open) | run 23, 267df15; `make synth`, main |
+| First output beat after a send's first input beat | at most 14 cycles | 11, worst over the sign-off bench's runs (run 23); 13 at d229eb4, in `+test=tls_follow`; a TLS retransmission right behind a TLS send of its resync set can exceed it (open) | sign-off bench, run 23, 267df15, and `make bench-signoff`, d229eb4 |
+| One beat per cycle out | sustained, `SEND_SLOTS` 6 to 12 | 100 output beats per 100 cycles for TLS sends of 2, 4 and 8 beats (eight flows and one), PSP sends of 8 and 16 beats, and one-beat sends cycling the context banks, at 6, 8 and 12 slots; 51 for one-beat sends that all use one context bank and 77 to 80 for one-beat and two-beat sends alternating in one bank, the single-port bound (open). Run 23's RTL had 22 to 85 for short TLS sends, 94 for PSP and 84 for bank-cycling sends | `make bench-rates`, 1e847e5 |
+| Cells | about 50,000 | 99,553 in synthesis and 125,228 routed with 8,517 hold buffers (run 23); 104,865 in synthesis at the new freeze (open) | run 23, 267df15; `make synth`, d229eb4 |
 | Hold-repair buffers | | 8,517 (23,075 in run 21): scan chains ordered by clock leaf, memories clocked one level above the register leaves | run 23, `runs/hold_buffers.rst` |
 | Core clock, base | 980 ps | sign-off slack 39 of 39 in both modes and corners; routed setup +62.5 ps, hold +20.2 ps slow and +5.4 ps fast (sign-off) | run 23, 267df15 |
 | Core clock, final (repair target) | 940 ps | routed, extracted: setup +43.7 ps slow, hold +20.0 ps slow and +3.5 ps fast | run 23, `make routed-reports` |
@@ -48,8 +49,8 @@ drop on the memories' estimated power, so those figures are estimates.
 | Routing | no overflow, no DRC | router: no fault; global-route overflow 2,583 tracks (open); sign-off routing passed | run 23 |
 | DRC, LVS | clean | DRC: no marker in a judged rule on 168 of the 840 windows (96,306 markers of 12 rules that stock blocks break too are not judged); LVS passed | run 23 |
 | Static IR drop | at most 3% per rail | 1.24% VDD, 1.84% VSS (run 20 had 1.52% and 1.86%) | run 23 |
-| Line and branch coverage | at least 90% | COVERAGE_FIGURES | sign-off coverage, run 23 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 16 of 20 on the default draw; draws with seeds 2 and 3 catch 22 and 25 of 30, below the bar (open) | run 23; seeds 2 and 3 on the bench of e6f5a68 |
+| Line and branch coverage | at least 90% | COVERAGE_RUN23; 98.9% and 98.5% at d229eb4 | sign-off coverage, run 23; `make bench-signoff`, d229eb4 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 16 of 20 on the default draw (run 23), 28 of 30 and 15 of 20 at d229eb4; draws with seeds 2 and 3 catch 22 and 25 of 30 on the bench of e6f5a68, below the bar (open) | run 23; `make bench-signoff`, d229eb4 |
 | Clock skew over all registers | 60 ps in the plan | CLOCK_SKEW_FIGURE | run 23, `scripts/check_clocks.tcl` |
 | Sign-off at 980 ps | SIGNOFF PASS | SIGNOFF_RESULT | run 23 |
 | ECO revision at 940 ps | SIGNOFF PASS | ECO_RESULT | |
