@@ -66,8 +66,8 @@ Check                                  Run 23
 ====================================== ========================================
 Four-state reset (netlist)             pass (poppy, 8 s)
 Scan shift                             16 chains, 31,721 flops, pass
-Floorplan                              OWN_FLOORPLAN
-Utilization and SLVT                   OWN_AREA
+Floorplan                              pass (59.1% utilization, 24 macros, 16 chains)
+Utilization and SLVT                   pass (59.1%, limit 70%; SLVT 8.4%, limit 25%)
 Clocks (sign-off's SS wires)           ``clk`` 306.3 to 370.1 ps, skew 63.8 ps,
                                        port registers within 23.5 ps of the
                                        mean; over the check's 60 ps of the

@@ -12,8 +12,12 @@ base revision and 0.94 ns after the timing ECO.
 ![tso after routing, run 23](doc/tso_routed.png)
 
 **Status: not signed off.** `make signoff` on a clean clone of commit 267df15
-(run 23) built the layout to GDS and passed every sign-off group that had
-reported when this was written (SIGNOFF_RESULT). That layout carries the RTL of
+(run 23) built the layout to GDS and passed 24 sign-off checks, among them
+slack, drc, lvs, ir, routing, equiv, rtl, gatesim, bench, coverage and mutants.
+It ended SIGNOFF FAIL, because the timing audit behind clocks, sdc, constrained
+and exceptions did not finish in its 120 minutes on a heavily loaded machine,
+and the record check found a stale pending row; its figures are in
+`runs/signoff.csv`. That layout carries the RTL of
 the first freeze (497f53d) with the hold and scan-order changes of the flow.
 The RTL has changed since, to meet one beat per cycle: the PSP and context-bank
 lost cycles are removed, the record tracker hands a flow's record state to its
@@ -49,10 +53,10 @@ drop on the memories' estimated power, so those figures are estimates.
 | Routing | no overflow, no DRC | router: no fault; global-route overflow 2,583 tracks (open); sign-off routing passed | run 23 |
 | DRC, LVS | clean | DRC: no marker in a judged rule on 168 of the 840 windows (96,306 markers of 12 rules that stock blocks break too are not judged); LVS passed | run 23 |
 | Static IR drop | at most 3% per rail | 1.24% VDD, 1.84% VSS (run 20 had 1.52% and 1.86%) | run 23 |
-| Line and branch coverage | at least 90% | COVERAGE_RUN23; 98.9% and 98.5% at d229eb4 | sign-off coverage, run 23; `make bench-signoff`, d229eb4 |
+| Line and branch coverage | at least 90% | 98.4% and 98.5% (run 23); 98.9% and 98.5% at d229eb4 | sign-off coverage, run 23; `make bench-signoff`, d229eb4 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 16 of 20 on the default draw (run 23), 28 of 30 and 15 of 20 at d229eb4; draws with seeds 2 and 3 catch 22 and 25 of 30 on the bench of e6f5a68, below the bar (open) | run 23; `make bench-signoff`, d229eb4 |
-| Clock skew over all registers | 60 ps in the plan | CLOCK_SKEW_FIGURE | run 23, `scripts/check_clocks.tcl` |
-| Sign-off at 980 ps | SIGNOFF PASS | SIGNOFF_RESULT | run 23 |
+| Clock skew over all registers | 75 ps, derived in the specification's Clocking section (60 ps in the plan) | 63.8 ps at the slow corner on sign-off's wires; port registers within 23.5 ps of the mean (at most 30) | run 23, `scripts/check_clocks.tcl` |
+| Sign-off at 980 ps | SIGNOFF PASS | SIGNOFF FAIL: 24 checks passed; clocks, sdc, constrained and exceptions timed out, record found a stale pending row (open) | run 23, 267df15 |
 | ECO revision at 940 ps | SIGNOFF PASS | ECO_RESULT | |
 
 ## Use
