@@ -237,7 +237,7 @@ SIGNOFF_FULL := $(SIGNOFF_OUT)/full
 
 signoff: $(RESULTS)/6_final.gds
 	status=0; signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_FULL) || status=1; \
-	  $(MAKE) signoff-checks || status=1; exit $$status
+	  $(MAKE) signoff-checks || status=1; $(MAKE) eco-signoff || status=1; exit $$status
 
 # the final netlist from reset and through every chain, the floorplan, utilization and SLVT share,
 # and the clock trees on sign-off's extracted wires where they exist
@@ -250,3 +250,31 @@ signoff-checks: $(RESULTS)/6_final.gds
 	CHECK_DEF=$(FINAL_DEF) CHECK_SDC=$(FUNC_SDC) $(if $(wildcard $(SIGNOFF_FULL)/parasitics/SS.spef),\
 	  CHECK_SPEF=$(SIGNOFF_FULL)/parasitics/SS.spef) $(OPENROAD) -exit -no_splash scripts/check_clocks.tcl \
 	  | grep -v "^\[INFO ODB\|^\[WARNING STA"
+
+# the clock-raise revision tso_eco: a timing ECO on a copy of the routed base, in rounds, to a GDS
+# of its own (FLOW_VARIANT eco)
+ECO_FUNC_SDC := flow/constraints/tso_eco_func.sdc
+ECO_SHIFT_SDC := flow/constraints/tso_eco_shift.sdc
+ECO_RESULTS := $(ORFS_WORK)/results/asap7/tso/eco
+ECO_FINAL_DEF := $(ECO_RESULTS)/6_final.def
+ECO_REPORTS := $(abspath $(BUILD))/eco
+ECO_EQ_DIR = $(realpath $(BUILD))/eco
+ECO_SIGNOFF_FULL := $(SIGNOFF_OUT)/eco_full
+MEMORY_LEFS := $(foreach memory,fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_128x64, \
+  $(FLOW_HOME)/platforms/asap7/lef/$(memory).lef)
+
+include tools/eco.mk
+
+.PHONY: eco eco-signoff eco-check
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+# sign-off of the ECO revision, then the own check of what its frozen list can't name
+eco-signoff: $(ECO_RESULTS)/6_final.gds
+	status=0; signoff run signoff/tso_eco.toml -j 4 --out $(ECO_SIGNOFF_FULL) || status=1; \
+	  $(MAKE) eco-check || status=1; exit $$status
+
+# memories in place, supply shapes below M8 unchanged, at most 5% of the base's instances touched
+# and at most 32% of the cells SLVT
+eco-check: $(ECO_RESULTS)/6_final.gds
+	python3 scripts/check_eco.py --base $(FINAL_DEF) --eco $(ECO_FINAL_DEF) --lef $(MEMORY_LEFS)

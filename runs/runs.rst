@@ -83,6 +83,14 @@ run 12, with the clocks propagated and wires estimated from the placement
 (extraction refuses a layout with shorts), is +47.5 ps at 0.98 ns and +16.2 ps
 at 0.94 ns, with +3.1 ps of hold at the fast corner.
 
+Clock-raise ECO
+---------------
+
+The revision ``tso_eco`` (0.94 ns) is a timing ECO in rounds on a copy of the
+routed base. On the base of the current flow neither round found anything to
+fix, so the ECO's layout is the base's. The rounds, their figures and the
+sign-off of the revision are in ``eco_rounds.rst``.
+
 CI flow
 -------
 

@@ -1,0 +1,89 @@
+# functional mode at the raised clock; times in ps, loads in fF
+
+# core clock
+create_clock -name clk -period 940 [get_ports clk]
+set_clock_uncertainty -setup 28.2 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# fabric clock
+create_clock -name hclk -period 2000 [get_ports hclk]
+set_clock_uncertainty -setup 60 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+# scan shift is off in functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# the memories have a typical view only, so they take twice the derate of the cells
+set memories [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_64x256 */fakeregfile_128x64}]
+set_timing_derate -cell_delay -early 0.90 $memories
+set_timing_derate -cell_delay -late 1.10 $memories
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set fabric_edge [at_mean_arrival hclk]
+
+# dma send stream
+set dma_inputs [get_ports {dma_tvalid dma_tdata[*] dma_tkeep[*] dma_tlast dma_tuser[*]}]
+set_input_delay -max 329 {*}$core_edge $dma_inputs
+set_input_delay -min 0 {*}$core_edge $dma_inputs
+set_output_delay -max 329 {*}$core_edge [get_ports dma_tready]
+set_output_delay -min 0 {*}$core_edge [get_ports dma_tready]
+
+# crypto segment stream
+set cry_outputs [get_ports {cry_tvalid cry_tdata[*] cry_tkeep[*] cry_tlast cry_tuser[*]}]
+set_input_delay -max 376 {*}$core_edge [get_ports cry_tready]
+set_input_delay -min 0 {*}$core_edge [get_ports cry_tready]
+set_output_delay -max 376 {*}$core_edge $cry_outputs
+set_output_delay -min 0 {*}$core_edge $cry_outputs
+
+# completions
+set cpl_outputs [get_ports {cpl_valid cpl_data[*]}]
+set_input_delay -max 470 {*}$core_edge [get_ports cpl_ready]
+set_input_delay -min 0 {*}$core_edge [get_ports cpl_ready]
+set_output_delay -max 470 {*}$core_edge $cpl_outputs
+set_output_delay -min 0 {*}$core_edge $cpl_outputs
+
+# ahb-lite subordinate
+set ahb_inputs [get_ports {ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
+set_input_delay -max 1000 {*}$fabric_edge $ahb_inputs
+set_input_delay -min 0 {*}$fabric_edge $ahb_inputs
+set_output_delay -max 1000 {*}$fabric_edge $ahb_outputs
+set_output_delay -min 0 {*}$fabric_edge $ahb_outputs
+
+# scan ports: chains 0 to 14 on clk, chain 15 on hclk
+set core_scan_inputs [get_ports scan_en]
+set core_scan_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_inputs [get_ports scan_in[$chain]]
+  lappend core_scan_outputs [get_ports scan_out[$chain]]
+}
+set_input_delay -max 282 {*}$core_edge $core_scan_inputs
+set_input_delay -min 0 {*}$core_edge $core_scan_inputs
+set_output_delay -max 282 {*}$core_edge $core_scan_outputs
+set_output_delay -min 0 {*}$core_edge $core_scan_outputs
+set_input_delay -max 600 {*}$fabric_edge [get_ports scan_in[15]]
+set_input_delay -min 0 {*}$fabric_edge [get_ports scan_in[15]]
+set_output_delay -max 600 {*}$fabric_edge [get_ports scan_out[15]]
+set_output_delay -min 0 {*}$fabric_edge [get_ports scan_out[15]]
+
+# rst_n only clears the reset synchronizer, whose release is retimed to clk, so its assertion
+# is bounded to one core period and has no hold check
+set_max_delay 940 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# the csr bridge is the only crossing: request and acknowledge pass two-flop synchronizers,
+# the held fields are sampled only after the synchronized request, and the core reset state has
+# its own synchronizer, so every path is bounded to one core period and has no hold check
+set_max_delay 940 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 940 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -1,0 +1,91 @@
+Clock-raise ECO at 0.94 ns (tso_eco)
+====================================
+
+The revision ``tso_eco`` raises the core clock from 0.98 ns to 0.94 ns by a
+scripted timing ECO on a copy of the routed base database. ``make eco`` runs
+the rounds in ``eco/`` on the base's ``6_final.odb``, each a stage with a
+content stamp, then writes the final database, DEF, netlist and GDS of the
+flow variant ``eco``. Each round times the layout on extracted wires at both
+corners under its mode's constraints (``tso_eco_func.sdc`` for round 1,
+``tso_eco_shift.sdc`` for round 2), repairs only where a slack is negative,
+and routes again only the nets of the cells that it touched. Its netlist is
+then proved equal to the frozen RTL by the equivalence check of the base flow,
+and ``scripts/check_eco.py`` holds its DEF to the base's.
+
+The base flow repairs against the final period already (``tso_impl.sdc``), so
+the routed base met 0.94 ns before the ECO started, and neither round found
+anything to fix. The ECO's DEF and netlist are the base's byte for byte, and
+its GDS equals the base's by ``strmcmp``. The streams differ only in the
+dates of the library's header and of its 314 cells' headers.
+
+The base's stage stamps had been written in another build folder with six
+threads, so they name other paths and another thread count, and
+``make -n finish`` would have redone the base from synthesis. The ECO took the
+base as it stood::
+
+    make -o $PWD/build/flow/orfs/results/asap7/tso/base/6_final.def eco
+
+Rounds
+------
+
+Slack is in ps, from ``flow/reports/timing.tcl`` on the round's database with
+the wires extracted and read at both corners. Cells are counted against the
+round's start, and the share is that of the base's 138,821 instances (taps and
+fill aside) that differ from the base, over all rounds so far, by
+``scripts/check_eco.py``.
+
+===== ===== ===== ======= ======= ===== ===== ======== ===== ======== ======== ===== ======
+Round Added Rem.  Resized Moved   Share Mode  WNS SS   TNS   Hold SS  WNS FF   TNS   Hold FF
+===== ===== ===== ======= ======= ===== ===== ======== ===== ======== ======== ===== ======
+base  --    --    --      --      --    func  +30.9    0     +11.2    +215.2   0     +1.8
+                                        shift +5,986.8 0     +11.2    +6,303.8 0     +1.8
+1     0     0     0       0       0.00% func  +30.9    0     +11.2    +215.2   0     +1.8
+                                        shift +5,986.8 0     +11.2    +6,303.8 0     +1.8
+2     0     0     0       0       0.00% func  +30.9    0     +11.2    +215.2   0     +1.8
+                                        shift +5,986.8 0     +11.2    +6,303.8 0     +1.8
+===== ===== ===== ======= ======= ===== ===== ======== ===== ======== ======== ===== ======
+
+Hold TNS was 0 at both corners in every row. Both rounds logged the same::
+
+    eco: before slow setup 30.9 ps (tns 0.0) hold 11.2 ps (tns 0.0)
+    eco: before fast setup 215.2 ps (tns 0.0) hold 1.8 ps (tns 0.0)
+    eco: nothing to fix
+    eco: cells added 0 removed 0 resized 0 moved 0
+
+The SLVT share stayed at 7.31% (10,149 of 138,797 cells), against the limit of
+32%. The memories, all 234,113 supply shapes on M1 to M7 and every instance
+were found as in the base. Each round's netlist was proved equal to the RTL::
+
+    [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+
+``make eco`` with both rounds took 8 min 11 s on four threads, beside other
+jobs on the machine. A round took about four minutes: 40 s for the round's
+script, a minute for the timing of both modes, half a minute each for the DEF
+and the ECO check, and two minutes for the equivalence proof with its
+reference. The final database and GDS were not made again, since the last
+round's database had the same content as in the run before, where they took
+about a minute.
+
+The repair path was tried outside the flow, with round 1's commands on
+the base and the hold margin raised to 4 ps: one endpoint missed it, two hold
+buffers mended it, three nets were routed again with no fault left, and
+fast-corner hold rose from +1.8 to +4.7 ps on wires extracted afresh. The same
+trial with the router's default hold repair padded every end that met hold
+narrowly as well, with 1,193 buffers and 292 resized cells, which is why the
+rounds keep hold repair to the ends that miss. Neither trial was kept, since
+the base meets hold without them.
+
+The ECO check was seen to fail on copies of the base's DEF with one context
+bank moved by 1.08 um, with one VDD strap on M5 removed, with 7,000 cells moved
+by one site (5.04% of the instances) and, compared with itself, with 40,000
+RVT cells renamed to SLVT (36.13%). Each gave exactly its own finding and exit
+1. A missing DEF and one cut off inside its components gave exit 2.
+
+Sign-off
+--------
+
+Sign-off of the base's layout at 0.94 ns, with the ECO's constraints and only
+the slack group, passed 39 of 39 items in 32 minutes, with setup +44.9 ps
+(functional, slow corner) and hold +1.5 ps (functional, fast corner, at
+``wd_in[87]`` of context bank 7). The flow's own extraction had read +30.9 ps
+and +1.8 ps.

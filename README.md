@@ -61,8 +61,10 @@ estimated power, so those figures are estimates.
 | `make model` | the Murphi models of the context pipeline and the send exchange (outside CI) |
 | `make scan-shift` | a shift through every scan chain of the placed netlist |
 | `make finish`, `routed-reports` | the layout to GDS, and its routed timing at both clocks on extracted wires |
-| `make signoff` | the layout rebuilt where needed, the whole sign-off run, then the own checks of the final netlist and layout |
+| `make signoff` | the layout rebuilt where needed, the whole sign-off run, then the own checks of the final netlist and layout, then the same for `tso_eco` |
 | `make bench-probes`, `bench-rates` | the bench with the context pipeline's collision probes (in `make test`), and the rate runs that fail today |
+| `make eco` | the clock-raise revision `tso_eco`: the ECO rounds on a copy of the routed base, to the variant's GDS |
+| `make eco-signoff`, `eco-check` | sign-off of `tso_eco`, then the own check of what its frozen list can't name |
 
 `build/` holds every result and can be a link to a folder elsewhere.
 
@@ -81,7 +83,8 @@ tools, which `tools/` names with their versions and the steps they run.
 | `tests/cases/` | test cases written by `model/gen_cases.py` |
 | `doc/` | specification, interface, design review |
 | `flow/` | constraints by mode, floorplan, power grid, pins, scan and report scripts |
-| `scripts/` | the floorplan check and the scan shift simulation |
+| `eco/` | the rounds of the clock-raise ECO on the routed database |
+| `scripts/` | the floorplan and ECO checks and the scan shift simulation |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the team's tools |
