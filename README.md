@@ -69,9 +69,11 @@ drop on the memories' estimated power, so those figures are estimates.
 | `make scan-shift` | a shift through every scan chain of the placed netlist |
 | `make finish`, `routed-reports` | the layout to GDS, and its routed timing at both clocks on extracted wires |
 | `make handoff` | the hand-off views of each revision (GDS, LEF abstract, gate netlist, timing models and extracted wires at SS and FF, mode SDCs) from its final database into `build/handoff/`, each checked as it is written; the views are built, not committed, and the integration notes describe them |
-| `make signoff` | the layout rebuilt where needed, the whole sign-off run, then the own checks of the final netlist and layout |
+| `make signoff` | the layout rebuilt where needed, the whole sign-off run, then the own checks of the final netlist and layout, then the same for `tso_eco` |
 | `make bench-probes`, `bench-rates` | the bench with the context pipeline's collision and host-access probes (in `make test`), and the rate runs at 6, 8 and 12 send slots |
 | `make pictures-routed` | the routed layout, its cells coloured by unit and the global route's overflow, into `doc/` |
+| `make eco` | the clock-raise revision `tso_eco`: the ECO rounds on a copy of the routed base, to the variant's GDS |
+| `make eco-signoff`, `eco-check` | sign-off of `tso_eco`, then the own check of what its frozen list can't name |
 
 `build/` holds every result and can be a link to a folder elsewhere.
 
@@ -90,7 +92,8 @@ tools, which `tools/` names with their versions and the steps they run.
 | `tests/cases/` | test cases written by `model/gen_cases.py` |
 | `doc/` | specification, interface, design review |
 | `flow/` | constraints by mode, floorplan, power grid, pins, scan and report scripts |
-| `scripts/` | the floorplan check and the scan shift simulation |
+| `eco/` | the rounds of the clock-raise ECO on the routed database |
+| `scripts/` | the floorplan and ECO checks and the scan shift simulation |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the team's tools |
