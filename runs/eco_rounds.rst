@@ -28,6 +28,10 @@ base as it stood::
 Rounds
 ------
 
+Every figure below is on the routed base of run 21 (commit 23b7a83). The
+rounds have not been run on run 23's base, nor on a layout of the RTL frozen
+at d229eb4.
+
 Slack is in ps, from ``flow/reports/timing.tcl`` on the round's database with
 the wires extracted and read at both corners. Cells are counted against the
 round's start, and the share is that of the base's 138,821 instances (taps and

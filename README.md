@@ -57,7 +57,8 @@ drop on the memories' estimated power, so those figures are estimates.
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 16 of 20 on the default draw (run 23), 28 of 30 and 15 of 20 at d229eb4; draws with seeds 2 and 3 catch 22 and 25 of 30 on the bench of e6f5a68, below the bar (open) | run 23; `make bench-signoff`, d229eb4 |
 | Clock skew over all registers | 75 ps, derived in the specification's Clocking section (60 ps in the plan) | 63.8 ps at the slow corner on sign-off's wires; port registers within 23.5 ps of the mean (at most 30) | run 23, `scripts/check_clocks.tcl` |
 | Sign-off at 980 ps | SIGNOFF PASS | SIGNOFF FAIL: 24 checks passed; clocks, sdc, constrained and exceptions timed out, record found a stale pending row (open) | run 23, 267df15 |
-| ECO revision at 940 ps | SIGNOFF PASS | ECO_RESULT | |
+| ECO revision at 940 ps | SIGNOFF PASS; WNS and hold at or above zero at every corner; at most 5% of instances touched; SLVT at most 32% | ECO rounds, constraints and checks in place (`eco/`, `signoff/tso_eco.toml`, `scripts/check_eco.py`); on run 21's base both rounds found nothing to fix (0 cells touched, SLVT 7.3%), and sign-off's slack group at 0.94 ns passed 39 of 39 with setup +44.9 ps and hold +1.5 ps; the revision's whole sign-off has not been run (open) | run 21 base, 23b7a83, `runs/eco_rounds.rst` |
+| Hand-off views | built for each revision | `make handoff` built and checked the base's views (run 21 base) | 23b7a83 |
 
 ## Use
 
