@@ -114,7 +114,7 @@ Clock        Port   Functional period         Shift     Insertion, slow        I
 The clocks are asynchronous to each other. The insertion delay is the latest
 arrival of the rising edge at each register's clock pin, from the clock port
 with no driver, with the late derate of the sign-off constraints (1.05). It was
-measured on the base database of commit 23b7a83 with the wires that the flow's
+measured on the base database of commit 23b7a83 (run 21) with the wires that the flow's
 routed reports extract (``make routed-reports``), by ``scripts/check_clocks.tcl``
 under ``tso_views.sdc``. The same run with the port driver of the functional
 constraints gives 24 ps more on ``clk`` at the slow corner. The memories'
@@ -275,33 +275,28 @@ These figures rest on estimates, not on characterized views:
 Open items
 ----------
 
+``signoff/pending`` holds each open item with its figure. In short:
+
 =================== ===============================================================
 Item                State
 =================== ===============================================================
-Sign-off            The last whole run (run 17) failed the static IR drop and the
-                    record of figures. The grid was strengthened since, and a
-                    whole run on the current layout is still to be made.
-Clock skew          115.5 ps over all ``clk`` registers on run 17 (insertion 317.9
-                    to 433.4 ps), against a limit of 60 ps. The base database of
-                    commit 23b7a83 has 97.3 ps at the slow corner.
-Routing overflow    The global route of run 20 overflows by 3,348 tracks (2,909
-                    after its repair), mostly on M6 over the header store banks.
-                    The detailed router leaves no fault.
-Cell count          99,553 cells in synthesis and 141,680 routed with 26,549 hold
-                    buffers (run 16), against the specification's estimate of
+Sign-off            The last whole run (run 23, commit 267df15) passed 24 checks
+                    and failed four timing-audit checks by time-out, on the RTL
+                    of the first freeze. The RTL frozen at d229eb4 has no layout
+                    yet.
+Throughput          One-beat sends of different flows that all use one context
+                    bank run at 51 output beats per 100 cycles, the single-port
+                    bound. Every other pattern of the rate runs is at 100.
+First beat          A TLS retransmission right behind a TLS send of its resync
+                    set can exceed the 14-cycle bound (the interface states it).
+Routing overflow    The global route of run 23 overflows by 2,583 tracks, mostly
+                    on M6 over the header store banks. The detailed router
+                    leaves no fault.
+Cell count          104,865 cells in synthesis at d229eb4 (99,553 and 125,228
+                    routed in run 23), against the specification's estimate of
                     about 50,000.
-TLS rate            Back-to-back short TLS sends give 66, 79 and 85 output beats
-                    per 100 cycles at 2, 4 and 8 beats to eight flows, and 22, 36
-                    and 53 to one flow, against one beat per cycle.
-PSP rate            Back-to-back PSP sends of 8 and 16 output beats give 94 output
-                    beats per 100 cycles.
-Bank rate           One-beat sends that cycle the context banks give 84 output
-                    beats per 100 cycles, against one send per cycle.
-Mutants             The default draw catches 29 of 30 (16 of 20 in control
-                    logic), and draws with seeds 2 and 3 catch 23 and 25 of 30,
-                    below the bar of 26.
-Record              No sign-off run has recorded its figures yet.
-Clock trunk         The planned trunk gave 472 to 577 ps of insertion against the
-                    stock tree's 367 to 513 ps, so the stock tree stays.
-ECO revision        There is no final database yet, so its views are not built.
+Mutants             Draws with seeds 2 and 3 catch 22 and 25 of 30, below the
+                    bar of 26.
+ECO revision        Its rounds found nothing to fix on run 21's base, and its
+                    whole sign-off and views are still to be made.
 =================== ===============================================================
