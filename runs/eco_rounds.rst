@@ -58,9 +58,8 @@ Hold TNS was 0 at both corners in every row. Both rounds logged the same::
 
 The SLVT share stayed at 7.31% (10,149 of 138,797 cells), against the limit of
 32%. The memories, all 234,113 supply shapes on M1 to M7 and every instance
-were found as in the base. Each round's netlist was proved equal to the RTL::
-
-    [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+were found as in the base. Each round's netlist was proved equal to the RTL by the equivalence check
+of the base flow (verdict equivalent, exit 0).
 
 ``make eco`` with both rounds took 8 min 11 s on four threads, beside other
 jobs on the machine. A round took about four minutes: 40 s for the round's

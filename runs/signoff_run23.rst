@@ -64,7 +64,7 @@ Own checks of the final netlist and layout, in the same ``make signoff``:
 ====================================== ========================================
 Check                                  Run 23
 ====================================== ========================================
-Four-state reset (netlist)             pass (poppy, 8 s)
+Four-state reset (netlist)             pass (8 s)
 Scan shift                             16 chains, 31,721 flops, pass
 Floorplan                              pass (59.1% utilization, 24 macros, 16 chains)
 Utilization and SLVT                   pass (59.1%, limit 70%; SLVT 8.4%, limit 25%)
