@@ -360,12 +360,15 @@ include tools/eco.mk
 
 eco: $(ECO_RESULTS)/6_final.gds
 
-# sign-off of the ECO revision, then the own check of what its frozen list can't name
-eco-signoff: $(ECO_RESULTS)/6_final.gds
-	status=0; signoff run signoff/tso_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_FULL) || status=1; \
-	  $(MAKE) eco-check || status=1; exit $$status
-
 # memories in place, supply shapes below M8 unchanged, at most 5% of the base's instances touched
 # and at most 32% of the cells SLVT
+ECO_CHECK = python3 scripts/check_eco.py --base $(FINAL_DEF) --eco $(ECO_FINAL_DEF) --lef $(MEMORY_LEFS)
+
 eco-check: $(ECO_RESULTS)/6_final.gds
-	python3 scripts/check_eco.py --base $(FINAL_DEF) --eco $(ECO_FINAL_DEF) --lef $(MEMORY_LEFS)
+	$(ECO_CHECK)
+
+# sign-off of the ECO revision, then the own check of what its frozen list can't name; the check is
+# called directly, since a recipe line that calls make is run even under make -n
+eco-signoff: $(ECO_RESULTS)/6_final.gds
+	status=0; signoff run signoff/tso_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_FULL) || status=1; \
+	  $(ECO_CHECK) || status=1; exit $$status

@@ -92,3 +92,15 @@ the slack group, passed 39 of 39 items in 32 minutes, with setup +44.9 ps
 (functional, slow corner) and hold +1.5 ps (functional, fast corner, at
 ``wd_in[87]`` of context bank 7). The flow's own extraction had read +30.9 ps
 and +1.8 ps.
+
+A sign-off of ``tso_eco`` with every group but drc, gatesim, bench, coverage
+and mutants was tried three times on the shared machine. Two attempts ran out
+of memory beside other jobs, and the third was stopped after almost four hours
+in the timing audit, so clocks, sdc, constrained, exceptions, levels, goals,
+faults and record have no verdict. Of the groups that finished, design, size,
+structure, placement, grid, equiv, crossings, lvs, rtl, electrical,
+parasitics, corners, macros, routing, slack (39 of 39), power (169.6 mW) and
+ir (1.58% VDD, 1.94% VSS) passed. frozen ended in an error, because the ECO's
+layout is the base's and sign-off does not take a layout as its own start; the
+own ECO check stands in (``tso_eco:frozen`` in ``signoff/pending``). These
+results were read from the console of those runs, since no run left a report.
