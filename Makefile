@@ -263,15 +263,22 @@ FINAL_DEF := $(RESULTS)/6_final.def
 FINAL_NETLIST := $(RESULTS)/6_final.v
 SIGNOFF_FULL := $(SIGNOFF_OUT)/full
 
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. SIGNOFF_JOBS is each
+# revision's job count
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff
+.PHONY: signoff signoff-base
 
+# the two revisions are judged side by side once the base is routed: the base's sign-off and own
+# checks, and the ECO's rounds followed by its sign-off and own check. Each sign-off spends hours
+# on one core in its timing audit, so one after the other would take twice the time
 signoff: $(RESULTS)/6_final.gds
+	$(MAKE) -k -j 2 signoff-base eco-signoff
+
+signoff-base: $(RESULTS)/6_final.gds
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_FULL) || status=1; \
-	  $(MAKE) signoff-checks || status=1; $(MAKE) eco-signoff || status=1; exit $$status
+	  $(MAKE) signoff-checks || status=1; exit $$status
 
 # the final netlist from reset and through every chain, the floorplan, utilization and SLVT share,
 # and the clock trees on sign-off's extracted wires where they exist

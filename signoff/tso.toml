@@ -2,9 +2,9 @@ include = "signoff/tso.limits.toml"
 design = "design.json"
 
 # the layout holds about 125,000 cells, and the timing audit behind the clocks, sdc, constrained
-# and exceptions checks had not finished after 120 minutes on a loaded machine (run 23), so the tools
-# get four times their time
-patience = 4
+# and exceptions checks, which runs on one core, had done 889 of 1,473 ports' second pass when it
+# stopped after 120 minutes on a loaded machine (run 23), so the tools get six times their time
+patience = 6
 
 [files]
 synth = "build/flow/orfs/results/asap7/tso/base/1_2_yosys.v"

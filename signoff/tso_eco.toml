@@ -1,8 +1,9 @@
 include = "signoff/tso_eco.limits.toml"
 design = "design.json"
 
-# the layout holds about 140,000 cells with the hold buffers, so the tools get twice their time
-patience = 2
+# the layout is the base's with the ECO's few changes, and the base's timing audit needs up to six
+# times the tools' time (signoff/tso.toml)
+patience = 6
 
 # the synthesized netlist is the base's, since the ECO changes no function
 [files]

@@ -70,7 +70,7 @@ drop on the memories' estimated power, so those figures are estimates.
 | `make scan-shift` | a shift through every scan chain of the placed netlist |
 | `make finish`, `routed-reports` | the layout to GDS, and its routed timing at both clocks on extracted wires |
 | `make handoff` | the hand-off views of each revision (GDS, LEF abstract, gate netlist, timing models and extracted wires at SS and FF, mode SDCs) from its final database into `build/handoff/`, each checked as it is written; the views are built, not committed, and the integration notes describe them |
-| `make signoff` | the layout rebuilt where needed, the whole sign-off run, then the own checks of the final netlist and layout, then the same for `tso_eco` |
+| `make signoff` | the layout rebuilt where needed, then side by side: the base's whole sign-off run and the own checks of its final netlist and layout, and the ECO rounds with the whole sign-off run and own check of `tso_eco` |
 | `make bench-probes`, `bench-rates` | the bench with the context pipeline's collision and host-access probes (in `make test`), and the rate runs at 6, 8 and 12 send slots |
 | `make pictures-routed` | the routed layout, its cells coloured by unit and the global route's overflow, into `doc/` |
 | `make eco` | the clock-raise revision `tso_eco`: the ECO rounds on a copy of the routed base, to the variant's GDS |
