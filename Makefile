@@ -46,6 +46,9 @@ $(SYNTH_DIR)/tso.v: $(STAMPS)/synth.sha
 	$(call synthesize,$(SYNTH_DIR))
 synth: $(SYNTH_DIR)/tso.v
 
+# the same synthesis with every module kept, for the size of each unit
+include tools/unit_size.mk
+
 # the netlist as the layout's first database, with the implementation constraints that placement reads
 $(eval $(call stamp,netlist,$(SYNTH_DIR)/tso.v $(IMPL_SDC) flow/config.mk,$(LAYOUT_STAMP_TEXT)))
 $(RESULTS)/1_synth.odb: $(STAMPS)/netlist.sha

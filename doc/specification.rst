@@ -136,6 +136,113 @@ reused only after 63 later sends, far more than the send slots allow in
 flight. The macros need about 50 ps of hold at every input, which is about
 five hold buffers an input after placement.
 
+Size
+----
+
+The block's size is that of its synthesis at the slow corner with LVT cells,
+every register kept and ``SEND_SLOTS`` at 6: 104,865 cells, 32,274 of them
+registers, with 17,353 um2 of standard cells besides the 24 memories. This
+replaces the plan's estimate of about 50,000 cells, about half as many.
+
+The table splits the block by unit. It comes from a second synthesis of the
+same RTL and constraints that keeps every module as a level of hierarchy (run
+record Synthesis by unit), which gives 62 cells more than the flat synthesis
+and the same registers in every unit. Cells include the memories, and the cell
+area leaves them out.
+
+================================ =============================== ========= ======= ===============
+Unit                             Instance                        Registers Cells   Cell area (um2)
+================================ =============================== ========= ======= ===============
+Ingress parser                   ``u_front.u_ingress``           1,932     5,802   1,006
+Decode stages and host access    ``u_front``                     1,407     7,867   951
+Send slots                       ``u_front.u_slot``              1,770     2,955   660
+Flow-context pipe                ``u_front.u_ctx``               697       2,785   463
+Resync table                     ``u_front.u_resync``            568       6,090   781
+Header store                     ``u_front.u_store``             0         16      1
+Payload queue and rotator        ``u_front.u_payload``           4,447     15,951  2,603
+Cutter and command buffer        ``u_front.u_cutter``            6,208     10,625  2,257
+Header patcher                   ``u_front.u_cutter.u_patcher``  2,446     7,246   1,221
+Record tracker                   ``u_front.u_tracker``           2,508     11,946  1,740
+Segment rotator                  ``u_back.u_assembly.u_rotator`` 720       4,835   735
+Segment assembly                 ``u_back.u_assembly``           3,477     9,390   1,682
+Output buffer and skid stage     ``u_back.u_out_buffer``         5,046     15,639  2,689
+Completion queue                 ``u_cpl``                       564       1,082   231
+CSR bridge                       ``u_csr``                       481       1,751   272
+Top level                        ``tso``, ``u_reset_sync``       3         947     47
+Total                                                            32,274    104,927 17,340
+================================ =============================== ========= ======= ===============
+
+The front end's own logic holds decode stages 2 to 4, the same-flow bypass,
+the segment count, the completions and the host access. The top level holds
+the reset synchronizer and the inverters that drive the output ports.
+
+The size follows from the width of the datapath. A payload beat is 512 bits
+and an output header 1,152 bits, and every queue entry and pipeline stage that
+holds one costs that many flops. The ten register groups of more than 1,000
+bits hold 17,408 of the registers (54%). Of the cells other than registers and
+memories, most are in the payload queue with its rotator (11,504), the output
+buffer with its skid stage (10,585), the segment assembly with its rotator
+(10,028) and the tracker (9,438).
+
+The memories of the block have at least 64 words (fakeram7_64x256) and at
+least 64 bits (fakeram_256x64 and fakeregfile_128x64). Each of them returns
+read data one cycle after the address, and only fakeregfile_128x64 reads and
+writes in the same cycle. A register array of a few entries would leave most
+words of such a memory unused. A fakeregfile_128x64 bank takes 275 um2 for 64
+bits of width, where four entries of 64 flops take about 75 um2.
+
+======================================== ============== =====
+Register                                 Entries x bits Bits
+======================================== ============== =====
+``u_front.u_cutter.buffer_header``       4 x 1,152      4,608
+``u_back.u_out_buffer.meta``             16 x 128       2,048
+``u_front.u_payload.beat_data``          4 x 512        2,048
+``u_back.u_assembly.words``              3 x 512        1,536
+``u_front.u_payload.word_data``          3 x 512        1,536
+``u_back.u_assembly.seg_header``         1 x 1,152      1,152
+``u_front.u_cutter.u_patcher.header``    1 x 1,152      1,152
+``u_front.u_cutter.u_patcher.shifted_q`` 1 x 1,152      1,152
+``u_front.u_tracker.candidate``          64 x 18        1,152
+``u_front.u_ingress.d_template``         1 x 1,024      1,024
+======================================== ============== =====
+
+The command buffer (``buffer_header``) holds the patched headers of four
+segments. As a memory it would take 18 fakeregfile_128x64 banks (4,953 um2)
+with 4 of their 128 words used, against about 1,344 um2 of flops.
+
+The input beat queue of the payload path (``beat_data``) shifts toward its
+head by one or two entries as beats leave, and the payload rotator reads its
+two oldest entries in every cycle. The aligned word queue (``word_data``) also
+shifts, and in one cycle its head goes to the back end while the tracker
+reads any entry and the first bytes of the entry after it. Both need more than
+one read a cycle, at entries that move as the queue shifts, where a memory
+has one read port and a fixed address for each word.
+
+The payload ring of the segment assembly (``words``) takes one word and gives
+two (the low and high words of the segment rotator) in the same cycle, so it
+would need two read ports, and it has three entries.
+
+The candidate array of the tracker (``candidate``) holds the next record
+start for a record that begins at each of the 64 lanes of a payload word. All
+64 entries are written in the cycle that a word enters the loop, and the loop
+selects one of them in each cycle. A memory writes one word a cycle.
+
+Four groups hold a single header or template: the decode register of the
+template (``d_template``, written as two halves from the input register and
+read in stage 2 by the header store and the patcher), the patcher's registers
+after its first and second step (``shifted_q`` and ``header``), and the header
+of the segment in progress in the assembly (``seg_header``, read in 512-bit
+slices beat by beat). A memory does not apply to a single entry.
+
+The segment metadata queue of the output buffer (``meta``) has no such
+reason. It is a first-in first-out queue with one write and one read a cycle,
+which fakeregfile_128x64 supports. Its entry is read in the cycle after it is
+written when a segment's first beat takes the empty-buffer bypass, which a
+memory's registered read can't serve. With the read made one cycle ahead and
+the bypass carrying its own copy of ``cry_tuser``, two banks (550 um2, 16 of
+128 words used) could hold it in place of 2,048 flops (about 597 um2) and
+their 16-way read multiplexer. This array could be a memory.
+
 Clocks and modes
 ----------------
 
@@ -683,5 +790,6 @@ record tracker's hand-off) were each reviewed (design review, Context
 write-back queue and Record tracker hand-off).
 
 The RTL is frozen again at commit d229eb4, with ``SEND_SLOTS`` at 6, the value
-of 6 to 12 whose synthesis comes nearest the planned size. Its synthesis gives
-104,865 cells, 32,274 of them registers. The outline stays as above.
+of 6 to 12 whose synthesis comes nearest the plan's estimate of about 50,000
+cells. The Size section gives its synthesis by unit. The outline stays as
+above.
