@@ -132,66 +132,100 @@ module tso_ingress #(
   logic [15:0]        committed;
   logic [15:0]        drain;
   logic [15:0]        drain_next;
-  logic [15:0]        drain_floor;
-  logic [15:0]        ahead;
+  logic               start_kept;
+  logic [15:0]        new_beats;
   logic               tls_open;
   logic [2:0]         tls_count;
   logic [SLOTS-1:0]   tls_dirty;
   logic [SLOTS-1:0][2:0] tls_flags;
   logic               tls_end;
   logic               tls_lost;
-  logic               tls_clear;
-  logic               dirty;
+  logic               clear_none;
+  logic               clear_some;
   logic               last_dirty;
+  logic               last_dirty_q;
+  logic               dirty_due;
 
-  // possible tracker stalls, counted on the port
-  logic [10:0]        port_index;
-  logic [7:0]         port_send_hlen;
+  // possible tracker stalls
   logic               port_send_tls;
-  logic [5:0]         port_send_end;
   logic               port_send_single;
-  logic [15:0]        short_group;
-  logic [59:0]        short_lane;
+  logic [5:0]         first_end;
+  logic [59:0]        first_lane;
+  logic [59:0]        later_lane;
   logic [59:0]        lane_payload;
-  logic [3:0]         carry_short;
-  logic               beyond;
-  logic [7:0][1:0]    pair_count;
-  logic [3:0][1:0]    quad_count;
-  logic [1:0][1:0]    half_count;
-  logic [1:0]         port_count;
-  logic [3:0]         send_sum;
-  logic [2:0]         port_send_count;
-  logic               port_send_dirty;
+  logic               held_beyond;
+  logic [59:0]        held_short;
+  logic [59:0]        held_payload;
+  logic [3:0]         held_carry;
+  logic [15:0]        held_group;
+  logic [2:0]         held_count;
+  logic [2:0]         held_base;
+  logic [3:0][2:0]    total_case;
+  logic [2:0]         held_total;
+  logic [7:0]         in_tail;
+  logic               beat_seen;
   logic [2:0]         send_count;
+  logic [2:0]         send_count_q;
   logic [2:0]         last_count;
+  logic [2:0]         last_count_q;
+  logic               beyond;
+  logic               at_payload;
+  logic [59:0]        short_lane;
+  logic [59:0]        last_payload;
+  logic [3:0]         carry_short;
+  logic [15:0]        last_group;
+  logic [10:0]        next_index;
+  logic [1:0]         next_skip;
+  logic [2:0]         port_count;
+  logic [3:0][3:0]    full_case;
   logic [6:0]         stall_sum;
   logic               last_pending;
-  logic [6:0]         stall_base;
-  logic [1:0]         port_stalls;
+  logic               stall_held;
+  logic [7:0]         backlog_stalls;
   logic [6:0]         stall_done;
+  logic [3:0][6:0]    stall_next;
+  logic [1:0]         stall_pick;
+  logic               skip_other;
+  logic [2:0]         done_flags;
+  logic [2:0]         skip_flags;
 
   // resync check of a TLS send's starting beat
   logic               taking_start;
   logic               tls_start_last;
-  logic [81:0]        check_desc;
-  logic [10:0]        check_flow;
-  logic [1023:0]      check_window;
-  logic [7:0]         check_at;
   logic               check_keep;
-  logic [31:0]        check_seq;
+  logic               check_tls;
+  logic [2:0]         first_at;
+  logic [1023:0]      later_window;
+  logic [7:0]         later_at;
+  logic [31:0]        held_seq;
+  logic [31:0]        later_next;
+  logic               later_match;
+  logic [SLOTS-1:0]   first_hit;
+  logic [SLOTS-1:0]   first_writers;
+  logic [SLOTS-1:0][2:0] first_equal;
+  logic [SLOTS-1:0]   first_continues;
+  logic [SLOTS-1:0]   later_hit;
+  logic [SLOTS-1:0]   later_writers;
+  logic [SLOTS-1:0]   later_continues;
   logic [SLOTS-1:0]   check_hit;
   logic [SLOTS-1:0]   check_continues;
   logic [SLOTS-1:0]   check_writers;
+  logic               same_set;
+  logic               same_flow;
   logic               check_beside;
   logic               check_follows;
   logic               check_new;
   logic               check_unsafe;
   logic               check_alone;
   logic               check_wait;
+  logic               wait_unless;
+  logic               follow_frees;
+  logic [SLOTS-1:0]   check_frees;
+  logic               start_freed;
   logic               resync_wait;
   logic               set_busy;
   logic               resync_hold;
-  logic               port_hold;
+  logic               hold_now;
   logic               reserved;
 
   // descriptor fields on the port
@@ -204,7 +238,6 @@ module tso_ingress #(
   logic [16:0]        port_plen;
   logic [7:0]         port_tcp;
   logic               port_invalid;
-  logic [7:0]         port_header;
   logic [17:0]        port_total;
   logic [15:0]        port_beats;
   logic               port_single;
@@ -234,13 +267,13 @@ module tso_ingress #(
   logic               to_held;
   logic [10:0]        word_index;
 
-  logic               next_first;
   logic               unstarted;
-  logic [16:0]        waiting_beats;
-  logic [7:0]         room;
-  logic [2:0][2:0]    fits_case;
+  logic               waiting;
+  logic               backlog_high;
+  logic [3:0]         ahead_low;
+  logic [4:0]         backlog_low;
+  logic [3:0][2:0][2:0] fits_by_count;
   logic [1:0]         port_need;
-  logic               fits;
   logic [SLOT_BITS:0] free_count;
   logic               free_none;
   logic               free_one;
@@ -254,10 +287,85 @@ module tso_ingress #(
   logic               blind;
   logic               peek;
   logic               peek_pass;
-  logic               queue_room;
-  logic               admit;
+  logic               admit_idle;
+  logic               ready_idle;
+  logic               ready_more;
+  logic               admit_last;
+  logic [1:0]         held_pick;
+  logic [3:0]         idle_by_count;
+  logic [3:0][3:0]    last_by_count;
+  logic [3:0]         last_ready;
+  logic [2:0]         later_count;
+  logic               ready_last;
   logic               ready_next;
   logic [15:0]        committed_next;
+
+  // backlog sums
+  function automatic logic [1:0][15:0] carry_save(logic [15:0] a, logic [15:0] b, logic [15:0] c);
+    carry_save[0] = a ^ b ^ c;
+    carry_save[1] = {(a[14:0] & b[14:0]) | (a[14:0] & c[14:0]) | (b[14:0] & c[14:0]), 1'b0};
+  endfunction
+
+  function automatic logic [15:0] prefix_sum(logic [15:0] a, logic [15:0] b, logic carry);
+    logic [15:0] generated;
+    logic [15:0] passed;
+    generated = a & b;
+    passed = a | b;
+    generated[0] = generated[0] | (passed[0] & carry);
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int i = 15; i >= span; i--) begin
+        generated[i] = generated[i] | (passed[i] & generated[i - span]);
+        passed[i] = passed[i] & passed[i - span];
+      end
+    end
+    prefix_sum = a ^ b ^ {generated[14:0], carry};
+  endfunction
+
+  function automatic logic [15:0] backlog_sum(logic [15:0] a, logic [15:0] b, logic [15:0] c, logic [15:0] add,
+                                              logic [15:0] refund);
+    logic [1:0][15:0] first;
+    logic [1:0][15:0] second;
+    logic [1:0][15:0] third;
+    first = carry_save(a, b, c);
+    second = carry_save(first[0], first[1], add);
+    third = carry_save(second[0], second[1], ~refund);
+    backlog_sum = prefix_sum(third[0], third[1], 1'b1);
+  endfunction
+
+  function automatic logic [1:0] count_index(logic [2:0] count);
+    count_index = {count[1], count[0] & ~count[1] | count[2]};
+  endfunction
+
+  // group counts up to three, as the flags one or more, two or more and three
+  function automatic logic [2:0] add_four(logic [3:0][2:0] c);
+    add_four = '0;
+    for (int i = 0; i < 4; i++) begin
+      add_four[0] = add_four[0] | c[i][0];
+      add_four[2] = add_four[2] | c[i][2];
+      for (int j = 0; j < 4; j++) begin
+        if (j > i) begin
+          add_four[1] = add_four[1] | (c[i][0] & c[j][0]);
+        end
+        if (j != i) begin
+          add_four[1] = add_four[1] | c[i][1];
+          add_four[2] = add_four[2] | (c[i][1] & c[j][0]);
+        end
+        for (int k = 0; k < 4; k++) begin
+          if (j > i && k > j) begin
+            add_four[2] = add_four[2] | (c[i][0] & c[j][0] & c[k][0]);
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic logic [2:0] count_groups(logic [15:0] groups);
+    logic [3:0][2:0] quads;
+    for (int j = 0; j < 4; j++) begin
+      quads[j] = add_four({{2'd0, groups[4*j+3]}, {2'd0, groups[4*j+2]}, {2'd0, groups[4*j+1]}, {2'd0, groups[4*j]}});
+    end
+    count_groups = add_four(quads);
+  endfunction
 
   // descriptor on the port, kept with the first beat
   assign port_flow = dma_tuser[10:0];
@@ -272,9 +380,10 @@ module tso_ingress #(
                     ((port_mode == MODE_PSP) ? 8'd8 : 8'd0);
   assign port_invalid = (port_vlan == 2'd3) | (port_mode == 2'd3) | (port_mss < 14'd64) | (port_plen == 17'd0) |
                         (port_plen > 17'd65536) | ({1'b0, port_hlen} < {1'b0, port_tcp} + 9'd20) | (port_hlen > 8'd128);
-  assign port_header = port_hlen + ((port_mode == MODE_PSP) ? 8'd16 : 8'd0);
-  assign port_total = {10'd0, port_header} + {1'b0, port_plen} + ((port_mode == MODE_PSP) ? 18'd79 : 18'd63);
-  assign port_beats = port_invalid ? 16'd0 : 16'(port_total >> 6);
+
+  // the PSP header adds 16 bytes, and an invalid send's beats are dropped where they are used
+  assign port_total = {10'd0, port_hlen} + {1'b0, port_plen} + ((port_mode == MODE_PSP) ? 18'd95 : 18'd63);
+  assign port_beats = 16'(port_total >> 6);
   assign port_single = port_plen <= {3'd0, port_mss};
 
   // input register
@@ -398,7 +507,7 @@ module tso_ingress #(
       d_desc <= cur_desc;
       d_seq <= cur_invalid ? 32'd0 : seq;
       d_single <= cur_single;
-      d_beats <= cur_beats;
+      d_beats <= cur_invalid ? 16'd0 : cur_beats;
     end
   end
 
@@ -485,24 +594,28 @@ module tso_ingress #(
   assign wait_valid = (in_valid & ~cur_started) | held_valid;
   assign wait_flow = flow;
 
+  // The backlog sums are formed with and without a send started now, and start selects late. They are
+  // written as carry-save steps and a prefix adder with count_add and count_refund last, because
+  // synthesis chained the carries of the plain sums.
+  assign start_kept = start & keep;
+  assign new_beats = cur_single ? cur_beats : 16'd0;
+
   // committed beats not yet delivered
-  assign committed_next = committed + ((start & keep & cur_single) ? cur_beats : 16'd0) + count_add - count_refund -
-                          {15'd0, beat_out};
+  assign committed_next = start_kept ? backlog_sum(committed, new_beats, {16{beat_out}}, count_add, count_refund) :
+                                       backlog_sum(committed, 16'd0, {16{beat_out}}, count_add, count_refund);
 
   // cycles until the last committed beat leaves; a send's beats cannot start before its own latency
-  assign drain_floor = (drain == 16'd0) ? 16'd0 : drain - 16'd1;
-  assign drain_next = (((start & keep) && drain_floor < 16'(LATENCY)) ? 16'(LATENCY) : drain_floor) +
-                      ((start & keep & cur_single) ? cur_beats : 16'd0) + count_add - count_refund;
+  assign drain_next = start_kept ? backlog_sum((drain > 16'(LATENCY)) ? drain : 16'(LATENCY), new_beats,
+                                               {16{drain > 16'(LATENCY)}}, count_add, count_refund) :
+                                   backlog_sum(drain, 16'd0, {16{drain != 16'd0}}, count_add, count_refund);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       committed <= '0;
       drain <= '0;
-      ahead <= '0;
     end else begin
       committed <= committed_next;
       drain <= drain_next;
-      ahead <= (drain_next > committed_next) ? drain_next : committed_next;
     end
   end
 
@@ -523,56 +636,124 @@ module tso_ingress #(
   // record boundary stalls
   // A word stalls the tracker one cycle at each record header whose length is below 59. Record starts
   // are at least five bytes apart, so a group of four lanes with such a length costs one cycle at most.
-  // Each beat is counted on the port as it is taken, so that the count of a send's last beat is in
-  // when the beat after it is admitted. The count of a beat stops at three, which stands for more than
-  // two and holds the next send until the tracker is done.
-  assign port_index = expect_first ? 11'd0 : in_beat + 11'd1;
-  assign port_send_hlen = expect_first ? port_hlen : hlen;
+  // The count of a beat stops at three, which stands for more than two and holds the next send until
+  // the tracker is done. A beat is counted from the input register in the cycle after it is taken, and
+  // the registers send_count_q, last_count_q and last_dirty_q leave it out. Only the admission after a
+  // send's last beat needs that beat's count at once, so the last beat is also counted on the port.
   assign port_send_tls = expect_first ? (port_mode == MODE_TLS) : (mode == MODE_TLS);
-  assign port_send_end = expect_first ? port_hlen[5:0] + port_plen[5:0] + 6'd63 : cur_end;
   assign port_send_single = expect_first ? port_single : cur_single;
-  assign beyond = port_index > {9'd0, port_send_hlen[7:6]};
+
+  // place of the next beat, set as the beat before it is taken
+  assign next_index = expect_first ? 11'd1 : in_beat + 11'd2;
+  assign next_skip = expect_first ? port_hlen[7:6] : hlen[7:6];
+
+  always_ff @(posedge clk) begin
+    if (taking) begin
+      beyond <= next_index > {9'd0, next_skip};
+      at_payload <= next_index == {9'd0, next_skip};
+    end
+  end
+
+  // payload lanes of the beat on the port
+  assign first_end = port_hlen[5:0] + port_plen[5:0] + 6'd63;
 
   always_comb begin
     for (int k = 0; k < 60; k++) begin
+      first_lane[k] = (port_hlen[7:6] == 2'd0) & (6'(k) >= port_hlen[5:0]) & (~dma_tlast | (6'(k + 4) <= first_end));
+      later_lane[k] = beyond | (at_payload & (6'(k) >= hlen[5:0]));
+      last_payload[k] = later_lane[k] & (6'(k + 4) <= cur_end);
+    end
+  end
+
+  assign lane_payload = expect_first ? first_lane : (dma_tlast ? last_payload : later_lane);
+
+  always_ff @(posedge clk) begin
+    if (taking) begin
+      held_payload <= lane_payload;
+      held_beyond <= ~expect_first & beyond;
+      in_tail <= in_data[511:504];
+    end
+  end
+
+  // the beat in the input register
+  always_comb begin
+    for (int k = 0; k < 60; k++) begin
+      held_short[k] = (in_data[8*(k+3) +: 8] == 8'd0) & (in_data[8*(k+4) +: 8] < 8'd59);
+    end
+    held_carry[0] = (in_tail == 8'd0) & (in_data[7:0] < 8'd59);
+    for (int k = 1; k < 4; k++) begin
+      held_carry[k] = (in_data[8*(k-1) +: 8] == 8'd0) & (in_data[8*k +: 8] < 8'd59);
+    end
+    for (int j = 0; j < 15; j++) begin
+      held_group[j] = |(held_short[4*j +: 4] & held_payload[4*j +: 4]);
+    end
+    held_group[15] = held_beyond & |held_carry;
+  end
+
+  assign held_count = count_groups(held_group);
+
+  // counts of the send up to the held beat, saturated at seven, which a beat of three or more reaches at once
+  assign held_base = in_first ? 3'd0 : send_count_q;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      logic [3:0] sum;
+      sum = {1'b0, held_base} + 4'(n);
+      total_case[n] = ((sum > 4'd7) || n == 3) ? 3'd7 : sum[2:0];
+    end
+    if (held_count[2]) begin
+      held_total = total_case[3];
+    end else if (held_count[1]) begin
+      held_total = total_case[2];
+    end else if (held_count[0]) begin
+      held_total = total_case[1];
+    end else begin
+      held_total = total_case[0];
+    end
+  end
+
+  assign send_count = beat_seen ? held_total : send_count_q;
+  assign last_count = (beat_seen & in_last) ? held_total : last_count_q;
+  assign last_dirty = dirty_due ? ((mode == MODE_TLS) & (~cur_single | (held_total == 3'd7))) : last_dirty_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_seen <= 1'b0;
+    end else if (taking) begin
+      beat_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (taking) begin
+      send_count_q <= send_count;
+      last_count_q <= last_count;
+    end
+  end
+
+  // the last beat on the port
+  always_comb begin
+    for (int k = 0; k < 60; k++) begin
       short_lane[k] = (dma_tdata[8*(k+3) +: 8] == 8'd0) & (dma_tdata[8*(k+4) +: 8] < 8'd59);
-      lane_payload[k] = (beyond | ((port_index == {9'd0, port_send_hlen[7:6]}) & (6'(k) >= port_send_hlen[5:0]))) &
-                        (~dma_tlast | (6'(k + 4) <= port_send_end));
     end
     carry_short[0] = (in_data[511:504] == 8'd0) & (dma_tdata[7:0] < 8'd59);
     for (int k = 1; k < 4; k++) begin
       carry_short[k] = (dma_tdata[8*(k-1) +: 8] == 8'd0) & (dma_tdata[8*k +: 8] < 8'd59);
     end
-  end
-
-  always_comb begin
     for (int j = 0; j < 15; j++) begin
-      short_group[j] = |(short_lane[4*j +: 4] & lane_payload[4*j +: 4]);
+      last_group[j] = |(short_lane[4*j +: 4] & last_payload[4*j +: 4]);
     end
-    short_group[15] = beyond & |carry_short;
-    for (int j = 0; j < 8; j++) begin
-      pair_count[j] = {short_group[2*j] & short_group[2*j+1], short_group[2*j] ^ short_group[2*j+1]};
-    end
-    for (int j = 0; j < 4; j++) begin
-      quad_count[j] = ((pair_count[2*j] + pair_count[2*j+1]) > 3'd3) ? 2'd3 : 2'(pair_count[2*j] + pair_count[2*j+1]);
-    end
-    for (int j = 0; j < 2; j++) begin
-      half_count[j] = ((quad_count[2*j] + quad_count[2*j+1]) > 3'd3) ? 2'd3 : 2'(quad_count[2*j] + quad_count[2*j+1]);
-    end
-    port_count = ((half_count[0] + half_count[1]) > 3'd3) ? 2'd3 : 2'(half_count[0] + half_count[1]);
+    last_group[15] = beyond & |carry_short;
   end
 
-  // counts of the send on the port, saturated at seven, which a beat of three or more reaches at once
-  assign send_sum = {1'd0, expect_first ? 3'd0 : send_count} + {2'd0, port_count};
-  assign port_send_count = ((send_sum > 4'd7) | (port_count == 2'd3)) ? 3'd7 : send_sum[2:0];
-  assign port_send_dirty = port_send_tls & (~port_send_single | (port_send_count == 3'd7));
+  assign port_count = count_groups(last_group);
 
-  always_ff @(posedge clk) begin
-    if (taking) begin
-      send_count <= port_send_count;
-    end
-    if (taking && dma_tlast) begin
-      last_count <= port_send_count;
+  // sends reaching seven, by held and last count
+  always_comb begin
+    for (int h = 0; h < 4; h++) begin
+      for (int n = 0; n < 4; n++) begin
+        full_case[h][n] = (h == 3) || (n == 3) || ({1'b0, held_base} + 4'(h + n) > 4'd6);
+      end
     end
   end
 
@@ -581,28 +762,41 @@ module tso_ingress #(
   assign tls_end = input_done & (mode == MODE_TLS);
   assign tls_lost = in_valid & in_last & in_leave & ~(start ? keep : cur_keep) & (mode == MODE_TLS);
 
+  // a slot that is both done and skipped gives back its count once
+  assign skip_other = tls_skip & ~(tls_done & (tls_skip_slot == tls_done_slot));
+
   always_comb begin
-    stall_done = '0;
+    done_flags = '0;
+    skip_flags = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      if ((tls_done && tls_done_slot == SLOT_BITS'(s)) || (tls_skip && tls_skip_slot == SLOT_BITS'(s))) begin
-        stall_done = stall_done + {4'd0, tls_flags[s]};
+      if (tls_done && tls_done_slot == SLOT_BITS'(s)) begin
+        done_flags = tls_flags[s];
+      end
+      if (skip_other && tls_skip_slot == SLOT_BITS'(s)) begin
+        skip_flags = tls_flags[s];
       end
     end
   end
 
-  // stall cycles before the beat on the port; that beat adds up to two more, as the count of a beat of
-  // three or more holds the next send anyway
-  assign stall_base = stall_sum + (last_pending ? {4'd0, last_count} : 7'd0) +
-                      ((tls_open & ~expect_first) ? {4'd0, send_count} : 7'd0);
-  assign port_stalls = (taking & port_send_tls & (port_count != 2'd3)) ? port_count : 2'd0;
+  assign stall_done = {4'd0, done_flags} + {4'd0, skip_flags};
+
+  // stall sum by held count
+  assign stall_pick = (last_pending | tls_lost) ? count_index(held_count) : 2'd0;
+
+  always_comb begin
+    for (int h = 0; h < 4; h++) begin
+      logic [6:0] count;
+      count = {4'd0, (beat_seen & in_last) ? total_case[h] : last_count_q};
+      stall_next[h] = stall_sum - stall_done + (last_pending ? count : 7'd0) - (tls_lost ? count : 7'd0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stall_sum <= '0;
       last_pending <= 1'b0;
     end else begin
-      stall_sum <= stall_sum + (last_pending ? {4'd0, last_count} : 7'd0) - stall_done -
-                   (tls_lost ? {4'd0, last_count} : 7'd0);
+      stall_sum <= stall_next[stall_pick];
       last_pending <= taking & dma_tlast & port_send_tls;
     end
   end
@@ -614,7 +808,8 @@ module tso_ingress #(
       tls_count <= '0;
       tls_dirty <= '0;
       tls_flags <= '0;
-      last_dirty <= 1'b0;
+      last_dirty_q <= 1'b0;
+      dirty_due <= 1'b0;
     end else begin
       if (taking_first && port_mode == MODE_TLS) begin
         tls_open <= 1'b1;
@@ -624,9 +819,14 @@ module tso_ingress #(
       tls_count <= tls_count + {2'd0, taking_first & (port_mode == MODE_TLS)} -
                    {2'd0, start & ~keep & (mode == MODE_TLS)} - {2'd0, track_pop};
       if (taking && dma_tlast) begin
-        last_dirty <= port_send_dirty;
+        last_dirty_q <= last_dirty;
+        dirty_due <= 1'b1;
       end else if (in_valid && in_last && in_leave) begin
-        last_dirty <= 1'b0;
+        last_dirty_q <= 1'b0;
+        dirty_due <= 1'b0;
+      end else if (taking) begin
+        last_dirty_q <= last_dirty;
+        dirty_due <= 1'b0;
       end
       for (int s = 0; s < SLOTS; s++) begin
         if (tls_end && input_slot == SLOT_BITS'(s)) begin
@@ -640,12 +840,11 @@ module tso_ingress #(
     end
   end
 
-  // a send with more than one segment or with seven possible stalls holds the next one until it is tracked
-  assign dirty = |tls_dirty | last_dirty | (taking & port_send_dirty);
-
-  // early admission also needs the resync write queue below two entries, so that the writes and lookups
+  // a send with more than one segment or with seven possible stalls holds the next one until it is tracked,
+  // and early admission also needs the resync write queue below two entries, so that the writes and lookups
   // still to come before the admitted send's first word reaches the tracker stay below its threshold
-  assign tls_clear = (tls_count == 3'd0) | ((tls_count < 3'(TLS_SENDS)) & ~dirty & ~rs_pending_valid[1]);
+  assign clear_none = tls_count == 3'd0;
+  assign clear_some = (tls_count < 3'(TLS_SENDS)) & ~|tls_dirty & ~rs_pending_valid[1];
 
   // A TLS send starting right behind another TLS send would overwrite its resync result before stage 4,
   // so the beat after a TLS send's starting beat waits when that beat is also its last.
@@ -656,42 +855,74 @@ module tso_ingress #(
   // entries, unless it continues the newest send of its flow and that send is new, or is the only one of
   // the set that may write. It is decided as the starting beat is taken, so that the port is held for the
   // beat after it. Queued writes need no wait, because the lookup reads them from the write queue.
-  assign check_desc = expect_first ? dma_tuser : cur_desc;
-  assign check_flow = check_desc[10:0];
-  assign check_window = expect_first ? {512'd0, dma_tdata} : {dma_tdata, in_data};
-  assign check_at = 8'd38 + {4'd0, check_desc[20:19], 2'd0} + (check_desc[21] ? 8'd20 : 8'd0) +
-                    ((check_desc[23:22] == MODE_PSP) ? 8'd8 : 8'd0);
+  // Every compare is made for a first beat and for the second beat of a longer template, and
+  // expect_first selects afterwards.
   assign check_keep = ~(expect_first ? port_invalid : cur_invalid) & ctx_valid;
+  assign check_tls = port_send_tls;
 
+  // A valid template of 64 bytes or less has its sequence number at byte 38, 42 or 46, so a first beat
+  // is compared at these three and the offset selected afterwards. The check of an invalid descriptor is
+  // never used.
+  assign first_at = ((port_mode == MODE_PSP) | port_vlan[1]) ? 3'b100 : (port_vlan[0] ? 3'b010 : 3'b001);
+  assign later_window = {dma_tdata, in_data};
+  assign later_at = seq_at;
+
+  // In the second beat of a longer template, a sequence number up to byte 58 lies in the input register.
+  // The four offsets beyond reach into the port and are compared one by one. A flow has one newest send
+  // at most, so the compare is with that slot's next sequence number alone, selected from registers.
   always_comb begin
-    check_seq = '0;
-    for (int k = 0; k < 10; k++) begin
-      if (check_at == 8'(38 + 4 * k)) begin
-        check_seq = {check_window[8*(38+4*k) +: 8], check_window[8*(39+4*k) +: 8],
-                     check_window[8*(40+4*k) +: 8], check_window[8*(41+4*k) +: 8]};
-      end
+    held_seq = '0;
+    for (int k = 0; k < 6; k++) begin
+      held_seq = held_seq | ({32{later_at == 8'(38 + 4 * k)}} &
+                             {later_window[8*(38+4*k) +: 8], later_window[8*(39+4*k) +: 8],
+                              later_window[8*(40+4*k) +: 8], later_window[8*(41+4*k) +: 8]});
     end
-  end
-
-  always_comb begin
-    check_hit = '0;
-    check_continues = '0;
-    check_writers = '0;
+    later_next = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      check_hit[s] = match_valid[s] & (slot_flow[s] == check_flow);
-      check_continues[s] = check_seq == slot_next[s];
-      check_writers[s] = slot_writer[s] & (slot_flow[s][7:0] == check_flow[7:0]);
+      later_next = later_next | ({32{later_hit[s]}} & slot_next[s]);
+    end
+    later_match = (later_at <= 8'd58) & (held_seq == later_next);
+    for (int k = 6; k < 10; k++) begin
+      later_match = later_match | ((later_at == 8'(38 + 4 * k)) &
+                    ({later_window[8*(38+4*k) +: 8], later_window[8*(39+4*k) +: 8],
+                      later_window[8*(40+4*k) +: 8], later_window[8*(41+4*k) +: 8]} == later_next));
     end
   end
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      first_hit[s] = match_valid[s] & (slot_flow[s] == port_flow);
+      first_writers[s] = slot_writer[s] & (slot_flow[s][7:0] == port_flow[7:0]);
+      for (int k = 0; k < 3; k++) begin
+        first_equal[s][k] = {dma_tdata[8*(38+4*k) +: 8], dma_tdata[8*(39+4*k) +: 8],
+                             dma_tdata[8*(40+4*k) +: 8], dma_tdata[8*(41+4*k) +: 8]} == slot_next[s];
+      end
+      first_continues[s] = |(first_equal[s] & first_at);
+      later_hit[s] = match_valid[s] & (slot_flow[s] == flow);
+      later_writers[s] = slot_writer[s] & (slot_flow[s][7:0] == flow[7:0]);
+    end
+  end
+
+  assign later_continues = later_hit & {SLOTS{later_match}};
+  assign check_hit = expect_first ? first_hit : later_hit;
+  assign check_writers = expect_first ? first_writers : later_writers;
+  assign check_continues = expect_first ? first_continues : later_continues;
 
   // a send starting now is not in the slots yet: of the set it may write, and of the flow it is the newest
-  assign check_beside = start & keep & (mode == MODE_TLS) & (flow[7:0] == check_flow[7:0]);
-  assign check_follows = |(check_hit & check_continues) & ~(start & keep & (flow == check_flow));
+  assign same_set = ~expect_first | (flow[7:0] == port_flow[7:0]);
+  assign same_flow = ~expect_first | (flow == port_flow);
+  assign check_beside = start & keep & (mode == MODE_TLS) & same_set;
+  assign check_follows = |(check_hit & check_continues) & ~(start & keep & same_flow);
   assign check_new = check_follows & |(check_hit & slot_new);
   assign check_unsafe = |check_writers | check_beside;
   assign check_alone = ~|(check_writers & ~check_hit) & ~check_beside;
-  assign check_wait = (check_desc[23:22] == MODE_TLS) & check_keep & check_unsafe &
-                      ~(check_follows & (check_new | check_alone));
+
+  // the sequence compare goes in last
+  assign wait_unless = check_tls & check_keep & check_unsafe;
+  assign follow_frees = ~(start & keep & same_flow) & (|(check_hit & slot_new) | check_alone);
+  assign check_frees = check_hit & {SLOTS{follow_frees}};
+  assign start_freed = |(check_frees & check_continues);
+  assign check_wait = wait_unless & ~start_freed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -720,13 +951,39 @@ module tso_ingress #(
   end
 
   assign resync_hold = resync_wait & set_busy;
-  assign port_hold = (taking_start & check_wait) | (resync_wait & ~start);
+  assign hold_now = resync_wait & ~start;
 
-  // admission of the beat after this one: the backlog and the free slots come from registers, and the
-  // beat on the port adds its own output beats and possible stall cycles
+  // Admission of the beat after this one. Each case of the beat on the port is decided first, and the
+  // count and compares of that beat select one at the end.
   assign unstarted = (in_valid & ~cur_started) | held_valid;
-  assign waiting_beats = {1'b0, ahead} + (unstarted ? {1'b0, cur_beats} : 17'd0);
-  assign room = (waiting_beats > 17'(THRESHOLD)) ? 8'd0 : 8'(17'(THRESHOLD) - waiting_beats) + 8'd1;
+
+  // The backlog is the later of the committed beats and the drain, plus the beats of a send not yet
+  // started. Only a backlog below 16 can admit, so the sum is formed from the low four bits.
+  assign waiting = unstarted & ~cur_invalid;
+  assign backlog_high = |drain[15:4] | |committed[15:4] | (waiting & |cur_beats[15:4]);
+  assign ahead_low = (drain[3:0] > committed[3:0]) ? drain[3:0] : committed[3:0];
+  assign backlog_low = {1'b0, ahead_low} + (waiting ? {1'b0, cur_beats[3:0]} : 5'd0);
+
+  // A send taken now needs one output beat (two for PSP) if it is a single beat, and each possible stall
+  // cycle beyond the slack takes one more. It fits when the backlog and its beats come to 13 at most and
+  // with the stalls to 16 at most. The held beat's count is pending in the cycle after a last beat or
+  // while the send goes on, never both. The stall sum stays below 128, seven at most for each send with
+  // a slot, so these sums never wrap.
+  assign stall_held = last_pending | (tls_open & ~expect_first);
+  assign backlog_stalls = {3'd0, backlog_low} + {1'b0, stall_sum};
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      logic [7:0] total;
+      total = backlog_stalls + (stall_held ? {5'd0, total_case[n]} : 8'd0);
+      for (int v = 0; v < 3; v++) begin
+        for (int k = 0; k < 3; k++) begin
+          fits_by_count[n][v][k] = ~backlog_high & ({3'd0, backlog_low} + 8'(k) <= 8'(THRESHOLD)) &
+                                   (total + 8'(v + k) <= 8'(THRESHOLD + STALL_SLACK));
+        end
+      end
+    end
+  end
 
   always_comb begin
     free_count = '0;
@@ -743,7 +1000,7 @@ module tso_ingress #(
   assign room_none = queue_fill <= 4'(QUEUE_DEPTH - 1);
   assign room_one = queue_fill <= 4'(QUEUE_DEPTH - 2);
 
-  assign settled = tls_clear & ~count_busy & ~(unstarted & ~cur_invalid & ~cur_single) & ~engine_busy;
+  assign settled = ~count_busy & ~(unstarted & ~cur_invalid & ~cur_single) & ~engine_busy & ~host_hold;
 
   // flow blocks: host access and sends whose context is not final yet
   assign blind = ~host_block & ~(|open_valid) & ~rs_pending_valid[2];
@@ -758,30 +1015,50 @@ module tso_ingress #(
     end
   end
 
-  // A send taken now needs a slot, and one output beat (two for PSP) if it is a single beat, and each
-  // possible stall cycle beyond the slack takes one more. The compares come from registers, one for each
-  // case of the beat on the port, so that the port only selects the result.
+  // cases by held count, selected late
+  assign port_need = expect_first ? ((port_mode == MODE_PSP) ? 2'd2 : 2'd1) : 2'd0;
+  assign held_pick = (stall_held | dirty_due | ~expect_first) ? count_index(held_count) : 2'd0;
+
   always_comb begin
-    for (int v = 0; v < 3; v++) begin
-      for (int k = 0; k < 3; k++) begin
-        logic [6:0] stalls;
-        logic [7:0] need_case;
-        stalls = stall_base + 7'(v);
-        need_case = 8'(k) + ((stalls > 7'(STALL_SLACK)) ? {1'b0, stalls - 7'(STALL_SLACK)} : 8'd0);
-        fits_case[v][k] = need_case < room;
+    for (int h = 0; h < 4; h++) begin
+      logic [2:0][2:0] fits;
+      logic some;
+      fits = fits_by_count[stall_held ? h : 0];
+      some = clear_some & ~(dirty_due ? ((mode == MODE_TLS) & (~cur_single | full_case[h][0])) : last_dirty_q);
+      idle_by_count[h] = fits[0][0] & (clear_none | some);
+      for (int n = 0; n < 4; n++) begin
+        logic [1:0] stalls;
+        stalls = (port_send_tls && n < 3) ? 2'(n) : 2'd0;
+        last_by_count[h][n] = fits[stalls][port_need] & (clear_none | (some & ~(port_send_tls &
+                              (~port_send_single | (n == 3) | (~expect_first & full_case[h][n])))));
       end
     end
   end
 
-  assign next_first = taking ? dma_tlast : expect_first;
-  assign port_need = (taking_first & dma_tlast) ? ((port_mode == MODE_PSP) ? 2'd2 : 2'd1) : 2'd0;
-  assign fits = fits_case[port_stalls][port_need];
-  assign queue_room = taking ? room_one : room_none;
+  // no beat taken
+  assign admit_idle = idle_by_count[held_pick] & free_none & (reserved | cpl_credit) & settled &
+                      (blind | (peek & peek_pass));
+  assign ready_idle = room_none & ~hold_now & (~expect_first | admit_idle);
 
-  assign admit = fits & (taking_first ? free_one : free_none) & reserved_next & settled & ~host_hold &
-                 ~tls_start_last & (blind | (peek & peek_pass));
+  // a beat taken that is not the send's last; its starting beat may hold the next one
+  assign ready_more = room_one & ~hold_now & (~(taking_start & wait_unless) | start_freed);
 
-  assign ready_next = queue_room & ~port_hold & (next_first ? admit : 1'b1);
+  // A send's last beat taken, for each count of the beat. A starting beat with a resync wait is a TLS
+  // starting beat, so on a last beat the starting-beat rule alone holds the port. That rule also holds a
+  // one-beat TLS send with payload in its beat, so the count of a first beat plays no part.
+  assign admit_last = (expect_first ? free_one : free_none) & reserved_next & settled & ~tls_start_last & blind;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      last_ready[n] = room_one & ~hold_now & admit_last & last_by_count[held_pick][n];
+    end
+  end
+
+  assign later_count = expect_first ? 3'd0 : port_count;
+  assign ready_last = (last_ready[0] & ~later_count[0]) | (last_ready[1] & later_count[0] & ~later_count[1]) |
+                      (last_ready[2] & later_count[1] & ~later_count[2]) | (last_ready[3] & later_count[2]);
+
+  assign ready_next = taking ? (dma_tlast ? ready_last : ready_more) : ready_idle;
 
   always_ff @(posedge clk) begin
     if (rst) begin
