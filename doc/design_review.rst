@@ -391,7 +391,9 @@ the rest stay open.
      - The one-cycle wait of any send after a TLS send's start halves the rate
        of one-beat TLS sends.
      - Register the resync result at stage 3 and drop the wait.
-     - Open: no bench run of one-beat TLS sends back to back.
+     - Open: the resync result is registered at stage 3 since the retiming of
+       the resync table, and the wait has not been dropped yet; no bench run of
+       one-beat TLS sends back to back.
    * - T7
      - moderate
      - Holding a send whose flow has a host access waiting needs a path from

@@ -312,8 +312,9 @@ Cycle Stage
 ===== ==============================================================================
 0     input register: beat, descriptor, beat count and descriptor checks
 1     decode: sequence number, slot match and allocation, context and resync reads
-2     context bank data and resync compare registered
-3     same-flow bypass merged and registered, header patch step 1
+2     context bank data and resync entries registered
+3     resync compare registered, same-flow bypass merged and registered,
+      header patch step 1
 4     retransmission decision, resync drop, new context, segment 0 metadata
       without the TLS record fields, completion, patch step 2, tracker and
       cutter load
@@ -347,9 +348,12 @@ cut for earlier sends, or while a multi-segment send is between decode and the
 patch. Admission does not wait for the tracker's record state. A send of the
 same flow as a TLS send in flight is taken at once and gets its record state
 inside the tracker (see Record tracker). ``dma_tready`` is low for one cycle
-after the beat that starts a TLS send when that beat is also the send's last,
-because a TLS send that started in the next cycle would overwrite the resync
-result before its stage 4.
+after the beat that starts a TLS send when that beat is also the send's last.
+The hold dates from a resync table that registered its result in stage 2,
+which a TLS send starting in the next cycle would overwrite before its stage 4.
+The table now registers the result in stage 3 and keeps it to stage 4, so the
+hold is no longer needed, and it stays until the ingress drops it (design
+review, Record tracker hand-off, T6).
 
 Record-boundary stalls are not known at admission, so a TLS send can delay the
 first beat of the send after it. The ingress therefore counts, for each TLS
@@ -793,3 +797,14 @@ The RTL is frozen again at commit d229eb4, with ``SEND_SLOTS`` at 6, the value
 of 6 to 12 whose synthesis comes nearest the plan's estimate of about 50,000
 cells. The Size section gives its synthesis by unit. The outline stays as
 above.
+
+The first layout of that freeze missed 0.94 ns by 298 ps after global route,
+all in the ingress parser's admission and the resync table's lookup result,
+and was the reason for the next change. The ingress admission was retimed at
+commit 3846f08, and the resync table's compare moved from stage 2 to stage 3
+after it, both without a change of any cycle at the ports (run record Timing
+of the admission logic). Its synthesis gives 107,003 cells, 32,331 of them
+registers: the ingress parser has 1,989 registers and 7,559 cells, against
+1,932 and 5,802 in the Size section's table. The other units keep their
+registers, and their cells differ by up to 4% (``make unit-size``), as
+synthesis maps their logic anew.

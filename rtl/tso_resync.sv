@@ -2,7 +2,7 @@ module tso_resync (
   input  logic         clk,
   input  logic         rst,
 
-  // lookup: all four ways read at the decode edge and compared as their data arrives
+  // lookup: all four ways read at the decode edge, and the result registered two cycles later
   input  logic         lookup_en,
   input  logic [7:0]   lookup_set,
   input  logic [31:0]  lookup_seq,
@@ -52,7 +52,11 @@ module tso_resync (
   logic [3:0][63:0] bank_rdata;
 
   logic             lookup_q;
+  logic             compare_q;
   logic [7:0]       lookup_set_q;
+  logic [31:0]      seq_q;
+  logic [2:0]       flow_high_q;
+  logic [3:0][63:0] entry_q;
   logic [3:0]       queued;
   logic [3:0][63:0] queued_data;
   logic             host_read_q;
@@ -153,8 +157,8 @@ module tso_resync (
     end
   end
 
-  // the compare runs on the read data of the four ways as it leaves the macros, or on the newest write
-  // to the way that is still queued or arriving, so that a lookup sees every entry the tracker has passed
+  // each way's entry is its read data as it leaves the macro, or the newest write to the way that is still
+  // queued or arriving, so that a lookup sees every entry the tracker has passed
   always_comb begin
     queued = '0;
     queued_data = '0;
@@ -183,19 +187,34 @@ module tso_resync (
     end
   end
 
-  // way w hits when valid, of the flow, and (q - start) mod 2^32 is below L + 5
-  always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      way_offset[w] = lookup_seq - entry[w][35:4];
-      way_hit[w] = entry[w][0] & (entry[w][3:1] == lookup_flow_high) & (way_offset[w][31:16] == 16'd0) &
-                   ({1'b0, way_offset[w][15:0]} < {2'd0, entry[w][50:36]} + 17'd5);
+  // compare a cycle after the read
+  // The entries and the key are registered first, because the compare on the macros' read data does not
+  // fit in the read cycle. Only stage 4 reads the result, a cycle after it is registered.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      compare_q <= 1'b0;
+    end else begin
+      compare_q <= lookup_q;
+    end
+    if (lookup_q) begin
+      entry_q <= entry;
+      seq_q <= lookup_seq;
+      flow_high_q <= lookup_flow_high;
     end
   end
 
-  // the result holds until the next lookup; admission keeps TLS send starts at least two cycles
-  // apart, so it is still there when its send reaches stage 4
+  // way w hits when valid, of the flow, and (q - start) mod 2^32 is below L + 5
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      way_offset[w] = seq_q - entry_q[w][35:4];
+      way_hit[w] = entry_q[w][0] & (entry_q[w][3:1] == flow_high_q) & (way_offset[w][31:16] == 16'd0) &
+                   ({1'b0, way_offset[w][15:0]} < {2'd0, entry_q[w][50:36]} + 17'd5);
+    end
+  end
+
+  // the result holds until the next lookup's result
   always_ff @(posedge clk) begin
-    if (lookup_q) begin
+    if (compare_q) begin
       hit <= |way_hit;
       hit_offset <= '0;
       hit_length <= '0;
@@ -203,8 +222,8 @@ module tso_resync (
       for (int w = 3; w >= 0; w--) begin
         if (way_hit[w]) begin
           hit_offset <= way_offset[w][15:0];
-          hit_length <= entry[w][50:36];
-          hit_number <= entry[w][63:51];
+          hit_length <= entry_q[w][50:36];
+          hit_number <= entry_q[w][63:51];
         end
       end
     end

@@ -1,0 +1,103 @@
+Timing of the admission logic (runs 25 and 26)
+==============================================
+
+Run 25 is ``make signoff`` with six threads on a clean clone of commit
+8f7bc54, the first layout of the RTL frozen at d229eb4. It stopped in detailed
+routing, before sign-off started. The RTL that added the record tracker's
+hand-off to the next send, the context write-back queue and the host access
+rule had been simulated but not laid out, and the admission logic of the
+ingress parser had grown well past one cycle. Run 24, on the RTL before those
+changes, had met 0.94 ns with +0.6 ps at global route.
+
+Run 25
+------
+
+=================================== ============ ========== =========
+Stage (0.94 ns, slow corner)        Worst slack  TNS        Endpoints
+=================================== ============ ========== =========
+Placement, before repair            -455.3 ps    -56,532 ps 886
+Placement, after repair             -252.7 ps    -9,384 ps  90
+Clock tree, after repair            -292.3 ps    -11,718 ps 112
+Global route, after repair          -297.9 ps    -10,985 ps 172
+=================================== ============ ========== =========
+
+The worst paths at placement, with wires estimated from the placement::
+
+    dma_tuser[13] (input)               -> u_front.u_ingress.ready_q          -248.2 ps
+    u_front.u_ingress.last_count[0]     -> u_front.u_ingress.ready_q          -185.0 ps
+    u_front.u_resync.lookup_set_q[3]    -> u_front.u_resync.hit_number[1]     -119.3 ps
+    u_front.e3_base[26]                 -> u_front.u_ingress.ahead[0]         -100.6 ps
+
+From the DMA port, the descriptor went through the resync check (flow compare
+with every slot, the sequence number's window select and compare) into the
+port hold and ``ready_q``, and the beat's short-record count went into the send
+counts and the stall sum. The DMA inputs arrive 329 ps after the edge, and
+these paths needed about 790 ps after them. From registers, the stall sum's
+adds went into the admission compares that the comments described as coming
+from registers.
+
+The global route overflowed by 3,285 tracks, and the repairs at global route
+resized 9,486 cells and added 1,052 buffers. Detailed routing left 240
+violations after four rounds, with unrouted nets, and the run stopped there.
+
+Ingress retiming (3846f08)
+--------------------------
+
+The ingress admission was retimed without changing a cycle at the ports. The
+backlog register ``ahead`` is gone, and the backlog's sums are formed with and
+without a send started now, as carry-save steps and a prefix adder. A beat's
+short-record count is made from the input register in the cycle after it is
+taken, and only the last beat of a send is also counted on the port. Each
+admission case is formed for every count of the held beat and selected late.
+The resync check of a first beat compares bytes 38, 42 and 46 only, where a
+template of 64 bytes or less has its sequence number.
+
+All twelve bench runs, the two probes and the six rate runs (6, 8 and 12 send
+slots) gave the same trace of ``dma_tready`` and every output, cycle by cycle,
+on the RTL of d229eb4 and on the retimed one. The trace comparison was seen to
+differ on three deliberately broken versions. Synthesis gives 107,003 cells.
+
+============================================ ============ ==============
+Path at placement (0.94 ns)                  d229eb4      3846f08
+============================================ ============ ==============
+``dma_tuser`` to ``ready_q``                 -248.2 ps    -0.2 ps
+``dma_tdata`` to ``ready_q``                 -212.6 ps    -12.9 ps
+``last_count[0]`` to ``ready_q``             -185.0 ps    -1.1 ps
+``last_dirty``                               -208.5 ps    +81.4 ps
+``resync_wait``                              -172.8 ps    +8.0 ps
+``e3_base`` to ``ahead`` (now ``committed``) -100.6 ps    -15.7 ps
+============================================ ============ ==============
+
+Run 26
+------
+
+Run 26 is the layout of 3846f08's RTL on the flow of 8f7bc54, built with
+``make routed-reports`` in a scratch clone with six threads.
+
+=================================== ============ ========== =========
+Stage (0.94 ns, slow corner)        Worst slack  TNS        Endpoints
+=================================== ============ ========== =========
+Placement, after repair             -27.9 ps     -113 ps    17
+Clock tree, after repair            -41.0 ps     -199 ps    20
+Global route, after repair          -75.1 ps     -1,533 ps  90
+=================================== ============ ========== =========
+
+The worst path at global route still ends at ``ready_q``. It starts at
+``u_front.u_ingress.in_valid``, and its clock arrives 53 ps later than that of
+``ready_q``. Global route overflowed by 4,453 tracks (run 24 had 4,263 and
+routed clean), and detailed routing left 313 violations after four rounds,
+again with unrouted nets. Most of them lie at x 345 to 385 um and y 70 to
+105 um, in the channel between header banks 0 and 2 (x 333 to 369 um above
+y 92 um) and south of it, where 4,589 cells of the payload queue, the payload
+rotator and the ingress parser stand. They are on M4, M2 and M6 most. The
+same place was the global route's tightest area in runs 14 and 16
+(``layout_pin_access.rst``).
+
+Open
+----
+
+The layout of the frozen RTL neither meets 0.94 ns nor routes. After the
+ingress retiming, the ingress paths stand within a few picoseconds of zero at
+placement, and placements that differ only slightly move single paths by about
+30 ps. Timing at 0.98 ns, the base's sign-off clock, was not measured on
+these layouts, and neither run reached sign-off.
