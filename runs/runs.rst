@@ -80,14 +80,16 @@ Run Stage reached                Slack 0.94  TNS     Hold     Overflow     Fault
 22B global route                 +19.8 ps    0       +10.0 ps 4,086 tracks --       44,572 (59%)   ``hold_buffers.rst``
 23  GDS, full sign-off           +32.5 ps    0       +10.0 ps 2,583 tracks 0        44,465 (59%)   ``signoff_run23.rst``
 24  GDS, routed reports          +0.6 ps     0       +10.0 ps 4,263 tracks 0        44,952 (60%)   ``signoff_run23.rst``
-25  detailed route, failed       -297.9 ps   -11 ns  +1.8 ps  3,285 tracks 240      45,264 (60%)   ``timing_admission.rst``
-26  detailed route, failed       -75.1 ps    -1.5 ns +10.0 ps 4,453 tracks 313      45,537 (61%)   ``timing_admission.rst``
+25  detailed route, failed       -297.9 ps   -11 ns  +1.8 ps  3,285 tracks 240      45,262 (60%)   ``timing_admission.rst``
+26  detailed route, failed       -75.1 ps    -1.5 ns +10.0 ps 4,453 tracks 313      45,536 (61%)   ``timing_admission.rst``
+27  detailed route, failed       -121.8 ps   -3.7 ns +1.3 ps  4,565 tracks 316      45,660 (61%)   ``timing_admission.rst``
 === ============================ =========== ======= ======== ============ ======== ============== ==============================
 
 Run 25 is ``make signoff`` on a clean clone of commit 8f7bc54, the first layout
-of the RTL frozen at d229eb4, and run 26 is the same flow on the ingress
-retiming of 3846f08. Both stopped in detailed routing (``timing_admission.rst``),
-and their area is the utilization before legalization at global route.
+of the RTL frozen at d229eb4, run 26 is the same flow on the ingress retiming
+of 3846f08, and run 27 on the resync retiming of d331222 as well. All three
+stopped in detailed routing (``timing_admission.rst``), and their area is the
+utilization before legalization at global route.
 
 Run 23 is ``make signoff`` on a clean clone of commit 267df15, with six
 threads a tool and eight sign-off jobs, and ``--record``. Run 22B is the same

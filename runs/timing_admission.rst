@@ -93,11 +93,46 @@ rotator and the ingress parser stand. They are on M4, M2 and M6 most. The
 same place was the global route's tightest area in runs 14 and 16
 (``layout_pin_access.rst``).
 
+Resync retiming and run 27 (d331222)
+------------------------------------
+
+The resync table now registers each way's chosen entry (the bank's read data
+or the newest write to that way still queued) and the lookup key in stage 2,
+and compares and picks the first hitting way from those registers in stage 3.
+The result reaches its only reader, stage 4 of the front end, in the same
+cycle as before, so the ports see no change: the traces of all bench, probe
+and rate runs were identical before and after, and a unit simulation of 3
+million random cycles matched the old unit's result delayed by one cycle. The
+change adds 292 registers. At placement the unit's worst path went from
+-119.3 ps to +52.9 ps (``hit_length[3]``).
+
+Run 27 is the layout of d331222, built as run 26 was, with eight threads.
+Synthesis gives 106,016 cells, 32,623 of them registers.
+
+=================================== ============ ========== =========
+Stage (0.94 ns, slow corner)        Worst slack  TNS        Endpoints
+=================================== ============ ========== =========
+Placement, after repair             -58.1 ps     -761 ps    45
+Clock tree, after repair            -58.5 ps     -399 ps    34
+Global route, after repair          -121.8 ps    -3,651 ps  115
+=================================== ============ ========== =========
+
+No resync path is among the failing ends, and the worst end is again
+``ready_q`` of the ingress parser. Runs 26 and 27 differ by 47 ps there,
+although the ingress RTL is the same, which shows how far a different
+placement moves this path. The global route overflowed by 4,565 tracks, and
+detailed routing left 316 violations after four rounds, 94 of them at x 350 to
+375 um and y 75 to 125 um.
+
 Open
 ----
 
 The layout of the frozen RTL neither meets 0.94 ns nor routes. After the
 ingress retiming, the ingress paths stand within a few picoseconds of zero at
-placement, and placements that differ only slightly move single paths by about
-30 ps. Timing at 0.98 ns, the base's sign-off clock, was not measured on
+placement, and placements that differ only slightly move single paths by 30 to
+50 ps. What remains on ``ready_q`` are the backlog's late inputs from other
+units (the cutter's count of added beats, about 340 ps after the edge, and the
+front end's refund, about 400 ps, which depends on the resync hit), the port
+compares, and the clock skew between the parser's registers (53 ps in run 26).
+Detailed routing fails where the payload path and the ingress cross. Timing at 0.98 ns, the base's sign-off clock, was not measured on
 these layouts, and neither run reached sign-off.
