@@ -282,19 +282,25 @@ Item                State
 =================== ===============================================================
 Sign-off            The last whole run (run 23, commit 267df15) passed 24 checks
                     and failed four timing-audit checks by time-out, on the RTL
-                    of the first freeze. The RTL frozen at d229eb4 has no layout
-                    yet.
+                    of the first freeze. The RTL frozen at d229eb4, and its two
+                    retimings after it, have no routed layout: at global route
+                    they miss 0.94 ns by 75 to 298 ps at the ingress parser's
+                    admission, and the detailed router leaves 240 to 316
+                    faults between header banks 0 and 2 (runs 25 to 27).
 Throughput          One-beat sends of different flows that all use one context
                     bank run at 51 output beats per 100 cycles, the single-port
                     bound. Every other pattern of the rate runs is at 100.
 First beat          A TLS retransmission right behind a TLS send of its resync
                     set can exceed the 14-cycle bound (the interface states it).
 Routing overflow    The global route of run 23 overflows by 2,583 tracks, mostly
-                    on M6 over the header store banks. The detailed router
-                    leaves no fault.
-Cell count          104,865 cells in synthesis at d229eb4 (99,553 and 125,228
-                    routed in run 23), against the specification's estimate of
-                    about 50,000.
+                    on M6 over the header store banks, and the detailed router
+                    leaves no fault there. Runs 25 to 27 overflow by 3,285 to
+                    4,565 tracks.
+Cell count          106,016 cells in synthesis at d331222 (104,865 at d229eb4,
+                    by unit in the specification's Size section; 125,228
+                    routed in run 23), against the plan's estimate of about
+                    50,000. The output buffer's metadata queue could be a
+                    memory.
 Mutants             Draws with seeds 2 and 3 catch 22 and 25 of 30, below the
                     bar of 26.
 ECO revision        Its rounds found nothing to fix on run 21's base, and its
