@@ -69,7 +69,7 @@ drop on the memories' estimated power, so those figures are estimates.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model tests, the sign-off bench with mutants, the four-state reset check, and the flow through global placement with its checks |
+| `make test` | the test command: model tests, the sign-off bench with mutants, the probes, the rate runs at 6, 8 and 12 send slots, the four-state reset check, and the flow through global placement with its checks |
 | `make synth`, `floorplan`, `global-place`, `place`, `reports`, `picture` | the flow stage by stage; each stage is redone only when its inputs' content changes |
 | `make model` | the Murphi models of the context pipeline and the send exchange (outside CI) |
 | `make scan-shift` | a shift through every scan chain of the placed netlist |
