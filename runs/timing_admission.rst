@@ -124,6 +124,12 @@ placement moves this path. The global route overflowed by 4,565 tracks, and
 detailed routing left 316 violations after four rounds, 94 of them at x 350 to
 375 um and y 75 to 125 um.
 
+A trial that took the late inputs off the backlog (the cutter's count from a
+register, the refund split into its registered beats and a late drop bit, and
+the backlog sums formed for each value of that bit) kept every port trace, but
+placed worse: the worst end went from -45.3 ps to -136.0 ps, since the sums
+themselves then set the path, at about 985 ps. It was not kept.
+
 Open
 ----
 
