@@ -279,16 +279,19 @@ payload words. Both are in the RTL.
      - A pending slot and a queue entry of the same flow both match one decode,
        and the text did not say which wins.
      - The slot wins, as in the RTL, and the text now says so.
-     - Open: case ``ctx_order`` does not reach a decode where the choice matters
-       (a mutant that prefers the queue survives).
+     - ``+test=one_beat`` (case ``ctx_choice``): the third send of flow 5 decodes
+       while the second one's slot is pending past stage 4 and the first one's
+       write-back is queued. A copy that also takes the queued context fails it.
    * - Q5
      - minor
      - A dropped retransmission that took over a waiting slot's write-back could
        be read as writing nothing back.
      - The text states that a dropped newest slot hands its unchanged context to
        the queue.
-     - Open: case ``ctx_order`` does not make a dropped retransmission take over
-       a waiting slot.
+     - ``+test=one_beat`` (case ``ctx_choice``): dropped retransmissions take
+       over a waiting TLS slot, and the flow's next send reads the memory once
+       their slots are freed. A copy in which the dropped slot hands nothing to
+       the queue fails it.
    * - Q6
      - minor
      - A core reset loses queued write-backs of sends already delivered and
@@ -392,8 +395,10 @@ the rest stay open.
        of one-beat TLS sends.
      - Register the resync result at stage 3 and drop the wait.
      - Open: the resync result is registered at stage 3 since the retiming of
-       the resync table, and the wait has not been dropped yet; no bench run of
-       one-beat TLS sends back to back.
+       the resync table, and the wait has not been dropped yet. ``+test=tls``
+       (case ``tls_groups``) sends one-beat TLS sends back to back, of eight
+       resync sets and of one flow, and checks that each is taken two cycles
+       after the one before.
    * - T7
      - moderate
      - Holding a send whose flow has a host access waiting needs a path from
@@ -423,14 +428,20 @@ the rest stay open.
      - A new send after an unresolved retransmission of its flow waits about two
        cycles.
      - Test continuation against the newest new send.
-     - Open: not tested.
+     - Open: the wait stays. ``+test=tls_follow`` (case ``tls_resume``) sends
+       new sends right behind one or two retransmissions of their flow, which
+       pass the tracker's loop in between, and checks their record state and
+       first beat.
    * - T11
      - minor
      - Segment 0's record length field shows length bytes at or after its first
        byte.
      - Zero the length bytes at or after the segment's first byte at the command
        buffer.
-     - Open: not tested.
+     - Fixed: the tracker zeroes them as it records segment 0's state.
+       ``+test=tls`` (case ``tls``, sends that start at header offsets 1 to 5)
+       and ``+test=tls_follow`` (cases ``tls_follow`` and ``tls_resume``). A
+       copy that shows the length bytes of the send's first word fails them.
 
 The review found these sound: TLS sends of 2, 4 and 8 beats to eight flows at
 one beat per cycle, record boundaries inside a word and across segments,

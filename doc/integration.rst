@@ -301,8 +301,13 @@ Cell count          106,016 cells in synthesis at d331222 (104,865 at d229eb4,
                     routed in run 23), against the plan's estimate of about
                     50,000. The output buffer's metadata queue could be a
                     memory.
-Mutants             Draws with seeds 2 and 3 catch 22 and 25 of 30, below the
-                    bar of 26.
+Mutants             Draws with seeds 2 and 3 catch 27 and 26 of 30 on the RTL of
+                    d229eb4, and are not yet drawn on the retimed RTL.
+Function            The RTL fails two bench cases that the specification
+                    allows: alternating one-beat plain and TLS sends behind a
+                    stalled TLS send hang the tracker, and back-to-back TLS
+                    sends that fill the resync write queue give a first beat
+                    at 15 cycles.
 ECO revision        Its rounds found nothing to fix on run 21's base, and its
                     whole sign-off and views are still to be made.
 =================== ===============================================================

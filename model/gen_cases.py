@@ -1,3 +1,4 @@
+import itertools
 import os
 import random
 import struct
@@ -1544,6 +1545,284 @@ def case_tls_follow():
     return case
 
 
+def quiet_tls(case, number, key_index=None, number_start=1):
+    # a TLS flow inside a long record, with payload free of zero bytes, so that no word can hold a record
+    # header that the ingress would count
+    flow = Flow(case, number, MODE_TLS, mss=1448, options="none", key_index=key_index,
+                record=(100, 16000, number_start), records=lambda rng: TLS_FULL_RECORD)
+    flow.stream = TlsStream(NonZeroRandom(number), flow.next_seq, lambda rng: TLS_FULL_RECORD, 100, 16000)
+    return flow
+
+
+def short_groups(data, hlen, plen):
+    # groups of four lanes of each input beat that hold the start of a record header whose length is
+    # below 59, among the payload lanes, as the ingress counts them; a header in the last four lanes of a
+    # beat counts in the next beat, which holds its length bytes
+    def short(position):
+        return hlen <= position and position + 4 < hlen + plen and data[position + 3] == 0 and data[position + 4] < 59
+
+    counts = []
+    for beat in range(ceil_div(hlen + plen, BEAT_BYTES)):
+        groups = {lane // 4 for lane in range(60) if short(BEAT_BYTES * beat + lane)}
+        if beat > hlen // BEAT_BYTES and any(short(BEAT_BYTES * beat - k) for k in range(1, 5)):
+            groups.add(15)
+        counts.append(len(groups))
+    return counts
+
+
+def saturated_quads(quad, beats):
+    # record lengths that put a header in each group of four lanes of one quarter of the given input beats,
+    # with a template of 54 bytes in front of the payload; the last quarter's first group is counted from
+    # the beat before
+    lanes = [0, 5, 10, 15] if quad < 3 else [-1, 48, 53, 58]
+    starts = [0]
+    for beat in beats:
+        base = BEAT_BYTES * beat + 16 * quad * (quad < 3) - 54
+        starts += [base + lane for lane in lanes] + [base + lanes[-1] + 63]
+    return [later - earlier - 5 for earlier, later in zip(starts, starts[1:])]
+
+
+def case_tls_groups():
+    # Record headers with lengths below 59 as the ingress counts them, in groups of four lanes. A one-beat
+    # TLS send holds two such headers, and its template's acknowledgement number has the bytes 00 and 05 at
+    # lanes 43 and 44, where a header would show a short length; only payload lanes count, so the plain send
+    # behind it is taken two cycles after its beat. A two-beat TLS send holds two such headers in lanes 0 to 7
+    # of its second beat, and the plain send behind it is taken in the cycle after. TLS sends of seven beats hold four headers in one
+    # quarter of beats 1, 3 and 5, so those beats count as seven, and the send behind each waits until the
+    # tracker is done with it. Then one-beat TLS sends back to back, first of other resync sets and then of
+    # one flow, each taken two cycles after the one before.
+    case = Case("tls_groups", 24, junk=True)
+    pairs = []
+    for k in range(4):
+        flow = Flow(case, 1400 + k, MODE_TLS, mss=1448, options="none", key_index=0x140 + k,
+                    record=(0, 0, 30 * k), records=lambda rng: 1000)
+        flow.stream = TlsStream(NonZeroRandom(flow.number), flow.next_seq, lambda rng: 1000, first=(0, 40 + k))
+        flow.ack = 0x5A0005A5 + (k << 24)
+        pairs.append(flow)
+    quads = []
+    for quad in range(4):
+        flow = Flow(case, 1410 + quad, MODE_TLS, mss=1448, options="none", key_index=0x150 + quad,
+                    record=(0, 0, 50 * quad), records=lambda rng: 1000)
+        flow.stream = TlsStream(NonZeroRandom(flow.number), flow.next_seq, lambda rng: 1000,
+                                first=saturated_quads(quad, (1, 3, 5)))
+        quads.append(flow)
+    pairs_later = []
+    for k in range(2):
+        flow = Flow(case, 1416 + k, MODE_TLS, mss=1448, options="none", key_index=0x156 + k,
+                    record=(95, 100, 20 * k), records=lambda rng: 1000)
+        flow.stream = TlsStream(NonZeroRandom(flow.number), flow.next_seq, lambda rng: 1000, 95, 100, first=(0, 52))
+        pairs_later.append(flow)
+    plain = [Flow(case, 1420 + k, MODE_TCP, mss=1448, options="none") for k in range(4)]
+    quiet = [quiet_tls(case, 1430 + k, key_index=0x160 + k) for k in range(8)]
+
+    for flow, behind in zip(pairs, plain):
+        case.gap(24)
+        result = case.send(flow, 10)
+        sent = result.segments[0].data
+        assert result.descriptor.input_beats == 1 and sent[43:45] == bytes([0, 5])
+        assert short_groups(sent, 54, 10) == [2]
+        case.gap(0, 2)
+        case.send(behind, 6)
+
+    for flow, behind in zip(pairs_later, plain):
+        case.gap(24)
+        result = case.send(flow, 70)
+        assert result.descriptor.input_beats == 2 and short_groups(result.segments[0].data, 54, 70) == [0, 2]
+        case.gap(0, 1)
+        case.send(behind, 6)
+
+    for flow, behind in zip(quads, plain):
+        case.gap(24)
+        result = case.send(flow, 392)
+        assert result.descriptor.input_beats == 7 and len(result.segments) == 1
+        assert short_groups(result.segments[0].data, 54, 392) == [1, 4, 1, 4, 1, 4, 0]
+        case.send(behind, 6)
+
+    for chosen in (quiet, [quiet[0]] * 8):
+        case.gap(24)
+        for index, flow in enumerate(chosen):
+            if index > 0:
+                case.gap(0, 2)
+            case.send(flow, 6)
+    return case
+
+
+def case_resync_follow():
+    # Retransmissions right behind a new one-beat send of their flow whose word starts a record. Each waits
+    # before decode until that word has left the tracker's loop. The first four then find the new record's
+    # entry in the write queue, and the next four the record before it in the table while the write queue
+    # holds the new record's entry, each four in records of all four ways. Up to five one-beat TLS sends of
+    # other resync sets come right before the new send, so that it takes each send slot in turn. The first
+    # send of another flow of the resync set waits in the same way, and is new. Sends of 295 bytes between
+    # them end two bytes before the next record.
+    case = Case("resync_follow", 25)
+    flow = Flow(case, 1450, MODE_TLS, mss=1448, options="none", key_index=0x1a5, record=(1003, 1000, 6),
+                records=lambda rng: 300)
+    flow.stream = TlsStream(NonZeroRandom(1450), flow.next_seq, flow.stream.chooser, 1003, 1000)
+    other = quiet_tls(case, 1450 + 256, key_index=0x1a6, number_start=40)
+    holders = [quiet_tls(case, 1440 + k, key_index=0x1a0 + k) for k in range(5)]
+    for turn in range(9):
+        case.gap(24)
+        if turn > 0:
+            case.send(flow, 295)
+            case.gap(24)
+        for holder in holders[:turn % 6]:
+            case.send(holder, 6)
+        result = case.send(flow, 10)
+        number = record_state(case, flow.number)[2]
+        assert result.descriptor.input_beats == 1 and record_state(case, flow.number)[:2] == (8, 300)
+        start = (flow.next_seq - 8) & MASK32
+        if turn == 8:
+            case.send(other, 20)
+            continue
+        target = start + 7 if turn < 4 else start - 20
+        result = case.send(flow, 20, seq=target & MASK32, creq=True)
+        assert result.status == STATUS_SENT and result.retransmission
+        assert tls_fields(result.segments[0])["number"] == (number if turn < 4 else number - 1)
+    return case
+
+
+def case_host_hold():
+    # Host context writes that wait on a send of their flow. A multi-segment send right behind a one-beat TLS
+    # send of another flow reaches stage 4 while that send is still tracked, and a host write to the TLS
+    # send's flow follows. Then long TLS sends, each taken while one to three one-beat TLS sends of other
+    # flows hold the lower send slots, and a host write to its flow that waits until it is tracked. The
+    # next send of each flow shows the host's key index.
+    case = Case("host_hold", 26)
+    short = quiet_tls(case, 1460, key_index=0x1b0)
+    cut = Flow(case, 1461, MODE_TCP, mss=1448, options="none")
+    holders = [quiet_tls(case, 1462 + k, key_index=0x1b2 + k) for k in range(3)]
+    long = quiet_tls(case, 1466, key_index=0x1b6)
+    key = 0x800
+    for first, second in [([short], cut)] + [(holders[:count], long) for count in (1, 2, 3)]:
+        case.gap(24)
+        for flow in first:
+            case.send(flow, 6)
+        result = case.send(second, 3000 if second is cut else 16000)
+        assert len(result.segments) >= 3
+        written = short if second is cut else long
+        key += 1
+        case.host_write(written.number, set_bits(case.context(written.number), *CTX_KEY_INDEX, key))
+        result = case.send(written, 100)
+        assert tls_fields(result.segments[0])["key"] == key
+    return case
+
+
+def case_ctx_choice():
+    # Three sends of flow 5, the second of them behind reads of bank 5 by other flows' sends, or the first
+    # behind bank 1 sends that fill the write-back queue, spaced so that the third send's decode matches
+    # both the second send's pending slot, past stage 4, and the first send's queued write-back. The slot
+    # holds the newer context. Then TLS sends of flow 17, each followed by a retransmission that misses the
+    # resync table and takes over the TLS send's waiting slot, and the flow's next send after the dropped
+    # retransmission's slot has been freed, which must find the TLS send's context in the memory.
+    case = Case("ctx_choice", 27, junk=True)
+    filler = [Flow(case, 1 + 8 * k, MODE_TCP, mss=1448, options="none") for k in range(3, 9)]
+    target = Flow(case, 5, MODE_TCP, mss=1448, options="none")
+    others = [Flow(case, 5 + 8 * k, MODE_TCP, mss=1448, options="none") for k in range(1, 13)]
+    record = Flow(case, 17, MODE_TLS, mss=1448, options="none", key_index=0x111, record=(100, 16000, 2),
+                  records=lambda rng: TLS_FULL_RECORD)
+    record.stream = TlsStream(NonZeroRandom(17), record.next_seq, lambda rng: TLS_FULL_RECORD, 100, 16000)
+    spare = itertools.cycle([Flow(case, 2 + 8 * k, MODE_TCP, mss=1448, options="none") for k in range(9)])
+
+    def send_all(flows):
+        for flow in flows:
+            case.send(flow, 6)
+
+    for first, before, between, apart in ((others, 2, 3, 1), (others, 2, 4, 2), (filler, 6, 3, 2), (filler, 6, 4, 3)):
+        case.gap(24)
+        crowd = iter(others)
+        send_all(filler[:before] if first is filler else itertools.islice(crowd, before))
+        case.send(target, 6)
+        send_all(itertools.islice(crowd, between))
+        case.send(target, 6)
+        send_all(itertools.islice(crowd, apart))
+        case.send(target, 6)
+        send_all(itertools.islice(crowd, 2))
+
+    for after, rest in ((0, None), (1, None), (2, None), (3, None), (1, 8)):
+        case.gap(24)
+        case.send(record, 6)
+        send_all(itertools.islice(spare, after))
+        result = case.send(record, 6, seq=(record.next_seq - 100000) & MASK32, creq=True,
+                           payload=case.rng.randbytes(6))
+        assert result.status == STATUS_RESYNC_MISS
+        if rest is None:
+            case.gap(24)
+        else:
+            send_all(itertools.islice(spare, rest))
+        result = case.send(record, 6)
+        assert result.status == STATUS_SENT and not result.retransmission
+    return case
+
+
+def case_tls_resume():
+    # New TLS sends right behind a retransmission of their flow, which the engine does not yet know from
+    # stage 4 to be one, so the new send waits in the input register until it does. The retransmission
+    # passes the tracker's loop in between, so the new send's record state comes from the flow's last new
+    # send, not from the loop. Retransmissions hit or miss, alone or two in a row, in records of 60 to
+    # 400 bytes.
+    case = Case("tls_resume", 28)
+    rng = case.rng
+    flow = Flow(case, 1470, MODE_TLS, mss=1448, options="none", key_index=0x1c7, record=(0, 0, 70),
+                records=lambda r: r.randint(60, 400))
+    flow.stream = TlsStream(NonZeroRandom(1470), flow.next_seq, flow.stream.chooser)
+    for turn in range(12):
+        case.gap(24)
+        case.send(flow, (10, 74, 200)[turn % 3])
+        seq, plen = flow.history[-1]
+        for k in range(1 + turn % 2):
+            if turn % 4 == 3 and k == 0:
+                result = case.send(flow, 20, seq=(seq - 300000) & MASK32, creq=True, payload=rng.randbytes(20))
+                assert result.status == STATUS_RESYNC_MISS
+            else:
+                result = case.send(flow, rng.randint(5, 40), seq=(seq + rng.randrange(plen)) & MASK32)
+                assert result.retransmission
+        result = case.send(flow, rng.choice([10, 74, 120]))
+        assert result.status == STATUS_SENT and not result.retransmission
+    return case
+
+
+def case_tls_mixed():
+    # One-beat plain and TLS sends in turn, right behind a TLS send of two or three beats whose records of
+    # 25 to 27 bytes put two boundaries into most words, so that the tracker takes its words in consecutive
+    # cycles while the plain send's word waits between them and the next TLS word.
+    case = Case("tls_mixed", 29, junk=True)
+    stalled = []
+    for k, length in enumerate((25, 27)):
+        flow = Flow(case, 1480 + k, MODE_TLS, mss=1448, options="none", key_index=0x1d0 + k, record=(0, 0, 5),
+                    records=lambda rng, length=length: length)
+        flow.stream = TlsStream(NonZeroRandom(flow.number), flow.next_seq, flow.stream.chooser)
+        stalled.append(flow)
+    quiet = [quiet_tls(case, 1490 + k, key_index=0x1e0 + k) for k in range(4)]
+    plain = [Flow(case, 1500 + k, MODE_TCP, mss=1448, options="none") for k in range(4)]
+    for flow, beats, pairs in ((stalled[0], 2, 1), (stalled[1], 3, 4), (stalled[1], 3, 4)):
+        case.gap(24)
+        case.send(flow, 64 * beats - 57)
+        for k in range(pairs):
+            case.send(plain[k], 6)
+            case.send(quiet[k], 6)
+    return case
+
+
+def case_resync_fill():
+    # Two-beat TLS sends of eight resync sets back to back, in records of 60 bytes, each starting two bytes
+    # into a record header, so that every send writes the entry of the record open at its start and that
+    # of a record that starts inside it, while the lookup of every other cycle holds the write queue.
+    case = Case("resync_fill", 30, junk=True)
+    flows = []
+    for k in range(8):
+        flow = Flow(case, 1510 + k, MODE_TLS, mss=1448, options="none", key_index=0x1f0 + k, record=(2, 0, 4 * k + 1),
+                    records=lambda rng: 60)
+        flow.stream = TlsStream(NonZeroRandom(flow.number), flow.next_seq, flow.stream.chooser, 2, 0)
+        flows.append(flow)
+    for _ in range(3):
+        case.gap(24)
+        for flow in flows:
+            result = case.send(flow, 74)
+            assert result.descriptor.input_beats == 2 and len(result.segments) == 1
+    return case
+
+
 CASES = [
     case_psp64k,
     case_tcp,
@@ -1573,6 +1852,13 @@ CASES = [
     case_ctx_order,
     case_ctx_late,
     case_tls_follow,
+    case_tls_groups,
+    case_resync_follow,
+    case_host_hold,
+    case_ctx_choice,
+    case_tls_resume,
+    case_tls_mixed,
+    case_resync_fill,
 ]
 
 

@@ -1352,6 +1352,7 @@ module tso_tb;
   endtask
 
   task automatic test_tls();
+    tb_case c;
     run_named("tls");
 
     // sends of other flows right behind one-segment TLS sends, whose spacing the rates run checks
@@ -1363,6 +1364,11 @@ module tso_tb;
     run_named("tls_rtx");
     run_case(load_with_options("tls", 12));
     run_case(load_woven("tls_rtx", "tcp", 1));
+
+    // short record headers as admission counts them, then one-beat TLS sends back to back
+    c = load_case("tls_groups");
+    run_case(c);
+    check_spacing(c);
     report_first_beat();
   endtask
 
@@ -1477,6 +1483,10 @@ module tso_tb;
 `else
     note("collisions are not counted in this build, only the spacing that makes them");
 `endif
+
+    // a decode that matches a pending slot and a queued write-back of its flow, and dropped retransmissions
+    // that take over a waiting slot's write-back
+    run_named("ctx_choice");
 
     // write-backs that fall behind a bank cycle, so that sends hold every slot
     c = load_case("deep_slots");
@@ -1719,6 +1729,24 @@ module tso_tb;
   // and new sends that take its record state inside the tracker
   task automatic test_tls_follow();
     run_named("tls_follow");
+
+    // retransmissions that find a record started by the send right before them, and new sends right
+    // behind a retransmission of their flow
+    run_named("resync_follow");
+    run_named("tls_resume");
+    report_first_beat();
+  endtask
+
+  // One-beat plain and TLS sends in turn right behind a TLS send whose short records stall the tracker,
+  // and two-beat TLS sends back to back that each write two resync entries. The current RTL fails both,
+  // so they stay out of the sign-off runs.
+  task automatic test_tls_mixed();
+    run_named("tls_mixed");
+    report_first_beat();
+  endtask
+
+  task automatic test_resync_fill();
+    run_named("resync_fill");
     report_first_beat();
   endtask
 
@@ -1952,6 +1980,7 @@ module tso_tb;
     run_named("errors");
     run_named("ctx_invalid");
     run_named("host_write");
+    run_named("host_hold");
     report_first_beat();
   endtask
 
@@ -2427,9 +2456,9 @@ module tso_tb;
   endtask
 
   // one process a test, so that no simulator function grows too large
-  string test_names [17] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
+  string test_names [19] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
                               "fabric_reset", "random", "tls_rate", "psp_rate", "bank_rate", "rates",
-                              "bank_mix", "ctx_host", "tls_follow"};
+                              "bank_mix", "ctx_host", "tls_follow", "tls_mixed", "resync_fill"};
   int    test_code = 0;
   int    test_seed = 1;
   bit    test_finished = 0;
@@ -2451,6 +2480,8 @@ module tso_tb;
   initial begin wait (test_code == 15); test_bank_mix(); test_finished = 1; end
   initial begin wait (test_code == 16); test_ctx_host(); test_finished = 1; end
   initial begin wait (test_code == 17); test_tls_follow(); test_finished = 1; end
+  initial begin wait (test_code == 18); test_tls_mixed(); test_finished = 1; end
+  initial begin wait (test_code == 19); test_resync_fill(); test_finished = 1; end
 
   initial begin
     int seed;

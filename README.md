@@ -30,7 +30,12 @@ Their layouts (runs 26 and 27) still miss 0.94 ns at global route, by 75 and
 where the payload path and the ingress cross between header banks 0 and 2.
 So the current RTL has no routed layout and no sign-off, and the clock-raise
 revision `tso_eco` has its ECO scripts, constraints and checks (`eco/`) but no
-base to start from. Every open item stands in `signoff/pending`.
+base to start from. New bench cases found two faults of the RTL under traffic
+that the specification allows: the tracker can take a plain send's payload
+word for a TLS send and hang, and back-to-back TLS sends that fill the resync
+write queue delay a first beat to 15 cycles. Both runs fail and are kept as
+listed misses (`make bench-misses`), outside CI. Every open item stands in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -59,7 +64,8 @@ drop on the memories' estimated power, so those figures are estimates.
 | DRC, LVS | clean | DRC: no marker in a judged rule on 168 of the 840 windows (96,306 markers of 12 rules that stock blocks break too are not judged); LVS passed | run 23 |
 | Static IR drop | at most 3% per rail | 1.24% VDD, 1.84% VSS (run 20 had 1.52% and 1.86%) | run 23 |
 | Line and branch coverage | at least 90% | 98.4% and 98.5% (run 23); 98.9% and 98.5% at d229eb4 | sign-off coverage, run 23; `make bench-signoff`, d229eb4 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 16 of 20 on the default draw (run 23), 28 of 30 and 15 of 20 at d229eb4; draws with seeds 2 and 3 catch 22 and 25 of 30 on the bench of e6f5a68, below the bar (open) | run 23; `make bench-signoff`, d229eb4 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 16 of 20 on the default draw (run 23); with the bench's new cases, on the RTL of d229eb4: 29 of 30 and 15 of 20 (default), 27 and 19 (seed 2), 26 and 16 (seed 3); seeds 2 and 3 not yet drawn on the retimed RTL (open) | run 23; `signoff run --only mutants`, bench of this release on d229eb4's RTL |
+| Listed misses | none | the RTL fails cases `tls_mixed` (the tracker takes a plain send's word, and the run hangs) and `resync_fill` (first beat at 15 cycles), in `make bench-misses`, outside CI (open) | `make bench-misses` |
 | Clock skew over all registers | 75 ps, derived in the specification's Clocking section (60 ps in the plan) | 63.8 ps at the slow corner on sign-off's wires; port registers within 23.5 ps of the mean (at most 30) | run 23, `scripts/check_clocks.tcl` |
 | Sign-off at 980 ps | SIGNOFF PASS | SIGNOFF FAIL: 24 checks passed; clocks, sdc, constrained and exceptions timed out, record found a stale pending row (run 23). The current RTL has no routed layout to sign off (open) | run 23, 267df15 |
 | ECO revision at 940 ps | SIGNOFF PASS; WNS and hold at or above zero at every corner; at most 5% of instances touched; SLVT at most 32% | ECO rounds, constraints and checks in place (`eco/`, `signoff/tso_eco.toml`, `scripts/check_eco.py`); on run 21's base both rounds found nothing to fix (0 cells touched, SLVT 7.3%), and sign-off's slack group at 0.94 ns passed 39 of 39 with setup +44.9 ps and hold +1.5 ps; the revision's whole sign-off has not been run (open) | run 21 base, 23b7a83, `runs/eco_rounds.rst` |
@@ -76,6 +82,7 @@ drop on the memories' estimated power, so those figures are estimates.
 | `make finish`, `routed-reports` | the layout to GDS, and its routed timing at both clocks on extracted wires |
 | `make handoff` | the hand-off views of each revision (GDS, LEF abstract, gate netlist, timing models and extracted wires at SS and FF, mode SDCs) from its final database into `build/handoff/`, each checked as it is written; the views are built, not committed, and the integration notes describe them |
 | `make signoff` | the layout rebuilt where needed, then side by side: the base's whole sign-off run and the own checks of its final netlist and layout, and the ECO rounds with the whole sign-off run and own check of `tso_eco` |
+| `make bench-misses` | the runs that the RTL fails, listed in `signoff/pending` and kept out of `make test` |
 | `make bench-probes`, `bench-rates` | the bench with the context pipeline's collision and host-access probes (in `make test`), and the rate runs at 6, 8 and 12 send slots |
 | `make pictures-routed` | the routed layout, its cells coloured by unit and the global route's overflow, into `doc/` |
 | `make unit-size` | synthesis with every module kept: registers, cells and area by unit, and the register groups of over 1,000 bits |
