@@ -301,8 +301,8 @@ Cell count          106,016 cells in synthesis at d331222 (104,865 at d229eb4,
                     routed in run 23), against the plan's estimate of about
                     50,000. The output buffer's metadata queue could be a
                     memory.
-Mutants             Draws with seeds 2 and 3 catch 27 and 26 of 30 on the RTL of
-                    d229eb4, and are not yet drawn on the retimed RTL.
+Mutants             The draw with seed 3 catches 24 of 30 on the retimed RTL,
+                    below the bar of 26; the default draw and seed 2 pass.
 Function            The RTL fails two bench cases that the specification
                     allows: alternating one-beat plain and TLS sends behind a
                     stalled TLS send hang the tracker, and back-to-back TLS

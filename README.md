@@ -63,8 +63,8 @@ drop on the memories' estimated power, so those figures are estimates.
 | Routing | no overflow, no DRC | router: no fault; global-route overflow 2,583 tracks (open); sign-off routing passed (run 23). On the current RTL the router left 240 and 313 faults (runs 25 and 26) between header banks 0 and 2 (open) | run 23, 267df15; runs 25 to 27 |
 | DRC, LVS | clean | DRC: no marker in a judged rule on 168 of the 840 windows (96,306 markers of 12 rules that stock blocks break too are not judged); LVS passed | run 23 |
 | Static IR drop | at most 3% per rail | 1.24% VDD, 1.84% VSS (run 20 had 1.52% and 1.86%) | run 23 |
-| Line and branch coverage | at least 90% | 98.4% and 98.5% (run 23); 98.9% and 98.5% at d229eb4 | sign-off coverage, run 23; `make bench-signoff`, d229eb4 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 16 of 20 on the default draw (run 23); with the bench's new cases, on the RTL of d229eb4: 29 of 30 and 15 of 20 (default), 27 and 19 (seed 2), 26 and 16 (seed 3); seeds 2 and 3 not yet drawn on the retimed RTL (open) | run 23; `signoff run --only mutants`, bench of this release on d229eb4's RTL |
+| Line and branch coverage | at least 90% | 98.4% and 98.5% (run 23); 98.9% and 98.6% on the retimed RTL with the bench's new cases | sign-off coverage, run 23; `make test`, 1dd9649 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 16 of 20 on the default draw (run 23); on the retimed RTL with the bench's new cases: 28 of 30 and 15 of 20 (default), 26 and 19 (seed 2), 24 and 15 (seed 3, below the bar, open) | run 23; `make test` and `signoff run --only mutants --seed N`, 1dd9649 |
 | Listed misses | none | the RTL fails cases `tls_mixed` (the tracker takes a plain send's word, and the run hangs) and `resync_fill` (first beat at 15 cycles), in `make bench-misses`, outside CI (open) | `make bench-misses` |
 | Clock skew over all registers | 75 ps, derived in the specification's Clocking section (60 ps in the plan) | 63.8 ps at the slow corner on sign-off's wires; port registers within 23.5 ps of the mean (at most 30) | run 23, `scripts/check_clocks.tcl` |
 | Sign-off at 980 ps | SIGNOFF PASS | SIGNOFF FAIL: 24 checks passed; clocks, sdc, constrained and exceptions timed out, record found a stale pending row (run 23). The current RTL has no routed layout to sign off (open) | run 23, 267df15 |
