@@ -38,6 +38,13 @@ judges them. The record check failed only on its own pending row::
 
 That row is gone, and ``runs/signoff.csv`` holds the run's figures.
 
+A retry of the four checks alone on the same layout (``--only
+clocks,sdc,constrained,exceptions``, six times the tools' time), beside up to
+ten other jobs, took about 43 minutes for the timing reports. The audit's
+first pass had reached 1,114 of the 1,473 ports after 42 minutes and all of
+them after 78. The retry was stopped early in the second pass, so it gave no
+verdict either.
+
 Figures
 -------
 
