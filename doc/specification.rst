@@ -667,24 +667,38 @@ registers took it to about 17,000 um2.
 
 The west end, 194 um wide, holds the control region. The eight context banks
 (16.72 um by 84 um each) stand in one row on the south edge as four facing
-pairs, N and FN, with their pin edges facing across shared channels of
-15.12 um, so that the rows left in each channel are at least 14 um wide. The
-control band between them and the north edge takes the descriptor pins, the
-send slots, the context pipeline, the tracker and the completion queue. The
-four resync banks stand on the north edge just east of the control region as
-two facing pairs.
+pairs, N and FN, with their pin edges facing across shared channels of 15.12
+um, so that the rows left in each channel are at least 14 um wide. The control
+band between them and the north edge takes the descriptor pins, the send slots,
+the context pipeline, the tracker and the completion queue. The four resync
+banks stand on the north edge east of the control region as two facing pairs,
+14 um clear of it (10 um at least). The control band's wires to the datapath
+pass below the resync banks. With the banks at the control region's edge they
+had only the 11 um between the resync and the context banks, and 889 tracks of
+the global route overflowed there (run 27).
 
 The datapath to the east is sliced by byte lane from west to east, so that each
 byte of ``dma_tdata`` enters above its lane and each byte of ``cry_tdata``
-leaves below it. The header store banks stand on the north edge over the lanes
-of the bytes that they hold, with channels between facing banks for their 520
-pins a side: 21.6 um for the eastern pair and 36 um for the western pair. At
-21.6 um the western pair's east bank stood where the payload rotator's
-cross-lane wires pass the middle of the datapath, and M6, the only horizontal
-layer over a macro, overflowed there. The output buffer banks stand on the south edge, each
-under its 64-bit slice. The rotators and the assembly fill the band between
-them. Their cross-lane wires, the main routing load, use M4 and M6 in the band
-and M5 to M7 over the macros, which block only M1 to M4.
+leaves below it. The rotators, the ingress parser and the segment assembly
+carry the most cross-lane wires at the middle of the datapath (x = 375.7 um),
+and over a macro only M6 runs east to west. No memory therefore stands within
+30 um of the middle on either edge. In run 27 header bank 2 (x = 369 to 402 um)
+and output buffer bank 3 (x = 350 to 358 um) stood there, and 1,483 and 944 of
+the 4,565 overflowing tracks lay over and beside them.
+
+The header store banks stand on the north edge in two facing pairs, with their
+520 pins a side toward the channel between them. Banks 1 and 3 (lanes 32 to 63)
+stand over their lanes with a 21.6 um channel. Bank 0 stands east of the resync
+banks over lanes 20 to 26, and bank 2 back to back with bank 1, so that the
+channel of the western pair (68 um) spans the middle of the datapath. Bank 2
+thus stands east of the lanes whose bytes it holds, with its pin edge 37 um
+from them, and no header bank's pin edge may lie more than 40 um from its
+lanes. The output buffer banks stand on the south edge, each under its 64-bit
+slice. Each is centred in its slice, except banks 3 and 4 beside the middle,
+which stand at the outer ends of theirs with their pins facing the middle. The
+rotators and the assembly fill the band between the two edges. Their cross-lane
+wires, the main routing load, use M4 and M6 in the band and M5 to M7 over the
+macros, which block only M1 to M4.
 
 Pins follow the data. ``dma_*`` are on the north edge above their byte lanes
 and ``cry_*`` on the south edge below theirs, on M5 at two tracks apart.

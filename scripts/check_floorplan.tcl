@@ -166,12 +166,13 @@ if {$control_x1 - $core_x0 > 210.0} {
   finding [format "the control region is %.1f um wide" [expr {$control_x1 - $core_x0}]]
 }
 
-# resync banks: north edge, just east of the control region, two facing pairs
+# resync banks: north edge, two facing pairs east of the control region, at least 10 um clear of it
+# so that the control band's wires pass below them
 check_pairs resync
 foreach inst $memories(resync) {
   lassign [box $inst] x0 y0 x1 y1
-  if {abs($y1 - $core_y1) > 0.5 || $x0 < $control_x1 || $x0 > $control_x1 + 100.0} {
-    finding "resync bank [$inst getName] is not on the north edge just east of the control region"
+  if {abs($y1 - $core_y1) > 0.5 || $x0 < $control_x1 + 10.0 || $x0 > $control_x1 + 115.0} {
+    finding [format "resync bank [$inst getName] is not on the north edge 10 to 115 um east of the control region (x = %.1f um)" $x0]
   }
 }
 
@@ -183,7 +184,8 @@ proc lane_span {first last} {
   list [expr {$lanes_x0 + $first * $lane_width}] [expr {$lanes_x0 + ($last + 1) * $lane_width}]
 }
 
-# header store banks: north edge, over some of the lanes whose bytes they hold (32 lanes each)
+# header store banks: north edge, each pin edge within 40 um of the lanes whose bytes the bank
+# holds (32 lanes each)
 foreach inst $memories(header) {
   lassign [box $inst] x0 y0 x1 y1
   set half [expr {[bank $inst] % 2}]
@@ -191,8 +193,9 @@ foreach inst $memories(header) {
   if {abs($y1 - $core_y1) > 0.5} {
     finding "header bank [$inst getName] is not on the north edge"
   }
-  if {$x1 <= $span_x0 || $x0 >= $span_x1} {
-    finding "header bank [$inst getName] is not above its lanes"
+  set pin_x [expr {[$inst getOrient] eq "MY" ? $x1 : $x0}]
+  if {$pin_x < $span_x0 - 40.0 || $pin_x > $span_x1 + 40.0} {
+    finding [format "header bank [$inst getName]: pin edge at x = %.1f um, more than 40 um from its lanes" $pin_x]
   }
   if {[$inst getOrient] ni {R0 MY}} {
     finding "header bank [$inst getName]: orientation [$inst getOrient]"
@@ -209,6 +212,16 @@ foreach inst $memories(output) {
   }
   if {[$inst getOrient] ni {R0 MY}} {
     finding "output bank [$inst getName]: orientation [$inst getOrient]"
+  }
+}
+
+# the middle of the datapath, where the rotators' cross-lane wires are densest, holds no memory
+# within 30 um on either edge
+set middle [lindex [lane_span 32 32] 0]
+foreach inst [concat $memories(header) $memories(output)] {
+  lassign [box $inst] x0 y0 x1 y1
+  if {$x1 > $middle - 30.0 && $x0 < $middle + 30.0} {
+    finding [format "[$inst getName] lies within 30 um of the middle of the datapath (x = %.1f um)" $middle]
   }
 }
 

@@ -54,9 +54,9 @@ foreach {west east} [tso::memories context] {
   set x [tso::place $east [expr {$x + $tso::channel}] $core_y0 R0]
 }
 
-# resync banks: two facing pairs on the north edge, just east of the control region
+# resync banks: two facing pairs on the north edge, east of the control region past the corridor
 lassign [tso::master_size resync] width height
-set x $datapath_x0
+set x [expr {$datapath_x0 + $tso::corridor}]
 set y [expr {$core_y1 - $height}]
 foreach {west east} [tso::memories resync] {
   set x [tso::place $west $x $y MY]
@@ -64,8 +64,8 @@ foreach {west east} [tso::memories resync] {
 }
 set resync_x1 $x
 
-# header store banks: on the north edge, each as near above its lanes as the resync banks allow,
-# in pairs facing each other across a pin channel
+# header store banks: on the north edge in pairs facing each other across a pin channel, banks 0,
+# 1 and 3 as near above their lanes as the resync banks allow
 lassign [tso::master_size header] width height
 set y [expr {$core_y1 - $height}]
 set banks {}
@@ -75,17 +75,34 @@ foreach inst [tso::memories header] {
 }
 set banks [lsort -real -index 0 $banks]
 set wanted [lmap bank $banks { lindex $bank 0 }]
-set gaps [list 0 $tso::middle_header_channel 0 $tso::header_channel]
+
+# bank 2 stands back to back with bank 1, so that the western pair's channel spans the middle of the
+# datapath, where the rotators' and the ingress parser's cross-lane wires are densest and M6 alone
+# runs over a macro. Over bank 2 at x 369 to 402, 1,483 of 4,565 tracks overflowed (run 27). The
+# pin period is left for the snap of its pin edge to the track phase
+lset wanted 1 [expr {[lindex $wanted 2] - $width - $tso::back_to_back - $tso::pin_period}]
+set gaps [list 0 0 $tso::back_to_back $tso::header_channel]
 foreach bank $banks x [tso::spread $wanted $gaps $width $resync_x1 $core_x1] orientation {MY R0 MY R0} {
   tso::place [lindex $bank 1] $x $y $orientation
 }
 
 # output buffer banks: on the south edge, bank j under lanes 8j to 8j+7, pins facing west into its slice
 lassign [tso::master_size output] width height
+set middle [lindex [tso::lane_span 32 32] 0]
 foreach inst [tso::memories output] {
   set bank [tso::bank_index $inst]
   lassign [tso::lane_span [expr {8 * $bank}] [expr {8 * $bank + 7}]] slice_x0 slice_x1
-  tso::place $inst [expr {($slice_x0 + $slice_x1 - $width) / 2.0}] $core_y0 R0
+
+  # the two banks beside the middle of the datapath stand at the outer ends of their slices, pins
+  # facing the middle. Centred, bank 3 stood where the segment rotator's cross-lane wires pass the
+  # middle, and M6 alone carried them over it: 944 tracks of overflow at x 340 to 365 (run 27)
+  if {abs($slice_x1 - $middle) < 1e-3} {
+    tso::place $inst $slice_x0 $core_y0 MY
+  } elseif {abs($slice_x0 - $middle) < 1e-3} {
+    tso::place $inst [expr {$slice_x1 - $width}] $core_y0 R0
+  } else {
+    tso::place $inst [expr {($slice_x0 + $slice_x1 - $width) / 2.0}] $core_y0 R0
+  }
 }
 
 # the mouths of the pin channels: within 4 um of a macro's pin edge global placement fills at most

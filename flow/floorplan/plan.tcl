@@ -11,11 +11,10 @@ namespace eval tso {
   # the header store banks have 520 pins a side, so their shared channels are wider
   variable header_channel 21.6
 
-  # the channel of the western pair is wider still. At 21.6 um its eastern bank stood where the
-  # payload rotator's cross-lane wires pass the middle of the datapath, and M6, the only horizontal
-  # layer over a macro, overflowed there by 2,172 of 3,348 tracks (run 21); at 36 um the whole
-  # global route overflowed by 3,735 tracks against 4,298 (runs 21D and 21B)
-  variable middle_header_channel 36.0
+  # the resync banks start this far into the datapath. Starting at its west edge, they left the
+  # control band's wires an 11 um window between their lower edge and the context banks, and 889
+  # tracks overflowed around it (run 27)
+  variable corridor 12.0
 
   # gap between the control region and the first datapath macro
   variable region_gap 2.16
