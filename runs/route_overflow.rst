@@ -1,4 +1,4 @@
-Global-route overflow at the western header banks (runs 21 to 23)
+Global-route overflow at the western header banks (runs 21 to 28)
 =================================================================
 
 The global route of run 21 overflowed by 3,348 tracks, 2,450 of them on M6::
@@ -56,3 +56,71 @@ The cause is the horizontal traffic of the ingress parser and the payload
 rotator across the north band, where the header banks leave only M6. Moving the
 header store off the north edge, or giving the ingress' template registers the
 lanes under the banks, would be the next attempts; neither was run.
+
+Memories off the middle of the datapath (runs 28A to 28D)
+---------------------------------------------------------
+
+Run 27, the layout of the RTL retimed at d331222, overflowed by 4,565 tracks
+(425 on M2, 439 on M4, 3,514 on M6), and the detailed router left 316 faults.
+Each net in the congestion report was traced to the units of the cells it
+joins. Three places held most of the overflow:
+
+- 1,483 tracks over and beside header bank 2 (x = 364 to 410 um), the ingress
+  parser's and the payload rotator's cross-lane wires, mostly the input
+  multiplexers of the template registers, with the bank's own wires to the
+  patcher;
+- 944 tracks over output buffer bank 3 (x = 340 to 365 um), 611 nets of the
+  segment rotator and assembly crossing the middle of the datapath;
+- 889 tracks at the corner between the control band and the datapath (x = 195
+  to 230 um, y = 75 to 142 um), where the control band's wires to the datapath
+  had only the 11 um between the resync banks and the context banks.
+
+The middle of the datapath (x = 375.7 um) carries the most cross-lane wires of
+the rotators, the ingress parser and the assembly, and over a macro only M6
+runs east to west. The trials move memories away from it, on the RTL of
+d331222, each from synthesis to global route with four threads. Setup is at
+0.94 ns, after the repair at global route and after the repair at placement:
+
+===== ================================================== ====================== ==================== ============
+Run   Change                                             Overflow (M2/M4/M6)    Setup, TNS at GR     Setup placed
+===== ================================================== ====================== ==================== ============
+27    none                                               4,565 (425/439/3,514)  -121.8 ps, -3.65 ns  -58.1 ps
+28A   output banks 3 and 4 at the outer ends of their    2,955 (183/237/2,354)  -105.9 ps, -1.09 ns  -43.0 ps
+      slices, pins facing the middle
+28B   28A, resync banks into the control region's north  3,508 (188/211/3,041)  -84.6 ps, -0.37 ns   -23.0 ps
+      edge, header pairs at the ends of the north edge,
+      descriptor pins beside them
+28C   28A, header bank 2 back to back with bank 1, so    2,448 (217/224/1,876)  -46.7 ps, -0.08 ns   -26.9 ps
+      that the western pair's channel spans the middle
+28D   28C, resync banks 12 um into the datapath          1,567 (114/134/1,257)  +2.0 ps, 0           -12.5 ps
+===== ================================================== ====================== ==================== ============
+
+Run 28B cleared the middle but moved the overflow to the context row: 1,251
+tracks at x = 75 to 125 um, where the flow-context pipe's wires crossed
+context banks 3 and 4, since the resync banks had taken the control band's only
+east-west band. It was not kept. In run 28D the tightest area is 112% at
+(411.5, 88.9) and 0.4% of the die is above 100% (1.5% in run 27), and the
+global route's wires are 1.903 m against 1.998 m. Its repair at global route
+ended at +2.0 ps, and a report on the global-routed database with the flow's
+wire estimate read -2.0 ps at ``u_front.u_ingress.ready_q``.
+
+Run 28D routed with no fault (17,435 in the router's first pass, 0 after seven
+passes), and on extracted wires it met both clocks (``make routed-reports``)::
+
+    tso_func.sdc   slow  setup_worst_ps 36.4  hold_worst_ps 18.1
+                   fast  setup_worst_ps 239.7 hold_worst_ps 6.1
+    tso_impl.sdc   slow  setup_worst_ps 7.0   hold_worst_ps 18.1
+                   fast  setup_worst_ps 220.9 hold_worst_ps 6.1
+
+The floorplan check now requires that no memory stands within 30 um of the
+datapath's middle, that the resync banks start 10 to 115 um east of the control
+region, and that each header bank's pin edge lies within 40 um of its lanes. It
+was seen to fail on run 27's layout (four findings) and on a copy of run 28D's
+with header banks 0 and 1 swapped (one finding).
+
+The 1,567 tracks left lie over output banks 2 and 3 (470, x = 290 to 345 um,
+where about 700 nets of the segment rotator still cross), at the pin edges of
+header banks 2 and 1 (472, their 520 pins a side escaping beside the crossing
+traffic), near resync way 0 (321) and at the bottom of the context row (119).
+The item stays open with 1,567 tracks, and the detailed router takes them up
+with no fault.

@@ -83,7 +83,15 @@ Run Stage reached                Slack 0.94  TNS     Hold     Overflow     Fault
 25  detailed route, failed       -297.9 ps   -11 ns  +1.8 ps  3,285 tracks 240      45,262 (60%)   ``timing_admission.rst``
 26  detailed route, failed       -75.1 ps    -1.5 ns +10.0 ps 4,453 tracks 313      45,536 (61%)   ``timing_admission.rst``
 27  detailed route, failed       -121.8 ps   -3.7 ns +1.3 ps  4,565 tracks 316      45,660 (61%)   ``timing_admission.rst``
+28A global route                 -105.9 ps   -1.1 ns --       2,955 tracks --       --             ``route_overflow.rst``
+28B global route                 -84.6 ps    -0.4 ns --       3,508 tracks --       --             ``route_overflow.rst``
+28C global route                 -46.7 ps    -84 ps  --       2,448 tracks --       --             ``route_overflow.rst``
+28D GDS, routed reports          +2.0 ps     0       --       1,567 tracks 0        45,068 (60%)   ``route_overflow.rst``
 === ============================ =========== ======= ======== ============ ======== ============== ==============================
+
+Runs 28A to 28D take the RTL of d331222 with memories moved off the middle
+of the datapath; run 28D's floorplan is commit 614c59e, and its routed layout
+met 0.94 ns on extracted wires with +7.0 ps (``route_overflow.rst``).
 
 Run 25 is ``make signoff`` on a clean clone of commit 8f7bc54, the first layout
 of the RTL frozen at d229eb4, run 26 is the same flow on the ingress retiming
