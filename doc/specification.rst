@@ -540,6 +540,11 @@ for each extra boundary. The remaining-byte update is a one-cycle loop. The
 candidate record length at every lane is extracted one stage earlier, so the
 loop holds only the lane select, the subtraction and the compare.
 
+Plain and TLS sends share the aligned word queue. The tracker is offered the
+oldest TLS word that it has not taken, and passes over any plain send's word
+between two TLS words. The queue position comes from registers that hold the
+two oldest such words, and the second is offered in the cycle after a take.
+
 Sends enter a queue of four at stage 4 and are tracked in order. The record
 state at a send's first payload byte is chosen from registers as its first word
 enters the loop:
@@ -584,6 +589,54 @@ later segments from the loop. The head of the command buffer waits for its
 state, so the record fields of every TLS segment's metadata are bound after the
 tracker, while the key index comes from the header path. A dropped send's words
 are skipped and leave no state.
+
+Resync table
+------------
+
+The table has one single-port bank for each way. A lookup reads its set in all
+four banks in the decode cycle, so it takes every port for that cycle. Entries
+from the tracker wait in a write queue, oldest first. In every cycle without a
+lookup, each bank writes the oldest queued entry of its own way, so up to four
+entries leave together and the others close up in order. An entry never passes
+an older entry of its way, and the lookup's merge with the queue (see
+Admission) sees the same newest entry as before. The choice of entries depends
+on the queue's registers alone, and the lookup only enables it. Host accesses
+take a cycle with neither a lookup nor a queued entry.
+
+The queue's depth follows from three rules of the design:
+
+- TLS sends are taken at least two cycles apart at the port, and a one-beat
+  TLS send holds the port for the cycle after its beat (see Admission). Each
+  send looks the table up once, so no two lookups fall in consecutive cycles,
+  and every bank can write at least once in two cycles.
+- The tracker makes at most two entries a cycle, one for the record boundary
+  that its loop resolves and one for the record open at a send's start. The
+  entries of one send belong to consecutive records, so they take the ways in
+  turn.
+- A send of B beats carries at most B payload words. With records of 59 bytes
+  or more a word holds at most one boundary, so the send makes at most B + 1
+  entries and gives each way at most one of them for every four. Its time at
+  the port leaves at least max(B, 2) - 1 cycles without a lookup, which is at
+  least the number of entries it gives any one way.
+
+No way therefore fills faster than its bank can write, and the queue holds only
+the entries made since each way's last write. A search over orders of sends of
+one to eight beats and their ways, counting the queue cycle by cycle under
+these rules, found five entries at most. It is a search and not a proof. The
+tracker stops while the queue holds more than five entries, so the queue holds
+at most seven in the cycle it stops, and the tracker's event stage still
+delivers two entries in that cycle. The queue therefore holds nine.
+
+Records shorter than 59 bytes can put more boundaries into one word. The
+tracker then resolves one boundary a cycle and stalls the payload for each
+extra one, which admission counts already. In such traffic the stop keeps the
+queue from overflowing, and the tracker waits for room.
+
+The bench's ``resync_fill`` case sends two-beat TLS sends of eight flows back
+to back whose records start two bytes into a header. Each of the first eight
+sends makes three entries, for the empty record open at its start and the two
+records after it. The queue holds three entries at most in that run, and the
+tracker never stops for it.
 
 Model checking
 --------------

@@ -88,8 +88,8 @@ module tso_cutter #(
   logic [9:0]           full_beats;
   logic [10:0]          counted;
   logic                 count_last;
-  logic [16:0]          tail_total;
   logic [10:0]          tail_beats;
+  logic [16:0]          left_next;
 
   // engine queue
   logic [SLOTS-1:0][SLOT_BITS-1:0] queue_slot;
@@ -197,12 +197,28 @@ module tso_cutter #(
   logic                        credit;
   logic                        idle;
 
+  function automatic logic [16:0] fast_sum(logic [16:0] a, logic [16:0] b, logic [16:0] c, logic carry);
+    logic [16:0] sum;
+    logic [16:0] shifted;
+    logic [16:0] generated;
+    logic [16:0] passed;
+    sum = a ^ b ^ c;
+    shifted = {(a[15:0] & b[15:0]) | (a[15:0] & c[15:0]) | (b[15:0] & c[15:0]), carry};
+    generated = sum & shifted;
+    passed = sum | shifted;
+    for (int span = 1; span < 17; span = span * 2) begin
+      for (int i = 16; i >= span; i--) begin
+        generated[i] = generated[i] | (passed[i] & generated[i - span]);
+        passed[i] = passed[i] & passed[i - span];
+      end
+    end
+    fast_sum = sum ^ shifted ^ {generated[15:0], 1'b0};
+  endfunction
+
   // segment count, one segment a cycle
-  assign tail_total = {9'd0, counted_extra} + count_left + 17'd63;
-  assign count_last = count_left <= {3'd0, counted_mss};
   assign count_busy = counting;
-  assign tail_beats = 11'(tail_total >> 6);
   assign count_add = ~counting ? 16'd0 : (count_last ? {5'd0, tail_beats} : {6'd0, full_beats});
+  assign left_next = fast_sum(count_left, ~{3'd0, counted_mss}, 17'd0, 1'b1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -223,8 +239,20 @@ module tso_cutter #(
       full_beats <= 10'(({9'd0, count_extra} + {3'd0, count_mss} + 17'd63) >> 6);
       counted <= 11'd0;
     end else if (counting) begin
-      count_left <= count_left - {3'd0, counted_mss};
+      count_left <= left_next;
       counted <= counted + 11'd1;
+    end
+  end
+
+  // The last-segment flag and the tail beats of the length left are registered with it, so that
+  // count_add leaves a register. The ingress adds it into its backlog in the same cycle.
+  always_ff @(posedge clk) begin
+    if (count_start) begin
+      count_last <= count_plen <= {3'd0, count_mss};
+      tail_beats <= 11'(fast_sum({9'd0, count_extra}, count_plen, 17'd63, 1'b0) >> 6);
+    end else if (counting) begin
+      count_last <= left_next <= {3'd0, counted_mss};
+      tail_beats <= 11'(fast_sum({9'd0, counted_extra}, left_next, 17'd63, 1'b0) >> 6);
     end
   end
 

@@ -84,7 +84,7 @@ module tso_front #(
   logic [2:0]            queue_count;
   logic [1:0]            queue_pops;
   logic                  queue_ready;
-  logic [15:0]           count_refund;
+  logic                  count_refund;
 
   // slots
   logic [SLOTS-1:0]           slot_free;
@@ -293,6 +293,7 @@ module tso_front #(
     .count_busy   (count_busy),
     .count_add    (count_add),
     .count_refund (count_refund),
+    .refund_beats (e3_beats),
     .beat_out     (beat_out),
     .engine_busy  (engine_pending),
     .tls_done     (track_done),
@@ -682,8 +683,9 @@ module tso_front #(
     end
   end
 
-  // a dropped one-segment send gives back the beats counted at decode
-  assign count_refund = (e3_valid && drop && e3_single) ? e3_beats : 16'd0;
+  // A dropped one-segment send gives back the beats counted at decode. The beats go to the ingress
+  // straight from stage 4 and this flag selects late, because drop waits on the resync hit.
+  assign count_refund = e3_valid & drop & e3_single;
 
   tso_cutter #(
     .SLOTS     (SLOTS),

@@ -99,9 +99,12 @@ module tso_front_payload #(
   logic [2:0]        open_next;
   logic [1:0]        count_next;
   logic [1:0]        base_next;
+  logic [1:0]        after_next;
   logic [1:0]        base;
+  logic [1:0]        after;
   logic              took;
   logic [1:0]        head_base;
+  logic [1:0]        head_after;
   logic              head_took;
   logic [1:0]        head_index;
 
@@ -231,12 +234,15 @@ module tso_front_payload #(
 
   // words to the tracker, which takes each TLS word before the back end may; the words it has
   // taken are the first ones
-  // the select drives every lane, so it comes from registers: the first word not taken before
-  // this cycle's take, one further on when the tracker took a word
+  // the select drives every lane and comes from registers, the first two words not taken before
+  // this cycle's take, with the second used after a take because a plain send's word can lie
+  // between them
   always_comb begin
     base_next = 2'd3;
+    after_next = 2'd3;
     for (int i = 2; i >= 0; i--) begin
       if (2'(i) < count_next && !open_next[i]) begin
+        after_next = base_next;
         base_next = 2'(i);
       end
     end
@@ -245,33 +251,26 @@ module tso_front_payload #(
   always_ff @(posedge clk) begin
     if (rst) begin
       base <= 2'd3;
+      after <= 2'd3;
       took <= 1'b0;
       head_base <= 2'd3;
+      head_after <= 2'd3;
       head_took <= 1'b0;
     end else begin
       base <= base_next;
+      after <= after_next;
       took <= track_take;
       head_base <= base_next;
+      head_after <= after_next;
       head_took <= track_take;
     end
   end
 
   // a copy for the first bytes, which the tracker needs at the start of a send
-  always_comb begin
-    head_index = 2'd3;
-    if (head_base != 2'd3 && head_base + {1'b0, head_took} < word_count) begin
-      head_index = head_base + {1'b0, head_took};
-    end
-  end
-
+  assign head_index = head_took ? head_after : head_base;
   assign track_head = head_index[1] ? word_data[2][39:0] : word_data[{1'b0, head_index[0]}][39:0];
 
-  always_comb begin
-    next_index = 2'd3;
-    if (base != 2'd3 && base + {1'b0, took} < word_count) begin
-      next_index = base + {1'b0, took};
-    end
-  end
+  assign next_index = took ? after : base;
 
   assign track_valid = next_index != 2'd3;
   assign track_data = next_index[1] ? word_data[2] : word_data[{1'b0, next_index[0]}];

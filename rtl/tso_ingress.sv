@@ -20,7 +20,8 @@ module tso_ingress #(
   input  logic [SLOTS-1:0]           slot_releasing,
   input  logic                       count_busy,
   input  logic [15:0]                count_add,
-  input  logic [15:0]                count_refund,
+  input  logic                       count_refund,
+  input  logic [15:0]                refund_beats,
   input  logic                       beat_out,
   input  logic                       engine_busy,
   input  logic                       tls_done,
@@ -156,20 +157,23 @@ module tso_ingress #(
   logic               held_beyond;
   logic [59:0]        held_short;
   logic [59:0]        held_payload;
+  logic [5:0]         held_end;
+  logic [59:0]        held_lane;
   logic [3:0]         held_carry;
   logic [15:0]        held_group;
   logic [2:0]         held_count;
   logic [2:0]         held_base;
   logic [3:0][2:0]    total_case;
   logic [2:0]         held_total;
-  logic [7:0]         in_tail;
   logic               beat_seen;
   logic [2:0]         send_count;
   logic [2:0]         send_count_q;
   logic [2:0]         last_count;
   logic [2:0]         last_count_q;
   logic               beyond;
-  logic               at_payload;
+  logic               next_beyond;
+  logic               next_at;
+  logic [5:0]         next_start;
   logic [59:0]        short_lane;
   logic [59:0]        last_payload;
   logic [3:0]         carry_short;
@@ -181,7 +185,9 @@ module tso_ingress #(
   logic [6:0]         stall_sum;
   logic               last_pending;
   logic               stall_held;
-  logic [7:0]         backlog_stalls;
+  logic [3:0][7:0]    stall_total;
+  logic [3:0][THRESHOLD+STALL_SLACK:0] stall_within;
+  logic [THRESHOLD:0] low_at;
   logic [6:0]         stall_done;
   logic [3:0][6:0]    stall_next;
   logic [1:0]         stall_pick;
@@ -198,15 +204,13 @@ module tso_ingress #(
   logic [1023:0]      later_window;
   logic [7:0]         later_at;
   logic [31:0]        held_seq;
-  logic [31:0]        later_next;
-  logic               later_match;
+  logic [SLOTS-1:0]   later_equal;
   logic [SLOTS-1:0]   first_hit;
   logic [SLOTS-1:0]   first_writers;
   logic [SLOTS-1:0][2:0] first_equal;
   logic [SLOTS-1:0]   first_continues;
   logic [SLOTS-1:0]   later_hit;
   logic [SLOTS-1:0]   later_writers;
-  logic [SLOTS-1:0]   later_continues;
   logic [SLOTS-1:0]   check_hit;
   logic [SLOTS-1:0]   check_continues;
   logic [SLOTS-1:0]   check_writers;
@@ -238,7 +242,8 @@ module tso_ingress #(
   logic [16:0]        port_plen;
   logic [7:0]         port_tcp;
   logic               port_invalid;
-  logic [17:0]        port_total;
+  logic [8:0]         port_low;
+  logic [6:0][11:0]   beats_case;
   logic [15:0]        port_beats;
   logic               port_single;
 
@@ -299,6 +304,8 @@ module tso_ingress #(
   logic               ready_last;
   logic               ready_next;
   logic [15:0]        committed_next;
+  logic [1:0][1:0][15:0] committed_sums;
+  logic [1:0][1:0][15:0] drain_sums;
 
   // backlog sums
   function automatic logic [1:0][15:0] carry_save(logic [15:0] a, logic [15:0] b, logic [15:0] c);
@@ -321,15 +328,28 @@ module tso_ingress #(
     prefix_sum = a ^ b ^ {generated[14:0], carry};
   endfunction
 
-  function automatic logic [15:0] backlog_sum(logic [15:0] a, logic [15:0] b, logic [15:0] c, logic [15:0] add,
-                                              logic [15:0] refund);
+  function automatic logic [15:0] backlog_sum(logic [15:0] a, logic [15:0] b, logic less, logic [15:0] refund,
+                                              logic [15:0] add);
     logic [1:0][15:0] first;
     logic [1:0][15:0] second;
-    logic [1:0][15:0] third;
-    first = carry_save(a, b, c);
+    first = carry_save(a, b, ~refund);
     second = carry_save(first[0], first[1], add);
-    third = carry_save(second[0], second[1], ~refund);
-    backlog_sum = prefix_sum(third[0], third[1], 1'b1);
+    backlog_sum = prefix_sum(second[0], second[1], ~less);
+  endfunction
+
+  // a <= b as a tree of bit pairs, so that the result waits on log2 of the width
+  function automatic logic no_more(logic [15:0] a, logic [15:0] b);
+    logic [15:0] less;
+    logic [15:0] equal;
+    less = ~a & b;
+    equal = ~(a ^ b);
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int i = 0; i < 16; i += 2 * span) begin
+        less[i] = less[i + span] | (equal[i + span] & less[i]);
+        equal[i] = equal[i + span] & equal[i];
+      end
+    end
+    no_more = less[0] | equal[0];
   endfunction
 
   function automatic logic [1:0] count_index(logic [2:0] count);
@@ -382,9 +402,19 @@ module tso_ingress #(
                         (port_plen > 17'd65536) | ({1'b0, port_hlen} < {1'b0, port_tcp} + 9'd20) | (port_hlen > 8'd128);
 
   // the PSP header adds 16 bytes, and an invalid send's beats are dropped where they are used
-  assign port_total = {10'd0, port_hlen} + {1'b0, port_plen} + ((port_mode == MODE_PSP) ? 18'd95 : 18'd63);
-  assign port_beats = 16'(port_total >> 6);
-  assign port_single = port_plen <= {3'd0, port_mss};
+  assign port_low = {1'b0, port_hlen} + {3'd0, port_plen[5:0]} + ((port_mode == MODE_PSP) ? 9'd95 : 9'd63);
+
+  // The beats are the length's upper bits plus the carry of port_low, at most six. Each sum is formed
+  // from the length alone and the carry selects one, because the carry chain of the whole total was the
+  // longest path from the port.
+  always_comb begin
+    for (int j = 0; j < 7; j++) begin
+      beats_case[j] = {1'b0, port_plen[16:6]} + 12'(j);
+    end
+  end
+
+  assign port_beats = {4'd0, beats_case[port_low[8:6]]};
+  assign port_single = ~|port_plen[16:14] & no_more({2'd0, port_plen[13:0]}, {2'd0, port_mss});
 
   // input register
   assign taking = dma_tvalid & ready_q;
@@ -420,7 +450,7 @@ module tso_ingress #(
       cur_single <= port_single;
       cur_invalid <= port_invalid;
       cur_long <= ~port_invalid & (port_hlen > 8'd64);
-      cur_end <= port_total[5:0];
+      cur_end <= port_low[5:0];
     end
   end
 
@@ -594,20 +624,30 @@ module tso_ingress #(
   assign wait_valid = (in_valid & ~cur_started) | held_valid;
   assign wait_flow = flow;
 
-  // The backlog sums are formed with and without a send started now, and start selects late. They are
-  // written as carry-save steps and a prefix adder with count_add and count_refund last, because
-  // synthesis chained the carries of the plain sums.
+  // The backlog sums are formed for each case of a send started now and of a refund, and start and
+  // count_refund select late. They are written as carry-save steps and a prefix adder with count_add
+  // last, because synthesis chained the carries of the plain sums.
   assign start_kept = start & keep;
   assign new_beats = cur_single ? cur_beats : 16'd0;
 
-  // committed beats not yet delivered
-  assign committed_next = start_kept ? backlog_sum(committed, new_beats, {16{beat_out}}, count_add, count_refund) :
-                                       backlog_sum(committed, 16'd0, {16{beat_out}}, count_add, count_refund);
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      logic [15:0] refund;
+      refund = (r == 1) ? refund_beats : 16'd0;
 
-  // cycles until the last committed beat leaves; a send's beats cannot start before its own latency
-  assign drain_next = start_kept ? backlog_sum((drain > 16'(LATENCY)) ? drain : 16'(LATENCY), new_beats,
-                                               {16{drain > 16'(LATENCY)}}, count_add, count_refund) :
-                                   backlog_sum(drain, 16'd0, {16{drain != 16'd0}}, count_add, count_refund);
+      // committed beats not yet delivered
+      committed_sums[0][r] = backlog_sum(committed, 16'd0, beat_out, refund, count_add);
+      committed_sums[1][r] = backlog_sum(committed, new_beats, beat_out, refund, count_add);
+
+      // cycles until the last committed beat leaves; a send's beats cannot start before its own latency
+      drain_sums[0][r] = backlog_sum(drain, 16'd0, drain != 16'd0, refund, count_add);
+      drain_sums[1][r] = backlog_sum((drain > 16'(LATENCY)) ? drain : 16'(LATENCY), new_beats,
+                                     drain > 16'(LATENCY), refund, count_add);
+    end
+  end
+
+  assign committed_next = committed_sums[start_kept][count_refund];
+  assign drain_next = drain_sums[start_kept][count_refund];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -647,45 +687,54 @@ module tso_ingress #(
   assign next_index = expect_first ? 11'd1 : in_beat + 11'd2;
   assign next_skip = expect_first ? port_hlen[7:6] : hlen[7:6];
 
+  assign next_beyond = next_index > {9'd0, next_skip};
+  assign next_at = next_index == {9'd0, next_skip};
+  assign next_start = expect_first ? port_hlen[5:0] : hlen[5:0];
+
+  // payload lanes of the next beat, registered with the fields they come from
   always_ff @(posedge clk) begin
     if (taking) begin
-      beyond <= next_index > {9'd0, next_skip};
-      at_payload <= next_index == {9'd0, next_skip};
+      beyond <= next_beyond;
+      for (int k = 0; k < 60; k++) begin
+        later_lane[k] <= next_beyond | (next_at & (6'(k) >= next_start));
+      end
     end
   end
 
-  // payload lanes of the beat on the port
+  // payload lanes of a first beat on the port
   assign first_end = port_hlen[5:0] + port_plen[5:0] + 6'd63;
 
   always_comb begin
     for (int k = 0; k < 60; k++) begin
-      first_lane[k] = (port_hlen[7:6] == 2'd0) & (6'(k) >= port_hlen[5:0]) & (~dma_tlast | (6'(k + 4) <= first_end));
-      later_lane[k] = beyond | (at_payload & (6'(k) >= hlen[5:0]));
+      first_lane[k] = (port_hlen[7:6] == 2'd0) & (6'(k) >= port_hlen[5:0]);
       last_payload[k] = later_lane[k] & (6'(k + 4) <= cur_end);
     end
   end
 
-  assign lane_payload = expect_first ? first_lane : (dma_tlast ? last_payload : later_lane);
+  // The lanes are held without the end of a last beat, and in_last cuts them behind the register,
+  // because the end of a first beat is a sum of descriptor fields that arrive late on the port.
+  assign lane_payload = expect_first ? first_lane : later_lane;
 
   always_ff @(posedge clk) begin
     if (taking) begin
       held_payload <= lane_payload;
+      held_end <= expect_first ? first_end : cur_end;
       held_beyond <= ~expect_first & beyond;
-      in_tail <= in_data[511:504];
+      held_short <= short_lane;
+      held_carry <= carry_short;
     end
   end
 
-  // the beat in the input register
   always_comb begin
     for (int k = 0; k < 60; k++) begin
-      held_short[k] = (in_data[8*(k+3) +: 8] == 8'd0) & (in_data[8*(k+4) +: 8] < 8'd59);
+      held_lane[k] = held_payload[k] & (~in_last | (6'(k + 4) <= held_end));
     end
-    held_carry[0] = (in_tail == 8'd0) & (in_data[7:0] < 8'd59);
-    for (int k = 1; k < 4; k++) begin
-      held_carry[k] = (in_data[8*(k-1) +: 8] == 8'd0) & (in_data[8*k +: 8] < 8'd59);
-    end
+  end
+
+  // the beat in the input register, with its short lanes found on the port
+  always_comb begin
     for (int j = 0; j < 15; j++) begin
-      held_group[j] = |(held_short[4*j +: 4] & held_payload[4*j +: 4]);
+      held_group[j] = |(held_short[4*j +: 4] & held_lane[4*j +: 4]);
     end
     held_group[15] = held_beyond & |held_carry;
   end
@@ -869,8 +918,9 @@ module tso_ingress #(
   assign later_at = seq_at;
 
   // In the second beat of a longer template, a sequence number up to byte 58 lies in the input register.
-  // The four offsets beyond reach into the port and are compared one by one. A flow has one newest send
-  // at most, so the compare is with that slot's next sequence number alone, selected from registers.
+  // The four offsets beyond reach into the port and are compared one by one. Every slot is compared, as
+  // for a first beat, and the flow's hit selects afterwards. A flow has one newest send at most, so no
+  // other slot's compare is used.
   always_comb begin
     held_seq = '0;
     for (int k = 0; k < 6; k++) begin
@@ -878,15 +928,13 @@ module tso_ingress #(
                              {later_window[8*(38+4*k) +: 8], later_window[8*(39+4*k) +: 8],
                               later_window[8*(40+4*k) +: 8], later_window[8*(41+4*k) +: 8]});
     end
-    later_next = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      later_next = later_next | ({32{later_hit[s]}} & slot_next[s]);
-    end
-    later_match = (later_at <= 8'd58) & (held_seq == later_next);
-    for (int k = 6; k < 10; k++) begin
-      later_match = later_match | ((later_at == 8'(38 + 4 * k)) &
-                    ({later_window[8*(38+4*k) +: 8], later_window[8*(39+4*k) +: 8],
-                      later_window[8*(40+4*k) +: 8], later_window[8*(41+4*k) +: 8]} == later_next));
+      later_equal[s] = (later_at <= 8'd58) & (held_seq == slot_next[s]);
+      for (int k = 6; k < 10; k++) begin
+        later_equal[s] = later_equal[s] | ((later_at == 8'(38 + 4 * k)) &
+                         ({later_window[8*(38+4*k) +: 8], later_window[8*(39+4*k) +: 8],
+                           later_window[8*(40+4*k) +: 8], later_window[8*(41+4*k) +: 8]} == slot_next[s]));
+      end
     end
   end
 
@@ -904,10 +952,10 @@ module tso_ingress #(
     end
   end
 
-  assign later_continues = later_hit & {SLOTS{later_match}};
+  // every use of the compares is masked by the hit
   assign check_hit = expect_first ? first_hit : later_hit;
   assign check_writers = expect_first ? first_writers : later_writers;
-  assign check_continues = expect_first ? first_continues : later_continues;
+  assign check_continues = expect_first ? first_continues : later_equal;
 
   // a send starting now is not in the slots yet: of the set it may write, and of the flow it is the newest
   assign same_set = ~expect_first | (flow[7:0] == port_flow[7:0]);
@@ -971,16 +1019,31 @@ module tso_ingress #(
   // while the send goes on, never both. The stall sum stays below 128, seven at most for each send with
   // a slot, so these sums never wrap.
   assign stall_held = last_pending | (tls_open & ~expect_first);
-  assign backlog_stalls = {3'd0, backlog_low} + {1'b0, stall_sum};
+
+  // The stall total is compared with each possible room from registers, and the decoded backlog picks
+  // one, because the chained sums of backlog, stalls and count were the admission's longest path.
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      stall_total[n] = {1'b0, stall_sum} + (stall_held ? {5'd0, total_case[n]} : 8'd0);
+      for (int room = 0; room <= THRESHOLD + STALL_SLACK; room++) begin
+        stall_within[n][room] = stall_total[n] <= 8'(room);
+      end
+    end
+    for (int b = 0; b <= THRESHOLD; b++) begin
+      low_at[b] = backlog_low == 5'(b);
+    end
+  end
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      logic [7:0] total;
-      total = backlog_stalls + (stall_held ? {5'd0, total_case[n]} : 8'd0);
       for (int v = 0; v < 3; v++) begin
         for (int k = 0; k < 3; k++) begin
-          fits_by_count[n][v][k] = ~backlog_high & ({3'd0, backlog_low} + 8'(k) <= 8'(THRESHOLD)) &
-                                   (total + 8'(v + k) <= 8'(THRESHOLD + STALL_SLACK));
+          logic fits;
+          fits = 1'b0;
+          for (int b = 0; b + k <= THRESHOLD; b++) begin
+            fits = fits | (low_at[b] & stall_within[n][THRESHOLD + STALL_SLACK - b - v - k]);
+          end
+          fits_by_count[n][v][k] = ~backlog_high & fits;
         end
       end
     end

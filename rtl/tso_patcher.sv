@@ -28,12 +28,11 @@ module tso_patcher (
   logic [127:0][7:0] kept;
   logic [15:0][7:0] psp_header;
   logic [143:0][7:0] shifted;
-  logic [7:0] l3;
-  logic [7:0] l4;
   logic [15:0] old_length;
   logic [15:0] old_id;
   logic [15:0] old_checksum;
-  logic [14:0] total;
+  logic [15:0] ip_adjust;
+  logic [15:0] udp_adjust;
   logic [15:0] ip_length;
   logic [15:0] udp_length;
   logic [31:0] checksum_csa;
@@ -125,9 +124,6 @@ module tso_patcher (
   end
 
   // template fields at the ip header
-  assign l3 = 8'd14 + {4'd0, vlan, 2'd0};
-  assign l4 = l3 + (ipv6 ? 8'd40 : 8'd20);
-
   always_comb begin
     old_length = '0;
     old_id = '0;
@@ -142,9 +138,43 @@ module tso_patcher (
   end
 
   // lengths, with H + T = hlen + 32 for psp
-  assign total = {7'd0, hlen} + {1'b0, plen} + (psp ? 15'd32 : 15'd0);
-  assign ip_length = {1'b0, total} - {8'd0, l3} - (ipv6 ? 16'd40 : 16'd0);
-  assign udp_length = {1'b0, total} - {8'd0, l4};
+  // The psp growth and the header offsets fold into one constant for each layout, so each length is a
+  // three-input sum and not a chain of adders behind the late descriptor select.
+  always_comb begin
+    ip_adjust = '0;
+    udp_adjust = '0;
+    for (int p = 0; p < 2; p++) begin
+      for (int v = 0; v < 4; v++) begin
+        for (int six = 0; six < 2; six++) begin
+          if (psp == p[0] && vlan == v[1:0] && ipv6 == six[0]) begin
+            ip_adjust = 16'(32 * p - 14 - 4 * v - (six != 0 ? 40 : 0));
+            udp_adjust = 16'(32 * p - 14 - 4 * v - (six != 0 ? 40 : 20));
+          end
+        end
+      end
+    end
+  end
+
+  // The adjustments lie in -66 to 18, so the high byte is the payload length's high bits moved by at most
+  // one down or two up. Those four values are ready early, and the carry of the low byte selects one.
+  function automatic logic [15:0] length_sum(input logic [13:0] payload, input logic [7:0] header,
+                                              input logic [15:0] adjust);
+    logic [9:0] low;
+    logic [7:0] high;
+    low = {2'd0, payload[7:0]} + {2'd0, header} + {2'd0, adjust[7:0]};
+    case ({adjust[15], low[9:8]})
+      3'b100:  high = {2'd0, payload[13:8]} - 8'd1;
+      3'b000,
+      3'b101:  high = {2'd0, payload[13:8]};
+      3'b001,
+      3'b110:  high = {2'd0, payload[13:8]} + 8'd1;
+      default: high = {2'd0, payload[13:8]} + 8'd2;
+    endcase
+    return {high, low[7:0]};
+  endfunction
+
+  assign ip_length = length_sum(plen, hlen, ip_adjust);
+  assign udp_length = length_sum(plen, hlen, udp_adjust);
 
   // rfc 1624 terms that do not depend on the new length, kept in carry-save form
   assign checksum_csa = ones_csa(~old_checksum, ~old_length, ~old_id);

@@ -35,21 +35,28 @@ module tso_resync (
   output logic [63:0]  host_data
 );
 
-  localparam int WRITE_DEPTH = 6;
+  localparam int WRITE_DEPTH = 9;
 
-  logic [2:0]                    fifo_count;
-  logic [2:0]                    fifo_fill;
+  logic [3:0]                    fifo_count;
+  logic [3:0]                    fifo_fill;
   logic [WRITE_DEPTH-1:0][1:0]   fifo_way;
   logic [WRITE_DEPTH-1:0][7:0]   fifo_set;
   logic [WRITE_DEPTH-1:0][63:0]  fifo_data;
+  logic [WRITE_DEPTH-1:0]        fifo_first;
+  logic [WRITE_DEPTH-1:0]        fifo_stay;
+  logic [WRITE_DEPTH-1:0][3:0]   fifo_after;
+  logic [3:0]                    fifo_left;
   logic                          drain;
-  logic [2:0]                    second_at;
+  logic [3:0]                    second_at;
 
   logic [3:0]       bank_en;
   logic [3:0]       bank_we;
   logic [3:0][7:0]  bank_addr;
   logic [3:0][63:0] bank_wdata;
   logic [3:0][63:0] bank_rdata;
+  logic [3:0]       drain_way;
+  logic [3:0][7:0]  drain_set;
+  logic [3:0][63:0] drain_data;
 
   logic             lookup_q;
   logic             compare_q;
@@ -66,42 +73,77 @@ module tso_resync (
   logic [3:0][31:0] way_offset;
 
   // pending writes, oldest in entry 0; a lookup takes every bank, so writes wait for it
-  assign drain = (fifo_count != 3'd0) & ~lookup_en;
-  assign fifo_fill = fifo_count - {2'd0, drain};
-  assign second_at = fifo_fill + {2'd0, write_en};
+  // In any other cycle every bank writes the oldest entry of its own way and the rest close up. The choice
+  // comes from the queue's registers alone, so that the late lookup enable only selects it.
+  always_comb begin
+    fifo_left = '0;
+    for (int i = 0; i < WRITE_DEPTH; i++) begin
+      fifo_first[i] = fifo_count > 4'(i);
+      for (int j = 0; j < i; j++) begin
+        if (fifo_way[j] == fifo_way[i]) begin
+          fifo_first[i] = 1'b0;
+        end
+      end
+      fifo_stay[i] = (fifo_count > 4'(i)) & ~fifo_first[i];
+      fifo_after[i] = fifo_left;
+      fifo_left = fifo_left + {3'd0, fifo_stay[i]};
+    end
+  end
+
+  assign drain = (fifo_count != 4'd0) & ~lookup_en;
+  assign fifo_fill = drain ? fifo_left : fifo_count;
+  assign second_at = fifo_fill + {3'd0, write_en};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fifo_count <= '0;
     end else begin
-      fifo_count <= second_at + {2'd0, second_en};
+      fifo_count <= second_at + {3'd0, second_en};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < WRITE_DEPTH; i++) begin
-      if (write_en && fifo_fill == 3'(i)) begin
+      if (write_en && fifo_fill == 4'(i)) begin
         fifo_way[i] <= write_way;
         fifo_set[i] <= write_set;
         fifo_data[i] <= write_data;
-      end else if (second_en && second_at == 3'(i)) begin
+      end else if (second_en && second_at == 4'(i)) begin
         fifo_way[i] <= second_way;
         fifo_set[i] <= second_set;
         fifo_data[i] <= second_data;
-      end else if (drain && i < WRITE_DEPTH - 1) begin
-        fifo_way[i] <= fifo_way[i+1];
-        fifo_set[i] <= fifo_set[i+1];
-        fifo_data[i] <= fifo_data[i+1];
+      end else if (drain) begin
+        for (int j = i + 1; j < WRITE_DEPTH; j++) begin
+          if (fifo_stay[j] && fifo_after[j] == 4'(i)) begin
+            fifo_way[i] <= fifo_way[j];
+            fifo_set[i] <= fifo_set[j];
+            fifo_data[i] <= fifo_data[j];
+          end
+        end
       end
     end
   end
 
   // the tracker takes no word above this fill, and two cycles of its writes at two a cycle still fit
-  assign write_space = fifo_count <= 3'd2;
+  assign write_space = fifo_count <= 4'(WRITE_DEPTH - 4);
 
   always_comb begin
-    for (int i = 0; i < WRITE_DEPTH; i++) begin
-      pending_valid[i] = fifo_count > 3'(i);
+    for (int i = 0; i < 6; i++) begin
+      pending_valid[i] = fifo_count > 4'(i);
+    end
+  end
+
+  // the oldest entry of each way
+  always_comb begin
+    drain_way = '0;
+    drain_set = '0;
+    drain_data = '0;
+    for (int i = WRITE_DEPTH - 1; i >= 0; i--) begin
+      if (fifo_first[i]) begin
+        drain_way[fifo_way[i]] = 1'b1;
+        drain_set[fifo_way[i]] = fifo_set[i];
+        drain_data[fifo_way[i]] = fifo_data[i];
+      end
     end
   end
 
@@ -113,14 +155,14 @@ module tso_resync (
       bank_en[w] = 1'b0;
       bank_we[w] = 1'b0;
       bank_addr[w] = '0;
-      bank_wdata[w] = fifo_data[0];
+      bank_wdata[w] = drain_data[w];
       if (lookup_en) begin
         bank_en[w] = 1'b1;
         bank_addr[w] = lookup_set;
-      end else if (drain && fifo_way[0] == 2'(w)) begin
+      end else if (drain && drain_way[w]) begin
         bank_en[w] = 1'b1;
         bank_we[w] = 1'b1;
-        bank_addr[w] = fifo_set[0];
+        bank_addr[w] = drain_set[w];
       end else if (host_taken && host_index[9:8] == 2'(w)) begin
         bank_en[w] = 1'b1;
         bank_we[w] = host_write;
@@ -163,7 +205,7 @@ module tso_resync (
     queued = '0;
     queued_data = '0;
     for (int i = 0; i < WRITE_DEPTH; i++) begin
-      if (3'(i) < fifo_count && fifo_set[i] == lookup_set_q) begin
+      if (4'(i) < fifo_count && fifo_set[i] == lookup_set_q) begin
         queued[fifo_way[i]] = 1'b1;
         queued_data[fifo_way[i]] = fifo_data[i];
       end

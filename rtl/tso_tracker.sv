@@ -96,6 +96,10 @@ module tso_tracker #(
   // record state at a send's first byte, and the state after the last send through the loop
   logic                 kept;
   logic                 kept_now;
+  logic                 head_load;
+  logic                 head_shift;
+  logic                 same_flow;
+  logic                 update_same;
   logic                 loop_valid;
   logic                 cut_now;
   logic signed [17:0]   cut_start;
@@ -137,6 +141,8 @@ module tso_tracker #(
   logic [15:0]       init_length;
   logic              init_known;
   logic [16:0]       init_next;
+  logic [16:0]       near_next;
+  logic [16:0]       far_next;
   logic              init_write;
   logic [7:0]        init_high;
   logic [7:0]        init_low;
@@ -155,7 +161,9 @@ module tso_tracker #(
   logic              loaded_segment;
   logic [5:0]        segment_lane;
   logic              fresh;
-  logic              loaded_single;
+  logic [8:0]        end_single;
+  logic [8:0]        next_end_single;
+  logic [63:0]       ends_inside;
   logic [SLOT_BITS-1:0] loaded_slot;
   logic              loaded_new;
   logic [10:0]       loaded_flow;
@@ -221,7 +229,7 @@ module tso_tracker #(
   // A send leaves the queue once its last word is taken. The words in the loop and the event stage
   // carry what they need of it.
   assign finish = event_valid & event_end & event_leave;
-  assign leaving = loaded & loaded_end & loaded_single & (held_count <= 3'(STATE_DEPTH - 1)) & write_space;
+  assign leaving = loaded & (&end_single) & (held_count <= 3'(STATE_DEPTH - 1)) & write_space;
   assign leaving_slot = loaded_slot;
   assign ending = finish;
   assign ending_slot = event_slot;
@@ -281,14 +289,33 @@ module tso_tracker #(
   assign word_take = load_word | skip;
   assign head_slot = send_slot;
 
+  // The flow compares against the send at the head are registered. Each one is taken a cycle early for
+  // every way the head entry and the other side can change, and the late load and pop select among them.
+  assign head_load = load & (queue_fill == 3'd0);
+  assign head_shift = ~head_load & queue_pop;
+
+  always_ff @(posedge clk) begin
+    if (load_word) begin
+      same_flow <= head_load ? (send_flow == load_flow) : (head_shift ? (send_flow == queue_flow[1]) : 1'b1);
+    end else begin
+      same_flow <= head_load ? (loaded_flow == load_flow) : (head_shift ? (loaded_flow == queue_flow[1]) : same_flow);
+    end
+    if (finish) begin
+      update_same <= head_load ? (event_flow == load_flow) :
+                     (head_shift ? (event_flow == queue_flow[1]) : (event_flow == send_flow));
+    end else begin
+      update_same <= head_load ? (update_flow == load_flow) : (head_shift ? (update_flow == queue_flow[1]) : update_same);
+    end
+  end
+
   // A new send whose flow's last new send was the last through the loop keeps the loop's state, which
   // the last word of that send left counted from its end. This is the tracker's same-flow bypass.
-  assign kept = send_new & loop_valid & loaded_end & loaded_new & (loaded_flow == send_flow);
+  assign kept = send_new & loop_valid & loaded_end & loaded_new & same_flow;
 
   // otherwise the record state at the first byte is a new send's from its slot, which the update register
   // reaches a cycle late, or a retransmission's from stage 4, with the record number below the flow's
   // that matches the entry's low bits
-  assign update_use = update & (update_flow == send_flow);
+  assign update_use = update & update_same;
   assign flow_number = update_use ? record[67:31] : head_record[67:31];
   assign number_back = flow_number[12:0] - send_number[12:0];
 
@@ -347,15 +374,32 @@ module tso_tracker #(
   assign available = word_end ? word_bytes : ((ahead_bytes < 7'd4) ? 7'd64 + ahead_bytes : 7'd68);
 
   // next record start for a record starting at every lane, with its length bytes at lanes q+3 and q+4
+  // The stay compare takes the length against the room left after the header, which depends on the byte
+  // count alone, so no sum lies between the length bytes and the compare. Below lane 60 the length bytes
+  // are in whenever the record ends inside the word.
   always_comb begin
     for (int q = 0; q < 64; q++) begin
       logic [16:0] sum;
       logic        low_ok;
+      logic [7:0]  room;
       sum = 17'(q + 5) + {1'b0, bytes[q+3], bytes[q+4]};
       low_ok = 7'(q + 4) < available;
+      room = {1'b0, word_bytes} - 8'(q + 5);
       next_candidate[q] = {~low_ok, sum};
-      next_stay[q] = low_ok & (sum < {10'd0, word_bytes});
+      ends_inside[q] = ~room[7] & ({bytes[q+3], bytes[q+4][7]} == 9'd0) & (bytes[q+4][6:0] < room[6:0]);
+      next_stay[q] = (q < 60 || low_ok) & ends_inside[q];
     end
+  end
+
+  // A send's last word with no record ending inside it, held in parts of eight lanes that leaving ANDs.
+  // The last part covers the lanes whose length bytes come after the word, which arrive later than the
+  // rest. In a last word the byte count bounds the available bytes, so no lane needs its length check.
+  always_comb begin
+    for (int k = 0; k < 7; k++) begin
+      next_end_single[k] = word_end & ~|ends_inside[8*k +: 8];
+    end
+    next_end_single[7] = word_end & ~|ends_inside[59:56];
+    next_end_single[8] = word_end & ~|ends_inside[63:60];
   end
 
   always_comb begin
@@ -389,7 +433,6 @@ module tso_tracker #(
     init_low_ok = 1'b0;
     init_length = start_length;
     init_known = 1'b1;
-    init_next = {1'b0, start_length} + 17'd5 - {1'b0, start_offset};
     init_write = 1'b0;
     if (start_offset < 16'd5) begin
       case (start_offset[2:0])
@@ -426,10 +469,15 @@ module tso_tracker #(
       endcase
       init_length = {init_high_ok ? init_high : start_length[15:8], init_low_ok ? init_low : start_length[7:0]};
       init_known = init_low_ok;
-      init_next = 17'd5 - {1'b0, start_offset} + {1'b0, init_length};
       init_write = send_new & init_low_ok;
     end
   end
+
+  // A start inside the header adds at most 5 to the chosen length bytes, and any other start takes the
+  // length as given, so the wide sum does not wait for the bytes of the word.
+  assign near_next = {1'b0, init_length} + {14'd0, 3'd5 - start_offset[2:0]};
+  assign far_next = {1'b0, start_length} + 17'd5 - {1'b0, start_offset};
+  assign init_next = (start_offset < 16'd5) ? near_next : far_next;
 
   // word register of the loop
   always_ff @(posedge clk) begin
@@ -446,7 +494,7 @@ module tso_tracker #(
     if (load_word) begin
       candidate <= next_candidate;
       stays <= next_stay;
-      loaded_single <= ~|next_stay;
+      end_single <= next_end_single;
       loaded_bytes <= word_bytes;
       loaded_avail <= available;
       loaded_last_byte <= last_byte;
