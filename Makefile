@@ -226,21 +226,6 @@ bench-probes:
 	    || status=1; \
 	done; exit $$status
 
-# runs that the current RTL fails, kept out of make test and of the sign-off bench until the RTL meets them.
-# tls_mixed sends one-beat plain and TLS sends in turn right behind a TLS send whose short records stall the
-# tracker, and resync_fill two-beat TLS sends back to back that each write two resync entries
-MISS_RUNS := tls_mixed resync_fill
-
-.PHONY: bench-misses
-bench-misses:
-	$(call bench_build,build/bench/misses)
-	status=0; for run in $(MISS_RUNS); do \
-	  build/bench/misses/Vtso_tb +test=$$run +period_ns=0.98 > build/bench/misses/$$run.log; \
-	  echo "$$run"; grep "^FIGURE\|^BENCH" build/bench/misses/$$run.log | head -20; \
-	  { grep -qx "BENCH PASS" build/bench/misses/$$run.log && ! grep -q "BENCH FAIL" build/bench/misses/$$run.log; } \
-	    || status=1; \
-	done; exit $$status
-
 # the rate runs at the chosen slot count and at two others. Every run is made even after a failure, and
 # any failure fails the target.
 RATE_SLOTS := 6 8 12

@@ -1823,6 +1823,124 @@ def case_resync_fill():
     return case
 
 
+def plant(stream, index, data):
+    # bytes inside a record's body, which the record tracker passes over
+    stream.extend(index + len(data))
+    stream.data[index:index + len(data)] = data
+
+
+def case_tls_lanes():
+    # Three-beat TLS sends inside long records, whose payload has no zero byte except planted pairs of a
+    # zero and a byte below 59, which the ingress counts as possible short record headers. The middle beat
+    # of each send holds two such pairs, so the send counts two and the plain send behind it is taken in
+    # the cycle after its last beat. The bytes 80 05 at lanes 11 and 12 of every middle beat must not
+    # count. Every second send has a third pair at lane 29, so its middle beat counts as seven and the
+    # plain send behind it waits for the tracker.
+    case = Case("tls_lanes", 32, junk=True)
+    tls = [quiet_tls(case, 1530 + k, key_index=0x1a0 + k) for k in range(4)]
+    plain = [Flow(case, 1540 + k, MODE_TCP, mss=1448, options="none") for k in range(4)]
+    hlen = 54
+    for turn in range(8):
+        flow = tls[turn % 4]
+        behind = plain[turn % 4]
+        start = (flow.next_seq - flow.stream.start) & MASK32
+        middle = start + BEAT_BYTES - hlen
+        plant(flow.stream, middle + 11, bytes([0x80, 0x05]))
+        for lane in (40, 50) + ((29,) if turn % 2 else ()):
+            plant(flow.stream, middle + lane + 3, bytes([0x00, (lane + turn) % 59]))
+        case.gap(24)
+        result = case.send(flow, 130)
+        assert result.descriptor.input_beats == 3 and len(result.segments) == 1
+        counts = short_groups(result.segments[0].data, hlen, 130)
+        assert counts == ([0, 3, 0] if turn % 2 else [0, 2, 0]), counts
+        if turn % 2 == 0:
+            case.gap(0, 1)
+        case.send(behind, 6)
+    return case
+
+
+def case_tls_one_group():
+    # Two-beat TLS sends whose second beat holds exactly one record header with a length below 59, at
+    # lane 0, and a plain send right behind each. One possible stall cycle is within the slack, so the
+    # plain send is taken in the cycle after the TLS send's last beat.
+    case = Case("tls_one_group", 33, junk=True)
+    flows = []
+    for k in range(4):
+        flow = Flow(case, 1550 + k, MODE_TLS, mss=1448, options="none", key_index=0x1b0 + k,
+                    record=(95, 100, 10 * k), records=lambda rng: 1000)
+        flow.stream = TlsStream(NonZeroRandom(flow.number), flow.next_seq, lambda rng: 1000, 95, 100,
+                                first=(17 + 13 * k,))
+        flows.append(flow)
+    plain = [Flow(case, 1560 + k, MODE_TCP, mss=1448, options="none") for k in range(4)]
+    for flow, behind in zip(flows, plain):
+        case.gap(24)
+        result = case.send(flow, 70)
+        assert result.descriptor.input_beats == 2 and len(result.segments) == 1
+        assert short_groups(result.segments[0].data, 54, 70) == [0, 1]
+        case.gap(0, 1)
+        case.send(behind, 6)
+    return case
+
+
+def case_resync_last_slot():
+    # A new one-beat TLS send in the last send slot, and a retransmission of its flow right behind it that
+    # finds the record the new send starts. One to three TLS sends of other resync sets, whose slots stay
+    # until the tracker has passed them, and one-beat plain sends hold the lower slots. The retransmission
+    # must wait before decode until the new send's word has left the tracker's loop. Sends of 295 bytes
+    # between the turns end two bytes before the next record.
+    case = Case("resync_last_slot", 34)
+    flow = Flow(case, 1570, MODE_TLS, mss=1448, options="none", key_index=0x1b8, record=(1003, 1000, 6),
+                records=lambda rng: 300)
+    flow.stream = TlsStream(NonZeroRandom(1570), flow.next_seq, flow.stream.chooser, 1003, 1000)
+    holders = [quiet_tls(case, 1572 + k, key_index=0x1c0 + k) for k in range(3)]
+    plain = [Flow(case, 1600 + k, MODE_TCP, mss=1448, options="none") for k in range(4)]
+    turns = [(6,), (70,), (6, 6), (70, 6), (6, 6, 6), (70, 70)]
+    for turn, sizes in enumerate(turns):
+        case.gap(24)
+        if turn > 0:
+            case.send(flow, 295)
+            case.gap(24)
+        for holder, size in zip(holders, sizes):
+            case.send(holder, size)
+        for k in range(5 - len(sizes)):
+            case.send(plain[k], 6)
+        result = case.send(flow, 10)
+        number = record_state(case, flow.number)[2]
+        assert result.descriptor.input_beats == 1 and record_state(case, flow.number)[:2] == (8, 300)
+        start = (flow.next_seq - 8) & MASK32
+        result = case.send(flow, 20, seq=(start + 7 - turn) & MASK32, creq=True)
+        assert result.status == STATUS_SENT and result.retransmission
+        assert tls_fields(result.segments[0])["number"] == number
+    return case
+
+
+def case_tls_room():
+    # One-word TLS sends inside long records, each followed at once by a send of another flow of its resync
+    # set and a plain send. The follower has no send of its flow in the engine, so it waits in the input
+    # register until the TLS send's word has left the tracker's loop, and holds the plain send behind it.
+    # Even turns end with a word of 40 bytes in which no record can end, followed by zero bytes. Odd turns
+    # end with a word of 60 bytes whose lanes 38 and 39 hold 00 11, a record header at lane 35 that would
+    # end inside the word, so that word counts as gone one cycle later than the first kind.
+    case = Case("tls_room", 33)
+    firsts = [quiet_tls(case, 1560 + k, key_index=0x160 + k) for k in range(2)]
+    behinds = [quiet_tls(case, 1560 + 256 + k, key_index=0x170 + k) for k in range(2)]
+    plain = Flow(case, 1570, MODE_TCP, mss=1448, options="none")
+    for turn in range(6):
+        first = firsts[turn % 2]
+        length = 60 if turn % 2 else 40
+        if turn % 2:
+            start = (first.next_seq - first.stream.start) & MASK32
+            plant(first.stream, start + 38, bytes([0x00, 0x11]))
+        case.gap(24)
+        result = case.send(first, length)
+        assert result.descriptor.input_beats == 2 and len(result.segments) == 1
+        case.gap(0)
+        case.send(behinds[turn % 2], 6)
+        case.gap(0)
+        case.send(plain, 6)
+    return case
+
+
 CASES = [
     case_psp64k,
     case_tcp,
@@ -1859,6 +1977,10 @@ CASES = [
     case_tls_resume,
     case_tls_mixed,
     case_resync_fill,
+    case_tls_lanes,
+    case_tls_one_group,
+    case_resync_last_slot,
+    case_tls_room,
 ]
 
 

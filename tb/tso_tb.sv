@@ -1369,6 +1369,9 @@ module tso_tb;
     c = load_case("tls_groups");
     run_case(c);
     check_spacing(c);
+
+    // one-beat plain and TLS sends in turn right behind a TLS send whose short records stall the tracker
+    run_named("tls_mixed");
     report_first_beat();
   endtask
 
@@ -1734,20 +1737,51 @@ module tso_tb;
     // behind a retransmission of their flow
     run_named("resync_follow");
     run_named("tls_resume");
-    report_first_beat();
-  endtask
 
-  // One-beat plain and TLS sends in turn right behind a TLS send whose short records stall the tracker,
-  // and two-beat TLS sends back to back that each write two resync entries. The current RTL fails both,
-  // so they stay out of the sign-off runs.
-  task automatic test_tls_mixed();
-    run_named("tls_mixed");
-    report_first_beat();
-  endtask
-
-  task automatic test_resync_fill();
+    // two-beat TLS sends back to back whose resync writes come faster than one a lookup-free cycle
     run_named("resync_fill");
     report_first_beat();
+    test_tls_lanes();
+    test_tls_one_group();
+    run_named("resync_last_slot");
+    test_tls_room();
+  endtask
+
+  // Three-beat TLS sends whose middle beat holds two or three possible short record headers. A plain send
+  // behind a send that counts two is taken in the cycle after, as the case plans, and one behind a send
+  // whose beat counts as seven must wait for the tracker, so it may not be taken in the cycle after.
+  task automatic test_tls_lanes();
+    tb_case c;
+    int held;
+    c = load_case("tls_lanes");
+    run_case(c);
+    check_spacing(c);
+    held = 0;
+    for (int s = 1; s < c.sends.size(); s++)
+      if (c.sends[s].gap < 0 && d_mode(c.sends[s - 1].tuser) == MODE_TLS) begin
+        held++;
+        if (in_first[s] - in_last[s - 1] < 2)
+          fail($sformatf("%s send %0d: taken %0d cycles after a TLS send whose middle beat counts as seven",
+                         c.name, s, in_first[s] - in_last[s - 1]));
+      end
+    if (held == 0)
+      fail($sformatf("%s holds no send behind a TLS send that counts as seven", c.name));
+  endtask
+
+  // Two-beat TLS sends whose last beat counts one possible stall, each with a plain send planned in the
+  // cycle after its last beat
+  task automatic test_tls_one_group();
+    tb_case c;
+    int planned;
+    c = load_case("tls_one_group");
+    run_case(c);
+    check_spacing(c);
+    planned = 0;
+    for (int s = 1; s < c.sends.size(); s++)
+      if (c.sends[s].gap >= 0 && c.sends[s].spacing == 1)
+        planned++;
+    if (planned == 0)
+      fail($sformatf("%s plans no send in the cycle after a TLS send", c.name));
   endtask
 
   task automatic test_bank_rate();
@@ -1775,6 +1809,30 @@ module tso_tb;
     run_case(c);
     check_spacing(c);
     report_rate(c);
+  endtask
+
+  // The follower of each TLS send waits until that send's one word has left the tracker's loop, and the plain
+  // send behind it waits for the follower. A word in which no record can end counts as gone in the cycle it
+  // enters, one cycle before a word in which one could, so the plain send of an even turn is taken exactly
+  // one cycle sooner after its follower than that of an odd turn.
+  task automatic test_tls_room();
+    tb_case c;
+    longint spacing [2];
+    longint measured;
+    c = load_case("tls_room");
+    run_case(c);
+    spacing = '{-1, -1};
+    for (int turn = 0; turn < c.sends.size() / 3; turn++) begin
+      measured = in_first[3 * turn + 2] - in_last[3 * turn + 1];
+      if (spacing[turn % 2] < 0)
+        spacing[turn % 2] = measured;
+      else if (measured != spacing[turn % 2])
+        fail($sformatf("%s turn %0d: plain send taken %0d cycles after the follower, %0d in turn %0d",
+                       c.name, turn, measured, spacing[turn % 2], turn % 2));
+    end
+    if (spacing[0] < 0 || spacing[1] != spacing[0] + 1)
+      fail($sformatf("%s: plain send taken %0d cycles after the follower in even turns and %0d in odd turns, %s",
+                     c.name, spacing[0], spacing[1], "planned one cycle more in odd turns"));
   endtask
 
   // Short sends back to back, first for the output rates and then for the sends taken right behind TLS sends.
@@ -2456,9 +2514,9 @@ module tso_tb;
   endtask
 
   // one process a test, so that no simulator function grows too large
-  string test_names [19] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
+  string test_names [17] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
                               "fabric_reset", "random", "tls_rate", "psp_rate", "bank_rate", "rates",
-                              "bank_mix", "ctx_host", "tls_follow", "tls_mixed", "resync_fill"};
+                              "bank_mix", "ctx_host", "tls_follow"};
   int    test_code = 0;
   int    test_seed = 1;
   bit    test_finished = 0;
@@ -2480,8 +2538,6 @@ module tso_tb;
   initial begin wait (test_code == 15); test_bank_mix(); test_finished = 1; end
   initial begin wait (test_code == 16); test_ctx_host(); test_finished = 1; end
   initial begin wait (test_code == 17); test_tls_follow(); test_finished = 1; end
-  initial begin wait (test_code == 18); test_tls_mixed(); test_finished = 1; end
-  initial begin wait (test_code == 19); test_resync_fill(); test_finished = 1; end
 
   initial begin
     int seed;
