@@ -5,6 +5,8 @@ read_db $::env(RESULTS_DIR)/$::env(REPORT_DB)
 set block [ord::get_db_block]
 foreach port [$block getBTerms] {
   if {[string match {scan_out*} [$port getName]]} {
+    # the flow holds every port's net, and a held net keeps its ports
+    [$port getNet] setDoNotTouch 0
     odb::dbBTerm_destroy $port
   }
 }
