@@ -280,34 +280,34 @@ Open items
 =================== ===============================================================
 Item                State
 =================== ===============================================================
-Sign-off            The last whole run (run 23, commit 267df15) passed 24 checks
-                    and failed four timing-audit checks by time-out, on the RTL
-                    of the first freeze. The RTL frozen at d229eb4, and its two
-                    retimings after it, have no routed layout: at global route
-                    they miss 0.94 ns by 75 to 298 ps at the ingress parser's
-                    admission, and the detailed router leaves 240 to 316
-                    faults between header banks 0 and 2 (runs 25 to 27).
+Sign-off            The last run (run 28, ``make signoff`` on a clean clone of
+                    commit d5329a1) judged the layout of the RTL of d331222 on
+                    the current floorplan. It was stopped before drc and
+                    mutants had ended; the timing audit's four checks passed,
+                    and its electrical check failed on ``dma_tvalid``. The RTL frozen after it (retimed, with two
+                    faults fixed) has a routed layout that meets both clocks
+                    (run 30) and no sign-off yet.
+Port buffers        In run 28 the placement's repair folded the buffer of
+                    ``dma_tvalid`` into an AND gate, which sign-off's electrical
+                    check fails. Port nets are now held from global placement
+                    on, and run 30 has a buffer or inverter on every port.
 Throughput          One-beat sends of different flows that all use one context
                     bank run at 51 output beats per 100 cycles, the single-port
                     bound. Every other pattern of the rate runs is at 100.
 First beat          A TLS retransmission right behind a TLS send of its resync
                     set can exceed the 14-cycle bound (the interface states it).
-Routing overflow    The global route of run 23 overflows by 2,583 tracks, mostly
-                    on M6 over the header store banks, and the detailed router
-                    leaves no fault there. Runs 25 to 27 overflow by 3,285 to
-                    4,565 tracks.
-Cell count          106,016 cells in synthesis at d331222 (104,865 at d229eb4,
-                    by unit in the specification's Size section; 125,228
-                    routed in run 23), against the plan's estimate of about
-                    50,000. The output buffer's metadata queue could be a
-                    memory.
-Mutants             The draw with seed 3 catches 24 of 30 on the retimed RTL,
-                    below the bar of 26; the default draw and seed 2 pass.
-Function            The RTL fails two bench cases that the specification
-                    allows: alternating one-beat plain and TLS sends behind a
-                    stalled TLS send hang the tracker, and back-to-back TLS
-                    sends that fill the resync write queue give a first beat
-                    at 15 cycles.
-ECO revision        Its rounds found nothing to fix on run 21's base, and its
-                    whole sign-off and views are still to be made.
+Routing overflow    The global route of run 30 overflows by 2,711 tracks (1,567
+                    in run 28, mostly over output buffer banks 2 and 3 and at
+                    the pin edges of header banks 1 and 2), and the detailed
+                    router leaves no fault.
+Cell count          113,754 cells in synthesis for the current RTL (by unit in
+                    the specification's Size section; 140,314 routed in run 30),
+                    against the plan's estimate of about 50,000. The output
+                    buffer's metadata queue could be a memory.
+Mutants             The default draw catches 29 of 30 on the current RTL. Seeds 2
+                    and 3 are reported in ``signoff/pending``.
+ECO revision        Its rounds found nothing to fix on run 28's base (setup +7.0
+                    ps and hold +6.1 ps at 0.94 ns), so its layout is the base's.
+                    Its sign-off was stopped by the machine's out-of-memory
+                    killer, and its views are still to be made.
 =================== ===============================================================

@@ -140,36 +140,36 @@ Size
 ----
 
 The block's size is that of its synthesis at the slow corner with LVT cells,
-every register kept and ``SEND_SLOTS`` at 6: 104,865 cells, 32,274 of them
-registers, with 17,353 um2 of standard cells besides the 24 memories. This
-replaces the plan's estimate of about 50,000 cells, about half as many.
+every register kept and ``SEND_SLOTS`` at 6: 113,754 cells, 32,993 of them
+registers, with 18,364 um2 of standard cells besides the 24 memories. This
+replaces the plan's estimate of about 50,000 cells, which is 44% of it.
 
 The table splits the block by unit. It comes from a second synthesis of the
 same RTL and constraints that keeps every module as a level of hierarchy (run
-record Synthesis by unit), which gives 62 cells more than the flat synthesis
-and the same registers in every unit. Cells include the memories, and the cell
-area leaves them out.
+record Synthesis by unit), which gives 1,199 cells fewer than the flat
+synthesis and the same registers in every unit. Cells include the memories,
+and the cell area leaves them out.
 
 ================================ =============================== ========= ======= ===============
 Unit                             Instance                        Registers Cells   Cell area (um2)
 ================================ =============================== ========= ======= ===============
-Ingress parser                   ``u_front.u_ingress``           1,932     5,802   1,006
-Decode stages and host access    ``u_front``                     1,407     7,867   951
-Send slots                       ``u_front.u_slot``              1,770     2,955   660
-Flow-context pipe                ``u_front.u_ctx``               697       2,785   463
-Resync table                     ``u_front.u_resync``            568       6,090   781
-Header store                     ``u_front.u_store``             0         16      1
-Payload queue and rotator        ``u_front.u_payload``           4,447     15,951  2,603
-Cutter and command buffer        ``u_front.u_cutter``            6,208     10,625  2,257
-Header patcher                   ``u_front.u_cutter.u_patcher``  2,446     7,246   1,221
-Record tracker                   ``u_front.u_tracker``           2,508     11,946  1,740
-Segment rotator                  ``u_back.u_assembly.u_rotator`` 720       4,835   735
-Segment assembly                 ``u_back.u_assembly``           3,477     9,390   1,682
-Output buffer and skid stage     ``u_back.u_out_buffer``         5,046     15,639  2,689
-Completion queue                 ``u_cpl``                       564       1,082   231
-CSR bridge                       ``u_csr``                       481       1,751   272
-Top level                        ``tso``, ``u_reset_sync``       3         947     47
-Total                                                            32,274    104,927 17,340
+Ingress parser                   ``u_front.u_ingress``           2,110     8,835   1,355
+Decode stages and host access    ``u_front``                     1,407     7,857   947
+Send slots                       ``u_front.u_slot``              1,770     2,978   659
+Flow-context pipe                ``u_front.u_ctx``               697       2,794   469
+Resync table                     ``u_front.u_resync``            1,083     9,497   1,296
+Header store                     ``u_front.u_store``             0         17      1
+Payload queue and rotator        ``u_front.u_payload``           4,451     16,406  2,603
+Cutter and command buffer        ``u_front.u_cutter``            6,220     10,986  2,295
+Header patcher                   ``u_front.u_cutter.u_patcher``  2,446     7,332   1,226
+Record tracker                   ``u_front.u_tracker``           2,518     12,187  1,761
+Segment rotator                  ``u_back.u_assembly.u_rotator`` 720       4,784   726
+Segment assembly                 ``u_back.u_assembly``           3,477     9,418   1,685
+Output buffer and skid stage     ``u_back.u_out_buffer``         5,046     15,624  2,692
+Completion queue                 ``u_cpl``                       564       1,116   230
+CSR bridge                       ``u_csr``                       481       1,729   271
+Top level                        ``tso``, ``u_reset_sync``       3         995     48
+Total                                                            32,993    112,555 18,265
 ================================ =============================== ========= ======= ===============
 
 The front end's own logic holds decode stages 2 to 4, the same-flow bypass,
@@ -179,10 +179,11 @@ the reset synchronizer and the inverters that drive the output ports.
 The size follows from the width of the datapath. A payload beat is 512 bits
 and an output header 1,152 bits, and every queue entry and pipeline stage that
 holds one costs that many flops. The ten register groups of more than 1,000
-bits hold 17,408 of the registers (54%). Of the cells other than registers and
-memories, most are in the payload queue with its rotator (11,504), the output
-buffer with its skid stage (10,585), the segment assembly with its rotator
-(10,028) and the tracker (9,438).
+bits hold 17,408 of the registers (53%). Of the cells other than registers and
+memories, most are in the payload queue with its rotator (11,955), the output
+buffer with its skid stage (10,570), the segment assembly with its rotator
+(10,005), the tracker (9,669) and the resync table with its write queue
+(8,410).
 
 The memories of the block have at least 64 words (fakeram7_64x256) and at
 least 64 bits (fakeram_256x64 and fakeregfile_128x64). Each of them returns
@@ -875,3 +876,13 @@ registers: the ingress parser has 1,989 registers and 7,559 cells, against
 1,932 and 5,802 in the Size section's table. The other units keep their
 registers, and their cells differ by up to 4% (``make unit-size``), as
 synthesis maps their logic anew.
+
+The layout of that RTL missed 0.94 ns until the memories were moved off the
+middle of the datapath (see Floorplan), and the bench found two faults that traffic within this specification reaches
+(cases ``tls_mixed`` and ``resync_fill``, see Record tracker and Resync
+table). Both were reasons for the next change. The RTL is frozen again at
+commit 18d402c, with the two faults fixed and the ingress parser, the
+tracker and the patcher retimed without a change of any cycle at the ports
+(run record Timing of the admission logic). Its synthesis gives 113,754 cells,
+32,993 of them registers, which the Size section splits by unit. The outline
+stays as above.

@@ -104,3 +104,23 @@ ir (1.58% VDD, 1.94% VSS) passed. frozen ended in an error, because the ECO's
 layout is the base's and sign-off does not take a layout as its own start; the
 own ECO check stands in (``tso_eco:frozen`` in ``signoff/pending``). These
 results were read from the console of those runs, since no run left a report.
+
+Run 28
+------
+
+``make signoff`` on a clean clone of d5329a1 ran the rounds on run 28's base,
+side by side with the base's sign-off. Both rounds found nothing to fix::
+
+    eco: before slow setup 7.0 ps (tns 0.0) hold 18.1 ps (tns 0.0)
+    eco: before fast setup 220.9 ps (tns 0.0) hold 6.1 ps (tns 0.0)
+    eco: nothing to fix
+    eco: cells added 0 removed 0 resized 0 moved 0
+
+The own ECO check found all 24 memories in place, all 234,257 supply shapes
+below M8, 0 of 128,692 instances touched, and 8.43% SLVT. The sign-off of
+``tso_eco`` passed lock and design, and frozen stayed open under the tool's
+row. About 35 minutes in, the machine's out-of-memory killer stopped it (14 GB
+resident), while the base's sign-off and other jobs ran beside it. Its other
+checks shared one console with the base's run and can't be told apart, so the
+revision has no verdict from this run (``tso_eco_signoff`` in
+``signoff/pending``).

@@ -86,12 +86,19 @@ Run Stage reached                Slack 0.94  TNS     Hold     Overflow     Fault
 28A global route                 -105.9 ps   -1.1 ns --       2,955 tracks --       --             ``route_overflow.rst``
 28B global route                 -84.6 ps    -0.4 ns --       3,508 tracks --       --             ``route_overflow.rst``
 28C global route                 -46.7 ps    -84 ps  --       2,448 tracks --       --             ``route_overflow.rst``
-28D GDS, routed reports          +2.0 ps     0       --       1,567 tracks 0        45,068 (60%)   ``route_overflow.rst``
+28D GDS, routed reports          +2.0 ps     0       +10.0 ps 1,567 tracks 0        45,068 (60%)   ``route_overflow.rst``
+28  GDS, full sign-off           +2.0 ps     0       +10.0 ps 1,567 tracks 0        45,068 (60%)   ``signoff_run28.rst``
+29  GDS, routed reports          +4.0 ps     0       +10.0 ps 1,744 tracks 0        46,174 (62%)   ``timing_admission.rst``
+30  GDS, routed reports          +0.1 ps     0       +10.0 ps 2,711 tracks 0        46,459 (62%)   ``timing_admission.rst``
 === ============================ =========== ======= ======== ============ ======== ============== ==============================
 
 Runs 28A to 28D take the RTL of d331222 with memories moved off the middle
 of the datapath; run 28D's floorplan is commit 614c59e, and its routed layout
-met 0.94 ns on extracted wires with +7.0 ps (``route_overflow.rst``).
+met 0.94 ns on extracted wires with +7.0 ps (``route_overflow.rst``). Run 28
+is ``make signoff`` on a clean clone of commit d5329a1, whose layout is run
+28D's. Run 29 is the layout of the retimed RTL with the two fault fixes, on the
+same floorplan, and run 30 the same with the port nets held from global
+placement on (``timing_admission.rst``).
 
 Run 25 is ``make signoff`` on a clean clone of commit 8f7bc54, the first layout
 of the RTL frozen at d229eb4, run 26 is the same flow on the ingress retiming

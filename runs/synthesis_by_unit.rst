@@ -136,3 +136,37 @@ cells can't be, since the flat netlist's logic cells carry no unit in their
 names. The combinational cells of each unit are therefore those of the run
 with the modules kept, and they add up to the flat count only within the 62
 cells above. This run's timing estimate is not used.
+
+RTL of 18d402c
+--------------
+
+``make unit-size`` on the RTL frozen at 18d402c (the retimed ingress, tracker
+and patcher, and the nine-entry resync write queue). The flat synthesis gives
+113,754 cells, 32,993 registers and 40,395.0 um2, and the run with the modules
+kept 1,199 cells and 99.8 um2 less, with the same registers in every unit::
+
+    =========================== ========= ======= ======== ===============
+    Unit                        Registers   Cells Memories Cell area (um2)
+    =========================== ========= ======= ======== ===============
+    u_front                         1,407   7,857        0             947
+    u_front.u_ingress               2,110   8,835        0           1,355
+    u_front.u_slot                  1,770   2,978        0             659
+    u_front.u_ctx                     697   2,794        8             469
+    u_front.u_resync                1,083   9,497        4           1,296
+    u_front.u_store                     0      17        4               1
+    u_front.u_cutter                6,220  10,986        0           2,295
+    u_front.u_cutter.u_patcher      2,446   7,332        0           1,226
+    u_front.u_tracker               2,518  12,187        0           1,761
+    u_front.u_payload               4,451  16,406        0           2,603
+    u_back.u_assembly               3,477   9,418        0           1,685
+    u_back.u_assembly.u_rotator       720   4,784        0             726
+    u_back.u_out_buffer             5,046  15,624        8           2,692
+    u_cpl                             564   1,116        0             230
+    u_csr                             481   1,729        0             271
+    top level                           3     995        0              48
+    total                          32,993 112,555       24          18,265
+    =========================== ========= ======= ======== ===============
+
+The resync table grew from 568 registers and 6,090 cells to 1,083 and 9,497,
+for the deeper write queue and its close-up. The ingress parser has 2,110
+registers and 8,835 cells (1,932 and 5,802 at d229eb4).

@@ -1,5 +1,5 @@
-Timing of the admission logic (runs 25 and 26)
-==============================================
+Timing of the admission logic (runs 25 to 30)
+=============================================
 
 Run 25 is ``make signoff`` with six threads on a clean clone of commit
 8f7bc54, the first layout of the RTL frozen at d229eb4. It stopped in detailed
@@ -130,15 +130,100 @@ the backlog sums formed for each value of that bit) kept every port trace, but
 placed worse: the worst end went from -45.3 ps to -136.0 ps, since the sums
 themselves then set the path, at about 985 ps. It was not kept.
 
+Second retiming and the fixed faults (runs 29 and 30)
+-----------------------------------------------------
+
+Run 28D showed that the floorplan, not the RTL, had cost most of the timing at
+global route. The remaining ends at placement were still in the ingress parser
+(``ready_q`` at -45.3 ps from the DMA inputs, ``cur_beats`` at -34.6 ps,
+``held_payload`` at -25.2 ps), the tracker (``loaded_single`` at -36.3 ps,
+``record_next`` at -15.0 ps) and the patcher (``ip_length_q`` at -12.5 ps).
+Each was retimed without a change of any cycle at the ports:
+
+- The cutter's count of added beats and the front end's refund now leave
+  registers. The refund is a one-bit flag with its beats on a port of their
+  own, and the committed and drain sums are formed for every value of the late
+  bits and selected last. The fit of a send against the threshold compares the
+  stall total with each possible room, and the low backlog picks one.
+- ``cur_beats`` selects one of seven precomputed high parts by the carry of a
+  9-bit low sum, and ``held_payload`` no longer depends on ``dma_tlast``.
+- The tracker compares flows against the send at the head one cycle early for
+  each way the head can change, and its end-of-send flag is nine registers of
+  lane groups in place of one wide compare.
+- The patcher's length sums add a constant per header layout to the low byte
+  and select the high byte by the low carry.
+
+The port traces of every bench run, the probes and the rate runs at 8 and 12
+slots were equal cycle by cycle before and after each change. A copy with one
+bit broken was seen to differ each time. At placement the ingress change alone
+took the worst end of the block from -45.3 ps to -3.8 ps, and the tracker and
+patcher change alone took the tracker's worst end from -36.3 ps to +15.2 ps and
+every patcher end to +42 ps or better.
+
+Two faults that the bench found were fixed in the same RTL. The payload path
+offered the tracker the word one past the one it took last, which could be a
+plain send's word (case ``tls_mixed``), and now offers the oldest TLS word not
+yet taken, from two registers. The resync write queue wrote one entry in each
+cycle without a lookup, fewer than back-to-back TLS sends make (case
+``resync_fill``), and now writes the oldest entry of every way in such a cycle
+(specification, Resync table). Apart from those two cases, the fixes keep
+every port trace, except that in ``+test=tls`` and ``+test=tls_follow``
+``dma_tready`` rises a few cycles earlier in cycles without a beat, since the
+queue empties sooner.
+
+Run 29 is the layout of that RTL with run 28D's floorplan, with four threads.
+Synthesis gives 113,754 cells, 32,993 of them registers (4,900 more cells than
+d331222, most in the resync write queue):
+
+=================================== ============ ========== =========
+Stage (0.94 ns, slow corner)        Worst slack  TNS        Endpoints
+=================================== ============ ========== =========
+Placement, after repair             -4.9 ps      -4.9 ps    1
+Clock tree, after repair            +3.2 ps      0          0
+Global route, after repair          +4.0 ps      0          0
+Routed, extracted (tso_impl.sdc)    +21.8 ps     0          0
+Routed, extracted (tso_func.sdc)    +50.3 ps     0          0
+=================================== ============ ========== =========
+
+Hold on extracted wires is +12.0 ps at the slow corner and +5.8 ps at the fast
+one. The global route overflows by 1,744 tracks, and the detailed router leaves
+no fault. 11.5% of the 138,982 routed cells are SLVT.
+
+An earlier layout of the ingress change and the word-select fix alone, on the
+same floorplan, read -0.9 ps at global route but stopped in detailed routing
+with 340 faults, 107 of them at x 400 to 425 um and y 75 to 100 um, the lower
+corner of header bank 2's pin edge. The same floorplan routed clean in runs
+28D and 29, so the pin edge of that bank has little room to spare.
+
+Run 30 is run 29's RTL with the port nets held from global placement on
+(``flow/after_global_place.tcl``). Run 28's sign-off failed its electrical
+check on ``dma_tvalid``, whose buffer the placement's repair had folded into an
+AND gate (``signoff_run28.rst``). The repair may size a port's buffer but no
+longer rebuild the net between the port and its buffer. In run 30 every port
+but the unused ones drives a single buffer or inverter:
+
+=================================== ============ ========== =========
+Stage (0.94 ns, slow corner)        Worst slack  TNS        Endpoints
+=================================== ============ ========== =========
+Placement, after repair             -0.0 ps      -0.0 ps    1
+Clock tree, after repair            +1.9 ps      0          0
+Global route, after repair          +0.1 ps      0          0
+Routed, extracted (tso_impl.sdc)    +23.1 ps     0          0
+Routed, extracted (tso_func.sdc)    +47.9 ps     0          0
+=================================== ============ ========== =========
+
+Hold on extracted wires is +24.2 ps at the slow corner and +4.6 ps at the fast
+one under ``tso_impl.sdc`` (+7.4 ps under ``tso_func.sdc``). The global route
+overflows by 2,711 tracks, the detailed router leaves no fault, and 12.0% of
+the 140,314 routed cells are SLVT.
+
 Open
 ----
 
-The layout of the frozen RTL neither meets 0.94 ns nor routes. After the
-ingress retiming, the ingress paths stand within a few picoseconds of zero at
-placement, and placements that differ only slightly move single paths by 30 to
-50 ps. What remains on ``ready_q`` are the backlog's late inputs from other
-units (the cutter's count of added beats, about 340 ps after the edge, and the
-front end's refund, about 400 ps, which depends on the resync hit), the port
-compares, and the clock skew between the parser's registers (53 ps in run 26).
-Detailed routing fails where the payload path and the ingress cross. Timing at 0.98 ns, the base's sign-off clock, was not measured on
-these layouts, and neither run reached sign-off.
+Runs 28D, 29 and 30 meet 0.94 ns on extracted wires, with +7.0, +21.8 and
++23.1 ps.
+Placements that differ only slightly still move single paths by 30 to 50 ps,
+and one layout of an intermediate RTL failed detailed routing at header bank
+2's pin edge, so the margin of any one layout is small. Run 28D's layout
+(RTL of d331222) is the one that ``make signoff`` judged as run 28. The RTL
+of runs 29 and 30 has not been signed off.

@@ -1,0 +1,79 @@
+Mutants of the retimed RTL
+==========================
+
+Sign-off's mutants check draws 30 mutants of the RTL, 20 of them in control
+logic, and runs the bench against each (bars: 26 of 30, 14 of 20). The retiming
+of the ingress, the tracker and the patcher and the two fault fixes changed the
+text that the draw is taken from, so the default draw changed with them.
+
+Default draw
+------------
+
+With the bench as it stood before (``signoff run signoff/tso.toml --only
+lock,design,bench,coverage,mutants -j 3``), the new RTL's default draw caught
+25 of 30, below the bar. Two new cases catch three survivors:
+
+==================== ==================================================== ==========================
+Case                 Traffic                                              Mutants caught
+==================== ==================================================== ==========================
+``tls_one_group``    two-beat TLS sends whose last beat holds one short   fit compare inverted for
+                     record header at lane 0, each with a plain send      a small backlog
+                     planned in the cycle after                           (``tso_ingress.sv``)
+``resync_last_slot`` a new one-beat TLS send in the sixth send slot and   resync writer check of
+                     a retransmission right behind it into the record     slot 5 stuck at 0
+                     that the new send starts                             (``tso_ingress.sv``)
+``tls_room``         one-word TLS sends whose last word has a record      the tracker's room
+                     header that could end inside it, or none, each       compare at lanes 35 and 43
+                     followed by a send of its resync set and a plain     (``tso_tracker.sv``)
+                     send; the odd turns take exactly one cycle more
+==================== ==================================================== ==========================
+
+Each test was seen to fail with its mutant applied by hand to a copy of the
+RTL, and to pass on the RTL. The draw caught 27 of 30 (15 of 20 in control)
+with the first two cases alone and 28 of 30 (15 of 20) with ``tls_room``
+alone, which also catches the inverted fit compare. With all three it catches
+29 of 30 (15 of 20 in control), in ``make test`` on a clean clone of the
+frozen RTL with these cases.
+
+The survivors left, and why no test catches them:
+
+- The fit compare's copy for a held beat that counts seven possible stalls,
+  two of them in the last beat, stuck at 0 (``tso_ingress.sv``). That copy is
+  selected only while the current TLS send is still counted as untracked, and
+  a beat that counts seven admits only when no TLS send is untracked, so no
+  output can change. This is reasoning, not a proof.
+- The early peek of a waiting starting beat with ``ready_q`` inverted
+  (``tso_ingress.sv``). It only delays admission in the cycles where a waiting
+  send of another flow would be let in early (a host context access, an open
+  multi-segment slot, three queued resync writes). No bench run checks a cycle
+  bound there; the interface's pause of up to eight cycles during a context
+  access would give one.
+- The tracker's send-queue drop with four queued sends
+  (``tso_tracker.sv``), the slot entry write of slots 0 and 4 used only by the
+  engine's own queue (``tso_slot.sv``), and the payload queue's low flag on a
+  one-beat pop of a high-only head (``tso_front_payload.sv``). Counters in a
+  copy of the RTL over every bench run and several stress cases never saw the
+  tracker queue hold more than two sends, the engine load a send from its
+  queue, or a high-only beat at the head. These are measurements, not proofs.
+
+The bench's twelve runs took 40 to 41 s in all with the new cases, at the
+40 s that sign-off gives them, so further cases need time found elsewhere.
+
+Other draws
+-----------
+
+With ``--seed 3`` the new RTL and bench catch 25 of 30, below the bar, and 15
+of 20 in control (``signoff run signoff/tso.toml --only
+lock,design,bench,mutants --seed 3``). Its survivors are the payload's
+drop-status queue written past its fill (``status_push`` stuck at 1, and the
+fill compare stuck at 0), the cutter's engine queue loading a PSP descriptor
+bit of slot 5, a set bit of the resync write queue's drain to its banks, the
+slots' segment count and result and allocation compares, the resync queue's
+close-up stuck at 0, and bit 5 of the ingress stall sum. The first and the
+engine queue survived the earlier RTL's seed-3 draw too; no bench run loads a
+send from the engine queue, and the drop-status mutant may change no output
+(reasoning only). The resync queue's close-up is reached by no bench run
+either: the write queue held three entries at most in ``resync_fill``.
+
+With ``--seed 2`` they catch 26 of 30, at the bar, and 18 of 20 in control.
+
