@@ -77,3 +77,48 @@ either: the write queue held three entries at most in ``resync_fill``.
 
 With ``--seed 2`` they catch 26 of 30, at the bar, and 18 of 20 in control.
 
+Seed 3, read again
+------------------
+
+The seed-3 draw was run again on commit ce07789 (``signoff run signoff/tso.toml
+--only lock,design,bench,mutants --seed 3 -j 4``): 25 of 30 caught, 15 of 20
+in control, as before. Each survivor of the draw of all logic was traced in
+the mutated netlist that the check writes, and a copy of the RTL with a
+message on every load of the cutter's engine queue ran ten of the bench's
+runs (backpressure, one_beat, random with seeds 1 and 2, workload, tcp, psp,
+tls, tls_follow, errors). The queue was loaded in none of them, 600 cycles of
+a stopped crypto stream included.
+
+=== ============================================ =============================================
+No. Mutant                                       Why no bench run sees it
+=== ============================================ =============================================
+2   the payload's drop-status push stuck at 1    it writes only the entry just past the
+    (``tso_front_payload.sv``)                   queue's fill, which holds no status; entry 0
+                                                 is read without the count only for a TLS
+                                                 word done before its status, which no run
+                                                 showed; reasoning only
+3   a PSP descriptor bit of a send loaded from   the engine queue is never loaded (the probe
+    the engine queue (``tso_cutter.sv``)         above): admission waits until no multi-segment
+                                                 send is pending from decode on, so a send
+                                                 reaches the engine only when it is idle.
+                                                 Measured, not proved
+7   bit 5 of way 1's set address inverted at     the mutated stage is the fifth of the
+    the fifth entry of the resync write queue    queue's nine; it shows only when the queue
+    (``tso_resync.sv``)                          holds five entries and none of the first
+                                                 four is for way 1, and the bench's deepest
+                                                 fill is three (``resync_fill``)
+13  the segment count's done flag inverted, so   admission waits for the engine, so no new
+    a slot no longer waits for the cutter's      send can take the slot before its last
+    last segment (``tso_slot.sv``)               segment is launched; reasoning only
+25  bit 5 of the ingress stall sum stuck at 0    a send is admitted only while the sum and its
+    (``tso_ingress.sv``)                         own count stay within the room of at most
+                                                 16, and a send adds at most 7, so the sum
+                                                 stays below 32 and bit 5 never sets;
+                                                 reasoning only
+=== ============================================ =============================================
+
+No new case was written for these. Mutant 7 would need the resync write
+queue five deep with the ways in that order, which no case reaches; the other
+four rest on admission rules that keep their logic out of use, by reasoning or
+by the probe. The draw stays below the bar and ``mutant_seeds`` stays open. No
+proof of equivalence was run for any of them.
