@@ -6,6 +6,8 @@ BUILD ?= build/flow
 SEND_SLOTS ?= 6
 NUM_CORES ?= 4
 export NUM_CORES
+# parallel jobs of the bench, its builds and its mutants, which change no result; layouts keep NUM_CORES
+TEST_JOBS ?= $(NUM_CORES)
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 SIGNOFF_CONFIG ?= signoff/tso.toml
@@ -200,14 +202,14 @@ model-test:
 
 # the lock, the design description, the bench, its coverage and its mutants
 bench-signoff:
-	signoff run signoff/tso.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/function
+	signoff run signoff/tso.toml --only lock,design,bench,coverage,mutants -j $(TEST_JOBS) --out $(SIGNOFF_OUT)/function
 
 # the bench in a build of its own, for the collision probes of the context pipeline, which reach inside
 # the design where sign-off's bench may not, and for the rate runs at other slot counts, which sign-off's
 # bench cannot build because it may not override the design's parameters
 BENCH_FILES := tb/macros/*.sv $(RTL_FILES) tb/tso_tb_pkg.sv tb/tso_tb_protocol.sv tb/tso_tb.sv
 VERILATE_BENCH = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(NUM_CORES) --top-module tso_tb
+  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(TEST_JOBS) --top-module tso_tb
 define bench_build
 	rm -rf $(1) && mkdir -p $(1)
 	$(VERILATE_BENCH) --Mdir $(1) $(2) $(BENCH_FILES) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
@@ -226,15 +228,14 @@ bench-probes:
 	    || status=1; \
 	done; exit $$status
 
-# the rate runs at the chosen slot count and at two others. Every run is made even after a failure, and
-# any failure fails the target.
+# the rate runs at the chosen slot count and at two others, side by side, each with its output kept
+# together. Every run is made even after a failure, and any failure fails the target.
 RATE_SLOTS := 6 8 12
 RATE_RUNS := rates bank_mix
 
 .PHONY: bench-probes bench-rates $(addprefix bench-rates-,$(RATE_SLOTS))
 bench-rates:
-	status=0; for slots in $(RATE_SLOTS); do $(MAKE) --no-print-directory bench-rates-$$slots || status=1; done; \
-	  exit $$status
+	$(MAKE) --no-print-directory -k -j $(words $(RATE_SLOTS)) --output-sync=target $(addprefix bench-rates-,$(RATE_SLOTS))
 
 $(addprefix bench-rates-,$(RATE_SLOTS)): bench-rates-%:
 	$(call bench_build,build/bench/rates_$*,-DTSO_TB_SEND_SLOTS=$*)
@@ -266,18 +267,19 @@ FINAL_DEF := $(RESULTS)/6_final.def
 FINAL_NETLIST := $(RESULTS)/6_final.v
 SIGNOFF_FULL := $(SIGNOFF_OUT)/full
 
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. SIGNOFF_JOBS is each
-# revision's job count
-SIGNOFF_JOBS ?= 4
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. SIGNOFF_JOBS is the job count
+# of each sign-off run
+SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-base
 
-# the two revisions are judged side by side once the base is routed: the base's sign-off and own
-# checks, and the ECO's rounds followed by its sign-off and own check. Each sign-off spends hours
-# on one core in its timing audit, so one after the other would take twice the time
+# the two revisions are judged one after the other once the base is routed: the base's sign-off and
+# own checks, then the ECO's rounds, its sign-off and its own check. Side by side, the two sign-offs
+# of this 140,000-cell layout ran a 47 GB machine out of memory within half an hour, and each takes
+# more than three hours, most of it in its timing audit and drc
 signoff: $(RESULTS)/6_final.gds
-	$(MAKE) -k -j 2 signoff-base eco-signoff
+	$(MAKE) -k signoff-base eco-signoff
 
 signoff-base: $(RESULTS)/6_final.gds
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_FULL) || status=1; \

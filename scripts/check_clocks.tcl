@@ -114,7 +114,8 @@ foreach clock [all_clocks] {
     set latency [arrival $pin]
     if {$latency eq ""} continue
     lappend latencies $latency
-    if {[dict exists $port_registers [[sta::sta_to_db_inst $cell] getName]]} { lappend port_latencies $latency }
+    set inst_name [[sta::sta_to_db_inst $cell] getName]
+    if {[dict exists $port_registers $inst_name]} { lappend port_latencies [list $latency $inst_name] }
   }
   if {![llength $latencies]} {
     lappend findings "clock $name reaches no register"
@@ -124,8 +125,13 @@ foreach clock [all_clocks] {
   set high [tcl::mathfunc::max {*}$latencies]
   set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
   set offset 0.0
-  foreach latency $port_latencies {
-    set offset [expr {max($offset, abs($latency - $mean))}]
+  set farthest ""
+  foreach entry $port_latencies {
+    lassign $entry latency inst_name
+    if {abs($latency - $mean) > $offset} {
+      set offset [expr {abs($latency - $mean)}]
+      set farthest [format "%s at %.1f ps" $inst_name $latency]
+    }
   }
   puts [format "%s %s registers %d insertion %.1f to %.1f ps (mean %.1f) skew %.1f ps port registers %d within %.1f ps of the mean" \
     $name $corner [llength $latencies] $low $high $mean [expr {$high - $low}] [llength $port_latencies] $offset]
@@ -136,7 +142,7 @@ foreach clock [all_clocks] {
     lappend findings [format "clock %s: insertion delay %.1f ps is over %s ps" $name $high $max_insertion]
   }
   if {$offset > $max_port_offset} {
-    lappend findings [format "clock %s: a register on a port path is %.1f ps off the mean arrival, over %s ps" $name $offset $max_port_offset]
+    lappend findings [format "clock %s: a register on a port path is %.1f ps off the mean arrival, over %s ps (%s)" $name $offset $max_port_offset $farthest]
   }
 }
 foreach finding $findings { puts "finding: $finding" }

@@ -72,13 +72,13 @@ global route) are of run 30, and `doc/tso_placed.png` is its placement.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model tests, the sign-off bench with mutants, the probes, the rate runs at 6, 8 and 12 send slots, the four-state reset check, and the flow through global placement with its checks |
+| `make test` | the test command: model tests, the sign-off bench with mutants, the probes, the rate runs at 6, 8 and 12 send slots, the four-state reset check, and the flow through global placement with its checks; `TEST_JOBS` sets the parallel jobs of the bench and its builds (CI gives it the machine's cores), `NUM_CORES` those of the layout |
 | `make synth`, `floorplan`, `global-place`, `place`, `reports`, `picture` | the flow stage by stage; each stage is redone only when its inputs' content changes |
 | `make model` | the Murphi models of the context pipeline and the send exchange (outside CI) |
 | `make scan-shift` | a shift through every scan chain of the placed netlist |
 | `make finish`, `routed-reports` | the layout to GDS, and its routed timing at both clocks on extracted wires |
 | `make handoff` | the hand-off views of each revision (GDS, LEF abstract, gate netlist, timing models and extracted wires at SS and FF, mode SDCs) from its final database into `build/handoff/`, each checked as it is written; the views are built, not committed, and the integration notes describe them |
-| `make signoff` | the layout rebuilt where needed, then side by side: the base's whole sign-off run and the own checks of its final netlist and layout, and the ECO rounds with the whole sign-off run and own check of `tso_eco` |
+| `make signoff` | the layout rebuilt where needed, then one after the other: the base's whole sign-off run and the own checks of its final netlist and layout, then the ECO rounds with the whole sign-off run and own check of `tso_eco`; `SIGNOFF_JOBS` (8) sets each run's jobs, and the two runs side by side ran a 47 GB machine out of memory |
 | `make bench-probes`, `bench-rates` | the bench with the context pipeline's collision and host-access probes (in `make test`), and the rate runs at 6, 8 and 12 send slots |
 | `make pictures-routed` | the routed layout, its cells coloured by unit and the global route's overflow, into `doc/` |
 | `make unit-size` | synthesis with every module kept: registers, cells and area by unit, and the register groups of over 1,000 bits |
