@@ -124,3 +124,34 @@ resident), while the base's sign-off and other jobs ran beside it. Its other
 checks shared one console with the base's run and can't be told apart, so the
 revision has no verdict from this run (``tso_eco_signoff`` in
 ``signoff/pending``).
+
+Run 31
+------
+
+``make signoff`` on a clean clone of ce07789 ran the rounds on run 31's base
+(the layout of the RTL frozen at 18d402c, run 30's byte for byte). Round 1
+(functional mode, 0.94 ns) and round 2 (shift mode) found nothing to fix::
+
+    eco: before slow setup 23.1 ps (tns 0.0) hold 24.2 ps (tns 0.0)
+    eco: before fast setup 225.5 ps (tns 0.0) hold 7.4 ps (tns 0.0)
+    eco: nothing to fix
+    eco: cells added 0 removed 0 resized 0 moved 0
+
+=====  ===== ======= ======= ===== ===== ============= ============= ============= =============
+Round  Added Removed Resized Moved Share WNS slow      WNS fast      Hold slow     Hold fast
+=====  ===== ======= ======= ===== ===== ============= ============= ============= =============
+1      0     0       0       0     0%    +23.1 ps      +225.5 ps     +24.2 ps      +7.4 ps
+2      0     0       0       0     0%    +5,802.9 ps   +6,265.1 ps   +24.2 ps      +7.4 ps
+=====  ===== ======= ======= ===== ===== ============= ============= ============= =============
+
+Round 2's setup is that of the shift mode's 10 ns. Both rounds' netlists were
+proven equivalent to the frozen RTL (equivalence exit 0). The own ECO check
+found all 24 memories in place, all 234,257 supply shapes below M8, 0 of
+140,338 instances touched (limit 5%), and 11.99% SLVT (limit 32%).
+
+The sign-off of ``tso_eco`` ran side by side with the base's, seven jobs each.
+Its frozen check ended open under the tool's row again (signoff 1.6d), and
+about half an hour in the out-of-memory killer stopped both runs. The base was
+then signed off alone (``signoff_run31.rst``); the ECO revision's whole
+sign-off was not run again, so it has no verdict. ``make signoff`` now runs the
+two one after the other.

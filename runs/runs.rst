@@ -90,7 +90,14 @@ Run Stage reached                Slack 0.94  TNS     Hold     Overflow     Fault
 28  GDS, full sign-off           +2.0 ps     0       +10.0 ps 1,567 tracks 0        45,068 (60%)   ``signoff_run28.rst``
 29  GDS, routed reports          +4.0 ps     0       +10.0 ps 1,744 tracks 0        46,174 (62%)   ``timing_admission.rst``
 30  GDS, routed reports          +0.1 ps     0       +10.0 ps 2,711 tracks 0        46,459 (62%)   ``timing_admission.rst``
+31  GDS, full sign-off           +0.1 ps     0       +10.0 ps 2,711 tracks 0        46,459 (62%)   ``signoff_run31.rst``
 === ============================ =========== ======= ======== ============ ======== ============== ==============================
+
+Run 31 is the sign-off of a clean clone of commit ce07789 (the RTL frozen at
+18d402c, the flow of run 30), with ``--record``: SIGNOFF PASS for ``tso``.
+Its layout is run 30's byte for byte. The ECO revision's sign-off was stopped
+by the out-of-memory killer beside the base's, and has no verdict
+(``signoff_run31.rst``).
 
 Runs 28A to 28D take the RTL of d331222 with memories moved off the middle
 of the datapath; run 28D's floorplan is commit 614c59e, and its routed layout

@@ -1,13 +1,27 @@
 name,figure,value
 tso,bench_first_beat_cycles,11
-tso,bench_one_beat_beats_per_100_cycles,76
+tso,bench_one_beat_beats_per_100_cycles,100
 tso,bench_psp64k_cycles,1143
-tso,cell_area_um2,21549.1
+tso,bench_psp_rate_2_beat_sends_8_flows,100
+tso,bench_psp_rate_2_beat_sends_one_flow,100
+tso,bench_psp_rate_4_beat_sends_8_flows,100
+tso,bench_psp_rate_4_beat_sends_one_flow,100
+tso,bench_tcp_rate_2_beat_sends_8_flows,100
+tso,bench_tcp_rate_2_beat_sends_one_flow,100
+tso,bench_tcp_rate_4_beat_sends_8_flows,100
+tso,bench_tcp_rate_4_beat_sends_one_flow,100
+tso,bench_tcp_rate_8_beat_sends_8_flows,100
+tso,bench_tcp_rate_8_beat_sends_one_flow,100
+tso,cell_area_um2,23552.9
 tso,core_area_um2,75073.8
 tso,die_area_um2,77973.9
-tso,hold_slack_ns,0.005434
+tso,excepted_endpoints,310
+tso,exceptions,14
+tso,hold_slack_ns,0.007352
+tso,max_delays_ns,10.98
 tso,period_ns,0.98
-tso,power_mw,163.776
-tso,setup_slack_ns,0.063224
-tso,synth_cells,99529
-tso,wire_length_um,1.56158e+06
+tso,power_mw,166.55
+tso,setup_slack_ns,0.052879
+tso,synth_cells,113730
+tso,timed_endpoints,142745
+tso,wire_length_um,1.63727e+06
