@@ -14,6 +14,9 @@ Views
 ``make handoff`` writes the views of each revision from its final database
 into ``build/handoff/tso`` and ``build/handoff/tso_eco``. They are built, not
 committed. The views of ``tso_eco`` are built once its final database exists.
+Both revisions' views were last built and checked from the databases of run 31
+(a clean clone of commit ce07789), whose ECO rounds changed nothing, so the two
+sets are the same layout's.
 
 ================================ ===============================================================
 File                             Contents
@@ -105,27 +108,33 @@ Clocks
 ============ ====== ========================= ========= ====================== ======================
 Clock        Port   Functional period         Shift     Insertion, slow        Insertion, fast
 ============ ====== ========================= ========= ====================== ======================
-``clk``      clk    0.98 ns, 0.94 ns (ECO)    10 ns     306.5 to 403.8 ps      180.4 to 235.8 ps
-                                                        (mean 331.7)           (mean 196.3)
-``hclk``     hclk   2.0 ns                    10 ns     76.0 to 78.4 ps        45.9 to 49.1 ps
-                                                        (mean 77.1)            (mean 47.3)
+``clk``      clk    0.98 ns, 0.94 ns (ECO)    10 ns     289.1 to 342.3 ps      170.2 to 203.8 ps
+                                                        (mean 310.1)           (mean 185.2)
+``hclk``     hclk   2.0 ns                    10 ns     78.0 to 83.1 ps        46.7 to 52.8 ps
+                                                        (mean 80.5)            (mean 50.2)
 ============ ====== ========================= ========= ====================== ======================
 
 The clocks are asynchronous to each other. The insertion delay is the latest
 arrival of the rising edge at each register's clock pin, from the clock port
 with no driver, with the late derate of the sign-off constraints (1.05). It was
-measured on the base database of commit 23b7a83 (run 21) with the wires that the flow's
-routed reports extract (``make routed-reports``), by ``scripts/check_clocks.tcl``
-under ``tso_views.sdc``. The same run with the port driver of the functional
-constraints gives 24 ps more on ``clk`` at the slow corner. The memories'
-clock pins are not counted. The timing models carry their own clock-tree arcs
-(``min_clock_tree_path`` and ``max_clock_tree_path``), which the top's timer
-adds to the arcs of the block. A top that balances its tree against the
-block's registers should use these arcs.
+measured on the base layout of sign-off run 31 (a clean clone of commit
+ce07789, the RTL frozen at 18d402c) with sign-off's extracted wires of each
+corner, by ``scripts/check_clocks.tcl`` under ``tso_views.sdc``. The same
+measurement with the port driver of the functional constraints gives 30.3 ps
+more on ``clk`` at the slow corner and 11.5 ps more at the fast one. The
+memories' clock pins are not counted. The timing models carry their own
+clock-tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path``), which the
+top's timer adds to the arcs of the block. A top that balances its tree against
+the block's registers should use these arcs.
 
-The skew over all ``clk`` registers is 97.3 ps at the slow corner and 55.4 ps at
-the fast one, and the registers on port paths lie within 23.2 ps and 18.2 ps of
-the mean arrival.
+The skew over all ``clk`` registers is 53.1 ps at the slow corner and 33.6 ps at
+the fast one. The registers on port paths lie within 32.1 ps (slow) and
+17.3 ps (fast) of the mean arrival; the specification allows 30 ps, and the one
+register beyond it, ``u_front.u_ingress.start_new``, is clocked 32.1 ps after
+the mean at the slow corner, the latest register of the tree. It is loaded from a
+send's first beat on the DMA port (its enable comes from ``dma_tvalid``), so its
+late clock gives those inputs time and takes hold margin; sign-off's timing, which uses each register's own arrival,
+meets both (run 31). This is open (``clock_port_offset`` in the open items).
 
 Port budgets
 ------------
@@ -280,34 +289,33 @@ Open items
 =================== ===============================================================
 Item                State
 =================== ===============================================================
-Sign-off            The last run (run 28, ``make signoff`` on a clean clone of
-                    commit d5329a1) judged the layout of the RTL of d331222 on
-                    the current floorplan. It was stopped before drc and
-                    mutants had ended; the timing audit's four checks passed,
-                    and its electrical check failed on ``dma_tvalid``. The RTL frozen after it (retimed, with two
-                    faults fixed) has a routed layout that meets both clocks
-                    (run 30) and no sign-off yet.
-Port buffers        In run 28 the placement's repair folded the buffer of
-                    ``dma_tvalid`` into an AND gate, which sign-off's electrical
-                    check fails. Port nets are now held from global placement
-                    on, and run 30 has a buffer or inverter on every port.
+Sign-off            The base ``tso`` has SIGNOFF PASS from run 31, the
+                    sign-off of a clean clone of commit ce07789 (the RTL
+                    frozen at 18d402c): setup +52.9 ps at 0.98 ns and hold
+                    +7.4 ps at the fast corner. The ECO revision has no
+                    verdict (its sign-off ran out of memory beside the
+                    base's), and its frozen check stands open on the
+                    sign-off tool's refusal of a layout equal to its start.
+Clock spread        The own clock check fails on one port register,
+                    ``u_front.u_ingress.start_new``, 32.2 ps after the mean
+                    arrival against the specification's 30 ps (Clocks above).
 Throughput          One-beat sends of different flows that all use one context
                     bank run at 51 output beats per 100 cycles, the single-port
                     bound. Every other pattern of the rate runs is at 100.
 First beat          A TLS retransmission right behind a TLS send of its resync
                     set can exceed the 14-cycle bound (the interface states it).
-Routing overflow    The global route of run 30 overflows by 2,711 tracks (1,567
-                    in run 28, mostly over output buffer banks 2 and 3 and at
-                    the pin edges of header banks 1 and 2), and the detailed
-                    router leaves no fault.
+Routing overflow    The global route of runs 30 and 31 overflows by 2,711
+                    tracks (1,567 in run 28, mostly over output buffer banks
+                    2 and 3 and at the pin edges of header banks 1 and 2),
+                    and the detailed router leaves no fault.
 Cell count          113,754 cells in synthesis for the current RTL (by unit in
-                    the specification's Size section; 140,314 routed in run 30),
+                    the specification's Size section; 140,314 routed in run 31),
                     against the plan's estimate of about 50,000. The output
                     buffer's metadata queue could be a memory.
 Mutants             The default draw catches 29 of 30 on the current RTL. Seeds 2
                     and 3 are reported in ``signoff/pending``.
-ECO revision        Its rounds found nothing to fix on run 28's base (setup +7.0
-                    ps and hold +6.1 ps at 0.94 ns), so its layout is the base's.
-                    Its sign-off was stopped by the machine's out-of-memory
-                    killer, and its views are still to be made.
+ECO revision        Its rounds found nothing to fix on run 31's base (setup
+                    +23.1 ps and hold +7.4 ps at 0.94 ns on extracted wires),
+                    so its layout and its views are the base's. It has no
+                    sign-off verdict.
 =================== ===============================================================

@@ -810,7 +810,10 @@ with about 80 ps of skew against it. The limit is therefore 75 ps, which
 leaves about 5 ps on the worst of them. Hold costs skew only buffers, since it
 is repaired path by path (8,517 buffers in run 23), and the port registers,
 which the budgets count from, must stay within 30 ps of the mean arrival
-(23.5 ps in run 23).
+(23.5 ps in run 23). The tree of the signed-off layout (run 31) spreads ``clk``
+over 53.1 ps at the slow corner, and one port register,
+``u_front.u_ingress.start_new``, lies 32.2 ps after the mean, over that bound
+(open).
 
 A trunk along the length feeding local trees was built as planned, on the same
 placement, and not kept. The tree builder does not balance gated branches

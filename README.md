@@ -9,64 +9,64 @@ and status use a 32-bit AHB-Lite port on the fabric clock. The block is one
 flat partition, `tso`, with 24 SRAM macros, a core clock of 0.98 ns for the
 base revision and 0.94 ns after the timing ECO.
 
-![tso after routing, run 30](doc/tso_routed.png)
+![tso after routing, run 31](doc/tso_routed.png)
 
-**Status: not signed off.** Run 28, `make signoff` on a clean clone of
-commit d5329a1 (the RTL of d331222 on the current floorplan), was stopped
-before its drc and mutants had ended, so it has no verdict. Of the 25 checks
-that ended, every one passed but electrical, which found `dma_tvalid` driving
-logic with no buffer after the placement's repair (`runs/signoff_run28.rst`).
-The timing audit behind clocks, sdc, constrained and exceptions ended this
-time, and all four passed.
-The last whole verdict is still run 23's SIGNOFF FAIL, on the first RTL
-freeze.
+**Status: the base revision `tso` is signed off at 0.98 ns; the ECO revision
+`tso_eco` is not.** Run 31, the sign-off of a clean clone of commit ce07789
+(the RTL frozen at 18d402c), ended **SIGNOFF PASS tso** with all 28 checks
+that apply passed and its record in `runs/signoff.csv`
+(`runs/signoff_run31.rst`). One own check failed on that layout: a port
+register is clocked 32.2 ps from the mean arrival against the specification's
+30 ps.
 
-The RTL is now frozen at 18d402c. It fixes two faults that the bench had
-found under traffic that the specification allows (the tracker could take a
-plain send's payload word for a TLS send and hang, and back-to-back TLS sends
-that filled the resync write queue delayed a first beat to 15 cycles), and
-retimes the ingress parser, the tracker and the patcher without a change of any
-cycle at the ports. Its layout on the same floorplan, with the port nets held
-from global placement on, routes with no fault and meets both clocks on
-extracted wires (run 30), but has not been signed off. Every open item stands
-in `signoff/pending`.
+The ECO revision's rounds found nothing to fix at 0.94 ns on run 31's base
+(setup +23.1 ps, hold +7.4 ps, 0 cells touched), so its layout is the base's.
+Its own whole sign-off has no verdict: run beside the base's, both were
+stopped by the machine's out-of-memory killer, and it was not run again
+alone. Its frozen check stays open, since the sign-off tool refuses a layout
+equal to its start. Every open item stands in `signoff/pending`, and no
+release has been tagged.
 
 ## Targets and results
 
-Each figure names the run that made it and the commit it ran on. Run 28 is
-`make signoff` on a clean clone of commit d5329a1 with `--record`
-(`runs/signoff_run28.rst`); its RTL is that of d331222. It was stopped before
-it could record its figures, so `runs/signoff.csv` still holds run 23's.
-Runs 29 and 30 are layouts of the RTL frozen at 18d402c, with `make
-finish routed-reports` (`runs/timing_admission.rst`). Timing through the
-memories rests on their typical views with a 10% derate, and power and IR drop
-on the memories' estimated power, so those figures are estimates.
+Each figure names the run that made it and the commit it ran on. Run 31 is the
+sign-off of a clean clone of commit ce07789, whose RTL is the freeze of
+18d402c (`runs/signoff_run31.rst`); its layout is run 30's byte for byte, and
+`runs/signoff.csv` holds its record. Timing through the memories rests on
+their typical views with a 10% derate, and power and IR drop on the memories'
+estimated power, so those figures are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| 64 KB PSP send, first input beat to last output beat | at most 1,160 cycles | 1,143 | sign-off's bench in `make test`, 18d402c |
-| First output beat after a send's first input beat | at most 14 cycles | 11 over the sign-off bench's runs, 13 in `+test=tls_follow`; a TLS retransmission right behind a TLS send of its resync set can exceed it (open) | sign-off's bench in `make test`, 18d402c |
-| One beat per cycle out | sustained, `SEND_SLOTS` 6 to 12 | 100 output beats per 100 cycles for TLS sends of 2, 4 and 8 beats (eight flows and one), PSP sends of 8 and 16 beats, and one-beat sends cycling the context banks, at 6, 8 and 12 slots; 51 for one-beat sends that all use one context bank and 77 to 80 for one-beat and two-beat sends alternating in one bank, the single-port bound (open) | `make bench-rates`, 18d402c |
-| Listed misses | none | none: `tls_mixed` and `resync_fill` pass in the sign-off bench | `make test`, 18d402c |
-| Cells | about 50,000 in the plan; derived by unit in the specification's Size section | 113,754 in synthesis (32,993 registers), 140,314 routed (run 30); 106,016 in synthesis and 128,668 routed for run 28's RTL | run 30, 18d402c; run 28, d5329a1 |
-| Hold-repair buffers | | 7,707 (run 28) and 8,390 (run 30), by endpoint class in `make routed-reports` | runs 28 and 30 |
-| Starting utilization | 52% | 52.1% at the freeze of the outline; 60.0% (run 28) and 61.9% (run 30) after the tree and hold repair | runs 16, 28 and 30 |
-| Core clock, base | 980 ps | sign-off slack 39 of 39 in both modes and corners, setup +33.6 ps slow and hold +9.1 ps fast (run 28); routed, extracted: setup +36.4 ps, hold +18.1 ps slow and +6.1 ps fast (run 28D); +47.9 ps, +24.2 ps and +7.4 ps (run 30) | run 28, d5329a1; run 30, 18d402c |
-| Core clock, final (repair target) | 940 ps | routed, extracted: setup +7.0 ps slow, hold +6.1 ps fast (run 28D); +23.1 ps and +4.6 ps (run 30) | `make routed-reports`, runs 28D and 30 |
-| SLVT share | at most 32% of cells | 8.4% (run 28); 12.0% (run 30) | runs 28 and 30 |
-| Routing | no overflow, no DRC | router: no fault (runs 28 and 30); global-route overflow 1,567 tracks (run 28) and 2,711 (run 30), open; memories moved off the datapath's middle took it from 4,565 (`runs/route_overflow.rst`) | runs 28 and 30 |
-| DRC, LVS | clean | LVS passed; drc had judged about 110 of its 168 windows when the run was stopped, no verdict (open) | run 28, d5329a1 |
-| Static IR drop | at most 3% per rail | 1.59% VDD, 1.82% VSS | run 28, d5329a1 |
-| Line and branch coverage | at least 90% | passed (run 28); 98.7% and 98.4% on the current RTL | run 28; `make test`, 18d402c |
-| Mutants caught | 26 of 30, 14 of 20 in control | not ended (run 28, default draw); on the current RTL: 29 of 30 and 15 of 20 (default draw), 26 of 30 and 18 of 20 (seed 2) and 25 of 30 and 15 of 20 (seed 3, below the bar, open; `runs/mutants.rst`) | run 28; `make test` and `signoff run --only mutants --seed N`, 18d402c |
-| Clock skew over all registers | 75 ps, derived in the specification's Clocking section (60 ps in the plan) | not measured since run 23 (63.8 ps at the slow corner, port registers within 23.5 ps of the mean); the own clock check runs after a whole sign-off, open | run 23, `scripts/check_clocks.tcl` |
-| Sign-off at 980 ps | SIGNOFF PASS | no verdict: run 28 was stopped with drc and mutants unfinished; 24 checks passed, clocks, sdc, constrained and exceptions among them, and electrical failed on `dma_tvalid` (fixed in the flow, not yet judged); run 23 ended SIGNOFF FAIL on audit time-outs (open) | run 28, d5329a1 |
-| ECO revision at 940 ps | SIGNOFF PASS; WNS and hold at or above zero at every corner; at most 5% of instances touched; SLVT at most 32% | on run 28's base both rounds found nothing to fix (setup +7.0 ps slow and hold +6.1 ps fast at 0.94 ns; 0 cells touched, SLVT 8.43%); its whole sign-off was stopped by the machine's out-of-memory killer about 35 minutes in, so it has no verdict (open) | run 28, d5329a1, `runs/eco_rounds.rst` |
-| Hand-off views | built for each revision | `make handoff` built and checked the base's views of run 21 only | 23b7a83 |
+| 64 KB PSP send, first input beat to last output beat | at most 1,160 cycles | 1,143 | run 31, ce07789 |
+| First output beat after a send's first input beat | at most 14 cycles | 11 to 13 over the sign-off bench's runs; a TLS retransmission right behind a TLS send of its resync set can exceed it (open) | run 31, ce07789 |
+| One beat per cycle out | sustained, `SEND_SLOTS` 6 to 12 | 100 output beats per 100 cycles in every rate run of the sign-off bench (run 31), and at 6, 8 and 12 slots for TLS sends of 2, 4 and 8 beats, PSP sends of 8 and 16 beats and one-beat sends cycling the context banks; 51 for one-beat sends that all use one context bank and 77 to 80 for one-beat and two-beat sends alternating in one bank, the single-port bound (open) | run 31, ce07789; `make bench-rates` in a CI trial of 0a40384 |
+| Listed misses | none | none: `tls_mixed` and `resync_fill` pass in the sign-off bench | run 31, ce07789 |
+| Cells | about 50,000 in the plan; derived by unit in the specification's Size section | 113,730 synthesized cells by sign-off's count (32,993 registers), 140,314 placed | run 31, ce07789 |
+| Hold-repair buffers | | 8,390, by endpoint class in `make routed-reports` | run 30, 18d402c (the same layout as run 31) |
+| Utilization | 52% at the start | 52.1% at the freeze of the outline; 61.8% routed | run 16; run 31, ce07789 |
+| Core clock, base | 980 ps | sign-off: setup +52.9 ps slow (`dma_tdata[82]` into the ingress's `ready_q`), +256.4 ps fast; hold +24.4 ps slow, +7.4 ps fast | run 31, ce07789 |
+| Core clock, ECO | 940 ps, WNS and hold at or above zero at every corner | the ECO's rounds on the router's extracted wires: setup +23.1 ps slow and +225.5 ps fast, hold +24.2 ps slow and +7.4 ps fast; not judged by a sign-off (open) | run 31, ce07789, `runs/eco_rounds.rst` |
+| ECO rounds | at most 5% of instances touched; each round proven equivalent | rounds 1 and 2: nothing to fix, 0 cells added, removed, resized or moved (0%), each netlist proven equivalent to the RTL | run 31, ce07789 |
+| SLVT share | at most 32% of cells | 12.0% (11.99% in the ECO check) | run 31, ce07789 |
+| I/O budgets | base: DMA 343 ps, crypto 392 ps, completions 490 ps, AHB-Lite 1.0 ns; ECO: 329, 376, 470 ps and 1.0 ns | base met in sign-off (slack 39 of 39, worst path from `dma_tdata[82]`); ECO's budgets met in its rounds' timing, no sign-off | run 31, ce07789 |
+| SRAM power assumptions | estimates: 1.5 mW a context or header bank, 0.8 mW a resync bank, 0.6 mW an output buffer bank; typical-only views with a 10% derate | used by sign-off's power (166.6 mW, 116.9 mW of it in the memories) and IR drop | run 31, ce07789 |
+| Routing | no overflow, no DRC | router: no fault, sign-off's routing passed; global-route overflow 2,711 tracks (open, `runs/route_overflow.rst`) | runs 30 and 31 |
+| DRC, LVS | clean | drc passed (0 judged markers on 168 of 840 windows), lvs passed | run 31, ce07789 |
+| Static IR drop | at most 3% per rail | 1.56% VDD, 2.01% VSS | run 31, ce07789 |
+| Line and branch coverage | at least 90% | 98.7% and 98.4% | run 31, ce07789 |
+| Mutants caught | 26 of 30, 14 of 20 in control | default draw 29 of 30 and 15 of 20 (run 31); seed 2: 26 of 30 and 18 of 20; seed 3: 25 of 30 and 15 of 20, below the bar (open, `runs/mutants.rst`) | run 31; `signoff run --only mutants --seed N` on 18d402c and ce07789 |
+| Clock skew over all registers | 75 ps, derived in the specification's Clocking section (60 ps in the plan) | 53.1 ps slow, 33.6 ps fast, on sign-off's wires; port registers within 32.2 ps of the mean against 30 ps (open) | run 31, `scripts/check_clocks.tcl` |
+| Sign-off at 980 ps | SIGNOFF PASS | **SIGNOFF PASS tso**: 28 checks passed, 6 not applicable | run 31, ce07789 |
+| Sign-off at 940 ps | SIGNOFF PASS for `tso_eco` | no verdict: stopped by the out-of-memory killer beside the base's run; frozen open under the tool's row (open) | run 31, ce07789 |
+| GDS of both revisions | built | built by `make finish` and `make eco`, the base's judged by drc and lvs; the ECO's is the base's | run 31, ce07789 |
+| ECO scripts | readable Tcl rounds on the routed database | `eco/round_1.tcl` (functional mode at 0.94 ns) and `eco/round_2.tcl` (shift mode), run by `make eco` | run 31, ce07789 |
+| Hand-off views | built for each revision | `make handoff` built and checked the views of both revisions from run 31's databases | run 31, ce07789 |
 
 The routed picture above, `doc/tso_units.png` (the cells coloured by unit,
 with the macros) and `doc/tso_congestion.png` (the overflow of the final
-global route) are of run 30, and `doc/tso_placed.png` is its placement.
+global route) are of run 30, whose layout run 31 rebuilt unchanged, and
+`doc/tso_placed.png` is its placement.
 
 ## Use
 
