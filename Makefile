@@ -119,6 +119,17 @@ $(ROUTED)/timing_impl.txt: $(STAMPS)/routed_reports.sha
 	head -6 $(ROUTED)/timing_func.txt $(ROUTED)/timing_impl.txt $(ROUTED)/hold_buffers.txt
 routed-reports: $(ROUTED)/timing_impl.txt
 
+# the paths that the design review of the record tracker hand-off names, on the routed base at
+# both clocks
+.PHONY: review-paths
+review-paths: $(RESULTS)/6_final.odb
+	mkdir -p $(ROUTED)
+	$(call orfs_run,flow/reports/review_paths.tcl,review_paths_func,REPORT_DB=6_final.odb \
+	  REPORT_SDC=$(CURDIR)/$(FUNC_SDC) REPORT_OUT=$(ROUTED)/review_paths_func.txt)
+	$(call orfs_run,flow/reports/review_paths.tcl,review_paths_eco,REPORT_DB=6_final.odb \
+	  REPORT_SDC=$(CURDIR)/flow/constraints/tso_eco_func.sdc REPORT_OUT=$(ROUTED)/review_paths_eco.txt)
+	cat $(ROUTED)/review_paths_func.txt $(ROUTED)/review_paths_eco.txt
+
 # a picture of the routed block
 doc/tso_routed.png: $(RESULTS)/6_final.def flow/reports/picture.tcl
 	PICTURE_ROUTED=1 $(call draw,$<,$@)

@@ -406,14 +406,21 @@ the rest stay open.
        does not budget.
      - Stop admission for every flow while a host context write waits, and state
        the pause.
-     - Open: the host access now spaces admission, but the path was not timed.
+     - Timed after layout and met: on the routed base of run 32 (``make review-paths``,
+       router's extraction, slow corner) the compare of ``dma_tuser`` with
+       the waiting host flow into ``ready_q`` has +79.5 ps at 0.98 ns and
+       +54.7 ps at 0.94 ns, and the stop from ``host_lost`` +311.6 ps and
+       +272.8 ps. Sign-off's timing covers both with every other input path.
    * - T8
      - moderate
      - The record-state queue in the control band and the command buffer 200 to
        350 um east form a same-cycle round trip of about 700 um.
      - Move the state queue to the command buffer, with a registered push and
        credits.
-     - Open: not timed after layout.
+     - Timed after layout and met without the move: on the routed base of run 32
+       (``make review-paths``, slow corner) the state queue's fill into the
+       cutter has +100.0 ps at 0.98 ns and +61.2 ps at 0.94 ns, and the
+       cutter's pop back into the queue +184.2 ps and +145.4 ps.
    * - T9
      - serious
      - The context pipeline model has no tracker registers, slot write or held
