@@ -12,6 +12,10 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 SIGNOFF_CONFIG ?= signoff/tso.toml
 
+# the flow scripts' home on this machine, unless the environment names another
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 FUNC_SDC := flow/constraints/tso_func.sdc
 SHIFT_SDC := flow/constraints/tso_shift.sdc
 IMPL_SDC := flow/constraints/tso_impl.sdc
