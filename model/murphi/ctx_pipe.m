@@ -1,15 +1,36 @@
 -- Not modelled: the header store (its entries never feed the context), the
 -- resync lookup (a retransmission's working state stays in its own slot),
 -- segment delivery, host context reads, tracker stalls (a send is cut and
--- tracked at one segment a cycle) and more than one context bank, so every
--- read blocks the oldest queued write-back and the choice of another bank's
--- entry is not seen. That choice only passes write-backs of other flows, since
--- a flow's entries share its bank. The queue has two entries, the design four,
--- and it never lacks room for a hand-off here: a flow that is read has a
--- write-back pending, and its next send skips the read. Only the main flow
--- takes host writes, retransmissions and two-segment sends, and the other two
--- flows of the bank carry new one-segment sends. Counters are two bits wide,
--- so a context that is off by a multiple of four is not seen.
+-- tracked at one segment a cycle), and the settle cycles and spaced admission
+-- of a host access. Two banks stand for the eight. The main flow shares its
+-- bank with one other flow and the third flow has the other bank, so a read
+-- of the main flow's bank can hold its entries while the third flow's pass.
+-- The queue has two entries, the design four. A late slot goes to the queue
+-- oldest first, where the design picks the lowest slot number, which only
+-- orders different flows against each other. Without a send on the input
+-- register the queue may prefer either bank, since the design keys its choice
+-- on the flow of the last descriptor. Only the main flow takes host writes
+-- while the context valid bit is set, retransmissions and two-segment sends,
+-- and the other two flows carry new one-segment sends. Counters count modulo
+-- three, so a context that is off by a multiple of three is not seen.
+--
+-- The main flow stands for a TLS flow, whose slot is final only after
+-- tracking and goes to the queue as a late slot from the next cycle on. A
+-- one-segment send of another flow offers its context in the cycle its cut
+-- ends, which stands for its stage-4 hand-over, unless the send at decode
+-- takes it over. If the queue is full or another slot goes first, it waits as
+-- a late slot too. While a host access waits, a final slot of its flow goes
+-- ahead of every other hand-over.
+--
+-- A core reset loses the slots, the queue, the input register, the tracker's
+-- record state and a host access in progress, and clears the context valid
+-- bit. The banks keep their contents, which become the reference, because the
+-- updates of lost write-backs are lost by design, and a bank entry is not
+-- judged until the host has rewritten it. While the bit is clear a
+-- send is consumed without a read or a slot. The host then writes every flow's
+-- context once and sets the bit. The IV, IPv4 ID and record number that the
+-- sends before the reset reached stay in the reference, so a send that started
+-- from a context the host has not rewritten would be seen to repeat one.
 --
 -- The record number takes its own way. The bypass gives a send only a first
 -- value for its slot. The tracker, which here is the cutter, gives the send its
@@ -25,7 +46,7 @@
 const
   FLOWS: 3;
   SLOTS: 3;
-  MOD: 4;
+  MOD: 3;
   SEGS: 2;
   HOLD: 2;
   WAIT: 4;
@@ -41,6 +62,7 @@ type
   offer_t: enum { O_NONE, O_NEW1, O_NEW2, O_RETX };
   entry_t: 0..QUEUE-1;
   fill_t: 0..QUEUE;
+  bank_t: 0..1;
 
   stage_t: enum { S_SEL, S_BYP, S_CQ, S_CUT, S_DONE };
   wb_t: enum { WB_NONE, WB_WAITING, WB_HANDED, WB_DROPPED };
@@ -74,11 +96,13 @@ type
 
   slots_t: array [slot_t] of slot_r;
 
-  -- a write-back handed over by its slot, which is then freed
+  -- a write-back handed over by its slot, which is then freed; stale marks
+  -- one that a core reset left in place
   entry_r: record
     valid: boolean;
     flow: flow_t;
     data: ctx_t;
+    stale: boolean;
   end;
 
   -- kept in age order, entry 0 the oldest
@@ -92,12 +116,18 @@ type
   end;
 
 var
+  bank: array [flow_t] of bank_t;
   mem: array [flow_t] of ctx_t;
   slot: slots_t;
   queue: queue_t;
   inq: input_r;
   host_busy: boolean;
+  host_flow: flow_t;
   host_wait: 0..WAIT;
+
+  -- context valid bit, and the flows the host has written since the reset
+  valid_bit: boolean;
+  rewritten: array [flow_t] of boolean;
 
   -- the flow that takes host writes and retransmissions, the others carry
   -- new one-segment sends only
@@ -208,7 +238,7 @@ end;
 
 function admit_ok(): boolean;
 begin
-  return inq.valid & used() < SLOTS & !(host_busy & (inq.flow = main | host_wait >= HOLD));
+  return inq.valid & used() < SLOTS & !(host_busy & (inq.flow = host_flow | host_wait >= HOLD));
 end;
 
 -- newest slot of flow f older than slot r whose write-back is not issued
@@ -329,11 +359,37 @@ begin
   end;
 end;
 
-ruleset m: flow_t do
+-- a waiting slot of a flow that has a younger slot, whose write-back is dropped
+function superseded(o: slots_t; s: slot_t): boolean;
+begin
+  return exists t: slot_t do t > s & o[t].valid & o[t].flow = o[s].flow endexists;
+end;
+
+procedure remove(var q: queue_t; e: entry_t);
+begin
+  for d: entry_t do
+    if d >= e & d < QUEUE - 1 then
+      q[d] := q[d + 1];
+    end;
+  end;
+  undefine q[QUEUE - 1];
+  q[QUEUE - 1].valid := false;
+end;
+
+procedure clear_tracker();
+begin
+  tracked_valid := false;
+  undefine tracked_flow;
+  undefine tracked_new;
+  undefine tracked_rec;
+end;
+
+ruleset m: flow_t; lone: flow_t do
 startstate
 begin
   main := m;
   for f: flow_t do
+    bank[f] := (f = lone ? 1 : 0);
     mem[f].seq := 0;
     mem[f].ipid := 0;
     mem[f].iv := 0;
@@ -342,6 +398,7 @@ begin
     undefine next_iv[f];
     undefine next_id[f];
     undefine last_rec[f];
+    rewritten[f] := false;
   end;
   for s: slot_t do
     undefine slot[s];
@@ -354,28 +411,34 @@ begin
   undefine inq;
   inq.valid := false;
   host_busy := false;
+  undefine host_flow;
   host_wait := 0;
-  tracked_valid := false;
-  undefine tracked_flow;
-  undefine tracked_new;
-  undefine tracked_rec;
+  valid_bit := true;
+  clear_tracker();
 end;
 end;
 
-ruleset af: flow_t; offer: offer_t; host: boolean do
+-- idle_bank is the bank that the queue avoids while no send waits on the input register
+ruleset af: flow_t; offer: offer_t; host: boolean; idle_bank: bank_t do
 rule "cycle"
-  (offer = O_NONE | !inq.valid | admit_ok())
-  & (af = main | offer = O_NEW1)
-  & (!host | !host_busy)
+  (af = main | offer = O_NEW1)
+  & (offer != O_NONE | af = main)
+  & (!host | valid_bit & !host_busy)
+  & (!inq.valid | idle_bank = 0)
+  & (offer = O_NONE | !inq.valid | admit_ok())
 ==>
 var
   old: slots_t;
   oldq: queue_t;
   read: boolean;
   admitted: boolean;
+  consumed: boolean;
   forward: boolean;
   wslot: slot_t;
   wdata: ctx_t;
+  dropped: boolean;
+  dslot: slot_t;
+  ddata: ctx_t;
   fin: boolean;
   fslot: slot_t;
   fdata: ctx_t;
@@ -391,11 +454,16 @@ var
   room: fill_t;
   before: 0..64;
   w: ctx_t;
+  avoid: bank_t;
+  pick: entry_t;
+  fone: boolean;
+  direct: boolean;
 begin
   before := work();
   old := slot;
   oldq := queue;
-  admitted := admit_ok();
+  admitted := admit_ok() & valid_bit;
+  consumed := admit_ok() & !valid_bit;
   hit := false;
   qhit := false;
   if admitted then
@@ -406,13 +474,15 @@ begin
   end;
   read := admitted & !hit & !qhit;
   forward := false;
+  dropped := false;
   fin := false;
 
   -- host context write, after the send reads and ahead of the write-backs, once no slot and no queue
   -- entry holds its flow; the write-backs wait while it is open
-  open := host_busy & !holds_flow(main) & !queued(oldq, main);
-  cover "host write waits for a send of its flow" host_busy & holds_flow(main);
-  cover "host write waits for a queued write-back of its flow" host_busy & !holds_flow(main) & queued(oldq, main);
+  open := host_busy & !holds_flow(host_flow) & !queued(oldq, host_flow);
+  cover "host write waits for a send of its flow" host_busy & holds_flow(host_flow);
+  cover "host write waits for a queued write-back of its flow"
+    host_busy & !holds_flow(host_flow) & queued(oldq, host_flow);
   if open & read then
     host_wait := host_wait + 1;
     assert host_wait < WAIT "host write starved";
@@ -420,62 +490,57 @@ begin
     cover "admission held for a host write" host_wait = HOLD;
   end;
   if open & !read then
-    f := main;
+    f := host_flow;
     host_value(ref[f]);
     mem[f] := ref[f];
     undefine next_iv[f];
     undefine next_id[f];
     undefine last_rec[f];
+    if !valid_bit then
+      cover "context rewritten after a core reset" true;
+      rewritten[f] := true;
+    end;
     host_busy := false;
+    undefine host_flow;
     host_wait := 0;
-    tracked_valid := false;
-    undefine tracked_flow;
-    undefine tracked_new;
-    undefine tracked_rec;
+    clear_tracker();
   end;
 
-  -- write-back queue, oldest entry first, after reads and an open host write
+  -- write-back queue: the oldest entry outside the bank of the send on the input register, else the
+  -- oldest; a read of the entry's bank blocks it
   cover "queued write-back waits for a read" oldq[0].valid & read;
   cover "two queued write-backs of one flow" oldq[0].valid & oldq[1].valid & oldq[0].flow = oldq[1].flow;
-  if oldq[0].valid & !read & !open then
-    mem[oldq[0].flow] := oldq[0].data;
-    for e: entry_t do
-      if e < QUEUE - 1 then
-        queue[e] := oldq[e + 1];
+  if oldq[0].valid & !open then
+    avoid := (inq.valid ? bank[inq.flow] : idle_bank);
+    pick := 0;
+    found := false;
+    for d: entry_t do
+      if !found & oldq[d].valid & bank[oldq[d].flow] != avoid then
+        pick := d;
+        found := true;
       end;
     end;
-    undefine queue[QUEUE - 1];
-    queue[QUEUE - 1].valid := false;
-  end;
-
-  -- one hand-off a cycle from the slots, the oldest first; the slot is freed and forwards its context
-  found := false;
-  for s: slot_t do
-    if !found & old[s].valid & old[s].wb = WB_WAITING then
-      head := s;
-      found := true;
+    if !read | bank[oldq[pick].flow] != bank[inq.flow] then
+      cover "younger entry of the other bank written past a blocked one" read & pick > 0;
+      f := oldq[pick].flow;
+      if oldq[pick].stale then
+        assert !valid_bit & !rewritten[f] "write-back from before a core reset landed on a rewritten context";
+      end;
+      mem[f] := oldq[pick].data;
+      remove(queue, pick);
     end;
   end;
-  if found then
-    room := fill(queue);
-    w := old[head].merged;
-    w.rec := old[head].rec;
-    if exists t: slot_t do t > head & old[t].valid & old[t].flow = old[head].flow endexists then
+
+  -- a waiting slot of a flow that has a younger slot drops its write-back and forwards its context
+  for s: slot_t do
+    if old[s].valid & old[s].wb = WB_WAITING & superseded(old, s) then
+      assert !dropped "two write-backs dropped in one cycle";
       cover "write-back dropped in its slot" true;
-      slot[head].wb := WB_DROPPED;
-      forward := true;
-      wslot := head;
-      wdata := w;
-    elsif room < QUEUE then
-      cover "write-back handed to the queue" true;
-      cover "write-back handed behind an entry of its flow" queued(oldq, old[head].flow);
-      queue[room].valid := true;
-      queue[room].flow := old[head].flow;
-      queue[room].data := w;
-      slot[head].wb := WB_HANDED;
-      forward := true;
-      wslot := head;
-      wdata := w;
+      dslot := s;
+      ddata := old[s].merged;
+      ddata.rec := old[s].rec;
+      slot[s].wb := WB_DROPPED;
+      dropped := true;
     end;
   end;
 
@@ -510,7 +575,7 @@ begin
         cover "retransmission cut" !c.isnew;
         if c.isnew then
           if !isundefined(last_rec[c.flow]) then
-            assert (c.inctx.rec + MOD - last_rec[c.flow]) % MOD < MOD / 2
+            assert (c.inctx.rec + MOD - last_rec[c.flow]) % MOD < (MOD + 1) / 2
               "record number of a new send went backwards";
           end;
           last_rec[c.flow] := c.inctx.rec;
@@ -552,6 +617,7 @@ begin
         c.stage := S_DONE;
         c.wb := WB_WAITING;
         fin := true;
+        fone := c.segs = 1;
         fslot := cur;
         fdata := c.merged;
         undefine c.posted_new;
@@ -563,6 +629,58 @@ begin
       end;
     end;
   end;
+
+  -- one hand-off a cycle: the host's flow, the stage-4 result, the oldest late slot
+  found := false;
+  if host_busy then
+    for s: slot_t do
+      if !found & old[s].valid & old[s].wb = WB_WAITING & !superseded(old, s) & old[s].flow = host_flow then
+        head := s;
+        found := true;
+      end;
+    end;
+  end;
+
+  -- the send at decode takes over a result that it hits
+  direct := fin & fone & slot[fslot].flow != main & !superseded(old, fslot)
+    & !(admitted & hit & inq.flow = slot[fslot].flow);
+  cover "stage-4 result taken over at decode" fin & fone & slot[fslot].flow != main & admitted & hit
+    & inq.flow = slot[fslot].flow;
+  if !found & direct then
+    head := fslot;
+    found := true;
+  end;
+  cover "final slot of a waiting host access handed ahead of a stage-4 result" direct & found & head != fslot;
+
+  for s: slot_t do
+    if !found & old[s].valid & old[s].wb = WB_WAITING & !superseded(old, s) then
+      head := s;
+      found := true;
+    end;
+  end;
+
+  if found then
+    room := fill(queue);
+    if room < QUEUE then
+      cover "write-back handed to the queue" true;
+      cover "write-back handed behind an entry of its flow" queued(oldq, slot[head].flow);
+      cover "late slot handed over" !(fin & head = fslot);
+      w := slot[head].merged;
+      w.rec := slot[head].rec;
+      queue[room].valid := true;
+      queue[room].flow := slot[head].flow;
+      queue[room].data := w;
+      queue[room].stale := false;
+      slot[head].wb := WB_HANDED;
+      forward := true;
+      wslot := head;
+      wdata := w;
+    end;
+  end;
+  cover "stage-4 result misses its hand-over" direct & !(forward & wslot = fslot);
+  assert !(host_busy & forward & slot[wslot].flow != host_flow & exists t: slot_t do
+           old[t].valid & old[t].wb = WB_WAITING & !superseded(old, t) & old[t].flow = host_flow endexists)
+    "final slot of a waiting host access handed over behind another";
 
   -- header path
   for s: slot_t do
@@ -612,9 +730,10 @@ begin
         newest(old, f, n, c.matched, c.src);
       elsif qhit then
         -- the youngest entry of the flow holds its newest context
-        for e: entry_t do
-          if oldq[e].valid & oldq[e].flow = f then
-            c.rdata := oldq[e].data;
+        for d: entry_t do
+          if oldq[d].valid & oldq[d].flow = f then
+            assert !oldq[d].stale "send after a core reset took a write-back from before it";
+            c.rdata := oldq[d].data;
           end;
         end;
         c.matched := false;
@@ -629,13 +748,23 @@ begin
     inq.valid := false;
   end;
 
+  -- while the context valid bit is clear a send is consumed without a read or a slot
+  if consumed then
+    cover "send consumed while the context valid bit is clear" true;
+    undefine inq;
+    inq.valid := false;
+  end;
+
   -- forwarding of issued or dropped write-backs and of final contexts
   for s: slot_t do
     alias c: slot[s] do
       if c.valid & c.stage != S_CUT & c.stage != S_DONE & !c.have & c.matched then
         if forward & c.src = wslot then
-          cover "write-back forwarded as it is handed over" slot[wslot].wb = WB_HANDED;
+          cover "write-back forwarded as it is handed over" true;
           c.inctx := wdata;
+          c.have := true;
+        elsif dropped & c.src = dslot then
+          c.inctx := ddata;
           c.have := true;
         elsif fin & c.src = fslot then
           cover "context forwarded when final" true;
@@ -671,6 +800,7 @@ begin
 
   if host then
     host_busy := true;
+    host_flow := main;
   end;
 
   if offer = O_NONE & !host & before > 0 then
@@ -681,8 +811,69 @@ begin
 end;
 end;
 
+-- core reset: the banks keep their contents and the host must write every context again
+rule "core reset"
+  true
+==>
+begin
+  for s: slot_t do
+    undefine slot[s];
+    slot[s].valid := false;
+  end;
+
+  -- entries from before the reset are marked for the checks, then lost
+  for e: entry_t do
+    cover "queued write-back lost at a core reset" queue[e].valid;
+    if queue[e].valid then
+      queue[e].stale := true;
+    end;
+  end;
+  for e: entry_t do
+    undefine queue[e];
+    queue[e].valid := false;
+  end;
+  undefine inq;
+  inq.valid := false;
+  host_busy := false;
+  undefine host_flow;
+  host_wait := 0;
+  clear_tracker();
+  valid_bit := false;
+  for f: flow_t do
+    ref[f] := mem[f];
+    rewritten[f] := false;
+  end;
+  normalize();
+end;
+
+ruleset f: flow_t do
+rule "host asks to write a context after a core reset"
+  !valid_bit & !host_busy & !rewritten[f]
+==>
+begin
+  host_busy := true;
+  host_flow := f;
+end;
+end;
+
+rule "host sets the context valid bit"
+  !valid_bit & !host_busy & forall f: flow_t do rewritten[f] endforall
+==>
+begin
+  valid_bit := true;
+  for f: flow_t do
+    rewritten[f] := false;
+  end;
+end;
+
+-- the main flow shares its bank with one other flow
+assume "bank of the main flow" bank[main] = 0;
+
+-- a flow's bank entry is judged again once the host has rewritten it after a reset
 invariant "no lost update"
-  forall f: flow_t do holds_flow(f) | queued(queue, f) | mem[f] = ref[f] endforall;
+  forall f: flow_t do
+    holds_flow(f) | queued(queue, f) | mem[f] = ref[f] | !valid_bit & !rewritten[f]
+  endforall;
 
 invariant "queue kept in age order"
   forall e: entry_t do e = 0 | !queue[e].valid | queue[e - 1].valid endforall;
