@@ -1,16 +1,28 @@
--- Not modelled: more than one flow, PSP and plain TCP framing (every send is
+-- Not modelled: more than two flows, PSP and plain TCP framing (every send is
 -- TLS with one segment of one sequence unit), descriptor errors (status 3),
--- host resync writes, host context and register reads, the counters, and the
+-- host resync writes, host context and register reads, the counters, the
 -- clearing of the data registers by a core reset (a context write is one
--- access that carries its data). The host posts three sends, one context
--- write of its own and one reset of each domain in a run, so every run ends,
--- and a state that is not quiet and has no rule enabled is a deadlock.
+-- access that carries its data), the stop of every flow's admission after a
+-- host access has lost two cycles, and the write-back queue (a send writes its
+-- context back as it ends). The two flows share one resync set and tell their
+-- entries apart by the tag of the flow's upper bits. A run starts after one
+-- send of each flow, and the host posts two more sends, one context write of
+-- its own and one reset of each domain, so every run ends, and a state that is
+-- not quiet and has no rule enabled is a deadlock. With three sends in a run
+-- over two flows the model did not finish within the time limit.
+--
+-- A send that continues the newest send of its flow, which is new, is new as
+-- well and goes on at once. Every other send waits for its lookup while a new
+-- send of its set is ahead of the tracker, as in the design, so a new send of
+-- the other flow waits too.
+--
 -- The crossing's two timing guarantees are rules here: the core's reset
 -- indication lasts until the fabric side has seen it, and the fabric side's
 -- guard after a dropped request lasts until the core has seen the request low
 -- and the acknowledge has settled.
 
 const
+  FLOWS: 2;
   SLOTS: 2;
   CREDITS: 2;
   SENDS: 3;
@@ -18,6 +30,7 @@ const
   VMAX: 5;
 
 type
+  flow_t: scalarset(FLOWS);
   value_t: 0..VMAX;
   slot_t: 0..SLOTS-1;
   nslot_t: 0..SLOTS;
@@ -37,6 +50,7 @@ type
 
   rs_t: record
     valid: boolean;
+    flow: flow_t;
     start: value_t;
     len: len_t;
     r: value_t;
@@ -46,6 +60,7 @@ type
 
   send_r: record
     valid: boolean;
+    flow: flow_t;
     q: value_t;
     len: len_t;
     creq: boolean;
@@ -57,6 +72,8 @@ type
   slot_r: record
     valid: boolean;
     stage: stage_t;
+    flow: flow_t;
+    isnew: boolean;
     q: value_t;
     len: len_t;
     creq: boolean;
@@ -81,6 +98,7 @@ type
   access_r: record
     op: op_t;
     id: id_t;
+    flow: flow_t;
     value: ctx_t;
   end;
 
@@ -93,8 +111,8 @@ var
   -- core
   in_reset: boolean;
   valid_bit: boolean;
-  ctx_sram: ctx_t;
-  ctx_live: ctx_t;
+  ctx_sram: array [flow_t] of ctx_t;
+  ctx_live: array [flow_t] of ctx_t;
   table: table_t;
   slot: array [slot_t] of slot_r;
   cpl: array [entry_t] of cpl_r;
@@ -122,16 +140,16 @@ var
   -- host
   host: host_t;
   recover: recover_t;
-  href: ctx_t;
+  fixed: array [flow_t] of boolean;
+  href: array [flow_t] of ctx_t;
   sent: tag_t;
-  next_id: id_t;
   core_resets: 0..1;
   fabric_resets: 0..1;
   rewrites: 0..1;
 
   -- reference
-  ref: ctx_t;
-  iv_next: value_t;
+  ref: array [flow_t] of ctx_t;
+  iv_next: array [flow_t] of value_t;
   last_tag: tag_t;
   effect: array [id_t] of boolean;
   cut_off: boolean;
@@ -143,12 +161,13 @@ end;
 
 -- a new send of one unit: advance the context and give the resync entry
 -- for a record that starts in it
-procedure track(var c: ctx_t; len: len_t; var w: rs_t);
+procedure track(f: flow_t; var c: ctx_t; len: len_t; var w: rs_t);
 begin
   undefine w;
   w.valid := false;
   if c.rem = 0 then
     w.valid := true;
+    w.flow := f;
     w.start := c.seq;
     w.len := len;
     w.r := c.r;
@@ -163,12 +182,12 @@ begin
   c.iv := add1(c.iv);
 end;
 
-procedure lookup(t: table_t; q: value_t; var hit: boolean; var r: value_t);
+procedure lookup(t: table_t; f: flow_t; q: value_t; var hit: boolean; var r: value_t);
 begin
   hit := false;
   undefine r;
   for w: way_t do
-    if !hit & t[w].valid & q >= t[w].start & q < t[w].start + t[w].len then
+    if !hit & t[w].valid & t[w].flow = f & q >= t[w].start & q < t[w].start + t[w].len then
       hit := true;
       r := t[w].r;
     end;
@@ -212,6 +231,28 @@ begin
     end;
   end;
   return n;
+end;
+
+function holds(f: flow_t): boolean;
+begin
+  return exists s: slot_t do slot[s].valid & slot[s].flow = f endexists;
+end;
+
+-- A send continues the newest earlier send of its flow when that send is new and ends where this one
+-- starts; it is then new too and needs no lookup.
+function continues(s: slot_t): boolean;
+var
+  found: boolean;
+  p: slot_t;
+begin
+  found := false;
+  for o: slot_t do
+    if o < s & slot[o].valid & slot[o].flow = slot[s].flow then
+      p := o;
+      found := true;
+    end;
+  end;
+  return found & slot[p].isnew & slot[p].q + slot[p].len = slot[s].q;
 end;
 
 procedure push_cpl(e: entry_t; status: 0..3);
@@ -271,12 +312,35 @@ begin
   undefine dma;
   dma.valid := false;
   valid_bit := false;
-  ctx_live := ctx_sram;
+  for f: flow_t do
+    ctx_live[f] := ctx_sram[f];
+  end;
   core := K_IDLE;
   ack := false;
   armed := false;
   undefine taken;
   undefine resp_id;
+end;
+
+-- Access ids are only compared, so the ids held move up by one as a new access takes id 0, and
+-- states that differ only in their numbering are one.
+procedure renumber();
+var
+  moved: array [id_t] of boolean;
+begin
+  if !isundefined(fields.id) then
+    fields.id := (fields.id + 1) % 4;
+  end;
+  if !isundefined(taken.id) then
+    taken.id := (taken.id + 1) % 4;
+  end;
+  if !isundefined(resp_id) then
+    resp_id := (resp_id + 1) % 4;
+  end;
+  for i: id_t do
+    moved[(i + 1) % 4] := effect[i];
+  end;
+  effect := moved;
 end;
 
 procedure answer(failed: boolean);
@@ -287,7 +351,10 @@ begin
   if !failed then
     assert effect[ahb.id] "access answered without taking effect";
     if ahb.op = A_CTX & recover = R_CTX then
-      recover := R_CTRL;
+      fixed[ahb.flow] := true;
+      if forall f: flow_t do fixed[f] endforall then
+        recover := R_CTRL;
+      end;
     elsif ahb.op = A_CTRL & recover = R_CTRL then
       recover := R_NONE;
     end;
@@ -314,18 +381,29 @@ begin
     & !req_sync & armed;
 end;
 
+-- Each flow has sent one unit before the run: flow m all of its record 0, the other flow the first
+-- unit of its record 1, which is two units long. A new record of flow m then replaces the other
+-- flow's entry, and the other flow's next send ends its record without an entry. The credit of the
+-- later of the two sends is still held by its place in the completion queue.
+ruleset m: flow_t do
 startstate
 begin
   in_reset := false;
-  ctx_sram.seq := 0;
-  ctx_sram.iv := 0;
-  ctx_sram.r := 0;
-  ctx_sram.rem := 0;
-  for w: way_t do
-    undefine table[w];
-    table[w].valid := false;
+  for f: flow_t do
+    ctx_sram[f].seq := 1;
+    ctx_sram[f].iv := 1;
+    ctx_sram[f].r := 1;
+    ctx_sram[f].rem := (f = m ? 0 : 1);
+    table[f = m ? 0 : 1].valid := true;
+    table[f = m ? 0 : 1].flow := f;
+    table[f = m ? 0 : 1].start := 0;
+    table[f = m ? 0 : 1].len := (f = m ? 1 : 2);
+    table[f = m ? 0 : 1].r := (f = m ? 0 : 1);
   end;
   clear_core();
+  cpl[0].valid := true;
+  cpl[0].state := C_REL;
+  cpl[0].tag := 1;
   valid_bit := true;
   armed := true;
   down := false;
@@ -342,60 +420,72 @@ begin
 
   host := H_IDLE;
   recover := R_NONE;
+  for f: flow_t do
+    fixed[f] := false;
+  end;
   href := ctx_sram;
-  sent := 0;
-  next_id := 0;
+  sent := 1;
   core_resets := 0;
   fabric_resets := 0;
   rewrites := 0;
 
   ref := ctx_sram;
-  iv_next := 0;
+  for f: flow_t do
+    iv_next[f] := 1;
+  end;
   last_tag := 0;
   for i: id_t do
     effect[i] := false;
   end;
   cut_off := false;
 end;
+end;
 
 -- host
 
 -- new sends ask for no completion, retransmissions do
-ruleset back: 0..2; len: len_t do
+ruleset f: flow_t; back: 0..2; len: len_t do
 rule "host send"
-  sent < SENDS & !dma.valid & back <= href.seq & (len = 1 | (back = 0 & href.rem = 0))
+  sent < SENDS & !dma.valid & back <= href[f].seq & (len = 1 | (back = 0 & href[f].rem = 0))
 ==>
 var
   w: rs_t;
 begin
   sent := sent + 1;
   dma.valid := true;
-  dma.q := href.seq - back;
+  dma.flow := f;
+  dma.q := href[f].seq - back;
   dma.len := len;
   dma.creq := back > 0;
   dma.tag := sent;
   if back = 0 then
-    track(href, len, w);
+    track(f, href[f], len, w);
   else
-    href.iv := add1(href.iv);
+    href[f].iv := add1(href[f].iv);
   end;
 end;
 end;
 
+ruleset f: flow_t do
 rule "host register access"
-  host = H_IDLE & (recover != R_NONE | rewrites = 0)
+  host = H_IDLE & (recover = R_CTRL | (recover = R_CTX & !fixed[f]) | (recover = R_NONE & rewrites = 0))
 ==>
 begin
   if recover = R_NONE then
     rewrites := 1;
   end;
+  renumber();
+  undefine ahb;
   ahb.op := (recover = R_CTRL ? A_CTRL : A_CTX);
-  ahb.id := next_id;
-  ahb.value := href;
-  effect[next_id] := false;
-  next_id := (next_id + 1) % 4;
+  ahb.id := 0;
+  if ahb.op = A_CTX then
+    ahb.flow := f;
+    ahb.value := href[f];
+  end;
+  effect[0] := false;
   ahb_busy := true;
   host := H_WAIT;
+end;
 end;
 
 rule "core reset"
@@ -407,6 +497,9 @@ begin
   down := true;
   clear_core();
   recover := R_CTX;
+  for f: flow_t do
+    fixed[f] := false;
+  end;
 end;
 
 rule "core reset release"
@@ -537,17 +630,21 @@ end;
 
 -- a request that fell before the access finished abandons the acknowledge
 rule "core performs a register access"
-  !in_reset & core = K_EXEC & (taken.op = A_CTRL | slots_used() = 0)
+  !in_reset & core = K_EXEC & (taken.op = A_CTRL | !holds(taken.flow))
 ==>
+var
+  f: flow_t;
 begin
   if taken.op = A_CTRL then
     valid_bit := true;
   else
-    ctx_sram := taken.value;
-    ctx_live := taken.value;
-    ref := taken.value;
+    f := taken.flow;
+    cover "context written while a send of the other flow is in flight" slots_used() > 0;
+    ctx_sram[f] := taken.value;
+    ctx_live[f] := taken.value;
+    ref[f] := taken.value;
     -- a context write starts a new key
-    iv_next := taken.value.iv;
+    iv_next[f] := taken.value.iv;
   end;
   assert !(cut_off & taken.id = fields.id) "access took effect after its error response";
   effect[taken.id] := true;
@@ -579,7 +676,7 @@ rule "admit"
   !in_reset & dma.valid & entries_used() < CREDITS
   & (!valid_bit | slots_used() < SLOTS)
   & first(S_CTX) = SLOTS
-  & !(core = K_EXEC & taken.op = A_CTX)
+  & !(core = K_EXEC & taken.op = A_CTX & taken.flow = dma.flow)
 ==>
 var
   e: entry_t;
@@ -596,6 +693,7 @@ begin
     s := slots_used();
     slot[s].valid := true;
     slot[s].stage := S_CTX;
+    slot[s].flow := dma.flow;
     slot[s].q := dma.q;
     slot[s].len := dma.len;
     slot[s].creq := dma.creq;
@@ -609,10 +707,11 @@ end;
 -- a retransmission looks the table up only once every earlier send has passed the tracker
 rule "context and resync lookup"
   !in_reset & first(S_CTX) < SLOTS
-  & (slot[first(S_CTX)].q = ctx_live.seq | first(S_TRK) = SLOTS)
+  & (continues(first(S_CTX)) | first(S_TRK) = SLOTS)
 ==>
 var
   s: slot_t;
+  f: flow_t;
   c: ctx_t;
   w: rs_t;
   t: table_t;
@@ -622,32 +721,37 @@ var
   rr: value_t;
 begin
   s := first(S_CTX);
-  c := ctx_live;
-  assert c = ref "send did not see the newest context";
+  f := slot[s].flow;
+  c := ctx_live[f];
+  assert c = ref[f] "send did not see the newest context";
+  assert !continues(s) | slot[s].q = c.seq "send taken as new is a retransmission";
   slot[s].iv := c.iv;
-  if slot[s].q = c.seq then
-    track(c, slot[s].len, w);
+  slot[s].isnew := slot[s].q = c.seq;
+  if slot[s].isnew then
+    track(f, c, slot[s].len, w);
     slot[s].write := w;
     slot[s].merged := c;
-    ctx_live := c;
-    ref := c;
+    ctx_live[f] := c;
+    ref[f] := c;
     slot[s].stage := S_TRK;
   else
-    lookup(table, slot[s].q, hit, r);
+    lookup(table, f, slot[s].q, hit, r);
     t := table;
     for o: slot_t do
       if o < s & slot[o].valid & slot[o].stage = S_TRK & slot[o].write.valid then
         t[slot[o].write.r % WAYS] := slot[o].write;
       end;
     end;
-    lookup(t, slot[s].q, rhit, rr);
+    lookup(t, f, slot[s].q, rhit, rr);
     assert hit = rhit & (!hit | r = rr) "lookup missed an entry of an earlier send";
     if hit then
       cover "resync hit" true;
+      cover "resync hit after a new send of the other flow"
+        exists o: slot_t do o < s & slot[o].valid & slot[o].flow != f & slot[o].isnew endexists;
       c.iv := add1(c.iv);
       slot[s].merged := c;
-      ctx_live := c;
-      ref := c;
+      ctx_live[f] := c;
+      ref[f] := c;
       slot[s].stage := S_SEG;
     else
       cover "resync miss" true;
@@ -678,8 +782,8 @@ var
   s: slot_t;
 begin
   s := first(S_SEG);
-  assert slot[s].iv >= iv_next "iv used twice";
-  iv_next := add1(slot[s].iv);
+  assert slot[s].iv >= iv_next[slot[s].flow] "iv used twice";
+  iv_next[slot[s].flow] := add1(slot[s].iv);
   slot[s].stage := S_END;
 end;
 
@@ -687,7 +791,7 @@ rule "end of send"
   !in_reset & slot[0].valid & slot[0].stage = S_END
 ==>
 begin
-  ctx_sram := slot[0].merged;
+  ctx_sram[slot[0].flow] := slot[0].merged;
   if slot[0].creq then
     push_cpl(slot[0].entry, 0);
   else
@@ -714,9 +818,13 @@ begin
 end;
 
 cover "admission waits for a credit" dma.valid & entries_used() = CREDITS & !in_reset;
-cover "context write waits for a send" core = K_EXEC & taken.op = A_CTX & slots_used() > 0;
+cover "context write waits for a send" core = K_EXEC & taken.op = A_CTX & holds(taken.flow);
 cover "core reset with a segment sent and its write-back pending"
-  in_reset & ctx_sram.iv != ref.iv;
+  in_reset & exists f: flow_t do ctx_sram[f].iv != ref[f].iv endexists;
+cover "new send of the other flow waits for the resync set"
+  !in_reset & first(S_CTX) < SLOTS & first(S_TRK) < SLOTS
+  & slot[first(S_CTX)].flow != slot[first(S_TRK)].flow
+  & slot[first(S_CTX)].q = ctx_live[slot[first(S_CTX)].flow].seq & !continues(first(S_CTX));
 
 invariant "every send in flight owns a reserved completion"
   forall s: slot_t do
@@ -729,7 +837,7 @@ invariant "slots own distinct completions"
   endforall endforall;
 
 invariant "no lost update"
-  in_reset | slots_used() > 0 | ctx_sram = ctx_live;
+  forall f: flow_t do in_reset | holds(f) | ctx_sram[f] = ctx_live[f] endforall;
 
 invariant "request fields held while requested"
   !req | !isundefined(fields.id);
