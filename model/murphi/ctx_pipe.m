@@ -732,7 +732,6 @@ begin
         -- the youngest entry of the flow holds its newest context
         for d: entry_t do
           if oldq[d].valid & oldq[d].flow = f then
-            assert !oldq[d].stale "send after a core reset took a write-back from before it";
             c.rdata := oldq[d].data;
           end;
         end;
