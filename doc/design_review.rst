@@ -298,7 +298,13 @@ payload words. Both are in the RTL.
        completed.
      - The interface's reset section states it, and that the host rebuilds
        contexts with a new SPI.
-     - None; neither model has the queue with a reset.
+     - Context pipeline model: a core reset in any cycle loses the slots and
+       the queue and clears the context valid bit, and the host then rewrites
+       every flow and sets the bit. No write-back from before the reset lands on
+       a rewritten context, and every later send starts from the host's context.
+       A copy that keeps the queue and lets a host write pass queued write-backs
+       while the bit is clear fails it, and a copy that leaves the bit set
+       reuses an IV. The model leaves out the clearing of the data registers.
    * - Q7
      - minor
      - A context access can lose two cycles to reads, not one, once the ingress
@@ -315,8 +321,14 @@ payload words. Both are in the RTL.
      - minor
      - The context pipeline model has one bank, no late hand-over and no core
        reset.
-     - Not extended; the specification lists what it leaves out.
-     - ``make model`` passes on the model as it is.
+     - The model has two banks, where the queue writes another bank's entry
+       while a read blocks the oldest, the late hand-over with the priority of
+       a waiting host access, and a core reset with the context valid bit.
+     - ``make model``. Copies that write the youngest entry outside the read
+       bank, or hand a stage-4 result over ahead of the host's flow, fail it.
+       Two banks stand for the eight and the queue has two entries. The model
+       leaves out the settle cycles and spaced admission of a host access and
+       tracker stalls, and its counters count modulo three.
 
 The review found these sound: banks cycled in turn and two banks in turn at
 one beat per cycle with at most two queue entries, same-flow runs through the
@@ -421,8 +433,13 @@ the rest stay open.
        reach.
      - Add the tracker's sources, the slot write, host writes and a second flow
        of the same set.
-     - Partly fixed: the context pipeline model has the tracker's record state
-       and the slot write; the exchange model still has one flow.
+     - The context pipeline model has the tracker's record state and the slot
+       write, and the exchange model two flows of one resync set, where a new
+       send of the other flow waits for the set as in T3. A copy whose lookup
+       waits only for its own flow's sends, and one whose host write leaves the
+       flow's record state, fail it. A run of the exchange model starts after
+       one send of each flow and has two more, because three sends over two
+       flows did not finish within the time limit.
    * - T10
      - minor
      - A new send after an unresolved retransmission of its flow waits about two
