@@ -643,29 +643,33 @@ Model checking
 --------------
 
 Two Murphi models, run by ``make model``, check the protocol state that the
-engine reads and writes back later. Both finish in about four minutes together,
-with four threads each.
+engine reads and writes back later. Both finish in about three minutes
+together, with four threads each.
 
 ============ ============================================== ============= ========
 Model        Size                                           States        Time
 ============ ============================================== ============= ========
-ctx_pipe     3 flows in one bank, 3 slots, 2 write-back     3,679,768     143 s
-             queue entries, 2-bit counters, up to 2
-             segments a send
-exchange     1 flow, 2 slots, 2 completion credits, 2       22,522,087    73 s
-             resync ways, 3 sends, 1 reset of each domain
+ctx_pipe     3 flows in two banks, 3 slots, 2 write-back    2,998,962     140 s
+             queue entries, counters modulo 3, up to 2
+             segments a send, core resets
+exchange     2 flows of one resync set, 2 slots, 2          9,940,356     39 s
+             completion credits, 2 resync ways, one send
+             of each flow before the run and 2 in it, 1
+             reset of each domain
 ============ ============================================== ============= ========
 
 The context pipeline model runs cycle by cycle with the slots, the write-back
-queue and the bank, and checks that every send sees the newest context, also
+queue and two banks, and checks that every send sees the newest context, also
 when it takes a queued write-back, that no update is lost, that IVs and IPv4
 IDs of a flow follow one another between host writes, that record numbers of
-new sends never fall, that a host write is taken within three cycles, and that
-the engine always drains. The record number takes the tracker's way in it. The
-bypass gives a slot only a first value, and the cutter, which stands for the
-tracker, gives a send its record number as it starts, from the last send it
-tracked when that was a new send of the flow and from the send's slot
-otherwise. A new send's final record number goes into every slot of its flow
+new sends never fall, that a host write is taken within three cycles, that a
+final slot of the flow of a waiting host access is handed over ahead of every
+other, that no write-back from before a core reset lands on a context that the
+host has rewritten, and that the engine always drains. The record number takes
+the tracker's way in it. The bypass gives a slot only a first value, and the
+cutter, which stands for the tracker, gives a send its record number as it
+starts, from the last send it tracked when that was a new send of the flow and
+from the send's slot otherwise. A new send's final record number goes into every slot of its flow
 as its tracking ends, and a slot hands its context to the queue, with the
 record number from the slot, only after its own tracking has ended. The
 exchange model checks the resync lookup against every entry written by
@@ -673,7 +677,9 @@ earlier sends, completion order and credits, IV reuse across a core reset, and
 the CSR crossing under both resets, where an acknowledge must never answer
 another access and no access may take effect after its ERROR. In it a send is
 admitted once the send before it has taken its context, and a retransmission
-looks the table up only once every earlier send has passed the tracker.
+looks the table up only once every earlier send has passed the tracker. Its
+two flows share one resync set, and a send of either waits for the set unless
+it continues the newest send of its flow.
 
 The models found these rules, which the design follows:
 
@@ -696,17 +702,15 @@ The models found these rules, which the design follows:
   core has seen the request low. The 16-cycle and seven-cycle waits of the
   crossing give these with margin at the specified clocks.
 
-They leave out the header store, tracker stalls, more than one bank, segment
+They leave out the header store, tracker stalls, more than two banks, segment
 delivery, host reads, host resync writes and descriptor errors. ctx_pipe also
-leaves out core resets and slots that become final after stage 4. The bench
-covers both host cases in the ctx_host run of ``make bench-probes``, but no
-model checks the loss of queued write-backs at a core reset. With one bank
-every read blocks the oldest entry, so the choice of another bank's entry is
-not seen, and with three flows the queue never lacks room for a hand-off. The
-bench reaches both, the first in the bank_rate run and the second in the
-ctx_queue case. Their 2-bit counters cannot see a context that is off by a
-multiple of four. The models were written from the documents, not derived from
-the RTL, and do not model latency.
+leaves out the settle cycles and the spaced admission of a host access, and
+its counters cannot see a context that is off by a multiple of three. The
+exchange model leaves out the write-back queue, and with three sends in a run
+over two flows it did not finish within the time limit. The bench covers both
+host cases in the ctx_host run of ``make bench-probes``. The models were
+written from the documents, their banks, hand-over, core reset and second flow
+against the RTL, and they do not model latency.
 
 Floorplan
 ---------
