@@ -41,7 +41,7 @@ Size
 Both models had to shrink to stay within the 300 s that ``make model`` gives
 each. The context pipeline model took 6,797,796 states and 437 s with counters
 modulo four, and its counters now count modulo three. With three sends in a
-run over two flows the exchange model passed 90 million states without
+run over two flows the exchange model passed 89 million states in 392 s without
 finishing, so a run starts after one send of each flow, with both first records
 in the table, and posts two more sends. The started sends are chosen so that a
 new record of one flow replaces the other flow's entry. Access ids, which are
