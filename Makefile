@@ -210,7 +210,7 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: test model-test bench-signoff xcheck xcheck-netlist scan-shift model signoff-checks
 
-test: model-test bench-signoff bench-probes bench-rates xcheck ci-flow
+test: model-test model bench-signoff bench-probes bench-rates xcheck ci-flow
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -272,7 +272,7 @@ xcheck-netlist: $(SYNTH_DIR)/tso.v
 scan-shift: $(CHECKS)/global_place.def
 	python3 scripts/scan_shift.py $(CHECKS)/global_place.v --report $(RESULTS)/scan_chains.txt
 
-# the Murphi models of the context pipeline and the send exchange, outside CI
+# the Murphi models of the context pipeline and the send exchange
 model:
 	bash model/murphi/run.sh
 

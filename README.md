@@ -72,9 +72,9 @@ global route) are of run 30, whose layout run 31 rebuilt unchanged, and
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model tests, the sign-off bench with mutants, the probes, the rate runs at 6, 8 and 12 send slots, the four-state reset check, and the flow through global placement with its checks; `TEST_JOBS` sets the parallel jobs of the bench and its builds (CI gives it the machine's cores), `NUM_CORES` those of the layout |
+| `make test` | the test command: model tests, the Murphi models, the sign-off bench with mutants, the probes, the rate runs at 6, 8 and 12 send slots, the four-state reset check, and the flow through global placement with its checks; `TEST_JOBS` sets the parallel jobs of the bench and its builds (CI gives it the machine's cores), `NUM_CORES` those of the layout |
 | `make synth`, `floorplan`, `global-place`, `place`, `reports`, `picture` | the flow stage by stage; each stage is redone only when its inputs' content changes |
-| `make model` | the Murphi models of the context pipeline and the send exchange (outside CI) |
+| `make model` | the Murphi models of the context pipeline and the send exchange (in `make test`) |
 | `make scan-shift` | a shift through every scan chain of the placed netlist |
 | `make finish`, `routed-reports` | the layout to GDS, and its routed timing at both clocks on extracted wires |
 | `make handoff` | the hand-off views of each revision (GDS, LEF abstract, gate netlist, timing models and extracted wires at SS and FF, mode SDCs) from its final database into `build/handoff/`, each checked as it is written; the views are built, not committed, and the integration notes describe them |
@@ -88,7 +88,8 @@ global route) are of run 30, whose layout run 31 rebuilt unchanged, and
 `build/` holds every result and can be a link to a folder elsewhere.
 
 The project needs the installed `signoff` command (the project's sign-off),
-OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, Python 3
+OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, the Rumur
+model checker with a C compiler, Python 3
 with pytest, and the team's synthesis, layout, simulation and equivalence
 tools, which `tools/` names with their versions and the steps they run.
 
