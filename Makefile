@@ -216,8 +216,9 @@ define bench_build
 endef
 
 # ctx_host times host context commands against the write-back queue cycle by cycle, which takes longer than
-# sign-off's bench allows a run
-PROBE_RUNS := one_beat ctx_host
+# sign-off's bench allows a run. ctx_reset checks a core reset against the write-backs that the probes find
+# queued, and sign-off's twelve runs already take its 40 s
+PROBE_RUNS := one_beat ctx_host ctx_reset
 
 bench-probes:
 	$(call bench_build,build/bench/probes,-DTSO_TB_PROBES)

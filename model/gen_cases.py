@@ -1,3 +1,4 @@
+import copy
 import itertools
 import os
 import random
@@ -1941,6 +1942,64 @@ def case_tls_room():
     return case
 
 
+def ctx_reset_flows(case):
+    # flows that all use context bank 3, plain ones with a PSP flow every fourth and a TLS flow every eighth
+    flows = []
+    for k in range(32):
+        if k % 4 == 1:
+            flows.append(Flow(case, 3 + 8 * k, MODE_PSP, mss=1448, options="none", coff=2, pver=1))
+        elif k % 8 == 3:
+            flows.append(quiet_tls(case, 3 + 8 * k, key_index=0x2c0 + k))
+        else:
+            flows.append(Flow(case, 3 + 8 * k, MODE_TCP, mss=1448, options="none"))
+    return flows
+
+
+def ctx_reset_size(flow):
+    return 1 if flow.mode == MODE_PSP else 6
+
+
+def case_ctx_reset():
+    # One-beat sends of a new flow each, all in one context bank and each with a completion, so that the
+    # write-back queue stays full while the stream runs. The bench asserts a core reset once the first
+    # sends have left and completed, while their write-backs still wait behind the reads of the bank.
+    case = Case("ctx_reset", 35, junk=True)
+    case.flows = ctx_reset_flows(case)
+    for flow in case.flows:
+        result = case.send(flow, ctx_reset_size(flow), creq=True)
+        assert result.descriptor.input_beats == 1 and len(result.segments) == 1
+    return case
+
+
+def case_ctx_reset_after():
+    # The host's contexts for the flows of ctx_reset after the core reset: the next sequence numbers and
+    # record states of every send it posted, new IPv4 IDs, a new SPI and IV counter for each PSP flow and
+    # a new key index for each TLS flow, so that no field a send shows can come from a write-back queued
+    # before the reset. Then one new send of each flow, and a second one of the first eight.
+    before = case_ctx_reset()
+    case = Case("ctx_reset_after", 36, junk=True)
+    rng = case.rng
+    flows = []
+    for old in before.flows:
+        context = before.context(old.number)
+        context = set_bits(context, *CTX_IPID, (get_bits(context, *CTX_IPID) + rng.randrange(1, MASK16)) & MASK16)
+        if old.mode == MODE_PSP:
+            context = set_bits(context, *CTX_SPI, (get_bits(context, *CTX_SPI) + rng.randrange(1, MASK32)) & MASK32)
+            context = set_bits(context, *CTX_IV, rng.getrandbits(16))
+        elif old.mode == MODE_TLS:
+            key = get_bits(context, *CTX_KEY_INDEX)
+            context = set_bits(context, *CTX_KEY_INDEX, (key + rng.randrange(1, 1 << 12)) % (1 << 12))
+        flow = copy.copy(old)
+        flow.case = case
+        flow.history = []
+        case.add_flow(flow, context)
+        flows.append(flow)
+    for flow in flows + flows[:8]:
+        result = case.send(flow, ctx_reset_size(flow), creq=len(case.results) % 3 == 0)
+        assert not result.retransmission and len(result.segments) == 1
+    return case
+
+
 CASES = [
     case_psp64k,
     case_tcp,
@@ -1981,6 +2040,8 @@ CASES = [
     case_tls_one_group,
     case_resync_last_slot,
     case_tls_room,
+    case_ctx_reset,
+    case_ctx_reset_after,
 ]
 
 

@@ -2332,6 +2332,150 @@ module tso_tb;
     run_named("psp");
   endtask
 
+  // Core reset in a stream of one-beat sends to one context bank, once the first sends have left and
+  // completed while their write-backs still wait behind the reads of that bank. The host then rebuilds
+  // the contexts with a new SPI for every PSP flow and a new key index for every TLS flow.
+  localparam int RESET_DELIVERED = 10;
+
+  bit reset_window_on = 0;
+  int reset_window_edges = 0;
+
+  // handshakes low from the assertion through the third edge after the release
+  always @(posedge clk)
+    if (reset_window_on) begin
+      if (dma_tready || cry_tvalid || cpl_valid)
+        fail($sformatf("dma_tready %b cry_tvalid %b cpl_valid %b high before edge %0d after the core reset release",
+                       dma_tready, cry_tvalid, cpl_valid, reset_window_edges + 1));
+      if (rst_n)
+        reset_window_edges++;
+      if (reset_window_edges == 3)
+        reset_window_on = 0;
+    end
+
+`ifdef TSO_TB_PROBES
+  bit reset_probe_on = 0;
+  bit reset_lost [int];
+
+  // write-backs still queued at the first edge of the reset, less the one that edge writes
+  always @(posedge clk)
+    if (reset_probe_on && !rst_n) begin
+      reset_probe_on = 0;
+      for (int e = 0; e < 4; e++)
+        if (dut.u_front.u_ctx.queue_valid[e] && !(dut.u_front.u_ctx.wb_now && dut.u_front.u_ctx.head[e]))
+          reset_lost[int'(dut.u_front.u_ctx.queue_flow[e])] = 1;
+    end
+`endif
+
+  task automatic test_ctx_reset();
+    tb_case stream;
+    tb_case rebuilt;
+    tb_case dropped;
+    logic [127:0] value;
+    logic [127:0] host_value [int];
+    logic [127:0] sent_value [int];
+    int send_of [int];
+    longint start;
+    longint released;
+    int finished;
+
+    stream = load_case("ctx_reset");
+    rebuilt = load_case("ctx_reset_after");
+    foreach (stream.contexts[i])
+      host_value[stream.contexts[i].flow] = stream.contexts[i].value;
+    foreach (stream.final_contexts[i])
+      sent_value[stream.final_contexts[i].flow] = stream.final_contexts[i].value;
+    foreach (stream.sends[s])
+      send_of[d_flow(stream.sends[s].tuser)] = s;
+    if (send_of.size() != stream.sends.size())
+      stop("ctx_reset must hold one send for each flow");
+
+    // the stream, cut once the first sends are delivered and completed
+    setup_case(stream);
+`ifdef TSO_TB_PROBES
+    reset_lost.delete();
+    reset_probe_on = 1;
+`endif
+    start_case(stream);
+    start = cycle;
+    while (seg_next < RESET_DELIVERED || cpl_next < RESET_DELIVERED) begin
+      @(posedge clk);
+      if (cycle - start > STALL_LIMIT)
+        stop($sformatf("%s: the first %0d sends never finished: %s", stream.name, RESET_DELIVERED, progress_text()));
+    end
+    if (dma_done)
+      fail($sformatf("%s: the stream had ended before the core reset", stream.name));
+
+    // asserted between edges in a cycle with dma_tready, cry_tvalid and cpl_valid all high
+    start = cycle;
+    do begin
+      @(posedge clk);
+      #(period_ns * 0.3);
+    end while (!(dma_tready && cry_tvalid && cpl_valid) && cycle - start < 100);
+    if (!(dma_tready && cry_tvalid && cpl_valid))
+      fail($sformatf("%s: no cycle with dma_tready, cry_tvalid and cpl_valid all high to assert the core reset in",
+                     stream.name));
+    reset_window_edges = 0;
+    rst_n = 0;
+    traffic_abort = 1;
+    scoreboard_on = 0;
+    dma_tvalid = 0;
+    reset_window_on = 1;
+    finished = 0;
+    foreach (stream.sends[s])
+      if (stream.sends[s].first_segment + stream.sends[s].segments <= seg_next && stream.sends[s].completion < cpl_next)
+        finished++;
+    note($sformatf("core reset with %0d of %0d sends delivered and completed", finished, stream.sends.size()));
+    @(posedge clk);
+    #(clk_skew);
+
+`ifdef TSO_TB_PROBES
+    finished = 0;
+    foreach (reset_lost[flow])
+      if (!send_of.exists(flow))
+        fail($sformatf("a write-back of flow %0d, which %s does not send, was queued at the core reset", flow,
+                       stream.name));
+      else if (stream.sends[send_of[flow]].first_segment + stream.sends[send_of[flow]].segments <= seg_next &&
+               stream.sends[send_of[flow]].completion < cpl_next)
+        finished++;
+    $display("probe: %0d write-backs queued at the core reset, %0d of sends already delivered and completed",
+             reset_lost.size(), finished);
+    if (finished == 0)
+      fail("no write-back of a send already delivered and completed was queued at the core reset");
+`endif
+    repeat (20)
+      @(posedge clk);
+
+    // every send, one at the release, consumed with status 2 while context valid is clear
+    dropped = rebuilt.invalid_context_copy(0, rebuilt.sends.size(), {rebuilt.name, " with context valid clear"});
+    release_core_reset();
+    released = cycle;
+    dma_start_at_once = 1;
+    start_case(dropped);
+    wait_case(dropped);
+    if (reset_window_on)
+      fail("the core reset release was never followed by three edges");
+    note($sformatf("dma_tready first high before edge %0d after the release", first_ready - released + 1));
+    wait_core_running();
+    reg_expect(REG_CTRL, 32'h0, 32'h1, "CTRL after the core reset");
+    finish_case(dropped);
+
+    // stored contexts: the host's, or the one send's where its write-back was written
+    foreach (host_value[flow]) begin
+      read_context(flow, value);
+      if (value != host_value[flow] && value != sent_value[flow])
+        fail($sformatf("context of flow %0d reads %032h after the core reset, expected %032h or %032h", flow, value,
+                       host_value[flow], sent_value[flow]));
+`ifdef TSO_TB_PROBES
+      else if (reset_lost.exists(flow) && value != host_value[flow])
+        fail($sformatf("context of flow %0d reads %032h after the core reset, which lost its queued write-back, expected %032h",
+                       flow, value, host_value[flow]));
+`endif
+    end
+
+    // the host's contexts and context valid, then the flows' sends
+    run_case(rebuilt);
+  endtask
+
   // until the DMA stream has waited on dma_tready for the given number of cycles
   task automatic wait_for_dma_stall(int cycles, int limit);
     int stalled;
@@ -2514,9 +2658,9 @@ module tso_tb;
   endtask
 
   // one process a test, so that no simulator function grows too large
-  string test_names [17] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
+  string test_names [18] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
                               "fabric_reset", "random", "tls_rate", "psp_rate", "bank_rate", "rates",
-                              "bank_mix", "ctx_host", "tls_follow"};
+                              "bank_mix", "ctx_host", "tls_follow", "ctx_reset"};
   int    test_code = 0;
   int    test_seed = 1;
   bit    test_finished = 0;
@@ -2538,6 +2682,7 @@ module tso_tb;
   initial begin wait (test_code == 15); test_bank_mix(); test_finished = 1; end
   initial begin wait (test_code == 16); test_ctx_host(); test_finished = 1; end
   initial begin wait (test_code == 17); test_tls_follow(); test_finished = 1; end
+  initial begin wait (test_code == 18); test_ctx_reset(); test_finished = 1; end
 
   initial begin
     int seed;
