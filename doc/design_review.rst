@@ -298,7 +298,15 @@ payload words. Both are in the RTL.
        completed.
      - The interface's reset section states it, and that the host rebuilds
        contexts with a new SPI.
-     - None; neither model has the queue with a reset.
+     - ``+test=ctx_reset`` (cases ``ctx_reset`` and ``ctx_reset_after``) in
+       ``make bench-probes``: a reset in a stream of one-beat sends to one
+       context bank, asserted with ``dma_tready``, ``cry_tvalid`` and
+       ``cpl_valid`` high while the probes find write-backs of sends
+       already delivered and completed in the queue, then sends with the
+       valid bit clear and the host's rebuilt contexts. A copy whose reset
+       leaves the valid bit set fails it, and so does a copy whose reset
+       leaves the queue's entries valid, which are then written during the
+       reset. Neither model has the queue with a reset.
    * - Q7
      - minor
      - A context access can lose two cycles to reads, not one, once the ingress
