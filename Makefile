@@ -217,8 +217,9 @@ endef
 
 # ctx_host times host context commands against the write-back queue cycle by cycle, which takes longer than
 # sign-off's bench allows a run. ctx_reset checks a core reset against the write-backs that the probes find
-# queued, and sign-off's twelve runs already take its 40 s
-PROBE_RUNS := one_beat ctx_host ctx_reset
+# queued, and sign-off's twelve runs already take its 40 s. tls_follow, a sign-off run, is repeated for the
+# deepest fill of the resync write queue, which its resync_fill case makes
+PROBE_RUNS := one_beat ctx_host ctx_reset tls_follow
 
 bench-probes:
 	$(call bench_build,build/bench/probes,-DTSO_TB_PROBES)

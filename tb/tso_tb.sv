@@ -766,6 +766,18 @@ module tso_tb;
     if ($bits(dut.u_front.start_hit) != PROBE_SLOTS)
       stop($sformatf("the design has %0d send slots, the probes %0d", $bits(dut.u_front.start_hit), PROBE_SLOTS));
 
+  // fill of the resync table's write queue
+  int unsigned resync_fill_most = 0;
+  int unsigned resync_fill_deep = 0;
+
+  always @(posedge clk)
+    if (rst_n) begin
+      if (dut.u_front.u_resync.fifo_count > resync_fill_most)
+        resync_fill_most = dut.u_front.u_resync.fifo_count;
+      if (dut.u_front.u_resync.fifo_count >= 5)
+        resync_fill_deep++;
+    end
+
   function automatic void report_collisions();
     $display("probe: %0d direct write-backs dropped at a hit, %0d dropped before stage 3, %0d dropped in their slot",
              direct_drops, early_drops, slot_drops);
@@ -774,6 +786,8 @@ module tso_tb;
              queue_hits, queue_hits_written, queue_pairs);
     $display("probe: %0d cycles of a host context access waiting on its flow's write-back, %0d lost to a send read",
              host_waits, host_losses);
+    $display("probe: the resync write queue held at most %0d entries, and five or more in %0d cycles", resync_fill_most,
+             resync_fill_deep);
   endfunction
 `endif
 
