@@ -230,6 +230,21 @@ bench-probes:
 	    || status=1; \
 	done; exit $$status
 
+# traffic within the specification that the RTL fails, kept out of make test as listed misses:
+# tls_between loses a TLS send's record state when a send of another flow comes between it and the
+# next send of its flow
+MISS_RUNS := tls_between
+
+.PHONY: bench-misses
+bench-misses:
+	$(call bench_build,build/bench/misses,)
+	status=0; for run in $(MISS_RUNS); do \
+	  build/bench/misses/Vtso_tb +test=$$run +period_ns=0.98 > build/bench/misses/$$run.log; \
+	  echo "$$run"; grep "^FIGURE\|^BENCH" build/bench/misses/$$run.log | head -8; \
+	  { grep -qx "BENCH PASS" build/bench/misses/$$run.log && ! grep -q "BENCH FAIL" build/bench/misses/$$run.log; } \
+	    || status=1; \
+	done; exit $$status
+
 # the rate runs at the chosen slot count and at two others, side by side, each with its output kept
 # together. Every run is made even after a failure, and any failure fails the target.
 RATE_SLOTS := 6 8 12

@@ -2000,6 +2000,28 @@ def case_ctx_reset_after():
     return case
 
 
+def case_tls_between():
+    # A new TLS send that starts two bytes into the header of an empty record, so that its first word ends
+    # that record and an empty one after it, a TLS send of another flow right behind it, and a new send of
+    # the first flow right behind that one, which starts from the record state that the first send left.
+    case = Case("tls_between", 37, junk=True)
+    flows = []
+    others = []
+    for turn in range(3):
+        flow = Flow(case, 1620 + turn, MODE_TLS, mss=1448, options="none", key_index=0x1d8 + turn,
+                    record=(2, 0, 30), records=lambda rng: 62)
+        flow.stream = TlsStream(NonZeroRandom(flow.number), flow.next_seq, flow.stream.chooser, 2, 0, first=(0, 62))
+        flows.append(flow)
+        others.append(quiet_tls(case, 1630 + turn, key_index=0x1e8 + turn))
+    for flow, other, sizes in zip(flows, others, ((70, 60, 74), (70, 6, 74), (70, 60, 6))):
+        case.gap(24)
+        first = case.send(flow, sizes[0])
+        case.send(other, sizes[1])
+        result = case.send(flow, sizes[2])
+        assert tls_fields(result.segments[0])["offset"] != tls_fields(first.segments[0])["offset"]
+    return case
+
+
 CASES = [
     case_psp64k,
     case_tcp,
@@ -2042,6 +2064,7 @@ CASES = [
     case_tls_room,
     case_ctx_reset,
     case_ctx_reset_after,
+    case_tls_between,
 ]
 
 

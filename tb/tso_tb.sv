@@ -2672,9 +2672,9 @@ module tso_tb;
   endtask
 
   // one process a test, so that no simulator function grows too large
-  string test_names [18] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
+  string test_names [19] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
                               "fabric_reset", "random", "tls_rate", "psp_rate", "bank_rate", "rates",
-                              "bank_mix", "ctx_host", "tls_follow", "ctx_reset"};
+                              "bank_mix", "ctx_host", "tls_follow", "ctx_reset", "tls_between"};
   int    test_code = 0;
   int    test_seed = 1;
   bit    test_finished = 0;
@@ -2697,6 +2697,7 @@ module tso_tb;
   initial begin wait (test_code == 16); test_ctx_host(); test_finished = 1; end
   initial begin wait (test_code == 17); test_tls_follow(); test_finished = 1; end
   initial begin wait (test_code == 18); test_ctx_reset(); test_finished = 1; end
+  initial begin wait (test_code == 19); run_named("tls_between"); test_finished = 1; end
 
   initial begin
     int seed;

@@ -41,7 +41,7 @@ estimated power, so those figures are estimates.
 | 64 KB PSP send, first input beat to last output beat | at most 1,160 cycles | 1,143 | run 31, ce07789 |
 | First output beat after a send's first input beat | at most 14 cycles | 11 to 13 over the sign-off bench's runs; a TLS retransmission right behind a TLS send of its resync set can exceed it (open) | run 31, ce07789 |
 | One beat per cycle out | sustained, `SEND_SLOTS` 6 to 12 | 100 output beats per 100 cycles in every rate run of the sign-off bench (run 31), and at 6, 8 and 12 slots for TLS sends of 2, 4 and 8 beats, PSP sends of 8 and 16 beats and one-beat sends cycling the context banks; 51 for one-beat sends that all use one context bank and 77 to 80 for one-beat and two-beat sends alternating in one bank, the single-port bound (open) | run 31, ce07789; `make bench-rates` in a CI trial of 0a40384 |
-| Listed misses | none | none: `tls_mixed` and `resync_fill` pass in the sign-off bench | run 31, ce07789 |
+| Listed misses | none | `tls_between`: a TLS send of another flow between two new sends of one flow leaves the second starting from a stale record state (`make bench-misses`, open); `tls_mixed` and `resync_fill` pass in the sign-off bench | run 31, ce07789; `runs/bench_reset_resync.rst` |
 | Cells | about 50,000 in the plan; derived by unit in the specification's Size section | 113,730 synthesized cells by sign-off's count (32,993 registers), 140,314 placed | run 31, ce07789 |
 | Hold-repair buffers | | 8,390, by endpoint class in `make routed-reports` | run 30, 18d402c (the same layout as run 31) |
 | Utilization | 52% at the start | 52.1% at the freeze of the outline; 61.8% routed | run 16; run 31, ce07789 |
@@ -79,7 +79,8 @@ global route) are of run 30, whose layout run 31 rebuilt unchanged, and
 | `make finish`, `routed-reports` | the layout to GDS, and its routed timing at both clocks on extracted wires |
 | `make handoff` | the hand-off views of each revision (GDS, LEF abstract, gate netlist, timing models and extracted wires at SS and FF, mode SDCs) from its final database into `build/handoff/`, each checked as it is written; the views are built, not committed, and the integration notes describe them |
 | `make signoff` | the layout rebuilt where needed, then one after the other: the base's whole sign-off run and the own checks of its final netlist and layout, then the ECO rounds with the whole sign-off run and own check of `tso_eco`; `SIGNOFF_JOBS` (8) sets each run's jobs, and the two runs side by side ran a 47 GB machine out of memory |
-| `make bench-probes`, `bench-rates` | the bench with the context pipeline's collision and host-access probes (in `make test`), and the rate runs at 6, 8 and 12 send slots |
+| `make bench-probes`, `bench-rates` | the bench with the context pipeline's collision and host-access probes, a core reset against the write-back queue and the resync write queue's fill (in `make test`), and the rate runs at 6, 8 and 12 send slots |
+| `make bench-misses` | the listed misses, traffic within the specification that the RTL fails (outside `make test`) |
 | `make pictures-routed` | the routed layout, its cells coloured by unit and the global route's overflow, into `doc/` |
 | `make unit-size` | synthesis with every module kept: registers, cells and area by unit, and the register groups of over 1,000 bits |
 | `make eco` | the clock-raise revision `tso_eco`: the ECO rounds on a copy of the routed base, to the variant's GDS |
