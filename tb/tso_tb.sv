@@ -2357,7 +2357,10 @@ module tso_tb;
   // handshakes low from the assertion through the third edge after the release
   always @(posedge clk)
     if (reset_window_on) begin
-      if (dma_tready || cry_tvalid || cpl_valid)
+      if ((dma_tready || cry_tvalid || cpl_valid) && !rst_n)
+        fail($sformatf("dma_tready %b cry_tvalid %b cpl_valid %b high in the core reset", dma_tready, cry_tvalid,
+                       cpl_valid));
+      else if (dma_tready || cry_tvalid || cpl_valid)
         fail($sformatf("dma_tready %b cry_tvalid %b cpl_valid %b high before edge %0d after the core reset release",
                        dma_tready, cry_tvalid, cpl_valid, reset_window_edges + 1));
       if (rst_n)
