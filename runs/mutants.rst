@@ -122,3 +122,18 @@ queue five deep with the ways in that order, which no case reaches; the other
 four rest on admission rules that keep their logic out of use, by reasoning or
 by the probe. The draw stays below the bar and ``mutant_seeds`` stays open. No
 proof of equivalence was run for any of them.
+
+Seed 3 and the resync write queue
+---------------------------------
+
+The draw was run again on commit 15e1307, which adds the core reset run and
+the listed miss ``tls_between`` outside sign-off's bench (``signoff run
+signoff/tso.toml --only lock,design,bench,mutants --seed 3 -j 3``): 25 of 30
+caught, 15 of 20 in control, with the five survivors above. For mutant 7 a
+probe build ran about 4,500 runs of generated TLS traffic in search of a write
+queue five deep, and the deepest fill was four. Admission takes a send while a
+TLS send is still short of the tracker only with at most one entry queued, and
+the send behind a last beat only with at most two, which leaves few lookups to
+hold the queue once it fills. That is a measurement and not a proof (run record
+Core reset against the write-back queue, and the resync write queue's fill). No
+case reaches mutant 7, and the draw stays below the bar.

@@ -55,7 +55,7 @@ estimated power, so those figures are estimates.
 | DRC, LVS | clean | drc passed (0 judged markers on 168 of 840 windows), lvs passed | run 31, ce07789 |
 | Static IR drop | at most 3% per rail | 1.56% VDD, 2.01% VSS | run 31, ce07789 |
 | Line and branch coverage | at least 90% | 98.7% and 98.4% | run 31, ce07789 |
-| Mutants caught | 26 of 30, 14 of 20 in control | default draw 29 of 30 and 15 of 20 (run 31); seed 2: 26 of 30 and 18 of 20; seed 3: 25 of 30 and 15 of 20, below the bar (open, `runs/mutants.rst`) | run 31; `signoff run --only mutants --seed N` on 18d402c and ce07789 |
+| Mutants caught | 26 of 30, 14 of 20 in control | default draw 29 of 30 and 15 of 20 (run 31); seed 2: 26 of 30 and 18 of 20; seed 3: 25 of 30 and 15 of 20, below the bar (open, `runs/mutants.rst`) | run 31; `signoff run --only mutants --seed N` on 18d402c and ce07789, seed 3 again on 15e1307 |
 | Clock skew over all registers | 75 ps, derived in the specification's Clocking section (60 ps in the plan) | 53.1 ps slow, 33.6 ps fast, on sign-off's wires; port registers within 32.2 ps of the mean against 30 ps (open) | run 31, `scripts/check_clocks.tcl` |
 | Sign-off at 980 ps | SIGNOFF PASS | **SIGNOFF PASS tso**: 28 checks passed, 6 not applicable | run 31, ce07789 |
 | Sign-off at 940 ps | SIGNOFF PASS for `tso_eco` | no verdict: stopped by the out-of-memory killer beside the base's run; frozen open under the tool's row (open) | run 31, ce07789 |
