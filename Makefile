@@ -231,8 +231,10 @@ define bench_build
 endef
 
 # ctx_host times host context commands against the write-back queue cycle by cycle, which takes longer than
-# sign-off's bench allows a run
-PROBE_RUNS := one_beat ctx_host
+# sign-off's bench allows a run. ctx_reset checks a core reset against the write-backs that the probes find
+# queued, and sign-off's twelve runs already take its 40 s. tls_follow, a sign-off run, is repeated for the
+# deepest fill of the resync write queue, which its resync_fill case makes
+PROBE_RUNS := one_beat ctx_host ctx_reset tls_follow
 
 bench-probes:
 	$(call bench_build,build/bench/probes,-DTSO_TB_PROBES)
@@ -240,6 +242,21 @@ bench-probes:
 	  build/bench/probes/Vtso_tb +test=$$run +period_ns=0.98 > build/bench/probes/$$run.log; \
 	  echo "$$run"; grep "^probe\|^FIGURE\|^BENCH\|waited\|matched" build/bench/probes/$$run.log; \
 	  { grep -qx "BENCH PASS" build/bench/probes/$$run.log && ! grep -q "BENCH FAIL" build/bench/probes/$$run.log; } \
+	    || status=1; \
+	done; exit $$status
+
+# traffic within the specification that the RTL fails, kept out of make test as listed misses:
+# tls_between loses a TLS send's record state when a send of another flow comes between it and the
+# next send of its flow
+MISS_RUNS := tls_between
+
+.PHONY: bench-misses
+bench-misses:
+	$(call bench_build,build/bench/misses,)
+	status=0; for run in $(MISS_RUNS); do \
+	  build/bench/misses/Vtso_tb +test=$$run +period_ns=0.98 > build/bench/misses/$$run.log; \
+	  echo "$$run"; grep "^FIGURE\|^BENCH" build/bench/misses/$$run.log | head -8; \
+	  { grep -qx "BENCH PASS" build/bench/misses/$$run.log && ! grep -q "BENCH FAIL" build/bench/misses/$$run.log; } \
 	    || status=1; \
 	done; exit $$status
 

@@ -298,7 +298,16 @@ payload words. Both are in the RTL.
        completed.
      - The interface's reset section states it, and that the host rebuilds
        contexts with a new SPI.
-     - Context pipeline model: a core reset in any cycle loses the slots and
+     - ``+test=ctx_reset`` (cases ``ctx_reset`` and ``ctx_reset_after``) in
+       ``make bench-probes``: a reset in a stream of one-beat sends to one
+       context bank, asserted with ``dma_tready``, ``cry_tvalid`` and
+       ``cpl_valid`` high while the probes find write-backs of sends
+       already delivered and completed in the queue, then sends with the
+       valid bit clear and the host's rebuilt contexts. A copy whose reset
+       leaves the valid bit set fails it, and so does a copy whose reset
+       leaves the queue's entries valid, which are then written during the
+       reset.
+       Context pipeline model: a core reset in any cycle loses the slots and
        the queue and clears the context valid bit, and the host then rewrites
        every flow and sets the bit. No write-back from before the reset lands on
        a rewritten context, and every later send starts from the host's context.

@@ -1,3 +1,4 @@
+import copy
 import itertools
 import os
 import random
@@ -1941,6 +1942,86 @@ def case_tls_room():
     return case
 
 
+def ctx_reset_flows(case):
+    # flows that all use context bank 3, plain ones with a PSP flow every fourth and a TLS flow every eighth
+    flows = []
+    for k in range(32):
+        if k % 4 == 1:
+            flows.append(Flow(case, 3 + 8 * k, MODE_PSP, mss=1448, options="none", coff=2, pver=1))
+        elif k % 8 == 3:
+            flows.append(quiet_tls(case, 3 + 8 * k, key_index=0x2c0 + k))
+        else:
+            flows.append(Flow(case, 3 + 8 * k, MODE_TCP, mss=1448, options="none"))
+    return flows
+
+
+def ctx_reset_size(flow):
+    return 1 if flow.mode == MODE_PSP else 6
+
+
+def case_ctx_reset():
+    # One-beat sends of a new flow each, all in one context bank and each with a completion, so that the
+    # write-back queue stays full while the stream runs. The bench asserts a core reset once the first
+    # sends have left and completed, while their write-backs still wait behind the reads of the bank.
+    case = Case("ctx_reset", 35, junk=True)
+    case.flows = ctx_reset_flows(case)
+    for flow in case.flows:
+        result = case.send(flow, ctx_reset_size(flow), creq=True)
+        assert result.descriptor.input_beats == 1 and len(result.segments) == 1
+    return case
+
+
+def case_ctx_reset_after():
+    # The host's contexts for the flows of ctx_reset after the core reset: the next sequence numbers and
+    # record states of every send it posted, new IPv4 IDs, a new SPI and IV counter for each PSP flow and
+    # a new key index for each TLS flow, so that no field a send shows can come from a write-back queued
+    # before the reset. Then one new send of each flow, and a second one of the first eight.
+    before = case_ctx_reset()
+    case = Case("ctx_reset_after", 36, junk=True)
+    rng = case.rng
+    flows = []
+    for old in before.flows:
+        context = before.context(old.number)
+        context = set_bits(context, *CTX_IPID, (get_bits(context, *CTX_IPID) + rng.randrange(1, MASK16)) & MASK16)
+        if old.mode == MODE_PSP:
+            context = set_bits(context, *CTX_SPI, (get_bits(context, *CTX_SPI) + rng.randrange(1, MASK32)) & MASK32)
+            context = set_bits(context, *CTX_IV, rng.getrandbits(16))
+        elif old.mode == MODE_TLS:
+            key = get_bits(context, *CTX_KEY_INDEX)
+            context = set_bits(context, *CTX_KEY_INDEX, (key + rng.randrange(1, 1 << 12)) % (1 << 12))
+        flow = copy.copy(old)
+        flow.case = case
+        flow.history = []
+        case.add_flow(flow, context)
+        flows.append(flow)
+    for flow in flows + flows[:8]:
+        result = case.send(flow, ctx_reset_size(flow), creq=len(case.results) % 3 == 0)
+        assert not result.retransmission and len(result.segments) == 1
+    return case
+
+
+def case_tls_between():
+    # A new TLS send that starts two bytes into the header of an empty record, so that its first word ends
+    # that record and an empty one after it, a TLS send of another flow right behind it, and a new send of
+    # the first flow right behind that one, which starts from the record state that the first send left.
+    case = Case("tls_between", 37, junk=True)
+    flows = []
+    others = []
+    for turn in range(3):
+        flow = Flow(case, 1620 + turn, MODE_TLS, mss=1448, options="none", key_index=0x1d8 + turn,
+                    record=(2, 0, 30), records=lambda rng: 62)
+        flow.stream = TlsStream(NonZeroRandom(flow.number), flow.next_seq, flow.stream.chooser, 2, 0, first=(0, 62))
+        flows.append(flow)
+        others.append(quiet_tls(case, 1630 + turn, key_index=0x1e8 + turn))
+    for flow, other, sizes in zip(flows, others, ((70, 60, 74), (70, 6, 74), (70, 60, 6))):
+        case.gap(24)
+        first = case.send(flow, sizes[0])
+        case.send(other, sizes[1])
+        result = case.send(flow, sizes[2])
+        assert tls_fields(result.segments[0])["offset"] != tls_fields(first.segments[0])["offset"]
+    return case
+
+
 CASES = [
     case_psp64k,
     case_tcp,
@@ -1981,6 +2062,9 @@ CASES = [
     case_tls_one_group,
     case_resync_last_slot,
     case_tls_room,
+    case_ctx_reset,
+    case_ctx_reset_after,
+    case_tls_between,
 ]
 
 
