@@ -304,6 +304,14 @@ Throughput          One-beat sends of different flows that all use one context
                     bound. Every other pattern of the rate runs is at 100.
 First beat          A TLS retransmission right behind a TLS send of its resync
                     set can exceed the 14-cycle bound (the interface states it).
+Record state        A one-word TLS send of another flow between two new TLS
+                    sends of one flow, with the record tracker a cycle behind
+                    its input, leaves the second send starting from the record
+                    state that the first started from, so its segments'
+                    record fields, its resync entries and the flow's stored
+                    context are wrong. The signed-off RTL has this fault, and
+                    the fix waits for the next freeze. No traffic rule for
+                    the host that avoids it has been verified.
 Routing overflow    The global route of runs 30 and 31 overflows by 2,711
                     tracks (1,567 in run 28, mostly over output buffer banks
                     2 and 3 and at the pin edges of header banks 1 and 2),
