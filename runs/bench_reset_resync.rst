@@ -199,4 +199,5 @@ Open
 - Two generated patterns gave a first output beat 15 cycles after the first
   input beat. They were not checked against the interface's exception for
   sends that wait on their resync set.
-- Q6 has no model, and Q9 stays without a test.
+- Q9 has no bench test. The context pipeline model covers it, and Q6 as well
+  (Models of the write-back queue and the tracker hand-off, ``runs/model_context.rst``).
