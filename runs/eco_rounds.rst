@@ -155,3 +155,18 @@ about half an hour in the out-of-memory killer stopped both runs. The base was
 then signed off alone (``signoff_run31.rst``); the ECO revision's whole
 sign-off was not run again, so it has no verdict. ``make signoff`` now runs the
 two one after the other.
+
+Run 32
+------
+
+``make eco-signoff NUM_CORES=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` on a
+clean clone of 682d7d9 rebuilt the base and ran both rounds again, with the
+same log lines and table as run 31: nothing to fix, 0 cells touched, both
+netlists equivalent (exit 0), 11.99% SLVT. The ECO's final DEF has the base's
+checksum.
+
+Its sign-off then ran alone and ended SIGNOFF OPEN for ``tso_eco``: every check
+passed but ``frozen``, which stopped on "frozen.start is the final layout
+itself" as before (``signoff_run32.rst``). Sign-off's own timing at 0.94 ns
+gave setup +28.1 ps at SS (``dma_tdata[82]`` into ``u_front.u_ingress.ready_q``)
+and +231.6 ps at FF, and hold +24.4 ps at SS and +7.4 ps at FF, in both modes.

@@ -91,6 +91,7 @@ Run Stage reached                Slack 0.94  TNS     Hold     Overflow     Fault
 29  GDS, routed reports          +4.0 ps     0       +10.0 ps 1,744 tracks 0        46,174 (62%)   ``timing_admission.rst``
 30  GDS, routed reports          +0.1 ps     0       +10.0 ps 2,711 tracks 0        46,459 (62%)   ``timing_admission.rst``
 31  GDS, full sign-off           +0.1 ps     0       +10.0 ps 2,711 tracks 0        46,459 (62%)   ``signoff_run31.rst``
+32  GDS, ECO sign-off            +0.1 ps     0       +10.0 ps 2,711 tracks 0        46,459 (62%)   ``signoff_run32.rst``
 === ============================ =========== ======= ======== ============ ======== ============== ==============================
 
 Run 31 is the sign-off of a clean clone of commit ce07789 (the RTL frozen at
@@ -98,6 +99,12 @@ Run 31 is the sign-off of a clean clone of commit ce07789 (the RTL frozen at
 Its layout is run 30's byte for byte. The ECO revision's sign-off was stopped
 by the out-of-memory killer beside the base's, and has no verdict
 (``signoff_run31.rst``).
+
+Run 32 is the sign-off of the ECO revision alone, on a clean clone of commit
+682d7d9, which rebuilt a layout with run 31's figures (the base's and the ECO's DEF
+have one checksum). It ended SIGNOFF OPEN for ``tso_eco``: 28 checks passed, with setup
++28.1 ps and hold +7.4 ps at 0.94 ns, and the frozen check open under its tool
+row (``signoff_run32.rst``).
 
 Runs 28A to 28D take the RTL of d331222 with memories moved off the middle
 of the datapath; run 28D's floorplan is commit 614c59e, and its routed layout
