@@ -12,27 +12,38 @@ base revision and 0.94 ns after the timing ECO.
 ![tso after routing, run 31](doc/tso_routed.png)
 
 **Status: the base revision `tso` is signed off at 0.98 ns; the ECO revision
-`tso_eco` is not.** Run 31, the sign-off of a clean clone of commit ce07789
-(the RTL frozen at 18d402c), ended **SIGNOFF PASS tso** with all 28 checks
-that apply passed and its record in `runs/signoff.csv`
-(`runs/signoff_run31.rst`). One own check failed on that layout: a port
-register is clocked 32.2 ps from the mean arrival against the specification's
-30 ps.
+`tso_eco` ends SIGNOFF OPEN at 0.94 ns on one check that the sign-off tool
+cannot judge.** Run 31, the sign-off of a clean clone of commit ce07789 (the
+RTL frozen at 18d402c), ended **SIGNOFF PASS tso** with all 28 checks that
+apply passed (`runs/signoff_run31.rst`). Run 32, the sign-off of `tso_eco`
+alone on a clean clone of commit 682d7d9, passed 28 checks and left `frozen`
+open (`runs/signoff_run32.rst`). Both records are in `runs/signoff.csv`.
 
-The ECO revision's rounds found nothing to fix at 0.94 ns on run 31's base
-(setup +23.1 ps, hold +7.4 ps, 0 cells touched), so its layout is the base's.
-Its own whole sign-off has no verdict: run beside the base's, both were
-stopped by the machine's out-of-memory killer, and it was not run again
-alone. Its frozen check stays open, since the sign-off tool refuses a layout
-equal to its start. Every open item stands in `signoff/pending`, and no
-release has been tagged.
+The ECO's rounds found nothing to fix at 0.94 ns (setup +23.1 ps, hold +7.4 ps
+on the router's extracted wires, 0 cells touched), because the base is
+repaired against 0.94 ns already, so the ECO's layout is the base's. The
+sign-off tool's frozen check refuses a final layout equal to its start, and
+`make eco-check` stands in for it.
+
+Three findings stand against the signed-off RTL and layout. The testbench
+found a functional fault after the freeze (`tls_between`): with the record
+tracker a cycle behind its input, a one-word TLS send of another flow between
+two new TLS sends of one flow leaves the second starting from a stale record
+state. Its cause and a candidate fix are in `runs/tls_between.rst`, and the
+fix waits for the next freeze, which needs a new layout and sign-off. The own
+clock check fails on one port register, clocked 32.2 ps from the mean arrival
+against the specification's 30 ps. The seed-3 mutant draw is one below its
+bar. Every open item stands in `signoff/pending`, and no release has been
+tagged.
 
 ## Targets and results
 
 Each figure names the run that made it and the commit it ran on. Run 31 is the
 sign-off of a clean clone of commit ce07789, whose RTL is the freeze of
-18d402c (`runs/signoff_run31.rst`); its layout is run 30's byte for byte, and
-`runs/signoff.csv` holds its record. Timing through the memories rests on
+18d402c (`runs/signoff_run31.rst`); its layout is run 30's byte for byte. Run
+32 is the sign-off of `tso_eco` on a clean clone of commit 682d7d9, with the
+same RTL and flow and a layout with run 31's figures
+(`runs/signoff_run32.rst`). `runs/signoff.csv` holds both records. Timing through the memories rests on
 their typical views with a 10% derate, and power and IR drop on the memories'
 estimated power, so those figures are estimates.
 
@@ -46,22 +57,23 @@ estimated power, so those figures are estimates.
 | Hold-repair buffers | | 8,390, by endpoint class in `make routed-reports` | run 30, 18d402c (the same layout as run 31) |
 | Utilization | 52% at the start | 52.1% at the freeze of the outline; 61.8% routed | run 16; run 31, ce07789 |
 | Core clock, base | 980 ps | sign-off: setup +52.9 ps slow (`dma_tdata[82]` into the ingress's `ready_q`), +256.4 ps fast; hold +24.4 ps slow, +7.4 ps fast | run 31, ce07789 |
-| Core clock, ECO | 940 ps, WNS and hold at or above zero at every corner | the ECO's rounds on the router's extracted wires: setup +23.1 ps slow and +225.5 ps fast, hold +24.2 ps slow and +7.4 ps fast; not judged by a sign-off (open) | run 31, ce07789, `runs/eco_rounds.rst` |
-| ECO rounds | at most 5% of instances touched; each round proven equivalent | rounds 1 and 2: nothing to fix, 0 cells added, removed, resized or moved (0%), each netlist proven equivalent to the RTL | run 31, ce07789 |
-| SLVT share | at most 32% of cells | 12.0% (11.99% in the ECO check) | run 31, ce07789 |
-| I/O budgets | base: DMA 343 ps, crypto 392 ps, completions 490 ps, AHB-Lite 1.0 ns; ECO: 329, 376, 470 ps and 1.0 ns | base met in sign-off (slack 39 of 39, worst path from `dma_tdata[82]`); ECO's budgets met in its rounds' timing, no sign-off | run 31, ce07789 |
-| SRAM power assumptions | estimates: 1.5 mW a context or header bank, 0.8 mW a resync bank, 0.6 mW an output buffer bank; typical-only views with a 10% derate | used by sign-off's power (166.6 mW, 116.9 mW of it in the memories) and IR drop | run 31, ce07789 |
+| Core clock, ECO | 940 ps, WNS and hold at or above zero at every corner | sign-off: setup +28.1 ps slow (`dma_tdata[82]` into the ingress's `ready_q`), +231.6 ps fast; hold +24.4 ps slow, +7.4 ps fast, in both modes | run 32, 682d7d9 |
+| ECO rounds | at most 5% of instances touched; each round proven equivalent | rounds 1 and 2: nothing to fix (setup +23.1 ps and hold +7.4 ps at 0.94 ns on the router's extracted wires), 0 cells added, removed, resized or moved (0%), each netlist proven equivalent to the RTL | runs 31 and 32, ce07789 and 682d7d9, `runs/eco_rounds.rst` |
+| SLVT share | at most 32% of cells | 12.0% (11.99% in the ECO check) | runs 31 and 32 |
+| I/O budgets | base: DMA 343 ps, crypto 392 ps, completions 490 ps, AHB-Lite 1.0 ns; ECO: 329, 376, 470 ps and 1.0 ns | met in sign-off at both clocks (slack 39 of 39, worst path from `dma_tdata[82]`) | runs 31 and 32 |
+| SRAM power assumptions | estimates: 1.5 mW a context or header bank, 0.8 mW a resync bank, 0.6 mW an output buffer bank; typical-only views with a 10% derate | used by sign-off's power (166.6 mW at 0.98 ns, 116.9 mW of it in the memories; 172.3 mW at 0.94 ns) and IR drop | runs 31 and 32 |
 | Routing | no overflow, no DRC | router: no fault, sign-off's routing passed; global-route overflow 2,711 tracks (open, `runs/route_overflow.rst`) | runs 30 and 31 |
-| DRC, LVS | clean | drc passed (0 judged markers on 168 of 840 windows), lvs passed | run 31, ce07789 |
-| Static IR drop | at most 3% per rail | 1.56% VDD, 2.01% VSS | run 31, ce07789 |
+| DRC, LVS | clean | drc passed (0 judged markers on 168 of 840 windows), lvs passed, for each revision | runs 31 and 32 |
+| Static IR drop | at most 3% per rail | 1.56% VDD, 2.01% VSS at 0.98 ns; 1.62% and 2.09% at 0.94 ns | runs 31 and 32 |
 | Line and branch coverage | at least 90% | 98.7% and 98.4% | run 31, ce07789 |
 | Mutants caught | 26 of 30, 14 of 20 in control | default draw 29 of 30 and 15 of 20 (run 31); seed 2: 26 of 30 and 18 of 20; seed 3: 25 of 30 and 15 of 20, below the bar (open, `runs/mutants.rst`) | run 31; `signoff run --only mutants --seed N` on 18d402c and ce07789, seed 3 again on 15e1307 |
 | Clock skew over all registers | 75 ps, derived in the specification's Clocking section (60 ps in the plan) | 53.1 ps slow, 33.6 ps fast, on sign-off's wires; port registers within 32.2 ps of the mean against 30 ps (open) | run 31, `scripts/check_clocks.tcl` |
 | Sign-off at 980 ps | SIGNOFF PASS | **SIGNOFF PASS tso**: 28 checks passed, 6 not applicable | run 31, ce07789 |
-| Sign-off at 940 ps | SIGNOFF PASS for `tso_eco` | no verdict: stopped by the out-of-memory killer beside the base's run; frozen open under the tool's row (open) | run 31, ce07789 |
-| GDS of both revisions | built | built by `make finish` and `make eco`, the base's judged by drc and lvs; the ECO's is the base's | run 31, ce07789 |
-| ECO scripts | readable Tcl rounds on the routed database | `eco/round_1.tcl` (functional mode at 0.94 ns) and `eco/round_2.tcl` (shift mode), run by `make eco` | run 31, ce07789 |
-| Hand-off views | built for each revision | `make handoff` built and checked the views of both revisions from run 31's databases | run 31, ce07789 |
+| Sign-off at 940 ps | SIGNOFF PASS for `tso_eco` | **SIGNOFF OPEN tso_eco**: 28 checks passed; `frozen` open under its tool row, since the tool refuses a final layout equal to its start (open) | run 32, 682d7d9 |
+| GDS of both revisions | built | built by `make finish` and `make eco` and judged by drc and lvs; the ECO's is the base's | runs 31 and 32 |
+| ECO scripts | readable Tcl rounds on the routed database | `eco/round_1.tcl` (functional mode at 0.94 ns) and `eco/round_2.tcl` (shift mode), run by `make eco` | runs 31 and 32 |
+| Hand-off views | built for each revision | `make handoff` built and checked the views of both revisions from their final databases | runs 31 and 32 |
+| Release 1.0 | `signoff run --release` on both revisions; tag `v1.0` after a `make signoff` of the tagged commit | not run and not tagged: the release bars allow nothing open, the items of `signoff/pending` are open, and the fix of `tls_between` needs a new freeze; one `make signoff` of both revisions takes about six hours on this machine (10,241 s and 11,476 s in runs 31 and 32) | |
 
 The routed picture above, `doc/tso_units.png` (the cells coloured by unit,
 with the macros) and `doc/tso_congestion.png` (the overflow of the final
