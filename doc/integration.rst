@@ -14,8 +14,8 @@ Views
 ``make handoff`` writes the views of each revision from its final database
 into ``build/handoff/tso`` and ``build/handoff/tso_eco``. They are built, not
 committed. The views of ``tso_eco`` are built once its final database exists.
-Both revisions' views were last built and checked from the databases of run 31
-(a clean clone of commit ce07789), whose ECO rounds changed nothing, so the two
+Both revisions' views were last built and checked from the databases of run 32
+(a clean clone of commit 682d7d9), whose ECO rounds changed nothing, so the two
 sets are the same layout's.
 
 ================================ ===============================================================
@@ -292,10 +292,11 @@ Item                State
 Sign-off            The base ``tso`` has SIGNOFF PASS from run 31, the
                     sign-off of a clean clone of commit ce07789 (the RTL
                     frozen at 18d402c): setup +52.9 ps at 0.98 ns and hold
-                    +7.4 ps at the fast corner. The ECO revision has no
-                    verdict (its sign-off ran out of memory beside the
-                    base's), and its frozen check stands open on the
-                    sign-off tool's refusal of a layout equal to its start.
+                    +7.4 ps at the fast corner. The ECO revision ends SIGNOFF
+                    OPEN in run 32 (commit 682d7d9): setup +28.1 ps at 0.94 ns
+                    and hold +7.4 ps, with every check passed but the frozen
+                    check, which the sign-off tool cannot run on a layout
+                    equal to its start.
 Clock spread        The own clock check fails on one port register,
                     ``u_front.u_ingress.start_new``, 32.2 ps after the mean
                     arrival against the specification's 30 ps (Clocks above).
@@ -322,8 +323,8 @@ Cell count          113,754 cells in synthesis for the current RTL (by unit in
                     buffer's metadata queue could be a memory.
 Mutants             The default draw catches 29 of 30 on the current RTL. Seeds 2
                     and 3 are reported in ``signoff/pending``.
-ECO revision        Its rounds found nothing to fix on run 31's base (setup
-                    +23.1 ps and hold +7.4 ps at 0.94 ns on extracted wires),
-                    so its layout and its views are the base's. It has no
-                    sign-off verdict.
+ECO revision        Its rounds found nothing to fix on the base of runs 31
+                    and 32 (setup +23.1 ps and hold +7.4 ps at 0.94 ns on the
+                    router's extracted wires), so its layout and its views
+                    are the base's.
 =================== ===============================================================
