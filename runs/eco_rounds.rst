@@ -170,3 +170,10 @@ passed but ``frozen``, which stopped on "frozen.start is the final layout
 itself" as before (``signoff_run32.rst``). Sign-off's own timing at 0.94 ns
 gave setup +28.1 ps at SS (``dma_tdata[82]`` into ``u_front.u_ingress.ready_q``)
 and +231.6 ps at FF, and hold +24.4 ps at SS and +7.4 ps at FF, in both modes.
+
+The rounds were also run on a layout of the RTL with the candidate fix of
+``tls_between`` (Record state between two sends of a flow, ``runs/tls_between.rst``),
+which missed 0.94 ns by 14.6 ps at the slow corner before the ECO. Round 1
+resized two cells, moved one and routed five nets again, and setup rose to
++2.2 ps. Sign-off's frozen check passed all 10 items on that ECO, so its
+refusal in runs 28, 31 and 32 comes only from a layout equal to its start.

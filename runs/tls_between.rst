@@ -246,3 +246,44 @@ the state queue or the resync write queue under backpressure from the crypto
 engine, were not tried. The rule that a retransmission of the flow cannot
 reach the tracker in the ``finish`` cycle rests on the admission rule and was
 not tested.
+
+Laid out
+--------
+
+The candidate fix was applied to a clean clone of commit aae0a31, left
+uncommitted, and taken through the flow with ``make bench-misses`` and ``make
+finish routed-reports NUM_CORES=6`` (16 min 37 s). ``tls_between`` passed
+(``BENCH PASS``). The routed layout has 137,844 logic cells (10.3% SLVT), and
+the routed reports on extracted wires gave, in ps:
+
+============= ============ ============ ========= =========
+Clock         Setup slow   Setup fast   Hold slow Hold fast
+============= ============ ============ ========= =========
+0.98 ns       +24.2        +233.0       +12.1     +6.2
+0.94 ns       -14.6        +214.2       +12.1     +6.2
+============= ============ ============ ========= =========
+
+The worst path at both clocks runs from ``u_front.e2_hit[2]`` into
+``u_front.u_cutter.u_patcher.shifted_q[425]``, through a chain of four
+inverters on a long net, and does not pass through the tracker. At 0.94 ns
+it misses by 14.6 ps (TNS -45.0 ps), where the signed-off layout met with
++23.1 ps, so the new layout differs from the signed-off one beyond the
+tracker.
+
+``make eco NUM_CORES=6`` then ran the clock-raise rounds on that layout (9 min
+14 s). Round 1 resized two cells, moved one and routed five nets again::
+
+    eco: before slow setup -14.6 ps (tns -45.0) hold 12.1 ps (tns 0.0)
+    eco: before fast setup 214.2 ps (tns 0.0) hold 6.2 ps (tns 0.0)
+    eco: 5 nets to route again
+    eco: cells added 0 removed 0 resized 2 moved 1
+
+after which setup at the slow corner was +2.2 ps and hold unchanged. Round 2
+found nothing to fix. Both rounds' netlists were proven equivalent to the RTL
+of the clone (exit 0), and ``make eco-check`` found the memories and supply
+shapes in place, 2 of 137,868 instances touched and 10.30% SLVT.
+``signoff run signoff/tso_eco.toml --only frozen`` on that ECO passed all 10
+items in 528 s, and noted that nothing failed under the row
+``tso_eco:frozen``. The frozen check therefore refuses only an ECO that
+changes nothing. No other sign-off check was run on this layout, and it is
+not the signed-off one.
