@@ -89,6 +89,7 @@ global route) are of run 30, whose layout run 31 rebuilt unchanged, and
 | `make model` | the Murphi models of the context pipeline and the send exchange (in `make test`) |
 | `make scan-shift` | a shift through every scan chain of the placed netlist |
 | `make finish`, `routed-reports` | the layout to GDS, and its routed timing at both clocks on extracted wires |
+| `make review-paths` | the host-hold and record-state queue paths that the design review names, timed on the routed base at both clocks |
 | `make handoff` | the hand-off views of each revision (GDS, LEF abstract, gate netlist, timing models and extracted wires at SS and FF, mode SDCs) from its final database into `build/handoff/`, each checked as it is written; the views are built, not committed, and the integration notes describe them |
 | `make signoff` | the layout rebuilt where needed, then one after the other: the base's whole sign-off run and the own checks of its final netlist and layout, then the ECO rounds with the whole sign-off run and own check of `tso_eco`; `SIGNOFF_JOBS` (8) sets each run's jobs, and the two runs side by side ran a 47 GB machine out of memory |
 | `make bench-probes`, `bench-rates` | the bench with the context pipeline's collision and host-access probes, a core reset against the write-back queue and the resync write queue's fill (in `make test`), and the rate runs at 6, 8 and 12 send slots |
