@@ -92,6 +92,7 @@ Run Stage reached                Slack 0.94  TNS     Hold     Overflow     Fault
 30  GDS, routed reports          +0.1 ps     0       +10.0 ps 2,711 tracks 0        46,459 (62%)   ``timing_admission.rst``
 31  GDS, full sign-off           +0.1 ps     0       +10.0 ps 2,711 tracks 0        46,459 (62%)   ``signoff_run31.rst``
 32  GDS, ECO sign-off            +0.1 ps     0       +10.0 ps 2,711 tracks 0        46,459 (62%)   ``signoff_run32.rst``
+32F GDS, ECO, frozen check      -19.3 ps    -40 ps  +10.0 ps 2,182 tracks 0        --             ``tls_between.rst``
 === ============================ =========== ======= ======== ============ ======== ============== ==============================
 
 Run 31 is the sign-off of a clean clone of commit ce07789 (the RTL frozen at
@@ -105,6 +106,11 @@ Run 32 is the sign-off of the ECO revision alone, on a clean clone of commit
 have one checksum). It ended SIGNOFF OPEN for ``tso_eco``: 28 checks passed, with setup
 +28.1 ps and hold +7.4 ps at 0.94 ns, and the frozen check open under its tool
 row (``signoff_run32.rst``).
+
+Run 32F takes the RTL with the candidate fix of ``tls_between``, uncommitted,
+on a clean clone of aae0a31. Its layout missed 0.94 ns on extracted wires by
+14.6 ps, which the ECO's first round mended with two resized cells and one
+move, and sign-off's frozen check passed on that ECO (``tls_between.rst``).
 
 Runs 28A to 28D take the RTL of d331222 with memories moved off the middle
 of the datapath; run 28D's floorplan is commit 614c59e, and its routed layout
