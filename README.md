@@ -23,7 +23,9 @@ The ECO's rounds found nothing to fix at 0.94 ns (setup +23.1 ps, hold +7.4 ps
 on the router's extracted wires, 0 cells touched), because the base is
 repaired against 0.94 ns already, so the ECO's layout is the base's. The
 sign-off tool's frozen check refuses a final layout equal to its start, and
-`make eco-check` stands in for it.
+`make eco-check` stands in for it. On a layout of the candidate fix below,
+which missed 0.94 ns by 14.6 ps, the same rounds resized two cells and moved
+one to +2.2 ps, and the frozen check passed (run 32F, `runs/tls_between.rst`).
 
 Three findings stand against the signed-off RTL and layout. The testbench
 found a functional fault after the freeze (`tls_between`): with the record
@@ -43,9 +45,9 @@ sign-off of a clean clone of commit ce07789, whose RTL is the freeze of
 18d402c (`runs/signoff_run31.rst`); its layout is run 30's byte for byte. Run
 32 is the sign-off of `tso_eco` on a clean clone of commit 682d7d9, with the
 same RTL and flow and a layout with run 31's figures
-(`runs/signoff_run32.rst`). `runs/signoff.csv` holds both records. Timing through the memories rests on
-their typical views with a 10% derate, and power and IR drop on the memories'
-estimated power, so those figures are estimates.
+(`runs/signoff_run32.rst`). `runs/signoff.csv` holds both records. Timing
+through the memories rests on their typical views with a 10% derate, and power
+and IR drop on the memories' estimated power, so those figures are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
