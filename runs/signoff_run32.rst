@@ -10,7 +10,7 @@ Layout and rounds
 -----------------
 
 Make built the base from the RTL to GDS, then the ECO's two rounds, in about
-25 minutes before the sign-off started. The base's final DEF has the SHA-256
+18 minutes before the sign-off started. The base's final DEF has the SHA-256
 sum ``c70efde8...d8a``, and the ECO's final DEF is the same file content. The
 base's figures repeat those of run 31 (global-route overflow 2,711 tracks,
 140,314 logic cells, 12.0% SLVT). Both rounds found nothing to fix at 0.94 ns::
