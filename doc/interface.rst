@@ -258,10 +258,11 @@ Ordering and rates
 ------------------
 
 Segments leave in the order of their sends' arrival. With ``cry_tready`` high,
-the first beat of a send's first segment is valid at most 14 clock cycles after
-the edge that takes the send's first beat (but see the TLS sends below), and a
-65,536-byte PSP send in 1,448-byte segments (IPv4, TCP with timestamps) leaves
-its last beat at most 1,160 cycles after its first beat is taken.
+a send's first output beat comes at most 14 clock cycles after its first input
+beat (but see the TLS sends below), counted from the edge that takes the send's
+first beat to the edge that transfers its first output beat. A 65,536-byte PSP
+send in 1,448-byte segments (IPv4, TCP with timestamps) leaves its last beat at
+most 1,160 cycles after its first beat is taken.
 ``dma_tready`` is low before a send's first beat until the engine can meet this
 bound for it.
 
@@ -281,15 +282,17 @@ that hold all 2,048 contexts cannot remove it. The Flow-context pipeline
 section of the specification gives the measured figures. The stream can also
 pause while a host memory access is open (see Registers). A TLS send whose beat
 holds more than one record boundary stalls the stream for one cycle per extra
-boundary.
+boundary. A one-beat TLS send holds ``dma_tready`` low for the cycle after its
+beat, so one-beat TLS sends back to back are taken every other cycle (open).
 
 A TLS send that does not continue the sequence of the newest send of its flow
 in the engine, a retransmission or the first send of a flow with no send in the
-engine, must see the resync entries of every send before it. When it follows a
-TLS send of its resync set (``flow mod 256``) within about ten cycles, it waits
-until that send's entries are written, and its first beat then comes one cycle
-later than the bound above for each record-boundary stall of the sends it waits
-for.
+engine, must see the resync entries of every send before it. It waits while an
+earlier TLS send of its resync set (``flow mod 256``) that may write resync
+entries is still in the record tracker, however long ago that send was taken,
+and its first beat then comes one cycle later than the bound above for each
+record-boundary stall of the sends it waits for. This misses the required fixed
+bound of 14 cycles and is open.
 
 Registers
 ---------
