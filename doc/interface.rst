@@ -88,9 +88,11 @@ A descriptor is invalid when ``vlan`` is 3, ``mode`` is 3, ``mss`` is below 64,
 ``plen`` is 0 or above 65,536, or ``hlen`` is below ``t + 20`` or above 128. An
 invalid send is consumed without output and returns a completion with status 3,
 also while the context valid bit is clear.
-The host must set ``dma_tlast`` on beat ``ceil((hlen + plen) / 64)`` of a send
-and on no other beat. The engine takes the end of a send from its descriptor,
-and a stream that breaks this rule is outside the specification.
+
+A send has at least one beat. The host must set ``dma_tlast`` on beat
+``ceil((hlen + plen) / 64)`` of a send and on no other beat. The engine takes
+the end of a send from its descriptor, and a stream that breaks this rule is
+outside the specification.
 
 Segments
 --------
@@ -232,7 +234,8 @@ the flow's context as the send sees it. From there the retransmission is
 tracked like a new send, writes no entries and leaves the record state in the
 context alone. A miss drops the send and returns a completion with status 1. A
 lookup sees every entry written by sends admitted before it. Host writes to
-the table take effect for sends admitted after the write completes.
+the table take effect for sends admitted after the write completes. A send
+admitted before a host write of an entry can still overwrite that entry.
 
 Completions
 -----------
