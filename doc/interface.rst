@@ -305,9 +305,10 @@ The AHB-Lite port takes word accesses only (``ahb_hsize`` 2, address bits
 NONSEQ are served alike, and IDLE and BUSY are not transfers, so
 ``ahb_htrans[0]`` is not read. Any other access, an unmapped address, and an access to a core
 register while the core is in reset complete with a two-cycle ERROR response.
-Writes to read-only registers are ignored. Fabric registers answer with no wait
-state. Core registers are reached through the clock-domain crossing and answer
-after some wait states.
+An access answered with ERROR has no effect, except one that a core reset cuts
+off (see Resets). Writes to read-only registers are ignored. Fabric registers
+answer with no wait state. Core registers are reached through the clock-domain
+crossing and answer after some wait states.
 
 ====== ============ ====== ====== ==================================================
 Offset Name         Domain Access Description
@@ -328,16 +329,22 @@ Offset Name         Domain Access Description
 0x210  RS_CMD       core   WO     [7:0] set, [9:8] way, [31] 1 write, 0 read
 ====== ============ ====== ====== ==================================================
 
+A read of CTX_CMD or RS_CMD returns zero. Bits that the table does not list
+read as zero and ignore writes.
+
 A write to CTX_CMD copies the four data registers into flow ``flow``'s context,
 or reads that context into them. Either way the engine first stops admitting
 sends of that flow and waits, with its context write-backs still running, until
 no send of the flow is in flight and none of its write-backs is queued. It then
 holds the write-backs, makes the one 128-bit access, and the AHB write
 completes after that. The access is made at most 14 core cycles after the
-flow's last admitted send is final. A context update therefore takes effect as
-a whole, between two sends of the flow. A context write replaces the IV
-counter, so the host must give a PSP flow a new SPI with every context write,
-or an IV counter beyond every IV that the flow has used.
+flow's last admitted send is final. A send is final once its last beat is
+taken, the engine has cut its last segment and, for TLS, the record tracker has
+passed it. While ``cry_tready`` holds a flow's segments back, a context access
+of that flow therefore waits, with its AHB transfer. A context update takes
+effect as a whole, between two sends of the flow. A context write replaces the
+IV counter, so the host must give a PSP flow a new SPI with every context
+write, or an IV counter beyond every IV that the flow has used.
 RS_CMD works the same way on one resync entry, without waiting for sends. Host
 accesses to the memories give way to the engine's own accesses, a context
 access only to the reads of sends. While a context access is open, the engine
