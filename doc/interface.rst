@@ -370,12 +370,13 @@ with status 2, so that an IV counter advanced only by a lost send is never used
 again. The host sets the bit once it has rewritten the contexts. The data registers
 of CTX and RS clear as well.
 
-During core reset the fabric side answers core registers with ERROR, and
-STATUS[0] shows the reset. The core holds its reset indication for 16 core
-cycles after the release, so that the fabric side sees even a short reset
-pulse, and STATUS[0] falls about three fabric cycles after that. Only then are
-core registers served again. An access that a core reset cuts off may already
-have taken effect in the core and still end with ERROR.
+``STATUS[0]`` reads 1, and core registers answer ERROR, for every access whose
+address phase comes three fabric cycles or more after ``rst_n`` is asserted.
+The core holds its reset indication for 16 core cycles after the release, so
+that the fabric side sees even a short reset pulse, and ``STATUS[0]`` falls
+about three fabric cycles after that. Only then are core registers served
+again. An access that a core reset cuts off may already have taken effect in
+the core and still end with ERROR.
 
 ``ahb_hresetn`` resets the fabric domain only, and the core keeps running. The
 first access after its release is served. A core register access that the core
