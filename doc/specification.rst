@@ -388,11 +388,12 @@ sequence number equals that send's sequence number plus its payload length and
 that send is new (known from stage 4 or by the same rule one send earlier), or
 is the only send of the set that may still write entries. The check is made as
 the send's starting beat is taken, so that ``dma_tready`` is low for the beat
-after it. A send waits, then, only when it follows a TLS send of its resync set
-within about ten cycles and is a retransmission or the first send of a flow
-with no send in the engine. Its first beat still comes within 14 cycles, since
-the tracker passes the earlier send's words ahead of the back end, unless
-record-boundary stalls hold the tracker back, one cycle for each.
+after it. A retransmission or the first send of a flow with no send in the
+engine therefore waits whenever an earlier TLS send of its resync set may still
+write entries, however long ago that send was taken. The tracker passes the
+earlier send's words ahead of the back end, so only their record-boundary
+stalls delay the waiting send's first beat (see the interface's Ordering and
+rates section, where this is open).
 
 Flow-context pipeline
 ---------------------
@@ -511,7 +512,8 @@ bank_rate 200   banks 0, 1, 2 and 3 in turn                  100     100     100
 bank_mix  64    two banks in turn                            100     100     100
 bank_mix  64    random order, no bank twice in a row         100     100     100
 bank_mix  54    runs of seven down to two sends to one       100     100     100
-                bank, each followed by as many to others
+                bank, each followed by as many to different
+                other banks
 bank_mix  256   random banks                                 100     100     100
 bank_mix  64    two-beat sends, one bank                     100     100     100
 bank_mix  96    one-beat and two-beat sends in turn, one     77      78      80
