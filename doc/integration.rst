@@ -303,8 +303,10 @@ Clock spread        The own clock check fails on one port register,
 Throughput          One-beat sends of different flows that all use one context
                     bank run at 51 output beats per 100 cycles, the single-port
                     bound. Every other pattern of the rate runs is at 100.
-First beat          A TLS retransmission right behind a TLS send of its resync
-                    set can exceed the 14-cycle bound (the interface states it).
+First beat          A TLS retransmission, or the first send of a flow, that
+                    waits for an earlier TLS send of its resync set in the
+                    record tracker can exceed the 14-cycle bound (the
+                    interface document's Ordering and rates section).
 Record state        A one-word TLS send of another flow between two new TLS
                     sends of one flow, with the record tracker a cycle behind
                     its input, leaves the second send starting from the record
