@@ -193,6 +193,9 @@ After a core reset, ``CTRL[0]`` (context valid) is clear, and every send is
 consumed without output and completes with status 2. The host must:
 
 #. Wait until ``STATUS[0]`` reads 0.
+#. After power-up, write every resync entry (256 sets, 4 ways) with its valid
+   bit clear, since the table powers up with any contents and no reset clears
+   it.
 #. Rewrite the context of every flow in use, writing all four of
    ``CTX_DATA0`` to ``CTX_DATA3`` (the reset cleared them) and then
    ``CTX_CMD``. Each PSP flow gets a new SPI or an IV counter beyond every IV
