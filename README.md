@@ -52,7 +52,7 @@ and IR drop on the memories' estimated power, so those figures are estimates.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | 64 KB PSP send, first input beat to last output beat | at most 1,160 cycles | 1,143 | run 31, ce07789 |
-| First output beat after a send's first input beat | at most 14 cycles | 11 to 13 over the sign-off bench's runs; a TLS retransmission right behind a TLS send of its resync set can exceed it (open) | run 31, ce07789 |
+| First output beat after a send's first input beat | at most 14 cycles | 11 to 13 over the sign-off bench's runs; a TLS retransmission, or the first send of a flow, that waits for an earlier TLS send of its resync set in the record tracker can exceed it (open) | run 31, ce07789 |
 | One beat per cycle out | sustained, `SEND_SLOTS` 6 to 12 | 100 output beats per 100 cycles in every rate run of the sign-off bench (run 31), and at 6, 8 and 12 slots for TLS sends of 2, 4 and 8 beats, PSP sends of 8 and 16 beats and one-beat sends cycling the context banks; 51 for one-beat sends that all use one context bank and 77 to 80 for one-beat and two-beat sends alternating in one bank, the single-port bound (open) | run 31, ce07789; `make bench-rates` in a CI trial of 0a40384 |
 | Listed misses | none | `tls_between`: a one-word TLS send of another flow between two new sends of one flow, with the record tracker a cycle behind its input, leaves the second starting from a stale record state (`make bench-misses`, open); the cause and a candidate fix that passes every bench run in a copy are in `runs/tls_between.rst`, and the signed-off RTL does not have the fix; `tls_mixed` and `resync_fill` pass in the sign-off bench | run 31, ce07789; `runs/bench_reset_resync.rst`, `runs/tls_between.rst` |
 | Cells | about 50,000 in the plan; derived by unit in the specification's Size section | 113,730 synthesized cells by sign-off's count (32,993 registers), 140,314 placed | run 31, ce07789 |
