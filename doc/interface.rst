@@ -88,9 +88,11 @@ A descriptor is invalid when ``vlan`` is 3, ``mode`` is 3, ``mss`` is below 64,
 ``plen`` is 0 or above 65,536, or ``hlen`` is below ``t + 20`` or above 128. An
 invalid send is consumed without output and returns a completion with status 3,
 also while the context valid bit is clear.
-The host must set ``dma_tlast`` on beat ``ceil((hlen + plen) / 64)`` of a send
-and on no other beat. The engine takes the end of a send from its descriptor,
-and a stream that breaks this rule is outside the specification.
+
+A send has at least one beat. The host must set ``dma_tlast`` on beat
+``ceil((hlen + plen) / 64)`` of a send and on no other beat. The engine takes
+the end of a send from its descriptor, and a stream that breaks this rule is
+outside the specification.
 
 Segments
 --------
@@ -232,7 +234,8 @@ the flow's context as the send sees it. From there the retransmission is
 tracked like a new send, writes no entries and leaves the record state in the
 context alone. A miss drops the send and returns a completion with status 1. A
 lookup sees every entry written by sends admitted before it. Host writes to
-the table take effect for sends admitted after the write completes.
+the table take effect for sends admitted after the write completes. A send
+admitted before a host write of an entry can still overwrite that entry.
 
 Completions
 -----------
@@ -258,10 +261,11 @@ Ordering and rates
 ------------------
 
 Segments leave in the order of their sends' arrival. With ``cry_tready`` high,
-the first beat of a send's first segment is valid at most 14 clock cycles after
-the edge that takes the send's first beat (but see the TLS sends below), and a
-65,536-byte PSP send in 1,448-byte segments (IPv4, TCP with timestamps) leaves
-its last beat at most 1,160 cycles after its first beat is taken.
+a send's first output beat comes at most 14 clock cycles after its first input
+beat (but see the TLS sends below), counted from the edge that takes the send's
+first beat to the edge that transfers its first output beat. A 65,536-byte PSP
+send in 1,448-byte segments (IPv4, TCP with timestamps) leaves its last beat at
+most 1,160 cycles after its first beat is taken.
 ``dma_tready`` is low before a send's first beat until the engine can meet this
 bound for it.
 
@@ -281,15 +285,17 @@ that hold all 2,048 contexts cannot remove it. The Flow-context pipeline
 section of the specification gives the measured figures. The stream can also
 pause while a host memory access is open (see Registers). A TLS send whose beat
 holds more than one record boundary stalls the stream for one cycle per extra
-boundary.
+boundary. A one-beat TLS send holds ``dma_tready`` low for the cycle after its
+beat, so one-beat TLS sends back to back are taken every other cycle (open).
 
 A TLS send that does not continue the sequence of the newest send of its flow
 in the engine, a retransmission or the first send of a flow with no send in the
-engine, must see the resync entries of every send before it. When it follows a
-TLS send of its resync set (``flow mod 256``) within about ten cycles, it waits
-until that send's entries are written, and its first beat then comes one cycle
-later than the bound above for each record-boundary stall of the sends it waits
-for.
+engine, must see the resync entries of every send before it. It waits while an
+earlier TLS send of its resync set (``flow mod 256``) that may write resync
+entries is still in the record tracker, however long ago that send was taken,
+and its first beat then comes one cycle later than the bound above for each
+record-boundary stall of the sends it waits for. This misses the required fixed
+bound of 14 cycles and is open.
 
 Registers
 ---------
@@ -299,9 +305,10 @@ The AHB-Lite port takes word accesses only (``ahb_hsize`` 2, address bits
 NONSEQ are served alike, and IDLE and BUSY are not transfers, so
 ``ahb_htrans[0]`` is not read. Any other access, an unmapped address, and an access to a core
 register while the core is in reset complete with a two-cycle ERROR response.
-Writes to read-only registers are ignored. Fabric registers answer with no wait
-state. Core registers are reached through the clock-domain crossing and answer
-after some wait states.
+An access answered with ERROR has no effect, except one that a core reset cuts
+off (see Resets). Writes to read-only registers are ignored. Fabric registers
+answer with no wait state. Core registers are reached through the clock-domain
+crossing and answer after some wait states.
 
 ====== ============ ====== ====== ==================================================
 Offset Name         Domain Access Description
@@ -322,16 +329,22 @@ Offset Name         Domain Access Description
 0x210  RS_CMD       core   WO     [7:0] set, [9:8] way, [31] 1 write, 0 read
 ====== ============ ====== ====== ==================================================
 
+A read of CTX_CMD or RS_CMD returns zero. Bits that the table does not list
+read as zero and ignore writes.
+
 A write to CTX_CMD copies the four data registers into flow ``flow``'s context,
 or reads that context into them. Either way the engine first stops admitting
 sends of that flow and waits, with its context write-backs still running, until
 no send of the flow is in flight and none of its write-backs is queued. It then
 holds the write-backs, makes the one 128-bit access, and the AHB write
 completes after that. The access is made at most 14 core cycles after the
-flow's last admitted send is final. A context update therefore takes effect as
-a whole, between two sends of the flow. A context write replaces the IV
-counter, so the host must give a PSP flow a new SPI with every context write,
-or an IV counter beyond every IV that the flow has used.
+flow's last admitted send is final. A send is final once its last beat is
+taken, the engine has cut its last segment and, for TLS, the record tracker has
+passed it. While ``cry_tready`` holds a flow's segments back, a context access
+of that flow therefore waits, with its AHB transfer. A context update takes
+effect as a whole, between two sends of the flow. A context write replaces the
+IV counter, so the host must give a PSP flow a new SPI with every context
+write, or an IV counter beyond every IV that the flow has used.
 RS_CMD works the same way on one resync entry, without waiting for sends. Host
 accesses to the memories give way to the engine's own accesses, a context
 access only to the reads of sends. While a context access is open, the engine
@@ -357,12 +370,13 @@ with status 2, so that an IV counter advanced only by a lost send is never used
 again. The host sets the bit once it has rewritten the contexts. The data registers
 of CTX and RS clear as well.
 
-During core reset the fabric side answers core registers with ERROR, and
-STATUS[0] shows the reset. The core holds its reset indication for 16 core
-cycles after the release, so that the fabric side sees even a short reset
-pulse, and STATUS[0] falls about three fabric cycles after that. Only then are
-core registers served again. An access that a core reset cuts off may already
-have taken effect in the core and still end with ERROR.
+``STATUS[0]`` reads 1, and core registers answer ERROR, for every access whose
+address phase comes three fabric cycles or more after ``rst_n`` is asserted.
+The core holds its reset indication for 16 core cycles after the release, so
+that the fabric side sees even a short reset pulse, and ``STATUS[0]`` falls
+about three fabric cycles after that. Only then are core registers served
+again. An access that a core reset cuts off may already have taken effect in
+the core and still end with ERROR.
 
 ``ahb_hresetn`` resets the fabric domain only, and the core keeps running. The
 first access after its release is served. A core register access that the core
