@@ -173,7 +173,7 @@ picture: doc/tso_placed.png
 # placement as it stands (-o), and run side by side, since sign-off's early run takes most of the
 # time on one thread
 ci-flow: $(RESULTS)/3_3_place_gp.odb
-	$(MAKE) -o $< ci-checks
+	$(MAKE) -o $< ci-checks scan-enable-paths
 	$(MAKE) -o $< -j 3 equivalence early check-floorplan
 
 # constraints, macros and supplies of the global placement under each SDC
@@ -181,6 +181,20 @@ ci-checks: $(RESULTS)/3_3_place_gp.odb
 	$(call flow_checks,3_3_place_gp.odb,$(IMPL_SDC),impl)
 	$(call flow_checks,3_3_place_gp.odb,$(FUNC_SDC),func)
 	$(call flow_checks,3_3_place_gp.odb,$(SHIFT_SDC),shift)
+
+# every endpoint that scan_en reaches, in both clock domains, with a setup and a hold check under the
+# implementation SDC; SCAN_ENABLE_DB=4_cts.odb SCAN_ENABLE_TREE=1 times the built tree
+SCAN_ENABLE_DB ?= 3_3_place_gp.odb
+SCAN_ENABLE_TREE ?= 0
+SCAN_ENABLE_OUT = $(abspath $(CHECKS))/scan_enable_$(basename $(SCAN_ENABLE_DB)).txt
+
+.PHONY: scan-enable-paths
+scan-enable-paths: $(RESULTS)/$(SCAN_ENABLE_DB)
+	mkdir -p $(CHECKS)
+	$(call orfs_run,flow/reports/scan_enable.tcl,scan_enable,REPORT_DB=$(SCAN_ENABLE_DB) \
+	  REPORT_TREE=$(SCAN_ENABLE_TREE) REPORT_SDC=$(CURDIR)/$(IMPL_SDC) REPORT_OUT=$(SCAN_ENABLE_OUT)) \
+	  || { cat $(SCAN_ENABLE_OUT); exit 1; }
+	cat $(SCAN_ENABLE_OUT)
 
 $(CHECKS)/global_place.def: $(RESULTS)/3_3_place_gp.odb
 	mkdir -p $(CHECKS)
