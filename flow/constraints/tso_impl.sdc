@@ -84,9 +84,11 @@ set_output_delay -min 0 {*}$fabric_edge [get_ports scan_out[15]]
 set_multicycle_path -setup 10 -from [get_ports scan_en] -to [get_clocks clk]
 set_multicycle_path -hold 9 -from [get_ports scan_en] -to [get_clocks clk]
 
-# in the fabric domain scan_en only holds the reset inactive while shifting; the crossing bound
-# below would take these paths, and outranks a multicycle path, so their setup is not timed
-set_false_path -setup -from [get_ports scan_en] -to [get_clocks hclk]
+# scan_en reaches the fabric domain in the same way, through the scan muxes of chain 15 and the
+# held fabric reset. The crossing bounds below would outrank a multicycle path, so these paths get
+# the same ten core periods, and hold at the launch edge, as path delays from the port
+set_max_delay 9400 -from [get_ports scan_en] -to [get_clocks hclk]
+set_min_delay 0 -from [get_ports scan_en] -to [get_clocks hclk]
 
 # rst_n only clears the reset synchronizer, whose release is retimed to clk, so its assertion
 # is bounded to one core period and has no hold check
@@ -95,8 +97,12 @@ set_false_path -hold -from [get_ports rst_n]
 
 # the csr bridge is the only crossing: request and acknowledge pass two-flop synchronizers,
 # the held fields are sampled only after the synchronized request, and the core reset state has
-# its own synchronizer, so every path is bounded to one core period and has no hold check
+# its own synchronizer, so every path is bounded to one core period and has no hold check against
+# the other clock
 set_max_delay 940 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay 940 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+
+# toward hclk a zero minimum delay without latencies stands in for the hold false path, which would
+# also take scan_en. Naming the core registers instead would keep synthesis from gating their clocks
+set_min_delay 0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
