@@ -247,8 +247,9 @@ bench-probes:
 
 # traffic within the specification that the RTL fails, kept out of make test as listed misses:
 # tls_between loses a TLS send's record state when a send of another flow comes between it and the
-# next send of its flow
-MISS_RUNS := tls_between
+# next send of its flow, and resync_gap decodes a TLS retransmission with a template over 64 bytes
+# without its resync wait when its second beat comes after an idle input cycle
+MISS_RUNS := tls_between resync_gap
 
 .PHONY: bench-misses
 bench-misses:

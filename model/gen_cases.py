@@ -319,12 +319,16 @@ class Case:
         return result
 
     def send(self, flow, plen, seq=None, creq=False, flags=TCP_ACK | TCP_PSH, mss=None, length_style=None,
-             payload=None):
+             payload=None, template_length=None):
         new = seq is None
         seq = flow.next_seq if new else seq
         if payload is None:
             payload = flow.stream.get(seq, plen)
         template = flow.template(seq, plen, flags, length_style)
+        if template_length is not None:
+            # bytes past the TCP header are carried as part of the header
+            assert len(template) <= template_length
+            template += self.rng.randbytes(template_length - len(template))
         desc = flow.descriptor(len(template), plen, self.next_tag(), creq, mss)
         result = self.raw_send(desc.encode(), template + payload)
         if result.status == STATUS_SENT:
@@ -343,6 +347,10 @@ class Case:
     # be taken exactly spacing cycles after that last beat, one more than the idle cycles by default.
     def gap(self, cycles, spacing=None):
         self.traffic.append(f"G {cycles}" if spacing is None else f"G {cycles} {spacing}")
+
+    # this many idle input cycles after the first beat of the next send
+    def pause(self, cycles):
+        self.traffic.append(f"P {cycles}")
 
     # self-checks on what the model produced
 
@@ -2022,6 +2030,35 @@ def case_tls_between():
     return case
 
 
+def case_resync_gap():
+    # TLS retransmissions with a 128-byte template right behind a new TLS send of their flow whose template
+    # is over 64 bytes, with one to three idle input cycles after the retransmission's first beat. Each
+    # starts inside a record whose entry the new send writes, so it must wait before decode until the new
+    # send's last word has left the tracker's loop, and then hits.
+    case = Case("resync_gap", 38, junk=True)
+    rng = case.rng
+    flow = Flow(case, 1640, MODE_TLS, vlan=2, mss=1448, options="ts_sack", key_index=0x1f8, record=(0, 0, 12),
+                records=lambda r: r.randint(0, 58))
+    for turn in range(9):
+        case.gap(24)
+        first = case.send(flow, 51)
+        assert first.descriptor.hlen > 64 and first.descriptor.input_beats == 3
+        seq, plen = flow.history[-1]
+        low = (seq - flow.stream.start) & MASK32
+        written = [(start, length) for start, length in flow.stream.records if low <= start + 4 < low + plen]
+        start, length = written[turn % len(written)]
+        begin = max(start, low)
+        end = min(start + length + 5, low + plen)
+        target = (flow.stream.start + rng.randrange(begin, end)) & MASK32
+        case.gap(0)
+        case.pause(1 + turn % 3)
+        result = case.send(flow, 10, seq=target, creq=True, template_length=128)
+        assert result.descriptor.input_beats == 3
+        assert result.status == STATUS_SENT and result.retransmission
+        assert (target - result.resync.offset - flow.stream.start) & MASK32 == start
+    return case
+
+
 CASES = [
     case_psp64k,
     case_tcp,
@@ -2065,6 +2102,7 @@ CASES = [
     case_ctx_reset,
     case_ctx_reset_after,
     case_tls_between,
+    case_resync_gap,
 ]
 
 

@@ -844,6 +844,10 @@ module tso_tb;
             dma_idle(gap);
           end
         end
+        if (b == 1 && c.sends[s].pause > 0) begin
+          in_gapped[s] = 1;
+          dma_idle(c.sends[s].pause);
+        end
         if (b == 1 && dma_pause_send == s) begin
           in_gapped[s] = 1;
           while (dma_paused && !traffic_abort)
@@ -1849,6 +1853,15 @@ module tso_tb;
                      c.name, spacing[0], spacing[1], "planned one cycle more in odd turns"));
   endtask
 
+  // TLS retransmissions with a template over 64 bytes right behind a new TLS send of their flow, each with
+  // idle cycles after its first beat, which must still wait for the new send's resync entries
+  task automatic test_resync_gap();
+    tb_case c;
+    c = load_case("resync_gap");
+    run_case(c);
+    check_spacing(c);
+  endtask
+
   // Short sends back to back, first for the output rates and then for the sends taken right behind TLS sends.
   // The rates come first, because the failure limit ends the run and every rate should be printed.
   task automatic test_rates();
@@ -2675,9 +2688,9 @@ module tso_tb;
   endtask
 
   // one process a test, so that no simulator function grows too large
-  string test_names [19] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
+  string test_names [20] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
                               "fabric_reset", "random", "tls_rate", "psp_rate", "bank_rate", "rates",
-                              "bank_mix", "ctx_host", "tls_follow", "ctx_reset", "tls_between"};
+                              "bank_mix", "ctx_host", "tls_follow", "ctx_reset", "tls_between", "resync_gap"};
   int    test_code = 0;
   int    test_seed = 1;
   bit    test_finished = 0;
@@ -2701,6 +2714,7 @@ module tso_tb;
   initial begin wait (test_code == 17); test_tls_follow(); test_finished = 1; end
   initial begin wait (test_code == 18); test_ctx_reset(); test_finished = 1; end
   initial begin wait (test_code == 19); run_named("tls_between"); test_finished = 1; end
+  initial begin wait (test_code == 20); test_resync_gap(); test_finished = 1; end
 
   initial begin
     int seed;

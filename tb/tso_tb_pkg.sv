@@ -8,11 +8,13 @@ package tso_tb_pkg;
   } beat_t;
 
   // one send, with the segments and completion it maps to; gap is -1 where the case plans no idle
-  // cycles before it, and spacing the cycles from the last beat before it to its first
+  // cycles before it, spacing the cycles from the last beat before it to its first, and pause the idle
+  // cycles after its first beat
   typedef struct {
     logic [81:0] tuser;
     int          gap;
     int          spacing;
+    int          pause;
     int          first_beat;
     int          beats;
     int          first_segment;
@@ -205,6 +207,7 @@ package tso_tb_pkg;
       int fields;
       int gap;
       int spacing;
+      int pause;
 
       fd = $fopen(path, "r");
       if (fd == 0) begin
@@ -217,6 +220,7 @@ package tso_tb_pkg;
       out_left = 0;
       gap = -1;
       spacing = -1;
+      pause = 0;
       while ($fgets(line, fd) > 0) begin
         line_number++;
         if (line.len() == 0 || line.getc(0) == "#" || line.getc(0) == "\n")
@@ -252,8 +256,10 @@ package tso_tb_pkg;
           fields = $sscanf(line, "S %h %d", send.tuser, send.beats);
           send.gap = gap;
           send.spacing = spacing;
+          send.pause = pause;
           gap = -1;
           spacing = -1;
+          pause = 0;
           send.first_beat = in_beats.size();
           send.first_segment = -1;
           send.segments = 0;
@@ -269,6 +275,9 @@ package tso_tb_pkg;
             spacing = gap + 1;
           end
           fields = (fields >= 1 && gap >= 0 && spacing > gap) ? 1 : 0;
+        end else if (kind == "P") begin
+          fields = $sscanf(line, "P %d", pause);
+          fields = (fields == 1 && pause > 0) ? 1 : 0;
         end else if (kind == "W") begin
           fields = $sscanf(line, "W %d %h", write.flow, write.value);
           write.before_send = sends.size();
@@ -301,8 +310,8 @@ package tso_tb_pkg;
       end
       $fclose(fd);
 
-      if (in_left != 0 || out_left != 0 || gap >= 0) begin
-        problem = $sformatf("%s ends inside a send or segment, or with a gap", path);
+      if (in_left != 0 || out_left != 0 || gap >= 0 || pause > 0) begin
+        problem = $sformatf("%s ends inside a send or segment, or with a gap or pause", path);
         return 0;
       end
       if (sends.size() == 0) begin
