@@ -895,10 +895,13 @@ module tso_ingress #(
   assign clear_none = tls_count == 3'd0;
   assign clear_some = (tls_count < 3'(TLS_SENDS)) & ~|tls_dirty & ~rs_pending_valid[1];
 
+  // After idle input cycles the first beat of a longer template has already moved on to the decode
+  // template register and in_valid is low, so in_first alone marks the second beat as the starting beat.
+  assign taking_start = taking & (expect_first ? (port_hlen <= 8'd64) : (in_first & cur_long));
+
   // The beat after a TLS send's starting beat waits when that beat is also its last. A TLS send right
   // behind it would have overwritten the resync result before stage 4 when the table registered it in
   // stage 2; the table now keeps it to stage 4, and the wait stays until the admission is changed.
-  assign taking_start = taking & (expect_first ? (port_hlen <= 8'd64) : (in_valid & in_first & cur_long));
   assign tls_start_last = taking_start & port_send_tls & dma_tlast;
 
   // Resync check: a TLS send waits before decode while its resync set has a send that may still write
