@@ -2059,6 +2059,49 @@ def case_resync_gap():
     return case
 
 
+def case_tls_pause():
+    # New TLS sends right behind a new two-beat TLS send of their flow whose template is over 64 bytes and
+    # whose second beat comes after an idle input cycle. That beat is its starting beat and its last, so
+    # the port holds the beat after it, and the send behind is not taken while its flow's send starts
+    # decode. Each follows the new send before it, so none may wait for its resync set. The flow is in
+    # records of 0 to 58 bytes, and a TLS send of another flow leads each turn.
+    case = Case("tls_pause", 39, junk=True)
+    rng = case.rng
+    flow = Flow(case, 1644, MODE_TLS, mss=1448, options="none", key_index=0x1f9, record=(0, 0, 5),
+                records=lambda r: r.randint(0, 58))
+    lead = quiet_tls(case, 1645, key_index=0x1fa)
+    for turn in range(40):
+        case.gap(24)
+        case.send(lead, 200)
+        case.send(flow, rng.randint(1, 120))
+        case.pause(1)
+        length = rng.choice([66, 78, 90, 100])
+        result = case.send(flow, rng.randint(1, 128 - length), template_length=length)
+        assert result.descriptor.input_beats == 2 and not result.retransmission
+        result = case.send(flow, rng.randint(1, 60))
+        assert result.status == STATUS_SENT and not result.retransmission
+    return case
+
+
+def case_follow_queued():
+    # A new TLS send of 2,884 bytes, then a new 84-byte TLS send of another flow of its resync set in
+    # records of 10 to 58 bytes, and right behind that a new send that continues the first. The first
+    # send has handed its context to the write-back queue by then, and is still being delivered, so the
+    # last send continues the newest send of its flow in the engine and must not wait for its resync set.
+    case = Case("follow_queued", 46, junk=True)
+    rng = case.rng
+    flow = quiet_tls(case, 1650, key_index=0x1fb)
+    other = Flow(case, 1650 + 256, MODE_TLS, mss=1448, options="none", key_index=0x1fc, record=(0, 0, 5),
+                 records=lambda r: r.randint(10, 58))
+    for turn in range(40):
+        case.gap(24)
+        case.send(flow, 2884)
+        case.send(other, 84)
+        result = case.send(flow, rng.randint(10, 200))
+        assert result.status == STATUS_SENT and not result.retransmission
+    return case
+
+
 CASES = [
     case_psp64k,
     case_tcp,
@@ -2103,6 +2146,8 @@ CASES = [
     case_ctx_reset_after,
     case_tls_between,
     case_resync_gap,
+    case_tls_pause,
+    case_follow_queued,
 ]
 
 

@@ -1862,6 +1862,23 @@ module tso_tb;
     check_spacing(c);
   endtask
 
+  // New TLS sends right behind a new two-beat TLS send of their flow that pauses after its first beat, and
+  // new TLS sends right behind a send of another flow of their resync set that continue a send whose
+  // context is on its way to the write-back queue. None of them may wait for its resync set.
+  task automatic test_tls_pause();
+    tb_case c;
+    c = load_case("tls_pause");
+    run_case(c);
+    report_first_beat();
+  endtask
+
+  task automatic test_follow_queued();
+    tb_case c;
+    c = load_case("follow_queued");
+    run_case(c);
+    report_first_beat();
+  endtask
+
   // Short sends back to back, first for the output rates and then for the sends taken right behind TLS sends.
   // The rates come first, because the failure limit ends the run and every rate should be printed.
   task automatic test_rates();
@@ -2688,9 +2705,10 @@ module tso_tb;
   endtask
 
   // one process a test, so that no simulator function grows too large
-  string test_names [20] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
+  string test_names [22] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
                               "fabric_reset", "random", "tls_rate", "psp_rate", "bank_rate", "rates",
-                              "bank_mix", "ctx_host", "tls_follow", "ctx_reset", "tls_between", "resync_gap"};
+                              "bank_mix", "ctx_host", "tls_follow", "ctx_reset", "tls_between", "resync_gap",
+                              "tls_pause", "follow_queued"};
   int    test_code = 0;
   int    test_seed = 1;
   bit    test_finished = 0;
@@ -2715,6 +2733,8 @@ module tso_tb;
   initial begin wait (test_code == 18); test_ctx_reset(); test_finished = 1; end
   initial begin wait (test_code == 19); run_named("tls_between"); test_finished = 1; end
   initial begin wait (test_code == 20); test_resync_gap(); test_finished = 1; end
+  initial begin wait (test_code == 21); test_tls_pause(); test_finished = 1; end
+  initial begin wait (test_code == 22); test_follow_queued(); test_finished = 1; end
 
   initial begin
     int seed;
