@@ -234,8 +234,9 @@ endef
 # sign-off's bench allows a run. ctx_reset checks a core reset against the write-backs that the probes find
 # queued, and sign-off's twelve runs already take its 40 s. tls_follow, a sign-off run, is repeated for the
 # deepest fill of the resync write queue, which its resync_fill case makes. resync_gap and tls_pause
-# hold TLS sends that pause after their first beat, since sign-off's bench has its twelve runs
-PROBE_RUNS := one_beat ctx_host ctx_reset tls_follow resync_gap tls_pause
+# hold TLS sends that pause after their first beat, and follow_queued new TLS sends that continue a send
+# whose slot has just been released, since sign-off's bench has its twelve runs
+PROBE_RUNS := one_beat ctx_host ctx_reset tls_follow resync_gap tls_pause follow_queued
 
 bench-probes:
 	$(call bench_build,build/bench/probes,-DTSO_TB_PROBES)
@@ -248,9 +249,8 @@ bench-probes:
 
 # traffic within the specification that the RTL fails, kept out of make test as listed misses:
 # tls_between loses a TLS send's record state when a send of another flow comes between it and the
-# next send of its flow, and follow_queued makes a new TLS send wait for its resync set although it
-# continues its flow's newest send, whose context has just gone to the write-back queue
-MISS_RUNS := tls_between follow_queued
+# next send of its flow
+MISS_RUNS := tls_between
 
 .PHONY: bench-misses
 bench-misses:

@@ -2085,9 +2085,10 @@ def case_tls_pause():
 
 def case_follow_queued():
     # A new TLS send of 2,884 bytes, then a new 84-byte TLS send of another flow of its resync set in
-    # records of 10 to 58 bytes, and right behind that a new send that continues the first. The first
-    # send has handed its context to the write-back queue by then, and is still being delivered, so the
-    # last send continues the newest send of its flow in the engine and must not wait for its resync set.
+    # records of 10 to 58 bytes, and right behind that a new send that continues the first. In some turns
+    # the first send hands its context to the write-back queue, and leaves its slot, just before the last
+    # send's starting beat is taken. It is still being delivered, so the last send continues the newest
+    # send of its flow in the engine and must not wait for its resync set.
     case = Case("follow_queued", 46, junk=True)
     rng = case.rng
     flow = quiet_tls(case, 1650, key_index=0x1fb)

@@ -92,6 +92,7 @@ module tso_front #(
   logic [SLOTS-1:0]           slot_live;
   logic [SLOTS-1:0][10:0]     slot_flow;
   logic [SLOTS-1:0]           match_valid;
+  logic [SLOTS-1:0]           follow_valid;
   logic [SLOTS-1:0]           open_valid;
   logic [SLOTS-1:0]           write_ready;
   logic [SLOTS-1:0][81:0]     slot_desc;
@@ -310,6 +311,7 @@ module tso_front #(
     .open_valid   (open_valid),
     .slot_flow    (slot_flow),
     .match_valid  (match_valid),
+    .follow_valid (follow_valid),
     .queue_match  (queue_match),
     .slot_writer  (slot_writer),
     .slot_next    (slot_next),
@@ -400,11 +402,14 @@ module tso_front #(
     .entry_slot        (e2_slot),
     .entry_value       (store_pointer),
     .written           (written),
+    .host_block        (host_block),
+    .host_flow         (host_index_q),
     .slot_free         (slot_free),
     .slot_releasing    (slot_releasing),
     .slot_live         (slot_live),
     .slot_flow         (slot_flow),
     .match_valid       (match_valid),
+    .follow_valid      (follow_valid),
     .open_valid        (open_valid),
     .write_ready       (write_ready),
     .slot_desc         (slot_desc),

@@ -38,6 +38,7 @@ module tso_ingress #(
   input  logic [SLOTS-1:0]           open_valid,
   input  logic [SLOTS-1:0][10:0]     slot_flow,
   input  logic [SLOTS-1:0]           match_valid,
+  input  logic [SLOTS-1:0]           follow_valid,
   input  logic                       queue_match,
   input  logic [SLOTS-1:0]           slot_writer,
   input  logic [SLOTS-1:0][31:0]     slot_next,
@@ -943,14 +944,14 @@ module tso_ingress #(
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      first_hit[s] = match_valid[s] & (slot_flow[s] == port_flow);
+      first_hit[s] = follow_valid[s] & (slot_flow[s] == port_flow);
       first_writers[s] = slot_writer[s] & (slot_flow[s][7:0] == port_flow[7:0]);
       for (int k = 0; k < 3; k++) begin
         first_equal[s][k] = {dma_tdata[8*(38+4*k) +: 8], dma_tdata[8*(39+4*k) +: 8],
                              dma_tdata[8*(40+4*k) +: 8], dma_tdata[8*(41+4*k) +: 8]} == slot_next[s];
       end
       first_continues[s] = |(first_equal[s] & first_at);
-      later_hit[s] = match_valid[s] & (slot_flow[s] == flow);
+      later_hit[s] = follow_valid[s] & (slot_flow[s] == flow);
       later_writers[s] = slot_writer[s] & (slot_flow[s][7:0] == flow[7:0]);
     end
   end

@@ -49,6 +49,10 @@ module tso_slot #(
   input  logic [5:0]                  entry_value,
   input  logic [SLOTS-1:0]            written,
 
+  // host access to a flow context
+  input  logic                        host_block,
+  input  logic [10:0]                 host_flow,
+
   output logic [SLOTS-1:0]            slot_free,
   output logic [SLOTS-1:0]            slot_releasing,
   output logic [SLOTS-1:0]            slot_live,
@@ -64,8 +68,9 @@ module tso_slot #(
   output logic [SLOTS-1:0]            slot_retransmit,
   output logic [SLOTS-1:0][5:0]       slot_entry,
 
-  // for the resync check of admission: sends that may still write resync entries, each send's next
-  // sequence number, and sends known or predicted to be new
+  // for the resync check of admission: the newest send of each flow, sends that may still write resync
+  // entries, each send's next sequence number, and sends known or predicted to be new
+  output logic [SLOTS-1:0]            follow_valid,
   output logic [SLOTS-1:0]            slot_writer,
   output logic [SLOTS-1:0][31:0]      slot_next,
   output logic [SLOTS-1:0]            slot_new
@@ -93,6 +98,7 @@ module tso_slot #(
   logic [SLOTS-1:0]        sure_new;
   logic [SLOTS-1:0]        parent_new;
   logic [SLOTS-1:0]        parent_staged;
+  logic [SLOTS-1:0]        follow;
 
   // the context keeps the IPv4 ID and IV counter its send started from, and readers add the step,
   // which is the segment count; a one-segment send is final in time through the forward path of
@@ -246,6 +252,26 @@ module tso_slot #(
                        ~(track_ending & (track_ending_slot == SLOT_BITS'(s)));
     end
   end
+
+  // The newest send of a flow stays known after its context has gone to the write-back queue and its slot
+  // is released, because its segments can still be on their way out and a send that continues it must not
+  // wait for its resync set. The next send of the flow, the slot's next send and a host access to the
+  // flow's context end it, the last because the host may change the next sequence number.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      follow <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (alloc && alloc_slot == SLOT_BITS'(s)) begin
+          follow[s] <= 1'b1;
+        end else if ((alloc && alloc_desc[10:0] == slot_flow[s]) || (host_block && host_flow == slot_flow[s])) begin
+          follow[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign follow_valid = follow;
 
   // A send that continues a new send of its flow is new. The prediction follows the chain one send a
   // cycle, and the output looks one send further and takes stage 4's result as it forms, so that
