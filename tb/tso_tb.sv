@@ -1862,9 +1862,8 @@ module tso_tb;
     check_spacing(c);
   endtask
 
-  // New TLS sends right behind a new two-beat TLS send of their flow that pauses after its first beat, and
-  // new TLS sends right behind a send of another flow of their resync set that continue a send whose
-  // context is on its way to the write-back queue. None of them may wait for its resync set.
+  // new TLS sends right behind a new two-beat TLS send of their flow that pauses after its first beat, each
+  // held by the first-beat bound since it must not wait for its resync set
   task automatic test_tls_pause();
     tb_case c;
     c = load_case("tls_pause");
@@ -1872,6 +1871,8 @@ module tso_tb;
     report_first_beat();
   endtask
 
+  // new TLS sends right behind a send of another flow of their resync set, each continuing a send of its
+  // flow whose slot may have just been released, and held by the first-beat bound in the same way
   task automatic test_follow_queued();
     tb_case c;
     c = load_case("follow_queued");
