@@ -38,6 +38,7 @@ module tso_ingress #(
   input  logic [SLOTS-1:0]           open_valid,
   input  logic [SLOTS-1:0][10:0]     slot_flow,
   input  logic [SLOTS-1:0]           match_valid,
+  input  logic [SLOTS-1:0]           follow_valid,
   input  logic                       queue_match,
   input  logic [SLOTS-1:0]           slot_writer,
   input  logic [SLOTS-1:0][31:0]     slot_next,
@@ -895,10 +896,13 @@ module tso_ingress #(
   assign clear_none = tls_count == 3'd0;
   assign clear_some = (tls_count < 3'(TLS_SENDS)) & ~|tls_dirty & ~rs_pending_valid[1];
 
+  // After idle input cycles the first beat of a longer template has already moved on to the decode
+  // template register and in_valid is low, so in_first alone marks the second beat as the starting beat.
+  assign taking_start = taking & (expect_first ? (port_hlen <= 8'd64) : (in_first & cur_long));
+
   // The beat after a TLS send's starting beat waits when that beat is also its last. A TLS send right
   // behind it would have overwritten the resync result before stage 4 when the table registered it in
   // stage 2; the table now keeps it to stage 4, and the wait stays until the admission is changed.
-  assign taking_start = taking & (expect_first ? (port_hlen <= 8'd64) : (in_valid & in_first & cur_long));
   assign tls_start_last = taking_start & port_send_tls & dma_tlast;
 
   // Resync check: a TLS send waits before decode while its resync set has a send that may still write
@@ -940,14 +944,14 @@ module tso_ingress #(
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      first_hit[s] = match_valid[s] & (slot_flow[s] == port_flow);
+      first_hit[s] = follow_valid[s] & (slot_flow[s] == port_flow);
       first_writers[s] = slot_writer[s] & (slot_flow[s][7:0] == port_flow[7:0]);
       for (int k = 0; k < 3; k++) begin
         first_equal[s][k] = {dma_tdata[8*(38+4*k) +: 8], dma_tdata[8*(39+4*k) +: 8],
                              dma_tdata[8*(40+4*k) +: 8], dma_tdata[8*(41+4*k) +: 8]} == slot_next[s];
       end
       first_continues[s] = |(first_equal[s] & first_at);
-      later_hit[s] = match_valid[s] & (slot_flow[s] == flow);
+      later_hit[s] = follow_valid[s] & (slot_flow[s] == flow);
       later_writers[s] = slot_writer[s] & (slot_flow[s][7:0] == flow[7:0]);
     end
   end
