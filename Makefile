@@ -247,8 +247,9 @@ bench-probes:
 
 # traffic within the specification that the RTL fails, kept out of make test as listed misses:
 # tls_between loses a TLS send's record state when a send of another flow comes between it and the
-# next send of its flow
-MISS_RUNS := tls_between
+# next send of its flow, and resync_host answers an RS_CMD access only once a long TLS send of short
+# records has passed the tracker
+MISS_RUNS := tls_between resync_host
 
 .PHONY: bench-misses
 bench-misses:

@@ -2022,6 +2022,20 @@ def case_tls_between():
     return case
 
 
+def case_resync_host():
+    # A new TLS send of 20,000 bytes in records of 5 to 15 bytes, so that the tracker writes a resync entry
+    # almost every cycle while it passes, and a planted entry in set 200, which no flow of the case uses,
+    # for host reads during the send.
+    case = Case("resync_host", 40)
+    flow = Flow(case, 1300, MODE_TLS, mss=1448, options="none", key_index=0x2c4, record=(0, 0, 60),
+                records=lambda rng: rng.randint(0, 10))
+    case.add_resync(200, 2, resync_entry(1300 + 256, 0x1234_5678, 777, 4321))
+    result = case.send(flow, 20000)
+    assert len(result.segments) == 14
+    assert len(flow.stream.records) > 1900
+    return case
+
+
 CASES = [
     case_psp64k,
     case_tcp,
@@ -2065,6 +2079,7 @@ CASES = [
     case_ctx_reset,
     case_ctx_reset_after,
     case_tls_between,
+    case_resync_host,
 ]
 
 

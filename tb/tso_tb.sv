@@ -1734,6 +1734,179 @@ module tso_tb;
 `endif
   endtask
 
+  // RS_CMD accesses beside a long TLS send of short records, whose tracker writes a resync entry almost
+  // every cycle. The access needs no wait for sends, so it must answer within three core cycles of the
+  // slowest idle access at any phase of hclk.
+  localparam int RS_HOST_FIRST = 20;
+  localparam int RS_HOST_LAST = 60;
+  localparam int RS_HOST_STEP = 8;
+  localparam int RS_HOST_SLACK = 3;
+  localparam int RS_HOST_READ_SET = 200;
+  localparam int RS_HOST_READ_WAY = 2;
+  localparam int RS_HOST_WRITE_SET = 201;
+
+  int hclk_count = 0;
+
+  always @(posedge hclk)
+    hclk_count <= hclk_count + 1;
+
+  // hclk cycles after which the phase between the clocks repeats
+  function automatic int phase_period();
+    real cycles;
+    for (int p = 1; p <= 200; p++) begin
+      cycles = 2.0 * p / period_ns;
+      if (cycles - $floor(cycles + 0.5) < 1.0e-6 && $floor(cycles + 0.5) - cycles < 1.0e-6)
+        return p;
+    end
+    return 200;
+  endfunction
+
+  // core cycles from the address phase of an RS_CMD write to its response, started at the first hclk edge
+  // whose count is phase modulo period, or at the next one for a phase below zero
+  task automatic timed_resync_command(input logic [31:0] command, input int phase, input int period,
+                                      output real took);
+    logic [31:0] unused;
+    ahb_result_t result;
+    int waits;
+    realtime started;
+
+    ahb_lock();
+    do
+      @(posedge hclk);
+    while (phase >= 0 && hclk_count % period != phase);
+    started = $realtime;
+    bus_transfer(1, REG_RS_CMD, command, 3'd2, 1, unused, result, waits);
+    took = ($realtime - started) / period_ns;
+    ahb_unlock();
+    if (result != AHB_OKAY)
+      fail($sformatf("RS_CMD %08h answered %s", command, result.name()));
+  endtask
+
+`ifdef TSO_TB_PROBES
+  int rs_host_cycles = 0;
+  int rs_host_longest = 0;
+  int rs_host_beside_queue = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.u_front.rs_host_go) begin
+      rs_host_cycles = rs_host_cycles + 1;
+      if (dut.u_front.rs_host_taken) begin
+        if (rs_host_cycles > rs_host_longest)
+          rs_host_longest = rs_host_cycles;
+        if (dut.u_front.u_resync.fifo_count != 0)
+          rs_host_beside_queue++;
+        rs_host_cycles = 0;
+      end
+    end
+  end
+`endif
+
+  task automatic test_resync_host();
+    tb_case c;
+    logic [63:0] planted;
+    logic [63:0] written;
+    logic [63:0] entry;
+    logic [31:0] command;
+    bit found;
+    bit write;
+    int period;
+    int way;
+    int step;
+    real took;
+    real idle_least;
+    real idle_most;
+    real busy_most;
+
+    c = load_case("resync_host");
+    found = 0;
+    foreach (c.resync[i])
+      if (c.resync[i].set == RS_HOST_READ_SET && c.resync[i].way == RS_HOST_READ_WAY) begin
+        planted = c.resync[i].entry;
+        found = 1;
+      end
+    if (!found || c.sends.size() != 1)
+      stop("resync_host does not hold one send and the planted entry of set 200 way 2");
+
+    // idle accesses at every phase of hclk
+    setup_case(c);
+    period = phase_period();
+    idle_least = 1.0e9;
+    idle_most = 0.0;
+    for (int phase = 0; phase < period; phase++) begin
+      timed_resync_command(32'(RS_HOST_READ_WAY << 8) | 32'(RS_HOST_READ_SET), phase, period, took);
+      if (took < idle_least)
+        idle_least = took;
+      if (took > idle_most)
+        idle_most = took;
+    end
+    reg_read(REG_RS_DATA0, entry[31:0]);
+    reg_read(REG_RS_DATA1, entry[63:32]);
+    if (entry != planted)
+      fail($sformatf("idle RS_CMD read of set %0d way %0d returned %016h, expected %016h", RS_HOST_READ_SET,
+                     RS_HOST_READ_WAY, entry, planted));
+    note($sformatf("idle RS_CMD accesses took %.1f to %.1f core cycles over %0d phases of hclk", idle_least,
+                   idle_most, period));
+
+    // a read and a write at each delay after the send's first beat
+    busy_most = 0.0;
+    step = 0;
+    for (int delay = RS_HOST_FIRST; delay <= RS_HOST_LAST; delay += RS_HOST_STEP) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        write = kind == 1;
+        way = step % 4;
+        written = {32'hC0DE_0000 | 32'(step), 32'h5EED_0000 | 32'(delay)};
+        setup_case(c);
+        if (write) begin
+          reg_write(REG_RS_DATA0, written[31:0]);
+          reg_write(REG_RS_DATA1, written[63:32]);
+          command = 32'h8000_0000 | 32'(way << 8) | 32'(RS_HOST_WRITE_SET);
+        end else begin
+          command = 32'(RS_HOST_READ_WAY << 8) | 32'(RS_HOST_READ_SET);
+        end
+        start_case(c);
+        while (in_first[0] < 0)
+          @(posedge clk);
+        repeat (delay)
+          @(posedge clk);
+        if (in_last[0] >= 0)
+          stop($sformatf("resync_host: the send's last beat came within %0d cycles of its first", delay));
+        timed_resync_command(command, -1, period, took);
+        if (took > busy_most)
+          busy_most = took;
+        note($sformatf("RS_CMD %s %0d cycles after the send's first beat took %.1f core cycles", direction(write),
+                       delay, took));
+        if (took > idle_most + RS_HOST_SLACK)
+          fail($sformatf("RS_CMD %s %0d cycles after the send's first beat took %.1f core cycles, at most %.1f",
+                         direction(write), delay, took, idle_most + RS_HOST_SLACK));
+        if (!write) begin
+          reg_read(REG_RS_DATA0, entry[31:0]);
+          reg_read(REG_RS_DATA1, entry[63:32]);
+          if (entry != planted)
+            fail($sformatf("RS_CMD read of set %0d way %0d beside the send returned %016h, expected %016h",
+                           RS_HOST_READ_SET, RS_HOST_READ_WAY, entry, planted));
+        end
+        wait_case(c);
+        finish_case(c);
+        if (write) begin
+          read_resync(RS_HOST_WRITE_SET, way, entry);
+          if (entry != written)
+            fail($sformatf("set %0d way %0d reads %016h after an RS_CMD write beside the send, expected %016h",
+                           RS_HOST_WRITE_SET, way, entry, written));
+        end
+        step++;
+      end
+    end
+    $display("FIGURE resync_host_cycles %.1f", busy_most);
+`ifdef TSO_TB_PROBES
+    $display("probe: every RS_CMD access was made within %0d cycles of opening, %0d of them beside queued entries",
+             rs_host_longest, rs_host_beside_queue);
+    if (rs_host_beside_queue == 0)
+      fail("resync_host: no RS_CMD access was made while the resync write queue held entries");
+    if (rs_host_longest > 3)
+      fail($sformatf("resync_host: an RS_CMD access was made %0d cycles after it opened, at most 3", rs_host_longest));
+`endif
+  endtask
+
   task automatic test_tls_rate();
     tb_case c;
     c = load_case("tls_rate");
@@ -2675,9 +2848,9 @@ module tso_tb;
   endtask
 
   // one process a test, so that no simulator function grows too large
-  string test_names [19] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
+  string test_names [20] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
                               "fabric_reset", "random", "tls_rate", "psp_rate", "bank_rate", "rates",
-                              "bank_mix", "ctx_host", "tls_follow", "ctx_reset", "tls_between"};
+                              "bank_mix", "ctx_host", "tls_follow", "ctx_reset", "tls_between", "resync_host"};
   int    test_code = 0;
   int    test_seed = 1;
   bit    test_finished = 0;
@@ -2701,6 +2874,7 @@ module tso_tb;
   initial begin wait (test_code == 17); test_tls_follow(); test_finished = 1; end
   initial begin wait (test_code == 18); test_ctx_reset(); test_finished = 1; end
   initial begin wait (test_code == 19); run_named("tls_between"); test_finished = 1; end
+  initial begin wait (test_code == 20); test_resync_host(); test_finished = 1; end
 
   initial begin
     int seed;
