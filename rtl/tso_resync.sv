@@ -26,7 +26,7 @@ module tso_resync (
   // writes still pending
   output logic [5:0]       pending_valid,
 
-  // host access, lowest priority
+  // host access, ahead of the entry writes
   input  logic         host_go,
   input  logic         host_write,
   input  logic [9:0]   host_index,
@@ -72,7 +72,7 @@ module tso_resync (
   logic [3:0]       way_hit;
   logic [3:0][31:0] way_offset;
 
-  // pending writes, oldest in entry 0; a lookup takes every bank, so writes wait for it
+  // pending writes, oldest in entry 0; a lookup takes every bank, so writes wait for it and for a host access
   // In any other cycle every bank writes the oldest entry of its own way and the rest close up. The choice
   // comes from the queue's registers alone, so that the late lookup enable only selects it.
   always_comb begin
@@ -90,7 +90,7 @@ module tso_resync (
     end
   end
 
-  assign drain = (fifo_count != 4'd0) & ~lookup_en;
+  assign drain = (fifo_count != 4'd0) & ~lookup_en & ~host_go;
   assign fifo_fill = drain ? fifo_left : fifo_count;
   assign second_at = fifo_fill + {3'd0, write_en};
 
@@ -147,8 +147,9 @@ module tso_resync (
     end
   end
 
-  // host access in a cycle with neither a lookup nor a write
-  assign host_taken = host_go & ~lookup_en & ~drain;
+  // A host access takes the first cycle without a lookup and holds the queue's writes for that cycle,
+  // because the tracker can keep the queue busy for a whole send of short records.
+  assign host_taken = host_go & ~lookup_en;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
