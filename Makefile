@@ -248,9 +248,10 @@ endef
 # sign-off's bench allows a run. ctx_reset checks a core reset against the write-backs that the probes find
 # queued, and sign-off's twelve runs already take its 40 s. tls_follow, a sign-off run, is repeated for the
 # deepest fill of the resync write queue, which its resync_fill case makes. resync_gap and tls_pause
-# hold TLS sends that pause after their first beat, and follow_queued new TLS sends that continue a send
-# whose slot has just been released, since sign-off's bench has its twelve runs
-PROBE_RUNS := one_beat ctx_host ctx_reset tls_follow resync_gap tls_pause follow_queued
+# hold TLS sends that pause after their first beat, follow_queued new TLS sends that continue a send
+# whose slot has just been released, and resync_host times RS_CMD accesses beside a long TLS send of
+# short records, where its probes see them made beside queued entries; sign-off's bench has its twelve runs
+PROBE_RUNS := one_beat ctx_host ctx_reset tls_follow resync_gap tls_pause follow_queued resync_host
 
 bench-probes:
 	$(call bench_build,build/bench/probes,-DTSO_TB_PROBES)
