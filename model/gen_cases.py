@@ -52,7 +52,7 @@ def udp_header(source_port, destination_port, length, checksum):
 
 
 def tcp_header(source_port, destination_port, seq, ack, flags, window, options, checksum):
-    words = 5 + len(options) // 4
+    words = min(15, 5 + len(options) // 4)
     header = bytearray(struct.pack(">HHIIBBHHH", source_port, destination_port, seq & MASK32, ack & MASK32,
                                    words << 4, flags, window, checksum, 0))
     return header + options
@@ -198,6 +198,8 @@ class Flow:
         if self.options == "ts_sack":
             left = (self.ack - 3000) & MASK32
             options += bytes([1, 1, 5, 10]) + struct.pack(">II", left, (left + 1448) & MASK32)
+        if isinstance(self.options, int):
+            options += bytes([1]) * self.options
         return options
 
     def template(self, seq, plen, flags, length_style=None):
@@ -2022,6 +2024,43 @@ def case_tls_between():
     return case
 
 
+def case_first_idle():
+    # One send at a time with nothing in flight, where the bench idles the source after the send's first
+    # beat. Every send's first output beat needs only its first input beat: the sequence number lies in the
+    # first 64 bytes, and the first output beat holds the header's first 64 bytes or the header and the
+    # payload bytes of that beat. Each send of the TLS flow with a 66-byte template is one whole record, so
+    # that its record header and length bytes lie in the second beat.
+    case = Case("first_idle", 43)
+    rng = case.rng
+    whole = Flow(case, 720, MODE_TLS, options="ts", key_index=0x2a1, record=(0, 0, 12),
+                 records=lambda r: r.randint(95, 295))
+    flows = [
+        whole,
+        Flow(case, 721, MODE_TLS, options="none", key_index=0x2a2, record=(0, 0, 40),
+             records=lambda r: r.randint(20, 400)),
+        Flow(case, 722, MODE_TCP, options="none"),
+        Flow(case, 723, MODE_TCP, options=20),
+        Flow(case, 724, MODE_TCP, options=74),
+        Flow(case, 725, MODE_TCP, ipv6=True, options="none"),
+        Flow(case, 726, MODE_TCP, vlan=1, options="ts"),
+        Flow(case, 727, MODE_TLS, ipv6=True, options="ts", key_index=0x2a7, record=(0, 0, 3)),
+        Flow(case, 728, MODE_PSP, options="ts"),
+        Flow(case, 729, MODE_PSP, options="none"),
+    ]
+    assert [len(flow.template(0, 1, TCP_ACK)) for flow in flows] == [66, 54, 54, 74, 128, 74, 70, 86, 74, 62]
+    for turn in range(3):
+        for flow in flows:
+            case.gap(40)
+            if flow is whole:
+                plen = (whole.stream.record_start_after(whole.next_seq, 1) - whole.next_seq) & MASK32
+            else:
+                plen = rng.randint(100, 300)
+            mss = rng.choice([64, 100]) if turn == 1 else None
+            result = case.send(flow, plen, mss=mss)
+            assert len(result.segments) == ceil_div(plen, mss or flow.mss)
+    return case
+
+
 CASES = [
     case_psp64k,
     case_tcp,
@@ -2065,6 +2104,7 @@ CASES = [
     case_ctx_reset,
     case_ctx_reset_after,
     case_tls_between,
+    case_first_idle,
 ]
 
 

@@ -439,6 +439,7 @@ module tso_tb;
   longint in_first[];
   longint in_last[];
   bit     in_gapped[];
+  bit     in_idle_first[];
   bit     in_host[];
   longint out_first[];
   longint out_last[];
@@ -448,6 +449,7 @@ module tso_tb;
   int     host_writes_done = 0;
   bit     traffic_abort = 0;
   int     dma_pause_send = -1;
+  int     dma_idle_after_first = 0;
   bit     dma_paused = 0;
   longint dma_resumed = -1;
 
@@ -558,7 +560,7 @@ module tso_tb;
       return;
     out_first[s] = cycle;
     latency = int'(pending_valid - in_first[s]);
-    if (last_cry_low < in_first[s] && !in_gapped[s]) begin
+    if (last_cry_low < in_first[s] && (!in_gapped[s] || in_idle_first[s])) begin
       if (latency > worst_first_beat)
         worst_first_beat = latency;
       if (latency > FIRST_BEAT_LIMIT)
@@ -844,6 +846,13 @@ module tso_tb;
             dma_idle(gap);
           end
         end
+        // an idle spell after the first beat alone leaves the first-beat bound in force, where that beat
+        // is all the first output beat needs
+        if (b == 1 && dma_idle_after_first > 0) begin
+          in_idle_first[s] = !in_gapped[s] && first_beat_alone(c.sends[s].tuser);
+          in_gapped[s] = 1;
+          dma_idle(dma_idle_after_first);
+        end
         if (b == 1 && dma_pause_send == s) begin
           in_gapped[s] = 1;
           while (dma_paused && !traffic_abort)
@@ -1018,6 +1027,7 @@ module tso_tb;
     in_first = new[c.sends.size()];
     in_last = new[c.sends.size()];
     in_gapped = new[c.sends.size()];
+    in_idle_first = new[c.sends.size()];
     in_host = new[c.sends.size()];
     out_first = new[c.sends.size()];
     out_last = new[c.sends.size()];
@@ -1025,6 +1035,7 @@ module tso_tb;
       in_first[s] = -1;
       in_last[s] = -1;
       in_gapped[s] = 0;
+      in_idle_first[s] = 0;
       in_host[s] = 0;
       out_first[s] = -1;
       out_last[s] = -1;
@@ -2674,10 +2685,28 @@ module tso_tb;
     run_case(load_with_options(c.name, seed == 1 ? 8 : 60));
   endtask
 
+  // One send at a time, the source idle for 20 cycles after each send's first beat. Every send of the case
+  // needs only its first beat for its first output beat, so each one is held to the first-beat bound.
+  task automatic test_first_idle();
+    tb_case c;
+    int measured;
+    c = load_case("first_idle");
+    dma_idle_after_first = 20;
+    run_case(c);
+    dma_idle_after_first = 0;
+    measured = 0;
+    foreach (c.sends[s])
+      if (in_idle_first[s])
+        measured++;
+    if (measured != c.sends.size())
+      fail($sformatf("%s: %0d of %0d sends were held to the first-beat bound", c.name, measured, c.sends.size()));
+    report_first_beat();
+  endtask
+
   // one process a test, so that no simulator function grows too large
-  string test_names [19] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
+  string test_names [20] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
                               "fabric_reset", "random", "tls_rate", "psp_rate", "bank_rate", "rates",
-                              "bank_mix", "ctx_host", "tls_follow", "ctx_reset", "tls_between"};
+                              "bank_mix", "ctx_host", "tls_follow", "ctx_reset", "tls_between", "first_idle"};
   int    test_code = 0;
   int    test_seed = 1;
   bit    test_finished = 0;
@@ -2701,6 +2730,7 @@ module tso_tb;
   initial begin wait (test_code == 17); test_tls_follow(); test_finished = 1; end
   initial begin wait (test_code == 18); test_ctx_reset(); test_finished = 1; end
   initial begin wait (test_code == 19); run_named("tls_between"); test_finished = 1; end
+  initial begin wait (test_code == 20); test_first_idle(); test_finished = 1; end
 
   initial begin
     int seed;

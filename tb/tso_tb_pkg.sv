@@ -90,6 +90,12 @@ package tso_tb_pkg;
     return l4_offset(d) + (d_mode(d) == MODE_PSP ? 8 : 0);
   endfunction
 
+  // the first output beat of a send needs no input beyond its first beat when the template's sequence
+  // number lies in that beat, since the header's first 64 bytes and the payload of that beat are there
+  function automatic bit first_beat_alone(logic [81:0] d);
+    return tcp_offset(d) + 8 <= 64;
+  endfunction
+
   function automatic bit desc_invalid(logic [81:0] d);
     return d_vlan(d) == 3 || d_mode(d) == 3 || d_mss(d) < 64 || d_plen(d) == 0 ||
            d_plen(d) > 65536 || d_hlen(d) < tcp_offset(d) + 20 || d_hlen(d) > 128;
