@@ -157,6 +157,11 @@ module tso_cutter #(
   logic                 patch_valid;
   logic                 patch_fast;
   logic [SIDE-1:0]      patch_side;
+  logic [7:0]           patch_hlen;
+  logic                 patch_first;
+  logic                 patch_fill;
+  logic [5:0]           patch_room;
+  logic                 done_fill;
   logic                 done_valid;
   logic [SIDE-1:0]      done_side;
 
@@ -510,12 +515,26 @@ module tso_cutter #(
     end
   end
 
+  // A first segment behind a template below 64 bytes that runs past the first beat takes the rest of
+  // that beat from the header, which holds it, and its payload starts that many lanes into the first
+  // word. The first beat then needs no payload word, and every later beat is the same.
+  assign patch_fill = patch_first & ~patch_side[20] & ~|patch_hlen[7:6] &
+                      ({1'b0, patch_side[13:0]} + {7'd0, patch_hlen} > 15'd64);
+  assign patch_room = 6'd0 - patch_hlen[5:0];
+
   // the metadata and the drop of a first segment join a stage after its patch starts
   always_ff @(posedge clk) begin
     patch_fast <= fast_take;
     done_fast <= patch_fast;
     patch_side <= in_side;
+    patch_hlen <= in_hlen;
+    patch_first <= in_first;
+    done_fill <= patch_fill;
     done_side <= patch_side;
+    if (patch_fill) begin
+      done_side[19:14] <= patch_room;
+      done_side[13:0] <= patch_side[13:0] - {8'd0, patch_room};
+    end
     if (patch_fast) begin
       done_side[149:22] <= late_tuser;
       done_side[150] <= late_drop;
@@ -545,7 +564,7 @@ module tso_cutter #(
     for (int i = 0; i < COMMANDS; i++) begin
       if (store && buffer_write == 2'(i)) begin
         buffer_header[i] <= out_header;
-        buffer_hlen[i] <= out_hlen;
+        buffer_hlen[i] <= done_fill ? 8'd64 : out_hlen;
         buffer_side[i] <= done_side[149:0];
         buffer_state[i] <= done_side[151];
       end

@@ -79,12 +79,14 @@ module tso_patcher (
   endfunction
 
   // stage 1, template bytes below hlen and the psp header
+  // The first beat is kept whole. Behind a short template it holds the first payload bytes, which the
+  // first segment takes from the header so that its first beat does not wait for the second input beat.
   assign psp = mode == MODE_PSP;
   assign template_bytes = template;
 
   always_comb begin
     for (int k = 0; k < 128; k++) begin
-      kept[k] = (k < hlen) ? template_bytes[k] : 8'd0;
+      kept[k] = (k < 64 || k < hlen) ? template_bytes[k] : 8'd0;
     end
   end
 
