@@ -113,6 +113,8 @@ module tso_tracker #(
   logic [15:0]          start_visible;
   logic                 first_room;
   logic                 first_capture;
+  logic                 early_capture;
+  logic                 head_captured;
   logic [15:0]          hand_offset;
   logic [15:0]          hand_length;
   logic [36:0]          hand_number;
@@ -660,10 +662,26 @@ module tso_tracker #(
     end
   end
 
-  // segment 0 takes its state as the first word enters, after a later segment of the word in the loop
-  assign first_capture = load_word & word_first & ~(kept_now & ~cut_now);
+  // Segment 0 takes its state as the first word enters, after a later segment of the word in the loop,
+  // or before that word once the send is at the head with the loop empty. Its state needs none of the
+  // word's bytes, so its first beat does not wait for the word. The early take waits while a send's
+  // last word is in the event stage, because the slots and the update register take that send's final
+  // state only in the two cycles after.
+  assign early_capture = send_valid & ~send_drop & ~head_captured & ~loaded & ~finish &
+                         (held_count <= 3'(STATE_DEPTH - 2));
+  assign first_capture = (load_word & word_first & ~(kept_now & ~cut_now) & ~head_captured) | early_capture;
   assign held_fill = held_count - {2'd0, state_pop & state_valid};
   assign held_second = held_fill + {2'd0, capture};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_captured <= 1'b0;
+    end else if (queue_pop) begin
+      head_captured <= 1'b0;
+    end else if (early_capture || (load_word && word_first)) begin
+      head_captured <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
