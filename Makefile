@@ -247,8 +247,8 @@ bench-probes:
 
 # traffic within the specification that the RTL fails, kept out of make test as listed misses:
 # tls_between loses a TLS send's record state when a send of another flow comes between it and the
-# next send of its flow, and in first_idle a send whose source idles after its first beat gives its
-# first output beat only after its second input beat
+# next send of its flow, and in first_idle a send with a template over 64 bytes whose source idles
+# after its first beat gives its first output beat only after its second input beat
 MISS_RUNS := tls_between first_idle
 
 .PHONY: bench-misses
