@@ -100,6 +100,8 @@ module tso_tracker #(
   logic                 head_shift;
   logic                 same_flow;
   logic                 update_same;
+  logic                 hand_same;
+  logic                 handed;
   logic                 loop_valid;
   logic                 cut_now;
   logic signed [17:0]   cut_start;
@@ -300,6 +302,8 @@ module tso_tracker #(
     end else begin
       same_flow <= head_load ? (loaded_flow == load_flow) : (head_shift ? (loaded_flow == queue_flow[1]) : same_flow);
     end
+    hand_same <= head_load ? (loaded_flow == load_flow) :
+                 (head_shift ? (loaded_flow == queue_flow[1]) : (loaded_flow == send_flow));
     if (finish) begin
       update_same <= head_load ? (event_flow == load_flow) :
                      (head_shift ? (event_flow == queue_flow[1]) : (event_flow == send_flow));
@@ -311,6 +315,11 @@ module tso_tracker #(
   // A new send whose flow's last new send was the last through the loop keeps the loop's state, which
   // the last word of that send left counted from its end. This is the tracker's same-flow bypass.
   assign kept = send_new & loop_valid & loaded_end & loaded_new & same_flow;
+
+  // In the cycle after a new send's last word leaves the loop, another send's word may have passed the
+  // loop already while the update register is not yet written, so the end-of-send register serves the
+  // next send of the flow then as well.
+  assign handed = finish & event_new & hand_same;
 
   // otherwise the record state at the first byte is a new send's from its slot, which the update register
   // reaches a cycle late, or a retransmission's from stage 4, with the record number below the flow's
@@ -340,7 +349,7 @@ module tso_tracker #(
       start_offset = 16'(18'(loaded_bytes) - cut_start);
       start_length = cut_length;
       start_number = record_number + {36'd0, boundary};
-    end else if (kept) begin
+    end else if (kept | handed) begin
       start_offset = hand_offset;
       start_length = hand_length;
       start_number = hand_number;
