@@ -246,8 +246,10 @@ bench-probes:
 	    || status=1; \
 	done; exit $$status
 
-# traffic within the specification that the RTL fails, kept out of make test as listed misses
-MISS_RUNS :=
+# traffic within the specification that the RTL fails, kept out of make test as listed misses:
+# tls_host loses a TLS send's record state when the host writes the context of another flow between
+# it and the next send of its flow
+MISS_RUNS := tls_host
 
 .PHONY: bench-misses
 bench-misses:

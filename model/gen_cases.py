@@ -2022,6 +2022,22 @@ def case_tls_between():
     return case
 
 
+def case_tls_host():
+    # A new TLS send in records of a few bytes, which hold the tracker back, and the next new send of its
+    # flow right behind it, which starts from the record state that the first one left. The host rewrites
+    # an idle plain flow with its own context, and the bench times that write against the two sends.
+    case = Case("tls_host", 41, junk=True)
+    flow = Flow(case, 1640, MODE_TLS, mss=1448, options="none", key_index=0x1f0, record=(0, 0, 20),
+                records=lambda rng: rng.randint(1, 5))
+    idle = Flow(case, 1650, MODE_TCP, mss=1448, options="none")
+    case.gap(24)
+    first = case.send(flow, 124)
+    result = case.send(flow, 38)
+    assert tls_fields(result.segments[0]) != tls_fields(first.segments[0])
+    case.host_write(idle.number, case.context(idle.number))
+    return case
+
+
 CASES = [
     case_psp64k,
     case_tcp,
@@ -2065,6 +2081,7 @@ CASES = [
     case_ctx_reset,
     case_ctx_reset_after,
     case_tls_between,
+    case_tls_host,
 ]
 
 

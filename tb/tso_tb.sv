@@ -1849,6 +1849,107 @@ module tso_tb;
                      c.name, spacing[0], spacing[1], "planned one cycle more in odd turns"));
   endtask
 
+  // A host write of an idle flow swept across two new TLS sends of another flow, the first in records of a
+  // few bytes so that the tracker falls behind. The second send follows at once, so that its first word
+  // enters the tracker as the first send's last word leaves, or after 13 idle cycles, which bring that word
+  // one cycle later. Either way it must start from the record state that the first send left.
+  localparam int TRACK_SWEEP_FIRST = 24;
+  localparam int TRACK_SWEEP_LAST = 34;
+  localparam int TRACK_SECOND_GAPS [2] = '{0, 13};
+
+`ifdef TSO_TB_PROBES
+  bit     track_probe_on = 0;
+  longint track_probe_write = -1;
+  longint track_probe_loaded = -1;
+  longint track_probe_left = -1;
+  longint track_probe_next = -1;
+  int     track_probe_during = 0;
+  int     track_probe_after = 0;
+
+  // the host write, the first send's last word entering and leaving the loop, and the second send's first
+  // word entering it
+  always @(posedge clk) begin
+    if (rst_n && track_probe_on) begin
+      if (dut.u_front.host_context_write)
+        track_probe_write <= cycle;
+      if (dut.u_front.u_tracker.load_word && dut.u_front.u_tracker.word_end && track_probe_loaded < 0)
+        track_probe_loaded <= cycle;
+      if (dut.u_front.u_tracker.send_end && track_probe_left < 0)
+        track_probe_left <= cycle;
+      if (dut.u_front.u_tracker.load_word && dut.u_front.u_tracker.word_first && track_probe_loaded >= 0)
+        track_probe_next <= cycle;
+    end
+  end
+
+  function automatic void track_probe_start();
+    track_probe_write = -1;
+    track_probe_loaded = -1;
+    track_probe_left = -1;
+    track_probe_next = -1;
+    track_probe_on = 1;
+  endfunction
+
+  // Writes counted: one made while the first send's last word is in the loop, where the second send enters
+  // as that word leaves, and one made as that word leaves or later, before the second send enters.
+  function automatic void track_probe_end(int second_gap, int step);
+    track_probe_on = 0;
+    note($sformatf("gap %0d step %0d: host write %0d cycles after the first send's last word entered the loop, which it left after %0d cycles, and the second send entered %0d cycles after that",
+                   second_gap, step, track_probe_write - track_probe_loaded, track_probe_left - track_probe_loaded,
+                   track_probe_next - track_probe_left));
+    if (track_probe_write > track_probe_loaded && track_probe_write < track_probe_next &&
+        track_probe_next == track_probe_left)
+      track_probe_during++;
+    if (track_probe_write >= track_probe_left && track_probe_write < track_probe_next)
+      track_probe_after++;
+  endfunction
+`endif
+
+  task automatic test_tls_host();
+    tb_case c;
+    logic [127:0] written;
+    int gap;
+    int offset;
+    int shift;
+
+    c = load_case("tls_host");
+    if (c.sends.size() != 2 || c.host_writes.size() != 1 || c.host_writes[0].before_send != 2 ||
+        d_flow(c.sends[0].tuser) != d_flow(c.sends[1].tuser) || d_flow(c.sends[0].tuser) == c.host_writes[0].flow)
+      stop("tls_host does not hold two sends of one flow and a host write of another flow after them");
+    gap = c.sends[0].gap;
+
+    // each offset twice, the second time one cycle later on both sides, so that the command meets the
+    // other phase of hclk
+    foreach (TRACK_SECOND_GAPS[g])
+      for (int step = 2 * TRACK_SWEEP_FIRST; step <= 2 * TRACK_SWEEP_LAST + 1; step++) begin
+        offset = step >>> 1;
+        shift = step & 1;
+        setup_case(c);
+        written = context_with_delta(c.host_writes[0].flow, c.host_writes[0].value);
+        for (int i = 0; i < 4; i++)
+          reg_write(REG_CTX_DATA0 + 16'(4 * i), written[32*i +: 32]);
+        c.sends[0].gap = gap + shift;
+        c.sends[1].gap = TRACK_SECOND_GAPS[g];
+        host_command_delay = offset + shift;
+`ifdef TSO_TB_PROBES
+        track_probe_start();
+`endif
+        start_case(c);
+        wait_case(c);
+`ifdef TSO_TB_PROBES
+        track_probe_end(TRACK_SECOND_GAPS[g], step);
+`endif
+        host_command_delay = -1;
+        finish_case(c);
+      end
+
+`ifdef TSO_TB_PROBES
+    note($sformatf("%0d host writes fell while the first send's last word was in the loop and %0d after it left, before the second send entered",
+                   track_probe_during, track_probe_after));
+    if (track_probe_during == 0 || track_probe_after == 0)
+      fail("tls_host: the sweep placed no host write between the two sends in one of the two spacings");
+`endif
+  endtask
+
   // Short sends back to back, first for the output rates and then for the sends taken right behind TLS sends.
   // The rates come first, because the failure limit ends the run and every rate should be printed.
   task automatic test_rates();
@@ -2675,9 +2776,9 @@ module tso_tb;
   endtask
 
   // one process a test, so that no simulator function grows too large
-  string test_names [19] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
+  string test_names [20] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
                               "fabric_reset", "random", "tls_rate", "psp_rate", "bank_rate", "rates",
-                              "bank_mix", "ctx_host", "tls_follow", "ctx_reset", "tls_between"};
+                              "bank_mix", "ctx_host", "tls_follow", "ctx_reset", "tls_between", "tls_host"};
   int    test_code = 0;
   int    test_seed = 1;
   bit    test_finished = 0;
@@ -2701,6 +2802,7 @@ module tso_tb;
   initial begin wait (test_code == 17); test_tls_follow(); test_finished = 1; end
   initial begin wait (test_code == 18); test_ctx_reset(); test_finished = 1; end
   initial begin wait (test_code == 19); run_named("tls_between"); test_finished = 1; end
+  initial begin wait (test_code == 20); test_tls_host(); test_finished = 1; end
 
   initial begin
     int seed;
