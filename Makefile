@@ -233,9 +233,10 @@ endef
 # ctx_host times host context commands against the write-back queue cycle by cycle, which takes longer than
 # sign-off's bench allows a run. ctx_reset checks a core reset against the write-backs that the probes find
 # queued, and sign-off's twelve runs already take its 40 s. tls_follow, a sign-off run, is repeated for the
-# deepest fill of the resync write queue, which its resync_fill case makes. tls_between has no probe, and
-# runs here because sign-off's bench takes no more than twelve runs
-PROBE_RUNS := one_beat ctx_host ctx_reset tls_follow tls_between
+# deepest fill of the resync write queue, which its resync_fill case makes. tls_host sweeps a host write
+# across two sends of another flow, and the probes check that the sweep reaches the tracker's windows.
+# tls_between has no probe, and runs here because sign-off's bench takes no more than twelve runs
+PROBE_RUNS := one_beat ctx_host ctx_reset tls_follow tls_between tls_host
 
 bench-probes:
 	$(call bench_build,build/bench/probes,-DTSO_TB_PROBES)
@@ -246,10 +247,8 @@ bench-probes:
 	    || status=1; \
 	done; exit $$status
 
-# traffic within the specification that the RTL fails, kept out of make test as listed misses:
-# tls_host loses a TLS send's record state when the host writes the context of another flow between
-# it and the next send of its flow
-MISS_RUNS := tls_host
+# traffic within the specification that the RTL fails, kept out of make test as listed misses
+MISS_RUNS :=
 
 .PHONY: bench-misses
 bench-misses:

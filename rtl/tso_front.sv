@@ -787,6 +787,7 @@ module tso_front #(
     .head_slot    (track_head_slot),
     .head_record  (track_head_record),
     .forget       (host_context_write),
+    .forget_flow  (host_index_q),
     .state_valid  (state_valid),
     .state_data   (state_data),
     .state_pop    (state_pop),

@@ -32,7 +32,10 @@ module tso_tracker #(
   // record state of the send at the head of the queue as its slot holds it: {number, offset, length}
   output logic [SLOT_BITS-1:0]  head_slot,
   input  logic [67:0]           head_record,
+
+  // host context write, and its flow
   input  logic                  forget,
+  input  logic [10:0]           forget_flow,
 
   // record state at the first payload byte of every segment: {number, offset, length}
   output logic                  state_valid,
@@ -601,7 +604,7 @@ module tso_tracker #(
       loop_valid <= 1'b0;
     end else if (load_word) begin
       loop_valid <= 1'b1;
-    end else if (forget) begin
+    end else if (forget && forget_flow == loaded_flow) begin
       loop_valid <= 1'b0;
     end
   end
