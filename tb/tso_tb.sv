@@ -1943,8 +1943,8 @@ module tso_tb;
       end
 
 `ifdef TSO_TB_PROBES
-    note($sformatf("%0d host writes fell while the first send's last word was in the loop and %0d after it left, before the second send entered",
-                   track_probe_during, track_probe_after));
+    $display("probe: %0d host writes fell while the first send's last word was in the loop and %0d after it left, before the second send entered",
+             track_probe_during, track_probe_after);
     if (track_probe_during == 0 || track_probe_after == 0)
       fail("tls_host: the sweep placed no host write between the two sends in one of the two spacings");
 `endif
