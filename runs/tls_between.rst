@@ -287,3 +287,51 @@ items in 528 s, and noted that nothing failed under the row
 ``tso_eco:frozen``. The frozen check therefore refuses only an ECO that
 changes nothing. No other sign-off check was run on this layout, and it is
 not the signed-off one.
+
+Fix
+---
+
+The candidate fix is now in the RTL as given above. ``tls_between`` has left
+the listed misses and runs with the probe runs of ``make test`` (``make
+bench-probes``), because sign-off's bench already holds the twelve runs that it
+takes. The same start-state select also lost the bypass when the host wrote the
+context of another flow while the tracker ran behind, since every host context
+write cleared ``loop_valid``. The tracker now clears it only for a write of the
+flow of the word in the loop, and the probe run ``tls_host`` sweeps such a
+write across two sends of one flow.
+
+The runs below were made on the mended RTL at 0.98 ns. The frozen RTL's column
+gives the runs made again on it for this comparison, and the earlier results
+above for the rest.
+
+========================================================= =============== ========
+Run                                                       Frozen RTL      Mended
+========================================================= =============== ========
+``tls_between``                                           fail (11)       pass
+``tls_host``                                              fail (stopped   pass
+                                                          after 20)
+sign-off's design and bench checks (twelve runs)          16 of 16 items  16 of 16
+                                                                          items
+sign-off's coverage                                       pass (run 31)   pass
+sign-off's mutants, default draw                          29 of 30, 15 of 29 of 30,
+                                                          20 in control   15 of 20
+                                                          (run 31)        in control
+probe runs one_beat, ctx_host, ctx_reset and tls_follow   pass            pass
+rates and bank_mix at 6, 8 and 12 send slots              pass            pass
+four-state check of the RTL                               --              pass
+========================================================= =============== ========
+
+Every figure of sign-off's bench is the same with and without the mend. The
+rate runs gave 100 output beats per 100 cycles in every TLS and PSP rate at 6,
+8 and 12 slots, 77, 78 and 80 for mixed sends in one bank, and 51, 51 and 52
+for one-beat sends in one bank. The surviving mutants are those traced in
+``runs/mutants.rst``. In ``tls_host``, 15 of the 44 host writes fell while the
+first send's last word was in the loop and 4 after it had left, before the next
+send of its flow entered.
+
+A synthesis of the whole block at 0.94 ns with the implementation constraints,
+at the slow corner, met the clock by the synthesis estimate of the layout with
+19 ps to spare and one register more (``hand_same``), against 1 ps for the
+frozen RTL synthesized the same way. The two syntheses also differ by tens of
+ps on paths outside the tracker, so this shows no more than that the mend adds
+no critical path. The mended RTL has not been laid out or signed off.
