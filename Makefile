@@ -250,8 +250,11 @@ endef
 # deepest fill of the resync write queue, which its resync_fill case makes. resync_gap and tls_pause
 # hold TLS sends that pause after their first beat, follow_queued new TLS sends that continue a send
 # whose slot has just been released, and resync_host times RS_CMD accesses beside a long TLS send of
-# short records, where its probes see them made beside queued entries; sign-off's bench has its twelve runs
-PROBE_RUNS := one_beat ctx_host ctx_reset tls_follow resync_gap tls_pause follow_queued resync_host
+# short records, where its probes see them made beside queued entries. tls_host sweeps a host write
+# across two sends of another flow, and the probes check that the sweep reaches the tracker's windows.
+# tls_between has no probe, and runs here because sign-off's bench takes no more than twelve runs
+PROBE_RUNS := one_beat ctx_host ctx_reset tls_follow tls_between tls_host resync_gap tls_pause \
+  follow_queued resync_host
 
 bench-probes:
 	$(call bench_build,build/bench/probes,-DTSO_TB_PROBES)
@@ -263,10 +266,9 @@ bench-probes:
 	done; exit $$status
 
 # traffic within the specification that the RTL fails, kept out of make test as listed misses:
-# tls_between loses a TLS send's record state when a send of another flow comes between it and the
-# next send of its flow, and in first_idle a send with a template over 64 bytes whose source idles
-# after its first beat gives its first output beat only after its second input beat
-MISS_RUNS := tls_between first_idle
+# in first_idle a send with a template over 64 bytes whose source idles after its first beat gives
+# its first output beat only after its second input beat
+MISS_RUNS := first_idle
 
 .PHONY: bench-misses
 bench-misses:
