@@ -2022,6 +2022,138 @@ def case_tls_between():
     return case
 
 
+def padded_send(case, flow, plen, hlen, seq=None, creq=False):
+    # a send whose template is filled out to hlen bytes behind the TCP header
+    new = seq is None
+    seq = flow.next_seq if new else seq
+    template = flow.template(seq, plen, TCP_ACK | TCP_PSH)
+    template = (template + case.rng.randbytes(hlen))[:hlen]
+    desc = flow.descriptor(hlen, plen, case.next_tag(), creq)
+    result = case.raw_send(desc.encode(), template + flow.stream.get(seq, plen))
+    if new and result.status == STATUS_SENT:
+        flow.next_seq = (flow.next_seq + plen) & MASK32
+        flow.history.append((seq, plen))
+    return result
+
+
+def case_paused_input():
+    # Multi-segment plain sends of many small segments, most with a 128-byte template, which the bench feeds
+    # with idle cycles between their beats, so that their output waits for their input. A send with a 128-byte template follows in
+    # the cycle after each one's last beat: a TLS retransmission that finds the record started by an
+    # earlier send of its flow, with no TLS send of its resync set in flight, or a plain send. Either must
+    # have its first beat within 14 cycles.
+    case = Case("paused_input", 38)
+    records = []
+    for k in range(4):
+        flow = Flow(case, 1700 + k, MODE_TLS, mss=1448, options="none", key_index=0x1f0 + k, record=(0, 0, 12 * k),
+                    records=lambda rng: rng.randint(100, 200))
+        flow.stream = TlsStream(NonZeroRandom(flow.number), flow.next_seq, flow.stream.chooser)
+        records.append(flow)
+    small = [Flow(case, 1710 + k, MODE_TCP, mss=81 if k % 2 == 0 else 76, options="ts_sack") for k in range(4)]
+    plain = [Flow(case, 1720 + k, MODE_TCP, mss=1448, options="ts") for k in range(4)]
+    for turn in range(8):
+        record = records[turn % 4]
+        case.gap(24)
+        case.send(record, 300)
+        case.gap(24)
+        flow = small[turn % 4]
+        result = padded_send(case, flow, 1717 if flow.mss == 81 else 1520, 128 if turn % 4 < 3 else 78)
+        assert len(result.segments) == (22 if flow.mss == 81 else 20) and result.descriptor.input_beats > 24
+        case.gap(0)
+        if turn < 4:
+            seq, plen = record.history[-1]
+            result = padded_send(case, record, 27, 128, seq=(seq + plen - 30) & MASK32, creq=True)
+            assert result.status == STATUS_SENT and result.retransmission
+        else:
+            padded_send(case, plain[turn % 4], 27 + 40 * turn, 128)
+    return case
+
+
+def fresh_flows(case, plan, base):
+    # a new flow in each planned bank, with the planned segment size
+    used = [0] * 8
+    flows = []
+    for bank, mss in plan:
+        flows.append(Flow(case, base + bank + 8 * used[bank], MODE_TCP, mss=mss, options="none"))
+        used[bank] += 1
+    return flows
+
+
+def case_multi_stream():
+    # multi-segment plain sends of 2,000 to 9,000 bytes in segments of 500 to 1,460 bytes, of a new flow
+    # each in a random bank, back to back in two groups after an idle spell
+    case = Case("multi_stream", 39, junk=True)
+    rng = case.rng
+    plan = [(rng.randrange(8), rng.randint(500, 1460)) for _ in range(20)]
+    flows = fresh_flows(case, plan, 1760)
+    for index, flow in enumerate(flows):
+        if index % 10 == 0:
+            case.gap(64)
+        case.send(flow, rng.randint(2000, 9000))
+    return case
+
+
+def case_one_multi():
+    # One-beat plain sends of 10 bytes and multi-segment plain sends of three or more segments of 1,000 to
+    # 1,448 bytes in turn, starting with either kind, each of a new flow in another bank than the send
+    # before, back to back in groups after an idle spell. The multi-segment sends of the last two groups
+    # are 4,000 to 9,000 bytes long.
+    case = Case("one_multi", 41, junk=True)
+    rng = case.rng
+    plan = []
+    bank = 0
+    for turn in range(4):
+        for index in range(12):
+            bank = (bank + 1 + rng.randrange(7)) % 8
+            plan.append((bank, 1448 if (index + turn) % 2 == 0 else rng.randint(1000, 1448)))
+    flows = fresh_flows(case, plan, 1760)
+    for turn in range(4):
+        case.gap(64)
+        for index in range(12):
+            flow = flows[12 * turn + index]
+            if (index + turn) % 2 == 0:
+                result = case.send(flow, 10)
+                assert result.descriptor.input_beats == 1 and result.descriptor.hlen == 54
+            else:
+                low = 4000 if turn >= 2 else 2 * flow.mss + 1
+                high = 9000 if turn >= 2 else 5 * flow.mss
+                assert len(case.send(flow, rng.randint(low, high)).segments) >= 3
+    return case
+
+class ZeroBodies(random.Random):
+    # record bodies of zero bytes, or of small values, as plaintext often is
+    def __init__(self, seed, limit=0):
+        super().__init__(seed)
+        self.limit = limit
+
+    def randbytes(self, n):
+        if self.limit == 0:
+            return bytes(n)
+        return bytes(value % self.limit for value in super().randbytes(n))
+
+
+def case_tls_plain_rate():
+    # One-segment TLS sends of 2, 4, 8 and 16 output beats back to back, each of a flow in a resync set of
+    # its own, inside records of 16,401 bytes whose bodies are zeros, then 4-beat sends whose bodies are
+    # values below 61, so that no beat holds more than one record boundary
+    case = Case("tls_plain_rate", 40)
+    groups = []
+    for beats, limit in ((2, 0), (4, 0), (8, 0), (16, 0), (4, 61)):
+        flows = []
+        for k in range(48):
+            flow = Flow(case, 1800 + 48 * len(groups) + k, MODE_TLS, mss=1448, options="none", record=(100, 16000, k),
+                        records=lambda rng: TLS_FULL_RECORD)
+            flow.stream = TlsStream(ZeroBodies(flow.number, limit), flow.next_seq, lambda rng: TLS_FULL_RECORD, 100,
+                                    16000)
+            flows.append(flow)
+        groups.append((beats, flows))
+    for beats, flows in groups:
+        case.gap(64)
+        for flow in flows:
+            result = case.send(flow, 64 * beats - 54)
+            assert result.descriptor.hlen == 54 and len(result.segments) == 1 and result.segments[0].beats == beats
+    return case
+
 CASES = [
     case_psp64k,
     case_tcp,
@@ -2065,6 +2197,10 @@ CASES = [
     case_ctx_reset,
     case_ctx_reset_after,
     case_tls_between,
+    case_paused_input,
+    case_multi_stream,
+    case_one_multi,
+    case_tls_plain_rate,
 ]
 
 

@@ -182,6 +182,10 @@ module tso_tb;
 
   int  dma_gap_percent = 0;
   bit  dma_gaps_inside = 0;
+
+  // idle cycles before every dma_long_every-th beat of a send of more than four beats
+  int  dma_long_gap = 0;
+  int  dma_long_every = 1;
   int  cry_stall_percent = 0;
   bit  cry_hold = 0;
   int  cpl_stall_percent = 0;
@@ -843,6 +847,10 @@ module tso_tb;
             in_gapped[s] = 1;
             dma_idle(gap);
           end
+        end
+        if (b > 0 && b % dma_long_every == 0 && dma_long_gap > 0 && c.sends[s].beats > 4) begin
+          in_gapped[s] = 1;
+          dma_idle(dma_long_gap);
         end
         if (b == 1 && dma_pause_send == s) begin
           in_gapped[s] = 1;
@@ -1862,6 +1870,60 @@ module tso_tb;
     report_first_beat();
   endtask
 
+  // Each follower comes in the cycle after the last beat of a multi-segment send whose input pauses every
+  // few beats, so that the send's output waits for its input, and must still have its first beat within
+  // the limit
+  task automatic test_paused_input();
+    tb_case c;
+    c = load_case("paused_input");
+    for (int every = 1; every <= 7; every++) begin
+      dma_long_gap = every == 1 ? 2 : 12;
+      dma_long_every = every;
+      run_case(c);
+    end
+    dma_long_gap = 0;
+    dma_long_every = 1;
+    report_first_beat();
+  endtask
+
+  // every send of a group leaves its first beat in the cycle after the last beat of the send before
+  function automatic void check_no_lost_cycle(tb_case c);
+    for (int s = 1; s < c.sends.size(); s++)
+      if (c.sends[s].gap < 0 && out_first[s] - out_last[s - 1] > 1)
+        fail($sformatf("%s send %0d: first output beat %0d cycles after the last beat of the send before, %0d cycles after its first input beat (%0d for the send before)",
+                       c.name, s, out_first[s] - out_last[s - 1], out_first[s] - in_first[s],
+                       out_first[s - 1] - in_first[s - 1]));
+  endfunction
+
+  // multi-segment plain sends back to back, at one beat per cycle
+  task automatic test_multi_stream();
+    tb_case c;
+    c = load_case("multi_stream");
+    run_case(c);
+    check_no_lost_cycle(c);
+    report_rate(c);
+    report_first_beat();
+  endtask
+
+  // one-beat and multi-segment plain sends in turn, at one beat per cycle
+  task automatic test_one_multi();
+    tb_case c;
+    c = load_case("one_multi");
+    run_case(c);
+    check_no_lost_cycle(c);
+    report_rate(c);
+    report_first_beat();
+  endtask
+
+  // TLS sends whose records hold zeros or small values, which a record tracker passes like any other
+  // body, at one beat per cycle
+  task automatic test_tls_plain_rate();
+    tb_case c;
+    c = load_case("tls_plain_rate");
+    run_case(c);
+    report_rate(c);
+  endtask
+
   task automatic expect_response(input string what, input ahb_result_t result, input ahb_result_t expected);
     if (result != expected)
       fail($sformatf("%s answered %s, expected %s", what, result.name(), expected.name()));
@@ -2675,9 +2737,10 @@ module tso_tb;
   endtask
 
   // one process a test, so that no simulator function grows too large
-  string test_names [19] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
+  string test_names [23] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
                               "fabric_reset", "random", "tls_rate", "psp_rate", "bank_rate", "rates",
-                              "bank_mix", "ctx_host", "tls_follow", "ctx_reset", "tls_between"};
+                              "bank_mix", "ctx_host", "tls_follow", "ctx_reset", "tls_between", "paused_input",
+                              "multi_stream", "one_multi", "tls_plain_rate"};
   int    test_code = 0;
   int    test_seed = 1;
   bit    test_finished = 0;
@@ -2701,6 +2764,10 @@ module tso_tb;
   initial begin wait (test_code == 17); test_tls_follow(); test_finished = 1; end
   initial begin wait (test_code == 18); test_ctx_reset(); test_finished = 1; end
   initial begin wait (test_code == 19); run_named("tls_between"); test_finished = 1; end
+  initial begin wait (test_code == 20); test_paused_input(); test_finished = 1; end
+  initial begin wait (test_code == 21); test_multi_stream(); test_finished = 1; end
+  initial begin wait (test_code == 22); test_one_multi(); test_finished = 1; end
+  initial begin wait (test_code == 23); test_tls_plain_rate(); test_finished = 1; end
 
   initial begin
     int seed;
