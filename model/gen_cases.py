@@ -2069,23 +2069,24 @@ def case_paused_input():
     return case
 
 
-def fresh_flows(case, plan, base):
+def fresh_flows(case, plan, base, options="none"):
     # a new flow in each planned bank, with the planned segment size
     used = [0] * 8
     flows = []
     for bank, mss in plan:
-        flows.append(Flow(case, base + bank + 8 * used[bank], MODE_TCP, mss=mss, options="none"))
+        flows.append(Flow(case, base + bank + 8 * used[bank], MODE_TCP, mss=mss, options=options))
         used[bank] += 1
     return flows
 
 
 def case_multi_stream():
     # multi-segment plain sends of 2,000 to 9,000 bytes in segments of 500 to 1,460 bytes, of a new flow
-    # each in a random bank, back to back in two groups after an idle spell
+    # each in a random bank, back to back in groups of ten after an idle spell, first with templates of 54
+    # bytes and then of 66 (TCP timestamps)
     case = Case("multi_stream", 39, junk=True)
     rng = case.rng
     plan = [(rng.randrange(8), rng.randint(500, 1460)) for _ in range(20)]
-    flows = fresh_flows(case, plan, 1760)
+    flows = fresh_flows(case, plan, 1760, "none") + fresh_flows(case, plan, 1920, "ts")
     for index, flow in enumerate(flows):
         if index % 10 == 0:
             case.gap(64)
