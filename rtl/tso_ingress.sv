@@ -133,6 +133,8 @@ module tso_ingress #(
   logic [15:0]        committed;
   logic [15:0]        drain;
   logic [15:0]        drain_next;
+  logic               drain_close;
+  logic               drain_hold;
   logic               start_kept;
   logic [15:0]        new_beats;
   logic               tls_open;
@@ -630,6 +632,14 @@ module tso_ingress #(
   assign start_kept = start & keep;
   assign new_beats = cur_single ? cur_beats : 16'd0;
 
+  // A cycle in which the source owes a later beat of a send delays the committed beats that wait for
+  // that input by one cycle at most, so the drain holds. It runs down anyway while it exceeds the
+  // committed beats by more than the latency and one, because a payload beat reaches the output within
+  // the latency of its take and each later input beat adds at least one output beat, so every beat that
+  // waits for the input has left before such a drain runs out.
+  assign drain_close = no_more(drain, committed + 16'(LATENCY + 1));
+  assign drain_hold = ~expect_first & ~dma_tvalid & drain_close;
+
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       logic [15:0] refund;
@@ -640,9 +650,9 @@ module tso_ingress #(
       committed_sums[1][r] = backlog_sum(committed, new_beats, beat_out, refund, count_add);
 
       // cycles until the last committed beat leaves; a send's beats cannot start before its own latency
-      drain_sums[0][r] = backlog_sum(drain, 16'd0, drain != 16'd0, refund, count_add);
+      drain_sums[0][r] = backlog_sum(drain, 16'd0, (drain != 16'd0) & ~drain_hold, refund, count_add);
       drain_sums[1][r] = backlog_sum((drain > 16'(LATENCY)) ? drain : 16'(LATENCY), new_beats,
-                                     drain > 16'(LATENCY), refund, count_add);
+                                     (drain > 16'(LATENCY)) & ~drain_hold, refund, count_add);
     end
   end
 
