@@ -401,7 +401,8 @@ the rest stay open.
      - A host context write and a core reset clear the flow match of the
        tracker's end-of-send and update registers.
      - Fixed: a host context write clears the tracker's record state of the
-       flow. Context pipeline model, which fails without it.
+       flow. Context pipeline model, which fails without it, and
+       ``+test=tls_host`` (``make bench-probes``).
    * - T5
      - serious
      - The tracker's record-state write into a later send's slot lands in that

@@ -287,7 +287,8 @@ These figures rest on estimates, not on characterized views:
 Open items
 ----------
 
-``signoff/pending`` holds each open item with its figure. In short:
+``signoff/pending`` holds each open item of the current RTL with its figure.
+These are the open items of the views above:
 
 =================== ===============================================================
 Item                State
@@ -315,9 +316,10 @@ Record state        A one-word TLS send of another flow between two new TLS
                     its input, leaves the second send starting from the record
                     state that the first started from, so its segments'
                     record fields, its resync entries and the flow's stored
-                    context are wrong. The signed-off RTL has this fault, and
-                    the fix waits for the next freeze. No traffic rule for
-                    the host that avoids it has been verified.
+                    context are wrong. The signed-off RTL, and so every view
+                    above, has this fault. The current RTL is mended and
+                    waits for its layout and sign-off. No traffic rule for
+                    the host that avoids the fault has been verified.
 Routing overflow    The global route of runs 30 and 31 overflows by 2,711
                     tracks (1,567 in run 28, mostly over output buffer banks
                     2 and 3 and at the pin edges of header banks 1 and 2),

@@ -472,8 +472,10 @@ made at most 14 cycles after the flow's last send is final, at any
 
 A TLS slot is held until the tracker has finished its send, so no record-state
 write of the tracker is pending for the flow when the access is made. A host
-context write also makes the tracker forget the record state of the last send
-it passed, so the next send of the flow reads the host's value.
+context write of the flow of the last send that the tracker passed makes the
+tracker forget that send's record state, so the next send of the flow reads the
+host's value. A write of another flow leaves the tracker's record state in
+place.
 
 A core reset clears the slots, the write-back queue, the tracker and its
 queues. The context SRAM keeps the write-backs made before the reset, and the
@@ -556,7 +558,8 @@ enters the loop:
 Source                          Taken by
 =============================== ================================================
 end-of-send register            a new send whose flow's last new send was the
-                                last send through the loop
+                                last send through the loop, or left the loop in
+                                the cycle before
 update register                 a new send whose flow's last new send is being
                                 written into the slots in this cycle
 send slot                       every other new send
@@ -580,6 +583,9 @@ four bytes of the previous send, or began earlier and is still cut off, the
 state comes instead from the loop's registers, which hold the record's start
 and its header bytes so far, and enters through the initial-state path with
 the length bytes of the new word. The bypass costs no cycle in either case.
+In the cycle after a new send's last word leaves the loop, the register also
+serves the next new send of the flow, because a word of another send may have
+passed the loop in between and the update register is not yet written.
 
 When a send starts inside the first four bytes of a record header, the
 initial-state path takes the missing length bytes from the first bytes of the
