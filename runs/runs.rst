@@ -92,7 +92,7 @@ Run Stage reached                Slack 0.94  TNS     Hold     Overflow     Fault
 30  GDS, routed reports          +0.1 ps     0       +10.0 ps 2,711 tracks 0        46,459 (62%)   ``timing_admission.rst``
 31  GDS, full sign-off           +0.1 ps     0       +10.0 ps 2,711 tracks 0        46,459 (62%)   ``signoff_run31.rst``
 32  GDS, ECO sign-off            +0.1 ps     0       +10.0 ps 2,711 tracks 0        46,459 (62%)   ``signoff_run32.rst``
-32F GDS, ECO, frozen check      -19.3 ps    -40 ps  +10.0 ps 2,182 tracks 0        --             ``tls_between.rst``
+32F GDS, ECO, frozen check       -19.3 ps    -40 ps  +10.0 ps 2,182 tracks 0        --             ``tls_between.rst``
 === ============================ =========== ======= ======== ============ ======== ============== ==============================
 
 Run 31 is the sign-off of a clean clone of commit ce07789 (the RTL frozen at
