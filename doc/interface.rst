@@ -288,9 +288,10 @@ holds more than one record boundary stalls the stream for one cycle per extra
 boundary. A one-beat TLS send holds ``dma_tready`` low for the cycle after its
 beat, so one-beat TLS sends back to back are taken every other cycle (open).
 
-A TLS send that does not continue the sequence of the newest send of its flow
-in the engine, a retransmission or the first send of a flow with no send in the
-engine, must see the resync entries of every send before it. It waits while an
+A TLS send that does not continue the sequence of the newest send of its flow,
+a retransmission or the first send of a flow whose last send the engine no
+longer holds (after a host access to its context, or once the engine has reused
+that send's place), must see the resync entries of every send before it. It waits while an
 earlier TLS send of its resync set (``flow mod 256``) that may write resync
 entries is still in the record tracker, however long ago that send was taken,
 and its first beat then comes one cycle later than the bound above for each

@@ -382,18 +382,21 @@ replaced by the newest write to the same set and way that is still queued or
 reaches the write queue in the compare cycle, so it sees every entry of a send
 as soon as the send's last word has left the loop.
 
-A send that continues the newest send of its flow in the engine does not wait,
-because it is a new send and needs no lookup. It continues that send when its
-sequence number equals that send's sequence number plus its payload length and
-that send is new (known from stage 4 or by the same rule one send earlier), or
-is the only send of the set that may still write entries. The check is made as
-the send's starting beat is taken, so that ``dma_tready`` is low for the beat
-after it. A retransmission or the first send of a flow with no send in the
-engine therefore waits whenever an earlier TLS send of its resync set may still
-write entries, however long ago that send was taken. The tracker passes the
-earlier send's words ahead of the back end, so only their record-boundary
-stalls delay the waiting send's first beat (see the interface's Ordering and
-rates section, where this is open).
+A send that continues the newest send of its flow does not wait, because it is
+a new send and needs no lookup. The slots keep that send for this check also
+after it has handed its context to the write-back queue and left its slot,
+until another send takes the slot or a host access reaches the flow's context.
+A send continues it when its sequence number equals that send's sequence number
+plus its payload length and that send is new (known from stage 4 or by the same
+rule one send earlier), or is the only send of the set that may still write
+entries. The check is made as the send's starting beat is taken, so that
+``dma_tready`` is low for the beat after it. A retransmission, or the first send
+of its flow since a host access to the flow's context or since another send
+took the slot of the flow's last send, therefore waits whenever an earlier TLS
+send of its resync set may still write entries, however long ago that send was
+taken. The tracker passes the earlier send's words ahead of the back end, so
+only their record-boundary stalls delay the waiting send's first beat (see the
+interface's Ordering and rates section, where this is open).
 
 Flow-context pipeline
 ---------------------
