@@ -234,8 +234,8 @@ the flow's context as the send sees it. From there the retransmission is
 tracked like a new send, writes no entries and leaves the record state in the
 context alone. A miss drops the send and returns a completion with status 1. A
 lookup sees every entry written by sends admitted before it. Host writes to
-the table take effect for sends admitted after the write completes. A send
-admitted before a host write of an entry can still overwrite that entry.
+the table take effect for sends admitted after the write completes, and
+Registers gives their order against the writes of sends already in flight.
 
 Completions
 -----------
@@ -347,8 +347,10 @@ effect as a whole, between two sends of the flow. A context write replaces the
 IV counter, so the host must give a PSP flow a new SPI with every context
 write, or an IV counter beyond every IV that the flow has used.
 RS_CMD works the same way on one resync entry, without waiting for sends. Host
-accesses to the memories give way to the engine's own accesses, a context
-access only to the reads of sends. While a context access is open, the engine
+accesses to the memories give way only to the reads of sends, and the engine's
+own writes to that memory wait until the access is made. An RS_CMD access to an
+entry that a send in flight still writes can be made before or after that
+send's write. While a context access is open, the engine
 takes a send's first beat at most every other cycle. Once an access has lost
 two cycles, admission of new sends stops until it is made, so it is made within
 three cycles once it may go ahead, and the send stream can pause for up to

@@ -612,15 +612,17 @@ lookup, each bank writes the oldest queued entry of its own way, so up to four
 entries leave together and the others close up in order. An entry never passes
 an older entry of its way, and the lookup's merge with the queue (see
 Admission) sees the same newest entry as before. The choice of entries depends
-on the queue's registers alone, and the lookup only enables it. Host accesses
-take a cycle with neither a lookup nor a queued entry.
+on the queue's registers alone, and the lookup only enables it. A host access
+takes the first cycle without a lookup, and the queued entries wait for that
+cycle.
 
 The queue's depth follows from three rules of the design:
 
 - TLS sends are taken at least two cycles apart at the port, and a one-beat
   TLS send holds the port for the cycle after its beat (see Admission). Each
   send looks the table up once, so no two lookups fall in consecutive cycles,
-  and every bank can write at least once in two cycles.
+  and every bank can write at least once in two cycles, except that a host
+  access holds the writes for one cycle.
 - The tracker makes at most two entries a cycle, one for the record boundary
   that its loop resolves and one for the record open at a send's start. The
   entries of one send belong to consecutive records, so they take the ways in
@@ -634,10 +636,11 @@ The queue's depth follows from three rules of the design:
 No way therefore fills faster than its bank can write, and the queue holds only
 the entries made since each way's last write. A search over orders of sends of
 one to eight beats and their ways, counting the queue cycle by cycle under
-these rules, found five entries at most. It is a search and not a proof. The
-tracker stops while the queue holds more than five entries, so the queue holds
-at most seven in the cycle it stops, and the tracker's event stage still
-delivers two entries in that cycle. The queue therefore holds nine.
+these rules, found five entries at most. It is a search and not a proof. Around
+a host access the queue can hold more, and the tracker's stop keeps it within
+the nine below. The tracker stops while the queue holds more than five entries,
+so the queue holds at most seven in the cycle it stops, and the tracker's event
+stage still delivers two entries in that cycle. The queue therefore holds nine.
 
 Records shorter than 59 bytes can put more boundaries into one word. The
 tracker then resolves one boundary a cycle and stalls the payload for each
@@ -649,6 +652,11 @@ to back whose records start two bytes into a header. Each of the first eight
 sends makes three entries, for the empty record open at its start and the two
 records after it. The queue holds three entries at most in that run, and the
 tracker never stops for it.
+
+The ``resync_host`` run of ``make bench-probes`` makes RS_CMD reads and writes
+beside a long TLS send of short records, which keeps the write queue busy. Every
+access is made within one cycle of opening, 12 of them with entries queued, and
+the longest RS_CMD transfer on the AHB-Lite port takes 18.4 core cycles.
 
 Model checking
 --------------
