@@ -57,19 +57,25 @@ don't care. ``pw_data`` is 512 bits.
 
 The segment stream (``sc_*``) carries one command for each segment.
 
-=============== ===== ===============================================================
+=============== ===== =======================================================================
 Signal          Width Meaning
-=============== ===== ===============================================================
-``sc_header``   1152  patched output header, byte ``k`` at bits ``[8k+7:8k]``
-``sc_hlen``     8     output header length ``H`` (at most 144)
-``sc_plen``     14    segment payload length ``s`` (at least 1)
-``sc_shift``    6     lane of the segment's first payload byte in the current payload word
+=============== ===== =======================================================================
+``sc_header``   1152  patched output header, byte ``k`` at bits ``[8k+7:8k]``, and for a
+                      first segment with a header below 64 bytes whose payload runs past
+                      the first beat, the rest of the first input beat
+``sc_hlen``     8     lanes taken from ``sc_header``: ``H`` (at most 144), or 64 for such a
+                      first segment
+``sc_plen``     14    payload bytes taken from the words: ``s``, or ``s - (64 - H)`` for such
+                      a first segment (at least 1)
+``sc_shift``    6     lane in the current payload word of the first byte taken from it
+                      (``64 - H`` for such a first segment)
 ``sc_trailer``  1     16 bytes of zero trailer space follow the payload
 ``sc_last``     1     last segment of its send
 ``sc_tuser``    128   ``cry_tuser`` for the segment's first beat
-=============== ===== ===============================================================
+=============== ===== =======================================================================
 
-The back end reads the segment's payload from the head payload word onward. It
+The metadata in ``sc_tuser`` keeps ``H`` and ``s`` for such a segment too. The
+back end reads the segment's payload from the head payload word onward. It
 releases every word whose last lane the segment used. A word that the segment
 ends inside is kept for the next segment, except after the last segment of a
 send, which releases it too. The back end pulses ``beat_out`` for each beat
@@ -333,10 +339,20 @@ the ingress registers straight to the patcher, so a one-segment send never
 reads the header store. The payload passes the payload rotator in parallel with
 the header path, since its shift follows from the descriptor alone.
 
-The tracker takes a TLS send's first payload word at cycle 5, as the first
-segment's command enters the command buffer, and records segment 0's state as
-the word enters. The state is therefore there when the back end takes the
-command, unless earlier words hold the tracker back.
+The tracker records segment 0's state at cycle 5, as the first segment's
+command enters the command buffer, when the send then heads its send queue with
+the loop empty. Otherwise it records the state as the send's first word enters
+the loop. It never waits for later input beats. The state is therefore there
+when the back end takes the command, unless earlier words hold the tracker
+back.
+
+For a first segment whose header is below 64 bytes and whose payload runs past
+the first beat, the patcher keeps the whole first input beat, and the first
+output beat is formed from it alone (see Internal interfaces). A send whose
+source pauses after its first beat therefore meets the bound of 14 cycles when
+its template has 64 bytes or less. A longer template starts decode with its
+second beat, so such a send's first output beat waits for that beat (open,
+``first_idle``).
 
 Admission
 ---------
@@ -555,7 +571,8 @@ two oldest such words, and the second is offered in the cycle after a take.
 
 Sends enter a queue of four at stage 4 and are tracked in order. The record
 state at a send's first payload byte is chosen from registers as its first word
-enters the loop:
+enters the loop, or for segment 0 as the send heads the send queue with the
+loop empty:
 
 =============================== ================================================
 Source                          Taken by
@@ -596,11 +613,14 @@ send's first word, whichever source gave the state. A send that starts with a
 record header writes that record's resync entry from the same path.
 
 The tracker keeps the record state at every segment's first payload byte in a
-queue of four, segment 0 from the initial state as the first word enters and
-later segments from the loop. The head of the command buffer waits for its
-state, so the record fields of every TLS segment's metadata are bound after the
-tracker, while the key index comes from the header path. A dropped send's words
-are skipped and leave no state.
+queue of four, later segments from the loop and segment 0 from the initial
+state, taken as the send heads the send queue with the loop empty and no send's
+last word in the event stage, or as its first word enters. The early take waits
+for that last word because the slots and the update register take its send's
+final state only in the two cycles after. The head of the command buffer waits
+for its state, so the record fields of every TLS segment's metadata are bound
+after the tracker, while the key index comes from the header path. A dropped
+send's words are skipped and leave no state.
 
 Resync table
 ------------
