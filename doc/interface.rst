@@ -267,7 +267,9 @@ first beat to the edge that transfers its first output beat. A 65,536-byte PSP
 send in 1,448-byte segments (IPv4, TCP with timestamps) leaves its last beat at
 most 1,160 cycles after its first beat is taken.
 ``dma_tready`` is low before a send's first beat until the engine can meet this
-bound for it.
+bound for it. A send whose template has more than 64 bytes and whose source
+pauses after its first beat misses the bound, since its output waits for its
+second beat (open).
 
 With ``cry_tready`` high the engine delivers one beat per cycle once a send's
 output has started. Between sends, the rate is limited by the context banks
@@ -288,15 +290,26 @@ holds more than one record boundary stalls the stream for one cycle per extra
 boundary. A one-beat TLS send holds ``dma_tready`` low for the cycle after its
 beat, so one-beat TLS sends back to back are taken every other cycle (open).
 
+Three kinds of traffic fall below one beat per cycle for reasons other than
+those above, and are open (``make bench-misses``). Plain sends back to back can
+lose one output cycle before a send, which the bench sees before 24 of 40
+multi-segment sends (``multi_stream``) and before 6 of 24 multi-segment sends
+that follow a one-beat send (``one_multi``). One-segment TLS sends whose record
+bodies hold zeros give 25, 40, 57 and 73 output beats per 100 cycles for sends
+of 2, 4, 8 and 16 beats, and 4-beat sends whose bodies hold values below 61
+give 59, although no beat holds more than one record boundary
+(``tls_plain_rate``). Until these are mended, the rates and limits above do not
+hold for such streams.
+
 A TLS send that does not continue the sequence of the newest send of its flow,
 a retransmission or the first send of a flow whose last send the engine no
 longer holds (after a host access to its context, or once the engine has reused
-that send's place), must see the resync entries of every send before it. It waits while an
-earlier TLS send of its resync set (``flow mod 256``) that may write resync
-entries is still in the record tracker, however long ago that send was taken,
-and its first beat then comes one cycle later than the bound above for each
-record-boundary stall of the sends it waits for. This misses the required fixed
-bound of 14 cycles and is open.
+that send's place), must see the resync entries of every send before it. It
+waits while an earlier TLS send of its resync set (``flow mod 256``) that may
+write resync entries is still in the record tracker, however long ago that send
+was taken, and its first beat then comes one cycle later than the bound above
+for each record-boundary stall of the sends it waits for. This misses the
+required fixed bound of 14 cycles and is open.
 
 Registers
 ---------

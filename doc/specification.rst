@@ -357,20 +357,28 @@ second beat, so such a send's first output beat waits for that beat (open,
 Admission
 ---------
 
-``dma_tready`` is low before a send's first beat until every condition holds:
-a free send slot, a free completion credit, no host context access waiting on
-the send's flow, and no earlier work that could delay the new send's first
-beat past 14 cycles. The engine holds new sends while it still has segments to
-cut for earlier sends, or while a multi-segment send is between decode and the
+``dma_tready`` is low before a send's first beat until every condition holds: a
+free send slot, a free completion credit, no host context access waiting on the
+send's flow, and no earlier work that could delay the new send's first beat
+past 14 cycles. The engine holds new sends while it still has segments to cut
+for earlier sends, or while a multi-segment send is between decode and the
 patch. Admission does not wait for the tracker's record state. A send of the
 same flow as a TLS send in flight is taken at once and gets its record state
 inside the tracker (see Record tracker). ``dma_tready`` is low for one cycle
 after the beat that starts a TLS send when that beat is also the send's last.
-The hold dates from a resync table that registered its result in stage 2,
-which a TLS send starting in the next cycle would overwrite before its stage 4.
-The table now registers the result in stage 3 and keeps it to stage 4, so the
-hold is no longer needed, and it stays until the ingress drops it (design
-review, Record tracker hand-off, T6).
+The hold dates from a resync table that registered its result in stage 2, which
+a TLS send starting in the next cycle would overwrite before its stage 4. The
+table now registers the result in stage 3 and keeps it to stage 4, so the hold
+is no longer needed, and it stays until the ingress drops it (design review,
+Record tracker hand-off, T6).
+
+Admission estimates the cycles until the last committed beat leaves. While the
+source owes a later beat of a started send (``dma_tvalid`` low), that estimate
+does not run down, unless it exceeds the committed beats by more than the
+latency (10 cycles) plus one. A send taken right behind a send whose source
+pauses therefore still has its first beat within 14 cycles (10 cycles in the
+``paused_input`` run of ``make bench-probes``). The cost is that the output can
+idle for 4 to 14 cycles after such a send before the next send's first beat.
 
 Record-boundary stalls are not known at admission, so a TLS send can delay the
 first beat of the send after it. The ingress therefore counts, for each TLS
