@@ -243,8 +243,8 @@ flop for flop (``scripts/scan_shift.py``). The chains hold 31,721 flops.
 In shift mode ``scan_en`` is high and both clocks run at 10 ns. In functional
 mode ``scan_en`` is low and every ``scan_out`` is held low. ``scan_en`` changes
 only between shift and capture on the 10 ns shift clock, and the block allows
-its paths into the core registers ten core periods. The memories are in no
-chain.
+its paths into the registers of both domains ten core periods (9.4 ns), with
+hold checked at the launch edge. The memories are in no chain.
 
 Power and supplies
 ------------------

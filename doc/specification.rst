@@ -265,7 +265,11 @@ request (address, write data, direction) goes from ``hclk`` to ``clk`` with a
 four-phase request and acknowledge through two-flop synchronizers, and a held
 response comes back. The core's reset state is synchronized into ``hclk`` as
 well. Crossings are bounded by ``set_max_delay -ignore_clock_latency`` of one
-``clk`` period with ``set_false_path -hold``, and never by clock groups.
+``clk`` period, and never by clock groups. Their hold is cut by
+``set_false_path -hold``, except from ``clk`` to ``hclk`` in the implementation
+constraints, where ``set_min_delay 0 -ignore_clock_latency`` takes its place,
+because a false path from ``clk`` would also cut the hold of ``scan_en``, whose
+input delay is on ``clk``.
 
 In mode ``func`` the scan enable is low. In mode ``shift`` it is high and both
 clocks run at 10 ns. Setup uncertainty is 3% of the period in every mode and
