@@ -328,12 +328,14 @@ Routing overflow    The global route of runs 30 and 31 overflows by 2,711
                     tracks (1,567 in run 28, mostly over output buffer banks
                     2 and 3 and at the pin edges of header banks 1 and 2),
                     and the detailed router leaves no fault.
-Cell count          113,754 cells in synthesis for the current RTL (by unit in
-                    the specification's Size section; 140,314 routed in run 31),
-                    against the plan's estimate of about 50,000. The output
-                    buffer's metadata queue could be a memory.
-Mutants             The default draw catches 29 of 30 on the current RTL. Seeds 2
-                    and 3 are reported in ``signoff/pending``.
+Cell count          113,754 cells in synthesis for the RTL frozen at 18d402c
+                    (by unit in the specification's Size section; 140,314
+                    routed in run 31), against the plan's estimate of about
+                    50,000. The output buffer's metadata queue could be a
+                    memory.
+Mutants             The default draw catches 29 of 30 on the RTL frozen at
+                    18d402c. Seeds 2 and 3 are reported in
+                    ``signoff/pending``.
 ECO revision        Its rounds found nothing to fix on the base of runs 31
                     and 32 (setup +23.1 ps and hold +7.4 ps at 0.94 ns on the
                     router's extracted wires), so its layout and its views

@@ -145,10 +145,12 @@ five hold buffers an input after placement.
 Size
 ----
 
-The block's size is that of its synthesis at the slow corner with LVT cells,
-every register kept and ``SEND_SLOTS`` at 6: 113,754 cells, 32,993 of them
-registers, with 18,364 um2 of standard cells besides the 24 memories. This
-replaces the plan's estimate of about 50,000 cells, which is 44% of it.
+The block's size is that of the synthesis of the RTL frozen at 18d402c (see
+RTL freeze) at the slow corner with LVT cells, every register kept and
+``SEND_SLOTS`` at 6: 113,754 cells, 32,993 of them registers, with 18,364 um2
+of standard cells besides the 24 memories. This replaces the plan's estimate of
+about 50,000 cells, which is 44% of it. The RTL has changed since that freeze,
+and new figures come with its next layout.
 
 The table splits the block by unit. It comes from a second synthesis of the
 same RTL and constraints that keeps every module as a level of hierarchy (run
@@ -944,3 +946,9 @@ tracker and the patcher retimed without a change of any cycle at the ports
 (run record Timing of the admission logic). Its synthesis gives 113,754 cells,
 32,993 of them registers, which the Size section splits by unit. The outline
 stays as above.
+
+After 18d402c the RTL changed for bench runs that it failed, in the record
+tracker, the resync check of admission, the resync table's host access, the
+first output beat and the admission drain, as their sections describe. These
+changes have not been laid out, so the signed-off layout and the figures of
+the Size section are those of 18d402c.
