@@ -307,14 +307,18 @@ Clock spread        The own clock check fails on one port register,
 Throughput          One-beat sends of different flows that all use one context
                     bank run at 51 output beats per 100 cycles, the single-port
                     bound. Every other pattern of the rate runs is at 100.
-                    Outside them, plain sends back to back lose one output
+                    Outside those runs, plain sends back to back lose one output
                     cycle before some sends, and TLS sends whose record bodies
                     hold zeros or small values run at 25 to 73 (the interface
                     document's Ordering and rates section).
 First beat          A TLS retransmission, or the first send of a flow, that
                     waits for an earlier TLS send of its resync set in the
                     record tracker can exceed the 14-cycle bound (the
-                    interface document's Ordering and rates section).
+                    interface document's Ordering and rates section). A send
+                    whose source idles after its first beat can wait for its
+                    second beat and miss the bound as well (27 to 31 cycles
+                    in the bench's ``first_idle`` case). The current RTL meets
+                    it for templates of 64 bytes or less.
 Record state        A one-word TLS send of another flow between two new TLS
                     sends of one flow, with the record tracker a cycle behind
                     its input, leaves the second send starting from the record
