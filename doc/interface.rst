@@ -268,7 +268,7 @@ send in 1,448-byte segments (IPv4, TCP with timestamps) leaves its last beat at
 most 1,160 cycles after its first beat is taken.
 ``dma_tready`` is low before a send's first beat until the engine can meet this
 bound for it. A send whose template has more than 64 bytes and whose source
-pauses after its first beat misses the bound, since its output waits for its
+pauses after its first beat can miss the bound, since its output waits for its
 second beat (open).
 
 With ``cry_tready`` high the engine delivers one beat per cycle once a send's
