@@ -243,8 +243,8 @@ flop for flop (``scripts/scan_shift.py``). The chains hold 31,721 flops.
 In shift mode ``scan_en`` is high and both clocks run at 10 ns. In functional
 mode ``scan_en`` is low and every ``scan_out`` is held low. ``scan_en`` changes
 only between shift and capture on the 10 ns shift clock, and the block allows
-its paths into the core registers ten core periods. The memories are in no
-chain.
+its paths into the registers of both domains ten core periods (9.4 ns), with
+hold checked at the launch edge. The memories are in no chain.
 
 Power and supplies
 ------------------
@@ -287,7 +287,8 @@ These figures rest on estimates, not on characterized views:
 Open items
 ----------
 
-``signoff/pending`` holds each open item with its figure. In short:
+``signoff/pending`` holds each open item of the current RTL with its figure.
+These are the open items of the views above:
 
 =================== ===============================================================
 Item                State
@@ -306,28 +307,39 @@ Clock spread        The own clock check fails on one port register,
 Throughput          One-beat sends of different flows that all use one context
                     bank run at 51 output beats per 100 cycles, the single-port
                     bound. Every other pattern of the rate runs is at 100.
+                    Outside those runs, plain sends back to back lose one output
+                    cycle before some sends, and TLS sends whose record bodies
+                    hold zeros or small values run at 25 to 73 (the interface
+                    document's Ordering and rates section).
 First beat          A TLS retransmission, or the first send of a flow, that
                     waits for an earlier TLS send of its resync set in the
                     record tracker can exceed the 14-cycle bound (the
-                    interface document's Ordering and rates section).
+                    interface document's Ordering and rates section). A send
+                    whose source idles after its first beat can wait for its
+                    second beat and miss the bound as well (27 to 31 cycles
+                    in the bench's ``first_idle`` case). The current RTL meets
+                    it for templates of 64 bytes or less.
 Record state        A one-word TLS send of another flow between two new TLS
                     sends of one flow, with the record tracker a cycle behind
                     its input, leaves the second send starting from the record
                     state that the first started from, so its segments'
                     record fields, its resync entries and the flow's stored
-                    context are wrong. The signed-off RTL has this fault, and
-                    the fix waits for the next freeze. No traffic rule for
-                    the host that avoids it has been verified.
+                    context are wrong. The signed-off RTL, and so every view
+                    above, has this fault. The current RTL is mended and
+                    waits for its layout and sign-off. No traffic rule for
+                    the host that avoids the fault has been verified.
 Routing overflow    The global route of runs 30 and 31 overflows by 2,711
                     tracks (1,567 in run 28, mostly over output buffer banks
                     2 and 3 and at the pin edges of header banks 1 and 2),
                     and the detailed router leaves no fault.
-Cell count          113,754 cells in synthesis for the current RTL (by unit in
-                    the specification's Size section; 140,314 routed in run 31),
-                    against the plan's estimate of about 50,000. The output
-                    buffer's metadata queue could be a memory.
-Mutants             The default draw catches 29 of 30 on the current RTL. Seeds 2
-                    and 3 are reported in ``signoff/pending``.
+Cell count          113,754 cells in synthesis for the RTL frozen at 18d402c
+                    (by unit in the specification's Size section; 140,314
+                    routed in run 31), against the plan's estimate of about
+                    50,000. The output buffer's metadata queue could be a
+                    memory.
+Mutants             The default draw catches 29 of 30 on the RTL frozen at
+                    18d402c. Seeds 2 and 3 are reported in
+                    ``signoff/pending``.
 ECO revision        Its rounds found nothing to fix on the base of runs 31
                     and 32 (setup +23.1 ps and hold +7.4 ps at 0.94 ns on the
                     router's extracted wires), so its layout and its views

@@ -57,19 +57,25 @@ don't care. ``pw_data`` is 512 bits.
 
 The segment stream (``sc_*``) carries one command for each segment.
 
-=============== ===== ===============================================================
+=============== ===== =======================================================================
 Signal          Width Meaning
-=============== ===== ===============================================================
-``sc_header``   1152  patched output header, byte ``k`` at bits ``[8k+7:8k]``
-``sc_hlen``     8     output header length ``H`` (at most 144)
-``sc_plen``     14    segment payload length ``s`` (at least 1)
-``sc_shift``    6     lane of the segment's first payload byte in the current payload word
+=============== ===== =======================================================================
+``sc_header``   1152  patched output header, byte ``k`` at bits ``[8k+7:8k]``, and for a
+                      first segment with a header below 64 bytes whose payload runs past
+                      the first beat, the rest of the first input beat
+``sc_hlen``     8     lanes taken from ``sc_header``: ``H`` (at most 144), or 64 for such a
+                      first segment
+``sc_plen``     14    payload bytes taken from the words: ``s``, or ``s - (64 - H)`` for such
+                      a first segment (at least 1)
+``sc_shift``    6     lane in the current payload word of the first byte taken from it
+                      (``64 - H`` for such a first segment)
 ``sc_trailer``  1     16 bytes of zero trailer space follow the payload
 ``sc_last``     1     last segment of its send
 ``sc_tuser``    128   ``cry_tuser`` for the segment's first beat
-=============== ===== ===============================================================
+=============== ===== =======================================================================
 
-The back end reads the segment's payload from the head payload word onward. It
+The metadata in ``sc_tuser`` keeps ``H`` and ``s`` for such a segment too. The
+back end reads the segment's payload from the head payload word onward. It
 releases every word whose last lane the segment used. A word that the segment
 ends inside is kept for the next segment, except after the last segment of a
 send, which releases it too. The back end pulses ``beat_out`` for each beat
@@ -139,10 +145,12 @@ five hold buffers an input after placement.
 Size
 ----
 
-The block's size is that of its synthesis at the slow corner with LVT cells,
-every register kept and ``SEND_SLOTS`` at 6: 113,754 cells, 32,993 of them
-registers, with 18,364 um2 of standard cells besides the 24 memories. This
-replaces the plan's estimate of about 50,000 cells, which is 44% of it.
+The block's size is that of the synthesis of the RTL frozen at 18d402c (see
+RTL freeze) at the slow corner with LVT cells, every register kept and
+``SEND_SLOTS`` at 6: 113,754 cells, 32,993 of them registers, with 18,364 um2
+of standard cells besides the 24 memories. This replaces the plan's estimate of
+about 50,000 cells, which is 44% of it. The RTL has changed since that freeze,
+and new figures come with its next layout.
 
 The table splits the block by unit. It comes from a second synthesis of the
 same RTL and constraints that keeps every module as a level of hierarchy (run
@@ -259,7 +267,11 @@ request (address, write data, direction) goes from ``hclk`` to ``clk`` with a
 four-phase request and acknowledge through two-flop synchronizers, and a held
 response comes back. The core's reset state is synchronized into ``hclk`` as
 well. Crossings are bounded by ``set_max_delay -ignore_clock_latency`` of one
-``clk`` period with ``set_false_path -hold``, and never by clock groups.
+``clk`` period, and never by clock groups. Their hold is cut by
+``set_false_path -hold``, except from ``clk`` to ``hclk`` in the implementation
+constraints, where ``set_min_delay 0 -ignore_clock_latency`` takes its place,
+because a false path from ``clk`` would also cut the hold of ``scan_en``, whose
+input delay is on ``clk``.
 
 In mode ``func`` the scan enable is low. In mode ``shift`` it is high and both
 clocks run at 10 ns. Setup uncertainty is 3% of the period in every mode and
@@ -333,28 +345,46 @@ the ingress registers straight to the patcher, so a one-segment send never
 reads the header store. The payload passes the payload rotator in parallel with
 the header path, since its shift follows from the descriptor alone.
 
-The tracker takes a TLS send's first payload word at cycle 5, as the first
-segment's command enters the command buffer, and records segment 0's state as
-the word enters. The state is therefore there when the back end takes the
-command, unless earlier words hold the tracker back.
+The tracker records segment 0's state at cycle 5, as the first segment's
+command enters the command buffer, when the send then heads its send queue with
+the loop empty. Otherwise it records the state as the send's first word enters
+the loop. It never waits for later input beats. The state is therefore there
+when the back end takes the command, unless earlier words hold the tracker
+back.
+
+For a first segment whose header is below 64 bytes and whose payload runs past
+the first beat, the patcher keeps the whole first input beat, and the first
+output beat is formed from it alone (see Internal interfaces). A send whose
+source pauses after its first beat therefore meets the bound of 14 cycles when
+its template has 64 bytes or less. A longer template starts decode with its
+second beat, so such a send's first output beat waits for that beat (open,
+``first_idle``).
 
 Admission
 ---------
 
-``dma_tready`` is low before a send's first beat until every condition holds:
-a free send slot, a free completion credit, no host context access waiting on
-the send's flow, and no earlier work that could delay the new send's first
-beat past 14 cycles. The engine holds new sends while it still has segments to
-cut for earlier sends, or while a multi-segment send is between decode and the
+``dma_tready`` is low before a send's first beat until every condition holds: a
+free send slot, a free completion credit, no host context access waiting on the
+send's flow, and no earlier work that could delay the new send's first beat
+past 14 cycles. The engine holds new sends while it still has segments to cut
+for earlier sends, or while a multi-segment send is between decode and the
 patch. Admission does not wait for the tracker's record state. A send of the
 same flow as a TLS send in flight is taken at once and gets its record state
 inside the tracker (see Record tracker). ``dma_tready`` is low for one cycle
 after the beat that starts a TLS send when that beat is also the send's last.
-The hold dates from a resync table that registered its result in stage 2,
-which a TLS send starting in the next cycle would overwrite before its stage 4.
-The table now registers the result in stage 3 and keeps it to stage 4, so the
-hold is no longer needed, and it stays until the ingress drops it (design
-review, Record tracker hand-off, T6).
+The hold dates from a resync table that registered its result in stage 2, which
+a TLS send starting in the next cycle would overwrite before its stage 4. The
+table now registers the result in stage 3 and keeps it to stage 4, so the hold
+is no longer needed, and it stays until the ingress drops it (design review,
+Record tracker hand-off, T6).
+
+Admission estimates the cycles until the last committed beat leaves. While the
+source owes a later beat of a started send (``dma_tvalid`` low), that estimate
+does not run down, unless it exceeds the committed beats by more than the
+latency (10 cycles) plus one. A send taken right behind a send whose source
+pauses therefore still has its first beat within 14 cycles (10 cycles in the
+``paused_input`` run of ``make bench-probes``). The cost is that the output can
+idle for 4 to 14 cycles after such a send before the next send's first beat.
 
 Record-boundary stalls are not known at admission, so a TLS send can delay the
 first beat of the send after it. The ingress therefore counts, for each TLS
@@ -382,18 +412,21 @@ replaced by the newest write to the same set and way that is still queued or
 reaches the write queue in the compare cycle, so it sees every entry of a send
 as soon as the send's last word has left the loop.
 
-A send that continues the newest send of its flow in the engine does not wait,
-because it is a new send and needs no lookup. It continues that send when its
-sequence number equals that send's sequence number plus its payload length and
-that send is new (known from stage 4 or by the same rule one send earlier), or
-is the only send of the set that may still write entries. The check is made as
-the send's starting beat is taken, so that ``dma_tready`` is low for the beat
-after it. A retransmission or the first send of a flow with no send in the
-engine therefore waits whenever an earlier TLS send of its resync set may still
-write entries, however long ago that send was taken. The tracker passes the
-earlier send's words ahead of the back end, so only their record-boundary
-stalls delay the waiting send's first beat (see the interface's Ordering and
-rates section, where this is open).
+A send that continues the newest send of its flow does not wait, because it is
+a new send and needs no lookup. The slots keep that send for this check also
+after it has handed its context to the write-back queue and left its slot,
+until another send takes the slot or a host access reaches the flow's context.
+A send continues it when its sequence number equals that send's sequence number
+plus its payload length and that send is new (known from stage 4 or by the same
+rule one send earlier), or is the only send of the set that may still write
+entries. The check is made as the send's starting beat is taken, so that
+``dma_tready`` is low for the beat after it. A retransmission, or the first send
+of its flow since a host access to the flow's context or since another send
+took the slot of the flow's last send, therefore waits whenever an earlier TLS
+send of its resync set may still write entries, however long ago that send was
+taken. The tracker passes the earlier send's words ahead of the back end, so
+only their record-boundary stalls delay the waiting send's first beat (see the
+interface's Ordering and rates section, where this is open).
 
 Flow-context pipeline
 ---------------------
@@ -472,8 +505,10 @@ made at most 14 cycles after the flow's last send is final, at any
 
 A TLS slot is held until the tracker has finished its send, so no record-state
 write of the tracker is pending for the flow when the access is made. A host
-context write also makes the tracker forget the record state of the last send
-it passed, so the next send of the flow reads the host's value.
+context write of the flow of the last send that the tracker passed makes the
+tracker forget that send's record state, so the next send of the flow reads the
+host's value. A write of another flow leaves the tracker's record state in
+place.
 
 A core reset clears the slots, the write-back queue, the tracker and its
 queues. The context SRAM keeps the write-backs made before the reset, and the
@@ -550,13 +585,15 @@ two oldest such words, and the second is offered in the cycle after a take.
 
 Sends enter a queue of four at stage 4 and are tracked in order. The record
 state at a send's first payload byte is chosen from registers as its first word
-enters the loop:
+enters the loop, or for segment 0 as the send heads the send queue with the
+loop empty:
 
 =============================== ================================================
 Source                          Taken by
 =============================== ================================================
 end-of-send register            a new send whose flow's last new send was the
-                                last send through the loop
+                                last send through the loop, or left the loop in
+                                the cycle before
 update register                 a new send whose flow's last new send is being
                                 written into the slots in this cycle
 send slot                       every other new send
@@ -580,6 +617,9 @@ four bytes of the previous send, or began earlier and is still cut off, the
 state comes instead from the loop's registers, which hold the record's start
 and its header bytes so far, and enters through the initial-state path with
 the length bytes of the new word. The bypass costs no cycle in either case.
+In the cycle after a new send's last word leaves the loop, the register also
+serves the next new send of the flow, because a word of another send may have
+passed the loop in between and the update register is not yet written.
 
 When a send starts inside the first four bytes of a record header, the
 initial-state path takes the missing length bytes from the first bytes of the
@@ -587,11 +627,14 @@ send's first word, whichever source gave the state. A send that starts with a
 record header writes that record's resync entry from the same path.
 
 The tracker keeps the record state at every segment's first payload byte in a
-queue of four, segment 0 from the initial state as the first word enters and
-later segments from the loop. The head of the command buffer waits for its
-state, so the record fields of every TLS segment's metadata are bound after the
-tracker, while the key index comes from the header path. A dropped send's words
-are skipped and leave no state.
+queue of four, later segments from the loop and segment 0 from the initial
+state, taken as the send heads the send queue with the loop empty and no send's
+last word in the event stage, or as its first word enters. The early take waits
+for that last word because the slots and the update register take its send's
+final state only in the two cycles after. The head of the command buffer waits
+for its state, so the record fields of every TLS segment's metadata are bound
+after the tracker, while the key index comes from the header path. A dropped
+send's words are skipped and leave no state.
 
 Resync table
 ------------
@@ -603,15 +646,17 @@ lookup, each bank writes the oldest queued entry of its own way, so up to four
 entries leave together and the others close up in order. An entry never passes
 an older entry of its way, and the lookup's merge with the queue (see
 Admission) sees the same newest entry as before. The choice of entries depends
-on the queue's registers alone, and the lookup only enables it. Host accesses
-take a cycle with neither a lookup nor a queued entry.
+on the queue's registers alone, and the lookup only enables it. A host access
+takes the first cycle without a lookup, and the queued entries wait for that
+cycle.
 
 The queue's depth follows from three rules of the design:
 
 - TLS sends are taken at least two cycles apart at the port, and a one-beat
   TLS send holds the port for the cycle after its beat (see Admission). Each
   send looks the table up once, so no two lookups fall in consecutive cycles,
-  and every bank can write at least once in two cycles.
+  and every bank can write at least once in two cycles, except that a host
+  access holds the writes for one cycle.
 - The tracker makes at most two entries a cycle, one for the record boundary
   that its loop resolves and one for the record open at a send's start. The
   entries of one send belong to consecutive records, so they take the ways in
@@ -625,10 +670,11 @@ The queue's depth follows from three rules of the design:
 No way therefore fills faster than its bank can write, and the queue holds only
 the entries made since each way's last write. A search over orders of sends of
 one to eight beats and their ways, counting the queue cycle by cycle under
-these rules, found five entries at most. It is a search and not a proof. The
-tracker stops while the queue holds more than five entries, so the queue holds
-at most seven in the cycle it stops, and the tracker's event stage still
-delivers two entries in that cycle. The queue therefore holds nine.
+these rules, found five entries at most. It is a search and not a proof. Around
+a host access the queue can hold more, and the tracker's stop keeps it within
+the nine below. The tracker stops while the queue holds more than five entries,
+so the queue holds at most seven in the cycle it stops, and the tracker's event
+stage still delivers two entries in that cycle. The queue therefore holds nine.
 
 Records shorter than 59 bytes can put more boundaries into one word. The
 tracker then resolves one boundary a cycle and stalls the payload for each
@@ -640,6 +686,11 @@ to back whose records start two bytes into a header. Each of the first eight
 sends makes three entries, for the empty record open at its start and the two
 records after it. The queue holds three entries at most in that run, and the
 tracker never stops for it.
+
+The ``resync_host`` run of ``make bench-probes`` makes RS_CMD reads and writes
+beside a long TLS send of short records, which keeps the write queue busy. Every
+access is made within one cycle of opening, 12 of them with entries queued, and
+the longest RS_CMD transfer on the AHB-Lite port takes 18.4 core cycles.
 
 Model checking
 --------------
@@ -895,3 +946,9 @@ tracker and the patcher retimed without a change of any cycle at the ports
 (run record Timing of the admission logic). Its synthesis gives 113,754 cells,
 32,993 of them registers, which the Size section splits by unit. The outline
 stays as above.
+
+After 18d402c the RTL changed for bench runs that it failed, in the record
+tracker, the resync check of admission, the resync table's host access, the
+first output beat and the admission drain, as their sections describe. These
+changes have not been laid out, so the signed-off layout and the figures of
+the Size section are those of 18d402c.
