@@ -2155,6 +2155,48 @@ def case_tls_plain_rate():
             assert result.descriptor.hlen == 54 and len(result.segments) == 1 and result.segments[0].beats == beats
     return case
 
+def case_tls_plain_mix():
+    # Two-beat TLS sends inside long records with no zero byte, each followed at once by an eight-beat TLS
+    # send of records of 17 to 40 bytes, which counts seven, and a plain send behind that. The
+    # tracker finds no record boundary in the two-beat send while the eight-beat send is still on the port,
+    # and the plain send must still wait for the tracker to pass the eight-beat send. Then TLS sends of 8 and
+    # 16 beats inside long records of zeros, each followed in the cycle after its last beat by a plain send,
+    # since the tracker has found no boundary in them before their last beat.
+    case = Case("tls_plain_mix", 42, junk=True)
+    quiet = [quiet_tls(case, 1900 + k, key_index=0x190 + k) for k in range(4)]
+    short = []
+    for k in range(4):
+        flow = Flow(case, 1910 + k, MODE_TLS, mss=1448, options="none", key_index=0x198 + k,
+                    record=(0, 0, 20 * k), records=small_records)
+        flow.stream = TlsStream(NonZeroRandom(flow.number), flow.next_seq, lambda rng: rng.randint(17, 40))
+        short.append(flow)
+    zeros = []
+    for k in range(4):
+        flow = Flow(case, 1920 + k, MODE_TLS, mss=1448, options="none", key_index=0x1a0 + k,
+                    record=(100, 16000, k), records=lambda rng: TLS_FULL_RECORD)
+        flow.stream = TlsStream(ZeroBodies(flow.number), flow.next_seq, lambda rng: TLS_FULL_RECORD, 100, 16000)
+        zeros.append(flow)
+    plain = [Flow(case, 1930 + k, MODE_TCP, mss=1448, options="none") for k in range(4)]
+
+    for first, second, behind in zip(quiet, short, plain):
+        case.gap(24)
+        result = case.send(first, 74)
+        assert result.descriptor.input_beats == 2 and short_groups(result.segments[0].data, 54, 74) == [0, 0]
+        case.gap(0, 1)
+        result = case.send(second, 458)
+        assert result.descriptor.input_beats == 8 and len(result.segments) == 1
+        assert sum(short_groups(result.segments[0].data, 54, 458)) >= 7
+        case.send(behind, 6)
+
+    for flow, behind, beats in zip(zeros, plain, (8, 16, 8, 16)):
+        case.gap(24)
+        result = case.send(flow, 64 * beats - 54)
+        assert result.descriptor.input_beats == beats and len(result.segments) == 1
+        case.gap(0, 1)
+        case.send(behind, 6)
+    return case
+
+
 CASES = [
     case_psp64k,
     case_tcp,
@@ -2202,6 +2244,7 @@ CASES = [
     case_multi_stream,
     case_one_multi,
     case_tls_plain_rate,
+    case_tls_plain_mix,
 ]
 
 

@@ -1394,6 +1394,11 @@ module tso_tb;
 
     // one-beat plain and TLS sends in turn right behind a TLS send whose short records stall the tracker
     run_named("tls_mixed");
+
+    // TLS sends with no record boundary, before and beside sends of short records
+    c = load_case("tls_plain_mix");
+    run_case(c);
+    check_spacing(c);
     report_first_beat();
   endtask
 
