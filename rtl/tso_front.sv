@@ -187,6 +187,8 @@ module tso_front #(
   logic [67:0]           track_record;
   logic                  track_skip;
   logic [SLOT_BITS-1:0]  track_skip_slot;
+  logic                  track_clear;
+  logic [SLOT_BITS-1:0]  track_clear_slot;
   logic [10:0]           track_flow;
   logic [SLOT_BITS-1:0]  track_head_slot;
   logic [67:0]           track_head_record;
@@ -300,6 +302,8 @@ module tso_front #(
     .tls_done_slot (track_done_slot),
     .tls_skip     (track_skip),
     .tls_skip_slot (track_skip_slot),
+    .tls_clear    (track_clear),
+    .tls_clear_slot (track_clear_slot),
     .cpl_credit   (cpl_credit),
     .queue_count  (queue_count),
     .queue_pops   (queue_pops),
@@ -774,6 +778,7 @@ module tso_front #(
     .load_offset  (record_offset),
     .load_length  (record_length),
     .load_number  (record_number),
+    .load_bytes   (e3_plen),
     .word_valid   (track_word),
     .word_data    (track_data),
     .word_first   (track_first),
@@ -809,7 +814,9 @@ module tso_front #(
     .update_flow  (track_flow),
     .record       (track_record),
     .drop_done    (track_skip),
-    .drop_slot    (track_skip_slot)
+    .drop_slot    (track_skip_slot),
+    .clear        (track_clear),
+    .clear_slot   (track_clear_slot)
   );
 
   tso_front_payload #(

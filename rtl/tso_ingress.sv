@@ -28,6 +28,8 @@ module tso_ingress #(
   input  logic [SLOT_BITS-1:0]       tls_done_slot,
   input  logic                       tls_skip,
   input  logic [SLOT_BITS-1:0]       tls_skip_slot,
+  input  logic                       tls_clear,
+  input  logic [SLOT_BITS-1:0]       tls_clear_slot,
   input  logic                       cpl_credit,
   input  logic [2:0]                 queue_count,
   input  logic [1:0]                 queue_pops,
@@ -141,6 +143,7 @@ module tso_ingress #(
   logic [2:0]         tls_count;
   logic [SLOTS-1:0]   tls_dirty;
   logic [SLOTS-1:0][2:0] tls_flags;
+  logic [SLOTS-1:0]   tls_multi;
   logic               tls_end;
   logic               tls_lost;
   logic               clear_none;
@@ -152,6 +155,7 @@ module tso_ingress #(
   // possible tracker stalls
   logic               port_send_tls;
   logic               port_send_single;
+  logic               cur_clean;
   logic [5:0]         first_end;
   logic [59:0]        first_lane;
   logic [59:0]        later_lane;
@@ -196,6 +200,7 @@ module tso_ingress #(
   logic               skip_other;
   logic [2:0]         done_flags;
   logic [2:0]         skip_flags;
+  logic [2:0]         clear_flags;
 
   // resync check of a TLS send's starting beat
   logic               taking_start;
@@ -687,9 +692,10 @@ module tso_ingress #(
   // A word stalls the tracker one cycle at each record header whose length is below 59. Record starts
   // are at least five bytes apart, so a group of four lanes with such a length costs one cycle at most.
   // The count of a beat stops at three, which stands for more than two and holds the next send until
-  // the tracker is done. A beat is counted from the input register in the cycle after it is taken, and
-  // the registers send_count_q, last_count_q and last_dirty_q leave it out. Only the admission after a
-  // send's last beat needs that beat's count at once, so the last beat is also counted on the port.
+  // the tracker is done with the send or clears it. A beat is counted from the input register in the
+  // cycle after it is taken, and the registers send_count_q, last_count_q and last_dirty_q leave it out.
+  // Only the admission after a send's last beat needs that beat's count at once, so the last beat is
+  // also counted on the port.
   assign port_send_tls = expect_first ? (port_mode == MODE_TLS) : (mode == MODE_TLS);
   assign port_send_single = expect_first ? port_single : cur_single;
 
@@ -737,7 +743,7 @@ module tso_ingress #(
 
   always_comb begin
     for (int k = 0; k < 60; k++) begin
-      held_lane[k] = held_payload[k] & (~in_last | (6'(k + 4) <= held_end));
+      held_lane[k] = held_payload[k] & ~cur_clean & (~in_last | (6'(k + 4) <= held_end));
     end
   end
 
@@ -746,13 +752,13 @@ module tso_ingress #(
     for (int j = 0; j < 15; j++) begin
       held_group[j] = |(held_short[4*j +: 4] & held_lane[4*j +: 4]);
     end
-    held_group[15] = held_beyond & |held_carry;
+    held_group[15] = held_beyond & ~cur_clean & |held_carry;
   end
 
   assign held_count = count_groups(held_group);
 
   // counts of the send up to the held beat, saturated at seven, which a beat of three or more reaches at once
-  assign held_base = in_first ? 3'd0 : send_count_q;
+  assign held_base = (in_first | cur_clean) ? 3'd0 : send_count_q;
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
@@ -817,7 +823,7 @@ module tso_ingress #(
   end
 
   // possible stall cycles of TLS sends not yet tracked: a send's count joins the sum in the cycle after its
-  // last beat, and leaves it when the tracker is done with the send or the send is dropped
+  // last beat, and leaves it when the tracker is done with the send or clears it, or the send is dropped
   assign tls_end = input_done & (mode == MODE_TLS);
   assign tls_lost = in_valid & in_last & in_leave & ~(start ? keep : cur_keep) & (mode == MODE_TLS);
 
@@ -827,6 +833,7 @@ module tso_ingress #(
   always_comb begin
     done_flags = '0;
     skip_flags = '0;
+    clear_flags = '0;
     for (int s = 0; s < SLOTS; s++) begin
       if (tls_done && tls_done_slot == SLOT_BITS'(s)) begin
         done_flags = tls_flags[s];
@@ -834,10 +841,25 @@ module tso_ingress #(
       if (skip_other && tls_skip_slot == SLOT_BITS'(s)) begin
         skip_flags = tls_flags[s];
       end
+      if (tls_clear && tls_clear_slot == SLOT_BITS'(s)) begin
+        clear_flags = tls_flags[s];
+      end
     end
   end
 
-  assign stall_done = {4'd0, done_flags} + {4'd0, skip_flags};
+  assign stall_done = {4'd0, done_flags} + {4'd0, skip_flags} + {4'd0, clear_flags};
+
+  // The tracker clears a send in which no record starts, once its first word is in. The send's count then
+  // leaves the sum, or is never made if its last beat is still to come. A clear that comes between the
+  // last beat's take and the count's entry into tls_flags is lost, and the count stays until the tracker
+  // is done.
+  always_ff @(posedge clk) begin
+    if (rst || taking_first) begin
+      cur_clean <= 1'b0;
+    end else if (tls_clear && tls_clear_slot == cur_slot && cur_started && cur_keep && cur_tls && !expect_first) begin
+      cur_clean <= 1'b1;
+    end
+  end
 
   // stall sum by held count
   assign stall_pick = (last_pending | tls_lost) ? count_index(held_count) : 2'd0;
@@ -867,6 +889,7 @@ module tso_ingress #(
       tls_count <= '0;
       tls_dirty <= '0;
       tls_flags <= '0;
+      tls_multi <= '0;
       last_dirty_q <= 1'b0;
       dirty_due <= 1'b0;
     end else begin
@@ -891,17 +914,23 @@ module tso_ingress #(
         if (tls_end && input_slot == SLOT_BITS'(s)) begin
           tls_dirty[s] <= last_dirty;
           tls_flags[s] <= last_count;
+          tls_multi[s] <= ~cur_single;
         end else if ((tls_done && tls_done_slot == SLOT_BITS'(s)) || (tls_skip && tls_skip_slot == SLOT_BITS'(s))) begin
           tls_dirty[s] <= 1'b0;
+          tls_flags[s] <= '0;
+          tls_multi[s] <= 1'b0;
+        end else if (tls_clear && tls_clear_slot == SLOT_BITS'(s)) begin
+          tls_dirty[s] <= tls_multi[s];
           tls_flags[s] <= '0;
         end
       end
     end
   end
 
-  // a send with more than one segment or with seven possible stalls holds the next one until it is tracked,
-  // and early admission also needs the resync write queue below two entries, so that the writes and lookups
-  // still to come before the admitted send's first word reaches the tracker stay below its threshold
+  // A send with more than one segment holds the next one until it is tracked, and one with seven possible
+  // stalls until it is tracked or cleared. Early admission also needs the resync write queue below two
+  // entries, so that the writes and lookups still to come before the admitted send's first word reaches
+  // the tracker stay below its threshold.
   assign clear_none = tls_count == 3'd0;
   assign clear_some = (tls_count < 3'(TLS_SENDS)) & ~|tls_dirty & ~rs_pending_valid[1];
 
@@ -1128,7 +1157,7 @@ module tso_ingress #(
     end
   end
 
-  assign later_count = expect_first ? 3'd0 : port_count;
+  assign later_count = (expect_first | cur_clean) ? 3'd0 : port_count;
   assign ready_last = (last_ready[0] & ~later_count[0]) | (last_ready[1] & later_count[0] & ~later_count[1]) |
                       (last_ready[2] & later_count[1] & ~later_count[2]) | (last_ready[3] & later_count[2]);
 

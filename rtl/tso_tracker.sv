@@ -16,6 +16,7 @@ module tso_tracker #(
   input  logic [15:0]           load_offset,
   input  logic [15:0]           load_length,
   input  logic [36:0]           load_number,
+  input  logic [16:0]           load_bytes,
 
   // next payload word and the first bytes after it
   input  logic                  word_valid,
@@ -62,7 +63,11 @@ module tso_tracker #(
   output logic [10:0]           update_flow,
   output logic [67:0]           record,
   output logic                  drop_done,
-  output logic [SLOT_BITS-1:0]  drop_slot
+  output logic [SLOT_BITS-1:0]  drop_slot,
+
+  // a send whose first word entered with no record start before its end
+  output logic                  clear,
+  output logic [SLOT_BITS-1:0]  clear_slot
 );
 
   localparam int STATE_DEPTH = 4;
@@ -81,6 +86,7 @@ module tso_tracker #(
   logic [SENDS-1:0][15:0]          queue_offset;
   logic [SENDS-1:0][15:0]          queue_length;
   logic [SENDS-1:0][36:0]          queue_number;
+  logic [SENDS-1:0][16:0]          queue_bytes;
 
   logic                 send_valid;
   logic                 send_drop;
@@ -92,6 +98,7 @@ module tso_tracker #(
   logic [15:0]          send_offset;
   logic [15:0]          send_length;
   logic [36:0]          send_number;
+  logic [16:0]          send_bytes;
 
   // record state at a send's first byte, and the state after the last send through the loop
   logic                 kept;
@@ -168,6 +175,9 @@ module tso_tracker #(
   logic              loaded_new;
   logic [10:0]       loaded_flow;
   logic [31:0]       loaded_seq;
+  logic [15:0]       clear_offset;
+  logic [15:0]       clear_length;
+  logic [18:0]       clear_room;
 
   // loop state, positions relative to lane 0 of the word in the loop
   logic [16:0]       record_next;
@@ -256,6 +266,7 @@ module tso_tracker #(
         queue_offset[i] <= load_offset;
         queue_length[i] <= load_length;
         queue_number[i] <= load_number;
+        queue_bytes[i] <= load_bytes;
       end else if (queue_pop && i < SENDS - 1) begin
         queue_slot[i] <= queue_slot[i+1];
         queue_drop[i] <= queue_drop[i+1];
@@ -266,6 +277,7 @@ module tso_tracker #(
         queue_offset[i] <= queue_offset[i+1];
         queue_length[i] <= queue_length[i+1];
         queue_number[i] <= queue_number[i+1];
+        queue_bytes[i] <= queue_bytes[i+1];
       end
     end
   end
@@ -280,6 +292,7 @@ module tso_tracker #(
   assign send_offset = queue_offset[0];
   assign send_length = queue_length[0];
   assign send_number = queue_number[0];
+  assign send_bytes = queue_bytes[0];
 
   // words of a dropped send are skipped; a word goes on once the first bytes after it are in
   assign first_room = ~word_first | (held_count <= 3'(STATE_DEPTH - 2));
@@ -478,6 +491,41 @@ module tso_tracker #(
   assign near_next = {1'b0, init_length} + {14'd0, 3'd5 - start_offset[2:0]};
   assign far_next = {1'b0, start_length} + 17'd5 - {1'b0, start_offset};
   assign init_next = (start_offset < 16'd5) ? near_next : far_next;
+
+  // A send that starts past a record's header and ends before the record does has no boundary to
+  // resolve, so it cannot stall. The state is taken without the loop's registers, which come late, so a
+  // send whose state stays in the loop is never cleared.
+  always_comb begin
+    if (!send_new) begin
+      clear_offset = send_offset;
+      clear_length = send_length;
+    end else if (kept) begin
+      clear_offset = hand_offset;
+      clear_length = hand_length;
+    end else if (update_use) begin
+      clear_offset = {1'b0, record[30:16]};
+      clear_length = record[15:0];
+    end else begin
+      clear_offset = {1'b0, head_record[30:16]};
+      clear_length = head_record[15:0];
+    end
+  end
+
+  assign clear_room = {3'd0, clear_length} + 19'd5 - {3'd0, clear_offset} - {2'd0, send_bytes};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear <= 1'b0;
+    end else begin
+      clear <= load_word & word_first & ~kept_now & (clear_offset >= 16'd5) & ~clear_room[18];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_word) begin
+      clear_slot <= send_slot;
+    end
+  end
 
   // word register of the loop
   always_ff @(posedge clk) begin
