@@ -2095,30 +2095,50 @@ def case_multi_stream():
 
 
 def case_one_multi():
-    # One-beat plain sends of 10 bytes and multi-segment plain sends of three or more segments of 1,000 to
-    # 1,448 bytes in turn, starting with either kind, each of a new flow in another bank than the send
-    # before, back to back in groups after an idle spell. The multi-segment sends of the last two groups
-    # are 4,000 to 9,000 bytes long.
+    # One-beat plain sends of 10 bytes and multi-segment sends of three or more segments in turn, each of
+    # a new flow in another bank than the send before, back to back in groups after an idle spell. The
+    # multi-segment sends are plain sends of 1,000 to 1,448-byte segments in the first four groups, which
+    # start with either kind, and 4,000 to 9,000 bytes long in the third and fourth. The last two groups
+    # start with a one-beat send and hold plain sends whose first segment has three output beats
+    # (segments of 75 to 138 bytes), then PSP sends of 1,000 to 1,448-byte segments.
     case = Case("one_multi", 41, junk=True)
     rng = case.rng
     plan = []
+    single = []
     bank = 0
     for turn in range(4):
         for index in range(12):
             bank = (bank + 1 + rng.randrange(7)) % 8
             plan.append((bank, 1448 if (index + turn) % 2 == 0 else rng.randint(1000, 1448)))
+            single.append((index + turn) % 2 == 0)
     flows = fresh_flows(case, plan, 1760)
-    for turn in range(4):
+    short = []
+    for turn in (4, 5):
+        for index in range(12):
+            bank = (bank + 1 + rng.randrange(7)) % 8
+            number = 1536 + bank + 8 * (index + 12 * (turn - 4))
+            single.append(index % 2 == 0)
+            if index % 2 == 0:
+                flows.append(Flow(case, number, MODE_TCP, mss=1448, options="none"))
+            elif turn == 4:
+                flows.append(Flow(case, number, MODE_TCP, mss=rng.randint(75, 138), options="none"))
+                short.append(flows[-1])
+            else:
+                flows.append(Flow(case, number, MODE_PSP, mss=rng.randint(1000, 1448), options="none"))
+    for turn in range(6):
         case.gap(64)
         for index in range(12):
             flow = flows[12 * turn + index]
-            if (index + turn) % 2 == 0:
+            if single[12 * turn + index]:
                 result = case.send(flow, 10)
                 assert result.descriptor.input_beats == 1 and result.descriptor.hlen == 54
             else:
-                low = 4000 if turn >= 2 else 2 * flow.mss + 1
-                high = 9000 if turn >= 2 else 5 * flow.mss
-                assert len(case.send(flow, rng.randint(low, high)).segments) >= 3
+                low = 4000 if turn in (2, 3) else 2 * flow.mss + 1
+                high = 9000 if turn in (2, 3) else 5 * flow.mss
+                result = case.send(flow, rng.randint(low, high))
+                assert len(result.segments) >= 3
+                if flow in short:
+                    assert (result.descriptor.hlen + flow.mss + 63) // 64 == 3
     return case
 
 class ZeroBodies(random.Random):

@@ -156,6 +156,7 @@ module tso_cutter #(
 
   logic                 patch_valid;
   logic                 patch_fast;
+  logic                 patch_long;
   logic [SIDE-1:0]      patch_side;
   logic                 done_valid;
   logic [SIDE-1:0]      done_side;
@@ -189,6 +190,7 @@ module tso_cutter #(
   logic [COMMANDS-1:0]         buffer_wait;
   logic                        head_state;
   logic                        done_fast;
+  logic                        done_long;
   logic [1:0]                  buffer_read;
   logic [1:0]                  buffer_write;
   logic [2:0]                  buffer_count;
@@ -514,6 +516,8 @@ module tso_cutter #(
   always_ff @(posedge clk) begin
     patch_fast <= fast_take;
     done_fast <= patch_fast;
+    patch_long <= {7'd0, fast_desc[18:11]} + {1'b0, fast_plen} + ((fast_desc[23:22] == MODE_PSP) ? 15'd32 : 15'd0) > 15'd128;
+    done_long <= patch_long;
     patch_side <= in_side;
     done_side <= patch_side;
     if (patch_fast) begin
@@ -552,12 +556,12 @@ module tso_cutter #(
     end
   end
 
-  // the first segment of a longer send waits one cycle, so that the engine's second segment
-  // is in before a two-beat first segment has left
+  // A first segment of two beats waits one cycle when the send has more, so that the engine's second
+  // segment is in before it has left. One of three beats or more leaves at once.
   always_ff @(posedge clk) begin
     for (int i = 0; i < COMMANDS; i++) begin
       if (store && buffer_write == 2'(i)) begin
-        buffer_wait[i] <= done_fast & ~done_side[21];
+        buffer_wait[i] <= done_fast & ~done_side[21] & ~done_long;
       end else begin
         buffer_wait[i] <= 1'b0;
       end
