@@ -234,9 +234,9 @@ endef
 # sign-off's bench allows a run. ctx_reset checks a core reset against the write-backs that the probes find
 # queued, and sign-off's twelve runs already take its 40 s. tls_follow, a sign-off run, is repeated for the
 # deepest fill of the resync write queue, which its resync_fill case makes. paused_input feeds its long
-# sends with pauses and holds the first beat of the send behind each to the limit. one_multi alternates
-# one-beat and multi-segment sends, and every send must follow the one before without an idle output cycle
-PROBE_RUNS := one_beat ctx_host ctx_reset tls_follow paused_input one_multi
+# sends with pauses and holds the first beat of the send behind each to the limit. In multi_stream and
+# one_multi every send must follow the one before without an idle output cycle
+PROBE_RUNS := one_beat ctx_host ctx_reset tls_follow paused_input multi_stream one_multi
 
 bench-probes:
 	$(call bench_build,build/bench/probes,-DTSO_TB_PROBES)
@@ -249,9 +249,8 @@ bench-probes:
 
 # traffic within the specification that the RTL fails, kept out of make test as listed misses:
 # tls_between loses a TLS send's record state when a send of another flow comes between it and the
-# next send of its flow. multi_stream loses output cycles between plain sends, and tls_plain_rate loses
-# output rate on TLS records of zeros or small values
-MISS_RUNS := tls_between multi_stream tls_plain_rate
+# next send of its flow, and tls_plain_rate loses output rate on TLS records of zeros or small values
+MISS_RUNS := tls_between tls_plain_rate
 
 .PHONY: bench-misses
 bench-misses:

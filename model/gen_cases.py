@@ -1157,7 +1157,7 @@ def case_admission():
                            payload=case.rng.randbytes(100))
         assert result.status == STATUS_RESYNC_MISS
     case.gap(24)
-    case.send(plain, 1)
+    case.send(psp, 1)
     case.send(psp, 1)
     case.send(records[0], 90)
     case.gap(0, 2)
@@ -1350,12 +1350,12 @@ def ctx_host_stream(case, write):
     target = Flow(case, 5, MODE_PSP, mss=1448, options="none", coff=2, pver=1)
     same = [Flow(case, 5 + 8 * k, MODE_TCP, mss=1448, options="none") for k in range(1, 21)]
     other = [Flow(case, 6 + 8 * k, MODE_TCP, mss=1448, options="none") for k in range(8)]
-    for k in range(4):
+    for k in range(3):
         case.send(same[k], 6)
     result = case.send(target, 1)
     assert result.descriptor.input_beats == 1 and len(result.segments) == 1
-    for k in range(8):
-        case.send(same[4 + k], 6)
+    for k in range(9):
+        case.send(same[3 + k], 6)
     for k in range(8):
         case.send(same[12 + k], 6)
         case.send(other[k], 6)
@@ -1948,7 +1948,7 @@ def ctx_reset_flows(case):
     for k in range(32):
         if k % 4 == 1:
             flows.append(Flow(case, 3 + 8 * k, MODE_PSP, mss=1448, options="none", coff=2, pver=1))
-        elif k % 8 == 3:
+        elif k % 8 == 7:
             flows.append(quiet_tls(case, 3 + 8 * k, key_index=0x2c0 + k))
         else:
             flows.append(Flow(case, 3 + 8 * k, MODE_TCP, mss=1448, options="none"))

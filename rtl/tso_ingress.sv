@@ -102,6 +102,11 @@ module tso_ingress #(
   // cycles fit without a margin
   localparam int STALL_SLACK = 3;
 
+  // A send with a template over 64 bytes has its first beat a cycle later than others. The drain may
+  // therefore come to one more than THRESHOLD, a cycle taken from the slack, so that such a send follows
+  // the one ahead without an idle cycle.
+  localparam int DRAIN_THRESHOLD = THRESHOLD + 1;
+
   // input register
   logic               in_valid;
   logic [511:0]       in_data;
@@ -189,7 +194,8 @@ module tso_ingress #(
   logic               stall_held;
   logic [3:0][7:0]    stall_total;
   logic [3:0][THRESHOLD+STALL_SLACK:0] stall_within;
-  logic [THRESHOLD:0] low_at;
+  logic [THRESHOLD:0] committed_at;
+  logic [DRAIN_THRESHOLD:0] drain_at;
   logic [6:0]         stall_done;
   logic [3:0][6:0]    stall_next;
   logic [1:0]         stall_pick;
@@ -277,8 +283,8 @@ module tso_ingress #(
   logic               unstarted;
   logic               waiting;
   logic               backlog_high;
-  logic [3:0]         ahead_low;
-  logic [4:0]         backlog_low;
+  logic [4:0]         committed_low;
+  logic [4:0]         drain_low;
   logic [3:0][2:0][2:0] fits_by_count;
   logic [1:0]         port_need;
   logic [SLOT_BITS:0] free_count;
@@ -1016,18 +1022,18 @@ module tso_ingress #(
   // count and compares of that beat select one at the end.
   assign unstarted = (in_valid & ~cur_started) | held_valid;
 
-  // The backlog is the later of the committed beats and the drain, plus the beats of a send not yet
-  // started. Only a backlog below 16 can admit, so the sum is formed from the low four bits.
+  // The backlog is taken both as the committed beats and as the drain, each plus the beats of a send not
+  // yet started. Only a backlog below 16 can admit, so the sums are formed from the low four bits.
   assign waiting = unstarted & ~cur_invalid;
   assign backlog_high = |drain[15:4] | |committed[15:4] | (waiting & |cur_beats[15:4]);
-  assign ahead_low = (drain[3:0] > committed[3:0]) ? drain[3:0] : committed[3:0];
-  assign backlog_low = {1'b0, ahead_low} + (waiting ? {1'b0, cur_beats[3:0]} : 5'd0);
+  assign committed_low = {1'b0, committed[3:0]} + (waiting ? {1'b0, cur_beats[3:0]} : 5'd0);
+  assign drain_low = {1'b0, drain[3:0]} + (waiting ? {1'b0, cur_beats[3:0]} : 5'd0);
 
   // A send taken now needs one output beat (two for PSP) if it is a single beat, and each possible stall
-  // cycle beyond the slack takes one more. It fits when the backlog and its beats come to 13 at most and
-  // with the stalls to 16 at most. The held beat's count is pending in the cycle after a last beat or
-  // while the send goes on, never both. The stall sum stays below 128, seven at most for each send with
-  // a slot, so these sums never wrap.
+  // cycle beyond the slack takes one more. It fits when the committed beats and its beats come to 13 at
+  // most, the drain and its beats to 14 at most, and either of them with the stalls to 16 at most. The
+  // held beat's count is pending in the cycle after a last beat or while the send goes on, never both.
+  // The stall sum stays below 128, seven at most for each send with a slot, so these sums never wrap.
   assign stall_held = last_pending | (tls_open & ~expect_first);
 
   // The stall total is compared with each possible room from registers, and the decoded backlog picks
@@ -1040,7 +1046,10 @@ module tso_ingress #(
       end
     end
     for (int b = 0; b <= THRESHOLD; b++) begin
-      low_at[b] = backlog_low == 5'(b);
+      committed_at[b] = committed_low == 5'(b);
+    end
+    for (int b = 0; b <= DRAIN_THRESHOLD; b++) begin
+      drain_at[b] = drain_low == 5'(b);
     end
   end
 
@@ -1048,12 +1057,17 @@ module tso_ingress #(
     for (int n = 0; n < 4; n++) begin
       for (int v = 0; v < 3; v++) begin
         for (int k = 0; k < 3; k++) begin
-          logic fits;
-          fits = 1'b0;
+          logic committed_fits;
+          logic drain_fits;
+          committed_fits = 1'b0;
+          drain_fits = 1'b0;
           for (int b = 0; b + k <= THRESHOLD; b++) begin
-            fits = fits | (low_at[b] & stall_within[n][THRESHOLD + STALL_SLACK - b - v - k]);
+            committed_fits = committed_fits | (committed_at[b] & stall_within[n][THRESHOLD + STALL_SLACK - b - v - k]);
           end
-          fits_by_count[n][v][k] = ~backlog_high & fits;
+          for (int b = 0; b + k <= DRAIN_THRESHOLD; b++) begin
+            drain_fits = drain_fits | (drain_at[b] & stall_within[n][THRESHOLD + STALL_SLACK - b - v - k]);
+          end
+          fits_by_count[n][v][k] = ~backlog_high & committed_fits & drain_fits;
         end
       end
     end
