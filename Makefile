@@ -254,9 +254,10 @@ endef
 # across two sends of another flow, and the probes check that the sweep reaches the tracker's windows.
 # tls_between has no probe, and runs here because sign-off's bench takes no more than twelve runs.
 # paused_input feeds its long sends with pauses and holds the first beat of the send behind each to
-# the limit
+# the limit. In multi_stream and one_multi every send must follow the one before without an idle
+# output cycle
 PROBE_RUNS := one_beat ctx_host ctx_reset tls_follow tls_between tls_host resync_gap tls_pause \
-  follow_queued resync_host paused_input
+  follow_queued resync_host paused_input multi_stream one_multi
 
 bench-probes:
 	$(call bench_build,build/bench/probes,-DTSO_TB_PROBES)
@@ -270,10 +271,9 @@ bench-probes:
 # traffic within the specification that the RTL fails, kept out of make test as listed misses:
 # traffic within the specification that the RTL fails, kept out of make test as listed misses:
 # in first_idle a send with a template over 64 bytes whose source idles after its first beat gives
-# its first output beat only after its second input beat. multi_stream and one_multi lose output
-# cycles between plain sends, and tls_plain_rate loses output rate on TLS records of zeros or small
-# values
-MISS_RUNS := first_idle multi_stream one_multi tls_plain_rate
+# its first output beat only after its second input beat, and tls_plain_rate loses output rate on
+# TLS records of zeros or small values
+MISS_RUNS := first_idle tls_plain_rate
 
 .PHONY: bench-misses
 bench-misses:

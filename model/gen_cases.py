@@ -1167,7 +1167,7 @@ def case_admission():
                            payload=case.rng.randbytes(100))
         assert result.status == STATUS_RESYNC_MISS
     case.gap(24)
-    case.send(plain, 1)
+    case.send(psp, 1)
     case.send(psp, 1)
     case.send(records[0], 90)
     case.gap(0, 2)
@@ -1360,12 +1360,12 @@ def ctx_host_stream(case, write):
     target = Flow(case, 5, MODE_PSP, mss=1448, options="none", coff=2, pver=1)
     same = [Flow(case, 5 + 8 * k, MODE_TCP, mss=1448, options="none") for k in range(1, 21)]
     other = [Flow(case, 6 + 8 * k, MODE_TCP, mss=1448, options="none") for k in range(8)]
-    for k in range(4):
+    for k in range(3):
         case.send(same[k], 6)
     result = case.send(target, 1)
     assert result.descriptor.input_beats == 1 and len(result.segments) == 1
-    for k in range(8):
-        case.send(same[4 + k], 6)
+    for k in range(9):
+        case.send(same[3 + k], 6)
     for k in range(8):
         case.send(same[12 + k], 6)
         case.send(other[k], 6)
@@ -1958,7 +1958,7 @@ def ctx_reset_flows(case):
     for k in range(32):
         if k % 4 == 1:
             flows.append(Flow(case, 3 + 8 * k, MODE_PSP, mss=1448, options="none", coff=2, pver=1))
-        elif k % 8 == 3:
+        elif k % 8 == 7:
             flows.append(quiet_tls(case, 3 + 8 * k, key_index=0x2c0 + k))
         else:
             flows.append(Flow(case, 3 + 8 * k, MODE_TCP, mss=1448, options="none"))
@@ -2245,30 +2245,50 @@ def case_multi_stream():
 
 
 def case_one_multi():
-    # One-beat plain sends of 10 bytes and multi-segment plain sends of three or more segments of 1,000 to
-    # 1,448 bytes in turn, starting with either kind, each of a new flow in another bank than the send
-    # before, back to back in groups after an idle spell. The multi-segment sends of the last two groups
-    # are 4,000 to 9,000 bytes long.
+    # One-beat plain sends of 10 bytes and multi-segment sends of three or more segments in turn, each of
+    # a new flow in another bank than the send before, back to back in groups after an idle spell. The
+    # multi-segment sends are plain sends of 1,000 to 1,448-byte segments in the first four groups, which
+    # start with either kind, and 4,000 to 9,000 bytes long in the third and fourth. The last two groups
+    # start with a one-beat send and hold plain sends whose first segment has three output beats
+    # (segments of 75 to 138 bytes), then PSP sends of 1,000 to 1,448-byte segments.
     case = Case("one_multi", 41, junk=True)
     rng = case.rng
     plan = []
+    single = []
     bank = 0
     for turn in range(4):
         for index in range(12):
             bank = (bank + 1 + rng.randrange(7)) % 8
             plan.append((bank, 1448 if (index + turn) % 2 == 0 else rng.randint(1000, 1448)))
+            single.append((index + turn) % 2 == 0)
     flows = fresh_flows(case, plan, 1760)
-    for turn in range(4):
+    short = []
+    for turn in (4, 5):
+        for index in range(12):
+            bank = (bank + 1 + rng.randrange(7)) % 8
+            number = 1536 + bank + 8 * (index + 12 * (turn - 4))
+            single.append(index % 2 == 0)
+            if index % 2 == 0:
+                flows.append(Flow(case, number, MODE_TCP, mss=1448, options="none"))
+            elif turn == 4:
+                flows.append(Flow(case, number, MODE_TCP, mss=rng.randint(75, 138), options="none"))
+                short.append(flows[-1])
+            else:
+                flows.append(Flow(case, number, MODE_PSP, mss=rng.randint(1000, 1448), options="none"))
+    for turn in range(6):
         case.gap(64)
         for index in range(12):
             flow = flows[12 * turn + index]
-            if (index + turn) % 2 == 0:
+            if single[12 * turn + index]:
                 result = case.send(flow, 10)
                 assert result.descriptor.input_beats == 1 and result.descriptor.hlen == 54
             else:
-                low = 4000 if turn >= 2 else 2 * flow.mss + 1
-                high = 9000 if turn >= 2 else 5 * flow.mss
-                assert len(case.send(flow, rng.randint(low, high)).segments) >= 3
+                low = 4000 if turn in (2, 3) else 2 * flow.mss + 1
+                high = 9000 if turn in (2, 3) else 5 * flow.mss
+                result = case.send(flow, rng.randint(low, high))
+                assert len(result.segments) >= 3
+                if flow in short:
+                    assert (result.descriptor.hlen + flow.mss + 63) // 64 == 3
     return case
 
 class ZeroBodies(random.Random):
