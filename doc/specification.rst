@@ -338,9 +338,13 @@ Cycle Stage
 9-10  output skid register, ``cry_tvalid`` high
 ===== ==============================================================================
 
-A template longer than 64 bytes adds one cycle. The measured worst first beat
-is 11 cycles for a send that does not wait for the resync table (see
-Admission), against the bound of 14. The first segment's template goes from
+A template longer than 64 bytes adds one cycle. So does a first segment of two
+output beats (template, PSP header and trailer, and payload of 128 bytes at
+most) when the send has more segments, because the command buffer holds such a
+segment for one cycle, so that the engine's second segment is in before the
+first has left. A longer first segment leaves at once. The measured worst
+first beat is 11 cycles for a send that does not wait for the resync table
+(see Admission), against the bound of 14. The first segment's template goes from
 the ingress registers straight to the patcher, so a one-segment send never
 reads the header store. The payload passes the payload rotator in parallel with
 the header path, since its shift follows from the descriptor alone.
@@ -378,9 +382,21 @@ table now registers the result in stage 3 and keeps it to stage 4, so the hold
 is no longer needed, and it stays until the ingress drops it (design review,
 Record tracker hand-off, T6).
 
-Admission estimates the cycles until the last committed beat leaves. While the
-source owes a later beat of a started send (``dma_tvalid`` low), that estimate
-does not run down, unless it exceeds the committed beats by more than the
+Admission keeps two estimates of the backlog: the committed beats not yet
+delivered, and the drain, the cycles until the last of them leaves. A send is
+taken when the committed beats and its own beats come to 13 at most, the drain
+and its own beats to 14 at most, and either of them with the possible stall
+cycles (below) to 16 at most. The drain counts ten cycles, the latency, from a
+send's start, three more than the send needs when the output runs at one beat
+per cycle. One of those cycles lets a send whose template is longer than 64
+bytes, and whose first beat therefore comes a cycle later, follow the send
+ahead without an idle cycle. The other two take stall cycles without a margin,
+so the drain's threshold leaves room for two stall cycles and the committed
+beats' threshold, one lower, for three. Each further stall cycle lowers the
+threshold by one.
+
+While the source owes a later beat of a started send (``dma_tvalid`` low), the
+drain does not run down, unless it exceeds the committed beats by more than the
 latency (10 cycles) plus one. A send taken right behind a send whose source
 pauses therefore still has its first beat within 14 cycles (10 cycles in the
 ``paused_input`` run of ``make bench-probes``). The cost is that the output can
@@ -392,14 +408,29 @@ send and on the port as each beat is taken, the groups of four lanes that may
 hold a record header whose length is below 59. Only such headers can stall the
 tracker, and a group holds one record start at most, so each group can cost one
 stall cycle. A beat with three such groups or more counts as seven. Admission
-adds up the counts of the TLS sends that the tracker has not finished, that of
-a send's last beat included. The backlog estimate of admission runs at least
-three cycles above the true backlog, so the first three possible stall cycles
-need no margin, and each further one lowers the admission threshold by one
-cycle. A send whose count reaches seven, or that has more than one segment,
-holds the next send until the tracker has finished it. At most four TLS sends
-are between their first beat and the tracker's take of their last payload word,
-the depth of the tracker's send queue.
+adds up the counts of the TLS sends that the tracker has neither finished nor
+cleared, that of a send's last beat included. A send with more than one segment
+holds the next send until the tracker has finished it, and a send whose count
+reaches seven holds it until the tracker has finished or cleared it. At most
+four TLS sends are between their first beat and the tracker's take of their
+last payload word, the depth of the tracker's send queue.
+
+The tracker clears a TLS send when the send's first word enters the loop
+through the initial-state path at a record offset of 5 or more, in a record
+that ends at or after the send's last byte. No record starts in such a send, so
+it cannot stall the tracker. The clear removes the send's count from the sum.
+While the send's beats are still being taken, the count is set to zero
+instead, and its later beats, the last beat on the port included, add nothing.
+A clear that comes after the send's last beat is taken but before its count is
+recorded is not used, and the count then stays until the tracker has finished
+the send. A send whose state stays in the loop's registers (a send of the same
+flow right behind the one before, see Record tracker) is not cleared. The
+``tls_plain_mix`` case of ``+test=tls`` checks both forms of the clear.
+
+The next send is admitted while a send's last beat is on the port. The first
+word of a send of two or four beats has not reached the tracker by then, so the
+send right behind it is admitted on its full count (see the interface's
+Ordering and rates section).
 
 A retransmission must see every resync entry of the sends before it, and the
 tracker writes those entries only as it passes their words. A TLS send therefore
@@ -583,7 +614,8 @@ oldest TLS word that it has not taken, and passes over any plain send's word
 between two TLS words. The queue position comes from registers that hold the
 two oldest such words, and the second is offered in the cycle after a take.
 
-Sends enter a queue of four at stage 4 and are tracked in order. The record
+Sends enter a queue of four at stage 4 and are tracked in order. The queue also
+takes each TLS send's payload length, which the clear of Admission needs. The record
 state at a send's first payload byte is chosen from registers as its first word
 enters the loop, or for segment 0 as the send heads the send queue with the
 loop empty:
