@@ -291,15 +291,19 @@ boundary. A one-beat TLS send holds ``dma_tready`` low for the cycle after its
 beat, so one-beat TLS sends back to back are taken every other cycle (open).
 
 Three kinds of traffic fall below one beat per cycle for reasons other than
-those above, and are open (``make bench-misses``). Plain sends back to back can
-lose one output cycle before a send, which the bench sees before 24 of 40
-multi-segment sends (``multi_stream``) and before 6 of 24 multi-segment sends
-that follow a one-beat send (``one_multi``). One-segment TLS sends whose record
-bodies hold zeros give 25, 40, 57 and 73 output beats per 100 cycles for sends
-of 2, 4, 8 and 16 beats, and 4-beat sends whose bodies hold values below 61
-give 59, although no beat holds more than one record boundary
-(``tls_plain_rate``). Until these are mended, the rates and limits above do not
-hold for such streams.
+those above, and are open. One-segment TLS sends of new flows back to back,
+inside records whose bodies hold zeros, give 25 and 50 output beats per 100
+cycles for sends of 2 and 4 beats, and 4-beat sends whose bodies hold values
+below 61 give 73, although no beat holds more than one record boundary
+(``tls_plain_rate`` in ``make bench-misses``). Such sends of 8 and 16 beats
+run at 100. A multi-segment send whose first segment has two output beats (an
+MSS of 74 bytes or less behind a 54-byte template) loses one output cycle
+behind a one-beat send. TLS multi-segment sends behind one-beat sends run at
+93 to 96 output beats per 100 cycles, because a multi-segment TLS send holds
+the next send until the record tracker has finished it (see the
+specification's Admission section). These two were seen in trial traffic
+outside the bench. Until all three are mended, the rates and limits above do
+not hold for such streams.
 
 A TLS send that does not continue the sequence of the newest send of its flow,
 a retransmission or the first send of a flow whose last send the engine no
