@@ -339,14 +339,14 @@ Cycle Stage
 ===== ==============================================================================
 
 A template longer than 64 bytes adds one cycle. So does a first segment of two
-output beats (template, PSP header and trailer, and payload of 128 bytes at
-most) when the send has more segments, because the command buffer holds such a
-segment for one cycle, so that the engine's second segment is in before the
-first has left. A longer first segment leaves at once. The measured worst
-first beat is 11 cycles for a send that does not wait for the resync table
-(see Admission), against the bound of 14. The first segment's template goes from
-the ingress registers straight to the patcher, so a one-segment send never
-reads the header store. The payload passes the payload rotator in parallel with
+output beats (template, payload and, for PSP, 32 bytes of header and trailer
+together 128 bytes at most) when the send has more segments. The command
+buffer holds such a segment for one cycle, so that the engine's second segment
+is in before the first has left, and a longer first segment leaves at once.
+The measured worst first beat is 11 cycles for a send that does not wait for
+the resync table (see Admission), against the bound of 14. The first segment's
+template goes from the ingress registers straight to the patcher, so a
+one-segment send never reads the header store. The payload passes the payload rotator in parallel with
 the header path, since its shift follows from the descriptor alone.
 
 The tracker records segment 0's state at cycle 5, as the first segment's
@@ -416,8 +416,8 @@ four TLS sends are between their first beat and the tracker's take of their
 last payload word, the depth of the tracker's send queue.
 
 The tracker clears a TLS send when the send's first word enters the loop
-through the initial-state path at a record offset of 5 or more, in a record
-that ends at or after the send's last byte. No record starts in such a send, so
+through the initial-state path at a record offset of 5 or more (past the
+record's header), in a record that ends at or after the send's last byte. No record starts in such a send, so
 it cannot stall the tracker. The clear removes the send's count from the sum.
 While the send's beats are still being taken, the count is set to zero
 instead, and its later beats, the last beat on the port included, add nothing.
@@ -615,10 +615,10 @@ between two TLS words. The queue position comes from registers that hold the
 two oldest such words, and the second is offered in the cycle after a take.
 
 Sends enter a queue of four at stage 4 and are tracked in order. The queue also
-takes each TLS send's payload length, which the clear of Admission needs. The record
-state at a send's first payload byte is chosen from registers as its first word
-enters the loop, or for segment 0 as the send heads the send queue with the
-loop empty:
+takes each send's payload length, which the clear of Admission needs. The
+record state at a send's first payload byte is chosen from registers as its
+first word enters the loop, or for segment 0 as the send heads the send queue
+with the loop empty:
 
 =============================== ================================================
 Source                          Taken by
