@@ -269,7 +269,6 @@ bench-probes:
 	done; exit $$status
 
 # traffic within the specification that the RTL fails, kept out of make test as listed misses:
-# traffic within the specification that the RTL fails, kept out of make test as listed misses:
 # in first_idle a send with a template over 64 bytes whose source idles after its first beat gives
 # its first output beat only after its second input beat, and tls_plain_rate loses output rate on
 # TLS records of zeros or small values
