@@ -250,7 +250,7 @@ payload words. Both are in the RTL.
        them. The three places in the documents now state that one rule with its
        bounds.
      - ``+test=ctx_host`` (cases ``ctx_host``, ``ctx_host_read``) in ``make
-       bench-probes``: host commands opened 5 cycles before to 12 after the
+       bench-probes``: host commands opened 4 cycles before to 13 after the
        hand-over. A copy that waits on slots alone fails it.
    * - Q2
      - serious
