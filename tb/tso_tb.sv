@@ -2890,13 +2890,19 @@ module tso_tb;
   endtask
 
   // One send at a time, the source idle for 20 cycles after each send's first beat. Every send of the case
-  // needs only its first beat for its first output beat, so each one is held to the first-beat bound.
+  // needs only its first beat for its first output beat, so each one is held to the first-beat bound. Idle
+  // spells of one to six cycles then bring the second beat in around the decode of a send that has started
+  // from its first beat.
   task automatic test_first_idle();
     tb_case c;
     int measured;
     c = load_case("first_idle");
     dma_idle_after_first = 20;
     run_case(c);
+    for (int idle = 1; idle <= 6; idle++) begin
+      dma_idle_after_first = idle;
+      run_case(c);
+    end
     dma_idle_after_first = 0;
     measured = 0;
     foreach (c.sends[s])
