@@ -57,6 +57,8 @@ module tso #(
   logic          sc_trailer;
   logic          sc_last;
   logic [127:0]  sc_tuser;
+  logic          sc_open;
+  logic          sc_joined;
   logic          pw_valid;
   logic          pw_ready;
   logic [511:0]  pw_data;
@@ -121,6 +123,8 @@ module tso #(
     .sc_trailer    (sc_trailer),
     .sc_last       (sc_last),
     .sc_tuser      (sc_tuser),
+    .sc_open       (sc_open),
+    .sc_joined     (sc_joined),
     .pw_valid      (pw_valid),
     .pw_ready      (pw_ready),
     .pw_data       (pw_data),
@@ -154,6 +158,8 @@ module tso #(
     .sc_trailer   (sc_trailer),
     .sc_last      (sc_last),
     .sc_tuser     (sc_tuser),
+    .sc_open      (sc_open),
+    .sc_joined    (sc_joined),
     .pw_valid     (pw_valid),
     .pw_ready     (pw_ready),
     .pw_data      (pw_data),

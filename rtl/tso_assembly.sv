@@ -10,6 +10,8 @@ module tso_assembly (
   input  logic          sc_trailer,
   input  logic          sc_last,
   input  logic [127:0]  sc_tuser,
+  input  logic          sc_open,
+  input  logic          sc_joined,
   input  logic          pw_valid,
   output logic          pw_ready,
   input  logic [511:0]  pw_data,
@@ -59,6 +61,8 @@ module tso_assembly (
   logic [8:0] seg_word;
   logic [1151:0] seg_header;
   logic [127:0] seg_tuser;
+  logic seg_open;
+  logic seg_joined;
   logic seg_at_first_payload;
   logic seg_before_payload;
   logic seg_at_last_payload;
@@ -70,6 +74,8 @@ module tso_assembly (
   logic [5:0] cur_amount;
   logic cur_release;
   logic first_beat;
+  logic head_beat;
+  logic open_now;
   logic at_first_payload;
   logic before_payload;
   logic at_last_payload;
@@ -167,6 +173,10 @@ module tso_assembly (
   assign words_zero = active ? (seg_word == seg_word_total) : new_words_zero;
   assign words_one = active ? (seg_word + 9'd1 == seg_word_total) : new_words_one;
 
+  // a command that continues the one before it starts no segment on the port, and one left open ends none
+  assign head_beat = first_beat & ~(active ? seg_joined : sc_joined);
+  assign open_now = active ? seg_open : sc_open;
+
   // a word taken from pw_data in this cycle is in the queue when stage 1 reads it
   assign word_avail = word_count + {1'b0, word_push};
 
@@ -207,6 +217,8 @@ module tso_assembly (
       seg_word_total <= new_word_total;
       seg_header <= sc_header;
       seg_tuser <= sc_tuser;
+      seg_open <= sc_open;
+      seg_joined <= sc_joined;
     end
   end
 
@@ -288,9 +300,9 @@ module tso_assembly (
       end else if (beat_done && !issue) begin
         outstanding <= outstanding - 8'd1;
       end
-      if (issue && first_beat && !meta_done) begin
+      if (issue && head_beat && !meta_done) begin
         meta_count <= meta_count + 5'd1;
-      end else if (meta_done && !(issue && first_beat)) begin
+      end else if (meta_done && !(issue && head_beat)) begin
         meta_count <= meta_count - 5'd1;
       end
     end
@@ -306,8 +318,8 @@ module tso_assembly (
   end
 
   always_ff @(posedge clk) begin
-    s1_first <= first_beat;
-    s1_last <= at_last;
+    s1_first <= head_beat;
+    s1_last <= at_last & ~open_now;
     s1_last_lane <= at_last ? (active ? seg_last_lane : new_end[5:0]) : 6'd63;
     if (before_payload) begin
       s1_header_end <= 7'd64;

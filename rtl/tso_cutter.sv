@@ -30,6 +30,7 @@ module tso_cutter #(
   input  logic [31:0]                 fast_spi,
   input  logic [13:0]                 fast_plen,
   input  logic                        fast_last,
+  input  logic                        fast_head,
   input  logic [127:0]                late_tuser,
   input  logic                        late_drop,
 
@@ -42,6 +43,9 @@ module tso_cutter #(
   input  logic [127:0]                push_context,
   input  logic                        push_retransmit,
   input  logic [5:0]                  push_entry,
+  input  logic                        push_split,
+  input  logic                        push_headed,
+  input  logic                        upper_pending,
   output logic                        engine_busy,
   output logic                        segments_done,
   output logic [SLOT_BITS-1:0]        segments_slot,
@@ -72,12 +76,14 @@ module tso_cutter #(
   output logic [5:0]                  sc_shift,
   output logic                        sc_trailer,
   output logic                        sc_last,
-  output logic [127:0]                sc_tuser
+  output logic [127:0]                sc_tuser,
+  output logic                        sc_open,
+  output logic                        sc_joined
 );
 
   localparam logic [1:0] MODE_TLS = 2'd1;
   localparam logic [1:0] MODE_PSP = 2'd2;
-  localparam int SIDE = 14 + 6 + 1 + 1 + 128 + 1 + 1;
+  localparam int SIDE = 14 + 6 + 1 + 1 + 128 + 1 + 1 + 2;
 
   // segment count
   logic                 counting;
@@ -94,6 +100,8 @@ module tso_cutter #(
   // engine queue
   logic [SLOTS-1:0][SLOT_BITS-1:0] queue_slot;
   logic [SLOTS-1:0]                queue_first;
+  logic [SLOTS-1:0]                queue_split;
+  logic [SLOTS-1:0]                queue_headed;
   logic [SLOT_BITS:0]              queue_count;
   logic [SLOT_BITS:0]              queue_fill;
   logic                            queue_pop;
@@ -102,6 +110,8 @@ module tso_cutter #(
   logic [SLOT_BITS-1:0]            load_slot;
   logic [81:0]                     load_desc;
   logic                            load_first;
+  logic                            load_split;
+  logic                            load_headed;
   logic [31:0]                     load_seq;
   logic [127:0]                    load_context;
   logic [15:0]                     load_ipid;
@@ -131,8 +141,11 @@ module tso_cutter #(
   logic [31:0]          cur_seq;
   logic [15:0]          cur_ipid;
   logic [47:0]          cur_iv;
+  logic                 cur_head;
+  logic                 cur_rest;
 
   logic                 launch;
+  logic                 launch_rest;
   logic                 launch_last;
   logic                 launch_state;
   logic [13:0]          launch_plen;
@@ -164,6 +177,8 @@ module tso_cutter #(
   logic                 done_fill;
   logic                 done_valid;
   logic [SIDE-1:0]      done_side;
+  logic                 done_head;
+  logic                 done_rest;
 
   logic [1023:0]        in_template;
   logic [7:0]           in_hlen;
@@ -192,6 +207,8 @@ module tso_cutter #(
   logic [COMMANDS-1:0][149:0]  buffer_side;
   logic [COMMANDS-1:0]         buffer_state;
   logic [COMMANDS-1:0]         buffer_wait;
+  logic [COMMANDS-1:0]         buffer_open;
+  logic [COMMANDS-1:0]         buffer_joined;
   logic                        head_state;
   logic                        done_fast;
   logic [1:0]                  buffer_read;
@@ -291,9 +308,13 @@ module tso_cutter #(
       if (push && !direct && queue_fill == (SLOT_BITS+1)'(i)) begin
         queue_slot[i] <= push_slot;
         queue_first[i] <= push_from_first;
+        queue_split[i] <= push_split;
+        queue_headed[i] <= push_headed;
       end else if (queue_pop && i < SLOTS - 1) begin
         queue_slot[i] <= queue_slot[i+1];
         queue_first[i] <= queue_first[i+1];
+        queue_split[i] <= queue_split[i+1];
+        queue_headed[i] <= queue_headed[i+1];
       end
     end
   end
@@ -309,6 +330,8 @@ module tso_cutter #(
     if (direct) begin
       load_slot = push_slot;
       load_first = push_from_first;
+      load_split = push_split;
+      load_headed = push_headed;
       load_desc = push_desc;
       load_seq = push_seq;
       load_context = push_context;
@@ -317,6 +340,8 @@ module tso_cutter #(
     end else begin
       load_slot = queue_slot[0];
       load_first = queue_first[0];
+      load_split = queue_split[0];
+      load_headed = queue_headed[0];
       load_desc = '0;
       load_seq = '0;
       load_context = '0;
@@ -343,7 +368,7 @@ module tso_cutter #(
       cur_valid <= 1'b0;
     end else if (load) begin
       cur_valid <= 1'b1;
-    end else if (launch && launch_last) begin
+    end else if (launch && launch_last && !cur_head) begin
       cur_valid <= 1'b0;
     end
   end
@@ -363,6 +388,8 @@ module tso_cutter #(
       cur_retransmit <= load_retransmit;
       cur_spi <= load_context[79:48];
       cur_key <= load_context[90:79];
+      cur_head <= load_split & ~load_headed;
+      cur_rest <= load_split;
       if (load_first) begin
         cur_index <= 10'd0;
         cur_first <= 1'b1;
@@ -380,7 +407,10 @@ module tso_cutter #(
         cur_ipid <= load_ipid + 16'd1;
         cur_iv <= load_iv + 48'd1;
       end
+    end else if (launch && cur_head) begin
+      cur_head <= 1'b0;
     end else if (launch) begin
+      cur_rest <= 1'b0;
       cur_index <= cur_index + 10'd1;
       cur_first <= 1'b0;
       cur_position <= cur_position + {3'd0, cur_mss};
@@ -399,11 +429,14 @@ module tso_cutter #(
 
   assign fast_take = offer & idle & credit;
 
-  // a TLS segment takes its record state at the head of the command buffer
+  // A TLS segment takes its record state at the head of the command buffer. A split first segment
+  // launches its first beat, then the rest once the store holds the whole template; the first command
+  // takes the record state.
+  assign launch_rest = cur_rest & ~cur_head;
   assign launch_last = cur_left <= {3'd0, cur_mss};
   assign launch_plen = launch_last ? cur_left[13:0] : cur_mss;
-  assign launch_state = cur_mode == MODE_TLS;
-  assign launch = cur_valid & credit & ~store_busy & ~fast_take;
+  assign launch_state = (cur_mode == MODE_TLS) & ~launch_rest;
+  assign launch = cur_valid & credit & ~store_busy & ~fast_take & ~(launch_rest & upper_pending);
 
   always_comb begin
     launch_fields = '0;
@@ -441,7 +474,8 @@ module tso_cutter #(
       read_iv <= cur_iv;
       read_spi <= cur_spi;
       read_first <= cur_first;
-      read_side <= {launch_state, 1'b0, launch_tuser, launch_last, cur_mode == MODE_PSP, cur_position[5:0], launch_plen};
+      read_side <= {launch_rest, cur_head, launch_state, 1'b0, launch_tuser, launch_last, cur_mode == MODE_PSP,
+                    cur_position[5:0], launch_plen};
     end
   end
 
@@ -462,7 +496,8 @@ module tso_cutter #(
       in_plen = fast_plen;
       in_first = 1'b1;
       in_last = fast_last;
-      in_side = {fast_desc[23:22] == MODE_TLS, 1'b0, 128'd0, fast_last, fast_desc[23:22] == MODE_PSP, 6'd0, fast_plen};
+      in_side = {1'b0, fast_head, fast_desc[23:22] == MODE_TLS, 1'b0, 128'd0, fast_last, fast_desc[23:22] == MODE_PSP,
+                 6'd0, fast_plen};
     end else begin
       in_template = store_data;
       in_hlen = read_hlen;
@@ -560,13 +595,20 @@ module tso_cutter #(
     end
   end
 
+  // The first command of a split segment is its first beat alone, a 64-byte header without payload that
+  // leaves the packet open. The second takes the header from byte 64 on, the payload and the end.
+  assign done_head = done_side[152];
+  assign done_rest = done_side[153];
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < COMMANDS; i++) begin
       if (store && buffer_write == 2'(i)) begin
-        buffer_header[i] <= out_header;
-        buffer_hlen[i] <= done_fill ? 8'd64 : out_hlen;
-        buffer_side[i] <= done_side[149:0];
+        buffer_header[i] <= done_rest ? {512'd0, out_header[1151:512]} : out_header;
+        buffer_hlen[i] <= (done_fill | done_head) ? 8'd64 : (done_rest ? out_hlen - 8'd64 : out_hlen);
+        buffer_side[i] <= done_head ? {done_side[149:22], 22'd0} : done_side[149:0];
         buffer_state[i] <= done_side[151];
+        buffer_open[i] <= done_head;
+        buffer_joined[i] <= done_rest;
       end
     end
   end
@@ -576,7 +618,7 @@ module tso_cutter #(
   always_ff @(posedge clk) begin
     for (int i = 0; i < COMMANDS; i++) begin
       if (store && buffer_write == 2'(i)) begin
-        buffer_wait[i] <= done_fast & ~done_side[21];
+        buffer_wait[i] <= done_fast & ~done_side[21] & ~done_head;
       end else begin
         buffer_wait[i] <= 1'b0;
       end
@@ -592,6 +634,8 @@ module tso_cutter #(
   assign sc_shift = buffer_side[buffer_read][19:14];
   assign sc_trailer = buffer_side[buffer_read][20];
   assign sc_last = buffer_side[buffer_read][21];
+  assign sc_open = buffer_open[buffer_read];
+  assign sc_joined = buffer_joined[buffer_read];
   assign sc_tuser = buffer_side[buffer_read][149:22] |
                     (head_state ? {state_data[67:31], 12'd0, state_data[30:0], 48'd0} : 128'd0);
 

@@ -18,6 +18,8 @@ module tso_front #(
   output logic          sc_trailer,
   output logic          sc_last,
   output logic [127:0]  sc_tuser,
+  output logic          sc_open,
+  output logic          sc_joined,
   output logic          pw_valid,
   input  logic          pw_ready,
   output logic [511:0]  pw_data,
@@ -67,6 +69,9 @@ module tso_front #(
   logic                  d_single;
   logic [15:0]           d_beats;
   logic [1023:0]         d_template;
+  logic                  d_early;
+  logic                  upper_wait;
+  logic                  upper_ready;
   logic                  wait_valid;
   logic [10:0]           wait_flow;
   logic                  input_done;
@@ -138,6 +143,9 @@ module tso_front #(
 
   // header store
   logic                  store_write;
+  logic                  split_open;
+  logic [5:0]            split_entry;
+  logic                  upper_store;
   logic [5:0]            store_pointer;
   logic                  store_read;
   logic [5:0]            store_entry;
@@ -209,6 +217,8 @@ module tso_front #(
   logic [15:0]           e2_beats;
   logic [511:0]          e2_template_low;
   logic [1023:0]         e2_template;
+  logic                  e2_early;
+  logic                  e2_split;
 
   // stage 3: merged context
   logic                  e3_valid;
@@ -220,6 +230,8 @@ module tso_front #(
   logic                  e3_single;
   logic [15:0]           e3_beats;
   logic                  e3_fast;
+  logic                  e3_split;
+  logic                  e3_head;
   logic [5:0]            e3_entry;
   logic [127:0]          e3_base;
 
@@ -342,6 +354,9 @@ module tso_front #(
     .d_single     (d_single),
     .d_beats      (d_beats),
     .d_template   (d_template),
+    .d_early      (d_early),
+    .upper_wait   (upper_wait),
+    .upper_ready  (upper_ready),
     .wait_valid   (wait_valid),
     .wait_flow    (wait_flow),
     .input_done   (input_done),
@@ -512,10 +527,12 @@ module tso_front #(
     e2_single <= d_single;
     e2_beats <= d_beats;
     e2_template_low <= d_template[511:0];
+    e2_early <= d_early;
   end
 
-  // only a template over 64 bytes writes the upper half of the decode register, and the next such
-  // send starts two cycles later at the earliest, so stage 2 reads that half in place
+  // Only a template over 64 bytes writes the upper half of the decode register, at its start, or as its
+  // second beat comes in after a start from the first beat. The next such send writes it two cycles later
+  // at the earliest, so stage 2 reads that half in place.
   assign e2_template = {d_template[1023:512], e2_template_low};
 
   // same-flow bypass: a hit takes the slot's context, the result that stage 4 is forming, or the
@@ -559,9 +576,33 @@ module tso_front #(
 
   assign patch_context = ~hit_any ? ctx_data[127:32] : (forward ? advanced : hit_context[127:32]);
 
+  // A send started from its first template beat alone whose upper half is still missing here sends its
+  // first segment in two commands: the first beat, and the rest once the store holds the whole template.
+  assign e2_split = e2_valid & e2_keep & e2_early & upper_wait;
+
   // the first segment goes straight to the patcher when nothing is queued in front of it
   assign offer = e2_valid & e2_keep;
-  assign store_write = e2_valid & e2_keep & (~e2_single | ~fast_take);
+  assign store_write = e2_valid & e2_keep & (~e2_single | ~fast_take | e2_split);
+
+  // The upper half comes from the decode register in the cycle after the late beat, when no other send
+  // can be in stage 2. Its banks are written alone, and the engine waits for it.
+  assign upper_store = upper_ready & split_open;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      split_open <= 1'b0;
+    end else if (e2_split) begin
+      split_open <= 1'b1;
+    end else if (upper_store) begin
+      split_open <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (e2_split) begin
+      split_entry <= store_pointer;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -576,6 +617,8 @@ module tso_front #(
     .write_en    (store_write),
     .write_entry (store_pointer),
     .write_data  (e2_template),
+    .upper_en    (upper_store),
+    .upper_entry (split_entry),
     .read_en     (store_read),
     .read_entry  (store_entry),
     .read_data   (store_data)
@@ -598,7 +641,9 @@ module tso_front #(
     e3_seq <= e2_seq;
     e3_single <= e2_single;
     e3_beats <= e2_beats;
-    e3_fast <= fast_take;
+    e3_fast <= fast_take & ~e2_split;
+    e3_head <= fast_take & e2_split;
+    e3_split <= e2_split;
     e3_entry <= store_pointer;
     e3_base <= base;
   end
@@ -720,6 +765,7 @@ module tso_front #(
     .fast_spi        (patch_context[79:48]),
     .fast_plen       (e2_single ? e2_desc[51:38] : e2_desc[37:24]),
     .fast_last       (e2_single),
+    .fast_head       (e2_split),
     .late_tuser      (fast_tuser),
     .late_drop       (drop),
     .push            (engine_push),
@@ -730,6 +776,9 @@ module tso_front #(
     .push_context    (e3_base),
     .push_retransmit (retransmit),
     .push_entry      (e3_entry),
+    .push_split      (e3_split),
+    .push_headed     (e3_head),
+    .upper_pending   (split_open),
     .engine_busy     (engine_busy),
     .segments_done   (segments_done),
     .segments_slot   (segments_slot),
@@ -739,7 +788,7 @@ module tso_front #(
 
     .slot_retransmit (slot_retransmit),
     .slot_entry      (slot_entry),
-    .store_busy      (store_write),
+    .store_busy      (store_write | upper_store),
     .store_read      (store_read),
     .store_entry     (store_entry),
     .store_data      (store_data),
@@ -754,7 +803,9 @@ module tso_front #(
     .sc_shift        (sc_shift),
     .sc_trailer      (sc_trailer),
     .sc_last         (sc_last),
-    .sc_tuser        (sc_tuser)
+    .sc_tuser        (sc_tuser),
+    .sc_open         (sc_open),
+    .sc_joined       (sc_joined)
   );
 
   // every kept TLS send goes to the tracker, a dropped one too, so that its payload is skipped

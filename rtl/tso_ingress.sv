@@ -73,6 +73,11 @@ module tso_ingress #(
   output logic                       d_single,
   output logic [15:0]                d_beats,
   output logic [1023:0]              d_template,
+  output logic                       d_early,
+
+  // upper template half of a send started from its first beat alone
+  output logic                       upper_wait,
+  output logic                       upper_ready,
 
   // send not yet started, for the host access
   output logic                       wait_valid,
@@ -266,6 +271,11 @@ module tso_ingress #(
   logic               taking;
   logic               taking_first;
   logic               start_beat;
+  logic               beat_start;
+  logic               early_start;
+  logic               early_ok;
+  logic               ready_before;
+  logic               second_starts;
   logic               hit_any;
   logic               to_queue;
   logic               beat_payload;
@@ -502,7 +512,13 @@ module tso_ingress #(
   assign beat_payload = keep & ({9'd0, cur_long ? 2'd1 : 2'd0} >= {9'd0, hlen[7:6]});
 
   // a TLS send waits for its resync set as decided when its starting beat was taken
-  assign start = in_valid & ~cur_started & start_beat & ~resync_hold & (~beat_payload | queue_ready);
+  assign beat_start = in_valid & ~cur_started & start_beat & ~resync_hold & (~beat_payload | queue_ready);
+
+  // A template over 64 bytes whose second beat was not offered while the port was ready starts from the
+  // first beat alone, when the sequence number lies there. The terms that meet the port keep beat_start,
+  // since no beat is in the input register then.
+  assign early_start = held_valid & ~in_valid & ready_before & early_ok;
+  assign start = beat_start | early_start;
   assign start_keep = keep;
   assign start_last = in_last;
   assign start_desc = cur_desc;
@@ -539,6 +555,7 @@ module tso_ingress #(
       d_seq <= cur_invalid ? 32'd0 : seq;
       d_single <= cur_single;
       d_beats <= cur_invalid ? 16'd0 : cur_beats;
+      d_early <= early_start;
     end
   end
 
@@ -579,22 +596,33 @@ module tso_ingress #(
     end
   end
 
+  // after an early start the next beat is the second template beat, whose upper half joins the first
   always_ff @(posedge clk) begin
-    if (to_held || (start && !cur_long)) begin
+    if (rst) begin
+      upper_wait <= 1'b0;
+      upper_ready <= 1'b0;
+    end else begin
+      upper_wait <= early_start | (upper_wait & ~in_valid);
+      upper_ready <= upper_wait & in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (to_held || (beat_start && !cur_long)) begin
       d_template[511:0] <= in_data;
     end
-    if (start && cur_long) begin
+    if ((beat_start && cur_long) || (upper_wait && in_valid)) begin
       d_template[1023:512] <= in_data;
     end
   end
 
   // payload beats: beat j of a kept send, from j = hlen / 64 on
-  assign to_queue = start ? beat_payload : (in_valid & cur_started & cur_keep & (in_beat >= {9'd0, cur_skip}));
-  assign in_leave = to_held | start | (in_valid & cur_started & (~to_queue | queue_ready));
-  assign queue_push = in_valid & to_queue & (start | queue_ready);
+  assign to_queue = beat_start ? beat_payload : (in_valid & cur_started & cur_keep & (in_beat >= {9'd0, cur_skip}));
+  assign in_leave = to_held | beat_start | (in_valid & cur_started & (~to_queue | queue_ready));
+  assign queue_push = in_valid & to_queue & (beat_start | queue_ready);
 
   always_comb begin
-    if (start) begin
+    if (beat_start) begin
       word_index = in_beat - {9'd0, hlen[7:6]};
       queue_slot = start_slot;
       queue_tls = mode == MODE_TLS;
@@ -619,8 +647,8 @@ module tso_ingress #(
   assign queue_first = word_index == 11'd0;
 
   // last beat of a started send
-  assign input_done = in_valid & in_last & ((start & keep) | (cur_started & cur_keep & in_leave));
-  assign input_slot = start ? start_slot : cur_slot;
+  assign input_done = in_valid & in_last & ((beat_start & keep) | (cur_started & cur_keep & in_leave));
+  assign input_slot = beat_start ? start_slot : cur_slot;
 
   assign wait_valid = (in_valid & ~cur_started) | held_valid;
   assign wait_flow = flow;
@@ -810,7 +838,7 @@ module tso_ingress #(
   // possible stall cycles of TLS sends not yet tracked: a send's count joins the sum in the cycle after its
   // last beat, and leaves it when the tracker is done with the send or the send is dropped
   assign tls_end = input_done & (mode == MODE_TLS);
-  assign tls_lost = in_valid & in_last & in_leave & ~(start ? keep : cur_keep) & (mode == MODE_TLS);
+  assign tls_lost = in_valid & in_last & in_leave & ~(beat_start ? keep : cur_keep) & (mode == MODE_TLS);
 
   // a slot that is both done and skipped gives back its count once
   assign skip_other = tls_skip & ~(tls_done & (tls_skip_slot == tls_done_slot));
@@ -896,9 +924,19 @@ module tso_ingress #(
   assign clear_none = tls_count == 3'd0;
   assign clear_some = (tls_count < 3'(TLS_SENDS)) & ~|tls_dirty & ~rs_pending_valid[1];
 
-  // After idle input cycles the first beat of a longer template has already moved on to the decode
-  // template register and in_valid is low, so in_first alone marks the second beat as the starting beat.
-  assign taking_start = taking & (expect_first ? (port_hlen <= 8'd64) : (in_first & cur_long));
+  // The second beat of a longer template is its starting beat, also after idle input cycles, when the
+  // first beat has moved on to the decode template register, unless the send has started from that beat.
+  assign taking_start = taking & (expect_first ? (port_hlen <= 8'd64) : (second_starts & ~early_start));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      second_starts <= 1'b0;
+    end else if (taking_first) begin
+      second_starts <= ~port_invalid & (port_hlen > 8'd64);
+    end else if (taking || early_start) begin
+      second_starts <= 1'b0;
+    end
+  end
 
   // The beat after a TLS send's starting beat waits when that beat is also its last. A TLS send right
   // behind it would have overwritten the resync result before stage 4 when the table registered it in
@@ -964,15 +1002,15 @@ module tso_ingress #(
   // a send starting now is not in the slots yet: of the set it may write, and of the flow it is the newest
   assign same_set = ~expect_first | (flow[7:0] == port_flow[7:0]);
   assign same_flow = ~expect_first | (flow == port_flow);
-  assign check_beside = start & keep & (mode == MODE_TLS) & same_set;
-  assign check_follows = |(check_hit & check_continues) & ~(start & keep & same_flow);
+  assign check_beside = beat_start & keep & (mode == MODE_TLS) & same_set;
+  assign check_follows = |(check_hit & check_continues) & ~(beat_start & keep & same_flow);
   assign check_new = check_follows & |(check_hit & slot_new);
   assign check_unsafe = |check_writers | check_beside;
   assign check_alone = ~|(check_writers & ~check_hit) & ~check_beside;
 
   // the sequence compare goes in last
   assign wait_unless = check_tls & check_keep & check_unsafe;
-  assign follow_frees = ~(start & keep & same_flow) & (|(check_hit & slot_new) | check_alone);
+  assign follow_frees = ~(beat_start & keep & same_flow) & (|(check_hit & slot_new) | check_alone);
   assign check_frees = check_hit & {SLOTS{follow_frees}};
   assign start_freed = |(check_frees & check_continues);
   assign check_wait = wait_unless & ~start_freed;
@@ -987,8 +1025,16 @@ module tso_ingress #(
     end
   end
 
+  // The first beat of a longer template in the input register is checked as if its second beat were
+  // taken with it, for a start from that beat alone, which needs the sequence number there and no wait.
   always_ff @(posedge clk) begin
-    if (taking_start) begin
+    if (to_held) begin
+      early_ok <= (seq_at <= 8'd58) & ~check_wait;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (taking_start || to_held) begin
       start_continues <= check_follows;
       start_new <= check_new;
     end
@@ -1004,7 +1050,7 @@ module tso_ingress #(
   end
 
   assign resync_hold = resync_wait & set_busy;
-  assign hold_now = resync_wait & ~start;
+  assign hold_now = resync_wait & ~beat_start;
 
   // Admission of the beat after this one. Each case of the beat on the port is decided first, and the
   // count and compares of that beat select one at the end.
@@ -1131,8 +1177,10 @@ module tso_ingress #(
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q <= 1'b0;
+      ready_before <= 1'b0;
     end else begin
       ready_q <= ready_next;
+      ready_before <= ready_q;
     end
   end
 
