@@ -250,8 +250,9 @@ endef
 # deepest fill of the resync write queue, which its resync_fill case makes. resync_gap and tls_pause
 # hold TLS sends that pause after their first beat, follow_queued new TLS sends that continue a send
 # whose slot has just been released, and resync_host times RS_CMD accesses beside a long TLS send of
-# short records, where its probes see them made beside queued entries; sign-off's bench has its twelve runs
-PROBE_RUNS := one_beat ctx_host ctx_reset tls_follow resync_gap tls_pause follow_queued resync_host
+# short records, where its probes see them made beside queued entries. first_idle holds every send whose
+# source idles after its first beat to the first-beat bound; sign-off's bench has its twelve runs
+PROBE_RUNS := one_beat ctx_host ctx_reset tls_follow resync_gap tls_pause follow_queued resync_host first_idle
 
 bench-probes:
 	$(call bench_build,build/bench/probes,-DTSO_TB_PROBES)
@@ -264,9 +265,8 @@ bench-probes:
 
 # traffic within the specification that the RTL fails, kept out of make test as listed misses:
 # tls_between loses a TLS send's record state when a send of another flow comes between it and the
-# next send of its flow, and in first_idle a send with a template over 64 bytes whose source idles
-# after its first beat gives its first output beat only after its second input beat
-MISS_RUNS := tls_between first_idle
+# next send of its flow
+MISS_RUNS := tls_between
 
 .PHONY: bench-misses
 bench-misses:
