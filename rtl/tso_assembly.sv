@@ -173,7 +173,8 @@ module tso_assembly (
   assign words_zero = active ? (seg_word == seg_word_total) : new_words_zero;
   assign words_one = active ? (seg_word + 9'd1 == seg_word_total) : new_words_one;
 
-  // a command that continues the one before it starts no segment on the port, and one left open ends none
+  // A command that continues the one before it starts no segment on the port, and its header beats are
+  // one further on. A command left open ends none.
   assign head_beat = first_beat & ~(active ? seg_joined : sc_joined);
   assign open_now = active ? seg_open : sc_open;
 
@@ -336,9 +337,9 @@ module tso_assembly (
       s1_payload_end <= 7'd0;
     end
     if (!active) begin
-      s1_header_beat <= 2'd0;
+      s1_header_beat <= {1'b0, sc_joined};
     end else if (seg_beat < 9'd3) begin
-      s1_header_beat <= seg_beat[1:0];
+      s1_header_beat <= seg_beat[1:0] + {1'b0, seg_joined};
     end else begin
       s1_header_beat <= 2'd3;
     end

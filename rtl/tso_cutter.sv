@@ -596,14 +596,15 @@ module tso_cutter #(
   end
 
   // The first command of a split segment is its first beat alone, a 64-byte header without payload that
-  // leaves the packet open. The second takes the header from byte 64 on, the payload and the end.
+  // leaves the packet open. The second holds the whole header, and the assembly sends it from byte 64 on,
+  // with the payload and the end.
   assign done_head = done_side[152];
   assign done_rest = done_side[153];
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < COMMANDS; i++) begin
       if (store && buffer_write == 2'(i)) begin
-        buffer_header[i] <= done_rest ? {512'd0, out_header[1151:512]} : out_header;
+        buffer_header[i] <= out_header;
         buffer_hlen[i] <= (done_fill | done_head) ? 8'd64 : (done_rest ? out_hlen - 8'd64 : out_hlen);
         buffer_side[i] <= done_head ? {done_side[149:22], 22'd0} : done_side[149:0];
         buffer_state[i] <= done_side[151];
