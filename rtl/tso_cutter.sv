@@ -430,8 +430,8 @@ module tso_cutter #(
   assign fast_take = offer & idle & credit;
 
   // A TLS segment takes its record state at the head of the command buffer. A split first segment
-  // launches its first beat, then the rest once the store holds the whole template; the first command
-  // takes the record state.
+  // launches its first beat, then the rest once the store holds the whole template, and only the first
+  // of the two takes the record state.
   assign launch_rest = cur_rest & ~cur_head;
   assign launch_last = cur_left <= {3'd0, cur_mss};
   assign launch_plen = launch_last ? cur_left[13:0] : cur_mss;

@@ -596,7 +596,7 @@ module tso_ingress #(
     end
   end
 
-  // after an early start the next beat is the second template beat, whose upper half joins the first
+  // after an early start the next beat is the template's second beat, which fills the upper half
   always_ff @(posedge clk) begin
     if (rst) begin
       upper_wait <= 1'b0;
