@@ -255,9 +255,9 @@ endef
 # tls_between has no probe, and runs here because sign-off's bench takes no more than twelve runs.
 # paused_input feeds its long sends with pauses and holds the first beat of the send behind each to
 # the limit. In multi_stream and one_multi every send must follow the one before without an idle
-# output cycle
+# output cycle. first_idle holds every send whose source idles after its first beat to the first-beat bound
 PROBE_RUNS := one_beat ctx_host ctx_reset tls_follow tls_between tls_host resync_gap tls_pause \
-  follow_queued resync_host paused_input multi_stream one_multi
+  follow_queued resync_host paused_input multi_stream one_multi first_idle
 
 bench-probes:
 	$(call bench_build,build/bench/probes,-DTSO_TB_PROBES)
@@ -269,10 +269,8 @@ bench-probes:
 	done; exit $$status
 
 # traffic within the specification that the RTL fails, kept out of make test as listed misses:
-# in first_idle a send with a template over 64 bytes whose source idles after its first beat gives
-# its first output beat only after its second input beat, and tls_plain_rate loses output rate on
-# TLS records of zeros or small values
-MISS_RUNS := first_idle tls_plain_rate
+# tls_plain_rate loses output rate on TLS records of zeros or small values
+MISS_RUNS := tls_plain_rate
 
 .PHONY: bench-misses
 bench-misses:
