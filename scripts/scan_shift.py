@@ -117,19 +117,21 @@ def is_scan_flop(master):
 
 
 # an AND gate whose other input comes from scan_en passes the chain in shift mode, as the gates on
-# the scan outputs do
-def from_scan_enable(netlist, net, depth=0):
+# the scan outputs do. Repair may buffer scan_en with pairs of inverters, so the inversions on the
+# way are counted and must come to an even number
+def from_scan_enable(netlist, net, depth=0, inverted=False):
     if net is None or depth > 64:
         return False
     if net == netlist.find("scan_en"):
-        return True
+        return not inverted
     drivers = netlist.drivers.get(net, [])
     if len(drivers) != 1:
         return False
     index, pin = drivers[0]
     master = base_name(netlist.insts[index][0])
-    if pin == "Y" and PASS_THROUGH.match(master) and not INVERTING.match(master):
-        return from_scan_enable(netlist, netlist.insts[index][2].get("A"), depth + 1)
+    if pin == "Y" and PASS_THROUGH.match(master):
+        return from_scan_enable(netlist, netlist.insts[index][2].get("A"), depth + 1,
+                                inverted ^ bool(INVERTING.match(master)))
     return False
 
 
