@@ -344,10 +344,11 @@ together 128 bytes at most) when the send has more segments. The command
 buffer holds such a segment for one cycle, so that the engine's second segment
 is in before the first has left, and a longer first segment leaves at once.
 The measured worst first beat is 11 cycles for a send that does not wait for
-the resync table (see Admission), against the bound of 14. The first segment's
-template goes from the ingress registers straight to the patcher, so a
-one-segment send never reads the header store. The payload passes the payload rotator in parallel with
-the header path, since its shift follows from the descriptor alone.
+the resync table (see Admission), against the bound of 14. Unless the first
+segment is split (below), its template goes from the ingress registers
+straight to the patcher, so a one-segment send never reads the header store.
+The payload passes the payload rotator in parallel with the header path, since
+its shift follows from the descriptor alone.
 
 The tracker records segment 0's state at cycle 5, as the first segment's
 command enters the command buffer, when the send then heads its send queue with
@@ -360,9 +361,22 @@ For a first segment whose header is below 64 bytes and whose payload runs past
 the first beat, the patcher keeps the whole first input beat, and the first
 output beat is formed from it alone (see Internal interfaces). A send whose
 source pauses after its first beat therefore meets the bound of 14 cycles when
-its template has 64 bytes or less. A longer template starts decode with its
-second beat, so such a send's first output beat waits for that beat (open,
-``first_idle``).
+its template has 64 bytes or less.
+
+A longer template normally starts decode with its second beat. When the second
+beat was not offered in the cycle after the first while the port was ready, the
+send starts decode from the first beat alone, in the same cycle as with both
+beats back to back, provided that its sequence number lies in that beat (IPv4,
+IPv6 without VLAN tags and PSP over IPv4) and that it needs no resync wait (see
+Admission). The other templates (IPv6 with VLAN tags, PSP over IPv6) wait for
+the second beat, because the first output beat needs the sequence number. If
+the second beat reaches the input register only as the send enters stage 2 or
+later, the first segment goes to the back end as two commands. The first is the
+first beat alone. The second holds the rest and is launched once banks 2 and 3
+of the header store hold the template's upper half, which is written from the
+decode register in the cycle after the beat arrives. Such a send writes the
+header store even when it has one segment, and from stage 3 on it holds the
+engine and admission until the rest has been launched.
 
 Admission
 ---------
@@ -451,13 +465,16 @@ A send continues it when its sequence number equals that send's sequence number
 plus its payload length and that send is new (known from stage 4 or by the same
 rule one send earlier), or is the only send of the set that may still write
 entries. The check is made as the send's starting beat is taken, so that
-``dma_tready`` is low for the beat after it. A retransmission, or the first send
-of its flow since a host access to the flow's context or since another send
-took the slot of the flow's last send, therefore waits whenever an earlier TLS
-send of its resync set may still write entries, however long ago that send was
-taken. The tracker passes the earlier send's words ahead of the back end, so
-only their record-boundary stalls delay the waiting send's first beat (see the
-interface's Ordering and rates section, where this is open).
+``dma_tready`` is low for the beat after it. A retransmission, or the first
+send of its flow since a host access to the flow's context or since another
+send took the slot of the flow's last send, therefore waits whenever an earlier
+TLS send of its resync set may still write entries, however long ago that send
+was taken. The tracker passes the earlier send's words ahead of the back end,
+so only their record-boundary stalls delay the waiting send's first beat (see
+the interface's Ordering and rates section, where this is open). For a template
+over 64 bytes the same check is also made while the first beat is in the input
+register. A send that needs no wait there may start from that beat alone (see
+Pipeline), and the port is then not held.
 
 Flow-context pipeline
 ---------------------
