@@ -32,6 +32,7 @@ Unit                 Module    Job
 Ingress parser       front     input register, descriptor decode and checks, admission,
                                send slot allocation, template capture
 Header store         front     templates of queued sends, read once for each later segment
+                               and for the rest of a split first segment
 Flow-context pipe    front     context read, same-flow bypass, write-back queue, host access
 Resync table         front     retransmission lookup and record entry writes
 Send slots           front     ``SEND_SLOTS`` records of per-send state
@@ -55,7 +56,9 @@ aligned words. Payload byte ``k`` of a send is in word ``k / 64``, lane
 ``k mod 64``. The last word of a send may be partial, and its upper lanes are
 don't care. ``pw_data`` is 512 bits.
 
-The segment stream (``sc_*``) carries one command for each segment.
+The segment stream (``sc_*``) carries one command for each segment. A first
+segment whose template's second beat comes late is split into two commands
+(see Pipeline).
 
 =============== ===== =======================================================================
 Signal          Width Meaning
@@ -63,15 +66,19 @@ Signal          Width Meaning
 ``sc_header``   1152  patched output header, byte ``k`` at bits ``[8k+7:8k]``, and for a
                       first segment with a header below 64 bytes whose payload runs past
                       the first beat, the rest of the first input beat
-``sc_hlen``     8     lanes taken from ``sc_header``: ``H`` (at most 144), or 64 for such a
-                      first segment
+``sc_hlen``     8     lanes taken from ``sc_header``: ``H`` (at most 144), 64 for such a
+                      first segment and for an open command, ``H - 64`` for a joined one
 ``sc_plen``     14    payload bytes taken from the words: ``s``, or ``s - (64 - H)`` for such
-                      a first segment (at least 1)
+                      a first segment (at least 1, and 0 for an open command)
 ``sc_shift``    6     lane in the current payload word of the first byte taken from it
                       (``64 - H`` for such a first segment)
 ``sc_trailer``  1     16 bytes of zero trailer space follow the payload
 ``sc_last``     1     last segment of its send
 ``sc_tuser``    128   ``cry_tuser`` for the segment's first beat
+``sc_open``     1     the command is the first beat of a split segment alone, and ends no
+                      segment on ``cry_*``
+``sc_joined``   1     the command continues the split segment before it, carries no
+                      metadata, and sends its header from byte 64
 =============== ===== =======================================================================
 
 The metadata in ``sc_tuser`` keeps ``H`` and ``s`` for such a segment too. The
@@ -238,7 +245,8 @@ selects one of them in each cycle. A memory writes one word a cycle.
 
 Four groups hold a single header or template: the decode register of the
 template (``d_template``, written as two halves from the input register and
-read in stage 2 by the header store and the patcher), the patcher's registers
+read in stage 2 by the header store and the patcher, and by the header store
+in the cycle after a late second beat), the patcher's registers
 after its first and second step (``shifted_q`` and ``header``), and the header
 of the segment in progress in the assembly (``seg_header``, read in 512-bit
 slices beat by beat). A memory does not apply to a single entry.
