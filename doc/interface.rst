@@ -267,13 +267,17 @@ first beat to the edge that transfers its first output beat. A 65,536-byte PSP
 send in 1,448-byte segments (IPv4, TCP with timestamps) leaves its last beat at
 most 1,160 cycles after its first beat is taken.
 ``dma_tready`` is low before a send's first beat until the engine can meet this
-bound for it. A send whose template has more than 64 bytes and whose source
-pauses after its first beat can miss the bound, since its output waits for its
-second beat (open).
+bound for it. When the source pauses after a send's first beat, a send whose
+sequence number is not in that beat waits for its second beat, because the
+first output beat needs that number (see the specification's Pipeline
+section).
 
-With ``cry_tready`` high the engine delivers one beat per cycle once a send's
-output has started. Between sends, the rate is limited by the context banks
-(bank ``flow mod 8``), each of which has a single port. Every send needs one
+With ``cry_tready`` high and the DMA source keeping up, the engine delivers one
+beat per cycle once a send's output has started. A send with a template over 64
+bytes whose second beat is late can deliver its first output beat before that
+beat is taken, and its output then pauses until the beat is in. Between sends,
+the rate is limited by the context banks (bank ``flow mod 8``), each of which
+has a single port. Every send needs one
 read and one write of its flow's bank, except that a send whose flow still has
 a pending send shares them with it. N such sends in one bank therefore take at
 least about 2N cycles, and their last output beat comes at least
