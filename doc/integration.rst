@@ -323,7 +323,8 @@ First beat          A TLS retransmission, or the first send of a flow, that
                     whose source idles after its first beat can wait for its
                     second beat and miss the bound as well (27 to 31 cycles
                     in the bench's ``first_idle`` case). The current RTL meets
-                    it for templates of 64 bytes or less.
+                    it for every send whose first beat holds its sequence
+                    number.
 Record state        A one-word TLS send of another flow between two new TLS
                     sends of one flow, with the record tracker a cycle behind
                     its input, leaves the second send starting from the record
