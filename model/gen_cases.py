@@ -2250,7 +2250,9 @@ def case_one_multi():
     # multi-segment sends are plain sends of 1,000 to 1,448-byte segments in the first four groups, which
     # start with either kind, and 4,000 to 9,000 bytes long in the third and fourth. The last two groups
     # start with a one-beat send and hold plain sends whose first segment has three output beats
-    # (segments of 75 to 138 bytes), then PSP sends of 1,000 to 1,448-byte segments.
+    # (segments of 75 to 138 bytes), then PSP sends of 1,000 to 1,448-byte segments. Last come twelve
+    # pairs of a one-beat send and a send of three to six segments whose first segment has two output
+    # beats (segments of 64 to 74 bytes), each after an idle spell, six plain and then six TLS.
     case = Case("one_multi", 41, junk=True)
     rng = case.rng
     plan = []
@@ -2275,6 +2277,19 @@ def case_one_multi():
                 short.append(flows[-1])
             else:
                 flows.append(Flow(case, number, MODE_PSP, mss=rng.randint(1000, 1448), options="none"))
+    two_beat = []
+    for index in range(12):
+        bank = (bank + 1 + rng.randrange(7)) % 8
+        mss = 1448 if index % 2 == 0 else rng.randint(64, 74)
+        two_beat.append(Flow(case, 1280 + bank + 8 * index, MODE_TCP, mss=mss, options="none"))
+    for index in range(12):
+        bank = (bank + 1 + rng.randrange(7)) % 8
+        number = 1376 + bank + 8 * index
+        if index % 2 == 0:
+            two_beat.append(Flow(case, number, MODE_TCP, mss=1448, options="none"))
+        else:
+            two_beat.append(Flow(case, number, MODE_TLS, mss=rng.randint(64, 74), options="none",
+                                 key_index=0x100 + index, records=lambda rng: rng.randint(2000, 4000)))
     for turn in range(6):
         case.gap(64)
         for index in range(12):
@@ -2289,6 +2304,14 @@ def case_one_multi():
                 assert len(result.segments) >= 3
                 if flow in short:
                     assert (result.descriptor.hlen + flow.mss + 63) // 64 == 3
+    for index, flow in enumerate(two_beat):
+        if index % 2 == 0:
+            case.gap(64)
+            result = case.send(flow, 10)
+            assert result.descriptor.input_beats == 1 and result.descriptor.hlen == 54
+        else:
+            result = case.send(flow, rng.randint(2 * flow.mss + 1, 6 * flow.mss))
+            assert len(result.segments) >= 3 and (result.descriptor.hlen + flow.mss + 63) // 64 == 2
     return case
 
 class ZeroBodies(random.Random):

@@ -144,13 +144,38 @@ module tso_cutter #(
   logic                 cur_head;
   logic                 cur_rest;
 
+  logic                 early;
+  logic                 spent;
   logic                 launch;
+  logic                 launch_head;
   logic                 launch_rest;
   logic                 launch_last;
   logic                 launch_state;
   logic [13:0]          launch_plen;
   logic [127:0]         launch_tuser;
   logic [79:0]          launch_fields;
+
+  // segment to launch
+  logic [SLOT_BITS-1:0] seg_slot;
+  logic [10:0]          seg_flow;
+  logic [7:0]           seg_hlen;
+  logic [1:0]           seg_vlan;
+  logic                 seg_ipv6;
+  logic [1:0]           seg_mode;
+  logic [5:0]           seg_coff;
+  logic [3:0]           seg_pver;
+  logic [13:0]          seg_mss;
+  logic [5:0]           seg_entry;
+  logic                 seg_retransmit;
+  logic [31:0]          seg_spi;
+  logic [11:0]          seg_key;
+  logic [9:0]           seg_index;
+  logic                 seg_first;
+  logic [16:0]          seg_position;
+  logic [16:0]          seg_left;
+  logic [31:0]          seg_seq;
+  logic [15:0]          seg_ipid;
+  logic [47:0]          seg_iv;
 
   // command stages: store read and patcher input, patcher stage 1, patcher output
   logic                 read_valid;
@@ -328,8 +353,9 @@ module tso_cutter #(
   // load the next send
   assign load = queue_pop | direct;
 
+  // the push is selected whenever the queue is empty, which keeps the resync drop off the load values
   always_comb begin
-    if (direct) begin
+    if (queue_count == '0) begin
       load_slot = push_slot;
       load_first = push_from_first;
       load_split = push_split;
@@ -370,7 +396,7 @@ module tso_cutter #(
       cur_valid <= 1'b0;
     end else if (load) begin
       cur_valid <= 1'b1;
-    end else if (launch && launch_last && !cur_head) begin
+    end else if ((launch || spent) && launch_last && !launch_head) begin
       cur_valid <= 1'b0;
     end
   end
@@ -409,9 +435,9 @@ module tso_cutter #(
         cur_ipid <= load_ipid + 16'd1;
         cur_iv <= load_iv + 48'd1;
       end
-    end else if (launch && cur_head) begin
+    end else if (launch && launch_head) begin
       cur_head <= 1'b0;
-    end else if (launch) begin
+    end else if (launch || spent) begin
       cur_rest <= 1'b0;
       cur_index <= cur_index + 10'd1;
       cur_first <= 1'b0;
@@ -431,29 +457,69 @@ module tso_cutter #(
 
   assign fast_take = offer & idle & credit;
 
-  // A TLS segment takes its record state at the head of the command buffer. A split first segment
-  // launches its first beat, then the rest once the store holds the whole template, and only the first
-  // of the two takes the record state.
-  assign launch_rest = cur_rest & ~cur_head;
-  assign launch_last = cur_left <= {3'd0, cur_mss};
-  assign launch_plen = launch_last ? cur_left[13:0] : cur_mss;
-  assign launch_state = (cur_mode == MODE_TLS) & ~launch_rest;
-  assign launch = cur_valid & credit & ~store_busy & ~fast_take & ~(launch_rest & upper_pending);
+  // The second segment of a send whose first segment went straight launches in the cycle that loads
+  // the send, so that it reaches the command buffer two cycles after the first. The engine then steps
+  // past it in the next cycle. The launch does not wait for the resync drop, which comes late in the
+  // cycle, so the segment of a dropped TLS send is discarded at the command buffer and does not count
+  // as its send's last. A send whose first segment is split has push_from_first set even when its head
+  // went straight, so it never launches early: its rest must reach the command buffer ahead of the
+  // second segment, and the rest waits for the upper half of the template.
+  assign early = ~cur_valid & (queue_count == '0) & stage3_engine & ~push_from_first;
 
-  always_comb begin
-    launch_fields = '0;
-    if (cur_mode == MODE_PSP) begin
-      launch_fields = {cur_iv, cur_spi};
-    end else if (cur_mode == MODE_TLS) begin
-      launch_fields = {37'd0, cur_key, 31'd0};
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spent <= 1'b0;
+    end else begin
+      spent <= early & launch;
     end
   end
 
-  assign launch_tuser = {launch_fields, cur_index, cur_hlen + ((cur_mode == MODE_PSP) ? 8'd16 : 8'd0), launch_plen,
-                        cur_retransmit, launch_last, cur_first, cur_mode, cur_flow};
+  // an early launch takes its fields from the push
+  assign seg_slot = cur_valid ? cur_slot : push_slot;
+  assign seg_flow = cur_valid ? cur_flow : push_desc[10:0];
+  assign seg_hlen = cur_valid ? cur_hlen : push_desc[18:11];
+  assign seg_vlan = cur_valid ? cur_vlan : push_desc[20:19];
+  assign seg_ipv6 = cur_valid ? cur_ipv6 : push_desc[21];
+  assign seg_mode = cur_valid ? cur_mode : push_desc[23:22];
+  assign seg_mss = cur_valid ? cur_mss : push_desc[37:24];
+  assign seg_coff = cur_valid ? cur_coff : push_desc[77:72];
+  assign seg_pver = cur_valid ? cur_pver : push_desc[81:78];
+  assign seg_entry = cur_valid ? cur_entry : push_entry;
+  assign seg_retransmit = cur_valid ? cur_retransmit : push_retransmit;
+  assign seg_spi = cur_valid ? cur_spi : push_context[79:48];
+  assign seg_key = cur_valid ? cur_key : push_context[90:79];
+  assign seg_index = cur_valid ? cur_index : 10'd1;
+  assign seg_first = cur_valid & cur_first;
+  assign seg_position = cur_valid ? cur_position : {3'd0, push_desc[37:24]};
+  assign seg_left = cur_valid ? cur_left : push_desc[54:38] - {3'd0, push_desc[37:24]};
+  assign seg_seq = cur_valid ? cur_seq : push_seq + {18'd0, push_desc[37:24]};
+  assign seg_ipid = cur_valid ? cur_ipid : push_context[47:32] + 16'd1;
+  assign seg_iv = cur_valid ? cur_iv : push_context[127:80] + 48'd1;
+
+  // A TLS segment takes its record state at the head of the command buffer. A split first segment
+  // launches its first beat, then the rest once the store holds the whole template, and only the first
+  // of the two takes the record state.
+  assign launch_head = cur_valid & cur_head;
+  assign launch_rest = cur_valid & cur_rest & ~cur_head;
+  assign launch_last = cur_valid ? cur_left <= {3'd0, cur_mss} : push_desc[54:38] <= {2'd0, push_desc[37:24], 1'b0};
+  assign launch_plen = launch_last ? seg_left[13:0] : seg_mss;
+  assign launch_state = (seg_mode == MODE_TLS) & ~launch_rest;
+  assign launch = (cur_valid & ~spent | early) & credit & ~store_busy & ~fast_take & ~(launch_rest & upper_pending);
+
+  always_comb begin
+    launch_fields = '0;
+    if (seg_mode == MODE_PSP) begin
+      launch_fields = {seg_iv, seg_spi};
+    end else if (seg_mode == MODE_TLS) begin
+      launch_fields = {37'd0, seg_key, 31'd0};
+    end
+  end
+
+  assign launch_tuser = {launch_fields, seg_index, seg_hlen + ((seg_mode == MODE_PSP) ? 8'd16 : 8'd0), launch_plen,
+                        seg_retransmit, launch_last, seg_first, seg_mode, seg_flow};
 
   assign store_read = launch;
-  assign store_entry = cur_entry;
+  assign store_entry = seg_entry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -465,19 +531,19 @@ module tso_cutter #(
 
   always_ff @(posedge clk) begin
     if (launch) begin
-      read_hlen <= cur_hlen;
-      read_vlan <= cur_vlan;
-      read_ipv6 <= cur_ipv6;
-      read_mode <= cur_mode;
-      read_coff <= cur_coff;
-      read_pver <= cur_pver;
-      read_seq <= cur_seq;
-      read_ipid <= cur_ipid;
-      read_iv <= cur_iv;
-      read_spi <= cur_spi;
-      read_first <= cur_first;
-      read_side <= {launch_rest, cur_head, launch_state, 1'b0, launch_tuser, launch_last, cur_mode == MODE_PSP,
-                    cur_position[5:0], launch_plen};
+      read_hlen <= seg_hlen;
+      read_vlan <= seg_vlan;
+      read_ipv6 <= seg_ipv6;
+      read_mode <= seg_mode;
+      read_coff <= seg_coff;
+      read_pver <= seg_pver;
+      read_seq <= seg_seq;
+      read_ipid <= seg_ipid;
+      read_iv <= seg_iv;
+      read_spi <= seg_spi;
+      read_first <= seg_first;
+      read_side <= {launch_rest, launch_head, launch_state, ~cur_valid & ~push, launch_tuser, launch_last,
+                    seg_mode == MODE_PSP, seg_position[5:0], launch_plen};
     end
   end
 
@@ -618,12 +684,14 @@ module tso_cutter #(
     end
   end
 
-  // A first segment of two beats waits one cycle when the send has more, so that the engine's second
-  // segment is in before it has left. One of three beats or more leaves at once.
+  // A first segment of two beats waits one cycle when the send has more and its second segment did
+  // not launch early, so that the second is in before the first has left. Only that early launch can
+  // set read_valid as the first segment is written. One of three beats or more leaves at once, and so
+  // does the head of a split first segment.
   always_ff @(posedge clk) begin
     for (int i = 0; i < COMMANDS; i++) begin
       if (store && buffer_write == 2'(i)) begin
-        buffer_wait[i] <= done_fast & ~done_side[21] & ~done_long & ~done_head;
+        buffer_wait[i] <= done_fast & ~done_side[21] & ~done_long & ~done_head & ~read_valid;
       end else begin
         buffer_wait[i] <= 1'b0;
       end
@@ -644,7 +712,7 @@ module tso_cutter #(
   assign sc_tuser = buffer_side[buffer_read][149:22] |
                     (head_state ? {state_data[67:31], 12'd0, state_data[30:0], 48'd0} : 128'd0);
 
-  assign segments_done = launch & launch_last;
-  assign segments_slot = cur_slot;
+  assign segments_done = launch & launch_last & (cur_valid | push);
+  assign segments_slot = seg_slot;
 
 endmodule

@@ -2226,7 +2226,7 @@ module tso_tb;
     report_first_beat();
   endtask
 
-  // one-beat and multi-segment plain sends in turn, at one beat per cycle
+  // one-beat and multi-segment sends in turn, at one beat per cycle
   task automatic test_one_multi();
     tb_case c;
     c = load_case("one_multi");
