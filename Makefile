@@ -269,8 +269,10 @@ bench-probes:
 	done; exit $$status
 
 # traffic within the specification that the RTL fails, kept out of make test as listed misses:
-# tls_plain_rate loses output rate on TLS records of zeros or small values
-MISS_RUNS := tls_plain_rate
+# tls_plain_rate loses output rate on TLS records of zeros or small values, and in short_multi the
+# output idles for two to four cycles before a one-beat send that follows a plain send of three to
+# five short segments
+MISS_RUNS := tls_plain_rate short_multi
 
 .PHONY: bench-misses
 bench-misses:

@@ -2314,6 +2314,30 @@ def case_one_multi():
             assert len(result.segments) >= 3 and (result.descriptor.hlen + flow.mss + 63) // 64 == 2
     return case
 
+
+def case_short_multi():
+    # One-beat plain sends of 10 bytes and plain sends of three to five segments of 64 to 74 bytes in
+    # turn, each of a new flow in another bank than the send before, back to back in two groups after an
+    # idle spell. A multi-segment send of so few short segments is cut well before its output ends.
+    case = Case("short_multi", 43, junk=True)
+    rng = case.rng
+    flows = []
+    bank = 0
+    for index in range(24):
+        bank = (bank + 1 + rng.randrange(7)) % 8
+        mss = 1448 if index % 2 == 0 else rng.randint(64, 74)
+        flows.append(Flow(case, 1280 + bank + 8 * index, MODE_TCP, mss=mss, options="none"))
+    for index, flow in enumerate(flows):
+        if index % 12 == 0:
+            case.gap(64)
+        if index % 2 == 0:
+            result = case.send(flow, 10)
+            assert result.descriptor.input_beats == 1 and result.descriptor.hlen == 54
+        else:
+            result = case.send(flow, rng.randint(2 * flow.mss + 1, 5 * flow.mss))
+            assert 3 <= len(result.segments) <= 5 and (result.descriptor.hlen + flow.mss + 63) // 64 == 2
+    return case
+
 class ZeroBodies(random.Random):
     # record bodies of zero bytes, or of small values, as plaintext often is
     def __init__(self, seed, limit=0):
@@ -2442,6 +2466,7 @@ CASES = [
     case_paused_input,
     case_multi_stream,
     case_one_multi,
+    case_short_multi,
     case_tls_plain_rate,
     case_tls_plain_mix,
 ]
