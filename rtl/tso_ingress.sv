@@ -224,6 +224,12 @@ module tso_ingress #(
   logic [7:0]         later_at;
   logic [31:0]        held_seq;
   logic [SLOTS-1:0]   later_equal;
+  logic [31:0]        far_seq;
+  logic               later_far;
+  logic [SLOTS-1:0]   held_equal;
+  logic               held_frees;
+  logic               held_wait;
+  logic               held_follows;
   logic [SLOTS-1:0]   first_hit;
   logic [SLOTS-1:0]   first_writers;
   logic [SLOTS-1:0][2:0] first_equal;
@@ -1005,23 +1011,29 @@ module tso_ingress #(
   assign later_at = seq_at;
 
   // In the second beat of a longer template, a sequence number up to byte 58 lies in the input register.
-  // The four offsets beyond reach into the port and are compared one by one. Every slot is compared, as
-  // for a first beat, and the flow's hit selects afterwards. A flow has one newest send at most, so no
-  // other slot's compare is used.
+  // The four offsets beyond reach into the port. The offset comes from registers, so the port's word is
+  // picked first and compared once for each slot. Every slot is compared, as for a first beat, and the
+  // flow's hit selects afterwards. A flow has one newest send at most, so no other slot's compare is used.
   always_comb begin
     held_seq = '0;
+    far_seq = '0;
     for (int k = 0; k < 6; k++) begin
       held_seq = held_seq | ({32{later_at == 8'(38 + 4 * k)}} &
                              {later_window[8*(38+4*k) +: 8], later_window[8*(39+4*k) +: 8],
                               later_window[8*(40+4*k) +: 8], later_window[8*(41+4*k) +: 8]});
     end
+    for (int k = 6; k < 10; k++) begin
+      far_seq = far_seq | ({32{later_at == 8'(38 + 4 * k)}} &
+                           {later_window[8*(38+4*k) +: 8], later_window[8*(39+4*k) +: 8],
+                            later_window[8*(40+4*k) +: 8], later_window[8*(41+4*k) +: 8]});
+    end
+    later_far = 1'b0;
+    for (int k = 6; k < 10; k++) begin
+      later_far = later_far | (later_at == 8'(38 + 4 * k));
+    end
     for (int s = 0; s < SLOTS; s++) begin
-      later_equal[s] = (later_at <= 8'd58) & (held_seq == slot_next[s]);
-      for (int k = 6; k < 10; k++) begin
-        later_equal[s] = later_equal[s] | ((later_at == 8'(38 + 4 * k)) &
-                         ({later_window[8*(38+4*k) +: 8], later_window[8*(39+4*k) +: 8],
-                           later_window[8*(40+4*k) +: 8], later_window[8*(41+4*k) +: 8]} == slot_next[s]));
-      end
+      held_equal[s] = (later_at <= 8'd58) & (held_seq == slot_next[s]);
+      later_equal[s] = held_equal[s] | (later_far & (far_seq == slot_next[s]));
     end
   end
 
@@ -1070,18 +1082,29 @@ module tso_ingress #(
     end
   end
 
-  // The first beat of a longer template in the input register is checked as if its second beat were
-  // taken with it, for a start from that beat alone, which needs the sequence number there and no wait.
+  // The first beat of a longer template in the input register is checked for a start from that beat
+  // alone, which needs the sequence number there and no wait. The check uses the input register only,
+  // so the port stays out of it. The beat is not a starting beat and not a last beat then, so nothing
+  // is beside it and the later compares apply.
+  assign held_frees = |(later_hit & held_equal) & (|(later_hit & slot_new) | ~|(later_writers & ~later_hit));
+  assign held_wait = (mode == MODE_TLS) & ~cur_invalid & ctx_valid & |later_writers & ~held_frees;
+  assign held_follows = |(later_hit & held_equal);
+
   always_ff @(posedge clk) begin
     if (to_held) begin
-      early_ok <= (seq_at <= 8'd58) & ~check_wait;
+      early_ok <= (seq_at <= 8'd58) & ~held_wait;
     end
   end
 
+  // Without a take the result is used only after a start from the first beat, which needs the sequence
+  // number in the input register.
   always_ff @(posedge clk) begin
-    if (taking_start || to_held) begin
+    if (taking_start) begin
       start_continues <= check_follows;
       start_new <= check_new;
+    end else if (to_held) begin
+      start_continues <= held_follows;
+      start_new <= held_follows & |(later_hit & slot_new);
     end
   end
 
