@@ -165,7 +165,6 @@ module tso_ingress #(
 
   // possible tracker stalls
   logic               port_send_tls;
-  logic               port_send_single;
   logic               cur_clean;
   logic [5:0]         first_end;
   logic [59:0]        first_lane;
@@ -216,9 +215,6 @@ module tso_ingress #(
 
   // resync check of a TLS send's starting beat
   logic               taking_start;
-  logic               tls_start_last;
-  logic               check_keep;
-  logic               check_tls;
   logic [2:0]         first_at;
   logic [1023:0]      later_window;
   logic [7:0]         later_at;
@@ -236,20 +232,19 @@ module tso_ingress #(
   logic [SLOTS-1:0]   first_continues;
   logic [SLOTS-1:0]   later_hit;
   logic [SLOTS-1:0]   later_writers;
-  logic [SLOTS-1:0]   check_hit;
-  logic [SLOTS-1:0]   check_continues;
-  logic [SLOTS-1:0]   check_writers;
-  logic               same_set;
-  logic               same_flow;
-  logic               check_beside;
   logic               check_follows;
+  logic               first_beside;
+  logic               first_behind;
+  logic               first_follows;
+  logic               first_unless;
+  logic               first_freed;
+  logic               later_beside;
+  logic               later_follows;
+  logic               later_unless;
+  logic               later_freed;
   logic               check_new;
-  logic               check_unsafe;
-  logic               check_alone;
   logic               check_wait;
   logic               wait_unless;
-  logic               follow_frees;
-  logic [SLOTS-1:0]   check_frees;
   logic               start_freed;
   logic               resync_wait;
   logic               set_busy;
@@ -324,14 +319,16 @@ module tso_ingress #(
   logic               peek_pass;
   logic               admit_idle;
   logic               ready_idle;
-  logic               ready_more;
-  logic               admit_last;
+  logic               first_more;
+  logic               later_more;
+  logic               first_last;
+  logic [3:0]         first_by_count;
   logic [1:0]         held_pick;
   logic [3:0]         idle_by_count;
   logic [3:0][3:0]    last_by_count;
   logic [3:0]         last_ready;
   logic [2:0]         later_count;
-  logic               ready_last;
+  logic               later_last;
   logic               ready_next;
   logic [15:0]        committed_next;
   logic [1:0][1:0][15:0] committed_sums;
@@ -738,7 +735,6 @@ module tso_ingress #(
   // Only the admission after a send's last beat needs that beat's count at once, so the last beat is
   // also counted on the port.
   assign port_send_tls = expect_first ? (port_mode == MODE_TLS) : (mode == MODE_TLS);
-  assign port_send_single = expect_first ? port_single : cur_single;
 
   // place of the next beat, set as the beat before it is taken
   assign next_index = expect_first ? 11'd1 : in_beat + 11'd2;
@@ -989,19 +985,12 @@ module tso_ingress #(
     end
   end
 
-  // The beat after a TLS send's starting beat waits when that beat is also its last. A TLS send right
-  // behind it would have overwritten the resync result before stage 4 when the table registered it in
-  // stage 2; the table now keeps it to stage 4, and the wait stays until the admission is changed.
-  assign tls_start_last = taking_start & port_send_tls & dma_tlast;
-
   // Resync check: a TLS send waits before decode while its resync set has a send that may still write
   // entries, unless it continues the newest send of its flow and that send is new, or is the only one of
   // the set that may write. It is decided as the starting beat is taken, so that the port is held for the
   // beat after it. Queued writes need no wait, because the lookup reads them from the write queue.
   // Every compare is made for a first beat and for the second beat of a longer template, and
   // expect_first selects afterwards.
-  assign check_keep = ~(expect_first ? port_invalid : cur_invalid) & ctx_valid;
-  assign check_tls = port_send_tls;
 
   // A valid template of 64 bytes or less has its sequence number at byte 38, 42 or 46, so a first beat
   // is compared at these three and the offset selected afterwards. The check of an invalid descriptor is
@@ -1051,25 +1040,24 @@ module tso_ingress #(
     end
   end
 
-  // every use of the compares is masked by the hit
-  assign check_hit = expect_first ? first_hit : later_hit;
-  assign check_writers = expect_first ? first_writers : later_writers;
-  assign check_continues = expect_first ? first_continues : later_equal;
+  // A send starting now is not in the slots yet: of the set it may write, and of the flow it is the
+  // newest. Every use of the compares is masked by the hit.
+  assign first_beside = beat_start & keep & (mode == MODE_TLS) & (flow[7:0] == port_flow[7:0]);
+  assign first_behind = beat_start & keep & (flow == port_flow);
+  assign first_follows = |(first_hit & first_continues) & ~first_behind;
+  assign first_unless = (port_mode == MODE_TLS) & ~port_invalid & ctx_valid & (|first_writers | first_beside);
+  assign first_freed = first_follows & (|(first_hit & slot_new) | (~|(first_writers & ~first_hit) & ~first_beside));
 
-  // a send starting now is not in the slots yet: of the set it may write, and of the flow it is the newest
-  assign same_set = ~expect_first | (flow[7:0] == port_flow[7:0]);
-  assign same_flow = ~expect_first | (flow == port_flow);
-  assign check_beside = beat_start & keep & (mode == MODE_TLS) & same_set;
-  assign check_follows = |(check_hit & check_continues) & ~(beat_start & keep & same_flow);
-  assign check_new = check_follows & |(check_hit & slot_new);
-  assign check_unsafe = |check_writers | check_beside;
-  assign check_alone = ~|(check_writers & ~check_hit) & ~check_beside;
+  assign later_beside = beat_start & keep & (mode == MODE_TLS);
+  assign later_follows = |(later_hit & later_equal) & ~(beat_start & keep);
+  assign later_unless = (mode == MODE_TLS) & ~cur_invalid & ctx_valid & (|later_writers | later_beside);
+  assign later_freed = later_follows & (|(later_hit & slot_new) | (~|(later_writers & ~later_hit) & ~later_beside));
 
-  // the sequence compare goes in last
-  assign wait_unless = check_tls & check_keep & check_unsafe;
-  assign follow_frees = ~(beat_start & keep & same_flow) & (|(check_hit & slot_new) | check_alone);
-  assign check_frees = check_hit & {SLOTS{follow_frees}};
-  assign start_freed = |(check_frees & check_continues);
+  // each case is decided apart and expect_first selects last, after the sequence compare
+  assign check_follows = expect_first ? first_follows : later_follows;
+  assign check_new = check_follows & |((expect_first ? first_hit : later_hit) & slot_new);
+  assign wait_unless = expect_first ? first_unless : later_unless;
+  assign start_freed = expect_first ? first_freed : later_freed;
   assign check_wait = wait_unless & ~start_freed;
 
   always_ff @(posedge clk) begin
@@ -1206,7 +1194,7 @@ module tso_ingress #(
   end
 
   // cases by held count, selected late
-  assign port_need = expect_first ? ((port_mode == MODE_PSP) ? 2'd2 : 2'd1) : 2'd0;
+  assign port_need = (port_mode == MODE_PSP) ? 2'd2 : 2'd1;
   assign held_pick = (stall_held | dirty_due | ~expect_first) ? count_index(held_count) : 2'd0;
 
   always_comb begin
@@ -1216,11 +1204,12 @@ module tso_ingress #(
       fits = fits_by_count[stall_held ? h : 0];
       some = clear_some & ~(dirty_due ? ((mode == MODE_TLS) & (~cur_single | full_case[h][0])) : last_dirty_q);
       idle_by_count[h] = fits[0][0] & (clear_none | some);
+      first_by_count[h] = fits[0][port_need] & (clear_none | (some & ~((port_mode == MODE_TLS) & ~port_single)));
       for (int n = 0; n < 4; n++) begin
         logic [1:0] stalls;
-        stalls = (port_send_tls && n < 3) ? 2'(n) : 2'd0;
-        last_by_count[h][n] = fits[stalls][port_need] & (clear_none | (some & ~(port_send_tls &
-                              (~port_send_single | (n == 3) | (~expect_first & full_case[h][n])))));
+        stalls = ((mode == MODE_TLS) && n < 3) ? 2'(n) : 2'd0;
+        last_by_count[h][n] = fits[stalls][0] & (clear_none | (some & ~((mode == MODE_TLS) &
+                              (~cur_single | (n == 3) | full_case[h][n]))));
       end
     end
   end
@@ -1231,24 +1220,33 @@ module tso_ingress #(
   assign ready_idle = room_none & ~hold_now & (~expect_first | admit_idle);
 
   // a beat taken that is not the send's last; its starting beat may hold the next one
-  assign ready_more = room_one & ~hold_now & (~(taking_start & wait_unless) | start_freed);
+  assign first_more = room_one & ~hold_now & (~((port_hlen <= 8'd64) & first_unless) | first_freed);
+  assign later_more = room_one & ~hold_now & (~(second_starts & ~early_start & later_unless) | later_freed);
 
-  // A send's last beat taken, for each count of the beat. A starting beat with a resync wait is a TLS
-  // starting beat, so on a last beat the starting-beat rule alone holds the port. That rule also holds a
-  // one-beat TLS send with payload in its beat, so the count of a first beat plays no part.
-  assign admit_last = (expect_first ? free_one : free_none) & reserved_next & settled & ~tls_start_last & blind;
+  // A send's last beat taken, for each count of the beat. The beat after a TLS send's starting beat waits
+  // when that beat is also its last. A TLS send right behind it would have overwritten the resync result
+  // before stage 4 when the table registered it in stage 2; the table now keeps it to stage 4, and the
+  // wait stays until the admission is changed. A starting beat with a resync wait is a TLS starting beat,
+  // so on a last beat this rule alone holds the port. It also holds a one-beat TLS send with payload in
+  // its beat, so the count of a first beat plays no part.
+  assign first_last = room_one & ~hold_now & free_one & cpl_credit & settled & blind &
+                      ~((port_hlen <= 8'd64) & (port_mode == MODE_TLS)) & first_by_count[held_pick];
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      last_ready[n] = room_one & ~hold_now & admit_last & last_by_count[held_pick][n];
+      last_ready[n] = room_one & ~hold_now & free_none & (reserved | cpl_credit) & settled & blind &
+                      ~(second_starts & ~early_start & (mode == MODE_TLS)) & last_by_count[held_pick][n];
     end
   end
 
-  assign later_count = (expect_first | cur_clean) ? 3'd0 : port_count;
-  assign ready_last = (last_ready[0] & ~later_count[0]) | (last_ready[1] & later_count[0] & ~later_count[1]) |
+  assign later_count = cur_clean ? 3'd0 : port_count;
+  assign later_last = (last_ready[0] & ~later_count[0]) | (last_ready[1] & later_count[0] & ~later_count[1]) |
                       (last_ready[2] & later_count[1] & ~later_count[2]) | (last_ready[3] & later_count[2]);
 
-  assign ready_next = taking ? (dma_tlast ? ready_last : ready_more) : ready_idle;
+  // A first beat and a later beat are decided apart, so that the descriptor on the port stays out of a
+  // later beat's cone, and expect_first selects last.
+  assign ready_next = ~taking ? ready_idle :
+                      expect_first ? (dma_tlast ? first_last : first_more) : (dma_tlast ? later_last : later_more);
 
   always_ff @(posedge clk) begin
     if (rst) begin
