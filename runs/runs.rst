@@ -93,6 +93,9 @@ Run Stage reached                Slack 0.94  TNS     Hold     Overflow     Fault
 31  GDS, full sign-off           +0.1 ps     0       +10.0 ps 2,711 tracks 0        46,459 (62%)   ``signoff_run31.rst``
 32  GDS, ECO sign-off            +0.1 ps     0       +10.0 ps 2,711 tracks 0        46,459 (62%)   ``signoff_run32.rst``
 32F GDS, ECO, frozen check       -19.3 ps    -40 ps  +10.0 ps 2,182 tracks 0        --             ``tls_between.rst``
+33  GDS, full sign-off           +16.5 ps    0       +1.5 ps  3,432 tracks 0        45,959 (61%)   ``signoff_run33.rst``
+34  detailed route, failed       --          --      --       2,969 tracks 304      --             ``mended_rtl_layouts.rst``
+35  GDS, routed reports          -97.9 ps    -357 ps +4.7 ps  3,024 tracks 0        46,293 (62%)   ``mended_rtl_layouts.rst``
 === ============================ =========== ======= ======== ============ ======== ============== ==============================
 
 Run 31 is the sign-off of a clean clone of commit ce07789 (the RTL frozen at
@@ -106,6 +109,17 @@ Run 32 is the sign-off of the ECO revision alone, on a clean clone of commit
 have one checksum). It ended SIGNOFF OPEN for ``tso_eco``: 28 checks passed, with setup
 +28.1 ps and hold +7.4 ps at 0.94 ns, and the frozen check open under its tool
 row (``signoff_run32.rst``).
+
+Run 33 is ``make signoff`` on a clean clone of commit 2d91370, whose RTL
+carries the mends of the record tracker, the resync check, the RS_CMD access,
+the admission drain and the first beat of short templates, and whose
+constraints time ``scan_en`` into the fabric domain: SIGNOFF PASS for ``tso``
+with setup +45.0 ps and hold +1.9 ps at 0.98 ns. Its hold column is the
+router's fast-corner figure at 0.94 ns. The ECO revision's sign-off was
+stopped by hand in its timing audit (``signoff_run33.rst``). Runs 34 and 35
+are the layouts of the later RTL on main, fd20c7d and 29f5cb8: the first
+stopped in detailed routing, the second routed and missed setup on the
+DMA port's paths into admission (``mended_rtl_layouts.rst``).
 
 Run 32F takes the RTL with the candidate fix of ``tls_between``, uncommitted,
 on a clean clone of aae0a31. Its layout missed 0.94 ns on extracted wires by

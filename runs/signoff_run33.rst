@@ -87,3 +87,24 @@ the same DEF and sign-off's ``parasitics/SS.spef``::
 
 Every port register of this layout is within 16.8 ps of the mean arrival, so
 the 30 ps bound that runs 31 and 32 missed (``clock_port_offset``) holds here.
+
+ECO revision
+------------
+
+Make went on with the ECO's rounds on the routed base. Both found nothing to
+fix, as in run 32, since the base meets 0.94 ns on the router's extraction::
+
+    eco: before slow setup 16.5 ps (tns 0.0) hold 6.5 ps (tns 0.0)
+    eco: before fast setup 225.2 ps (tns 0.0) hold 1.5 ps (tns 0.0)
+    eco: nothing to fix
+    eco: cells added 0 removed 0 resized 0 moved 0
+
+Each round's netlist was proven equivalent to the RTL (EQUIVALENT, exit 0),
+and the ECO check counted 0 of 137,962 instances touched. The sign-off of
+``tso_eco`` passed 24 checks, ``slack`` among them at 0.94 ns, and stopped
+``frozen`` on the tool's refusal of a final layout equal to its start, as in
+runs 28, 31 and 32. Its timing audit was stopped by hand after about 50
+minutes to free the machine for the sign-off of the later RTL, so
+``clocks``, ``sdc``, ``constrained`` and ``exceptions`` have no verdict, and
+the run's FAIL line for them is the stop's, not the design's. Its figures
+were not recorded.
