@@ -338,7 +338,8 @@ Cycle Stage
       header patch step 1
 4     retransmission decision, resync drop, new context, segment 0 metadata
       without the TLS record fields, completion, patch step 2, tracker and
-      cutter load
+      cutter load, launch of the second segment of a send whose first
+      segment went straight
 5     segment command buffer, where a TLS segment meets its record state from
       the tracker
 6     back end takes the command (segment assembly)
@@ -346,11 +347,16 @@ Cycle Stage
 9-10  output skid register, ``cry_tvalid`` high
 ===== ==============================================================================
 
-A template longer than 64 bytes adds one cycle. So does a first segment of two
-output beats (template, payload and, for PSP, 32 bytes of header and trailer
-together 128 bytes at most) when the send has more segments. The command
-buffer holds such a segment for one cycle, so that the engine's second segment
-is in before the first has left, and a longer first segment leaves at once.
+A template longer than 64 bytes adds one cycle. A first segment of two output
+beats (template, payload and, for PSP, 32 bytes of header and trailer together
+128 bytes at most) leaves at once, because the engine launches the send's
+second segment in the cycle that loads the send, from the stage 4 values. When
+that launch cannot be made (no command credit, or a header store write in that
+cycle), the command buffer holds the first segment for one cycle, so that the
+second is in before the first has left. The launch does not wait for the
+resync drop, so the second segment of a dropped TLS send is discarded at the
+command buffer. A send whose first segment is split is never launched this
+way.
 The measured worst first beat is 11 cycles for a send that does not wait for
 the resync table (see Admission), against the bound of 14. Unless the first
 segment is split (below), its template goes from the ingress registers
