@@ -311,11 +311,12 @@ Throughput          One-beat sends of different flows that all use one context
                     cycle before some plain sends back to back, and runs TLS
                     sends whose record bodies hold zeros or small values at
                     25 to 73. The current RTL keeps one beat per cycle for
-                    plain sends back to back, except for a two-beat first
-                    segment behind a one-beat send, and runs such TLS sends at
-                    25 and 50 for 2 and 4 beats, 73 for small values and 100
-                    for 8 and 16 beats (the interface document's Ordering and
-                    rates section).
+                    plain sends back to back, except for a one-beat send
+                    behind a plain send of three to five short segments (two
+                    to four idle cycles, ``short_multi``), and runs such TLS
+                    sends at 25 and 50 for 2 and 4 beats, 73 for small values
+                    and 100 for 8 and 16 beats (the interface document's
+                    Ordering and rates section).
 First beat          A TLS retransmission, or the first send of a flow, that
                     waits for an earlier TLS send of its resync set in the
                     record tracker can exceed the 14-cycle bound (the
