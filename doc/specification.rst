@@ -355,11 +355,11 @@ that launch cannot be made (no command credit, or a header store write in that
 cycle), the command buffer holds the first segment for one cycle, so that the
 second is in before the first has left. The launch does not wait for the
 resync drop, so the second segment of a dropped TLS send is discarded at the
-command buffer. A send whose first segment is split is never launched this
-way.
+command buffer. The second segment of a send whose first segment is split
+(below) is never launched early.
 The measured worst first beat is 11 cycles for a send that does not wait for
 the resync table (see Admission), against the bound of 14. Unless the first
-segment is split (below), its template goes from the ingress registers
+segment is split, its template goes from the ingress registers
 straight to the patcher, so a one-segment send never reads the header store.
 The payload passes the payload rotator in parallel with the header path, since
 its shift follows from the descriptor alone.
