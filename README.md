@@ -11,32 +11,25 @@ base revision and 0.94 ns after the timing ECO.
 
 ![tso after routing, run 31](doc/tso_routed.png)
 
-**Status: the base revision `tso` is signed off at 0.98 ns; the ECO revision
-`tso_eco` ends SIGNOFF OPEN at 0.94 ns on one check that the sign-off tool
-cannot judge.** Run 31, the sign-off of a clean clone of commit ce07789 (the
-RTL frozen at 18d402c), ended **SIGNOFF PASS tso** with all 28 checks that
-apply passed (`runs/signoff_run31.rst`). Run 32, the sign-off of `tso_eco`
-alone on a clean clone of commit 682d7d9, passed 28 checks and left `frozen`
-open (`runs/signoff_run32.rst`). Both records are in `runs/signoff.csv`.
+**Status: not signed off.** The RTL of main carries the mends of faults
+found at the block's ports after the freeze of 18d402c: the record tracker's
+state between sends, the resync check, the RS_CMD access, admission's
+estimates, the first output beat of every template, and the command buffer's
+hold. The implementation constraints now time `scan_en` into the fabric
+domain. Run 33, the sign-off of a clean clone of 2d91370 (the first part of
+these mends), ended **SIGNOFF PASS tso** at 0.98 ns
+(`runs/signoff_run33.rst`). Run 36, the sign-off of a clean clone of 17d1b3b
+(all of them), misses setup at 0.98 ns by 23.0 ps on one path, from the DMA
+port into admission's `ready_q`, and its mutant draw catches 13 of 20 in
+control against the bar of 14 (`runs/signoff_run36.rst`). The clock-raise
+revision of the mended RTL has no verdict yet. The hand-off views of runs 31
+and 32 are of the RTL of 18d402c, which has the faults.
 
-The ECO's rounds found nothing to fix at 0.94 ns (setup +23.1 ps, hold +7.4 ps
-on the router's extracted wires, 0 cells touched), because the base is
-repaired against 0.94 ns already, so the ECO's layout is the base's. The
-sign-off tool's frozen check refuses a final layout equal to its start, and
-`make eco-check` stands in for it. On a layout of the candidate fix below,
-which missed 0.94 ns by 14.6 ps, the same rounds resized two cells and moved
-one to +2.2 ps, and the frozen check passed (run 32F, `runs/tls_between.rst`).
-
-Three findings stand against the signed-off RTL and layout. The testbench
-found a functional fault after the freeze (`tls_between`): with the record
-tracker a cycle behind its input, a one-word TLS send of another flow between
-two new TLS sends of one flow leaves the second starting from a stale record
-state. Its cause and a candidate fix are in `runs/tls_between.rst`, and the
-fix waits for the next freeze, which needs a new layout and sign-off. The own
-clock check fails on one port register, clocked 32.2 ps from the mean arrival
-against the specification's 30 ps. The seed-3 mutant draw is one below its
-bar. Every open item stands in `signoff/pending`, and no release has been
-tagged.
+Two listed misses stand (`make bench-misses`): TLS sends of two and four beats
+whose records hold zeros or small values run below one beat per cycle
+(`tls_plain_rate`), and a one-beat send right behind a plain send of three to
+five short segments waits two to four cycles (`short_multi`). Every open item
+stands in `signoff/pending`, and no release has been tagged.
 
 ## Targets and results
 
