@@ -222,9 +222,13 @@ module tso_tb;
       cpl_stall_left--;
   end
 
+  longint cry_low_cycles = 0;
+
   always @(posedge clk)
-    if (!cry_tready && rst_n)
+    if (!cry_tready && rst_n) begin
       last_cry_low <= cycle;
+      cry_low_cycles <= cry_low_cycles + 1;
+    end
 
   // first edge with dma_tready high since the last core reset
   longint first_ready = -1;
@@ -447,6 +451,7 @@ module tso_tb;
   bit     in_host[];
   longint out_first[];
   longint out_last[];
+  longint low_at_first[];
 
   bit     dma_done = 0;
   bit     host_done = 0;
@@ -563,6 +568,7 @@ module tso_tb;
     if (j != cur.sends[s].first_segment)
       return;
     out_first[s] = cycle;
+    low_at_first[s] = cry_low_cycles;
     latency = int'(pending_valid - in_first[s]);
     if (last_cry_low < in_first[s] && (!in_gapped[s] || in_idle_first[s])) begin
       if (latency > worst_first_beat)
@@ -593,14 +599,17 @@ module tso_tb;
 
   function automatic void send_finished(int s);
     int beats;
+    longint stalled;
     out_last[s] = cycle;
     beats = cur.out_beat_count(s);
 
-    // one beat per cycle once a send's output has started, unless TLS records bunch up in a beat
-    if (beats >= 2 && !in_gapped[s] && last_cry_low < out_first[s] && cycle - out_first[s] + 1 != beats &&
+    // One beat per cycle once a send's output has started, unless TLS records bunch up in a beat. Cycles
+    // with cry_tready low are not counted, so the output must also resume at once after a stall.
+    stalled = cry_low_cycles - low_at_first[s];
+    if (beats >= 2 && !in_gapped[s] && cycle - out_first[s] + 1 != beats + stalled &&
         (d_mode(cur.sends[s].tuser) != MODE_TLS || cur.tls_record_spacing(s) >= 64))
-      fail($sformatf("%s send %0d: %0d output beats took %0d cycles, expected one beat per cycle",
-                     cur.name, s, beats, cycle - out_first[s] + 1));
+      fail($sformatf("%s send %0d: %0d output beats took %0d cycles with %0d stalled, expected one beat per cycle",
+                     cur.name, s, beats, cycle - out_first[s] + 1, stalled));
   endfunction
 
   function automatic void observe_output();
@@ -1043,6 +1052,7 @@ module tso_tb;
     in_host = new[c.sends.size()];
     out_first = new[c.sends.size()];
     out_last = new[c.sends.size()];
+    low_at_first = new[c.sends.size()];
     foreach (in_first[s]) begin
       in_first[s] = -1;
       in_last[s] = -1;
@@ -1051,6 +1061,7 @@ module tso_tb;
       in_host[s] = 0;
       out_first[s] = -1;
       out_last[s] = -1;
+      low_at_first[s] = 0;
     end
     dma_done = 0;
     host_done = 0;
