@@ -2414,6 +2414,42 @@ def case_tls_plain_mix():
     return case
 
 
+def case_tls_slots():
+    # One-beat TLS sends whose payload holds two short record headers, so that each counts two possible
+    # stalls, each behind zero to five sends that hold the lower slots, so that every slot takes four of
+    # them. Quiet TLS sends hold their slots until the tracker has passed them, and one-beat plain sends
+    # fill the rest. Then plain sends of 16 beats, each with a one-beat send planned in the cycle after its
+    # last beat, which is taken then only if every count before has left the stall sum.
+    case = Case("tls_slots", 44, junk=True)
+    holders = [quiet_tls(case, 1940 + k, key_index=0x1d0 + k) for k in range(3)]
+    plain = [Flow(case, 1944 + k, MODE_TCP, mss=1448, options="none") for k in range(8)]
+    counted = []
+    for k in range(24):
+        flow = Flow(case, 1960 + k, MODE_TLS, mss=1448, options="none", key_index=0x1e0 + k,
+                    record=(0, 0, 30 * (k % 4)), records=lambda rng: 1000)
+        flow.stream = TlsStream(NonZeroRandom(flow.number), flow.next_seq, lambda rng: 1000, first=(0, 40 + k % 8))
+        counted.append(flow)
+    lengthy = [Flow(case, 1990 + k, MODE_TCP, mss=1448, options="none") for k in range(4)]
+
+    for turn, flow in enumerate(counted):
+        case.gap(24)
+        below = turn % 6
+        for holder in holders[:min(below, 3)]:
+            case.send(holder, 6)
+        for k in range(below - min(below, 3)):
+            case.send(plain[k], 6)
+        result = case.send(flow, 10)
+        assert result.descriptor.input_beats == 1 and short_groups(result.segments[0].data, 54, 10) == [2]
+
+    for flow, behind in zip(lengthy, plain[4:]):
+        case.gap(24)
+        result = case.send(flow, 16 * 64 - 54)
+        assert result.descriptor.input_beats == 16 and len(result.segments) == 1
+        case.gap(0, 1)
+        case.send(behind, 6)
+    return case
+
+
 CASES = [
     case_psp64k,
     case_tcp,
@@ -2469,6 +2505,7 @@ CASES = [
     case_short_multi,
     case_tls_plain_rate,
     case_tls_plain_mix,
+    case_tls_slots,
 ]
 
 

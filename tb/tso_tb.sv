@@ -1425,6 +1425,11 @@ module tso_tb;
     c = load_case("tls_plain_mix");
     run_case(c);
     check_spacing(c);
+
+    // counted one-beat TLS sends in every send slot, then plain sends planned right behind counted sends
+    c = load_case("tls_slots");
+    run_case(c);
+    check_spacing(c);
     report_first_beat();
   endtask
 
