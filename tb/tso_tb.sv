@@ -1976,6 +1976,7 @@ module tso_tb;
     test_tls_one_group();
     run_named("resync_last_slot");
     test_tls_room();
+    test_resync_gap();
   endtask
 
   // Three-beat TLS sends whose middle beat holds two or three possible short record headers. A plain send
