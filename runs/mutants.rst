@@ -137,3 +137,56 @@ the send behind a last beat only with at most two, which leaves few lookups to
 hold the queue once it fills. That is a measurement and not a proof (run record
 Core reset against the write-back queue, and the resync write queue's fill). No
 case reaches mutant 7, and the draw stays below the bar.
+
+Record-stall clear, output hold and held wait
+---------------------------------------------
+
+The default draw on the RTL with the record-stall clear caught 13 of 20 in
+control, below the bar. Two survivors were new: the clear's condition in the
+ingress's ``tls_flags`` update inverted (``tso_ingress.sv``), and the output
+buffer's hold of a beat behind a full skid buffer stuck at 0
+(``tso_out_buffer.sv``). The held wait of a long template's first beat with
+``|later_writers`` stuck at 0 (``tso_ingress.sv``) survived in the draw over
+all logic.
+
+With the clear's condition inverted, a slot's flags are zeroed in the cycle
+after its send's count enters them, so the count never leaves the stall sum.
+The mutant is drawn on one slot, and the bench's counted TLS sends reached
+slots 0 to 2 only. A copy of the RTL with the mutant on one slot passed
+``+test=tls`` for slots 3, 4 and 5. The new case ``tls_slots`` (in
+``+test=tls``) puts counted one-beat TLS sends into every slot and then plans
+a one-beat send in the cycle after the last beat of a 16-beat send, which a
+stale count delays. The same change on ``tls_dirty`` alone still passes in
+every slot.
+
+The hold mutant sends the first beat behind a full skid buffer into the beat
+store, so the output idles for one cycle after a crypto stall. The bench's
+check of one beat per cycle within a send skipped every send that saw
+``cry_tready`` low, and it now leaves out only the stalled cycles. The held
+wait mutant lets a retransmission start from its held first beat before its
+resync entry is written. ``resync_gap`` catches it and now also runs in
+``+test=tls_follow``.
+
+=============================== ====================== ==========================
+Mutant                          Run failing on a copy  Failing check
+=============================== ====================== ==========================
+clear inverted on slot 5        ``test=tls``           planned spacing
+hold stuck at 0                 ``test=backpressure``  one beat per cycle
+held wait stuck at 0            ``test=tls_follow``    completion and data
+=============================== ====================== ==========================
+
+The first failing lines on the mutated copies were::
+
+  BENCH FAIL tls at cycle 115187: tls_slots send 85: first beat taken 4 cycles after the last beat of the send before, planned 1
+  BENCH FAIL backpressure at cycle 96616: one_beat woven with random_2 send 129: 559 output beats took 1402 cycles with 842 stalled, expected one beat per cycle
+  BENCH FAIL tls_follow at cycle 36910: resync_gap completion 0 differs
+
+With the three changes the default draw catches 30 of 30 and 15 of 20 in
+control (``signoff run signoff/tso.toml --only lock,design,bench,mutants
+-j 4``), and the check names ``test=tls`` for the clear, ``test=random,seed=1``
+for the hold and ``test=tls_follow`` for the held wait. The control survivors
+are the five traced in Default draw. The bench's twelve runs took 21 s of
+simulation and 38 s with the build. Which slot the clear mutant is drawn on
+was not read from the check's netlist, and the case reaches slots 3 to 5 only
+through the timing of the sends that hold the lower slots, so a change of
+admission can move it.
