@@ -9,7 +9,7 @@ and status use a 32-bit AHB-Lite port on the fabric clock. The block is one
 flat partition, `tso`, with 24 SRAM macros, a core clock of 0.98 ns for the
 base revision and 0.94 ns after the timing ECO.
 
-![tso after routing, run 31](doc/tso_routed.png)
+![tso after routing, run 36](doc/tso_routed.png)
 
 **Status: not signed off.** The RTL of main carries the mends of faults
 found at the block's ports after the freeze of 18d402c: the record tracker's
@@ -33,47 +33,48 @@ stands in `signoff/pending`, and no release has been tagged.
 
 ## Targets and results
 
-Each figure names the run that made it and the commit it ran on. Run 31 is the
-sign-off of a clean clone of commit ce07789, whose RTL is the freeze of
-18d402c (`runs/signoff_run31.rst`); its layout is run 30's byte for byte. Run
-32 is the sign-off of `tso_eco` on a clean clone of commit 682d7d9, with the
-same RTL and flow and a layout with run 31's figures
-(`runs/signoff_run32.rst`). `runs/signoff.csv` holds both records. Timing
-through the memories rests on their typical views with a 10% derate, and power
-and IR drop on the memories' estimated power, so those figures are estimates.
+Each figure names the run that made it and the commit it ran on. Run 36 is the
+sign-off of a clean clone of commit 17d1b3b, the current RTL
+(`runs/signoff_run36.rst`); run 33 that of 2d91370, the first part of the
+mends (`runs/signoff_run33.rst`); runs 31 and 32 those of the RTL frozen at
+18d402c, whose views were handed off (`runs/signoff_run31.rst`,
+`runs/signoff_run32.rst`). `runs/signoff.csv` holds the recorded figures.
+Timing through the memories rests on their typical views with a 10% derate,
+and power and IR drop on the memories' estimated power, so those figures are
+estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| 64 KB PSP send, first input beat to last output beat | at most 1,160 cycles | 1,143 | run 31, ce07789 |
-| First output beat after a send's first input beat | at most 14 cycles | 11 to 13 over the sign-off bench's runs; a TLS retransmission, or the first send of a flow, that waits for an earlier TLS send of its resync set in the record tracker can exceed it (open) | run 31, ce07789 |
-| One beat per cycle out | sustained, `SEND_SLOTS` 6 to 12 | 100 output beats per 100 cycles in every rate run of the sign-off bench (run 31), and at 6, 8 and 12 slots for TLS sends of 2, 4 and 8 beats, PSP sends of 8 and 16 beats and one-beat sends cycling the context banks; 51 for one-beat sends that all use one context bank and 77 to 80 for one-beat and two-beat sends alternating in one bank, the single-port bound (open) | run 31, ce07789; `make bench-rates` in a CI trial of 0a40384 |
-| Listed misses | none | `tls_between`: a one-word TLS send of another flow between two new sends of one flow, with the record tracker a cycle behind its input, leaves the second starting from a stale record state (`make bench-misses`, open); the cause and a candidate fix that passes every bench run in a copy are in `runs/tls_between.rst`, and the signed-off RTL does not have the fix; `tls_mixed` and `resync_fill` pass in the sign-off bench | run 31, ce07789; `runs/bench_reset_resync.rst`, `runs/tls_between.rst` |
-| Cells | about 50,000 in the plan; derived by unit in the specification's Size section | 113,730 synthesized cells by sign-off's count (32,993 registers), 140,314 placed | run 31, ce07789 |
-| Hold-repair buffers | | 8,390, by endpoint class in `make routed-reports` | run 30, 18d402c (the same layout as run 31) |
-| Utilization | 52% at the start | 52.1% at the freeze of the outline; 61.8% routed | run 16; run 31, ce07789 |
-| Core clock, base | 980 ps | sign-off: setup +52.9 ps slow (`dma_tdata[82]` into the ingress's `ready_q`), +256.4 ps fast; hold +24.4 ps slow, +7.4 ps fast | run 31, ce07789 |
-| Core clock, ECO | 940 ps, WNS and hold at or above zero at every corner | sign-off: setup +28.1 ps slow (`dma_tdata[82]` into the ingress's `ready_q`), +231.6 ps fast; hold +24.4 ps slow, +7.4 ps fast, in both modes | run 32, 682d7d9 |
-| ECO rounds | at most 5% of instances touched; each round proven equivalent | rounds 1 and 2: nothing to fix (setup +23.1 ps and hold +7.4 ps at 0.94 ns on the router's extracted wires), 0 cells added, removed, resized or moved (0%), each netlist proven equivalent to the RTL | runs 31 and 32, ce07789 and 682d7d9, `runs/eco_rounds.rst` |
-| SLVT share | at most 32% of cells | 12.0% (11.99% in the ECO check) | runs 31 and 32 |
-| I/O budgets | base: DMA 343 ps, crypto 392 ps, completions 490 ps, AHB-Lite 1.0 ns; ECO: 329, 376, 470 ps and 1.0 ns | met in sign-off at both clocks (slack 39 of 39, worst path from `dma_tdata[82]`) | runs 31 and 32 |
-| SRAM power assumptions | estimates: 1.5 mW a context or header bank, 0.8 mW a resync bank, 0.6 mW an output buffer bank; typical-only views with a 10% derate | used by sign-off's power (166.6 mW at 0.98 ns, 116.9 mW of it in the memories; 172.3 mW at 0.94 ns) and IR drop | runs 31 and 32 |
-| Routing | no overflow, no DRC | router: no fault, sign-off's routing passed; global-route overflow 2,711 tracks (open, `runs/route_overflow.rst`) | runs 30 and 31 |
-| DRC, LVS | clean | drc passed (0 judged markers on 168 of 840 windows), lvs passed, for each revision | runs 31 and 32 |
-| Static IR drop | at most 3% per rail | 1.56% VDD, 2.01% VSS at 0.98 ns; 1.62% and 2.09% at 0.94 ns | runs 31 and 32 |
-| Line and branch coverage | at least 90% | 98.7% and 98.4% | run 31, ce07789 |
-| Mutants caught | 26 of 30, 14 of 20 in control | default draw 29 of 30 and 15 of 20 (run 31); seed 2: 26 of 30 and 18 of 20; seed 3: 25 of 30 and 15 of 20, below the bar (open, `runs/mutants.rst`) | run 31; `signoff run --only mutants --seed N` on 18d402c and ce07789, seed 3 again on 15e1307 |
-| Clock skew over all registers | 75 ps, derived in the specification's Clocking section (60 ps in the plan) | 53.1 ps slow, 33.6 ps fast, on sign-off's wires; port registers within 32.2 ps of the mean against 30 ps (open) | run 31, `scripts/check_clocks.tcl` |
-| Sign-off at 980 ps | SIGNOFF PASS | **SIGNOFF PASS tso**: 28 checks passed, 6 not applicable | run 31, ce07789 |
-| Sign-off at 940 ps | SIGNOFF PASS for `tso_eco` | **SIGNOFF OPEN tso_eco**: 28 checks passed; `frozen` open under its tool row, since the tool refuses a final layout equal to its start (open) | run 32, 682d7d9 |
-| GDS of both revisions | built | built by `make finish` and `make eco` and judged by drc and lvs; the ECO's is the base's | runs 31 and 32 |
-| ECO scripts | readable Tcl rounds on the routed database | `eco/round_1.tcl` (functional mode at 0.94 ns) and `eco/round_2.tcl` (shift mode), run by `make eco` | runs 31 and 32 |
-| Hand-off views | built for each revision | `make handoff` built and checked the views of both revisions from their final databases | runs 31 and 32 |
-| Release 1.0 | `signoff run --release` on both revisions; tag `v1.0` after a `make signoff` of the tagged commit | not run and not tagged: the release bars allow nothing open, the items of `signoff/pending` are open, and the fix of `tls_between` needs a new freeze; one `make signoff` of both revisions takes about six hours on this machine (10,241 s and 11,476 s in runs 31 and 32) | |
+| 64 KB PSP send, first input beat to last output beat | at most 1,160 cycles | 1,142 | run 36, 17d1b3b |
+| First output beat after a send's first input beat | at most 14 cycles | 10 to 13 over the sign-off bench's runs, and 10 with the source idle after the first beat (`first_idle`); a TLS retransmission, or the first send of a flow, that waits for an earlier TLS send of its resync set in the record tracker can exceed it (open) | run 36, 17d1b3b; `make bench-probes` in the CI trial of dc11723 |
+| One beat per cycle out | sustained, `SEND_SLOTS` 6 to 12 | 100 output beats per 100 cycles in every rate run of the sign-off bench, and at 6, 8 and 12 slots in the rate runs; 51 for one-beat sends that all use one context bank and 77 to 80 for one-beat and two-beat sends alternating in one bank, the single-port bound (open); 25 and 50 for TLS sends of two and four beats whose records hold zeros (`tls_plain_rate`, open); 88 and 91 where one-beat sends follow plain sends of three to five short segments (`short_multi`, open) | run 36, 17d1b3b; `make bench-rates` and `bench-misses` in the CI trial of dc11723 |
+| Listed misses | none | `tls_plain_rate` and `short_multi` (`make bench-misses`, open, `signoff/pending`) | dc11723 |
+| Cells | about 50,000 in the plan; derived by unit in the specification's Size section | 112,497 synthesized cells by sign-off's count, 138,517 logic cells placed | run 36, 17d1b3b |
+| Utilization | 52% at the start | 52.1% at the freeze of the outline; 61.5% routed | run 16; run 36, 17d1b3b |
+| Core clock, base | 980 ps | sign-off: setup -23.0 ps slow, one endpoint (`dma_tdata[37]` into the ingress's `ready_q`, open), +222.7 ps fast; hold +12.7 ps slow, +4.6 ps fast. Run 33: setup +45.0 ps, hold +1.9 ps | run 36, 17d1b3b; run 33, 2d91370 |
+| Core clock, ECO | 940 ps, WNS and hold at or above zero at every corner | no verdict for the mended RTL: run 33's ECO sign-off passed `slack` at 0.94 ns and was stopped in its timing audit; the RTL of 18d402c had setup +28.1 ps and hold +7.4 ps (run 32) | run 33, 2d91370; run 32, 682d7d9 |
+| ECO rounds | at most 5% of instances touched; each round proven equivalent | run 33: nothing to fix (setup +16.5 ps, hold +1.5 ps at 0.94 ns on the router's wires), 0 cells touched, each netlist proven equivalent; on run 36's base the first round starts from -58.8 ps at 0.94 ns | run 33, 2d91370, `runs/eco_rounds.rst`; run 36 |
+| SLVT share | at most 32% of cells | 10.3% | run 36, 17d1b3b |
+| I/O budgets | base: DMA 343 ps, crypto 392 ps, completions 490 ps, AHB-Lite 1.0 ns; ECO: 329, 376, 470 ps and 1.0 ns | base: missed by 23.0 ps on one DMA input path into `ready_q` (open), every other port met | run 36, 17d1b3b |
+| SRAM power assumptions | estimates: 1.5 mW a context or header bank, 0.8 mW a resync bank, 0.6 mW an output buffer bank; typical-only views with a 10% derate | used by sign-off's power (165.9 mW at 0.98 ns, 116.9 mW of it in the memories) and IR drop | run 36, 17d1b3b |
+| Routing | no overflow, no DRC | router: no fault, sign-off's routing passed; global-route overflow 1,245 tracks (open); the layout of fd20c7d stopped in detailed routing with 304 faults (run 34) | run 36, 17d1b3b; run 34 |
+| DRC, LVS | clean | drc passed (0 judged markers on 168 of 840 windows), lvs passed | run 36, 17d1b3b |
+| Static IR drop | at most 3% per rail | 2.06% on the worse rail | run 36, 17d1b3b |
+| Line and branch coverage | at least 90% | 98.2% and 98.3% | run 36, 17d1b3b |
+| Mutants caught | 26 of 30, 14 of 20 in control | run 36's bench: 13 of 20 in control, below the bar; with the bench of dc11723: 30 of 30 and 15 of 20 (`signoff run --only mutants`); seeds 2 and 3 were last drawn on the RTL of 18d402c (seed 3 below the bar, open, `runs/mutants.rst`) | run 36, 17d1b3b; dc11723 |
+| Clock skew over all registers | 75 ps, derived in the specification's Clocking section (60 ps in the plan) | 50.7 ps slow on sign-off's wires; port registers within 24.8 ps of the mean against 30 ps | run 36, `scripts/check_clocks.tcl` |
+| Sign-off at 980 ps | SIGNOFF PASS | **SIGNOFF FAIL tso**: 26 checks passed, `slack` and `mutants` failed (open); run 33 of 2d91370: **SIGNOFF PASS tso**, 28 checks passed | run 36, 17d1b3b; run 33, 2d91370 |
+| Sign-off at 940 ps | SIGNOFF PASS for `tso_eco` | no verdict for the mended RTL; the RTL of 18d402c: SIGNOFF OPEN `tso_eco`, 28 checks passed and `frozen` open under its tool row (run 32) | run 32, 682d7d9 |
+| GDS of both revisions | built | built by `make finish` and `make eco` | run 36 |
+| ECO scripts | readable Tcl rounds on the routed database | `eco/round_1.tcl` (functional mode at 0.94 ns) and `eco/round_2.tcl` (shift mode), run by `make eco` | runs 33 and 36 |
+| Hand-off views | built for each revision | built and checked from runs 31 and 32 (RTL 18d402c); not yet from the mended RTL | runs 31 and 32 |
+| Release 1.0 | `signoff run --release` on both revisions; tag `v1.0` after a `make signoff` of the tagged commit | not run and not tagged: the release bars allow nothing open, and the items of `signoff/pending` are open | |
 
 The routed picture above, `doc/tso_units.png` (the cells coloured by unit,
 with the macros) and `doc/tso_congestion.png` (the overflow of the final
-global route) are of run 30, whose layout run 31 rebuilt unchanged, and
-`doc/tso_placed.png` is its placement.
+global route, at the pin edges of the memories) are of run 36's base layout,
+drawn by the scripts of `make pictures-routed` from that run's DEF, and
+`doc/tso_placed.png` is the placement of run 30.
 
 ## Use
 
