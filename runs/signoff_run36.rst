@@ -93,3 +93,21 @@ The clock check, on sign-off's ``parasitics/SS.spef``, passed::
 
 Its insertion range does not contain the 313.9 ps at which sign-off's setup
 report clocks ``ready_q``; the two measures were not reconciled in this run.
+
+ECO revision
+------------
+
+Make went on with the ECO's rounds on the routed base. The first round, at
+0.94 ns, started from the same path and resized 47 cells and moved 11, with
+129 nets routed again, and left it short::
+
+    eco: before slow setup -58.8 ps (tns -83.9) hold 6.9 ps (tns 0.0)
+    eco: 129 nets to route again
+    eco: cells added 0 removed 0 resized 47 moved 11
+    slow  setup_worst_ps -42.2 setup_tns_ps -70.0 hold_worst_ps 6.9 hold_tns_ps 0.0
+
+The round's netlist was proven equivalent to the RTL (EQUIVALENT, exit 0),
+and the ECO check counted 47 of 138,541 instances touched (0.03%). The second
+round, in shift mode, found nothing to fix. The ECO revision's sign-off was
+still running when this record was written and has no verdict here.
+

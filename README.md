@@ -53,7 +53,7 @@ estimates.
 | Utilization | 52% at the start | 52.1% at the freeze of the outline; 61.5% routed | run 16; run 36, 17d1b3b |
 | Core clock, base | 980 ps | sign-off: setup -23.0 ps slow, one endpoint (`dma_tdata[37]` into the ingress's `ready_q`, open), +222.7 ps fast; hold +12.7 ps slow, +4.6 ps fast. Run 33: setup +45.0 ps, hold +1.9 ps | run 36, 17d1b3b; run 33, 2d91370 |
 | Core clock, ECO | 940 ps, WNS and hold at or above zero at every corner | no verdict for the mended RTL: run 33's ECO sign-off passed `slack` at 0.94 ns and was stopped in its timing audit; the RTL of 18d402c had setup +28.1 ps and hold +7.4 ps (run 32) | run 33, 2d91370; run 32, 682d7d9 |
-| ECO rounds | at most 5% of instances touched; each round proven equivalent | run 33: nothing to fix (setup +16.5 ps, hold +1.5 ps at 0.94 ns on the router's wires), 0 cells touched, each netlist proven equivalent; on run 36's base the first round starts from -58.8 ps at 0.94 ns | run 33, 2d91370, `runs/eco_rounds.rst`; run 36 |
+| ECO rounds | at most 5% of instances touched; each round proven equivalent | run 33: nothing to fix (setup +16.5 ps, hold +1.5 ps at 0.94 ns on the router's wires), 0 cells touched, each netlist proven equivalent; run 36: round 1 resized 47 cells and moved 11 (0.03%), equivalent, and took the worst path from -58.8 to -42.2 ps at 0.94 ns, short of zero (open) | run 33, 2d91370, `runs/eco_rounds.rst`; run 36, 17d1b3b |
 | SLVT share | at most 32% of cells | 10.3% | run 36, 17d1b3b |
 | I/O budgets | base: DMA 343 ps, crypto 392 ps, completions 490 ps, AHB-Lite 1.0 ns; ECO: 329, 376, 470 ps and 1.0 ns | base: missed by 23.0 ps on one DMA input path into `ready_q` (open), every other port met | run 36, 17d1b3b |
 | SRAM power assumptions | estimates: 1.5 mW a context or header bank, 0.8 mW a resync bank, 0.6 mW an output buffer bank; typical-only views with a 10% derate | used by sign-off's power (165.9 mW at 0.98 ns, 116.9 mW of it in the memories) and IR drop | run 36, 17d1b3b |
