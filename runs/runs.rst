@@ -96,6 +96,7 @@ Run Stage reached                Slack 0.94  TNS     Hold     Overflow     Fault
 33  GDS, full sign-off           +16.5 ps    0       +1.5 ps  3,432 tracks 0        45,959 (61%)   ``signoff_run33.rst``
 34  detailed route, failed       --          --      --       2,969 tracks 304      --             ``mended_rtl_layouts.rst``
 35  GDS, routed reports          -97.9 ps    -357 ps +4.7 ps  3,024 tracks 0        46,293 (62%)   ``mended_rtl_layouts.rst``
+36  GDS, full sign-off           -58.8 ps    -84 ps  +8.6 ps  1,245 tracks 0        46,187 (62%)   ``signoff_run36.rst``
 === ============================ =========== ======= ======== ============ ======== ============== ==============================
 
 Run 31 is the sign-off of a clean clone of commit ce07789 (the RTL frozen at
@@ -119,7 +120,11 @@ router's fast-corner figure at 0.94 ns. The ECO revision's sign-off was
 stopped by hand in its timing audit (``signoff_run33.rst``). Runs 34 and 35
 are the layouts of the later RTL on main, fd20c7d and 29f5cb8: the first
 stopped in detailed routing, the second routed and missed setup on the
-DMA port's paths into admission (``mended_rtl_layouts.rst``).
+DMA port's paths into admission (``mended_rtl_layouts.rst``). Run 36 is
+``make signoff`` on a clean clone of 17d1b3b, with those paths restructured:
+SIGNOFF FAIL for ``tso`` on one endpoint 23.0 ps short at 0.98 ns and on the
+mutant draw, which the bench of dc11723 then met; the ECO's first round left
+-42.2 ps at 0.94 ns (``signoff_run36.rst``).
 
 Run 32F takes the RTL with the candidate fix of ``tls_between``, uncommitted,
 on a clean clone of aae0a31. Its layout missed 0.94 ns on extracted wires by
