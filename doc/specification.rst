@@ -1013,6 +1013,7 @@ stays as above.
 After 18d402c the RTL changed for bench runs that it failed, in the record
 tracker, the resync check of admission, the resync table's host access, the
 first output beat, the command buffer's hold of a first segment, and the
-admission estimates and stall count, as their sections describe. These
-changes have not been laid out, so the signed-off layout and the figures of
-the Size section are those of 18d402c.
+admission estimates and stall count, as their sections describe. Their
+layout misses 0.98 ns on one path from the DMA port into admission (run
+record Sign-off run 36), so the layout whose views were handed off, and the
+figures of the Size section, are those of 18d402c.
