@@ -1,7 +1,7 @@
 name,figure,value
-tso,bench_first_beat_cycles,11
+tso,bench_first_beat_cycles,10
 tso,bench_one_beat_beats_per_100_cycles,100
-tso,bench_psp64k_cycles,1143
+tso,bench_psp64k_cycles,1142
 tso,bench_psp_rate_2_beat_sends_8_flows,100
 tso,bench_psp_rate_2_beat_sends_one_flow,100
 tso,bench_psp_rate_4_beat_sends_8_flows,100
@@ -12,19 +12,19 @@ tso,bench_tcp_rate_4_beat_sends_8_flows,100
 tso,bench_tcp_rate_4_beat_sends_one_flow,100
 tso,bench_tcp_rate_8_beat_sends_8_flows,100
 tso,bench_tcp_rate_8_beat_sends_one_flow,100
-tso,cell_area_um2,23552.9
+tso,cell_area_um2,23376.7
 tso,core_area_um2,75073.8
 tso,die_area_um2,77973.9
 tso,excepted_endpoints,310
 tso,exceptions,14
-tso,hold_slack_ns,0.007352
+tso,hold_slack_ns,0.004551
 tso,max_delays_ns,10.98
 tso,period_ns,0.98
-tso,power_mw,166.55
-tso,setup_slack_ns,0.052879
-tso,synth_cells,113730
-tso,timed_endpoints,142745
-tso,wire_length_um,1.63727e+06
+tso,power_mw,165.873
+tso,setup_slack_ns,-0.023022
+tso,synth_cells,112497
+tso,timed_endpoints,143347
+tso,wire_length_um,1.65721e+06
 tso_eco,bench_first_beat_cycles,11
 tso_eco,bench_one_beat_beats_per_100_cycles,100
 tso_eco,bench_psp64k_cycles,1143
