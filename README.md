@@ -38,7 +38,7 @@ sign-off of a clean clone of commit 17d1b3b, the current RTL
 (`runs/signoff_run36.rst`); run 33 that of 2d91370, the first part of the
 mends (`runs/signoff_run33.rst`); runs 31 and 32 those of the RTL frozen at
 18d402c, whose views were handed off (`runs/signoff_run31.rst`,
-`runs/signoff_run32.rst`). `runs/signoff.csv` holds the recorded figures.
+`runs/signoff_run32.rst`). `runs/signoff.csv` holds the figures recorded for `tso` by run 36 and for `tso_eco` by run 32.
 Timing through the memories rests on their typical views with a 10% derate,
 and power and IR drop on the memories' estimated power, so those figures are
 estimates.
