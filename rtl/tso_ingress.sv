@@ -327,8 +327,7 @@ module tso_ingress #(
   logic [3:0]         idle_by_count;
   logic [3:0][3:0]    last_by_count;
   logic [3:0]         last_ready;
-  logic [2:0]         later_count;
-  logic               later_last;
+  logic [3:0]         ready_by_count;
   logic               ready_next;
   logic [15:0]        committed_next;
   logic [1:0][1:0][15:0] committed_sums;
@@ -1239,14 +1238,22 @@ module tso_ingress #(
     end
   end
 
-  assign later_count = cur_clean ? 3'd0 : port_count;
-  assign later_last = (last_ready[0] & ~later_count[0]) | (last_ready[1] & later_count[0] & ~later_count[1]) |
-                      (last_ready[2] & later_count[1] & ~later_count[2]) | (last_ready[3] & later_count[2]);
-
   // A first beat and a later beat are decided apart, so that the descriptor on the port stays out of a
-  // later beat's cone, and expect_first selects last.
-  assign ready_next = ~taking ? ready_idle :
-                      expect_first ? (dma_tlast ? first_last : first_more) : (dma_tlast ? later_last : later_more);
+  // later beat's cone, and expect_first selects last. The record count of the beat on the port comes
+  // last of all: the next ready is formed for each count, and the count, a thermometer code, selects one
+  // at the end. A clean send's count plays no part.
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      logic later_last;
+      later_last = cur_clean ? last_ready[0] : last_ready[n];
+      ready_by_count[n] = ~taking ? ready_idle :
+                          expect_first ? (dma_tlast ? first_last : first_more) : (dma_tlast ? later_last : later_more);
+    end
+  end
+
+  assign ready_next = port_count[2] ? ready_by_count[3] :
+                      port_count[1] ? ready_by_count[2] :
+                      port_count[0] ? ready_by_count[1] : ready_by_count[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
