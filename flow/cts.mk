@@ -12,3 +12,8 @@ export TSO_REPAIR_SDC = $(PROJECT_DIR)/flow/constraints/tso_impl.sdc
 # hold is repaired at both corners with 10 ps to spare for the step from estimated to extracted wires
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# registers clocked after the mean arrival by the hook after the tree (flow/cts/after.tcl): the
+# admission's ready register, whose data comes from the DMA port through the record count of the beat
+# on the port
+export TSO_LATE_CLOCK_REGISTERS = u_front.u_ingress.ready_q

@@ -97,6 +97,73 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 report_worst_slack -min -digits 1
+
+# Useful skew at the registers named in TSO_LATE_CLOCK_REGISTERS (flow/cts.mk). Their data comes from
+# a port, whose budget counts from the mean clock arrival, through logic that fills the rest of the
+# cycle, while their own outputs have time to spare. Each gets buffers in front of its clock pin until
+# it is clocked at least late_min_ps after the mean arrival at the slow corner; a buffer that takes it
+# past late_max_ps at either corner is taken out again, and the next, faster one is tried. The
+# specification allows port registers 30 ps from the mean, so late_max_ps stays 4 ps below that for
+# the step from estimated to routed wires. Arrivals are midway between early and late, as the port
+# budgets take them.
+proc clock_midpoint {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "useful skew: no rising arrival of clk at [get_full_name $pin] ($scene)"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc clock_offsets {pin} {
+  lmap scene {slow fast} { expr {[clock_midpoint $pin $scene] - [mean_clock_arrival clk $scene]} }
+}
+
+set late_min_ps 12.0
+set late_max_ps 26.0
+# the slowest first: a buffer that overshoots is tried again as the next, faster one
+set late_buffers {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+foreach register $::env(TSO_LATE_CLOCK_REGISTERS) {
+  # the flop is named by its RTL register and a suffix of synthesis after '$'
+  set cells [get_cells -quiet "${register}\$*"]
+  if {[llength $cells] != 1} { error "useful skew: [llength $cells] flops for $register" }
+  set inst [$block findInst [get_full_name [lindex $cells 0]]]
+  set clock_term [$inst findITerm CLK]
+  set clock_pin [get_pins [$inst getName]/CLK]
+  lassign [clock_offsets $clock_pin] slow fast
+  puts [format "useful skew: %s at %+.1f ps slow, %+.1f ps fast of the mean" $register $slow $fast]
+  set added 0
+  set choices $late_buffers
+  while {$slow < $late_min_ps && $added < 3 && [llength $choices]} {
+    set choices [lassign $choices master]
+    set feed [$clock_term getNet]
+    lassign [$inst getLocation] x y
+    set buffer [insert_buffer -buffer_cell $master -load_pins $clock_pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name late_clock_buf -net_name late_clock_net]
+    set buffer [$block findInst [get_full_name $buffer]]
+    set net [$clock_term getNet]
+    $net setSigType CLOCK
+    estimate_parasitics -placement
+    lassign [clock_offsets $clock_pin] next_slow next_fast
+    if {$next_slow > $late_max_ps || $next_fast > $late_max_ps} {
+      # undone by hand: the register back on its feed, the buffer and its net deleted
+      $clock_term disconnect
+      $clock_term connect $feed
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      puts [format "useful skew: %s would take it to %+.1f ps slow, %+.1f ps fast; taken out" \
+        $master $next_slow $next_fast]
+      continue
+    }
+    set slow $next_slow
+    set fast $next_fast
+    set choices $late_buffers
+    incr added
+    puts [format "useful skew: %s added, now %+.1f ps slow, %+.1f ps fast" $master $slow $fast]
+  }
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
