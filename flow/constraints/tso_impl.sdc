@@ -32,25 +32,41 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set fabric_edge [at_mean_arrival hclk]
 
+# Before the tree is built the clocks are ideal, so the derates cost a port path nothing. After it
+# they take 5% of the latency at the reference register, late, and 5% at the register at the port,
+# early: about 35 ps of a core clock path between a port and a register at the tree's 330 to 360 ps.
+# Until the tree is built, the core clock's port budgets of synthesis and placement hold that share,
+# so that the port paths are built for the time they have once it is; after the tree the budgets are
+# the specification's. The DMA inputs hold 100 ps: the record count of the beat on the port gathers
+# all 64 lanes of the north edge into the admission's ready register, and with 35 ps placement left
+# that path 47 ps short at 0.94 ns after the tree (run 37D), against 0.9 ps with 100 (run 37F).
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set tree_share 0
+  set dma_share 0
+} else {
+  set tree_share 35
+  set dma_share 100
+}
+
 # dma send stream
 set dma_inputs [get_ports {dma_tvalid dma_tdata[*] dma_tkeep[*] dma_tlast dma_tuser[*]}]
-set_input_delay -max 329 {*}$core_edge $dma_inputs
+set_input_delay -max [expr {329 + $dma_share}] {*}$core_edge $dma_inputs
 set_input_delay -min 0 {*}$core_edge $dma_inputs
-set_output_delay -max 329 {*}$core_edge [get_ports dma_tready]
+set_output_delay -max [expr {329 + $tree_share}] {*}$core_edge [get_ports dma_tready]
 set_output_delay -min 0 {*}$core_edge [get_ports dma_tready]
 
 # crypto segment stream
 set cry_outputs [get_ports {cry_tvalid cry_tdata[*] cry_tkeep[*] cry_tlast cry_tuser[*]}]
-set_input_delay -max 376 {*}$core_edge [get_ports cry_tready]
+set_input_delay -max [expr {376 + $tree_share}] {*}$core_edge [get_ports cry_tready]
 set_input_delay -min 0 {*}$core_edge [get_ports cry_tready]
-set_output_delay -max 376 {*}$core_edge $cry_outputs
+set_output_delay -max [expr {376 + $tree_share}] {*}$core_edge $cry_outputs
 set_output_delay -min 0 {*}$core_edge $cry_outputs
 
 # completions
 set cpl_outputs [get_ports {cpl_valid cpl_data[*]}]
-set_input_delay -max 470 {*}$core_edge [get_ports cpl_ready]
+set_input_delay -max [expr {470 + $tree_share}] {*}$core_edge [get_ports cpl_ready]
 set_input_delay -min 0 {*}$core_edge [get_ports cpl_ready]
-set_output_delay -max 470 {*}$core_edge $cpl_outputs
+set_output_delay -max [expr {470 + $tree_share}] {*}$core_edge $cpl_outputs
 set_output_delay -min 0 {*}$core_edge $cpl_outputs
 
 # ahb-lite subordinate
