@@ -306,6 +306,15 @@ repairs against the final period and budgets, and sign-off judges the base
 against its own, so the routed base already leaves the margin that the clock
 raise needs.
 
+Before the clock tree is built, synthesis and placement work to core clock
+budgets 35 ps larger, and to DMA input budgets 100 ps larger. With ideal clocks
+the 5% derates cost a port path nothing, while after the tree they take about
+35 ps of it, 5% of the insertion at the reference register and 5% at the port
+register. The DMA inputs take more because the record count of the beat on the
+port gathers all 64 byte lanes of the north edge into admission's ready
+register (``u_front.u_ingress.ready_q``). From the tree on, the flow works to
+the budgets in the table.
+
 Resets
 ------
 
@@ -879,7 +888,10 @@ and ``cry_*`` on the south edge below theirs, on M5 at two tracks apart.
 AHB-Lite, the completions and ``hclk`` are on the west edge, ``clk`` and
 ``rst_n`` at the centre of the north edge, and the scan ports on the east
 edge. Rows narrower than 14 um beside a macro are blocked, since they would
-get no taps.
+get no taps. From legal placement on, no cell stands within 1.5 um of a
+memory's pin edge, along the memory and 3 um beyond its ends, because rows
+filled up to the pins left the detailed router faults there that it could not
+clear (runs 37B and 37C).
 
 Signals route on M1 to M7, and M8 and M9 carry power. The M1 and M2 rails join
 M5 straps (0.216 um, one of each net every 4.32 um, about 12% of the M5
@@ -917,6 +929,15 @@ long wire slowed the leaf and left hold at the memory inputs unrepairable.
 Synthesis puts clock gates on register
 groups of 16 bits and more that idle, and ``scan_en`` has a buffer tree of its
 own.
+
+Admission's ready register (``u_front.u_ingress.ready_q``) is clocked late on
+purpose. Its data comes from the DMA port through the record count of the beat
+on the port and fills the cycle, while its own outputs have over 250 ps to
+spare. After the tree is built and before the timing repair, it gets a buffer
+in front of its clock pin while it is clocked less than 12 ps after the mean
+arrival at the slow corner, and a buffer that would take it more than 26 ps
+from the mean at either corner is taken out again. Arrivals are taken midway
+between early and late, as the port budgets take them.
 
 The plan gave the tree 60 ps of skew over all registers. The tree of run 23
 spreads ``clk`` over 63.8 ps at the slow corner on sign-off's extracted wires

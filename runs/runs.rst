@@ -97,6 +97,13 @@ Run Stage reached                Slack 0.94  TNS     Hold     Overflow     Fault
 34  detailed route, failed       --          --      --       2,969 tracks 304      --             ``mended_rtl_layouts.rst``
 35  GDS, routed reports          -97.9 ps    -357 ps +4.7 ps  3,024 tracks 0        46,293 (62%)   ``mended_rtl_layouts.rst``
 36  GDS, full sign-off           -58.8 ps    -84 ps  +8.6 ps  1,245 tracks 0        46,187 (62%)   ``signoff_run36.rst``
+37A GDS, routed reports          -47.3 ps    -67 ps  +3.2 ps  910 tracks   0        45,954 (61%)   ``port_path_layouts.rst``
+37B detailed route, failed       --          --      --       1,539 tracks 305      --             ``port_path_layouts.rst``
+37C detailed route, failed       --          --      --       1,086 tracks 327      --             ``port_path_layouts.rst``
+37D detailed route, failed       --          --      --       1,516 tracks 261      --             ``port_path_layouts.rst``
+37E GDS, routed reports          -54.1 ps    -105 ps +1.2 ps  882 tracks   0        46,084 (61%)   ``port_path_layouts.rst``
+37F GDS, routed reports          -6.6 ps     -7 ps   +8.1 ps  2,728 tracks 0        46,193 (62%)   ``port_path_layouts.rst``
+37G GDS, routed reports          +11.7 ps    0       -4.9 ps  1,818 tracks 0        46,141 (61%)   ``port_path_layouts.rst``
 === ============================ =========== ======= ======== ============ ======== ============== ==============================
 
 Run 31 is the sign-off of a clean clone of commit ce07789 (the RTL frozen at
