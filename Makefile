@@ -94,7 +94,7 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route.sha
 	$(ORFS) do-5_1_grt
 global-route: $(RESULTS)/5_1_grt.odb
 
-$(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb flow/config.mk flow/route.mk,$(LAYOUT_STAMP_TEXT)))
+$(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb flow/route/before_fill.tcl flow/config.mk flow/route.mk,$(LAYOUT_STAMP_TEXT)))
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 route: $(RESULTS)/5_route.odb

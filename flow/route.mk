@@ -5,3 +5,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 
 # detailed route on M2 to M7. The kit has no antenna rules, so the repair after it finds nothing
 export DETAILED_ROUTE_END_ITERATION = 40
+
+# the fill, after the pin-edge keep-outs are gone
+export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/route/before_fill.tcl
