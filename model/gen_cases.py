@@ -1952,6 +1952,27 @@ def case_tls_room():
     return case
 
 
+def case_host_pass():
+    # A TLS send of 19 beats in records of 60 to 400 bytes, then one-beat plain sends of other flows right
+    # behind it, in banks that differ from each other's and from its own. The bench reads the long send's
+    # context from its first beat on, and the read waits while the tracker finishes that send.
+    case = Case("host_pass", 47)
+    longs = [Flow(case, 1100 + k, MODE_TLS, mss=1448, options="none", key_index=0x1e0 + k, record=(0, 0, k),
+                  records=lambda r, high=(120, 400)[k % 2]: r.randint(60, high)) for k in range(8)]
+    shorts = [Flow(case, 1110 + k, MODE_TCP, mss=1448, options="none") for k in range(7)]
+    for turn, flow in enumerate(longs):
+        case.gap(60)
+        result = case.send(flow, 1100)
+        assert result.descriptor.input_beats == 19 and len(result.segments) == 1
+        for k in range(8):
+            behind = shorts[(turn + k) % len(shorts)]
+            if behind.number % 8 == flow.number % 8:
+                continue
+            case.gap(0)
+            case.send(behind, 6)
+    return case
+
+
 def ctx_reset_flows(case):
     # flows that all use context bank 3, plain ones with a PSP flow every fourth and a TLS flow every eighth
     flows = []
@@ -2490,6 +2511,7 @@ CASES = [
     case_tls_one_group,
     case_resync_last_slot,
     case_tls_room,
+    case_host_pass,
     case_ctx_reset,
     case_ctx_reset_after,
     case_tls_between,

@@ -1502,6 +1502,52 @@ module tso_tb;
                    during));
   endtask
 
+  // Each long send's context is read from its first beat on. The read waits until the tracker has passed
+  // that send, and the one-beat sends of other flows behind it must not pause for longer than a context
+  // access allows.
+  task automatic test_host_pass();
+    tb_case c;
+    logic [127:0] value;
+    logic [127:0] expected [int];
+    int flow;
+    int passed;
+    longint spacing;
+
+    c = load_case("host_pass");
+    foreach (c.final_contexts[i])
+      expected[c.final_contexts[i].flow] = context_with_delta(c.final_contexts[i].flow, c.final_contexts[i].value);
+    setup_case(c);
+    start_case(c);
+    for (int s = 0; s < c.sends.size(); s++) begin
+      if (c.sends[s].beats == 1)
+        continue;
+      while (in_first[s] < 0)
+        @(posedge clk);
+      flow = d_flow(c.sends[s].tuser);
+      read_context(flow, value);
+      if (value != expected[flow])
+        fail($sformatf("%s: flow %0d reads %032h after its send, expected %032h", c.name, flow, value,
+                       expected[flow]));
+    end
+    wait_case(c);
+    finish_case(c);
+
+    passed = 0;
+    for (int s = 1; s < c.sends.size(); s++) begin
+      if (c.sends[s].gap != 0)
+        continue;
+      spacing = in_first[s] - in_last[s - 1];
+      if (spacing > 1 + HOST_PAUSE_LIMIT)
+        fail($sformatf("%s send %0d: taken %0d cycles after the send before, at most %0d while a read waits",
+                       c.name, s, spacing, 1 + HOST_PAUSE_LIMIT));
+      if (c.sends[s - 1].beats > 1 && in_host[s])
+        passed++;
+    end
+    if (passed == 0)
+      fail($sformatf("%s: no send behind a long send was taken while its read was open", c.name));
+    note($sformatf("%s: %0d sends taken behind a long send while its read was open", c.name, passed));
+  endtask
+
   task automatic test_one_beat();
     tb_case c;
     string beside;
@@ -1553,6 +1599,9 @@ module tso_tb;
     c = load_case("deep_slots");
     run_case(c);
     check_spacing(c);
+
+    // reads of a flow that wait for its long send while the sends of other flows go on
+    test_host_pass();
     report_first_beat();
   endtask
 
