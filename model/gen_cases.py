@@ -1973,6 +1973,33 @@ def case_host_pass():
     return case
 
 
+def case_tls_two_groups():
+    # Two-beat TLS sends whose last beat holds two record headers with a length below 59, in two groups of
+    # four lanes other than the first, each right behind a short TLS send of short records that is still in
+    # the tracker. A plain send is planned in the cycle after each two-beat send's last beat, which a count
+    # of two allows and a count of three does not.
+    case = Case("tls_two_groups", 50)
+    fronts = [Flow(case, 1140 + k, MODE_TLS, mss=1448, options="none", key_index=0x1f0 + k, record=(0, 0, k),
+                   records=lambda r: r.randint(20, 40)) for k in range(4)]
+    quiet = [quiet_tls(case, 1150 + k, key_index=0x1f8 + k) for k in range(4)]
+    plain = [Flow(case, 1160 + k, MODE_TCP, mss=1448, options="none") for k in range(8)]
+    for turn, lanes in enumerate(((20, 40), (8, 40), (4, 52), (12, 28), (16, 48), (24, 52), (8, 32), (36, 44))):
+        front = fronts[turn % 4]
+        flow = quiet[turn % 4]
+        case.gap(40)
+        case.send(front, 6 if turn % 2 else 30)
+        start = (flow.next_seq - flow.stream.start) & MASK32
+        for lane in lanes:
+            plant(flow.stream, start + BEAT_BYTES - 54 + lane + 3, bytes([0x00, 0x11]))
+        case.gap(1)
+        result = case.send(flow, 70)
+        assert result.descriptor.input_beats == 2 and len(result.segments) == 1
+        assert short_groups(result.segments[0].data, 54, 70) == [0, 2]
+        case.gap(0, 1)
+        case.send(plain[turn % 8], 6)
+    return case
+
+
 def ctx_reset_flows(case):
     # flows that all use context bank 3, plain ones with a PSP flow every fourth and a TLS flow every eighth
     flows = []
@@ -2512,6 +2539,7 @@ CASES = [
     case_resync_last_slot,
     case_tls_room,
     case_host_pass,
+    case_tls_two_groups,
     case_ctx_reset,
     case_ctx_reset_after,
     case_tls_between,

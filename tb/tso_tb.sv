@@ -2023,6 +2023,7 @@ module tso_tb;
     report_first_beat();
     test_tls_lanes();
     test_tls_one_group();
+    test_tls_two_groups();
     run_named("resync_last_slot");
     test_tls_room();
     test_resync_gap();
@@ -2060,6 +2061,22 @@ module tso_tb;
     planned = 0;
     for (int s = 1; s < c.sends.size(); s++)
       if (c.sends[s].gap >= 0 && c.sends[s].spacing == 1)
+        planned++;
+    if (planned == 0)
+      fail($sformatf("%s plans no send in the cycle after a TLS send", c.name));
+  endtask
+
+  // Two-beat TLS sends whose last beat counts two possible stalls outside its first four lanes, each behind
+  // a TLS send still in the tracker, with a plain send planned in the cycle after its last beat
+  task automatic test_tls_two_groups();
+    tb_case c;
+    int planned;
+    c = load_case("tls_two_groups");
+    run_case(c);
+    check_spacing(c);
+    planned = 0;
+    for (int s = 1; s < c.sends.size(); s++)
+      if (c.sends[s].gap == 0 && c.sends[s].spacing == 1 && d_mode(c.sends[s - 1].tuser) == MODE_TLS)
         planned++;
     if (planned == 0)
       fail($sformatf("%s plans no send in the cycle after a TLS send", c.name));
