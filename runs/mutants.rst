@@ -190,3 +190,73 @@ simulation and 38 s with the build. Which slot the clear mutant is drawn on
 was not read from the check's netlist, and the case reaches slots 3 to 5 only
 through the timing of the sends that hold the lower slots, so a change of
 admission can move it.
+
+Survivors of the short_multi freeze's control draw
+---------------------------------------------------
+
+The default draw on the RTL of the short_multi freeze caught 14 of 20 in
+control, exactly at the bar. Two of the six control survivors now fail a
+bench run. Each mutant was applied by hand to a copy of the RTL outside the
+repository, and the bench was built from that copy as ``bench_build`` does.
+The run named below passed on the copy with the bench as it stood before,
+failed with the new case, and passed on the RTL.
+
+================== ===================================== ============================ ================================
+Case               Traffic                               Mutant caught                How it was shown
+================== ===================================== ============================ ================================
+``host_pass``      19-beat TLS sends in records of 60    early peek with ``ready_q``  ``+test=one_beat``, sends behind
+                   to 400 bytes, each followed at once   inverted                     the long send taken 13 cycles
+                   by one-beat plain sends of other      (``tso_ingress.sv``)         after it, at most 9 allowed
+                   flows, with a context read of the
+                   long send's flow from its first beat
+``tls_two_groups`` two-beat TLS sends whose last beat    group 0 of the last beat's   ``+test=tls_follow``, plain send
+                   holds two short record headers        count stuck at 1             taken 2 cycles after the TLS
+                   outside lanes 0 to 3, behind a TLS    (``tso_ingress.sv``)         send's last beat, planned 1
+                   send still in the tracker, each with
+                   a plain send planned in the cycle
+                   after
+================== ===================================== ============================ ================================
+
+The first failing lines on the mutated copies were::
+
+  BENCH FAIL one_beat at cycle 63512: host_pass send 1: taken 13 cycles after the send before, at most 9 while a read waits
+  BENCH FAIL tls_follow at cycle 37677: tls_two_groups send 2: first beat taken 2 cycles after the last beat of the send before, planned 1
+
+The peek mutant lets no waiting send of another flow in while a context
+access is open, so the stream stops until the access is made. A read that
+waits only for a plain send stopped it for about six cycles, within the
+pause of eight that the interface allows. The long sends are therefore TLS
+sends, whose read also waits for the tracker. The group mutant raises the
+last beat's count from two to three only when group 0 holds no short header,
+and a count of three blocks the next send only while another TLS send is in
+the tracker, which is why each two-beat send follows a short TLS send.
+
+The four survivors left, and why no test catches them:
+
+- The payload queue's ``beat_low`` shift on a one-beat pop stuck at 0
+  (``tso_front_payload.sv``). Applied to the whole register, or to entry 1
+  or 2, the mutant fails ``+test=tcp`` as the bench stood, so the draw's
+  mutant must be the head entry alone. That entry matters only when a beat
+  that is no low beat reaches the head, and none can. A beat that only
+  completes the word before it is queued right behind its low beat and
+  leaves with it in a two-beat pop, because the low beat is neither alone nor
+  followed by a low beat. After every one-beat pop the new head is a low beat
+  or the beat just pushed, which is written with its own flag. This is
+  reasoning, not a proof.
+- The tracker's ``queue_drop`` shift stuck at 0 (``tso_tracker.sv``). It
+  changes the head's drop flag only when a send leaves the queue with a
+  second send behind it. A probe in a copy of the bench saw the queue hold
+  one send at most in ``one_beat``, ``backpressure``, ``tls``, ``tls_follow``,
+  ``errors`` and ``random`` (seed 1), and in trial traffic of dropped
+  retransmissions next to TLS sends of short records. This is a
+  measurement, not a proof.
+- The slot entry write with its slot compare stuck at 0, and with it inverted
+  (``tso_slot.sv``). ``slot_entry`` is read only when the cutter loads a send
+  from its engine queue, and the same probe saw no such load in those runs
+  nor in ``tcp``, ``psp`` and ``workload``. Admission waits for the engine
+  from decode on, as noted for the seed-3 draw, so this is a measurement
+  backed by reasoning, not a proof.
+
+The draw itself was not run again, because the mutants check takes the
+machine for about 50 minutes. With the two catches it should reach 16 of 20
+in control if it draws the same mutants.
