@@ -14,9 +14,9 @@ Views
 ``make handoff`` writes the views of each revision from its final database
 into ``build/handoff/tso`` and ``build/handoff/tso_eco``. They are built, not
 committed. The views of ``tso_eco`` are built once its final database exists.
-Both revisions' views were last built and checked from the databases of run 32
-(a clean clone of commit 682d7d9), whose ECO rounds changed nothing, so the two
-sets are the same layout's.
+Both revisions' views were last built and checked from the databases of
+sign-off run 39 (a clean clone of commit abd922a). The ECO's first round
+resized three cells, so the two sets differ only there.
 
 ================================ ===============================================================
 File                             Contents
@@ -108,33 +108,34 @@ Clocks
 ============ ====== ========================= ========= ====================== ======================
 Clock        Port   Functional period         Shift     Insertion, slow        Insertion, fast
 ============ ====== ========================= ========= ====================== ======================
-``clk``      clk    0.98 ns, 0.94 ns (ECO)    10 ns     289.1 to 342.3 ps      170.2 to 203.8 ps
-                                                        (mean 310.1)           (mean 185.2)
-``hclk``     hclk   2.0 ns                    10 ns     78.0 to 83.1 ps        46.7 to 52.8 ps
-                                                        (mean 80.5)            (mean 50.2)
+``clk``      clk    0.98 ns, 0.94 ns (ECO)    10 ns     296.2 to 361.1 ps      168.9 to 209.7 ps
+                                                        (mean 321.8)           (mean 190.7)
+``hclk``     hclk   2.0 ns                    10 ns     95.9 to 97.4 ps        57.5 to 60.8 ps
+                                                        (mean 96.8)            (mean 58.7)
 ============ ====== ========================= ========= ====================== ======================
 
 The clocks are asynchronous to each other. The insertion delay is the latest
 arrival of the rising edge at each register's clock pin, from the clock port
 with no driver, with the late derate of the sign-off constraints (1.05). It was
-measured on the base layout of sign-off run 31 (a clean clone of commit
-ce07789, the RTL frozen at 18d402c) with sign-off's extracted wires of each
+measured on the base layout of sign-off run 39 (a clean clone of commit
+abd922a, the RTL frozen at cb02814) with sign-off's extracted wires of each
 corner, by ``scripts/check_clocks.tcl`` under ``tso_views.sdc``. The same
-measurement with the port driver of the functional constraints gives 30.3 ps
-more on ``clk`` at the slow corner and 11.5 ps more at the fast one. The
+measurement with the port driver of the functional constraints gives 25.8 ps
+more on ``clk`` at the slow corner and 10.3 ps more at the fast one. The
 memories' clock pins are not counted. The timing models carry their own
 clock-tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path``), which the
 top's timer adds to the arcs of the block. A top that balances its tree against
 the block's registers should use these arcs.
 
-The skew over all ``clk`` registers is 53.1 ps at the slow corner and 33.6 ps at
-the fast one. The registers on port paths lie within 32.1 ps (slow) and
-17.3 ps (fast) of the mean arrival; the specification allows 30 ps, and the one
-register beyond it, ``u_front.u_ingress.start_new``, is clocked 32.1 ps after
-the mean at the slow corner, the latest register of the tree. It is loaded from a
-send's first beat on the DMA port (its enable comes from ``dma_tvalid``), so its
-late clock gives those inputs time and takes hold margin; sign-off's timing, which uses each register's own arrival,
-meets both (run 31). This is open (``clock_port_offset`` in the open items).
+The skew over all ``clk`` registers is 64.8 ps at the slow corner and 40.8 ps at
+the fast one. The registers on port paths lie within 33.4 ps (slow) and
+15.6 ps (fast) of the mean arrival by this measure. The specification allows
+30 ps, and the one register beyond it, ``u_front.u_ingress.cur_desc[72]``, is
+clocked 33.4 ps after the mean at the slow corner. It is loaded from a send's
+first beat on the DMA port, so its late clock gives those inputs time and
+takes hold margin. Sign-off's measure, midway between early and late arrivals,
+puts it 29.7 ps after the mean, and its timing meets both (run 39). This is
+open (``clock_port_offset`` in the open items).
 
 Port budgets
 ------------
@@ -218,27 +219,27 @@ are in no chain.
 ===== ======= ===== =========
 Chain Clock   Flops Inverting
 ===== ======= ===== =========
-0     clk     2,109 yes
-1     clk     2,108 no
-2     clk     2,109 yes
-3     clk     2,108 no
-4     clk     2,109 yes
-5     clk     2,108 no
-6     clk     2,109 yes
-7     clk     2,108 no
-8     clk     2,109 yes
-9     clk     2,108 no
-10    clk     2,109 yes
-11    clk     2,108 no
-12    clk     2,109 yes
-13    clk     2,108 no
-14    clk     2,108 no
+0     clk     2,208 no
+1     clk     2,199 yes
+2     clk     2,202 no
+3     clk     2,206 no
+4     clk     2,202 no
+5     clk     2,216 no
+6     clk     2,200 no
+7     clk     2,199 yes
+8     clk     2,209 yes
+9     clk     2,199 yes
+10    clk     2,201 yes
+11    clk     2,203 yes
+12    clk     2,195 yes
+13    clk     2,205 yes
+14    clk     2,199 yes
 15    hclk    94    no
 ===== ======= ===== =========
 
-The lengths are those of the chain report of the base layout, and the
-inversion is that of a trace of the hand-off netlist, which matched the report
-flop for flop (``scripts/scan_shift.py``). The chains hold 31,721 flops.
+The lengths are those of the chain report of the base layout of run 39, and the
+inversion is that of a trace of its final netlist, which matched the report
+flop for flop (``scripts/scan_shift.py``). The chains hold 33,137 flops.
 
 In shift mode ``scan_en`` is high and both clocks run at 10 ns. In functional
 mode ``scan_en`` is low and every ``scan_out`` is held low. ``scan_en`` changes
@@ -257,8 +258,8 @@ under one of its bumps, at the bump's centre. This gives 69 points on ``VDD``,
 in rows at y = 20, 65 and 110 um, and 63 on ``VSS``, in rows at y = 42.5, 87.5
 and 132.5 um. A different bump plan over the block needs a new IR analysis. The limit is
 3% of the supply (21 mV) on each rail. The grid, unchanged since run 20,
-dropped 1.52% on ``VDD`` and 1.86% on ``VSS`` there at 163 mW (the
-specification's Floorplan section).
+dropped 1.40% on ``VDD`` and 1.94% on ``VSS`` there at 164.9 mW in sign-off
+run 39 (the specification's Floorplan section gives the grid).
 
 The memories' power is the specification's estimate for each active macro at
 the final clock:

@@ -191,11 +191,11 @@ was not read from the check's netlist, and the case reaches slots 3 to 5 only
 through the timing of the sends that hold the lower slots, so a change of
 admission can move it.
 
-Survivors of the short_multi freeze's control draw
----------------------------------------------------
+Survivors of the control draw of sign-off run 39
+------------------------------------------------
 
-The default draw on the RTL of the short_multi freeze caught 14 of 20 in
-control, exactly at the bar. Two of the six control survivors now fail a
+The default draw on the RTL frozen at cb02814 (sign-off run 39) caught 14 of
+20 in control, exactly at the bar. Two of the six control survivors now fail a
 bench run. Each mutant was applied by hand to a copy of the RTL outside the
 repository, and the bench was built from that copy as ``bench_build`` does.
 The run named below passed on the copy with the bench as it stood before,
