@@ -104,6 +104,8 @@ Run Stage reached                Slack 0.94  TNS     Hold     Overflow     Fault
 37E GDS, routed reports          -54.1 ps    -105 ps +1.2 ps  882 tracks   0        46,084 (61%)   ``port_path_layouts.rst``
 37F GDS, routed reports          -6.6 ps     -7 ps   +8.1 ps  2,728 tracks 0        46,193 (62%)   ``port_path_layouts.rst``
 37G GDS, routed reports          +11.7 ps    0       -4.9 ps  1,818 tracks 0        46,141 (61%)   ``port_path_layouts.rst``
+38  GDS, sign-off stopped (lvs)   -6.6 ps     -7 ps   +8.1 ps  2,728 tracks 0        46,193 (62%)   ``signoff_run39.rst``
+39  GDS, full sign-off           -6.6 ps     -7 ps   +8.1 ps  2,728 tracks 0        46,193 (62%)   ``signoff_run39.rst``
 40  GDS, routed reports          +6.0 ps     0       +1.8 ps  1,617 tracks 0        46,162 (61%)   ``short_multi.rst``
 === ============================ =========== ======= ======== ============ ======== ============== ==============================
 
