@@ -288,68 +288,59 @@ These figures rest on estimates, not on characterized views:
 Open items
 ----------
 
-``signoff/pending`` holds each open item of the current RTL with its figure.
-These are the open items of the views above:
+``signoff/pending`` holds each open item with its figure. These are the open
+items of the views above:
 
 =================== ===============================================================
 Item                State
 =================== ===============================================================
-Sign-off            The base ``tso`` has SIGNOFF PASS from run 31, the
-                    sign-off of a clean clone of commit ce07789 (the RTL
-                    frozen at 18d402c): setup +52.9 ps at 0.98 ns and hold
-                    +7.4 ps at the fast corner. The ECO revision ends SIGNOFF
-                    OPEN in run 32 (commit 682d7d9): setup +28.1 ps at 0.94 ns
-                    and hold +7.4 ps, with every check passed but the frozen
-                    check, which the sign-off tool cannot run on a layout
-                    equal to its start.
+Sign-off            The base ``tso`` has SIGNOFF PASS from run 39, the
+                    sign-off of a clean clone of commit abd922a (the RTL
+                    frozen at cb02814): setup +33.1 ps at 0.98 ns and hold
+                    +8.1 ps at the fast corner. The ECO revision has SIGNOFF
+                    PASS from the same run: setup +19.3 ps at 0.94 ns and
+                    hold +8.1 ps.
 Clock spread        The own clock check fails on one port register,
-                    ``u_front.u_ingress.start_new``, 32.2 ps after the mean
-                    arrival against the specification's 30 ps (Clocks above).
+                    ``u_front.u_ingress.cur_desc[72]``, 33.4 ps after the
+                    mean late arrival against the specification's 30 ps
+                    (Clocks above).
+Four-state check    The own four-state simulation of the final netlist finds
+                    ``dma_tready`` unknown after the reset while the DMA
+                    port's data is unknown, and then stops taking beats. The
+                    next ready is selected by the record count of the beat on
+                    the port among four values that are equal whenever that
+                    count is unknown, which the gates do not merge. The RTL
+                    passes. A mend that holds the count at zero outside a later
+                    beat of a TLS send was proven equal at every register and
+                    output and is not in the views.
 Throughput          One-beat sends of different flows that all use one context
                     bank run at 51 output beats per 100 cycles, the single-port
                     bound. Every other pattern of the rate runs is at 100.
-                    Outside those runs, the RTL of the views loses one output
-                    cycle before some plain sends back to back, and runs TLS
-                    sends whose record bodies hold zeros or small values at
-                    25 to 73. The current RTL keeps one beat per cycle for
-                    plain sends back to back, except for a one-beat send
-                    behind a plain send of three to five short segments (two
-                    to four idle cycles, ``short_multi``), and runs such TLS
-                    sends at 25 and 50 for 2 and 4 beats, 73 for small values
-                    and 100 for 8 and 16 beats (the interface document's
-                    Ordering and rates section).
-First beat          A TLS retransmission, or the first send of a flow, that
-                    waits for an earlier TLS send of its resync set in the
-                    record tracker can exceed the 14-cycle bound (the
-                    interface document's Ordering and rates section). A send
-                    whose source idles after its first beat can wait for its
-                    second beat and miss the bound as well (27 to 31 cycles
-                    in the bench's ``first_idle`` case). The current RTL meets
-                    it for every send whose first beat holds its sequence
-                    number.
-Record state        A one-word TLS send of another flow between two new TLS
-                    sends of one flow, with the record tracker a cycle behind
-                    its input, leaves the second send starting from the record
-                    state that the first started from, so its segments'
-                    record fields, its resync entries and the flow's stored
-                    context are wrong. The signed-off RTL, and so every view
-                    above, has this fault. The current RTL is mended and
-                    waits for its layout and sign-off. No traffic rule for
-                    the host that avoids the fault has been verified.
-Routing overflow    The global route of runs 30 and 31 overflows by 2,711
-                    tracks (1,567 in run 28, mostly over output buffer banks
-                    2 and 3 and at the pin edges of header banks 1 and 2),
-                    and the detailed router leaves no fault.
-Cell count          113,754 cells in synthesis for the RTL frozen at 18d402c
-                    (by unit in the specification's Size section; 140,314
-                    routed in run 31), against the plan's estimate of about
-                    50,000. The output buffer's metadata queue could be a
-                    memory.
-Mutants             The default draw catches 29 of 30 on the RTL frozen at
-                    18d402c. Seeds 2 and 3 are reported in
-                    ``signoff/pending``.
-ECO revision        Its rounds found nothing to fix on the base of runs 31
-                    and 32 (setup +23.1 ps and hold +7.4 ps at 0.94 ns on the
-                    router's extracted wires), so its layout and its views
-                    are the base's.
+                    Outside those runs, TLS sends whose record bodies hold
+                    zeros run at 25 and 50 for 2 and 4 beats (73 for 4 beats
+                    of small values, 100 for 8 and 16), a one-beat send behind
+                    a plain send of three to five short segments waits two to
+                    four cycles, and TLS multi-segment sends behind one-beat
+                    sends run at 93 to 96 (the interface document's Ordering
+                    and rates section).
+First beat          A TLS retransmission, or the first send of a flow whose
+                    last send the engine no longer holds, that waits for an
+                    earlier TLS send of its resync set in the record tracker
+                    can exceed the 14-cycle bound (the interface document's
+                    Ordering and rates section). Otherwise it is met for
+                    every send whose first beat holds its sequence number.
+Routing overflow    The global route of run 39 overflows by 2,728 tracks,
+                    mostly over resync way 0 and at the pin edges of header
+                    banks 1 and 2, and the detailed router leaves no fault.
+Cell count          113,333 cells in synthesis for the RTL frozen at cb02814
+                    (140,592 routed in run 39), against the plan's estimate of
+                    about 50,000. The output buffer's metadata queue could be
+                    a memory.
+Mutants             The default draw catches 30 of 30, and 14 of 20 control
+                    mutants, at the bar. Later bench cases catch two of the
+                    six survivors, and the other four act on states that no
+                    bench run reaches.
+ECO revision        Its first round resized three cells (setup from -6.6 to
+                    +4.1 ps at 0.94 ns on the router's extracted wires), and
+                    its second found nothing to fix.
 =================== ===============================================================

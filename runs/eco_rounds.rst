@@ -177,3 +177,9 @@ which missed 0.94 ns by 14.6 ps at the slow corner before the ECO. Round 1
 resized two cells, moved one and routed five nets again, and setup rose to
 +2.2 ps. Sign-off's frozen check passed all 10 items on that ECO, so its
 refusal in runs 28, 31 and 32 comes only from a layout equal to its start.
+
+Run 39
+------
+
+The rounds on the freeze of abd922a, which resized three cells, and the
+revision's sign-off are in ``signoff_run39.rst``.

@@ -105,3 +105,45 @@ over the specification's 30 ps by its own measure, the late arrival::
 Sign-off's measure of the same register, midway between early and late, is
 29.7 ps. The skew over all registers (64.8 ps) is inside the 75 ps of the
 specification.
+
+ECO revision
+------------
+
+Make went on with the ECO's rounds on the routed base. Round 1, at 0.94 ns,
+resized three cells and routed seven nets again, and round 2, in shift mode,
+found nothing to fix::
+
+    eco: before slow setup -6.6 ps (tns -6.6) hold 20.0 ps (tns 0.0)
+    eco: cells added 0 removed 0 resized 3 moved 0
+    slow  setup_worst_ps 4.1 setup_tns_ps 0.0 hold_worst_ps 20.0 hold_tns_ps 0.0
+    instances 140616 in the base: 0 added, 0 removed, 3 resized, 0 moved; 3 touched (0.00%), limit 5%
+
+Each round's netlist was proven equivalent to the RTL (EQUIVALENT, exit 0),
+and the ECO check found every memory and supply shape below M8 as in the base.
+The revision's sign-off took about 5,100 s::
+
+    PASS  frozen       10 of 10 items passed, 616 s
+            note: nothing fails under the pending row tso_eco:frozen in signoff 1.6d: remove the row if its fault is mended
+    PASS  slack        39 of 39 items passed, 1089 s
+    SIGNOFF PASS tso_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+====== ====== ======== =======
+Mode   Corner Setup    Hold
+====== ====== ======== =======
+func   SS     +19.3    +19.6
+func   TT     +158.6   +14.8
+func   FF     +218.8   +8.1
+shift  SS     +6,127.7 +19.6
+shift  TT     +6,280.8 +14.8
+shift  FF     +6,353.3 +8.1
+====== ====== ======== =======
+
+Power on the workload at 0.94 ns was 170.6 mW (120.7 mW in the memories), and
+static IR drop 2.01% on the worse rail. The frozen check ran and passed, since
+the ECO's layout differs from its start by three cells, so the tool row that
+stood for no-change ECOs was taken out of the pending list. The mutant draw
+and its survivors are the base's.
+
+The hand-off views of both revisions were then built from run 39's databases
+and checked (``make handoff``): 140,616 instances, 1,558 port bits, each
+timing model written in a session of its own corner.

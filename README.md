@@ -9,72 +9,75 @@ and status use a 32-bit AHB-Lite port on the fabric clock. The block is one
 flat partition, `tso`, with 24 SRAM macros, a core clock of 0.98 ns for the
 base revision and 0.94 ns after the timing ECO.
 
-![tso after routing, run 36](doc/tso_routed.png)
+![tso after routing, run 39](doc/tso_routed.png)
 
-**Status: not signed off.** The RTL of main carries the mends of faults
-found at the block's ports after the freeze of 18d402c: the record tracker's
-state between sends, the resync check, the RS_CMD access, admission's
-estimates, the first output beat of every template, and the command buffer's
-hold. The implementation constraints now time `scan_en` into the fabric
-domain. Run 33, the sign-off of a clean clone of 2d91370 (the first part of
-these mends), ended **SIGNOFF PASS tso** at 0.98 ns
-(`runs/signoff_run33.rst`). Run 36, the sign-off of a clean clone of 17d1b3b
-(all of them), misses setup at 0.98 ns by 23.0 ps on one path, from the DMA
-port into admission's `ready_q`, and its mutant draw catches 13 of 20 in
-control against the bar of 14 (`runs/signoff_run36.rst`). The clock-raise
-revision of the mended RTL has no verdict yet. The hand-off views of runs 31
-and 32 are of the RTL of 18d402c, which has the faults.
+**Status: both revisions signed off, with two own checks open.** Sign-off run
+39, a clean clone of abd922a, ended **SIGNOFF PASS tso** at 0.98 ns and, after
+a first ECO round that resized three cells, **SIGNOFF PASS tso_eco** at 0.94 ns
+(`runs/signoff_run39.rst`). The RTL, frozen at cb02814, carries the mends of
+faults found at the block's ports after the freeze of 18d402c: the record
+tracker's state between sends, the resync check, the RS_CMD access, admission's
+estimates, the first output beat of every template and the command buffer's
+hold. The implementation constraints time `scan_en` into the fabric domain, and
+the port path into admission's `ready_q`, which missed 0.98 ns in run 36, meets
+it (`runs/port_path_layouts.rst`). The hand-off views are built and checked
+from run 39's two revisions.
 
-Two listed misses stand (`make bench-misses`): TLS sends of two and four beats
-whose records hold zeros or small values run below one beat per cycle
-(`tls_plain_rate`), and a one-beat send right behind a plain send of three to
-five short segments waits two to four cycles (`short_multi`). Every open item
-stands in `signoff/pending`, and no release has been tagged.
+Two own checks fail on the signed-off layout. The four-state simulation of the
+final netlist finds `dma_tready` unknown after the reset while the DMA port's
+data is unknown (the RTL passes; a mend proven equal at every register is not
+in the freeze), and the clock check finds one port register 33.4 ps after the
+mean late arrival against the specification's 30 ps. Two listed misses stand
+(`make bench-misses`): TLS sends of two and four beats whose records hold zeros
+or small values run below one beat per cycle (`tls_plain_rate`), and a
+one-beat send right behind a plain send of three to five short segments waits
+two to four cycles (`short_multi`, cause found, `runs/short_multi.rst`). Every
+open item stands in `signoff/pending`, and no release has been tagged.
 
 ## Targets and results
 
-Each figure names the run that made it and the commit it ran on. Run 36 is the
-sign-off of a clean clone of commit 17d1b3b, the current RTL
-(`runs/signoff_run36.rst`); run 33 that of 2d91370, the first part of the
-mends (`runs/signoff_run33.rst`); runs 31 and 32 those of the RTL frozen at
-18d402c, whose views were handed off (`runs/signoff_run31.rst`,
-`runs/signoff_run32.rst`). `runs/signoff.csv` holds the figures recorded for `tso` by run 36 and for `tso_eco` by run 32.
-Timing through the memories rests on their typical views with a 10% derate,
-and power and IR drop on the memories' estimated power, so those figures are
-estimates.
+Each figure names the run that made it and the commit it ran on. Run 39 is the
+sign-off of a clean clone of commit abd922a, the current RTL and flow
+(`runs/signoff_run39.rst`), and `runs/signoff.csv` holds the figures that it
+recorded for `tso` and `tso_eco`. Later commits change the bench and the
+documents only. Timing through the memories rests on their typical views with
+a 10% derate, and power and IR drop on the memories' estimated power, so those
+figures are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| 64 KB PSP send, first input beat to last output beat | at most 1,160 cycles | 1,142 | run 36, 17d1b3b |
-| First output beat after a send's first input beat | at most 14 cycles | 10 to 13 over the sign-off bench's runs, and 10 with the source idle after the first beat (`first_idle`); a TLS retransmission, or the first send of a flow, that waits for an earlier TLS send of its resync set in the record tracker can exceed it (open) | run 36, 17d1b3b; `make bench-probes` in the CI trial of dc11723 |
-| One beat per cycle out | sustained, `SEND_SLOTS` 6 to 12 | 100 output beats per 100 cycles in every rate run of the sign-off bench, and at 6, 8 and 12 slots in the rate runs; 51 for one-beat sends that all use one context bank and 77 to 80 for one-beat and two-beat sends alternating in one bank, the single-port bound (open); 25 and 50 for TLS sends of two and four beats whose records hold zeros (`tls_plain_rate`, open); 88 and 91 where one-beat sends follow plain sends of three to five short segments (`short_multi`, open) | run 36, 17d1b3b; `make bench-rates` and `bench-misses` in the CI trial of dc11723 |
-| Listed misses | none | `tls_plain_rate` and `short_multi` (`make bench-misses`, open, `signoff/pending`) | dc11723 |
-| Cells | about 50,000 in the plan; derived by unit in the specification's Size section | 112,497 synthesized cells by sign-off's count, 138,517 logic cells placed | run 36, 17d1b3b |
-| Utilization | 52% at the start | 52.1% at the freeze of the outline; 61.5% routed | run 16; run 36, 17d1b3b |
-| Core clock, base | 980 ps | sign-off: setup -23.0 ps slow, one endpoint (`dma_tdata[37]` into the ingress's `ready_q`, open), +222.7 ps fast; hold +12.7 ps slow, +4.6 ps fast. Run 33: setup +45.0 ps, hold +1.9 ps | run 36, 17d1b3b; run 33, 2d91370 |
-| Core clock, ECO | 940 ps, WNS and hold at or above zero at every corner | no verdict for the mended RTL: run 33's ECO sign-off passed `slack` at 0.94 ns and was stopped in its timing audit; the RTL of 18d402c had setup +28.1 ps and hold +7.4 ps (run 32) | run 33, 2d91370; run 32, 682d7d9 |
-| ECO rounds | at most 5% of instances touched; each round proven equivalent | run 33: nothing to fix (setup +16.5 ps, hold +1.5 ps at 0.94 ns on the router's wires), 0 cells touched, each netlist proven equivalent; run 36: round 1 resized 47 cells and moved 11 (0.03%), equivalent, and took the worst path from -58.8 to -42.2 ps at 0.94 ns, short of zero (open) | run 33, 2d91370, `runs/eco_rounds.rst`; run 36, 17d1b3b |
-| SLVT share | at most 32% of cells | 10.3% | run 36, 17d1b3b |
-| I/O budgets | base: DMA 343 ps, crypto 392 ps, completions 490 ps, AHB-Lite 1.0 ns; ECO: 329, 376, 470 ps and 1.0 ns | base: missed by 23.0 ps on one DMA input path into `ready_q` (open), every other port met | run 36, 17d1b3b |
-| SRAM power assumptions | estimates: 1.5 mW a context or header bank, 0.8 mW a resync bank, 0.6 mW an output buffer bank; typical-only views with a 10% derate | used by sign-off's power (165.9 mW at 0.98 ns, 116.9 mW of it in the memories) and IR drop | run 36, 17d1b3b |
-| Routing | no overflow, no DRC | router: no fault, sign-off's routing passed; global-route overflow 1,245 tracks (open); the layout of fd20c7d stopped in detailed routing with 304 faults (run 34) | run 36, 17d1b3b; run 34 |
-| DRC, LVS | clean | drc passed (0 judged markers on 168 of 840 windows), lvs passed | run 36, 17d1b3b |
-| Static IR drop | at most 3% per rail | 2.06% on the worse rail | run 36, 17d1b3b |
-| Line and branch coverage | at least 90% | 98.2% and 98.3% | run 36, 17d1b3b |
-| Mutants caught | 26 of 30, 14 of 20 in control | run 36's bench: 13 of 20 in control, below the bar; with the bench of dc11723: 30 of 30 and 15 of 20 (`signoff run --only mutants`); seeds 2 and 3 were last drawn on the RTL of 18d402c (seed 3 below the bar, open, `runs/mutants.rst`) | run 36, 17d1b3b; dc11723 |
-| Clock skew over all registers | 75 ps, derived in the specification's Clocking section (60 ps in the plan) | 50.7 ps slow on sign-off's wires; port registers within 24.8 ps of the mean against 30 ps | run 36, `scripts/check_clocks.tcl` |
-| Sign-off at 980 ps | SIGNOFF PASS | **SIGNOFF FAIL tso**: 26 checks passed, `slack` and `mutants` failed (open); run 33 of 2d91370: **SIGNOFF PASS tso**, 28 checks passed | run 36, 17d1b3b; run 33, 2d91370 |
-| Sign-off at 940 ps | SIGNOFF PASS for `tso_eco` | no verdict for the mended RTL; the RTL of 18d402c: SIGNOFF OPEN `tso_eco`, 28 checks passed and `frozen` open under its tool row (run 32) | run 32, 682d7d9 |
-| GDS of both revisions | built | built by `make finish` and `make eco` | run 36 |
-| ECO scripts | readable Tcl rounds on the routed database | `eco/round_1.tcl` (functional mode at 0.94 ns) and `eco/round_2.tcl` (shift mode), run by `make eco` | runs 33 and 36 |
-| Hand-off views | built for each revision | built and checked from runs 31 and 32 (RTL 18d402c); not yet from the mended RTL | runs 31 and 32 |
+| 64 KB PSP send, first input beat to last output beat | at most 1,160 cycles | 1,142 | run 39, abd922a |
+| First output beat after a send's first input beat | at most 14 cycles | 10 by sign-off's figure, and 10 with the source idle after the first beat (`first_idle`); a TLS retransmission, or the first send of a flow whose last send the engine no longer holds, that waits for an earlier TLS send of its resync set in the record tracker can exceed it (open) | run 39, abd922a; `make bench-probes` in the CI trial of 9b1ed9a |
+| One beat per cycle out | sustained, `SEND_SLOTS` 6 to 12 | 100 output beats per 100 cycles in every rate run of the sign-off bench, and at 6, 8 and 12 slots in the rate runs; 51 for one-beat sends that all use one context bank and 77 to 80 for one-beat and two-beat sends alternating in one bank, the single-port bound (open); 25 and 50 for TLS sends of two and four beats whose records hold zeros (`tls_plain_rate`, open); 88 and 91 where one-beat sends follow plain sends of three to five short segments (`short_multi`, open) | run 39, abd922a; `make bench-rates` in the CI trial of 9b1ed9a; `make bench-misses` on 5cb8d9d |
+| Listed misses | none | `tls_plain_rate` and `short_multi` (`make bench-misses`, open, `signoff/pending`) | 5cb8d9d |
+| Cells | about 50,000 in the plan; derived by unit in the specification's Size section | 113,309 synthesized cells by sign-off's count, 140,592 logic cells placed | run 39, abd922a |
+| Utilization | 52% at the start | 52.1% at the freeze of the outline; 61.5% routed | run 16; run 39, abd922a |
+| Core clock, base | 980 ps | sign-off: setup +33.1 ps slow, +237.6 ps fast; hold +19.6 ps slow, +8.1 ps fast | run 39, abd922a |
+| Core clock, ECO | 940 ps, WNS and hold at or above zero at every corner | sign-off: setup +19.3 ps slow, +218.8 ps fast; hold +19.6 ps slow, +8.1 ps fast | run 39, abd922a |
+| ECO rounds | at most 5% of instances touched; each round proven equivalent | round 1 resized 3 cells (0.00% of 140,616 instances), routed 7 nets again and took setup at 0.94 ns from -6.6 to +4.1 ps on the router's wires, hold +8.1 ps; round 2 (shift mode) found nothing to fix; each netlist proven equivalent | run 39, abd922a, `runs/signoff_run39.rst` |
+| SLVT share | at most 32% of cells | 9.7% | run 39, abd922a |
+| I/O budgets | base: DMA 343 ps, crypto 392 ps, completions 490 ps, AHB-Lite 1.0 ns; ECO: 329, 376, 470 ps and 1.0 ns | base: every port met; ECO: every port met | run 39, abd922a |
+| SRAM power assumptions | estimates: 1.5 mW a context or header bank, 0.8 mW a resync bank, 0.6 mW an output buffer bank; typical-only views with a 10% derate | used by sign-off's power (164.9 mW at 0.98 ns, 116.9 mW of it in the memories) and IR drop | run 39, abd922a |
+| Routing | no overflow, no DRC | router: no fault, sign-off's routing passed; global-route overflow 2,728 tracks (open); four earlier layouts stopped in detailed routing at the memories' pin edges, before the keep-outs (runs 34 and 37B to 37D) | run 39, abd922a |
+| DRC, LVS | clean | drc passed (0 judged markers on 168 of 840 windows), lvs passed; run 38 had failed lvs on n-wells cut off by the keep-outs, mended in abd922a | run 39, abd922a; run 38 |
+| Static IR drop | at most 3% per rail | 1.94% on the worse rail | run 39, abd922a |
+| Line and branch coverage | at least 90% | 98.2% and 98.3% | run 39, abd922a |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 14 of 20 in control, at the bar; later bench cases catch two of the six survivors, shown on copies of the RTL (`runs/mutants.rst`); seeds 2 and 3 were last drawn on the RTL of 18d402c (seed 3 below the bar, open) | run 39, abd922a |
+| Clock skew over all registers | 75 ps, derived in the specification's Clocking section (60 ps in the plan) | 64.8 ps slow on sign-off's wires; port registers within 33.4 ps of the mean late arrival against 30 ps (own check fails, open), 29.7 ps by sign-off's measure | run 39, `scripts/check_clocks.tcl` |
+| No control output unknown after reset | four-state simulation of RTL and netlist | RTL passes; the final netlist fails, `dma_tready` unknown while the DMA data is unknown (open) | run 39, abd922a; CI trial of 9b1ed9a |
+| Scan shift through every chain | every chain | 16 chains, 33,137 flops, passed as traced and in the shift simulation | run 39, abd922a |
+| Sign-off at 980 ps | SIGNOFF PASS | **SIGNOFF PASS tso**, 28 checks passed | run 39, abd922a |
+| Sign-off at 940 ps | SIGNOFF PASS for `tso_eco` | **SIGNOFF PASS tso_eco**, 29 checks passed, `frozen` 10 of 10 | run 39, abd922a |
+| GDS of both revisions | built | built by `make finish` and `make eco` | run 39 |
+| ECO scripts | readable Tcl rounds on the routed database | `eco/round_1.tcl` (functional mode at 0.94 ns) and `eco/round_2.tcl` (shift mode), run by `make eco` | run 39 |
+| Hand-off views | built for each revision | built and checked from both revisions of run 39 by `make handoff` | run 39, abd922a |
 | Release 1.0 | `signoff run --release` on both revisions; tag `v1.0` after a `make signoff` of the tagged commit | not run and not tagged: the release bars allow nothing open, and the items of `signoff/pending` are open | |
 
 The routed picture above, `doc/tso_units.png` (the cells coloured by unit,
 with the macros) and `doc/tso_congestion.png` (the overflow of the final
-global route, at the pin edges of the memories) are of run 36's base layout,
-drawn by the scripts of `make pictures-routed` from that run's DEF, and
-`doc/tso_placed.png` is the placement of run 30.
+global route, over resync way 0 and at the pin edges of the memories) are of
+run 39's base layout, drawn by the scripts of `make pictures-routed` from that
+run's DEF, and `doc/tso_placed.png` is the placement of run 30.
 
 ## Use
 
