@@ -336,10 +336,10 @@ Cell count          113,333 cells in synthesis for the RTL frozen at cb02814
                     (140,592 routed in run 39), against the plan's estimate of
                     about 50,000. The output buffer's metadata queue could be
                     a memory.
-Mutants             The default draw catches 30 of 30, and 14 of 20 control
-                    mutants, at the bar. Later bench cases catch two of the
-                    six survivors, and the other four act on states that no
-                    bench run reaches.
+Mutants             The default draw caught 30 of 30, and 14 of 20 control
+                    mutants, at the bar. With two later bench cases it
+                    catches 16 of 20, and the other four act on states that
+                    no bench run reaches.
 ECO revision        Its first round resized three cells (setup from -6.6 to
                     +4.1 ps at 0.94 ns on the router's extracted wires), and
                     its second found nothing to fix.

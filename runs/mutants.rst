@@ -257,6 +257,6 @@ The four survivors left, and why no test catches them:
   from decode on, as noted for the seed-3 draw, so this is a measurement
   backed by reasoning, not a proof.
 
-The draw itself was not run again, because the mutants check takes the
-machine for about 50 minutes. With the two catches it should reach 16 of 20
-in control if it draws the same mutants.
+With the two cases, ``signoff run signoff/tso.toml --only
+lock,design,bench,coverage,mutants -j 6`` on 25ee4d5 drew the same mutants and
+caught 30 of 30, and 16 of 20 in control; the four survivors above remain.

@@ -62,8 +62,8 @@ slots' entry select (two mutants), admission's peek (``~ready_q`` inverted),
 the port count's first group (``last_group[0]`` stuck at 1) and the payload
 queue's shift (``beat_pops == 1`` stuck at 0). After the run the bench gained
 cases that catch the peek and group-0 mutants, shown on copies of the RTL, and
-the other four act on states that no run reaches (``mutants.rst``). The draw
-was not run again with them.
+the other four act on states that no run reaches (``mutants.rst``). With
+them the same draw catches 16 of 20 in control (25ee4d5).
 
 Own checks
 ----------

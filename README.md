@@ -62,7 +62,7 @@ figures are estimates.
 | DRC, LVS | clean | drc passed (0 judged markers on 168 of 840 windows), lvs passed; run 38 had failed lvs on n-wells cut off by the keep-outs, mended in abd922a | run 39, abd922a; run 38 |
 | Static IR drop | at most 3% per rail | 1.94% on the worse rail | run 39, abd922a |
 | Line and branch coverage | at least 90% | 98.2% and 98.3% | run 39, abd922a |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 14 of 20 in control, at the bar; later bench cases catch two of the six survivors, shown on copies of the RTL (`runs/mutants.rst`); seeds 2 and 3 were last drawn on the RTL of 18d402c (seed 3 below the bar, open) | run 39, abd922a |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 14 of 20 in control, at the bar; with two later bench cases the same draw catches 16 of 20, and the other four survivors act on states that no bench run reaches (`runs/mutants.rst`); seeds 2 and 3 were last drawn on the RTL of 18d402c (seed 3 below the bar, open) | run 39, abd922a; `signoff run --only mutants` on 25ee4d5 |
 | Clock skew over all registers | 75 ps, derived in the specification's Clocking section (60 ps in the plan) | 64.8 ps slow on sign-off's wires; port registers within 33.4 ps of the mean late arrival against 30 ps (own check fails, open), 29.7 ps by sign-off's measure | run 39, `scripts/check_clocks.tcl` |
 | No control output unknown after reset | four-state simulation of RTL and netlist | RTL passes; the final netlist fails, `dma_tready` unknown while the DMA data is unknown (open) | run 39, abd922a; CI trial of 9b1ed9a |
 | Scan shift through every chain | every chain | 16 chains, 33,137 flops, passed as traced and in the shift simulation | run 39, abd922a |
