@@ -1040,7 +1040,8 @@ admission estimates and stall count, as their sections describe. Their first
 layout missed 0.98 ns on one path from the DMA port into admission (run record
 Sign-off run 36), and the next ready is now selected by the port beat's record
 count last, without a change of any cycle at the ports. The RTL is frozen
-again at commit cb02814, and its layout with the flow of abd922a is signed off
-at both clocks in run 39 (run records Layouts for the port path into
-admission's ready register, and Sign-off runs 38 and 39).
+again at commit cb02814, and its layout with the flow of abd922a passes the
+sign-off command at both clocks in run 39 and fails two of the project's own
+checks (run records Layouts for the port path into admission's ready register,
+and Sign-off runs 38 and 39).
 The figures of the Size section's table are still those of 18d402c.

@@ -11,7 +11,8 @@ base revision and 0.94 ns after the timing ECO.
 
 ![tso after routing, run 39](doc/tso_routed.png)
 
-**Status: both revisions signed off, with two own checks open.** Sign-off run
+**Status: not signed off. Sign-off run 39 gives SIGNOFF PASS for both
+revisions, and two of the project's own checks fail (`signoff/pending`).** Run
 39, a clean clone of abd922a, ended **SIGNOFF PASS tso** at 0.98 ns and, after
 a first ECO round that resized three cells, **SIGNOFF PASS tso_eco** at 0.94 ns
 (`runs/signoff_run39.rst`). The RTL, frozen at cb02814, carries the mends of
