@@ -51,7 +51,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # dma send stream
 set dma_inputs [get_ports {dma_tvalid dma_tdata[*] dma_tkeep[*] dma_tlast dma_tuser[*]}]
 set_input_delay -max [expr {329 + $dma_share}] {*}$core_edge $dma_inputs
-set_input_delay -min 0 {*}$core_edge $dma_inputs
+# the dma inputs reach the input register through no logic, and their hold is repaired with 10 ps
+# more in hand: a layout of run 40 left dma_tdata[337] at +1.8 ps at the fast corner on the router's
+# wires, where sign-off had read run 36's fast-corner hold 4 ps below the router's figure
+set_input_delay -min -10 {*}$core_edge $dma_inputs
 set_output_delay -max [expr {329 + $tree_share}] {*}$core_edge [get_ports dma_tready]
 set_output_delay -min 0 {*}$core_edge [get_ports dma_tready]
 
