@@ -224,7 +224,7 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: test model-test bench-signoff xcheck xcheck-netlist scan-shift model signoff-checks
 
-test: model-test model bench-signoff bench-probes bench-rates xcheck ci-flow
+test: model-test model bench-signoff bench-probes bench-rates xcheck ci-flow xcheck-netlist
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model

@@ -197,6 +197,7 @@ module tso_ingress #(
   logic [10:0]        next_index;
   logic [1:0]         next_skip;
   logic [2:0]         port_count;
+  logic               count_used;
   logic [3:0][3:0]    full_case;
   logic [6:0]         stall_sum;
   logic               last_pending;
@@ -832,7 +833,11 @@ module tso_ingress #(
     end
   end
 
-  // the last beat on the port
+  // the last beat on the port. Its count selects the next ready only for a later beat of a TLS send
+  // that is not clean, and is held at zero elsewhere so that unknown data beyond dma_tkeep or on an
+  // idle port can't make the ready unknown in the gates
+  assign count_used = dma_tvalid & ~expect_first & (mode == MODE_TLS) & ~cur_clean;
+
   always_comb begin
     for (int k = 0; k < 60; k++) begin
       short_lane[k] = (dma_tdata[8*(k+3) +: 8] == 8'd0) & (dma_tdata[8*(k+4) +: 8] < 8'd59);
@@ -842,9 +847,9 @@ module tso_ingress #(
       carry_short[k] = (dma_tdata[8*(k-1) +: 8] == 8'd0) & (dma_tdata[8*k +: 8] < 8'd59);
     end
     for (int j = 0; j < 15; j++) begin
-      last_group[j] = |(short_lane[4*j +: 4] & last_payload[4*j +: 4]);
+      last_group[j] = count_used & |(short_lane[4*j +: 4] & last_payload[4*j +: 4]);
     end
-    last_group[15] = beyond & |carry_short;
+    last_group[15] = count_used & beyond & |carry_short;
   end
 
   assign port_count = count_groups(last_group);

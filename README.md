@@ -84,7 +84,7 @@ run's DEF, and `doc/tso_placed.png` is the placement of run 30.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model tests, the Murphi models, the sign-off bench with mutants, the probes, the rate runs at 6, 8 and 12 send slots, the four-state reset check, and the flow through global placement with its checks; `TEST_JOBS` sets the parallel jobs of the bench and its builds (CI gives it the machine's cores), `NUM_CORES` those of the layout |
+| `make test` | the test command: model tests, the Murphi models, the sign-off bench with mutants, the probes, the rate runs at 6, 8 and 12 send slots, the four-state reset check of the RTL and of the synthesized netlist, and the flow through global placement with its checks; `TEST_JOBS` sets the parallel jobs of the bench and its builds (CI gives it the machine's cores), `NUM_CORES` those of the layout |
 | `make synth`, `floorplan`, `global-place`, `place`, `reports`, `picture` | the flow stage by stage; each stage is redone only when its inputs' content changes |
 | `make model` | the Murphi models of the context pipeline and the send exchange (in `make test`) |
 | `make scan-shift` | a shift through every scan chain of the placed netlist |
