@@ -754,13 +754,18 @@ module tso_ingress #(
     end
   end
 
+  // The count of the beat on the port selects the next ready only for a later beat of a TLS send that
+  // is not clean. It is held at zero elsewhere, so that unknown data beyond dma_tkeep or on an idle
+  // port can't make the ready unknown in the gates.
+  assign count_used = dma_tvalid & ~expect_first & (mode == MODE_TLS) & ~cur_clean;
+
   // payload lanes of a first beat on the port
   assign first_end = port_hlen[5:0] + port_plen[5:0] + 6'd63;
 
   always_comb begin
     for (int k = 0; k < 60; k++) begin
       first_lane[k] = (port_hlen[7:6] == 2'd0) & (6'(k) >= port_hlen[5:0]);
-      last_payload[k] = later_lane[k] & (6'(k + 4) <= cur_end);
+      last_payload[k] = count_used & later_lane[k] & (6'(k + 4) <= cur_end);
     end
   end
 
@@ -833,11 +838,7 @@ module tso_ingress #(
     end
   end
 
-  // the last beat on the port. Its count selects the next ready only for a later beat of a TLS send
-  // that is not clean, and is held at zero elsewhere so that unknown data beyond dma_tkeep or on an
-  // idle port can't make the ready unknown in the gates
-  assign count_used = dma_tvalid & ~expect_first & (mode == MODE_TLS) & ~cur_clean;
-
+  // the last beat on the port
   always_comb begin
     for (int k = 0; k < 60; k++) begin
       short_lane[k] = (dma_tdata[8*(k+3) +: 8] == 8'd0) & (dma_tdata[8*(k+4) +: 8] < 8'd59);
@@ -847,7 +848,7 @@ module tso_ingress #(
       carry_short[k] = (dma_tdata[8*(k-1) +: 8] == 8'd0) & (dma_tdata[8*k +: 8] < 8'd59);
     end
     for (int j = 0; j < 15; j++) begin
-      last_group[j] = count_used & |(short_lane[4*j +: 4] & last_payload[4*j +: 4]);
+      last_group[j] = |(short_lane[4*j +: 4] & last_payload[4*j +: 4]);
     end
     last_group[15] = count_used & beyond & |carry_short;
   end
