@@ -255,9 +255,10 @@ endef
 # tls_between has no probe, and runs here because sign-off's bench takes no more than twelve runs.
 # paused_input feeds its long sends with pauses and holds the first beat of the send behind each to
 # the limit. In multi_stream and one_multi every send must follow the one before without an idle
-# output cycle. first_idle holds every send whose source idles after its first beat to the first-beat bound
+# output cycle. first_idle holds every send whose source idles after its first beat to the first-beat bound.
+# In resync_wait, TLS sends that wait for their resync set keep one output beat per cycle
 PROBE_RUNS := one_beat ctx_host ctx_reset tls_follow tls_between tls_host resync_gap tls_pause \
-  follow_queued resync_host paused_input multi_stream one_multi first_idle
+  follow_queued resync_host paused_input multi_stream one_multi first_idle resync_wait
 
 bench-probes:
 	$(call bench_build,build/bench/probes,-DTSO_TB_PROBES)

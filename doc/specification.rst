@@ -82,12 +82,16 @@ Signal          Width Meaning
 =============== ===== =======================================================================
 
 The metadata in ``sc_tuser`` keeps ``H`` and ``s`` for such a segment too. The
-back end reads the segment's payload from the head payload word onward. It
-releases every word whose last lane the segment used. A word that the segment
-ends inside is kept for the next segment, except after the last segment of a
-send, which releases it too. The back end pulses ``beat_out`` for each beat
-that leaves on ``cry_*``, so that the front end can count the beats it has
-committed and not yet delivered.
+back end reads the segment's payload from the head payload word onward. A beat
+goes out once the words it reads are in the assembly. That is the head word
+alone for a beat that takes it as its high word only, for a beat that ends the
+segment's payload inside it, and for payload that is not rotated (segment 0
+behind a template of 64 or 128 bytes), and the head word and the next one
+otherwise. The back end releases every word whose last lane the segment used.
+A word that the segment ends inside is kept for the next segment, except after
+the last segment of a send, which releases it too. The back end pulses
+``beat_out`` for each beat that leaves on ``cry_*``, so that the front end can
+count the beats it has committed and not yet delivered.
 
 The segment assembly holds three payload words. A PSP header is 16 bytes
 longer than its template, so for templates of 49 to 64 bytes (and 113 to 128)

@@ -2204,6 +2204,46 @@ def case_first_idle():
     return case
 
 
+def case_resync_wait():
+    # TLS sends that wait for their resync set right behind a new TLS send of another flow of the set, in
+    # records of 16,000 bytes, so that no beat holds a record boundary. In each turn a new send of the
+    # waiting flow comes first, after plain sends have taken the slot of its flow's last send, and then a
+    # retransmission that hits a planted entry, two to five cycles after the next new send of the other
+    # flow. Three in eight of the waiting sends have a 64-byte template, and the others 54 to 128 bytes.
+    case = Case("resync_wait", 47, junk=True)
+    rng = case.rng
+    lead = quiet_tls(case, 1660, key_index=0x2b0)
+    flow = quiet_tls(case, 1660 + 256, key_index=0x2b1)
+    plain = [Flow(case, 1670 + k, MODE_TCP, mss=1448, options="none") for k in range(8)]
+    case.add_resync(1660 % 256, 0, resync_entry(flow.number, flow.next_seq - 100, 16000, 1))
+    start = flow.next_seq
+    case.send(flow, 600)
+    lengths = [64, 64, 64, 54, 66, 74, 96, 128]
+    for turn in range(40):
+        case.gap(24)
+        case.send(flow, rng.randint(1, 40))
+        case.gap(4)
+        for k in range(8):
+            case.send(plain[k], 10)
+        case.gap(24)
+        case.send(lead, rng.randint(100, 250))
+        length = lengths[turn % len(lengths)]
+        plen = 86 if turn < 8 else rng.randint(65, 200)
+        result = case.send(flow, plen, template_length=length)
+        assert result.status == STATUS_SENT and not result.retransmission
+
+        case.gap(24)
+        case.send(lead, rng.randint(100, 250))
+        case.gap(1 + turn % 4)
+        plen = rng.randint(65, 200)
+        seq = (start + rng.randrange(600 - plen)) & MASK32
+        length = lengths[(turn + 3) % len(lengths)]
+        result = case.send(flow, plen, seq=seq, template_length=length)
+        assert result.status == STATUS_SENT and result.retransmission
+    assert record_state(case, flow.number)[0] < 15900 and record_state(case, lead.number)[0] < 15900
+    return case
+
+
 def case_tls_host():
     # A new TLS send in records of a few bytes, which hold the tracker back, and the next new send of its
     # flow right behind it, which starts from the record state that the first one left. The host rewrites
@@ -2548,6 +2588,7 @@ CASES = [
     case_follow_queued,
     case_resync_host,
     case_first_idle,
+    case_resync_wait,
     case_tls_host,
     case_paused_input,
     case_multi_stream,

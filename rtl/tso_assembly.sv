@@ -43,6 +43,7 @@ module tso_assembly (
   logic new_at_last;
   logic new_words_zero;
   logic new_words_one;
+  logic new_aligned;
 
   // segment in progress
   logic active;
@@ -54,6 +55,7 @@ module tso_assembly (
   logic [8:0] seg_last_beat;
   logic [5:0] seg_last_lane;
   logic [5:0] seg_amount;
+  logic seg_aligned;
   logic seg_head_only;
   logic seg_release;
   logic [8:0] seg_beat;
@@ -83,6 +85,7 @@ module tso_assembly (
   logic at_last;
   logic in_payload;
   logic head_only_now;
+  logic aligned_now;
   logic words_zero;
   logic words_one;
   logic pop_lo;
@@ -140,6 +143,7 @@ module tso_assembly (
   assign new_head_only = sc_shift < sc_hlen[5:0];
   assign new_release = sc_last | (new_span[5:0] == 6'd0);
   assign new_amount = sc_shift - sc_hlen[5:0];
+  assign new_aligned = sc_shift == sc_hlen[5:0];
   assign new_word_total = new_span[14:6] + {8'd0, new_span[5:0] != 6'd0};
 
   // the same for the first beat, written as compares so that they stay shallow
@@ -170,6 +174,7 @@ module tso_assembly (
   assign at_last = active ? seg_at_last : new_at_last;
   assign in_payload = active ? seg_in_payload : new_in_payload;
   assign head_only_now = at_first_payload & (active ? seg_head_only : new_head_only);
+  assign aligned_now = active ? seg_aligned : new_aligned;
   assign words_zero = active ? (seg_word == seg_word_total) : new_words_zero;
   assign words_one = active ? (seg_word + 9'd1 == seg_word_total) : new_words_one;
 
@@ -183,7 +188,9 @@ module tso_assembly (
 
   // the head word is the low word, except in a first payload beat that starts below
   // the header end, which takes the head word as its high word only
-  assign words_ok = ~in_payload | word_avail[1] | ((word_avail == 2'd1) & (head_only_now | words_zero));
+  // A beat of unrotated payload (amount 0) reads the low word alone, as segment 0 behind a
+  // template of 64 or 128 bytes does, so it needs no second word.
+  assign words_ok = ~in_payload | word_avail[1] | ((word_avail == 2'd1) & (head_only_now | words_zero | aligned_now));
   assign pop_lo = in_payload & ~head_only_now & (~words_zero | cur_release);
   assign pop_hi = in_payload & at_last_payload & words_one & cur_release;
   assign pops = {1'b0, pop_lo} + {1'b0, pop_hi};
@@ -213,6 +220,7 @@ module tso_assembly (
       seg_last_beat <= new_end[14:6];
       seg_last_lane <= new_end[5:0];
       seg_amount <= new_amount;
+      seg_aligned <= new_aligned;
       seg_head_only <= new_head_only;
       seg_release <= new_release;
       seg_word_total <= new_word_total;

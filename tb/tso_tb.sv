@@ -3164,12 +3164,40 @@ module tso_tb;
     report_first_beat();
   endtask
 
+  // TLS sends that wait for their resync set behind a new send of another flow of the set, new ones first
+  // and then retransmissions taken two to five cycles after that send. No beat holds a record boundary,
+  // so every send's output runs at one beat per cycle once it has started.
+  task automatic test_resync_wait();
+    tb_case c;
+    int measured;
+    int paused;
+    c = load_case("resync_wait");
+    run_case(c);
+    check_spacing(c);
+    measured = 0;
+    paused = 0;
+    foreach (c.sends[s]) begin
+      if (c.out_beat_count(s) < 2 || out_first[s] < 0)
+        continue;
+      measured++;
+      if (out_last[s] - out_first[s] + 1 > c.out_beat_count(s))
+        paused++;
+    end
+    $display("FIGURE resync_wait_paused_sends %0d", paused);
+    if (measured == 0)
+      fail($sformatf("%s: no send of two output beats or more was delivered", c.name));
+    else if (paused > 0)
+      fail($sformatf("%s: the output of %0d of %0d sends paused after it had started", c.name, paused, measured));
+    report_first_beat();
+  endtask
+
   // one process a test, so that no simulator function grows too large
-  string test_names [30] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
+  string test_names [31] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
                               "fabric_reset", "random", "tls_rate", "psp_rate", "bank_rate", "rates",
                               "bank_mix", "ctx_host", "tls_follow", "ctx_reset", "tls_between", "resync_gap",
                               "tls_pause", "follow_queued", "resync_host", "first_idle", "tls_host",
-                              "paused_input", "multi_stream", "one_multi", "tls_plain_rate", "short_multi"};
+                              "paused_input", "multi_stream", "one_multi", "tls_plain_rate", "short_multi",
+                              "resync_wait"};
   int    test_code = 0;
   int    test_seed = 1;
   bit    test_finished = 0;
@@ -3204,6 +3232,7 @@ module tso_tb;
   initial begin wait (test_code == 28); test_one_multi(); test_finished = 1; end
   initial begin wait (test_code == 29); test_tls_plain_rate(); test_finished = 1; end
   initial begin wait (test_code == 30); test_one_multi("short_multi"); test_finished = 1; end
+  initial begin wait (test_code == 31); test_resync_wait(); test_finished = 1; end
 
   initial begin
     int seed;
