@@ -256,8 +256,11 @@ endef
 # paused_input feeds its long sends with pauses and holds the first beat of the send behind each to
 # the limit. In multi_stream and one_multi every send must follow the one before without an idle
 # output cycle. first_idle holds every send whose source idles after its first beat to the first-beat bound
+# long_follow puts templates over 64 bytes behind multi-segment sends without an idle output cycle. In
+# wait_idle each retransmission waits for its resync set with its source idle after the first beat, and
+# must still meet the first-beat bound
 PROBE_RUNS := one_beat ctx_host ctx_reset tls_follow tls_between tls_host resync_gap tls_pause \
-  follow_queued resync_host paused_input multi_stream one_multi first_idle
+  follow_queued resync_host paused_input multi_stream one_multi first_idle long_follow wait_idle
 
 bench-probes:
 	$(call bench_build,build/bench/probes,-DTSO_TB_PROBES)

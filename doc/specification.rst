@@ -357,7 +357,8 @@ Cycle Stage
 9-10  output skid register, ``cry_tvalid`` high
 ===== ==============================================================================
 
-A template longer than 64 bytes adds one cycle. A first segment of two output
+A template longer than 64 bytes adds one cycle when the send starts decode with
+its second beat (below). A first segment of two output
 beats (template, payload and, for PSP, 32 bytes of header and trailer together
 128 bytes at most) leaves at once, because the engine launches the send's
 second segment in the cycle that loads the send, from the stage 4 values. When
@@ -387,15 +388,17 @@ output beat is formed from it alone (see Internal interfaces). A send whose
 source pauses after its first beat therefore meets the bound of 14 cycles when
 its template has 64 bytes or less.
 
-A longer template normally starts decode with its second beat. When the second
-beat was not offered in the cycle after the first while the port was ready, the
-send starts decode from the first beat alone, in the same cycle as with both
-beats back to back, provided that its sequence number lies in that beat (IPv4,
-IPv6 without VLAN tags and PSP over IPv4) and that it needs no resync wait (see
-Admission). The other templates (IPv6 with VLAN tags, PSP over IPv6) wait for
-the second beat, because the first output beat needs the sequence number. If
-the second beat reaches the input register only as the send enters stage 2 or
-later, the first segment goes to the back end as two commands. The first is the
+A longer template whose sequence number lies in its first beat (IPv4, IPv6
+without VLAN tags and PSP over IPv4) starts decode from that beat alone, in the
+same cycle as a short template, when the port is ready for the second beat in
+the next cycle. Otherwise, and for a TLS send that must wait for its resync set
+(see Admission), the first beat is kept in the decode template register. The
+send then starts with its second beat, or from the first beat alone once the
+port has been ready without the source offering a beat. The other templates
+(IPv6 with VLAN tags, PSP over IPv6) start decode with the second beat, because
+the first output beat needs the sequence number. If the second beat reaches the
+input register only as a send that started from its first beat enters stage 2
+or later, the first segment goes to the back end as two commands. The first is the
 first beat alone. The second holds the rest and is launched once banks 2 and 3
 of the header store hold the template's upper half, which is written from the
 decode register in the cycle after the beat arrives. Such a send writes the
@@ -426,17 +429,17 @@ taken when the committed beats and its own beats come to 13 at most, the drain
 and its own beats to 14 at most, and either of them with the possible stall
 cycles (below) to 16 at most. The drain counts ten cycles, the latency, from a
 send's start, three more than the send needs when the output runs at one beat
-per cycle. One of those cycles lets a send whose template is longer than 64
-bytes, and whose first beat therefore comes a cycle later, follow the send
-ahead without an idle cycle. The other two take stall cycles without a margin,
-so the drain's threshold leaves room for two stall cycles and the committed
-beats' threshold, one lower, for three. Each further stall cycle lowers the
-threshold by one.
+per cycle. One of those cycles lets a send that starts decode with its second
+beat (see Pipeline), and whose first beat therefore comes a cycle later, be
+taken right behind the send ahead. The other two take stall cycles without a
+margin, so the drain's threshold leaves room for two stall cycles and the
+committed beats' threshold, one lower, for three. Each further stall cycle
+lowers the threshold by one.
 
 While the source owes a later beat of a started send (``dma_tvalid`` low), the
 drain does not run down, unless it exceeds the committed beats by more than the
 latency (10 cycles) plus one. A send taken right behind a send whose source
-pauses therefore still has its first beat within 14 cycles (10 cycles in the
+pauses therefore still has its first beat within 14 cycles (9 cycles in the
 ``paused_input`` run of ``make bench-probes``). The cost is that the output can
 idle for 4 to 14 cycles after such a send before the next send's first beat.
 
@@ -496,9 +499,10 @@ TLS send of its resync set may still write entries, however long ago that send
 was taken. The tracker passes the earlier send's words ahead of the back end,
 so only their record-boundary stalls delay the waiting send's first beat (see
 the interface's Ordering and rates section, where this is open). For a template
-over 64 bytes the same check is also made while the first beat is in the input
-register. A send that needs no wait there may start from that beat alone (see
-Pipeline), and the port is then not held.
+over 64 bytes whose sequence number lies in its first beat, the check is also
+made as that beat is taken, and a send that needs no wait starts from it (see
+Pipeline). The port is not held after that beat, and the second beat, when it
+starts the send, is checked again.
 
 Flow-context pipeline
 ---------------------

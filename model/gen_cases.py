@@ -2204,6 +2204,55 @@ def case_first_idle():
     return case
 
 
+def case_wait_idle():
+    # A new TLS send of 100 to 300 bytes behind a 54-byte template, in records of over 1,000 bytes, and
+    # right behind it a TLS retransmission of another flow of its resync set, with a template of 65 to 128
+    # bytes and 10 to 100 payload bytes, after whose first beat the source idles for 20 cycles. The
+    # retransmission hits the entry of the last record that a new send of its flow wrote earlier in the
+    # turn, and must wait for the first send to leave the tracker. In IPv4 and in IPv6 without VLAN tags
+    # its sequence number lies in its first beat, and in IPv6 with VLAN tags it does not.
+    case = Case("wait_idle", 47, junk=True)
+    rng = case.rng
+    lead = quiet_tls(case, 460, key_index=0x1e0)
+    flows = [Flow(case, 460 + 256 * (1 + k), MODE_TLS, vlan=k % 3, ipv6=k >= 3, mss=1448, options="none",
+                  key_index=0x1e1 + k, record=(0, 0, 7), records=lambda r: r.randint(20, 120)) for k in range(6)]
+    for turn in range(60):
+        flow = flows[turn % 6]
+        case.gap(40)
+        case.send(flow, rng.randint(100, 200))
+        seq, plen = flow.history[-1]
+        low = (seq - flow.stream.start) & MASK32
+        written = [(start, length) for start, length in flow.stream.records if low <= start + 4 < low + plen]
+        start, length = written[-1]
+        target = (flow.stream.start + rng.randrange(max(start, low), min(start + length + 5, low + plen))) & MASK32
+        case.gap(40)
+        case.send(lead, rng.randint(100, 300))
+        case.gap(0)
+        case.pause(20)
+        shortest = len(flow.template(target, 10, TCP_ACK))
+        result = case.send(flow, rng.randint(10, 100), seq=target, creq=True,
+                           template_length=rng.randint(max(65, shortest), 128))
+        assert result.status == STATUS_SENT and result.retransmission
+        assert (target - result.resync.offset - flow.stream.start) & MASK32 == start
+    return case
+
+
+def case_long_follow():
+    # Multi-segment plain sends of 2,000 to 9,000 bytes in segments of 500 to 1,460 bytes, each of a new
+    # flow, back to back in groups of ten after an idle spell. Every other send has a template of 65 to 128
+    # bytes in IPv4 with no, one or two VLAN tags, and the others have 54 bytes.
+    case = Case("long_follow", 48, junk=True)
+    rng = case.rng
+    flows = [Flow(case, 1800 + index, MODE_TCP, vlan=rng.randrange(3) if index % 2 == 1 else 0,
+                  mss=rng.randint(500, 1460), options="none") for index in range(80)]
+    for index, flow in enumerate(flows):
+        if index % 10 == 0:
+            case.gap(64)
+        length = rng.randint(max(65, 54 + 4 * len(flow.tags)), 128) if index % 2 == 1 else None
+        case.send(flow, rng.randint(2000, 9000), template_length=length)
+    return case
+
+
 def case_tls_host():
     # A new TLS send in records of a few bytes, which hold the tracker back, and the next new send of its
     # flow right behind it, which starts from the record state that the first one left. The host rewrites
@@ -2556,6 +2605,8 @@ CASES = [
     case_tls_plain_rate,
     case_tls_plain_mix,
     case_tls_slots,
+    case_wait_idle,
+    case_long_follow,
 ]
 
 

@@ -110,9 +110,9 @@ module tso_ingress #(
   // cycles fit without a margin
   localparam int STALL_SLACK = 3;
 
-  // A send with a template over 64 bytes has its first beat a cycle later than others. The drain may
-  // therefore come to one more than THRESHOLD, a cycle taken from the slack, so that such a send follows
-  // the one ahead without an idle cycle.
+  // A send that starts decode with its second beat has its first beat a cycle later than others. The
+  // drain may therefore come to one more than THRESHOLD, a cycle taken from the slack, so that such a
+  // send is taken right behind the one ahead.
   localparam int DRAIN_THRESHOLD = THRESHOLD + 1;
 
   // input register
@@ -130,6 +130,7 @@ module tso_ingress #(
   logic               cur_single;
   logic               cur_invalid;
   logic               cur_long;
+  logic               cur_alone;
   logic               cur_started;
   logic               cur_keep;
   logic [SLOT_BITS-1:0] cur_slot;
@@ -230,6 +231,8 @@ module tso_ingress #(
   logic [SLOTS-1:0]   first_writers;
   logic [SLOTS-1:0][2:0] first_equal;
   logic [SLOTS-1:0]   first_continues;
+  logic [SLOTS-1:0]   first_far;
+  logic [SLOTS-1:0]   long_continues;
   logic [SLOTS-1:0]   later_hit;
   logic [SLOTS-1:0]   later_writers;
   logic               check_follows;
@@ -238,6 +241,10 @@ module tso_ingress #(
   logic               first_follows;
   logic               first_unless;
   logic               first_freed;
+  logic               long_follows;
+  logic               long_freed;
+  logic               port_seq_first;
+  logic               port_alone;
   logic               later_beside;
   logic               later_follows;
   logic               later_unless;
@@ -288,6 +295,7 @@ module tso_ingress #(
   logic               beat_start;
   logic               early_start;
   logic               early_ok;
+  logic               early_wait;
   logic               ready_before;
   logic               second_starts;
   logic               hit_any;
@@ -476,6 +484,7 @@ module tso_ingress #(
       cur_single <= port_single;
       cur_invalid <= port_invalid;
       cur_long <= ~port_invalid & (port_hlen > 8'd64);
+      cur_alone <= port_alone;
       cur_end <= port_low[5:0];
     end
   end
@@ -489,7 +498,7 @@ module tso_ingress #(
   assign plen = cur_desc[54:38];
 
   // the template is whole once its last template beat is in the input register
-  assign template_bytes = cur_long ? {in_data, d_template[511:0]} : {512'd0, in_data};
+  assign template_bytes = in_first ? {512'd0, in_data} : {in_data, d_template[511:0]};
 
   // template sequence number, at one of ten offsets
   assign seq_at = 8'd38 + {4'd0, vlan, 2'd0} + (ipv6 ? 8'd20 : 8'd0) + ((mode == MODE_PSP) ? 8'd8 : 8'd0);
@@ -522,17 +531,18 @@ module tso_ingress #(
 
   assign hit_any = |start_hit | queue_match;
 
-  // send start, once the template is complete
-  assign start_beat = cur_long ? (~in_first & (in_beat == 11'd1)) : in_first;
-  assign beat_payload = keep & ({9'd0, cur_long ? 2'd1 : 2'd0} >= {9'd0, hlen[7:6]});
+  // Send start, once the template is complete. A longer template starts from its first beat only while the
+  // port is ready for the second, so that the upper half reaches stage 2 in time unless the source pauses.
+  assign start_beat = cur_long ? (in_first ? cur_alone & ready_q : (in_beat == 11'd1)) : in_first;
+  assign beat_payload = keep & ({1'b0, ~in_first} >= hlen[7:6]);
 
   // a TLS send waits for its resync set as decided when its starting beat was taken
   assign beat_start = in_valid & ~cur_started & start_beat & ~resync_hold & (~beat_payload | queue_ready);
 
   // A template over 64 bytes whose second beat was not offered while the port was ready starts from the
-  // first beat alone, when the sequence number lies there. The terms that meet the port keep beat_start,
-  // since no beat is in the input register then.
-  assign early_start = held_valid & ~in_valid & ready_before & early_ok;
+  // first beat alone, when the sequence number lies there, once its resync wait is over. The terms that
+  // meet the port keep beat_start, since no beat is in the input register then.
+  assign early_start = held_valid & ~in_valid & ready_before & early_ok & ~(early_wait & set_busy);
   assign start = beat_start | early_start;
   assign start_keep = keep;
   assign start_last = in_last;
@@ -570,7 +580,7 @@ module tso_ingress #(
       d_seq <= cur_invalid ? 32'd0 : seq;
       d_single <= cur_single;
       d_beats <= cur_invalid ? 16'd0 : cur_beats;
-      d_early <= early_start;
+      d_early <= cur_long & in_first;
     end
   end
 
@@ -597,9 +607,9 @@ module tso_ingress #(
     end
   end
 
-  // beat 0 of a template over 64 bytes waits for beat 1 in the low half of the decode template
-  // register; the send before it has moved on to stage 2 by then
-  assign to_held = in_valid & in_first & cur_long;
+  // beat 0 of a template over 64 bytes that does not start from it waits for beat 1 in the low half of
+  // the decode template register; the send before it has moved on to stage 2 by then
+  assign to_held = in_valid & in_first & cur_long & ~(cur_alone & ready_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -611,22 +621,22 @@ module tso_ingress #(
     end
   end
 
-  // after an early start the next beat is the template's second beat, which fills the upper half
+  // after a start from the first beat the next beat is the template's second beat, which fills the upper half
   always_ff @(posedge clk) begin
     if (rst) begin
       upper_wait <= 1'b0;
       upper_ready <= 1'b0;
     end else begin
-      upper_wait <= early_start | (upper_wait & ~in_valid);
+      upper_wait <= (start & cur_long & in_first) | (upper_wait & ~in_valid);
       upper_ready <= upper_wait & in_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (to_held || (beat_start && !cur_long)) begin
+    if (to_held || (beat_start && in_first)) begin
       d_template[511:0] <= in_data;
     end
-    if ((beat_start && cur_long) || (upper_wait && in_valid)) begin
+    if ((beat_start && !in_first) || (upper_wait && in_valid)) begin
       d_template[1023:512] <= in_data;
     end
   end
@@ -978,7 +988,7 @@ module tso_ingress #(
     if (rst) begin
       second_starts <= 1'b0;
     end else if (taking_first) begin
-      second_starts <= ~port_invalid & (port_hlen > 8'd64);
+      second_starts <= ~port_invalid & (port_hlen > 8'd64) & ~port_alone;
     end else if (taking || early_start) begin
       second_starts <= 1'b0;
     end
@@ -1034,6 +1044,8 @@ module tso_ingress #(
                              dma_tdata[8*(40+4*k) +: 8], dma_tdata[8*(41+4*k) +: 8]} == slot_next[s];
       end
       first_continues[s] = |(first_equal[s] & first_at);
+      first_far[s] = {dma_tdata[471:464], dma_tdata[479:472], dma_tdata[487:480], dma_tdata[495:488]} == slot_next[s];
+      long_continues[s] = port_ipv6 ? first_far[s] : first_continues[s];
       later_hit[s] = follow_valid[s] & (slot_flow[s] == flow);
       later_writers[s] = slot_writer[s] & (slot_flow[s][7:0] == flow[7:0]);
     end
@@ -1046,6 +1058,13 @@ module tso_ingress #(
   assign first_follows = |(first_hit & first_continues) & ~first_behind;
   assign first_unless = (port_mode == MODE_TLS) & ~port_invalid & ctx_valid & (|first_writers | first_beside);
   assign first_freed = first_follows & (|(first_hit & slot_new) | (~|(first_writers & ~first_hit) & ~first_beside));
+
+  // A longer template starts from its first beat when its sequence number lies there (byte 58 at most)
+  // and it needs no wait. Only the send's own registers take this, so the port's ready stays out of it.
+  assign port_seq_first = ~port_ipv6 | ((port_vlan == 2'd0) & (port_mode != MODE_PSP));
+  assign long_follows = |(first_hit & long_continues) & ~first_behind;
+  assign long_freed = long_follows & (|(first_hit & slot_new) | (~|(first_writers & ~first_hit) & ~first_beside));
+  assign port_alone = ~port_invalid & (port_hlen > 8'd64) & port_seq_first & (~first_unless | long_freed);
 
   assign later_beside = beat_start & keep & (mode == MODE_TLS);
   assign later_follows = |(later_hit & later_equal) & ~(beat_start & keep);
@@ -1069,17 +1088,18 @@ module tso_ingress #(
     end
   end
 
-  // The first beat of a longer template in the input register is checked for a start from that beat
-  // alone, which needs the sequence number there and no wait. The check uses the input register only,
-  // so the port stays out of it. The beat is not a starting beat and not a last beat then, so nothing
-  // is beside it and the later compares apply.
+  // A held first beat of a longer template is checked again for a start from that beat alone, which
+  // needs the sequence number there and waits while the set is busy, unless the send needs no wait. The
+  // check uses the input register only, so the port stays out of it. The beat is not a starting beat and
+  // not a last beat then, so nothing is beside it and the later compares apply.
   assign held_frees = |(later_hit & held_equal) & (|(later_hit & slot_new) | ~|(later_writers & ~later_hit));
   assign held_wait = (mode == MODE_TLS) & ~cur_invalid & ctx_valid & |later_writers & ~held_frees;
   assign held_follows = |(later_hit & held_equal);
 
   always_ff @(posedge clk) begin
     if (to_held) begin
-      early_ok <= (seq_at <= 8'd58) & ~held_wait;
+      early_ok <= seq_at <= 8'd58;
+      early_wait <= held_wait;
     end
   end
 
@@ -1089,6 +1109,9 @@ module tso_ingress #(
     if (taking_start) begin
       start_continues <= check_follows;
       start_new <= check_new;
+    end else if (taking_first) begin
+      start_continues <= long_follows;
+      start_new <= long_follows & |(first_hit & slot_new);
     end else if (to_held) begin
       start_continues <= held_follows;
       start_new <= held_follows & |(later_hit & slot_new);
@@ -1218,8 +1241,10 @@ module tso_ingress #(
                       (blind | (peek & peek_pass));
   assign ready_idle = room_none & ~hold_now & (~expect_first | admit_idle);
 
-  // a beat taken that is not the send's last; its starting beat may hold the next one
-  assign first_more = room_one & ~hold_now & (~((port_hlen <= 8'd64) & first_unless) | first_freed);
+  // a beat taken that is not the send's last; its starting beat may hold the next one, and a first beat of
+  // template alone takes no room in the queue
+  assign first_more = (room_one | (room_none & |port_hlen[7:6])) & ~hold_now &
+                      (~((port_hlen <= 8'd64) & first_unless) | first_freed);
   assign later_more = room_one & ~hold_now & (~(second_starts & ~early_start & later_unless) | later_freed);
 
   // A send's last beat taken, for each count of the beat. The beat after a TLS send's starting beat waits

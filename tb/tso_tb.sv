@@ -2319,6 +2319,53 @@ module tso_tb;
     report_first_beat();
   endtask
 
+  // plain multi-segment sends back to back, every other one with a template over 64 bytes, at one beat per
+  // cycle
+  task automatic test_long_follow();
+    tb_case c;
+    int late;
+    c = load_case("long_follow");
+    run_case(c);
+    late = 0;
+    for (int s = 1; s < c.sends.size(); s++)
+      if (c.sends[s].gap < 0 && out_first[s] - out_last[s - 1] > 1)
+        late++;
+    $display("FIGURE sends_after_idle_output %0d", late);
+    check_no_lost_cycle(c);
+    report_rate(c);
+    report_first_beat();
+  endtask
+
+  // TLS retransmissions right behind a new TLS send of their resync set, which has no record-boundary
+  // stall, the source idle for 20 cycles after each one's first beat. Each one whose sequence number
+  // lies in that beat is held to the first-beat bound.
+  task automatic test_wait_idle();
+    tb_case c;
+    int measured;
+    int late [$];
+    longint worst;
+    c = load_case("wait_idle");
+    run_case(c);
+    measured = 0;
+    worst = -1;
+    foreach (c.sends[s]) begin
+      if (c.sends[s].pause == 0 || !first_beat_alone(c.sends[s].tuser))
+        continue;
+      measured++;
+      if (out_first[s] - in_first[s] > worst)
+        worst = out_first[s] - in_first[s];
+      if (out_first[s] < 0 || out_first[s] - in_first[s] > FIRST_BEAT_LIMIT)
+        late.push_back(s);
+    end
+    $display("FIGURE waiting_sends_late %0d of %0d", late.size(), measured);
+    $display("FIGURE waiting_first_beat_cycles %0d", worst);
+    if (measured == 0)
+      fail($sformatf("%s: no send was measured", c.name));
+    foreach (late[k])
+      fail($sformatf("%s send %0d: first output beat %0d cycles after its first input beat (at most %0d)",
+                     c.name, late[k], out_first[late[k]] - in_first[late[k]], FIRST_BEAT_LIMIT));
+  endtask
+
   // TLS sends whose records hold zeros or small values, which a record tracker passes like any other
   // body, at one beat per cycle
   task automatic test_tls_plain_rate();
@@ -3165,11 +3212,12 @@ module tso_tb;
   endtask
 
   // one process a test, so that no simulator function grows too large
-  string test_names [30] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
+  string test_names [32] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
                               "fabric_reset", "random", "tls_rate", "psp_rate", "bank_rate", "rates",
                               "bank_mix", "ctx_host", "tls_follow", "ctx_reset", "tls_between", "resync_gap",
                               "tls_pause", "follow_queued", "resync_host", "first_idle", "tls_host",
-                              "paused_input", "multi_stream", "one_multi", "tls_plain_rate", "short_multi"};
+                              "paused_input", "multi_stream", "one_multi", "tls_plain_rate", "short_multi",
+                              "long_follow", "wait_idle"};
   int    test_code = 0;
   int    test_seed = 1;
   bit    test_finished = 0;
@@ -3204,6 +3252,8 @@ module tso_tb;
   initial begin wait (test_code == 28); test_one_multi(); test_finished = 1; end
   initial begin wait (test_code == 29); test_tls_plain_rate(); test_finished = 1; end
   initial begin wait (test_code == 30); test_one_multi("short_multi"); test_finished = 1; end
+  initial begin wait (test_code == 31); test_long_follow(); test_finished = 1; end
+  initial begin wait (test_code == 32); test_wait_idle(); test_finished = 1; end
 
   initial begin
     int seed;
