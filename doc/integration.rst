@@ -317,12 +317,11 @@ Throughput          One-beat sends of different flows that all use one context
                     bank run at 51 output beats per 100 cycles, the single-port
                     bound. Every other pattern of the rate runs is at 100.
                     Outside those runs, TLS sends whose record bodies hold
-                    zeros run at 25 and 50 for 2 and 4 beats (73 for 4 beats
-                    of small values, 100 for 8 and 16), a one-beat send behind
-                    a plain send of three to five short segments waits two to
-                    four cycles, and TLS multi-segment sends behind one-beat
-                    sends run at 93 to 96 (the interface document's Ordering
-                    and rates section).
+                    zeros run at 40 and 75 for 2 and 3 beats (88 and 91 for
+                    small values, 100 for 4, 8 and 16 beats), and a
+                    one-beat send behind a plain send of three to five short
+                    segments waits two to four cycles (the interface
+                    document's Ordering and rates section).
 First beat          A TLS retransmission, or the first send of a flow whose
                     last send the engine no longer holds, that waits for an
                     earlier TLS send of its resync set in the record tracker

@@ -447,28 +447,34 @@ hold a record header whose length is below 59. Only such headers can stall the
 tracker, and a group holds one record start at most, so each group can cost one
 stall cycle. A beat with three such groups or more counts as seven. Admission
 adds up the counts of the TLS sends that the tracker has neither finished nor
-cleared, that of a send's last beat included. A send with more than one segment
-holds the next send until the tracker has finished it, and a send whose count
-reaches seven holds it until the tracker has finished or cleared it. At most
+cleared, that of a send's last beat included. A send whose count reaches seven
+holds the next send until the tracker has finished or cleared it. A send with
+more than one segment has no hold of its own. The tracker waits for room in its
+state queue only while it is ahead of the command buffer, so beyond the counted
+stalls it does not delay the next send's first beat. At most
 four TLS sends are between their first beat and the tracker's take of their
 last payload word, the depth of the tracker's send queue.
 
 The tracker clears a TLS send when the send's first word enters the loop
 through the initial-state path at a record offset of 5 or more (past the
 record's header), in a record that ends at or after the send's last byte. No record starts in such a send, so
-it cannot stall the tracker. The clear removes the send's count from the sum.
+it cannot stall the tracker. A new TLS send that reads its context from the
+bank (no slot or queued write-back of its flow) is cleared by the same rule one
+cycle after decode, from the bank word as it is read, two cycles after its first
+beat is taken. The clear removes the send's count from the sum.
 While the send's beats are still being taken, the count is set to zero
 instead, and its later beats, the last beat on the port included, add nothing.
-A clear that comes after the send's last beat is taken but before its count is
-recorded is not used, and the count then stays until the tracker has finished
-the send. A send whose state stays in the loop's registers (a send of the same
-flow right behind the one before, see Record tracker) is not cleared. The
+A clear in the cycle after the last beat is taken also keeps that beat's count
+out of the sum. A later clear that comes before the count is recorded is not
+used, and the count then stays until the tracker has finished the send. A send
+whose state stays in the loop's registers (a send of the same flow right behind
+the one before, see Record tracker) is not cleared by the tracker. The
 ``tls_plain_mix`` case of ``+test=tls`` checks both forms of the clear.
 
-The next send is admitted while a send's last beat is on the port. The first
-word of a send of two or four beats has not reached the tracker by then, so the
-send right behind it is admitted on its full count (see the interface's
-Ordering and rates section).
+The next send is admitted while a send's last beat is on the port. For a send
+of two or three beats that is before the clear at decode can be used, so the
+send right behind it is admitted on the full count, or waits for the clear when
+that count is seven (see the interface's Ordering and rates section).
 
 A retransmission must see every resync entry of the sends before it, and the
 tracker writes those entries only as it passes their words. A TLS send therefore

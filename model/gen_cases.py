@@ -2386,6 +2386,35 @@ def case_short_multi():
             assert 3 <= len(result.segments) <= 5 and (result.descriptor.hlen + flow.mss + 63) // 64 == 2
     return case
 
+def case_tls_multi_rate():
+    # One-beat plain sends of 10 bytes and TLS sends of three segments of 200 to 400 bytes in turn, each of
+    # a new flow in another bank than the send before and the TLS flows in resync sets of their own, back
+    # to back after an idle spell. Records of 300 to 1,500 bytes with bodies free of zero bytes put one
+    # boundary into some beats and never two.
+    case = Case("tls_multi_rate", 44)
+    rng = case.rng
+    flows = []
+    bank = 0
+    for index in range(24):
+        bank = (bank + 1 + rng.randrange(7)) % 8
+        flows.append(Flow(case, 1024 + bank + 8 * index, MODE_TCP, mss=1448, options="none"))
+        bank = (bank + 1 + rng.randrange(7)) % 8
+        flow = Flow(case, 1536 + bank + 8 * index, MODE_TLS, mss=rng.randint(200, 400), options="none",
+                    key_index=0x200 + index, record=(100, 1000, index), records=lambda rng: rng.randint(300, 1500))
+        flow.stream = TlsStream(NonZeroRandom(flow.number), flow.next_seq, lambda rng: rng.randint(300, 1500), 100,
+                                1000)
+        flows.append(flow)
+    case.gap(64)
+    for index, flow in enumerate(flows):
+        if index % 2 == 0:
+            result = case.send(flow, 10)
+            assert result.descriptor.input_beats == 1 and result.descriptor.hlen == 54
+        else:
+            result = case.send(flow, rng.randint(2 * flow.mss + 1, 3 * flow.mss))
+            assert len(result.segments) == 3
+    return case
+
+
 class ZeroBodies(random.Random):
     # record bodies of zero bytes, or of small values, as plaintext often is
     def __init__(self, seed, limit=0):
@@ -2398,19 +2427,28 @@ class ZeroBodies(random.Random):
         return bytes(value % self.limit for value in super().randbytes(n))
 
 
+class HeaderBodies(random.Random):
+    # record bodies of copies of one short record header, as a TLS stream carried inside TLS would be
+    def randbytes(self, n):
+        header = tls_record_header(self.randint(17, 58))
+        return (header * (n // len(header) + 1))[:n]
+
+
 def case_tls_plain_rate():
-    # One-segment TLS sends of 2, 4, 8 and 16 output beats back to back, each of a flow in a resync set of
-    # its own, inside records of 16,401 bytes whose bodies are zeros, then 4-beat sends whose bodies are
-    # values below 61, so that no beat holds more than one record boundary
+    # One-segment TLS sends of 2, 3, 4, 8 and 16 output beats back to back, each of a flow in a resync set
+    # of its own, inside records of 16,401 bytes whose bodies are zeros, then sends of 2, 3 and 4 beats
+    # whose bodies are values below 61, then sends of 8 and 16 beats whose bodies are copies of a short
+    # record header, so that no beat holds more than one record boundary
     case = Case("tls_plain_rate", 40)
     groups = []
-    for beats, limit in ((2, 0), (4, 0), (8, 0), (16, 0), (4, 61)):
+    for beats, limit in ((2, 0), (3, 0), (4, 0), (8, 0), (16, 0), (2, 61), (3, 61), (4, 61), (8, -1), (16, -1)):
         flows = []
         for k in range(48):
-            flow = Flow(case, 1800 + 48 * len(groups) + k, MODE_TLS, mss=1448, options="none", record=(100, 16000, k),
+            number = 1100 + 48 * len(groups) + k
+            flow = Flow(case, number, MODE_TLS, mss=1448, options="none", record=(100, 16000, k),
                         records=lambda rng: TLS_FULL_RECORD)
-            flow.stream = TlsStream(ZeroBodies(flow.number, limit), flow.next_seq, lambda rng: TLS_FULL_RECORD, 100,
-                                    16000)
+            bodies = ZeroBodies(number, limit) if limit >= 0 else HeaderBodies(number)
+            flow.stream = TlsStream(bodies, flow.next_seq, lambda rng: TLS_FULL_RECORD, 100, 16000)
             flows.append(flow)
         groups.append((beats, flows))
     for beats, flows in groups:
@@ -2554,6 +2592,7 @@ CASES = [
     case_one_multi,
     case_short_multi,
     case_tls_plain_rate,
+    case_tls_multi_rate,
     case_tls_plain_mix,
     case_tls_slots,
 ]

@@ -34,7 +34,8 @@ module tso_ctx #(
   output logic                      host_taken,
   output logic                      host_queued,
 
-  // selected bank, the cycle after the read data
+  // selected bank as it is read, and the cycle after
+  output logic [127:0]              read_word,
   output logic [127:0]              read_data
 );
 
@@ -267,8 +268,10 @@ module tso_ctx #(
     end
   end
 
+  assign read_word = bank_rdata[read_bank];
+
   always_ff @(posedge clk) begin
-    read_data <= bank_rdata[read_bank];
+    read_data <= read_word;
   end
 
 endmodule

@@ -115,7 +115,11 @@ module tso_front #(
   logic                       start_new;
 
   // context and resync memories
+  logic [127:0]          ctx_word;
   logic [127:0]          ctx_data;
+  logic [18:0]           ctx_room;
+  logic                  ctx_clear;
+  logic [SLOT_BITS-1:0]  ctx_clear_slot;
   logic                  queue_match;
   logic [127:0]          queue_context;
   logic                  d_queued;
@@ -317,6 +321,8 @@ module tso_front #(
     .tls_skip_slot (track_skip_slot),
     .tls_clear    (track_clear),
     .tls_clear_slot (track_clear_slot),
+    .ctx_clear    (ctx_clear),
+    .ctx_clear_slot (ctx_clear_slot),
     .cpl_credit   (cpl_credit),
     .queue_count  (queue_count),
     .queue_pops   (queue_pops),
@@ -470,6 +476,7 @@ module tso_front #(
     .host_wdata   (host_wdata_q),
     .host_taken   (ctx_host_taken),
     .host_queued  (ctx_host_queued),
+    .read_word    (ctx_word),
     .read_data    (ctx_data)
   );
 
@@ -508,6 +515,24 @@ module tso_front #(
       d_queued <= queue_match & ~|start_hit;
       d_queue_context <= queue_context;
     end
+  end
+
+  // A new TLS send that reads its context from the bank is cleared as the word is read, by the tracker's
+  // rule: it starts past a record header, in a record that ends at or after its last byte. The compare
+  // sits behind the bank output and is registered, so the ingress sees it two cycles after the first beat.
+  assign ctx_room = {3'd0, ctx_word[63:48]} + 19'd5 - {4'd0, ctx_word[78:64]} - {2'd0, d_desc[54:38]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctx_clear <= 1'b0;
+    end else begin
+      ctx_clear <= d_valid & d_keep & (d_desc[23:22] == MODE_TLS) & ~|d_hit & ~d_queued & (d_seq == ctx_word[31:0]) &
+                   (ctx_word[78:64] >= 15'd5) & ~ctx_room[18];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ctx_clear_slot <= d_slot;
   end
 
   // stage 2

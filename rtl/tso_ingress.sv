@@ -30,6 +30,8 @@ module tso_ingress #(
   input  logic [SLOT_BITS-1:0]       tls_skip_slot,
   input  logic                       tls_clear,
   input  logic [SLOT_BITS-1:0]       tls_clear_slot,
+  input  logic                       ctx_clear,
+  input  logic [SLOT_BITS-1:0]       ctx_clear_slot,
   input  logic                       cpl_credit,
   input  logic [2:0]                 queue_count,
   input  logic [1:0]                 queue_pops,
@@ -154,7 +156,6 @@ module tso_ingress #(
   logic [2:0]         tls_count;
   logic [SLOTS-1:0]   tls_dirty;
   logic [SLOTS-1:0][2:0] tls_flags;
-  logic [SLOTS-1:0]   tls_multi;
   logic               tls_end;
   logic               tls_lost;
   logic               clear_none;
@@ -166,6 +167,9 @@ module tso_ingress #(
   // possible tracker stalls
   logic               port_send_tls;
   logic               cur_clean;
+  logic               cur_cleared;
+  logic               clean_now;
+  logic               ctx_other;
   logic [5:0]         first_end;
   logic [59:0]        first_lane;
   logic [59:0]        later_lane;
@@ -212,6 +216,7 @@ module tso_ingress #(
   logic [2:0]         done_flags;
   logic [2:0]         skip_flags;
   logic [2:0]         clear_flags;
+  logic [2:0]         ctx_flags;
 
   // resync check of a TLS send's starting beat
   logic               taking_start;
@@ -779,7 +784,7 @@ module tso_ingress #(
 
   always_comb begin
     for (int k = 0; k < 60; k++) begin
-      held_lane[k] = held_payload[k] & ~cur_clean & (~in_last | (6'(k + 4) <= held_end));
+      held_lane[k] = held_payload[k] & ~clean_now & (~in_last | (6'(k + 4) <= held_end));
     end
   end
 
@@ -788,13 +793,13 @@ module tso_ingress #(
     for (int j = 0; j < 15; j++) begin
       held_group[j] = |(held_short[4*j +: 4] & held_lane[4*j +: 4]);
     end
-    held_group[15] = held_beyond & ~cur_clean & |held_carry;
+    held_group[15] = held_beyond & ~clean_now & |held_carry;
   end
 
   assign held_count = count_groups(held_group);
 
   // counts of the send up to the held beat, saturated at seven, which a beat of three or more reaches at once
-  assign held_base = (in_first | cur_clean) ? 3'd0 : send_count_q;
+  assign held_base = (in_first | clean_now) ? 3'd0 : send_count_q;
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
@@ -815,7 +820,7 @@ module tso_ingress #(
 
   assign send_count = beat_seen ? held_total : send_count_q;
   assign last_count = (beat_seen & in_last) ? held_total : last_count_q;
-  assign last_dirty = dirty_due ? ((mode == MODE_TLS) & (~cur_single | (held_total == 3'd7))) : last_dirty_q;
+  assign last_dirty = dirty_due ? ((mode == MODE_TLS) & (held_total == 3'd7)) : last_dirty_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -863,13 +868,16 @@ module tso_ingress #(
   assign tls_end = input_done & (mode == MODE_TLS);
   assign tls_lost = in_valid & in_last & in_leave & ~(beat_start ? keep : cur_keep) & (mode == MODE_TLS);
 
-  // a slot that is both done and skipped gives back its count once
+  // a slot that is both done and skipped, or cleared twice, gives back its count once
   assign skip_other = tls_skip & ~(tls_done & (tls_skip_slot == tls_done_slot));
+  assign ctx_other = ctx_clear & ~(tls_clear & (tls_clear_slot == ctx_clear_slot)) &
+                     ~(tls_done & (tls_done_slot == ctx_clear_slot)) & ~(tls_skip & (tls_skip_slot == ctx_clear_slot));
 
   always_comb begin
     done_flags = '0;
     skip_flags = '0;
     clear_flags = '0;
+    ctx_flags = '0;
     for (int s = 0; s < SLOTS; s++) begin
       if (tls_done && tls_done_slot == SLOT_BITS'(s)) begin
         done_flags = tls_flags[s];
@@ -880,19 +888,27 @@ module tso_ingress #(
       if (tls_clear && tls_clear_slot == SLOT_BITS'(s)) begin
         clear_flags = tls_flags[s];
       end
+      if (ctx_other && ctx_clear_slot == SLOT_BITS'(s)) begin
+        ctx_flags = tls_flags[s];
+      end
     end
   end
 
-  assign stall_done = {4'd0, done_flags} + {4'd0, skip_flags} + {4'd0, clear_flags};
+  assign stall_done = {4'd0, done_flags} + {4'd0, skip_flags} + {4'd0, clear_flags} + {4'd0, ctx_flags};
 
-  // The tracker clears a send in which no record starts, once its first word is in. The send's count then
-  // leaves the sum, or is never made if its last beat is still to come. A clear that comes between the
-  // last beat's take and the count's entry into tls_flags is lost, and the count stays until the tracker
-  // is done.
+  // A send in which no record starts is cleared by the tracker once its first word is in, or at decode
+  // when its record state comes from the context bank. The send's count then leaves the sum, or is never
+  // made if its last beat is still to come. A clear takes effect in its own cycle up to the one in which
+  // the last beat's count joins the sum. One that comes after that but before the count's entry into
+  // tls_flags is lost, and the count stays until the tracker is done.
+  assign cur_cleared = ((tls_clear & (tls_clear_slot == cur_slot)) | (ctx_clear & (ctx_clear_slot == cur_slot))) &
+                       cur_started & cur_keep & cur_tls & (~expect_first | (in_valid & in_last & last_pending));
+  assign clean_now = cur_clean | cur_cleared;
+
   always_ff @(posedge clk) begin
     if (rst || taking_first) begin
       cur_clean <= 1'b0;
-    end else if (tls_clear && tls_clear_slot == cur_slot && cur_started && cur_keep && cur_tls && !expect_first) begin
+    end else if (cur_cleared) begin
       cur_clean <= 1'b1;
     end
   end
@@ -925,7 +941,6 @@ module tso_ingress #(
       tls_count <= '0;
       tls_dirty <= '0;
       tls_flags <= '0;
-      tls_multi <= '0;
       last_dirty_q <= 1'b0;
       dirty_due <= 1'b0;
     end else begin
@@ -950,23 +965,18 @@ module tso_ingress #(
         if (tls_end && input_slot == SLOT_BITS'(s)) begin
           tls_dirty[s] <= last_dirty;
           tls_flags[s] <= last_count;
-          tls_multi[s] <= ~cur_single;
-        end else if ((tls_done && tls_done_slot == SLOT_BITS'(s)) || (tls_skip && tls_skip_slot == SLOT_BITS'(s))) begin
+        end else if ((tls_done && tls_done_slot == SLOT_BITS'(s)) || (tls_skip && tls_skip_slot == SLOT_BITS'(s)) ||
+                     (tls_clear && tls_clear_slot == SLOT_BITS'(s)) || (ctx_clear && ctx_clear_slot == SLOT_BITS'(s))) begin
           tls_dirty[s] <= 1'b0;
-          tls_flags[s] <= '0;
-          tls_multi[s] <= 1'b0;
-        end else if (tls_clear && tls_clear_slot == SLOT_BITS'(s)) begin
-          tls_dirty[s] <= tls_multi[s];
           tls_flags[s] <= '0;
         end
       end
     end
   end
 
-  // A send with more than one segment holds the next one until it is tracked, and one with seven possible
-  // stalls until it is tracked or cleared. Early admission also needs the resync write queue below two
-  // entries, so that the writes and lookups still to come before the admitted send's first word reaches
-  // the tracker stay below its threshold.
+  // A send with seven possible stalls holds the next one until it is tracked or cleared. Early admission
+  // also needs the resync write queue below two entries, so that the writes and lookups still to come
+  // before the admitted send's first word reaches the tracker stay below its threshold.
   assign clear_none = tls_count == 3'd0;
   assign clear_some = (tls_count < 3'(TLS_SENDS)) & ~|tls_dirty & ~rs_pending_valid[1];
 
@@ -1201,14 +1211,14 @@ module tso_ingress #(
       logic [2:0][2:0] fits;
       logic some;
       fits = fits_by_count[stall_held ? h : 0];
-      some = clear_some & ~(dirty_due ? ((mode == MODE_TLS) & (~cur_single | full_case[h][0])) : last_dirty_q);
+      some = clear_some & ~(dirty_due ? ((mode == MODE_TLS) & full_case[h][0]) : last_dirty_q);
       idle_by_count[h] = fits[0][0] & (clear_none | some);
       first_by_count[h] = fits[0][port_need] & (clear_none | (some & ~((port_mode == MODE_TLS) & ~port_single)));
       for (int n = 0; n < 4; n++) begin
         logic [1:0] stalls;
         stalls = ((mode == MODE_TLS) && n < 3) ? 2'(n) : 2'd0;
         last_by_count[h][n] = fits[stalls][0] & (clear_none | (some & ~((mode == MODE_TLS) &
-                              (~cur_single | (n == 3) | full_case[h][n]))));
+                              ((n == 3) | full_case[h][n]))));
       end
     end
   end
@@ -1245,7 +1255,7 @@ module tso_ingress #(
   always_comb begin
     for (int n = 0; n < 4; n++) begin
       logic later_last;
-      later_last = cur_clean ? last_ready[0] : last_ready[n];
+      later_last = clean_now ? last_ready[0] : last_ready[n];
       ready_by_count[n] = ~taking ? ready_idle :
                           expect_first ? (dma_tlast ? first_last : first_more) : (dma_tlast ? later_last : later_more);
     end

@@ -2309,7 +2309,7 @@ module tso_tb;
     report_first_beat();
   endtask
 
-  // one-beat and multi-segment sends in turn, at one beat per cycle
+  // one-beat and multi-segment sends in turn, plain or TLS, at one beat per cycle
   task automatic test_one_multi(string name = "one_multi");
     tb_case c;
     c = load_case(name);
@@ -3165,11 +3165,12 @@ module tso_tb;
   endtask
 
   // one process a test, so that no simulator function grows too large
-  string test_names [30] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
+  string test_names [31] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
                               "fabric_reset", "random", "tls_rate", "psp_rate", "bank_rate", "rates",
                               "bank_mix", "ctx_host", "tls_follow", "ctx_reset", "tls_between", "resync_gap",
                               "tls_pause", "follow_queued", "resync_host", "first_idle", "tls_host",
-                              "paused_input", "multi_stream", "one_multi", "tls_plain_rate", "short_multi"};
+                              "paused_input", "multi_stream", "one_multi", "tls_plain_rate", "short_multi",
+                              "tls_multi_rate"};
   int    test_code = 0;
   int    test_seed = 1;
   bit    test_finished = 0;
@@ -3204,6 +3205,7 @@ module tso_tb;
   initial begin wait (test_code == 28); test_one_multi(); test_finished = 1; end
   initial begin wait (test_code == 29); test_tls_plain_rate(); test_finished = 1; end
   initial begin wait (test_code == 30); test_one_multi("short_multi"); test_finished = 1; end
+  initial begin wait (test_code == 31); test_one_multi("tls_multi_rate"); test_finished = 1; end
 
   initial begin
     int seed;
