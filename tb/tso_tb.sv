@@ -2309,7 +2309,7 @@ module tso_tb;
     report_first_beat();
   endtask
 
-  // one-beat and multi-segment sends in turn, at one beat per cycle
+  // one-beat and multi-segment sends in turn, plain or TLS, at one beat per cycle
   task automatic test_one_multi(string name = "one_multi");
     tb_case c;
     c = load_case(name);
@@ -3239,12 +3239,12 @@ module tso_tb;
   endtask
 
   // one process a test, so that no simulator function grows too large
-  string test_names [33] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
+  string test_names [34] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
                               "fabric_reset", "random", "tls_rate", "psp_rate", "bank_rate", "rates",
                               "bank_mix", "ctx_host", "tls_follow", "ctx_reset", "tls_between", "resync_gap",
                               "tls_pause", "follow_queued", "resync_host", "first_idle", "tls_host",
                               "paused_input", "multi_stream", "one_multi", "tls_plain_rate", "short_multi",
-                              "resync_wait", "long_follow", "wait_idle"};
+                              "resync_wait", "long_follow", "wait_idle", "tls_multi_rate"};
   int    test_code = 0;
   int    test_seed = 1;
   bit    test_finished = 0;
@@ -3282,6 +3282,7 @@ module tso_tb;
   initial begin wait (test_code == 31); test_resync_wait(); test_finished = 1; end
   initial begin wait (test_code == 32); test_long_follow(); test_finished = 1; end
   initial begin wait (test_code == 33); test_wait_idle(); test_finished = 1; end
+  initial begin wait (test_code == 34); test_one_multi("tls_multi_rate"); test_finished = 1; end
 
   initial begin
     int seed;
