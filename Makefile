@@ -255,9 +255,10 @@ endef
 # tls_between has no probe, and runs here because sign-off's bench takes no more than twelve runs.
 # paused_input feeds its long sends with pauses and holds the first beat of the send behind each to
 # the limit. In multi_stream and one_multi every send must follow the one before without an idle
-# output cycle. first_idle holds every send whose source idles after its first beat to the first-beat bound
+# output cycle. first_idle holds every send whose source idles after its first beat to the first-beat bound.
+# short_multi and short_pairs put one-beat sends right behind plain sends of three to five short segments
 PROBE_RUNS := one_beat ctx_host ctx_reset tls_follow tls_between tls_host resync_gap tls_pause \
-  follow_queued resync_host paused_input multi_stream one_multi first_idle
+  follow_queued resync_host paused_input multi_stream one_multi first_idle short_multi short_pairs
 
 bench-probes:
 	$(call bench_build,build/bench/probes,-DTSO_TB_PROBES)
@@ -269,10 +270,8 @@ bench-probes:
 	done; exit $$status
 
 # traffic within the specification that the RTL fails, kept out of make test as listed misses:
-# tls_plain_rate loses output rate on TLS records of zeros or small values, and in short_multi the
-# output idles for two to four cycles before a one-beat send that follows a plain send of three to
-# five short segments
-MISS_RUNS := tls_plain_rate short_multi
+# tls_plain_rate loses output rate on TLS records of zeros or small values
+MISS_RUNS := tls_plain_rate
 
 .PHONY: bench-misses
 bench-misses:

@@ -294,21 +294,18 @@ holds more than one record boundary stalls the stream for one cycle per extra
 boundary. A one-beat TLS send holds ``dma_tready`` low for the cycle after its
 beat, so one-beat TLS sends back to back are taken every other cycle (open).
 
-Three kinds of traffic fall below one beat per cycle for reasons other than
+Two kinds of traffic fall below one beat per cycle for reasons other than
 those above, and are open. One-segment TLS sends of new flows back to back,
 inside records whose bodies hold zeros, give 25 and 50 output beats per 100
 cycles for sends of 2 and 4 beats, and 4-beat sends whose bodies hold values
 below 61 give 73, although no beat holds more than one record boundary
 (``tls_plain_rate`` in ``make bench-misses``). Such sends of 8 and 16 beats
-run at 100. A one-beat send that follows a plain send of three to five
-segments of 64 to 74 bytes behind a 54-byte template starts its output two to
-four cycles after that send's last beat (88 and 91 output beats per 100 cycles,
-``short_multi`` in ``make bench-misses``). TLS multi-segment sends behind
-one-beat sends run at 93 to 96 output beats per 100 cycles, because a
-multi-segment TLS send holds the next send until the record tracker has
-finished it (see the specification's Admission section). The TLS case was seen
-in trial traffic outside the bench. Until all three are mended, the rates and
-limits above do not hold for such streams.
+run at 100. TLS multi-segment sends behind one-beat sends run at 93 to 96
+output beats per 100 cycles, because a multi-segment TLS send holds the next
+send until the record tracker has finished it (see the specification's
+Admission section). This case was seen in trial traffic outside the bench.
+Until both are mended, the rates and limits above do not hold for such
+streams.
 
 A TLS send that does not continue the sequence of the newest send of its flow,
 a retransmission or the first send of a flow whose last send the engine no

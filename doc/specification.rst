@@ -369,8 +369,9 @@ command buffer. The second segment of a send whose first segment is split
 (below) is never launched early.
 The measured worst first beat is 11 cycles for a send that does not wait for
 the resync table (see Admission), against the bound of 14. Unless the first
-segment is split, its template goes from the ingress registers
-straight to the patcher, so a one-segment send never reads the header store.
+segment is split or finds the engine still launching (see Admission), its
+template goes from the ingress registers straight to the patcher, so a
+one-segment send does not read the header store.
 The payload passes the payload rotator in parallel with the header path, since
 its shift follows from the descriptor alone.
 
@@ -408,9 +409,16 @@ Admission
 ``dma_tready`` is low before a send's first beat until every condition holds: a
 free send slot, a free completion credit, no host context access waiting on the
 send's flow, and no earlier work that could delay the new send's first beat
-past 14 cycles. The engine holds new sends while it still has segments to cut
-for earlier sends, or while a multi-segment send is between decode and the
-patch. Admission does not wait for the tracker's record state. A send of the
+past 14 cycles. The engine holds new sends while it has more than the last
+segment of earlier sends to launch, and while a multi-segment send is between
+decode and the patch. A plain send of three segments at most whose first
+segment went straight holds them only to stage 3, where its second segment is
+launched. A send taken when only a last launch is left reaches the patcher
+four cycles later, after that launch. If the launch has waited for a command
+credit or a header store write until then, the new send's first segment goes
+through the header store instead. The segment count adds one segment's beats
+to the backlog in its first cycle and two in each later cycle. Admission does
+not wait for the tracker's record state. A send of the
 same flow as a TLS send in flight is taken at once and gets its record state
 inside the tracker (see Record tracker). ``dma_tready`` is low for one cycle
 after the beat that starts a TLS send when that beat is also the send's last.

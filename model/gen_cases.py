@@ -2386,6 +2386,28 @@ def case_short_multi():
             assert 3 <= len(result.segments) <= 5 and (result.descriptor.hlen + flow.mss + 63) // 64 == 2
     return case
 
+def case_short_pairs():
+    # Twenty-four pairs of a plain send of three to five segments of 64 to 74 bytes and a one-beat plain
+    # send of 10 bytes behind it, each of a new flow in another bank than the send before, back to back
+    # after one idle spell
+    case = Case("short_pairs", 45, junk=True)
+    rng = case.rng
+    flows = []
+    bank = 0
+    for index in range(48):
+        bank = (bank + 1 + rng.randrange(7)) % 8
+        mss = rng.randint(64, 74) if index % 2 == 0 else 1448
+        flows.append(Flow(case, 1280 + bank + 8 * index, MODE_TCP, mss=mss, options="none"))
+    case.gap(64)
+    for index, flow in enumerate(flows):
+        if index % 2 == 0:
+            result = case.send(flow, rng.randint(2 * flow.mss + 1, 5 * flow.mss))
+            assert 3 <= len(result.segments) <= 5 and (result.descriptor.hlen + flow.mss + 63) // 64 == 2
+        else:
+            result = case.send(flow, 10)
+            assert result.descriptor.input_beats == 1 and result.descriptor.hlen == 54
+    return case
+
 class ZeroBodies(random.Random):
     # record bodies of zero bytes, or of small values, as plaintext often is
     def __init__(self, seed, limit=0):
@@ -2553,6 +2575,7 @@ CASES = [
     case_multi_stream,
     case_one_multi,
     case_short_multi,
+    case_short_pairs,
     case_tls_plain_rate,
     case_tls_plain_mix,
     case_tls_slots,

@@ -89,6 +89,9 @@ module tso_cutter #(
   logic                 counting;
   logic [SLOT_BITS-1:0] counted_slot;
   logic [16:0]          count_left;
+  logic [16:0]          count_less;
+  logic                 count_single;
+  logic                 count_pair;
   logic [13:0]          counted_mss;
   logic [7:0]           counted_extra;
   logic [9:0]           full_beats;
@@ -96,6 +99,7 @@ module tso_cutter #(
   logic                 count_last;
   logic [10:0]          tail_beats;
   logic [16:0]          left_next;
+  logic [16:0]          less_next;
 
   // engine queue
   logic [SLOTS-1:0][SLOT_BITS-1:0] queue_slot;
@@ -143,9 +147,12 @@ module tso_cutter #(
   logic [47:0]          cur_iv;
   logic                 cur_head;
   logic                 cur_rest;
+  logic                 closing;
+  logic [16:0]          load_left;
 
   logic                 early;
   logic                 spent;
+  logic                 spent_next;
   logic                 launch;
   logic                 launch_head;
   logic                 launch_rest;
@@ -264,10 +271,14 @@ module tso_cutter #(
     fast_sum = sum ^ shifted ^ {generated[15:0], 1'b0};
   endfunction
 
-  // segment count, one segment a cycle
+  // Segment count, one segment in the first cycle and two in each later one. count_less is the length
+  // left less one segment.
   assign count_busy = counting;
-  assign count_add = ~counting ? 16'd0 : (count_last ? {5'd0, tail_beats} : {6'd0, full_beats});
-  assign left_next = fast_sum(count_left, ~{3'd0, counted_mss}, 17'd0, 1'b1);
+  assign count_add = ~counting ? 16'd0 : (count_last ? {5'd0, tail_beats} :
+                                          (count_single ? {6'd0, full_beats} : {5'd0, full_beats, 1'b0}));
+  assign left_next = count_single ? count_less : fast_sum(count_left, ~{2'd0, counted_mss, 1'b0}, 17'd0, 1'b1);
+  assign less_next = fast_sum(count_less, ~(count_single ? {3'd0, counted_mss} : {2'd0, counted_mss, 1'b0}), 17'd0,
+                              1'b1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -283,25 +294,36 @@ module tso_cutter #(
     if (count_start) begin
       counted_slot <= count_slot;
       count_left <= count_plen;
+      count_less <= fast_sum(count_plen, ~{3'd0, count_mss}, 17'd0, 1'b1);
+      count_single <= 1'b1;
       counted_mss <= count_mss;
       counted_extra <= count_extra;
       full_beats <= 10'(({9'd0, count_extra} + {3'd0, count_mss} + 17'd63) >> 6);
       counted <= 11'd0;
     end else if (counting) begin
       count_left <= left_next;
-      counted <= counted + 11'd1;
+      count_less <= less_next;
+      count_single <= 1'b0;
+      counted <= counted + (count_single ? 11'd1 : 11'd2);
     end
   end
 
-  // The last-segment flag and the tail beats of the length left are registered with it, so that
-  // count_add leaves a register. The ingress adds it into its backlog in the same cycle.
+  // The last-step flag and the tail beats of the length left are registered with it, so that
+  // count_add leaves a register. The ingress adds it into its backlog in the same cycle. A last step
+  // of two segments adds a full segment's beats to the tail's.
   always_ff @(posedge clk) begin
     if (count_start) begin
       count_last <= count_plen <= {3'd0, count_mss};
+      count_pair <= 1'b0;
       tail_beats <= 11'(fast_sum({9'd0, count_extra}, count_plen, 17'd63, 1'b0) >> 6);
     end else if (counting) begin
-      count_last <= left_next <= {3'd0, counted_mss};
-      tail_beats <= 11'(fast_sum({9'd0, counted_extra}, left_next, 17'd63, 1'b0) >> 6);
+      count_last <= left_next <= {2'd0, counted_mss, 1'b0};
+      count_pair <= left_next > {3'd0, counted_mss};
+      if (left_next > {3'd0, counted_mss}) begin
+        tail_beats <= 11'(fast_sum({9'd0, counted_extra}, less_next, {1'b0, full_beats, 6'd63}, 1'b0) >> 6);
+      end else begin
+        tail_beats <= 11'(fast_sum({9'd0, counted_extra}, left_next, 17'd63, 1'b0) >> 6);
+      end
     end
   end
 
@@ -313,7 +335,7 @@ module tso_cutter #(
     end
     if (counting && count_last) begin
       count_done_slot <= counted_slot;
-      count_segments <= counted + 11'd1;
+      count_segments <= counted + (count_pair ? 11'd2 : 11'd1);
     end
   end
 
@@ -346,9 +368,10 @@ module tso_cutter #(
     end
   end
 
-  // a send admitted while the engine has segments to launch would meet it at the patcher and miss
-  // the straight path, so admission waits for the engine
-  assign engine_busy = cur_valid | (queue_count != '0);
+  // A send admitted now reaches the straight path four cycles later, so admission waits only while the
+  // engine has more than its last launch to make. If that launch waits for a credit or the store until
+  // then, the new send's first segment goes through the header store instead.
+  assign engine_busy = (cur_valid & ~closing) | (queue_count != '0);
 
   // load the next send
   assign load = queue_pop | direct;
@@ -390,6 +413,7 @@ module tso_cutter #(
   // the context keeps the IPv4 ID and IV counter the send started from
   assign load_ipid = load_context[47:32];
   assign load_iv = load_context[127:80];
+  assign load_left = load_first ? load_desc[54:38] : load_desc[54:38] - {3'd0, load_desc[37:24]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -418,11 +442,13 @@ module tso_cutter #(
       cur_key <= load_context[90:79];
       cur_head <= load_split & ~load_headed;
       cur_rest <= load_split;
+      cur_left <= load_left;
+      closing <= ~load_split & (spent_next ? load_left <= {2'd0, load_desc[37:24], 1'b0} :
+                                             load_left <= {3'd0, load_desc[37:24]});
       if (load_first) begin
         cur_index <= 10'd0;
         cur_first <= 1'b1;
         cur_position <= 17'd0;
-        cur_left <= load_desc[54:38];
         cur_seq <= load_seq;
         cur_ipid <= load_ipid;
         cur_iv <= load_iv;
@@ -430,7 +456,6 @@ module tso_cutter #(
         cur_index <= 10'd1;
         cur_first <= 1'b0;
         cur_position <= {3'd0, load_desc[37:24]};
-        cur_left <= load_desc[54:38] - {3'd0, load_desc[37:24]};
         cur_seq <= load_seq + {18'd0, load_desc[37:24]};
         cur_ipid <= load_ipid + 16'd1;
         cur_iv <= load_iv + 48'd1;
@@ -443,6 +468,7 @@ module tso_cutter #(
       cur_first <= 1'b0;
       cur_position <= cur_position + {3'd0, cur_mss};
       cur_left <= cur_left - {3'd0, cur_mss};
+      closing <= cur_left <= {2'd0, cur_mss, 1'b0};
       cur_seq <= cur_seq + {18'd0, cur_mss};
       cur_ipid <= cur_ipid + 16'd1;
       cur_iv <= cur_iv + 48'd1;
@@ -466,11 +492,13 @@ module tso_cutter #(
   // second segment, and the rest waits for the upper half of the template.
   assign early = ~cur_valid & (queue_count == '0) & stage3_engine & ~push_from_first;
 
+  assign spent_next = early & launch;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       spent <= 1'b0;
     end else begin
-      spent <= early & launch;
+      spent <= spent_next;
     end
   end
 

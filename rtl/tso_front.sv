@@ -232,6 +232,7 @@ module tso_front #(
   logic                  e3_single;
   logic [15:0]           e3_beats;
   logic                  e3_fast;
+  logic                  e3_three;
   logic                  e3_split;
   logic                  e3_head;
   logic [5:0]            e3_entry;
@@ -646,6 +647,8 @@ module tso_front #(
     e3_single <= e2_single;
     e3_beats <= e2_beats;
     e3_fast <= fast_take & ~e2_split;
+    e3_three <= (e2_desc[23:22] != MODE_TLS) &
+                (e2_desc[54:38] <= {2'd0, e2_desc[37:24], 1'b0} + {3'd0, e2_desc[37:24]});
     e3_head <= fast_take & e2_split;
     e3_split <= e2_split;
     e3_entry <= store_pointer;
@@ -654,8 +657,9 @@ module tso_front #(
 
   assign stage3_engine = e3_valid & e3_keep & (~e3_single | ~e3_fast);
 
-  // sends on their way to the engine, from decode on
-  assign engine_pending = engine_busy | stage3_engine | (e2_valid & e2_keep & ~e2_single) |
+  // Sends on their way to the engine, from decode on. A plain send of three segments at most whose first
+  // went straight leaves only its last to launch after stage 3, where its second launches.
+  assign engine_pending = engine_busy | (stage3_engine & ~(e3_fast & e3_three)) | (e2_valid & e2_keep & ~e2_single) |
                           (d_valid & d_keep & ~d_single);
 
   // retransmission, resync result and the context after the send

@@ -793,6 +793,33 @@ module tso_tb;
         resync_fill_deep++;
     end
 
+  // The engine's last launch of a send while admission goes on, and a send whose first segment then misses
+  // the straight path and goes through the header store
+  int unsigned last_launches = 0;
+  int unsigned last_waits = 0;
+  int unsigned last_wait_most = 0;
+  int unsigned closing_misses = 0;
+  int unsigned last_wait = 0;
+
+  always @(posedge clk)
+    if (rst_n) begin
+      if (dut.u_front.u_cutter.cur_valid && dut.u_front.u_cutter.closing && dut.u_front.u_cutter.launch) begin
+        last_launches++;
+        if (last_wait >= 2)
+          last_waits++;
+        if (last_wait > last_wait_most)
+          last_wait_most = last_wait;
+      end
+      if (dut.u_front.u_cutter.cur_valid && dut.u_front.u_cutter.closing && !dut.u_front.u_cutter.spent &&
+          !dut.u_front.u_cutter.launch)
+        last_wait++;
+      else
+        last_wait = 0;
+      if (dut.u_front.offer && !dut.u_front.fast_take && dut.u_front.u_cutter.queue_count == 0 &&
+          (dut.u_front.u_cutter.cur_valid || dut.u_front.u_cutter.read_valid))
+        closing_misses++;
+    end
+
   function automatic void report_collisions();
     $display("probe: %0d direct write-backs dropped at a hit, %0d dropped before stage 3, %0d dropped in their slot",
              direct_drops, early_drops, slot_drops);
@@ -803,6 +830,8 @@ module tso_tb;
              host_waits, host_losses);
     $display("probe: the resync write queue held at most %0d entries, and five or more in %0d cycles", resync_fill_most,
              resync_fill_deep);
+    $display("probe: %0d last launches with admission open, %0d of them after two waiting cycles or more, at most %0d; %0d first segments sent through the header store behind them",
+             last_launches, last_waits, last_wait_most, closing_misses);
   endfunction
 `endif
 
@@ -3165,11 +3194,12 @@ module tso_tb;
   endtask
 
   // one process a test, so that no simulator function grows too large
-  string test_names [30] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
+  string test_names [31] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
                               "fabric_reset", "random", "tls_rate", "psp_rate", "bank_rate", "rates",
                               "bank_mix", "ctx_host", "tls_follow", "ctx_reset", "tls_between", "resync_gap",
                               "tls_pause", "follow_queued", "resync_host", "first_idle", "tls_host",
-                              "paused_input", "multi_stream", "one_multi", "tls_plain_rate", "short_multi"};
+                              "paused_input", "multi_stream", "one_multi", "tls_plain_rate", "short_multi",
+                              "short_pairs"};
   int    test_code = 0;
   int    test_seed = 1;
   bit    test_finished = 0;
@@ -3204,6 +3234,7 @@ module tso_tb;
   initial begin wait (test_code == 28); test_one_multi(); test_finished = 1; end
   initial begin wait (test_code == 29); test_tls_plain_rate(); test_finished = 1; end
   initial begin wait (test_code == 30); test_one_multi("short_multi"); test_finished = 1; end
+  initial begin wait (test_code == 31); test_one_multi("short_pairs"); test_finished = 1; end
 
   initial begin
     int seed;
