@@ -260,10 +260,11 @@ endef
 # long_follow puts templates over 64 bytes behind multi-segment sends without an idle output cycle. In
 # wait_idle each retransmission waits for its resync set with its source idle after the first beat, and
 # must still meet the first-beat bound. tls_multi_rate takes TLS sends of three segments, each behind a
-# one-beat send, at one beat per cycle
+# one-beat send, at one beat per cycle. short_multi and short_pairs put one-beat sends right behind plain
+# sends of three to five short segments
 PROBE_RUNS := one_beat ctx_host ctx_reset tls_follow tls_between tls_host resync_gap tls_pause \
   follow_queued resync_host paused_input multi_stream one_multi first_idle resync_wait long_follow wait_idle \
-  tls_multi_rate
+  tls_multi_rate short_multi short_pairs
 
 bench-probes:
 	$(call bench_build,build/bench/probes,-DTSO_TB_PROBES)
@@ -276,9 +277,8 @@ bench-probes:
 
 # traffic within the specification that the RTL fails, kept out of make test as listed misses:
 # tls_plain_rate loses output rate on TLS sends of 2 and 3 beats whose records hold zeros or small
-# values, and in short_multi the output idles for two to four cycles before a one-beat send that
-# follows a plain send of three to five short segments
-MISS_RUNS := tls_plain_rate short_multi
+# values
+MISS_RUNS := tls_plain_rate
 
 .PHONY: bench-misses
 bench-misses:
