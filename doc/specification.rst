@@ -160,9 +160,9 @@ The block's size is that of the synthesis of the RTL frozen at 18d402c (see
 RTL freeze) at the slow corner with LVT cells, every register kept and
 ``SEND_SLOTS`` at 6: 113,754 cells, 32,993 of them registers, with 18,364 um2
 of standard cells besides the 24 memories. This replaces the plan's estimate of
-about 50,000 cells, which is 44% of it. The RTL frozen at cb02814 (see RTL
-freeze) gives 113,333 cells, 33,139 of them registers, in the flow's synthesis
-(run 39); the table below was not made again for it.
+about 50,000 cells, which is 44% of it. The RTL frozen at 875408c (see RTL
+freeze) gives 114,065 cells, 33,161 of them registers, in the flow's synthesis
+(run 45); the table below was not made again for it.
 
 The table splits the block by unit. It comes from a second synthesis of the
 same RTL and constraints that keeps every module as a level of hierarchy (run
@@ -974,11 +974,11 @@ with about 80 ps of skew against it. The limit is therefore 75 ps, which
 leaves about 5 ps on the worst of them. Hold costs skew only buffers, since it
 is repaired path by path (8,517 buffers in run 23), and the port registers,
 which the budgets count from, must stay within 30 ps of the mean arrival
-(23.5 ps in run 23). The tree of the signed-off layout (run 39) spreads
-``clk`` over 64.8 ps at the slow corner by late arrivals on sign-off's wires,
-and one port register, ``u_front.u_ingress.cur_desc[72]``, lies 33.4 ps after
-the mean late arrival, over that bound (open). Midway between early and late,
-as sign-off measures, it lies 29.7 ps after the mean.
+(23.5 ps in run 23). The tree of the layout of run 45 spreads ``clk`` over
+67.5 ps at the slow corner by late arrivals on sign-off's wires, and one port
+register, ``u_front.u_ingress.cur_desc[75]``, lies 31.2 ps after the mean late
+arrival, over that bound (open). Midway between early and late, as sign-off
+measures, the port registers lie within 29.0 ps of the mean.
 
 A trunk along the length feeding local trees was built as planned, on the same
 placement, and not kept. The tree builder does not balance gated branches
@@ -1061,9 +1061,22 @@ first output beat, the command buffer's hold of a first segment, and the
 admission estimates and stall count, as their sections describe. Their first
 layout missed 0.98 ns on one path from the DMA port into admission (run record
 Sign-off run 36), and the next ready is now selected by the port beat's record
-count last, without a change of any cycle at the ports. The RTL is frozen
-again at commit cb02814, and its layout with the flow of abd922a passes the
-sign-off command at both clocks in run 39 and fails two of the project's own
-checks (run records Layouts for the port path into admission's ready register,
-and Sign-off runs 38 and 39).
+count last, without a change of any cycle at the ports. The RTL was frozen
+again at commit cb02814 (run records Layouts for the port path into admission's
+ready register, and Sign-off runs 38 and 39).
+
+After cb02814 the RTL changed for bench runs that it failed and for the
+four-state check of its netlist. The port beat's record count is held at zero
+where it selects nothing. The segment assembly forms a beat of unrotated
+payload from its low word alone. A template over 64 bytes whose sequence
+number lies in its first beat, and a send that waits for its resync set, start
+decode from the first beat. A new TLS send
+that reads its context from the bank is cleared at decode, and a multi-segment
+TLS send no longer holds the next send. The engine lets the next send in at
+the last launch of the send ahead. Their sections describe each change. The
+RTL is frozen again at commit 875408c, whose synthesis gives 114,065 cells,
+33,161 of them registers. Its layout (run 45) passes the sign-off command at
+0.98 ns and fails the project's own clock check by 1.2 ps, and its clock-raise
+revision misses 0.94 ns by 9.6 ps on one path from the DMA port into
+admission's ready register (run record Sign-off run 45).
 The figures of the Size section's table are still those of 18d402c.

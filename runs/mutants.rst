@@ -260,3 +260,28 @@ The four survivors left, and why no test catches them:
 With the two cases, ``signoff run signoff/tso.toml --only
 lock,design,bench,coverage,mutants -j 6`` on 25ee4d5 drew the same mutants and
 caught 30 of 30, and 16 of 20 in control; the four survivors above remain.
+
+Run 45 (875408c)
+----------------
+
+Sign-off run 45 drew the default set on the RTL of 875408c and caught 29 of
+30, and 16 of 20 in control. The four control survivors are the four above.
+Their notes rest on probes of earlier RTL, and since 875408c admission lets a
+send in while the engine has the last launch of the send ahead to make, so the
+slot entry's note (admission waits for the engine from decode on) no longer
+holds as written; no run was probed for engine-queue loads on 875408c.
+
+The other survivor is new: ``|port_hlen[7:6]`` stuck at 1 in admission's
+``first_more`` (``tso_ingress.sv``), which lets a first beat of a template of
+64 bytes or less be followed at once when the payload queue has one free place
+rather than two. A probe in a copy of the bench found that state in no bench
+case, with or without stalls of ``cry_tready``, and in three generated mixes
+of TLS sends of 9 to 11 beats in records of 30 to 100 bytes followed by short
+plain sends (seeds 2, 6 and 12 of that generator, one cycle each). There a
+copy of the RTL with the mutant took the send's second beat one cycle earlier
+into the input register and then matched the RTL in every traced signal, and
+the output streams matched in cycle, data and ``tlast`` (1,634, 1,823 and
+1,452 beats). The interface bounds ``dma_tready`` only before a send's first
+beat, so no check at the ports can tell the two apart in that state. That no
+beat is lost or reordered there is argued from the logic and seen in those
+runs, not proven.

@@ -107,7 +107,21 @@ Run Stage reached                Slack 0.94  TNS     Hold     Overflow     Fault
 38  GDS, sign-off stopped (lvs)   -6.6 ps     -7 ps   +8.1 ps  2,728 tracks 0        46,193 (62%)   ``signoff_run39.rst``
 39  GDS, full sign-off           -6.6 ps     -7 ps   +8.1 ps  2,728 tracks 0        46,193 (62%)   ``signoff_run39.rst``
 40  GDS, routed reports          +6.0 ps     0       +1.8 ps  1,617 tracks 0        46,162 (61%)   ``short_multi.rst``
+41  GDS, routed reports          -32.0 ps    -32 ps  -0.1 ps  831 tracks   0        46,378 (62%)   ``signoff_run45.rst``
+42  GDS, routed reports          +3.5 ps     0       +9.3 ps  902 tracks   0        45,955 (61%)   ``signoff_run45.rst``
+43  GDS, routed reports          -5.5 ps     -6 ps   +6.9 ps  1,451 tracks 0        46,269 (62%)   ``signoff_run45.rst``
+44  GDS, routed reports          -10.7 ps    -11 ps  +7.3 ps  1,521 tracks 0        46,433 (62%)   ``signoff_run45.rst``
+45  GDS, full sign-off           -21.6 ps    -25 ps  +5.2 ps  1,982 tracks 0        46,420 (62%)   ``signoff_run45.rst``
 === ============================ =========== ======= ======== ============ ======== ============== ==============================
+
+Runs 41 to 44 are layouts of the RTL as the mends of the freeze of 875408c
+were merged, with four threads a tool, and run 45 is ``make signoff`` on a
+clean clone of 875408c: SIGNOFF PASS for ``tso`` with setup +6.8 ps and hold
++4.2 ps at 0.98 ns, and SIGNOFF FAIL for ``tso_eco``, one endpoint 9.6 ps short
+of 0.94 ns after the ECO rounds (``signoff_run45.rst``). Their figures are the
+routed reports' on extracted wires, hold under the functional constraints at
+the fast corner, since the implementation constraints now repair the DMA
+inputs' hold with 10 ps in hand, and overflow the global route's final figure.
 
 Run 31 is the sign-off of a clean clone of commit ce07789 (the RTL frozen at
 18d402c, the flow of run 30), with ``--record``: SIGNOFF PASS for ``tso``.

@@ -56,3 +56,20 @@ The fast-corner hold of run 40 is the DMA port's own, ``dma_tdata[337]`` into
 reference register's early one at the fast corner. Sign-off read the fast-corner hold of
 run 36 4 ps below the router's figure, so run 40 would likely miss it, and the
 mend was kept out of the freeze that run 39 signs off. The item stays open.
+
+Mend in the freeze of 875408c
+-----------------------------
+
+The mend of 9adedfc takes the candidate's release of ``engine_busy`` at the
+last launch (a registered ``closing`` flag beside ``cur_left``) and two more
+holds that a stream of 24 such pairs showed after an idle spell: the stage-3
+term of ``engine_pending``, which now lets a plain send of three segments at
+most go once its second segment is launched, and the segment count, which now
+counts two segments a cycle after its first. ``short_multi`` and the new run
+``short_pairs`` ran at 100 output beats per 100 cycles (88, 91 and 91 before),
+and both are in ``make bench-probes``. A probe counts first segments sent
+through the header store behind a last launch that waited: none in any probe
+run, rate run or run of the sign-off bench, so that path is not covered
+(``signoff/pending``, ``launch_fallback``). The freeze's layout is run 45
+(``signoff_run45.rst``), where the DMA inputs' hold is repaired with 10 ps
+more in hand.
