@@ -9,76 +9,74 @@ and status use a 32-bit AHB-Lite port on the fabric clock. The block is one
 flat partition, `tso`, with 24 SRAM macros, a core clock of 0.98 ns for the
 base revision and 0.94 ns after the timing ECO.
 
-![tso after routing, run 39](doc/tso_routed.png)
+![tso after routing, run 45](doc/tso_routed.png)
 
-**Status: not signed off. Sign-off run 39 gives SIGNOFF PASS for both
-revisions, and two of the project's own checks fail (`signoff/pending`).** Run
-39, a clean clone of abd922a, ended **SIGNOFF PASS tso** at 0.98 ns and, after
-a first ECO round that resized three cells, **SIGNOFF PASS tso_eco** at 0.94 ns
-(`runs/signoff_run39.rst`). The RTL, frozen at cb02814, carries the mends of
-faults found at the block's ports after the freeze of 18d402c: the record
-tracker's state between sends, the resync check, the RS_CMD access, admission's
-estimates, the first output beat of every template and the command buffer's
-hold. The implementation constraints time `scan_en` into the fabric domain, and
-the port path into admission's `ready_q`, which missed 0.98 ns in run 36, meets
-it (`runs/port_path_layouts.rst`). The hand-off views are built and checked
-from run 39's two revisions.
+**Status: not signed off.** Sign-off run 45, a clean clone of 875408c, gives
+**SIGNOFF PASS tso** at 0.98 ns and **SIGNOFF FAIL tso_eco** at 0.94 ns, where
+one endpoint misses setup by 9.6 ps after the ECO rounds, and the project's own
+clock check fails on the base (`runs/signoff_run45.rst`, `signoff/pending`).
 
-Two own checks fail on the signed-off layout. The four-state simulation of the
-final netlist finds `dma_tready` unknown after the reset while the DMA port's
-data is unknown (the RTL passes; a mend proven equal at every register is not
-in the freeze), and the clock check finds one port register 33.4 ps after the
-mean late arrival against the specification's 30 ps. Two listed misses stand
-(`make bench-misses`): TLS sends of two and four beats whose records hold zeros
-or small values run below one beat per cycle (`tls_plain_rate`), and a
-one-beat send right behind a plain send of three to five short segments waits
-two to four cycles (`short_multi`, cause found, `runs/short_multi.rst`). Every
-open item stands in `signoff/pending`, and no release has been tagged.
+The RTL, frozen at 875408c, carries the mends of the faults found at the
+block's ports after the freeze of cb02814: the port beat's record count held at
+zero where it selects nothing, so that the four-state check of the netlist
+passes, the segment assembly's beat of unrotated payload, the start of decode
+from the first beat for templates over 64 bytes and for sends that wait for
+their resync set, the clear of a new TLS send at decode from the context bank
+with the hold behind multi-segment TLS sends dropped, and the engine's release
+of admission at a send's last launch. The one
+remaining setup miss at 0.94 ns is the DMA port's path through the record count
+of the beat on the port into admission's ready register. The own clock check
+finds one port register 31.2 ps after the mean late arrival, against the
+specification's 30 ps. One listed miss stands (`make bench-misses`): TLS sends
+of two and three beats whose records hold zeros or small values run below one
+beat per cycle (`tls_plain_rate`). Every open item stands in
+`signoff/pending`, and no release has been tagged.
 
 ## Targets and results
 
-Each figure names the run that made it and the commit it ran on. Run 39 is the
-sign-off of a clean clone of commit abd922a, the current RTL and flow
-(`runs/signoff_run39.rst`), and `runs/signoff.csv` holds the figures that it
-recorded for `tso` and `tso_eco`. Later commits change the bench and the
-documents only. Timing through the memories rests on their typical views with
-a 10% derate, and power and IR drop on the memories' estimated power, so those
-figures are estimates.
+Each figure names the run that made it and the commit it ran on. Run 45 is
+`make signoff` on a clean clone of commit 875408c, the current RTL and flow
+(`runs/signoff_run45.rst`), and `runs/signoff.csv` holds the figures that it
+recorded for `tso` and `tso_eco`. Later commits change the documents only.
+Timing through the memories rests on their typical views with a 10% derate,
+and power and IR drop on the memories' estimated power, so those figures are
+estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| 64 KB PSP send, first input beat to last output beat | at most 1,160 cycles | 1,142 | run 39, abd922a |
-| First output beat after a send's first input beat | at most 14 cycles | 10 by sign-off's figure, and 10 with the source idle after the first beat (`first_idle`); a TLS retransmission, or the first send of a flow whose last send the engine no longer holds, that waits for an earlier TLS send of its resync set in the record tracker can exceed it (open) | run 39, abd922a; `make bench-probes` in the CI trial of 9b1ed9a |
-| One beat per cycle out | sustained, `SEND_SLOTS` 6 to 12 | 100 output beats per 100 cycles in every rate run of the sign-off bench, and at 6, 8 and 12 slots in the rate runs; 51 for one-beat sends that all use one context bank and 77 to 80 for one-beat and two-beat sends alternating in one bank, the single-port bound (open); 25 and 50 for TLS sends of two and four beats whose records hold zeros (`tls_plain_rate`, open); 88 and 91 where one-beat sends follow plain sends of three to five short segments (`short_multi`, open) | run 39, abd922a; `make bench-rates` in the CI trial of 9b1ed9a; `make bench-misses` on 5cb8d9d |
-| Listed misses | none | `tls_plain_rate` and `short_multi` (`make bench-misses`, open, `signoff/pending`) | 5cb8d9d |
-| Cells | about 50,000 in the plan; derived by unit in the specification's Size section | 113,309 synthesized cells by sign-off's count, 140,592 logic cells placed | run 39, abd922a |
-| Utilization | 52% at the start | 52.1% at the freeze of the outline; 61.5% routed | run 16; run 39, abd922a |
-| Core clock, base | 980 ps | sign-off: setup +33.1 ps slow, +237.6 ps fast; hold +19.6 ps slow, +8.1 ps fast | run 39, abd922a |
-| Core clock, ECO | 940 ps, WNS and hold at or above zero at every corner | sign-off: setup +19.3 ps slow, +218.8 ps fast; hold +19.6 ps slow, +8.1 ps fast | run 39, abd922a |
-| ECO rounds | at most 5% of instances touched; each round proven equivalent | round 1 resized 3 cells (0.00% of 140,616 instances), routed 7 nets again and took setup at 0.94 ns from -6.6 to +4.1 ps on the router's wires, hold +8.1 ps; round 2 (shift mode) found nothing to fix; each netlist proven equivalent | run 39, abd922a, `runs/signoff_run39.rst` |
-| SLVT share | at most 32% of cells | 9.7% | run 39, abd922a |
-| I/O budgets | base: DMA 343 ps, crypto 392 ps, completions 490 ps, AHB-Lite 1.0 ns; ECO: 329, 376, 470 ps and 1.0 ns | base: every port met; ECO: every port met | run 39, abd922a |
-| SRAM power assumptions | estimates: 1.5 mW a context or header bank, 0.8 mW a resync bank, 0.6 mW an output buffer bank; typical-only views with a 10% derate | used by sign-off's power (164.9 mW at 0.98 ns, 116.9 mW of it in the memories) and IR drop | run 39, abd922a |
-| Routing | no overflow, no DRC | router: no fault, sign-off's routing passed; global-route overflow 2,728 tracks (open); four earlier layouts stopped in detailed routing at the memories' pin edges, before the keep-outs (runs 34 and 37B to 37D) | run 39, abd922a |
-| DRC, LVS | clean | drc passed (0 judged markers on 168 of 840 windows), lvs passed; run 38 had failed lvs on n-wells cut off by the keep-outs, mended in abd922a | run 39, abd922a; run 38 |
-| Static IR drop | at most 3% per rail | 1.94% on the worse rail | run 39, abd922a |
-| Line and branch coverage | at least 90% | 98.2% and 98.3% | run 39, abd922a |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 14 of 20 in control, at the bar; with two later bench cases the same draw catches 16 of 20, and the other four survivors act on states that no bench run reaches (`runs/mutants.rst`); seeds 2 and 3 were last drawn on the RTL of 18d402c (seed 3 below the bar, open) | run 39, abd922a; `signoff run --only mutants` on 25ee4d5 |
-| Clock skew over all registers | 75 ps, derived in the specification's Clocking section (60 ps in the plan) | 64.8 ps slow on sign-off's wires; port registers within 33.4 ps of the mean late arrival against 30 ps (own check fails, open), 29.7 ps by sign-off's measure | run 39, `scripts/check_clocks.tcl` |
-| No control output unknown after reset | four-state simulation of RTL and netlist | RTL passes; the final netlist fails, `dma_tready` unknown while the DMA data is unknown (open) | run 39, abd922a; CI trial of 9b1ed9a |
-| Scan shift through every chain | every chain | 16 chains, 33,137 flops, passed as traced and in the shift simulation | run 39, abd922a |
-| Sign-off at 980 ps | SIGNOFF PASS | **SIGNOFF PASS tso**, 28 checks passed | run 39, abd922a |
-| Sign-off at 940 ps | SIGNOFF PASS for `tso_eco` | **SIGNOFF PASS tso_eco**, 29 checks passed, `frozen` 10 of 10 | run 39, abd922a |
-| GDS of both revisions | built | built by `make finish` and `make eco` | run 39 |
-| ECO scripts | readable Tcl rounds on the routed database | `eco/round_1.tcl` (functional mode at 0.94 ns) and `eco/round_2.tcl` (shift mode), run by `make eco` | run 39 |
-| Hand-off views | built for each revision | built and checked from both revisions of run 39 by `make handoff` | run 39, abd922a |
+| 64 KB PSP send, first input beat to last output beat | at most 1,160 cycles | 1,141 | run 45, 875408c |
+| First output beat after a send's first input beat | at most 14 cycles | 9 by sign-off's figure, 13 at most in sign-off's bench (sends that wait for their resync set); 10 with the source idle after the first beat (`first_idle`), and 13 for retransmissions that wait for their resync set with the source idle (`wait_idle`); a send that waits for an earlier TLS send of its resync set in the record tracker comes one cycle later for each record-boundary stall of that send, and can exceed the bound (open) | run 45, 875408c; `make bench-probes` in the CI trial of 875408c |
+| One beat per cycle out | sustained, `SEND_SLOTS` 6 to 12 | 100 output beats per 100 cycles in every rate run of the sign-off bench and of `make bench-probes`, and at 6, 8 and 12 slots in the rate runs; 51 to 52 for one-beat sends that all use one context bank and 77 to 80 for one-beat and two-beat sends alternating in one bank, the single-port bound (open); 40 and 75 for TLS sends of two and three beats whose records hold zeros, 88 and 91 for small values (`tls_plain_rate`, open) | run 45, 875408c; `make bench-probes` and `bench-rates` in the CI trial of 875408c; `make bench-misses` on 875408c |
+| Listed misses | none | `tls_plain_rate` (`make bench-misses`, open, `signoff/pending`) | 875408c |
+| Cells | about 50,000 in the plan; derived by unit in the specification's Size section | 114,041 synthesized cells by sign-off's count, 138,664 logic cells placed | run 45, 875408c |
+| Utilization | 52% at the start | 52.1% at the freeze of the outline; 61.8% routed | run 16; run 45, 875408c |
+| Core clock, base | 980 ps | sign-off: setup +6.8 ps slow, +242.9 ps fast; hold +13.7 ps slow, +4.2 ps fast | run 45, 875408c |
+| Core clock, ECO | 940 ps, WNS and hold at or above zero at every corner | sign-off: setup -9.6 ps slow (one endpoint, `dma_tdata[379]` to `u_front.u_ingress.ready_q`, open), +222.7 ps fast; hold +13.1 ps slow, +4.4 ps fast | run 45, 875408c |
+| ECO rounds | at most 5% of instances touched; each round proven equivalent | round 1 added 216 buffers and resized 401 cells (0.45% of 138,688 instances) and took setup at 0.94 ns from -21.4 to -13.7 ps on the router's wires, hold +5.2 ps; round 2 (shift mode) found nothing to fix; each netlist proven equivalent | run 45, 875408c |
+| SLVT share | at most 32% of cells | 11.0% | run 45, 875408c |
+| I/O budgets | base: DMA 343 ps, crypto 392 ps, completions 490 ps, AHB-Lite 1.0 ns; ECO: 329, 376, 470 ps and 1.0 ns | base: every port met; ECO: the DMA inputs miss by 9.6 ps at one endpoint (open), every other port met | run 45, 875408c |
+| SRAM power assumptions | estimates: 1.5 mW a context or header bank, 0.8 mW a resync bank, 0.6 mW an output buffer bank; typical-only views with a 10% derate | used by sign-off's power (165.9 mW at 0.98 ns, 116.9 mW of it in the memories) and IR drop | run 45, 875408c |
+| Routing | no overflow, no DRC | router: no fault, sign-off's routing passed; global-route overflow 1,982 tracks by the router's final figure (open) | run 45, 875408c |
+| DRC, LVS | clean | drc passed (0 judged markers on 168 of 840 windows), lvs passed | run 45, 875408c |
+| Static IR drop | at most 3% per rail | 2.04% on the worse rail | run 45, 875408c |
+| Line and branch coverage | at least 90% | 98.3% and 98.6% | run 45, 875408c |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 16 of 20 in control; the four control survivors act on states that no bench run reaches, and the other survivor changes only the cycle in which `dma_tready` rises inside a send (`runs/mutants.rst`); seeds 2 and 3 were last drawn on the RTL of 18d402c (seed 3 below the bar, open) | run 45, 875408c |
+| Clock skew over all registers | 75 ps, derived in the specification's Clocking section (60 ps in the plan) | 67.5 ps slow on sign-off's wires; port registers within 31.2 ps of the mean late arrival against 30 ps (own check fails, open), 29.0 ps by sign-off's measure | run 45, `scripts/check_clocks.tcl` |
+| No control output unknown after reset | four-state simulation of RTL and netlist | RTL, synthesized netlist and final netlist pass | run 45, 875408c; CI trial of 875408c |
+| Scan shift through every chain | every chain | 16 chains, 33,159 flops, passed as traced and in the shift simulation | run 45, 875408c |
+| Sign-off at 980 ps | SIGNOFF PASS | **SIGNOFF PASS tso**, 28 checks passed | run 45, 875408c |
+| Sign-off at 940 ps | SIGNOFF PASS for `tso_eco` | **SIGNOFF FAIL tso_eco**, 28 checks passed and slack failed (setup above), `frozen` 10 of 10 | run 45, 875408c |
+| GDS of both revisions | built | built by `make finish` and `make eco` | run 45 |
+| ECO scripts | readable Tcl rounds on the routed database | `eco/round_1.tcl` (functional mode at 0.94 ns) and `eco/round_2.tcl` (shift mode), run by `make eco` | run 45 |
+| Hand-off views | built for each revision | built and checked from both revisions of run 45 by `make handoff` | run 45, 875408c |
 | Release 1.0 | `signoff run --release` on both revisions; tag `v1.0` after a `make signoff` of the tagged commit | not run and not tagged: the release bars allow nothing open, and the items of `signoff/pending` are open | |
 
 The routed picture above, `doc/tso_units.png` (the cells coloured by unit,
 with the macros) and `doc/tso_congestion.png` (the overflow of the final
-global route, over resync way 0 and at the pin edges of the memories) are of
-run 39's base layout, drawn by the scripts of `make pictures-routed` from that
-run's DEF, and `doc/tso_placed.png` is the placement of run 30.
+global route, most of it at the north edge and at the pin edges of the
+memories) are of run 45's base layout, drawn by the scripts of `make
+pictures-routed` from that run's DEF, and `doc/tso_placed.png` is the
+placement of run 30.
 
 ## Use
 
@@ -92,8 +90,8 @@ run's DEF, and `doc/tso_placed.png` is the placement of run 30.
 | `make review-paths` | the host-hold and record-state queue paths that the design review names, timed on the routed base at both clocks |
 | `make handoff` | the hand-off views of each revision (GDS, LEF abstract, gate netlist, timing models and extracted wires at SS and FF, mode SDCs) from its final database into `build/handoff/`, each checked as it is written; the views are built, not committed, and the integration notes describe them |
 | `make signoff` | the layout rebuilt where needed, then one after the other: the base's whole sign-off run and the own checks of its final netlist and layout, then the ECO rounds with the whole sign-off run and own check of `tso_eco`; `SIGNOFF_JOBS` (8) sets each run's jobs, and the two runs side by side ran a 47 GB machine out of memory |
-| `make bench-probes`, `bench-rates` | the bench with the context pipeline's collision and host-access probes, a core reset against the write-back queue, the resync write queue's fill, the tracker's record state between two sends of a flow with a send or a host write of another flow between them (`tls_between`, `tls_host`), TLS sends that pause after their first beat (`resync_gap`, `tls_pause`), new TLS sends that continue a send whose slot has just been released (`follow_queued`), RS_CMD accesses timed beside a long TLS send of short records (`resync_host`), a send taken behind a multi-segment send whose source pauses (`paused_input`), plain sends, and one-beat sends followed by plain or TLS sends whose first segment has two output beats, every send following the one before without an idle output cycle (`multi_stream`, `one_multi`) and the first-beat bound for sends whose source idles after their first beat (`first_idle`), all in `make test`; and the rate runs at 6, 8 and 12 send slots |
-| `make bench-misses` | the listed misses, traffic within the specification that the RTL fails (outside `make test`): `tls_plain_rate` (25 and 50 output beats per 100 cycles for 2- and 4-beat TLS sends of zero bodies, 73 for 4-beat sends of small values) and `short_multi` (two to four idle output cycles before a one-beat send behind a plain send of three to five segments of 64 to 74 bytes, 88 and 91 output beats per 100 cycles); a loss seen only in trial cases, TLS multi-segment sends behind one-beat sends, is in `signoff/pending` |
+| `make bench-probes`, `bench-rates` | the bench with the context pipeline's collision and host-access probes, a core reset against the write-back queue, the resync write queue's fill, the tracker's record state between two sends of a flow with a send or a host write of another flow between them (`tls_between`, `tls_host`), TLS sends that pause after their first beat (`resync_gap`, `tls_pause`), new TLS sends that continue a send whose slot has just been released (`follow_queued`), RS_CMD accesses timed beside a long TLS send of short records (`resync_host`), a send taken behind a multi-segment send whose source pauses (`paused_input`), streams in which every send must follow the one before without an idle output cycle (`multi_stream`, `one_multi`, `long_follow`, `tls_multi_rate`, `short_multi`, `short_pairs`), TLS sends that wait for their resync set and must not pause once started (`resync_wait`), and the first-beat bound for sends whose source idles after their first beat (`first_idle`, `wait_idle`), all in `make test`; and the rate runs at 6, 8 and 12 send slots |
+| `make bench-misses` | the listed miss, traffic within the specification that the RTL fails (outside `make test`): `tls_plain_rate` (40 and 75 output beats per 100 cycles for 2- and 3-beat TLS sends of zero bodies, 88 and 91 for small values) |
 | `make scan-enable-paths` | every endpoint that `scan_en` reaches in either clock domain, with its setup and hold check under the implementation constraints, on the global placement, failing on any endpoint without both (in `make test` through `make ci-flow`); `SCAN_ENABLE_DB=4_cts.odb SCAN_ENABLE_TREE=1` times the built tree |
 | `make pictures-routed` | the routed layout, its cells coloured by unit and the global route's overflow, into `doc/` |
 | `make unit-size` | synthesis with every module kept: registers, cells and area by unit, and the register groups of over 1,000 bits |
