@@ -227,8 +227,6 @@ module tso_ingress #(
   logic [7:0]         later_at;
   logic [31:0]        held_seq;
   logic [SLOTS-1:0]   later_equal;
-  logic [31:0]        far_seq;
-  logic               later_far;
   logic [SLOTS-1:0]   held_equal;
   logic               held_frees;
   logic               held_wait;
@@ -273,8 +271,8 @@ module tso_ingress #(
   logic [1:0]         port_mode;
   logic [13:0]        port_mss;
   logic [16:0]        port_plen;
-  logic [7:0]         port_tcp;
   logic               port_invalid;
+  logic               port_hlen_short;
   logic [8:0]         port_low;
   logic [6:0][11:0]   beats_case;
   logic [15:0]        port_beats;
@@ -334,14 +332,17 @@ module tso_ingress #(
   logic               admit_idle;
   logic               ready_idle;
   logic               first_more;
-  logic               later_more;
+  logic               later_unfreed;
   logic               first_last;
   logic [3:0]         first_by_count;
   logic [1:0]         held_pick;
   logic [3:0]         idle_by_count;
   logic [3:0][3:0]    last_by_count;
   logic [3:0]         last_ready;
-  logic [3:0]         ready_by_count;
+  logic               ready_other;
+  logic               counted;
+  logic               ready_counted;
+  logic               later_gate;
   logic               ready_next;
   logic [15:0]        committed_next;
   logic [1:0][1:0][15:0] committed_sums;
@@ -436,10 +437,22 @@ module tso_ingress #(
   assign port_mss = dma_tuser[37:24];
   assign port_plen = dma_tuser[54:38];
 
-  assign port_tcp = 8'd34 + {4'd0, port_vlan, 2'd0} + (port_ipv6 ? 8'd20 : 8'd0) +
-                    ((port_mode == MODE_PSP) ? 8'd8 : 8'd0);
   assign port_invalid = (port_vlan == 2'd3) | (port_mode == 2'd3) | (port_mss < 14'd64) | (port_plen == 17'd0) |
-                        (port_plen > 17'd65536) | ({1'b0, port_hlen} < {1'b0, port_tcp} + 9'd20) | (port_hlen > 8'd128);
+                        (port_plen > 17'd65536) | port_hlen_short | (port_hlen > 8'd128);
+
+  // the shortest template of each header layout (through the TCP header), compared as a constant
+  always_comb begin
+    port_hlen_short = 1'b0;
+    for (int v = 0; v < 4; v++) begin
+      for (int i = 0; i < 2; i++) begin
+        for (int p = 0; p < 2; p++) begin
+          if (port_vlan == 2'(v) && port_ipv6 == 1'(i) && (port_mode == MODE_PSP) == 1'(p)) begin
+            port_hlen_short = port_hlen < 8'(54 + 4 * v + 20 * i + 8 * p);
+          end
+        end
+      end
+    end
+  end
 
   // the PSP header adds 16 bytes, and an invalid send's beats are dropped where they are used
   assign port_low = {1'b0, port_hlen} + {3'd0, port_plen[5:0]} + ((port_mode == MODE_PSP) ? 9'd95 : 9'd63);
@@ -1025,29 +1038,25 @@ module tso_ingress #(
   assign later_at = seq_at;
 
   // In the second beat of a longer template, a sequence number up to byte 58 lies in the input register.
-  // The four offsets beyond reach into the port. The offset comes from registers, so the port's word is
-  // picked first and compared once for each slot. Every slot is compared, as for a first beat, and the
-  // flow's hit selects afterwards. A flow has one newest send at most, so no other slot's compare is used.
+  // The four offsets beyond reach into the port, and each is compared with every slot before the offset,
+  // which comes from registers, selects, so that the port's word meets no multiplexer. Every slot is
+  // compared, as for a first beat, and the flow's hit selects afterwards. A flow has one newest send at
+  // most, so no other slot's compare is used.
   always_comb begin
     held_seq = '0;
-    far_seq = '0;
     for (int k = 0; k < 6; k++) begin
       held_seq = held_seq | ({32{later_at == 8'(38 + 4 * k)}} &
                              {later_window[8*(38+4*k) +: 8], later_window[8*(39+4*k) +: 8],
                               later_window[8*(40+4*k) +: 8], later_window[8*(41+4*k) +: 8]});
     end
-    for (int k = 6; k < 10; k++) begin
-      far_seq = far_seq | ({32{later_at == 8'(38 + 4 * k)}} &
-                           {later_window[8*(38+4*k) +: 8], later_window[8*(39+4*k) +: 8],
-                            later_window[8*(40+4*k) +: 8], later_window[8*(41+4*k) +: 8]});
-    end
-    later_far = 1'b0;
-    for (int k = 6; k < 10; k++) begin
-      later_far = later_far | (later_at == 8'(38 + 4 * k));
-    end
     for (int s = 0; s < SLOTS; s++) begin
       held_equal[s] = (later_at <= 8'd58) & (held_seq == slot_next[s]);
-      later_equal[s] = held_equal[s] | (later_far & (far_seq == slot_next[s]));
+      later_equal[s] = held_equal[s];
+      for (int k = 6; k < 10; k++) begin
+        later_equal[s] = later_equal[s] | ((later_at == 8'(38 + 4 * k)) &
+                         ({later_window[8*(38+4*k) +: 8], later_window[8*(39+4*k) +: 8],
+                           later_window[8*(40+4*k) +: 8], later_window[8*(41+4*k) +: 8]} == slot_next[s]));
+      end
     end
   end
 
@@ -1261,7 +1270,7 @@ module tso_ingress #(
   // template alone takes no room in the queue
   assign first_more = (room_one | (room_none & |port_hlen[7:6])) & ~hold_now &
                       (~((port_hlen <= 8'd64) & first_unless) | first_freed);
-  assign later_more = room_one & ~hold_now & (~(second_starts & ~early_start & later_unless) | later_freed);
+  assign later_unfreed = room_one & ~hold_now & ~(second_starts & ~early_start & later_unless);
 
   // A send's last beat taken, for each count of the beat. The beat after a TLS send's starting beat waits
   // when that beat is also its last. A TLS send right behind it would have overwritten the resync result
@@ -1281,20 +1290,18 @@ module tso_ingress #(
 
   // A first beat and a later beat are decided apart, so that the descriptor on the port stays out of a
   // later beat's cone, and expect_first selects last. The record count of the beat on the port comes
-  // last of all: the next ready is formed for each count, and the count, a thermometer code, selects one
-  // at the end. A clean send's count plays no part.
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      logic later_last;
-      later_last = clean_now ? last_ready[0] : last_ready[n];
-      ready_by_count[n] = ~taking ? ready_idle :
-                          expect_first ? (dma_tlast ? first_last : first_more) : (dma_tlast ? later_last : later_more);
-    end
-  end
-
-  assign ready_next = port_count[2] ? ready_by_count[3] :
-                      port_count[1] ? ready_by_count[2] :
-                      port_count[0] ? ready_by_count[1] : ready_by_count[0];
+  // last of all, and only for the last beat of a TLS send that is not clean: the four readies of such a
+  // beat are formed ahead, and the count, a thermometer code, picks one in a single and-or level. The
+  // sequence compare of a later starting beat, which frees it from its resync wait, joins in the last
+  // level too, since the port's word reaches it through the slot compares.
+  assign ready_other = ~taking ? ready_idle :
+                       expect_first ? (dma_tlast ? first_last : first_more) : (dma_tlast ? last_ready[0] : later_unfreed);
+  assign counted = taking & ~expect_first & dma_tlast & ~clean_now;
+  assign ready_counted = (~port_count[0] & last_ready[0]) | (port_count[0] & ~port_count[1] & last_ready[1]) |
+                         (port_count[1] & ~port_count[2] & last_ready[2]) | (port_count[2] & last_ready[3]);
+  assign later_gate = taking & ~expect_first & ~dma_tlast & room_one & ~hold_now & ~(beat_start & keep) &
+                      (|(later_hit & slot_new) | (~|(later_writers & ~later_hit) & ~later_beside));
+  assign ready_next = (counted ? ready_counted : ready_other) | (later_gate & |(later_hit & later_equal));
 
   always_ff @(posedge clk) begin
     if (rst) begin
