@@ -81,7 +81,7 @@ place: $(RESULTS)/3_6_place_repair_timing.odb
 
 # clock tree from the repaired placement, which the tree step reads as 3_place.odb, then the
 # repair against the implementation SDC with the tree built
-CTS_SCRIPTS := flow/cts/before.tcl flow/cts/after.tcl flow/scan/restitch.tcl
+CTS_SCRIPTS := flow/cts/before.tcl flow/cts/after.tcl flow/scan/restitch.tcl scripts/port_registers.tcl
 $(eval $(call stamp,cts,$(RESULTS)/3_6_place_repair_timing.odb $(CTS_SCRIPTS) $(IMPL_SDC) flow/config.mk flow/cts.mk,$(LAYOUT_STAMP_TEXT)))
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb

@@ -131,6 +131,44 @@ foreach register $::env(TSO_LATE_CLOCK_REGISTERS) {
   set clock_pin [get_pins [$inst getName]/CLK]
   lassign [clock_offsets $clock_pin] slow fast
   puts [format "useful skew: %s at %+.1f ps slow, %+.1f ps fast of the mean" $register $slow $fast]
+
+  # a nearby leaf of the ungated tree that clocks it inside the window comes first, since a buffer
+  # adds at least 21 ps
+  if {$slow < $late_min_ps} {
+    set feed [$clock_term getNet]
+    lassign [$inst getLocation] x y
+    set candidates {}
+    foreach leaf [tree_leaves [$block findNet clk] 0] {
+      set driver [net_driver $leaf]
+      if {$driver eq "" || $leaf eq $feed} continue
+      lassign [[$driver getInst] getLocation] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$distance > [ord::microns_to_dbu 40]} continue
+      set leaf_pin [get_pins [[$driver getInst] getName]/Y]
+      set offset [expr {[clock_midpoint $leaf_pin slow] - [mean_clock_arrival clk slow]}]
+      if {$offset >= $late_min_ps - 4 && $offset <= $late_max_ps - 8} {
+        lappend candidates [list $distance $leaf]
+      }
+    }
+    foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 3] {
+      set leaf [lindex $candidate 1]
+      $clock_term disconnect
+      $clock_term connect $leaf
+      estimate_parasitics -placement
+      lassign [clock_offsets $clock_pin] next_slow next_fast
+      if {$next_slow >= $late_min_ps && $next_slow <= $late_max_ps && $next_fast <= $late_max_ps} {
+        set slow $next_slow
+        set fast $next_fast
+        puts [format "useful skew: %s on leaf %s, now %+.1f ps slow, %+.1f ps fast" $register [$leaf getName] $slow $fast]
+        break
+      }
+      $clock_term disconnect
+      $clock_term connect $feed
+      estimate_parasitics -placement
+      puts [format "useful skew: leaf %s would take it to %+.1f ps slow, %+.1f ps fast; left" [$leaf getName] $next_slow $next_fast]
+    }
+  }
+
   set added 0
   set choices $late_buffers
   while {$slow < $late_min_ps && $added < 3 && [llength $choices]} {
@@ -163,6 +201,99 @@ foreach register $::env(TSO_LATE_CLOCK_REGISTERS) {
     puts [format "useful skew: %s added, now %+.1f ps slow, %+.1f ps fast" $master $slow $fast]
   }
 }
+
+# Port registers near the mean arrival. The builder hangs some registers on a second leaf buffer
+# below a leaf, a level deeper than the rest. A port register clocked more than port_late_ps after
+# the mean arrival at the slow corner, as the own clock check measures it, is moved to the nearest leaf
+# of the ungated tree whose buffer is clocked port_near_ps after the mean, give or take 7 ps, and the
+# move is kept if it leaves the register within port_late_ps. The specification allows 30 ps, and the
+# margin covers the step to extracted wires. A port register that takes a port's data loses setup
+# time when it is clocked earlier, so it is moved only this far, never a level up. The registers
+# clocked late on purpose above are left alone.
+source [file join [file dirname [info script]] .. .. scripts port_registers.tcl]
+
+proc clock_latencies {} {
+  sta::worst_slack_cmd max
+  set result [dict create]
+  foreach pin [all_registers -clock [get_clocks clk] -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro]} continue
+    set latency [arrival $pin]
+    if {$latency ne ""} { dict set result [[sta::sta_to_db_inst $cell] getName] $latency }
+  }
+  return $result
+}
+
+proc pin_latency {inst_name pin_name} {
+  sta::worst_slack_cmd max
+  arrival [get_pins "$inst_name/$pin_name"]
+}
+
+set port_late_ps 18.0
+set port_near_ps 9.0
+set latencies [clock_latencies]
+set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+set leaves [tree_leaves [$block findNet clk] 0]
+set moved 0
+set left 0
+foreach name [port_registers] {
+  if {![dict exists $latencies $name]} continue
+  set offset [expr {[dict get $latencies $name] - $mean}]
+  if {$offset <= $port_late_ps} continue
+  set skewed 0
+  foreach register $::env(TSO_LATE_CLOCK_REGISTERS) {
+    if {[string first "${register}\$" [string map {\\ {}} $name]] == 0} { set skewed 1 }
+  }
+  if {$skewed} continue
+
+  set inst [$block findInst $name]
+  set term [$inst findITerm CLK]
+  set feed [$term getNet]
+  lassign [$inst getLocation] x y
+  set candidates {}
+  foreach leaf $leaves {
+    set driver [net_driver $leaf]
+    if {$driver eq "" || $leaf eq $feed} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance > [ord::microns_to_dbu 60]} continue
+    set leaf_offset [expr {[pin_latency [[$driver getInst] getName] Y] - $mean}]
+    if {abs($leaf_offset - $port_near_ps) <= 7.0} { lappend candidates [list $distance $leaf] }
+  }
+  set tries [lmap candidate [lrange [lsort -integer -index 0 $candidates] 0 3] { lindex $candidate 1 }]
+
+  set kept ""
+  foreach net $tries {
+    $term disconnect
+    $term connect $net
+    estimate_parasitics -placement
+    set now [expr {[pin_latency $name CLK] - $mean}]
+    if {abs($now) <= $port_late_ps} {
+      set kept [format "%s, now %+.1f ps" [$net getName] $now]
+      break
+    }
+    $term disconnect
+    $term connect $feed
+  }
+  if {$kept eq ""} {
+    estimate_parasitics -placement
+    incr left
+    puts [format "port registers: %s at %+.1f ps of the mean, no move keeps it within %.0f ps" $name $offset $port_late_ps]
+  } else {
+    incr moved
+    puts [format "port registers: %s at %+.1f ps of the mean moved to %s" $name $offset $kept]
+    if {[llength [$feed getITerms]] == 1} {
+      set driver [net_driver $feed]
+      $driver disconnect
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $feed
+      set leaves [lsearch -all -inline -not -exact $leaves $feed]
+      puts "port registers: a leaf buffer left without a load taken out"
+    }
+  }
+}
+estimate_parasitics -placement
+puts "port registers: $moved moved and $left left of those over $port_late_ps ps late"
 
 repair_timing_helper
 detailed_placement
