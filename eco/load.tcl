@@ -20,6 +20,10 @@ write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+# the port budgets count from a register found at the mean clock arrival, so the constraints are
+# read again once the wires are extracted
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 
 # the tree is frozen: its nets, buffers, gates and registers are kept from the repairs, which
 # would otherwise resize clock buffers and registers on their own

@@ -15,6 +15,10 @@ write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+# the port budgets count from a register found at the mean clock arrival, so the constraints are
+# read again once the wires are extracted
+read_sdc $::env(REPORT_SDC)
+set_propagated_clock [all_clocks]
 
 # paths that the design review names, each as its start and end points
 set ready [get_cells {u_front.u_ingress.ready_q*}]

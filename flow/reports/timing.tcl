@@ -24,6 +24,10 @@ if {$routed} {
     foreach corner $::env(CORNERS) {
       read_spef -corner $corner $spef
     }
+    # the port budgets count from a register found at the mean clock arrival, so the constraints are
+    # read again once the wires are extracted
+    read_sdc $::env(REPORT_SDC)
+    set_propagated_clock [all_clocks]
     set parasitics extracted
   }
 } else {
