@@ -285,3 +285,13 @@ the output streams matched in cycle, data and ``tlast`` (1,634, 1,823 and
 beat, so no check at the ports can tell the two apart in that state. That no
 beat is lost or reordered there is argued from the logic and seen in those
 runs, not proven.
+
+Run 55 (4fe5bcc)
+----------------
+
+Sign-off run 55 drew the default set on the RTL of 4fe5bcc and caught 29 of
+30, and 16 of 20 in control, with the same five survivors as run 45. The
+rewrite of the ingress moved the ``first_more`` survivor's line from 1262 to
+1271 and changed no function: the ingress of 4fe5bcc was proven equal to that
+of 875408c at every register and output, so the notes of run 45 stand as they
+are. No survivor was probed again.

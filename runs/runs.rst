@@ -112,7 +112,19 @@ Run Stage reached                Slack 0.94  TNS     Hold     Overflow     Fault
 43  GDS, routed reports          -5.5 ps     -6 ps   +6.9 ps  1,451 tracks 0        46,269 (62%)   ``signoff_run45.rst``
 44  GDS, routed reports          -10.7 ps    -11 ps  +7.3 ps  1,521 tracks 0        46,433 (62%)   ``signoff_run45.rst``
 45  GDS, full sign-off           -21.6 ps    -25 ps  +5.2 ps  1,982 tracks 0        46,420 (62%)   ``signoff_run45.rst``
+53  GDS, ECO, routed reports     -1.5 ps     -2 ps   +8.0 ps  2,826 tracks 0        46,563 (62%)   ``signoff_run55.rst``
+54  GDS, ECO, routed reports     -61.0 ps    -316 ps +9.1 ps  3,367 tracks 0        46,670 (62%)   ``signoff_run55.rst``
+55  GDS, full sign-off           -1.5 ps     -2 ps   +8.0 ps  2,826 tracks 0        46,563 (62%)   ``signoff_run55.rst``
 === ============================ =========== ======= ======== ============ ======== ============== ==============================
+
+Runs 46 to 54 are trial layouts of the port paths into admission and of the
+clock of the port registers, made to judge each change at ECO round 1 (runs 46
+to 52 are in ``signoff_run55.rst`` alone, since their routed reports were not
+kept), and run 55 is ``make signoff`` on a clean clone of 4fe5bcc, whose layout
+is run 53's, byte for byte in the DEF (``signoff_run55.rst``). Run 54 took the
+candidate mend of the admission's clear at decode on top of run 53 and missed
+0.98 ns by 36.2 ps, so that mend is not in the freeze. From run 53 on, the
+routed reports read the constraints again on the extracted wires.
 
 Runs 41 to 44 are layouts of the RTL as the mends of the freeze of 875408c
 were merged, with four threads a tool, and run 45 is ``make signoff`` on a
