@@ -15,8 +15,8 @@ Views
 into ``build/handoff/tso`` and ``build/handoff/tso_eco``. They are built, not
 committed. The views of ``tso_eco`` are built once its final database exists.
 Both revisions' views were last built and checked from the databases of
-sign-off run 45 (a clean clone of commit 875408c). The ECO's first round
-added 216 buffers and resized 401 cells, so the two sets differ there.
+sign-off run 55 (a clean clone of commit 4fe5bcc). The ECO's first round
+resized one cell, so the two sets differ there.
 
 ================================ ===============================================================
 File                             Contents
@@ -108,34 +108,30 @@ Clocks
 ============ ====== ========================= ========= ====================== ======================
 Clock        Port   Functional period         Shift     Insertion, slow        Insertion, fast
 ============ ====== ========================= ========= ====================== ======================
-``clk``      clk    0.98 ns, 0.94 ns (ECO)    10 ns     269.8 to 337.3 ps      151.9 to 206.4 ps
-                                                        (mean 302.5)           (mean 180.6)
-``hclk``     hclk   2.0 ns                    10 ns     56.0 to 57.4 ps        33.3 to 34.6 ps
-                                                        (mean 56.7)            (mean 33.8)
+``clk``      clk    0.98 ns, 0.94 ns (ECO)    10 ns     278.1 to 338.0 ps      159.8 to 206.7 ps
+                                                        (mean 306.2)           (mean 182.9)
+``hclk``     hclk   2.0 ns                    10 ns     61.1 to 63.2 ps        36.4 to 38.6 ps
+                                                        (mean 62.3)            (mean 37.6)
 ============ ====== ========================= ========= ====================== ======================
 
 The clocks are asynchronous to each other. The insertion delay is the latest
 arrival of the rising edge at each register's clock pin, from the clock port
 with no driver, with the late derate of the sign-off constraints (1.05). It was
-measured on the base layout of sign-off run 45 (a clean clone of commit
-875408c, the RTL frozen there) with sign-off's extracted wires of each
+measured on the base layout of sign-off run 55 (a clean clone of commit
+4fe5bcc, the RTL frozen there) with sign-off's extracted wires of each
 corner, by ``scripts/check_clocks.tcl`` under ``tso_views.sdc``. The same
-measurement with the port driver of the functional constraints gives 32.5 ps
-more on ``clk`` at the slow corner and 12.1 ps more at the fast one. The
+measurement with the port driver of the functional constraints gives 28.0 ps
+more on ``clk`` at the slow corner and 10.9 ps more at the fast one. The
 memories' clock pins are not counted. The timing models carry their own
 clock-tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path``), which the
 top's timer adds to the arcs of the block. A top that balances its tree against
 the block's registers should use these arcs.
 
-The skew over all ``clk`` registers is 67.5 ps at the slow corner and 54.5 ps at
-the fast one. The registers on port paths lie within 31.2 ps (slow) and
-19.1 ps (fast) of the mean arrival by this measure. The specification allows
-30 ps, and the one register beyond it, ``u_front.u_ingress.cur_desc[75]``, is
-clocked 31.2 ps after the mean at the slow corner. It is loaded from a send's
-first beat on the DMA port, so its late clock gives those inputs time and
-takes hold margin. Sign-off's measure, midway between early and late arrivals,
-puts the port registers within 29.0 ps of the mean, and their timing meets
-both (run 45). This is open (``clock_port_offset`` in the open items).
+The skew over all ``clk`` registers is 59.9 ps at the slow corner and 46.9 ps at
+the fast one. The registers on port paths lie within 22.6 ps (slow) and
+20.3 ps (fast) of the mean arrival by this measure, inside the specification's
+30 ps. Sign-off's measure, midway between early and late arrivals, puts them
+within 23.2 ps of the mean (run 55).
 
 Port budgets
 ------------
@@ -219,25 +215,25 @@ are in no chain.
 ===== ======= ===== =========
 Chain Clock   Flops Inverting
 ===== ======= ===== =========
-0     clk     2,209 yes
-1     clk     2,214 no
-2     clk     2,190 no
-3     clk     2,205 yes
-4     clk     2,218 no
-5     clk     2,200 no
-6     clk     2,208 no
-7     clk     2,208 no
-8     clk     2,191 yes
-9     clk     2,217 yes
-10    clk     2,191 yes
-11    clk     2,206 no
-12    clk     2,202 no
-13    clk     2,204 no
+0     clk     2,216 no
+1     clk     2,205 yes
+2     clk     2,194 no
+3     clk     2,206 no
+4     clk     2,214 no
+5     clk     2,193 yes
+6     clk     2,205 yes
+7     clk     2,209 yes
+8     clk     2,202 no
+9     clk     2,204 no
+10    clk     2,212 no
+11    clk     2,192 no
+12    clk     2,211 yes
+13    clk     2,200 no
 14    clk     2,202 no
 15    hclk    94    no
 ===== ======= ===== =========
 
-The lengths are those of the chain report of the base layout of run 45, and the
+The lengths are those of the chain report of the base layout of run 55, and the
 inversion is that of a trace of its final netlist, which matched the report
 flop for flop (``scripts/scan_shift.py``). The chains hold 33,159 flops.
 
@@ -258,7 +254,7 @@ under one of its bumps, at the bump's centre. This gives 69 points on ``VDD``,
 in rows at y = 20, 65 and 110 um, and 63 on ``VSS``, in rows at y = 42.5, 87.5
 and 132.5 um. A different bump plan over the block needs a new IR analysis. The limit is
 3% of the supply (21 mV) on each rail. The grid, unchanged since run 20,
-dropped 2.04% on the worse rail there at 165.9 mW in sign-off run 45 (the
+dropped 1.99% on the worse rail there at 166.3 mW in sign-off run 55 (the
 specification's Floorplan section gives the grid).
 
 The memories' power is the specification's estimate for each active macro at
@@ -294,17 +290,13 @@ items of the views above:
 =================== ===============================================================
 Item                State
 =================== ===============================================================
-Sign-off            The base ``tso`` has SIGNOFF PASS from run 45, the
-                    sign-off of a clean clone of commit 875408c (the RTL
-                    frozen there): setup +6.8 ps at 0.98 ns and hold +4.2 ps
-                    at the fast corner. The ECO revision has SIGNOFF FAIL
-                    from the same run: one endpoint, the DMA port's path
-                    into admission's ready register, misses setup at
-                    0.94 ns by 9.6 ps, and hold is +4.4 ps.
-Clock spread        The own clock check fails on one port register,
-                    ``u_front.u_ingress.cur_desc[75]``, 31.2 ps after the
-                    mean late arrival against the specification's 30 ps
-                    (Clocks above).
+Sign-off            The base ``tso`` has SIGNOFF PASS from run 55, the
+                    sign-off of a clean clone of commit 4fe5bcc (the RTL
+                    frozen there): setup +26.1 ps at 0.98 ns and hold +5.8 ps
+                    at the fast corner. The ECO revision has SIGNOFF PASS
+                    from its sign-off on f13cb65 (4fe5bcc with two open items
+                    dropped): setup +14.5 ps at 0.94 ns and hold +5.8 ps.
+                    No release has been made, since items below are open.
 Throughput          One-beat sends of different flows that all use one context
                     bank run at 51 output beats per 100 cycles, the single-port
                     bound. Every other pattern of the rate runs is at 100.
@@ -320,11 +312,11 @@ First beat          A TLS retransmission, or the first send of a flow whose
                     interface document's Ordering and rates section).
                     Otherwise it is met for every send whose first beat holds
                     its sequence number.
-Routing overflow    The global route of run 45 overflows by 1,982 tracks,
+Routing overflow    The global route of run 55 overflows by 2,826 tracks,
                     mostly at the north edge and at the pin edges of the
                     memories, and the detailed router leaves no fault.
-Cell count          114,065 cells in synthesis for the RTL frozen at 875408c
-                    (138,664 routed in run 45), against the plan's estimate of
+Cell count          114,566 cells in synthesis for the RTL frozen at 4fe5bcc
+                    (141,708 routed in run 55), against the plan's estimate of
                     about 50,000. The output buffer's metadata queue could be
                     a memory.
 Mutants             The default draw caught 29 of 30, and 16 of 20 control
@@ -332,7 +324,7 @@ Mutants             The default draw caught 29 of 30, and 16 of 20 control
                     no bench run reached when probed, and the fifth changes
                     only the cycle in which ``dma_tready`` rises inside a
                     send.
-ECO revision        Its first round added 216 buffers and resized 401 cells
-                    (setup from -21.4 to -13.7 ps at 0.94 ns on the router's
-                    extracted wires), and its second found nothing to fix.
+ECO revision        Its first round resized one cell (setup from -1.5 to
+                    +4.4 ps at 0.94 ns on the router's extracted wires), and
+                    its second found nothing to fix.
 =================== ===============================================================

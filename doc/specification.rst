@@ -160,9 +160,9 @@ The block's size is that of the synthesis of the RTL frozen at 18d402c (see
 RTL freeze) at the slow corner with LVT cells, every register kept and
 ``SEND_SLOTS`` at 6: 113,754 cells, 32,993 of them registers, with 18,364 um2
 of standard cells besides the 24 memories. This replaces the plan's estimate of
-about 50,000 cells, which is 44% of it. The RTL frozen at 875408c (see RTL
-freeze) gives 114,065 cells, 33,161 of them registers, in the flow's synthesis
-(run 45); the table below was not made again for it.
+about 50,000 cells, which is 44% of it. The RTL frozen at 4fe5bcc (see RTL
+freeze) gives 114,566 cells, 33,161 of them registers, in the flow's synthesis
+(run 55); the table below was not made again for it.
 
 The table splits the block by unit. It comes from a second synthesis of the
 same RTL and constraints that keeps every module as a level of hierarchy (run
@@ -955,12 +955,25 @@ own.
 
 Admission's ready register (``u_front.u_ingress.ready_q``) is clocked late on
 purpose. Its data comes from the DMA port through the record count of the beat
-on the port and fills the cycle, while its own outputs have over 250 ps to
-spare. After the tree is built and before the timing repair, it gets a buffer
-in front of its clock pin while it is clocked less than 12 ps after the mean
-arrival at the slow corner, and a buffer that would take it more than 26 ps
-from the mean at either corner is taken out again. Arrivals are taken midway
-between early and late, as the port budgets take them.
+on the port and fills the cycle, while its own outputs have 85 ps to spare at
+0.94 ns (run 55). After the tree is built and before the timing repair, while
+it is clocked less than 12 ps after the mean arrival at the slow corner, it is
+moved to a leaf of the ungated tree within 40 um that takes it 12 to 26 ps
+after the mean. Only where no leaf does so does it get a buffer in front of
+its clock pin, and a buffer that would take it more than 26 ps from the mean
+at either corner is taken out again, since a buffer adds at least 21 ps.
+Arrivals are taken midway between early and late, as the port budgets take
+them.
+
+The tree builder hangs some registers on a second leaf buffer below a leaf, a
+level deeper than the rest, and port registers there came up to 31.8 ps after
+the mean late arrival on extracted wires (run 50). So a port register clocked
+more than 18 ps after the mean late arrival at the slow corner is then moved to
+the nearest leaf within 60 um whose buffer is clocked 2 to 16 ps after the
+mean, and the move is kept only if it leaves the register within 18 ps. A port
+register that takes a port's data loses setup time when it is clocked earlier,
+so such registers are not moved a whole level up, which clocked them about
+35 ps earlier and cost the DMA paths up to 60 ps (run 51).
 
 The plan gave the tree 60 ps of skew over all registers. The tree of run 23
 spreads ``clk`` over 63.8 ps at the slow corner on sign-off's extracted wires
@@ -974,11 +987,10 @@ with about 80 ps of skew against it. The limit is therefore 75 ps, which
 leaves about 5 ps on the worst of them. Hold costs skew only buffers, since it
 is repaired path by path (8,517 buffers in run 23), and the port registers,
 which the budgets count from, must stay within 30 ps of the mean arrival
-(23.5 ps in run 23). The tree of the layout of run 45 spreads ``clk`` over
-67.5 ps at the slow corner by late arrivals on sign-off's wires, and one port
-register, ``u_front.u_ingress.cur_desc[75]``, lies 31.2 ps after the mean late
-arrival, over that bound (open). Midway between early and late, as sign-off
-measures, the port registers lie within 29.0 ps of the mean.
+(23.5 ps in run 23). The tree of the layout of run 55 spreads ``clk`` over
+59.8 ps at the slow corner by late arrivals on sign-off's wires, and the port
+registers lie within 22.7 ps of the mean late arrival, and within 23.2 ps
+midway between early and late, as sign-off measures.
 
 A trunk along the length feeding local trees was built as planned, on the same
 placement, and not kept. The tree builder does not balance gated branches
@@ -1074,9 +1086,18 @@ decode from the first beat. A new TLS send
 that reads its context from the bank is cleared at decode, and a multi-segment
 TLS send no longer holds the next send. The engine lets the next send in at
 the last launch of the send ahead. Their sections describe each change. The
-RTL is frozen again at commit 875408c, whose synthesis gives 114,065 cells,
-33,161 of them registers. Its layout (run 45) passes the sign-off command at
-0.98 ns and fails the project's own clock check by 1.2 ps, and its clock-raise
-revision misses 0.94 ns by 9.6 ps on one path from the DMA port into
-admission's ready register (run record Sign-off run 45).
+RTL was frozen again at commit 875408c (run record Sign-off run 45).
+
+After 875408c the ingress forms its paths from the DMA port into admission's
+ready and start registers with the port's data last, without a change of
+function: it was proven equal to that of 875408c at every register and output.
+The record count of the beat on the port picks one of four readies in the last
+level, the sequence compare that frees a later starting beat from its resync
+wait joins that level too, each offset of a long template's sequence number
+that reaches into the port is compared with every slot before the offset
+selects, and the shortest template of each header layout is compared as a
+constant. The RTL is frozen again at commit 4fe5bcc, whose synthesis gives
+114,566 cells, 33,161 of them registers. Its layout (run 55) passes the
+sign-off command at 0.98 ns and the project's own checks, and its clock-raise
+revision passes at 0.94 ns (run record Sign-off run 55).
 The figures of the Size section's table are still those of 18d402c.

@@ -9,72 +9,74 @@ and status use a 32-bit AHB-Lite port on the fabric clock. The block is one
 flat partition, `tso`, with 24 SRAM macros, a core clock of 0.98 ns for the
 base revision and 0.94 ns after the timing ECO.
 
-![tso after routing, run 45](doc/tso_routed.png)
+![tso after routing, run 55](doc/tso_routed.png)
 
-**Status: not signed off.** Sign-off run 45, a clean clone of 875408c, gives
-**SIGNOFF PASS tso** at 0.98 ns and **SIGNOFF FAIL tso_eco** at 0.94 ns, where
-one endpoint misses setup by 9.6 ps after the ECO rounds, and the project's own
-clock check fails on the base (`runs/signoff_run45.rst`, `signoff/pending`).
+**Status: signed off at both clocks, not released.** Sign-off run 55, a clean
+clone of 4fe5bcc, gives **SIGNOFF PASS tso** at 0.98 ns, and the sign-off of
+the clock-raise revision on f13cb65 (4fe5bcc with two open items dropped from
+`signoff/pending`) gives **SIGNOFF PASS tso_eco** at 0.94 ns. The project's own
+checks pass on both revisions (`runs/signoff_run55.rst`). The revision's first
+sign-off, on 4fe5bcc, met every limit and failed only because an open item
+still named its setup miss of run 45.
 
-The RTL, frozen at 875408c, carries the mends of the faults found at the
-block's ports after the freeze of cb02814: the port beat's record count held at
-zero where it selects nothing, so that the four-state check of the netlist
-passes, the segment assembly's beat of unrotated payload, the start of decode
-from the first beat for templates over 64 bytes and for sends that wait for
-their resync set, the clear of a new TLS send at decode from the context bank
-with the hold behind multi-segment TLS sends dropped, and the engine's release
-of admission at a send's last launch. The one
-remaining setup miss at 0.94 ns is the DMA port's path through the record count
-of the beat on the port into admission's ready register. The own clock check
-finds one port register 31.2 ps after the mean late arrival, against the
-specification's 30 ps. One listed miss stands (`make bench-misses`): TLS sends
-of two and three beats whose records hold zeros or small values run below one
-beat per cycle (`tls_plain_rate`). Every open item stands in
+The RTL, frozen at 4fe5bcc, forms the ingress's DMA port paths into
+admission's ready and start registers with the port's data last, the same
+functions as the RTL of 875408c, which was proven equal to it at every
+register and output. After the clock tree is built, the flow clocks
+admission's ready register late from a nearby leaf of the tree and moves port
+registers clocked late to leaves near the mean arrival, and the ECO rounds and
+routed reports read the constraints again on the extracted wires. One listed
+miss stands (`make bench-misses`): TLS sends of two and three beats whose
+records hold zeros or small values run below one beat per cycle
+(`tls_plain_rate`), and a candidate mend that narrows it for two-beat sends is
+kept out of the freeze (`runs/signoff_run55.rst`). Every open item stands in
 `signoff/pending`, and no release has been tagged.
 
 ## Targets and results
 
-Each figure names the run that made it and the commit it ran on. Run 45 is
-`make signoff` on a clean clone of commit 875408c, the current RTL and flow
-(`runs/signoff_run45.rst`), and `runs/signoff.csv` holds the figures that it
-recorded for `tso` and `tso_eco`. Later commits change the documents only.
+Each figure names the run that made it and the commit it ran on. Run 55 is
+`make signoff` on a clean clone of commit 4fe5bcc, the current RTL and flow,
+with the revision `tso_eco` signed off again on f13cb65 (`runs/signoff_run55.rst`),
+and `runs/signoff.csv` holds the figures that it recorded for `tso` and
+`tso_eco`. Later commits change the documents and the wording of open items
+only.
 Timing through the memories rests on their typical views with a 10% derate,
 and power and IR drop on the memories' estimated power, so those figures are
 estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| 64 KB PSP send, first input beat to last output beat | at most 1,160 cycles | 1,141 | run 45, 875408c |
-| First output beat after a send's first input beat | at most 14 cycles | 9 by sign-off's figure, 13 at most in sign-off's bench (sends that wait for their resync set); 10 with the source idle after the first beat (`first_idle`), and 13 for retransmissions that wait for their resync set with the source idle (`wait_idle`); a send that waits for an earlier TLS send of its resync set in the record tracker comes one cycle later for each record-boundary stall of that send, and can exceed the bound (open) | run 45, 875408c; `make bench-probes` in the CI trial of 875408c |
-| One beat per cycle out | sustained, `SEND_SLOTS` 6 to 12 | 100 output beats per 100 cycles in every rate run of the sign-off bench and of `make bench-probes`, and at 6, 8 and 12 slots in the rate runs; 51 to 52 for one-beat sends that all use one context bank and 77 to 80 for one-beat and two-beat sends alternating in one bank, the single-port bound (open); 40 and 75 for TLS sends of two and three beats whose records hold zeros, 88 and 91 for small values (`tls_plain_rate`, open) | run 45, 875408c; `make bench-probes` and `bench-rates` in the CI trial of 875408c; `make bench-misses` on 875408c |
-| Listed misses | none | `tls_plain_rate` (`make bench-misses`, open, `signoff/pending`) | 875408c |
-| Cells | about 50,000 in the plan; derived by unit in the specification's Size section | 114,041 synthesized cells by sign-off's count, 138,664 logic cells placed | run 45, 875408c |
-| Utilization | 52% at the start | 52.1% at the freeze of the outline; 61.8% routed | run 16; run 45, 875408c |
-| Core clock, base | 980 ps | sign-off: setup +6.8 ps slow, +242.9 ps fast; hold +13.7 ps slow, +4.2 ps fast | run 45, 875408c |
-| Core clock, ECO | 940 ps, WNS and hold at or above zero at every corner | sign-off: setup -9.6 ps slow (one endpoint, `dma_tdata[379]` to `u_front.u_ingress.ready_q`, open), +222.7 ps fast; hold +13.1 ps slow, +4.4 ps fast | run 45, 875408c |
-| ECO rounds | at most 5% of instances touched; each round proven equivalent | round 1 added 216 buffers and resized 401 cells (0.45% of 138,688 instances) and took setup at 0.94 ns from -21.4 to -13.7 ps on the router's wires, hold +5.2 ps; round 2 (shift mode) found nothing to fix; each netlist proven equivalent | run 45, 875408c |
-| SLVT share | at most 32% of cells | 11.0% | run 45, 875408c |
-| I/O budgets | base: DMA 343 ps, crypto 392 ps, completions 490 ps, AHB-Lite 1.0 ns; ECO: 329, 376, 470 ps and 1.0 ns | base: every port met; ECO: the DMA inputs miss by 9.6 ps at one endpoint (open), every other port met | run 45, 875408c |
-| SRAM power assumptions | estimates: 1.5 mW a context or header bank, 0.8 mW a resync bank, 0.6 mW an output buffer bank; typical-only views with a 10% derate | used by sign-off's power (165.9 mW at 0.98 ns, 116.9 mW of it in the memories) and IR drop | run 45, 875408c |
-| Routing | no overflow, no DRC | router: no fault, sign-off's routing passed; global-route overflow 1,982 tracks by the router's final figure (open) | run 45, 875408c |
-| DRC, LVS | clean | drc passed (0 judged markers on 168 of 840 windows), lvs passed | run 45, 875408c |
-| Static IR drop | at most 3% per rail | 2.04% on the worse rail | run 45, 875408c |
-| Line and branch coverage | at least 90% | 98.3% and 98.6% | run 45, 875408c |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 16 of 20 in control; the four control survivors act on states that no bench run reaches, and the other survivor changes only the cycle in which `dma_tready` rises inside a send (`runs/mutants.rst`); seeds 2 and 3 were last drawn on the RTL of 18d402c (seed 3 below the bar, open) | run 45, 875408c |
-| Clock skew over all registers | 75 ps, derived in the specification's Clocking section (60 ps in the plan) | 67.5 ps slow on sign-off's wires; port registers within 31.2 ps of the mean late arrival against 30 ps (own check fails, open), 29.0 ps by sign-off's measure | run 45, `scripts/check_clocks.tcl` |
-| No control output unknown after reset | four-state simulation of RTL and netlist | RTL, synthesized netlist and final netlist pass | run 45, 875408c; CI trial of 875408c |
-| Scan shift through every chain | every chain | 16 chains, 33,159 flops, passed as traced and in the shift simulation | run 45, 875408c |
-| Sign-off at 980 ps | SIGNOFF PASS | **SIGNOFF PASS tso**, 28 checks passed | run 45, 875408c |
-| Sign-off at 940 ps | SIGNOFF PASS for `tso_eco` | **SIGNOFF FAIL tso_eco**, 28 checks passed and slack failed (setup above), `frozen` 10 of 10 | run 45, 875408c |
-| GDS of both revisions | built | built by `make finish` and `make eco` | run 45 |
-| ECO scripts | readable Tcl rounds on the routed database | `eco/round_1.tcl` (functional mode at 0.94 ns) and `eco/round_2.tcl` (shift mode), run by `make eco` | run 45 |
-| Hand-off views | built for each revision | built and checked from both revisions of run 45 by `make handoff` | run 45, 875408c |
+| 64 KB PSP send, first input beat to last output beat | at most 1,160 cycles | 1,141 | run 55, 4fe5bcc |
+| First output beat after a send's first input beat | at most 14 cycles | 9 by sign-off's figure, 13 at most in sign-off's bench (sends that wait for their resync set); 9 with the source idle after the first beat (`first_idle`), and 13 for retransmissions that wait for their resync set with the source idle (`wait_idle`); a send that waits for an earlier TLS send of its resync set in the record tracker comes one cycle later for each record-boundary stall of that send, and can exceed the bound (open) | run 55, 4fe5bcc; `make bench-probes` in the CI trial of 4fe5bcc |
+| One beat per cycle out | sustained, `SEND_SLOTS` 6 to 12 | 100 output beats per 100 cycles in every rate run of the sign-off bench and of `make bench-probes`, and at 6, 8 and 12 slots in the rate runs; 51 to 52 for one-beat sends that all use one context bank and 77 to 80 for one-beat and two-beat sends alternating in one bank, the single-port bound (open); 40 and 75 for TLS sends of two and three beats whose records hold zeros, 88 and 91 for small values (`tls_plain_rate`, open) | run 55, 4fe5bcc; `make bench-probes` and `bench-rates` in the CI trial of 4fe5bcc; `make bench-misses` on 4fe5bcc |
+| Listed misses | none | `tls_plain_rate` (`make bench-misses`, open, `signoff/pending`) | 4fe5bcc |
+| Cells | about 50,000 in the plan; derived by unit in the specification's Size section | 114,542 synthesized cells by sign-off's count, 141,708 logic cells placed | run 55, 4fe5bcc |
+| Utilization | 52% at the start | 52.1% at the freeze of the outline; 62.0% routed | run 16; run 55, 4fe5bcc |
+| Core clock, base | 980 ps | sign-off: setup +26.1 ps slow, +217.5 ps fast; hold +11.9 ps slow, +5.8 ps fast | run 55, 4fe5bcc |
+| Core clock, ECO | 940 ps, WNS and hold at or above zero at every corner | sign-off: setup +14.5 ps slow, +200.7 ps fast; hold +11.9 ps slow, +5.8 ps fast | run 55, f13cb65 |
+| ECO rounds | at most 5% of instances touched; each round proven equivalent | round 1 resized one cell and routed 2 nets again (0.00% of 141,732 instances) and took setup at 0.94 ns from -1.5 to +4.4 ps on the router's wires, hold +8.0 ps; round 2 (shift mode) found nothing to fix; each netlist proven equivalent | run 55, 4fe5bcc |
+| SLVT share | at most 32% of cells | 11.7% | run 55, 4fe5bcc |
+| I/O budgets | base: DMA 343 ps, crypto 392 ps, completions 490 ps, AHB-Lite 1.0 ns; ECO: 329, 376, 470 ps and 1.0 ns | every port met in both revisions | run 55, 4fe5bcc and f13cb65 |
+| SRAM power assumptions | estimates: 1.5 mW a context or header bank, 0.8 mW a resync bank, 0.6 mW an output buffer bank; typical-only views with a 10% derate | used by sign-off's power (166.3 mW at 0.98 ns, 116.9 mW of it in the memories) and IR drop | run 55, 4fe5bcc |
+| Routing | no overflow, no DRC | router: no fault, sign-off's routing passed; global-route overflow 2,826 tracks by the router's final figure (open) | run 55, 4fe5bcc |
+| DRC, LVS | clean | drc passed (0 judged markers on 168 of 840 windows), lvs passed | run 55, 4fe5bcc |
+| Static IR drop | at most 3% per rail | 1.99% on the worse rail | run 55, 4fe5bcc |
+| Line and branch coverage | at least 90% | 98.3% and 98.6% | run 55, 4fe5bcc |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 16 of 20 in control; the four control survivors act on states that no bench run reaches, and the other survivor changes only the cycle in which `dma_tready` rises inside a send (`runs/mutants.rst`); seeds 2 and 3 were last drawn on the RTL of 18d402c (seed 3 below the bar, open) | run 55, 4fe5bcc |
+| Clock skew over all registers | 75 ps, derived in the specification's Clocking section (60 ps in the plan) | 59.8 ps slow on sign-off's wires; port registers within 22.7 ps of the mean late arrival against 30 ps (own check passes), 23.2 ps by sign-off's measure | run 55, `scripts/check_clocks.tcl` |
+| No control output unknown after reset | four-state simulation of RTL and netlist | RTL, synthesized netlist and final netlist pass | run 55, 4fe5bcc; CI trial of 4fe5bcc |
+| Scan shift through every chain | every chain | 16 chains, 33,159 flops, passed as traced and in the shift simulation | run 55, 4fe5bcc |
+| Sign-off at 980 ps | SIGNOFF PASS | **SIGNOFF PASS tso**, 28 checks passed | run 55, 4fe5bcc |
+| Sign-off at 940 ps | SIGNOFF PASS for `tso_eco` | **SIGNOFF PASS tso_eco**, 29 checks passed, `frozen` 10 of 10 | run 55, f13cb65 |
+| GDS of both revisions | built | built by `make finish` and `make eco` | run 55 |
+| ECO scripts | readable Tcl rounds on the routed database | `eco/round_1.tcl` (functional mode at 0.94 ns) and `eco/round_2.tcl` (shift mode), run by `make eco` | run 55 |
+| Hand-off views | built for each revision | built and checked from both revisions of run 55 by `make handoff` | run 55, 4fe5bcc |
 | Release 1.0 | `signoff run --release` on both revisions; tag `v1.0` after a `make signoff` of the tagged commit | not run and not tagged: the release bars allow nothing open, and the items of `signoff/pending` are open | |
 
 The routed picture above, `doc/tso_units.png` (the cells coloured by unit,
 with the macros) and `doc/tso_congestion.png` (the overflow of the final
 global route, most of it at the north edge and at the pin edges of the
-memories) are of run 45's base layout, drawn by the scripts of `make
+memories) are of run 55's base layout, drawn by the scripts of `make
 pictures-routed` from that run's DEF, and `doc/tso_placed.png` is the
 placement of run 30.
 
