@@ -643,7 +643,9 @@ bank_mix  64    random order, no bank twice in a row         100     100     100
 bank_mix  54    runs of seven down to two sends to one       100     100     100
                 bank, each followed by as many to different
                 other banks
-bank_mix  256   random banks                                 100     100     100
+bank_mix  256   random banks (the bench's stream; a random   100     100     100
+                stream can lose a cycle where one bank takes
+                about half of a dozen consecutive sends)
 bank_mix  64    two-beat sends, one bank                     100     100     100
 bank_mix  96    one-beat and two-beat sends in turn, one     77      78      80
                 bank
@@ -1098,6 +1100,6 @@ that reaches into the port is compared with every slot before the offset
 selects, and the shortest template of each header layout is compared as a
 constant. The RTL is frozen again at commit 4fe5bcc, whose synthesis gives
 114,566 cells, 33,161 of them registers. Its layout (run 55) passes the
-sign-off command at 0.98 ns and the project's own checks, and its clock-raise
+sign-off command at 0.98 ns and the project's own layout checks, and its clock-raise
 revision passes at 0.94 ns (run record Sign-off run 55).
 The figures of the Size section's table are still those of 18d402c.

@@ -11,11 +11,12 @@ base revision and 0.94 ns after the timing ECO.
 
 ![tso after routing, run 55](doc/tso_routed.png)
 
-**Status: signed off at both clocks, not released.** Sign-off run 55, a clean
+**Status: not signed off.** Sign-off run 55, a clean
 clone of 4fe5bcc, gives **SIGNOFF PASS tso** at 0.98 ns, and the sign-off of
 the clock-raise revision on f13cb65 (4fe5bcc with two open items dropped from
 `signoff/pending`) gives **SIGNOFF PASS tso_eco** at 0.94 ns. The project's own
-checks pass on both revisions (`runs/signoff_run55.rst`). The revision's first
+layout checks pass on both revisions, and the misses in `signoff/pending` stand
+(`runs/signoff_run55.rst`). The revision's first
 sign-off, on 4fe5bcc, met every limit and failed only because an open item
 still named its setup miss of run 45.
 
@@ -36,7 +37,7 @@ kept out of the freeze (`runs/signoff_run55.rst`). Every open item stands in
 
 Each figure names the run that made it and the commit it ran on. Run 55 is
 `make signoff` on a clean clone of commit 4fe5bcc, the current RTL and flow,
-with the revision `tso_eco` signed off again on f13cb65 (`runs/signoff_run55.rst`),
+with the sign-off of the revision `tso_eco` run again on f13cb65 (`runs/signoff_run55.rst`),
 and `runs/signoff.csv` holds the figures that it recorded for `tso` and
 `tso_eco`. Later commits change the documents and the wording of open items
 only.
