@@ -2244,6 +2244,55 @@ def case_resync_wait():
     return case
 
 
+def case_resync_pairs():
+    # A new one-segment TLS send of 60 to 250 bytes behind a template of 54 to 64 bytes, and three to five
+    # cycles after its first beat a multi-segment TLS send of another flow of its resync set, behind a
+    # 64-byte template, with 150 to 900 bytes in segments of 64 to 300. In each turn the second flow sends
+    # a new send after plain sends have taken the slot of its last one, and then a retransmission that
+    # hits a planted entry, so both wait for the set. Both flows are in records of 16,000 bytes, and the
+    # first turn's new send of 782 bytes in segments of 256 is taken five cycles after the lead's.
+    case = Case("resync_pairs", 49, junk=True)
+    rng = case.rng
+    leads = [quiet_tls(case, 1680 - 512 * k, key_index=0x2c0 + k) for k in range(2)]
+    flow = quiet_tls(case, 1680 + 256, key_index=0x2c2)
+    plain = [Flow(case, 1690 + k, MODE_TCP, mss=1448, options="none") for k in range(8)]
+    case.add_resync(1680 % 256, 0, resync_entry(flow.number, flow.next_seq - 100, 16000, 1))
+    start = flow.next_seq
+    case.send(flow, 1200)
+
+    def pair(lead, plen, mss, delay, seq=None):
+        lead_plen = rng.randint(60, 250)
+        lead_length = rng.randint(54, 64)
+        beats = ceil_div(lead_length + lead_plen, BEAT_BYTES)
+        while beats > delay:
+            lead_plen = rng.randint(60, 250)
+            beats = ceil_div(lead_length + lead_plen, BEAT_BYTES)
+        case.gap(24)
+        result = case.send(lead, lead_plen, template_length=lead_length)
+        assert len(result.segments) == 1 and not result.retransmission
+        case.gap(delay - beats)
+        result = case.send(flow, plen, seq=seq, mss=mss, template_length=64)
+        assert result.status == STATUS_SENT and result.retransmission == (seq is not None)
+        assert len(result.segments) == ceil_div(plen, mss)
+
+    for turn in range(60):
+        case.gap(24)
+        case.send(flow, rng.randint(1, 40))
+        case.gap(4)
+        for k in range(8):
+            case.send(plain[k], 10)
+        if turn == 0:
+            pair(leads[0], 782, 256, 5)
+        else:
+            pair(leads[0], rng.randint(150, 900), rng.randint(64, 300), rng.randint(3, 5))
+
+        plen = rng.randint(150, 900)
+        seq = (start + rng.randrange(1200 - plen)) & MASK32
+        pair(leads[1], plen, rng.randint(64, 300), rng.randint(3, 5), seq=seq)
+    assert all(record_state(case, each.number)[0] < 15900 for each in leads + [flow])
+    return case
+
+
 def case_wait_idle():
     # A new TLS send of 100 to 300 bytes behind a 54-byte template, in records of over 1,000 bytes, and
     # right behind it a TLS retransmission of another flow of its resync set, with a template of 65 to 128
@@ -2711,6 +2760,7 @@ CASES = [
     case_tls_slots,
     case_wait_idle,
     case_long_follow,
+    case_resync_pairs,
 ]
 
 

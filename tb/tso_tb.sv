@@ -3242,12 +3242,13 @@ module tso_tb;
 
   // TLS sends that wait for their resync set behind a new send of another flow of the set, new ones first
   // and then retransmissions taken two to five cycles after that send. No beat holds a record boundary,
-  // so every send's output runs at one beat per cycle once it has started.
-  task automatic test_resync_wait();
+  // so every send's output runs at one beat per cycle once it has started. resync_pairs has the same
+  // order with multi-segment sends behind 64-byte templates.
+  task automatic test_resync_wait(string name = "resync_wait");
     tb_case c;
     int measured;
     int paused;
-    c = load_case("resync_wait");
+    c = load_case(name);
     run_case(c);
     check_spacing(c);
     measured = 0;
@@ -3259,7 +3260,7 @@ module tso_tb;
       if (out_last[s] - out_first[s] + 1 > c.out_beat_count(s))
         paused++;
     end
-    $display("FIGURE resync_wait_paused_sends %0d", paused);
+    $display("FIGURE %s_paused_sends %0d", name, paused);
     if (measured == 0)
       fail($sformatf("%s: no send of two output beats or more was delivered", c.name));
     else if (paused > 0)
@@ -3268,12 +3269,13 @@ module tso_tb;
   endtask
 
   // one process a test, so that no simulator function grows too large
-  string test_names [35] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
+  string test_names [36] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
                               "fabric_reset", "random", "tls_rate", "psp_rate", "bank_rate", "rates",
                               "bank_mix", "ctx_host", "tls_follow", "ctx_reset", "tls_between", "resync_gap",
                               "tls_pause", "follow_queued", "resync_host", "first_idle", "tls_host",
                               "paused_input", "multi_stream", "one_multi", "tls_plain_rate", "short_multi",
-                              "resync_wait", "long_follow", "wait_idle", "tls_multi_rate", "short_pairs"};
+                              "resync_wait", "long_follow", "wait_idle", "tls_multi_rate", "short_pairs",
+                              "resync_pairs"};
   int    test_code = 0;
   int    test_seed = 1;
   bit    test_finished = 0;
@@ -3313,6 +3315,7 @@ module tso_tb;
   initial begin wait (test_code == 33); test_wait_idle(); test_finished = 1; end
   initial begin wait (test_code == 34); test_one_multi("tls_multi_rate"); test_finished = 1; end
   initial begin wait (test_code == 35); test_one_multi("short_pairs"); test_finished = 1; end
+  initial begin wait (test_code == 36); test_resync_wait("resync_pairs"); test_finished = 1; end
 
   initial begin
     int seed;
