@@ -2249,18 +2249,23 @@ def case_resync_pairs():
     # cycles after its first beat a multi-segment TLS send of another flow of its resync set, behind a
     # 64-byte template, with 150 to 900 bytes in segments of 64 to 300. In each turn the second flow sends
     # a new send after plain sends have taken the slot of its last one, and then a retransmission that
-    # hits a planted entry, so both wait for the set. Both flows are in records of 16,000 bytes, and the
-    # first turn's new send of 782 bytes in segments of 256 is taken five cycles after the lead's.
+    # hits a planted entry, so both wait for the set. Every other one has segments of a whole number of
+    # words. These flows are in records of 16,000 bytes, and the first turn's new send of 782 bytes in
+    # segments of 256 is taken five cycles after the lead's. A last pair in each turn puts a flow of
+    # another set, in records of 0 to 130 bytes and in segments of a whole number of words, behind the
+    # lead, so that segments start on a word at every record position.
     case = Case("resync_pairs", 49, junk=True)
     rng = case.rng
     leads = [quiet_tls(case, 1680 - 512 * k, key_index=0x2c0 + k) for k in range(2)]
     flow = quiet_tls(case, 1680 + 256, key_index=0x2c2)
     plain = [Flow(case, 1690 + k, MODE_TCP, mss=1448, options="none") for k in range(8)]
+    short = Flow(case, 1700, MODE_TLS, mss=1448, options="none", key_index=0x2c3, record=(0, 0, 9),
+                 records=lambda r: r.randint(0, 130))
     case.add_resync(1680 % 256, 0, resync_entry(flow.number, flow.next_seq - 100, 16000, 1))
     start = flow.next_seq
     case.send(flow, 1200)
 
-    def pair(lead, plen, mss, delay, seq=None):
+    def pair(lead, follower, plen, mss, delay, seq=None):
         lead_plen = rng.randint(60, 250)
         lead_length = rng.randint(54, 64)
         beats = ceil_div(lead_length + lead_plen, BEAT_BYTES)
@@ -2271,9 +2276,12 @@ def case_resync_pairs():
         result = case.send(lead, lead_plen, template_length=lead_length)
         assert len(result.segments) == 1 and not result.retransmission
         case.gap(delay - beats)
-        result = case.send(flow, plen, seq=seq, mss=mss, template_length=64)
+        result = case.send(follower, plen, seq=seq, mss=mss, template_length=64)
         assert result.status == STATUS_SENT and result.retransmission == (seq is not None)
         assert len(result.segments) == ceil_div(plen, mss)
+
+    def segment_size(whole):
+        return rng.choice([64, 128, 192, 256]) if whole else rng.randint(64, 300)
 
     for turn in range(60):
         case.gap(24)
@@ -2282,13 +2290,14 @@ def case_resync_pairs():
         for k in range(8):
             case.send(plain[k], 10)
         if turn == 0:
-            pair(leads[0], 782, 256, 5)
+            pair(leads[0], flow, 782, 256, 5)
         else:
-            pair(leads[0], rng.randint(150, 900), rng.randint(64, 300), rng.randint(3, 5))
+            pair(leads[0], flow, rng.randint(150, 900), segment_size(turn % 2 == 1), rng.randint(3, 5))
 
         plen = rng.randint(150, 900)
         seq = (start + rng.randrange(1200 - plen)) & MASK32
-        pair(leads[1], plen, rng.randint(64, 300), rng.randint(3, 5), seq=seq)
+        pair(leads[1], flow, plen, segment_size(turn % 2 == 0), rng.randint(3, 5), seq=seq)
+        pair(leads[turn % 2], short, rng.randint(300, 1200), segment_size(True), rng.randint(3, 5))
     assert all(record_state(case, each.number)[0] < 15900 for each in leads + [flow])
     return case
 

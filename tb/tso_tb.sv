@@ -3243,7 +3243,8 @@ module tso_tb;
   // TLS sends that wait for their resync set behind a new send of another flow of the set, new ones first
   // and then retransmissions taken two to five cycles after that send. No beat holds a record boundary,
   // so every send's output runs at one beat per cycle once it has started. resync_pairs has the same
-  // order with multi-segment sends behind 64-byte templates.
+  // order with multi-segment sends behind 64-byte templates, and sends in short records, which are not
+  // counted.
   task automatic test_resync_wait(string name = "resync_wait");
     tb_case c;
     int measured;
@@ -3254,7 +3255,7 @@ module tso_tb;
     measured = 0;
     paused = 0;
     foreach (c.sends[s]) begin
-      if (c.out_beat_count(s) < 2 || out_first[s] < 0)
+      if (c.out_beat_count(s) < 2 || out_first[s] < 0 || c.tls_record_spacing(s) < 64)
         continue;
       measured++;
       if (out_last[s] - out_first[s] + 1 > c.out_beat_count(s))
