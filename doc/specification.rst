@@ -726,7 +726,12 @@ queue of four, later segments from the loop and segment 0 from the initial
 state, taken as the send heads the send queue with the loop empty and no send's
 last word in the event stage, or as its first word enters. The early take waits
 for that last word because the slots and the update register take its send's
-final state only in the two cycles after. The head of the command buffer waits
+final state only in the two cycles after. A later segment that starts at lane 0
+of a word takes its state as the word before leaves the loop, counted from that
+word's end like the end-of-send register. The back end can pass a word of
+unrotated payload in the cycle after the tracker takes it, so the state from the
+segment's own word would reach the command buffer a cycle after the segment
+before has ended. The head of the command buffer waits
 for its state, so the record fields of every TLS segment's metadata are bound
 after the tracker, while the key index comes from the header path. A dropped
 send's words are skipped and leave no state.

@@ -149,6 +149,7 @@ module tso_tracker #(
   logic [10:0]       word_index;
   logic [16:0]       segment_at;
   logic              segment_here;
+  logic              segment_after;
   logic [16:0]       segment_position;
   logic [10:0]       previous_word;
 
@@ -173,6 +174,7 @@ module tso_tracker #(
   logic              loaded_end;
   logic [10:0]       loaded_word;
   logic              loaded_segment;
+  logic              loaded_segment_after;
   logic [5:0]        segment_lane;
   logic              fresh;
   logic [8:0]        end_single;
@@ -444,10 +446,15 @@ module tso_tracker #(
   assign segment_at = word_first ? ((kept_now & ~cut_now) ? 17'd0 : {3'd0, send_mss}) : segment_position;
   assign segment_here = (segment_at[16:6] == word_index) & ({1'b0, segment_at[5:0]} < word_bytes);
 
+  // A segment that starts at lane 0 of the next word takes its state as this word leaves the loop. The
+  // back end can pass an unrotated word in the cycle after the tracker takes it, so the next word's own
+  // loop cycle would be one cycle late for the segment's command.
+  assign segment_after = ~word_end & (segment_at[5:0] == 6'd0) & (segment_at[16:6] == word_index + 11'd1);
+
   always_ff @(posedge clk) begin
     if (load_word) begin
       previous_word <= word_index;
-      segment_position <= segment_here ? segment_at + {3'd0, send_mss} : segment_at;
+      segment_position <= (segment_here | segment_after) ? segment_at + {3'd0, send_mss} : segment_at;
     end
   end
 
@@ -563,6 +570,7 @@ module tso_tracker #(
       loaded_end <= word_end;
       loaded_word <= word_index;
       loaded_segment <= segment_here;
+      loaded_segment_after <= segment_after;
       segment_lane <= segment_at[5:0];
       loaded_slot <= send_slot;
       loaded_new <= send_new;
@@ -693,7 +701,8 @@ module tso_tracker #(
   // segment start: the record around its lane, taken in the loop cycle, once per word
   assign cover_old = ~boundary | ({11'd0, segment_lane} < record_next);
   assign cover_new = boundary & (~after_known | ({11'd0, segment_lane} < after));
-  assign capture = run & loaded_segment & (~captured | fresh) & (cover_old | cover_new);
+  assign capture = run & ((loaded_segment & (~captured | fresh) & (cover_old | cover_new)) |
+                          (loaded_segment_after & ~stay));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -704,7 +713,15 @@ module tso_tracker #(
   end
 
   always_comb begin
-    if (cover_old) begin
+    if (loaded_segment_after && send_end_whole) begin
+      capture_offset = 18'sd0;
+      capture_length = send_end_length;
+      capture_number = send_end_number + 37'd1;
+    end else if (loaded_segment_after) begin
+      capture_offset = 18'(loaded_bytes) - send_end_start;
+      capture_length = send_end_length;
+      capture_number = send_end_number;
+    end else if (cover_old) begin
       capture_offset = 18'(segment_lane) - record_start;
       capture_length = record_length;
       capture_number = record_number;
