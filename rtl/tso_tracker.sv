@@ -145,6 +145,7 @@ module tso_tracker #(
   logic [6:0]        available;
   logic [63:0][17:0] next_candidate;
   logic [63:0]       next_stay;
+  logic [63:0]       next_whole;
   logic [7:0]        last_byte;
   logic [10:0]       word_index;
   logic [16:0]       segment_at;
@@ -168,6 +169,7 @@ module tso_tracker #(
   logic              loaded;
   logic [63:0][17:0] candidate;
   logic [63:0]       stays;
+  logic [63:0]       wholes;
   logic [6:0]        loaded_bytes;
   logic [6:0]        loaded_avail;
   logic [7:0]        loaded_last_byte;
@@ -201,6 +203,7 @@ module tso_tracker #(
   logic [5:0]        lane;
   logic [17:0]       chosen;
   logic              chosen_stay;
+  logic              chosen_whole;
   logic [16:0]       after;
   logic              after_known;
   logic              stay;
@@ -231,10 +234,14 @@ module tso_tracker #(
   logic              cover_old;
   logic              cover_new;
   logic              capture;
+  logic              capture_write;
   logic signed [17:0] capture_offset;
   logic [15:0]       capture_length;
   logic [36:0]       capture_number;
   logic [15:0]       capture_visible;
+  logic              border_whole;
+  logic signed [17:0] border_offset;
+  logic [15:0]       border_visible;
 
   logic [STATE_DEPTH-1:0][67:0] held_state;
   logic [2:0]        held_count;
@@ -417,6 +424,7 @@ module tso_tracker #(
       next_candidate[q] = {~low_ok, sum};
       ends_inside[q] = ~room[7] & ({bytes[q+3], bytes[q+4][7]} == 9'd0) & (bytes[q+4][6:0] < room[6:0]);
       next_stay[q] = (q < 60 || low_ok) & ends_inside[q];
+      next_whole[q] = ~room[7] & ({bytes[q+3], bytes[q+4][7]} == 9'd0) & (bytes[q+4][6:0] == room[6:0]);
     end
   end
 
@@ -563,6 +571,7 @@ module tso_tracker #(
     if (load_word) begin
       candidate <= next_candidate;
       stays <= next_stay;
+      wholes <= next_whole;
       end_single <= next_end_single;
       loaded_bytes <= word_bytes;
       loaded_avail <= available;
@@ -597,9 +606,11 @@ module tso_tracker #(
   always_comb begin
     chosen = '0;
     chosen_stay = 1'b0;
+    chosen_whole = 1'b0;
     for (int q = 0; q < 64; q++) begin
       chosen = chosen | (candidate[q] & {18{record_onehot[q]}});
       chosen_stay = chosen_stay | (stays[q] & record_onehot[q]);
+      chosen_whole = chosen_whole | (wholes[q] & record_onehot[q]);
     end
   end
 
@@ -701,27 +712,38 @@ module tso_tracker #(
   // segment start: the record around its lane, taken in the loop cycle, once per word
   assign cover_old = ~boundary | ({11'd0, segment_lane} < record_next);
   assign cover_new = boundary & (~after_known | ({11'd0, segment_lane} < after));
-  assign capture = run & ((loaded_segment & (~captured | fresh) & (cover_old | cover_new)) |
-                          (loaded_segment_after & ~stay));
+  assign capture_write = run & ((loaded_segment & (~captured | fresh) & (cover_old | cover_new)) | loaded_segment_after);
+
+  // A segment at lane 0 of the next word is written in every loop cycle of the word and counted only as
+  // the word leaves, which keeps the stay select off the enables of held_state. No first segment can be
+  // taken while a word stays.
+  assign capture = capture_write & ~(loaded_segment_after & stay);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       captured <= 1'b0;
     end else if (run) begin
-      captured <= (captured & ~fresh) | capture;
+      captured <= (captured & ~fresh) | capture_write;
+    end
+  end
+
+  // State at the end of the word in the loop, for a segment at lane 0 of the next word. A record that
+  // ends exactly there is found per lane at the load, so that the compare stays off the capture path.
+  assign border_whole = boundary ? chosen_whole : (record_known & (record_next == 17'd64));
+  assign border_offset = 18'(loaded_bytes) - send_end_start;
+
+  always_comb begin
+    if (border_offset <= 18'sd3) begin
+      border_visible = 16'd0;
+    end else if (border_offset == 18'sd4) begin
+      border_visible = {send_end_length[15:8], 8'd0};
+    end else begin
+      border_visible = send_end_length;
     end
   end
 
   always_comb begin
-    if (loaded_segment_after && send_end_whole) begin
-      capture_offset = 18'sd0;
-      capture_length = send_end_length;
-      capture_number = send_end_number + 37'd1;
-    end else if (loaded_segment_after) begin
-      capture_offset = 18'(loaded_bytes) - send_end_start;
-      capture_length = send_end_length;
-      capture_number = send_end_number;
-    end else if (cover_old) begin
+    if (cover_old) begin
       capture_offset = 18'(segment_lane) - record_start;
       capture_length = record_length;
       capture_number = record_number;
@@ -737,6 +759,15 @@ module tso_tracker #(
     end else begin
       capture_visible = capture_length;
     end
+    if (loaded_segment_after && border_whole) begin
+      capture_offset = 18'sd0;
+      capture_number = send_end_number + 37'd1;
+      capture_visible = 16'd0;
+    end else if (loaded_segment_after) begin
+      capture_offset = border_offset;
+      capture_number = send_end_number;
+      capture_visible = border_visible;
+    end
   end
 
   // Segment 0 takes its state as the first word enters, after a later segment of the word in the loop,
@@ -748,7 +779,7 @@ module tso_tracker #(
                          (held_count <= 3'(STATE_DEPTH - 2));
   assign first_capture = (load_word & word_first & ~(kept_now & ~cut_now) & ~head_captured) | early_capture;
   assign held_fill = held_count - {2'd0, state_pop & state_valid};
-  assign held_second = held_fill + {2'd0, capture};
+  assign held_second = held_fill + {2'd0, capture_write};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -764,13 +795,13 @@ module tso_tracker #(
     if (rst) begin
       held_count <= '0;
     end else begin
-      held_count <= held_second + {2'd0, first_capture};
+      held_count <= held_fill + {2'd0, capture} + {2'd0, first_capture};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < STATE_DEPTH; i++) begin
-      if (capture && held_fill == 3'(i)) begin
+      if (capture_write && held_fill == 3'(i)) begin
         held_state[i] <= {capture_number, capture_offset[14:0], capture_visible};
       end else if (first_capture && held_second == 3'(i)) begin
         held_state[i] <= {start_number, start_offset[14:0], start_visible};
