@@ -277,8 +277,10 @@ bench-probes:
 
 # traffic within the specification that the RTL fails, kept out of make test as listed misses:
 # tls_plain_rate loses output rate on TLS sends of 2 and 3 beats whose records hold zeros or small
-# values
-MISS_RUNS := tls_plain_rate
+# values. tls_plain_zeros, tls_plain_small and tls_plain_headers take such sends of 2 to 16 beats in
+# records of 1,000 to 32,762 bytes, about half of them with a record start, and tls_plain_pairs puts
+# one-beat plain sends behind TLS sends of three segments
+MISS_RUNS := tls_plain_rate tls_plain_zeros tls_plain_small tls_plain_headers tls_plain_pairs
 
 .PHONY: bench-misses
 bench-misses:

@@ -2541,8 +2541,12 @@ class ZeroBodies(random.Random):
 
 class HeaderBodies(random.Random):
     # record bodies of copies of one short record header, as a TLS stream carried inside TLS would be
+    def __init__(self, seed, length=None):
+        super().__init__(seed)
+        self.length = length
+
     def randbytes(self, n):
-        header = tls_record_header(self.randint(17, 58))
+        header = tls_record_header(self.randint(17, 58) if self.length is None else self.length)
         return (header * (n // len(header) + 1))[:n]
 
 
@@ -2569,6 +2573,80 @@ def case_tls_plain_rate():
             result = case.send(flow, 64 * beats - 54)
             assert result.descriptor.hlen == 54 and len(result.segments) == 1 and result.segments[0].beats == beats
     return case
+
+def plain_records(name, seed, limit):
+    # Eight streams each of 48 one-segment TLS sends of 2, 3, 4, 8 and 16 output beats, each of a new flow
+    # in a resync set of its own, back to back. Records are 1,000 to 32,762 bytes long, so that no beat
+    # holds two record boundaries. In the first four streams each send starts anywhere in its record, and
+    # in the last four the record ends within twice the send's payload, so that about half the sends hold
+    # a record start. A limit of -1 fills the bodies with copies of the header 17 03 03 00 05.
+    case = Case(name, seed)
+    rng = case.rng
+    chooser = lambda rng: rng.randint(1000, 32762)
+    groups = []
+    number = 0
+    for beats in (2, 3, 4, 8, 16):
+        plen = 64 * beats - 54
+        for stream in range(8):
+            flows = []
+            for k in range(48):
+                length = chooser(rng)
+                if stream < 4:
+                    offset = rng.randint(5, length + 4)
+                else:
+                    offset = length + 5 - rng.randint(1, min(2 * plen, length))
+                flow = Flow(case, number, MODE_TLS, mss=1448, options="none", record=(offset, length, k),
+                            records=chooser)
+                bodies = ZeroBodies(number, limit) if limit >= 0 else HeaderBodies(number, 5)
+                flow.stream = TlsStream(bodies, flow.next_seq, chooser, offset, length)
+                flows.append(flow)
+                number += 1
+            groups.append((beats, flows))
+    for beats, flows in groups:
+        case.gap(64)
+        for flow in flows:
+            result = case.send(flow, 64 * beats - 54)
+            assert result.descriptor.hlen == 54 and len(result.segments) == 1 and result.segments[0].beats == beats
+    return case
+
+
+def case_tls_plain_pairs():
+    # Thirty streams of 24 pairs of a one-beat plain send and a TLS send of three segments of 200 to 400
+    # bytes behind it, each of a new flow in another bank than the send before, back to back after an idle
+    # spell. Records of 300 to 1,500 bytes have random bodies, so that a beat may count possible stalls
+    # although no record is short.
+    case = Case("tls_plain_pairs", 46)
+    rng = case.rng
+    used = [0] * 8
+    streams = []
+    bank = 0
+    for stream in range(30):
+        flows = []
+        sets = set()
+        for index in range(24):
+            bank = (bank + 1 + rng.randrange(7)) % 8
+            flows.append(Flow(case, 8 * used[bank] + bank, MODE_TCP, mss=1448, options="none"))
+            used[bank] += 1
+            bank = (bank + 1 + rng.randrange(7)) % 8
+            number = 8 * used[bank] + bank
+            used[bank] += 1
+            assert number < 2048 and number & 0xFF not in sets
+            sets.add(number & 0xFF)
+            flow = Flow(case, number, MODE_TLS, mss=rng.randint(200, 400), options="none",
+                        key_index=0x200 + index, record=(100, 1000, index), records=lambda rng: rng.randint(300, 1500))
+            flows.append(flow)
+        streams.append(flows)
+    for flows in streams:
+        case.gap(64)
+        for index, flow in enumerate(flows):
+            if index % 2 == 0:
+                result = case.send(flow, 10)
+                assert result.descriptor.input_beats == 1 and result.descriptor.hlen == 54
+            else:
+                result = case.send(flow, rng.randint(2 * flow.mss + 1, 3 * flow.mss))
+                assert len(result.segments) == 3
+    return case
+
 
 def case_tls_plain_mix():
     # Two-beat TLS sends inside long records with no zero byte, each followed at once by an eight-beat TLS
@@ -2706,6 +2784,10 @@ CASES = [
     case_short_multi,
     case_short_pairs,
     case_tls_plain_rate,
+    lambda: plain_records("tls_plain_zeros", 47, 0),
+    lambda: plain_records("tls_plain_small", 48, 61),
+    lambda: plain_records("tls_plain_headers", 49, -1),
+    case_tls_plain_pairs,
     case_tls_multi_rate,
     case_tls_plain_mix,
     case_tls_slots,
