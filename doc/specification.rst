@@ -476,15 +476,23 @@ record's header), in a record that ends at or after the send's last byte. No rec
 it cannot stall the tracker. A new TLS send that reads its context from the
 bank (no slot or queued write-back of its flow) is cleared by the same rule one
 cycle after decode, from the bank word as it is read, two cycles after its first
-beat is taken. The clear removes the send's count from the sum.
+beat is taken. The tracker also clears a send when a word before the send's
+last one leaves the loop with the record state known and the next record start
+at or past the send's last byte. The stalls of the words before are over by
+then, and no record starts in the rest of the send. The loop runs about seven
+words behind the port, so this clear comes in time for the next send only when
+the send's last record start has its length bytes at least eight words before
+its last word (``tls_early_record`` in ``make bench-probes``).
+The clear removes the send's count from the sum.
 While the send's beats are still being taken, the count is set to zero
 instead, and its later beats, the last beat on the port included, add nothing.
 A clear in the cycle after the last beat is taken also keeps that beat's count
 out of the sum. A later clear that comes before the count is recorded is not
 used, and the count then stays until the tracker has finished the send. A send
 whose state stays in the loop's registers (a send of the same flow right behind
-the one before, see Record tracker) is not cleared by the tracker. The
-``tls_plain_mix`` case of ``+test=tls`` checks both forms of the clear.
+the one before, see Record tracker) is not cleared as its first word enters.
+The ``tls_plain_mix`` case of ``+test=tls`` checks the clear at the first word
+and at decode.
 
 The next send is admitted while a send's last beat is on the port. For a send
 of two or three beats that is before the clear at decode can be used, so the

@@ -2610,6 +2610,28 @@ def plain_records(name, seed, limit):
     return case
 
 
+def case_tls_early_record():
+    # 48 one-segment TLS sends of 16 beats of new flows back to back, each in a resync set of its own, with
+    # one record start whose length bytes lie in the first eight payload words. The records are 1,000 to
+    # 32,762 bytes long, with bodies of zeros or of copies of 17 03 03 00 05 in turn.
+    case = Case("tls_early_record", 50)
+    rng = case.rng
+    chooser = lambda rng: rng.randint(1000, 32762)
+    flows = []
+    for k in range(48):
+        length = chooser(rng)
+        offset = length + 5 - rng.randint(1, 8 * 64 - 5)
+        flow = Flow(case, k, MODE_TLS, mss=1448, options="none", record=(offset, length, k), records=chooser)
+        bodies = ZeroBodies(k) if k % 2 == 0 else HeaderBodies(k, 5)
+        flow.stream = TlsStream(bodies, flow.next_seq, chooser, offset, length)
+        flows.append(flow)
+    case.gap(64)
+    for flow in flows:
+        result = case.send(flow, 16 * 64 - 54)
+        assert result.descriptor.hlen == 54 and len(result.segments) == 1 and result.segments[0].beats == 16
+    return case
+
+
 def case_tls_plain_pairs():
     # Thirty streams of 24 pairs of a one-beat plain send and a TLS send of three segments of 200 to 400
     # bytes behind it, each of a new flow in another bank than the send before, back to back after an idle
@@ -2788,6 +2810,7 @@ CASES = [
     lambda: plain_records("tls_plain_small", 48, 61),
     lambda: plain_records("tls_plain_headers", 49, -1),
     case_tls_plain_pairs,
+    case_tls_early_record,
     case_tls_multi_rate,
     case_tls_plain_mix,
     case_tls_slots,

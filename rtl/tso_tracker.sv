@@ -68,7 +68,7 @@ module tso_tracker #(
   output logic                  drop_done,
   output logic [SLOT_BITS-1:0]  drop_slot,
 
-  // a send whose first word entered with no record start before its end
+  // a send with no record start left before its end, found at its first word or at a later one
   output logic                  clear,
   output logic [SLOT_BITS-1:0]  clear_slot
 );
@@ -185,6 +185,8 @@ module tso_tracker #(
   logic [15:0]       clear_offset;
   logic [15:0]       clear_length;
   logic [18:0]       clear_room;
+  logic [16:0]       loaded_left;
+  logic              rest_clear;
 
   // loop state, positions relative to lane 0 of the word in the loop
   logic [16:0]       record_next;
@@ -527,16 +529,24 @@ module tso_tracker #(
 
   assign clear_room = {3'd0, clear_length} + 19'd5 - {3'd0, clear_offset} - {2'd0, send_bytes};
 
+  // A word that leaves the loop with the next record start at or past the send's end leaves no
+  // boundary in the rest of the send, so the send is cleared then as well. Only a word before the
+  // send's last one is taken, because the last one ends the send a few cycles later anyway.
+  assign rest_clear = run & ~stay & ~loaded_end & (boundary ? (after_known & (after >= loaded_left)) :
+                                                              (record_known & (record_next >= loaded_left)));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       clear <= 1'b0;
     end else begin
-      clear <= load_word & word_first & ~kept_now & (clear_offset >= 16'd5) & ~clear_room[18];
+      clear <= (load_word & word_first & ~kept_now & (clear_offset >= 16'd5) & ~clear_room[18]) | rest_clear;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_word) begin
+    if (rest_clear) begin
+      clear_slot <= loaded_slot;
+    end else if (load_word) begin
       clear_slot <= send_slot;
     end
   end
@@ -558,6 +568,7 @@ module tso_tracker #(
       stays <= next_stay;
       end_single <= next_end_single;
       loaded_bytes <= word_bytes;
+      loaded_left <= send_bytes - {word_index, 6'd0};
       loaded_avail <= available;
       loaded_last_byte <= last_byte;
       loaded_end <= word_end;

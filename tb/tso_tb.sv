@@ -3268,13 +3268,14 @@ module tso_tb;
   endtask
 
   // one process a test, so that no simulator function grows too large
-  string test_names [39] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
+  string test_names [40] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
                               "fabric_reset", "random", "tls_rate", "psp_rate", "bank_rate", "rates",
                               "bank_mix", "ctx_host", "tls_follow", "ctx_reset", "tls_between", "resync_gap",
                               "tls_pause", "follow_queued", "resync_host", "first_idle", "tls_host",
                               "paused_input", "multi_stream", "one_multi", "tls_plain_rate", "short_multi",
                               "resync_wait", "long_follow", "wait_idle", "tls_multi_rate", "short_pairs",
-                              "tls_plain_zeros", "tls_plain_small", "tls_plain_headers", "tls_plain_pairs"};
+                              "tls_plain_zeros", "tls_plain_small", "tls_plain_headers", "tls_plain_pairs",
+                              "tls_early_record"};
   int    test_code = 0;
   int    test_seed = 1;
   bit    test_finished = 0;
@@ -3318,6 +3319,7 @@ module tso_tb;
   initial begin wait (test_code == 37); test_one_multi("tls_plain_small"); test_finished = 1; end
   initial begin wait (test_code == 38); test_one_multi("tls_plain_headers"); test_finished = 1; end
   initial begin wait (test_code == 39); test_one_multi("tls_plain_pairs"); test_finished = 1; end
+  initial begin wait (test_code == 40); test_one_multi("tls_early_record"); test_finished = 1; end
 
   initial begin
     int seed;
