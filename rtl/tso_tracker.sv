@@ -186,6 +186,7 @@ module tso_tracker #(
   logic [15:0]       clear_length;
   logic [18:0]       clear_room;
   logic [16:0]       loaded_left;
+  logic [16:0]       left_after;
   logic              rest_clear;
 
   // loop state, positions relative to lane 0 of the word in the loop
@@ -529,11 +530,17 @@ module tso_tracker #(
 
   assign clear_room = {3'd0, clear_length} + 19'd5 - {3'd0, clear_offset} - {2'd0, send_bytes};
 
-  // A word that leaves the loop with the next record start at or past the send's end leaves no
-  // boundary in the rest of the send, so the send is cleared then as well. Only a word before the
-  // send's last one is taken, because the last one ends the send a few cycles later anyway.
-  assign rest_clear = run & ~stay & ~loaded_end & (boundary ? (after_known & (after >= loaded_left)) :
-                                                              (record_known & (record_next >= loaded_left)));
+  // A word that has left the loop with the next record start at or past the send's end leaves no
+  // boundary in the rest of the send, so the send is cleared then as well. The compare reads the loop's
+  // registers in the cycle after, so that it puts no load on the loop's own path. Only a word before
+  // the send's last one is taken, because the last one ends the send a few cycles later anyway.
+  always_ff @(posedge clk) begin
+    if (run) begin
+      left_after <= loaded_left - {10'd0, loaded_bytes};
+    end
+  end
+
+  assign rest_clear = event_valid & event_leave & ~event_end & record_known & (record_next >= left_after);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -545,7 +552,7 @@ module tso_tracker #(
 
   always_ff @(posedge clk) begin
     if (rest_clear) begin
-      clear_slot <= loaded_slot;
+      clear_slot <= event_slot;
     end else if (load_word) begin
       clear_slot <= send_slot;
     end
