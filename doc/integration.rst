@@ -302,8 +302,9 @@ Throughput          One-beat sends of different flows that all use one context
                     bound. Every other pattern of the rate runs is at 100.
                     Outside those runs, TLS sends whose record bodies hold
                     zeros run at 40 and 75 for 2 and 3 beats (88 and 91 for
-                    small values, 100 for 4, 8 and 16 beats), as the
-                    interface document's Ordering and rates section says.
+                    small values), and at 91 to 100 for 4, 8 and 16 beats
+                    when a record starts in some of them, as the interface
+                    document's Ordering and rates section says.
 First beat          A TLS retransmission, or the first send of a flow whose
                     last send the engine no longer holds, that waits for an
                     earlier TLS send of its resync set in the record tracker

@@ -299,9 +299,16 @@ those above, and is open. One-segment TLS sends of new flows back to back,
 inside records whose bodies hold zeros, give 40 and 75 output beats per 100
 cycles for sends of 2 and 3 beats, and 88 and 91 when the bodies hold values
 below 61, although no beat holds more than one record boundary
-(``tls_plain_rate`` in ``make bench-misses``). Such sends of 4, 8 and 16
-beats run at 100 (see the specification's Admission section). Until this is
-mended, the rates and limits above do not hold for such streams.
+(``tls_plain_rate`` in ``make bench-misses``). Such a send in which a record
+starts, with bodies of zeros, of small values or of copies of a short record
+header, is followed by up to 6 idle output cycles unless the record start's
+length bytes lie at least eight words before its last word. With sends that
+start anywhere in records of 1,000 to 32,762 bytes, this gives 91 to 100 for
+sends of 4, 8 and 16 beats (``tls_plain_zeros``, ``tls_plain_small`` and
+``tls_plain_headers`` in ``make bench-misses``), and a
+one-beat plain send behind a TLS send of three segments with random bodies
+can lose two cycles (``tls_plain_pairs``). Until this is mended, the rates
+and limits above do not hold for such streams.
 
 A TLS send that does not continue the sequence of the newest send of its flow,
 a retransmission or the first send of a flow whose last send the engine no
