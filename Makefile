@@ -263,10 +263,11 @@ endef
 # one-beat send, at one beat per cycle. short_multi and short_pairs put one-beat sends right behind plain
 # sends of three to five short segments. resync_pairs puts multi-segment TLS sends behind 64-byte
 # templates three to five cycles after a one-segment send of their resync set, and each must keep one
-# output beat per cycle
+# output beat per cycle. In tls_early_record, 16-beat TLS sends with one record start in their first
+# eight payload words must follow each other without an idle output cycle
 PROBE_RUNS := one_beat ctx_host ctx_reset tls_follow tls_between tls_host resync_gap tls_pause \
   follow_queued resync_host paused_input multi_stream one_multi first_idle resync_wait long_follow wait_idle \
-  tls_multi_rate short_multi short_pairs resync_pairs
+  tls_multi_rate short_multi short_pairs resync_pairs tls_early_record
 
 bench-probes:
 	$(call bench_build,build/bench/probes,-DTSO_TB_PROBES)
@@ -279,8 +280,10 @@ bench-probes:
 
 # traffic within the specification that the RTL fails, kept out of make test as listed misses:
 # tls_plain_rate loses output rate on TLS sends of 2 and 3 beats whose records hold zeros or small
-# values
-MISS_RUNS := tls_plain_rate
+# values. tls_plain_zeros, tls_plain_small and tls_plain_headers take such sends of 2 to 16 beats in
+# records of 1,000 to 32,762 bytes, about half of them with a record start, and tls_plain_pairs puts
+# one-beat plain sends behind TLS sends of three segments
+MISS_RUNS := tls_plain_rate tls_plain_zeros tls_plain_small tls_plain_headers tls_plain_pairs
 
 .PHONY: bench-misses
 bench-misses:

@@ -68,7 +68,7 @@ module tso_tracker #(
   output logic                  drop_done,
   output logic [SLOT_BITS-1:0]  drop_slot,
 
-  // a send whose first word entered with no record start before its end
+  // a send with no record start left before its end, found at its first word or at a later one
   output logic                  clear,
   output logic [SLOT_BITS-1:0]  clear_slot
 );
@@ -189,6 +189,9 @@ module tso_tracker #(
   logic [15:0]       clear_offset;
   logic [15:0]       clear_length;
   logic [18:0]       clear_room;
+  logic [16:0]       loaded_left;
+  logic [16:0]       left_after;
+  logic              rest_clear;
 
   // loop state, positions relative to lane 0 of the word in the loop
   logic [16:0]       record_next;
@@ -542,16 +545,30 @@ module tso_tracker #(
 
   assign clear_room = {3'd0, clear_length} + 19'd5 - {3'd0, clear_offset} - {2'd0, send_bytes};
 
+  // A word that has left the loop with the next record start at or past the send's end leaves no
+  // boundary in the rest of the send, so the send is cleared then as well. The compare reads the loop's
+  // registers in the cycle after, so that it puts no load on the loop's own path. Only a word before
+  // the send's last one is taken, because the last one ends the send a few cycles later anyway.
+  always_ff @(posedge clk) begin
+    if (run) begin
+      left_after <= loaded_left - {10'd0, loaded_bytes};
+    end
+  end
+
+  assign rest_clear = event_valid & event_leave & ~event_end & record_known & (record_next >= left_after);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       clear <= 1'b0;
     end else begin
-      clear <= load_word & word_first & ~kept_now & (clear_offset >= 16'd5) & ~clear_room[18];
+      clear <= (load_word & word_first & ~kept_now & (clear_offset >= 16'd5) & ~clear_room[18]) | rest_clear;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_word) begin
+    if (rest_clear) begin
+      clear_slot <= event_slot;
+    end else if (load_word) begin
       clear_slot <= send_slot;
     end
   end
@@ -574,6 +591,7 @@ module tso_tracker #(
       wholes <= next_whole;
       end_single <= next_end_single;
       loaded_bytes <= word_bytes;
+      loaded_left <= send_bytes - {word_index, 6'd0};
       loaded_avail <= available;
       loaded_last_byte <= last_byte;
       loaded_end <= word_end;
