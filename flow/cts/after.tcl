@@ -134,11 +134,13 @@ foreach register $::env(TSO_LATE_CLOCK_REGISTERS) {
 
   # a nearby leaf of the ungated tree that clocks it inside the window comes first, since a buffer
   # adds at least 21 ps
-  if {$slow < $late_min_ps} {
+  # a register behind a clock gate stays on its gated net, since another leaf would drop its enable
+  set ungated [tree_leaves [$block findNet clk] 0]
+  if {$slow < $late_min_ps && [lsearch -exact $ungated [$clock_term getNet]] >= 0} {
     set feed [$clock_term getNet]
     lassign [$inst getLocation] x y
     set candidates {}
-    foreach leaf [tree_leaves [$block findNet clk] 0] {
+    foreach leaf $ungated {
       set driver [net_driver $leaf]
       if {$driver eq "" || $leaf eq $feed} continue
       lassign [[$driver getInst] getLocation] dx dy
@@ -206,7 +208,8 @@ foreach register $::env(TSO_LATE_CLOCK_REGISTERS) {
 # below a leaf, a level deeper than the rest. A port register clocked more than port_late_ps after
 # the mean arrival at the slow corner, as the own clock check measures it, is moved to the nearest leaf
 # of the ungated tree whose buffer is clocked port_near_ps after the mean, give or take 7 ps, and the
-# move is kept if it leaves the register within port_late_ps. The specification allows 30 ps, and the
+# move is kept if it leaves the register within port_late_ps. Only a register on a leaf of the ungated
+# tree is moved, because the clock gate of a gated register holds its enable. The specification allows 30 ps, and the
 # margin covers the step to extracted wires. A port register that takes a port's data loses setup
 # time when it is clocked earlier, so it is moved only this far, never a level up. The registers
 # clocked late on purpose above are left alone.
@@ -249,6 +252,11 @@ foreach name [port_registers] {
   set inst [$block findInst $name]
   set term [$inst findITerm CLK]
   set feed [$term getNet]
+  if {[lsearch -exact $leaves $feed] < 0} {
+    incr left
+    puts [format "port registers: %s at %+.1f ps of the mean, behind a clock gate, left" $name $offset]
+    continue
+  }
   lassign [$inst getLocation] x y
   set candidates {}
   foreach leaf $leaves {
