@@ -257,14 +257,15 @@ endef
 # the limit. In multi_stream and one_multi every send must follow the one before without an idle
 # output cycle. first_idle holds every send whose source idles after its first beat to the first-beat bound.
 # In resync_wait, TLS sends that wait for their resync set keep one output beat per cycle.
-# long_follow puts templates over 64 bytes behind multi-segment sends without an idle output cycle. In
-# wait_idle each retransmission waits for its resync set with its source idle after the first beat, and
-# must still meet the first-beat bound. tls_multi_rate takes TLS sends of three segments, each behind a
+# long_follow puts templates over 64 bytes behind multi-segment sends without an idle output cycle, and
+# long_seq does the same for templates whose sequence number lies in their second beat, behind sends of one
+# segment and of several. In wait_idle each retransmission waits for its resync set with its source idle
+# after the first beat, and must still meet the first-beat bound. tls_multi_rate takes TLS sends of three segments, each behind a
 # one-beat send, at one beat per cycle. short_multi and short_pairs put one-beat sends right behind plain
 # sends of three to five short segments
 PROBE_RUNS := one_beat ctx_host ctx_reset tls_follow tls_between tls_host resync_gap tls_pause \
   follow_queued resync_host paused_input multi_stream one_multi first_idle resync_wait long_follow wait_idle \
-  tls_multi_rate short_multi short_pairs
+  tls_multi_rate short_multi short_pairs long_seq
 
 bench-probes:
 	$(call bench_build,build/bench/probes,-DTSO_TB_PROBES)

@@ -2293,6 +2293,56 @@ def case_long_follow():
     return case
 
 
+def case_long_seq():
+    # Pairs of sends of new flows back to back after an idle spell. The first of each pair is plain TCP or
+    # PSP over IPv4 with its shortest template, in one segment of 100 to 1,000 bytes or in several of 500 to
+    # 1,460 bytes. The second has its sequence number in its second beat (TCP over IPv6 with one or two VLAN
+    # tags, PSP over IPv6), a template of up to 128 bytes and 2,000 to 9,000 bytes in segments of 500 to
+    # 1,460 bytes. The first pair comes alone: a TCP send of eight segments with two VLAN tags, and a PSP
+    # send with two VLAN tags and a 102-byte template. Groups of five to nine pairs follow. In the last group
+    # every send has idle input ahead of it, so only its output is checked, and the source idles after the
+    # first beat of each second send, for one to four cycles or for 100 with a host write of an idle flow's
+    # context in that time.
+    case = Case("long_seq", 49, junk=True)
+    rng = case.rng
+    pairs = [(Flow(case, 1900, MODE_TCP, vlan=2, mss=771, options="none"), 6037,
+              Flow(case, 1901, MODE_PSP, vlan=2, ipv6=True, mss=1000, options="none"), 7600, 102)]
+    idle = pairs[0][0]
+    groups = [1] + [rng.randint(5, 9) for _ in range(8)] + [8]
+    for number in range(1902, 1900 + 2 * sum(groups), 2):
+        mode = rng.choice([MODE_TCP, MODE_PSP])
+        if rng.random() < 0.5:
+            lead = Flow(case, number, mode, mss=1460, options="none")
+            lead_plen = rng.randint(100, 1000)
+        else:
+            lead = Flow(case, number, mode, mss=rng.randint(500, 1460), options="none")
+            lead_plen = rng.randint(lead.mss + 1, 9000)
+        if rng.random() < 0.5:
+            follow = Flow(case, number + 1, MODE_TCP, vlan=rng.randint(1, 2), ipv6=True, mss=rng.randint(500, 1460),
+                          options="none")
+        else:
+            follow = Flow(case, number + 1, MODE_PSP, vlan=rng.randrange(3), ipv6=True, mss=rng.randint(500, 1460),
+                          options="none")
+        shortest = 54 + 4 * len(follow.tags) + 20 + (8 if follow.mode == MODE_PSP else 0)
+        pairs.append((lead, lead_plen, follow, rng.randint(2000, 9000), rng.randint(max(65, shortest), 128)))
+    for count in groups[:-1]:
+        case.gap(64)
+        for lead, lead_plen, follow, plen, length in pairs[:count]:
+            case.send(lead, lead_plen)
+            case.send(follow, plen, template_length=length)
+        pairs = pairs[count:]
+    case.gap(64)
+    for turn, (lead, lead_plen, follow, plen, length) in enumerate(pairs):
+        case.gap(1)
+        case.send(lead, lead_plen)
+        case.gap(1)
+        case.pause(rng.randint(1, 4) if turn % 2 == 0 else 100)
+        case.send(follow, plen, template_length=length)
+        if turn % 2 == 1:
+            case.host_write(idle.number, case.context(idle.number))
+    return case
+
+
 def case_tls_host():
     # A new TLS send in records of a few bytes, which hold the tracker back, and the next new send of its
     # flow right behind it, which starts from the record state that the first one left. The host rewrites
@@ -2711,6 +2761,7 @@ CASES = [
     case_tls_slots,
     case_wait_idle,
     case_long_follow,
+    case_long_seq,
 ]
 
 

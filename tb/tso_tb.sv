@@ -2350,16 +2350,17 @@ module tso_tb;
 
   // plain multi-segment sends back to back, every other one with a template over 64 bytes, at one beat per
   // cycle
-  task automatic test_long_follow();
+  task automatic test_long_follow(string name = "long_follow");
     tb_case c;
     int late;
-    c = load_case("long_follow");
+    c = load_case(name);
     run_case(c);
     late = 0;
     for (int s = 1; s < c.sends.size(); s++)
       if (c.sends[s].gap < 0 && out_first[s] - out_last[s - 1] > 1)
         late++;
     $display("FIGURE sends_after_idle_output %0d", late);
+    $display("FIGURE first_pair_out_cycles %0d %0d", out_last[0] - in_first[1], out_first[1] - in_first[1]);
     check_no_lost_cycle(c);
     report_rate(c);
     report_first_beat();
@@ -3268,12 +3269,13 @@ module tso_tb;
   endtask
 
   // one process a test, so that no simulator function grows too large
-  string test_names [35] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
+  string test_names [36] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
                               "fabric_reset", "random", "tls_rate", "psp_rate", "bank_rate", "rates",
                               "bank_mix", "ctx_host", "tls_follow", "ctx_reset", "tls_between", "resync_gap",
                               "tls_pause", "follow_queued", "resync_host", "first_idle", "tls_host",
                               "paused_input", "multi_stream", "one_multi", "tls_plain_rate", "short_multi",
-                              "resync_wait", "long_follow", "wait_idle", "tls_multi_rate", "short_pairs"};
+                              "resync_wait", "long_follow", "wait_idle", "tls_multi_rate", "short_pairs",
+                              "long_seq"};
   int    test_code = 0;
   int    test_seed = 1;
   bit    test_finished = 0;
@@ -3313,6 +3315,7 @@ module tso_tb;
   initial begin wait (test_code == 33); test_wait_idle(); test_finished = 1; end
   initial begin wait (test_code == 34); test_one_multi("tls_multi_rate"); test_finished = 1; end
   initial begin wait (test_code == 35); test_one_multi("short_pairs"); test_finished = 1; end
+  initial begin wait (test_code == 36); test_long_follow("long_seq"); test_finished = 1; end
 
   initial begin
     int seed;
