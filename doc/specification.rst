@@ -393,20 +393,31 @@ output beat is formed from it alone (see Internal interfaces). A send whose
 source pauses after its first beat therefore meets the bound of 14 cycles when
 its template has 64 bytes or less.
 
-A longer template whose sequence number lies in its first beat (IPv4, IPv6
-without VLAN tags and PSP over IPv4) starts decode from that beat alone, in the
-same cycle as a short template, when the port is ready for the second beat in
-the next cycle. Otherwise, and for a TLS send that must wait for its resync set
-(see Admission), the first beat is kept in the decode template register. The
-send then starts with its second beat, or from the first beat alone once the
-port has been ready without the source offering a beat. The other templates
-(IPv6 with VLAN tags, PSP over IPv6) start decode with the second beat, because
-the first output beat needs the sequence number. If the second beat reaches the
-input register only as a send that started from its first beat enters stage 2
-or later, the first segment goes to the back end as two commands. The first is the
-first beat alone. The second holds the rest and is launched once banks 2 and 3
-of the header store hold the template's upper half, which is written from the
-decode register in the cycle after the beat arrives. Such a send writes the
+A longer template starts decode from its first beat alone, in the same cycle
+as a short template, when the port is ready for the second beat in the next
+cycle. A TLS send does so only when its sequence number lies in that beat
+(IPv4, IPv6 without VLAN tags) and it need not wait for its resync set (see
+Admission), because its resync check and lookup need the number at decode.
+Otherwise the first beat is kept in the decode template register. The send then
+starts with its second beat, or from the first beat alone once the port has been
+ready without the source offering a beat, which needs the sequence number in
+that beat.
+
+The sequence number of the other templates (IPv6 with VLAN tags, PSP over IPv6)
+reaches into their second beat. Such a send that starts from its first beat stays in
+decode until the second beat is in the input register, where stage 2 and the
+send slot take the number, so its first output beat comes at the same cycle as
+that of a short template unless the source pauses. The context bank word read
+at decode is kept for stage 2 in a register of its own while the send waits,
+and host reads and write-backs go on meanwhile. Until the slot holds the
+number, no later send is taken to continue the send in the resync check.
+
+If the second beat reaches the input register only as a send whose sequence
+number lies in its first beat enters stage 2 or later, the first segment goes
+to the back end as two commands. The first is the first beat alone. The second
+holds the rest and is launched once banks 2 and 3 of the header store hold the
+template's upper half, which is written from the decode register in the cycle
+after the beat arrives. Such a send writes the
 header store even when it has one segment, and from stage 3 on it holds the
 engine and admission until the rest has been launched.
 

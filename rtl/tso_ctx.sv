@@ -8,6 +8,7 @@ module tso_ctx #(
   // send read at the decode edge
   input  logic                      read_en,
   input  logic [10:0]               read_flow,
+  input  logic                      read_hold,
 
   // write-backs: the stage 4 result of a one-segment send, else a slot that is ready
   input  logic                      direct_valid,
@@ -34,9 +35,10 @@ module tso_ctx #(
   output logic                      host_taken,
   output logic                      host_queued,
 
-  // selected bank as it is read, and the cycle after
+  // selected bank as it is read, the cycle after, and the send's copy of it
   output logic [127:0]              read_word,
-  output logic [127:0]              read_data
+  output logic [127:0]              read_data,
+  output logic [127:0]              send_data
 );
 
   localparam int ENTRIES = 4;
@@ -72,6 +74,7 @@ module tso_ctx #(
   logic [7:0][127:0]    bank_rdata;
   logic [2:0]           read_bank;
   logic                 host_free;
+  logic                 read_kept;
 
   // entry i was loaded before entry j; one bit is kept for each pair
   function automatic int pair(input int i, input int j);
@@ -272,6 +275,15 @@ module tso_ctx #(
 
   always_ff @(posedge clk) begin
     read_data <= read_word;
+  end
+
+  // A send that waits in decode keeps its bank data until stage 2 in a copy of its own, since host reads
+  // and write-backs go on meanwhile.
+  always_ff @(posedge clk) begin
+    read_kept <= read_hold;
+    if (!read_kept) begin
+      send_data <= read_word;
+    end
   end
 
 endmodule

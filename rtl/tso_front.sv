@@ -70,6 +70,11 @@ module tso_front #(
   logic [15:0]           d_beats;
   logic [1023:0]         d_template;
   logic                  d_early;
+  logic                  start_late;
+  logic                  d_late;
+  logic                  d_wait;
+  logic [31:0]           late_seq;
+  logic [31:0]           late_next;
   logic                  upper_wait;
   logic                  upper_ready;
   logic                  wait_valid;
@@ -117,6 +122,7 @@ module tso_front #(
   // context and resync memories
   logic [127:0]          ctx_word;
   logic [127:0]          ctx_data;
+  logic [127:0]          ctx_send;
   logic [18:0]           ctx_room;
   logic                  ctx_clear;
   logic [SLOT_BITS-1:0]  ctx_clear_slot;
@@ -366,6 +372,11 @@ module tso_front #(
     .d_beats      (d_beats),
     .d_template   (d_template),
     .d_early      (d_early),
+    .start_late   (start_late),
+    .d_late       (d_late),
+    .d_wait       (d_wait),
+    .late_seq     (late_seq),
+    .late_next    (late_next),
     .upper_wait   (upper_wait),
     .upper_ready  (upper_ready),
     .wait_valid   (wait_valid),
@@ -398,6 +409,11 @@ module tso_front #(
     .alloc_hit         (start_hit),
     .alloc_continues   (start_continues),
     .alloc_new         (start_new),
+    .alloc_late        (start_late),
+    .seq_write         (d_valid & d_keep & d_late & ~d_wait),
+    .seq_slot          (d_slot),
+    .seq_value         (late_seq),
+    .seq_next          (late_next),
     .result            (e3_valid & e3_keep),
     .result_slot       (e3_slot),
     .result_context    ({e3_base[127:32], merged[31:0]}),
@@ -458,6 +474,7 @@ module tso_front #(
     .rst          (rst),
     .read_en      (read_en),
     .read_flow    (read_flow),
+    .read_hold    (d_wait),
     .direct_valid (direct_valid),
     .direct_slot  (e3_slot),
     .direct_flow  (e3_desc[10:0]),
@@ -478,7 +495,8 @@ module tso_front #(
     .host_taken   (ctx_host_taken),
     .host_queued  (ctx_host_queued),
     .read_word    (ctx_word),
-    .read_data    (ctx_data)
+    .read_data    (ctx_data),
+    .send_data    (ctx_send)
   );
 
   tso_resync u_resync (
@@ -541,7 +559,7 @@ module tso_front #(
     if (rst) begin
       e2_valid <= 1'b0;
     end else begin
-      e2_valid <= d_valid;
+      e2_valid <= d_valid & ~d_wait;
     end
   end
 
@@ -553,7 +571,7 @@ module tso_front #(
     e2_slot <= d_slot;
     e2_hit <= d_hit;
     e2_desc <= d_desc;
-    e2_seq <= d_seq;
+    e2_seq <= d_late ? late_seq : d_seq;
     e2_single <= d_single;
     e2_beats <= d_beats;
     e2_template_low <= d_template[511:0];
@@ -592,7 +610,7 @@ module tso_front #(
   end
 
   assign forward = e3_valid & e3_keep & |(e2_hit & e3_select);
-  assign base = ~hit_any ? ctx_data : (forward ? merged : hit_context);
+  assign base = ~hit_any ? ctx_send : (forward ? merged : hit_context);
 
   // the patcher takes the first segment's fields here already; a send in stage 3 that a later one
   // hits is a one-segment send that is not TLS, so its IPv4 ID and IV counter simply step by one
@@ -604,7 +622,7 @@ module tso_front #(
     end
   end
 
-  assign patch_context = ~hit_any ? ctx_data[127:32] : (forward ? advanced : hit_context[127:32]);
+  assign patch_context = ~hit_any ? ctx_send[127:32] : (forward ? advanced : hit_context[127:32]);
 
   // A send started from its first template beat alone whose upper half is still missing here sends its
   // first segment in two commands: the first beat, and the rest once the store holds the whole template.

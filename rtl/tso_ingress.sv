@@ -79,6 +79,13 @@ module tso_ingress #(
   output logic [1023:0]              d_template,
   output logic                       d_early,
 
+  // send started from its first beat whose sequence number lies in its second
+  output logic                       start_late,
+  output logic                       d_late,
+  output logic                       d_wait,
+  output logic [31:0]                late_seq,
+  output logic [31:0]                late_next,
+
   // upper template half of a send started from its first beat alone
   output logic                       upper_wait,
   output logic                       upper_ready,
@@ -286,6 +293,8 @@ module tso_ingress #(
   logic [1:0]         mode;
   logic [16:0]        plen;
   logic [7:0]         seq_at;
+  logic               seq_later;
+  logic               late_alone;
   logic [1023:0]      template_bytes;
   logic [31:0]        seq;
   logic [1:0]         status;
@@ -521,6 +530,12 @@ module tso_ingress #(
 
   // template sequence number, at one of ten offsets
   assign seq_at = 8'd38 + {4'd0, vlan, 2'd0} + (ipv6 ? 8'd20 : 8'd0) + ((mode == MODE_PSP) ? 8'd8 : 8'd0);
+  assign seq_later = ipv6 & ((vlan != 2'd0) | (mode == MODE_PSP));
+
+  // A send that is not TLS also starts from its first beat when its sequence number lies in the second,
+  // and takes the number in decode (below). TLS can't, because its resync check and lookup need it at the
+  // start. This is decided from the send's registers, so the port stays out of it.
+  assign late_alone = seq_later & (mode != MODE_TLS);
 
   always_comb begin
     seq = '0;
@@ -551,8 +566,9 @@ module tso_ingress #(
   assign hit_any = |start_hit | queue_match;
 
   // Send start, once the template is complete. A longer template starts from its first beat only while the
-  // port is ready for the second, so that the upper half reaches stage 2 in time unless the source pauses.
-  assign start_beat = cur_long ? (in_first ? cur_alone & ready_q : (in_beat == 11'd1)) : in_first;
+  // port is ready for the second, so that the upper half and a sequence number beyond the first beat reach
+  // stage 2 in time unless the source pauses.
+  assign start_beat = cur_long ? (in_first ? (cur_alone | late_alone) & ready_q : (in_beat == 11'd1)) : in_first;
   assign beat_payload = keep & ({1'b0, ~in_first} >= hlen[7:6]);
 
   // a TLS send waits for its resync set as decided when its starting beat was taken
@@ -580,12 +596,19 @@ module tso_ingress #(
     end
   end
 
+  // A send started from its first beat whose sequence number lies in its second stays in decode until that
+  // beat is in the input register, where stage 2 and the slot take the number.
+  assign start_late = cur_long & in_first & seq_later;
+  assign d_wait = d_valid & d_late & upper_wait & ~in_valid;
+  assign late_seq = seq;
+  assign late_next = seq + {15'd0, plen};
+
   // decode stage
   always_ff @(posedge clk) begin
     if (rst) begin
       d_valid <= 1'b0;
     end else begin
-      d_valid <= start;
+      d_valid <= start | d_wait;
     end
   end
 
@@ -600,6 +623,7 @@ module tso_ingress #(
       d_single <= cur_single;
       d_beats <= cur_invalid ? 16'd0 : cur_beats;
       d_early <= cur_long & in_first;
+      d_late <= start_late;
     end
   end
 
@@ -628,7 +652,7 @@ module tso_ingress #(
 
   // beat 0 of a template over 64 bytes that does not start from it waits for beat 1 in the low half of
   // the decode template register; the send before it has moved on to stage 2 by then
-  assign to_held = in_valid & in_first & cur_long & ~(cur_alone & ready_q);
+  assign to_held = in_valid & in_first & cur_long & ~((cur_alone | late_alone) & ready_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1084,8 +1108,8 @@ module tso_ingress #(
   assign first_unless = (port_mode == MODE_TLS) & ~port_invalid & ctx_valid & (|first_writers | first_beside);
   assign first_freed = first_follows & (|(first_hit & slot_new) | (~|(first_writers & ~first_hit) & ~first_beside));
 
-  // A longer template starts from its first beat when its sequence number lies there (byte 58 at most)
-  // and it needs no wait. Only the send's own registers take this, so the port's ready stays out of it.
+  // A longer template whose sequence number lies in its first beat (byte 58 at most) starts from that beat
+  // when it needs no wait. Only the send's own registers take this, so the port's ready stays out of it.
   assign port_seq_first = ~port_ipv6 | ((port_vlan == 2'd0) & (port_mode != MODE_PSP));
   assign long_follows = |(first_hit & long_continues) & ~first_behind;
   assign long_freed = long_follows & (|(first_hit & slot_new) | (~|(first_writers & ~first_hit) & ~first_beside));

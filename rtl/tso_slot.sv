@@ -15,6 +15,13 @@ module tso_slot #(
   input  logic                        alloc_continues,
   input  logic                        alloc_new,
 
+  // sequence number of a send that took it after its start
+  input  logic                        alloc_late,
+  input  logic                        seq_write,
+  input  logic [SLOT_BITS-1:0]        seq_slot,
+  input  logic [31:0]                 seq_value,
+  input  logic [31:0]                 seq_next,
+
   // stage 4 results
   input  logic                        result,
   input  logic [SLOT_BITS-1:0]        result_slot,
@@ -99,6 +106,7 @@ module tso_slot #(
   logic [SLOTS-1:0]        parent_new;
   logic [SLOTS-1:0]        parent_staged;
   logic [SLOTS-1:0]        follow;
+  logic [SLOTS-1:0]        followable;
 
   // the context keeps the IPv4 ID and IV counter its send started from, and readers add the step,
   // which is the segment count; a one-segment send is final in time through the forward path of
@@ -155,6 +163,10 @@ module tso_slot #(
       end else begin
         if (written[s]) begin
           done_write[s] <= 1'b1;
+        end
+        if (seq_write && seq_slot == SLOT_BITS'(s)) begin
+          slot_seq[s] <= seq_value;
+          slot_next[s] <= seq_next;
         end
         if (result && result_slot == SLOT_BITS'(s)) begin
           need_track[s] <= result_track;
@@ -256,22 +268,29 @@ module tso_slot #(
   // The newest send of a flow stays known after its context has gone to the write-back queue and its slot
   // is released, because its segments can still be on their way out and a send that continues it must not
   // wait for its resync set. The next send of the flow, the slot's next send and a host access to the
-  // flow's context end it, the last because the host may change the next sequence number.
+  // flow's context end it, the last because the host may change the next sequence number. A send whose
+  // sequence number comes after its start can be followed only once the slot has the number, and since
+  // the port's compares read follow_valid, that is kept in a register of its own.
   always_ff @(posedge clk) begin
     if (rst) begin
       follow <= '0;
+      followable <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
         if (alloc && alloc_slot == SLOT_BITS'(s)) begin
           follow[s] <= 1'b1;
+          followable[s] <= ~alloc_late;
         end else if ((alloc && alloc_desc[10:0] == slot_flow[s]) || (host_block && host_flow == slot_flow[s])) begin
           follow[s] <= 1'b0;
+          followable[s] <= 1'b0;
+        end else if (seq_write && seq_slot == SLOT_BITS'(s)) begin
+          followable[s] <= follow[s];
         end
       end
     end
   end
 
-  assign follow_valid = follow;
+  assign follow_valid = followable;
 
   // A send that continues a new send of its flow is new. The prediction follows the chain one send a
   // cycle, and the output looks one send further and takes stage 4's result as it forms, so that
@@ -292,8 +311,8 @@ module tso_slot #(
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (alloc && alloc_slot == SLOT_BITS'(s)) begin
-        predicted[s] <= alloc_new;
-        continues[s] <= alloc_continues;
+        predicted[s] <= alloc_new & ~alloc_late;
+        continues[s] <= alloc_continues & ~alloc_late;
         parent[s] <= alloc_hit;
       end else begin
         predicted[s] <= predicted[s] | parent_new[s];
