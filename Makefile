@@ -278,8 +278,9 @@ bench-probes:
 
 # traffic within the specification that the RTL fails, kept out of make test as listed misses:
 # tls_plain_rate loses output rate on TLS sends of 2 and 3 beats whose records hold zeros or small
-# values
-MISS_RUNS := tls_plain_rate
+# values, and long_seq_tls leaves an idle output cycle ahead of TLS sends over IPv6 with VLAN tags right
+# behind a send with no backlog
+MISS_RUNS := tls_plain_rate long_seq_tls
 
 .PHONY: bench-misses
 bench-misses:

@@ -294,14 +294,19 @@ holds more than one record boundary stalls the stream for one cycle per extra
 boundary. A one-beat TLS send holds ``dma_tready`` low for the cycle after its
 beat, so one-beat TLS sends back to back are taken every other cycle (open).
 
-One kind of traffic falls below one beat per cycle for reasons other than
-those above, and is open. One-segment TLS sends of new flows back to back,
+Two kinds of traffic fall below one beat per cycle for reasons other than
+those above, and are open. One-segment TLS sends of new flows back to back,
 inside records whose bodies hold zeros, give 40 and 75 output beats per 100
 cycles for sends of 2 and 3 beats, and 88 and 91 when the bodies hold values
 below 61, although no beat holds more than one record boundary
 (``tls_plain_rate`` in ``make bench-misses``). Such sends of 4, 8 and 16
-beats run at 100 (see the specification's Admission section). Until this is
-mended, the rates and limits above do not hold for such streams.
+beats run at 100 (see the specification's Admission section). A TLS send over
+IPv6 with VLAN tags starts decode with its second beat, which holds part of its
+sequence number, so its first output beat comes one cycle later than that of
+other sends. Right behind a send with no backlog, whose last output beat
+comes 9 cycles after its last input beat, the output then idles for one cycle
+(``long_seq_tls`` in ``make bench-misses``). Until these are mended, the rates
+and limits above do not hold for such streams.
 
 A TLS send that does not continue the sequence of the newest send of its flow,
 a retransmission or the first send of a flow whose last send the engine no

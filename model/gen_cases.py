@@ -2343,6 +2343,30 @@ def case_long_seq():
     return case
 
 
+def case_long_seq_tls():
+    # Pairs as in long_seq, each after an idle spell, whose second send is TLS over IPv6 with one or two VLAN
+    # tags. Only the TLS send is right behind the send ahead, and only it is checked for an idle output cycle.
+    case = Case("long_seq_tls", 50, junk=True)
+    rng = case.rng
+    pairs = []
+    for number in range(1000, 1080, 2):
+        mode = rng.choice([MODE_TCP, MODE_PSP])
+        if rng.random() < 0.5:
+            lead = Flow(case, number, mode, mss=1460, options="none")
+            lead_plen = rng.randint(100, 1000)
+        else:
+            lead = Flow(case, number, mode, mss=rng.randint(500, 1460), options="none")
+            lead_plen = rng.randint(lead.mss + 1, 9000)
+        follow = Flow(case, number + 1, MODE_TLS, vlan=rng.randint(1, 2), ipv6=True, mss=rng.randint(500, 1460),
+                      options="none", key_index=0x100 + number % 256, record=(0, 0, 7))
+        shortest = 54 + 4 * len(follow.tags) + 20
+        pairs.append((lead, lead_plen, follow, rng.randint(2000, 9000), rng.randint(max(65, shortest), 128)))
+    for lead, lead_plen, follow, plen, length in pairs:
+        case.gap(64)
+        case.send(lead, lead_plen)
+        case.send(follow, plen, template_length=length)
+    return case
+
 def case_tls_host():
     # A new TLS send in records of a few bytes, which hold the tracker back, and the next new send of its
     # flow right behind it, which starts from the record state that the first one left. The host rewrites
@@ -2762,6 +2786,7 @@ CASES = [
     case_wait_idle,
     case_long_follow,
     case_long_seq,
+    case_long_seq_tls,
 ]
 
 

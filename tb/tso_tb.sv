@@ -3269,13 +3269,13 @@ module tso_tb;
   endtask
 
   // one process a test, so that no simulator function grows too large
-  string test_names [36] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
+  string test_names [37] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
                               "fabric_reset", "random", "tls_rate", "psp_rate", "bank_rate", "rates",
                               "bank_mix", "ctx_host", "tls_follow", "ctx_reset", "tls_between", "resync_gap",
                               "tls_pause", "follow_queued", "resync_host", "first_idle", "tls_host",
                               "paused_input", "multi_stream", "one_multi", "tls_plain_rate", "short_multi",
                               "resync_wait", "long_follow", "wait_idle", "tls_multi_rate", "short_pairs",
-                              "long_seq"};
+                              "long_seq", "long_seq_tls"};
   int    test_code = 0;
   int    test_seed = 1;
   bit    test_finished = 0;
@@ -3316,6 +3316,7 @@ module tso_tb;
   initial begin wait (test_code == 34); test_one_multi("tls_multi_rate"); test_finished = 1; end
   initial begin wait (test_code == 35); test_one_multi("short_pairs"); test_finished = 1; end
   initial begin wait (test_code == 36); test_long_follow("long_seq"); test_finished = 1; end
+  initial begin wait (test_code == 37); test_long_follow("long_seq_tls"); test_finished = 1; end
 
   initial begin
     int seed;

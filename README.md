@@ -25,11 +25,13 @@ functions as the RTL of 875408c, which was proven equal to it at every
 register and output. After the clock tree is built, the flow clocks
 admission's ready register late from a nearby leaf of the tree and moves port
 registers clocked late to leaves near the mean arrival, and the ECO rounds and
-routed reports read the constraints again on the extracted wires. One listed
-miss stands (`make bench-misses`): TLS sends of two and three beats whose
+routed reports read the constraints again on the extracted wires. Two listed
+misses stand (`make bench-misses`): TLS sends of two and three beats whose
 records hold zeros or small values run below one beat per cycle
 (`tls_plain_rate`), and a candidate mend that narrows it for two-beat sends is
-kept out of the freeze (`runs/signoff_run55.rst`). Every open item stands in
+kept out of the freeze (`runs/signoff_run55.rst`). TLS sends over IPv6 with
+VLAN tags right behind a send with no backlog follow an idle output cycle
+(`long_seq_tls`). Every open item stands in
 `signoff/pending`, and no release has been tagged.
 
 ## Targets and results
@@ -49,7 +51,7 @@ estimates.
 | 64 KB PSP send, first input beat to last output beat | at most 1,160 cycles | 1,141 | run 55, 4fe5bcc |
 | First output beat after a send's first input beat | at most 14 cycles | 9 by sign-off's figure, 13 at most in sign-off's bench (sends that wait for their resync set); 9 with the source idle after the first beat (`first_idle`), and 13 for retransmissions that wait for their resync set with the source idle (`wait_idle`); a send that waits for an earlier TLS send of its resync set in the record tracker comes one cycle later for each record-boundary stall of that send, and can exceed the bound (open) | run 55, 4fe5bcc; `make bench-probes` in the CI trial of 4fe5bcc |
 | One beat per cycle out | sustained, `SEND_SLOTS` 6 to 12 | 100 output beats per 100 cycles in every rate run of the sign-off bench and of `make bench-probes`, and at 6, 8 and 12 slots in the rate runs; 51 to 52 for one-beat sends that all use one context bank and 77 to 80 for one-beat and two-beat sends alternating in one bank, the single-port bound (open); 40 and 75 for TLS sends of two and three beats whose records hold zeros, 88 and 91 for small values (`tls_plain_rate`, open) | run 55, 4fe5bcc; `make bench-probes` and `bench-rates` in the CI trial of 4fe5bcc; `make bench-misses` on 4fe5bcc |
-| Listed misses | none | `tls_plain_rate` (`make bench-misses`, open, `signoff/pending`) | 4fe5bcc |
+| Listed misses | none | `tls_plain_rate` and `long_seq_tls` (`make bench-misses`, open, `signoff/pending`) | 4fe5bcc |
 | Cells | about 50,000 in the plan; derived by unit in the specification's Size section | 114,542 synthesized cells by sign-off's count, 141,708 logic cells placed | run 55, 4fe5bcc |
 | Utilization | 52% at the start | 52.1% at the freeze of the outline; 62.0% routed | run 16; run 55, 4fe5bcc |
 | Core clock, base | 980 ps | sign-off: setup +26.1 ps slow, +217.5 ps fast; hold +11.9 ps slow, +5.8 ps fast | run 55, 4fe5bcc |
@@ -93,7 +95,7 @@ placement of run 30.
 | `make handoff` | the hand-off views of each revision (GDS, LEF abstract, gate netlist, timing models and extracted wires at SS and FF, mode SDCs) from its final database into `build/handoff/`, each checked as it is written; the views are built, not committed, and the integration notes describe them |
 | `make signoff` | the layout rebuilt where needed, then one after the other: the base's whole sign-off run and the own checks of its final netlist and layout, then the ECO rounds with the whole sign-off run and own check of `tso_eco`; `SIGNOFF_JOBS` (8) sets each run's jobs, and the two runs side by side ran a 47 GB machine out of memory |
 | `make bench-probes`, `bench-rates` | the bench with the context pipeline's collision and host-access probes, a core reset against the write-back queue, the resync write queue's fill, the tracker's record state between two sends of a flow with a send or a host write of another flow between them (`tls_between`, `tls_host`), TLS sends that pause after their first beat (`resync_gap`, `tls_pause`), new TLS sends that continue a send whose slot has just been released (`follow_queued`), RS_CMD accesses timed beside a long TLS send of short records (`resync_host`), a send taken behind a multi-segment send whose source pauses (`paused_input`), streams in which every send must follow the one before without an idle output cycle (`multi_stream`, `one_multi`, `long_follow`, `long_seq`, `tls_multi_rate`, `short_multi`, `short_pairs`), TLS sends that wait for their resync set and must not pause once started (`resync_wait`), and the first-beat bound for sends whose source idles after their first beat (`first_idle`, `wait_idle`), all in `make test`; and the rate runs at 6, 8 and 12 send slots |
-| `make bench-misses` | the listed miss, traffic within the specification that the RTL fails (outside `make test`): `tls_plain_rate` (40 and 75 output beats per 100 cycles for 2- and 3-beat TLS sends of zero bodies, 88 and 91 for small values) |
+| `make bench-misses` | the listed misses, traffic within the specification that the RTL fails (outside `make test`): `tls_plain_rate` (40 and 75 output beats per 100 cycles for 2- and 3-beat TLS sends of zero bodies, 88 and 91 for small values) and `long_seq_tls` (TLS sends over IPv6 with VLAN tags after an idle output cycle behind a send with no backlog) |
 | `make scan-enable-paths` | every endpoint that `scan_en` reaches in either clock domain, with its setup and hold check under the implementation constraints, on the global placement, failing on any endpoint without both (in `make test` through `make ci-flow`); `SCAN_ENABLE_DB=4_cts.odb SCAN_ENABLE_TREE=1` times the built tree |
 | `make pictures-routed` | the routed layout, its cells coloured by unit and the global route's overflow, into `doc/` |
 | `make unit-size` | synthesis with every module kept: registers, cells and area by unit, and the register groups of over 1,000 bits |
