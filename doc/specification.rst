@@ -404,13 +404,15 @@ ready without the source offering a beat, which needs the sequence number in
 that beat.
 
 The sequence number of the other templates (IPv6 with VLAN tags, PSP over IPv6)
-reaches into their second beat. Such a send that starts from its first beat stays in
-decode until the second beat is in the input register, where stage 2 and the
-send slot take the number, so its first output beat comes at the same cycle as
-that of a short template unless the source pauses. The context bank word read
-at decode is kept for stage 2 in a register of its own while the send waits,
-and host reads and write-backs go on meanwhile. Until the slot holds the
-number, no later send is taken to continue the send in the resync check.
+reaches into their second beat. Such a send that starts from its first beat
+stays in decode until the second beat is in the input register, where stage 2
+takes the number, so its first output beat comes at the same cycle as that of
+a short template unless the source pauses. The context bank word read at
+decode is kept for stage 2 in a register of its own while the send waits, and
+host reads and write-backs go on meanwhile. The send slot takes every send's
+sequence number at stage 4. Because such a send's next sequence number is not
+known at allocation, no later send is taken to continue it in the resync
+check, so a TLS send of its flow right behind it waits for its resync set.
 
 If the second beat reaches the input register only as a send whose sequence
 number lies in its first beat enters stage 2 or later, the first segment goes

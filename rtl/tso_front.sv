@@ -74,7 +74,6 @@ module tso_front #(
   logic                  d_late;
   logic                  d_wait;
   logic [31:0]           late_seq;
-  logic [31:0]           late_next;
   logic                  upper_wait;
   logic                  upper_ready;
   logic                  wait_valid;
@@ -376,7 +375,6 @@ module tso_front #(
     .d_late       (d_late),
     .d_wait       (d_wait),
     .late_seq     (late_seq),
-    .late_next    (late_next),
     .upper_wait   (upper_wait),
     .upper_ready  (upper_ready),
     .wait_valid   (wait_valid),
@@ -410,13 +408,10 @@ module tso_front #(
     .alloc_continues   (start_continues),
     .alloc_new         (start_new),
     .alloc_late        (start_late),
-    .seq_write         (d_valid & d_keep & d_late & ~d_wait),
-    .seq_slot          (d_slot),
-    .seq_value         (late_seq),
-    .seq_next          (late_next),
     .result            (e3_valid & e3_keep),
     .result_slot       (e3_slot),
     .result_context    ({e3_base[127:32], merged[31:0]}),
+    .result_seq        (e3_seq),
     .result_step       (e3_single & ~drop),
     .result_retransmit (retransmit),
     .result_drop       (drop),

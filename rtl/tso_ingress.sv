@@ -84,7 +84,6 @@ module tso_ingress #(
   output logic                       d_late,
   output logic                       d_wait,
   output logic [31:0]                late_seq,
-  output logic [31:0]                late_next,
 
   // upper template half of a send started from its first beat alone
   output logic                       upper_wait,
@@ -597,11 +596,10 @@ module tso_ingress #(
   end
 
   // A send started from its first beat whose sequence number lies in its second stays in decode until that
-  // beat is in the input register, where stage 2 and the slot take the number.
+  // beat is in the input register, where stage 2 takes the number.
   assign start_late = cur_long & in_first & seq_later;
   assign d_wait = d_valid & d_late & upper_wait & ~in_valid;
   assign late_seq = seq;
-  assign late_next = seq + {15'd0, plen};
 
   // decode stage
   always_ff @(posedge clk) begin

@@ -14,18 +14,13 @@ module tso_slot #(
   input  logic [SLOTS-1:0]            alloc_hit,
   input  logic                        alloc_continues,
   input  logic                        alloc_new,
-
-  // sequence number of a send that took it after its start
   input  logic                        alloc_late,
-  input  logic                        seq_write,
-  input  logic [SLOT_BITS-1:0]        seq_slot,
-  input  logic [31:0]                 seq_value,
-  input  logic [31:0]                 seq_next,
 
   // stage 4 results
   input  logic                        result,
   input  logic [SLOT_BITS-1:0]        result_slot,
   input  logic [127:0]                result_context,
+  input  logic [31:0]                 result_seq,
   input  logic                        result_step,
   input  logic                        result_retransmit,
   input  logic                        result_drop,
@@ -106,7 +101,6 @@ module tso_slot #(
   logic [SLOTS-1:0]        parent_new;
   logic [SLOTS-1:0]        parent_staged;
   logic [SLOTS-1:0]        follow;
-  logic [SLOTS-1:0]        followable;
 
   // the context keeps the IPv4 ID and IV counter its send started from, and readers add the step,
   // which is the segment count; a one-segment send is final in time through the forward path of
@@ -151,7 +145,6 @@ module tso_slot #(
       if (alloc && alloc_slot == SLOT_BITS'(s)) begin
         slot_flow[s] <= alloc_desc[10:0];
         kept_desc[s] <= {alloc_desc[81:72], alloc_desc[54:11]};
-        slot_seq[s] <= alloc_seq;
         fast_final[s] <= alloc_desc[54:38] <= {3'd0, alloc_desc[37:24]};
         tls[s] <= alloc_desc[23:22] == 2'd1;
         slot_next[s] <= alloc_seq + {15'd0, alloc_desc[54:38]};
@@ -163,10 +156,6 @@ module tso_slot #(
       end else begin
         if (written[s]) begin
           done_write[s] <= 1'b1;
-        end
-        if (seq_write && seq_slot == SLOT_BITS'(s)) begin
-          slot_seq[s] <= seq_value;
-          slot_next[s] <= seq_next;
         end
         if (result && result_slot == SLOT_BITS'(s)) begin
           need_track[s] <= result_track;
@@ -224,6 +213,7 @@ module tso_slot #(
         end else begin
           slot_context[s] <= result_context;
         end
+        slot_seq[s] <= result_seq;
         slot_psp[s] <= kept_desc[s][12:11] == 2'd2;
         slot_retransmit[s] <= result_retransmit;
       end
@@ -268,29 +258,24 @@ module tso_slot #(
   // The newest send of a flow stays known after its context has gone to the write-back queue and its slot
   // is released, because its segments can still be on their way out and a send that continues it must not
   // wait for its resync set. The next send of the flow, the slot's next send and a host access to the
-  // flow's context end it, the last because the host may change the next sequence number. A send whose
-  // sequence number comes after its start can be followed only once the slot has the number, and since
-  // the port's compares read follow_valid, that is kept in a register of its own.
+  // flow's context end it, the last because the host may change the next sequence number. A send that
+  // takes its sequence number after its start is never followed, because its next sequence number is not
+  // known at allocation. Such a send is not TLS, and a TLS send of its flow simply waits.
   always_ff @(posedge clk) begin
     if (rst) begin
       follow <= '0;
-      followable <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
         if (alloc && alloc_slot == SLOT_BITS'(s)) begin
-          follow[s] <= 1'b1;
-          followable[s] <= ~alloc_late;
+          follow[s] <= ~alloc_late;
         end else if ((alloc && alloc_desc[10:0] == slot_flow[s]) || (host_block && host_flow == slot_flow[s])) begin
           follow[s] <= 1'b0;
-          followable[s] <= 1'b0;
-        end else if (seq_write && seq_slot == SLOT_BITS'(s)) begin
-          followable[s] <= follow[s];
         end
       end
     end
   end
 
-  assign follow_valid = followable;
+  assign follow_valid = follow;
 
   // A send that continues a new send of its flow is new. The prediction follows the chain one send a
   // cycle, and the output looks one send further and takes stage 4's result as it forms, so that
@@ -311,8 +296,8 @@ module tso_slot #(
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (alloc && alloc_slot == SLOT_BITS'(s)) begin
-        predicted[s] <= alloc_new & ~alloc_late;
-        continues[s] <= alloc_continues & ~alloc_late;
+        predicted[s] <= alloc_new;
+        continues[s] <= alloc_continues;
         parent[s] <= alloc_hit;
       end else begin
         predicted[s] <= predicted[s] | parent_new[s];
