@@ -14,11 +14,13 @@ module tso_slot #(
   input  logic [SLOTS-1:0]            alloc_hit,
   input  logic                        alloc_continues,
   input  logic                        alloc_new,
+  input  logic                        alloc_late,
 
   // stage 4 results
   input  logic                        result,
   input  logic [SLOT_BITS-1:0]        result_slot,
   input  logic [127:0]                result_context,
+  input  logic [31:0]                 result_seq,
   input  logic                        result_step,
   input  logic                        result_retransmit,
   input  logic                        result_drop,
@@ -143,7 +145,6 @@ module tso_slot #(
       if (alloc && alloc_slot == SLOT_BITS'(s)) begin
         slot_flow[s] <= alloc_desc[10:0];
         kept_desc[s] <= {alloc_desc[81:72], alloc_desc[54:11]};
-        slot_seq[s] <= alloc_seq;
         fast_final[s] <= alloc_desc[54:38] <= {3'd0, alloc_desc[37:24]};
         tls[s] <= alloc_desc[23:22] == 2'd1;
         slot_next[s] <= alloc_seq + {15'd0, alloc_desc[54:38]};
@@ -212,6 +213,7 @@ module tso_slot #(
         end else begin
           slot_context[s] <= result_context;
         end
+        slot_seq[s] <= result_seq;
         slot_psp[s] <= kept_desc[s][12:11] == 2'd2;
         slot_retransmit[s] <= result_retransmit;
       end
@@ -256,14 +258,16 @@ module tso_slot #(
   // The newest send of a flow stays known after its context has gone to the write-back queue and its slot
   // is released, because its segments can still be on their way out and a send that continues it must not
   // wait for its resync set. The next send of the flow, the slot's next send and a host access to the
-  // flow's context end it, the last because the host may change the next sequence number.
+  // flow's context end it, the last because the host may change the next sequence number. A send that
+  // takes its sequence number after its start is never followed, because its next sequence number is not
+  // known at allocation. Such a send is not TLS, and a TLS send of its flow simply waits.
   always_ff @(posedge clk) begin
     if (rst) begin
       follow <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
         if (alloc && alloc_slot == SLOT_BITS'(s)) begin
-          follow[s] <= 1'b1;
+          follow[s] <= ~alloc_late;
         end else if ((alloc && alloc_desc[10:0] == slot_flow[s]) || (host_block && host_flow == slot_flow[s])) begin
           follow[s] <= 1'b0;
         end
