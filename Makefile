@@ -261,10 +261,11 @@ endef
 # wait_idle each retransmission waits for its resync set with its source idle after the first beat, and
 # must still meet the first-beat bound. tls_multi_rate takes TLS sends of three segments, each behind a
 # one-beat send, at one beat per cycle. short_multi and short_pairs put one-beat sends right behind plain
-# sends of three to five short segments
+# sends of three to five short segments. bank_burst holds every send of bursts in one context bank to the
+# first-beat bound, where one-beat sends of one flow come at one a cycle while the back end is behind
 PROBE_RUNS := one_beat ctx_host ctx_reset tls_follow tls_between tls_host resync_gap tls_pause \
   follow_queued resync_host paused_input multi_stream one_multi first_idle resync_wait long_follow wait_idle \
-  tls_multi_rate short_multi short_pairs
+  tls_multi_rate short_multi short_pairs bank_burst
 
 bench-probes:
 	$(call bench_build,build/bench/probes,-DTSO_TB_PROBES)

@@ -2527,6 +2527,69 @@ def case_short_pairs():
     return case
 
 
+def case_bank_burst(seed=58, bursts=100):
+    # Bursts of 15 to 40 sends in one context bank after an idle spell, about half of them one-beat plain
+    # sends of one flow, in runs of one to four. The others are of other flows of the bank: one-beat plain
+    # and PSP sends, one-beat TLS sends inside long records, PSP sends of three or four input beats, plain
+    # sends of two to eight beats, plain sends of two to five segments of 64 to 120 bytes, and TLS sends
+    # of one to four beats in records of 17 to 58 bytes, whose record boundaries stall the output. The
+    # multi-beat segments and the stalls keep the back end behind while one-beat sends come at one a cycle.
+    case = Case("bank_burst", seed, junk=True)
+    rng = case.rng
+    bank = 3
+    numbers = iter(range(1024 + bank + 8, 2048, 8))
+
+    def flows(count, mode, **options):
+        return [Flow(case, next(numbers), mode, options="none", **options) for _ in range(count)]
+
+    main = flows(1, MODE_TCP)[0]
+    plain = flows(8, MODE_TCP)
+    psp = flows(4, MODE_PSP)
+    quiet = [quiet_tls(case, next(numbers), key_index=0x300 + k) for k in range(4)]
+    short = [flows(1, MODE_TCP, mss=64 + 8 * k)[0] for k in range(8)]
+    stalled = flows(4, MODE_TLS, key_index=0x340, records=small_records)
+    turn = 0
+    for _ in range(bursts):
+        case.gap(64)
+        length = rng.randint(15, 40)
+        sent = 0
+        while sent < length:
+            turn += 1
+            pick = rng.random()
+            if pick < 0.5:
+                for _ in range(rng.randint(1, 4)):
+                    case.send(main, rng.randint(1, 10))
+                    sent += 1
+                continue
+            sent += 1
+            if pick < 0.6:
+                result = case.send(plain[turn % 4], rng.randint(1, 10))
+                assert result.descriptor.input_beats == 1
+            elif pick < 0.7:
+                result = case.send(psp[turn % 4], 1)
+                assert result.segments[0].beats == 2
+            elif pick < 0.74:
+                case.send(quiet[turn % 4], rng.randint(1, 10))
+            elif pick < 0.78:
+                kind = rng.randrange(5)
+                if kind == 0:
+                    case.send(psp[turn % 4], rng.randint(67, 190))
+                elif kind == 1:
+                    case.send(stalled[turn % 4], rng.randint(1, 10))
+                else:
+                    case.send(stalled[turn % 4], 64 * kind - 54 - rng.randint(0, 20))
+            elif pick < 0.85:
+                beats = rng.choice([2, 3, 4, 8])
+                result = case.send(plain[4 + turn % 4], 64 * beats - 54 - rng.randint(0, 20))
+                assert result.descriptor.input_beats == beats
+            else:
+                flow = short[turn % 8]
+                count = rng.randint(2, 5)
+                result = case.send(flow, rng.randint((count - 1) * flow.mss + 1, count * flow.mss))
+                assert len(result.segments) == count
+    return case
+
+
 class ZeroBodies(random.Random):
     # record bodies of zero bytes, or of small values, as plaintext often is
     def __init__(self, seed, limit=0):
@@ -2706,6 +2769,7 @@ CASES = [
     case_short_multi,
     case_short_pairs,
     case_tls_plain_rate,
+    case_bank_burst,
     case_tls_multi_rate,
     case_tls_plain_mix,
     case_tls_slots,

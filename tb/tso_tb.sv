@@ -3267,13 +3267,31 @@ module tso_tb;
     report_first_beat();
   endtask
 
+  // Bursts of one-beat sends of one flow with sends of other flows of its context bank among them, the
+  // back end busy with longer segments of the same burst. Every send is held to the first-beat bound.
+  task automatic test_bank_burst();
+    tb_case c;
+    int measured;
+    c = load_case("bank_burst");
+    run_case(c);
+    measured = 0;
+    foreach (c.sends[s])
+      if (out_first[s] >= 0 && !in_gapped[s])
+        measured++;
+    $display("FIGURE bank_burst_measured_sends %0d", measured);
+    if (measured != c.sends.size())
+      fail($sformatf("%s: %0d of %0d sends were held to the first-beat bound", c.name, measured, c.sends.size()));
+    report_first_beat();
+  endtask
+
   // one process a test, so that no simulator function grows too large
-  string test_names [35] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
+  string test_names [36] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
                               "fabric_reset", "random", "tls_rate", "psp_rate", "bank_rate", "rates",
                               "bank_mix", "ctx_host", "tls_follow", "ctx_reset", "tls_between", "resync_gap",
                               "tls_pause", "follow_queued", "resync_host", "first_idle", "tls_host",
                               "paused_input", "multi_stream", "one_multi", "tls_plain_rate", "short_multi",
-                              "resync_wait", "long_follow", "wait_idle", "tls_multi_rate", "short_pairs"};
+                              "resync_wait", "long_follow", "wait_idle", "tls_multi_rate", "short_pairs",
+                              "bank_burst"};
   int    test_code = 0;
   int    test_seed = 1;
   bit    test_finished = 0;
@@ -3313,6 +3331,7 @@ module tso_tb;
   initial begin wait (test_code == 33); test_wait_idle(); test_finished = 1; end
   initial begin wait (test_code == 34); test_one_multi("tls_multi_rate"); test_finished = 1; end
   initial begin wait (test_code == 35); test_one_multi("short_pairs"); test_finished = 1; end
+  initial begin wait (test_code == 36); test_bank_burst(); test_finished = 1; end
 
   initial begin
     int seed;
