@@ -162,7 +162,9 @@ RTL freeze) at the slow corner with LVT cells, every register kept and
 of standard cells besides the 24 memories. This replaces the plan's estimate of
 about 50,000 cells, which is 44% of it. The RTL frozen at 4fe5bcc (see RTL
 freeze) gives 114,566 cells, 33,161 of them registers, in the flow's synthesis
-(run 55); the table below was not made again for it.
+(run 55); the table below was not made again for it. The command buffer has
+since had a fifth entry (see Admission), which adds 1,316 registers to the
+cutter, and the tables below count four.
 
 The table splits the block by unit. It comes from a second synthesis of the
 same RTL and constraints that keeps every module as a level of hierarchy (run
@@ -227,9 +229,9 @@ Register                                 Entries x bits Bits
 ``u_front.u_ingress.d_template``         1 x 1,024      1,024
 ======================================== ============== =====
 
-The command buffer (``buffer_header``) holds the patched headers of four
+The command buffer (``buffer_header``) holds the patched headers of five
 segments. As a memory it would take 18 fakeregfile_128x64 banks (4,953 um2)
-with 4 of their 128 words used, against about 1,344 um2 of flops.
+with 5 of their 128 words used, against about 1,680 um2 of flops.
 
 The input beat queue of the payload path (``beat_data``) shifts toward its
 head by one or two entries as beats leave, and the payload rotator reads its
@@ -434,6 +436,16 @@ a TLS send starting in the next cycle would overwrite before its stage 4. The
 table now registers the result in stage 3 and keeps it to stage 4, so the hold
 is no longer needed, and it stays until the ingress drops it (design review,
 Record tracker hand-off, T6).
+
+Admission counts a one-beat send as going straight, and its first segment needs
+a command credit in stage 2 to do so. The engine launches only while fewer than
+four commands are in the command buffer and the stages in front of it, and a
+first segment goes straight while fewer than five are. One-beat sends that come
+at one a cycle while the back end is still on segments of two or more beats
+therefore keep the straight path. A first segment that found no credit would go
+through the header store, and every send behind it would follow through the
+engine at one every other cycle, each first beat two cycles later than the one
+before.
 
 Admission keeps two estimates of the backlog: the committed beats not yet
 delivered, and the drain, the cycles until the last of them leaves. A send is

@@ -245,12 +245,14 @@ module tso_cutter #(
   logic                        head_state;
   logic                        done_fast;
   logic                        done_long;
-  logic [1:0]                  buffer_read;
-  logic [1:0]                  buffer_write;
+  logic [2:0]                  buffer_read;
+  logic [2:0]                  buffer_write;
   logic [2:0]                  buffer_count;
   logic                        buffer_pop;
   logic [2:0]                  in_flight;
+  logic [3:0]                  commands;
   logic                        credit;
+  logic                        fast_credit;
   logic                        idle;
 
   function automatic logic [16:0] fast_sum(logic [16:0] a, logic [16:0] b, logic [16:0] c, logic carry);
@@ -475,13 +477,18 @@ module tso_cutter #(
     end
   end
 
-  // credits cover the command buffer and every stage in front of it
+  // Credits cover the command buffer and every stage in front of it. The engine leaves the last entry
+  // to the straight path, because admission counts a one-beat send as going straight. A send that misses
+  // it goes through the header store, and the sends behind it follow through the engine at one every
+  // other cycle.
   assign buffer_pop = sc_valid & sc_ready;
   assign in_flight = {2'd0, read_valid} + {2'd0, patch_valid} + {2'd0, done_valid};
-  assign credit = (buffer_count - {2'd0, buffer_pop} + in_flight) < 3'(COMMANDS);
+  assign commands = {1'b0, buffer_count} - {3'd0, buffer_pop} + {1'b0, in_flight};
+  assign credit = commands < 4'(COMMANDS - 1);
+  assign fast_credit = commands < 4'(COMMANDS);
   assign idle = ~cur_valid & (queue_count == '0) & ~read_valid & ~stage3_engine;
 
-  assign fast_take = offer & idle & credit;
+  assign fast_take = offer & idle & fast_credit;
 
   // The second segment of a send whose first segment went straight launches in the cycle that loads
   // the send, so that it reaches the command buffer two cycles after the first. The engine then steps
@@ -684,10 +691,10 @@ module tso_cutter #(
       buffer_count <= '0;
     end else begin
       if (store) begin
-        buffer_write <= (buffer_write == 2'(COMMANDS - 1)) ? 2'd0 : buffer_write + 2'd1;
+        buffer_write <= (buffer_write == 3'(COMMANDS - 1)) ? 3'd0 : buffer_write + 3'd1;
       end
       if (buffer_pop) begin
-        buffer_read <= (buffer_read == 2'(COMMANDS - 1)) ? 2'd0 : buffer_read + 2'd1;
+        buffer_read <= (buffer_read == 3'(COMMANDS - 1)) ? 3'd0 : buffer_read + 3'd1;
       end
       buffer_count <= buffer_count + {2'd0, store} - {2'd0, buffer_pop};
     end
@@ -701,7 +708,7 @@ module tso_cutter #(
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < COMMANDS; i++) begin
-      if (store && buffer_write == 2'(i)) begin
+      if (store && buffer_write == 3'(i)) begin
         buffer_header[i] <= out_header;
         buffer_hlen[i] <= (done_fill | done_head) ? 8'd64 : (done_rest ? out_hlen - 8'd64 : out_hlen);
         buffer_side[i] <= done_head ? {done_side[149:22], 22'd0} : done_side[149:0];
@@ -718,7 +725,7 @@ module tso_cutter #(
   // does the head of a split first segment.
   always_ff @(posedge clk) begin
     for (int i = 0; i < COMMANDS; i++) begin
-      if (store && buffer_write == 2'(i)) begin
+      if (store && buffer_write == 3'(i)) begin
         buffer_wait[i] <= done_fast & ~done_side[21] & ~done_long & ~done_head & ~read_valid;
       end else begin
         buffer_wait[i] <= 1'b0;

@@ -773,7 +773,7 @@ module tso_front #(
   tso_cutter #(
     .SLOTS     (SLOTS),
     .SLOT_BITS (SLOT_BITS),
-    .COMMANDS  (4)
+    .COMMANDS  (5)
   ) u_cutter (
     .clk             (clk),
     .rst             (rst),
