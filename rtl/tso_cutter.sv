@@ -250,9 +250,8 @@ module tso_cutter #(
   logic [2:0]                  buffer_count;
   logic                        buffer_pop;
   logic [2:0]                  in_flight;
-  logic [3:0]                  commands;
   logic                        credit;
-  logic                        fast_credit;
+  logic                        launch_credit;
   logic                        idle;
 
   function automatic logic [16:0] fast_sum(logic [16:0] a, logic [16:0] b, logic [16:0] c, logic carry);
@@ -483,12 +482,11 @@ module tso_cutter #(
   // other cycle.
   assign buffer_pop = sc_valid & sc_ready;
   assign in_flight = {2'd0, read_valid} + {2'd0, patch_valid} + {2'd0, done_valid};
-  assign commands = {1'b0, buffer_count} - {3'd0, buffer_pop} + {1'b0, in_flight};
-  assign credit = commands < 4'(COMMANDS - 1);
-  assign fast_credit = commands < 4'(COMMANDS);
+  assign credit = (buffer_count - {2'd0, buffer_pop} + in_flight) < 3'(COMMANDS);
+  assign launch_credit = (buffer_count - {2'd0, buffer_pop} + in_flight) < 3'(COMMANDS - 1);
   assign idle = ~cur_valid & (queue_count == '0) & ~read_valid & ~stage3_engine;
 
-  assign fast_take = offer & idle & fast_credit;
+  assign fast_take = offer & idle & credit;
 
   // The second segment of a send whose first segment went straight launches in the cycle that loads
   // the send, so that it reaches the command buffer two cycles after the first. The engine then steps
@@ -539,7 +537,7 @@ module tso_cutter #(
   assign launch_last = cur_valid ? cur_left <= {3'd0, cur_mss} : push_desc[54:38] <= {2'd0, push_desc[37:24], 1'b0};
   assign launch_plen = launch_last ? seg_left[13:0] : seg_mss;
   assign launch_state = (seg_mode == MODE_TLS) & ~launch_rest;
-  assign launch = (cur_valid & ~spent | early) & credit & ~store_busy & ~fast_take & ~(launch_rest & upper_pending);
+  assign launch = (cur_valid & ~spent | early) & launch_credit & ~store_busy & ~fast_take & ~(launch_rest & upper_pending);
 
   always_comb begin
     launch_fields = '0;
