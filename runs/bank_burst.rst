@@ -61,16 +61,17 @@ Streams of ``case_bank_burst``, seeds 46 to 75  10 of 30 late    0 of 30 late
 Seeds 76 to 100                                 not run          0 of 25 late
 ``make bench-probes``                           not run          21 of 21 pass
 ``make bench-rates`` (6, 8 and 12 slots)        not run          pass
-Synthesis, cells and registers                  114,566, 33,161  116,877, 34,477
+Synthesis, cells and registers                  114,566, 33,161  116,955, 34,477
 =============================================== ================ ================
 
-The generated streams, the rate runs and the synthesis were made on the first
-version of the mend (below), which computes the same credits. The late streams on the RTL of 4fe5bcc had 1 to 7 late sends each, with first
-beats of 15 to 19 cycles. ``bank_burst`` is seed 58.
+The generated streams and the rate runs were made on the first version of the
+mend (below), which computes the same credits. The late streams
+on the RTL of 4fe5bcc had 1 to 7 late sends each, with first beats of 15 to 19
+cycles. ``bank_burst`` is seed 58.
 
 The synthesis of 4fe5bcc is that of run 55. The mend adds 1,316 registers,
 the fifth entry and a bit of each buffer pointer. By the synthesis's estimate
-of the layout the mend meets 0.94 ns with 5 ps to spare, and its latest path
+of the layout the mend meets 0.94 ns with 4 ps to spare, and its latest path
 (reset synchronizer to ``cpl_valid``) does not pass the cutter. The synthesis
 of 4fe5bcc's RTL was not made again for this estimate.
 
