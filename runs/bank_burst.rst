@@ -72,8 +72,9 @@ cycles. ``bank_burst`` is seed 58.
 The synthesis of 4fe5bcc is that of run 55. The mend adds 1,316 registers,
 the fifth entry and a bit of each buffer pointer. By the synthesis's estimate
 of the layout the mend meets 0.94 ns with 4 ps to spare, and its latest path
-(reset synchronizer to ``cpl_valid``) does not pass the cutter. The synthesis
-of 4fe5bcc's RTL was not made again for this estimate.
+(reset synchronizer to ``cpl_valid``) does not pass the cutter. The same
+synthesis of 4fe5bcc's RTL gives 114,566 cells and 33,161 registers, as in run
+55, and meets 0.94 ns with 3 ps to spare by that estimate.
 
 Sign-off's bench, coverage and mutants (``make bench-signoff``) pass, with the
 same first-beat figure of 9 cycles. The mutant draw caught 29 of 30 and 16 of
