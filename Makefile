@@ -265,10 +265,12 @@ endef
 # sends of three to five short segments. resync_pairs puts multi-segment TLS sends behind 64-byte
 # templates three to five cycles after a one-segment send of their resync set, and each must keep one
 # output beat per cycle. In tls_early_record, 16-beat TLS sends with one record start in their first
-# eight payload words must follow each other without an idle output cycle
+# eight payload words must follow each other without an idle output cycle. bank_burst holds every send
+# of bursts in one context bank to the first-beat bound, where one-beat sends of one flow come at one a
+# cycle while the back end is behind
 PROBE_RUNS := one_beat ctx_host ctx_reset tls_follow tls_between tls_host resync_gap tls_pause \
   follow_queued resync_host paused_input multi_stream one_multi first_idle resync_wait long_follow wait_idle \
-  tls_multi_rate short_multi short_pairs resync_pairs tls_early_record long_seq
+  tls_multi_rate short_multi short_pairs resync_pairs tls_early_record long_seq bank_burst
 
 bench-probes:
 	$(call bench_build,build/bench/probes,-DTSO_TB_PROBES)

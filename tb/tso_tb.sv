@@ -3270,8 +3270,25 @@ module tso_tb;
     report_first_beat();
   endtask
 
+  // Bursts of one-beat sends of one flow with sends of other flows of its context bank among them, the
+  // back end busy with longer segments of the same burst. Every send is held to the first-beat bound.
+  task automatic test_bank_burst();
+    tb_case c;
+    int measured;
+    c = load_case("bank_burst");
+    run_case(c);
+    measured = 0;
+    foreach (c.sends[s])
+      if (out_first[s] >= 0 && !in_gapped[s])
+        measured++;
+    $display("FIGURE bank_burst_measured_sends %0d", measured);
+    if (measured != c.sends.size())
+      fail($sformatf("%s: %0d of %0d sends were held to the first-beat bound", c.name, measured, c.sends.size()));
+    report_first_beat();
+  endtask
+
   // one process a test, so that no simulator function grows too large
-  string test_names [43] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
+  string test_names [44] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
                               "fabric_reset", "random", "tls_rate", "psp_rate", "bank_rate", "rates",
                               "bank_mix", "ctx_host", "tls_follow", "ctx_reset", "tls_between", "resync_gap",
                               "tls_pause", "follow_queued", "resync_host", "first_idle", "tls_host",
@@ -3279,7 +3296,7 @@ module tso_tb;
                               "resync_wait", "long_follow", "wait_idle", "tls_multi_rate", "short_pairs",
                               "resync_pairs", "tls_plain_zeros", "tls_plain_small", "tls_plain_headers",
                               "tls_plain_pairs", "tls_early_record", "long_seq",
-                              "long_seq_tls"};
+                              "long_seq_tls", "bank_burst"};
   int    test_code = 0;
   int    test_seed = 1;
   bit    test_finished = 0;
@@ -3327,6 +3344,7 @@ module tso_tb;
   initial begin wait (test_code == 41); test_one_multi("tls_early_record"); test_finished = 1; end
   initial begin wait (test_code == 42); test_long_follow("long_seq"); test_finished = 1; end
   initial begin wait (test_code == 43); test_long_follow("long_seq_tls"); test_finished = 1; end
+  initial begin wait (test_code == 44); test_bank_burst(); test_finished = 1; end
 
   initial begin
     int seed;
