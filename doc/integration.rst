@@ -302,9 +302,13 @@ Throughput          One-beat sends of different flows that all use one context
                     bound. Every other pattern of the rate runs is at 100.
                     Outside those runs, TLS sends whose record bodies hold
                     zeros run at 40 and 75 for 2 and 3 beats (88 and 91 for
-                    small values), and at 91 to 100 for 4, 8 and 16 beats
-                    when a record starts in some of them, as the interface
-                    document's Ordering and rates section says.
+                    small values). Sends of 4, 8 and 16 beats lose up to 6
+                    cycles behind each send in which a record starts when
+                    its plaintext holds zeros, small values or copies of a
+                    short record header (91.4 to 100, 95.3 to 100 and 98.0
+                    to 100 output beats per 100 cycles), and TLS sends over
+                    IPv6 with VLAN tags can follow an idle cycle, as the
+                    interface document's Ordering and rates section says.
 First beat          A TLS retransmission, or the first send of a flow whose
                     last send the engine no longer holds, that waits for an
                     earlier TLS send of its resync set in the record tracker

@@ -299,21 +299,21 @@ those above, and are open. One-segment TLS sends of new flows back to back,
 inside records whose bodies hold zeros, give 40 and 75 output beats per 100
 cycles for sends of 2 and 3 beats, and 88 and 91 when the bodies hold values
 below 61, although no beat holds more than one record boundary
-(``tls_plain_rate`` in ``make bench-misses``). Such a send in which a record
-starts, with bodies of zeros, of small values or of copies of a short record
-header, is followed by up to 6 idle output cycles unless the record start's
-length bytes lie at least eight words before its last word. With sends that
-start anywhere in records of 1,000 to 32,762 bytes, this gives 91 to 100 for
-sends of 4, 8 and 16 beats (``tls_plain_zeros``, ``tls_plain_small`` and
-``tls_plain_headers`` in ``make bench-misses``), and a
-one-beat plain send behind a TLS send of three segments with random bodies
-can lose two cycles (``tls_plain_pairs``). A TLS send over
-IPv6 with VLAN tags starts decode with its second beat, which holds part of its
-sequence number, so its first output beat comes one cycle later than that of
-other sends. Right behind a send with no backlog, whose last output beat
-comes 9 cycles after its last input beat, the output then idles for one cycle
-(``long_seq_tls`` in ``make bench-misses``). Until these are mended, the rates
-and limits above do not hold for such streams.
+(``tls_plain_rate`` in ``make bench-misses``). Sends of 4, 8 and 16 beats lose
+up to 6 cycles before the next send behind each send in which a record starts,
+when its plaintext holds zeros, values below 61 or copies of a short record
+header, unless the record start's length bytes lie at least eight words before
+the send's last word. In streams of 48 sends of new flows placed anywhere in
+records of 1,000 bytes or more, they give 91.4 to 100, 95.3 to 100 and 98.0 to
+100 output beats per 100 cycles (``tls_plain_zeros``, ``tls_plain_small`` and
+``tls_plain_headers``). A one-beat plain send behind a TLS send of three
+segments with random bodies can lose two cycles (``tls_plain_pairs``). A TLS
+send over IPv6 with VLAN tags starts decode with its second beat, which holds
+part of its sequence number, so its first output beat comes one cycle later
+than that of other sends. Right behind a send with no backlog, whose last
+output beat comes 9 cycles after its last input beat, the output then idles
+for one cycle (``long_seq_tls``). Until these are mended, the rates and limits
+above do not hold for such streams.
 
 A TLS send that does not continue the sequence of the newest send of its flow,
 a retransmission or the first send of a flow whose last send the engine no
