@@ -2153,6 +2153,25 @@ def case_follow_queued():
     return case
 
 
+def case_follow_stalls():
+    # A new TLS send, then a new TLS send of another flow of its resync set in records of at most 8 bytes,
+    # whose beats stall the tracker, and right behind that a new send that continues the first. The first
+    # send is the newest of its flow and its slot is not reused, so the last send must not wait for its
+    # resync set and is held to the first-beat bound.
+    case = Case("follow_stalls", 51, junk=True)
+    rng = case.rng
+    flow = quiet_tls(case, 1660, key_index=0x1fd)
+    other = Flow(case, 1660 + 256, MODE_TLS, mss=1448, options="none", key_index=0x1fe, record=(0, 0, 9),
+                 records=lambda r: r.randint(0, 3))
+    for turn in range(24):
+        case.gap(24)
+        case.send(flow, rng.randint(200, 600))
+        case.send(other, rng.randint(60, 180))
+        result = case.send(flow, rng.randint(10, 60))
+        assert result.status == STATUS_SENT and not result.retransmission
+    return case
+
+
 def case_resync_host():
     # A new TLS send of 20,000 bytes in records of 5 to 15 bytes, so that the tracker writes a resync entry
     # almost every cycle while it passes, and a planted entry in set 200, which no flow of the case uses,
@@ -2991,6 +3010,7 @@ CASES = [
     case_resync_gap,
     case_tls_pause,
     case_follow_queued,
+    case_follow_stalls,
     case_resync_host,
     case_first_idle,
     case_resync_wait,

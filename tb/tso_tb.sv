@@ -2056,6 +2056,7 @@ module tso_tb;
     run_named("resync_last_slot");
     test_tls_room();
     test_resync_gap();
+    test_follow_stalls();
   endtask
 
   // Three-beat TLS sends whose middle beat holds two or three possible short record headers. A plain send
@@ -2169,6 +2170,24 @@ module tso_tb;
     c = load_case("resync_gap");
     run_case(c);
     check_spacing(c);
+  endtask
+
+  // New TLS sends that continue the newest send of their flow, each right behind a TLS send of another flow
+  // of its resync set whose short records stall the tracker. The send continued keeps its slot until the
+  // other send has one, so each one must not wait for its resync set and is held to the first-beat bound.
+  task automatic test_follow_stalls();
+    tb_case c;
+    int measured;
+    c = load_case("follow_stalls");
+    run_case(c);
+    measured = 0;
+    for (int s = 2; s < c.sends.size(); s += 3)
+      if (out_first[s] >= 0 && !in_gapped[s] && last_cry_low < in_first[s])
+        measured++;
+    $display("FIGURE follow_stalls_measured_sends %0d", measured);
+    if (measured != c.sends.size() / 3)
+      fail($sformatf("%s: %0d of %0d continuing sends were held to the first-beat bound", c.name, measured,
+                     c.sends.size() / 3));
   endtask
 
   // new TLS sends right behind a new two-beat TLS send of their flow that pauses after its first beat, each
