@@ -295,3 +295,48 @@ rewrite of the ingress moved the ``first_more`` survivor's line from 1262 to
 1271 and changed no function: the ingress of 4fe5bcc was proven equal to that
 of 875408c at every register and output, so the notes of run 45 stand as they
 are. No survivor was probed again.
+
+Follow clear of the send slots (0588554)
+----------------------------------------
+
+The default draw on the RTL of 0588554 left a control survivor in the send
+slots (``tso_slot.sv``, line 271): the flow compare of the ``follow`` clear
+stuck at 1, so every allocation ends the newest-send mark of every other slot
+rather than only that of its own flow. Data, order and record state at the
+ports stay the same. A new TLS send that continues the newest send of its flow
+then no longer finds that send once a send of another flow has been allocated,
+and waits before decode while a TLS send of its resync set may still write
+resync entries. Its first output beat comes later. A send of another flow that
+is allocated in the cycle in which the starting beat is taken changes nothing,
+because the check reads the mark before the clear, so a one-beat send between
+the two sends of the flow hides the mutant.
+
+The mutant was applied by hand to a copy of the RTL. Every run of ``make
+bench-probes`` passed with it, and so did ``make bench-rates-6``. In
+``follow_queued`` the worst first beat went from 13 to 14 cycles, and a monitor
+in a copy of the bench counted 261 cycles with a starting send held by its
+resync set, against 4 on the RTL, but every wait stayed inside the 14-cycle
+bound.
+
+The interface lets only a send that does not continue the newest send of its
+flow wait for its resync set, and such a wait costs one cycle beyond the bound
+for each record-boundary stall of the sends waited for. The new case
+``follow_stalls``, run by ``+test=tls_follow``, gives each turn a new TLS send
+of 200 to 600 bytes in one long record, a new TLS send of 60 to 180 bytes of
+another flow of its resync set in records of 5 to 8 bytes, and a new send of 10
+to 60 bytes that continues the first. The monitor saw the first send keep its
+slot until the second was allocated in every turn, so its place is not reused.
+The bench checks that all 24 continuing sends are held to the first-beat bound.
+
+==================== =========================== ===========================
+``+test=tls_follow`` RTL of 0588554              with the mutant
+==================== =========================== ===========================
+``follow_stalls``    24 sends measured, worst    7 of 24 sends at 15 to 17
+                     first beat 12 cycles        cycles, BENCH FAIL
+==================== =========================== ===========================
+
+With the case, ``make bench-signoff`` drew the same mutants and caught 29 of 30,
+and 16 of 20 in control. Mutant 100 now fails ``test=tls_follow``, and the
+survivors are the five of runs 45 and 55. The twelve bench runs took 26 s of
+the 40 s that sign-off gives them, 2.4 s of it in ``tls_follow``. The mutant
+was not tried in the rate runs at 8 and 12 slots.
