@@ -15,8 +15,8 @@ Views
 into ``build/handoff/tso`` and ``build/handoff/tso_eco``. They are built, not
 committed. The views of ``tso_eco`` are built once its final database exists.
 Both revisions' views were last built and checked from the databases of
-sign-off run 55 (a clean clone of commit 4fe5bcc). The ECO's first round
-resized one cell, so the two sets differ there.
+sign-off run 58 (a clean clone of commit 0588554). The ECO rounds changed no
+cell, so the two sets hold the same layout and differ in their constraints.
 
 ================================ ===============================================================
 File                             Contents
@@ -108,30 +108,30 @@ Clocks
 ============ ====== ========================= ========= ====================== ======================
 Clock        Port   Functional period         Shift     Insertion, slow        Insertion, fast
 ============ ====== ========================= ========= ====================== ======================
-``clk``      clk    0.98 ns, 0.94 ns (ECO)    10 ns     278.1 to 338.0 ps      159.8 to 206.7 ps
-                                                        (mean 306.2)           (mean 182.9)
-``hclk``     hclk   2.0 ns                    10 ns     61.1 to 63.2 ps        36.4 to 38.6 ps
-                                                        (mean 62.3)            (mean 37.6)
+``clk``      clk    0.98 ns, 0.94 ns (ECO)    10 ns     278.5 to 347.5 ps      164.2 to 212.8 ps
+                                                        (mean 305.5)           (mean 183.4)
+``hclk``     hclk   2.0 ns                    10 ns     54.2 to 55.2 ps        32.0 to 33.0 ps
+                                                        (mean 54.8)            (mean 32.6)
 ============ ====== ========================= ========= ====================== ======================
 
 The clocks are asynchronous to each other. The insertion delay is the latest
 arrival of the rising edge at each register's clock pin, from the clock port
 with no driver, with the late derate of the sign-off constraints (1.05). It was
-measured on the base layout of sign-off run 55 (a clean clone of commit
-4fe5bcc, the RTL frozen there) with sign-off's extracted wires of each
+measured on the base layout of sign-off run 58 (a clean clone of commit
+0588554, the RTL frozen there) with sign-off's extracted wires of each
 corner, by ``scripts/check_clocks.tcl`` under ``tso_views.sdc``. The same
-measurement with the port driver of the functional constraints gives 28.0 ps
-more on ``clk`` at the slow corner and 10.9 ps more at the fast one. The
+measurement with the port driver of the functional constraints gives 29.7 ps
+more on ``clk`` at the slow corner and 11.3 ps more at the fast one. The
 memories' clock pins are not counted. The timing models carry their own
 clock-tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path``), which the
 top's timer adds to the arcs of the block. A top that balances its tree against
 the block's registers should use these arcs.
 
-The skew over all ``clk`` registers is 59.9 ps at the slow corner and 46.9 ps at
-the fast one. The registers on port paths lie within 22.6 ps (slow) and
-20.3 ps (fast) of the mean arrival by this measure, inside the specification's
+The skew over all ``clk`` registers is 68.9 ps at the slow corner and 48.6 ps at
+the fast one. The registers on port paths lie within 26.5 ps (slow) and
+20.0 ps (fast) of the mean arrival by this measure, inside the specification's
 30 ps. Sign-off's measure, midway between early and late arrivals, puts them
-within 23.2 ps of the mean (run 55).
+within 25.9 ps of the mean (run 58).
 
 Port budgets
 ------------
@@ -215,27 +215,27 @@ are in no chain.
 ===== ======= ===== =========
 Chain Clock   Flops Inverting
 ===== ======= ===== =========
-0     clk     2,216 no
-1     clk     2,205 yes
-2     clk     2,194 no
-3     clk     2,206 no
-4     clk     2,214 no
-5     clk     2,193 yes
-6     clk     2,205 yes
-7     clk     2,209 yes
-8     clk     2,202 no
-9     clk     2,204 no
-10    clk     2,212 no
-11    clk     2,192 no
-12    clk     2,211 yes
-13    clk     2,200 no
-14    clk     2,202 no
+0     clk     2,322 no
+1     clk     2,297 yes
+2     clk     2,303 yes
+3     clk     2,314 no
+4     clk     2,307 yes
+5     clk     2,313 yes
+6     clk     2,301 yes
+7     clk     2,317 yes
+8     clk     2,299 yes
+9     clk     2,302 no
+10    clk     2,308 no
+11    clk     2,309 yes
+12    clk     2,318 no
+13    clk     2,293 yes
+14    clk     2,307 yes
 15    hclk    94    no
 ===== ======= ===== =========
 
-The lengths are those of the chain report of the base layout of run 55, and the
+The lengths are those of the chain report of the base layout of run 58, and the
 inversion is that of a trace of its final netlist, which matched the report
-flop for flop (``scripts/scan_shift.py``). The chains hold 33,159 flops.
+flop for flop (``scripts/scan_shift.py``). The chains hold 34,704 flops.
 
 In shift mode ``scan_en`` is high and both clocks run at 10 ns. In functional
 mode ``scan_en`` is low and every ``scan_out`` is held low. ``scan_en`` changes
@@ -254,7 +254,7 @@ under one of its bumps, at the bump's centre. This gives 69 points on ``VDD``,
 in rows at y = 20, 65 and 110 um, and 63 on ``VSS``, in rows at y = 42.5, 87.5
 and 132.5 um. A different bump plan over the block needs a new IR analysis. The limit is
 3% of the supply (21 mV) on each rail. The grid, unchanged since run 20,
-dropped 1.99% on the worse rail there at 166.3 mW in sign-off run 55 (the
+dropped 2.02% on the worse rail there at 167.3 mW in sign-off run 58 (the
 specification's Floorplan section gives the grid).
 
 The memories' power is the specification's estimate for each active macro at
@@ -317,18 +317,19 @@ First beat          A TLS retransmission, or the first send of a flow whose
                     interface document's Ordering and rates section).
                     Otherwise it is met for every send whose first beat holds
                     its sequence number.
-Routing overflow    The global route of run 55 overflows by 2,826 tracks,
+Routing overflow    The global route of run 58 overflows by 2,839 tracks,
                     mostly at the north edge and at the pin edges of the
                     memories, and the detailed router leaves no fault.
-Cell count          114,566 cells in synthesis for the RTL frozen at 4fe5bcc
-                    (141,708 routed in run 55), against the plan's estimate of
+Cell count          117,829 cells in synthesis for the RTL frozen at 0588554
+                    (145,732 routed in run 58), against the plan's estimate of
                     about 50,000. The output buffer's metadata queue could be
                     a memory.
-Mutants             The default draw caught 29 of 30, and 16 of 20 control
-                    mutants. The four control survivors act on states that
-                    no bench run reached when probed, and the fifth changes
-                    only the cycle in which ``dma_tready`` rises inside a
-                    send.
+Mutants             The default draw of run 58 caught 29 of 30, and 15 of 20
+                    control mutants, and 16 of 20 with the sign-off bench's
+                    ``follow_stalls`` case added after it. The four control
+                    survivors left act on states that no bench run reached
+                    when probed, and the fifth changes only the cycle in
+                    which ``dma_tready`` rises inside a send.
 ECO revision        Its first round resized one cell (setup from -1.5 to
                     +4.4 ps at 0.94 ns on the router's extracted wires), and
                     its second found nothing to fix.

@@ -160,11 +160,11 @@ The block's size is that of the synthesis of the RTL frozen at 18d402c (see
 RTL freeze) at the slow corner with LVT cells, every register kept and
 ``SEND_SLOTS`` at 6: 113,754 cells, 32,993 of them registers, with 18,364 um2
 of standard cells besides the 24 memories. This replaces the plan's estimate of
-about 50,000 cells, which is 44% of it. The RTL frozen at 4fe5bcc (see RTL
-freeze) gives 114,566 cells, 33,161 of them registers, in the flow's synthesis
-(run 55); the table below was not made again for it. The command buffer has
-since had a fifth entry (see Admission), which adds 1,316 registers to the
-cutter, and the tables below count four.
+about 50,000 cells, which is 44% of it. The RTL frozen at 0588554 (see RTL
+freeze) gives 117,829 cells, 34,706 of them registers, in the flow's synthesis
+(run 58); the table below was not made again for it. Its command buffer has a
+fifth entry (see Admission), which adds 1,316 registers to the cutter, and the
+tables below count four.
 
 The table splits the block by unit. It comes from a second synthesis of the
 same RTL and constraints that keeps every module as a level of hierarchy (run
@@ -1010,8 +1010,10 @@ level deeper than the rest, and port registers there came up to 31.8 ps after
 the mean late arrival on extracted wires (run 50). So a port register clocked
 more than 18 ps after the mean late arrival at the slow corner is then moved to
 the nearest leaf within 60 um whose buffer is clocked 2 to 16 ps after the
-mean, and the move is kept only if it leaves the register within 18 ps. A port
-register that takes a port's data loses setup time when it is clocked earlier,
+mean, and the move is kept only if it leaves the register within 18 ps. Only
+registers on leaves of the ungated tree are moved, since a register behind a
+clock gate would lose its enable on another leaf. A port register that takes a
+port's data loses setup time when it is clocked earlier,
 so such registers are not moved a whole level up, which clocked them about
 35 ps earlier and cost the DMA paths up to 60 ps (run 51).
 
@@ -1027,9 +1029,9 @@ with about 80 ps of skew against it. The limit is therefore 75 ps, which
 leaves about 5 ps on the worst of them. Hold costs skew only buffers, since it
 is repaired path by path (8,517 buffers in run 23), and the port registers,
 which the budgets count from, must stay within 30 ps of the mean arrival
-(23.5 ps in run 23). The tree of the layout of run 55 spreads ``clk`` over
-59.8 ps at the slow corner by late arrivals on sign-off's wires, and the port
-registers lie within 22.7 ps of the mean late arrival, and within 23.2 ps
+(23.5 ps in run 23). The tree of the layout of run 58 spreads ``clk`` over
+69.0 ps at the slow corner by late arrivals on sign-off's wires, and the port
+registers lie within 26.5 ps of the mean late arrival, and within 25.9 ps
 midway between early and late, as sign-off measures.
 
 A trunk along the length feeding local trees was built as planned, on the same
@@ -1137,7 +1139,16 @@ wait joins that level too, each offset of a long template's sequence number
 that reaches into the port is compared with every slot before the offset
 selects, and the shortest template of each header layout is compared as a
 constant. The RTL is frozen again at commit 4fe5bcc, whose synthesis gives
-114,566 cells, 33,161 of them registers. Its layout (run 55) passes the
-sign-off command at 0.98 ns and the project's own layout checks, and its clock-raise
-revision passes at 0.94 ns (run record Sign-off run 55).
+114,566 cells, 33,161 of them registers (run 55).
+
+After 4fe5bcc the RTL changed for bench runs that it failed. A template over
+64 bytes whose sequence number lies in its second beat starts decode from its
+first beat unless it is TLS, a segment that starts at lane 0 of a word takes its
+record state as the word before leaves the tracker's loop, the command buffer
+has a fifth entry that only the straight path may take, and the tracker clears
+a TLS send once the rest of it holds no record start. Their sections describe
+each change. The RTL is frozen again at commit 0588554, whose synthesis gives
+117,829 cells, 34,706 of them registers. Its layout (run 58) passes the
+sign-off command at 0.98 ns and the project's own layout checks, and its
+clock-raise revision passes at 0.94 ns (run record Sign-off run 58).
 The figures of the Size section's table are still those of 18d402c.

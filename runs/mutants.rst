@@ -296,6 +296,16 @@ rewrite of the ingress moved the ``first_more`` survivor's line from 1262 to
 of 875408c at every register and output, so the notes of run 45 stand as they
 are. No survivor was probed again.
 
+Run 58 (0588554)
+----------------
+
+Sign-off run 58 drew the default set on the RTL of 0588554 and caught 29 of
+30, and 15 of 20 in control. Five survivors are those of runs 45 and 55, with
+the ``first_more`` survivor at line 1293 of the ingress. The sixth, in the
+send slots' follow clear, is a mutant that the draw on 4fe5bcc did not pick,
+and the section below gives it a test. The sign-off bench of run 58 did not
+yet hold that test.
+
 Follow clear of the send slots (0588554)
 ----------------------------------------
 

@@ -115,7 +115,17 @@ Run Stage reached                Slack 0.94  TNS     Hold     Overflow     Fault
 53  GDS, ECO, routed reports     -1.5 ps     -2 ps   +8.0 ps  2,826 tracks 0        46,563 (62%)   ``signoff_run55.rst``
 54  GDS, ECO, routed reports     -61.0 ps    -316 ps +9.1 ps  3,367 tracks 0        46,670 (62%)   ``signoff_run55.rst``
 55  GDS, full sign-off           -1.5 ps     -2 ps   +8.0 ps  2,826 tracks 0        46,563 (62%)   ``signoff_run55.rst``
+56  GDS, ECO failed equivalence  -19.7 ps    -32 ps  +0.1 ps  1,803 tracks 0        47,727 (64%)   ``signoff_run58.rst``
+57  GDS, ECO, routed reports     +4.1 ps     0       +7.4 ps  3,037 tracks 0        46,561 (62%)   ``signoff_run58.rst``
+58  GDS, full sign-off           +7.3 ps     0       +3.9 ps  2,839 tracks 0        47,435 (63%)   ``signoff_run58.rst``
 === ============================ =========== ======= ======== ============ ======== ============== ==============================
+
+Runs 56 and 57 are trial layouts of the mends of the freeze of 0588554, with
+eight threads a tool, and run 58 is ``make signoff`` on a clean clone of
+0588554, whose layout is that of the same RTL and flow laid out beforehand,
+byte for byte in the DEF. On run 56 the clock tree's hook had moved two gated
+registers to an ungated leaf, and the proof of the ECO round's netlist failed;
+the hook leaves gated registers alone since (``signoff_run58.rst``).
 
 Runs 46 to 54 are trial layouts of the port paths into admission and of the
 clock of the port registers, made to judge each change at ECO round 1 (runs 46
