@@ -94,7 +94,7 @@ placement of run 30.
 | `make review-paths` | the host-hold and record-state queue paths that the design review names, timed on the routed base at both clocks |
 | `make handoff` | the hand-off views of each revision (GDS, LEF abstract, gate netlist, timing models and extracted wires at SS and FF, mode SDCs) from its final database into `build/handoff/`, each checked as it is written; the views are built, not committed, and the integration notes describe them |
 | `make signoff` | the layout rebuilt where needed, then one after the other: the base's whole sign-off run and the own checks of its final netlist and layout, then the ECO rounds with the whole sign-off run and own check of `tso_eco`; `SIGNOFF_JOBS` (8) sets each run's jobs, and the two runs side by side ran a 47 GB machine out of memory |
-| `make bench-probes`, `bench-rates` | the bench with the context pipeline's collision and host-access probes, a core reset against the write-back queue, the resync write queue's fill, the tracker's record state between two sends of a flow with a send or a host write of another flow between them (`tls_between`, `tls_host`), TLS sends that pause after their first beat (`resync_gap`, `tls_pause`), new TLS sends that continue a send whose slot has just been released (`follow_queued`), RS_CMD accesses timed beside a long TLS send of short records (`resync_host`), a send taken behind a multi-segment send whose source pauses (`paused_input`), streams in which every send must follow the one before without an idle output cycle (`multi_stream`, `one_multi`, `long_follow`, `long_seq`, `tls_multi_rate`, `short_multi`, `short_pairs`, `tls_early_record`), TLS sends that wait for their resync set and must not pause once started (`resync_wait`, `resync_pairs`), and the first-beat bound for sends whose source idles after their first beat (`first_idle`, `wait_idle`), all in `make test`; and the rate runs at 6, 8 and 12 send slots |
+| `make bench-probes`, `bench-rates` | the bench with the context pipeline's collision and host-access probes, a core reset against the write-back queue, the resync write queue's fill, the tracker's record state between two sends of a flow with a send or a host write of another flow between them (`tls_between`, `tls_host`), TLS sends that pause after their first beat (`resync_gap`, `tls_pause`), new TLS sends that continue a send whose slot has just been released (`follow_queued`), RS_CMD accesses timed beside a long TLS send of short records (`resync_host`), a send taken behind a multi-segment send whose source pauses (`paused_input`), streams in which every send must follow the one before without an idle output cycle (`multi_stream`, `one_multi`, `long_follow`, `long_seq`, `tls_multi_rate`, `short_multi`, `short_pairs`, `tls_early_record`), TLS sends that wait for their resync set and must not pause once started (`resync_wait`, `resync_pairs`), and the first-beat bound for sends whose source idles after their first beat (`first_idle`, `wait_idle`) and for bursts of one-beat sends in one context bank (`bank_burst`), all in `make test`; and the rate runs at 6, 8 and 12 send slots |
 | `make bench-misses` | the listed misses, traffic within the specification that the RTL fails (outside `make test`): `tls_plain_rate` (40 and 75 output beats per 100 cycles for 2- and 3-beat TLS sends of zero bodies, 88 and 91 for small values), `tls_plain_zeros`, `tls_plain_small` and `tls_plain_headers` (the same for sends of 2 to 16 beats in records of 1,000 to 32,762 bytes, up to 6 idle cycles behind a send whose record start lies in its last eight words), `tls_plain_pairs` (one-beat plain sends behind three-segment TLS sends) and `long_seq_tls` (TLS sends over IPv6 with VLAN tags after an idle output cycle behind a send with no backlog) |
 | `make scan-enable-paths` | every endpoint that `scan_en` reaches in either clock domain, with its setup and hold check under the implementation constraints, on the global placement, failing on any endpoint without both (in `make test` through `make ci-flow`); `SCAN_ENABLE_DB=4_cts.odb SCAN_ENABLE_TREE=1` times the built tree |
 | `make pictures-routed` | the routed layout, its cells coloured by unit and the global route's overflow, into `doc/` |
