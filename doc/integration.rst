@@ -290,12 +290,12 @@ items of the views above:
 =================== ===============================================================
 Item                State
 =================== ===============================================================
-Sign-off            The base ``tso`` has SIGNOFF PASS from run 55, the
-                    sign-off of a clean clone of commit 4fe5bcc (the RTL
-                    frozen there): setup +26.1 ps at 0.98 ns and hold +5.8 ps
-                    at the fast corner. The ECO revision has SIGNOFF PASS
-                    from its sign-off on f13cb65 (4fe5bcc with two open items
-                    dropped): setup +14.5 ps at 0.94 ns and hold +5.8 ps.
+Sign-off            The base ``tso`` has SIGNOFF PASS from run 58, the
+                    sign-off of a clean clone of commit 0588554 (the RTL
+                    frozen there): setup +35.4 ps at 0.98 ns and hold +2.6 ps
+                    at the fast corner. The ECO revision has setup +10.6 ps
+                    at 0.94 ns and hold +2.6 ps, but SIGNOFF FAIL on the
+                    check frozen, since its final layout is the base.
                     No release has been made, since items below are open.
 Throughput          One-beat sends of different flows that all use one context
                     bank run at 51 output beats per 100 cycles, the single-port
@@ -330,7 +330,6 @@ Mutants             The default draw of run 58 caught 29 of 30, and 15 of 20
                     survivors left act on states that no bench run reached
                     when probed, and the fifth changes only the cycle in
                     which ``dma_tready`` rises inside a send.
-ECO revision        Its first round resized one cell (setup from -1.5 to
-                    +4.4 ps at 0.94 ns on the router's extracted wires), and
-                    its second found nothing to fix.
+ECO revision        Neither round found anything to fix (setup +7.3 ps at
+                    0.94 ns on the router's extracted wires).
 =================== ===============================================================

@@ -139,4 +139,42 @@ its 30 ps.
 ECO revision
 ------------
 
-ECO_VERDICT
+Make went on with the ECO's rounds on the routed base. Neither round found
+anything to fix::
+
+    eco: before slow setup 7.3 ps (tns 0.0) hold 8.5 ps (tns 0.0)
+    eco: before fast setup 212.1 ps (tns 0.0) hold 3.9 ps (tns 0.0)
+    eco: nothing to fix
+    instances 145756 in the base: 0 added, 0 removed, 0 resized, 0 moved; 0 touched (0.00%), limit 5%
+
+Each round's netlist was proven equivalent to the RTL. The revision's
+sign-off then met every timing and layout limit and failed one check::
+
+    PASS  slack        39 of 39 items passed
+    PASS  sdc          21 of 21 items passed, 4686 s
+    SIGNOFF FAIL tso_eco (not signed off): 28 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check's only item reads "frozen.start is the final layout itself":
+with nothing changed by the rounds, the revision's final layout is the base,
+and the check does not compare a layout with itself. It stands open in
+``signoff/pending`` as ``tso_eco:frozen``. It was not run again.
+
+In ps:
+
+====== ====== ======== =======
+Mode   Corner Setup    Hold
+====== ====== ======== =======
+func   SS     +10.6    +11.4
+func   TT     +151.0   +10.6
+func   FF     +226.3   +2.6
+shift  SS     +5,785.5 +11.4
+shift  TT     +6,083.0 +10.6
+shift  FF     +6,253.8 +2.6
+====== ====== ======== =======
+
+Power on the workload at 0.94 ns was 173.2 mW, and static IR drop 2.10% on
+the worse rail (VSS, 1.84% on VDD). The ECO check after the run found every
+memory and supply shape in place, no instance touched and 10.85% SLVT. The
+hand-off views of both revisions were built from run 58's databases and
+checked (``make handoff``). A CI trial of c855831, whose tests are those of
+the landed commit, passed in 1,517 s on six cores with an empty home folder.

@@ -12,7 +12,10 @@ base revision and 0.94 ns after the timing ECO.
 ![tso after routing, run 58](doc/tso_routed.png)
 
 **Status: not signed off.** Sign-off run 58, a clean clone of 0588554, gives
-**SIGNOFF PASS tso** at 0.98 ns and **SIGNOFF PASS tso_eco** at 0.94 ns. The
+**SIGNOFF PASS tso** at 0.98 ns. The clock-raise revision meets every timing
+and layout check at 0.94 ns, but gives **SIGNOFF FAIL tso_eco** on the single
+check `frozen`, which stops because the ECO rounds had nothing to fix, so the
+revision's final layout is the base itself (open, `signoff/pending`). The
 project's own layout checks pass on both revisions, and the misses in
 `signoff/pending` stand (`runs/signoff_run58.rst`).
 
@@ -55,11 +58,11 @@ estimates.
 | Cells | about 50,000 in the plan; derived by unit in the specification's Size section | 117,805 synthesized cells by sign-off's count, 145,732 logic cells placed | run 58, 0588554 |
 | Utilization | 52% at the start | 52.1% at the freeze of the outline; 63.2% routed | run 16; run 58, 0588554 |
 | Core clock, base | 980 ps | sign-off: setup +35.4 ps slow, +248.1 ps fast; hold +11.4 ps slow, +2.6 ps fast | run 58, 0588554 |
-| Core clock, ECO | 940 ps, WNS and hold at or above zero at every corner | sign-off: setup +14.5 ps slow, +200.7 ps fast; hold +11.9 ps slow, +5.8 ps fast | run 55, f13cb65 |
-| ECO rounds | at most 5% of instances touched; each round proven equivalent | round 1 resized one cell and routed 2 nets again (0.00% of 141,732 instances) and took setup at 0.94 ns from -1.5 to +4.4 ps on the router's wires, hold +8.0 ps; round 2 (shift mode) found nothing to fix; each netlist proven equivalent | run 55, 4fe5bcc |
-| SLVT share | at most 32% of cells | 10.8% | run 58, 0588554 |
-| I/O budgets | base: DMA 343 ps, crypto 392 ps, completions 490 ps, AHB-Lite 1.0 ns; ECO: 329, 376, 470 ps and 1.0 ns | every port met in both revisions | run 55, 4fe5bcc and f13cb65 |
-| SRAM power assumptions | estimates: 1.5 mW a context or header bank, 0.8 mW a resync bank, 0.6 mW an output buffer bank; typical-only views with a 10% derate | used by sign-off's power (166.3 mW at 0.98 ns, 116.9 mW of it in the memories) and IR drop | run 55, 4fe5bcc |
+| Core clock, ECO | 940 ps, WNS and hold at or above zero at every corner | sign-off: setup +10.6 ps slow, +226.3 ps fast; hold +11.4 ps slow, +2.6 ps fast | run 58, 0588554 |
+| ECO rounds | at most 5% of instances touched; each round proven equivalent | round 1 found setup +7.3 ps and hold +3.9 ps at 0.94 ns on the router's wires and had nothing to fix, round 2 (shift mode) neither; 0 of 145,756 instances touched; each netlist proven equivalent | run 58, 0588554 |
+| SLVT share | at most 32% of cells | 10.8% in both revisions | run 58, 0588554 |
+| I/O budgets | base: DMA 343 ps, crypto 392 ps, completions 490 ps, AHB-Lite 1.0 ns; ECO: 329, 376, 470 ps and 1.0 ns | every port met in both revisions | run 58, 0588554 |
+| SRAM power assumptions | estimates: 1.5 mW a context or header bank, 0.8 mW a resync bank, 0.6 mW an output buffer bank; typical-only views with a 10% derate | used by sign-off's power (167.3 mW at 0.98 ns, 90.9 mW of it in the memories' instances; 173.2 mW at 0.94 ns) and IR drop | run 58, 0588554 |
 | Routing | no overflow, no DRC | router: no fault, sign-off's routing passed; global-route overflow 2,839 tracks by the router's final figure (open) | run 58, 0588554 |
 | DRC, LVS | clean | drc passed (0 judged markers on 168 of 840 windows), lvs passed | run 58, 0588554 |
 | Static IR drop | at most 3% per rail | 2.02% on the worse rail | run 58, 0588554 |
@@ -69,10 +72,10 @@ estimates.
 | No control output unknown after reset | four-state simulation of RTL and netlist | RTL, synthesized netlist and final netlist pass | run 58, 0588554; CI trial of c855831 |
 | Scan shift through every chain | every chain | 16 chains, 34,704 flops, passed as traced and in the shift simulation | run 58, 0588554 |
 | Sign-off at 980 ps | SIGNOFF PASS | **SIGNOFF PASS tso**, 28 checks passed | run 58, 0588554 |
-| Sign-off at 940 ps | SIGNOFF PASS for `tso_eco` | **SIGNOFF PASS tso_eco**, 29 checks passed, `frozen` 10 of 10 | run 55, f13cb65 |
-| GDS of both revisions | built | built by `make finish` and `make eco` | run 55 |
-| ECO scripts | readable Tcl rounds on the routed database | `eco/round_1.tcl` (functional mode at 0.94 ns) and `eco/round_2.tcl` (shift mode), run by `make eco` | run 55 |
-| Hand-off views | built for each revision | built and checked from both revisions of run 55 by `make handoff` | run 55, 4fe5bcc |
+| Sign-off at 940 ps | SIGNOFF PASS for `tso_eco` | **SIGNOFF FAIL tso_eco**: 28 checks passed, `frozen` failed with "frozen.start is the final layout itself", since the ECO rounds changed nothing (open) | run 58, 0588554 |
+| GDS of both revisions | built | built by `make finish` and `make eco` | run 58 |
+| ECO scripts | readable Tcl rounds on the routed database | `eco/round_1.tcl` (functional mode at 0.94 ns) and `eco/round_2.tcl` (shift mode), run by `make eco` | run 58 |
+| Hand-off views | built for each revision | built and checked from both revisions of run 58 by `make handoff` | run 58, 0588554 |
 | Release 1.0 | `signoff run --release` on both revisions; tag `v1.0` after a `make signoff` of the tagged commit | not run and not tagged: the release bars allow nothing open, and the items of `signoff/pending` are open | |
 
 The routed picture above, `doc/tso_units.png` (the cells coloured by unit,
