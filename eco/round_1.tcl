@@ -1,7 +1,11 @@
 # round 1: setup and hold in functional mode at the raised clock
 source $::env(ECO_SCRIPTS)/load.tcl
 
-if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+# hold is brought back to the base flow's margin, which routing wears down at the fast corner. A top
+# that times the block flat reads its hold a few ps worse than the block alone
+set hold_margin 10
+
+if {[worst_slack -max] < 0 || [worst_slack -min] < $hold_margin} {
   remove_fillers
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
@@ -12,8 +16,8 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
   if {[worst_slack -max] < 0} {
     repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_last_gasp
   }
-  if {[worst_slack -min] < 0} {
-    repair_timing -hold -hold_margin 0 {*}$::env(ECO_HOLD_ARGS)
+  if {[worst_slack -min] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin {*}$::env(ECO_HOLD_ARGS)
   }
   source $::env(ECO_SCRIPTS)/reroute.tcl
 } else {
