@@ -2057,6 +2057,7 @@ module tso_tb;
     test_tls_room();
     test_resync_gap();
     test_follow_stalls();
+    test_wait_idle();
   endtask
 
   // Three-beat TLS sends whose middle beat holds two or three possible short record headers. A plain send
@@ -2406,7 +2407,8 @@ module tso_tb;
       if (out_first[s] < 0 || out_first[s] - in_first[s] > FIRST_BEAT_LIMIT)
         late.push_back(s);
     end
-    $display("FIGURE waiting_sends_late %0d of %0d", late.size(), measured);
+    $display("FIGURE waiting_sends_measured %0d", measured);
+    $display("FIGURE waiting_sends_late %0d", late.size());
     $display("FIGURE waiting_first_beat_cycles %0d", worst);
     if (measured == 0)
       fail($sformatf("%s: no send was measured", c.name));
