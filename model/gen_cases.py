@@ -2962,6 +2962,25 @@ def case_tls_slots():
     return case
 
 
+def case_tls_word_ends():
+    # TLS sends cut into one-word segments, so that every segment after a send's first starts at lane 0 of
+    # a word. Each word holds a record of q bytes from lane 0 and then one from lane q that ends exactly at
+    # the word's end, for every q from 5 to 59, so the segment behind it starts the next record at offset 0.
+    case = Case("tls_word_ends", 45)
+    lanes = list(range(5, 60))
+    case.rng.shuffle(lanes)
+    lengths = [length for lane in lanes for length in (lane - 5, 59 - lane)]
+    flow = Flow(case, 1996, MODE_TLS, mss=64, options="none", key_index=0x1f0, record=(0, 0, 40),
+                records=lambda rng: TLS_FULL_RECORD, first_records=lengths)
+    for turn in range(11):
+        case.gap(24)
+        result = case.send(flow, 5 * BEAT_BYTES)
+        assert len(result.segments) == 5
+        for segment in result.segments:
+            assert tls_fields(segment)["offset"] == 0
+    return case
+
+
 CASES = [
     case_psp64k,
     case_tcp,
@@ -3030,6 +3049,7 @@ CASES = [
     case_tls_multi_rate,
     case_tls_plain_mix,
     case_tls_slots,
+    case_tls_word_ends,
     case_wait_idle,
     case_long_follow,
     case_resync_pairs,

@@ -1459,6 +1459,9 @@ module tso_tb;
     c = load_case("tls_slots");
     run_case(c);
     check_spacing(c);
+
+    // one-word segments behind records that end at a word's end
+    run_named("tls_word_ends");
     report_first_beat();
   endtask
 
