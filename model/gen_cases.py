@@ -2444,6 +2444,30 @@ def case_long_seq_tls():
         case.send(follow, plen, template_length=length)
     return case
 
+
+def case_long_seq_psp():
+    # Pairs as in long_seq_tls, each after an idle spell, whose second send is PSP over IPv6 with no VLAN tag
+    # and a template of 82 to 128 bytes, so that its sequence number lies in its second beat
+    case = Case("long_seq_psp", 51, junk=True)
+    rng = case.rng
+    pairs = []
+    for number in range(1080, 1128, 2):
+        mode = rng.choice([MODE_TCP, MODE_PSP])
+        if rng.random() < 0.5:
+            lead = Flow(case, number, mode, mss=1460, options="none")
+            lead_plen = rng.randint(100, 1000)
+        else:
+            lead = Flow(case, number, mode, mss=rng.randint(500, 1460), options="none")
+            lead_plen = rng.randint(lead.mss + 1, 4000)
+        follow = Flow(case, number + 1, MODE_PSP, ipv6=True, mss=rng.randint(500, 1460), options="none")
+        pairs.append((lead, lead_plen, follow, rng.randint(100, 3000), rng.randint(82, 128)))
+    for lead, lead_plen, follow, plen, length in pairs:
+        case.gap(64)
+        case.send(lead, lead_plen)
+        case.send(follow, plen, template_length=length)
+    return case
+
+
 def case_tls_host():
     # A new TLS send in records of a few bytes, which hold the tracker back, and the next new send of its
     # flow right behind it, which starts from the record state that the first one left. The host rewrites
@@ -3055,6 +3079,7 @@ CASES = [
     case_resync_pairs,
     case_long_seq,
     case_long_seq_tls,
+    case_long_seq_psp,
 ]
 
 

@@ -1466,8 +1466,14 @@ module tso_tb;
   endtask
 
   task automatic test_psp();
+    tb_case c;
     run_named("psp");
     run_case(load_with_options("psp", 60));
+
+    // sends over IPv6 right behind a send with no backlog
+    c = load_case("long_seq_psp");
+    run_case(c);
+    check_no_lost_cycle(c);
     report_first_beat();
   endtask
 
