@@ -245,8 +245,8 @@ define bench_build
 endef
 
 # ctx_host times host context commands against the write-back queue cycle by cycle, which takes longer than
-# sign-off's bench allows a run. ctx_reset checks a core reset against the write-backs that the probes find
-# queued, and sign-off's twelve runs already take its 40 s. tls_follow, a sign-off run, is repeated for the
+# sign-off's bench allows a run. ctx_reset, which sign-off's core_reset run also makes, checks a core reset
+# here against the write-backs that the probes find queued. tls_follow, a sign-off run, is repeated for the
 # deepest fill of the resync write queue, which its resync_fill case makes. resync_gap and tls_pause
 # hold TLS sends that pause after their first beat, follow_queued new TLS sends that continue a send
 # whose slot has just been released, and resync_host times RS_CMD accesses beside a long TLS send of

@@ -2917,6 +2917,7 @@ module tso_tb;
     wait_core_running();
     finish_case(dropped);
     run_named("psp");
+    test_ctx_reset();
   endtask
 
   // Core reset in a stream of one-beat sends to one context bank, once the first sends have left and
