@@ -350,3 +350,104 @@ and 16 of 20 in control. Mutant 100 now fails ``test=tls_follow``, and the
 survivors are the five of runs 45 and 55. The twelve bench runs took 26 s of
 the 40 s that sign-off gives them, 2.4 s of it in ``tls_follow``. The mutant
 was not tried in the rate runs at 8 and 12 slots.
+
+Seed 3 on 0588554
+-----------------
+
+On commit 2812845, whose RTL is the freeze of 0588554, the seed-3 draw caught
+23 of 30, below the bar, and 15 of 20 in control (``signoff run
+signoff/tso.toml --only lock,design,bench,mutants --seed 3 -j 4``). Mutants
+2, 4, 7, 13, 29, 91, 94, 96 and 105 were each run against every test of the
+bench but the six listed misses, on the mutated netlist that the check
+writes (``+signoff_mutant=N``), and only 105 failed one (``ctx_reset``). The
+fill, slot and entry that mutants 2, 91, 94, 96 and 105 act on were read
+from that netlist. Counters in a copy of the RTL ran over the same tests
+(the twelve sign-off runs, the probe runs and the rate runs at 6 slots).
+
+Four cases now catch four survivors. Each run failed on the mutated netlist,
+a copy of the RTL with the mutant applied by hand (for 105 on every slot)
+failed the case too, and both passed on the RTL.
+
+=================== ====================================== =================== =========================
+Case (run)          Traffic                                Mutant caught       With the mutant
+=================== ====================================== =================== =========================
+``wait_idle``       retransmissions that wait for their    27, the held first  40 of 40 sends over the
+(``tls_follow``)    resync set, source idle after the      beat's early start  bound, 30 cycles at
+                    first beat (a probe run until now)     stuck off           worst (13 on the RTL)
+``tls_word_ends``   TLS sends in one-word segments, each   24, the tracker's   the first beat of
+(``tls``)           word ending with a record from lane    whole-record flag   segment 4 differs
+                    5 to 59 that ends exactly at the       at lane 58 stuck
+                    word's end                             at 0
+``long_seq_psp``    PSP sends over IPv6 with no VLAN tag   93, ``seq_later``   12 of 24 PSP sends one
+(``psp``)           right behind a short send with no      without its PSP     cycle late
+                    backlog                                term
+``ctx_reset``       a core reset in a one-bank stream,     105, every stage 4  a host write gets no
+(``core_reset``)    then the host's rebuilt contexts and   result written to   response
+                    their sends (a probe run until now)    slot 5
+=================== ====================================== =================== =========================
+
+The first failing lines were::
+
+  BENCH FAIL tls_follow at cycle 57728: wait_idle send 2: first output beat 30 cycles after its first input beat (at most 14)
+  BENCH FAIL tls at cycle 115392: tls_word_ends segment 4 (send 0, flow 1996) beat 0 of 2 differs
+  BENCH FAIL psp at cycle 15279: long_seq_psp send 1: first output beat 2 cycles after the last beat of the send before, 10 cycles after its first input beat (9 for the send before)
+  BENCH FAIL core_reset at cycle 34836: AHB write 0110: no response after 4001 hclk cycles
+
+Mutant 105 makes slot 5 take ``need_track`` from every stage 4 result, so
+once its own send is done a TLS result of another slot leaves it waiting for
+the tracker for good, and a host access to its flow waits with it. A copy
+of the RTL with the change on every slot showed slot 4 still live with
+``need_track`` set at the end of ``ctx_reset``. Mutant 93 starts a PSP send
+over IPv6 from its second beat, so the output idles for one cycle ahead of
+it, as it does ahead of the TLS sends of ``long_seq_tls``.
+
+The survivors left, and why no bench run sees them:
+
+=== ============================================ =============================================
+No. Mutant                                       Why no bench run sees it
+=== ============================================ =============================================
+2   the payload's drop-status push stuck at 1    it writes entry 1 whenever the fill is 1,
+    in the copy for fill 1                       which is then past the valid entries, and a
+    (``tso_front_payload.sv``)                   pop shifts only a stale entry into it;
+                                                 reasoning only
+4   bit 78 (``pver[0]``) of slot 5's descriptor  the engine queue took no send in any test
+    loaded from the engine queue                 (0 pushes by the counters)
+    (``tso_cutter.sv``)
+7   bit 5 of way 1's set address inverted at     needs five queued entries with no way 1 in
+    the fifth stage of the resync write queue's  the first four (Seed 3, read again); the
+    drain (``tso_resync.sv``)                    deepest fill was 3, and no drain left an
+                                                 entry behind an older one of its way
+13  the segment-done clear of ``need_segments``  a slot is then freed before its last
+    inverted (``tso_slot.sv``)                   launch; the cutter keeps the send's fields
+                                                 in its own registers from the load, so only
+                                                 the slot that the next send takes and its
+                                                 time change, which matters only for a TLS
+                                                 send that continues its flow, and in trials
+                                                 of multi-segment TLS sends no slot waited
+                                                 for its segments alone (counters)
+29  bit 5 of the ingress stall sum stuck at 0    a first beat is admitted only while the
+    (``tso_ingress.sv``)                         sum, with the count of the send just ended,
+                                                 is 16 at most, and its send then adds 7 at
+                                                 most, so the sum stays below 24 (14 at most
+                                                 by the counters); reasoning
+91  the drop-status write at fill 6 stuck off    needs seven TLS sends' statuses queued; the
+    (``tso_front_payload.sv``)                   fill reached 2
+94  slot 2's ``need_segments`` written from      the flag then follows ``engine_push`` cycle
+    ``result_segments`` in every cycle           by cycle, which frees the slot early as
+    (``tso_slot.sv``)                            mutant 13 does, or a cycle late
+96  entry 8's stay flag of the resync write      needs the write queue full, nine entries;
+    queue stuck at 0 (``tso_resync.sv``)         the fill reached 3
+=== ============================================ =============================================
+
+Generated TLS traffic of two to six sends back to back over 24 flows, in
+records of 0 to 3,000 bytes (40 seeds, outside the bench), filled the write
+queue to 3 at most and left an entry behind an older one of its way in 9
+drains, at entries 1 and 2 only. Mutant 96 passed the seven seeds that did.
+No proof of equivalence was run for any survivor.
+
+With the four cases the seed-3 draw catches 25 of 30, still below the bar,
+and 17 of 20 in control (same command, on 52247bb), so ``mutant_seeds``
+stays open. The default draw (``make bench-signoff``) catches 29 of 30, and
+16 of 20 in control, with the five survivors of run 58. The twelve bench
+runs took 28 s of simulation in the seed-3 check, and the cases add about
+2 s to them.
