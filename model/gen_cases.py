@@ -2444,6 +2444,30 @@ def case_long_seq_tls():
         case.send(follow, plen, template_length=length)
     return case
 
+
+def case_long_seq_psp():
+    # Pairs as in long_seq_tls, each after an idle spell, whose second send is PSP over IPv6 with no VLAN tag
+    # and a template of 82 to 128 bytes, so that its sequence number lies in its second beat
+    case = Case("long_seq_psp", 51, junk=True)
+    rng = case.rng
+    pairs = []
+    for number in range(1080, 1128, 2):
+        mode = rng.choice([MODE_TCP, MODE_PSP])
+        if rng.random() < 0.5:
+            lead = Flow(case, number, mode, mss=1460, options="none")
+            lead_plen = rng.randint(100, 1000)
+        else:
+            lead = Flow(case, number, mode, mss=rng.randint(500, 1460), options="none")
+            lead_plen = rng.randint(lead.mss + 1, 4000)
+        follow = Flow(case, number + 1, MODE_PSP, ipv6=True, mss=rng.randint(500, 1460), options="none")
+        pairs.append((lead, lead_plen, follow, rng.randint(100, 3000), rng.randint(82, 128)))
+    for lead, lead_plen, follow, plen, length in pairs:
+        case.gap(64)
+        case.send(lead, lead_plen)
+        case.send(follow, plen, template_length=length)
+    return case
+
+
 def case_tls_host():
     # A new TLS send in records of a few bytes, which hold the tracker back, and the next new send of its
     # flow right behind it, which starts from the record state that the first one left. The host rewrites
@@ -2962,6 +2986,25 @@ def case_tls_slots():
     return case
 
 
+def case_tls_word_ends():
+    # TLS sends cut into one-word segments, so that every segment after a send's first starts at lane 0 of
+    # a word. Each word holds a record of q bytes from lane 0 and then one from lane q that ends exactly at
+    # the word's end, for every q from 5 to 59, so the segment behind it starts the next record at offset 0.
+    case = Case("tls_word_ends", 45)
+    lanes = list(range(5, 60))
+    case.rng.shuffle(lanes)
+    lengths = [length for lane in lanes for length in (lane - 5, 59 - lane)]
+    flow = Flow(case, 1996, MODE_TLS, mss=64, options="none", key_index=0x1f0, record=(0, 0, 40),
+                records=lambda rng: TLS_FULL_RECORD, first_records=lengths)
+    for turn in range(11):
+        case.gap(24)
+        result = case.send(flow, 5 * BEAT_BYTES)
+        assert len(result.segments) == 5
+        for segment in result.segments:
+            assert tls_fields(segment)["offset"] == 0
+    return case
+
+
 CASES = [
     case_psp64k,
     case_tcp,
@@ -3030,11 +3073,13 @@ CASES = [
     case_tls_multi_rate,
     case_tls_plain_mix,
     case_tls_slots,
+    case_tls_word_ends,
     case_wait_idle,
     case_long_follow,
     case_resync_pairs,
     case_long_seq,
     case_long_seq_tls,
+    case_long_seq_psp,
 ]
 
 

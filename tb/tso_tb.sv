@@ -1459,12 +1459,21 @@ module tso_tb;
     c = load_case("tls_slots");
     run_case(c);
     check_spacing(c);
+
+    // one-word segments behind records that end at a word's end
+    run_named("tls_word_ends");
     report_first_beat();
   endtask
 
   task automatic test_psp();
+    tb_case c;
     run_named("psp");
     run_case(load_with_options("psp", 60));
+
+    // sends over IPv6 right behind a send with no backlog
+    c = load_case("long_seq_psp");
+    run_case(c);
+    check_no_lost_cycle(c);
     report_first_beat();
   endtask
 
@@ -2057,6 +2066,7 @@ module tso_tb;
     test_tls_room();
     test_resync_gap();
     test_follow_stalls();
+    test_wait_idle();
   endtask
 
   // Three-beat TLS sends whose middle beat holds two or three possible short record headers. A plain send
@@ -2406,7 +2416,8 @@ module tso_tb;
       if (out_first[s] < 0 || out_first[s] - in_first[s] > FIRST_BEAT_LIMIT)
         late.push_back(s);
     end
-    $display("FIGURE waiting_sends_late %0d of %0d", late.size(), measured);
+    $display("FIGURE waiting_sends_measured %0d", measured);
+    $display("FIGURE waiting_sends_late %0d", late.size());
     $display("FIGURE waiting_first_beat_cycles %0d", worst);
     if (measured == 0)
       fail($sformatf("%s: no send was measured", c.name));
@@ -2906,6 +2917,7 @@ module tso_tb;
     wait_core_running();
     finish_case(dropped);
     run_named("psp");
+    test_ctx_reset();
   endtask
 
   // Core reset in a stream of one-beat sends to one context bank, once the first sends have left and
