@@ -15,8 +15,9 @@ Views
 into ``build/handoff/tso`` and ``build/handoff/tso_eco``. They are built, not
 committed. The views of ``tso_eco`` are built once its final database exists.
 Both revisions' views were last built and checked from the databases of
-sign-off run 58 (a clean clone of commit 0588554). The ECO rounds changed no
-cell, so the two sets hold the same layout and differ in their constraints.
+sign-off run 59 (a clean clone of commit 2812845, whose RTL is the freeze of
+0588554). The ECO revision differs from the base by 32 hold buffers and 6
+resized cells, and in its constraints.
 
 ================================ ===============================================================
 File                             Contents
@@ -290,13 +291,14 @@ items of the views above:
 =================== ===============================================================
 Item                State
 =================== ===============================================================
-Sign-off            The base ``tso`` has SIGNOFF PASS from run 58, the
-                    sign-off of a clean clone of commit 0588554 (the RTL
-                    frozen there): setup +35.4 ps at 0.98 ns and hold +2.6 ps
-                    at the fast corner. The ECO revision has setup +10.6 ps
-                    at 0.94 ns and hold +2.6 ps, but SIGNOFF FAIL on the
-                    check frozen, since its final layout is the base.
-                    No release has been made, since items below are open.
+Sign-off            Both revisions have SIGNOFF PASS from run 59, the
+                    sign-off of a clean clone of commit 2812845 (the RTL
+                    frozen at 0588554). The base has setup +35.4 ps at
+                    0.98 ns and hold +2.6 ps at the fast corner, the ECO
+                    revision setup +10.6 ps at 0.94 ns and hold +8.8 ps.
+                    Hold at the top, timed flat, should be checked against
+                    the base's thin fast-corner margin. No release has been
+                    made, since items below are open.
 Throughput          One-beat sends of different flows that all use one context
                     bank run at 51 output beats per 100 cycles, the single-port
                     bound. Every other pattern of the rate runs is at 100.
@@ -317,19 +319,20 @@ First beat          A TLS retransmission, or the first send of a flow whose
                     interface document's Ordering and rates section).
                     Otherwise it is met for every send whose first beat holds
                     its sequence number.
-Routing overflow    The global route of run 58 overflows by 2,839 tracks,
+Routing overflow    The global route of run 59 overflows by 2,839 tracks,
                     mostly at the north edge and at the pin edges of the
                     memories, and the detailed router leaves no fault.
 Cell count          117,829 cells in synthesis for the RTL frozen at 0588554
-                    (145,732 routed in run 58), against the plan's estimate of
+                    (145,732 routed in run 59), against the plan's estimate of
                     about 50,000. The output buffer's metadata queue could be
                     a memory.
-Mutants             The default draw of run 58 caught 29 of 30, and 15 of 20
-                    control mutants, and 16 of 20 with the sign-off bench's
-                    ``follow_stalls`` case added after it. The four control
-                    survivors left act on states that no bench run reached
-                    when probed, and the fifth changes only the cycle in
-                    which ``dma_tready`` rises inside a send.
-ECO revision        Neither round found anything to fix (setup +7.3 ps at
-                    0.94 ns on the router's extracted wires).
+Mutants             The default draw of run 59 caught 29 of 30, and 16 of 20
+                    control mutants. The four control survivors act on
+                    states that no bench run reached when probed, and the
+                    fifth changes only the cycle in which ``dma_tready``
+                    rises inside a send. The seed-3 draw catches 25 of 30,
+                    below the bar of 26.
+ECO revision        Round 1 repaired hold to a 10 ps margin with 32 buffers
+                    and 6 resized cells (38 of 145,756 instances), round 2
+                    found nothing in shift mode.
 =================== ===============================================================

@@ -1148,9 +1148,7 @@ record state as the word before leaves the tracker's loop, the command buffer
 has a fifth entry that only the straight path may take, and the tracker clears
 a TLS send once the rest of it holds no record start. Their sections describe
 each change. The RTL is frozen again at commit 0588554, whose synthesis gives
-117,829 cells, 34,706 of them registers. Its layout (run 58) passes the
-sign-off command at 0.98 ns and the project's own layout checks. Its
-clock-raise revision meets every timing and layout check at 0.94 ns and fails
-only the sign-off command's frozen check, because the ECO rounds had nothing to
-fix (run record Sign-off run 58).
+117,829 cells, 34,706 of them registers. Its layout and the clock-raise
+revision on it pass the sign-off command at 0.98 ns and 0.94 ns and the
+project's own layout checks (run record Sign-off run 59).
 The figures of the Size section's table are still those of 18d402c.

@@ -118,7 +118,14 @@ Run Stage reached                Slack 0.94  TNS     Hold     Overflow     Fault
 56  GDS, ECO failed equivalence  -19.7 ps    -32 ps  +0.1 ps  1,803 tracks 0        47,727 (64%)   ``signoff_run58.rst``
 57  GDS, ECO, routed reports     +4.1 ps     0       +7.4 ps  3,037 tracks 0        46,561 (62%)   ``signoff_run58.rst``
 58  GDS, full sign-off           +7.3 ps     0       +3.9 ps  2,839 tracks 0        47,435 (63%)   ``signoff_run58.rst``
+59  GDS, full sign-off           +7.3 ps     0       +3.9 ps  2,839 tracks 0        47,435 (63%)   ``signoff_run59.rst``
 === ============================ =========== ======= ======== ============ ======== ============== ==============================
+
+Run 59 is ``make signoff`` on a clean clone of 2812845, whose base layout is
+run 58's byte for byte, with ECO rounds that repair hold below a 10 ps margin:
+SIGNOFF PASS for ``tso`` and for ``tso_eco``, where the rounds added 32 hold
+buffers and took hold at the fast corner from +2.6 to +8.8 ps by sign-off
+(``signoff_run59.rst``).
 
 Runs 56 and 57 are trial layouts of the mends of the freeze of 0588554, with
 eight threads a tool, and run 58 is ``make signoff`` on a clean clone of
