@@ -34,7 +34,9 @@ short record header run below one beat per cycle (`tls_plain_rate`,
 and TLS sends over IPv6 with VLAN tags right behind a send with no backlog
 follow an idle output cycle (`long_seq_tls`). A candidate mend of the first,
 which applies to 4fe5bcc, is kept out of the RTL
-(`runs/admission_clear_at_decode.patch`, `runs/signoff_run55.rst`). Every open
+(`runs/admission_clear_at_decode.patch`, `runs/signoff_run55.rst`), and so is
+a candidate mend of the second for sends whose resync set has no writer
+(`runs/long_seq_tls_candidate.patch`, `runs/long_seq_tls.rst`). Every open
 item stands in `signoff/pending`, and no release has been tagged.
 
 ## Targets and results
