@@ -145,5 +145,28 @@ wait. The paths that grow are these:
   enable from ``late_valid`` and the decode slot.
 - The resync compare enable gains ``compare_wait`` and the decode wait.
 
-The tracker's loop is not touched. The patched RTL has been neither
-synthesized nor laid out, so these paths are untimed.
+The tracker's loop is not touched.
+
+Trial layout
+------------
+
+Run 60 laid out the patched tree (``make eco`` and ``make routed-reports``
+with eight threads on the branch of the patch, eb8e298) in a build folder of
+its own. It was not signed off. Its routed reports and ECO rounds, against
+run 58's layout of the same flow:
+
+======================================= ============ ============
+Routed figure                           Run 58       Run 60
+======================================= ============ ============
+Setup at 0.98 ns, slow corner           +42.1 ps     +17.6 ps
+Hold, fast corner                       +3.9 ps      +7.1 ps
+Setup at 0.94 ns before ECO round 1     +7.3 ps      -1.2 ps
+Setup at 0.94 ns after ECO round 1      +7.3 ps      +0.2 ps
+Hold after ECO round 1, fast corner     +10.0 ps     +10.1 ps
+Instances touched by the ECO rounds     38           18
+======================================= ============ ============
+
+The detailed router left no fault, and eqcheck proved each round's netlist
+equal to the patched RTL. The patch therefore closes at 0.98 ns by the
+router's figures but leaves the clock raise with almost no setup margin, and a
+freeze with it needs the whole sign-off of both revisions.

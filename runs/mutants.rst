@@ -451,3 +451,19 @@ stays open. The default draw (``make bench-signoff``) catches 29 of 30, and
 16 of 20 in control, with the five survivors of run 58. The twelve bench
 runs took 28 s of simulation in the seed-3 check, and the cases add about
 2 s to them.
+
+Seed 2 on 0588554
+-----------------
+
+The seed-2 draw was run on commit e56c141, whose RTL is the freeze of 0588554
+and whose bench holds the four cases above (``signoff run signoff/tso.toml
+--only lock,design,bench,mutants --seed 2 -j 7``): 27 of 30 caught and 17 of
+20 in control, which passes. Its survivors were not traced:
+
+- ``tso_ingress.sv``: bit 3 of a constant inverted in the first beat's lane
+  compare (``first_lane``);
+- ``tso_resync.sv``: bit 1 of the queued flag's way select inverted;
+- ``tso_tracker.sv``: bit 30 of the send queue's flow inverted;
+- control: ``port_single`` stuck at 0 in one term, the tracker's
+  ``leaving`` compare stuck at 1, and the cutter's ``load`` inverted for
+  ``cur_pver``.

@@ -119,7 +119,12 @@ Run Stage reached                Slack 0.94  TNS     Hold     Overflow     Fault
 57  GDS, ECO, routed reports     +4.1 ps     0       +7.4 ps  3,037 tracks 0        46,561 (62%)   ``signoff_run58.rst``
 58  GDS, full sign-off           +7.3 ps     0       +3.9 ps  2,839 tracks 0        47,435 (63%)   ``signoff_run58.rst``
 59  GDS, full sign-off           +7.3 ps     0       +3.9 ps  2,839 tracks 0        47,435 (63%)   ``signoff_run59.rst``
+60  GDS, ECO, routed reports     -1.2 ps     -1 ps   +7.1 ps  --           0        --             ``long_seq_tls.rst``
 === ============================ =========== ======= ======== ============ ======== ============== ==============================
+
+Run 60 is a trial layout of the candidate mend in
+``long_seq_tls_candidate.patch``, not in the RTL; its overflow and area were
+not read (``long_seq_tls.rst``).
 
 Run 59 is ``make signoff`` on a clean clone of 2812845, whose base layout is
 run 58's byte for byte, with ECO rounds that repair hold below a 10 ps margin:

@@ -69,7 +69,7 @@ estimates.
 | DRC, LVS | clean | drc passed (0 judged markers on 168 of 840 windows), lvs passed | run 59, 2812845 |
 | Static IR drop | at most 3% per rail | 2.02% on the worse rail | run 59, 2812845 |
 | Line and branch coverage | at least 90% | 98.3% and 98.6% | run 59, 2812845 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 16 of 20 in control; the four control survivors act on states that no bench run reaches, and the other survivor changes only the cycle in which `dma_tready` rises inside a send (`runs/mutants.rst`); the seed-3 draw catches 25 of 30 and 17 of 20 with the four cases added after run 59, below the bar (open); seed 2 was last drawn on the RTL of 18d402c | run 59, 2812845; seed 3 on de2a048 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 16 of 20 in control; the four control survivors act on states that no bench run reaches, and the other survivor changes only the cycle in which `dma_tready` rises inside a send (`runs/mutants.rst`); the seed-3 draw catches 25 of 30 and 17 of 20 with the four cases added after run 59, below the bar (open), and the seed-2 draw 27 of 30 and 17 of 20 | run 59, 2812845; seed 3 on de2a048, seed 2 on e56c141 |
 | Clock skew over all registers | 75 ps, derived in the specification's Clocking section (60 ps in the plan) | 69.0 ps slow on sign-off's wires in both revisions; port registers within 26.5 ps of the mean late arrival against 30 ps (own check passes), 25.9 ps by sign-off's measure | run 59, `scripts/check_clocks.tcl` |
 | No control output unknown after reset | four-state simulation of RTL and netlist | RTL, synthesized netlist and final netlist pass | run 59, 2812845; CI trial of c855831 |
 | Scan shift through every chain | every chain | 16 chains, 34,704 flops, passed as traced and in the shift simulation | run 59, 2812845 |
