@@ -463,7 +463,7 @@ and whose bench holds the four cases above (``signoff run signoff/tso.toml
 - ``tso_ingress.sv``: bit 3 of a constant inverted in the first beat's lane
   compare (``first_lane``);
 - ``tso_resync.sv``: bit 1 of the queued flag's way select inverted;
-- ``tso_tracker.sv``: bit 30 of the send queue's flow inverted;
+- ``tso_tracker.sv``: bit 30 of the tracker's ``queue_flow`` register inverted;
 - control: ``port_single`` stuck at 0 in one term, the tracker's
   ``leaving`` compare stuck at 1, and the cutter's ``load`` inverted for
   ``cur_pver``.

@@ -46,7 +46,7 @@ Each figure names the run that made it and the commit it ran on. Run 59 is
 0588554 (`runs/signoff_run59.rst`), and `runs/signoff.csv` holds the figures
 that it recorded for `tso` and `tso_eco`. Its base layout is that of run 58, on
 0588554, byte for byte. Later commits add four cases to the sign-off bench
-(`runs/mutants.rst`, Seed 3 on 0588554) and change documents only.
+(`runs/mutants.rst`, Seed 3 on 0588554) and change documents and records only.
 Timing through the memories rests on their typical views with a 10% derate,
 and power and IR drop on the memories' estimated power, so those figures are
 estimates.
