@@ -458,12 +458,39 @@ Seed 2 on 0588554
 The seed-2 draw was run on commit e56c141, whose RTL is the freeze of 0588554
 and whose bench holds the four cases above (``signoff run signoff/tso.toml
 --only lock,design,bench,mutants --seed 2 -j 7``): 27 of 30 caught and 17 of
-20 in control, which passes. Its survivors were not traced:
+20 in control, which passes. The draw was run again on 8df1bbc with the same
+command and gave the same figures and the same six survivors.
 
-- ``tso_ingress.sv``: bit 3 of a constant inverted in the first beat's lane
-  compare (``first_lane``);
-- ``tso_resync.sv``: bit 1 of the queued flag's way select inverted;
-- ``tso_tracker.sv``: bit 30 of the tracker's ``queue_flow`` register inverted;
-- control: ``port_single`` stuck at 0 in one term, the tracker's
-  ``leaving`` compare stuck at 1, and the cutter's ``load`` inverted for
-  ``cur_pver``.
+Mutant 9 turns the constant of lane 38 in ``first_lane`` into 46, as read
+from the mutated netlist, so lane 38 of a first beat counts as payload for a
+template of 39 to 46 bytes. Every other template length gives the same
+compare. A valid descriptor has ``hlen`` of at least 54 (``t + 20`` with
+``t`` at 34 or more, Interface, section Sends), so only
+an invalid send can reach the change, and such a send makes no output. Whether
+its lane count can move the admission of the send behind it was not probed.
+This is reasoning for valid sends only.
+
+Mutant 103 loads ``cur_pver`` from the load values in every cycle without a
+load, which is the descriptor at stage 3 while the engine's queue is empty and
+zero while it holds a send. A send's later segments then carry the version of
+whatever descriptor stands there. A probe in a copy of the RTL with the
+mutant counted the cycles in which the engine still had the last launch of
+a send to make while the load values held another version, and found none in
+``test=psp``, ``test=random`` (seed 1) and ``test=backpressure``. Admission
+lets the next send in once only the last launch is left, but in these runs
+that launch was always made before the next descriptor reached stage 3. Two
+trial cases in ``test=backpressure`` did not change this: 32 PSP sends of two
+to four segments (``mss`` of 500 to 1,448), and 32 of one to three short
+segments and a last one of 1 to 40 bytes (``mss`` of 64 to 200), each followed
+at once by a short send of a flow of another version, with crypto stalls of
+30% and long stalls of 40%. The probe saw three launches with another
+version in ``test=backpressure``, each of a PSP template longer than 64 bytes
+just after its load, and the run still passed. These were not traced further.
+No case was kept, because neither trial caught the mutant. This is a
+measurement, not a proof.
+
+Mutants 24, 25, 91 and 101 were not looked at. Mutant 25 acts on the third
+entry of the tracker's send queue, which earlier probes never saw hold more
+than two sends (Default draw). That measurement was made on earlier RTL.
+
+No bench file changed, so the default draw was not run again.
