@@ -489,8 +489,15 @@ just after its load, and the run still passed. These were not traced further.
 No case was kept, because neither trial caught the mutant. This is a
 measurement, not a proof.
 
-Mutants 24, 25, 91 and 101 were not looked at. Mutant 25 acts on the third
-entry of the tracker's send queue, which earlier probes never saw hold more
-than two sends (Default draw). That measurement was made on earlier RTL.
+Counters in a copy of the tracker ran ``test=tls``, ``test=tls_follow``,
+``test=backpressure``, ``test=random`` (seed 1), ``test=errors`` and
+``test=one_beat``. The tracker's send queue held one send at most in all of
+them, so mutant 25, which acts on the queue's third entry, was not reached.
+Mutant 101 lets ``leaving`` rise while the held state is full (four
+entries). The held state was full in 3,996 cycles of ``test=random`` (seed 1)
+and 3 of ``test=backpressure``, and ``leaving`` would have risen in 18 and 2
+of them. Both runs pass with the mutant, so the early notice reached no
+output there. Which traffic would turn it into a change at the ports was not
+worked out. Mutants 24 and 91 were not looked at.
 
 No bench file changed, so the default draw was not run again.
