@@ -497,7 +497,13 @@ Mutant 101 lets ``leaving`` rise while the held state is full (four
 entries). The held state was full in 3,996 cycles of ``test=random`` (seed 1)
 and 3 of ``test=backpressure``, and ``leaving`` would have risen in 18 and 2
 of them. Both runs pass with the mutant, so the early notice reached no
-output there. Which traffic would turn it into a change at the ports was not
-worked out. Mutants 24 and 91 were not looked at.
+output there. ``leaving`` only ends a slot's standing as a resync writer
+one cycle early, so a retransmission waiting for its resync set is the one
+user that could see it. A trial case of 40 new TLS sends in records of 1 to
+5 bytes, each followed at once by a retransmission of its flow into one of
+its last records, never filled the held state beyond one entry, and the
+RTL and the mutant gave the same results. It was not kept. Which traffic
+would turn the mutant into a change at the ports was not worked out.
+Mutants 24 and 91 were not looked at.
 
 No bench file changed, so the default draw was not run again.
