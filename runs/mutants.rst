@@ -502,7 +502,11 @@ one cycle early, so a retransmission waiting for its resync set is the one
 user that could see it. A trial case of 40 new TLS sends in records of 1 to
 5 bytes, each followed at once by a retransmission of its flow into one of
 its last records, never filled the held state beyond one entry, and the
-RTL and the mutant gave the same results. It was not kept. Which traffic
+RTL and the mutant gave the same results. In both, seven of the
+retransmissions had their first output beat 15 cycles after their first
+input beat, one over the bench's bound of 14. Whether the interface's
+allowance for a wait behind record-boundary stalls covers them was not
+checked. The case was not kept. Which traffic
 would turn the mutant into a change at the ports was not worked out.
 Mutants 24 and 91 were not looked at.
 
