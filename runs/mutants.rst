@@ -465,9 +465,8 @@ Mutant 9 turns the constant of lane 38 in ``first_lane`` into 46, as read
 from the mutated netlist, so lane 38 of a first beat counts as payload for a
 template of 39 to 46 bytes. Every other template length gives the same
 compare. A valid descriptor has ``hlen`` of at least 54 (``t + 20`` with
-``t`` at 34 or more, Interface, section Sends), so only
-an invalid send can reach the change, and such a send makes no output. Whether
-its lane count can move the admission of the send behind it was not probed.
+``t`` at 34 or more, Interface, section Sends), so only an invalid send
+can reach the change, and such a send makes no output. Whether its lane count can move the admission of the send behind it was not probed.
 This is reasoning for valid sends only.
 
 Mutant 103 loads ``cur_pver`` from the load values in every cycle without a
@@ -496,9 +495,9 @@ them, so mutant 25, which acts on the queue's third entry, was not reached.
 Mutant 101 lets ``leaving`` rise while the held state is full (four
 entries). The held state was full in 3,996 cycles of ``test=random`` (seed 1)
 and 3 of ``test=backpressure``, and ``leaving`` would have risen in 18 and 2
-of them. Both runs pass with the mutant, so the early notice reached no
-output there. ``leaving`` only ends a slot's standing as a resync writer
-one cycle early, so a retransmission waiting for its resync set is the one
+of them. Both runs passed with the mutant in the draw, so the early notice
+reached no output there. ``leaving`` only ends a slot's standing as a resync
+writer early, so a retransmission waiting for its resync set is the one
 user that could see it. A trial case of 40 new TLS sends in records of 1 to
 5 bytes, each followed at once by a retransmission of its flow into one of
 its last records, never filled the held state beyond one entry, and the
@@ -506,8 +505,8 @@ RTL and the mutant gave the same results. In both, seven of the
 retransmissions had their first output beat 15 cycles after their first
 input beat, one over the bench's bound of 14. Whether the interface's
 allowance for a wait behind record-boundary stalls covers them was not
-checked. The case was not kept. Which traffic
-would turn the mutant into a change at the ports was not worked out.
+checked. The case was not kept. Which traffic would turn the mutant into a
+change at the ports was not worked out.
 Mutants 24 and 91 were not looked at.
 
 No bench file changed, so the default draw was not run again.
