@@ -507,6 +507,13 @@ input beat, one over the bench's bound of 14. Whether the interface's
 allowance for a wait behind record-boundary stalls covers them was not
 checked. The case was not kept. Which traffic would turn the mutant into a
 change at the ports was not worked out.
-Mutants 24 and 91 were not looked at.
+Mutant 24 acts on the fifth entry of the resync write queue, as read from
+the mutated netlist (the compare ``3'h4 < fifo_count`` beside it). With that
+entry valid and of the set being looked up, way 1 is taken from the queue
+when the entry is of another way, and from the macro when it is of way 1.
+Like mutant 7 of the seed-3 draw it needs the queue five deep, which no bench
+run reached (the deepest fill was 3, and 4 in trial traffic, section Seed 3
+and the resync write queue). No new probe was run for it. Mutant 91 was not
+looked at.
 
 No bench file changed, so the default draw was not run again.
