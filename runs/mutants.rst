@@ -516,4 +516,5 @@ run reached (the deepest fill was 3, and 4 in trial traffic, section Seed 3
 and the resync write queue). No new probe was run for it. Mutant 91 was not
 looked at.
 
-No bench file changed, so the default draw was not run again.
+No bench file changed. The default draw on 8df1bbc (``make bench-signoff``)
+caught 29 of 30 and 16 of 20 in control, with the five survivors of run 58.
