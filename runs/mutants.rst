@@ -466,8 +466,9 @@ from the mutated netlist, so lane 38 of a first beat counts as payload for a
 template of 39 to 46 bytes. Every other template length gives the same
 compare. A valid descriptor has ``hlen`` of at least 54 (``t + 20`` with
 ``t`` at 34 or more, Interface, section Sends), so only an invalid send
-can reach the change, and such a send makes no output. Whether its lane count can move the admission of the send behind it was not probed.
-This is reasoning for valid sends only.
+can reach the change, and such a send makes no output. Whether its lane count
+can move the admission of the send behind it was not probed. This is
+reasoning for valid sends only.
 
 Mutant 103 loads ``cur_pver`` from the load values in every cycle without a
 load, which is the descriptor at stage 3 while the engine's queue is empty and
@@ -507,6 +508,7 @@ input beat, one over the bench's bound of 14. Whether the interface's
 allowance for a wait behind record-boundary stalls covers them was not
 checked. The case was not kept. Which traffic would turn the mutant into a
 change at the ports was not worked out.
+
 Mutant 24 acts on the fifth entry of the resync write queue, as read from
 the mutated netlist (the compare ``3'h4 < fifo_count`` beside it). With that
 entry valid and of the set being looked up, way 1 is taken from the queue
