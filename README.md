@@ -11,7 +11,7 @@ base revision and 0.94 ns after the timing ECO.
 
 ![tso after routing, runs 58 and 59](doc/tso_routed.png)
 
-**Status: both revisions pass sign-off; open items stand.** Sign-off run 59,
+**Status: not signed off.** Sign-off run 59,
 `make signoff` on a clean clone of 2812845, gives **SIGNOFF PASS tso** at
 0.98 ns and **SIGNOFF PASS tso_eco** at 0.94 ns, and the project's own layout
 checks pass on both revisions (`runs/signoff_run59.rst`). The misses in
