@@ -26,8 +26,8 @@ and the tracker clears a TLS send once the rest of it holds no record start.
 After the clock tree is built, the flow clocks admission's ready register late
 from a nearby leaf and moves late port registers of the ungated tree to leaves
 near the mean arrival, and the ECO rounds and routed reports read the
-constraints again on the extracted wires. The ECO rounds repair setup where it
-misses and hold below a margin of 10 ps. Listed misses stand (`make
+constraints again on the extracted wires. The ECO rounds repair setup below a
+margin of 5 ps and hold below a margin of 10 ps. Listed misses stand (`make
 bench-misses`): TLS sends whose records hold zeros, small values or copies of a
 short record header run below one beat per cycle (`tls_plain_rate`,
 `tls_plain_zeros`, `tls_plain_small`, `tls_plain_headers`, `tls_plain_pairs`),
