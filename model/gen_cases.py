@@ -2172,6 +2172,27 @@ def case_follow_stalls():
     return case
 
 
+def case_follow_late():
+    # follow_stalls with the continued flow over IPv6 with one VLAN tag, so that its sequence number lies
+    # in its second beat. The first send of each turn comes after an idle spell long enough for the set
+    # to have no writer, so it starts from its first beat and its slot takes its next sequence number a
+    # cycle after allocation. The last send must still be taken to continue it.
+    case = Case("follow_late", 52, junk=True)
+    rng = case.rng
+    flow = Flow(case, 1661, MODE_TLS, vlan=1, ipv6=True, mss=1448, options="none", key_index=0x1fb,
+                record=(100, 16000, 1), records=lambda r: TLS_FULL_RECORD)
+    flow.stream = TlsStream(NonZeroRandom(1661), flow.next_seq, lambda r: TLS_FULL_RECORD, 100, 16000)
+    other = Flow(case, 1661 + 256, MODE_TLS, mss=1448, options="none", key_index=0x1fc, record=(0, 0, 9),
+                 records=lambda r: r.randint(0, 3))
+    for turn in range(24):
+        case.gap(64)
+        case.send(flow, rng.randint(200, 600))
+        case.send(other, rng.randint(60, 180))
+        result = case.send(flow, rng.randint(10, 60))
+        assert result.status == STATUS_SENT and not result.retransmission
+    return case
+
+
 def case_resync_host():
     # A new TLS send of 20,000 bytes in records of 5 to 15 bytes, so that the tracker writes a resync entry
     # almost every cycle while it passes, and a planted entry in set 200, which no flow of the case uses,
@@ -2423,6 +2444,14 @@ def case_long_seq():
 def case_long_seq_tls():
     # Pairs as in long_seq, each after an idle spell, whose second send is TLS over IPv6 with one or two VLAN
     # tags. Only the TLS send is right behind the send ahead, and only it is checked for an idle output cycle.
+    # Turns on eight more flows of these layouts follow, in records of 300 to 3,000 bytes. In each, a new send
+    # comes right behind a plain lead and the flow's next new send right behind it, and after idle spells a
+    # retransmission that hits an entry of those sends and one that misses every entry each come right
+    # behind a lead. In every other turn the hit has the source idle after its first beat for one to four
+    # cycles, and every turn ends with a new send whose source idles so. Of these only the first new send and
+    # the hit without a pause are checked for an idle output cycle ahead of them. A last group puts the first
+    # send of four more such flows right behind a new TLS send of another flow of its resync set, and a
+    # retransmission of it behind the next one, which both wait for the set.
     case = Case("long_seq_tls", 50, junk=True)
     rng = case.rng
     pairs = []
@@ -2438,10 +2467,97 @@ def case_long_seq_tls():
                       options="none", key_index=0x100 + number % 256, record=(0, 0, 7))
         shortest = 54 + 4 * len(follow.tags) + 20
         pairs.append((lead, lead_plen, follow, rng.randint(2000, 9000), rng.randint(max(65, shortest), 128)))
-    for lead, lead_plen, follow, plen, length in pairs:
+    def layered(number):
+        return Flow(case, number, MODE_TLS, vlan=rng.randint(1, 2), ipv6=True, mss=rng.randint(500, 1460),
+                    options="none", key_index=0x100 + number % 256, record=(0, 0, 7),
+                    records=lambda r: r.randint(300, 3000))
+
+    def length(flow):
+        return rng.randint(54 + 4 * len(flow.tags) + 20, 128)
+
+    def lead_plen(lead):
+        return rng.randint(100, 1000) if rng.random() < 0.5 else rng.randint(lead.mss + 1, 9000)
+
+    # a sequence number in the last record whose entry the flow's last new sends wrote
+    def written_target(flow, sends):
+        low = (flow.history[-sends][0] - flow.stream.start) & MASK32
+        high = (flow.history[-1][0] + flow.history[-1][1] - flow.stream.start) & MASK32
+        written = [(start, size) for start, size in flow.stream.records if low <= start + 4 < high]
+        start, size = written[-1]
+        return (flow.stream.start + rng.randrange(max(start, low), min(start + size + 5, high))) & MASK32
+
+    leads = [Flow(case, 1100 + 2 * k, rng.choice([MODE_TCP, MODE_PSP]), mss=rng.randint(500, 1460), options="none")
+             for k in range(8)]
+    again = [layered(1101 + 2 * k) for k in range(8)]
+    others = [quiet_tls(case, 1120 + 2 * k, key_index=0x180 + k) for k in range(4)]
+    waiters = [layered(other.number + 256) for other in others]
+
+    for lead, lead_plen_first, follow, plen, length_first in pairs:
         case.gap(64)
-        case.send(lead, lead_plen)
-        case.send(follow, plen, template_length=length)
+        case.send(lead, lead_plen_first)
+        case.send(follow, plen, template_length=length_first)
+
+    for turn, (lead, flow) in enumerate(zip(leads, again)):
+        case.gap(64)
+        case.send(lead, lead_plen(lead))
+        case.send(flow, rng.randint(2000, 6000), template_length=length(flow))
+        case.gap(0)
+        case.send(flow, rng.randint(1000, 3000), template_length=length(flow))
+        target = written_target(flow, 2)
+
+        case.gap(64)
+        case.send(lead, lead_plen(lead))
+        if turn % 2 == 1:
+            case.gap(1)
+            case.pause(rng.randint(1, 4))
+        result = case.send(flow, rng.randint(100, 1500), seq=target, template_length=length(flow))
+        assert result.status == STATUS_SENT and result.retransmission
+
+        case.gap(64)
+        case.send(lead, lead_plen(lead))
+        case.gap(0)
+        plen = rng.randint(100, 1500)
+        result = case.send(flow, plen, seq=(flow.stream.start - rng.randint(plen, 9000)) & MASK32, creq=True,
+                           payload=rng.randbytes(plen), template_length=length(flow))
+        assert result.status == STATUS_RESYNC_MISS
+
+        case.gap(64)
+        case.send(lead, lead_plen(lead))
+        case.gap(1)
+        case.pause(rng.randint(1, 4))
+        case.send(flow, rng.randint(100, 3000), template_length=length(flow))
+
+    for other, waiter in zip(others, waiters):
+        case.gap(64)
+        case.send(other, rng.randint(2000, 6000))
+        case.gap(0)
+        result = case.send(waiter, rng.randint(3100, 6000), template_length=length(waiter))
+        assert result.status == STATUS_SENT and not result.retransmission
+        target = written_target(waiter, 1)
+
+        case.gap(64)
+        case.send(other, rng.randint(2000, 6000))
+        case.gap(0)
+        result = case.send(waiter, rng.randint(100, 1500), seq=target, template_length=length(waiter))
+        assert result.status == STATUS_SENT and result.retransmission
+    return case
+
+def case_long_seq_set():
+    # Pairs of new sends of one TLS flow over IPv6 with one or two VLAN tags, each pair after an idle spell.
+    # The first send has one segment of 100 to 1,000 bytes or several of 500 to 1,460, and the second,
+    # right behind it, 2,000 to 9,000 bytes. Each flow has a resync set of its own, in which the first send
+    # may still write entries as the second is taken. Only the second is checked for an idle output cycle.
+    case = Case("long_seq_set", 51, junk=True)
+    rng = case.rng
+    flows = [Flow(case, 1201 + 2 * k, MODE_TLS, vlan=rng.randint(1, 2), ipv6=True, mss=rng.randint(500, 1460),
+                  options="none", key_index=0x140 + k, record=(0, 0, 7)) for k in range(40)]
+    for flow in flows:
+        shortest = 54 + 4 * len(flow.tags) + 20
+        first = rng.randint(100, 1000) if rng.random() < 0.5 else rng.randint(flow.mss + 1, 9000)
+        case.gap(64)
+        case.send(flow, first, template_length=rng.randint(shortest, 128))
+        result = case.send(flow, rng.randint(2000, 9000), template_length=rng.randint(shortest, 128))
+        assert result.status == STATUS_SENT and not result.retransmission
     return case
 
 
@@ -3054,6 +3170,7 @@ CASES = [
     case_tls_pause,
     case_follow_queued,
     case_follow_stalls,
+    case_follow_late,
     case_resync_host,
     case_first_idle,
     case_resync_wait,
@@ -3080,6 +3197,7 @@ CASES = [
     case_long_seq,
     case_long_seq_tls,
     case_long_seq_psp,
+    case_long_seq_set,
 ]
 
 

@@ -74,6 +74,11 @@ module tso_front #(
   logic                  d_late;
   logic                  d_wait;
   logic [31:0]           late_seq;
+  logic                  late_valid;
+  logic                  late_continues;
+  logic                  late_new;
+  logic [31:0]           decode_seq;
+  logic                  d_held;
   logic                  upper_wait;
   logic                  upper_ready;
   logic                  wait_valid;
@@ -375,6 +380,9 @@ module tso_front #(
     .d_late       (d_late),
     .d_wait       (d_wait),
     .late_seq     (late_seq),
+    .late_valid   (late_valid),
+    .late_continues (late_continues),
+    .late_new     (late_new),
     .upper_wait   (upper_wait),
     .upper_ready  (upper_ready),
     .wait_valid   (wait_valid),
@@ -408,6 +416,10 @@ module tso_front #(
     .alloc_continues   (start_continues),
     .alloc_new         (start_new),
     .alloc_late        (start_late),
+    .late              (late_valid),
+    .late_slot         (d_slot),
+    .late_continues    (late_continues),
+    .late_new          (late_new),
     .result            (e3_valid & e3_keep),
     .result_slot       (e3_slot),
     .result_context    ({e3_base[127:32], merged[31:0]}),
@@ -499,7 +511,8 @@ module tso_front #(
     .rst              (rst),
     .lookup_en        (lookup_en),
     .lookup_set       (read_flow[7:0]),
-    .lookup_seq       (d_seq),
+    .lookup_seq       (decode_seq),
+    .lookup_hold      (d_wait),
     .lookup_flow_high (d_desc[10:8]),
     .hit              (rs_hit),
     .hit_offset       (rs_offset),
@@ -531,17 +544,25 @@ module tso_front #(
     end
   end
 
+  // sequence number at decode, from the second beat for a send that started without it
+  assign decode_seq = d_late ? late_seq : d_seq;
+
+  always_ff @(posedge clk) begin
+    d_held <= d_wait;
+  end
+
   // A new TLS send that reads its context from the bank is cleared as the word is read, by the tracker's
   // rule: it starts past a record header, in a record that ends at or after its last byte. The compare
   // sits behind the bank output and is registered, so the ingress sees it two cycles after the first beat.
+  // A send that waits in decode for its second beat has lost the bank word by then and is not cleared here.
   assign ctx_room = {3'd0, ctx_word[63:48]} + 19'd5 - {4'd0, ctx_word[78:64]} - {2'd0, d_desc[54:38]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ctx_clear <= 1'b0;
     end else begin
-      ctx_clear <= d_valid & d_keep & (d_desc[23:22] == MODE_TLS) & ~|d_hit & ~d_queued & (d_seq == ctx_word[31:0]) &
-                   (ctx_word[78:64] >= 15'd5) & ~ctx_room[18];
+      ctx_clear <= d_valid & ~d_wait & ~d_held & d_keep & (d_desc[23:22] == MODE_TLS) & ~|d_hit & ~d_queued &
+                   (decode_seq == ctx_word[31:0]) & (ctx_word[78:64] >= 15'd5) & ~ctx_room[18];
     end
   end
 
@@ -566,7 +587,7 @@ module tso_front #(
     e2_slot <= d_slot;
     e2_hit <= d_hit;
     e2_desc <= d_desc;
-    e2_seq <= d_late ? late_seq : d_seq;
+    e2_seq <= decode_seq;
     e2_single <= d_single;
     e2_beats <= d_beats;
     e2_template_low <= d_template[511:0];

@@ -84,6 +84,9 @@ module tso_ingress #(
   output logic                       d_late,
   output logic                       d_wait,
   output logic [31:0]                late_seq,
+  output logic                       late_valid,
+  output logic                       late_continues,
+  output logic                       late_new,
 
   // upper template half of a send started from its first beat alone
   output logic                       upper_wait,
@@ -139,6 +142,7 @@ module tso_ingress #(
   logic               cur_invalid;
   logic               cur_long;
   logic               cur_alone;
+  logic               cur_unless;
   logic               cur_started;
   logic               cur_keep;
   logic [SLOT_BITS-1:0] cur_slot;
@@ -310,6 +314,11 @@ module tso_ingress #(
   logic               early_wait;
   logic               ready_before;
   logic               second_starts;
+  logic               first_alone;
+  logic               port_starts;
+  logic               parent_follow;
+  logic               parent_new;
+  logic [31:0]        parent_next;
   logic               hit_any;
   logic               to_queue;
   logic               beat_payload;
@@ -512,6 +521,7 @@ module tso_ingress #(
       cur_invalid <= port_invalid;
       cur_long <= ~port_invalid & (port_hlen > 8'd64);
       cur_alone <= port_alone;
+      cur_unless <= first_unless;
       cur_end <= port_low[5:0];
     end
   end
@@ -531,10 +541,10 @@ module tso_ingress #(
   assign seq_at = 8'd38 + {4'd0, vlan, 2'd0} + (ipv6 ? 8'd20 : 8'd0) + ((mode == MODE_PSP) ? 8'd8 : 8'd0);
   assign seq_later = ipv6 & ((vlan != 2'd0) | (mode == MODE_PSP));
 
-  // A send that is not TLS also starts from its first beat when its sequence number lies in the second,
-  // and takes the number in decode (below). TLS can't, because its resync check and lookup need it at the
-  // start. This is decided from the send's registers, so the port stays out of it.
-  assign late_alone = seq_later & (mode != MODE_TLS);
+  // A send whose sequence number lies in its second beat also starts from its first beat and takes the
+  // number in decode (below), unless it is a TLS send that may wait for its resync set, whose check needs
+  // the number. This is decided from the send's registers, so the port stays out of it.
+  assign late_alone = seq_later & ~cur_unless;
 
   always_comb begin
     seq = '0;
@@ -600,6 +610,26 @@ module tso_ingress #(
   assign start_late = cur_long & in_first & seq_later;
   assign d_wait = d_valid & d_late & upper_wait & ~in_valid;
   assign late_seq = seq;
+
+  // Such a send's slot takes its next sequence number and its resync check a cycle after allocation. The
+  // check compares the number with the flow's newest send as it stood at the start, because the start may
+  // have taken that send's released slot.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      parent_follow <= |later_hit;
+      parent_new <= |(later_hit & slot_new);
+      parent_next <= '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (later_hit[s]) begin
+          parent_next <= slot_next[s];
+        end
+      end
+    end
+  end
+
+  assign late_valid = d_valid & d_late & d_keep & upper_wait & in_valid;
+  assign late_continues = parent_follow & (seq == parent_next);
+  assign late_new = late_continues & parent_new;
 
   // decode stage
   always_ff @(posedge clk) begin
@@ -1033,14 +1063,18 @@ module tso_ingress #(
 
   // The second beat of a longer template is its starting beat, also after idle input cycles, when the
   // first beat has moved on to the decode template register, unless the send has started from that beat.
-  assign taking_start = taking & (expect_first ? (port_hlen <= 8'd64) : (second_starts & ~early_start));
+  // A send that starts from its first beat as the second is taken is told apart from registers, because
+  // second_starts, set from the port, can't leave it out.
+  assign first_alone = in_valid & in_first & late_alone;
+  assign port_starts = second_starts & ~early_start & ~first_alone;
+  assign taking_start = taking & (expect_first ? (port_hlen <= 8'd64) : port_starts);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       second_starts <= 1'b0;
     end else if (taking_first) begin
       second_starts <= ~port_invalid & (port_hlen > 8'd64) & ~port_alone;
-    end else if (taking || early_start) begin
+    end else if (taking || start) begin
       second_starts <= 1'b0;
     end
   end
@@ -1292,7 +1326,7 @@ module tso_ingress #(
   // template alone takes no room in the queue
   assign first_more = (room_one | (room_none & |port_hlen[7:6])) & ~hold_now &
                       (~((port_hlen <= 8'd64) & first_unless) | first_freed);
-  assign later_unfreed = room_one & ~hold_now & ~(second_starts & ~early_start & later_unless);
+  assign later_unfreed = room_one & ~hold_now & ~(port_starts & later_unless);
 
   // A send's last beat taken, for each count of the beat. The beat after a TLS send's starting beat waits
   // when that beat is also its last. A TLS send right behind it would have overwritten the resync result
@@ -1306,7 +1340,7 @@ module tso_ingress #(
   always_comb begin
     for (int n = 0; n < 4; n++) begin
       last_ready[n] = room_one & ~hold_now & free_none & (reserved | cpl_credit) & settled & blind &
-                      ~(second_starts & ~early_start & (mode == MODE_TLS)) & last_by_count[held_pick][n];
+                      ~(port_starts & (mode == MODE_TLS)) & last_by_count[held_pick][n];
     end
   end
 

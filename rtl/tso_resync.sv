@@ -2,10 +2,12 @@ module tso_resync (
   input  logic         clk,
   input  logic         rst,
 
-  // lookup: all four ways read at the decode edge, and the result registered two cycles later
+  // lookup: all four ways read at the decode edge, and the result registered two cycles later, or as
+  // much later as the send waits in decode for its sequence number
   input  logic         lookup_en,
   input  logic [7:0]   lookup_set,
   input  logic [31:0]  lookup_seq,
+  input  logic         lookup_hold,
   input  logic [2:0]   lookup_flow_high,
   output logic         hit,
   output logic [15:0]  hit_offset,
@@ -60,6 +62,8 @@ module tso_resync (
 
   logic             lookup_q;
   logic             compare_q;
+  logic             compare_wait;
+  logic             compare_next;
   logic [7:0]       lookup_set_q;
   logic [31:0]      seq_q;
   logic [2:0]       flow_high_q;
@@ -232,15 +236,23 @@ module tso_resync (
 
   // compare a cycle after the read
   // The entries and the key are registered first, because the compare on the macros' read data does not
-  // fit in the read cycle. Only stage 4 reads the result, a cycle after it is registered.
+  // fit in the read cycle. Only stage 4 reads the result, a cycle after it is registered. A send that
+  // waits in decode keeps its entries, and its key is taken as it leaves. It waits only when its set has
+  // no send that may still write entries, and no other lookup comes meanwhile.
+  assign compare_next = (lookup_q | compare_wait) & ~lookup_hold;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       compare_q <= 1'b0;
+      compare_wait <= 1'b0;
     end else begin
-      compare_q <= lookup_q;
+      compare_q <= compare_next;
+      compare_wait <= (lookup_q | compare_wait) & lookup_hold;
     end
     if (lookup_q) begin
       entry_q <= entry;
+    end
+    if (compare_next) begin
       seq_q <= lookup_seq;
       flow_high_q <= lookup_flow_high;
     end

@@ -16,6 +16,13 @@ module tso_slot #(
   input  logic                        alloc_new,
   input  logic                        alloc_late,
 
+  // next sequence number and resync check of a send that took its number after allocation, on the
+  // allocation inputs
+  input  logic                        late,
+  input  logic [SLOT_BITS-1:0]        late_slot,
+  input  logic                        late_continues,
+  input  logic                        late_new,
+
   // stage 4 results
   input  logic                        result,
   input  logic [SLOT_BITS-1:0]        result_slot,
@@ -101,6 +108,7 @@ module tso_slot #(
   logic [SLOTS-1:0]        parent_new;
   logic [SLOTS-1:0]        parent_staged;
   logic [SLOTS-1:0]        follow;
+  logic [31:0]             next_seq;
 
   // the context keeps the IPv4 ID and IV counter its send started from, and readers add the step,
   // which is the segment count; a one-segment send is final in time through the forward path of
@@ -140,6 +148,16 @@ module tso_slot #(
     end
   end
 
+  assign next_seq = alloc_seq + {15'd0, alloc_desc[54:38]};
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if ((alloc && alloc_slot == SLOT_BITS'(s)) || (late && late_slot == SLOT_BITS'(s))) begin
+        slot_next[s] <= next_seq;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (alloc && alloc_slot == SLOT_BITS'(s)) begin
@@ -147,7 +165,6 @@ module tso_slot #(
         kept_desc[s] <= {alloc_desc[81:72], alloc_desc[54:11]};
         fast_final[s] <= alloc_desc[54:38] <= {3'd0, alloc_desc[37:24]};
         tls[s] <= alloc_desc[23:22] == 2'd1;
-        slot_next[s] <= alloc_seq + {15'd0, alloc_desc[54:38]};
         done_write[s] <= 1'b0;
         need_count[s] <= alloc_desc[54:38] > {3'd0, alloc_desc[37:24]};
         need_track[s] <= 1'b0;
@@ -259,8 +276,8 @@ module tso_slot #(
   // is released, because its segments can still be on their way out and a send that continues it must not
   // wait for its resync set. The next send of the flow, the slot's next send and a host access to the
   // flow's context end it, the last because the host may change the next sequence number. A send that
-  // takes its sequence number after its start is never followed, because its next sequence number is not
-  // known at allocation. Such a send is not TLS, and a TLS send of its flow simply waits.
+  // takes its sequence number after its start is followed from the cycle after that, when its next
+  // sequence number is written.
   always_ff @(posedge clk) begin
     if (rst) begin
       follow <= '0;
@@ -270,6 +287,8 @@ module tso_slot #(
           follow[s] <= ~alloc_late;
         end else if ((alloc && alloc_desc[10:0] == slot_flow[s]) || (host_block && host_flow == slot_flow[s])) begin
           follow[s] <= 1'b0;
+        end else if (late && late_slot == SLOT_BITS'(s)) begin
+          follow[s] <= 1'b1;
         end
       end
     end
@@ -296,9 +315,12 @@ module tso_slot #(
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (alloc && alloc_slot == SLOT_BITS'(s)) begin
-        predicted[s] <= alloc_new;
-        continues[s] <= alloc_continues;
+        predicted[s] <= alloc_new & ~alloc_late;
+        continues[s] <= alloc_continues & ~alloc_late;
         parent[s] <= alloc_hit;
+      end else if (late && late_slot == SLOT_BITS'(s)) begin
+        predicted[s] <= late_new;
+        continues[s] <= late_continues;
       end else begin
         predicted[s] <= predicted[s] | parent_new[s];
         // once the parent's stage 4 is past, it has said all it will, and its slot may go to another send

@@ -1370,6 +1370,9 @@ module tso_tb;
         if (c.out_beat_count(k) != size)
           size = -1;
       end
+      // a group of sends that are all dropped has no rate
+      if (beats == 0)
+        continue;
       if (out_first[s] < 0 || out_last[last] < 0) begin
         fail($sformatf("%s: sends %0d to %0d were not all delivered", c.name, s, last));
         continue;
@@ -2067,6 +2070,7 @@ module tso_tb;
     test_resync_gap();
     test_follow_stalls();
     test_wait_idle();
+    test_follow_stalls("follow_late");
   endtask
 
   // Three-beat TLS sends whose middle beat holds two or three possible short record headers. A plain send
@@ -2185,16 +2189,16 @@ module tso_tb;
   // New TLS sends that continue the newest send of their flow, each right behind a TLS send of another flow
   // of its resync set whose short records stall the tracker. The send continued keeps its slot until the
   // other send has one, so each one must not wait for its resync set and is held to the first-beat bound.
-  task automatic test_follow_stalls();
+  task automatic test_follow_stalls(string name = "follow_stalls");
     tb_case c;
     int measured;
-    c = load_case("follow_stalls");
+    c = load_case(name);
     run_case(c);
     measured = 0;
     for (int s = 2; s < c.sends.size(); s += 3)
       if (out_first[s] >= 0 && !in_gapped[s] && last_cry_low < in_first[s])
         measured++;
-    $display("FIGURE follow_stalls_measured_sends %0d", measured);
+    $display("FIGURE %s_measured_sends %0d", name, measured);
     if (measured != c.sends.size() / 3)
       fail($sformatf("%s: %0d of %0d continuing sends were held to the first-beat bound", c.name, measured,
                      c.sends.size() / 3));
@@ -3319,7 +3323,7 @@ module tso_tb;
   endtask
 
   // one process a test, so that no simulator function grows too large
-  string test_names [44] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
+  string test_names [45] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
                               "fabric_reset", "random", "tls_rate", "psp_rate", "bank_rate", "rates",
                               "bank_mix", "ctx_host", "tls_follow", "ctx_reset", "tls_between", "resync_gap",
                               "tls_pause", "follow_queued", "resync_host", "first_idle", "tls_host",
@@ -3327,7 +3331,7 @@ module tso_tb;
                               "resync_wait", "long_follow", "wait_idle", "tls_multi_rate", "short_pairs",
                               "resync_pairs", "tls_plain_zeros", "tls_plain_small", "tls_plain_headers",
                               "tls_plain_pairs", "tls_early_record", "long_seq",
-                              "long_seq_tls", "bank_burst"};
+                              "long_seq_tls", "bank_burst", "long_seq_set"};
   int    test_code = 0;
   int    test_seed = 1;
   bit    test_finished = 0;
@@ -3376,6 +3380,7 @@ module tso_tb;
   initial begin wait (test_code == 42); test_long_follow("long_seq"); test_finished = 1; end
   initial begin wait (test_code == 43); test_long_follow("long_seq_tls"); test_finished = 1; end
   initial begin wait (test_code == 44); test_bank_burst(); test_finished = 1; end
+  initial begin wait (test_code == 45); test_long_follow("long_seq_set"); test_finished = 1; end
 
   initial begin
     int seed;
