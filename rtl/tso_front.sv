@@ -73,6 +73,7 @@ module tso_front #(
   logic                  start_late;
   logic                  d_late;
   logic                  d_wait;
+  logic                  d_pause;
   logic [31:0]           late_seq;
   logic                  late_valid;
   logic                  late_continues;
@@ -379,6 +380,7 @@ module tso_front #(
     .start_late   (start_late),
     .d_late       (d_late),
     .d_wait       (d_wait),
+    .d_pause      (d_pause),
     .late_seq     (late_seq),
     .late_valid   (late_valid),
     .late_continues (late_continues),
@@ -554,14 +556,15 @@ module tso_front #(
   // A new TLS send that reads its context from the bank is cleared as the word is read, by the tracker's
   // rule: it starts past a record header, in a record that ends at or after its last byte. The compare
   // sits behind the bank output and is registered, so the ingress sees it two cycles after the first beat.
-  // A send that waits in decode for its second beat has lost the bank word by then and is not cleared here.
+  // The compare is made in the first decode cycle that has the sequence number, and a send that waits in
+  // decode for its second beat has lost the bank word by then, so it is not cleared here.
   assign ctx_room = {3'd0, ctx_word[63:48]} + 19'd5 - {4'd0, ctx_word[78:64]} - {2'd0, d_desc[54:38]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ctx_clear <= 1'b0;
     end else begin
-      ctx_clear <= d_valid & ~d_wait & ~d_held & d_keep & (d_desc[23:22] == MODE_TLS) & ~|d_hit & ~d_queued &
+      ctx_clear <= d_valid & ~d_pause & ~d_held & d_keep & (d_desc[23:22] == MODE_TLS) & ~|d_hit & ~d_queued &
                    (decode_seq == ctx_word[31:0]) & (ctx_word[78:64] >= 15'd5) & ~ctx_room[18];
     end
   end

@@ -83,6 +83,7 @@ module tso_ingress #(
   output logic                       start_late,
   output logic                       d_late,
   output logic                       d_wait,
+  output logic                       d_pause,
   output logic [31:0]                late_seq,
   output logic                       late_valid,
   output logic                       late_continues,
@@ -319,6 +320,15 @@ module tso_ingress #(
   logic               parent_follow;
   logic               parent_new;
   logic [31:0]        parent_next;
+  logic               parent_others;
+  logic               late_open;
+  logic               late_freed;
+  logic               late_wait;
+  logic               late_hold;
+  logic               d_resync;
+  logic               resync_now;
+  logic               busy_other;
+  logic               relookup;
   logic               hit_any;
   logic               to_queue;
   logic               beat_payload;
@@ -541,10 +551,9 @@ module tso_ingress #(
   assign seq_at = 8'd38 + {4'd0, vlan, 2'd0} + (ipv6 ? 8'd20 : 8'd0) + ((mode == MODE_PSP) ? 8'd8 : 8'd0);
   assign seq_later = ipv6 & ((vlan != 2'd0) | (mode == MODE_PSP));
 
-  // A send whose sequence number lies in its second beat also starts from its first beat and takes the
-  // number in decode (below), unless it is a TLS send that may wait for its resync set, whose check needs
-  // the number. This is decided from the send's registers, so the port stays out of it.
-  assign late_alone = seq_later & ~cur_unless;
+  // A send whose sequence number lies in its second beat starts from its first beat and takes the number
+  // in decode (below). A TLS send that may wait for its resync set waits there.
+  assign late_alone = seq_later;
 
   always_comb begin
     seq = '0;
@@ -594,7 +603,7 @@ module tso_ingress #(
   assign start_seq = cur_invalid ? 32'd0 : seq;
   assign read_en = start & keep & ~hit_any;
   assign read_flow = flow;
-  assign lookup_en = start & keep & (mode == MODE_TLS);
+  assign lookup_en = (start & keep & (mode == MODE_TLS)) | relookup;
 
   always_comb begin
     start_slot = '0;
@@ -608,7 +617,8 @@ module tso_ingress #(
   // A send started from its first beat whose sequence number lies in its second stays in decode until that
   // beat is in the input register, where stage 2 takes the number.
   assign start_late = cur_long & in_first & seq_later;
-  assign d_wait = d_valid & d_late & upper_wait & ~in_valid;
+  assign d_pause = d_valid & d_late & upper_wait & ~in_valid;
+  assign d_wait = d_pause | resync_now;
   assign late_seq = seq;
 
   // Such a send's slot takes its next sequence number and its resync check a cycle after allocation. The
@@ -618,6 +628,7 @@ module tso_ingress #(
     if (start) begin
       parent_follow <= |later_hit;
       parent_new <= |(later_hit & slot_new);
+      parent_others <= |(later_writers & ~later_hit);
       parent_next <= '0;
       for (int s = 0; s < SLOTS; s++) begin
         if (later_hit[s]) begin
@@ -630,6 +641,35 @@ module tso_ingress #(
   assign late_valid = d_valid & d_late & d_keep & upper_wait & in_valid;
   assign late_continues = parent_follow & (seq == parent_next);
   assign late_new = late_continues & parent_new;
+
+  // resync wait in decode
+  // A TLS send of this kind whose set had a writer as its first beat was taken is checked as its number
+  // arrives, by the rule of the resync check below with the slots as they stood at the start. If it must
+  // wait, it stays in decode with the port held until no other send of its set may write entries, and
+  // then looks up its set again, since the lookup at the start may have missed entries written since.
+  assign late_freed = late_continues & (parent_new | ~parent_others);
+  assign late_wait = cur_unless & ~late_freed;
+
+  always_comb begin
+    busy_other = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_writer[s] && slot_flow[s][7:0] == d_desc[7:0] && d_slot != SLOT_BITS'(s)) begin
+        busy_other = 1'b1;
+      end
+    end
+  end
+
+  assign resync_now = d_valid & d_late & d_keep & ((upper_wait & in_valid & late_wait) | d_resync);
+  assign late_hold = resync_now & busy_other;
+  assign relookup = resync_now & ~busy_other;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      d_resync <= 1'b0;
+    end else begin
+      d_resync <= late_hold;
+    end
+  end
 
   // decode stage
   always_ff @(posedge clk) begin
@@ -1067,6 +1107,9 @@ module tso_ingress #(
   // second_starts, set from the port, can't leave it out.
   assign first_alone = in_valid & in_first & late_alone;
   assign port_starts = second_starts & ~early_start & ~first_alone;
+
+  // the second beat of a send started from its first beat that may wait for its resync set
+  assign late_open = cur_unless & (first_alone | d_pause);
   assign taking_start = taking & (expect_first ? (port_hlen <= 8'd64) : port_starts);
 
   always_ff @(posedge clk) begin
@@ -1082,7 +1125,7 @@ module tso_ingress #(
   // Resync check: a TLS send waits before decode while its resync set has a send that may still write
   // entries, unless it continues the newest send of its flow and that send is new, or is the only one of
   // the set that may write. It is decided as the starting beat is taken, so that the port is held for the
-  // beat after it. Queued writes need no wait, because the lookup reads them from the write queue.
+  // beat after it. A send started from its first beat without its number waits in decode instead (above). Queued writes need no wait, because the lookup reads them from the write queue.
   // Every compare is made for a first beat and for the second beat of a longer template, and
   // expect_first selects afterwards.
 
@@ -1209,7 +1252,7 @@ module tso_ingress #(
   end
 
   assign resync_hold = resync_wait & set_busy;
-  assign hold_now = resync_wait & ~beat_start;
+  assign hold_now = (resync_wait & ~beat_start) | late_hold;
 
   // Admission of the beat after this one. Each case of the beat on the port is decided first, and the
   // count and compares of that beat select one at the end.
@@ -1326,7 +1369,7 @@ module tso_ingress #(
   // template alone takes no room in the queue
   assign first_more = (room_one | (room_none & |port_hlen[7:6])) & ~hold_now &
                       (~((port_hlen <= 8'd64) & first_unless) | first_freed);
-  assign later_unfreed = room_one & ~hold_now & ~(port_starts & later_unless);
+  assign later_unfreed = room_one & ~hold_now & ~(port_starts & later_unless) & ~late_open;
 
   // A send's last beat taken, for each count of the beat. The beat after a TLS send's starting beat waits
   // when that beat is also its last. A TLS send right behind it would have overwritten the resync result
@@ -1340,7 +1383,7 @@ module tso_ingress #(
   always_comb begin
     for (int n = 0; n < 4; n++) begin
       last_ready[n] = room_one & ~hold_now & free_none & (reserved | cpl_credit) & settled & blind &
-                      ~(port_starts & (mode == MODE_TLS)) & last_by_count[held_pick][n];
+                      ~((port_starts | late_open) & (mode == MODE_TLS)) & last_by_count[held_pick][n];
     end
   end
 
@@ -1355,8 +1398,9 @@ module tso_ingress #(
   assign counted = taking & ~expect_first & dma_tlast & ~clean_now;
   assign ready_counted = (~port_count[0] & last_ready[0]) | (port_count[0] & ~port_count[1] & last_ready[1]) |
                          (port_count[1] & ~port_count[2] & last_ready[2]) | (port_count[2] & last_ready[3]);
-  assign later_gate = taking & ~expect_first & ~dma_tlast & room_one & ~hold_now & ~(beat_start & keep) &
-                      (|(later_hit & slot_new) | (~|(later_writers & ~later_hit) & ~later_beside));
+  assign later_gate = taking & ~expect_first & ~dma_tlast & room_one & ~hold_now & ~d_pause &
+                      ~(beat_start & keep & ~first_alone) &
+                      (|(later_hit & slot_new) | (~|(later_writers & ~later_hit) & ~(later_beside & ~first_alone)));
   assign ready_next = (counted ? ready_counted : ready_other) | (later_gate & |(later_hit & later_equal));
 
   always_ff @(posedge clk) begin

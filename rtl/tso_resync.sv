@@ -237,8 +237,8 @@ module tso_resync (
   // compare a cycle after the read
   // The entries and the key are registered first, because the compare on the macros' read data does not
   // fit in the read cycle. Only stage 4 reads the result, a cycle after it is registered. A send that
-  // waits in decode keeps its entries, and its key is taken as it leaves. It waits only when its set has
-  // no send that may still write entries, and no other lookup comes meanwhile.
+  // waits in decode keeps its entries, and its key is taken as it leaves. One that waits for its set
+  // looks up again in its last cycle there, which replaces the entries, and no other lookup comes meanwhile.
   assign compare_next = (lookup_q | compare_wait) & ~lookup_hold;
 
   always_ff @(posedge clk) begin
