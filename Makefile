@@ -261,8 +261,10 @@ endef
 # long_seq does the same for templates whose sequence number lies in their second beat, behind sends of one
 # segment and of several. long_seq_tls does so for TLS sends of those templates, new sends and
 # retransmissions that hit or miss, and also runs sends that pause after their first beat and first sends
-# that wait for their resync set. In wait_idle each retransmission waits for its resync set with its source idle
-# after the first beat, and must still meet the first-beat bound. tls_multi_rate takes TLS sends of three segments, each behind a
+# that wait for their resync set. long_seq_flow puts such TLS sends right behind a send of their own flow
+# in another layout, or of another flow of their resync set, retransmissions among them. In wait_idle
+# each retransmission waits for its resync set with its source idle after the first beat, and must still
+# meet the first-beat bound. tls_multi_rate takes TLS sends of three segments, each behind a
 # one-beat send, at one beat per cycle. short_multi and short_pairs put one-beat sends right behind plain
 # sends of three to five short segments. resync_pairs puts multi-segment TLS sends behind 64-byte
 # templates three to five cycles after a one-segment send of their resync set, and each must keep one
@@ -272,7 +274,7 @@ endef
 # cycle while the back end is behind
 PROBE_RUNS := one_beat ctx_host ctx_reset tls_follow tls_between tls_host resync_gap tls_pause \
   follow_queued resync_host paused_input multi_stream one_multi first_idle resync_wait long_follow wait_idle \
-  tls_multi_rate short_multi short_pairs resync_pairs tls_early_record long_seq long_seq_tls bank_burst
+  tls_multi_rate short_multi short_pairs resync_pairs tls_early_record long_seq long_seq_tls long_seq_flow bank_burst
 
 bench-probes:
 	$(call bench_build,build/bench/probes,-DTSO_TB_PROBES)
@@ -288,7 +290,7 @@ bench-probes:
 # values. tls_plain_zeros, tls_plain_small and tls_plain_headers take such sends of 2 to 16 beats in
 # records of 1,000 to 32,762 bytes, about half of them with a record start, and tls_plain_pairs puts
 # one-beat plain sends behind TLS sends of three segments. long_seq_set leaves an idle output cycle
-# ahead of TLS sends over IPv6 with VLAN tags right behind a send of their resync set with no backlog
+# ahead of a TLS send with a 128-byte template right behind a one-segment TLS send of its flow
 MISS_RUNS := tls_plain_rate tls_plain_zeros tls_plain_small tls_plain_headers tls_plain_pairs long_seq_set
 
 .PHONY: bench-misses

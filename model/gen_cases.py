@@ -2584,6 +2584,87 @@ def case_long_seq_psp():
     return case
 
 
+def case_long_seq_flow():
+    # Turns on 24 TLS flows, each after an idle spell, whose sends lie right behind a send of their resync
+    # set. The flow's first send of each turn has a random layout and template, and the send behind it is
+    # over IPv6 with one or two VLAN tags, with a template of up to 127 bytes, so that its sequence number
+    # lies in its second beat and its payload starts there. In the first turn it continues the first send,
+    # and in the second it does so with its source idle for one to four cycles after its first beat. The
+    # third and fourth put a retransmission that hits an entry the send ahead writes, and one that misses,
+    # right behind a long new send of the flow, and the fifth a new send of another flow of the set behind
+    # such a send, and that flow's next new send right behind it. Only the continuing sends without a pause
+    # are checked for an idle output cycle ahead of them.
+    case = Case("long_seq_flow", 53, junk=True)
+    rng = case.rng
+
+    def layered(number):
+        return Flow(case, number, MODE_TLS, vlan=rng.randint(1, 2), ipv6=True, mss=rng.randint(500, 1460),
+                    options="none", key_index=0x100 + number % 256, record=(0, 0, 7),
+                    records=lambda r: r.randint(1000, 3000))
+
+    # other layouts of the same flow, whose contexts are never used
+    shapes = [Flow(case, 1700 + k, MODE_TLS, vlan=vlan, ipv6=ipv6, options="none")
+              for k, (vlan, ipv6) in enumerate([(0, False), (1, False), (2, False), (0, True), (1, True), (2, True)])]
+
+    def reshape(flow, shape):
+        for name in ("tags", "ipv6", "source_ip", "destination_ip"):
+            setattr(flow, name, getattr(shape, name))
+
+    def length(flow):
+        return rng.randint(54 + 4 * len(flow.tags) + 20 * flow.ipv6, 127)
+
+    def first_send(flow, plen, layout):
+        kept = Flow.__new__(Flow)
+        reshape(kept, flow)
+        reshape(flow, layout)
+        case.send(flow, plen, template_length=length(flow))
+        reshape(flow, kept)
+
+    def written_target(flow):
+        low = (flow.history[-1][0] - flow.stream.start) & MASK32
+        high = (flow.history[-1][0] + flow.history[-1][1] - flow.stream.start) & MASK32
+        written = [(start, size) for start, size in flow.stream.records if low <= start + 4 < high]
+        start, size = written[-1]
+        return (flow.stream.start + rng.randrange(max(start, low), min(start + size + 5, high))) & MASK32
+
+    flows = [layered(1301 + 2 * k) for k in range(24)]
+    others = [layered(flow.number + 256) for flow in flows]
+    for flow, other in zip(flows, others):
+        case.gap(64)
+        first_send(flow, rng.randint(100, min(1000, flow.mss)), rng.choice(shapes))
+        result = case.send(flow, rng.randint(2000, 9000), template_length=length(flow))
+        assert result.status == STATUS_SENT and not result.retransmission
+
+        case.gap(64)
+        first_send(flow, rng.randint(100, min(1000, flow.mss)), rng.choice(shapes))
+        case.gap(0)
+        case.pause(rng.randint(1, 4))
+        case.send(flow, rng.randint(2000, 9000), template_length=length(flow))
+
+        case.gap(64)
+        case.send(flow, rng.randint(3000, 6000), template_length=length(flow))
+        target = written_target(flow)
+        case.gap(0)
+        result = case.send(flow, rng.randint(100, 1500), seq=target, template_length=length(flow))
+        assert result.status == STATUS_SENT and result.retransmission
+
+        case.gap(64)
+        case.send(flow, rng.randint(3000, 6000), template_length=length(flow))
+        case.gap(0)
+        plen = rng.randint(100, 1500)
+        result = case.send(flow, plen, seq=(flow.stream.start - rng.randint(plen, 9000)) & MASK32, creq=True,
+                           payload=rng.randbytes(plen), template_length=length(flow))
+        assert result.status == STATUS_RESYNC_MISS
+
+        case.gap(64)
+        case.send(flow, rng.randint(3000, 6000), template_length=length(flow))
+        case.gap(0)
+        case.send(other, rng.randint(100, 1000), template_length=length(other))
+        result = case.send(other, rng.randint(2000, 6000), template_length=length(other))
+        assert result.status == STATUS_SENT and not result.retransmission
+    return case
+
+
 def case_tls_host():
     # A new TLS send in records of a few bytes, which hold the tracker back, and the next new send of its
     # flow right behind it, which starts from the record state that the first one left. The host rewrites
@@ -3198,6 +3279,7 @@ CASES = [
     case_long_seq_tls,
     case_long_seq_psp,
     case_long_seq_set,
+    case_long_seq_flow,
 ]
 
 
