@@ -47,80 +47,64 @@ no such writer needs no wait whatever its number.
 Mend
 ----
 
-The mend is a candidate for the next freeze and is not in the RTL, which
-stays the freeze of 0588554 that sign-off run 59 laid out. It is kept as
-``long_seq_tls_candidate.patch``, which applies to 2812845 and holds the
-RTL, bench, case generator and Makefile changes. The case files it needs are
-written by ``python3 model/gen_cases.py`` after the patch is applied. With
-the patch, a TLS send whose number lies in its second beat starts from its first beat
-when its set had no writer as that beat was taken. The ingress registers
-``first_unless`` beside ``cur_alone`` as ``cur_unless``, and ``late_alone``
-takes it, so the start is decided from registers. The send is then treated as
-a late plain send was before, and the parts above take the number from the
-second beat (``tso_ingress.sv``, ``tso_front.sv``, ``tso_resync.sv``,
-``tso_slot.sv``):
-
-- The resync compare takes its key as the send leaves decode, and keeps its
-  entries while the send waits for a second beat that the source holds back.
-- The context clear compares the second beat's number, and is left out when
-  the send waited, since the bank word has gone.
-- The slot writes the next sequence number and the follow flag in the cycle
-  the number arrives, and sets ``continues`` and ``predicted`` from a compare
-  with the flow's newest send as it stood at the start. That send's slot may
-  have gone to the new send.
-- A first-beat start clears ``second_starts``. In its own cycle the
-  register-only ``first_alone`` keeps the second beat from being checked as a
-  starting beat and from holding the port.
-
-A send whose set has a writer still starts with its second beat.
+The RTL now starts every send whose sequence number lies in its second beat
+from its first beat, TLS sends included. It holds the candidate of
+``long_seq_tls_candidate.patch`` (which applies to 2812845) and extends it to
+a send whose resync set had a writer as its first beat was taken. Such a send
+is checked as its number arrives in the input register, by the rule of the
+resync check, against the slots as they stood at its start. The ingress
+registers ``parent_others`` beside ``parent_follow``, ``parent_new`` and
+``parent_next`` for this. A send that must wait stays in decode
+(``resync_now`` in ``d_wait``), holds the port while another send of its set
+may still write entries, and looks its set up again (``relookup``) in the
+cycle in which a start after the wait would have made the lookup before. The
+compare then takes the new entries, and the send leaves decode in the cycle
+after, as it would have after such a start. For the beat after the second
+one, the port compare that frees a starting beat from its wait
+(``later_gate``) serves this send too, and ``late_open`` holds that beat
+otherwise. The beat after a second beat that is also the last is held as
+after a TLS starting beat. A send whose source pauses after its first beat is
+never freed at the port and loses at most that one input cycle. The context
+clear is made in the first decode cycle that has the number
+(``d_pause`` instead of ``d_wait``), so a send that waits for its set is still
+cleared.
 
 Results
 -------
 
-With the patch, ``long_seq_tls`` also holds turns on eight more flows of these layouts and
-a group of sends that wait for their resync set (``gen_cases.py``). The idle
-output check applies to 52 of its sends. The figures for 0588554's RTL come
-from a run with the bench's failure limit lifted.
+The idle output checks of the bench, with the figures for 0588554's RTL from
+a run with the bench's failure limit lifted:
 
-======================================================= ========== ========
-Sends after an idle output cycle                         0588554    patch
-======================================================= ========== ========
-TLS sends right behind a plain send (pairs)              23 of 40   0 of 40
-New TLS sends right behind a plain send (turns)          2 of 8     0 of 8
-Retransmissions that hit, right behind a plain send      3 of 4     0 of 4
-``long_seq_tls`` verdict                                 FAIL       PASS
-``long_seq_set``, new sends right behind a new send of   2 of 40    18 of 40
-their flow after an idle spell
-======================================================= ========== ========
+================================================== ========== ========= ========
+Sends after an idle output cycle                    0588554    patch     RTL now
+================================================== ========== ========= ========
+``long_seq_tls``, 52 checked sends                  28         0         0
+``long_seq_set``, 40 checked sends                  2          18        1
+``long_seq_flow``, 48 checked sends                 34         --        0
+================================================== ========== ========= ========
 
-The new listed miss ``long_seq_set`` shows the part left open. Its second send
-has a writer in its set, the send ahead of it, and starts with its second beat
-on both RTLs. On 0588554's RTL the send ahead started a cycle late too, which
-hid most of the idle cycles, so more of them show with the mend.
+``long_seq_flow`` is new. It puts such TLS sends over IPv6 with one or two
+VLAN tags, with templates of up to 127 bytes, right behind a send of their
+set after an idle spell, in five turns on each of 24 flows. The checked sends
+continue a first send of their flow in a random layout, or a new send of
+another flow of the set that itself waited for the set. The turns also hold a
+retransmission that hits an entry of the long new send ahead of it, one that
+misses, and a continuing send whose source idles after its first beat. The
+worst first output beat of the run is 13 cycles after the first input beat.
+Two faults in copies of the RTL, not kept, fail it. Without the second lookup
+the retransmissions that wait give wrong completions and data, and miss the
+first-beat bound (81 cycles for one send). Without the decode wait the
+retransmissions that hit right behind a send of their flow give wrong data.
+Both runs report 20 failures.
 
-On the patched tree, ``make bench-probes`` (25 runs, ``long_seq_tls`` among
-them, which moves there from ``make bench-misses``), ``make bench-rates`` at
-6, 8 and 12 slots, the model tests and the four-state check pass. Sign-off's bench, coverage and mutants pass (``make bench-signoff``), and
-the default draw catches 29 of 30 mutants and 16 of 20 in control, with the
-survivors of 0588554's draw. A first draw, before ``follow_late`` was added,
-caught 15 of 20 in control, the fifth survivor being ``d_keep`` stuck at 0 in
-``late_valid``, which drops the slot's late write. ``follow_late`` fails with
-that fault (two sends at 15 cycles against 14) and passes on both RTLs. The rate figures
-are those of 0588554 (77, 78 and 80 for one-beat and two-beat sends in turn in
-one bank, 51, 51 and 52 for one-beat sends in one bank).
-
-With the patch, the sign-off bench's ``tls_follow`` run also takes ``follow_late``, the
-``follow_stalls`` pattern with the continued flow over IPv6 with a VLAN tag.
-Its new send starts from its first beat, and the send that continues it, right
-behind a send of the set whose short records stall the tracker, must not wait
-and is held to the first-beat bound.
-
-Three hand-made faults in copies of the mend were run on ``long_seq_tls``. A
-compare that does not wait for a paused send's key failed on data, and a
-lookup keyed by the decode register failed on completions and the first-beat
-bound. A slot that never sets the follow flag passed ``long_seq_tls``, because
-the sends it delays are not checked for an idle cycle there, and gave 36 of 40
-idle cycles in ``long_seq_set`` against 18.
+The send left in ``long_seq_set`` (send 53) starts from its first beat and
+leaves decode on time. Its template has 128 bytes, so its first payload word
+lies in its third beat. Its first command reaches the assembly one cycle
+after the last beat of the one-segment TLS send of its flow ahead of it, and
+the output idles for that cycle. The cause was not traced further. A trial with
+templates of at most 127 bytes in that case, not kept, had no idle cycle
+(0 of 40, 1 on 0588554's RTL, 19 with the patch alone).
+``long_seq_set`` stays a listed miss.
 
 Timing
 ------
@@ -132,7 +116,7 @@ wait. The paths that grow are these:
 
 - ``port_starts`` replaces ``second_starts & ~early_start`` in
   ``taking_start``, ``later_unfreed`` and ``last_ready``, with one more input
-  from registers (``in_valid``, ``in_first``, the layout and ``cur_unless``).
+  from registers (``in_valid``, ``in_first`` and the layout).
   It meets the port terms in the same gates as before.
 - ``second_starts`` is cleared by ``start`` instead of ``early_start``, so
   ``beat_start`` reaches its D input.
@@ -144,6 +128,20 @@ wait. The paths that grow are these:
 - ``slot_next``, ``follow``, ``continues`` and ``predicted`` gain a write
   enable from ``late_valid`` and the decode slot.
 - The resync compare enable gains ``compare_wait`` and the decode wait.
+
+The decode wait adds these, all from registers:
+
+- ``hold_now`` takes ``late_hold``, which comes from a 32-bit compare of the
+  second beat's number, through the offset select, with ``parent_next``, and
+  from the set's writers other than the send's own slot. It reaches
+  ``ready_q`` through the ready terms of every case, ahead of the port terms.
+- ``d_wait`` takes the same decision, and with it ``e2_valid``, ``d_valid``,
+  ``read_kept`` and the resync compare enable.
+- ``lookup_en`` is or-ed with ``relookup``, which reaches the resync banks and
+  the write queue's drain.
+- ``later_unfreed`` and ``last_ready`` take ``late_open``, and ``later_gate``
+  takes ``d_pause`` and ``first_alone``, all on their register side. The port
+  compare into ``ready_q`` is unchanged.
 
 The tracker's loop is not touched.
 
@@ -170,3 +168,5 @@ The detailed router left no fault, and eqcheck proved each round's netlist
 equal to the patched RTL. The patch therefore closes at 0.98 ns by the
 router's figures but leaves the clock raise with almost no setup margin, and a
 freeze with it needs the whole sign-off of both revisions.
+The extension of the mend to sends whose set has a writer has not been laid
+out or synthesized.

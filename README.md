@@ -31,12 +31,12 @@ misses and hold below a margin of 10 ps. Listed misses stand (`make
 bench-misses`): TLS sends whose records hold zeros, small values or copies of a
 short record header run below one beat per cycle (`tls_plain_rate`,
 `tls_plain_zeros`, `tls_plain_small`, `tls_plain_headers`, `tls_plain_pairs`),
-and TLS sends over IPv6 with VLAN tags right behind a send with no backlog
-follow an idle output cycle (`long_seq_tls`). A candidate mend of the first,
-which applies to 4fe5bcc, is kept out of the RTL
-(`runs/admission_clear_at_decode.patch`, `runs/signoff_run55.rst`), and so is
-a candidate mend of the second for sends whose resync set has no writer
-(`runs/long_seq_tls_candidate.patch`, `runs/long_seq_tls.rst`). Every open
+and a TLS send with a 128-byte template right behind a one-segment TLS send
+of its flow follows an idle output cycle (`long_seq_set`). A candidate mend of
+the first, which applies to 4fe5bcc, is kept out of the RTL
+(`runs/admission_clear_at_decode.patch`, `runs/signoff_run55.rst`). The RTL
+starts TLS sends whose sequence number lies in their second beat from their
+first beat (`runs/long_seq_tls.rst`), and has not been laid out since. Every open
 item stands in `signoff/pending`, and no release has been tagged.
 
 ## Targets and results
@@ -56,7 +56,7 @@ estimates.
 | 64 KB PSP send, first input beat to last output beat | at most 1,160 cycles | 1,141 | run 59, 2812845 |
 | First output beat after a send's first input beat | at most 14 cycles | 9 by sign-off's figure; at most 13 in `make bench-probes` (sends that wait for their resync set, and retransmissions that wait for it with the source idle after the first beat, `wait_idle`), 9 with the source idle after the first beat (`first_idle`) and 11 in bursts of one context bank (`bank_burst`); a send that waits for an earlier TLS send of its resync set in the record tracker comes one cycle later for each record-boundary stall of that send, and can exceed the bound (open) | run 59, 2812845; `make bench-probes` in the CI trial of c855831 |
 | One beat per cycle out | sustained, `SEND_SLOTS` 6 to 12 | 100 output beats per 100 cycles in every rate run of the sign-off bench and of `make bench-probes`, and at 6, 8 and 12 slots in the rate runs; 51 to 52 for one-beat sends that all use one context bank and 77 to 80 for one-beat and two-beat sends alternating in one bank, the single-port bound (open); 40 and 75 for TLS sends of two and three beats whose records hold zeros, 88 and 91 for small values, 91.4 to 100, 95.3 to 100 and 98.0 to 100 for sends of 4, 8 and 16 beats in records of 1,000 bytes or more that hold zeros, small values or copies of a short record header, and an idle cycle ahead of TLS sends over IPv6 with VLAN tags behind a send with no backlog (open) | run 59, 2812845; `make bench-probes` and `bench-rates` in the CI trial of c855831; `make bench-misses` on 0588554 |
-| Listed misses | none | `tls_plain_rate`, `tls_plain_zeros`, `tls_plain_small`, `tls_plain_headers`, `tls_plain_pairs`, `long_seq_tls` (`make bench-misses`, open, `signoff/pending`) | 0588554 |
+| Listed misses | none | `tls_plain_rate`, `tls_plain_zeros`, `tls_plain_small`, `tls_plain_headers`, `tls_plain_pairs`, `long_seq_set` (`make bench-misses`, open, `signoff/pending`) | 0588554 |
 | Cells | about 50,000 in the plan; derived by unit in the specification's Size section | 117,805 synthesized cells by sign-off's count, 145,732 logic cells placed | run 59, 2812845 |
 | Utilization | 52% at the start | 52.1% at the freeze of the outline; 63.2% routed | run 16; run 59, 2812845 |
 | Core clock, base | 980 ps | sign-off: setup +35.4 ps slow, +248.1 ps fast; hold +11.4 ps slow, +2.6 ps fast | run 59, 2812845 |
@@ -100,7 +100,7 @@ placement of run 30.
 | `make handoff` | the hand-off views of each revision (GDS, LEF abstract, gate netlist, timing models and extracted wires at SS and FF, mode SDCs) from its final database into `build/handoff/`, each checked as it is written; the views are built, not committed, and the integration notes describe them |
 | `make signoff` | the layout rebuilt where needed, then one after the other: the base's whole sign-off run and the own checks of its final netlist and layout, then the ECO rounds with the whole sign-off run and own check of `tso_eco`; `SIGNOFF_JOBS` (8) sets each run's jobs, and the two runs side by side ran a 47 GB machine out of memory |
 | `make bench-probes`, `bench-rates` | the bench with the context pipeline's collision and host-access probes, a core reset against the write-back queue, the resync write queue's fill, the tracker's record state between two sends of a flow with a send or a host write of another flow between them (`tls_between`, `tls_host`), TLS sends that pause after their first beat (`resync_gap`, `tls_pause`), new TLS sends that continue a send whose slot has just been released (`follow_queued`), RS_CMD accesses timed beside a long TLS send of short records (`resync_host`), a send taken behind a multi-segment send whose source pauses (`paused_input`), streams in which every send must follow the one before without an idle output cycle (`multi_stream`, `one_multi`, `long_follow`, `long_seq`, `tls_multi_rate`, `short_multi`, `short_pairs`, `tls_early_record`), TLS sends that wait for their resync set and must not pause once started (`resync_wait`, `resync_pairs`), and the first-beat bound for sends whose source idles after their first beat (`first_idle`, `wait_idle`) and for bursts of one-beat sends in one context bank (`bank_burst`), all in `make test`; and the rate runs at 6, 8 and 12 send slots |
-| `make bench-misses` | the listed misses, traffic within the specification that the RTL fails (outside `make test`): `tls_plain_rate` (40 and 75 output beats per 100 cycles for 2- and 3-beat TLS sends of zero bodies, 88 and 91 for small values), `tls_plain_zeros`, `tls_plain_small` and `tls_plain_headers` (the same for sends of 2 to 16 beats in records of 1,000 to 32,762 bytes, up to 6 idle cycles behind a send whose record start lies in its last eight words), `tls_plain_pairs` (one-beat plain sends behind three-segment TLS sends) and `long_seq_tls` (TLS sends over IPv6 with VLAN tags after an idle output cycle behind a send with no backlog) |
+| `make bench-misses` | the listed misses, traffic within the specification that the RTL fails (outside `make test`): `tls_plain_rate` (40 and 75 output beats per 100 cycles for 2- and 3-beat TLS sends of zero bodies, 88 and 91 for small values), `tls_plain_zeros`, `tls_plain_small` and `tls_plain_headers` (the same for sends of 2 to 16 beats in records of 1,000 to 32,762 bytes, up to 6 idle cycles behind a send whose record start lies in its last eight words), `tls_plain_pairs` (one-beat plain sends behind three-segment TLS sends) and `long_seq_set` (a TLS send with a 128-byte template after an idle output cycle behind a one-segment TLS send of its flow) |
 | `make scan-enable-paths` | every endpoint that `scan_en` reaches in either clock domain, with its setup and hold check under the implementation constraints, on the global placement, failing on any endpoint without both (in `make test` through `make ci-flow`); `SCAN_ENABLE_DB=4_cts.odb SCAN_ENABLE_TREE=1` times the built tree |
 | `make pictures-routed` | the routed layout, its cells coloured by unit and the global route's overflow, into `doc/` |
 | `make unit-size` | synthesis with every module kept: registers, cells and area by unit, and the register groups of over 1,000 bits |
