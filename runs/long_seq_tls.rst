@@ -97,6 +97,16 @@ first-beat bound (81 cycles for one send). Without the decode wait the
 retransmissions that hit right behind a send of their flow give wrong data.
 Both runs report 20 failures.
 
+On the RTL now, ``make bench-probes`` (26 runs, ``long_seq_flow`` among them),
+``make bench-rates`` at 6, 8 and 12 slots, the model tests and the four-state
+check pass, and ``make bench-misses`` fails on its six runs, five of them with
+the figures of 0588554's RTL. Sign-off's lock, design, bench, coverage and
+mutants pass (``make bench-signoff``). Its default draw catches 29 of 30 and
+16 of 20 in control. One control survivor lies in the new logic: the own-slot
+compare of ``busy_other`` inverted, which keeps a waiting send in decode for
+good. It stops the engine in ``long_seq_flow`` (no progress after 6 of 264
+sends), a run that sign-off's bench does not make.
+
 The send left in ``long_seq_set`` (send 53) starts from its first beat and
 leaves decode on time. Its template has 128 bytes, so its first payload word
 lies in its third beat. Its first command reaches the assembly one cycle
