@@ -397,10 +397,9 @@ its template has 64 bytes or less.
 
 A longer template starts decode from its first beat alone, in the same cycle
 as a short template, when the port is ready for the second beat in the next
-cycle. A TLS send does so only when its sequence number lies in that beat
-(IPv4, IPv6 without VLAN tags) and it need not wait for its resync set (see
-Admission), because its resync check and lookup need the number at decode.
-Otherwise the first beat is kept in the decode template register. The send then
+cycle. A TLS send whose sequence number lies in that first beat (IPv4, IPv6
+without VLAN tags) does so only when it need not wait for its resync set (see
+Admission). Otherwise the first beat is kept in the decode template register. The send then
 starts with its second beat, or from the first beat alone once the port has been
 ready without the source offering a beat, which needs the sequence number in
 that beat.
@@ -411,10 +410,10 @@ stays in decode until the second beat is in the input register, where stage 2
 takes the number, so its first output beat comes at the same cycle as that of
 a short template unless the source pauses. The context bank word read at
 decode is kept for stage 2 in a register of its own while the send waits, and
-host reads and write-backs go on meanwhile. The send slot takes every send's
-sequence number at stage 4. Because such a send's next sequence number is not
-known at allocation, no later send is taken to continue it in the resync
-check, so a TLS send of its flow right behind it waits for its resync set.
+host reads and write-backs go on meanwhile. The send slot takes such a send's
+next sequence number in the cycle in which the number arrives, a cycle after
+allocation, so a TLS send of its flow right behind it can be taken to continue
+it in the resync check.
 
 If the second beat reaches the input register only as a send whose sequence
 number lies in its first beat enters stage 2 or later, the first segment goes
@@ -554,6 +553,17 @@ over 64 bytes whose sequence number lies in its first beat, the check is also
 made as that beat is taken, and a send that needs no wait starts from it (see
 Pipeline). The port is not held after that beat, and the second beat, when it
 starts the send, is checked again.
+
+A TLS send whose sequence number lies in its second beat starts from its first
+beat whatever its resync set holds. If the set had a send that may still write
+entries as that beat was taken, the check is made as the number reaches the
+input register, against the slots as they stood at the start. A send that
+must wait then stays in decode with the port held until no other send of its
+set may write entries, and looks its set up again in the cycle in which a
+start after the wait would have made the lookup. The compare takes the entries
+of that second lookup, and the send leaves decode in the cycle after. The
+context clear at decode compares the number in the first decode cycle that has
+it, so a send that waits for its set is still cleared there.
 
 Flow-context pipeline
 ---------------------
