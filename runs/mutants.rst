@@ -520,3 +520,18 @@ looked at.
 
 No bench file changed. The default draw on 8df1bbc (``make bench-signoff``)
 caught 29 of 30 and 16 of 20 in control, with the five survivors of run 58.
+
+Seed 3 on 9ababb3
+-----------------
+
+On 9ababb3, whose RTL starts TLS sends with the sequence number in the second
+beat from their first beat, the seed-3 draw (``signoff run signoff/tso.toml
+--only lock,design,bench,mutants --seed 3 -j 6`` on a clean clone) caught 25
+of 30 and 17 of 20 in control, as on the RTL of 0588554 with the bench of
+de2a048::
+
+    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The survivors of the draw of all logic are mutants 2, 4, 7, 13 and 29 of that
+section, and those in control are 91, 94 and 97. No survivor lies in the logic
+that the mend changed, and no survivor was traced again.
