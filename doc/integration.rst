@@ -109,20 +109,20 @@ Clocks
 ============ ====== ========================= ========= ====================== ======================
 Clock        Port   Functional period         Shift     Insertion, slow        Insertion, fast
 ============ ====== ========================= ========= ====================== ======================
-``clk``      clk    0.98 ns, 0.94 ns (ECO)    10 ns     278.5 to 347.5 ps      164.2 to 212.8 ps
-                                                        (mean 305.5)           (mean 183.4)
-``hclk``     hclk   2.0 ns                    10 ns     54.2 to 55.2 ps        32.0 to 33.0 ps
-                                                        (mean 54.8)            (mean 32.6)
+``clk``      clk    0.98 ns, 0.94 ns (ECO)    10 ns     295.8 to 357.3 ps      170.5 to 221.1 ps
+                                                        (mean 317.5)           (mean 191.7)
+``hclk``     hclk   2.0 ns                    10 ns     53.6 to 55.1 ps        31.3 to 32.9 ps
+                                                        (mean 54.4)            (mean 32.3)
 ============ ====== ========================= ========= ====================== ======================
 
 The clocks are asynchronous to each other. The insertion delay is the latest
 arrival of the rising edge at each register's clock pin, from the clock port
 with no driver, with the late derate of the sign-off constraints (1.05). It was
-measured on the base layout of sign-off run 58 (a clean clone of commit
-0588554, the RTL frozen there) with sign-off's extracted wires of each
+measured on the base layout of sign-off run 66 (a clean clone of commit
+9ababb3, the RTL frozen there) with sign-off's extracted wires of each
 corner, by ``scripts/check_clocks.tcl`` under ``tso_views.sdc``. The same
-measurement with the port driver of the functional constraints gives 29.7 ps
-more on ``clk`` at the slow corner and 11.3 ps more at the fast one. The
+measurement with the port driver of the functional constraints gives 28.8 ps
+more on ``clk`` at the slow corner and 11.1 ps more at the fast one. The
 memories' clock pins are not counted. The timing models carry their own
 clock-tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path``), which the
 top's timer adds to the arcs of the block. A top that balances its tree against
@@ -309,8 +309,10 @@ Throughput          One-beat sends of different flows that all use one context
                     its plaintext holds zeros, small values or copies of a
                     short record header (91.4 to 100, 95.3 to 100 and 98.0
                     to 100 output beats per 100 cycles), and TLS sends over
-                    IPv6 with VLAN tags can follow an idle cycle, as the
-                    interface document's Ordering and rates section says.
+                    a TLS send with a 128-byte template right behind a
+                    one-segment TLS send of its flow can follow an idle
+                    cycle, as the interface document's Ordering and rates
+                    section says.
 First beat          A TLS retransmission, or the first send of a flow whose
                     last send the engine no longer holds, that waits for an
                     earlier TLS send of its resync set in the record tracker
@@ -319,20 +321,22 @@ First beat          A TLS retransmission, or the first send of a flow whose
                     interface document's Ordering and rates section).
                     Otherwise it is met for every send whose first beat holds
                     its sequence number.
-Routing overflow    The global route of run 59 overflows by 2,839 tracks,
+Routing overflow    The global route of run 66 overflows by 3,528 tracks,
                     mostly at the north edge and at the pin edges of the
                     memories, and the detailed router leaves no fault.
-Cell count          117,829 cells in synthesis for the RTL frozen at 0588554
-                    (145,732 routed in run 59), against the plan's estimate of
+Cell count          121,532 cells in synthesis for the RTL frozen at 9ababb3
+                    (151,067 routed in run 66), against the plan's estimate of
                     about 50,000. The output buffer's metadata queue could be
                     a memory.
-Mutants             The default draw of run 59 caught 29 of 30, and 16 of 20
-                    control mutants. The four control survivors act on
-                    states that no bench run reached when probed, and the
+Mutants             The default draw of run 66 caught 29 of 30, and 16 of 20
+                    control mutants. Three control survivors act on states
+                    that no bench run reached when probed, the fourth was
+                    run by sign-off against one bench run only, and the
                     fifth changes only the cycle in which ``dma_tready``
                     rises inside a send. The seed-3 draw catches 25 of 30,
                     below the bar of 26.
-ECO revision        Round 1 repaired hold to a 10 ps margin with 32 buffers
-                    and 6 resized cells (38 of 145,756 instances), round 2
-                    found nothing in shift mode.
+ECO revision        Round 1 repaired hold to a 10 ps margin with 16 buffers
+                    and 2 resized cells (18 of 151,091 instances) and found
+                    no cell to change for setup, round 2 found nothing in
+                    shift mode.
 =================== ===============================================================

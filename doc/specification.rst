@@ -1157,8 +1157,13 @@ first beat unless it is TLS, a segment that starts at lane 0 of a word takes its
 record state as the word before leaves the tracker's loop, the command buffer
 has a fifth entry that only the straight path may take, and the tracker clears
 a TLS send once the rest of it holds no record start. Their sections describe
-each change. The RTL is frozen again at commit 0588554, whose synthesis gives
-117,829 cells, 34,706 of them registers. Its layout and the clock-raise
-revision on it pass the sign-off command at 0.98 ns and 0.94 ns and the
-project's own layout checks (run record Sign-off run 59).
+each change. The RTL was frozen again at commit 0588554, whose synthesis gave
+117,829 cells, 34,706 of them registers.
+
+After 0588554 a TLS send whose sequence number lies in its second beat starts
+decode from its first beat as other such sends do, and checks its resync set
+as the number arrives (Pipeline and Admission). The RTL is frozen again at
+commit 9ababb3, whose synthesis gives 121,532 cells by the sign-off command's
+count, 34,745 of them registers. Its layout passes the sign-off command at
+0.98 ns and the project's own layout checks (run record Sign-off run 66).
 The figures of the Size section's table are still those of 18d402c.

@@ -120,7 +120,22 @@ Run Stage reached                Slack 0.94  TNS     Hold     Overflow     Fault
 58  GDS, full sign-off           +7.3 ps     0       +3.9 ps  2,839 tracks 0        47,435 (63%)   ``signoff_run58.rst``
 59  GDS, full sign-off           +7.3 ps     0       +3.9 ps  2,839 tracks 0        47,435 (63%)   ``signoff_run59.rst``
 60  GDS, ECO, routed reports     -1.2 ps     -1 ps   +7.1 ps  --           0        --             ``long_seq_tls.rst``
+61  GDS, ECO, routed reports     +7.3 ps     0       +3.9 ps  2,839 tracks 0        --             ``signoff_run66.rst``
+62  GDS, ECO, routed reports     -1.2 ps     -1 ps   +7.1 ps  2,208 tracks 0        --             ``signoff_run66.rst``
+63  GDS, ECO, routed reports     -13.6 ps    -21 ps  +4.7 ps  2,723 tracks 0        --             ``tls_plain_rate.rst``
+64  GDS, ECO, routed reports     -56.9 ps    -163 ps +4.6 ps  1,937 tracks 0        --             ``tls_plain_rate.rst``
+65  GDS, ECO round 1             +3.1 ps     0       +6.7 ps  3,528 tracks 0        --             ``signoff_run66.rst``
+66  GDS, full sign-off           +3.1 ps     0       +6.7 ps  3,528 tracks 0        48,001 (64%)   ``signoff_run66.rst``
 === ============================ =========== ======= ======== ============ ======== ============== ==============================
+
+Runs 61 to 65 are layouts with eight threads a tool, each in a build folder
+of its own, on a replaced machine. Run 61 is 2812845's layout again, and its
+DEF and figures are run 58's, so the flow repeats on the new machine. Run 62
+is run 60 again, with the same figures. Run 63 is the candidate of
+``tls_plain_rate.rst`` on the RTL of 0588554, and run 64 that candidate merged
+with the RTL of 9ababb3, which missed 0.98 ns by 28.6 ps. Run 65 is 9ababb3,
+stopped during the proof of ECO round 1, and run 66 is ``make signoff`` on a
+clean clone of 9ababb3, whose layout is run 65's (``signoff_run66.rst``).
 
 Run 60 is a trial layout of the candidate mend in
 ``long_seq_tls_candidate.patch``, not in the RTL; its overflow and area were
