@@ -290,8 +290,11 @@ bench-probes:
 # values. tls_plain_zeros, tls_plain_small and tls_plain_headers take such sends of 2 to 16 beats in
 # records of 1,000 to 32,762 bytes, about half of them with a record start, and tls_plain_pairs puts
 # one-beat plain sends behind TLS sends of three segments. long_seq_set leaves an idle output cycle
-# ahead of a TLS send with a 128-byte template right behind a one-segment TLS send of its flow
-MISS_RUNS := tls_plain_rate tls_plain_zeros tls_plain_small tls_plain_headers tls_plain_pairs long_seq_set
+# ahead of a TLS send with a 128-byte template right behind a one-segment TLS send of its flow, and
+# long_seq_end puts TLS sends with 128-byte templates right behind one-segment TLS sends of their own
+# flow or of another in every layout, each to follow without an idle output cycle
+MISS_RUNS := tls_plain_rate tls_plain_zeros tls_plain_small tls_plain_headers tls_plain_pairs long_seq_set \
+  long_seq_end
 
 .PHONY: bench-misses
 bench-misses:

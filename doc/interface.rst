@@ -308,10 +308,11 @@ records of 1,000 bytes or more, they give 91.4 to 100, 95.3 to 100 and 98.0 to
 100 output beats per 100 cycles (``tls_plain_zeros``, ``tls_plain_small`` and
 ``tls_plain_headers``). A one-beat plain send behind a TLS send of three
 segments with random bodies can lose two cycles (``tls_plain_pairs``). A TLS
-send with a 128-byte template over IPv6 with VLAN tags, right behind a
-one-segment TLS send of its flow with no backlog, can follow an idle output
-cycle (``long_seq_set``). Until these are mended, the rates and limits
-above do not hold for such streams.
+send with a 128-byte template, right behind a one-segment TLS send with no
+backlog, can follow an idle output cycle (``long_seq_set``,
+``long_seq_end``), and trial traffic showed idle cycles of other causes ahead
+of a few TLS sends right behind a TLS send. Until these are mended, the rates
+and limits above do not hold for such streams.
 
 A TLS send that does not continue the sequence of the newest send of its flow,
 a retransmission or the first send of a flow whose last send the engine no

@@ -2561,6 +2561,34 @@ def case_long_seq_set():
     return case
 
 
+def case_long_seq_end():
+    # TLS sends with 128-byte templates, whose payload starts in their third beat, each right behind a
+    # one-segment TLS send after an idle spell, in turns over IPv4 and IPv6 with up to two VLAN tags. In
+    # every other group of six the send ahead is of the same flow, otherwise of another flow with a resync
+    # set of its own. Only the second send of each pair is checked for an idle output cycle.
+    case = Case("long_seq_end", 54, junk=True)
+    rng = case.rng
+    layouts = [(vlan, ipv6) for ipv6 in (False, True) for vlan in range(3)]
+    pairs = []
+    for k in range(96):
+        vlan, ipv6 = layouts[k % 6]
+        flow = Flow(case, 1301 + 2 * k, MODE_TLS, vlan=vlan, ipv6=ipv6, mss=rng.randint(500, 1460), options="none",
+                    key_index=0x200 + k, record=(0, 0, 7))
+        if (k // 6) % 2 == 0:
+            lead = flow
+        else:
+            lead = Flow(case, 1302 + 2 * k, MODE_TLS, vlan=rng.randint(0, 2), ipv6=rng.random() < 0.5,
+                        mss=rng.randint(500, 1460), options="none", key_index=0x280 + k, record=(0, 0, 7))
+        pairs.append((lead, flow))
+    for lead, flow in pairs:
+        shortest = 54 + 4 * len(lead.tags) + 20 * lead.ipv6
+        case.gap(64)
+        case.send(lead, rng.randint(100, min(1000, lead.mss)), template_length=rng.randint(shortest, 128))
+        result = case.send(flow, rng.randint(2000, 9000), template_length=128)
+        assert result.status == STATUS_SENT and not result.retransmission
+    return case
+
+
 def case_long_seq_psp():
     # Pairs as in long_seq_tls, each after an idle spell, whose second send is PSP over IPv6 with no VLAN tag
     # and a template of 82 to 128 bytes, so that its sequence number lies in its second beat
@@ -3280,6 +3308,7 @@ CASES = [
     case_long_seq_psp,
     case_long_seq_set,
     case_long_seq_flow,
+    case_long_seq_end,
 ]
 
 

@@ -1,5 +1,5 @@
-Candidate mend of the idle cycle ahead of TLS sends over IPv6 with VLAN tags
-============================================================================
+Idle cycle ahead of TLS sends over IPv6 with VLAN tags
+======================================================
 
 A TLS send over IPv6 with one or two VLAN tags has its template sequence
 number in its second beat. On the RTL of 0588554 such a send always started
@@ -178,5 +178,150 @@ The detailed router left no fault, and eqcheck proved each round's netlist
 equal to the patched RTL. The patch therefore closes at 0.98 ns by the
 router's figures but leaves the clock raise with almost no setup margin, and a
 freeze with it needs the whole sign-off of both revisions.
-The extension of the mend to sends whose set has a writer has not been laid
-out or synthesized.
+The whole mend, with its extension to sends whose set has a writer, is the
+freeze of 9ababb3, laid out and signed off by run 66 (``signoff_run66.rst``).
+
+
+The idle cycle left in ``long_seq_set``
+---------------------------------------
+
+Send 53 was traced cycle by cycle with a print module bound into the
+testbench, which was not kept. S is the cycle in which the send starts
+(26497). Send 52, the one-segment TLS send of its flow ahead of it, has a
+110-byte template and 136 bytes of payload, and its first segment went
+straight to the patcher.
+
+===== ===================================================================
+Cycle Frozen RTL
+===== ===================================================================
+S+2   the tracker takes the last payload word of send 52
+S+3   that word leaves the loop, and the end-of-send register is written
+S+4   the word is in the event stage (``finish``), so ``early_capture``
+      stays low, although send 53 heads the tracker's queue with the
+      loop empty
+S+5   send 53's first command heads the command buffer, with the
+      assembly idle (``sc_ready``), and ``sc_valid`` is low because
+      ``state_valid`` is low. Send 53's first payload word reaches the
+      tracker, which takes the record state.
+S+6   ``state_valid`` is high and the assembly takes the command
+S+8   no output beat (``cry_tvalid`` low)
+===== ===================================================================
+
+The signal that holds the command back is the tracker's ``state_valid``,
+which gates ``sc_valid`` while a TLS segment heads the command buffer. The
+record state of segment 0 is taken by the early take or by the send's first
+word, whichever comes first. The early take waited for the cycle in which
+the last word of the send ahead is in the event stage, but the first word
+has no such wait.
+
+The first payload word reaches the tracker three cycles after the input beat
+that holds the first payload byte enters the payload queue. For a template of
+65 to 127 bytes that is the second beat, which enters at S+1, so the word
+takes the state at S+4, in time for the command at S+5. A 128-byte template
+fills the second beat, so the first payload beat enters at S+2 and the word
+comes at S+5. In a trial of 188 pairs (templates of 82 to 128 bytes, four
+pairs for each length, each right behind a one-segment TLS send of its flow),
+every send with a template up to 127 bytes took its state at S+4 through
+its first word, 73 of them in a cycle in which the send ahead's last word
+was in the event stage. Of the four sends with 128-byte templates, two took
+it by the early take at S+4 and two waited for their word at S+5. Those two
+followed an idle output cycle.
+
+Reach of the cause
+~~~~~~~~~~~~~~~~~~
+
+Trials of the same kind, not kept, placed each send right behind a
+one-segment send after an idle spell, with four pairs for each template
+length from the shortest template (at least 65 bytes) to 128 bytes. The
+send ahead is of the same flow or of another flow with a resync set of its
+own, and has one segment unless noted. The figures are the sends that
+followed an idle output cycle, with their template lengths.
+
+============================================================ ===== =============== ==========
+Send checked, send ahead                                     Pairs Frozen RTL      Mended RTL
+============================================================ ===== =============== ==========
+TLS, IPv6, two VLAN tags, same flow                          188   2 (128)         0
+TLS, IPv6, one VLAN tag, same flow                           204   2 (128)         0
+TLS, IPv6, no VLAN tag, same flow                            220   3 (128)         0
+TLS, IPv4, no VLAN tag, same flow                            256   6 (77, 78, 128) 2 (77, 78)
+TLS, IPv4, two VLAN tags, same flow                          256   5 (111, 128)    1 (111)
+TLS, IPv6, two VLAN tags, another TLS flow                   188   2 (128)         0
+TLS, IPv6, two VLAN tags, same flow, several segments        188   2 (90, 128)     1 (90)
+TLS, IPv6, two VLAN tags, another TLS flow, several segments 188   1 (102)         1 (102)
+TLS, IPv6, no VLAN tag, same flow, several segments          220   0               0
+TLS, IPv6, two VLAN tags, plain TCP or PSP                   188   0               0
+TCP, IPv6, two VLAN tags, same flow                          188   0               0
+PSP, IPv6, no VLAN tag, same flow                            188   0               0
+PSP, IPv6, two VLAN tags, same flow                          156   0               0
+============================================================ ===== =============== ==========
+
+The cause reaches TLS sends with 128-byte templates, in every layout tried,
+right behind a TLS send of any flow whose last word is in the event stage at
+S+4. Plain and PSP segments never wait for record state at the command
+buffer, and a plain send ahead leaves nothing in the tracker. Other template
+lengths were not reached in these trials, because their first word takes the
+state at S+4.
+
+The other idle cycles of the trials have other causes and were not mended.
+Behind a 58-byte template of its flow, the first word of an IPv4 send with a
+77-byte or 78-byte template entered the loop at S+4 together with the last
+word of the send ahead, so its state came from the loop's same-flow bypass in
+the next cycle, and ``state_valid`` held the command for that cycle. For the
+111-byte, 90-byte and 102-byte sends the command buffer never held a command
+while the assembly was idle. Ahead of the 111-byte send the input port refused
+the beat after the last one of the send ahead for one cycle, and ahead of the
+90-byte send it stopped for six cycles while the segments of the send ahead
+were launched. The 102-byte send was not traced. A
+trial of sends right behind a send of another flow of their resync set
+followed an idle cycle in all 94 pairs, on both RTLs, because such sends wait
+for their set as the interface states.
+
+Mend of the early take
+~~~~~~~~~~~~~~~~~~~~~~
+
+The mend is a candidate and is not in the RTL, which is frozen at 9ababb3
+and laid out by sign-off run 66. It is kept as
+``long_seq_set_candidate.patch``, which applies to the commit that adds
+``long_seq_end`` and moves both runs from ``make bench-misses`` into ``make
+bench-probes``. With it, the early take is also made while the last word of
+the send ahead is in the event stage (``~finish`` removed from
+``early_capture``). In that cycle a
+first word entering takes the same sources, as the trial shows: the
+end-of-send register for a new send of the same flow (``kept`` or
+``handed``), which is written as the word leaves the loop, and otherwise the
+slot or the update register. The state
+needs none of the word's bytes, so the early take and the word give the same
+state.
+
+No path grows. ``early_capture`` loses an input, and the select of the start
+state into ``held_state``, ``held_count`` and ``head_captured`` is now used
+in one more cycle, through logic that the first word already used. The RTL has
+not been synthesized or laid out.
+
+========================================== ========== ==========
+Sends after an idle output cycle           Frozen RTL Mended RTL
+========================================== ========== ==========
+``long_seq_set``, 40 checked sends         1          0
+``long_seq_end``, 96 checked sends         37         0
+========================================== ========== ==========
+
+``long_seq_end`` is new. It puts TLS sends with 128-byte templates right
+behind a one-segment TLS send after an idle spell, 16 in each layout of up to
+two VLAN tags over IPv4 and IPv6, half of them behind a send of their flow and
+half behind a send of another flow with a resync set of its own. On the
+frozen RTL both are listed misses in ``make bench-misses``, and the patch moves
+them into ``make bench-probes``.
+
+On the mended RTL, ``make bench-probes`` (28 runs, both of these among them), ``make bench-rates`` at 6,
+8 and 12 slots, the model tests and the four-state check pass.
+``make bench-misses`` fails on its five runs, with the same figures and
+failure lines as with the frozen tracker, and the 26 earlier probe runs give
+the same figures with both trackers. Sign-off's lock, design, bench, coverage
+and mutants pass (``make bench-signoff``), both before and after
+``long_seq_end`` was added to the testbench. Its default draw catches 29 of 30
+and 16 of 20 in control, with the survivors of the frozen RTL.
+
+The mended RTL has not been synthesized, checked for equivalence or laid out.
+The print module and the trial cases were not kept. The other idle cycles of
+the trials were not traced past the command buffer and the input port, and
+the trials held no pause of the source, host access or retransmission.

@@ -104,7 +104,7 @@ Run Stage reached                Slack 0.94  TNS     Hold     Overflow     Fault
 37E GDS, routed reports          -54.1 ps    -105 ps +1.2 ps  882 tracks   0        46,084 (61%)   ``port_path_layouts.rst``
 37F GDS, routed reports          -6.6 ps     -7 ps   +8.1 ps  2,728 tracks 0        46,193 (62%)   ``port_path_layouts.rst``
 37G GDS, routed reports          +11.7 ps    0       -4.9 ps  1,818 tracks 0        46,141 (61%)   ``port_path_layouts.rst``
-38  GDS, sign-off stopped (lvs)   -6.6 ps     -7 ps   +8.1 ps  2,728 tracks 0        46,193 (62%)   ``signoff_run39.rst``
+38  GDS, sign-off stopped (lvs)  -6.6 ps     -7 ps   +8.1 ps  2,728 tracks 0        46,193 (62%)   ``signoff_run39.rst``
 39  GDS, full sign-off           -6.6 ps     -7 ps   +8.1 ps  2,728 tracks 0        46,193 (62%)   ``signoff_run39.rst``
 40  GDS, routed reports          +6.0 ps     0       +1.8 ps  1,617 tracks 0        46,162 (61%)   ``short_multi.rst``
 41  GDS, routed reports          -32.0 ps    -32 ps  -0.1 ps  831 tracks   0        46,378 (62%)   ``signoff_run45.rst``
@@ -126,6 +126,10 @@ Run Stage reached                Slack 0.94  TNS     Hold     Overflow     Fault
 64  GDS, ECO, routed reports     -56.9 ps    -163 ps +4.6 ps  1,937 tracks 0        --             ``tls_plain_rate.rst``
 65  GDS, ECO round 1             +3.1 ps     0       +6.7 ps  3,528 tracks 0        --             ``signoff_run66.rst``
 66  GDS, full sign-off           +3.1 ps     0       +6.7 ps  3,528 tracks 0        48,001 (64%)   ``signoff_run66.rst``
+67  detailed route, faults       --          --      --       --           197      --             ``tls_plain_rate.rst``
+68  GDS, ECO, routed reports     -20.9 ps    --      --       --           0        --             ``tls_plain_rate.rst``
+69  GDS, ECO, routed reports     -9.6 ps     --      --       --           0        --             ``tls_plain_rate.rst``
+70  GDS, ECO, routed reports     +20.2 ps    0       --       --           0        --             ``tls_plain_rate.rst``
 === ============================ =========== ======= ======== ============ ======== ============== ==============================
 
 Runs 61 to 65 are layouts with eight threads a tool, each in a build folder
@@ -136,6 +140,9 @@ is run 60 again, with the same figures. Run 63 is the candidate of
 with the RTL of 9ababb3, which missed 0.98 ns by 28.6 ps. Run 65 is 9ababb3,
 stopped during the proof of ECO round 1, and run 66 is ``make signoff`` on a
 clean clone of 9ababb3, whose layout is run 65's (``signoff_run66.rst``).
+Runs 67 to 70 are layouts with six threads a tool of the candidate in
+``tls_plain_rate.rst`` merged with 9ababb3, in four steps of restructuring,
+and are not in the RTL. Their hold, overflow and area were not read.
 
 Run 60 is a trial layout of the candidate mend in
 ``long_seq_tls_candidate.patch``, not in the RTL; its overflow and area were

@@ -171,15 +171,133 @@ clear of the current send (``cur_cleared``, ``clean_now``), the held beat's
 count and its sums, and the select of the cleared cases into ``ready_q``
 (-28.4 ps), followed by the DMA port into ``start_new`` (-16.2 ps) and the
 decode descriptor into the resync bank's enable through ``relookup``
-(-14.0 ps). The two mends together therefore do not close, and the mend is
-kept out of the RTL, which is frozen at 9ababb3 with the other mend alone.
+(-14.0 ps). The two mends as merged did not close, so the RTL was frozen at
+9ababb3 with the other mend alone. The restructuring below (runs 67 to 70)
+closes the merge at both clocks, but came after that freeze.
 
 The mend is kept as ``tls_plain_clear_candidate.patch``, written by ``git
-diff`` from 9ababb3 to the merge of both mends, with the RTL, bench, case
-generator and Makefile changes. It applies to 9ababb3 with ``git apply``, and
-``python3 model/gen_cases.py`` then writes ``tls_plain_clear.txt`` and the
-changed ``tls_lanes.txt``. On the merge, ``make bench-probes`` passed its 28
-runs. ``make bench-rates``, ``make bench-signoff`` and ``make xcheck`` were
-not run on the merge, and the equivalence of the merge's netlist was not
-checked beyond the ECO rounds of run 64, which proved round 1 equal to the
-merged RTL.
+diff`` from 9ababb3 to the merge of both mends with the restructuring of
+cfd5d44 below, with the RTL, bench, case generator and Makefile changes. It
+applies to 9ababb3 with ``git apply``, and ``python3 model/gen_cases.py`` then
+writes ``tls_plain_clear.txt`` and the changed ``tls_lanes.txt``. On the
+merge, ``make bench-probes`` passed its 27 runs, and the checks of the
+restructured RTL against the merge are given below. The ECO rounds of run 64
+proved round 1 equal to the merged RTL.
+
+Timing of the merged RTL
+------------------------
+
+The merge of both mends (5c729ac) was laid out as run 64, which missed timing
+at both clocks. Its worst path at 0.94 ns ran from ``ctx_clear_slot`` through
+the slot compare in ``cur_cleared`` and ``clean_now`` into the held beat's
+lanes and count, the held total and its sums, and the select of the cleared
+cases into ``ready_q``. The clear therefore waited on a compare and then
+passed through every level of the held count.
+
+The RTL was restructured in four steps, each meant to leave every register
+and output as it is in every cycle. The checks below show that for the bench
+traffic, and no proof of it was reached.
+
+============ ==========================================================================
+Commit       Change
+============ ==========================================================================
+9f58717      The held beat's lanes, count, total and stall sums leave the clear out, and
+             ``clean_now`` or the clear at decode selects the cleared case last
+             (``admit_clean``, ``held_total``, ``stall_clean``). A cleared send has no
+             count, so its cases are those that the clear at decode already used.
+             ``ctx_clear_slot`` is ``d_slot`` a cycle late, so its compare with
+             ``cur_slot`` and its slot decode are registered (``ctx_same``,
+             ``ctx_clear_at``).
+1cae50e      The offset of the template sequence number is decoded into ten flags as
+             the descriptor is taken (``seq_lane``), which takes the offset's sum off
+             the sequence selects and compares.
+4adae6e      ``dma_tvalid`` clears the port's record count instead of its sixty lanes,
+             and the sequence compare of a later beat joins ahead of the count's select
+             in ``ready_next``. A counted beat is a last beat, where ``later_gate`` is
+             low.
+cfd5d44      The offset flags are also kept split by ``in_first`` (``seq_pick``), so the
+             sequence number reaches the compare with the context bank word through one
+             and-or level.
+============ ==========================================================================
+
+Each new register is loaded in every cycle with the value that the compare or
+decode it replaces takes after the same edge, so the two agree from the first
+edge on.
+
+Each step was laid out with ``make eco routed-reports NUM_CORES=6`` in one
+build folder, one run after the other. Setup is at the slow corner on
+extracted wires: the routed base at 0.98 ns, and at 0.94 ns as ECO round 1
+found it before and after its repair. Run 64's figures are those of its own
+record, laid out with eight threads.
+
+=== ======= ========== =========== ========== ==================================================
+Run RTL     0.98 ns    0.94 ns,    0.94 ns,   Worst path at 0.94 ns before the ECO
+                       before ECO  after ECO
+=== ======= ========== =========== ========== ==================================================
+64  5c729ac -28.6 ps   -56.9 ps    -28.4 ps   ``ctx_clear_slot`` to ``ready_q``
+67  9f58717 not routed not routed  not routed ``cur_desc[20]`` to ``ready_q``, on global route
+68  1cae50e +3.9 ps    -20.9 ps    -10.5 ps   ``dma_tdata`` to ``ready_q`` through the count
+69  4adae6e +19.9 ps   -9.6 ps     -0.9 ps    ``seq_lane`` to ``ready_q`` through the bank
+                                              compare
+70  cfd5d44 +45.0 ps   +20.2 ps    +20.2 ps   ``dma_tdata`` to ``start_new``
+=== ======= ========== =========== ========== ==================================================
+
+The detailed router stopped run 67 after four rounds with 197 faults (95 dead
+ends and 16 shorts among them) and unrouted nets. The faults lie at the context
+banks near (412, 95) um, next to the tightest area of the global route of runs
+64 and 65 (near (412, 90) um). On run 67's global route, timed on wires from the placement
+against the implementation constraints, the worst path ran from
+``cur_desc[20]`` (a VLAN bit) through the offset's sum and the sequence
+select into the later compare and ``ready_q`` (-84.4 ps), which led to
+1cae50e. The synthesis estimates left 0 ps at 0.94 ns for 5c729ac,
+4 ps for 9f58717, 1 ps for 1cae50e, 13 ps for 4adae6e and 3 ps for cfd5d44.
+
+In run 68 the slot compare was gone from the worst paths, and the port's word
+led them, through the record count into ``ready_q`` (-20.9 ps) and through the
+later compares into ``start_continues`` (-18.0 ps) and ``start_new``
+(-11.8 ps). In run 69 none of them was among the twelve worst paths, which
+reached +10.6 ps. There the offset flags led, through the select of the
+sequence number and the compare with the bank word in ``decode_clear`` into
+``ready_q`` (-9.6 ps), and through the sequence compares into the resync
+bank's write data (-7.9 ps). The number crossed to
+the banks over about 190 ps of buffers after five levels of select.
+
+Run 70 meets both clocks. At 0.94 ns its worst path runs from the port's word
+through the later compares into ``start_new`` (+20.2 ps), followed by the
+cutter (+22.6 ps) and the context bank output into ``ready_q`` (+25.2 ps).
+ECO round 1 found no setup to repair and added 11 cells for hold, since the
+routed base held -2.1 ps at the fast corner under the implementation
+constraints.
+
+Checks against the merge
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The merge's RTL was run from a copy of 5c729ac, where sign-off's lock has
+nothing to compare. On 9f58717 and on cfd5d44:
+
+- ``make bench-probes``: every run BENCH PASS, and each run's log is that of
+  the merge line for line, but for the simulator's own time lines.
+- ``make bench-rates NUM_CORES=1``: BENCH PASS at 6, 8 and 12 slots, with the
+  six logs equal to the merge's in the same way.
+- ``make xcheck``: XCHECK PASS, 600 core and 293 fabric cycles, as on the
+  merge.
+- ``make bench-signoff``: lock, design, bench (16 of 16), coverage and mutants
+  pass, with the merge's figures and the same five surviving mutants.
+
+The equivalence checker was run on the reference of the merge's RTL against
+the synthesized netlist of 9f58717 (twice) and of cfd5d44, with the project's
+job otherwise unchanged and the resets named in the last run. None of the
+three gave an answer within its 1,500 s, so the equal cycle behaviour rests on
+the bench runs above and is not proven.
+
+Every ECO round of runs 68, 69 and 70 was proven equal to its own RTL by the
+flow's equivalence job (exit 0).
+
+Open
+~~~~
+
+The four steps are on top of the merge and not in the frozen RTL, and run 70
+was not signed off. ``make xcheck-netlist`` and ``make bench-misses`` were not
+run on them. The port's word into ``start_new``, ``start_continues`` and
+``ready_q`` now leads at 0.94 ns, and the context banks remain the tightest
+area of the global route, where run 67 failed to route.

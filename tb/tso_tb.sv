@@ -3323,7 +3323,7 @@ module tso_tb;
   endtask
 
   // one process a test, so that no simulator function grows too large
-  string test_names [46] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
+  string test_names [47] = '{"workload", "tcp", "tls", "psp", "one_beat", "errors", "backpressure", "core_reset",
                               "fabric_reset", "random", "tls_rate", "psp_rate", "bank_rate", "rates",
                               "bank_mix", "ctx_host", "tls_follow", "ctx_reset", "tls_between", "resync_gap",
                               "tls_pause", "follow_queued", "resync_host", "first_idle", "tls_host",
@@ -3331,7 +3331,8 @@ module tso_tb;
                               "resync_wait", "long_follow", "wait_idle", "tls_multi_rate", "short_pairs",
                               "resync_pairs", "tls_plain_zeros", "tls_plain_small", "tls_plain_headers",
                               "tls_plain_pairs", "tls_early_record", "long_seq",
-                              "long_seq_tls", "bank_burst", "long_seq_set", "long_seq_flow"};
+                              "long_seq_tls", "bank_burst", "long_seq_set", "long_seq_flow",
+                              "long_seq_end"};
   int    test_code = 0;
   int    test_seed = 1;
   bit    test_finished = 0;
@@ -3382,6 +3383,7 @@ module tso_tb;
   initial begin wait (test_code == 44); test_bank_burst(); test_finished = 1; end
   initial begin wait (test_code == 45); test_long_follow("long_seq_set"); test_finished = 1; end
   initial begin wait (test_code == 46); test_long_follow("long_seq_flow"); test_finished = 1; end
+  initial begin wait (test_code == 47); test_long_follow("long_seq_end"); test_finished = 1; end
 
   initial begin
     int seed;
