@@ -14,10 +14,11 @@ Views
 ``make handoff`` writes the views of each revision from its final database
 into ``build/handoff/tso`` and ``build/handoff/tso_eco``. They are built, not
 committed. The views of ``tso_eco`` are built once its final database exists.
-Both revisions' views were last built and checked from the databases of
-sign-off run 59 (a clean clone of commit 2812845, whose RTL is the freeze of
-0588554). The ECO revision differs from the base by 32 hold buffers and 6
-resized cells, and in its constraints.
+Both revisions' views were last built and checked from the databases of run
+65, whose base and ECO layouts sign-off run 66 (a clean clone of commit
+9ababb3, the RTL frozen there) rebuilt byte for byte in their DEFs. The ECO
+revision differs from the base by 16 hold buffers and 2 resized cells, and in
+its constraints.
 
 ================================ ===============================================================
 File                             Contents
@@ -291,14 +292,14 @@ items of the views above:
 =================== ===============================================================
 Item                State
 =================== ===============================================================
-Sign-off            Both revisions have SIGNOFF PASS from run 59, the
-                    sign-off of a clean clone of commit 2812845 (the RTL
-                    frozen at 0588554). The base has setup +35.4 ps at
-                    0.98 ns and hold +2.6 ps at the fast corner, the ECO
-                    revision setup +10.6 ps at 0.94 ns and hold +8.8 ps.
-                    Hold at the top, timed flat, should be checked against
-                    the base's thin fast-corner margin. No release has been
-                    made, since items below are open.
+Sign-off            The base has SIGNOFF PASS from run 66, the sign-off of
+                    a clean clone of commit 9ababb3 (the RTL frozen there),
+                    with setup +28.3 ps at 0.98 ns and hold +6.7 ps at the
+                    fast corner. The whole sign-off of the ECO revision did
+                    not finish, and its frozen, slack and corners checks,
+                    run alone, passed with setup +4.1 ps at 0.94 ns and hold
+                    +7.8 ps. No release has been made, since items below
+                    are open.
 Throughput          One-beat sends of different flows that all use one context
                     bank run at 51 output beats per 100 cycles, the single-port
                     bound. Every other pattern of the rate runs is at 100.

@@ -1165,5 +1165,6 @@ decode from its first beat as other such sends do, and checks its resync set
 as the number arrives (Pipeline and Admission). The RTL is frozen again at
 commit 9ababb3, whose synthesis gives 121,532 cells by the sign-off command's
 count, 34,745 of them registers. Its layout passes the sign-off command at
-0.98 ns and the project's own layout checks (run record Sign-off run 66).
+0.98 ns and the project's own layout checks, and the clock-raise revision on
+it passes the command's slack checks at 0.94 ns (run record Sign-off run 66).
 The figures of the Size section's table are still those of 18d402c.

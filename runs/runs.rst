@@ -139,7 +139,9 @@ is run 60 again, with the same figures. Run 63 is the candidate of
 ``tls_plain_rate.rst`` on the RTL of 0588554, and run 64 that candidate merged
 with the RTL of 9ababb3, which missed 0.98 ns by 28.6 ps. Run 65 is 9ababb3,
 stopped during the proof of ECO round 1, and run 66 is ``make signoff`` on a
-clean clone of 9ababb3, whose layout is run 65's (``signoff_run66.rst``).
+clean clone of 9ababb3, whose layout is run 65's: SIGNOFF PASS for ``tso``,
+and a sign-off of ``tso_eco`` killed for want of memory, whose slack checks
+passed when run alone (``signoff_run66.rst``).
 Runs 67 to 70 are layouts with six threads a tool of the candidate in
 ``tls_plain_rate.rst`` merged with 9ababb3, in four steps of restructuring,
 and are not in the RTL. Their hold, overflow and area were not read.
